@@ -1,0 +1,362 @@
+Lucknow-FBC interface
+=====================
+
+Every port is registered at the boundary, with no logic between the pin and
+its flop, except ``fm_wr_ready`` and ``fm_rd_req_ready``. Those two steer the
+update of their port's output registers in the same cycle, because a
+valid/ready source whose ``ready`` is sampled a cycle late either issues a
+request twice or drops it. Their paths are timed within the 6.1 ns budget.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     -
+     - core clock, 82 MHz
+   * - ``rst_n``
+     - in
+     - async
+     - core reset, active low
+   * - ``pix_in_data[23:0]``
+     - in
+     - ``clk``
+     - R in 23:16, G in 15:8, B in 7:0
+   * - ``pix_in_valid``
+     - in
+     - ``clk``
+     - pixel present
+   * - ``pix_in_sof``
+     - in
+     - ``clk``
+     - pixel is column 0 of line 0
+   * - ``pix_in_eol``
+     - in
+     - ``clk``
+     - pixel is the last of its line
+   * - ``pix_in_ready``
+     - out
+     - ``clk``
+     - pixel accepted when valid and ready are both 1
+   * - ``pix_out_data[23:0]``
+     - out
+     - ``clk``
+     - decoded RGB, same bit order
+   * - ``pix_out_valid``
+     - out
+     - ``clk``
+     - one pixel a cycle, 960 a line
+   * - ``pix_out_line_start``
+     - in
+     - ``clk``
+     - line-start strobe from the formatter, one cycle at 1
+   * - ``fm_wr_addr[23:0]``
+     - out
+     - ``clk``
+     - beat address
+   * - ``fm_wr_data[63:0]``
+     - out
+     - ``clk``
+     - beat
+   * - ``fm_wr_valid``
+     - out
+     - ``clk``
+     - held with address and data until ``fm_wr_ready``
+   * - ``fm_wr_ready``
+     - in
+     - ``clk``
+     - write taken in a cycle with valid and ready at 1
+   * - ``fm_rd_req_addr[23:0]``
+     - out
+     - ``clk``
+     - beat address of one read
+   * - ``fm_rd_req_valid``
+     - out
+     - ``clk``
+     - held with the address until ``fm_rd_req_ready``
+   * - ``fm_rd_req_ready``
+     - in
+     - ``clk``
+     - request taken in a cycle with valid and ready at 1
+   * - ``fm_rd_data[63:0]``
+     - in
+     - ``clk``
+     - returned beat, in request order
+   * - ``fm_rd_data_valid``
+     - in
+     - ``clk``
+     - beat present
+   * - ``fm_rd_data_ready``
+     - out
+     - ``clk``
+     - beat taken in a cycle with valid and ready at 1
+   * - ``apb_pclk``
+     - in
+     -
+     - APB clock, 40 MHz
+   * - ``apb_presetn``
+     - in
+     - async
+     - APB reset, active low
+   * - ``apb_paddr[11:0]``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pwdata[31:0]``
+     - in
+     - ``apb_pclk``
+     - APB3 request
+   * - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - ``apb_pclk``
+     - APB3 response
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - static, shift
+     - test mode and shift enable
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - shift
+     - chains 0 to 6 in ``clk``, chain 7 in ``apb_pclk``
+
+Handshakes
+----------
+
+- West: the encoder samples ``pix_in_*`` every cycle. A pixel counts only in
+  a cycle where ``pix_in_ready`` was 1. ``pix_in_ready`` is a register, so
+  the receiver sees it one cycle before the pixel that it accepts.
+- North write: address and data stay constant while ``fm_wr_valid`` is 1 and
+  ``fm_wr_ready`` is 0. Beats of one slot leave in address order. The order
+  between the header and slots, and between the two slices, is the order of
+  coding. The bench compares the memory contents, which do not depend on it.
+- North read: a request stays constant until it is taken. Every beat returns
+  exactly once, in request order. The controller may return a beat in the
+  cycle after its request at the earliest, and one beat a cycle at most.
+- East: ``pix_out_valid`` is 1 for exactly the cycles that carry a pixel.
+  ``pix_out_data`` is 0 while ``pix_out_valid`` is 0.
+- APB3: every transfer takes at least one wait state. ``apb_pready`` rises in
+  the second cycle of the access phase at the earliest, for one cycle.
+  ``apb_prdata`` is valid in that cycle and 0 otherwise. ``apb_pslverr`` is 1
+  with ``apb_pready`` for a refused transfer.
+
+Registers
+---------
+
+Addresses are byte addresses on ``apb_paddr``; bits 1:0 are ignored. Fields
+not listed read 0 and ignore writes. An address that is not listed reads 0
+and answers ``PSLVERR``. The registers marked *cfg* are configuration: a
+write to them while ``COMMIT.BUSY`` is 1 answers ``PSLVERR`` and changes
+nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+     - Reset
+   * - 0x000
+     - ``CTRL``
+     - rw, cfg
+     - 0 ``ENC_EN``, 1 ``DEC_EN``
+     - 0
+   * - 0x004
+     - ``COMMIT``
+     - w, r
+     - write 0 ``CONFIG``, 4 ``MARK0``, 5 ``MARK1``; read 0 ``BUSY``
+     - 0
+   * - 0x008
+     - ``STATUS``
+     - r, w1c
+     - sticky event bits, below
+     - 0
+   * - 0x00C
+     - ``FB_BASE0``
+     - rw, cfg
+     - 23:0 beat address of buffer 0
+     - 0x000000
+   * - 0x010
+     - ``FB_BASE1``
+     - rw, cfg
+     - 23:0 beat address of buffer 1
+     - 0x020000
+   * - 0x014
+     - ``FRAME_HEIGHT``
+     - rw, cfg
+     - 9:0 lines a frame, 1 to 720; other values answer ``PSLVERR``
+     - 720
+   * - 0x018
+     - ``RC_INIT``
+     - rw, cfg
+     - 12:0 starting fullness of each slice line
+     - 6656
+   * - 0x01C
+     - ``VBLANK_MIN``
+     - rw, cfg
+     - 15:0 strobe-free cycles that mark a frame start
+     - 4096
+   * - 0x020
+     - ``STRAY_COUNT``
+     - r
+     - 7:0 stray returns dropped since core reset, saturating
+     - 0
+   * - 0x040 + 4k
+     - ``RANGE_k``, k = 0 to 14
+     - rw, cfg
+     - 12:0 ``T_k``, 18:16 ``S_k``
+     - table below
+   * - 0x0FC
+     - ``ID``
+     - r
+     - 0x46424301
+     - 
+
+- ``COMMIT.CONFIG`` opens the configuration request and sets ``BUSY``, which
+  clears when the core has copied the registers. A write with ``CONFIG`` set
+  while ``BUSY`` is 1 answers ``PSLVERR``.
+- ``MARK0`` and ``MARK1`` travel with the same request and declare buffer 0
+  or 1 complete, buffer 1 winning as newest when both are set. They are
+  applied when the core copies the registers.
+- While the core domain is in reset, a write to ``COMMIT`` answers
+  ``PSLVERR`` and has no effect. ``BUSY`` reads 0.
+- ``STATUS`` bits are set by core events carried across by the status
+  handshake, a few ``apb_pclk`` cycles after the event. Writing 1 clears a
+  bit. If a set arrives in the cycle of the clearing write, the bit stays 1.
+- ``STRAY_COUNT`` is carried with the status handshake.
+
+Status bits
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Set when
+   * - 0
+     - ``SHORT_LINE``
+     - a line ended by ``pix_in_eol`` before column 959
+   * - 1
+     - ``LONG_LINE``
+     - pixels past column 959 were dropped
+   * - 2
+     - ``SOF_IN_LINE``
+     - ``pix_in_sof`` arrived inside a line
+   * - 3
+     - ``SHORT_FRAME``
+     - a frame started before the last one had all its lines
+   * - 4
+     - ``LONG_FRAME``
+     - a pixel without ``pix_in_sof`` followed a frame's last line
+   * - 5
+     - ``SYNC_DROP``
+     - pixels were discarded while out of sync
+   * - 6
+     - ``FM_STALL``
+     - a decoded pixel was due and its data was missing
+   * - 7
+     - ``STROBE_IN_LINE``
+     - a strobe arrived while a line was being output
+   * - 8
+     - ``REALIGN``
+     - a line-0 strobe flushed the decoder
+   * - 9
+     - ``EXTRA_LINE``
+     - a strobe came after the frame's last line
+   * - 10
+     - ``STRAY_RETURN``
+     - a returned beat had nothing outstanding
+   * - 11
+     - ``FRAME_DONE``
+     - the encoder completed a frame in the frame memory
+   * - 12
+     - ``HEADER_BAD``
+     - a header read back without ``0x4642``; that frame stays blank
+
+Default range table
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - ``T_k``
+     - ``S_k``
+   * - 0
+     - 5632
+     - 0
+   * - 1
+     - 5888
+     - 0
+   * - 2
+     - 6144
+     - 1
+   * - 3
+     - 6400
+     - 1
+   * - 4
+     - 6528
+     - 2
+   * - 5
+     - 6656
+     - 2
+   * - 6
+     - 6784
+     - 3
+   * - 7
+     - 6912
+     - 3
+   * - 8
+     - 7040
+     - 4
+   * - 9
+     - 7168
+     - 4
+   * - 10
+     - 7296
+     - 5
+   * - 11
+     - 7424
+     - 5
+   * - 12
+     - 7680
+     - 6
+   * - 13
+     - 7936
+     - 6
+   * - 14
+     - 8191
+     - 6
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Port-0 write and port-1 read of one macro on one word in one cycle
+     - never happens; the wrapper asserts it
+   * - APB write of a cfg register while the request is open
+     - ``PSLVERR``, register unchanged
+   * - ``COMMIT.CONFIG`` in the cycle the core takes a start of frame
+     - the encoder starts the frame with the pending copy it had before; the
+       new copy serves the next frame
+   * - Strobe while a line is output
+     - ignored, ``STROBE_IN_LINE``
+   * - Core reset during a frame-memory read burst
+     - returns of the old requests are dropped as stray, ``STRAY_RETURN``
+   * - Return with nothing outstanding
+     - dropped, ``STRAY_RETURN``, ``STRAY_COUNT`` plus 1
+   * - Event and ``STATUS`` clear in one cycle
+     - bit stays 1
+   * - Encoder start of frame and decoder buffer choice in one cycle
+     - the decoder chooses first, from the flags before the encoder clears one
+   * - Reset of either domain while a handshake is open
+     - both sides of the handshake clear; the transfer is lost and ``BUSY``
+       reads 0

@@ -1,0 +1,528 @@
+Lucknow-FBC specification
+=========================
+
+Lucknow-FBC is the panel-self-refresh codec of one 960x720 half of a cluster
+display. While the host link is active the encoder codes every incoming frame
+into the frame memory at 8 bits per pixel. While the link sleeps the decoder
+reads the newest complete frame back and refreshes the panel half from it.
+Encoder and decoder run at the same time, each at one pixel per ``clk``
+cycle. The block is one flat level named ``fbc`` in sky130hd, with eight
+OpenRAM macros, and closes at 82 MHz at the slow corner.
+
+This note is the plan of the block. Port and register behaviour is in
+``interface.rst``, and the review of the plan in ``design_review.rst``.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Used by
+   * - ``clk``
+     - 12.2 ns (82 MHz)
+     - encoder, decoder, frame-memory ports, scanout, both ports of all
+       eight macros
+   * - ``apb_pclk``
+     - 25 ns (40 MHz)
+     - APB register file; asynchronous to ``clk``
+
+- Mode ``func`` runs both clocks at their own periods. Mode ``shift`` runs
+  both at 40 ns with ``scan_mode`` and ``scan_en`` at 1 and the resets held
+  inactive.
+- ``rst_n`` resets the core domain and ``apb_presetn`` the APB domain. Each
+  asserts asynchronously and is released through a two-flop reset
+  synchronizer of its own domain. With ``scan_mode`` at 1 the synchronizers
+  are bypassed and the tester drives the resets directly.
+- The configuration and status handshakes between the domains are reset by
+  either reset. Their flops in the APB domain are cleared through a reset
+  synchronizer fed by ``rst_n & apb_presetn`` and clocked by ``apb_pclk``, and
+  their flops in the core domain through one clocked by ``clk``. A reset of
+  one domain alone therefore clears the handshake on both sides, and neither
+  side waits for the other after it.
+- Each reset must be held low for at least 50 ns, two ``apb_pclk`` periods.
+  That covers the asynchronous assertion of every synchronizer in both
+  domains. The first access after release is accepted in the third cycle of
+  the reset domain's own clock, once its synchronizer has released.
+- While a domain is in reset, no port of that domain accepts a transfer:
+  ``pix_in_ready``, ``fm_rd_data_ready``, ``fm_wr_valid``,
+  ``fm_rd_req_valid`` and ``pix_out_valid`` are 0 during core reset, and
+  ``apb_pready`` is 0 during APB reset.
+
+Colour transform
+----------------
+
+Pixels are transformed to reversible YCoCg-R on input and back on output.
+All shifts are arithmetic.
+
+::
+
+   Co = R - B            t = B + (Co >>> 1)
+   Cg = G - t            Y = t + (Cg >>> 1)
+
+Y lies in 0..255 and Co, Cg in -255..255. The codec works on unsigned
+components with an offset of 256 on the chroma:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Component
+     - Value coded
+     - Bits ``B``
+     - Midpoint ``M``
+   * - 0 (Y)
+     - Y
+     - 8
+     - 128
+   * - 1 (Co)
+     - Co + 256
+     - 9
+     - 256
+   * - 2 (Cg)
+     - Cg + 256
+     - 9
+     - 256
+
+A reconstructed pixel is stored in a 32-bit word as Y in bits 7:0, Co + 256
+in bits 16:8 and Cg + 256 in bits 25:17, with bits 31:26 at 0. On output the
+reconstructed components are turned back with the exact inverse and each of
+R, G and B is clamped to 0..255::
+
+   Co = Co' - 256        Cg = Cg' - 256
+   t = Y - (Cg >>> 1)    G = Cg + t
+   B = t - (Co >>> 1)    R = B + Co
+
+Slices, groups and steps
+------------------------
+
+- A line has 960 pixels and two slices of 480, slice 0 on the left. The
+  slices are coded in turn, slice 0 first, each from its own line buffer and
+  into its own rate buffer.
+- A slice line has 160 groups of three pixels. Group ``g`` holds columns
+  ``3g``, ``3g+1`` and ``3g+2`` of the slice.
+- Every group has one quantization step exponent ``e`` in 0..7, the same for
+  its three components. The rate control sets it (below). ``h`` is
+  ``(1 << e) >> 1``, which is 0 for ``e = 0``.
+- For component ``c`` the midpoint size is ``m = B_c - e`` (1..8 for Y,
+  2..9 for chroma).
+
+Prediction
+----------
+
+Let ``x`` be a component of the pixel at column ``i`` of the slice (0..479)
+on line ``n`` of the frame. ``A[j]`` is the reconstructed value of that
+component at column ``j`` of line ``n-1`` in the same slice, with
+``A[-1] = A[0]`` and ``A[480] = A[479]``. The above samples are smoothed and
+held within half a step of the unsmoothed value, using the step ``e`` of the
+group that holds column ``i``::
+
+   f(j)     = (A[j-1] + 2*A[j] + A[j+1] + 2) >> 2
+   blend(j) = A[j] + clamp(f(j) - A[j], -h, h)
+
+The prediction ``P`` in normal mode is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ``P``
+   * - line 0, column 0
+     - ``M``
+   * - line 0, column ``i > 0``
+     - ``a``
+   * - line ``n > 0``, column 0
+     - ``blend(0)``
+   * - line ``n > 0``, column ``i > 0``
+     - ``median(a, b, a + b - c)`` with ``b = blend(i)``, ``c = blend(i-1)``
+
+Here ``a`` is the final reconstructed value of the same component at column
+``i-1`` of the current line. The median equals ``a + b - c`` clamped to
+``[min(a, b), max(a, b)]``, so ``P`` always lies in ``0 .. 2^B - 1``.
+
+Within a group ``a`` of columns ``3g+1`` and ``3g+2`` is the normal-mode
+reconstruction of the previous column. At column ``3g`` it is the final
+reconstruction of column ``3g-1``, which depends on the midpoint decision of
+group ``g-1``. The decision is known only after that group's third residual,
+so the encoder predicts column ``3g`` from both candidates and selects late.
+
+Quantization and reconstruction
+-------------------------------
+
+Normal mode, for each of the three pixels::
+
+   r     = x - P
+   q     = (r + h) >>> e
+   recon = clamp(P + (q << e), 0, 2^B - 1)
+
+The unclamped reconstruction equals ``(x + h) - (((x + h) - P) mod 2^e)``, so
+it depends on ``P`` only through the low ``e`` bits of ``P``. This is what
+lets the loop close in one cycle: the late left sample passes one add, the
+median select, a compare of the low bits and a 2:1 select.
+
+Midpoint mode, for each of the three pixels::
+
+   q     = (x - M) >>> e          (fits m bits, two's complement)
+   recon = M + (q << e) + h       (always within 0 .. 2^B - 1)
+
+Midpoint recon does not depend on the left sample.
+
+Entropy coding
+--------------
+
+Each component of a group is coded as a size prefix followed by its three
+residuals, in the order Y, Co, Cg. The bit stream of a slice line is written
+most significant bit first.
+
+- ``bits(q)`` is 0 for ``q = 0``, else the least ``n`` with
+  ``-2^(n-1) <= q <= 2^(n-1) - 1``.
+- The required size of a component in normal mode is
+  ``rs = max(bits(q0), bits(q1), bits(q2))``.
+- The predicted size is ``p = min(s_prev, m - 1)``, where ``s_prev`` is the
+  carried size of the same component in the previous group of the slice line,
+  and 0 for group 0. The carried size is ``rs`` for a component coded in
+  normal mode and ``m`` (at that group's step) for one coded in midpoint
+  mode. Note that it is the required size, not the coded size, so that the
+  size can fall again.
+- ``D = min(5, m - p)`` is the largest prefix value. Let
+  ``s = max(rs, p)`` and ``d = s - p``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Mode
+     - Prefix
+     - Residuals
+   * - ``d < D``
+     - normal
+     - ``d`` ones, then one zero
+     - three values of ``s`` bits
+   * - ``d >= D``
+     - midpoint
+     - ``D`` ones
+     - three values of ``m`` bits
+
+The decoder reads up to ``D`` ones. Fewer than ``D`` ones followed by a zero
+gives a normal component of size ``p + d``, and ``D`` ones give a midpoint
+component. It computes ``rs`` from the decoded residuals to carry the size.
+
+Bound on a component's code
+---------------------------
+
+A normal component has at most ``D`` prefix bits and ``3(m - 1)`` residual
+bits, and a midpoint component ``D + 3m``. With ``D <= min(5, m)`` the
+largest code of one component is ``min(5, m) + 3m``, which is 32 bits for
+chroma at ``e = 0`` and less everywhere else. No component is longer than one
+32-bit word, so a packer that emits one word a cycle never falls behind a
+source of one component a cycle. It holds at most 31 bits after emitting and
+takes at most 32, so a 64-bit window suffices, and 96 or 128 bits only add
+slack. The worst sequence for the unpacker is a flat run at ``e = 0``
+(components of 1 bit) followed by a full-range chroma edge (32-bit midpoint
+components), which asks for a full word of new bits every cycle.
+
+The largest group at step ``e`` is ``Gmax(e)``, the sum over the three
+components:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``e``
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - ``Gmax`` (bits)
+     - 93
+     - 84
+     - 75
+     - 66
+     - 56
+     - 44
+     - 32
+     - 20
+
+Slots and padding
+-----------------
+
+A slice line is padded with zeros to exactly 3840 bits (8 bits per pixel),
+which is 120 words of a rate buffer and 60 beats of the frame memory. Bit 31
+of the first word is the first bit of the slice line. A 64-bit beat holds two
+words, the earlier one in bits 63:32.
+
+Rate control
+------------
+
+Each slice line runs its own fullness model. ``F`` starts the slice line at
+``RC_INIT`` and after group ``j`` becomes::
+
+   F = clamp(F + bits_j - 24, 0, 8191)
+
+where ``bits_j`` is the coded size of group ``j``, prefixes included. The
+model's capacity is 8192 bits, one rate buffer.
+
+The range table has 15 entries, each an upper threshold ``T_k`` (13 bits) and
+a step ``S_k`` (3 bits). ``table(F)`` is ``S_k`` for the least ``k`` with
+``F < T_k``, and ``S_14`` when there is none, so ``T_14`` is never compared.
+
+Steps are chosen two groups ahead. During the three cycles of group ``g``
+the rate control takes ``bits_{g-1}``, updates ``F``, and chooses the step of
+group ``g+1``:
+
+1. The candidate is ``table(F)``, ``F`` being the fullness after group
+   ``g-1``.
+2. The slot guard: ``L`` is 3840 minus the bits of groups 0 to ``g-1``, and
+   ``R = 158 - g`` is the number of groups after ``g+1``. If
+   ``L < Gmax(e_g) + Gmax(candidate) + 20 * R`` the step of group ``g+1`` is
+   7, else it is the candidate.
+
+Groups 0 and 1 both take ``table(RC_INIT)``, which the guard always allows.
+
+The guard keeps ``L >= Gmax(e_g) + 20 * (R + 1)`` when the step of group
+``g+1`` is chosen. That holds at ``g = 0`` (3840 against at most 3273) and
+is carried to the next group by either branch, so the last group always
+fits and no slice line passes its slot, whatever the table says. The group
+still being coded is reserved at its own step, so the case of a step-0 group
+in flight near the end of the line is covered.
+
+The decoder follows the same schedule from the sizes it parses, so both
+sides choose the same steps.
+
+``RC_INIT`` and reachable fullness
+----------------------------------
+
+The guard lets a slice line code at most ``3840 - 20 * 159 = 660`` bits more
+than 24 a group before it forces the top step. ``F`` therefore never rises
+more than about 660 above ``RC_INIT`` and falls as low as 0 on flat content.
+The default ``RC_INIT`` is 6656, so the fullness can pass seven eighths of
+the capacity (7168) when the image is busy and the table holds a step under 7
+there. The default table is in ``interface.rst``.
+
+Frame memory layout
+-------------------
+
+Frame-memory addresses count 64-bit beats. Two frame buffers start at
+``FB_BASE0`` and ``FB_BASE1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beats from the buffer's base
+     - Content
+   * - 0 to 7
+     - frame header
+   * - ``8 + (2n + s) * 60`` to ``8 + (2n + s) * 60 + 59``
+     - slot of slice ``s`` of line ``n``
+
+The header is 16 words, taken in pairs as beats (word ``2k`` in bits 63:32
+of beat ``k``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Content
+   * - 0
+     - bits 31:16 ``0x4642``, bits 9:0 frame height in lines
+   * - 1
+     - bits 12:0 ``RC_INIT``
+   * - 2 to 9
+     - range entries ``2(w-2)`` in bits 15:0 and ``2(w-2)+1`` in bits 31:16,
+       each entry ``{S_k[2:0], T_k[12:0]}``; the upper half of word 9 is 0
+   * - 10 to 15
+     - 0
+
+Frame buffers
+-------------
+
+The core keeps for each buffer a flag saying that it holds a complete frame,
+and the index of the newest complete one.
+
+- At each accepted start of frame the encoder chooses the buffer that the
+  decoder is not displaying (buffer 0 when nothing is displayed), clears its
+  complete flag, and writes the header and then the slots in order.
+- When the last beat of the frame's last slot has been accepted by the frame
+  memory, the buffer is marked complete and becomes the newest. A frame cut
+  short by a new start of frame or a framing error is never marked.
+- The decoder chooses its buffer only when it is idle: after reset, after
+  the last line of a frame, or after a flush. It takes the newest complete
+  buffer, else the other one if that is complete, else it stays idle and the
+  panel gets no pixels. The choice holds until the frame's last line.
+- When encoder and decoder act in the same cycle, the decoder's choice is
+  made first, from the flags before the encoder clears its own.
+- Software can declare a buffer complete with the ``MARK`` bits of
+  ``COMMIT``. This serves a core reset during self-refresh, which clears the
+  flags.
+
+The encoder never writes the buffer being displayed, and an incomplete frame
+is never chosen. When the encoder starts frames faster than the decoder
+finishes them, the decoder keeps showing the older frame until it finds a
+complete newer one at its next frame boundary.
+
+Configuration transfer
+----------------------
+
+The range table, ``RC_INIT``, the frame height, the buffer bases, the
+blanking threshold and the enables are written in ``apb_pclk`` registers.
+Software then writes ``COMMIT.CONFIG``. The APB side raises a four-phase
+request, the core side copies every configuration register into its pending
+copy, and answers. The registers are held stable while the request is open,
+so the core copies them as qualified data whose enable comes from the
+request's synchronizer. An APB write to a configuration register while the
+request is open is refused with ``PSLVERR`` and changes nothing.
+
+- The encoder takes the pending copy into its active copy when it starts a
+  frame, before group 0 of line 0 enters prediction, so the first group of
+  the frame is coded with the table that its header carries. The header is
+  written from the active copy.
+- The encoder starts a new frame only once the previous frame's header has
+  been written, so the active copy is never changed under a header that is
+  still waiting.
+- The decoder loads its own copy from the header of the buffer it chooses,
+  so a stored frame is always decoded with the table that coded it.
+- The scanout takes the blanking threshold from the pending copy.
+
+Status crosses back through a handshake of the same kind: the core collects
+sticky event bits and sends them, and the APB side ORs them into ``STATUS``.
+
+West input and framing
+----------------------
+
+A pixel is accepted in a cycle where ``pix_in_valid`` and ``pix_in_ready``
+are both 1. Gaps in ``pix_in_valid`` are allowed anywhere, and the encoder
+advances only on accepted pixels.
+
+- ``pix_in_ready`` is decided per line. It rises for a new line only when
+  both encoder rate buffers have room for a whole slice line (120 words), the
+  encoder is enabled, and a frame is not waiting for its header, and it stays
+  high to the end of the line.
+- After reset, a framing error, or with the encoder disabled, the encoder is
+  out of sync. It keeps ``pix_in_ready`` high and discards pixels until one
+  flagged ``pix_in_sof``, which becomes column 0 of line 0.
+- A line cut short by ``pix_in_eol`` is completed by coding copies of its
+  last pixel, with ``pix_in_ready`` low. Status ``SHORT_LINE``.
+- Pixels past the 960th are dropped up to and including the next one with
+  ``pix_in_eol``. Status ``LONG_LINE``.
+- A pixel with ``pix_in_sof`` that arrives inside a line (not at column 0)
+  is held. The line is completed with copies of the last pixel, the frame is
+  left incomplete, and the held pixel starts a new frame. Status
+  ``SOF_IN_LINE``.
+- A pixel with ``pix_in_sof`` at column 0 of a line other than line 0 starts
+  a new frame at once, leaving the old one incomplete. Status
+  ``SHORT_FRAME``.
+- After the last line of a frame (``FRAME_HEIGHT`` lines) the next accepted
+  pixel must carry ``pix_in_sof``. If it does not, the encoder drops it and
+  goes out of sync. Status ``LONG_FRAME``.
+
+Pipeline and loops
+------------------
+
+Encoder, in cycles after the pixel is accepted: input flop, colour
+transform, alignment with the above samples, prediction and reconstruction,
+residual sizes, group assembly, packer. The line buffer of each slice is
+read at least two columns ahead and its output is captured by a flop at the
+macro's pins, because the macros return read data after the falling edge
+and only half a cycle is left for the wire from pin to flop.
+
+Rate control, per group ``g`` (cycles ``t0``, ``t1``, ``t2`` of the group in
+the encoder): in ``t0`` the coded size of group ``g-1`` is formed from
+running per-component maxima, and in ``t1`` and ``t2`` the fullness is
+updated, the fifteen compares and the guard are made and the step of group
+``g+1`` is registered. The step's seven-eighths increment of the ECO fits in
+the same two cycles.
+
+Decoder: rate-buffer read, unpacker window, parser (one component a cycle,
+two when both fit), a short FIFO of parsed groups, dequantization and
+reconstruction in the same one-cycle loop, colour transform, output flop.
+The parser runs ahead of reconstruction and parses the first groups of a line
+before its strobe arrives. The decode path has no stage to spare against the
+scanout latency, so its timing is closed by logic structure, never by adding
+a stage.
+
+Scanout
+-------
+
+- A strobe on ``pix_out_line_start`` that follows a strobe-free interval
+  longer than ``VBLANK_MIN`` cycles starts line 0 of a frame. Other strobes
+  start the next line.
+- When the decoder holds line 0 ready, the 960 pixels of each line leave on
+  consecutive cycles, starting at most 10 ``clk`` cycles after the strobe,
+  unless the frame memory has stalled. Missing data pauses the output and sets
+  ``FM_STALL``.
+- A strobe while a line is being output is ignored. Status ``STROBE_IN_LINE``.
+- A line-0 strobe that finds the decoder anywhere but ready for line 0
+  flushes the decoder. That frame stays blank, and the decoder prepares line
+  0 for the next line-0 strobe. Status ``REALIGN``.
+- Strobes past the frame's last line give no pixels. Status ``EXTRA_LINE``.
+- After reset the output stays blank until the decoder has chosen a buffer,
+  prepared line 0, and seen a line-0 strobe.
+
+Frame-memory reads
+------------------
+
+``u_fm_rd`` reads the header of the chosen buffer and then prefetches each
+line, alternating slice 0 and slice 1 beat by beat. The controller returns
+beats in request order. A request is issued only when the destination rate
+buffer has room for it and every beat already requested. A 64-bit beat takes
+two write cycles of a 32-bit rate buffer, so each buffer has a one-beat skid
+register, and ``fm_rd_data_ready`` is low while the skid of the buffer that
+the next return belongs to is full. Returns that arrive with nothing
+outstanding are dropped and counted (status ``STRAY_RETURN``). At a flush the
+beats still outstanding are dropped as they arrive.
+
+Unit interfaces
+---------------
+
+All core signals are in ``clk`` and reset by the synchronized ``rst_n``.
+``cfg_*`` is the core's pending copy of the configuration, and the range
+table travels as ``logic [14:0][12:0] cfg_thr`` and
+``logic [14:0][2:0] cfg_step``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+   * - ``u_regs``
+     - all core units
+     - ``cfg_thr``, ``cfg_step``, ``cfg_rc_init[12:0]``,
+       ``cfg_height[9:0]``, ``cfg_fb_base0[23:0]``, ``cfg_fb_base1[23:0]``,
+       ``cfg_vblank_min[15:0]``, ``cfg_enc_en``, ``cfg_dec_en``
+   * - ``u_regs``
+     - ``u_scanout``
+     - ``mark_pulse[1:0]``
+   * - core units
+     - ``u_regs``
+     - ``status_set[15:0]``, one-cycle event pulses ORed at the top
+   * - ``u_scanout``
+     - ``u_enc``
+     - ``disp_valid``, ``disp_buf``
+   * - ``u_enc``
+     - ``u_scanout``
+     - ``enc_frame_start``, ``enc_frame_buf`` (clears the flag)
+   * - ``u_fm_wr``
+     - ``u_scanout``
+     - ``wr_frame_done``, ``wr_frame_buf`` (sets the flag and newest)
+   * - ``u_enc``
+     - ``u_fm_wr``
+     - rate-buffer port 1 (``rb_rd_en[1:0]``, ``rb_rd_addr0[7:0]``,
+       ``rb_rd_addr1[7:0]``, ``rb_rd_data0[31:0]``, ``rb_rd_data1[31:0]``),
+       the descriptor queue (``desc_valid``, ``desc``, ``desc_pop``), the
+       active configuration for the header, ``hdr_busy`` back
+   * - ``u_scanout``
+     - ``u_fm_rd``, ``u_dec``
+     - ``rd_start``, ``rd_buf``, ``dec_flush``, ``line_go``
+   * - ``u_fm_rd``
+     - ``u_dec``
+     - header words, decoder rate-buffer port 0 writes, credits back
+   * - ``u_dec``
+     - ``u_scanout``
+     - ``line_ready``, ``line_done``, ``frame_height``
+
+The status bit numbers are in ``interface.rst``.
