@@ -282,6 +282,7 @@ group ``g+1``:
    7, else it is the candidate.
 
 Groups 0 and 1 both take ``table(RC_INIT)``, which the guard always allows.
+The ECO's increment, where it applies, acts on this candidate too.
 
 The guard keeps ``L >= Gmax(e_g) + 20 * (R + 1)`` when the step of group
 ``g+1`` is chosen. That holds at ``g = 0`` (3840 against at most 3273) and
@@ -418,6 +419,24 @@ advances only on accepted pixels.
 - After the last line of a frame (``FRAME_HEIGHT`` lines) the next accepted
   pixel must carry ``pix_in_sof``. If it does not, the encoder drops it and
   goes out of sync. Status ``LONG_FRAME``.
+
+The remaining corner cases follow from these rules and are fixed here so
+that the model and the RTL agree:
+
+- Padding copies the RGB value of the last accepted pixel of the line.
+- A pixel with both ``pix_in_sof`` and ``pix_in_eol`` starts a frame and ends
+  line 0 at column 0, which is then a short line.
+- While a long line is being dropped, a pixel with ``pix_in_sof`` ends the
+  drop and starts a new frame (``SHORT_FRAME`` if the old frame lacked
+  lines). ``LONG_LINE`` is set only when at least one pixel was dropped.
+- When the last line of a frame is long, its drop comes first, and the pixel
+  after its ``pix_in_eol`` must carry ``pix_in_sof``.
+- ``pix_in_sof`` inside the last line of a frame leaves that frame
+  incomplete, although all its lines are coded.
+- The pixel that causes ``LONG_FRAME`` sets only that bit. ``SYNC_DROP``
+  comes from the pixels discarded after it.
+- An incomplete frame still writes its header and every line that it coded.
+  It is only never marked complete.
 
 Pipeline and loops
 ------------------

@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by readers who had no part in
+it. Each reading worked concrete cases through the plan and kept only faults
+that it could show. The table keeps the failing case, its severity, the fix
+now in the specification, and the test or run that covers it. Rows S1 to S5
+come from a second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Noise at step 0 codes about 80 bits a group, so a table that keeps the
+       step low lets a slice line run to about 7000 bits against a 3840-bit
+       slot and overwrite the next slot.
+     - high
+     - Slot guard in the rate control, independent of the table; steps
+       saturate at 7.
+     - bench runs ``noise_default`` and ``noise_step0``
+   * - R2
+     - The straightforward loop (subtract, median, rounding shift,
+       reconstruction add, clamp) is about nine adder delays, 10.8 ns at the
+       slow corner, against about 10.1 ns available.
+     - high
+     - Reconstruction uses only the low ``e`` bits of the prediction; the
+       clamp is formed early; column ``3g`` is predicted from both
+       candidates.
+     - placed timing at ss_100C_1v60; exact match with the model
+   * - R3
+     - Sixty back-to-back returns for one slice arrive at one beat a cycle,
+       while a 32-bit rate buffer takes one word a cycle, so half the beats
+       have nowhere to go.
+     - high
+     - Slices alternate beat by beat, one-beat skid per buffer,
+       ``fm_rd_data_ready`` falls when the skid is full.
+     - bench run with returns every cycle and bursts after stalls
+   * - R4
+     - After a core reset alone the controller still returns beats of old
+       requests, which become the first words of line 0 and shift every slot.
+     - high
+     - Returns with nothing outstanding are dropped and counted; integration
+       resets the controller's port with ``rst_n``.
+     - bench reset run with beats outstanding
+   * - R5
+     - A frame coded with table A is refreshed after software writes table B,
+       and is dequantized with B.
+     - high
+     - The encoder writes its table into an 8-beat frame header; the decoder
+       loads its table from the header of the frame it shows.
+     - bench run ``table_b`` and a core reset during self-refresh
+   * - R6
+     - A core reset at panel line 400 restarts the line count, so stored
+       line 0 lands on panel line 401 for good.
+     - high
+     - A strobe after a strobe-free interval longer than ``VBLANK_MIN``
+       starts line 0; strobes in an active line are ignored.
+     - bench scanout run with a reset in mid-frame and a strobe in a line
+   * - R7
+     - A reset while pixel 300 of line 200 is presented makes it pixel 0 of
+       line 0 and moves every later slot.
+     - medium
+     - Out of sync until ``pix_in_sof`` with ready high; short lines padded,
+       long lines cut, each with a status bit.
+     - bench run ``framing`` and the reset runs
+   * - R8
+     - The third pixel of group ``g-1`` leaves the loop at cycle ``c`` and
+       group ``g+1`` enters it at ``c+4``, leaving one cycle for the add,
+       fifteen compares and the select.
+     - medium
+     - The group size is formed from running maxima in the first cycle of
+       group ``g``, leaving two cycles for the rest.
+     - placed timing of the rate-control paths
+   * - R9
+     - A chroma size jump from 0 to 9 at step 0 needs 37 bits, more than a
+       64-bit window holds after a component, and the parser cannot win a
+       cycle back.
+     - medium
+     - The prefix is capped at 5, so no component exceeds 32 bits; the
+       parser takes two components a cycle when both fit.
+     - packer and unpacker unit tests at 64, 96 and 128 bits; bench run
+       ``flat_text``
+   * - R10
+     - Port-1 address pins sit on three sides of each macro and carry a
+       0.04 ns slew limit that no cell meets; 56 nets were missing from the
+       channel counts.
+     - medium
+     - Copies of the read-address registers beside each pin group, nets
+       counted in the channels, pins listed with a limit in the constraints.
+     - routed congestion map, pin-access report, electrical check
+   * - R11
+     - The ECO's increment of a 3-bit step wraps 7 to 0 just when the
+       buffer is nearly full.
+     - medium
+     - The increment saturates at 7.
+     - ECO bench case with the fullness held above seven eighths
+   * - S1
+     - The encoder writes a new frame over the one that scanout reads; if the
+       link stops at line 100, memory holds a header of table B with lines
+       coded in A below.
+     - high
+     - Two frame buffers with complete flags; scanout changes buffer only at
+       its frame boundary and only to a complete frame; the encoder writes
+       the other one.
+     - bench check of every write address against the displayed buffer;
+       ``framing`` run with cut frames
+   * - S2
+     - The guard did not reserve the group still in flight: 104 bits left
+       after group 157 with group 158 at step 0 allows step 0 for 159 and
+       overflows by 58 bits.
+     - high
+     - The guard reserves ``Gmax`` of the group in flight at its own step.
+     - bench run ``noise_step0``; model test that no slot passes 3840 bits
+   * - S3
+     - The table was requested from the APB domain after the start of frame
+       was accepted, so group 0 was quantized with the old table while the
+       header carried the new one.
+     - high
+     - A committed configuration is copied into a core pending copy in
+       advance; the encoder switches to it at the accepted start of frame.
+     - bench run with a commit between frames
+   * - S4
+     - The fullness model restarts each slice line and can rise only about
+       660 bits, so a start at half capacity never reaches seven eighths and
+       the ECO changes nothing.
+     - medium
+     - ``RC_INIT`` defaults to 6656, within reach of 7168; a test must show
+       the ECO changing a step.
+     - model test and ECO bench case ``eco_noise``
+   * - S5
+     - With every ``ready`` input registered, a request taken in cycle ``t``
+       is still presented in ``t+1`` and taken twice.
+     - high
+     - ``fm_wr_ready`` and ``fm_rd_req_ready`` steer their output registers
+       in the same cycle, timed within the 6.1 ns budget.
+     - bench runs with random ready on both ports

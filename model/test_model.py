@@ -1,0 +1,278 @@
+import filecmp
+import io
+import os
+import sys
+
+import pytest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import fbc_model as model  # noqa: E402
+import gen_cases  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+STEP0 = (0,) * 15
+TOP = (7,) * 15
+
+
+def config_with(height, steps=model.DEFAULT_STEPS, rc_init=6656):
+    return model.Config(height=height, steps=steps, rc_init=rc_init, fb_base=gen_cases.FB_BASE)
+
+
+def round_trip(image, config, eco=False):
+    encoded = model.encode_frame(image, config, eco, trace=True)
+    base = config.fb_base[1]
+    memory = {base + offset: beat for offset, beat in encoded.beats.items()}
+    decoded = model.decode_frame(memory, base, eco, trace=True)
+    return encoded, decoded
+
+
+def steps_of(encoded):
+    return [record.step for record in encoded.records]
+
+
+# COLOUR TRANSFORM
+
+def test_colour_transform_reversible():
+    for red in range(0, 256, 5):
+        for green in range(0, 256, 5):
+            for blue in range(0, 256, 5):
+                pixel = (red << 16) | (green << 8) | blue
+                sample = model.rgb_to_codec(pixel)
+                assert 0 <= sample[0] <= 255
+                assert 1 <= sample[1] <= 511 and 1 <= sample[2] <= 511
+                assert model.codec_to_rgb(sample) == pixel
+
+
+# ROUND TRIP
+
+IMAGES = [
+    ("natural", lambda: gen_cases.natural_image(6, 11)),
+    ("noise", lambda: gen_cases.noise_image(4, 5)),
+    ("smooth", lambda: gen_cases.smooth_image(4, 6)),
+    ("flat_text", lambda: gen_cases.flat_text_image(6, 7)),
+]
+TABLES = [
+    ("default", model.DEFAULT_STEPS, 6656),
+    ("step0", STEP0, 6656),
+    ("table_b", gen_cases.TABLE_B_STEPS, 6656),
+    ("top", TOP, 6656),
+    ("low_init", model.DEFAULT_STEPS, 1000),
+]
+
+
+@pytest.mark.parametrize("image_name, make_image", IMAGES, ids=[name for name, _ in IMAGES])
+@pytest.mark.parametrize("table_name, steps, rc_init", TABLES, ids=[name for name, _, _ in TABLES])
+@pytest.mark.parametrize("eco", [False, True], ids=["base", "eco"])
+def test_decode_equals_encoder_recon(image_name, make_image, table_name, steps, rc_init, eco):
+    image = make_image()
+    config = config_with(len(image), steps, rc_init)
+    encoded, decoded = round_trip(image, config, eco)
+    assert decoded.recon == encoded.recon
+    assert decoded.rgb == model.recon_rgb(encoded)
+    assert ([model.format_record(r) for r in decoded.records]
+            == [model.format_record(r) for r in encoded.records])
+
+
+def test_lossless_at_step_zero():
+    for seed in range(3):
+        image = gen_cases.smooth_image(6, seed)
+        config = config_with(6, STEP0)
+        encoded, decoded = round_trip(image, config)
+        assert set(steps_of(encoded)) == {0}
+        assert decoded.rgb == image
+
+
+def test_natural_image_not_lossless_under_default_table():
+    image = gen_cases.natural_image(4, 11)
+    encoded, decoded = round_trip(image, config_with(4))
+    assert decoded.rgb != image
+
+
+# SLOT GUARD AND BOUNDS
+
+def test_noise_slots_within_3840_bits_at_step_zero():
+    for seed in range(3):
+        image = gen_cases.noise_image(6, 100 + seed)
+        encoded, decoded = round_trip(image, config_with(6, STEP0))
+        assert max(max(used) for used in encoded.used) <= model.SLOT_BITS
+        assert model.TOP_STEP in steps_of(encoded)
+        assert decoded.recon == encoded.recon
+
+
+def test_guard_keeps_last_groups_covered():
+    image = gen_cases.noise_image(4, 9)
+    encoded = model.encode_frame(image, config_with(4, STEP0), trace=True)
+    for record in encoded.records:
+        remaining = model.SLICE_GROUPS - 1 - record.group
+        assert record.left >= model.TOP_GROUP_BITS * remaining
+
+
+def test_component_codes_within_32_bits():
+    widest = 0
+    for image in (gen_cases.noise_image(4, 3), gen_cases.flat_text_image(6, 4),
+                  gen_cases.natural_image(4, 5)):
+        for steps in (STEP0, model.DEFAULT_STEPS, TOP):
+            encoded = model.encode_frame(image, config_with(len(image), steps, 4096), trace=True)
+            for record in encoded.records:
+                for c, component in enumerate(record.components):
+                    midpoint_size = model.COMPONENT_BITS[c] - record.step
+                    assert component.bits <= min(5, midpoint_size) + 3 * midpoint_size
+                    assert component.bits <= 32
+                    widest = max(widest, component.bits)
+                assert record.bits <= model.GROUP_MAX_BITS[record.step]
+    assert widest == 32
+
+
+def test_group_max_table():
+    assert model.GROUP_MAX_BITS == (93, 84, 75, 66, 56, 44, 32, 20)
+
+
+# RATE CONTROL
+
+def test_table_lookup_ignores_last_threshold():
+    thresholds = list(model.DEFAULT_THRESHOLDS)
+    thresholds[14] = 0
+    rate = model.RateControl(thresholds, range(15), 0)
+    assert rate.table(0) == 0
+    assert rate.table(5631) == 0
+    assert rate.table(5632) == 1
+    assert rate.table(7935) == 13
+    assert rate.table(7936) == 14
+    assert rate.table(8191) == 14
+
+
+def test_eco_candidate_rule():
+    rate = model.RateControl(model.DEFAULT_THRESHOLDS, model.DEFAULT_STEPS, 6656, eco=True)
+    assert rate.table(7168) == 5
+    assert rate.candidate(7168) == 5
+    assert rate.candidate(7169) == 6
+    saturating = model.RateControl(model.DEFAULT_THRESHOLDS, TOP, 6656, eco=True)
+    assert saturating.candidate(8000) == 7
+
+
+def test_eco_changes_a_step_on_eco_noise():
+    config = gen_cases.case_config(8)
+    image = gen_cases.noise_image(8, 52)
+    base = model.encode_frame(image, config, eco=False, trace=True)
+    changed = model.encode_frame(image, config, eco=True, trace=True)
+    assert steps_of(base) != steps_of(changed)
+    assert any(record.fullness > model.ECO_FULLNESS for record in base.records)
+
+
+# FORMAT
+
+def test_header_words():
+    config = config_with(16)
+    words = config.header_words()
+    assert words[0] == 0x46420010
+    assert words[1] == 6656
+    assert words[2] == (0x1700 << 16) | 0x1600
+    assert words[9] == 0xC000 | 0x1FFF
+    assert words[10:] == [0] * 6
+    parsed = model.parse_header(words)
+    assert parsed.thresholds == config.thresholds and parsed.steps == config.steps
+
+
+def test_slot_bit_order():
+    slot = 1 << (model.SLOT_BITS - 1)
+    slot |= 1 << (model.SLOT_BITS - 33)
+    beats = model.slot_beats(slot)
+    assert beats[0] == (1 << 63) | (1 << 31)
+    assert model.beats_slot(beats) == slot
+
+
+def test_frame_layout():
+    encoded = model.encode_frame(gen_cases.smooth_image(3, 1), config_with(3))
+    assert sorted(encoded.beats) == list(range(8 + 3 * 2 * 60))
+
+
+def test_bad_header_gives_blank_frame():
+    encoded = model.encode_frame(gen_cases.smooth_image(2, 1), config_with(2))
+    memory = dict(encoded.beats)
+    memory[0] &= (1 << 48) - 1
+    assert model.decode_frame(memory, 0) is None
+
+
+# WEST FRAMING
+
+def line_of(value, count=960, sof=False, eol_at=None):
+    eol_at = count - 1 if eol_at is None else eol_at
+    return [(int(sof and x == 0), int(x == eol_at), value + x) for x in range(count)]
+
+
+def test_short_line_padded_with_last_pixel():
+    stream = line_of(0, sof=True) + line_of(5000, 100)
+    frames, status = model.frame_west(stream, 2)
+    assert frames[0].complete
+    assert frames[0].lines[1] == [5000 + x for x in range(100)] + [5099] * 860
+    assert status == (1 << model.ST_SHORT_LINE) | (1 << model.ST_FRAME_DONE)
+
+
+def test_long_line_tail_dropped():
+    stream = line_of(0, sof=True, eol_at=-1) + line_of(9000, 5) + line_of(3000)
+    frames, status = model.frame_west(stream, 2)
+    assert frames[0].complete
+    assert frames[0].lines[1] == [3000 + x for x in range(960)]
+    assert status & (1 << model.ST_LONG_LINE)
+
+
+def test_sof_in_line_and_short_frame():
+    stream = line_of(0, sof=True) + line_of(100, 300, eol_at=-1)
+    stream += line_of(7000, sof=True) + line_of(8000) + line_of(9000, sof=True)
+    stream += line_of(10000) + line_of(11000)
+    frames, status = model.frame_west(stream, 3)
+    assert [frame.complete for frame in frames] == [False, False, True]
+    assert frames[0].lines[1][299:] == [399] * 661
+    assert len(frames[1].lines) == 2
+    assert frames[2].lines[0][0] == 9000
+    assert status & (1 << model.ST_SOF_IN_LINE) and status & (1 << model.ST_SHORT_FRAME)
+
+
+def test_long_frame_and_resync():
+    stream = [(0, 0, 1), (0, 1, 2)] + line_of(0, sof=True) + [(0, 0, 7)]
+    stream += [(0, 0, 8)] * 5 + line_of(500, sof=True)
+    frames, status = model.frame_west(stream, 1)
+    assert [frame.complete for frame in frames] == [True, True]
+    assert frames[1].lines[0][0] == 500
+    expected = (1 << model.ST_LONG_FRAME) | (1 << model.ST_SYNC_DROP) | (1 << model.ST_FRAME_DONE)
+    assert status == expected
+
+
+def test_disabled_encoder_discards():
+    frames, status = model.frame_west(line_of(0, sof=True), 1, enabled=False)
+    assert frames == [] and status == 1 << model.ST_SYNC_DROP
+
+
+# TRACE AND VECTORS
+
+def test_trace_prints_every_group():
+    encoded = model.encode_frame(gen_cases.smooth_image(1, 2), config_with(1), trace=True)
+    text = io.StringIO()
+    model.print_trace(encoded.records, text)
+    rows = text.getvalue().splitlines()
+    assert len(rows) == 1 + 2 * model.SLICE_GROUPS
+    assert len(rows[1].split()) == 8 + 3 * 4
+
+
+def test_committed_vectors_match_generator(tmp_path):
+    summaries = gen_cases.generate(str(tmp_path), quiet=True)
+    committed = os.path.join(ROOT, "tests", "cases")
+    for summary in summaries:
+        fresh = tmp_path / summary["name"]
+        names = sorted(os.listdir(fresh))
+        match, mismatch, errors = filecmp.cmpfiles(fresh, os.path.join(committed, summary["name"]),
+                                                   names, shallow=False)
+        assert not mismatch and not errors, (summary["name"], mismatch, errors)
+
+
+def test_vectors_decode_from_files():
+    case = os.path.join(ROOT, "tests", "cases", "workload")
+    config = model.read_config(os.path.join(case, "cfg.hex"))
+    meta = model.read_hex(os.path.join(case, "meta.hex"))
+    pre = model.read_memory(os.path.join(case, "pre.hex"))
+    out = model.read_hex(os.path.join(case, "out.hex"))[:-1]
+    decoded = model.decode_frame(pre, config.fb_base[0], bool(meta[5]))
+    assert [pixel for line in decoded.rgb for pixel in line] == out
+    run = model.run_encoder(model.read_stream(os.path.join(case, "in.hex")), config, 0)
+    fm = model.read_memory(os.path.join(case, "fm.hex"))
+    assert run.memory == fm
