@@ -1,0 +1,309 @@
+// Frame-memory read requester that fills the decoder rate buffers.
+module fbc_fm_rd
+  import fbc_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // configuration
+  input  logic [23:0] cfg_fb_base0,
+  input  logic [23:0] cfg_fb_base1,
+
+  // scanout control
+  input  logic        rd_start,
+  input  logic        rd_buf,
+  input  logic        dec_flush,
+
+  // north read port
+  output logic [23:0] fm_rd_req_addr,
+  output logic        fm_rd_req_valid,
+  input  logic        fm_rd_req_ready,
+  input  logic [63:0] fm_rd_data,
+  input  logic        fm_rd_data_valid,
+  output logic        fm_rd_data_ready,
+
+  // header beats to the decoder
+  output logic        hdr_valid,
+  output logic [2:0]  hdr_beat,
+  output logic [63:0] hdr_data,
+  input  logic        hdr_ok,
+  input  logic        hdr_bad,
+  input  logic [9:0]  frame_height,
+
+  // decoder rate-buffer port 0 and slot credits
+  output logic [1:0]  rb_wr_en,
+  output logic [7:0]  rb_wr_addr0,
+  output logic [7:0]  rb_wr_addr1,
+  output logic [31:0] rb_wr_data0,
+  output logic [31:0] rb_wr_data1,
+  input  logic [1:0]  rb_release,
+
+  output logic [7:0]  stray_count,
+  output logic [15:0] status_set
+);
+
+  localparam int BUFFER_BEATS = 128;
+
+  // REQUEST SEQUENCE
+  // A frame is the eight header beats followed by every line, slice 0 and
+  // slice 1 alternating beat by beat.
+  logic        frame_on;
+  logic        header_phase;
+  logic [23:0] base;
+  logic [2:0]  req_header;
+  logic [9:0]  req_line;
+  logic [5:0]  req_beat;
+  logic        req_slice;
+  logic [23:0] req_line_addr;
+  logic [7:0]  room [2];
+  logic [7:0]  outstanding;
+  logic [7:0]  drop_count;
+
+  logic        want;
+  logic [23:0] want_addr;
+  logic        want_slice;
+  logic        request_taken;
+  logic        issue;
+
+  assign request_taken = fm_rd_req_valid && fm_rd_req_ready;
+  assign want_slice    = req_slice;
+  assign want_addr     = header_phase ? base + {21'd0, req_header}
+                                      : req_line_addr + {18'd0, req_beat} + (req_slice ? 24'd60 : 24'd0);
+  assign want          = frame_on && (header_phase || (hdr_ok && req_line < frame_height
+                                                       && room[want_slice] != 8'd0));
+
+  // A new request loads when the port is free or the held one is taken in
+  // this cycle, so ready steers the request registers directly.
+  assign issue = want && (!fm_rd_req_valid || request_taken);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fm_rd_req_valid <= 1'b0;
+      fm_rd_req_addr  <= '0;
+      frame_on        <= 1'b0;
+      header_phase    <= 1'b0;
+      base            <= '0;
+      req_header      <= '0;
+      req_line        <= '0;
+      req_beat        <= '0;
+      req_slice       <= 1'b0;
+      req_line_addr   <= '0;
+      room[0]         <= 8'(BUFFER_BEATS);
+      room[1]         <= 8'(BUFFER_BEATS);
+    end else if (dec_flush || rd_start) begin
+      // a request already presented is held until taken and dropped on return
+      fm_rd_req_valid <= fm_rd_req_valid && !request_taken;
+      frame_on        <= rd_start && !dec_flush;
+      header_phase    <= 1'b1;
+      base            <= rd_buf ? cfg_fb_base1 : cfg_fb_base0;
+      req_header      <= '0;
+      req_line        <= '0;
+      req_beat        <= '0;
+      req_slice       <= 1'b0;
+      req_line_addr   <= (rd_buf ? cfg_fb_base1 : cfg_fb_base0) + 24'(HEADER_BEATS);
+      if (dec_flush) begin
+        room[0] <= 8'(BUFFER_BEATS);
+        room[1] <= 8'(BUFFER_BEATS);
+      end
+    end else begin
+      if (issue) begin
+        fm_rd_req_valid <= 1'b1;
+        fm_rd_req_addr  <= want_addr;
+      end else if (request_taken) begin
+        fm_rd_req_valid <= 1'b0;
+      end
+
+      if (hdr_bad) begin
+        frame_on <= 1'b0;
+      end
+
+      if (issue) begin
+        if (header_phase) begin
+          req_header <= req_header + 3'd1;
+          if (req_header == 3'd7) begin
+            header_phase <= 1'b0;
+          end
+        end else begin
+          req_slice <= !req_slice;
+          if (req_slice) begin
+            if (req_beat == 6'(SLOT_BEATS - 1)) begin
+              req_beat      <= '0;
+              req_line      <= req_line + 10'd1;
+              req_line_addr <= req_line_addr + 24'(2 * SLOT_BEATS);
+            end else begin
+              req_beat <= req_beat + 6'd1;
+            end
+          end
+        end
+      end
+
+      for (int s = 0; s < 2; s++) begin
+        room[s] <= room[s] - {7'd0, issue && !header_phase && want_slice == 1'(s)}
+                   + (rb_release[s] ? 8'(SLOT_BEATS) : 8'd0);
+      end
+    end
+  end
+
+  // RETURN SEQUENCE
+  logic        in_valid;
+  logic [63:0] in_data;
+  logic        ready_q;
+  logic        ret_header_phase;
+  logic [2:0]  ret_header;
+  logic        ret_slice;
+  logic        accepted;
+  logic        stray;
+  logic        dropped;
+  logic        kept;
+
+  // Input flops sit straight behind the pins; acceptance is known a cycle
+  // later from the flopped valid and the ready that was presented with it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+      in_data  <= '0;
+      ready_q  <= 1'b0;
+    end else begin
+      in_valid <= fm_rd_data_valid;
+      in_data  <= fm_rd_data;
+      ready_q  <= fm_rd_data_ready;
+    end
+  end
+
+  assign accepted = in_valid && ready_q;
+  assign stray    = accepted && outstanding == 8'd0;
+  assign dropped  = accepted && !stray && drop_count != 8'd0;
+  assign kept     = accepted && !stray && drop_count == 8'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      outstanding      <= '0;
+      drop_count       <= '0;
+      ret_header_phase <= 1'b1;
+      ret_header       <= '0;
+      ret_slice        <= 1'b0;
+    end else begin
+      if (dec_flush || rd_start) begin
+        outstanding      <= outstanding + {7'd0, request_taken} - {7'd0, accepted && !stray};
+        drop_count       <= outstanding + {7'd0, fm_rd_req_valid} - {7'd0, accepted && !stray};
+        ret_header_phase <= 1'b1;
+        ret_header       <= '0;
+        ret_slice        <= 1'b0;
+      end else begin
+        outstanding <= outstanding + {7'd0, request_taken} - {7'd0, accepted && !stray};
+        if (dropped) begin
+          drop_count <= drop_count - 8'd1;
+        end
+        if (kept) begin
+          if (ret_header_phase) begin
+            ret_header <= ret_header + 3'd1;
+            if (ret_header == 3'd7) begin
+              ret_header_phase <= 1'b0;
+            end
+          end else begin
+            ret_slice <= !ret_slice;
+          end
+        end
+      end
+    end
+  end
+
+  // HEADER BEATS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hdr_valid <= 1'b0;
+      hdr_beat  <= '0;
+      hdr_data  <= '0;
+    end else begin
+      hdr_valid <= kept && ret_header_phase && !(dec_flush || rd_start);
+      hdr_beat  <= ret_header;
+      hdr_data  <= in_data;
+    end
+  end
+
+  // SKID REGISTERS
+  logic [63:0] skid_data [2];
+  logic [1:0]  skid_words [2];
+  logic [7:0]  write_addr [2];
+  logic [1:0]  skid_load;
+
+  assign skid_load[0] = kept && !ret_header_phase && !ret_slice && !(dec_flush || rd_start);
+  assign skid_load[1] = kept && !ret_header_phase && ret_slice && !(dec_flush || rd_start);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 2; s++) begin
+        skid_data[s]  <= '0;
+        skid_words[s] <= '0;
+        write_addr[s] <= '0;
+      end
+    end else if (dec_flush) begin
+      for (int s = 0; s < 2; s++) begin
+        skid_words[s] <= '0;
+        write_addr[s] <= '0;
+      end
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (skid_words[s] != 2'd0) begin
+          write_addr[s] <= write_addr[s] + 8'd1;
+        end
+        if (skid_load[s]) begin
+          skid_data[s]  <= in_data;
+          skid_words[s] <= 2'd2;
+        end else if (skid_words[s] != 2'd0) begin
+          skid_words[s] <= skid_words[s] - 2'd1;
+        end
+      end
+    end
+  end
+
+  assign rb_wr_en    = {skid_words[1] != 2'd0, skid_words[0] != 2'd0};
+  assign rb_wr_addr0 = write_addr[0];
+  assign rb_wr_addr1 = write_addr[1];
+  assign rb_wr_data0 = skid_words[0] == 2'd2 ? skid_data[0][63:32] : skid_data[0][31:0];
+  assign rb_wr_data1 = skid_words[1] == 2'd2 ? skid_data[1][63:32] : skid_data[1][31:0];
+
+  // DATA READY
+  // The next return goes to the buffer after the last one kept; ready drops
+  // while that buffer's skid still holds both words of a beat.
+  logic [1:0] words_after [2];
+  logic       next_slice;
+  logic       next_header;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      if (skid_load[s]) begin
+        words_after[s] = 2'd2;
+      end else if (skid_words[s] != 2'd0) begin
+        words_after[s] = skid_words[s] - 2'd1;
+      end else begin
+        words_after[s] = 2'd0;
+      end
+    end
+    next_header = kept ? ret_header_phase && ret_header != 3'd7 : ret_header_phase;
+    next_slice  = kept && !ret_header_phase ? !ret_slice : ret_slice;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fm_rd_data_ready <= 1'b0;
+    end else begin
+      fm_rd_data_ready <= next_header || words_after[next_slice] != 2'd2;
+    end
+  end
+
+  // STRAY RETURNS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stray_count <= '0;
+    end else if (stray && stray_count != 8'hff) begin
+      stray_count <= stray_count + 8'd1;
+    end
+  end
+
+  always_comb begin
+    status_set                  = '0;
+    status_set[ST_STRAY_RETURN] = stray;
+  end
+
+endmodule

@@ -1,0 +1,26 @@
+#!/bin/sh
+# Builds the decoder path bench in Verilator at each window size and runs it on the model's cases.
+set -e
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=${BUILD:-$root/build/dec}
+cells=${CELLS:-$build/cells.v}
+cd "$root"
+rtl="rtl/fbc_clock_gate.sv rtl/fbc_sram_256x32.sv rtl/fbc_sram_512x32.sv rtl/fbc_rc.sv
+     rtl/fbc_unpacker.sv rtl/fbc_dec_parser.sv rtl/fbc_dec_fifo.sv rtl/fbc_dec_header.sv
+     rtl/fbc_dec_recon.sv rtl/fbc_ycocg2rgb.sv rtl/fbc_dec.sv rtl/fbc_fm_rd.sv rtl/fbc_scanout.sv
+     tests/models/sky130_sram_1kbyte_1rw1r_32x256_8.v tests/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"
+fail=0
+for window in ${WINDOWS:-64 96 128}; do
+  dir=$build/window$window
+  mkdir -p "$dir"
+  sed "s/localparam int WINDOW_BITS = [0-9]*;/localparam int WINDOW_BITS = $window;/" rtl/fbc_pkg.sv > "$dir/fbc_pkg.sv"
+  verilator --binary --timing -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+    --top-module tb_dec_path -Mdir "$dir/obj" "$dir/fbc_pkg.sv" $rtl "$cells" tests/unit/dec/tb_dec_path.sv \
+    > "$dir/build.log" 2>&1 || { tail -30 "$dir/build.log"; exit 1; }
+  for case in ${CASES:-workload noise_default noise_step0 flat_text table_b}; do
+    "$dir/obj/Vtb_dec_path" +case=tests/cases/$case ${RUN_ARGS} > "$dir/$case.log"
+    echo "window $window: $(grep -E '^(PASS|FAIL)' "$dir/$case.log") | $(grep -E '^pixels' "$dir/$case.log")"
+    grep -q "^PASS" "$dir/$case.log" || fail=1
+  done
+done
+exit $fail
