@@ -481,6 +481,26 @@ Scanout
 - After reset the output stays blank until the decoder has chosen a buffer,
   prepared line 0, and seen a line-0 strobe.
 
+The remaining scanout cases are settled as follows:
+
+- The decoder becomes idle, and may choose its next buffer, once the parser
+  has taken the last group of the frame's last line. Every beat of that frame
+  is on chip by then, so ``disp_buf`` can move before the last pixel leaves.
+- On the complete flags, an encoder clear wins over a set of the same buffer
+  in the same cycle, and a mark wins newest over a frame done in that cycle.
+- With ``DEC_EN`` at 0 no new buffer is chosen. A frame being shown finishes.
+- The strobe-free counter starts at 0 after reset and saturates. It must be
+  strictly greater than ``VBLANK_MIN`` to mark line 0.
+- A line-0 strobe with no buffer chosen does nothing. A header without the
+  magic, or with a height outside 1 to 720, is bad: the frame stays blank,
+  ``HEADER_BAD`` is set, and the header is read again for the next frame.
+- Lines after line 0 start at their strobe even if data is missing, with
+  ``FM_STALL`` set. Line 0 starts only once column 0 is ready.
+- Strobes in a blanked frame give no pixels and no status. ``EXTRA_LINE`` is
+  set only while a frame is shown.
+- At a flush a request already presented is held until it is taken, and every
+  return still outstanding is dropped without counting as stray.
+
 Frame-memory reads
 ------------------
 
