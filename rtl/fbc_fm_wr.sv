@@ -1,0 +1,236 @@
+// Frame-memory writer that drains the encoder rate buffers into header and slot beats.
+module fbc_fm_wr
+  import fbc_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+
+  // NORTH WRITE PORT
+  output logic [23:0]       fm_wr_addr,
+  output logic [63:0]       fm_wr_data,
+  output logic              fm_wr_valid,
+  input  logic              fm_wr_ready,
+
+  // RATE-BUFFER READ PORT
+  output logic [1:0]        rb_rd_en,
+  output logic [7:0]        rb_rd_addr0,
+  output logic [7:0]        rb_rd_addr1,
+  input  logic [31:0]       rb_rd_data0,
+  input  logic [31:0]       rb_rd_data1,
+
+  // SLOT DESCRIPTORS
+  input  logic              desc_valid,
+  input  logic [12:0]       desc,          // {header first, frame complete after, slice, line[9:0]}
+  output logic              desc_pop,
+
+  // ACTIVE CONFIGURATION FOR THE HEADER
+  input  logic [14:0][12:0] act_thr,
+  input  logic [14:0][2:0]  act_step,
+  input  logic [12:0]       act_rc_init,
+  input  logic [9:0]        act_height,
+  input  logic [23:0]       act_fb_base,
+  input  logic              act_buf,
+  output logic              hdr_busy,
+
+  // FRAME COMPLETION
+  output logic              wr_frame_done,
+  output logic              wr_frame_buf
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    HEADER,
+    SLOT
+  } phase_t;
+
+  localparam int FIFO_DEPTH = 4;
+
+  phase_t      phase;
+  logic [2:0]  header_beat;
+  logic [5:0]  slot_beat;
+  logic [23:0] frame_base;
+  logic [23:0] beat_addr;
+  logic        slot_slice;
+  logic        slot_complete;
+  logic [6:0]  words_to_read;
+
+  logic        out_last_header;   // output register holds the last header beat
+  logic        out_frame_end;     // output register holds the last beat of a complete frame
+
+  // HEADER BEATS
+  function automatic logic [31:0] header_word(input int w);
+    logic [15:0] entry_low;
+    logic [15:0] entry_high;
+    header_word = '0;
+    if (w == 0) begin
+      header_word = {HEADER_MAGIC, 6'd0, act_height};
+    end else if (w == 1) begin
+      header_word = {19'd0, act_rc_init};
+    end else if (w < 10) begin
+      entry_low   = {act_step[2 * (w - 2)], act_thr[2 * (w - 2)]};
+      entry_high  = (w == 9) ? 16'd0 : {act_step[2 * (w - 2) + 1], act_thr[2 * (w - 2) + 1]};
+      header_word = {entry_high, entry_low};
+    end
+  endfunction
+
+  logic [63:0] header_data;
+
+  always_comb begin
+    header_data = '0;
+    for (int k = 0; k < HEADER_BEATS; k++) begin
+      if (header_beat == 3'(k)) begin
+        header_data = {header_word(2 * k), header_word(2 * k + 1)};
+      end
+    end
+  end
+
+  // WORD FIFO
+  // Reads return two cycles after the read enable, so reads are issued only
+  // while the FIFO has room for every word already on its way.
+  logic [FIFO_DEPTH-1:0][31:0] fifo;
+  logic [2:0]                  fifo_count;
+  logic                        read_issue;
+  logic                        read_enable;
+  logic                        read_slice;
+  logic [1:0]                  read_pending;
+  logic [2:0]                  read_flight;
+  logic [1:0][7:0]             read_pointer;
+  logic [31:0]                 return_word;
+  logic                        can_load;
+  logic                        load_slot_beat;
+  logic                        load_header_beat;
+
+  assign return_word = read_slice ? rb_rd_data1 : rb_rd_data0;
+  assign read_flight = {2'd0, read_enable} + {2'd0, read_pending[0]} + {2'd0, read_pending[1]};
+  assign read_issue  = phase != IDLE && words_to_read != 7'd0 &&
+                       fifo_count + read_flight < 3'(FIFO_DEPTH);
+
+  assign can_load         = !fm_wr_valid || fm_wr_ready;
+  assign load_header_beat = can_load && phase == HEADER;
+  assign load_slot_beat   = can_load && phase == SLOT && fifo_count >= 3'd2;
+  assign desc_pop         = phase == IDLE && desc_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_enable  <= 1'b0;
+      read_pending <= '0;
+      read_pointer <= '0;
+      rb_rd_en     <= '0;
+      rb_rd_addr0  <= '0;
+      rb_rd_addr1  <= '0;
+      fifo         <= '0;
+      fifo_count   <= '0;
+    end else begin
+      read_enable  <= read_issue;
+      read_pending <= {read_pending[0], read_enable};
+      rb_rd_en     <= read_issue ? (slot_slice ? 2'b10 : 2'b01) : 2'b00;
+      if (read_issue) begin
+        read_pointer[slot_slice] <= read_pointer[slot_slice] + 8'd1;
+        if (slot_slice) begin
+          rb_rd_addr1 <= read_pointer[1];
+        end else begin
+          rb_rd_addr0 <= read_pointer[0];
+        end
+      end
+
+      if (load_slot_beat) begin
+        for (int k = 0; k < FIFO_DEPTH - 2; k++) begin
+          fifo[k] <= fifo[k + 2];
+        end
+        if (read_pending[1]) begin
+          fifo[fifo_count - 3'd2] <= return_word;
+        end
+        fifo_count <= fifo_count - 3'd2 + {2'd0, read_pending[1]};
+      end else if (read_pending[1]) begin
+        fifo[fifo_count[1:0]] <= return_word;
+        fifo_count <= fifo_count + 3'd1;
+      end
+    end
+  end
+
+  // DESCRIPTORS AND BEATS
+  logic [10:0] slot_index;
+
+  assign slot_index = {desc[9:0], desc[10]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase           <= IDLE;
+      header_beat     <= '0;
+      slot_beat       <= '0;
+      frame_base      <= '0;
+      beat_addr       <= '0;
+      slot_slice      <= 1'b0;
+      slot_complete   <= 1'b0;
+      words_to_read   <= '0;
+      read_slice      <= 1'b0;
+      hdr_busy        <= 1'b0;
+      wr_frame_buf    <= 1'b0;
+      wr_frame_done   <= 1'b0;
+      fm_wr_valid     <= 1'b0;
+      fm_wr_addr      <= '0;
+      fm_wr_data      <= '0;
+      out_last_header <= 1'b0;
+      out_frame_end   <= 1'b0;
+    end else begin
+      wr_frame_done <= fm_wr_valid && fm_wr_ready && out_frame_end;
+      if (fm_wr_valid && fm_wr_ready && out_last_header) begin
+        hdr_busy <= 1'b0;
+      end
+
+      if (read_issue) begin
+        words_to_read <= words_to_read - 7'd1;
+      end
+      if (read_enable) begin
+        read_slice <= slot_slice;
+      end
+
+      // next slot
+      if (desc_pop) begin
+        logic [23:0] base;
+        base          = desc[12] ? act_fb_base : frame_base;
+        frame_base    <= base;
+        beat_addr     <= base + 24'(HEADER_BEATS) + {7'd0, slot_index, 6'd0} - {11'd0, slot_index, 2'd0};
+        slot_slice    <= desc[10];
+        slot_complete <= desc[11];
+        words_to_read <= 7'(SLOT_WORDS);
+        slot_beat     <= '0;
+        header_beat   <= '0;
+        phase         <= desc[12] ? HEADER : SLOT;
+        if (desc[12]) begin
+          hdr_busy     <= 1'b1;
+          wr_frame_buf <= act_buf;
+        end
+      end
+
+      // output register, steered by ready in the same cycle
+      if (load_header_beat) begin
+        fm_wr_valid     <= 1'b1;
+        fm_wr_addr      <= frame_base + {21'd0, header_beat};
+        fm_wr_data      <= header_data;
+        out_last_header <= header_beat == 3'(HEADER_BEATS - 1);
+        out_frame_end   <= 1'b0;
+        header_beat     <= header_beat + 3'd1;
+        if (header_beat == 3'(HEADER_BEATS - 1)) begin
+          phase <= SLOT;
+        end
+      end else if (load_slot_beat) begin
+        fm_wr_valid     <= 1'b1;
+        fm_wr_addr      <= beat_addr;
+        fm_wr_data      <= {fifo[0], fifo[1]};
+        out_last_header <= 1'b0;
+        out_frame_end   <= slot_complete && slot_beat == 6'(SLOT_BEATS - 1);
+        beat_addr       <= beat_addr + 24'd1;
+        slot_beat       <= slot_beat + 6'd1;
+        if (slot_beat == 6'(SLOT_BEATS - 1)) begin
+          phase <= IDLE;
+        end
+      end else if (fm_wr_ready) begin
+        fm_wr_valid     <= 1'b0;
+        out_last_header <= 1'b0;
+        out_frame_end   <= 1'b0;
+      end
+    end
+  end
+
+endmodule
