@@ -437,6 +437,13 @@ that the model and the RTL agree:
   comes from the pixels discarded after it.
 - An incomplete frame still writes its header and every line that it coded.
   It is only never marked complete.
+- ``CTRL.ENC_EN`` at 0 takes effect at the next line start. A line in
+  progress is completed, and the encoder then stays out of sync.
+- ``pix_in_ready`` is a register, so one more pixel can arrive after the
+  encoder decides to lower it. A two-pixel hold queue takes it, and a start
+  of frame that cannot be admitted yet waits there.
+- The header of a frame is written to the frame memory just before the
+  frame's first slot, from the active copy taken at its start of frame.
 
 Pipeline and loops
 ------------------
