@@ -140,7 +140,14 @@ Handshakes
 - APB3: every transfer takes at least one wait state. ``apb_pready`` rises in
   the second cycle of the access phase at the earliest, for one cycle.
   ``apb_prdata`` is valid in that cycle and 0 otherwise. ``apb_pslverr`` is 1
-  with ``apb_pready`` for a refused transfer.
+  with ``apb_pready`` for a refused transfer and 0 in every other cycle.
+- An access whose setup phase falls while the APB domain is still leaving
+  reset (its synchronizer not yet released) is answered once the domain is
+  out of reset, because the master holds the access phase until
+  ``apb_pready``.
+- The header's beats leave in order 0 to 7, ahead of the frame's first slot.
+- A line is being output from the strobe that starts it until its 960th
+  pixel has left.
 
 Registers
 ---------
@@ -187,7 +194,8 @@ nothing.
    * - 0x014
      - ``FRAME_HEIGHT``
      - rw, cfg
-     - 9:0 lines a frame, 1 to 720; other values answer ``PSLVERR``
+     - 9:0 lines a frame, 1 to 720; a written value (all 32 bits) outside
+       that range answers ``PSLVERR``
      - 720
    * - 0x018
      - ``RC_INIT``
@@ -226,7 +234,9 @@ nothing.
 - ``STATUS`` bits are set by core events carried across by the status
   handshake, a few ``apb_pclk`` cycles after the event. Writing 1 clears a
   bit. If a set arrives in the cycle of the clearing write, the bit stays 1.
-- ``STRAY_COUNT`` is carried with the status handshake.
+- ``STRAY_COUNT`` is carried with the status handshake. After an APB reset
+  alone it reads 0 until the next status transfer.
+- Writes to ``ID`` and ``STRAY_COUNT`` are ignored without an error.
 
 Status bits
 -----------

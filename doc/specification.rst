@@ -350,6 +350,11 @@ and the index of the newest complete one.
 - When the last beat of the frame's last slot has been accepted by the frame
   memory, the buffer is marked complete and becomes the newest. A frame cut
   short by a new start of frame or a framing error is never marked.
+- A frame can still be draining into a buffer when the next frame starts in
+  the same buffer, because the decoder has not moved. The older frame's
+  completion is then dropped, so the buffer is marked only by the frame that
+  wrote it last. At most two frames are in flight, because a frame starts only
+  once the previous header has been written.
 - The decoder chooses its buffer only when it is idle: after reset, after
   the last line of a frame, or after a flush. It takes the newest complete
   buffer, else the other one if that is complete, else it stays idle and the
@@ -398,10 +403,10 @@ A pixel is accepted in a cycle where ``pix_in_valid`` and ``pix_in_ready``
 are both 1. Gaps in ``pix_in_valid`` are allowed anywhere, and the encoder
 advances only on accepted pixels.
 
-- ``pix_in_ready`` is decided per line. It rises for a new line only when
-  both encoder rate buffers have room for a whole slice line (120 words), the
-  encoder is enabled, and a frame is not waiting for its header, and it stays
-  high to the end of the line.
+- ``pix_in_ready`` is decided per line while the encoder is in sync. It
+  rises for a new line only when both encoder rate buffers have room for a
+  whole slice line (120 words) and a frame is not waiting for its header, and
+  it stays high to the end of the line.
 - After reset, a framing error, or with the encoder disabled, the encoder is
   out of sync. It keeps ``pix_in_ready`` high and discards pixels until one
   flagged ``pix_in_sof``, which becomes column 0 of line 0.

@@ -1,0 +1,1403 @@
+`timescale 1ns/1ps
+module fbc_tb;
+  import fbc_tb_pkg::*;
+
+  // CLOCKS AND RESETS
+  // The sequencer drives its signals a skew after the edge, because an initial block has no
+  // nonblocking update in the simulator and would race the design at the edge.
+  localparam real DRIVE_SKEW = 1.0;
+
+  real    period_ns;
+  real    apb_period_ns;
+  logic   clk;
+  logic   apb_pclk;
+  logic   rst_n;
+  logic   apb_presetn;
+  logic   armed;
+  longint cycle;
+  longint cycle_limit;
+  bit     clock_hold;                      // stops clk low, to hold a handshake open
+
+  // WEST
+  logic [23:0] pix_in_data;
+  logic        pix_in_valid;
+  logic        pix_in_sof;
+  logic        pix_in_eol;
+  logic        pix_in_ready;
+
+  // EAST
+  logic [23:0] pix_out_data;
+  logic        pix_out_valid;
+  logic        pix_out_line_start;
+
+  // NORTH
+  logic [23:0] fm_wr_addr;
+  logic [63:0] fm_wr_data;
+  logic        fm_wr_valid;
+  logic        fm_wr_ready;
+  logic [23:0] fm_rd_req_addr;
+  logic        fm_rd_req_valid;
+  logic        fm_rd_req_ready;
+  logic [63:0] fm_rd_data;
+  logic        fm_rd_data_valid;
+  logic        fm_rd_data_ready;
+  int          header_buffer;
+
+  // SOUTH
+  logic [11:0] apb_paddr;
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        scan_mode;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  fbc dut (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .pix_in_data        (pix_in_data),
+    .pix_in_valid       (pix_in_valid),
+    .pix_in_sof         (pix_in_sof),
+    .pix_in_eol         (pix_in_eol),
+    .pix_in_ready       (pix_in_ready),
+    .pix_out_data       (pix_out_data),
+    .pix_out_valid      (pix_out_valid),
+    .pix_out_line_start (pix_out_line_start),
+    .fm_wr_addr         (fm_wr_addr),
+    .fm_wr_data         (fm_wr_data),
+    .fm_wr_valid        (fm_wr_valid),
+    .fm_wr_ready        (fm_wr_ready),
+    .fm_rd_req_addr     (fm_rd_req_addr),
+    .fm_rd_req_valid    (fm_rd_req_valid),
+    .fm_rd_req_ready    (fm_rd_req_ready),
+    .fm_rd_data         (fm_rd_data),
+    .fm_rd_data_valid   (fm_rd_data_valid),
+    .fm_rd_data_ready   (fm_rd_data_ready),
+    .apb_pclk           (apb_pclk),
+    .apb_presetn        (apb_presetn),
+    .apb_paddr          (apb_paddr),
+    .apb_psel           (apb_psel),
+    .apb_penable        (apb_penable),
+    .apb_pwrite         (apb_pwrite),
+    .apb_pwdata         (apb_pwdata),
+    .apb_prdata         (apb_prdata),
+    .apb_pready         (apb_pready),
+    .apb_pslverr        (apb_pslverr),
+    .scan_mode          (scan_mode),
+    .scan_en            (scan_en),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out)
+  );
+
+  fbc_tb_west u_west (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .cycle        (cycle),
+    .pix_in_data  (pix_in_data),
+    .pix_in_valid (pix_in_valid),
+    .pix_in_sof   (pix_in_sof),
+    .pix_in_eol   (pix_in_eol),
+    .pix_in_ready (pix_in_ready)
+  );
+
+  fbc_tb_north u_north (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .cycle              (cycle),
+    .fm_wr_addr         (fm_wr_addr),
+    .fm_wr_data         (fm_wr_data),
+    .fm_wr_valid        (fm_wr_valid),
+    .fm_wr_ready        (fm_wr_ready),
+    .fm_rd_req_addr     (fm_rd_req_addr),
+    .fm_rd_req_valid    (fm_rd_req_valid),
+    .fm_rd_req_ready    (fm_rd_req_ready),
+    .fm_rd_data         (fm_rd_data),
+    .fm_rd_data_valid   (fm_rd_data_valid),
+    .fm_rd_data_ready   (fm_rd_data_ready),
+    .last_header_buffer (header_buffer)
+  );
+
+  fbc_tb_east u_east (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .cycle              (cycle),
+    .armed              (armed),
+    .pix_out_line_start (pix_out_line_start),
+    .pix_out_data       (pix_out_data),
+    .pix_out_valid      (pix_out_valid),
+    .header_buffer      (header_buffer)
+  );
+
+  // CASE DATA
+  string       test_name;
+  string       case_dir;
+  logic [43:0] config_entries [0:255];
+  int          config_count;
+  logic [43:0] table_entries [0:255];
+  int          table_count;
+  logic [87:0] preload_entries [0:65535];
+  int          preload_count;
+  logic [87:0] expected_entries [0:65535];
+  int          expected_count;
+  logic [31:0] meta [0:15];
+
+  // configuration as applied
+  logic [23:0] config_base [2];
+  int          config_height;
+  int          config_vblank;
+  logic [31:0] config_ctrl;
+  logic [31:0] config_commit;
+  logic [31:0] config_rc_init;
+  int          encoder_buffer;
+  bit          has_preload;
+
+  // SCANOUT TIMING
+  int     line_period;
+  int     frame_gap;
+  longint last_strobe_sent;
+  bit     display_abort;
+
+  // CLOCK COUNT
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // WATCHDOG
+  always @(posedge clk)
+    if (cycle == cycle_limit) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle_limit));
+      finish_run();
+    end
+
+  always @(posedge clk)
+    if (errors >= 40)
+      finish_run();
+
+  // CORE PORTS IN RESET
+  function automatic void check_core_quiet(string where);
+    if (pix_in_ready !== 1'b0 || fm_rd_data_ready !== 1'b0 || fm_wr_valid !== 1'b0 ||
+        fm_rd_req_valid !== 1'b0 || pix_out_valid !== 1'b0)
+      fail($sformatf("core port active in core reset (%s): pix_in_ready %b fm_rd_data_ready %b fm_wr_valid %b fm_rd_req_valid %b pix_out_valid %b",
+                     where, pix_in_ready, fm_rd_data_ready, fm_wr_valid, fm_rd_req_valid, pix_out_valid));
+  endfunction
+
+  always @(posedge clk) begin
+    if (armed && !rst_n)
+      check_core_quiet("at a clock edge");
+    if (armed && $isunknown({pix_in_ready, pix_out_valid, fm_wr_valid, fm_rd_req_valid, fm_rd_data_ready}))
+      fail("core control output unknown after reset");
+  end
+
+  always @(negedge rst_n)
+    if (armed) begin
+      #0.2;
+      check_core_quiet("just after assertion");
+    end
+
+  // APB MONITOR
+  int apb_access_cycles;
+  bit apb_trace;
+
+  always @(posedge apb_pclk) begin
+    if (apb_trace && (apb_psel || !apb_presetn))
+      $display("[%0.1f ns] apb presetn %0b rst_n %0b psel %0b penable %0b pwrite %0b paddr %03h pready %0b pslverr %0b prdata %08h",
+               $realtime, apb_presetn, rst_n, apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pready, apb_pslverr, apb_prdata);
+    if (armed) begin
+      if (!apb_presetn && apb_pready !== 1'b0)
+        fail("apb: pready while the APB domain is in reset");
+      if (apb_psel && apb_penable)
+        apb_access_cycles++;
+      else
+        apb_access_cycles = 0;
+    apb_trace     = $test$plusargs("trace_apb");
+      if (apb_pready === 1'b1) begin
+        if (!(apb_psel && apb_penable))
+          fail("apb: pready outside an access phase");
+        else if (apb_access_cycles == 1)
+          fail($sformatf("apb: no wait state on access to %03h", apb_paddr));
+      end else begin
+        if (apb_prdata !== 32'd0)
+          fail($sformatf("apb: prdata %08h without pready", apb_prdata));
+        if (apb_pslverr !== 1'b0)
+          fail("apb: pslverr without pready");
+      end
+      if ($isunknown({apb_pready, apb_pslverr}))
+        fail("apb: response unknown after reset");
+    end
+  end
+
+  always @(negedge apb_presetn)
+    if (armed) begin
+      #0.2;
+      if (apb_pready !== 1'b0)
+        fail("apb: pready just after reset assertion");
+    end
+
+  // APB MASTER
+  bit apb_lock;
+
+  task automatic apb_access(input logic [11:0] addr, input bit write, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error, output bit aborted);
+    int waits;
+    while (apb_lock)
+      apb_tick();
+    apb_lock = 1;
+    rdata   = 32'd0;
+    error   = 0;
+    aborted = 0;
+    apb_tick();
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_paddr   = addr;
+    apb_pwrite  = write;
+    apb_pwdata  = write ? wdata : $urandom();
+    apb_tick();
+    apb_penable = 1'b1;
+    waits = 0;
+    forever begin
+      // the response is sampled at the edge, ahead of the slave's update
+      @(posedge apb_pclk);
+      if (!apb_presetn) begin
+        aborted = 1;
+        break;
+      end
+      if (apb_pready === 1'b1) begin
+        rdata = apb_prdata;
+        error = apb_pslverr;
+        break;
+      end
+      waits++;
+      if (waits > 64) begin
+        fail($sformatf("apb: no pready for access to %03h", addr));
+        aborted = 1;
+        break;
+      end
+    end
+    #(DRIVE_SKEW);
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+    apb_paddr   = 12'($urandom());
+    apb_pwdata  = $urandom();
+    apb_lock = 0;
+  endtask
+
+  task automatic write_reg(input logic [11:0] addr, input logic [31:0] data, input bit expect_error = 0);
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    apb_access(addr, 1'b1, data, rdata, error, aborted);
+    if (!aborted && error != expect_error)
+      fail($sformatf("apb: write of %08h to %03h answered pslverr %0b, expected %0b", data, addr, error, expect_error));
+  endtask
+
+  task automatic read_reg(input logic [11:0] addr, output logic [31:0] data, input bit expect_error = 0);
+    bit error;
+    bit aborted;
+    apb_access(addr, 1'b0, 32'd0, data, error, aborted);
+    if (!aborted && error != expect_error)
+      fail($sformatf("apb: read of %03h answered pslverr %0b, expected %0b", addr, error, expect_error));
+  endtask
+
+  task automatic expect_reg(input logic [11:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    read_reg(addr, data);
+    if (data !== expected)
+      fail($sformatf("apb: %s reads %08h at %03h, expected %08h", what, data, addr, expected));
+  endtask
+
+  task automatic wait_not_busy(input string where);
+    logic [31:0] data;
+    for (int i = 0; i < 200; i++) begin
+      read_reg(ADDR_COMMIT, data);
+      if (data[0] === 1'b0)
+        return;
+    end
+    fail($sformatf("apb: COMMIT.BUSY still set (%s)", where));
+  endtask
+
+  // WAITS
+  task automatic tick();
+    @(posedge clk);
+    #(DRIVE_SKEW);
+  endtask
+
+  task automatic apb_tick();
+    @(posedge apb_pclk);
+    #(DRIVE_SKEW);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) tick();
+  endtask
+
+  task automatic wait_until(input longint target);
+    while (cycle < target)
+      tick();
+  endtask
+
+  task automatic wait_apb_cycles(input int count);
+    repeat (count) apb_tick();
+  endtask
+
+  // CASE LOADING
+  task automatic load_case(input string name);
+    case_dir = {"tests/cases/", name};
+    $readmemh({case_dir, "/cfg.hex"}, config_entries);
+    config_count = 0;
+    while (config_count < 256 && config_entries[config_count] !== 44'hfff_ffffffff)
+      config_count++;
+    $readmemh({case_dir, "/meta.hex"}, meta);
+    $readmemh({case_dir, "/pre.hex"}, preload_entries);
+    preload_count = 0;
+    while (preload_count < 65536 && preload_entries[preload_count][87:64] !== 24'hffffff)
+      preload_count++;
+    $readmemh({case_dir, "/fm.hex"}, expected_entries);
+    expected_count = 0;
+    while (expected_count < 65536 && expected_entries[expected_count][87:64] !== 24'hffffff)
+      expected_count++;
+    u_west.load(case_dir);
+    encoder_buffer = int'(meta[2]);
+    has_preload    = meta[3] == 32'd1;
+    if (has_preload)
+      u_east.load_image(0, {case_dir, "/out.hex"});
+    if (encoder_buffer == 0 || encoder_buffer == 1)
+      u_east.load_image(encoder_buffer, {case_dir, "/enc_out.hex"});
+    parse_config();
+    $display("case %s: height %0d, %0d frames in, encoder buffer %0d, preload %0d (%0d beats), %0d pixels, %0d expected beats, VBLANK_MIN %0d",
+             name, meta[0], meta[1], encoder_buffer, has_preload, preload_count, u_west.stream_length,
+             expected_count, config_vblank);
+  endtask
+
+  task automatic load_table_b();
+    $readmemh({case_dir, "/table_b.hex"}, table_entries);
+    table_count = 0;
+    while (table_count < 256 && table_entries[table_count] !== 44'hfff_ffffffff)
+      table_count++;
+  endtask
+
+  function automatic void parse_config();
+    config_base[0] = 24'h000000;
+    config_base[1] = 24'h020000;
+    config_height  = 720;
+    config_vblank  = 4096;
+    config_ctrl    = 32'd0;
+    config_commit  = COMMIT_CONFIG;
+    config_rc_init = 32'd6656;
+    for (int i = 0; i < config_count; i++)
+      note_config(config_entries[i][43:32], config_entries[i][31:0]);
+  endfunction
+
+  function automatic void note_config(logic [11:0] addr, logic [31:0] data);
+    case ({addr[11:2], 2'b00})
+      ADDR_FB_BASE0:     config_base[0] = data[23:0];
+      ADDR_FB_BASE1:     config_base[1] = data[23:0];
+      ADDR_FRAME_HEIGHT: config_height  = int'(data[9:0]);
+      ADDR_VBLANK_MIN:   config_vblank  = int'(data[15:0]);
+      ADDR_CTRL:         config_ctrl    = data;
+      ADDR_COMMIT:       config_commit  = data;
+      ADDR_RC_INIT:      config_rc_init = data;
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void arm_agents();
+    u_north.base[0]      = config_base[0];
+    u_north.base[1]      = config_base[1];
+    u_north.frame_beats  = HEADER_BEATS + 2 * config_height * SLOT_BEATS;
+    u_east.height        = config_height;
+    u_east.vblank_min    = config_vblank;
+    frame_gap            = config_vblank + 600;
+    if (frame_gap < 2000)
+      frame_gap = 2000;
+    if (config_vblank <= line_period + 20)
+      fail($sformatf("VBLANK_MIN %0d leaves no room for a line period of %0d cycles", config_vblank, line_period));
+  endfunction
+
+  // FRAME MEMORY
+  task automatic preload_memory();
+    for (int i = 0; i < preload_count; i++)
+      u_north.write_beat(preload_entries[i][87:64], preload_entries[i][63:0]);
+  endtask
+
+  task automatic clear_encoder_buffer();
+    if (encoder_buffer == 0 || encoder_buffer == 1)
+      u_north.clear_range(config_base[encoder_buffer], HEADER_BEATS + 2 * config_height * SLOT_BEATS);
+  endtask
+
+  function automatic string beat_place(logic [23:0] addr);
+    for (int b = 0; b < 2; b++) begin
+      int offset;
+      offset = int'(addr) - int'(config_base[b]);
+      if (offset >= 0 && offset < HEADER_BEATS)
+        return $sformatf("buffer %0d header beat %0d", b, offset);
+      if (offset >= HEADER_BEATS && offset < HEADER_BEATS + 2 * config_height * SLOT_BEATS) begin
+        int slot;
+        slot = (offset - HEADER_BEATS) / SLOT_BEATS;
+        return $sformatf("buffer %0d line %0d slice %0d beat %0d", b, slot / 2, slot % 2,
+                         (offset - HEADER_BEATS) % SLOT_BEATS);
+      end
+    end
+    return "outside the buffers";
+  endfunction
+
+  task automatic check_frame_memory(input string where);
+    logic [63:0] expected [int unsigned];
+    int missing;
+    int wrong;
+    missing = 0;
+    wrong   = 0;
+
+    // later frames overwrite earlier ones at the same beat
+    for (int i = 0; i < expected_count; i++)
+      expected[int'(expected_entries[i][87:64])] = expected_entries[i][63:0];
+
+    foreach (expected[addr]) begin
+      if (!u_north.beat_written(24'(addr))) begin
+        missing++;
+        if (missing + wrong <= 5)
+          fail($sformatf("frame memory (%s): %06h (%s) never written, expected %016h", where, addr,
+                         beat_place(24'(addr)), expected[addr]));
+      end else if (u_north.read_beat(24'(addr)) !== expected[addr]) begin
+        wrong++;
+        if (missing + wrong <= 5)
+          fail($sformatf("frame memory (%s): %06h (%s) is %016h, expected %016h", where, addr,
+                         beat_place(24'(addr)), u_north.read_beat(24'(addr)), expected[addr]));
+      end
+    end
+    $display("frame memory (%s): %0d beats checked, %0d missing, %0d wrong, %0d writes seen",
+             where, expected.size(), missing, wrong, u_north.writes);
+    if (expected_count == 0)
+      fail("frame memory: fm.hex holds no beats");
+  endtask
+
+  // STATUS
+  task automatic check_status(input logic [31:0] must_set, input logic [31:0] dont_care, input string where);
+    logic [31:0] status;
+    logic [31:0] must_clear;
+    wait_apb_cycles(40);
+    read_reg(ADDR_STATUS, status);
+    must_clear = STATUS_ALL & ~must_set & ~dont_care;
+    $display("status (%s): %04h, must be set %04h, must be clear %04h", where, status, must_set, must_clear);
+    if ((status & must_set) !== must_set || (status & must_clear) !== 32'd0 || (status & ~STATUS_ALL) !== 32'd0)
+      fail($sformatf("status (%s) is %04h: missing %04h, unexpected %04h", where, status,
+                     must_set & ~status, status & (must_clear | ~STATUS_ALL)));
+  endtask
+
+  // status bits that follow from what the east model saw
+  task automatic scanout_status(inout logic [31:0] must_set, inout logic [31:0] dont_care);
+    if (u_east.pause_seen)
+      must_set[FM_STALL] = 1'b1;
+    else if (!u_east.strict)
+      dont_care[FM_STALL] = 1'b1;
+    if (u_east.strobe_in_line_seen)
+      must_set[STROBE_IN_LINE] = 1'b1;
+    if (u_east.realign_seen)
+      must_set[REALIGN] = 1'b1;
+    if (u_east.extra_line_seen)
+      must_set[EXTRA_LINE] = 1'b1;
+    if (u_east.unclear_seen) begin
+      dont_care[REALIGN]    = 1'b1;
+      dont_care[EXTRA_LINE] = 1'b1;
+    end
+  endtask
+
+  task automatic clear_status();
+    write_reg(ADDR_STATUS, STATUS_ALL);
+  endtask
+
+  // CONFIGURATION
+  task automatic apply_config(input bit with_commit, input logic [31:0] ctrl_value, input logic [31:0] commit_value);
+    for (int i = 0; i < config_count; i++) begin
+      logic [11:0] addr;
+      logic [31:0] data;
+      addr = config_entries[i][43:32];
+      data = config_entries[i][31:0];
+      if (addr == ADDR_CTRL)
+        data = ctrl_value;
+      if (addr == ADDR_COMMIT) begin
+        if (with_commit)
+          write_reg(addr, commit_value);
+      end else begin
+        write_reg(addr, data);
+      end
+    end
+  endtask
+
+  task automatic configure(input string where);
+    apply_config(1'b1, config_ctrl, config_commit);
+    wait_not_busy(where);
+    if (has_preload && config_commit[4] && config_ctrl[1])
+      u_east.available = 1;
+  endtask
+
+  // POWER ON
+  task automatic power_on();
+    rst_n              = 1'b1;
+    apb_presetn        = 1'b1;
+    pix_out_line_start = 1'b0;
+    apb_psel           = 1'b0;
+    apb_penable        = 1'b0;
+    apb_pwrite         = 1'b0;
+    apb_paddr          = 12'd0;
+    apb_pwdata         = 32'd0;
+    scan_mode          = 1'b0;
+    scan_en            = 1'b0;
+    scan_in            = 8'd0;
+    #1;
+    rst_n       = 1'b0;
+    apb_presetn = 1'b0;
+
+    // A flop whose reset input starts low is cleared only at its first clock edge in simulation,
+    // so the checks wait for two edges of each clock in reset.
+    fork
+      repeat (2) @(posedge clk);
+      repeat (2) @(posedge apb_pclk);
+    join
+    #0.5;
+    armed = 1'b1;
+    #(50.0 + real'($urandom_range(20000)) / 1000.0);
+    apb_presetn = 1'b1;
+    #(real'($urandom_range(20000)) / 1000.0);
+    rst_n = 1'b1;
+    wait_cycles(4);
+    last_strobe_sent = cycle;
+  endtask
+
+  // SCANOUT
+  // called a skew after an edge; the east model sees the strobe at the next edge with the same count
+  task automatic send_strobe();
+    pix_out_line_start = 1'b1;
+    last_strobe_sent = cycle;
+    tick();
+    pix_out_line_start = 1'b0;
+  endtask
+
+  task automatic show_frame(input int lines, input int gap);
+    wait_until(last_strobe_sent + gap + 1);
+    for (int n = 0; n < lines; n++) begin
+      if (display_abort)
+        return;
+      if (n > 0)
+        wait_until(last_strobe_sent + line_period);
+      if (display_abort)
+        return;
+      send_strobe();
+    end
+    wait_until(last_strobe_sent + line_period);
+  endtask
+
+  task automatic show_until_buffer(input int buffer, input int max_frames);
+    for (int f = 0; f < max_frames; f++) begin
+      int previous;
+      previous = u_east.frames_from[buffer];
+      show_frame(config_height, frame_gap);
+      if (u_east.frames_from[buffer] > previous)
+        return;
+    end
+    fail($sformatf("east: no frame of buffer %0d shown in %0d frames after the encoder finished", buffer, max_frames));
+  endtask
+
+  // ENCODER
+  task automatic wait_encoder_done(input longint timeout);
+    longint start;
+    start = cycle;
+    while (!(u_west.list_done() && cycle - u_north.last_write_cycle > 1500)) begin
+      tick();
+      if (cycle - start > timeout) begin
+        fail($sformatf("west: encoder not finished after %0d cycles (%0d of %0d pixels presented)",
+                       timeout, u_west.index, u_west.stream_length));
+        return;
+      end
+    end
+  endtask
+
+  // The decoder shows the preloaded frame while the encoder codes in.hex, then the newest frame.
+  // The encoder starts after the first line-0 strobe so that no decoder frame boundary falls
+  // between the completion of an early input frame and the last one.
+  task automatic encode_and_show(input int continuous_frames, input int gap_between);
+    if (has_preload && config_ctrl[1]) begin
+      fork
+        begin
+          wait_until(last_strobe_sent + frame_gap + 1 + 600);
+          u_west.start_list();
+        end
+      join_none
+      show_frame(config_height, frame_gap);
+      for (int f = 1; f < continuous_frames; f++)
+        show_frame(config_height, gap_between);
+    end else begin
+      u_west.start_list();
+    end
+    wait_encoder_done(200000);
+    if (config_ctrl[1] && (encoder_buffer == 0 || encoder_buffer == 1))
+      show_until_buffer(encoder_buffer, 3);
+  endtask
+
+  // RANDOM TRAFFIC
+  bit random_running;
+
+  task automatic random_strobes();
+    while (random_running) begin
+      int wait_length;
+      wait_length = percent_roll(20) ? $urandom_range(config_vblank + 800, config_vblank + 200) : $urandom_range(1100, 150);
+      wait_until(last_strobe_sent + wait_length);
+      if (random_running)
+        send_strobe();
+    end
+  endtask
+
+  task automatic random_apb(input bit with_writes);
+    logic [11:0] listed [22];
+    listed[0] = ADDR_CTRL;
+    listed[1] = ADDR_COMMIT;
+    listed[2] = ADDR_STATUS;
+    listed[3] = ADDR_FB_BASE0;
+    listed[4] = ADDR_FB_BASE1;
+    listed[5] = ADDR_FRAME_HEIGHT;
+    listed[6] = ADDR_RC_INIT;
+    listed[7] = ADDR_VBLANK_MIN;
+    listed[8] = ADDR_STRAY_COUNT;
+    listed[9] = ADDR_ID;
+    for (int k = 0; k < 12; k++)
+      listed[10 + k] = ADDR_RANGE + 12'(4 * $urandom_range(14));
+    while (random_running) begin
+      logic [11:0] addr;
+      logic [31:0] data;
+      bit error;
+      bit aborted;
+      addr = listed[$urandom_range(21)];
+      if (with_writes && percent_roll(40) && addr != ADDR_STRAY_COUNT && addr != ADDR_ID) begin
+        data = $urandom();
+        if (addr == ADDR_FRAME_HEIGHT)
+          data = $urandom_range(32, 1);
+        if (addr == ADDR_COMMIT)
+          data = data & 32'h31;
+        apb_access(addr, 1'b1, data, data, error, aborted);
+      end else begin
+        apb_access(addr, 1'b0, 32'd0, data, error, aborted);
+        if (!aborted && error)
+          fail($sformatf("apb: read of listed register %03h answered pslverr", addr));
+        if (!aborted && addr == ADDR_ID && data !== ID_VALUE)
+          fail($sformatf("apb: ID reads %08h", data));
+      end
+      wait_apb_cycles($urandom_range(12));
+    end
+  endtask
+
+  task automatic random_traffic(input longint duration, input bit apb_writes);
+    u_east.model_enable         = 0;
+    u_north.check_ranges        = !apb_writes;
+    u_north.wr_ready_percent    = 60;
+    u_north.req_ready_percent   = 60;
+    u_north.latency_min         = 1;
+    u_north.latency_max         = 12;
+    u_north.return_gap_percent  = 20;
+    u_west.gap_percent          = 30;
+    u_west.garbage_sof_rate     = 40;
+    u_west.garbage_eol_rate     = 5;
+    u_west.clean_stream         = 0;
+    u_west.mode                 = WEST_GARBAGE;
+    random_running              = 1;
+    fork
+      random_strobes();
+      random_apb(apb_writes);
+    join_none
+    wait_cycles(int'(duration));
+    random_running = 0;
+    wait_apb_cycles(40);
+  endtask
+
+  // Returns are held while lines are consumed, so that beats are outstanding when the core reset comes.
+  task automatic pile_up_reads();
+    longint start;
+    u_north.hold_returns = 1;
+    show_frame(2, frame_gap);
+    start = cycle;
+    while (u_north.outstanding() < 4 && cycle - start < 4000) begin
+      if (cycle >= last_strobe_sent + line_period)
+        send_strobe();
+      else
+        tick();
+    end
+    if (u_north.outstanding() < 4)
+      fail($sformatf("north: only %0d reads outstanding before the core reset", u_north.outstanding()));
+  endtask
+
+  // RESET PULSES
+  task automatic pulse_resets(input bit core, input bit apb, input real length_ns);
+    if (core)
+      rst_n = 1'b0;
+    if (apb)
+      apb_presetn = 1'b0;
+    #(length_ns);
+    if (core)
+      rst_n = 1'b1;
+    if (apb)
+      apb_presetn = 1'b1;
+  endtask
+
+  // After a core reset the bench plays software and a receiver that carry on: a pixel, an APB access
+  // and the held returns all meet the first cycles after release.
+  task automatic core_reset_with_strays(input bit apb_too, output longint strays);
+    longint accepted_before;
+    longint release_cycle;
+    u_west.gap_percent      = 0;
+    u_west.garbage_sof_rate = 0;
+    u_west.garbage_eol_rate = 0;
+    u_west.mode             = WEST_GARBAGE;
+    u_north.keep_on_reset   = 1;
+    u_north.return_gap_percent = 0;
+    u_north.req_ready_percent  = 100;
+    display_abort           = 1;
+    @(posedge clk);
+    #(real'($urandom_range(int'(period_ns * 1000.0) - 1)) / 1000.0);
+    u_north.hold_returns = 0;
+    pulse_resets(1'b1, apb_too, 50.0);
+    accepted_before = u_west.accepted;
+    release_cycle   = cycle;
+    last_strobe_sent = cycle;
+    fork
+      begin
+        logic [31:0] data;
+        if (apb_too) begin
+          read_reg(ADDR_ID, data);
+          if (data !== ID_VALUE)
+            fail($sformatf("apb: ID reads %08h in the first access after reset", data));
+        end else begin
+          read_reg(ADDR_COMMIT, data);
+          if (data !== 32'd0)
+            fail($sformatf("apb: COMMIT reads %08h in the first access after a core reset", data));
+        end
+      end
+      begin
+        while (u_west.accepted == accepted_before && cycle - release_cycle < 40)
+          tick();
+        if (u_west.accepted == accepted_before)
+          fail("west: no pixel accepted in the 40 cycles after the core reset");
+        else if (cycle - release_cycle < 3)
+          fail($sformatf("west: pixel accepted at edge %0d after the core reset ended", cycle - release_cycle));
+      end
+      begin
+        while (u_north.outstanding() > 0 && cycle - release_cycle < 3000)
+          tick();
+        if (u_north.outstanding() > 0)
+          fail($sformatf("north: %0d stray returns never taken after the core reset", u_north.outstanding()));
+      end
+    join
+    u_west.mode           = WEST_IDLE;
+    u_north.keep_on_reset = 0;
+    strays                = u_north.strays_taken;
+    display_abort         = 0;
+    wait_cycles(20);
+    $display("core reset: %0d stray returns taken after release", strays);
+  endtask
+
+  task automatic check_stray_count(input longint strays);
+    logic [31:0] status;
+    wait_apb_cycles(40);
+    read_reg(ADDR_STATUS, status);
+    if (status[STRAY_RETURN] !== (strays > 0))
+      fail($sformatf("status: STRAY_RETURN is %0b after %0d stray returns", status[STRAY_RETURN], strays));
+    expect_reg(ADDR_STRAY_COUNT, (strays > 255) ? 32'd255 : 32'(strays), "STRAY_COUNT");
+  endtask
+
+  // CLEAN RUN SETTINGS
+  task automatic clean_agents(input bit strict);
+    u_east.model_enable        = 1;
+    u_east.strict              = strict;
+    u_north.check_ranges       = 1;
+    u_north.wr_ready_percent   = 100;
+    u_north.req_ready_percent  = 100;
+    u_north.latency_min        = 2;
+    u_north.latency_max        = 4;
+    u_north.return_gap_percent = 0;
+    u_north.hold_returns       = 0;
+    u_west.gap_percent         = 0;
+    u_west.clean_stream        = 1;
+    u_west.mode                = WEST_IDLE;
+  endtask
+
+  task automatic final_checks(input logic [31:0] must_set, input logic [31:0] dont_care, input bit encoded);
+    logic [31:0] set_bits;
+    logic [31:0] free_bits;
+    set_bits  = must_set;
+    free_bits = dont_care;
+    if (u_east.line_active)
+      fail($sformatf("east: line %0d unfinished at the end of the run", u_east.line_number));
+    if (encoded) begin
+      check_frame_memory(test_name);
+      set_bits = set_bits | (meta[7] & ~free_bits);
+    end
+    scanout_status(set_bits, free_bits);
+    check_status(set_bits, free_bits, "end of run");
+    $display("east: %0d frames (%0d from buffer 0, %0d from buffer 1), %0d lines, %0d pixels, worst latency %0d",
+             u_east.frames_started, u_east.frames_from[0], u_east.frames_from[1], u_east.lines_done,
+             u_east.pixels_out, u_east.max_latency);
+    $display("north: %0d writes, %0d reads, %0d headers read, at most %0d reads outstanding, %0d returns on consecutive cycles",
+             u_north.writes, u_north.requests, u_north.header_reads, u_north.most_outstanding, u_north.longest_return_run);
+  endtask
+
+  // TESTS
+
+  task automatic test_workload();
+    real encode_rate;
+    real decode_rate;
+    real encode_sustained;
+    real decode_sustained;
+    cycle_limit = 160000;
+    load_case("workload");
+    arm_agents();
+    clean_agents(1'b1);
+    preload_memory();
+    configure("workload");
+    encode_and_show(2, frame_gap);
+    final_checks(32'd0, 32'd0, 1'b1);
+    encode_rate = real'(u_west.list_accepted) / real'(u_west.last_accept_cycle - u_west.first_accept_cycle + 1);
+    decode_rate = real'(u_east.pixels_out) / real'(u_east.last_pixel_cycle - u_east.first_pixel_cycle + 1);
+    encode_sustained = encode_rate * 1000.0 / period_ns;
+    decode_sustained = decode_rate * 1000.0 / period_ns;
+    if (u_west.lines_measured == 0 || u_east.lines_done == 0)
+      fail("workload: no lines measured");
+    $display("FIGURE encode_pixels_per_cycle %0.4f", u_west.min_line_rate);
+    $display("FIGURE decode_pixels_per_cycle %0.4f", u_east.min_line_rate);
+    $display("FIGURE sustained_mpixel_per_s %0.2f", (encode_sustained < decode_sustained) ? encode_sustained : decode_sustained);
+    $display("FIGURE scanout_latency_cycles %0d", u_east.max_latency);
+    $display("FIGURE cycles %0d", cycle);
+    $display("workload: encoder %0.2f Mpixel/s over %0d pixels, decoder %0.2f Mpixel/s over %0d pixels",
+             encode_sustained, u_west.list_accepted, decode_sustained, u_east.pixels_out);
+  endtask
+
+  task automatic test_noise(input string name, input bit burst);
+    cycle_limit = 120000;
+    load_case(name);
+    arm_agents();
+    clean_agents(!burst);
+    if (burst) begin
+      u_north.wr_ready_percent  = 30;
+      u_north.latency_min       = 2;
+      u_north.latency_max       = 6;
+      u_north.hold_returns      = 1;
+      frame_gap                 = frame_gap + 1200;
+      fork
+        begin
+          wait_cycles(1200);
+          u_north.hold_returns = 0;
+          wait (u_east.frames_started == 1 && u_east.frame_line == 2);
+          wait_cycles(100);
+          u_north.hold_returns = 1;
+          wait_cycles(3000);
+          u_north.hold_returns = 0;
+        end
+      join_none
+    end else begin
+      u_north.wr_ready_percent  = 50;
+      u_north.latency_min       = 1;
+      u_north.latency_max       = 1;
+    end
+    u_west.gap_percent = 5;
+    preload_memory();
+    configure(name);
+    encode_and_show(1, frame_gap);
+    final_checks(32'd0, 32'd0, 1'b1);
+  endtask
+
+  task automatic test_flat_text();
+    cycle_limit = 120000;
+    load_case("flat_text");
+    arm_agents();
+    clean_agents(1'b1);
+    u_north.wr_ready_percent   = 50;
+    u_north.req_ready_percent  = 50;
+    u_north.latency_min        = 1;
+    u_north.latency_max        = 8;
+    u_north.return_gap_percent = 15;
+    u_west.gap_percent         = 10;
+    preload_memory();
+    configure("flat_text");
+    encode_and_show(1, frame_gap);
+    final_checks(32'd0, 32'd0, 1'b1);
+  endtask
+
+  task automatic test_framing();
+    logic [31:0] framing_bits;
+    cycle_limit = 150000;
+    load_case("framing");
+    arm_agents();
+    clean_agents(1'b0);
+    u_west.clean_stream        = 0;
+    u_west.gap_percent         = 30;
+    u_north.wr_ready_percent   = 70;
+    u_north.req_ready_percent  = 70;
+    preload_memory();
+    configure("framing");
+    u_west.start_list();
+    wait_encoder_done(200000);
+    framing_bits = (32'd1 << SHORT_LINE) | (32'd1 << LONG_LINE) | (32'd1 << SOF_IN_LINE) |
+                   (32'd1 << SHORT_FRAME) | (32'd1 << LONG_FRAME) | (32'd1 << SYNC_DROP) | (32'd1 << FRAME_DONE);
+    if (meta[7] !== framing_bits)
+      fail($sformatf("framing case expects status %04h, the bench expects %04h", meta[7], framing_bits));
+    final_checks(framing_bits, 32'd0, 1'b1);
+  endtask
+
+  // R5: a second table during self-refresh, then a core reset in mid-frame and MARK0
+  task automatic test_self_refresh();
+    bit table_commits;
+    cycle_limit = 120000;
+    load_case("table_b");
+    load_table_b();
+    arm_agents();
+    clean_agents(1'b1);
+    preload_memory();
+    configure("self_refresh");
+
+    show_frame(config_height, frame_gap);
+
+    table_commits = 0;
+    fork
+      show_frame(config_height, frame_gap);
+      begin
+        wait (u_east.frames_started == 2 && u_east.frame_line == 2);
+        for (int i = 0; i < table_count; i++) begin
+          write_reg(table_entries[i][43:32], table_entries[i][31:0]);
+          note_config(table_entries[i][43:32], table_entries[i][31:0]);
+          if (table_entries[i][43:32] == ADDR_COMMIT)
+            table_commits = 1;
+        end
+        if (!table_commits)
+          write_reg(ADDR_COMMIT, COMMIT_CONFIG);
+        wait_not_busy("table b");
+        u_east.vblank_min = config_vblank;
+      end
+    join
+    show_frame(config_height, frame_gap);
+
+    fork
+      show_frame(config_height, frame_gap);
+      begin
+        wait (u_east.frames_started == 4 && u_east.frame_line == 3);
+        wait_cycles(400);
+        display_abort = 1;
+        #(real'($urandom_range(12000)) / 1000.0);
+        pulse_resets(1'b1, 1'b0, 50.0);
+        last_strobe_sent = cycle;
+      end
+    join
+    display_abort = 0;
+    write_reg(ADDR_COMMIT, COMMIT_CONFIG | COMMIT_MARK0);
+    wait_not_busy("MARK0 after core reset");
+    u_east.available = 1;
+    show_frame(config_height, frame_gap);
+    show_frame(config_height, frame_gap);
+    if (u_east.frames_from[0] != 6)
+      fail($sformatf("east: %0d whole frames of buffer 0 shown, expected 6", u_east.frames_from[0]));
+    final_checks(32'd0, 32'd0, 1'b0);
+  endtask
+
+  // R6: a strobe inside a line, extra lines, and a realigning line-0 strobe in mid-frame
+  task automatic test_scanout();
+    logic [31:0] status;
+    cycle_limit = 120000;
+    load_case("table_b");
+    arm_agents();
+    clean_agents(1'b1);
+    preload_memory();
+    configure("scanout");
+
+    show_frame(config_height, frame_gap);
+
+    wait_until(last_strobe_sent + frame_gap + 1);
+    for (int n = 0; n < config_height; n++) begin
+      if (n > 0)
+        wait_until(last_strobe_sent + line_period);
+      send_strobe();
+      // a strobe in the middle of line 2, which must not move the line timing
+      if (n == 2) begin
+        wait_until(last_strobe_sent + 300);
+        send_strobe();
+        last_strobe_sent = last_strobe_sent - 300;
+      end
+    end
+    wait_until(last_strobe_sent + line_period);
+    send_strobe();
+    wait_until(last_strobe_sent + line_period);
+    if (!u_east.strobe_in_line_seen || !u_east.extra_line_seen)
+      fail("east: the strobe inside a line or the extra strobe was not seen");
+
+    wait_apb_cycles(40);
+    read_reg(ADDR_STATUS, status);
+    if (status[STROBE_IN_LINE] !== 1'b1 || status[EXTRA_LINE] !== 1'b1)
+      fail($sformatf("status: %04h after a strobe inside a line and an extra strobe", status));
+    write_reg(ADDR_STATUS, 32'd1 << STROBE_IN_LINE);
+    read_reg(ADDR_STATUS, status);
+    if (status[STROBE_IN_LINE] !== 1'b0 || status[EXTRA_LINE] !== 1'b1)
+      fail($sformatf("status: %04h after clearing STROBE_IN_LINE alone", status));
+    u_east.strobe_in_line_seen = 0;
+
+    show_frame(4, frame_gap);
+    wait_until(last_strobe_sent + frame_gap + 1);
+    send_strobe();
+    for (int n = 1; n < config_height - 4; n++) begin
+      wait_until(last_strobe_sent + line_period);
+      send_strobe();
+    end
+    wait_until(last_strobe_sent + line_period);
+    if (!u_east.realign_seen)
+      fail("east: the realigning strobe was not taken as one");
+
+    show_frame(config_height, frame_gap);
+    if (u_east.frames_from[0] != 4)
+      fail($sformatf("east: %0d frames of buffer 0 started, expected 4", u_east.frames_from[0]));
+    final_checks(32'd0, 32'd0, 1'b0);
+  endtask
+
+  task automatic test_reset_core();
+    longint strays;
+    logic [31:0] data;
+    cycle_limit = 150000;
+    load_case("noise_default");
+    arm_agents();
+    fork
+      pulse_resets(1'b1, 1'b0, 1500.0);
+      begin
+        wait_apb_cycles(4);
+        write_reg(ADDR_COMMIT, COMMIT_CONFIG, 1'b1);
+        read_reg(ADDR_COMMIT, data);
+        if (data !== 32'd0)
+          fail($sformatf("apb: COMMIT reads %08h while the core is in reset", data));
+      end
+    join
+    wait_cycles(4);
+    last_strobe_sent = cycle;
+    preload_memory();
+    configure("reset_core");
+
+    random_traffic($urandom_range(8000, 2000), 1'b0);
+    pile_up_reads();
+    core_reset_with_strays(1'b0, strays);
+    check_stray_count(strays);
+    clear_status();
+    expect_reg(ADDR_STATUS, 32'd0, "STATUS after clearing");
+
+    clean_agents(1'b1);
+    preload_memory();
+    clear_encoder_buffer();
+    u_east.clear_results();
+    write_reg(ADDR_COMMIT, config_commit);
+    wait_not_busy("commit after core reset");
+    u_east.available = has_preload;
+    encode_and_show(1, frame_gap);
+    final_checks(32'd0, 32'd0, 1'b1);
+  endtask
+
+  task automatic test_reset_both();
+    longint strays;
+    cycle_limit = 150000;
+    load_case("noise_step0");
+    arm_agents();
+    preload_memory();
+    configure("reset_both");
+
+    random_traffic($urandom_range(5000, 1000), 1'b1);
+    clean_agents(1'b0);
+    u_north.check_ranges = 0;
+    u_east.model_enable  = 0;
+    u_west.mode          = WEST_GARBAGE;
+    configure("before both resets");
+    pile_up_reads();
+    core_reset_with_strays(1'b1, strays);
+    check_reset_values();
+    check_stray_count(strays);
+
+    clean_agents(1'b1);
+    preload_memory();
+    clear_encoder_buffer();
+    u_east.clear_results();
+    configure("after both resets");
+    clear_status();
+    encode_and_show(1, frame_gap);
+    final_checks(32'd0, 32'd0, 1'b1);
+  endtask
+
+  task automatic check_reset_values();
+    logic [31:0] data;
+    expect_reg(ADDR_CTRL, 32'd0, "CTRL after APB reset");
+    expect_reg(ADDR_COMMIT, 32'd0, "COMMIT after APB reset");
+    expect_reg(ADDR_FB_BASE0, 32'h000000, "FB_BASE0 after APB reset");
+    expect_reg(ADDR_FB_BASE1, 32'h020000, "FB_BASE1 after APB reset");
+    expect_reg(ADDR_FRAME_HEIGHT, 32'd720, "FRAME_HEIGHT after APB reset");
+    expect_reg(ADDR_RC_INIT, 32'd6656, "RC_INIT after APB reset");
+    expect_reg(ADDR_VBLANK_MIN, 32'd4096, "VBLANK_MIN after APB reset");
+    for (int k = 0; k < 15; k++)
+      expect_reg(ADDR_RANGE + 12'(4 * k), default_range(k), $sformatf("RANGE_%0d after APB reset", k));
+    expect_reg(ADDR_ID, ID_VALUE, "ID");
+    read_reg(ADDR_STATUS, data);
+    if ((data & ~((32'd1 << SYNC_DROP) | (32'd1 << STRAY_RETURN) | (32'd1 << FRAME_DONE))) !== 32'd0)
+      fail($sformatf("apb: STATUS reads %08h after reset", data));
+  endtask
+
+  // register rules: refused accesses, field widths, ignored address bits
+  task automatic check_register_rules();
+    logic [31:0] data;
+    logic [11:0] unlisted [7] = '{12'h024, 12'h030, 12'h03C, 12'h07C, 12'h0F8, 12'h100, 12'hFFC};
+    foreach (unlisted[i]) begin
+      read_reg(unlisted[i], data, 1'b1);
+      if (data !== 32'd0)
+        fail($sformatf("apb: unlisted %03h reads %08h", unlisted[i], data));
+      write_reg(unlisted[i], $urandom(), 1'b1);
+    end
+    read_reg(12'h0FF, data);
+    if (data !== ID_VALUE)
+      fail($sformatf("apb: ID at 0FF reads %08h", data));
+    write_reg(ADDR_FRAME_HEIGHT, 32'd0, 1'b1);
+    write_reg(ADDR_FRAME_HEIGHT, 32'd721, 1'b1);
+    expect_reg(ADDR_FRAME_HEIGHT, 32'd720, "FRAME_HEIGHT after refused writes");
+    write_reg(ADDR_FRAME_HEIGHT, 32'd1);
+    expect_reg(ADDR_FRAME_HEIGHT, 32'd1, "FRAME_HEIGHT of 1");
+    write_reg(ADDR_CTRL, 32'hFFFF_FFFF);
+    expect_reg(ADDR_CTRL, 32'h3, "CTRL fields");
+    write_reg(ADDR_FB_BASE0 | 12'h3, 32'hFFFF_FFFF);
+    expect_reg(ADDR_FB_BASE0, 32'h00FF_FFFF, "FB_BASE0 fields");
+    write_reg(ADDR_RC_INIT, 32'hFFFF_FFFF);
+    expect_reg(ADDR_RC_INIT, 32'h0000_1FFF, "RC_INIT fields");
+    write_reg(ADDR_VBLANK_MIN, 32'hFFFF_FFFF);
+    expect_reg(ADDR_VBLANK_MIN, 32'h0000_FFFF, "VBLANK_MIN fields");
+    write_reg(ADDR_RANGE + 12'd8, 32'hFFFF_FFFF);
+    expect_reg(ADDR_RANGE + 12'd8, 32'h0007_1FFF, "RANGE_2 fields");
+  endtask
+
+  task automatic restore_registers();
+    write_reg(ADDR_CTRL, 32'd0);
+    write_reg(ADDR_FB_BASE0, 32'h000000);
+    write_reg(ADDR_FB_BASE1, 32'h020000);
+    write_reg(ADDR_FRAME_HEIGHT, 32'd720);
+    write_reg(ADDR_RC_INIT, 32'd6656);
+    write_reg(ADDR_VBLANK_MIN, 32'd4096);
+    for (int k = 0; k < 15; k++)
+      write_reg(ADDR_RANGE + 12'(4 * k), default_range(k));
+    apply_config(1'b0, config_ctrl, 32'd0);
+  endtask
+
+  // Refused writes while the request is open. The core clock stops across the commit, so the
+  // request stays open for as long as the accesses take.
+  task automatic check_busy_rules();
+    logic [31:0] previous;
+    logic [31:0] data;
+    read_reg(ADDR_FB_BASE1, previous);
+    tick();
+    clock_hold = 1;
+    write_reg(ADDR_COMMIT, COMMIT_CONFIG);
+    write_reg(ADDR_FB_BASE1, 32'h00AB_CDE0, 1'b1);
+    write_reg(ADDR_COMMIT, COMMIT_CONFIG, 1'b1);
+    read_reg(ADDR_COMMIT, data);
+    if (data !== 32'd1)
+      fail($sformatf("apb: COMMIT reads %08h while the request is held open", data));
+    expect_reg(ADDR_FB_BASE1, previous, "FB_BASE1 after a write refused while BUSY");
+    clock_hold = 0;
+    wait_not_busy("busy rules");
+    expect_reg(ADDR_FB_BASE1, previous, "FB_BASE1 after the request closed");
+  endtask
+
+  task automatic test_reset_apb();
+    longint strays;
+    cycle_limit = 150000;
+    load_case("flat_text");
+    arm_agents();
+    clean_agents(1'b1);
+    preload_memory();
+    configure("reset_apb");
+    fork
+      encode_and_show(1, frame_gap);
+      begin
+        wait (u_west.list_accepted > 1000);
+        wait_cycles($urandom_range(3000));
+        fork
+          begin
+            logic [31:0] data;
+            read_reg(ADDR_STATUS, data);
+          end
+          begin
+            wait (apb_psel === 1'b1);
+            #(real'($urandom_range(60000)) / 1000.0);
+            pulse_resets(1'b0, 1'b1, 50.0);
+          end
+        join
+        wait (apb_lock == 0);
+        fork
+          begin
+            logic [31:0] data;
+            read_reg(ADDR_ID, data);
+            if (data !== ID_VALUE)
+              fail($sformatf("apb: ID reads %08h in the first access after APB reset", data));
+          end
+        join
+        check_reset_values();
+        check_register_rules();
+        restore_registers();
+        check_busy_rules();
+      end
+    join
+    final_checks(32'd0, 32'd1 << FRAME_DONE, 1'b1);
+  endtask
+
+  // A reset in each phase of the configuration handshake, then a commit that must take effect.
+  task automatic test_reset_sweep();
+    int iterations;
+    real step_ns;
+    logic [31:0] data;
+    cycle_limit = 150000;
+    load_case("table_b");
+    arm_agents();
+    u_north.check_ranges = 0;
+    u_west.clean_stream  = 0;
+    iterations = 60;
+    step_ns    = 5.3;
+    for (int i = 0; i < LINE_PIXELS; i++)
+      u_west.stream[i] = {2'b00, i == 0, i == LINE_PIXELS - 1, 8'(i), 8'(255 - i / 4), 8'(i * 3)};
+    u_west.stream_length = LINE_PIXELS;
+    apply_config(1'b0, 32'h1, 32'd0);
+    write_reg(ADDR_COMMIT, COMMIT_CONFIG);
+    wait_not_busy("sweep start");
+    for (int k = 0; k < iterations; k++) begin
+      bit core;
+      bit apb;
+      logic [23:0] first_base;
+      logic [23:0] second_base;
+      longint start;
+      bit found;
+      core = (k % 3) != 1;
+      apb  = (k % 3) != 0;
+      first_base  = 24'h100000 + 24'(k * 24'h2000);
+      second_base = first_base + 24'h1000;
+      write_reg(ADDR_FB_BASE0, {8'd0, first_base});
+      fork
+        begin
+          logic [31:0] rdata;
+          bit error;
+          bit aborted;
+          apb_access(ADDR_COMMIT, 1'b1, COMMIT_CONFIG, rdata, error, aborted);
+        end
+        begin
+          wait (apb_psel === 1'b1);
+          #(step_ns * k);
+          pulse_resets(core, apb, 50.0);
+        end
+      join
+      read_reg(ADDR_COMMIT, data);
+      if (data !== 32'd0)
+        fail($sformatf("sweep %0d: COMMIT reads %08h in the first access after the reset", k, data));
+      wait_not_busy($sformatf("after reset %0d of the sweep", k));
+      if (apb) begin
+        expect_reg(ADDR_FB_BASE0, 32'd0, "FB_BASE0 after APB reset");
+        apply_config(1'b0, 32'h1, 32'd0);
+      end
+      write_reg(ADDR_FB_BASE0, {8'd0, second_base});
+      write_reg(ADDR_COMMIT, COMMIT_CONFIG);
+      wait_not_busy($sformatf("commit %0d of the sweep", k));
+      u_north.header_write_queue.delete();
+      tick();
+      u_west.start_list();
+      start = cycle;
+      found = 0;
+      while (!found && cycle - start < 4000) begin
+        tick();
+        while (u_north.header_write_queue.size() > 0) begin
+          logic [23:0] header_addr;
+          header_addr = u_north.header_write_queue.pop_front();
+          if (header_addr == first_base)
+            fail($sformatf("sweep %0d: header written at %06h, the base of the commit that the reset met", k, header_addr));
+          if (header_addr == second_base)
+            found = 1;
+        end
+      end
+      if (!found)
+        fail($sformatf("sweep %0d: no frame header written at %06h after the commit", k, second_base));
+      else if (u_north.read_beat(second_base) !== {16'h4642, 6'd0, 10'(config_height), 19'd0, config_rc_init[12:0]})
+        fail($sformatf("sweep %0d: header beat 0 is %016h", k, u_north.read_beat(second_base)));
+      while (!u_west.list_done() && cycle - start < 8000)
+        tick();
+      wait_cycles(20);
+    end
+    $display("sweep: %0d resets over %0.1f ns of the handshake", iterations, step_ns * iterations);
+  endtask
+
+  // FINISH
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("test %s: %0d cycles, no errors", test_name, cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("test %s: %0d errors, first: %s", test_name, errors, first_error);
+      $display("BENCH FAIL");
+      $error("BENCH FAIL: %s", first_error);
+    end
+    $finish;
+  endtask
+
+  // MAIN
+  initial begin
+    int seed;
+    errors        = 0;
+    first_error   = "";
+    armed         = 1'b0;
+    cycle         = 0;
+    cycle_limit   = 200000;
+    clk           = 1'b0;
+    clock_hold    = 0;
+    apb_pclk      = 1'b0;
+    apb_lock      = 0;
+    display_abort = 0;
+    random_running = 0;
+    apb_access_cycles = 0;
+    apb_trace     = $test$plusargs("trace_apb");
+    line_period   = 980;
+    frame_gap     = 5000;
+    apb_period_ns = 25.0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 12.2;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    u_west.init();
+    u_north.init();
+    u_east.init();
+    pix_out_line_start = 1'b0;
+    fork
+      forever begin
+        #(period_ns / 2.0);
+        if (clk)
+          clk = 1'b0;
+        else if (!clock_hold)
+          clk = 1'b1;
+      end
+      begin
+        #(real'($urandom_range(25000)) / 1000.0);
+        forever #(apb_period_ns / 2.0) apb_pclk = ~apb_pclk;
+      end
+    join_none
+    $display("test %s, clk period %0.3f ns, APB period %0.1f ns", test_name, period_ns, apb_period_ns);
+
+    power_on();
+    case (test_name)
+      "workload":      test_workload();
+      "noise_default": test_noise("noise_default", 1'b0);
+      "noise_step0":   test_noise("noise_step0", 1'b1);
+      "flat_text":     test_flat_text();
+      "framing":       test_framing();
+      "self_refresh":  test_self_refresh();
+      "scanout":       test_scanout();
+      "reset_core":    test_reset_core();
+      "reset_apb":     test_reset_apb();
+      "reset_both":    test_reset_both();
+      "reset_sweep":   test_reset_sweep();
+      default:         fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

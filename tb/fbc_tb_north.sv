@@ -1,0 +1,289 @@
+`timescale 1ns/1ps
+module fbc_tb_north (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  longint      cycle,
+  input  logic [23:0] fm_wr_addr,
+  input  logic [63:0] fm_wr_data,
+  input  logic        fm_wr_valid,
+  output logic        fm_wr_ready,
+  input  logic [23:0] fm_rd_req_addr,
+  input  logic        fm_rd_req_valid,
+  output logic        fm_rd_req_ready,
+  output logic [63:0] fm_rd_data,
+  output logic        fm_rd_data_valid,
+  input  logic        fm_rd_data_ready,
+  output int          last_header_buffer
+);
+  import fbc_tb_pkg::*;
+
+  logic [63:0] memory [int unsigned];
+
+  // CONTROL
+  int          wr_ready_percent;
+  int          req_ready_percent;
+  int          latency_min;
+  int          latency_max;
+  int          return_gap_percent;
+  bit          keep_on_reset;            // returns of old requests survive a core reset
+  bit          hold_returns;
+  bit          check_ranges;
+  logic [23:0] base [2];
+  int          frame_beats;
+
+  // READ QUEUE
+  logic [23:0] queue_addr  [$];
+  longint      queue_due   [$];
+  bit          queue_stray [$];
+
+  // COUNTS
+  longint writes;
+  longint requests;
+  longint header_reads;
+  longint returns_taken;
+  longint strays_taken;
+  longint last_write_cycle;
+  longint last_request_cycle;
+  int     most_outstanding;
+  int     return_run;
+  int     longest_return_run;
+  logic [23:0] header_write_queue [$];
+
+  // PROTOCOL STATE
+  int          displayed;
+  bit          have_last_write;
+  logic [23:0] last_write_addr;
+  bit          have_last_read;
+  logic [23:0] last_read_addr;
+  int unsigned write_slot_last [int unsigned];
+  int unsigned read_slot_last  [int unsigned];
+  bit          write_stalled;
+  logic [23:0] write_stalled_addr;
+  logic [63:0] write_stalled_data;
+  bit          read_stalled;
+  logic [23:0] read_stalled_addr;
+  bit          in_reset;
+  bit          trace;
+
+  function automatic void init();
+    wr_ready_percent   = 100;
+    req_ready_percent  = 100;
+    latency_min        = 2;
+    latency_max        = 4;
+    return_gap_percent = 0;
+    keep_on_reset      = 0;
+    hold_returns       = 0;
+    check_ranges       = 0;
+    base[0]            = 24'h000000;
+    base[1]            = 24'h020000;
+    frame_beats        = HEADER_BEATS + 2 * 720 * SLOT_BEATS;
+    queue_addr.delete();
+    queue_due.delete();
+    queue_stray.delete();
+    writes             = 0;
+    requests           = 0;
+    header_reads       = 0;
+    returns_taken      = 0;
+    strays_taken       = 0;
+    last_write_cycle   = 0;
+    last_request_cycle = 0;
+    most_outstanding   = 0;
+    return_run         = 0;
+    longest_return_run = 0;
+    header_write_queue.delete();
+    displayed          = -1;
+    last_header_buffer = -1;
+    have_last_write    = 0;
+    have_last_read     = 0;
+    write_stalled      = 0;
+    read_stalled       = 0;
+    in_reset           = 0;
+    trace              = $test$plusargs("trace_fm");
+    fm_wr_ready        = 1'b0;
+    fm_rd_req_ready    = 1'b0;
+    fm_rd_data_valid   = 1'b0;
+    fm_rd_data         = 64'd0;
+    memory.delete();
+    write_slot_last.delete();
+    read_slot_last.delete();
+  endfunction
+
+  // MEMORY ACCESS
+  function automatic void write_beat(logic [23:0] addr, logic [63:0] data);
+    memory[int'(addr)] = data;
+  endfunction
+
+  function automatic logic [63:0] read_beat(logic [23:0] addr);
+    if (memory.exists(int'(addr)))
+      return memory[int'(addr)];
+    return 64'd0;
+  endfunction
+
+  function automatic bit beat_written(logic [23:0] addr);
+    return memory.exists(int'(addr));
+  endfunction
+
+  function automatic void clear_range(logic [23:0] first, int count);
+    for (int i = 0; i < count; i++)
+      if (memory.exists(int'(first) + i))
+        memory.delete(int'(first) + i);
+  endfunction
+
+  function automatic int buffer_of(logic [23:0] addr);
+    for (int b = 0; b < 2; b++)
+      if (addr >= base[b] && int'(addr) < int'(base[b]) + frame_beats)
+        return b;
+    return -1;
+  endfunction
+
+  function automatic int outstanding();
+    return queue_addr.size();
+  endfunction
+
+  // slot beats must leave in address order; a repeated beat shows a double issue
+  function automatic void check_slot_order(logic [23:0] addr, int buffer, bit is_write);
+    int unsigned offset;
+    int unsigned slot_start;
+    int unsigned beat;
+    if (buffer < 0)
+      return;
+    offset = int'(addr) - int'(base[buffer]);
+    if (offset < HEADER_BEATS)
+      return;
+    beat       = (offset - HEADER_BEATS) % SLOT_BEATS;
+    slot_start = int'(addr) - beat;
+    if (is_write) begin
+      if (beat != 0 && (!write_slot_last.exists(slot_start) || write_slot_last[slot_start] != int'(addr) - 1))
+        fail($sformatf("north: write of beat %0d of slot at %06h out of order", beat, slot_start));
+      write_slot_last[slot_start] = int'(addr);
+    end else begin
+      if (beat != 0 && (!read_slot_last.exists(slot_start) || read_slot_last[slot_start] != int'(addr) - 1))
+        fail($sformatf("north: read of beat %0d of slot at %06h out of order", beat, slot_start));
+      read_slot_last[slot_start] = int'(addr);
+    end
+  endfunction
+
+  // WRITE PORT
+  always @(posedge clk) begin
+    if (rst_n && write_stalled &&
+        (fm_wr_valid !== 1'b1 || fm_wr_addr !== write_stalled_addr || fm_wr_data !== write_stalled_data))
+      fail($sformatf("north: write at %06h changed while not taken", write_stalled_addr));
+    write_stalled = 0;
+    if (!rst_n) begin
+      have_last_write = 0;
+    end else if (fm_wr_valid === 1'b1) begin
+      if (fm_wr_ready) begin
+        int buffer;
+        buffer = buffer_of(fm_wr_addr);
+        if (check_ranges) begin
+          if (buffer < 0)
+            fail($sformatf("north: write at %06h outside both frame buffers", fm_wr_addr));
+          else if (buffer == displayed)
+            fail($sformatf("north: write at %06h into displayed buffer %0d", fm_wr_addr, buffer));
+        end
+        if (have_last_write && fm_wr_addr == last_write_addr)
+          fail($sformatf("north: write at %06h issued twice", fm_wr_addr));
+        check_slot_order(fm_wr_addr, buffer, 1'b1);
+        if (fm_wr_data[63:48] == 16'h4642)
+          header_write_queue.push_back(fm_wr_addr);
+        if (trace)
+          $display("[%0d] fm write %06h %016h", cycle, fm_wr_addr, fm_wr_data);
+        write_beat(fm_wr_addr, fm_wr_data);
+        have_last_write  = 1;
+        last_write_addr  = fm_wr_addr;
+        last_write_cycle = cycle;
+        writes++;
+      end else begin
+        write_stalled      = 1;
+        write_stalled_addr = fm_wr_addr;
+        write_stalled_data = fm_wr_data;
+      end
+    end
+    fm_wr_ready <= percent_roll(wr_ready_percent);
+  end
+
+  // READ PORT
+  always @(posedge clk) begin
+    bit taken;
+
+    // requests
+    if (rst_n && read_stalled && (fm_rd_req_valid !== 1'b1 || fm_rd_req_addr !== read_stalled_addr))
+      fail($sformatf("north: read request at %06h changed while not taken", read_stalled_addr));
+    read_stalled = 0;
+    if (!rst_n) begin
+      have_last_read = 0;
+      displayed      = -1;
+    end else if (fm_rd_req_valid === 1'b1) begin
+      if (fm_rd_req_ready) begin
+        int buffer;
+        int latency;
+        buffer = buffer_of(fm_rd_req_addr);
+        if (check_ranges && buffer < 0)
+          fail($sformatf("north: read at %06h outside both frame buffers", fm_rd_req_addr));
+        if (buffer >= 0 && fm_rd_req_addr == base[buffer]) begin
+          displayed          = buffer;
+          last_header_buffer = buffer;
+          header_reads++;
+        end
+        if (have_last_read && fm_rd_req_addr == last_read_addr && !(buffer >= 0 && fm_rd_req_addr == base[buffer]))
+          fail($sformatf("north: read at %06h issued twice", fm_rd_req_addr));
+        check_slot_order(fm_rd_req_addr, buffer, 1'b0);
+        have_last_read = 1;
+        last_read_addr = fm_rd_req_addr;
+        if (trace)
+          $display("[%0d] fm read request %06h", cycle, fm_rd_req_addr);
+        latency = $urandom_range(latency_max, latency_min);
+        queue_addr.push_back(fm_rd_req_addr);
+        queue_due.push_back(cycle + latency);
+        queue_stray.push_back(1'b0);
+        last_request_cycle = cycle;
+        requests++;
+        if (queue_addr.size() > most_outstanding)
+          most_outstanding = queue_addr.size();
+      end else begin
+        read_stalled      = 1;
+        read_stalled_addr = fm_rd_req_addr;
+      end
+    end
+    fm_rd_req_ready <= percent_roll(req_ready_percent);
+
+    // returns, in request order
+    taken = fm_rd_data_valid && (fm_rd_data_ready === 1'b1);
+    return_run = taken ? return_run + 1 : 0;
+    if (return_run > longest_return_run)
+      longest_return_run = return_run;
+    if (taken) begin
+      if (queue_stray[0])
+        strays_taken++;
+      returns_taken++;
+      void'(queue_addr.pop_front());
+      void'(queue_due.pop_front());
+      void'(queue_stray.pop_front());
+    end
+    if (!rst_n) begin
+      if (!in_reset)
+        foreach (queue_stray[i])
+          queue_stray[i] = 1'b1;
+      in_reset = 1;
+      if (!keep_on_reset) begin
+        queue_addr.delete();
+        queue_due.delete();
+        queue_stray.delete();
+        fm_rd_data_valid <= 1'b0;
+        fm_rd_data       <= {$urandom(), $urandom()};
+      end
+    end else begin
+      in_reset = 0;
+    end
+    if ((rst_n || keep_on_reset) && (!fm_rd_data_valid || taken)) begin
+      if (queue_addr.size() > 0 && !hold_returns && queue_due[0] <= cycle + 1 && !percent_roll(return_gap_percent)) begin
+        fm_rd_data_valid <= 1'b1;
+        fm_rd_data       <= read_beat(queue_addr[0]);
+      end else begin
+        fm_rd_data_valid <= 1'b0;
+        fm_rd_data       <= {$urandom(), $urandom()};
+      end
+    end
+  end
+
+endmodule
