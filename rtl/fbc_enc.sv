@@ -223,32 +223,35 @@ module fbc_enc
   logic            a_valid;
   logic [2:0][8:0] a_sample;
   logic            a_slice;
-  logic [8:0]      a_column;
   logic [1:0]      a_index;
   logic [7:0]      a_group;
   logic            a_first_line;
   logic [11:0]     a_tag;
+  logic            a_first_column;
+  logic            a_last_column;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      a_valid      <= 1'b0;
-      a_sample     <= '0;
-      a_slice      <= 1'b0;
-      a_column     <= '0;
-      a_index      <= '0;
-      a_group      <= '0;
-      a_first_line <= 1'b0;
-      a_tag        <= '0;
+      a_valid        <= 1'b0;
+      a_sample       <= '0;
+      a_slice        <= 1'b0;
+      a_index        <= '0;
+      a_group        <= '0;
+      a_first_line   <= 1'b0;
+      a_tag          <= '0;
+      a_first_column <= 1'b0;
+      a_last_column  <= 1'b0;
     end else begin
       a_valid <= c_valid;
       if (c_valid) begin
-        a_sample     <= c_sample;
-        a_slice      <= c_slice;
-        a_column     <= c_column;
-        a_index      <= c_index;
-        a_group      <= c_group;
-        a_first_line <= c_first_line;
-        a_tag        <= c_tag;
+        a_sample       <= c_sample;
+        a_slice        <= c_slice;
+        a_index        <= c_index;
+        a_group        <= c_group;
+        a_first_line   <= c_first_line;
+        a_tag          <= c_tag;
+        a_first_column <= c_column == 9'd0;
+        a_last_column  <= c_column == 9'(SLICE_PIXELS - 1);
       end
     end
   end
@@ -258,31 +261,40 @@ module fbc_enc
   logic [2:0][8:0]  above_first;      // column 0 of the next slice line, prefetched
   logic [2:0][8:0]  above_current;
   logic [2:0][8:0]  above_previous;
-  logic [2:0][10:0] sum_previous;
 
   logic [2:0][8:0]  window_left;
   logic [2:0][8:0]  window_centre;
   logic [2:0][8:0]  window_right;
-  logic [2:0][10:0] window_sum;
+  logic [2:0][9:0]  window_delta;     // f(i) - A[i]
+  logic [2:0][7:0]  window_over;      // bit e set when f(i) - A[i] > h at step e
+  logic [2:0][7:0]  window_under;     // bit e set when f(i) - A[i] < -h at step e
 
   assign above_word = a_slice ? line_rd_data1 : line_rd_data0;
   assign other_word = a_slice ? line_rd_data0 : line_rd_data1;
 
+  // The clamp flags for every step are compared here on the sum before its
+  // shift, so the loop only selects them by the step that has just arrived.
   always_comb begin
-    logic [2:0][8:0] fetched;
+    logic [2:0][8:0]    fetched;
+    logic signed [11:0] smooth_total;   // A[i-1] + A[i+1] - 2A[i] + 2
     fetched = {above_word[25:17], above_word[16:8], {1'b0, above_word[7:0]}};
     for (int c = 0; c < 3; c++) begin
-      if (a_column == 9'd0) begin
+      if (a_first_column) begin
         window_left[c]   = above_first[c];
         window_centre[c] = above_first[c];
         window_right[c]  = fetched[c];
       end else begin
         window_left[c]   = above_previous[c];
         window_centre[c] = above_current[c];
-        window_right[c]  = (a_column == 9'(SLICE_PIXELS - 1)) ? above_current[c] : fetched[c];
+        window_right[c]  = a_last_column ? above_current[c] : fetched[c];
       end
-      window_sum[c] = {2'b00, window_left[c]} + {1'b0, window_centre[c], 1'b0} +
-                      {2'b00, window_right[c]} + 11'd2;
+      smooth_total    = $signed({3'b000, window_left[c]}) + $signed({3'b000, window_right[c]})
+                        - $signed({2'b00, window_centre[c], 1'b0}) + 12'sd2;
+      window_delta[c] = 10'(smooth_total >>> 2);
+      for (int e = 0; e < 8; e++) begin
+        window_over[c][e]  = int'(smooth_total) >= 4 * (((1 << e) >> 1) + 1);
+        window_under[c][e] = int'(smooth_total) < -4 * ((1 << e) >> 1);
+      end
     end
   end
 
@@ -291,12 +303,10 @@ module fbc_enc
       above_first    <= '0;
       above_current  <= '0;
       above_previous <= '0;
-      sum_previous   <= '0;
     end else if (a_valid) begin
       above_previous <= window_centre;
       above_current  <= window_right;
-      sum_previous   <= window_sum;
-      if (a_column == 9'(SLICE_PIXELS - 1)) begin
+      if (a_last_column) begin
         above_first <= {other_word[25:17], other_word[16:8], {1'b0, other_word[7:0]}};
       end
     end
@@ -307,8 +317,12 @@ module fbc_enc
   logic [2:0][8:0]  l_sample;
   logic [2:0][8:0]  l_above;
   logic [2:0][8:0]  l_above_left;
-  logic [2:0][10:0] l_sum;
-  logic [2:0][10:0] l_sum_left;
+  logic [2:0][9:0]  l_delta;
+  logic [2:0][9:0]  l_delta_left;
+  logic [2:0][7:0]  l_over;
+  logic [2:0][7:0]  l_over_left;
+  logic [2:0][7:0]  l_under;
+  logic [2:0][7:0]  l_under_left;
   logic             l_slice;
   logic             l_first_column;
   logic [1:0]       l_index;
@@ -322,8 +336,12 @@ module fbc_enc
       l_sample       <= '0;
       l_above        <= '0;
       l_above_left   <= '0;
-      l_sum          <= '0;
-      l_sum_left     <= '0;
+      l_delta        <= '0;
+      l_delta_left   <= '0;
+      l_over         <= '0;
+      l_over_left    <= '0;
+      l_under        <= '0;
+      l_under_left   <= '0;
       l_slice        <= 1'b0;
       l_first_column <= 1'b0;
       l_index        <= '0;
@@ -336,10 +354,14 @@ module fbc_enc
         l_sample       <= a_sample;
         l_above        <= window_centre;
         l_above_left   <= window_left;
-        l_sum          <= window_sum;
-        l_sum_left     <= sum_previous;
+        l_delta        <= window_delta;
+        l_delta_left   <= l_delta;
+        l_over         <= window_over;
+        l_over_left    <= l_over;
+        l_under        <= window_under;
+        l_under_left   <= l_under;
         l_slice        <= a_slice;
-        l_first_column <= a_column == 9'd0;
+        l_first_column <= a_first_column;
         l_index        <= a_index;
         l_group        <= a_group;
         l_first_line   <= a_first_line;
@@ -360,7 +382,7 @@ module fbc_enc
     .cfg_thr     (act_thr),
     .cfg_step    (act_step),
     .cfg_rc_init (act_rc_init),
-    .line_start  (a_valid && a_column == 9'd0),
+    .line_start  (a_valid && a_first_column),
     .group_done  (group_done),
     .group_bits  (group_bits),
     .step_valid  (rc_step_valid),
@@ -431,8 +453,12 @@ module fbc_enc
     .sample            (l_sample[0][7:0]),
     .above             (l_above[0][7:0]),
     .above_left        (l_above_left[0][7:0]),
-    .smooth_sum        (l_sum[0][9:0]),
-    .smooth_sum_left   (l_sum_left[0][9:0]),
+    .smooth_delta      (l_delta[0][8:0]),
+    .smooth_delta_left (l_delta_left[0][8:0]),
+    .clamp_over        (l_over[0]),
+    .clamp_over_left   (l_over_left[0]),
+    .clamp_under       (l_under[0]),
+    .clamp_under_left  (l_under_left[0]),
     .recon_normal      (recon_normal[0][7:0]),
     .recon_midpoint    (recon_midpoint[0][7:0]),
     .residual          (residual[0]),
@@ -454,8 +480,12 @@ module fbc_enc
     .sample            (l_sample[1]),
     .above             (l_above[1]),
     .above_left        (l_above_left[1]),
-    .smooth_sum        (l_sum[1]),
-    .smooth_sum_left   (l_sum_left[1]),
+    .smooth_delta      (l_delta[1]),
+    .smooth_delta_left (l_delta_left[1]),
+    .clamp_over        (l_over[1]),
+    .clamp_over_left   (l_over_left[1]),
+    .clamp_under       (l_under[1]),
+    .clamp_under_left  (l_under_left[1]),
     .recon_normal      (recon_normal[1]),
     .recon_midpoint    (recon_midpoint[1]),
     .residual          (residual[1]),
@@ -474,8 +504,12 @@ module fbc_enc
     .sample            (l_sample[2]),
     .above             (l_above[2]),
     .above_left        (l_above_left[2]),
-    .smooth_sum        (l_sum[2]),
-    .smooth_sum_left   (l_sum_left[2]),
+    .smooth_delta      (l_delta[2]),
+    .smooth_delta_left (l_delta_left[2]),
+    .clamp_over        (l_over[2]),
+    .clamp_over_left   (l_over_left[2]),
+    .clamp_under       (l_under[2]),
+    .clamp_under_left  (l_under_left[2]),
     .recon_normal      (recon_normal[2]),
     .recon_midpoint    (recon_midpoint[2]),
     .residual          (residual[2]),

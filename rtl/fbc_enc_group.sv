@@ -45,20 +45,22 @@ module fbc_enc_group
   logic [2:0][2:0][9:0]  store_midpoint;
   logic [2:0][2:0][8:0]  store_recon;
   logic [2:0][2:0][8:0]  store_recon_mid;
-  logic [2:0][3:0]       size_first;      // largest size of the first two pixels
-  logic [2:0][3:0]       size_third;
+  logic [2:0][8:0]       size_first;      // sizes of the first two pixels, as a thermometer
+  logic [2:0][8:0]       size_third;
   logic                  fold_valid;
   logic                  fold_index;
 
-  // bits(q): 0 for q = 0, else the least n with -2^(n-1) <= q <= 2^(n-1) - 1
-  function automatic logic [3:0] residual_bits(input logic [10:0] q);
+  // Sizes are kept as thermometers, bit n set when bits(q) > n, with
+  // bits(q) = 0 for q = 0, else the least n with -2^(n-1) <= q <= 2^(n-1) - 1.
+  // Sizes from 9 up are all midpoint components, so nine bits suffice, and a
+  // thermometer needs only OR gates where a size would need a priority encoder.
+  function automatic logic [8:0] residual_bits(input logic [10:0] q);
     logic [10:0] magnitude;
     magnitude = q[10] ? ~q : q;
-    residual_bits = 4'd1;
-    for (int n = 0; n < 10; n++) begin
-      if (magnitude[n]) residual_bits = 4'(n + 2);
+    residual_bits[0] = q != '0;
+    for (int n = 1; n < 9; n++) begin
+      residual_bits[n] = (magnitude >> (n - 1)) != '0;
     end
-    if (q == '0) residual_bits = 4'd0;
   endfunction
 
   // The sizes of the first two pixels are folded in the cycle after they are
@@ -100,11 +102,9 @@ module fbc_enc_group
       fold_index   <= pixel_index[0];
       if (fold_valid) begin
         for (int c = 0; c < 3; c++) begin
-          logic [3:0] size;
+          logic [8:0] size;
           size = residual_bits(store_residual[c][fold_index]);
-          if (!fold_index || size > size_first[c]) begin
-            size_first[c] <= size;
-          end
+          size_first[c] <= fold_index ? size_first[c] | size : size;
         end
       end
       if (pixel_valid) begin
@@ -124,15 +124,33 @@ module fbc_enc_group
 
   // PREDICTED SIZE
   // The carried size of the previous group settles at least two cycles before
-  // this group's decision, so the predicted size is registered ahead of it.
+  // this group's decision, so the predicted size and every figure that follows
+  // from it alone are registered ahead of it.
+  logic [2:0][3:0] largest_prefix;     // D
+  logic [2:0][8:0] mode_tap;           // thermometer bit p + D - 1
+  logic [2:0][5:0] normal_base;        // 3p + 1
+  logic [2:0][5:0] midpoint_bits;      // D + 3m
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      predicted <= '0;
+      predicted      <= '0;
+      largest_prefix <= '0;
+      mode_tap       <= '0;
+      normal_base    <= '0;
+      midpoint_bits  <= '0;
     end else begin
       for (int c = 0; c < 3; c++) begin
         logic [3:0] midpoint_size;
-        midpoint_size = 4'(WIDTH[c]) - {1'b0, group_step};
-        predicted[c] <= (carried[c] < midpoint_size) ? carried[c] : midpoint_size - 4'd1;
+        logic [3:0] size;
+        logic [3:0] largest;
+        midpoint_size     = 4'(WIDTH[c]) - {1'b0, group_step};
+        size              = (carried[c] < midpoint_size) ? carried[c] : midpoint_size - 4'd1;
+        largest           = ((midpoint_size - size) < 4'd5) ? midpoint_size - size : 4'd5;
+        predicted[c]      <= size;
+        largest_prefix[c] <= largest;
+        mode_tap[c]       <= 9'(10'd1 << (size + largest - 4'd1));
+        normal_base[c]    <= 6'(3 * size) + 6'd1;
+        midpoint_bits[c]  <= 6'(largest) + 6'(3 * midpoint_size);
       end
     end
   end
@@ -150,23 +168,34 @@ module fbc_enc_group
   always_comb begin
     total_bits = '0;
     for (int c = 0; c < 3; c++) begin
-      logic [3:0] largest;
+      logic [8:0] thermometer;
+      logic [3:0] window;
       logic [3:0] delta;
+      thermometer      = size_first[c] | size_third[c];
       midpoint_size[c] = 4'(WIDTH[c]) - {1'b0, decide_step};
-      required[c]      = (size_third[c] > size_first[c]) ? size_third[c] : size_first[c];
-      largest          = ((midpoint_size[c] - predicted[c]) < 4'd5) ? midpoint_size[c] - predicted[c] : 4'd5;
-      mode[c]          = ({1'b0, required[c]} >= {1'b0, predicted[c]} + 5'd5) || (required[c] >= midpoint_size[c]);
-      coded_size[c]    = (required[c] > predicted[c]) ? required[c] : predicted[c];
-      delta            = coded_size[c] - predicted[c];
+
+      // midpoint when the size reaches p + D, which is min(p + 5, m)
+      mode[c] = (thermometer & mode_tap[c]) != '0;
+
+      // a normal component grows by d < D, so four bits above p give d
+      window = 4'(thermometer >> predicted[c]);
+      delta  = window[3] ? 4'd4 : window[2] ? 4'd3 : window[1] ? 4'd2 : window[0] ? 4'd1 : 4'd0;
+
+      required[c] = '0;
+      for (int n = 0; n < 9; n++) begin
+        if (thermometer[n]) required[c] = 4'(n + 1);
+      end
+
       if (mode[c]) begin
-        prefix_length[c]  = 3'(largest);
-        prefix_value[c]   = 5'((6'd1 << largest) - 6'd1);
-        component_bits[c] = 6'(largest) + 6'(3 * midpoint_size[c]);
+        prefix_length[c]  = 3'(largest_prefix[c]);
+        prefix_value[c]   = 5'((6'd1 << largest_prefix[c]) - 6'd1);
+        component_bits[c] = midpoint_bits[c];
         coded_size[c]     = midpoint_size[c];
       end else begin
         prefix_length[c]  = 3'(delta + 4'd1);
         prefix_value[c]   = 5'(((6'd1 << delta) - 6'd1) << 1);
-        component_bits[c] = 6'(delta) + 6'd1 + 6'(3 * coded_size[c]);
+        component_bits[c] = normal_base[c] + {delta, 2'b00};
+        coded_size[c]     = predicted[c] + delta;
       end
       total_bits = total_bits + {1'b0, component_bits[c]};
     end

@@ -1,9 +1,7 @@
 // Bit packer that turns one component code a cycle into 32-bit rate-buffer words and pads each slot.
 module fbc_packer
   import fbc_pkg::*;
-#(
-  parameter int WINDOW = WINDOW_BITS
-) (
+(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             comp_valid,
@@ -15,6 +13,10 @@ module fbc_packer
   output logic [1:0][31:0] wr_data,
   output logic [1:0]       slot_done      // with the 120th word of a slot
 );
+
+  // The window is 64 bits whatever WINDOW_BITS says, because the bound below
+  // keeps every code in its top 63 bits and wider flops would only hold zeros.
+  localparam int WINDOW = 64;
 
   logic [WINDOW-1:0] window;
   logic [6:0]        fill;

@@ -2,7 +2,7 @@
 module tb_packer;
   import fbc_pkg::*;
 
-  parameter int WINDOW = 96;
+  parameter int WINDOW = 96;        // WINDOW_BITS of the run, which the packer does not depend on
 
   localparam int LINES = 12;
 
@@ -17,7 +17,7 @@ module tb_packer;
   logic [1:0][31:0] wr_data;
   logic [1:0]       slot_done;
 
-  fbc_packer #(.WINDOW(WINDOW)) u_packer (.*);
+  fbc_packer u_packer (.*);
 
   always #5 clk = ~clk;
 
@@ -162,7 +162,7 @@ module tb_packer;
 
   // the window must never hold more bits than it has
   always @(posedge clk) begin
-    if (rst_n && int'(u_packer.fill) > WINDOW) begin
+    if (rst_n && int'(u_packer.fill) > $bits(u_packer.window)) begin
       $display("FAIL window %0d overfilled: %0d bits", WINDOW, u_packer.fill);
       errors++;
     end
