@@ -556,7 +556,10 @@ table travels as ``logic [14:0][12:0] cfg_thr`` and
      - ``disp_valid``, ``disp_buf``
    * - ``u_enc``
      - ``u_scanout``
-     - ``enc_frame_start``, ``enc_frame_buf`` (clears the flag)
+     - ``enc_frame_start``, ``enc_frame_buf`` (clears the flag),
+       ``enc_frame_coded`` (the last pixel of a complete frame was framed;
+       a start into a buffer whose frame is coded but not yet done marks
+       that frame superseded, and its done is dropped)
    * - ``u_fm_wr``
      - ``u_scanout``
      - ``wr_frame_done``, ``wr_frame_buf`` (sets the flag and newest)

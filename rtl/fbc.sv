@@ -143,6 +143,7 @@ module fbc (
   logic              disp_valid;
   logic              disp_buf;
   logic              enc_frame_start;
+  logic              enc_frame_coded;
   logic              enc_frame_buf;
   logic [1:0]        enc_rb_rd_en;
   logic [7:0]        enc_rb_rd_addr0;
@@ -183,6 +184,7 @@ module fbc (
     .disp_valid      (disp_valid),
     .disp_buf        (disp_buf),
     .enc_frame_start (enc_frame_start),
+    .enc_frame_coded (enc_frame_coded),
     .enc_frame_buf   (enc_frame_buf),
     .rb_rd_en        (enc_rb_rd_en),
     .rb_rd_addr0     (enc_rb_rd_addr0),
@@ -318,6 +320,7 @@ module fbc (
     .cfg_dec_en         (cfg_dec_en),
     .mark_pulse         (mark_pulse),
     .enc_frame_start    (enc_frame_start),
+    .enc_frame_coded    (enc_frame_coded),
     .enc_frame_buf      (enc_frame_buf),
     .wr_frame_done      (wr_frame_done),
     .wr_frame_buf       (wr_frame_buf),

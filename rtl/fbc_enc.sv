@@ -26,6 +26,7 @@ module fbc_enc
   input  logic              disp_valid,
   input  logic              disp_buf,
   output logic              enc_frame_start,
+  output logic              enc_frame_coded,  // complete frame framed, buffer in enc_frame_buf
   output logic              enc_frame_buf,
 
   // RATE-BUFFER READ PORT
@@ -57,6 +58,7 @@ module fbc_enc
   logic        room;
   logic        header_owed;
   logic        frame_start;
+  logic        frame_end;
   logic        line_admit;
   logic        f_valid;
   logic [23:0] f_rgb;
@@ -83,6 +85,7 @@ module fbc_enc
     .header_waiting   (header_owed || hdr_busy),
     .height           (frame_start ? cfg_height : act_height),
     .frame_start      (frame_start),
+    .frame_end        (frame_end),
     .line_admit       (line_admit),
     .pixel_valid      (f_valid),
     .pixel_rgb        (f_rgb),
@@ -133,10 +136,12 @@ module fbc_enc
     if (!rst_n) begin
       header_owed     <= 1'b0;
       enc_frame_start <= 1'b0;
+      enc_frame_coded <= 1'b0;
       enc_frame_buf   <= 1'b0;
       status_set      <= '0;
     end else begin
       enc_frame_start <= frame_start;
+      enc_frame_coded <= frame_end;
       if (frame_start) begin
         enc_frame_buf <= target_buf;
         header_owed   <= 1'b1;

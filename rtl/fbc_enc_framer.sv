@@ -18,6 +18,7 @@ module fbc_enc_framer
   input  logic        header_waiting,
   input  logic [9:0]  height,          // active copy
   output logic        frame_start,     // a frame starts in this cycle
+  output logic        frame_end,       // the last pixel of a complete frame
   output logic        line_admit,      // a line starts in this cycle
 
   // CODED PIXEL
@@ -135,9 +136,11 @@ module fbc_enc_framer
               consume       = 1'b1;
               event_bits[5] = 1'b1;
             end else if (admit) begin
-              consume = 1'b1;
-              start   = 1'b1;
-              emit    = 1'b1;
+              consume       = 1'b1;
+              start         = 1'b1;
+              emit          = 1'b1;
+              start_padding = source_eol;
+              event_bits[0] = source_eol;
             end
           end
           AFTER_FRAME: begin
@@ -147,9 +150,11 @@ module fbc_enc_framer
               event_bits[4] = source_sof ? 1'b0 : 1'b1;
               event_bits[5] = source_sof ? 1'b1 : 1'b0;
             end else if (admit) begin
-              consume = 1'b1;
-              start   = 1'b1;
-              emit    = 1'b1;
+              consume       = 1'b1;
+              start         = 1'b1;
+              emit          = 1'b1;
+              start_padding = source_eol;
+              event_bits[0] = source_eol;
             end
           end
           default: begin
@@ -159,8 +164,10 @@ module fbc_enc_framer
                 next_state    = OUT_OF_SYNC;
                 event_bits[5] = 1'b1;
               end else if (admit) begin
-                consume = 1'b1;
-                emit    = 1'b1;
+                consume       = 1'b1;
+                emit          = 1'b1;
+                start_padding = source_eol;
+                event_bits[0] = source_eol;
                 if (source_sof) begin
                   start         = 1'b1;
                   event_bits[3] = 1'b1;
@@ -195,6 +202,7 @@ module fbc_enc_framer
 
   assign emit_line   = start ? 10'd0 : line;
   assign emit_broken = start ? 1'b0 : (broken || (start_padding && event_bits[2]));
+  assign frame_end   = line_end && emit_line + 10'd1 == height && !emit_broken;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

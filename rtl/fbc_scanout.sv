@@ -15,6 +15,7 @@ module fbc_scanout
   // frame-buffer events
   input  logic [1:0]  mark_pulse,
   input  logic        enc_frame_start,
+  input  logic        enc_frame_coded,
   input  logic        enc_frame_buf,
   input  logic        wr_frame_done,
   input  logic        wr_frame_buf,
@@ -61,6 +62,11 @@ module fbc_scanout
   // FRAME-BUFFER FLAGS
   logic [1:0] complete;
   logic       newest;
+  logic [1:0] waiting;                // coded, frame memory not yet done
+  logic [1:0] superseded;             // the next done of this buffer is stale
+  logic [1:0] start_at;
+  logic [1:0] done_at;
+  logic [1:0] taken_at;
   logic       shown_valid;
   logic       shown_buf;
   logic       choose;
@@ -72,6 +78,12 @@ module fbc_scanout
   assign choice_buf = complete[newest] ? newest : !newest;
   assign choose     = dec_idle && !rd_start && !dec_flush && cfg_dec_en && choice_ok;
 
+  // A frame that starts in a buffer still draining an older complete frame
+  // supersedes it, so the older done is dropped and never marks the buffer.
+  assign start_at   = {enc_frame_start && enc_frame_buf, enc_frame_start && !enc_frame_buf};
+  assign done_at    = {wr_frame_done && wr_frame_buf, wr_frame_done && !wr_frame_buf};
+  assign taken_at   = done_at & ~superseded;
+
   assign disp_valid = choose || (shown_valid && !(dec_idle && !rd_start));
   assign disp_buf   = choose ? choice_buf : shown_buf;
 
@@ -79,6 +91,8 @@ module fbc_scanout
     if (!rst_n) begin
       complete    <= '0;
       newest      <= 1'b0;
+      waiting     <= '0;
+      superseded  <= '0;
       shown_valid <= 1'b0;
       shown_buf   <= 1'b0;
       rd_start    <= 1'b0;
@@ -94,17 +108,29 @@ module fbc_scanout
       end
 
       for (int b = 0; b < 2; b++) begin
-        if (enc_frame_start && enc_frame_buf == 1'(b)) begin
+        if (start_at[b]) begin
           complete[b] <= 1'b0;
-        end else if ((wr_frame_done && wr_frame_buf == 1'(b)) || mark_pulse[b]) begin
+        end else if (taken_at[b] || mark_pulse[b]) begin
           complete[b] <= 1'b1;
+        end
+
+        if (enc_frame_coded && enc_frame_buf == 1'(b)) begin
+          waiting[b] <= 1'b1;
+        end else if (start_at[b] || taken_at[b]) begin
+          waiting[b] <= 1'b0;
+        end
+
+        if (start_at[b] && waiting[b] && !taken_at[b]) begin
+          superseded[b] <= 1'b1;
+        end else if (done_at[b]) begin
+          superseded[b] <= 1'b0;
         end
       end
       if (mark_pulse[1]) begin
         newest <= 1'b1;
       end else if (mark_pulse[0]) begin
         newest <= 1'b0;
-      end else if (wr_frame_done) begin
+      end else if (taken_at != 2'b00) begin
         newest <= wr_frame_buf;
       end
     end

@@ -2,7 +2,7 @@
 # Builds and runs the encoder unit benches in the simulator at two threads.
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/enc
+out=${BUILD:-$root/build/enc}
 mkdir -p "$out"
 status=0
 

@@ -31,6 +31,7 @@ module tb_enc;
   logic              pix_in_eol = 1'b0;
   logic              pix_in_ready;
   logic              enc_frame_start;
+  logic              enc_frame_coded;
   logic              enc_frame_buf;
   logic [1:0]        rb_rd_en;
   logic [7:0]        rb_rd_addr0;
@@ -88,6 +89,8 @@ module tb_enc;
   logic [63:0] memory [logic [23:0]];
   int          beats_written = 0;
   int          frames_done = 0;
+  int          frames_coded = 0;
+  int          padding_accepts = 0;
   logic [15:0] status_seen = '0;
   int          stall_percent = 0;
   int          gap_percent = 0;
@@ -102,6 +105,13 @@ module tb_enc;
       frames_done++;
       if (wr_frame_buf !== 1'(meta[2])) $display("FAIL frame done on buffer %0d", wr_frame_buf);
     end
+    if (enc_frame_coded) begin
+      frames_coded++;
+      if (enc_frame_buf !== 1'(meta[2])) $display("FAIL frame coded on buffer %0d", enc_frame_buf);
+    end
+
+    // a short line is padded with the port closed
+    if (rst_n && u_enc.u_framer.padding && pix_in_ready) padding_accepts++;
     status_seen = status_seen | status_set | (wr_frame_done ? 16'(1 << ST_FRAME_DONE) : 16'd0);
     fm_wr_ready <= ($urandom % 100) >= stall_percent;
   end
@@ -231,6 +241,14 @@ module tb_enc;
     end
     if (frames_done != $countones(meta[6])) begin
       $display("FAIL %s: %0d frames done, expected %0d", name, frames_done, $countones(meta[6]));
+      errors++;
+    end
+    if (frames_coded != frames_done) begin
+      $display("FAIL %s: %0d frames coded, %0d done", name, frames_coded, frames_done);
+      errors++;
+    end
+    if (padding_accepts != 0) begin
+      $display("FAIL %s: ready high in %0d padding cycles", name, padding_accepts);
       errors++;
     end
     if ((status_seen & 16'h083f) != (meta[7][15:0] & 16'h083f)) begin

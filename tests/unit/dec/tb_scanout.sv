@@ -1,0 +1,252 @@
+// Frame-buffer flags of the scanout under overlapping, cut and marked frames.
+`timescale 1ns/1ps
+module tb_scanout;
+  import fbc_pkg::*;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #5 clk = ~clk;
+
+  logic        pix_out_line_start = 1'b0;
+  logic [15:0] cfg_vblank_min = 16'd64;
+  logic        cfg_dec_en = 1'b0;
+  logic [1:0]  mark_pulse = '0;
+  logic        enc_frame_start = 1'b0;
+  logic        enc_frame_coded = 1'b0;
+  logic        enc_frame_buf = 1'b0;
+  logic        wr_frame_done = 1'b0;
+  logic        wr_frame_buf = 1'b0;
+  logic        disp_valid;
+  logic        disp_buf;
+  logic        rd_start;
+  logic        rd_buf;
+  logic        dec_flush;
+  logic        line_go;
+  logic        dec_idle = 1'b0;
+  logic        dec_bad = 1'b0;
+  logic        line_ready = 1'b0;
+  logic        line_zero = 1'b0;
+  logic        line_done = 1'b0;
+  logic [9:0]  frame_height = 10'd4;
+  logic [15:0] status_set;
+
+  fbc_scanout u_scanout (.*);
+
+  int errors = 0;
+  int checks = 0;
+
+  // EVENTS
+  // Each task drives one cycle from the falling edge, so the flags have
+  // moved by the next falling edge.
+  task automatic cycle(input bit start = 0, input bit coded = 0, input bit enc_buf = 0,
+                       input bit done = 0, input bit done_buf = 0, input logic [1:0] mark = 2'b00);
+    enc_frame_start = start;
+    enc_frame_coded = coded;
+    if (start || coded) enc_frame_buf = enc_buf;
+    wr_frame_done = done;
+    wr_frame_buf  = done_buf;
+    mark_pulse    = mark;
+    @(negedge clk);
+    enc_frame_start = 1'b0;
+    enc_frame_coded = 1'b0;
+    wr_frame_done   = 1'b0;
+    mark_pulse      = 2'b00;
+  endtask
+
+  task automatic idle(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic expect_flags(input string step, input logic [1:0] complete, input logic newest);
+    checks++;
+    if (u_scanout.complete !== complete || (complete != 2'b00 && u_scanout.newest !== newest)) begin
+      $display("FAIL %s: complete %b newest %b, expected %b %b", step, u_scanout.complete,
+               u_scanout.newest, complete, newest);
+      errors++;
+    end
+  endtask
+
+  task automatic expect_clear(input string step);
+    checks++;
+    if (u_scanout.waiting !== 2'b00 || u_scanout.superseded !== 2'b00) begin
+      $display("FAIL %s: waiting %b superseded %b left over", step, u_scanout.waiting,
+               u_scanout.superseded);
+      errors++;
+    end
+  endtask
+
+  task automatic reset_flags();
+    rst_n = 1'b0;
+    idle(2);
+    rst_n = 1'b1;
+    idle(2);
+  endtask
+
+  initial begin
+    idle(2);
+    rst_n = 1'b1;
+    idle(2);
+
+    // SINGLE FRAME
+    cycle(.start(1), .enc_buf(0));
+    idle(3);
+    cycle(.coded(1), .enc_buf(0));
+    idle(5);
+    expect_flags("single before done", 2'b00, 1'b0);
+    cycle(.done(1), .done_buf(0));
+    expect_flags("single done", 2'b01, 1'b0);
+    expect_clear("single done");
+
+    // OVERLAP IN ONE BUFFER
+    // Frame A is coded in buffer 1, frame B starts there before A's last beat.
+    cycle(.start(1), .enc_buf(1));
+    cycle(.coded(1), .enc_buf(1));
+    cycle(.start(1), .enc_buf(1));
+    idle(4);
+    cycle(.done(1), .done_buf(1));
+    expect_flags("overlap, stale done dropped", 2'b01, 1'b0);
+    idle(4);
+    cycle(.coded(1), .enc_buf(1));
+    expect_flags("overlap, B coded", 2'b01, 1'b0);
+    cycle(.done(1), .done_buf(1));
+    expect_flags("overlap, B done", 2'b11, 1'b1);
+    expect_clear("overlap");
+
+    // B coded before A's done, then C starts while B drains
+    reset_flags();
+    cycle(.start(1), .enc_buf(0));
+    cycle(.coded(1), .enc_buf(0));
+    cycle(.start(1), .enc_buf(0));
+    idle(2);
+    cycle(.coded(1), .enc_buf(0));
+    cycle(.done(1), .done_buf(0));
+    expect_flags("chain, A done dropped", 2'b00, 1'b0);
+    cycle(.start(1), .enc_buf(0));
+    idle(2);
+    cycle(.done(1), .done_buf(0));
+    expect_flags("chain, B done dropped", 2'b00, 1'b0);
+    cycle(.coded(1), .enc_buf(0));
+    cycle(.done(1), .done_buf(0));
+    expect_flags("chain, C done", 2'b01, 1'b0);
+    expect_clear("chain");
+
+    // the new frame starts in the cycle of the older done
+    reset_flags();
+    cycle(.start(1), .enc_buf(1));
+    cycle(.coded(1), .enc_buf(1));
+    cycle(.start(1), .enc_buf(1), .done(1), .done_buf(1));
+    expect_flags("start with done, clear wins", 2'b00, 1'b1);
+    cycle(.coded(1), .enc_buf(1));
+    cycle(.done(1), .done_buf(1));
+    expect_flags("start with done, next done", 2'b10, 1'b1);
+    expect_clear("start with done");
+
+    // CUT FRAMES
+    // A cut frame is never coded and never done.
+    reset_flags();
+    cycle(.start(1), .enc_buf(1));
+    idle(3);
+    cycle(.start(1), .enc_buf(1));
+    cycle(.coded(1), .enc_buf(1));
+    cycle(.done(1), .done_buf(1));
+    expect_flags("cut then complete", 2'b10, 1'b1);
+    expect_clear("cut then complete");
+
+    // complete A draining, cut B, complete C, all in buffer 0
+    reset_flags();
+    cycle(.start(1), .enc_buf(0));
+    cycle(.coded(1), .enc_buf(0));
+    cycle(.start(1), .enc_buf(0));
+    cycle(.start(1), .enc_buf(0));
+    cycle(.done(1), .done_buf(0));
+    expect_flags("cut between, A dropped", 2'b00, 1'b0);
+    cycle(.coded(1), .enc_buf(0));
+    cycle(.done(1), .done_buf(0));
+    expect_flags("cut between, C done", 2'b01, 1'b0);
+    expect_clear("cut between");
+
+    // MARKS
+    reset_flags();
+    cycle(.mark(2'b01));
+    expect_flags("mark 0", 2'b01, 1'b0);
+    cycle(.mark(2'b11));
+    expect_flags("mark both, 1 newest", 2'b11, 1'b1);
+    cycle(.mark(2'b01), .done(1), .done_buf(1));
+    expect_flags("mark wins newest over done", 2'b11, 1'b0);
+    cycle(.start(1), .enc_buf(1), .mark(2'b10));
+    expect_flags("clear wins over mark", 2'b01, 1'b1);
+
+    // a mark does not revive the stale done of a superseded frame
+    reset_flags();
+    cycle(.start(1), .enc_buf(1));
+    cycle(.coded(1), .enc_buf(1));
+    cycle(.start(1), .enc_buf(1));
+    cycle(.mark(2'b01));
+    cycle(.done(1), .done_buf(1));
+    expect_flags("mark during overlap", 2'b01, 1'b0);
+    cycle(.coded(1), .enc_buf(1));
+    cycle(.done(1), .done_buf(1));
+    expect_flags("mark during overlap, last done", 2'b11, 1'b1);
+
+    // DECODER CHOICE
+    // Buffer 0 is shown while frames overlap in buffer 1; at its next choice
+    // the decoder must stay on buffer 0.
+    reset_flags();
+    cycle(.mark(2'b01));
+    cfg_dec_en = 1'b1;
+    dec_idle   = 1'b1;
+    @(negedge clk);
+    checks++;
+    if (!(rd_start && rd_buf == 1'b0)) begin
+      $display("FAIL choice of buffer 0: rd_start %b rd_buf %b", rd_start, rd_buf);
+      errors++;
+    end
+    dec_idle = 1'b0;
+    cycle(.start(1), .enc_buf(1));
+    cycle(.coded(1), .enc_buf(1));
+    cycle(.start(1), .enc_buf(1));
+    cycle(.done(1), .done_buf(1));
+    dec_idle = 1'b1;
+    @(negedge clk);
+    checks++;
+    if (!(rd_start && rd_buf == 1'b0)) begin
+      $display("FAIL choice during overlap: rd_start %b rd_buf %b", rd_start, rd_buf);
+      errors++;
+    end
+    dec_idle = 1'b0;
+    cycle(.coded(1), .enc_buf(1));
+    cycle(.done(1), .done_buf(1));
+    dec_idle = 1'b1;
+    @(negedge clk);
+    checks++;
+    if (!(rd_start && rd_buf == 1'b1)) begin
+      $display("FAIL choice after overlap: rd_start %b rd_buf %b", rd_start, rd_buf);
+      errors++;
+    end
+    dec_idle = 1'b0;
+
+    // the choice in the cycle of a start reads the flags before the clear
+    idle(2);
+    dec_idle = 1'b1;
+    enc_frame_start = 1'b1;
+    enc_frame_buf   = 1'b1;
+    checks++;
+    #1;
+    if (!(disp_valid && disp_buf == 1'b1)) begin
+      $display("FAIL choice with start: disp_valid %b disp_buf %b", disp_valid, disp_buf);
+      errors++;
+    end
+    @(negedge clk);
+    enc_frame_start = 1'b0;
+    dec_idle = 1'b0;
+    expect_flags("choice with start, flag cleared", 2'b01, 1'b1);
+
+    idle(2);
+    $display("tb_scanout: %0d checks", checks);
+    if (errors == 0) $display("PASS tb_scanout");
+    else $display("FAIL tb_scanout: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
