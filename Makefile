@@ -1,0 +1,163 @@
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
+include flow/config.mk
+include tools/tools.mk
+include checks/checks.mk
+
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+export FLOW_DIR := $(BUILD)/flow
+export FINAL_DIR := $(BUILD)/final
+export FLOW_SCRIPTS := flow
+export SRAM_LIB_DIR := $(FLOW_DIR)/lib
+export SRAM_LEF_DIR := $(FLOW_DIR)/lef
+export NETLIST := $(SYNTH_DIR)/fbc.v
+FILE_LIST ?= rtl/files.f
+RTL_FILES := $(shell cat $(FILE_LIST))
+SRAM_MASTERS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_LIBS := $(foreach master,$(SRAM_MASTERS),$(SRAM_LIB_DIR)/$(master)_TT_1p8V_25C.lib)
+SRAM_LEFS := $(foreach master,$(SRAM_MASTERS),$(SRAM_LEF_DIR)/$(master).lef)
+CONSTRAINTS := constraints/fbc.sdc constraints/fbc_func.sdc constraints/fbc_shift.sdc
+
+# Each stage logs its run time in the log's last line.
+timed = /usr/bin/time -f "$(1): %e s elapsed, %M kB" -a -o $(2)
+
+.PHONY: FORCE all synth floorplan place cts route final gds views congestion check_floorplan early equivalence clean
+all: place check_floorplan
+
+# SRAM VIEWS
+# The flow reads copies of the SRAM views without their 0.04 ns input slew
+# limit, which no cell meets; the constraints set the limit on those pins.
+$(SRAM_LIB_DIR)/%_TT_1p8V_25C.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%_TT_1p8V_25C.lib
+	mkdir -p $(@D)
+	sed '/max_transition *: *0.04 *;/d' $< > $@
+
+# The SRAM abstracts state no antenna gate area, so nets into them could break
+# the antenna rule unseen. The flow reads copies that give each input pin the
+# area of a small gate, so that antenna repair protects them.
+$(SRAM_LEF_DIR)/%.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/%.lef
+	mkdir -p $(@D)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+# SYNTHESIS
+# The list of sources is kept beside the netlist, so that another list, not
+# only a newer file, starts synthesis again.
+synth: $(NETLIST)
+$(SYNTH_DIR)/sources.txt: FORCE
+	mkdir -p $(@D)
+	echo "$(RTL_FILES)" | cmp -s - $@ || echo "$(RTL_FILES)" > $@
+$(NETLIST): $(RTL_FILES) $(SYNTH_DIR)/sources.txt $(CONSTRAINTS) tools/synth.tcl $(SRAM_LIBS)
+	mkdir -p $(SYNTH_DIR)
+	$(call timed,synth,$(SYNTH_DIR)/synth.log) $(call run_synthesis,$(FILE_LIST),$(SYNTH_DIR)) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -E "FLOW-040|cells$$" $(SYNTH_DIR)/synth.log | tee $(SYNTH_DIR)/cell_count.txt
+
+# FLOORPLAN
+FLOORPLAN_SCRIPTS := flow/load.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/blockages.tcl \
+  flow/pdn.tcl flow/scan_swap.tcl flow/stage_checks.tcl
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+$(FLOW_DIR)/2_floorplan.odb: $(NETLIST) $(CONSTRAINTS) flow/config.mk $(FLOORPLAN_SCRIPTS) $(SRAM_LIBS) $(SRAM_LEFS)
+	mkdir -p $(FLOW_DIR)
+	$(call timed,floorplan,$(FLOW_DIR)/2_floorplan.log) $(call run_layout,flow/floorplan.tcl) > $(FLOW_DIR)/2_floorplan.log 2>&1 \
+	  || (grep -E "FAULT|Error|ERROR" $(FLOW_DIR)/2_floorplan.log | head -20; exit 1)
+	grep -E "^(floorplan|macro|row|band|pins|blockages|scan|stage)" $(FLOW_DIR)/2_floorplan.log
+
+# PLACEMENT
+PLACE_SCRIPTS := flow/load.tcl flow/place.tcl flow/scan_stitch.tcl flow/eco_rows.tcl flow/stage_checks.tcl
+place: $(FLOW_DIR)/3_place.odb
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_floorplan.odb $(CONSTRAINTS) flow/config.mk $(PLACE_SCRIPTS)
+	$(call timed,place,$(FLOW_DIR)/3_place.log) $(call run_layout,flow/place.tcl) > $(FLOW_DIR)/3_place.log 2>&1 \
+	  || (grep -E "FAULT|Error|ERROR" $(FLOW_DIR)/3_place.log | head -20; exit 1)
+	grep -E "^(scan|eco|worst|tns|stage|Design area)" $(FLOW_DIR)/3_place.log
+
+# CLOCK TREE
+CTS_SCRIPTS := flow/load.tcl flow/cts.tcl flow/stage_checks.tcl
+cts: $(FLOW_DIR)/4_cts.odb
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb $(CONSTRAINTS) flow/config.mk $(CTS_SCRIPTS)
+	$(call timed,cts,$(FLOW_DIR)/4_cts.log) $(call run_layout,flow/cts.tcl) > $(FLOW_DIR)/4_cts.log 2>&1 \
+	  || (grep -E "FAULT|Error|ERROR" $(FLOW_DIR)/4_cts.log | head -20; exit 1)
+	grep -E "^(worst|tns|stage|Design area)" $(FLOW_DIR)/4_cts.log
+
+# ROUTING
+ROUTE_SCRIPTS := flow/load.tcl flow/route.tcl
+route: $(FLOW_DIR)/5_route.odb
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb $(CONSTRAINTS) flow/config.mk $(ROUTE_SCRIPTS)
+	$(call timed,route,$(FLOW_DIR)/5_route.log) $(call run_layout,flow/route.tcl) > $(FLOW_DIR)/5_route.log 2>&1 \
+	  || (grep -E "Error|ERROR" $(FLOW_DIR)/5_route.log | head -20; exit 1)
+	grep -E "^(worst|tns)|GRT-9010|violations|elapsed" $(FLOW_DIR)/5_route.log
+
+# FINAL LAYOUT AND GDS
+# The stream is merged by KLayout from the final DEF and the cells' and SRAMs'
+# layouts; its technology file finds the LEFs relative to the DEF's folder.
+FINAL_SCRIPTS := flow/load.tcl flow/final.tcl
+final: $(FINAL_DIR)/fbc.def
+$(FINAL_DIR)/fbc.def: $(FLOW_DIR)/5_route.odb flow/config.mk $(FINAL_SCRIPTS)
+	$(call timed,final,$(FLOW_DIR)/6_final.log) $(call run_layout,flow/final.tcl) > $(FLOW_DIR)/6_final.log 2>&1 \
+	  || (grep -E "Error|ERROR" $(FLOW_DIR)/6_final.log | head -20; exit 1)
+
+gds: $(FINAL_DIR)/fbc.gds
+$(FINAL_DIR)/klayout.lyt: $(FINAL_DIR)/fbc.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sky130hd.lyt --output $@ \
+	  --lef-files $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS) \
+	  --reference-dir $(FINAL_DIR)
+$(FINAL_DIR)/fbc.gds: $(FINAL_DIR)/fbc.def $(FINAL_DIR)/klayout.lyt
+	klayout -zz -rd design_name=fbc -rd in_def=$(FINAL_DIR)/fbc.def \
+	  -rd in_files="$(wildcard $(PLATFORM_DIR)/gds/*.gds) $(foreach master,$(SRAM_MASTERS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(master).gds)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FINAL_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/6_gds.log 2>&1 || (tail $(FLOW_DIR)/6_gds.log; exit 1)
+
+# HAND-OFF VIEWS
+# Parasitics and a timing view for each corner, each in a session of its own,
+# so that no corner's clock-to-output leaks into another's view.
+VIEW_CORNERS := slow typical fast
+views: $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/fbc_$(corner).lib) $(FINAL_DIR)/fbc.gds
+	cp $(CONSTRAINTS) $(FINAL_DIR)/
+$(FINAL_DIR)/fbc_%.lib: $(FINAL_DIR)/fbc.def flow/views.tcl $(CONSTRAINTS)
+	CORNERS=$* $(call run_layout,flow/views.tcl) > $(FLOW_DIR)/7_views_$*.log 2>&1 \
+	  || (grep -E "Error|ERROR" $(FLOW_DIR)/7_views_$*.log | head; exit 1)
+
+# CHECKS
+check_floorplan: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/3_place.odb
+	status=0; for stage in floorplan:2_floorplan placed:3_place; do \
+	  CHECK_STAGE=$${stage%%:*} CHECK_DB=$(FLOW_DIR)/$${stage#*:}.odb $(call run_layout,flow/check_floorplan.tcl) \
+	    > $(FLOW_DIR)/check_$${stage%%:*}.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL|check)" $(FLOW_DIR)/check_$${stage%%:*}.log; \
+	done; exit $$status
+
+early: $(FLOW_DIR)/3_place.odb
+	signoff run signoff/fbc.toml --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/early
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(FINAL_DIR)
+
+# EQUIVALENCE
+# The last netlist of the flow against the RTL.
+equivalence: $(FLOW_DIR)/3_place.odb
+	$(call run_equivalence,$(FLOW_DIR)/3_place.v)
+
+# CONGESTION ESTIMATE
+# A global route of the placed design, ahead of the clock tree.
+congestion: $(FLOW_DIR)/3_place.odb
+	$(call timed,global route,$(FLOW_DIR)/5_1_grt.log) $(call run_layout,flow/global_route.tcl) > $(FLOW_DIR)/5_1_grt.log 2>&1 \
+	  || (grep -E "Error|ERROR" $(FLOW_DIR)/5_1_grt.log | head; exit 1)
+	grep -E "overflow|Total|worst|tns|elapsed" $(FLOW_DIR)/5_1_grt.log | tail -20
+
+# MODEL AND FUNCTION
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model/test_model.py
+
+SIGNOFF_CORES ?= 8
+function:
+	signoff run signoff/fbc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
+
+# CONTINUOUS INTEGRATION
+# Each step runs even when an earlier one failed; the last line counts them.
+CI_STEPS := model-test function place check_floorplan equivalence early
+ci:
+	@pass=0; fail=0; for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); \
+	  else fail=$$((fail + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "ci: $$pass passed, $$fail failed"; test $$fail -eq 0

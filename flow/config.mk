@@ -1,0 +1,50 @@
+# DESIGN
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
+export SDC_FILE = constraints/fbc.sdc
+export THREADS = 8
+
+# FLOORPLAN
+# The core follows from the scan netlist at 46% starting utilization, 2:1.
+# CORE_WIDTH and CORE_HEIGHT, when set, fix the outline instead.
+export CORE_UTILIZATION = 46
+export CORE_ASPECT = 2.0
+export CORE_WIDTH ?=
+export CORE_HEIGHT ?=
+export CORE_MARGIN = 10
+# Strips between the macro rows and the core edge, in um: the north one holds
+# the frame-memory units, the south one the routes to the line buffers' port 0.
+export NORTH_STRIP = 80
+export SOUTH_STRIP = 40
+# Channels west to east (west edge, encoder pair, middle, decoder pair, east
+# edge); the middle one takes the rest and must be at least the width given.
+export LINE_CHANNELS = 60 60 150 60 40
+export RATE_CHANNELS = 120 240 300 240 120
+export MACRO_HALO = 4
+export SIGNAL_LAYERS = met1-met4
+export CLOCK_LAYERS = met3-met4
+export CHANNEL_SOFT_MAX = 160
+export CHANNEL_SIDE = 40
+
+# PLACEMENT
+export DONT_USE_CELLS = sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+export PLACE_DENSITY = 0.50
+export SCAN_CORE_CHAINS = 7
+export ECO_ROWS = 2
+export ECO_MIN_WIDTH = 150
+export PLACE_REPAIR_TIMING = 1
+
+# CLOCK TREE
+# The slew aim at the slow corner keeps clock pins under 150 ps at typical.
+export CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_MAX_SLEW = 0.2
+export CTS_MAX_SKEW = 0.3
+export HOLD_MARGIN = 0.1
+
+# ROUTING
+export ROUTE_ADJUSTMENTS = met1 0.45 met2 0.35 met3 0.1 met4 0.1
+
+# FINISHING
+export FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
