@@ -23,7 +23,7 @@ CONSTRAINTS := constraints/fbc.sdc constraints/fbc_func.sdc constraints/fbc_shif
 # Each stage logs its run time in the log's last line.
 timed = /usr/bin/time -f "$(1): %e s elapsed, %M kB" -a -o $(2)
 
-.PHONY: FORCE all synth floorplan place cts route final gds views congestion check_floorplan early equivalence clean
+.PHONY: FORCE all synth floorplan place cts route final gds views congestion check_floorplan early equivalence clean model-test function ci
 all: place check_floorplan
 
 # SRAM VIEWS

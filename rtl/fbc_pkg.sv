@@ -12,7 +12,7 @@ package fbc_pkg;
   localparam int MAX_LINES    = 720;
 
   // PACKER AND UNPACKER WINDOW
-  localparam int WINDOW_BITS = 96;
+  localparam int WINDOW_BITS = 128;
 
   // RATE CONTROL
   localparam int FULLNESS_MAX      = 8191;
