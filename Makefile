@@ -23,7 +23,7 @@ CONSTRAINTS := constraints/fbc.sdc constraints/fbc_func.sdc constraints/fbc_shif
 # Each stage logs its run time in the log's last line.
 timed = /usr/bin/time -f "$(1): %e s elapsed, %M kB" -a -o $(2)
 
-.PHONY: FORCE all synth floorplan place cts route final gds views congestion check_floorplan early equivalence clean model-test function ci
+.PHONY: FORCE all synth floorplan place cts route final gds views congestion check_floorplan early equivalence clean model-test function ci picture
 all: place check_floorplan
 
 # SRAM VIEWS
@@ -161,3 +161,10 @@ ci:
 	  else fail=$$((fail + 1)); echo "ci: $$step FAILED"; fi; \
 	done; \
 	echo "ci: $$pass passed, $$fail failed"; test $$fail -eq 0
+
+# LAYOUT PICTURE
+# runs/layout.png is made here from the final DEF and committed with the records.
+picture: $(FINAL_DIR)/fbc.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/fbc.def PICTURE_PNG=$(BUILD)/layout.png \
+	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || (tail $(BUILD)/picture.log; exit 1)
+	convert $(BUILD)/layout.png -colors 48 runs/layout.png

@@ -580,3 +580,106 @@ table travels as ``logic [14:0][12:0] cfg_thr`` and
      - ``line_ready``, ``line_done``, ``frame_height``
 
 The status bit numbers are in ``interface.rst``.
+
+Floorplan
+---------
+
+The outline follows from the scan netlist at 46% starting utilization
+(standard cells and macros over the core) and a 2:1 aspect ratio. At a
+128-bit window the scan netlist's cells cover 375,727 um2 and the macros
+1,901,004 um2, which gives a core of 3146.4 x 1572.2 um inside a 10 um
+margin. The outline is frozen at RTL freeze through ``CORE_WIDTH`` and
+``CORE_HEIGHT`` in ``flow/config.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Row
+     - Orientation
+     - Reason
+   * - ``u_enc.u_rate_s0``, ``u_enc.u_rate_s1``
+     - north, west half
+     - R0
+     - port 1 on the top edge faces ``u_fm_wr`` in the north strip
+   * - ``u_dec.u_rate_s0``, ``u_dec.u_rate_s1``
+     - north, east half
+     - MX
+     - port 0 faces ``u_fm_rd`` in the strip, port 1 faces the unpacker
+   * - all four line buffers
+     - south
+     - R0
+     - port 1 read data on the top edge faces the prediction loops
+
+- Both rows keep their top edges 0.8 um above a multiple of 6.9 um (470.0
+  and 1505.0 um), which the kit's SRAM pins need to be reached on the
+  routing grid. The north strip is 84.9 um and the south strip 42.6 um, and
+  the logic band runs from 470.0 to 1100.6 um.
+- Channels in the south row, west to east, are 60, 60, 194, 60 and 39 um. A
+  channel between two line buffers carries about 46 nets (port-0 pins on the
+  west side, the far-side port-1 address pins of R10 and their register
+  copies). At about 1.6 nets a micron on met2 and met4 at half use that needs
+  29 um, so the 60 um spacing between SRAMs governs. The middle channel also
+  takes the 103 south pins (APB, clocks, resets and scan), about 93 um, and
+  takes what the row leaves.
+- Channels in the north row are 120, 240, 507, 240 and 120 um. The channel
+  between the encoder pair carries the header and configuration bus to
+  ``u_fm_wr`` (about 305 nets), and the others the ``u_fm_rd`` and
+  configuration nets (about 155).
+- Every macro has a 4 um halo, and soft blockages cover the channels (whole
+  up to 160 um, 40 um along each macro side beyond that), so that the placer
+  leaves the channel mouths to the routes.
+- Pins: ``pix_in_*`` on the west edge and ``pix_out_*`` on the east edge
+  across the logic band, ``fm_wr_*`` above the encoder pair and ``fm_rd_*``
+  above the decoder pair, and the south pins inside the middle channel.
+- Two free rows are kept above and below the cells of both ``u_rc``
+  instances for the ECO, as hard blockages that the ECO script removes.
+
+Clocking and power
+------------------
+
+- The clock tree is built at the slow corner with clkbuf_4, clkbuf_8 and
+  clkbuf_16 (a clkbuf_16 root), clusters of 24 within 60 um, a slew aim of
+  0.2 ns and a skew bound of 0.3 ns. Both SRAM clock pins of every macro are
+  sinks of the same tree as the flops that capture their data, and
+  ``make clock-report`` shows their insertion delay at each corner beside the
+  registers'.
+- Scan: every flop is swapped for its scan twin after the floorplan, and
+  eight chains are stitched by location after global placement, seven in
+  ``clk`` and one in ``apb_pclk``. No chain ends on a synchronizer's first
+  stage, and ``scan_en`` is buffered as a tree.
+- Power uses met1 rails, met4 straps every 27.1 um and met5 straps every
+  27.2 um. A macro grid ties each SRAM's met4 ring to the met5 straps, and the
+  block's supply pins are its met5 straps. Signals route on met1 to met4.
+
+Timing budgets
+--------------
+
+The core period is 12.2 ns. Setup uncertainty takes 0.37 ns and the 5%
+derate about 0.5 ns of a full path, and the scan mux about 0.18 ns, which
+leaves about 10.1 ns of logic and wire after clock-to-output and setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - External delay (ns)
+     - Left on chip (ns)
+   * - West (``pix_in_*``)
+     - 4.9
+     - 6.9
+   * - East (``pix_out_*``)
+     - 5.5
+     - 6.3
+   * - North (``fm_*``)
+     - 6.1
+     - 5.7
+   * - APB (of 25 ns)
+     - 10.0
+     - 14.6
+
+Crossings between ``clk`` and ``apb_pclk`` and the asynchronous resets are
+bounded at one core period, 12.2 ns, without clock latency. The SRAM input
+pins carry a 0.04 ns slew limit in their views that no cell meets, so the
+flow reads copies without it and the constraints hold those pins to the
+design limit of 1.0 ns.
