@@ -79,7 +79,8 @@
       "+test=reset_core +seed=8",
       "+test=reset_apb +seed=9",
       "+test=reset_both +seed=10",
-      "+test=reset_sweep +seed=11"
+      "+test=reset_sweep +seed=11",
+      "+test=back_to_back +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -942,6 +942,38 @@ module fbc_tb;
     if (meta[7] !== framing_bits)
       fail($sformatf("framing case expects status %04h, the bench expects %04h", meta[7], framing_bits));
     final_checks(framing_bits, 32'd0, 1'b1);
+    test_short_lines();
+  endtask
+
+  // Lines ended at columns 0 (a single pixel with sof and eol), 1, 2, 958, 479 and 480 are padded
+  // with copies of their last pixel; the frame is then shown.
+  task automatic test_short_lines();
+    clear_status();
+    load_case("short_line_ends");
+    arm_agents();
+    clean_agents(1'b0);
+    u_west.clean_stream       = 0;
+    u_west.check_padding      = 1;
+    u_west.gap_percent        = 20;
+    u_north.wr_ready_percent  = 70;
+    u_east.clear_results();
+    configure("short lines");
+    u_west.start_list();
+    wait_encoder_done(200000);
+    if (meta[7] !== ((32'd1 << SHORT_LINE) | (32'd1 << FRAME_DONE)))
+      fail($sformatf("short_line_ends case expects status %04h", meta[7]));
+    check_frame_memory("short lines");
+
+    // decoder on, so that the frame is read back and shown
+    write_reg(ADDR_CTRL, 32'h3);
+    write_reg(ADDR_COMMIT, COMMIT_CONFIG);
+    wait_not_busy("decoder on after short lines");
+    u_east.available = 1;
+    last_strobe_sent = cycle;
+    show_frame(config_height, frame_gap);
+    if (u_east.frames_from[0] != 1)
+      fail($sformatf("east: %0d frames of the short-line frame shown, expected 1", u_east.frames_from[0]));
+    final_checks(32'd0, 32'd0, 1'b1);
   endtask
 
   // R5: a second table during self-refresh, then a core reset in mid-frame and MARK0
@@ -1052,7 +1084,81 @@ module fbc_tb;
     show_frame(config_height, frame_gap);
     if (u_east.frames_from[0] != 4)
       fail($sformatf("east: %0d frames of buffer 0 started, expected 4", u_east.frames_from[0]));
+
+    vblank_boundary();
+    write_reg(ADDR_VBLANK_MIN, 32'd1100);
+    write_reg(ADDR_COMMIT, COMMIT_CONFIG);
+    wait_not_busy("VBLANK_MIN of 1100");
+    config_vblank     = 1100;
+    u_east.vblank_min = 1100;
+    vblank_boundary();
+    realign_in_flight();
     final_checks(32'd0, 32'd0, 1'b0);
+  endtask
+
+  // A strobe after exactly VBLANK_MIN strobe-free cycles is a next-line strobe, in a frame and
+  // after its last line; one cycle more starts line 0.
+  task automatic vblank_boundary();
+    int started;
+    started = u_east.frames_started;
+    wait_until(last_strobe_sent + config_vblank + 2);
+    send_strobe();
+    wait_until(last_strobe_sent + config_vblank + 1);
+    send_strobe();
+    for (int n = 2; n < config_height; n++) begin
+      wait_until(last_strobe_sent + line_period);
+      send_strobe();
+    end
+    wait_until(last_strobe_sent + config_vblank + 1);
+    send_strobe();
+    wait_until(last_strobe_sent + line_period);
+    if (u_east.frames_started != started + 1 || u_east.lines_done == 0 || !u_east.extra_line_seen)
+      fail($sformatf("east: VBLANK_MIN %0d boundary not exercised (%0d frames)", config_vblank,
+                     u_east.frames_started - started));
+    show_frame(config_height, config_vblank + 1);
+    if (u_east.frames_started != started + 2)
+      fail($sformatf("east: no frame after %0d strobe-free cycles", config_vblank + 1));
+  endtask
+
+  // The decoder chooses its next frame during the last line. Only five of its header requests are
+  // taken and none returns, so the line-0 strobe flushes it with an odd count in flight. Every one
+  // of those returns must be dropped, none counted as stray, and the next frame must be whole.
+  task automatic realign_in_flight();
+    int started;
+    started = u_east.frames_started;
+    wait_until(last_strobe_sent + frame_gap + 1);
+    send_strobe();
+    for (int n = 1; n < config_height; n++) begin
+      wait_until(last_strobe_sent + line_period);
+      if (n == config_height - 1) begin
+        u_north.request_budget = 5;
+        u_north.hold_returns   = 1;
+      end
+      send_strobe();
+    end
+    wait_until(last_strobe_sent + frame_gap + 1);
+    if (u_north.outstanding() != 5)
+      fail($sformatf("north: %0d reads outstanding before the realigning strobe, expected 5",
+                     u_north.outstanding()));
+    u_east.model_enable = 0;
+    send_strobe();
+    u_east.model_enable = 1;
+    u_east.frame_line   = -1;
+    u_east.realign_seen = 1;
+    wait_cycles(50);
+    u_north.request_budget = -1;
+    u_north.hold_returns   = 0;
+    wait_cycles(20);
+    for (int i = 0; i < 2000 && u_north.outstanding() != 0; i++)
+      tick();
+    if (u_north.outstanding() != 0)
+      fail($sformatf("north: %0d reads still outstanding after the flush", u_north.outstanding()));
+    expect_reg(ADDR_STRAY_COUNT, 32'd0, "STRAY_COUNT after a flush with reads in flight");
+    show_frame(config_height, frame_gap);
+    show_frame(config_height, frame_gap);
+    if (u_east.frames_started != started + 3)
+      fail($sformatf("east: %0d frames after the flush with reads in flight, expected 2",
+                     u_east.frames_started - started - 1));
   endtask
 
   task automatic test_reset_core();
@@ -1244,6 +1350,132 @@ module fbc_tb;
     final_checks(32'd0, 32'd1 << FRAME_DONE, 1'b1);
   endtask
 
+  // Two different frames enter back to back while the decoder shows buffer 0, and the frame memory
+  // takes writes so slowly that the second frame starts in buffer 1 before the first has drained
+  // there. The first frame's completion must be dropped: whenever the decoder chooses a buffer, the
+  // buffer holds its whole newest complete frame. A second pair then goes to buffer 0 while buffer 1
+  // is shown. The preloaded frame in buffer 0 has another height than the coded ones.
+  task automatic test_back_to_back();
+    int preload_height;
+    int tallest;
+    int pair_pixels;
+    cycle_limit = 200000;
+    load_case("back_to_back");
+    arm_agents();
+    preload_height = config_height;
+    for (int i = 0; i < preload_count; i++)
+      if (preload_entries[i][87:64] == config_base[0])
+        preload_height = int'(preload_entries[i][41:32]);
+    if (preload_height == config_height)
+      fail("back_to_back case: the preloaded frame has the height of the coded frames");
+    tallest = (preload_height > config_height) ? preload_height : config_height;
+    pair_pixels = 2 * LINE_PIXELS * config_height;
+    u_north.frame_beats     = HEADER_BEATS + 2 * tallest * SLOT_BEATS;
+    u_east.buffer_height[0] = preload_height;
+    u_east.buffer_height[1] = config_height;
+    clean_agents(1'b1);
+    u_north.wr_ready_percent = 5;
+    for (int i = 0; i < preload_count; i++)
+      u_north.expect_beat(0, preload_entries[i][87:64], preload_entries[i][63:0]);
+    for (int i = 0; i < expected_count; i++)
+      if (u_north.buffer_of(expected_entries[i][87:64]) == 1)
+        u_north.expect_beat(1, expected_entries[i][87:64], expected_entries[i][63:0]);
+    u_north.check_contents = 1;
+    u_west.stop_index      = pair_pixels;
+    u_west.mark_index      = pair_pixels / 2 + 3;
+    preload_memory();
+    configure("back_to_back");
+
+    fork
+      begin
+        wait (u_east.frames_started == 1);
+        u_west.start_list();
+      end
+    join_none
+    show_frame(preload_height, frame_gap);
+    code_pair(preload_height, 1, 0);
+
+    // second pair into buffer 0, which from now on must hold the last of them when chosen
+    u_north.expected0.delete();
+    for (int i = 0; i < expected_count; i++)
+      if (u_north.buffer_of(expected_entries[i][87:64]) == 0)
+        u_north.expect_beat(0, expected_entries[i][87:64], expected_entries[i][63:0]);
+    u_east.load_image(0, {case_dir, "/enc_out0.hex"});
+    u_east.buffer_height[0] = config_height;
+    u_west.mark_index       = pair_pixels + pair_pixels / 2 + 3;
+    u_west.stop_index       = -1;
+    code_pair(config_height, 0, cycle);
+
+    stall_prefetch(config_height);
+    if (u_north.contents_checked < 5)
+      fail($sformatf("north: only %0d decoder choices checked", u_north.contents_checked));
+    final_checks(32'd0, 32'd0, 1'b1);
+  endtask
+
+  // Shows frames until the pair is coded and the decoder has moved to its buffer, then checks that
+  // the second frame started before the first drained and that a decoder choice fell between.
+  task automatic code_pair(input int shown_height, input int buffer, input longint since);
+    longint start;
+    int     headers;
+    longint first_drained;
+    longint second_drained;
+    int     boundaries;
+    start = cycle;
+    while (!(u_west.list_done() && cycle - u_north.last_write_cycle > 1500) && cycle - start < 80000)
+      show_frame(shown_height, frame_gap);
+    show_until_buffer(buffer, 3);
+
+    headers        = 0;
+    first_drained  = -1;
+    second_drained = u_north.last_write_cycle;
+    foreach (u_north.header_write_queue[i])
+      if (u_north.header_write_queue[i] == config_base[buffer] && u_north.header_write_cycle[i] > since) begin
+        headers++;
+        if (headers == 2)
+          first_drained = u_north.header_write_after[i];
+      end
+    boundaries = 0;
+    foreach (u_north.header_read_cycle[i])
+      if (u_north.header_read_cycle[i] > first_drained && u_north.header_read_cycle[i] < second_drained)
+        boundaries++;
+    $display("back to back into buffer %0d: second frame started at %0d, first drained at %0d, second at %0d, %0d decoder choices between",
+             buffer, u_west.mark_cycle, first_drained, second_drained, boundaries);
+    if (headers != 2 || u_west.mark_cycle < since || u_west.mark_cycle > first_drained || boundaries == 0)
+      fail($sformatf("back to back into buffer %0d: the second frame did not start before the first drained, or no decoder choice fell between",
+                     buffer));
+  endtask
+
+  // The controller returns nothing after a header until the decoder has asked for all that its rate
+  // buffers hold, then returns the whole prefetch as one burst.
+  task automatic stall_prefetch(input int lines);
+    int started;
+    int most;
+    started = u_east.frames_started;
+    most    = 0;
+    fork
+      begin
+        int     reads;
+        longint returns;
+        reads = u_north.header_reads;
+        wait (u_north.header_reads > reads);
+        returns = u_north.returns_taken;
+        wait (u_north.returns_taken >= returns + HEADER_BEATS);
+        u_north.hold_returns = 1;
+        wait_cycles(600);
+        most = u_north.outstanding();
+        u_north.hold_returns = 0;
+      end
+    join_none
+    show_frame(lines, frame_gap);
+    show_frame(lines, frame_gap + 2000);
+    show_frame(lines, frame_gap);
+    $display("prefetch stall: %0d reads outstanding at the burst", most);
+    if (most == 0)
+      fail("north: no reads outstanding while returns were held");
+    if (u_east.frames_started != started + 3)
+      fail($sformatf("east: %0d frames shown around the prefetch stall, expected 3", u_east.frames_started - started));
+  endtask
+
   // A reset in each phase of the configuration handshake, then a commit that must take effect.
   task automatic test_reset_sweep();
     int iterations;
@@ -1395,6 +1627,7 @@ module fbc_tb;
       "reset_apb":     test_reset_apb();
       "reset_both":    test_reset_both();
       "reset_sweep":   test_reset_sweep();
+      "back_to_back":  test_back_to_back();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -25,6 +25,7 @@ module fbc_tb_east (
   bit available;                           // a complete buffer is chosen and line 0 can be ready
   int height;
   int vblank_min;
+  int buffer_height [2];                   // a buffer's own frame height, 0 for height
 
   // SCANOUT MODEL
   int     frame_line;
@@ -88,6 +89,8 @@ module fbc_tb_east (
     vblank_min     = 4096;
     image_valid[0] = 0;
     image_valid[1] = 0;
+    buffer_height[0] = 0;
+    buffer_height[1] = 0;
     reset_model();
     clear_results();
   endfunction
@@ -135,6 +138,8 @@ module fbc_tb_east (
         return;
       end
       line_source = header_buffer;
+      if (buffer_height[line_source] > 0)
+        height = buffer_height[line_source];
       frames_started++;
       frames_from[line_source]++;
       frame_line = 0;

@@ -30,6 +30,8 @@ module fbc_tb_north (
   bit          check_ranges;
   logic [23:0] base [2];
   int          frame_beats;
+  int          request_budget;           // requests still allowed, -1 for no limit
+  bit          check_contents;           // a chosen buffer must hold its whole expected frame
 
   // READ QUEUE
   logic [23:0] queue_addr  [$];
@@ -48,6 +50,12 @@ module fbc_tb_north (
   int     return_run;
   int     longest_return_run;
   logic [23:0] header_write_queue [$];
+  longint      header_write_cycle [$];
+  longint      header_write_after [$];     // cycle of the write before each header
+  longint      header_read_cycle [$];
+  logic [63:0] expected0 [int unsigned];
+  logic [63:0] expected1 [int unsigned];
+  int          contents_checked;
 
   // PROTOCOL STATE
   int          displayed;
@@ -74,6 +82,14 @@ module fbc_tb_north (
     keep_on_reset      = 0;
     hold_returns       = 0;
     check_ranges       = 0;
+    request_budget     = -1;
+    check_contents     = 0;
+    contents_checked   = 0;
+    expected0.delete();
+    expected1.delete();
+    header_write_cycle.delete();
+    header_write_after.delete();
+    header_read_cycle.delete();
     base[0]            = 24'h000000;
     base[1]            = 24'h020000;
     frame_beats        = HEADER_BEATS + 2 * 720 * SLOT_BEATS;
@@ -136,6 +152,32 @@ module fbc_tb_north (
     return -1;
   endfunction
 
+  // the content that a buffer must hold whenever the decoder chooses it
+  function automatic void expect_beat(int buffer, logic [23:0] addr, logic [63:0] data);
+    if (buffer == 0)
+      expected0[int'(addr)] = data;
+    else
+      expected1[int'(addr)] = data;
+  endfunction
+
+  function automatic void check_chosen(int buffer);
+    int wrong;
+    wrong = 0;
+    contents_checked++;
+    if (buffer == 0) begin
+      foreach (expected0[addr])
+        if (read_beat(24'(addr)) !== expected0[addr])
+          wrong++;
+    end else begin
+      foreach (expected1[addr])
+        if (read_beat(24'(addr)) !== expected1[addr])
+          wrong++;
+    end
+    if (wrong != 0)
+      fail($sformatf("north: decoder chose buffer %0d while %0d of its beats differ from its complete frame",
+                     buffer, wrong));
+  endfunction
+
   function automatic int outstanding();
     return queue_addr.size();
   endfunction
@@ -184,8 +226,11 @@ module fbc_tb_north (
         if (have_last_write && fm_wr_addr == last_write_addr)
           fail($sformatf("north: write at %06h issued twice", fm_wr_addr));
         check_slot_order(fm_wr_addr, buffer, 1'b1);
-        if (fm_wr_data[63:48] == 16'h4642)
+        if (fm_wr_data[63:48] == 16'h4642) begin
           header_write_queue.push_back(fm_wr_addr);
+          header_write_cycle.push_back(cycle);
+          header_write_after.push_back(last_write_cycle);
+        end
         if (trace)
           $display("[%0d] fm write %06h %016h", cycle, fm_wr_addr, fm_wr_data);
         write_beat(fm_wr_addr, fm_wr_data);
@@ -224,6 +269,9 @@ module fbc_tb_north (
           displayed          = buffer;
           last_header_buffer = buffer;
           header_reads++;
+          header_read_cycle.push_back(cycle);
+          if (check_contents)
+            check_chosen(buffer);
         end
         if (have_last_read && fm_rd_req_addr == last_read_addr && !(buffer >= 0 && fm_rd_req_addr == base[buffer]))
           fail($sformatf("north: read at %06h issued twice", fm_rd_req_addr));
@@ -232,6 +280,8 @@ module fbc_tb_north (
         last_read_addr = fm_rd_req_addr;
         if (trace)
           $display("[%0d] fm read request %06h", cycle, fm_rd_req_addr);
+        if (request_budget > 0)
+          request_budget--;
         latency = $urandom_range(latency_max, latency_min);
         queue_addr.push_back(fm_rd_req_addr);
         queue_due.push_back(cycle + latency);
@@ -245,7 +295,7 @@ module fbc_tb_north (
         read_stalled_addr = fm_rd_req_addr;
       end
     end
-    fm_rd_req_ready <= percent_roll(req_ready_percent);
+    fm_rd_req_ready <= (request_budget != 0) && percent_roll(req_ready_percent);
 
     // returns, in request order
     taken = fm_rd_data_valid && (fm_rd_data_ready === 1'b1);

@@ -22,6 +22,9 @@ module fbc_tb_west (
   int garbage_sof_rate;                    // parts per ten thousand
   int garbage_eol_rate;
   bit trace;
+  bit check_padding;                       // a short line is padded with the port closed
+  int mark_index;                          // list pixel whose acceptance cycle is kept
+  int stop_index;                          // the list pauses before this pixel, -1 for none
 
   // MEASUREMENT
   longint accepted;
@@ -29,6 +32,10 @@ module fbc_tb_west (
   longint first_accept_cycle;
   longint last_accept_cycle;
   longint line_first_cycle;
+  longint mark_cycle;
+  int     list_column;
+  longint padding_end;
+  int     padding_accepts;
   int     line_column;
   bit     inside_line;
   real    min_line_rate;
@@ -38,6 +45,10 @@ module fbc_tb_west (
     list_accepted      = 0;
     first_accept_cycle = -1;
     last_accept_cycle  = -1;
+    mark_cycle         = -1;
+    list_column        = 0;
+    padding_end        = -1;
+    padding_accepts    = 0;
     line_column        = 0;
     inside_line        = 0;
     min_line_rate      = 1000.0;
@@ -52,6 +63,9 @@ module fbc_tb_west (
     clean_stream        = 0;
     garbage_sof_rate    = 0;
     garbage_eol_rate    = 0;
+    check_padding       = 0;
+    mark_index          = -1;
+    stop_index          = -1;
     accepted            = 0;
     trace               = $test$plusargs("trace_west");
     pix_in_valid        = 1'b0;
@@ -74,8 +88,12 @@ module fbc_tb_west (
     mode = WEST_LIST;
   endfunction
 
+  function automatic int list_end();
+    return (stop_index >= 0 && stop_index < stream_length) ? stop_index : stream_length;
+  endfunction
+
   function automatic bit list_done();
-    return (mode == WEST_LIST) && (index >= stream_length) && !pix_in_valid;
+    return (mode == WEST_LIST) && (index >= list_end()) && !pix_in_valid;
   endfunction
 
   // DRIVER AND MONITOR
@@ -93,6 +111,30 @@ module fbc_tb_west (
         if (first_accept_cycle < 0)
           first_accept_cycle = cycle;
         last_accept_cycle = cycle;
+        if (list_accepted == mark_index)
+          mark_cycle = cycle;
+
+        // Ready is a register, so one more pixel can be taken into the hold queue after a short
+        // line's eol; the rest of the padding must pass with the port closed.
+        if (check_padding) begin
+          if (cycle <= padding_end) begin
+            padding_accepts++;
+            if (padding_accepts > 1)
+              fail($sformatf("west: pixel accepted %0d cycles before the padding of a short line ends",
+                             padding_end - cycle));
+          end
+          if (pix_in_sof)
+            list_column = 0;
+          if (pix_in_eol) begin
+            if (list_column < LINE_PIXELS - 1) begin
+              padding_end     = cycle + (LINE_PIXELS - 1 - list_column) - 2;
+              padding_accepts = 0;
+            end
+            list_column = 0;
+          end else begin
+            list_column++;
+          end
+        end
         if (clean_stream) begin
           if (line_column == 0)
             line_first_cycle = cycle;
@@ -110,7 +152,9 @@ module fbc_tb_west (
           end
         end
       end
-    end else if (clean_stream && mode == WEST_LIST && inside_line && rst_n && pix_in_ready !== 1'b1) begin
+    // Ready is a register, so the first pixel of a line that cannot be admitted yet is taken into
+    // the hold queue with ready falling behind it.
+    end else if (clean_stream && mode == WEST_LIST && inside_line && line_column > 1 && rst_n && pix_in_ready !== 1'b1) begin
       fail($sformatf("west: pix_in_ready fell inside a line at column %0d", line_column));
       inside_line = 0;
     end
@@ -123,7 +167,7 @@ module fbc_tb_west (
       pix_in_data  <= 24'd0;
       pix_in_sof   <= 1'b0;
       pix_in_eol   <= 1'b0;
-      if (mode == WEST_LIST && index < stream_length) begin
+      if (mode == WEST_LIST && index < list_end()) begin
         if (!percent_roll(gap_percent)) begin
           pix_in_valid <= 1'b1;
           pix_in_sof   <= stream[index][25];
