@@ -56,8 +56,8 @@ module fbc_fm_rd
   logic        req_slice;
   logic [23:0] req_line_addr;
   logic [7:0]  room [2];
-  logic [7:0]  outstanding;
-  logic [7:0]  drop_count;
+  logic [8:0]  outstanding;
+  logic [8:0]  drop_count;
 
   logic        want;
   logic [23:0] want_addr;
@@ -171,9 +171,9 @@ module fbc_fm_rd
   end
 
   assign accepted = in_valid && ready_q;
-  assign stray    = accepted && outstanding == 8'd0;
-  assign dropped  = accepted && !stray && drop_count != 8'd0;
-  assign kept     = accepted && !stray && drop_count == 8'd0;
+  assign stray    = accepted && outstanding == 9'd0;
+  assign dropped  = accepted && !stray && drop_count != 9'd0;
+  assign kept     = accepted && !stray && drop_count == 9'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -184,15 +184,15 @@ module fbc_fm_rd
       ret_slice        <= 1'b0;
     end else begin
       if (dec_flush || rd_start) begin
-        outstanding      <= outstanding + {7'd0, request_taken} - {7'd0, accepted && !stray};
-        drop_count       <= outstanding + {7'd0, fm_rd_req_valid} - {7'd0, accepted && !stray};
+        outstanding      <= outstanding + {8'd0, request_taken} - {8'd0, accepted && !stray};
+        drop_count       <= outstanding + {8'd0, fm_rd_req_valid} - {8'd0, accepted && !stray};
         ret_header_phase <= 1'b1;
         ret_header       <= '0;
         ret_slice        <= 1'b0;
       end else begin
-        outstanding <= outstanding + {7'd0, request_taken} - {7'd0, accepted && !stray};
+        outstanding <= outstanding + {8'd0, request_taken} - {8'd0, accepted && !stray};
         if (dropped) begin
-          drop_count <= drop_count - 8'd1;
+          drop_count <= drop_count - 9'd1;
         end
         if (kept) begin
           if (ret_header_phase) begin
