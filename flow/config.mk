@@ -4,12 +4,13 @@ export SDC_FILE = constraints/fbc.sdc
 export THREADS = 8
 
 # FLOORPLAN
-# The core follows from the scan netlist at 46% starting utilization, 2:1.
-# CORE_WIDTH and CORE_HEIGHT, when set, fix the outline instead.
+# The core followed from the scan netlist at 46% starting utilization, 2:1
+# (373,625 um2 of cells and 1,901,004 um2 of macros at RTL freeze). The
+# outline is frozen there; the floorplan check still reports utilization.
 export CORE_UTILIZATION = 46
 export CORE_ASPECT = 2.0
-export CORE_WIDTH ?=
-export CORE_HEIGHT ?=
+export CORE_WIDTH ?= 3144.56
+export CORE_HEIGHT ?= 1572.16
 export CORE_MARGIN = 10
 # Strips between the macro rows and the core edge, in um: the north one holds
 # the frame-memory units, the south one the routes to the line buffers' port 0.

@@ -116,6 +116,22 @@ proc connect_scan_out {name source_net} {
   error "scan stitch: no tie found behind $name"
 }
 
+# The scan inputs drive nothing in the RTL, so buffer_ports left them bare.
+# Each gets a buffer at the first flop of its chain, so that no port meets
+# logic directly.
+proc scan_in_net {index first} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
+  set buffer [odb::dbInst_create $block $master "scan_in_buffer_$index"]
+  set net [odb::dbNet_create $block "scan_in_buffered_$index"]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $net
+  $buffer setLocation {*}[$first getLocation]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
 proc stitch_chain {index flops} {
   set block [ord::get_db_block]
   # Move the last flop that is no synchronizer's first stage to the end.
@@ -124,7 +140,7 @@ proc stitch_chain {index flops} {
   }
   if {$k < 0} { error "scan stitch: chain $index holds only synchronizer first stages" }
   set flops [concat [lreplace $flops $k $k] [list [lindex $flops $k]]]
-  set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set previous [scan_in_net $index [lindex $flops 0]]
   foreach inst $flops {
     set scd [$inst findITerm SCD]
     if {[$scd getNet] ne "NULL"} { $scd disconnect }
@@ -145,3 +161,4 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   stitch_chain $chain [snake [lrange $core_flops $from $to]]
 }
 stitch_chain $chains [snake [dict get $flops_of apb_pclk]]
+global_connect

@@ -117,19 +117,19 @@ module fbc_dec_parser
   logic [7:0]  steps_seen;
 
   // PER-COMPONENT STATE
-  param_t      param [3];
+  param_t [2:0]     param;
   logic [2:0]  param_valid;
   logic [2:0]  carried_valid;
-  logic [3:0]  carried [3];
-  logic [7:0]  next_group [3];
+  logic [2:0][3:0]  carried;
+  logic [2:0][7:0]  next_group;
 
   // X STAGE
   logic        x_valid [2];
   logic [1:0]  x_comp [2];
-  logic [31:0] x_field [2];
-  logic [5:0]  x_count [2];
+  logic [1:0][31:0] x_field;
+  logic [1:0][5:0]  x_count;
   logic        x_mid [2];
-  param_t      x_param [2];
+  param_t [1:0]     x_param;
   logic        x_last;
 
   logic [86:0] assembly;
@@ -157,7 +157,8 @@ module fbc_dec_parser
 
   assign comp_first   = next_comp;
   assign comp_second  = next_comp == 2'd0 ? 2'd1 : 2'd2;
-  assign param_first  = param[comp_first];
+  // next_comp never holds 3; reading it as Cg keeps the select defined
+  assign param_first  = comp_first == 2'd0 ? param[0] : comp_first == 2'd1 ? param[1] : param[2];
   assign param_second = param[comp_second];
   assign group_room   = next_comp != 2'd0 || ({1'b0, open_groups} < group_space);
   assign parse_on     = slot_on && group < 8'(SLICE_GROUPS);
