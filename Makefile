@@ -23,7 +23,7 @@ CONSTRAINTS := constraints/fbc.sdc constraints/fbc_func.sdc constraints/fbc_shif
 # Each stage logs its run time in the log's last line.
 timed = /usr/bin/time -f "$(1): %e s elapsed, %M kB" -a -o $(2)
 
-.PHONY: FORCE all synth floorplan place cts route final gds views congestion check_floorplan early equivalence clean model-test function ci picture
+.PHONY: FORCE all synth floorplan place cts route final gds views congestion check_floorplan early equivalence clean model-test function ci picture fourstate signoff
 all: place check_floorplan
 
 # SRAM VIEWS
@@ -168,3 +168,14 @@ picture: $(FINAL_DIR)/fbc.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/fbc.def PICTURE_PNG=$(BUILD)/layout.png \
 	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || (tail $(BUILD)/picture.log; exit 1)
 	convert $(BUILD)/layout.png -colors 48 runs/layout.png
+
+# PROJECT CHECKS
+fourstate:
+	tools/fourstate.sh
+
+# SIGN-OFF
+# Rebuilds every stage from the committed files, runs the sign-off command on
+# the final layout, then the project's own checks that it does not make.
+signoff: views picture
+	signoff run signoff/fbc.toml -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory fourstate scan-sim clock-report check_floorplan

@@ -1,0 +1,64 @@
+Integration notes
+=================
+
+Two instances of ``fbc`` sit on the chip, one for each 960-pixel half of the
+panel. Each is a hard block with its own abstract (``build/final/fbc.lef``),
+timing views at the slow, typical and fast corners
+(``build/final/fbc_{slow,typical,fast}.lib``), the routed netlist, the GDS and
+the constraints by mode. ``make views`` builds them all from a clean checkout.
+
+Connections
+-----------
+
+- Supplies are the block's met5 straps (``VDD``, ``VSS``), which the chip's
+  grid must tie to along their length. Signals stay on met1 to met4, so the
+  chip may route met5 over the block.
+- ``clk`` and ``apb_pclk`` enter at the south centre. Both must run in
+  ``func``, and both at 40 ns in ``shift``.
+- ``rst_n`` must also reset the frame-memory controller's port of this
+  instance. After a core reset alone the block drops every return that it
+  did not request, and counts it in ``STRAY_COUNT``, but a controller that
+  keeps old requests in flight will cost bandwidth until they drain.
+- The controller must return read beats in request order, one beat each, at
+  most one a cycle, from the cycle after the request on. The block may have
+  up to 256 reads outstanding (128 for each slice), so the controller's
+  queue should allow that or apply ``fm_rd_req_ready``.
+- ``fm_wr_ready`` and ``fm_rd_req_ready`` reach the block's output registers
+  in the same cycle. Their paths are timed within the 6.1 ns north budget, so
+  the controller must drive them from a register.
+- Each instance needs its own ``FB_BASE0`` and ``FB_BASE1``. A frame takes
+  8 + 120 x height beats, 86,408 beats at 720 lines, so the two buffers of
+  one instance need at least that spacing.
+
+Channel congestion
+------------------
+
+Global routing leaves every gcell edge below its real capacity. Against the
+adjusted capacity (met1 0.45, met2 0.35, met3 and met4 0.1 held back), about
+80 edges are over by one or two tracks, and each still has free tracks. They
+lie in two places:
+
+- the band above the decoder line buffers, where the unpacker's window and
+  the parser meet (around x 2400 um, y 850 um);
+- the mouth of the channel between the encoder rate buffers (around x 850 um,
+  y 1090 um), where the header and configuration bus reaches ``u_fm_wr``.
+
+The macro channels themselves are not congested, because their soft
+blockages keep the placer out of the mouths, and detailed routing ends with no
+violation and no pin-access fault at the macro pins.
+
+The ECO
+-------
+
+The ECO revision changes only the rate control, in both of its instances. Its
+cells land in the free rows kept beside ``u_enc.u_rc`` and ``u_dec.u_rc``. The macros, the
+clock tree and the power grid are unchanged, and the new flops join the
+nearest scan chain segment. ``runs/eco.rst`` records where it landed.
+
+Test
+----
+
+In ``shift`` mode, with ``scan_mode`` and ``scan_en`` at 1 and both resets
+held high, chains 0 to 6 shift on ``clk`` and chain 7 on ``apb_pclk``, from
+``scan_in[i]`` to ``scan_out[i]``. ``make scan-sim`` traces the chain lengths
+from the final netlist and shifts a pattern through each.
