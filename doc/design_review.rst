@@ -5,7 +5,8 @@ The plan was reviewed against the requirements by readers who had no part in
 it. Each reading worked concrete cases through the plan and kept only faults
 that it could show. The table keeps the failing case, its severity, the fix
 now in the specification, and the test or run that covers it. Rows S1 to S5
-come from a second reading of the plan.
+come from a second reading of the plan, and R12 from reviewing the change
+that S1 made.
 
 .. list-table::
    :header-rows: 1
@@ -124,7 +125,9 @@ come from a second reading of the plan.
      - high
      - A committed configuration is copied into a core pending copy in
        advance; the encoder switches to it at the accepted start of frame.
-     - bench run with a commit between frames
+     - bench runs ``noise_step0`` and ``flat_text``, whose tables are
+       committed before the first frame and must code group 0; a commit
+       between two coded frames is not yet a bench case
    * - S4
      - The fullness model restarts each slice line and can rise only about
        660 bits, so a start at half capacity never reaches seven eighths and
@@ -140,3 +143,11 @@ come from a second reading of the plan.
      - ``fm_wr_ready`` and ``fm_rd_req_ready`` steer their output registers
        in the same cycle, timed within the 6.1 ns budget.
      - bench runs with random ready on both ports
+   * - R12
+     - With two buffers, frame k+1 can start in buffer b while frame k, also in
+       b and complete, is still draining; k's completion then marks b
+       complete and newest under frame k+1, and the decoder may choose it.
+     - high
+     - A start into a buffer whose frame is coded but not yet done marks that
+       frame superseded, and its completion is dropped.
+     - bench run ``back_to_back`` (both buffers); scanout flag unit test
