@@ -125,9 +125,9 @@ that S1 made.
      - high
      - A committed configuration is copied into a core pending copy in
        advance; the encoder switches to it at the accepted start of frame.
-     - bench runs ``noise_step0`` and ``flat_text``, whose tables are
-       committed before the first frame and must code group 0; a commit
-       between two coded frames is not yet a bench case
+     - bench run ``self_refresh``, second step (``table_switch``): a new
+       table committed between two frames, and a commit swept across the
+       start of frame
    * - S4
      - The fullness model restarts each slice line and can rise only about
        660 bits, so a start at half capacity never reaches seven eighths and

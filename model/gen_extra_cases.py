@@ -70,6 +70,60 @@ def make_back_to_back(root, name, preload_height, height):
     return {"name": name, "pre": encoded, "in": last[1][1]}
 
 
+def make_table_switch(root, name, height):
+    """Frame 0 is coded with the default table A, then table B is committed and frame 1 is coded
+    with it. The decoder is off, so both frames land in buffer 0 and are written to separate files.
+    Frame 1's image coded with table A serves the bench's commits around a start of frame."""
+    folder = os.path.join(root, name)
+    os.makedirs(folder, exist_ok=True)
+    config_a = cases.case_config(height, dec_en=False)
+    config_b = cases.case_config(height, dec_en=False, steps=cases.TABLE_B_STEPS)
+    images = [cases.natural_image(height, 81 + k, row_offset=320 + 90 * k) for k in range(2)]
+
+    # both tables must give other steps on both images, from group 0 on
+    for image in images:
+        steps_a = cases.steps_used(model.encode_frame(image, config_a, trace=True))
+        steps_b = cases.steps_used(model.encode_frame(image, config_b, trace=True))
+        assert steps_a[0] != steps_b[0]
+        assert sum(a != b for a, b in zip(steps_a, steps_b)) >= len(steps_a) // 4
+
+    # frame 0 with table A, frame 1 with table B, frame 1 again with table A
+    stream = [cases.frame_stream(image) for image in images]
+    first = model.run_encoder(stream[0], config_a, trace=True)
+    second = model.run_encoder(stream[1], config_b, trace=True)
+    second_a = model.run_encoder(stream[1], config_a, trace=True)
+    for run in (first, second, second_a):
+        assert [frame.complete for frame in run.frames] == [True]
+        assert run.frames[0].buffer == 0
+    assert first.status == second.status == 1 << model.ST_FRAME_DONE
+    for run, config in ((first, config_a), (second, config_b), (second_a, config_a)):
+        header = model.header_beats(config.header_words())
+        assert [run.frames[0].encoded.beats[k] for k in range(model.HEADER_BEATS)] == header
+    assert second.frames[0].encoded.beats != second_a.frames[0].encoded.beats
+    cases.write_memory(os.path.join(folder, "fm0.hex"), sorted(first.frames[0].memory_beats(config_a).items()))
+    cases.write_memory(os.path.join(folder, "fm.hex"), sorted(second.frames[0].memory_beats(config_b).items()))
+    cases.write_memory(os.path.join(folder, "fm1a.hex"),
+                       sorted(second_a.frames[0].memory_beats(config_a).items()))
+
+    # frame 1 decodes with the table in its header
+    decoded = model.decode_frame(second.memory, config_b.fb_base[0])
+    assert decoded.recon == second.frames[0].encoded.recon and decoded.config.steps == config_b.steps
+    cases.write_memory(os.path.join(folder, "pre.hex"), [])
+    cases.write_rgb(os.path.join(folder, "out.hex"), [])
+    cases.write_rgb(os.path.join(folder, "enc_out.hex"), decoded.rgb)
+    cases.write_stream(os.path.join(folder, "in.hex"), stream[0] + stream[1])
+    cases.write_config(os.path.join(folder, "cfg.hex"), config_a.apb_writes(0))
+    commit = [(model.REG_COMMIT, 1)]
+    cases.write_config(os.path.join(folder, "table_a.hex"),
+                       model.range_writes(config_a.thresholds, config_a.steps) + commit)
+    cases.write_config(os.path.join(folder, "table_b.hex"),
+                       model.range_writes(config_b.thresholds, config_b.steps) + commit)
+
+    meta = [height, 2, 0, 0, config_a.vblank_min, 0, 3, first.status | second.status]
+    cases.write_hex(os.path.join(folder, "meta.hex"), 8, meta, cases.META_END)
+    return {"name": name, "pre": first.frames[0].encoded, "in": second.frames[0].encoded}
+
+
 def generate(root, quiet=False):
     cases.TITLE = TITLE
     summaries = []
@@ -87,6 +141,9 @@ def generate(root, quiet=False):
 
     # back-to-back frames into one buffer, preload of another height
     summaries.append(make_back_to_back(root, "back_to_back", 6, 4))
+
+    # table B committed between two frames
+    summaries.append(make_table_switch(root, "table_switch", 4))
 
     if not quiet:
         for summary in summaries:

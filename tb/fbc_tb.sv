@@ -145,6 +145,11 @@ module fbc_tb;
   logic [87:0] expected_entries [0:65535];
   int          expected_count;
   logic [31:0] meta [0:15];
+  logic [43:0] table_a_entries [0:255];
+  int          table_a_count;
+  logic [87:0] beat_file [0:4095];
+  int          switch_addrs [$];             // beats of one frame of the table_switch case
+  logic [63:0] switch_beats [longint];       // by frame variant and address
 
   // configuration as applied
   logic [23:0] config_base [2];
@@ -976,7 +981,8 @@ module fbc_tb;
     final_checks(32'd0, 32'd0, 1'b1);
   endtask
 
-  // R5: a second table during self-refresh, then a core reset in mid-frame and MARK0
+  // R5: a second table during self-refresh, then a core reset in mid-frame and MARK0. S3 follows:
+  // a table committed between two coded frames.
   task automatic test_self_refresh();
     bit table_commits;
     cycle_limit = 120000;
@@ -1028,6 +1034,250 @@ module fbc_tb;
     if (u_east.frames_from[0] != 6)
       fail($sformatf("east: %0d whole frames of buffer 0 shown, expected 6", u_east.frames_from[0]));
     final_checks(32'd0, 32'd0, 1'b0);
+    test_table_switch();
+  endtask
+
+  // TABLE SWITCH BETWEEN FRAMES
+  localparam int FRAME0_A   = 0;          // first image, table A
+  localparam int FRAME1_A   = 1;          // second image, table A
+  localparam int FRAME1_B   = 2;          // second image, table B
+  localparam int EDGE_FIRST = -4;
+  localparam int EDGE_MEET  = 0;
+  localparam int EDGE_LAST  = 3;
+
+  function automatic longint switch_key(int variant, int addr);
+    return (longint'(variant) << 32) | longint'(addr);
+  endfunction
+
+  task automatic load_switch_case();
+    string files [3] = '{"/fm0.hex", "/fm1a.hex", "/fm.hex"};
+    $readmemh({case_dir, "/table_a.hex"}, table_a_entries);
+    table_a_count = 0;
+    while (table_a_count < 256 && table_a_entries[table_a_count] !== 44'hfff_ffffffff)
+      table_a_count++;
+    switch_addrs.delete();
+    switch_beats.delete();
+    for (int variant = 0; variant < 3; variant++) begin
+      int count;
+      $readmemh({case_dir, files[variant]}, beat_file);
+      count = 0;
+      while (count < 4096 && beat_file[count][87:64] !== 24'hffffff) begin
+        if (variant == 0)
+          switch_addrs.push_back(int'(beat_file[count][87:64]));
+        switch_beats[switch_key(variant, int'(beat_file[count][87:64]))] = beat_file[count][63:0];
+        count++;
+      end
+      if (count != HEADER_BEATS + 2 * config_height * SLOT_BEATS)
+        fail($sformatf("table_switch case: %s holds %0d beats", files[variant], count));
+    end
+  endtask
+
+  // table 0 is A, table 1 is B
+  task automatic write_table(input int which, input bit with_commit);
+    int count;
+    count = (which == 0) ? table_a_count : table_count;
+    for (int i = 0; i < count; i++) begin
+      logic [43:0] entry;
+      entry = (which == 0) ? table_a_entries[i] : table_entries[i];
+      if (entry[43:32] != ADDR_COMMIT || with_commit)
+        write_reg(entry[43:32], entry[31:0]);
+    end
+  endtask
+
+  // the written frame, from the last write of each beat or from the first
+  function automatic logic [63:0] written_beat(bit first_write, int addr, output bit present);
+    if (first_write) begin
+      present = u_north.first_memory.exists(addr);
+      return present ? u_north.first_memory[addr] : 64'd0;
+    end
+    present = u_north.beat_written(24'(addr));
+    return u_north.read_beat(24'(addr));
+  endfunction
+
+  // table in a written header: 0 for A, 1 for B, -1 for neither
+  function automatic int header_table(bit first_write);
+    for (int which = 0; which < 2; which++) begin
+      bit same;
+      same = 1;
+      for (int k = 0; k < HEADER_BEATS; k++) begin
+        bit present;
+        logic [63:0] data;
+        data = written_beat(first_write, int'(config_base[0]) + k, present);
+        if (!present || data !== switch_beats[switch_key((which == 0) ? FRAME1_A : FRAME1_B, int'(config_base[0]) + k)])
+          same = 0;
+      end
+      if (same)
+        return which;
+    end
+    return -1;
+  endfunction
+
+  function automatic int frame_differences(int variant, bit first_write, string what);
+    int wrong;
+    wrong = 0;
+    foreach (switch_addrs[i]) begin
+      bit present;
+      logic [63:0] data;
+      logic [63:0] expected;
+      data     = written_beat(first_write, switch_addrs[i], present);
+      expected = switch_beats[switch_key(variant, switch_addrs[i])];
+      if (!present || data !== expected) begin
+        wrong++;
+        if (wrong <= 3)
+          fail($sformatf("%s: %06h (%s) is %s, expected %016h", what, switch_addrs[i],
+                         beat_place(24'(switch_addrs[i])), present ? $sformatf("%016h", data) : "never written",
+                         expected));
+      end
+    end
+    return wrong;
+  endfunction
+
+  function automatic string table_name(int which);
+    return (which == 0) ? "A" : (which == 1) ? "B" : "neither";
+  endfunction
+
+  // A frame must be coded whole with the table that its header carries.
+  function automatic int check_switch_frame(int image, bit first_write, int allowed_low, int allowed_high,
+                                            string what);
+    int which;
+    which = header_table(first_write);
+    if (which < allowed_low || which > allowed_high) begin
+      fail($sformatf("%s: header carries table %s, expected %s", what, table_name(which),
+                     (allowed_low == allowed_high) ? table_name(allowed_low) : "A or B"));
+      return which;
+    end
+    if (image == 0)
+      void'(frame_differences(FRAME0_A, first_write, $sformatf("%s, header with table A", what)));
+    else
+      void'(frame_differences((which == 0) ? FRAME1_A : FRAME1_B, first_write,
+                              $sformatf("%s, header with table %s", what, table_name(which))));
+    return which;
+  endfunction
+
+  task automatic wait_list_taken(input longint timeout);
+    longint start;
+    start = cycle;
+    while (!u_west.list_done() && cycle - start < timeout)
+      tick();
+    if (!u_west.list_done())
+      fail($sformatf("west: %0d of %0d pixels presented after %0d cycles", u_west.index, u_west.list_end(), timeout));
+  endtask
+
+  // S3: table B is committed after the last pixel of a frame coded with table A and before the next
+  // frame. The decoder is off, so both frames go to buffer 0; the first write of each beat is the
+  // first frame and the last write the second.
+  task automatic test_table_switch();
+    int     frame_pixels;
+    int     frame_beats;
+    longint writes_before;
+    longint written_at_commit;
+    cycle_limit = cycle + 200000;
+
+    // core reset alone, so that the decoder holds no buffer
+    pulse_resets(1'b1, 1'b0, 50.0);
+    wait_cycles(4);
+    load_case("table_switch");
+    load_table_b();
+    load_switch_case();
+    arm_agents();
+    clean_agents(1'b0);
+    u_east.clear_results();
+    u_north.wr_ready_percent = 10;
+    u_north.clear_range(config_base[0], HEADER_BEATS + 2 * 720 * SLOT_BEATS);
+    u_north.first_memory.delete();
+    u_north.keep_first = 1;
+    configure("table switch");
+    wait_apb_cycles(40);
+    clear_status();
+    frame_pixels = LINE_PIXELS * config_height;
+    frame_beats  = HEADER_BEATS + 2 * config_height * SLOT_BEATS;
+
+    writes_before     = u_north.writes;
+    u_west.stop_index = frame_pixels;
+    u_west.start_list();
+    wait_list_taken(40000);
+    write_table(1, 1'b1);
+    wait_not_busy("table B between frames");
+    written_at_commit = u_north.writes - writes_before;
+    $display("table switch: %0d of %0d beats of frame 0 written when table B was committed",
+             written_at_commit, frame_beats);
+    if (written_at_commit >= frame_beats)
+      fail("table switch: frame 0 had left the encoder before table B was committed");
+    u_west.stop_index = -1;
+    wait_encoder_done(60000);
+    if (u_north.writes - writes_before != 2 * frame_beats)
+      fail($sformatf("table switch: %0d writes for two frames of %0d beats", u_north.writes - writes_before,
+                     frame_beats));
+    void'(check_switch_frame(0, 1'b1, 0, 0, "table switch, frame 0"));
+    void'(check_switch_frame(1, 1'b0, 1, 1, "table switch, frame 1"));
+
+    table_edge_sweep(frame_pixels);
+
+    // decoder on with table A pending: the stored frame must decode with table B from its header
+    write_table(0, 1'b0);
+    write_reg(ADDR_CTRL, 32'h3);
+    write_reg(ADDR_COMMIT, COMMIT_CONFIG);
+    wait_not_busy("decoder on after the table switch");
+    u_east.strict    = 1;
+    u_east.available = 1;
+    last_strobe_sent = cycle;
+    show_frame(config_height, frame_gap);
+    if (u_east.frames_from[0] != 1)
+      fail($sformatf("east: %0d frames of the table B frame shown, expected 1", u_east.frames_from[0]));
+    final_checks(32'd0, 32'd0, 1'b1);
+  endtask
+
+  // The west port presents the frame's first pixel at the edge offset + 1 after the last edge before
+  // the hold; a negative offset presents it before the hold.
+  task automatic commit_around_start(input int offset, input int first);
+    if (offset < 0) begin
+      u_west.start_at(first);
+      repeat (-offset) tick();
+    end else begin
+      tick();
+    end
+    clock_hold = 1;
+    write_reg(ADDR_COMMIT, COMMIT_CONFIG);
+    clock_hold = 0;
+    if (offset >= 0) begin
+      repeat (offset) tick();
+      u_west.start_at(first);
+    end
+  endtask
+
+  // Commits that meet a start of frame. The core clock stops while COMMIT is written, so the request
+  // reaches the core a fixed number of edges after the restart, and the first pixel of the frame is
+  // presented at a swept offset from it. At EDGE_MEET the request leaves its two synchronizer flops in
+  // the cycle in which the framer takes the start of frame from the input flop, so that frame and every
+  // earlier one must keep the old table, later ones take the new one, and the next frame always does.
+  task automatic table_edge_sweep(input int frame_pixels);
+    int current;
+    current = 1;
+    u_north.wr_ready_percent = 100;
+    for (int offset = EDGE_FIRST; offset <= EDGE_LAST; offset++) begin
+      int target;
+      int expected;
+      int edge_table;
+      int next_table;
+      target   = 1 - current;
+      expected = (offset <= EDGE_MEET) ? current : target;
+      u_west.mode = WEST_IDLE;
+      write_table(target, 1'b0);
+      u_north.clear_range(config_base[0], HEADER_BEATS + 2 * config_height * SLOT_BEATS);
+      u_north.first_memory.delete();
+      u_west.stop_index = 2 * frame_pixels;
+      commit_around_start(offset, frame_pixels);
+      wait_not_busy($sformatf("table %s at offset %0d", table_name(target), offset));
+      wait_encoder_done(60000);
+      u_west.start_at(frame_pixels);
+      wait_encoder_done(60000);
+      edge_table = check_switch_frame(1, 1'b1, expected, expected,
+                                      $sformatf("table edge %0d, frame at the commit", offset));
+      next_table = check_switch_frame(1, 1'b0, target, target, $sformatf("table edge %0d, next frame", offset));
+      $display("table edge: offset %0d, table %s to %s, frame at the commit coded with %s, next frame with %s",
+               offset, table_name(current), table_name(target), table_name(edge_table), table_name(next_table));
+      current = target;
+    end
   endtask
 
   // R6: a strobe inside a line, extra lines, and a realigning line-0 strobe in mid-frame

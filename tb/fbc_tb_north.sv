@@ -18,6 +18,7 @@ module fbc_tb_north (
   import fbc_tb_pkg::*;
 
   logic [63:0] memory [int unsigned];
+  logic [63:0] first_memory [int unsigned];  // first write of each beat while keep_first is set
 
   // CONTROL
   int          wr_ready_percent;
@@ -32,6 +33,7 @@ module fbc_tb_north (
   int          frame_beats;
   int          request_budget;           // requests still allowed, -1 for no limit
   bit          check_contents;           // a chosen buffer must hold its whole expected frame
+  bit          keep_first;
 
   // READ QUEUE
   logic [23:0] queue_addr  [$];
@@ -84,6 +86,8 @@ module fbc_tb_north (
     check_ranges       = 0;
     request_budget     = -1;
     check_contents     = 0;
+    keep_first         = 0;
+    first_memory.delete();
     contents_checked   = 0;
     expected0.delete();
     expected1.delete();
@@ -233,6 +237,8 @@ module fbc_tb_north (
         end
         if (trace)
           $display("[%0d] fm write %06h %016h", cycle, fm_wr_addr, fm_wr_data);
+        if (keep_first && !first_memory.exists(int'(fm_wr_addr)))
+          first_memory[int'(fm_wr_addr)] = fm_wr_data;
         write_beat(fm_wr_addr, fm_wr_data);
         have_last_write  = 1;
         last_write_addr  = fm_wr_addr;

@@ -88,6 +88,12 @@ module fbc_tb_west (
     mode = WEST_LIST;
   endfunction
 
+  function automatic void start_at(int first);
+    index = first;
+    clear_measurement();
+    mode = WEST_LIST;
+  endfunction
+
   function automatic int list_end();
     return (stop_index >= 0 && stop_index < stream_length) ? stop_index : stream_length;
   endfunction
