@@ -1,0 +1,74 @@
+Runs
+====
+
+One row for each run that decided something. Slack is the worst over modes
+and corners at the stage reached; overflow counts global-route edges over the
+real capacity, with edges over the adjusted capacity (which all keep free
+tracks) in parentheses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells, area
+   * - first synthesis (``01``)
+     - before 6687373
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 33,818 cells, 2,236,135 um2 with macros
+   * - encoder trial (``02``)
+     - 2b274c9 to 6687373
+     - synthesis of ``u_enc``
+     - -1.43 to +1.34
+     -
+     -
+     -
+     -
+     - 13,360 to 13,987 cells
+   * - window sweep (``01``)
+     - 6687373
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 31,985 / 32,770 / 33,429 cells at 64 / 96 / 128 bits
+   * - first routed layout (``03``)
+     - 3b6761a, 96-bit window
+     - sign-off timing on the routed layout
+     - +0.330
+     - 0
+     - +0.061
+     - 0 (27)
+     - 0
+     - 32,770 cells
+   * - first full sign-off (``04``)
+     - 77557bf
+     - full sign-off, SIGNOFF FAIL
+     - +0.461
+     - 0
+     - +0.028
+     - 0 (77)
+     - 0
+     - 33,421 cells, 434,760 um2 of cells
+   * - second full sign-off (``04``)
+     - 0b7e37f
+     - full sign-off, SIGNOFF PASS
+     - +0.410
+     - 0
+     - +0.033
+     - 0 (77)
+     - 0
+     - 33,169 cells, 426,519 um2 of cells
