@@ -46,7 +46,9 @@ with a 10% derate, so those figures are estimates.
 The base design is signed off: the whole sign-off of commit 0b7e37f, run
 from a clean checkout of that commit, ended `SIGNOFF PASS fbc: 29 passed`.
 The RTL and the outline were frozen at that commit. Since then only the
-testbench (a table-switch case), the documents and the ECO have changed.
+testbench (a table-switch case), the documents and the ECO have changed. The
+extended testbench passes the function checks again on the frozen netlists
+(bench, gate-level runs, coverage and mutants, all PASS).
 
 Closed:
 
@@ -83,8 +85,6 @@ Open, with the reason:
   none; the trunk buffers reach 0.345 ns at the slow corner.
 - The decoder's parsed-group FIFO falls to one group in mid-line on the
   all-step-0 noise case; the output did not pause in any run.
-- The table-switch case was added after the sign-off run and has been run on
-  the RTL only; its gate-level and mutation runs follow in the next sign-off.
 - Paths through the SRAMs and the power use the macros' typical-only views
   and are estimates. The static IR drop assumes the chip feeds every met5
   strap of the block.
