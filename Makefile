@@ -23,7 +23,7 @@ CONSTRAINTS := constraints/fbc.sdc constraints/fbc_func.sdc constraints/fbc_shif
 # Each stage logs its run time in the log's last line.
 timed = /usr/bin/time -f "$(1): %e s elapsed, %M kB" -a -o $(2)
 
-.PHONY: FORCE all synth floorplan place cts route final gds views congestion check_floorplan early equivalence clean model-test function ci picture fourstate signoff
+.PHONY: FORCE all synth floorplan place cts route final gds views congestion check_floorplan early equivalence clean model-test function ci picture fourstate signoff congestion-map
 all: place check_floorplan
 
 # SRAM VIEWS
@@ -176,6 +176,12 @@ fourstate:
 # SIGN-OFF
 # Rebuilds every stage from the committed files, runs the sign-off command on
 # the final layout, then the project's own checks that it does not make.
-signoff: views picture
+signoff: views picture congestion-map
 	signoff run signoff/fbc.toml -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory fourstate scan-sim clock-report check_floorplan
+
+# CONGESTION MAP
+# runs/congestion.png marks the global-route edges over the adjusted capacity
+# on the macro outlines, from the final global route's report.
+congestion-map: $(FINAL_DIR)/fbc.def
+	python3 flow/congestion_map.py $(FINAL_DIR)/fbc.def $(FLOW_DIR)/5_1_congestion_final.rpt runs/congestion.png

@@ -34,9 +34,9 @@ Channel congestion
 ------------------
 
 Global routing leaves every gcell edge below its real capacity. Against the
-adjusted capacity (met1 0.45, met2 0.35, met3 and met4 0.1 held back), about
-80 edges are over by one or two tracks, and each still has free tracks. They
-lie in two places:
+adjusted capacity (met1 0.45, met2 0.35, met3 and met4 0.1 held back), 60
+edges are over by one or two tracks in the final report, and each still has
+free tracks (``runs/congestion.png``). They lie in two places:
 
 - the band above the decoder line buffers, where the unpacker's window and
   the parser meet (around x 2400 um, y 850 um);

@@ -79,8 +79,10 @@ Open, with the reason:
 - The locked limits plan `cells = 72000` where the requirements say about
   36,000; it is listed in `signoff/pending` as a project item. The design has
   33,169 cells with the window at its largest.
-- About 77 global-route edges are over the adjusted capacity, all with free
-  tracks; none is over its real capacity.
+- 60 global-route edges are over the adjusted capacity, all with free
+  tracks; none is over its real capacity. `runs/congestion.png` shows where
+  (red, enlarged) against the macros: the band above the decoder line
+  buffers and the mouth of the channel between the encoder rate buffers.
 - The constraints set no clock-path slew limit, so the clock report checks
   none; the trunk buffers reach 0.345 ns at the slow corner.
 - The decoder's parsed-group FIFO falls to one group in mid-line on the
