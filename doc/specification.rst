@@ -217,8 +217,10 @@ largest code of one component is ``min(5, m) + 3m``, which is 32 bits for
 chroma at ``e = 0`` and less everywhere else. No component is longer than one
 32-bit word, so a packer that emits one word a cycle never falls behind a
 source of one component a cycle. It holds at most 31 bits after emitting and
-takes at most 32, so a 64-bit window suffices, and 96 or 128 bits only add
-slack. The worst sequence for the unpacker is a flat run at ``e = 0``
+takes at most 32, so its window is 64 bits at every setting, because wider
+flops would never be loaded. ``WINDOW_BITS`` (64 to 128, set to 128) sizes
+the unpacker, where a wider window lets the parser take two components in one
+cycle more often. The worst sequence for the unpacker is a flat run at ``e = 0``
 (components of 1 bit) followed by a full-range chroma edge (32-bit midpoint
 components), which asks for a full word of new bits every cycle.
 
