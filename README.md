@@ -103,6 +103,8 @@ installs what it needs and calls it.
 hand-off views, runs the whole sign-off, and then the project's own checks:
 the four-state simulation after reset, the scan shift simulation through
 every chain, the clock-tree report at each corner and the floorplan check.
+The block is one flat level with no hardened partition, so there is no flat
+timing across levels to run.
 
 Required tools: the `signoff` command (the project's sign-off), the
 synthesis, layout, simulation and equivalence tools listed with their
