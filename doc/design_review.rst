@@ -151,3 +151,17 @@ that S1 made.
      - A start into a buffer whose frame is coded but not yet done marks that
        frame superseded, and its completion is dropped.
      - bench run ``back_to_back`` (both buffers); scanout flag unit test
+   * - R13
+     - With nothing displayed, every frame goes to buffer 0. When frames
+       arrive back to back with no blanking, each starts before the previous
+       one has drained, every completion is dropped by R12's rule, and no
+       frame ever becomes complete. The four-state run (2-line frames with no
+       gap, 80% write ready) wrote 4,876 beats and the decoder never chose a
+       buffer.
+     - medium
+     - Planned: with nothing displayed, the encoder alternates buffers, so
+       two frames in flight never share one. Not applied yet, because the RTL
+       is frozen under the ECO; a link with vertical blanking drains each
+       frame before the next starts and is not affected.
+     - four-state run (``make fourstate``) counts pixels out; a bench case
+       follows with the fix

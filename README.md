@@ -73,6 +73,11 @@ Open, with the reason:
   both modules are listed under `[[retimed]]` in `signoff/fbc.toml`, so their
   cones rest on random cycles, which the sign-off notes never moved the
   decoder. The cause is not found.
+- With nothing displayed, frames that arrive back to back with no blanking
+  all go to buffer 0 and supersede each other, so none is marked complete
+  and the panel stays blank (review row R13, seen in the four-state run). A
+  link with vertical blanking is not affected. The fix, alternating buffers
+  while nothing is displayed, waits for the next RTL change after the ECO.
 - One mutant survives: the decoder rate buffer's write select stuck on
   (`fbc_sram_256x32.sv`, line 18). It rewrites an idle word that is always
   written again before it is read, so no port shows it.
