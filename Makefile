@@ -4,6 +4,7 @@ export PDK_ROOT ?= /opt/pdk
 include flow/config.mk
 include tools/tools.mk
 include checks/checks.mk
+include eco/eco.mk
 
 BUILD := build
 SYNTH_DIR := $(BUILD)/synth
@@ -179,6 +180,7 @@ fourstate:
 signoff: views picture congestion-map
 	signoff run signoff/fbc.toml -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory fourstate scan-sim clock-report check_floorplan
+	$(MAKE) --no-print-directory eco-equivalence eco-signoff
 
 # CONGESTION MAP
 # runs/congestion.png marks the global-route edges over the adjusted capacity

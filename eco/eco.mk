@@ -1,0 +1,81 @@
+# STEP INCREMENT ECO
+# The base design rebuilds from the committed files; the ECO revision is made
+# from a patched copy of its sources and the base's final database.
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_FINAL_DIR := $(ECO_DIR)/final
+ECO_PATCHES := eco/fbc_rc.patch eco/tb.patch
+ECO_FILE_LIST := $(ECO_SRC)/rtl/files.f
+ECO_NETLIST := $(ECO_SYNTH_DIR)/fbc.v
+
+.PHONY: eco eco-rtl eco-synth eco-layout eco-gds eco-equivalence eco-signoff eco-clean
+eco: eco-layout eco-gds eco-equivalence
+
+# PATCHED SOURCES
+eco-rtl: $(ECO_SRC)/patched
+$(ECO_SRC)/patched: $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv) $(FILE_LIST)
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	sed 's|^rtl/|$(ECO_SRC)/rtl/|' $(FILE_LIST) > $(ECO_FILE_LIST)
+	touch $@
+
+# SYNTHESIS
+eco-synth: $(ECO_NETLIST)
+$(ECO_NETLIST): $(ECO_SRC)/patched $(CONSTRAINTS) tools/synth.tcl $(SRAM_LIBS)
+	mkdir -p $(ECO_SYNTH_DIR)
+	$(call timed,synth,$(ECO_SYNTH_DIR)/synth.log) $(call run_synthesis,$(ECO_FILE_LIST),$(ECO_SYNTH_DIR)) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	  || (tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1)
+	grep -E "FLOW-040|cells$$" $(ECO_SYNTH_DIR)/synth.log | tee $(ECO_SYNTH_DIR)/cell_count.txt
+
+# LAYOUT
+# The ECO script edits a copy of the base's final database. The base DEF is
+# kept beside it as the start of the frozen comparison.
+eco-layout: $(ECO_FINAL_DIR)/fbc.def
+$(ECO_DIR)/start.odb: $(FINAL_DIR)/fbc.def
+	mkdir -p $(ECO_DIR)
+	cp $(FINAL_DIR)/fbc.odb $@
+	cp $(FINAL_DIR)/fbc.def $(ECO_DIR)/start.def
+$(ECO_FINAL_DIR)/fbc.def: $(ECO_DIR)/start.odb $(ECO_NETLIST) flow/eco.tcl flow/load.tcl flow/config.mk $(CONSTRAINTS)
+	mkdir -p $(ECO_FINAL_DIR)
+	ECO_START=$(ECO_DIR)/start.odb ECO_NETLIST=$(ECO_NETLIST) ECO_OUT=$(ECO_FINAL_DIR) ECO_REPORTS=$(ECO_DIR) \
+	  $(call timed,eco,$(ECO_DIR)/eco.log) $(call run_layout,flow/eco.tcl) > $(ECO_DIR)/eco.log 2>&1 \
+	  || (grep -E "Error|ERROR" $(ECO_DIR)/eco.log | head -20; exit 1)
+	grep -E "^(eco|worst|tns)|violations|elapsed" $(ECO_DIR)/eco.log
+
+eco-gds: $(ECO_FINAL_DIR)/fbc.gds
+$(ECO_FINAL_DIR)/klayout.lyt: $(ECO_FINAL_DIR)/fbc.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sky130hd.lyt --output $@ \
+	  --lef-files $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS) \
+	  --reference-dir $(ECO_FINAL_DIR)
+$(ECO_FINAL_DIR)/fbc.gds: $(ECO_FINAL_DIR)/fbc.def $(ECO_FINAL_DIR)/klayout.lyt
+	klayout -zz -rd design_name=fbc -rd in_def=$(ECO_FINAL_DIR)/fbc.def \
+	  -rd in_files="$(wildcard $(PLATFORM_DIR)/gds/*.gds) $(foreach master,$(SRAM_MASTERS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(master).gds)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(ECO_FINAL_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_DIR)/gds.log 2>&1 || (tail $(ECO_DIR)/gds.log; exit 1)
+
+# EQUIVALENCE
+# The flow's equivalence job, run in a folder of its own against the patched
+# RTL, with the job file kept for the ECO.
+define eco_newline
+
+
+endef
+# Most of the netlist is still the base synthesis, so the job is also given
+# the base synthesis's stages as hints.
+eco_job = $(subst tools/$(EQUIVALENCE_TOOL).yaml,tools/$(EQUIVALENCE_TOOL)_eco.yaml,$(value run_equivalence))
+eco_job_hints = $(subst $$(EQUIVALENCE_DIR)/in/stages,$$(EQUIVALENCE_DIR)/in/stages && cp -r $$(realpath $$(BUILD))/synth/stages $$(EQUIVALENCE_DIR)/in/base_stages,$(eco_job))
+$(eval define run_eco_equivalence$(eco_newline)$(eco_job_hints)$(eco_newline)endef)
+eco-equivalence: private FILE_LIST := $(ECO_FILE_LIST)
+eco-equivalence: private SYNTH_DIR := $(ECO_SYNTH_DIR)
+eco-equivalence: private EQUIVALENCE_DIR = $(realpath $(ECO_DIR))/equivalence
+eco-equivalence: $(ECO_FINAL_DIR)/fbc.def
+	$(call run_eco_equivalence,$(ECO_FINAL_DIR)/fbc.v)
+
+# SIGN-OFF
+eco-signoff: eco-layout eco-gds
+	signoff run signoff/fbc_eco.toml -j $(SIGNOFF_CORES) --out $(ECO_DIR)/signoff
+
+eco-clean:
+	rm -rf $(ECO_DIR)

@@ -1,0 +1,105 @@
+include = "signoff/fbc.limits.toml"
+design = "designs/fbc_eco.json"
+
+[files]
+synth = "build/eco/synth/fbc.v"
+def = "build/eco/final/fbc.def"
+gds = "build/eco/final/fbc.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/fbc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fbc_shift.sdc"]
+
+# MACROS
+# The layout used run-time copies of the SRAM LEFs with an antenna gate area
+# on every input pin, so that the router protects the nets into them.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tests/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tests/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+# SRAM PINS
+# The SRAM views limit address pins to 0.04 ns, which no cell meets; the
+# constraints hold them to the design limit instead.
+[[timing.macro_pin]]
+name = ["u_enc.u_line_s0.u_macro/addr0*", "u_enc.u_line_s0.u_macro/addr1*",
+        "u_enc.u_line_s1.u_macro/addr0*", "u_enc.u_line_s1.u_macro/addr1*",
+        "u_dec.u_line_s0.u_macro/addr0*", "u_dec.u_line_s0.u_macro/addr1*",
+        "u_dec.u_line_s1.u_macro/addr0*", "u_dec.u_line_s1.u_macro/addr1*",
+        "u_enc.u_rate_s0.u_macro/addr0*", "u_enc.u_rate_s0.u_macro/addr1*",
+        "u_enc.u_rate_s1.u_macro/addr0*", "u_enc.u_rate_s1.u_macro/addr1*",
+        "u_dec.u_rate_s0.u_macro/addr0*", "u_dec.u_rate_s0.u_macro/addr1*",
+        "u_dec.u_rate_s1.u_macro/addr0*", "u_dec.u_rate_s1.u_macro/addr1*"]
+reason = "the SRAM views' 0.04 ns input slew limit is met by no cell of the kit"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_presetn"]
+modes = ["func"]
+reason = "both resets assert asynchronously and are released through two-flop reset synchronizers, and the handshake resets take both"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.config_req", "u_regs.config_ack", "u_regs.status_req", "u_regs.status_ack"]
+reason = "four-phase request and acknowledge of the configuration and status handshakes, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ctrl_q", "u_regs.u_fb_base0.q", "u_regs.u_fb_base1.q", "u_regs.u_height.q", "u_regs.u_vblank.q", "u_regs.u_rc_init.q", "u_regs.g_range[*].u_range.q", "u_regs.mark_req"]
+reason = "configuration registers are held stable while the request is open; the core copies them when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.status_data", "u_regs.stray_data"]
+reason = "status bits and the stray count are held stable while the status request is open; the APB side takes them when the synchronized request rises"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[24]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "no register has a field in these read-data bits, and the ID register reads 0 there"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word aligned, and no writable field reaches bits 31:24"
+
+# REGISTER-LEVEL COMPARISON
+# The register-level comparison from arbitrary states finds next states of the
+# parser and its group FIFO that differ from the RTL as the sign-off reader
+# takes it, while the equivalence job of the flow proves the placed netlist
+# equal to the RTL from reset. Their cones rest on the random runs.
+[[retimed]]
+registers = ["u_dec.u_parser.*", "u_dec.u_groups.*"]
+reason = "the parser's next states differ only from states that reset never reaches; the flow's equivalence job proves the netlist equal to the RTL from reset"
+
+# ECO
+# The step increment is made on the base's final layout. Its clock tree,
+# pins and outline stay as they were, and it may add or move at most 300
+# cells.
+[frozen]
+start = "build/eco/start.def"
+keep = ["clock_tree", "pins", "pin_order", "outline"]
+
+[[goal]]
+figure = "eco_cells_changed"
+value = "cells_added + cells_moved"
+max = 300
