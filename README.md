@@ -65,8 +65,15 @@ Closed:
 
 Open, with the reason:
 
-- The functional ECO (seven-eighths step increment) is in progress: see
-  `runs/eco.rst` and `signoff/fbc_eco.toml` for where it stands.
+- The functional ECO (seven-eighths step increment) is not signed off. The
+  patch (`eco/`) and the script on the routed database (`flow/eco.tcl`,
+  `make eco`) add 239 cells and move none, with the clock tree, pins and
+  outline frozen, and the encoder's rate control comes out equal to the
+  patched RTL. The decoder's copied cone is wrong (equiv fails on
+  `u_dec.u_rc.step`, and `eco_noise` fails at gate level), setup misses by
+  0.509 ns, 49 pins exceed the slew limit, and four bench cases need
+  rule-coded preloads for this revision. `runs/eco.rst` and
+  `signoff/pending` give each figure.
 - The register-level comparison of the sign-off finds next states of the
   decoder's parser and group FIFO that differ from arbitrary start states. The
   flow's equivalence job proves the netlist equal to the RTL from reset, and
