@@ -51,9 +51,10 @@ The ECO
 -------
 
 The ECO revision changes only the rate control, in both of its instances. Its
-cells land in the free rows kept beside ``u_enc.u_rc`` and ``u_dec.u_rc``. The macros, the
-clock tree and the power grid are unchanged, and the new flops join the
-nearest scan chain segment. ``runs/eco.rst`` records where it landed.
+cells land in the free rows kept beside ``u_enc.u_rc`` and ``u_dec.u_rc``. The
+macros, the clock tree and the power grid are unchanged. The ECO as scripted
+so far adds no flop and no scan cell. ``runs/eco.rst`` records where it
+landed.
 
 Test
 ----

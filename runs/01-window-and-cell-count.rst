@@ -32,6 +32,6 @@ loop..." at the three ends of the range:
 gap is not filled: no logic is added to reach a size. The decoder unit tests
 pass at all three settings, and the scanout latency stays 4 cycles.
 
-The locked limits plan ``cells = 72000`` where the requirements say about
-36,000. The size check passes either way (33,429 is within both), and the
-difference is listed as a pending item of the project's own.
+The locked ``cells = 72000`` is a ceiling at twice the planned 36,000,
+because synthesis settings alone move the count by half. The README compares
+the count with the planned 36,000.

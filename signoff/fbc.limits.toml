@@ -94,3 +94,10 @@ min = 41.5
 [[goal]]
 figure = "bench_scanout_latency_cycles"
 max = 10
+
+# OUTLINE, FIXED AT RTL FREEZE
+# Die of about 3164.8 x 1593.9 um (2:1, 46% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+min = 5020000
+max = 5070000

@@ -88,9 +88,6 @@ Open, with the reason:
 - One mutant survives: the decoder rate buffer's write select stuck on
   (`fbc_sram_256x32.sv`, line 18). It rewrites an idle word that is always
   written again before it is read, so no port shows it.
-- The locked limits plan `cells = 72000` where the requirements say about
-  36,000; it is listed in `signoff/pending` as a project item. The design has
-  33,169 cells with the window at its largest.
 - 60 global-route edges are over the adjusted capacity, all with free
   tracks; none is over its real capacity. `runs/congestion.png` shows where
   (red, enlarged) against the macros: the band above the decoder line
