@@ -124,11 +124,11 @@ module fbc_dec_parser
   logic [2:0][7:0]  next_group;
 
   // X STAGE
-  logic        x_valid [2];
+  logic [1:0]  x_valid;
   logic [1:0]  x_comp [2];
   logic [1:0][31:0] x_field;
   logic [1:0][5:0]  x_count;
-  logic        x_mid [2];
+  logic [1:0]  x_mid;
   param_t [1:0]     x_param;
   logic        x_last;
 

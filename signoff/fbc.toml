@@ -81,12 +81,3 @@ reason = "no register has a field in these read-data bits, and the ID register r
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "registers are word aligned, and no writable field reaches bits 31:24"
-
-# REGISTER-LEVEL COMPARISON
-# The register-level comparison from arbitrary states finds next states of the
-# parser and its group FIFO that differ from the RTL as the sign-off reader
-# takes it, while the equivalence job of the flow proves the placed netlist
-# equal to the RTL from reset. Their cones rest on the random runs.
-[[retimed]]
-registers = ["u_dec.u_parser.*", "u_dec.u_groups.*"]
-reason = "the parser's next states differ only from states that reset never reaches; the flow's equivalence job proves the netlist equal to the RTL from reset"
