@@ -5,8 +5,8 @@ The plan was reviewed against the requirements by readers who had no part in
 it. Each reading worked concrete cases through the plan and kept only faults
 that it could show. The table keeps the failing case, its severity, the fix
 now in the specification, and the test or run that covers it. Rows S1 to S5
-come from a second reading of the plan, and R12 from reviewing the change
-that S1 made.
+come from a second reading of the plan, R12 from reviewing the change that
+S1 made, and R14 to R18 from reviewing the change that fixed R13.
 
 .. list-table::
    :header-rows: 1
@@ -159,9 +159,65 @@ that S1 made.
        gap, 80% write ready) wrote 4,876 beats and the decoder never chose a
        buffer.
      - medium
-     - Planned: with nothing displayed, the encoder alternates buffers, so
-       two frames in flight never share one. Not applied yet, because the RTL
-       is frozen under the ECO; a link with vertical blanking drains each
-       frame before the next starts and is not affected.
-     - four-state run (``make fourstate``) counts pixels out; a bench case
-       follows with the fix
+     - With nothing displayed, the encoder alternates buffers. A start whose
+       target still drains a frame is skipped (``FRAME_SKIP``), which
+       replaces R12's dropped completion, so every coded frame completes. A
+       newest complete frame that the decoder has not taken yet is not
+       overwritten, so a completed frame is shown at the decoder's next frame
+       boundary.
+     - bench run ``back_to_back`` (nothing displayed, frames back to back from
+       reset, 80% write ready); model tests of the buffer rule
+   * - R14
+     - Input and panel at 60 Hz, input frames back to back. The decoder shows
+       buffer 0, and frame k-1 has completed in buffer 1 but is not taken
+       yet. Frame k, the last before the link sleeps, finds buffer 1 busy and
+       is skipped, so the panel is refreshed from frame k-1. With the strobes
+       stopped the decoder keeps its chosen buffer and every start after the
+       next completion is skipped.
+     - high
+     - Kept as the price of R13's fix, which the specification explains:
+       with two buffers either a frame is skipped or the panel can stay on a
+       stale frame. ``FRAME_SKIP`` tells software, and the integration notes
+       give the rule for ending a burst (send again after a skip). With
+       ``DEC_EN`` at 0 an untaken frame no longer makes its buffer busy, so
+       software stops the skips while the panel timing is off.
+     - bench run ``back_to_back`` (a skipped last frame sent again and shown)
+   * - R15
+     - ``MARK`` is applied whenever the core copies a commit. After a core
+       reset, frame 0 starts in buffer 0, and a second commit marks buffer 0.
+       The idle decoder chooses it in the next cycle and reads a frame that
+       the encoder is still writing (S1).
+     - medium
+     - A mark is ignored for a buffer in which the encoder has started a
+       frame since the core reset. The table of meeting requests gives a mark
+       against a start and against a frame done.
+     - scanout unit test (mark after a start is ignored)
+   * - R16
+     - After a core reset during self-refresh, software must mark the buffer
+       that holds the newest complete frame, and nothing tells it which. No
+       register shows the complete flags or the newest index, and in the
+       frame memory a frame cut short has a valid header like a complete one.
+     - medium
+     - Open. Planned: the core sends the flags and the newest index over the
+       status handshake into a read-only register that a core reset alone
+       leaves as it was. Until then, software recovers from a core reset in
+       self-refresh by having the link send one frame.
+     - none yet
+   * - R17
+     - At equal input and output rates the specification expected at worst
+       every second frame shown. When a frame drains for longer than the
+       input blanking and the decoder's frame boundary falls within the
+       drain, the next two starts are skipped and only every third frame is
+       shown.
+     - low
+     - The specification gives the third with its condition.
+     - model tests of the buffer rule (phase sweep)
+   * - R18
+     - The model and the older cases still followed R12's rule: the framing,
+       table switch and back-to-back cases expected frames in one buffer or a
+       start into a draining buffer, and the unit benches of the encoder and
+       the scanout did not connect ``buf_busy``.
+     - medium
+     - The model takes the new rule, the vectors are generated again, and the
+       unit benches drive and check ``buf_busy``.
+     - every bench run, ``tests/unit``

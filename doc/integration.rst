@@ -19,6 +19,13 @@ Connections
   instance. After a core reset alone the block drops every return that it
   did not request, and counts it in ``STRAY_COUNT``, but a controller that
   keeps old requests in flight will cost bandwidth until they drain.
+- A start of frame that finds no free frame buffer is skipped and sets
+  ``STATUS.FRAME_SKIP`` (see the specification, Frame buffers). Before the
+  link stops for self-refresh, software clears ``STATUS``, sends the final
+  image, waits one output frame, and reads ``STATUS``. If ``FRAME_SKIP`` is
+  set it clears it and sends the image again. The first image sent without a
+  skip is coded, completes, and is shown from the decoder's next frame
+  boundary. With the wait of one output frame, the second send is never skipped.
 - The controller must return read beats in request order, one beat each, at
   most one a cycle, from the cycle after the request on. The block may have
   up to 256 reads outstanding (128 for each slice), so the controller's

@@ -228,7 +228,8 @@ nothing.
   while ``BUSY`` is 1 answers ``PSLVERR``.
 - ``MARK0`` and ``MARK1`` travel with the same request and declare buffer 0
   or 1 complete, buffer 1 winning as newest when both are set. They are
-  applied when the core copies the registers.
+  applied when the core copies the registers, and only to a buffer in which
+  the encoder has started no frame since the core reset.
 - While the core domain is in reset, a write to ``COMMIT`` answers
   ``PSLVERR`` and has no effect. ``BUSY`` reads 0.
 - ``STATUS`` bits are set by core events carried across by the status
@@ -286,6 +287,9 @@ Status bits
    * - 12
      - ``HEADER_BAD``
      - a header read back without ``0x4642``; that frame stays blank
+   * - 13
+     - ``FRAME_SKIP``
+     - a start of frame found its target buffer busy and the frame was discarded
 
 Default range table
 -------------------
@@ -366,7 +370,19 @@ Requests that meet
    * - Event and ``STATUS`` clear in one cycle
      - bit stays 1
    * - Encoder start of frame and decoder buffer choice in one cycle
-     - the decoder chooses first, from the flags before the encoder clears one
+     - the decoder chooses first, from the flags before the encoder clears one,
+       and the encoder's target is the buffer not chosen
+   * - Decoder buffer choice in the cycle after an encoder start
+     - the started buffer is barred from the choice, although its complete
+       flag clears only at the end of that cycle
+   * - Encoder start of frame and frame done of the same buffer
+     - the buffer is busy until the cycle after the last beat is accepted, so
+       a start in that cycle is still skipped
+   * - ``MARK`` and an encoder start of the same buffer in one cycle
+     - the start wins: the buffer ends incomplete, and later marks of it are
+       ignored
+   * - ``MARK`` and a frame done in one cycle
+     - the mark wins newest
    * - Reset of either domain while a handshake is open
      - both sides of the handshake clear; the transfer is lost and ``BUSY``
        reads 0

@@ -344,33 +344,66 @@ Frame buffers
 -------------
 
 The core keeps for each buffer a flag saying that it holds a complete frame,
-and the index of the newest complete one.
+a flag saying that a coded frame is still draining into it, and the index of
+the newest complete buffer.
 
-- At each accepted start of frame the encoder chooses the buffer that the
-  decoder is not displaying (buffer 0 when nothing is displayed), clears its
-  complete flag, and writes the header and then the slots in order.
+- At each accepted start of frame the encoder chooses its target buffer: the
+  one the decoder is not displaying, or, when nothing is displayed, the one
+  it did not start last (buffer 0 after reset). It clears the target's
+  complete flag and writes the header and then the slots in order.
 - When the last beat of the frame's last slot has been accepted by the frame
   memory, the buffer is marked complete and becomes the newest. A frame cut
   short by a new start of frame or a framing error is never marked.
-- A frame can still be draining into a buffer when the next frame starts in
-  the same buffer, because the decoder has not moved. The older frame's
-  completion is then dropped, so the buffer is marked only by the frame that
-  wrote it last. At most two frames are in flight, because a frame starts only
-  once the previous header has been written.
+- The target is busy while a coded frame drains into it, and, while the
+  decoder displays the other buffer with ``DEC_EN`` at 1, when it holds the
+  newest complete frame, which the decoder has not taken yet. A start of frame that finds its target
+  busy is skipped. The encoder then discards pixels with ``pix_in_ready``
+  high, without framing checks, up to the next pixel flagged ``pix_in_sof``,
+  which is tried again as a start of frame. Status ``FRAME_SKIP``.
+- The busy check is made when the start could otherwise be admitted, that
+  is once the previous header is written and both rate buffers have room. A
+  skip at column 0 of a line other than line 0 still sets ``SHORT_FRAME``.
+  Pixels discarded while skipping set no ``SYNC_DROP``, also with
+  ``ENC_EN`` at 0. The next start of frame then finds the encoder disabled
+  and goes out of sync.
 - The decoder chooses its buffer only when it is idle: after reset, after
   the last line of a frame, or after a flush. It takes the newest complete
   buffer, else the other one if that is complete, else it stays idle and the
   panel gets no pixels. The choice holds until the frame's last line.
 - When encoder and decoder act in the same cycle, the decoder's choice is
-  made first, from the flags before the encoder clears its own.
+  made first, and the encoder's target follows it. From the cycle after the
+  start, the target is barred from the decoder's choice, one cycle before
+  its complete flag clears.
 - Software can declare a buffer complete with the ``MARK`` bits of
   ``COMMIT``. This serves a core reset during self-refresh, which clears the
-  flags.
+  flags. A mark is ignored for a buffer in which the encoder has started a
+  frame since the core reset, so a mark can never expose a frame that is
+  being written.
 
-The encoder never writes the buffer being displayed, and an incomplete frame
-is never chosen. When the encoder starts frames faster than the decoder
-finishes them, the decoder keeps showing the older frame until it finds a
-complete newer one at its next frame boundary.
+These rules give three properties, which the bench checks:
+
+- The encoder never writes the buffer being displayed, and a buffer is never
+  written by two frames at once, so every coded frame is completed.
+- An incomplete frame is never chosen.
+- A frame that completes while the decoder displays the other buffer is taken
+  at the decoder's next frame boundary, and nothing overwrites it before.
+  With nothing displayed and ``DEC_EN`` at 1 it is taken at once. So, while
+  ``DEC_EN`` stays 1 and the strobes run, every completed frame is displayed
+  within one output frame.
+
+When frames arrive faster than the decoder takes them, the encoder skips
+the frames that find no free buffer. With equal input and output frame rates
+the panel shows every second input frame at most phases, and every third
+where a frame's drain outlasts the input blanking and the decoder's frame
+boundary falls inside that drain. The panel never stays on a stale frame for
+longer than one output frame after a newer one has completed.
+
+With two buffers, a frame is either skipped or overwritten when the decoder
+has not yet taken the one before it. We keep the older one, because
+overwriting it can hold the panel on a stale frame for as long as the
+phases of the two frame rates stay locked. The cost is that the last frame
+before the link stops can be skipped. ``FRAME_SKIP`` tells software so, and
+the integration notes give the rule for ending a burst of frames.
 
 Configuration transfer
 ----------------------
@@ -528,6 +561,85 @@ the next return belongs to is full. Returns that arrive with nothing
 outstanding are dropped and counted (status ``STRAY_RETURN``). At a flush the
 beats still outstanding are dropped as they arrive.
 
+Frame-memory latency and rate
+-----------------------------
+
+The read latency ``L`` is counted from the cycle in which a request is
+accepted to the cycle in which its beat is accepted, and the controller is
+taken to return at least one beat every ``K`` cycles while beats are
+outstanding. We size both for the worst-case slot, in which a slice line
+fills all 3840 bits and the slot guard puts ten step-0 groups of up to 93
+bits at its start and groups of about 20 bits after them. We assume that
+``fm_rd_req_ready`` takes every request at once and that writes do not slow
+the reads. Lines start at least ``P = 965`` cycles apart, because after the
+last pixel of a line the reconstruction needs five cycles to bring column 0
+of the next line to its output. A strobe that comes after the last pixel
+but sooner than that is taken, and its line starts late by the difference.
+With a strobe every 964 cycles the lag grows by one cycle a line until a
+strobe falls inside a line and is ignored.
+
+- A line takes 120 beats. The controller keeps up only if ``120 K <= P``,
+  which at ``P = 965`` means one beat every 8 cycles (0.125 beat a cycle,
+  the 8 bits a pixel of the output).
+- Each rate buffer holds two slots and eight beats, and a slot is freed
+  only when its slice line has been parsed. Because requests alternate
+  between the slices, the reads of line ``n + 2`` beyond the first eight
+  beats of each slot wait until slice 1 of line ``n`` is freed, 945 cycles
+  after line ``n`` starts. Beat 59 of slice 0 is the 102nd return after
+  that. It must reach the pins 446 cycles after line ``n + 2`` starts,
+  22 cycles before reconstruction reaches group 156, which covers the path
+  from the pins to the parser and the parser's lead. This gives
+  ``L + 101 K <= 2P - 499`` for ``K`` from 5 to 8. For ``K`` up to 4 the
+  first beats of the refill set the limit instead, because the step-0
+  groups at the start of a slot take about a beat every two cycles.
+- At a slot change the parser stops for about seven cycles and then takes
+  the step-0 groups at the unpacker's 32 bits a cycle. The group FIFO falls
+  from five groups to one or two there even when every beat is on chip, and
+  a late end of slice 0 shows as a pause just after column 480.
+- Line 0 starts as soon as column 0 is ready, which needs only the first
+  eleven beats of slice 0, and the slot reads of a frame start only after
+  its header has returned. Line 0 runs without a pause if its strobe comes
+  at least ``2L + 125 K - 441`` cycles after the decoder chooses the buffer
+  (``K`` from 5 to 8). For a frame that follows another, the choice is made
+  945 cycles after the previous frame's last line starts. The strobe-free
+  interval before line 0 must then be at least ``2L + 125 K + 504``
+  cycles, which a ``VBLANK_MIN`` of at least that value guarantees. The
+  first frame after reset or after ``DEC_EN`` rises has no such bound, and
+  its line 0 can pause if the strobe comes as soon as the decoder is ready.
+
+The table gives the longest latency at ``P = 965`` and the interval before
+line 0 that goes with it. The interval also covers the time that line 0
+needs to become ready, which a line-0 strobe must find, or the frame is
+blanked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``K`` (cycles a beat)
+     - Rate (beat a cycle)
+     - Longest ``L`` within a frame (cycles)
+     - Strobe-free interval before line 0 (cycles)
+   * - 1
+     - 1
+     - 986
+     - 2961
+   * - 2
+     - 0.5
+     - 980
+     - 2968
+   * - 4
+     - 0.25
+     - 962
+     - 2993
+   * - 8
+     - 0.125
+     - 623
+     - 2750
+   * - 9
+     - 0.111
+     - none, the output falls 115 cycles behind each line
+     -
+
 Unit interfaces
 ---------------
 
@@ -559,12 +671,17 @@ table travels as ``logic [14:0][12:0] cfg_thr`` and
    * - ``u_enc``
      - ``u_scanout``
      - ``enc_frame_start``, ``enc_frame_buf`` (clears the flag),
-       ``enc_frame_coded`` (the last pixel of a complete frame was framed;
-       a start into a buffer whose frame is coded but not yet done marks
-       that frame superseded, and its done is dropped)
+       ``enc_frame_coded`` (the last pixel of a complete frame was framed,
+       and the buffer drains from the next cycle)
+   * - ``u_scanout``
+     - ``u_enc``
+     - ``disp_valid``, ``disp_buf`` (the target follows them),
+       ``buf_busy[1:0]`` (a start into a busy target is skipped)
    * - ``u_fm_wr``
      - ``u_scanout``
-     - ``wr_frame_done``, ``wr_frame_buf`` (sets the flag and newest)
+     - ``wr_frame_done``, ``wr_frame_buf`` (sets the flag and newest). The
+       buffer travels with the frame's last beat, because the next frame's
+       header can be taken while that beat still waits for the frame memory.
    * - ``u_enc``
      - ``u_fm_wr``
      - rate-buffer port 1 (``rb_rd_en[1:0]``, ``rb_rd_addr0[7:0]``,

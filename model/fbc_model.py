@@ -35,6 +35,7 @@ ST_SHORT_FRAME = 3
 ST_LONG_FRAME = 4
 ST_SYNC_DROP = 5
 ST_FRAME_DONE = 11
+ST_FRAME_SKIP = 13
 
 # REGISTERS
 REG_CTRL = 0x000
@@ -541,8 +542,12 @@ class WestFrame:
     complete: bool = False
 
 
-def frame_west(stream, height, enabled=True):
-    """Split accepted west pixels (sof, eol, rgb) into frames as the encoder lines them up."""
+def frame_west(stream, height, enabled=True, admit=None):
+    """Split accepted west pixels (sof, eol, rgb) into frames as the encoder lines them up.
+
+    admit, when given, is asked at every start of frame with the frames coded so far and returns
+    False to skip the frame. The pixels of a skipped frame are discarded without framing checks up
+    to the next pixel with sof, which is tried again as a start of frame."""
     frames = []
     status = 0
     frame = None
@@ -561,10 +566,16 @@ def frame_west(stream, height, enabled=True):
             state = "after"
 
     def start_frame():
-        nonlocal frame, state
+        nonlocal frame, state, status
+        if admit is not None and not admit(frames):
+            frame = None
+            state = "skip"
+            status |= 1 << ST_FRAME_SKIP
+            return False
         frame = WestFrame()
         frames.append(frame)
         state = "line"
+        return True
 
     for sof, eol, pixel in stream:
         if not enabled:
@@ -580,17 +591,22 @@ def frame_west(stream, height, enabled=True):
                 continue
             tail = False
 
-        if state == "sync":
+        if state == "skip":
+            if not sof or not start_frame():
+                continue
+        elif state == "sync":
             if not sof:
                 status |= 1 << ST_SYNC_DROP
                 continue
-            start_frame()
+            if not start_frame():
+                continue
         elif state == "after":
             if not sof:
                 status |= 1 << ST_LONG_FRAME
                 state = "sync"
                 continue
-            start_frame()
+            if not start_frame():
+                continue
         elif sof:
             if line:
                 status |= 1 << ST_SOF_IN_LINE
@@ -598,7 +614,8 @@ def frame_west(stream, height, enabled=True):
                 frame.complete = False
             else:
                 status |= 1 << ST_SHORT_FRAME
-            start_frame()
+            if not start_frame():
+                continue
 
         line.append(pixel)
         if len(line) == LINE_PIXELS:
@@ -611,6 +628,79 @@ def frame_west(stream, height, enabled=True):
     if any(f.complete for f in frames):
         status |= 1 << ST_FRAME_DONE
     return frames, status
+
+
+# FRAME BUFFERS
+
+class FrameBuffers:
+    """Complete, draining and newest flags of the two buffers and the decoder's choice, moved one
+    event at a time: start, coded and done from the encoder side, frame_end from the decoder."""
+
+    def __init__(self, dec_en=True):
+        self.dec_en = dec_en
+        self.complete = [False, False]
+        self.draining = [False, False]
+        self.newest = 0
+        self.displayed = None
+        self.last_started = 1
+
+    def copy(self):
+        other = FrameBuffers(self.dec_en)
+        other.complete = list(self.complete)
+        other.draining = list(self.draining)
+        other.newest = self.newest
+        other.displayed = self.displayed
+        other.last_started = self.last_started
+        return other
+
+    def target(self):
+        if self.displayed is not None:
+            return 1 - self.displayed
+        return 1 - self.last_started
+
+    def busy(self, buffer):
+        if self.draining[buffer]:
+            return True
+        return self.displayed == 1 - buffer and self.complete[buffer] and self.newest == buffer
+
+    def start(self):
+        """Start of frame: the buffer that the frame goes to, or None when it is skipped."""
+        buffer = self.target()
+        if self.busy(buffer):
+            return None
+        self.complete[buffer] = False
+        self.last_started = buffer
+        return buffer
+
+    def coded(self, buffer):
+        """The last pixel of a complete frame has been framed."""
+        self.draining[buffer] = True
+
+    def done(self, buffer):
+        """The last beat of the frame has been taken by the frame memory."""
+        assert self.draining[buffer], "done without a coded frame"
+        self.draining[buffer] = False
+        self.complete[buffer] = True
+        self.newest = buffer
+        self.choose()
+
+    def frame_end(self):
+        """The decoder has taken the last line of its frame, is idle and chooses again."""
+        self.displayed = None
+        self.choose()
+
+    def mark(self, buffer):
+        self.complete[buffer] = True
+        self.newest = buffer
+        self.choose()
+
+    def choose(self):
+        if self.displayed is not None or not self.dec_en:
+            return
+        if self.complete[self.newest]:
+            self.displayed = self.newest
+        elif self.complete[1 - self.newest]:
+            self.displayed = 1 - self.newest
 
 
 @dataclass
@@ -631,20 +721,67 @@ class EncoderRun:
     frames: list
     memory: dict
     status: int
+    skipped: int = 0
 
 
-def run_encoder(stream, config, displayed=None, eco=False, trace=False):
-    """Encode a west stream. displayed is the buffer the decoder shows throughout, or None."""
-    west_frames, status = frame_west(stream, config.height, config.enc_en)
-    buffer = 0 if displayed is None else 1 - displayed
+def run_encoder(stream, config, displayed=None, eco=False, trace=False, drained=True):
+    """Encode a west stream into the buffers that the frame-buffer rules give.
+
+    displayed is the buffer that the decoder shows, or None when nothing is shown and the decoder
+    chooses nothing. It can also be a list with the buffer shown at each start of frame, skipped
+    ones included; the decoder then reaches a frame boundary wherever the entry changes and must
+    choose that buffer. A complete frame is done before the next start of frame, or with drained
+    False just after it, as with a frame memory slower than the input."""
+    schedule = list(displayed) if isinstance(displayed, (list, tuple)) else [displayed]
+    buffers = FrameBuffers(dec_en=schedule[0] is not None)
+    if schedule[0] is not None:
+        buffers.mark(schedule[0])
+    placed = []
+    settled = [0]
+    attempts = [0]
+    skipped = [0]
+    late = []
+
+    # a coded frame is complete by the next start of frame, or was cut short by it
+    def settle(frames, drain):
+        while settled[0] < len(frames):
+            index = settled[0]
+            settled[0] += 1
+            if frames[index].complete:
+                buffers.coded(placed[index])
+                if drain:
+                    buffers.done(placed[index])
+                else:
+                    late.append(placed[index])
+
+    def admit(frames):
+        settle(frames, drained)
+        wanted = schedule[min(attempts[0], len(schedule) - 1)]
+        attempts[0] += 1
+        if wanted != buffers.displayed:
+            buffers.frame_end()
+            assert buffers.displayed == wanted, "the decoder cannot move to the buffer asked for"
+        buffer = buffers.start()
+        if buffer is None:
+            skipped[0] += 1
+        for late_buffer in late:
+            buffers.done(late_buffer)
+        late.clear()
+        if buffer is None:
+            return False
+        placed.append(buffer)
+        return True
+
+    west_frames, status = frame_west(stream, config.height, config.enc_en, admit)
+    settle(west_frames, True)
     frames = []
     memory = {}
     for index, west in enumerate(west_frames):
         encoded = encode_frame(west.lines, config, eco, trace)
-        write = FrameWrite(index, buffer, west.complete, west.lines, encoded)
+        write = FrameWrite(index, placed[index], west.complete, west.lines, encoded)
         memory.update(write.memory_beats(config))
         frames.append(write)
-    return EncoderRun(frames, memory, status)
+    return EncoderRun(frames, memory, status, skipped[0])
 
 
 # TRACE

@@ -237,7 +237,7 @@ def steps_used(encoded):
     return [record.step for record in encoded.records]
 
 
-def make_case(root, name, config, preload=None, stream=(), eco=False, extra=None):
+def make_case(root, name, config, preload=None, stream=(), eco=False, extra=None, displayed=None):
     folder = os.path.join(root, name)
     os.makedirs(folder, exist_ok=True)
     summary = {"name": name}
@@ -256,9 +256,10 @@ def make_case(root, name, config, preload=None, stream=(), eco=False, extra=None
     write_memory(os.path.join(folder, "pre.hex"), sorted(memory.items()))
     write_rgb(os.path.join(folder, "out.hex"), out_lines)
 
-    # frames at the west port
-    run = model.run_encoder(list(stream), config, 0 if preload is not None else None, eco,
-                            trace=True)
+    # frames at the west port, buffer 0 shown throughout unless a schedule is given
+    if displayed is None and preload is not None:
+        displayed = 0
+    run = model.run_encoder(list(stream), config, displayed, eco, trace=True)
     complete = [frame for frame in run.frames if frame.complete]
     fm_beats = []
     enc_lines = []
@@ -270,8 +271,7 @@ def make_case(root, name, config, preload=None, stream=(), eco=False, extra=None
         assert decoded.recon == last.encoded.recon
         enc_lines = decoded.rgb
         summary["in"] = last.encoded
-    buffer = 1 if preload is not None else 0
-    assert all(frame.buffer == buffer for frame in run.frames)
+    buffer = complete[-1].buffer if complete else int(preload is not None)
     write_memory(os.path.join(folder, "fm.hex"), fm_beats)
     write_rgb(os.path.join(folder, "enc_out.hex"), enc_lines)
     write_stream(os.path.join(folder, "in.hex"), stream)
@@ -283,7 +283,7 @@ def make_case(root, name, config, preload=None, stream=(), eco=False, extra=None
             write_config(os.path.join(folder, file_name), writes)
 
     completed_mask = sum(1 << frame.index for frame in complete)
-    meta = [config.height, len(run.frames), buffer, mark, config.vblank_min, int(eco),
+    meta = [config.height, len(run.frames) + run.skipped, buffer, mark, config.vblank_min, int(eco),
             completed_mask, run.status]
     write_hex(os.path.join(folder, "meta.hex"), 8, meta, META_END)
     summary["run"] = run
@@ -329,8 +329,11 @@ def generate(root, quiet=False):
     config = case_config(16)
     workload_pre = natural_image(16, 11)
     workload_in = natural_image(16, 12, row_offset=420)
-    summaries.append(make_case(root, "workload", config, workload_pre,
-                               frame_stream(workload_in) * 2))
+    # The decoder takes buffer 1 before the second frame starts, which then goes to buffer 0.
+    summary = make_case(root, "workload", config, workload_pre, frame_stream(workload_in) * 2,
+                        displayed=[0, 1])
+    assert [frame.buffer for frame in summary["run"].frames] == [1, 0]
+    summaries.append(summary)
 
     # noise, default table
     config = case_config(8)
@@ -358,6 +361,7 @@ def generate(root, quiet=False):
     summary = make_case(root, "framing", config, None, framing_stream(4))
     frames = summary["run"].frames
     assert [frame.complete for frame in frames] == [True, True, False, False, True, True]
+    assert [frame.buffer for frame in frames] == [0, 1, 0, 1, 0, 1]
     summaries.append(summary)
 
     # second table during self-refresh

@@ -23,8 +23,10 @@ def short_lines_stream(image):
 
 
 def make_back_to_back(root, name, preload_height, height):
-    """Buffer 0 holds a frame of its own height. Two different frames follow into buffer 1 while
-    buffer 0 is shown, then two more into buffer 0 while buffer 1 is shown."""
+    """Buffer 0 holds a frame of its own height and is shown. Two different frames follow back to
+    back while the frame memory is slow: the first goes to buffer 1, and the second finds it still
+    draining and is skipped. Once the decoder shows buffer 1, a second pair does the same in
+    buffer 0."""
     folder = os.path.join(root, name)
     os.makedirs(folder, exist_ok=True)
     config = cases.case_config(height)
@@ -40,34 +42,83 @@ def make_back_to_back(root, name, preload_height, height):
     cases.write_memory(os.path.join(folder, "pre.hex"), sorted(memory.items()))
     cases.write_rgb(os.path.join(folder, "out.hex"), decoded.rgb)
 
-    # two pairs of frames at the west port, each pair back to back into one buffer
+    # two pairs of different frames at the west port
+    images = [cases.natural_image(height, seed + k, row_offset=300 + 80 * k)
+              for seed in (62, 64) for k in range(2)]
     stream = []
+    for image in images:
+        stream += cases.frame_stream(image)
+    run = model.run_encoder(stream, config, [0, 0, 1, 1], trace=True, drained=False)
+    assert [frame.buffer for frame in run.frames] == [1, 0]
+    assert all(frame.complete for frame in run.frames)
+    assert run.frames[0].encoded.beats != run.frames[1].encoded.beats
+    assert run.status == (1 << model.ST_FRAME_DONE) | (1 << model.ST_FRAME_SKIP)
+    assert recon_of(images[0], config) == run.frames[0].encoded.recon
+    assert recon_of(images[2], config) == run.frames[1].encoded.recon
+
     fm_beats = []
-    status = 0
-    last = {}
-    for displayed, seed in ((0, 62), (1, 64)):
-        pair = [cases.natural_image(height, seed + k, row_offset=300 + 80 * k) for k in range(2)]
-        pair_stream = cases.frame_stream(pair[0]) + cases.frame_stream(pair[1])
-        run = model.run_encoder(pair_stream, config, displayed, trace=True)
-        assert [frame.complete for frame in run.frames] == [True, True]
-        assert run.frames[0].encoded.beats != run.frames[1].encoded.beats
-        buffer = 1 - displayed
-        for frame in run.frames:
-            fm_beats += sorted(frame.memory_beats(config).items())
-        decoded = model.decode_frame(run.memory, config.fb_base[buffer])
-        assert decoded.recon == run.frames[1].encoded.recon
-        last[buffer] = (decoded.rgb, run.frames[1].encoded)
-        stream += pair_stream
-        status |= run.status
+    decoded = {}
+    for frame in run.frames:
+        fm_beats += sorted(frame.memory_beats(config).items())
+        decoded[frame.buffer] = model.decode_frame(run.memory, config.fb_base[frame.buffer])
+        assert decoded[frame.buffer].recon == frame.encoded.recon
     cases.write_memory(os.path.join(folder, "fm.hex"), fm_beats)
-    cases.write_rgb(os.path.join(folder, "enc_out.hex"), last[1][0])
-    cases.write_rgb(os.path.join(folder, "enc_out0.hex"), last[0][0])
+    cases.write_rgb(os.path.join(folder, "enc_out.hex"), decoded[1].rgb)
+    cases.write_rgb(os.path.join(folder, "enc_out0.hex"), decoded[0].rgb)
     cases.write_stream(os.path.join(folder, "in.hex"), stream)
     cases.write_config(os.path.join(folder, "cfg.hex"), config.apb_writes(1))
 
-    meta = [height, 4, 1, 1, config.vblank_min, 0, 15, status]
+    meta = [height, len(run.frames) + run.skipped, 1, 1, config.vblank_min, 0, 0x3, run.status]
     cases.write_hex(os.path.join(folder, "meta.hex"), 8, meta, cases.META_END)
-    return {"name": name, "pre": encoded, "in": last[1][1]}
+    return {"name": name, "pre": encoded, "in": run.frames[0].encoded}
+
+
+def recon_of(image, config):
+    return model.encode_frame(image, config).recon
+
+
+def make_nothing_displayed(root, name, height, count):
+    """Distinct frames back to back from reset, with the decoder enabled and no buffer complete.
+    Which frames are skipped depends on the timing, so every frame's beats and decode are written,
+    frame after frame, and the bench matches the buffers against them."""
+    folder = os.path.join(root, name)
+    os.makedirs(folder, exist_ok=True)
+    config = cases.case_config(height)
+    images = [cases.natural_image(height, 90 + k, row_offset=200 + 60 * k) for k in range(count)]
+    stream = []
+    for image in images:
+        stream += cases.frame_stream(image)
+    frames = [model.encode_frame(image, config, trace=True) for image in images]
+
+    # the bench tells the frames apart by the first beat of any slot
+    for offset in range(model.HEADER_BEATS, len(frames[0].beats), model.SLOT_BEATS):
+        assert len({frame.beats[offset] for frame in frames}) == count
+
+    base = config.fb_base[0]
+    frame_beats = []
+    frame_rgb = []
+    for frame in frames:
+        memory = {base + offset: beat for offset, beat in frame.beats.items()}
+        decoded = model.decode_frame(memory, base)
+        assert decoded.recon == frame.recon
+        frame_beats += sorted(memory.items())
+        frame_rgb += decoded.rgb
+    cases.write_memory(os.path.join(folder, "frames.hex"), frame_beats)
+    cases.write_rgb(os.path.join(folder, "frames_out.hex"), frame_rgb)
+
+    # the first frame goes to buffer 0 whatever follows
+    run = model.run_encoder(cases.frame_stream(images[0]), config)
+    assert run.frames[0].buffer == 0 and run.frames[0].complete
+    cases.write_memory(os.path.join(folder, "fm.hex"), sorted(run.memory.items()))
+    cases.write_rgb(os.path.join(folder, "enc_out.hex"), frame_rgb[:height])
+    cases.write_memory(os.path.join(folder, "pre.hex"), [])
+    cases.write_rgb(os.path.join(folder, "out.hex"), [])
+    cases.write_stream(os.path.join(folder, "in.hex"), stream)
+    cases.write_config(os.path.join(folder, "cfg.hex"), config.apb_writes(0))
+
+    meta = [height, count, 0, 0, config.vblank_min, 0, (1 << count) - 1, run.status]
+    cases.write_hex(os.path.join(folder, "meta.hex"), 8, meta, cases.META_END)
+    return {"name": name, "in": frames[-1]}
 
 
 def make_table_switch(root, name, height):
@@ -144,6 +195,9 @@ def generate(root, quiet=False):
 
     # table B committed between two frames
     summaries.append(make_table_switch(root, "table_switch", 4))
+
+    # frames back to back from reset, nothing displayed
+    summaries.append(make_nothing_displayed(root, "nothing_displayed", 4, 8))
 
     if not quiet:
         for summary in summaries:

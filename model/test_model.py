@@ -1,6 +1,7 @@
 import filecmp
 import io
 import os
+import random
 import sys
 
 import pytest
@@ -8,6 +9,8 @@ import pytest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import fbc_model as model  # noqa: E402
 import gen_cases  # noqa: E402
+import gen_extra_cases  # noqa: E402
+import gen_short_lines  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 STEP0 = (0,) * 15
@@ -243,6 +246,224 @@ def test_disabled_encoder_discards():
     assert frames == [] and status == 1 << model.ST_SYNC_DROP
 
 
+def frame_of(value, height, count=960):
+    stream = []
+    for y in range(height):
+        stream += line_of(value + 1000 * y, count, sof=y == 0)
+    return stream
+
+
+def test_skipped_frame_discards_without_framing_checks():
+    # the second frame is skipped: its short line, long line and sof-free tail set nothing
+    skipped = line_of(0, 100, sof=True) + line_of(500, eol_at=-1) + line_of(900, 20)
+    stream = frame_of(0, 2) + skipped + frame_of(7000, 2)
+    answers = iter([True, False, True])
+    frames, status = model.frame_west(stream, 2, admit=lambda frames: next(answers))
+    assert [frame.complete for frame in frames] == [True, True]
+    assert frames[1].lines[0][0] == 7000
+    assert status == (1 << model.ST_FRAME_SKIP) | (1 << model.ST_FRAME_DONE)
+
+
+def test_skipped_sof_in_line_keeps_its_status():
+    # sof inside a line still cuts the frame, and the held pixel is the skipped start
+    stream = line_of(0, sof=True) + line_of(100, 300, eol_at=-1) + frame_of(5000, 2)
+    answers = iter([True, False])
+    frames, status = model.frame_west(stream, 2, admit=lambda frames: next(answers))
+    assert len(frames) == 1 and not frames[0].complete
+    expected = (1 << model.ST_SOF_IN_LINE) | (1 << model.ST_FRAME_SKIP)
+    assert status == expected
+
+
+def test_sof_after_skip_is_tried_again():
+    stream = frame_of(0, 1) + frame_of(100, 1) + frame_of(200, 1)
+    answers = iter([False, False, True])
+    frames, status = model.frame_west(stream, 1, admit=lambda frames: next(answers))
+    assert len(frames) == 1 and frames[0].lines[0][0] == 200
+    assert status == (1 << model.ST_FRAME_SKIP) | (1 << model.ST_FRAME_DONE)
+
+
+# FRAME BUFFERS
+
+def test_buffers_alternate_with_nothing_displayed():
+    config = config_with(1)
+    stream = frame_of(0, 1) * 5
+    run = model.run_encoder(stream, config)
+    assert [frame.buffer for frame in run.frames] == [0, 1, 0, 1, 0]
+    assert run.skipped == 0
+
+
+def test_start_into_draining_buffer_is_skipped():
+    config = config_with(1)
+    stream = frame_of(0, 1) * 3
+    run = model.run_encoder(stream, config, [0, 0, 1], drained=False)
+    assert [frame.buffer for frame in run.frames] == [1, 0]
+    assert run.skipped == 1 and run.status & (1 << model.ST_FRAME_SKIP)
+
+
+def test_newest_frame_waits_for_the_decoder():
+    config = config_with(1)
+    stream = frame_of(0, 1) * 3
+    run = model.run_encoder(stream, config, 0)
+    assert [frame.buffer for frame in run.frames] == [1] and run.skipped == 2
+    run = model.run_encoder(stream, config, [0, 1, 0])
+    assert [frame.buffer for frame in run.frames] == [1, 0, 1] and run.skipped == 0
+
+
+class BufferWatch:
+    """Drives the buffer model with numbered frames and checks the three properties of the
+    frame-buffer rules after every event."""
+
+    def __init__(self, dec_en=True, shown=None):
+        self.buffers = model.FrameBuffers(dec_en)
+        self.started = 0
+        self.coding = None
+        self.draining = [None, None]
+        self.held = [None, None]
+        self.newest = None
+        self.waiting = None
+        self.last_buffer = 1
+        if shown is not None:
+            self.held[shown] = -1
+            self.newest = -1
+            self.buffers.mark(shown)
+
+    def copy(self):
+        other = BufferWatch.__new__(BufferWatch)
+        other.buffers = self.buffers.copy()
+        other.started = self.started
+        other.coding = self.coding
+        other.draining = list(self.draining)
+        other.held = list(self.held)
+        other.newest = self.newest
+        other.waiting = self.waiting
+        other.last_buffer = self.last_buffer
+        return other
+
+    def events(self):
+        names = ["start"]
+        if self.coding is not None:
+            names += ["coded", "cut"]
+        names += [f"done{b}" for b in range(2) if self.buffers.draining[b]]
+        if self.buffers.displayed is not None:
+            names.append("frame_end")
+        return names
+
+    # frames renumbered by first appearance, so that equal states meet
+    def signature(self):
+        buffers = self.buffers
+        frames = [self.coding[0] if self.coding else None] + self.draining + self.held
+        frames += [self.newest, self.waiting]
+        names = {}
+        for frame in frames:
+            if frame is not None and frame not in names:
+                names[frame] = len(names)
+        rename = [None if frame is None else names[frame] for frame in frames]
+        return (tuple(buffers.complete), tuple(buffers.draining), buffers.newest, buffers.displayed,
+                buffers.last_started, buffers.dec_en, self.coding[1] if self.coding else None,
+                tuple(rename))
+
+    def apply(self, name):
+        buffers = self.buffers
+        shown = buffers.displayed
+        if name == "start":
+            target = buffers.target()
+            assert target == (1 - self.last_buffer if shown is None else 1 - shown), "wrong target buffer"
+            buffer = buffers.start()
+            if buffer is None:
+                # skipped only for a draining target or a newest frame not yet taken
+                assert (self.draining[target] is not None
+                        or (shown == 1 - target and self.held[target] is not None
+                            and self.held[target] == self.newest)), "frame skipped with a free buffer"
+            else:
+                assert buffer != shown, "the encoder writes the displayed buffer"
+                assert self.draining[buffer] is None, "two frames written into one buffer at once"
+                assert self.waiting is None or self.held[buffer] != self.waiting, \
+                    "a completed frame is overwritten before the decoder takes it"
+                self.held[buffer] = None
+                self.last_buffer = buffer
+                self.coding = (self.started, buffer)
+                self.started += 1
+        elif name == "coded":
+            frame, buffer = self.coding
+            self.coding = None
+            buffers.coded(buffer)
+            self.draining[buffer] = frame
+        elif name == "cut":
+            self.coding = None
+        elif name.startswith("done"):
+            buffer = int(name[-1])
+            frame = self.draining[buffer]
+            self.draining[buffer] = None
+            self.held[buffer] = frame
+            self.newest = frame
+            buffers.done(buffer)
+            if buffers.dec_en:
+                if shown is None:
+                    assert buffers.displayed == buffer, "a frame completed with nothing displayed is not taken"
+                else:
+                    assert shown != buffer
+                    self.waiting = frame
+        elif name == "frame_end":
+            buffers.frame_end()
+            if self.waiting is not None:
+                assert self.held[buffers.displayed] == self.waiting, \
+                    "a completed frame is not taken at the decoder's next frame boundary"
+                self.waiting = None
+
+        # a chosen buffer holds the newest whole frame
+        if buffers.displayed is not None and (buffers.displayed != shown or name == "frame_end"):
+            assert self.held[buffers.displayed] is not None, "an incomplete frame is chosen"
+            assert self.held[buffers.displayed] == self.newest, "an older frame is chosen"
+
+
+def explore(watch):
+    """Every state reachable from watch, each event checked once from each state."""
+    seen = {watch.signature()}
+    queue = [watch]
+    transitions = 0
+    while queue:
+        state = queue.pop()
+        for name in state.events():
+            following = state.copy()
+            following.apply(name)
+            transitions += 1
+            key = following.signature()
+            if key not in seen:
+                seen.add(key)
+                queue.append(following)
+    return len(seen), transitions
+
+
+@pytest.mark.parametrize("dec_en, shown", [(True, None), (True, 0), (False, None), (False, 1)],
+                         ids=["enabled", "enabled_shown", "disabled", "disabled_shown"])
+def test_buffer_rules_every_reachable_state(dec_en, shown):
+    states, transitions = explore(BufferWatch(dec_en, shown))
+    assert states >= 10 and transitions > states
+
+
+def test_buffer_rules_random_walks():
+    rng = random.Random(13)
+    for _ in range(300):
+        watch = BufferWatch(rng.random() < 0.8, rng.choice([None, 0, 1]))
+        for _ in range(80):
+            watch.apply(rng.choice(watch.events()))
+
+
+def test_back_to_back_frames_from_reset_are_shown():
+    # R13: each frame still drains when the next one starts, with the decoder enabled
+    watch = BufferWatch()
+    for name in ("start", "coded", "start", "done0"):
+        watch.apply(name)
+    assert watch.buffers.displayed == 0 and watch.coding == (1, 1)
+    for name in ("coded", "start", "done1", "start"):
+        watch.apply(name)
+    assert watch.started == 2 and watch.waiting == 1
+    watch.apply("frame_end")
+    assert watch.buffers.displayed == 1
+    watch.apply("start")
+    assert watch.coding == (2, 0)
+
+
 # TRACE AND VECTORS
 
 def test_trace_prints_every_group():
@@ -265,6 +486,22 @@ def test_committed_vectors_match_generator(tmp_path):
         assert not mismatch and not errors, (summary["name"], mismatch, errors)
 
 
+def test_committed_extra_vectors_match_generators(tmp_path):
+    title = gen_cases.TITLE
+    try:
+        summaries = gen_extra_cases.generate(str(tmp_path), quiet=True)
+        summaries.append(gen_short_lines.generate(str(tmp_path)))
+    finally:
+        gen_cases.TITLE = title
+    committed = os.path.join(ROOT, "tests", "cases")
+    for summary in summaries:
+        fresh = tmp_path / summary["name"]
+        names = sorted(os.listdir(fresh))
+        match, mismatch, errors = filecmp.cmpfiles(fresh, os.path.join(committed, summary["name"]),
+                                                   names, shallow=False)
+        assert not mismatch and not errors, (summary["name"], mismatch, errors)
+
+
 def test_vectors_decode_from_files():
     case = os.path.join(ROOT, "tests", "cases", "workload")
     config = model.read_config(os.path.join(case, "cfg.hex"))
@@ -273,6 +510,10 @@ def test_vectors_decode_from_files():
     out = model.read_hex(os.path.join(case, "out.hex"))[:-1]
     decoded = model.decode_frame(pre, config.fb_base[0], bool(meta[5]))
     assert [pixel for line in decoded.rgb for pixel in line] == out
-    run = model.run_encoder(model.read_stream(os.path.join(case, "in.hex")), config, 0)
+    run = model.run_encoder(model.read_stream(os.path.join(case, "in.hex")), config, [0, 1])
     fm = model.read_memory(os.path.join(case, "fm.hex"))
     assert run.memory == fm
+
+
+if __name__ == "__main__":
+    sys.exit(pytest.main([__file__, "-q", "-p", "no:cacheprovider"]))

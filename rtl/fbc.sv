@@ -142,6 +142,7 @@ module fbc (
   // ENCODER AND FRAME-MEMORY WRITER
   logic              disp_valid;
   logic              disp_buf;
+  logic [1:0]        buf_busy;
   logic              enc_frame_start;
   logic              enc_frame_coded;
   logic              enc_frame_buf;
@@ -183,6 +184,7 @@ module fbc (
     .cfg_enc_en      (cfg_enc_en),
     .disp_valid      (disp_valid),
     .disp_buf        (disp_buf),
+    .buf_busy        (buf_busy),
     .enc_frame_start (enc_frame_start),
     .enc_frame_coded (enc_frame_coded),
     .enc_frame_buf   (enc_frame_buf),
@@ -326,6 +328,7 @@ module fbc (
     .wr_frame_buf       (wr_frame_buf),
     .disp_valid         (disp_valid),
     .disp_buf           (disp_buf),
+    .buf_busy           (buf_busy),
     .rd_start           (rd_start),
     .rd_buf             (rd_buf),
     .dec_flush          (dec_flush),

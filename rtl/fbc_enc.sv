@@ -25,6 +25,7 @@ module fbc_enc
   // FRAME BUFFERS
   input  logic              disp_valid,
   input  logic              disp_buf,
+  input  logic [1:0]        buf_busy,         // a frame drains there, or a newer complete one waits
   output logic              enc_frame_start,
   output logic              enc_frame_coded,  // complete frame framed, buffer in enc_frame_buf
   output logic              enc_frame_buf,
@@ -60,6 +61,9 @@ module fbc_enc
   logic        frame_start;
   logic        frame_end;
   logic        line_admit;
+  logic        frame_skip;
+  logic        target_buf;
+  logic        alternate_buf;
   logic        f_valid;
   logic [23:0] f_rgb;
   logic        f_slice;
@@ -83,10 +87,12 @@ module fbc_enc
     .enable           (cfg_enc_en),
     .room             (room),
     .header_waiting   (header_owed || hdr_busy),
+    .skip             (buf_busy[target_buf]),
     .height           (frame_start ? cfg_height : act_height),
     .frame_start      (frame_start),
     .frame_end        (frame_end),
     .line_admit       (line_admit),
+    .frame_skip       (frame_skip),
     .pixel_valid      (f_valid),
     .pixel_rgb        (f_rgb),
     .pixel_slice      (f_slice),
@@ -103,9 +109,10 @@ module fbc_enc
   // ACTIVE CONFIGURATION
   // Loaded only at an accepted start of frame, through a clock gate.
   logic config_clk;
-  logic target_buf;
 
-  assign target_buf = disp_valid ? ~disp_buf : 1'b0;
+  // With nothing displayed, frames alternate between the buffers, so that
+  // two frames in flight never share one.
+  assign target_buf = disp_valid ? ~disp_buf : alternate_buf;
 
   fbc_clock_gate u_config_gate (
     .clk         (clk),
@@ -135,6 +142,7 @@ module fbc_enc
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       header_owed     <= 1'b0;
+      alternate_buf   <= 1'b0;
       enc_frame_start <= 1'b0;
       enc_frame_coded <= 1'b0;
       enc_frame_buf   <= 1'b0;
@@ -144,11 +152,13 @@ module fbc_enc
       enc_frame_coded <= frame_end;
       if (frame_start) begin
         enc_frame_buf <= target_buf;
+        alternate_buf <= ~target_buf;
         header_owed   <= 1'b1;
       end else if (desc_pop && desc[12]) begin
         header_owed <= 1'b0;
       end
-      status_set <= {10'd0, framing_status};
+      status_set                <= {10'd0, framing_status};
+      status_set[ST_FRAME_SKIP] <= frame_skip;
     end
   end
 

@@ -16,10 +16,12 @@ module fbc_enc_framer
   input  logic        enable,
   input  logic        room,            // both rate buffers can take a slot
   input  logic        header_waiting,
+  input  logic        skip,            // the target buffer is not free
   input  logic [9:0]  height,          // active copy
   output logic        frame_start,     // a frame starts in this cycle
   output logic        frame_end,       // the last pixel of a complete frame
   output logic        line_admit,      // a line starts in this cycle
+  output logic        frame_skip,      // a start of frame is skipped in this cycle
 
   // CODED PIXEL
   output logic        pixel_valid,
@@ -41,7 +43,8 @@ module fbc_enc_framer
   typedef enum logic [1:0] {
     OUT_OF_SYNC,
     IN_LINE,
-    AFTER_FRAME
+    AFTER_FRAME,
+    SKIPPING
   } frame_state_t;
 
   // WEST REGISTERS
@@ -103,6 +106,7 @@ module fbc_enc_framer
   logic        emit;
   logic [23:0] emit_rgb;
   logic        start;
+  logic        skipped;
   logic        start_padding;
   logic        line_end;
   logic        next_tail;
@@ -114,6 +118,7 @@ module fbc_enc_framer
     emit          = 1'b0;
     emit_rgb      = source[23:0];
     start         = 1'b0;
+    skipped       = 1'b0;
     start_padding = 1'b0;
     next_tail     = tail;
     next_state    = state;
@@ -135,6 +140,10 @@ module fbc_enc_framer
             if (!source_sof || !enable) begin
               consume       = 1'b1;
               event_bits[5] = 1'b1;
+            end else if (admit && skip) begin
+              consume       = 1'b1;
+              skipped       = 1'b1;
+              next_state    = SKIPPING;
             end else if (admit) begin
               consume       = 1'b1;
               start         = 1'b1;
@@ -149,6 +158,28 @@ module fbc_enc_framer
               next_state    = OUT_OF_SYNC;
               event_bits[4] = source_sof ? 1'b0 : 1'b1;
               event_bits[5] = source_sof ? 1'b1 : 1'b0;
+            end else if (admit && skip) begin
+              consume       = 1'b1;
+              skipped       = 1'b1;
+              next_state    = SKIPPING;
+            end else if (admit) begin
+              consume       = 1'b1;
+              start         = 1'b1;
+              emit          = 1'b1;
+              start_padding = source_eol;
+              event_bits[0] = source_eol;
+            end
+          end
+          SKIPPING: begin
+            if (!source_sof) begin
+              consume = 1'b1;
+            end else if (!enable) begin
+              consume       = 1'b1;
+              next_state    = OUT_OF_SYNC;
+              event_bits[5] = 1'b1;
+            end else if (admit && skip) begin
+              consume = 1'b1;
+              skipped = 1'b1;
             end else if (admit) begin
               consume       = 1'b1;
               start         = 1'b1;
@@ -163,6 +194,11 @@ module fbc_enc_framer
                 consume       = 1'b1;
                 next_state    = OUT_OF_SYNC;
                 event_bits[5] = 1'b1;
+              end else if (admit && skip && source_sof) begin
+                consume       = 1'b1;
+                skipped       = 1'b1;
+                next_state    = SKIPPING;
+                event_bits[3] = 1'b1;
               end else if (admit) begin
                 consume       = 1'b1;
                 emit          = 1'b1;
@@ -194,6 +230,7 @@ module fbc_enc_framer
   end
 
   assign frame_start = start;
+  assign frame_skip  = skipped;
   assign line_admit  = emit && (start || column == 10'd0);
 
   // FRAME POSITION
@@ -307,7 +344,8 @@ module fbc_enc_framer
       pix_in_ready <= 1'b0;
     end else begin
       pix_in_ready <= next_hold_count == 2'd0 && !next_padding &&
-                      (settled_state == OUT_OF_SYNC || next_tail || next_in_line || (admit && !line_admit));
+                      (settled_state == OUT_OF_SYNC || settled_state == SKIPPING || next_tail || next_in_line ||
+                       (admit && !line_admit));
     end
   end
 

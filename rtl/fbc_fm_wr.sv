@@ -56,6 +56,8 @@ module fbc_fm_wr
 
   logic        out_last_header;   // output register holds the last header beat
   logic        out_frame_end;     // output register holds the last beat of a complete frame
+  logic        frame_buf;         // buffer of the frame being read out
+  logic        out_frame_buf;     // buffer of the beat in the output register
 
   // HEADER BEATS
   function automatic logic [31:0] header_word(input int w);
@@ -166,6 +168,8 @@ module fbc_fm_wr
       read_slice      <= 1'b0;
       hdr_busy        <= 1'b0;
       wr_frame_buf    <= 1'b0;
+      frame_buf       <= 1'b0;
+      out_frame_buf   <= 1'b0;
       wr_frame_done   <= 1'b0;
       fm_wr_valid     <= 1'b0;
       fm_wr_addr      <= '0;
@@ -174,6 +178,9 @@ module fbc_fm_wr
       out_frame_end   <= 1'b0;
     end else begin
       wr_frame_done <= fm_wr_valid && fm_wr_ready && out_frame_end;
+      if (fm_wr_valid && fm_wr_ready && out_frame_end) begin
+        wr_frame_buf <= out_frame_buf;
+      end
       if (fm_wr_valid && fm_wr_ready && out_last_header) begin
         hdr_busy <= 1'b0;
       end
@@ -198,8 +205,8 @@ module fbc_fm_wr
         header_beat   <= '0;
         phase         <= desc[12] ? HEADER : SLOT;
         if (desc[12]) begin
-          hdr_busy     <= 1'b1;
-          wr_frame_buf <= act_buf;
+          hdr_busy  <= 1'b1;
+          frame_buf <= act_buf;
         end
       end
 
@@ -220,6 +227,7 @@ module fbc_fm_wr
         fm_wr_data      <= {fifo[0], fifo[1]};
         out_last_header <= 1'b0;
         out_frame_end   <= slot_complete && slot_beat == 6'(SLOT_BEATS - 1);
+        out_frame_buf   <= frame_buf;
         beat_addr       <= beat_addr + 24'd1;
         slot_beat       <= slot_beat + 6'd1;
         if (slot_beat == 6'(SLOT_BEATS - 1)) begin

@@ -50,5 +50,6 @@ package fbc_pkg;
   localparam int ST_STRAY_RETURN   = 10;
   localparam int ST_FRAME_DONE     = 11;
   localparam int ST_HEADER_BAD     = 12;
+  localparam int ST_FRAME_SKIP     = 13;
 
 endpackage

@@ -34,7 +34,7 @@ module fbc_regs
   input  logic [7:0]        stray_count
 );
 
-  localparam int STATUS_BITS = ST_HEADER_BAD + 1;
+  localparam int STATUS_BITS = ST_FRAME_SKIP + 1;
   localparam int RANGES      = 15;
   localparam int CONFIG_BITS = 2 + 24 + 24 + 10 + 13 + 16 + RANGES * 16;
 

@@ -21,6 +21,7 @@ module fbc_scanout
   input  logic        wr_frame_buf,
   output logic        disp_valid,
   output logic        disp_buf,
+  output logic [1:0]  buf_busy,
 
   // decoder control
   output logic        rd_start,
@@ -63,36 +64,48 @@ module fbc_scanout
   logic [1:0] complete;
   logic       newest;
   logic [1:0] waiting;                // coded, frame memory not yet done
-  logic [1:0] superseded;             // the next done of this buffer is stale
   logic [1:0] start_at;
   logic [1:0] done_at;
-  logic [1:0] taken_at;
+  logic [1:0] available;
+  logic [1:0] touched;                // a frame has started here since reset
+  logic [1:0] marked;
+  logic [1:0] newest_at;
   logic       shown_valid;
   logic       shown_buf;
   logic       choose;
   logic       choice_ok;
   logic       choice_buf;
 
-  // The choice reads the flags before this cycle's encoder clear.
-  assign choice_ok  = complete[newest] || complete[!newest];
-  assign choice_buf = complete[newest] ? newest : !newest;
-  assign choose     = dec_idle && !rd_start && !dec_flush && cfg_dec_en && choice_ok;
-
-  // A frame that starts in a buffer still draining an older complete frame
-  // supersedes it, so the older done is dropped and never marks the buffer.
+  // A start registered in this cycle already bars its buffer, one cycle
+  // before the flag clears, so the decoder never takes a buffer being rewritten.
   assign start_at   = {enc_frame_start && enc_frame_buf, enc_frame_start && !enc_frame_buf};
   assign done_at    = {wr_frame_done && wr_frame_buf, wr_frame_done && !wr_frame_buf};
-  assign taken_at   = done_at & ~superseded;
+  assign available  = complete & ~start_at;
+
+  // A mark serves only a buffer that holds a frame from before the core
+  // reset, so a buffer that the encoder has started since is never marked.
+  assign marked     = mark_pulse & ~touched;
+  assign choice_ok  = available[newest] || available[!newest];
+  assign choice_buf = available[newest] ? newest : !newest;
+  assign choose     = dec_idle && !rd_start && !dec_flush && cfg_dec_en && choice_ok;
 
   assign disp_valid = choose || (shown_valid && !(dec_idle && !rd_start));
   assign disp_buf   = choose ? choice_buf : shown_buf;
+
+  // BUFFERS CLOSED TO A NEW FRAME
+  // A buffer is busy while a frame drains into it. While the decoder shows a
+  // frame and may move on, the other buffer is also busy once it holds the
+  // newest complete frame, which the decoder takes at its next frame boundary.
+  assign newest_at  = {newest, !newest};
+  assign buf_busy   = waiting | {2{enc_frame_coded}} & {enc_frame_buf, !enc_frame_buf}
+                    | {2{disp_valid && cfg_dec_en}} & complete & newest_at;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       complete    <= '0;
       newest      <= 1'b0;
       waiting     <= '0;
-      superseded  <= '0;
+      touched     <= '0;
       shown_valid <= 1'b0;
       shown_buf   <= 1'b0;
       rd_start    <= 1'b0;
@@ -110,27 +123,25 @@ module fbc_scanout
       for (int b = 0; b < 2; b++) begin
         if (start_at[b]) begin
           complete[b] <= 1'b0;
-        end else if (taken_at[b] || mark_pulse[b]) begin
+        end else if (done_at[b] || marked[b]) begin
           complete[b] <= 1'b1;
+        end
+
+        if (start_at[b]) begin
+          touched[b] <= 1'b1;
         end
 
         if (enc_frame_coded && enc_frame_buf == 1'(b)) begin
           waiting[b] <= 1'b1;
-        end else if (start_at[b] || taken_at[b]) begin
+        end else if (done_at[b]) begin
           waiting[b] <= 1'b0;
         end
-
-        if (start_at[b] && waiting[b] && !taken_at[b]) begin
-          superseded[b] <= 1'b1;
-        end else if (done_at[b]) begin
-          superseded[b] <= 1'b0;
-        end
       end
-      if (mark_pulse[1]) begin
+      if (marked[1]) begin
         newest <= 1'b1;
-      end else if (mark_pulse[0]) begin
+      end else if (marked[0]) begin
         newest <= 1'b0;
-      end else if (taken_at != 2'b00) begin
+      end else if (done_at != 2'b00) begin
         newest <= wr_frame_buf;
       end
     end

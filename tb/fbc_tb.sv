@@ -42,6 +42,7 @@ module fbc_tb;
   logic        fm_rd_data_valid;
   logic        fm_rd_data_ready;
   int          header_buffer;
+  int          header_frame;
 
   // SOUTH
   logic [11:0] apb_paddr;
@@ -119,7 +120,8 @@ module fbc_tb;
     .fm_rd_data         (fm_rd_data),
     .fm_rd_data_valid   (fm_rd_data_valid),
     .fm_rd_data_ready   (fm_rd_data_ready),
-    .last_header_buffer (header_buffer)
+    .last_header_buffer (header_buffer),
+    .last_header_frame  (header_frame)
   );
 
   fbc_tb_east u_east (
@@ -130,7 +132,8 @@ module fbc_tb;
     .pix_out_line_start (pix_out_line_start),
     .pix_out_data       (pix_out_data),
     .pix_out_valid      (pix_out_valid),
-    .header_buffer      (header_buffer)
+    .header_buffer      (header_buffer),
+    .header_frame       (header_frame)
   );
 
   // CASE DATA
@@ -148,6 +151,7 @@ module fbc_tb;
   logic [43:0] table_a_entries [0:255];
   int          table_a_count;
   logic [87:0] beat_file [0:4095];
+  logic [87:0] frame_entries [0:16383];      // every frame of the nothing_displayed case
   int          switch_addrs [$];             // beats of one frame of the table_switch case
   logic [63:0] switch_beats [longint];       // by frame variant and address
 
@@ -370,7 +374,7 @@ module fbc_tb;
     has_preload    = meta[3] == 32'd1;
     if (has_preload)
       u_east.load_image(0, {case_dir, "/out.hex"});
-    if (encoder_buffer == 0 || encoder_buffer == 1)
+    if (encoder_buffer == 1 || (encoder_buffer == 0 && !has_preload))
       u_east.load_image(encoder_buffer, {case_dir, "/enc_out.hex"});
     parse_config();
     $display("case %s: height %0d, %0d frames in, encoder buffer %0d, preload %0d (%0d beats), %0d pixels, %0d expected beats, VBLANK_MIN %0d",
@@ -621,10 +625,9 @@ module fbc_tb;
     end
   endtask
 
-  // The decoder shows the preloaded frame while the encoder codes in.hex, then the newest frame.
-  // The encoder starts after the first line-0 strobe so that no decoder frame boundary falls
-  // between the completion of an early input frame and the last one.
-  task automatic encode_and_show(input int continuous_frames, input int gap_between);
+  // The decoder shows the preloaded frame while the encoder codes in.hex, then the newest frame,
+  // which is in buffer.
+  task automatic encode_and_show(input int continuous_frames, input int gap_between, input int buffer);
     if (has_preload && config_ctrl[1]) begin
       fork
         begin
@@ -639,8 +642,32 @@ module fbc_tb;
       u_west.start_list();
     end
     wait_encoder_done(200000);
-    if (config_ctrl[1] && (encoder_buffer == 0 || encoder_buffer == 1))
-      show_until_buffer(encoder_buffer, 3);
+    if (config_ctrl[1] && (buffer == 0 || buffer == 1))
+      show_until_buffer(buffer, 3);
+  endtask
+
+  // FREE-RUNNING SCANOUT
+  // A line-0 strobe is held back until the decoder has had settle cycles since its last choice, so
+  // that the frame it chose is ready and the east model can expect it.
+  bit scanout_running;
+  bit scanout_stopped;
+
+  task automatic free_scanout(input int settle);
+    scanout_stopped = 0;
+    while (scanout_running) begin
+      wait_until(last_strobe_sent + frame_gap + 1);
+      if (u_north.header_read_cycle.size() > 0) begin
+        wait_until(u_north.header_read_cycle[$] + settle);
+        u_east.available = 1;
+      end
+      for (int n = 0; n < config_height; n++) begin
+        if (n > 0)
+          wait_until(last_strobe_sent + line_period);
+        send_strobe();
+      end
+      wait_until(last_strobe_sent + line_period);
+    end
+    scanout_stopped = 1;
   endtask
 
   // RANDOM TRAFFIC
@@ -849,32 +876,61 @@ module fbc_tb;
 
   // TESTS
 
+  // The first frame goes to buffer 1 while the preloaded buffer 0 is shown. The second frame is
+  // held back until the decoder has taken buffer 1, so that it goes to buffer 0 and is coded whole.
+  // The rates count the two frames' own cycles.
   task automatic test_workload();
+    int  frame_pixels;
+    longint first_pixels;
+    longint first_cycles;
+    real first_line_rate;
+    longint start;
     real encode_rate;
     real decode_rate;
     real encode_sustained;
     real decode_sustained;
-    cycle_limit = 160000;
+    cycle_limit = 200000;
     load_case("workload");
     arm_agents();
     clean_agents(1'b1);
     preload_memory();
     configure("workload");
-    encode_and_show(2, frame_gap);
+    frame_pixels = LINE_PIXELS * config_height;
+
+    // first frame
+    u_east.load_image(1, {case_dir, "/enc_out.hex"});
+    u_west.stop_index = frame_pixels;
+    encode_and_show(2, frame_gap, 1);
+    first_pixels    = u_west.list_accepted;
+    first_cycles    = u_west.last_accept_cycle - u_west.first_accept_cycle + 1;
+    first_line_rate = u_west.min_line_rate;
+    if (u_west.lines_measured == 0)
+      fail("workload: no lines of the first frame measured");
+
+    // second frame, with buffer 1 shown
+    u_east.load_image(0, {case_dir, "/enc_out.hex"});
+    u_west.stop_index = -1;
+    u_west.start_at(frame_pixels);
+    start = cycle;
+    while (!(u_west.list_done() && cycle - u_north.last_write_cycle > 1500) && cycle - start < 100000)
+      show_frame(config_height, frame_gap);
+    show_until_buffer(0, 3);
     final_checks(32'd0, 32'd0, 1'b1);
-    encode_rate = real'(u_west.list_accepted) / real'(u_west.last_accept_cycle - u_west.first_accept_cycle + 1);
+
+    encode_rate = real'(first_pixels + u_west.list_accepted) /
+                  real'(first_cycles + u_west.last_accept_cycle - u_west.first_accept_cycle + 1);
     decode_rate = real'(u_east.pixels_out) / real'(u_east.last_pixel_cycle - u_east.first_pixel_cycle + 1);
     encode_sustained = encode_rate * 1000.0 / period_ns;
     decode_sustained = decode_rate * 1000.0 / period_ns;
     if (u_west.lines_measured == 0 || u_east.lines_done == 0)
       fail("workload: no lines measured");
-    $display("FIGURE encode_pixels_per_cycle %0.4f", u_west.min_line_rate);
+    $display("FIGURE encode_pixels_per_cycle %0.4f", (first_line_rate < u_west.min_line_rate) ? first_line_rate : u_west.min_line_rate);
     $display("FIGURE decode_pixels_per_cycle %0.4f", u_east.min_line_rate);
     $display("FIGURE sustained_mpixel_per_s %0.2f", (encode_sustained < decode_sustained) ? encode_sustained : decode_sustained);
     $display("FIGURE scanout_latency_cycles %0d", u_east.max_latency);
     $display("FIGURE cycles %0d", cycle);
     $display("workload: encoder %0.2f Mpixel/s over %0d pixels, decoder %0.2f Mpixel/s over %0d pixels",
-             encode_sustained, u_west.list_accepted, decode_sustained, u_east.pixels_out);
+             encode_sustained, first_pixels + u_west.list_accepted, decode_sustained, u_east.pixels_out);
   endtask
 
   task automatic test_noise(input string name, input bit burst);
@@ -907,7 +963,7 @@ module fbc_tb;
     u_west.gap_percent = 5;
     preload_memory();
     configure(name);
-    encode_and_show(1, frame_gap);
+    encode_and_show(1, frame_gap, encoder_buffer);
     final_checks(32'd0, 32'd0, 1'b1);
   endtask
 
@@ -924,7 +980,7 @@ module fbc_tb;
     u_west.gap_percent         = 10;
     preload_memory();
     configure("flat_text");
-    encode_and_show(1, frame_gap);
+    encode_and_show(1, frame_gap, encoder_buffer);
     final_checks(32'd0, 32'd0, 1'b1);
   endtask
 
@@ -951,7 +1007,9 @@ module fbc_tb;
   endtask
 
   // Lines ended at columns 0 (a single pixel with sof and eol), 1, 2, 958, 479 and 480 are padded
-  // with copies of their last pixel; the frame is then shown.
+  // with copies of their last pixel; the frame is then shown. With nothing displayed the framing
+  // case's six frames alternate from buffer 0 to buffer 1, so this frame goes to buffer 0 as the
+  // vectors have it.
   task automatic test_short_lines();
     clear_status();
     load_case("short_line_ends");
@@ -1084,25 +1142,23 @@ module fbc_tb;
     end
   endtask
 
-  // the written frame, from the last write of each beat or from the first
-  function automatic logic [63:0] written_beat(bit first_write, int addr, output bit present);
-    if (first_write) begin
-      present = u_north.first_memory.exists(addr);
-      return present ? u_north.first_memory[addr] : 64'd0;
-    end
-    present = u_north.beat_written(24'(addr));
-    return u_north.read_beat(24'(addr));
+  // a beat of the frame in buffer, at the address that the case files give for buffer 0
+  function automatic logic [63:0] written_beat(int buffer, int addr, output bit present);
+    logic [23:0] place;
+    place   = 24'(addr - int'(config_base[0]) + int'(config_base[buffer]));
+    present = u_north.beat_written(place);
+    return u_north.read_beat(place);
   endfunction
 
-  // table in a written header: 0 for A, 1 for B, -1 for neither
-  function automatic int header_table(bit first_write);
+  // table in the header of buffer: 0 for A, 1 for B, -1 for neither
+  function automatic int header_table(int buffer);
     for (int which = 0; which < 2; which++) begin
       bit same;
       same = 1;
       for (int k = 0; k < HEADER_BEATS; k++) begin
         bit present;
         logic [63:0] data;
-        data = written_beat(first_write, int'(config_base[0]) + k, present);
+        data = written_beat(buffer, int'(config_base[0]) + k, present);
         if (!present || data !== switch_beats[switch_key((which == 0) ? FRAME1_A : FRAME1_B, int'(config_base[0]) + k)])
           same = 0;
       end
@@ -1112,20 +1168,20 @@ module fbc_tb;
     return -1;
   endfunction
 
-  function automatic int frame_differences(int variant, bit first_write, string what);
+  function automatic int frame_differences(int variant, int buffer, string what);
     int wrong;
     wrong = 0;
     foreach (switch_addrs[i]) begin
       bit present;
       logic [63:0] data;
       logic [63:0] expected;
-      data     = written_beat(first_write, switch_addrs[i], present);
+      data     = written_beat(buffer, switch_addrs[i], present);
       expected = switch_beats[switch_key(variant, switch_addrs[i])];
       if (!present || data !== expected) begin
         wrong++;
         if (wrong <= 3)
-          fail($sformatf("%s: %06h (%s) is %s, expected %016h", what, switch_addrs[i],
-                         beat_place(24'(switch_addrs[i])), present ? $sformatf("%016h", data) : "never written",
+          fail($sformatf("%s: buffer %0d offset %0d is %s, expected %016h", what, buffer,
+                         switch_addrs[i] - int'(config_base[0]), present ? $sformatf("%016h", data) : "never written",
                          expected));
       end
     end
@@ -1137,22 +1193,27 @@ module fbc_tb;
   endfunction
 
   // A frame must be coded whole with the table that its header carries.
-  function automatic int check_switch_frame(int image, bit first_write, int allowed_low, int allowed_high,
+  function automatic int check_switch_frame(int image, int buffer, int allowed_low, int allowed_high,
                                             string what);
     int which;
-    which = header_table(first_write);
+    which = header_table(buffer);
     if (which < allowed_low || which > allowed_high) begin
-      fail($sformatf("%s: header carries table %s, expected %s", what, table_name(which),
+      fail($sformatf("%s: header in buffer %0d carries table %s, expected %s", what, buffer, table_name(which),
                      (allowed_low == allowed_high) ? table_name(allowed_low) : "A or B"));
       return which;
     end
     if (image == 0)
-      void'(frame_differences(FRAME0_A, first_write, $sformatf("%s, header with table A", what)));
+      void'(frame_differences(FRAME0_A, buffer, $sformatf("%s, header with table A", what)));
     else
-      void'(frame_differences((which == 0) ? FRAME1_A : FRAME1_B, first_write,
+      void'(frame_differences((which == 0) ? FRAME1_A : FRAME1_B, buffer,
                               $sformatf("%s, header with table %s", what, table_name(which))));
     return which;
   endfunction
+
+  task automatic clear_buffers();
+    for (int b = 0; b < 2; b++)
+      u_north.clear_range(config_base[b], HEADER_BEATS + 2 * 720 * SLOT_BEATS);
+  endtask
 
   task automatic wait_list_taken(input longint timeout);
     longint start;
@@ -1164,8 +1225,8 @@ module fbc_tb;
   endtask
 
   // S3: table B is committed after the last pixel of a frame coded with table A and before the next
-  // frame. The decoder is off, so both frames go to buffer 0; the first write of each beat is the
-  // first frame and the last write the second.
+  // frame. The decoder is off and a core reset has cleared the buffers' state, so the frames
+  // alternate from buffer 0: the first goes there and the second to buffer 1.
   task automatic test_table_switch();
     int     frame_pixels;
     int     frame_beats;
@@ -1183,9 +1244,7 @@ module fbc_tb;
     clean_agents(1'b0);
     u_east.clear_results();
     u_north.wr_ready_percent = 10;
-    u_north.clear_range(config_base[0], HEADER_BEATS + 2 * 720 * SLOT_BEATS);
-    u_north.first_memory.delete();
-    u_north.keep_first = 1;
+    clear_buffers();
     configure("table switch");
     wait_apb_cycles(40);
     clear_status();
@@ -1208,22 +1267,24 @@ module fbc_tb;
     if (u_north.writes - writes_before != 2 * frame_beats)
       fail($sformatf("table switch: %0d writes for two frames of %0d beats", u_north.writes - writes_before,
                      frame_beats));
-    void'(check_switch_frame(0, 1'b1, 0, 0, "table switch, frame 0"));
-    void'(check_switch_frame(1, 1'b0, 1, 1, "table switch, frame 1"));
+    void'(check_switch_frame(0, 0, 0, 0, "table switch, frame 0"));
+    void'(check_switch_frame(1, 1, 1, 1, "table switch, frame 1"));
 
     table_edge_sweep(frame_pixels);
 
-    // decoder on with table A pending: the stored frame must decode with table B from its header
+    // decoder on with table A pending: the newest frame, in buffer 1, must decode with table B
+    // from its header
     write_table(0, 1'b0);
     write_reg(ADDR_CTRL, 32'h3);
     write_reg(ADDR_COMMIT, COMMIT_CONFIG);
     wait_not_busy("decoder on after the table switch");
+    u_east.load_image(1, {case_dir, "/enc_out.hex"});
     u_east.strict    = 1;
     u_east.available = 1;
     last_strobe_sent = cycle;
     show_frame(config_height, frame_gap);
-    if (u_east.frames_from[0] != 1)
-      fail($sformatf("east: %0d frames of the table B frame shown, expected 1", u_east.frames_from[0]));
+    if (u_east.frames_from[1] != 1)
+      fail($sformatf("east: %0d frames of the table B frame in buffer 1 shown, expected 1", u_east.frames_from[1]));
     final_checks(32'd0, 32'd0, 1'b1);
   endtask
 
@@ -1250,6 +1311,7 @@ module fbc_tb;
   // presented at a swept offset from it. At EDGE_MEET the request leaves its two synchronizer flops in
   // the cycle in which the framer takes the start of frame from the input flop, so that frame and every
   // earlier one must keep the old table, later ones take the new one, and the next frame always does.
+  // Two frames have gone before, so the frame at the commit goes to buffer 0 and the next to buffer 1.
   task automatic table_edge_sweep(input int frame_pixels);
     int current;
     current = 1;
@@ -1263,17 +1325,16 @@ module fbc_tb;
       expected = (offset <= EDGE_MEET) ? current : target;
       u_west.mode = WEST_IDLE;
       write_table(target, 1'b0);
-      u_north.clear_range(config_base[0], HEADER_BEATS + 2 * config_height * SLOT_BEATS);
-      u_north.first_memory.delete();
+      clear_buffers();
       u_west.stop_index = 2 * frame_pixels;
       commit_around_start(offset, frame_pixels);
       wait_not_busy($sformatf("table %s at offset %0d", table_name(target), offset));
       wait_encoder_done(60000);
       u_west.start_at(frame_pixels);
       wait_encoder_done(60000);
-      edge_table = check_switch_frame(1, 1'b1, expected, expected,
+      edge_table = check_switch_frame(1, 0, expected, expected,
                                       $sformatf("table edge %0d, frame at the commit", offset));
-      next_table = check_switch_frame(1, 1'b0, target, target, $sformatf("table edge %0d, next frame", offset));
+      next_table = check_switch_frame(1, 1, target, target, $sformatf("table edge %0d, next frame", offset));
       $display("table edge: offset %0d, table %s to %s, frame at the commit coded with %s, next frame with %s",
                offset, table_name(current), table_name(target), table_name(edge_table), table_name(next_table));
       current = target;
@@ -1446,7 +1507,7 @@ module fbc_tb;
     write_reg(ADDR_COMMIT, config_commit);
     wait_not_busy("commit after core reset");
     u_east.available = has_preload;
-    encode_and_show(1, frame_gap);
+    encode_and_show(1, frame_gap, encoder_buffer);
     final_checks(32'd0, 32'd0, 1'b1);
   endtask
 
@@ -1475,7 +1536,7 @@ module fbc_tb;
     u_east.clear_results();
     configure("after both resets");
     clear_status();
-    encode_and_show(1, frame_gap);
+    encode_and_show(1, frame_gap, encoder_buffer);
     final_checks(32'd0, 32'd0, 1'b1);
   endtask
 
@@ -1567,7 +1628,7 @@ module fbc_tb;
     preload_memory();
     configure("reset_apb");
     fork
-      encode_and_show(1, frame_gap);
+      encode_and_show(1, frame_gap, encoder_buffer);
       begin
         wait (u_west.list_accepted > 1000);
         wait_cycles($urandom_range(3000));
@@ -1600,16 +1661,125 @@ module fbc_tb;
     final_checks(32'd0, 32'd1 << FRAME_DONE, 1'b1);
   endtask
 
-  // Two different frames enter back to back while the decoder shows buffer 0, and the frame memory
-  // takes writes so slowly that the second frame starts in buffer 1 before the first has drained
-  // there. The first frame's completion must be dropped: whenever the decoder chooses a buffer, the
-  // buffer holds its whole newest complete frame. A second pair then goes to buffer 0 while buffer 1
-  // is shown. The preloaded frame in buffer 0 has another height than the coded ones.
+  // every frame of the case: beats into the north agent, decoded pixels into the east model
+  task automatic load_frames();
+    int count;
+    $readmemh({case_dir, "/frames.hex"}, frame_entries);
+    count = 0;
+    while (count < 16384 && frame_entries[count][87:64] !== 24'hffffff) begin
+      int offset;
+      offset = int'(frame_entries[count][87:64]) - int'(config_base[0]);
+      u_north.add_frame_beat(count / (HEADER_BEATS + 2 * config_height * SLOT_BEATS), offset,
+                             frame_entries[count][63:0]);
+      count++;
+    end
+    u_east.load_frames({case_dir, "/frames_out.hex"});
+    if (u_north.frame_total != int'(meta[1]) || u_north.frame_length != HEADER_BEATS + 2 * config_height * SLOT_BEATS)
+      fail($sformatf("nothing_displayed case: %0d frames of %0d beats in frames.hex", u_north.frame_total,
+                     u_north.frame_length));
+  endtask
+
+  // R13: distinct frames back to back from reset, with the decoder enabled and no buffer complete,
+  // while the frame memory takes ready_percent of the writes. Which frames are skipped depends on
+  // the timing, so the bench follows every frame through the frame memory. Every coded frame must
+  // complete, the decoder must take the first one at once and every later one within an output
+  // frame, each must be shown whole, and a frame may go uncoded only with FRAME_SKIP.
+  task automatic test_nothing_displayed(input int ready_percent);
+    int          frames_in;
+    int          output_frame;
+    int          coded;
+    logic [31:0] must_set;
+    logic [31:0] dont_care;
+    load_case("nothing_displayed");
+    arm_agents();
+    load_frames();
+    clean_agents(1'b1);
+    u_north.wr_ready_percent = ready_percent;
+    u_north.track_frames     = 1;
+    u_north.clear_tracking();
+    configure("nothing displayed");
+    frames_in         = int'(meta[1]);
+    output_frame      = frame_gap + config_height * line_period;
+    u_west.mark_index = (frames_in - 1) * LINE_PIXELS * config_height + 1;
+
+    scanout_running = 1;
+    fork
+      free_scanout(1000);
+    join_none
+    u_west.start_list();
+    wait_encoder_done(400000);
+    wait_cycles(2 * output_frame + 2000);
+    scanout_running = 0;
+    wait (scanout_stopped);
+
+    // every coded frame completed
+    coded = u_north.headers_written;
+    $display("nothing displayed, %0d%% write ready: %0d frames in, %0d coded, %0d complete, %0d choices, %0d whole frames shown",
+             ready_percent, frames_in, coded, u_north.completed.size(), u_north.chosen.size(), u_east.shown.size());
+    foreach (u_north.completed[i])
+      $display("nothing displayed: frame %0d complete at %0d", u_north.completed[i], u_north.completed_cycle[i]);
+    foreach (u_north.chosen[i])
+      $display("nothing displayed: frame %0d chosen at %0d", u_north.chosen[i], u_north.chosen_cycle[i]);
+    foreach (u_east.shown[i])
+      $display("nothing displayed: frame %0d shown by %0d", u_east.shown[i], u_east.shown_cycle[i]);
+    if (u_north.completed.size() != coded || u_north.writing[0] != -1 || u_north.writing[1] != -1)
+      fail($sformatf("nothing displayed: %0d frames coded, %0d completed", coded, u_north.completed.size()));
+
+    // the first frame at once, every later one at the decoder's next frame boundary
+    if (u_north.completed.size() == 0 || u_north.chosen.size() == 0)
+      fail("nothing displayed: no frame completed and chosen");
+    else if (u_north.chosen[0] != u_north.completed[0] || u_north.chosen_cycle[0] - u_north.completed_cycle[0] > 64)
+      fail($sformatf("nothing displayed: first choice is frame %0d at %0d, frame %0d completed at %0d",
+                     u_north.chosen[0], u_north.chosen_cycle[0], u_north.completed[0], u_north.completed_cycle[0]));
+    foreach (u_north.completed[i]) begin
+      longint taken;
+      bit     shown;
+      taken = -1;
+      foreach (u_north.chosen[j])
+        if (taken < 0 && u_north.chosen[j] == u_north.completed[i] && u_north.chosen_cycle[j] >= u_north.completed_cycle[i] - 16)
+          taken = u_north.chosen_cycle[j];
+      if (taken < 0 || taken - u_north.completed_cycle[i] > output_frame + 1000)
+        fail($sformatf("nothing displayed: frame %0d completed at %0d and was %s", u_north.completed[i],
+                       u_north.completed_cycle[i],
+                       (taken < 0) ? "never chosen" : $sformatf("chosen only at %0d", taken)));
+      shown = 0;
+      foreach (u_east.shown[j])
+        if (u_east.shown[j] == u_north.completed[i])
+          shown = 1;
+      if (!shown)
+        fail($sformatf("nothing displayed: frame %0d completed and was never shown whole", u_north.completed[i]));
+    end
+
+    // within the stream, not after it
+    if (u_east.shown.size() == 0 || u_east.shown_cycle[0] > u_west.mark_cycle)
+      fail($sformatf("nothing displayed: no whole frame shown before the last of %0d input frames started at %0d",
+                     frames_in, u_west.mark_cycle));
+
+    must_set  = meta[7];
+    dont_care = 32'd0;
+    if (coded < frames_in)
+      must_set[FRAME_SKIP] = 1'b1;
+    scanout_status(must_set, dont_care);
+    check_status(must_set, dont_care, "nothing displayed");
+    u_north.track_frames = 0;
+    u_east.frame_mode    = 0;
+  endtask
+
+  // R13 first. Then pairs of different frames enter back to back while the frame memory takes
+  // writes slowly. With buffer 0 shown, the first frame of a pair goes to buffer 1, and the second
+  // finds it still draining, so it is skipped with FRAME_SKIP and its pixels pass with the port
+  // open. Once the decoder has taken buffer 1, the next pair does the same in buffer 0. Whenever
+  // the decoder chooses a buffer, the buffer holds its whole newest complete frame. The preloaded
+  // frame in buffer 0 has another height than the coded ones.
   task automatic test_back_to_back();
     int preload_height;
     int tallest;
     int pair_pixels;
-    cycle_limit = 200000;
+    cycle_limit = 400000;
+    test_nothing_displayed(80);
+    restart_core();
+    test_nothing_displayed(10);
+    restart_core();
     load_case("back_to_back");
     arm_agents();
     preload_height = config_height;
@@ -1627,9 +1797,7 @@ module fbc_tb;
     u_north.wr_ready_percent = 5;
     for (int i = 0; i < preload_count; i++)
       u_north.expect_beat(0, preload_entries[i][87:64], preload_entries[i][63:0]);
-    for (int i = 0; i < expected_count; i++)
-      if (u_north.buffer_of(expected_entries[i][87:64]) == 1)
-        u_north.expect_beat(1, expected_entries[i][87:64], expected_entries[i][63:0]);
+    expect_coded(1);
     u_north.check_contents = 1;
     u_west.stop_index      = pair_pixels;
     u_west.mark_index      = pair_pixels / 2 + 3;
@@ -1645,11 +1813,8 @@ module fbc_tb;
     show_frame(preload_height, frame_gap);
     code_pair(preload_height, 1, 0);
 
-    // second pair into buffer 0, which from now on must hold the last of them when chosen
-    u_north.expected0.delete();
-    for (int i = 0; i < expected_count; i++)
-      if (u_north.buffer_of(expected_entries[i][87:64]) == 0)
-        u_north.expect_beat(0, expected_entries[i][87:64], expected_entries[i][63:0]);
+    // second pair, with buffer 1 shown
+    expect_coded(0);
     u_east.load_image(0, {case_dir, "/enc_out0.hex"});
     u_east.buffer_height[0] = config_height;
     u_west.mark_index       = pair_pixels + pair_pixels / 2 + 3;
@@ -1659,40 +1824,73 @@ module fbc_tb;
     stall_prefetch(config_height);
     if (u_north.contents_checked < 5)
       fail($sformatf("north: only %0d decoder choices checked", u_north.contents_checked));
-    final_checks(32'd0, 32'd0, 1'b1);
+    final_checks(32'd0, 32'd1 << FRAME_SKIP, 1'b1);
   endtask
 
-  // Shows frames until the pair is coded and the decoder has moved to its buffer, then checks that
-  // the second frame started before the first drained and that a decoder choice fell between.
+  // core reset alone, so that no buffer is complete and the next frame goes to buffer 0
+  task automatic restart_core();
+    pulse_resets(1'b1, 1'b0, 50.0);
+    wait_cycles(4);
+    last_strobe_sent = cycle;
+    clear_status();
+    u_east.clear_results();
+    u_east.available = 0;
+    u_north.header_write_queue.delete();
+    u_north.header_write_cycle.delete();
+    u_north.header_read_cycle.delete();
+  endtask
+
+  // the coded frame of fm.hex that buffer must hold whenever the decoder chooses it
+  task automatic expect_coded(input int buffer);
+    if (buffer == 0)
+      u_north.expected0.delete();
+    else
+      u_north.expected1.delete();
+    for (int i = 0; i < expected_count; i++)
+      if (u_north.buffer_of(expected_entries[i][87:64]) == buffer)
+        u_north.expect_beat(buffer, expected_entries[i][87:64], expected_entries[i][63:0]);
+  endtask
+
+  // Shows frames until the pair has passed and the decoder has moved to the buffer of its first
+  // frame. Only that frame may start: its buffer gets one header and the other buffer none. The
+  // second frame's pixels must pass with the port open, from before the first frame drained.
   task automatic code_pair(input int shown_height, input int buffer, input longint since);
-    longint start;
-    int     headers;
-    longint first_drained;
-    longint second_drained;
-    int     boundaries;
+    longint      start;
+    longint      drained;
+    longint      discard_cycles;
+    int          frame_pixels;
+    int          headers [2];
+    logic [31:0] status;
     start = cycle;
     while (!(u_west.list_done() && cycle - u_north.last_write_cycle > 1500) && cycle - start < 80000)
       show_frame(shown_height, frame_gap);
+    drained        = u_north.last_write_cycle;
+    discard_cycles = u_west.last_accept_cycle - u_west.mark_cycle;
+    frame_pixels   = LINE_PIXELS * config_height;
     show_until_buffer(buffer, 3);
 
-    headers        = 0;
-    first_drained  = -1;
-    second_drained = u_north.last_write_cycle;
+    headers[0] = 0;
+    headers[1] = 0;
     foreach (u_north.header_write_queue[i])
-      if (u_north.header_write_queue[i] == config_base[buffer] && u_north.header_write_cycle[i] > since) begin
-        headers++;
-        if (headers == 2)
-          first_drained = u_north.header_write_after[i];
-      end
-    boundaries = 0;
-    foreach (u_north.header_read_cycle[i])
-      if (u_north.header_read_cycle[i] > first_drained && u_north.header_read_cycle[i] < second_drained)
-        boundaries++;
-    $display("back to back into buffer %0d: second frame started at %0d, first drained at %0d, second at %0d, %0d decoder choices between",
-             buffer, u_west.mark_cycle, first_drained, second_drained, boundaries);
-    if (headers != 2 || u_west.mark_cycle < since || u_west.mark_cycle > first_drained || boundaries == 0)
-      fail($sformatf("back to back into buffer %0d: the second frame did not start before the first drained, or no decoder choice fell between",
-                     buffer));
+      for (int b = 0; b < 2; b++)
+        if (u_north.header_write_queue[i] == config_base[b] && u_north.header_write_cycle[i] > since)
+          headers[b]++;
+    $display("back to back into buffer %0d: %0d and %0d headers into buffers 0 and 1, second frame from %0d taken in %0d cycles, first drained at %0d",
+             buffer, headers[0], headers[1], u_west.mark_cycle, discard_cycles, drained);
+    if (headers[buffer] != 1 || headers[1 - buffer] != 0)
+      fail($sformatf("back to back into buffer %0d: %0d headers there and %0d in the other buffer, expected 1 and 0",
+                     buffer, headers[buffer], headers[1 - buffer]));
+    if (u_west.mark_cycle < since || u_west.mark_cycle > drained)
+      fail($sformatf("back to back into buffer %0d: the second frame did not start before the first drained", buffer));
+    if (discard_cycles > frame_pixels)
+      fail($sformatf("back to back into buffer %0d: the skipped frame took %0d cycles for %0d pixels", buffer,
+                     discard_cycles, frame_pixels - 3));
+
+    wait_apb_cycles(40);
+    read_reg(ADDR_STATUS, status);
+    if (status[FRAME_SKIP] !== 1'b1)
+      fail($sformatf("status: %04h after a frame skipped into buffer %0d", status, buffer));
+    write_reg(ADDR_STATUS, 32'd1 << FRAME_SKIP);
   endtask
 
   // The controller returns nothing after a header until the decoder has asked for all that its rate
@@ -1726,18 +1924,22 @@ module fbc_tb;
       fail($sformatf("east: %0d frames shown around the prefetch stall, expected 3", u_east.frames_started - started));
   endtask
 
-  // A reset in each phase of the configuration handshake, then a commit that must take effect.
+  // A reset in each phase of the configuration handshake, then a commit that must take effect. The
+  // decoder is off, so each one-line frame goes to the buffer after the one started last, and to
+  // buffer 0 after a core reset.
   task automatic test_reset_sweep();
     int iterations;
     real step_ns;
+    int next_buffer;
     logic [31:0] data;
     cycle_limit = 150000;
     load_case("table_b");
     arm_agents();
     u_north.check_ranges = 0;
     u_west.clean_stream  = 0;
-    iterations = 60;
-    step_ns    = 5.3;
+    iterations  = 60;
+    step_ns     = 5.3;
+    next_buffer = 0;
     for (int i = 0; i < LINE_PIXELS; i++)
       u_west.stream[i] = {2'b00, i == 0, i == LINE_PIXELS - 1, 8'(i), 8'(255 - i / 4), 8'(i * 3)};
     u_west.stream_length = LINE_PIXELS;
@@ -1747,15 +1949,18 @@ module fbc_tb;
     for (int k = 0; k < iterations; k++) begin
       bit core;
       bit apb;
-      logic [23:0] first_base;
-      logic [23:0] second_base;
+      logic [23:0] first_base [2];
+      logic [23:0] second_base [2];
       longint start;
-      bit found;
+      int found;
       core = (k % 3) != 1;
       apb  = (k % 3) != 0;
-      first_base  = 24'h100000 + 24'(k * 24'h2000);
-      second_base = first_base + 24'h1000;
-      write_reg(ADDR_FB_BASE0, {8'd0, first_base});
+      first_base[0]  = 24'h100000 + 24'(k * 24'h2000);
+      first_base[1]  = first_base[0] + 24'h0800;
+      second_base[0] = first_base[0] + 24'h1000;
+      second_base[1] = first_base[0] + 24'h1800;
+      write_reg(ADDR_FB_BASE0, {8'd0, first_base[0]});
+      write_reg(ADDR_FB_BASE1, {8'd0, first_base[1]});
       fork
         begin
           logic [31:0] rdata;
@@ -1769,37 +1974,47 @@ module fbc_tb;
           pulse_resets(core, apb, 50.0);
         end
       join
+      if (core)
+        next_buffer = 0;
       read_reg(ADDR_COMMIT, data);
       if (data !== 32'd0)
         fail($sformatf("sweep %0d: COMMIT reads %08h in the first access after the reset", k, data));
       wait_not_busy($sformatf("after reset %0d of the sweep", k));
       if (apb) begin
-        expect_reg(ADDR_FB_BASE0, 32'd0, "FB_BASE0 after APB reset");
+        expect_reg(ADDR_FB_BASE0, 32'h000000, "FB_BASE0 after APB reset");
+        expect_reg(ADDR_FB_BASE1, 32'h020000, "FB_BASE1 after APB reset");
         apply_config(1'b0, 32'h1, 32'd0);
       end
-      write_reg(ADDR_FB_BASE0, {8'd0, second_base});
+      write_reg(ADDR_FB_BASE0, {8'd0, second_base[0]});
+      write_reg(ADDR_FB_BASE1, {8'd0, second_base[1]});
       write_reg(ADDR_COMMIT, COMMIT_CONFIG);
       wait_not_busy($sformatf("commit %0d of the sweep", k));
       u_north.header_write_queue.delete();
       tick();
       u_west.start_list();
       start = cycle;
-      found = 0;
-      while (!found && cycle - start < 4000) begin
+      found = -1;
+      while (found < 0 && cycle - start < 4000) begin
         tick();
         while (u_north.header_write_queue.size() > 0) begin
           logic [23:0] header_addr;
           header_addr = u_north.header_write_queue.pop_front();
-          if (header_addr == first_base)
-            fail($sformatf("sweep %0d: header written at %06h, the base of the commit that the reset met", k, header_addr));
-          if (header_addr == second_base)
-            found = 1;
+          for (int b = 0; b < 2; b++) begin
+            if (header_addr == first_base[b])
+              fail($sformatf("sweep %0d: header written at %06h, the base of the commit that the reset met", k, header_addr));
+            if (header_addr == second_base[b])
+              found = b;
+          end
         end
       end
-      if (!found)
-        fail($sformatf("sweep %0d: no frame header written at %06h after the commit", k, second_base));
-      else if (u_north.read_beat(second_base) !== {16'h4642, 6'd0, 10'(config_height), 19'd0, config_rc_init[12:0]})
-        fail($sformatf("sweep %0d: header beat 0 is %016h", k, u_north.read_beat(second_base)));
+      if (found < 0)
+        fail($sformatf("sweep %0d: no frame header written at %06h or %06h after the commit", k, second_base[0],
+                       second_base[1]));
+      else if (found != next_buffer)
+        fail($sformatf("sweep %0d: frame header written into buffer %0d, expected buffer %0d", k, found, next_buffer));
+      else if (u_north.read_beat(second_base[found]) !== {16'h4642, 6'd0, 10'(config_height), 19'd0, config_rc_init[12:0]})
+        fail($sformatf("sweep %0d: header beat 0 is %016h", k, u_north.read_beat(second_base[found])));
+      next_buffer = 1 - next_buffer;
       while (!u_west.list_done() && cycle - start < 8000)
         tick();
       wait_cycles(20);

@@ -7,7 +7,8 @@ module fbc_tb_east (
   input  logic        pix_out_line_start,
   input  logic [23:0] pix_out_data,
   input  logic        pix_out_valid,
-  input  int          header_buffer
+  input  int          header_buffer,
+  input  int          header_frame
 );
   import fbc_tb_pkg::*;
 
@@ -18,6 +19,7 @@ module fbc_tb_east (
   logic [23:0] image0 [0:IMAGE_WORDS-1];
   logic [23:0] image1 [0:IMAGE_WORDS-1];
   bit          image_valid [2];
+  logic [23:0] frame_images [0:IMAGE_WORDS-1];  // every frame of a case, in order
 
   // CONTROL
   bit model_enable;
@@ -26,6 +28,7 @@ module fbc_tb_east (
   int height;
   int vblank_min;
   int buffer_height [2];                   // a buffer's own frame height, 0 for height
+  bit frame_mode;                          // the chosen frame, not the buffer, selects the image
 
   // SCANOUT MODEL
   int     frame_line;
@@ -34,6 +37,7 @@ module fbc_tb_east (
   int     line_number;
   int     line_pixels;
   int     line_source;
+  int     line_frame;
   longint line_strobe_cycle;
   longint line_first_cycle;
   longint line_last_cycle;
@@ -54,6 +58,8 @@ module fbc_tb_east (
   longint pixels_out;
   longint first_pixel_cycle;
   longint last_pixel_cycle;
+  int     shown [$];                       // frame of every whole frame output, in frame mode
+  longint shown_cycle [$];
 
   function automatic void clear_results();
     frames_started      = 0;
@@ -71,6 +77,8 @@ module fbc_tb_east (
     pixels_out          = 0;
     first_pixel_cycle   = -1;
     last_pixel_cycle    = -1;
+    shown.delete();
+    shown_cycle.delete();
   endfunction
 
   function automatic void reset_model();
@@ -91,6 +99,7 @@ module fbc_tb_east (
     image_valid[1] = 0;
     buffer_height[0] = 0;
     buffer_height[1] = 0;
+    frame_mode       = 0;
     reset_model();
     clear_results();
   endfunction
@@ -101,6 +110,11 @@ module fbc_tb_east (
     else
       $readmemh(file, image1);
     image_valid[buffer] = 1;
+  endfunction
+
+  function automatic void load_frames(string file);
+    $readmemh(file, frame_images);
+    frame_mode = 1;
   endfunction
 
   function automatic void start_line(int number);
@@ -132,12 +146,19 @@ module fbc_tb_east (
         return;
       end
       blank = 0;
-      if (header_buffer < 0 || header_buffer > 1 || !image_valid[header_buffer]) begin
+      if (frame_mode) begin
+        if (header_buffer < 0 || header_buffer > 1 || header_frame < 0) begin
+          fail($sformatf("east: line-0 strobe with buffer %0d and no whole frame chosen", header_buffer));
+          frame_line = -1;
+          return;
+        end
+      end else if (header_buffer < 0 || header_buffer > 1 || !image_valid[header_buffer]) begin
         fail($sformatf("east: line-0 strobe with buffer %0d chosen, which has no expected image", header_buffer));
         frame_line = -1;
         return;
       end
       line_source = header_buffer;
+      line_frame  = header_frame;
       if (buffer_height[line_source] > 0)
         height = buffer_height[line_source];
       frames_started++;
@@ -170,8 +191,12 @@ module fbc_tb_east (
       fail($sformatf("east: pixel %06h outside any expected line", pix_out_data));
       return;
     end
-    expected = (line_source == 0) ? image0[line_number * LINE_PIXELS + line_pixels]
-                                   : image1[line_number * LINE_PIXELS + line_pixels];
+    if (frame_mode)
+      expected = frame_images[(line_frame * height + line_number) * LINE_PIXELS + line_pixels];
+    else if (line_source == 0)
+      expected = image0[line_number * LINE_PIXELS + line_pixels];
+    else
+      expected = image1[line_number * LINE_PIXELS + line_pixels];
     if (pix_out_data !== expected) begin
       mismatches++;
       if (mismatches <= 5)
@@ -201,6 +226,10 @@ module fbc_tb_east (
         min_line_rate = rate;
       line_active = 0;
       lines_done++;
+      if (frame_mode && line_number == height - 1) begin
+        shown.push_back(line_frame);
+        shown_cycle.push_back(cycle);
+      end
     end
   endfunction
 

@@ -13,12 +13,12 @@ module fbc_tb_north (
   output logic [63:0] fm_rd_data,
   output logic        fm_rd_data_valid,
   input  logic        fm_rd_data_ready,
-  output int          last_header_buffer
+  output int          last_header_buffer,
+  output int          last_header_frame
 );
   import fbc_tb_pkg::*;
 
   logic [63:0] memory [int unsigned];
-  logic [63:0] first_memory [int unsigned];  // first write of each beat while keep_first is set
 
   // CONTROL
   int          wr_ready_percent;
@@ -33,7 +33,6 @@ module fbc_tb_north (
   int          frame_beats;
   int          request_budget;           // requests still allowed, -1 for no limit
   bit          check_contents;           // a chosen buffer must hold its whole expected frame
-  bit          keep_first;
 
   // READ QUEUE
   logic [23:0] queue_addr  [$];
@@ -53,11 +52,26 @@ module fbc_tb_north (
   int     longest_return_run;
   logic [23:0] header_write_queue [$];
   longint      header_write_cycle [$];
-  longint      header_write_after [$];     // cycle of the write before each header
   longint      header_read_cycle [$];
   logic [63:0] expected0 [int unsigned];
   logic [63:0] expected1 [int unsigned];
   int          contents_checked;
+
+  // FRAME TRACKING
+  // Every write is matched against the coded frames of the case, so that the bench knows which
+  // frame each buffer holds whole, when each frame completed, and which one the decoder chose.
+  bit          track_frames;
+  logic [63:0] frame_beat [longint];     // by frame and beat offset
+  int          frame_length;             // beats of one frame
+  int          frame_total;
+  int          writing [2];              // frame being written, -1 for none, -2 not yet known
+  int          writing_beats [2];
+  int          held [2];                 // frame held whole, -1 for none
+  int          headers_written;
+  int          completed [$];
+  longint      completed_cycle [$];
+  int          chosen [$];
+  longint      chosen_cycle [$];
 
   // PROTOCOL STATE
   int          displayed;
@@ -86,13 +100,15 @@ module fbc_tb_north (
     check_ranges       = 0;
     request_budget     = -1;
     check_contents     = 0;
-    keep_first         = 0;
-    first_memory.delete();
     contents_checked   = 0;
+    track_frames       = 0;
+    frame_beat.delete();
+    frame_length       = 0;
+    frame_total        = 0;
+    clear_tracking();
     expected0.delete();
     expected1.delete();
     header_write_cycle.delete();
-    header_write_after.delete();
     header_read_cycle.delete();
     base[0]            = 24'h000000;
     base[1]            = 24'h020000;
@@ -113,6 +129,7 @@ module fbc_tb_north (
     header_write_queue.delete();
     displayed          = -1;
     last_header_buffer = -1;
+    last_header_frame  = -1;
     have_last_write    = 0;
     have_last_read     = 0;
     write_stalled      = 0;
@@ -182,6 +199,94 @@ module fbc_tb_north (
                      buffer, wrong));
   endfunction
 
+  function automatic longint frame_key(int frame, int offset);
+    return (longint'(frame) << 32) | longint'(offset);
+  endfunction
+
+  function automatic void clear_tracking();
+    for (int b = 0; b < 2; b++) begin
+      writing[b]       = -1;
+      writing_beats[b] = 0;
+      held[b]          = -1;
+    end
+    headers_written = 0;
+    completed.delete();
+    completed_cycle.delete();
+    chosen.delete();
+    chosen_cycle.delete();
+  endfunction
+
+  function automatic void add_frame_beat(int frame, int offset, logic [63:0] data);
+    frame_beat[frame_key(frame, offset)] = data;
+    if (frame + 1 > frame_total)
+      frame_total = frame + 1;
+    if (offset + 1 > frame_length)
+      frame_length = offset + 1;
+  endfunction
+
+  // The header is the same for every frame; a frame is known by its first slot beat.
+  function automatic void track_write(int buffer, int offset, logic [63:0] data);
+    int frame;
+    if (offset == 0) begin
+      if (writing[buffer] != -1)
+        fail($sformatf("north: frame %0d in buffer %0d restarted after %0d of its %0d beats",
+                       writing[buffer], buffer, writing_beats[buffer], frame_length));
+      held[buffer]          = -1;
+      writing[buffer]       = -2;
+      writing_beats[buffer] = 0;
+      headers_written++;
+    end else if (writing[buffer] == -1) begin
+      fail($sformatf("north: write at offset %0d of buffer %0d outside a frame", offset, buffer));
+      return;
+    end
+    if (offset < HEADER_BEATS) begin
+      if (data !== frame_beat[frame_key(0, offset)])
+        fail($sformatf("north: header beat %0d of buffer %0d is %016h", offset, buffer, data));
+    end else if (writing[buffer] == -2) begin
+      for (frame = 0; frame < frame_total; frame++)
+        if (frame_beat.exists(frame_key(frame, offset)) && frame_beat[frame_key(frame, offset)] === data)
+          break;
+      if (frame == frame_total) begin
+        fail($sformatf("north: first slot beat at offset %0d of buffer %0d belongs to no coded frame",
+                       offset, buffer));
+        writing[buffer] = -1;
+        return;
+      end
+      writing[buffer] = frame;
+    end else if (data !== frame_beat[frame_key(writing[buffer], offset)]) begin
+      fail($sformatf("north: beat %0d of frame %0d in buffer %0d is %016h, expected %016h", offset,
+                     writing[buffer], buffer, data, frame_beat[frame_key(writing[buffer], offset)]));
+    end
+    writing_beats[buffer]++;
+    if (writing[buffer] >= 0 && writing_beats[buffer] == frame_length) begin
+      held[buffer] = writing[buffer];
+      completed.push_back(writing[buffer]);
+      completed_cycle.push_back(cycle);
+      if (trace)
+        $display("[%0d] frame %0d complete in buffer %0d", cycle, writing[buffer], buffer);
+      writing[buffer] = -1;
+    end
+  endfunction
+
+  // The decoder must take the newest complete frame. Its choice may read the flags a few cycles
+  // before the bench sees a frame complete, so the frame before the newest is taken then.
+  function automatic void track_choice(int buffer);
+    int frame;
+    int newest;
+    frame  = held[buffer];
+    newest = completed.size();
+    if (frame < 0) begin
+      fail($sformatf("north: decoder chose buffer %0d, which holds no whole frame", buffer));
+    end else if (newest == 0 || (frame != completed[newest - 1] &&
+             !(newest > 1 && frame == completed[newest - 2] && cycle - completed_cycle[newest - 1] <= 16))) begin
+      fail($sformatf("north: decoder chose frame %0d in buffer %0d while frame %0d is the newest complete",
+                     frame, buffer, (newest > 0) ? completed[newest - 1] : -1));
+    end
+    chosen.push_back(frame);
+    chosen_cycle.push_back(cycle);
+    last_header_frame = frame;
+  endfunction
+
   function automatic int outstanding();
     return queue_addr.size();
   endfunction
@@ -230,15 +335,14 @@ module fbc_tb_north (
         if (have_last_write && fm_wr_addr == last_write_addr)
           fail($sformatf("north: write at %06h issued twice", fm_wr_addr));
         check_slot_order(fm_wr_addr, buffer, 1'b1);
+        if (track_frames && buffer >= 0)
+          track_write(buffer, int'(fm_wr_addr) - int'(base[buffer]), fm_wr_data);
         if (fm_wr_data[63:48] == 16'h4642) begin
           header_write_queue.push_back(fm_wr_addr);
           header_write_cycle.push_back(cycle);
-          header_write_after.push_back(last_write_cycle);
         end
         if (trace)
           $display("[%0d] fm write %06h %016h", cycle, fm_wr_addr, fm_wr_data);
-        if (keep_first && !first_memory.exists(int'(fm_wr_addr)))
-          first_memory[int'(fm_wr_addr)] = fm_wr_data;
         write_beat(fm_wr_addr, fm_wr_data);
         have_last_write  = 1;
         last_write_addr  = fm_wr_addr;
@@ -278,6 +382,8 @@ module fbc_tb_north (
           header_read_cycle.push_back(cycle);
           if (check_contents)
             check_chosen(buffer);
+          if (track_frames)
+            track_choice(buffer);
         end
         if (have_last_read && fm_rd_req_addr == last_read_addr && !(buffer >= 0 && fm_rd_req_addr == base[buffer]))
           fail($sformatf("north: read at %06h issued twice", fm_rd_req_addr));

@@ -43,7 +43,8 @@ package fbc_tb_pkg;
   localparam int STRAY_RETURN   = 10;
   localparam int FRAME_DONE     = 11;
   localparam int HEADER_BAD     = 12;
-  localparam logic [31:0] STATUS_ALL = 32'h1FFF;
+  localparam int FRAME_SKIP     = 13;
+  localparam logic [31:0] STATUS_ALL = 32'h3FFF;
 
   // default range table, {S_k, T_k}
   function automatic logic [31:0] default_range(int k);

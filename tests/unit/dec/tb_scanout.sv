@@ -1,4 +1,4 @@
-// Frame-buffer flags of the scanout under overlapping, cut and marked frames.
+// Frame-buffer flags of the scanout under draining, cut and marked frames.
 `timescale 1ns/1ps
 module tb_scanout;
   import fbc_pkg::*;
@@ -19,6 +19,7 @@ module tb_scanout;
   logic        wr_frame_buf = 1'b0;
   logic        disp_valid;
   logic        disp_buf;
+  logic [1:0]  buf_busy;
   logic        rd_start;
   logic        rd_buf;
   logic        dec_flush;
@@ -69,9 +70,24 @@ module tb_scanout;
 
   task automatic expect_clear(input string step);
     checks++;
-    if (u_scanout.waiting !== 2'b00 || u_scanout.superseded !== 2'b00) begin
-      $display("FAIL %s: waiting %b superseded %b left over", step, u_scanout.waiting,
-               u_scanout.superseded);
+    if (u_scanout.waiting !== 2'b00) begin
+      $display("FAIL %s: waiting %b left over", step, u_scanout.waiting);
+      errors++;
+    end
+  endtask
+
+  task automatic expect_busy(input string step, input logic [1:0] busy);
+    checks++;
+    if (buf_busy !== busy) begin
+      $display("FAIL %s: busy %b, expected %b", step, buf_busy, busy);
+      errors++;
+    end
+  endtask
+
+  task automatic expect_choice(input string step, input logic buffer);
+    checks++;
+    if (!(rd_start && rd_buf == buffer)) begin
+      $display("FAIL %s: rd_start %b rd_buf %b, expected buffer %0d", step, rd_start, rd_buf, buffer);
       errors++;
     end
   endtask
@@ -98,49 +114,38 @@ module tb_scanout;
     expect_flags("single done", 2'b01, 1'b0);
     expect_clear("single done");
 
-    // OVERLAP IN ONE BUFFER
-    // Frame A is coded in buffer 1, frame B starts there before A's last beat.
+    // DRAINING BUFFER
+    // A coded frame makes its buffer busy from the coded pulse to its done.
+    reset_flags();
     cycle(.start(1), .enc_buf(1));
-    cycle(.coded(1), .enc_buf(1));
-    cycle(.start(1), .enc_buf(1));
-    idle(4);
+    idle(2);
+    expect_busy("draining, before coded", 2'b00);
+    enc_frame_coded = 1'b1;
+    enc_frame_buf   = 1'b1;
+    #1;
+    expect_busy("draining, coded pulse", 2'b10);
+    @(negedge clk);
+    enc_frame_coded = 1'b0;
+    idle(3);
+    expect_busy("draining", 2'b10);
     cycle(.done(1), .done_buf(1));
-    expect_flags("overlap, stale done dropped", 2'b01, 1'b0);
-    idle(4);
-    cycle(.coded(1), .enc_buf(1));
-    expect_flags("overlap, B coded", 2'b01, 1'b0);
-    cycle(.done(1), .done_buf(1));
-    expect_flags("overlap, B done", 2'b11, 1'b1);
-    expect_clear("overlap");
+    expect_busy("draining, done", 2'b00);
+    expect_flags("draining, done", 2'b10, 1'b1);
+    expect_clear("draining");
 
-    // B coded before A's done, then C starts while B drains
+    // frames in both buffers at once, each done on its own buffer
     reset_flags();
     cycle(.start(1), .enc_buf(0));
     cycle(.coded(1), .enc_buf(0));
-    cycle(.start(1), .enc_buf(0));
-    idle(2);
-    cycle(.coded(1), .enc_buf(0));
-    cycle(.done(1), .done_buf(0));
-    expect_flags("chain, A done dropped", 2'b00, 1'b0);
-    cycle(.start(1), .enc_buf(0));
-    idle(2);
-    cycle(.done(1), .done_buf(0));
-    expect_flags("chain, B done dropped", 2'b00, 1'b0);
-    cycle(.coded(1), .enc_buf(0));
-    cycle(.done(1), .done_buf(0));
-    expect_flags("chain, C done", 2'b01, 1'b0);
-    expect_clear("chain");
-
-    // the new frame starts in the cycle of the older done
-    reset_flags();
     cycle(.start(1), .enc_buf(1));
+    expect_busy("two in flight, first draining", 2'b01);
+    cycle(.done(1), .done_buf(0));
+    expect_flags("two in flight, first done", 2'b01, 1'b0);
     cycle(.coded(1), .enc_buf(1));
-    cycle(.start(1), .enc_buf(1), .done(1), .done_buf(1));
-    expect_flags("start with done, clear wins", 2'b00, 1'b1);
-    cycle(.coded(1), .enc_buf(1));
+    expect_busy("two in flight, second draining", 2'b10);
     cycle(.done(1), .done_buf(1));
-    expect_flags("start with done, next done", 2'b10, 1'b1);
-    expect_clear("start with done");
+    expect_flags("two in flight, second done", 2'b11, 1'b1);
+    expect_clear("two in flight");
 
     // CUT FRAMES
     // A cut frame is never coded and never done.
@@ -153,19 +158,6 @@ module tb_scanout;
     expect_flags("cut then complete", 2'b10, 1'b1);
     expect_clear("cut then complete");
 
-    // complete A draining, cut B, complete C, all in buffer 0
-    reset_flags();
-    cycle(.start(1), .enc_buf(0));
-    cycle(.coded(1), .enc_buf(0));
-    cycle(.start(1), .enc_buf(0));
-    cycle(.start(1), .enc_buf(0));
-    cycle(.done(1), .done_buf(0));
-    expect_flags("cut between, A dropped", 2'b00, 1'b0);
-    cycle(.coded(1), .enc_buf(0));
-    cycle(.done(1), .done_buf(0));
-    expect_flags("cut between, C done", 2'b01, 1'b0);
-    expect_clear("cut between");
-
     // MARKS
     reset_flags();
     cycle(.mark(2'b01));
@@ -177,63 +169,62 @@ module tb_scanout;
     cycle(.start(1), .enc_buf(1), .mark(2'b10));
     expect_flags("clear wins over mark", 2'b01, 1'b1);
 
-    // a mark does not revive the stale done of a superseded frame
-    reset_flags();
-    cycle(.start(1), .enc_buf(1));
-    cycle(.coded(1), .enc_buf(1));
-    cycle(.start(1), .enc_buf(1));
-    cycle(.mark(2'b01));
-    cycle(.done(1), .done_buf(1));
-    expect_flags("mark during overlap", 2'b01, 1'b0);
-    cycle(.coded(1), .enc_buf(1));
-    cycle(.done(1), .done_buf(1));
-    expect_flags("mark during overlap, last done", 2'b11, 1'b1);
-
     // DECODER CHOICE
-    // Buffer 0 is shown while frames overlap in buffer 1; at its next choice
-    // the decoder must stay on buffer 0.
+    // Buffer 0 is shown while a frame completes in buffer 1, which is then
+    // busy until the decoder takes it at its next choice.
     reset_flags();
     cycle(.mark(2'b01));
     cfg_dec_en = 1'b1;
     dec_idle   = 1'b1;
     @(negedge clk);
-    checks++;
-    if (!(rd_start && rd_buf == 1'b0)) begin
-      $display("FAIL choice of buffer 0: rd_start %b rd_buf %b", rd_start, rd_buf);
-      errors++;
-    end
+    expect_choice("choice of buffer 0", 1'b0);
     dec_idle = 1'b0;
     cycle(.start(1), .enc_buf(1));
     cycle(.coded(1), .enc_buf(1));
-    cycle(.start(1), .enc_buf(1));
     cycle(.done(1), .done_buf(1));
+    expect_busy("newest waits for the decoder", 2'b10);
     dec_idle = 1'b1;
     @(negedge clk);
-    checks++;
-    if (!(rd_start && rd_buf == 1'b0)) begin
-      $display("FAIL choice during overlap: rd_start %b rd_buf %b", rd_start, rd_buf);
-      errors++;
-    end
+    expect_choice("choice of the newest", 1'b1);
     dec_idle = 1'b0;
-    cycle(.coded(1), .enc_buf(1));
-    cycle(.done(1), .done_buf(1));
-    dec_idle = 1'b1;
-    @(negedge clk);
     checks++;
-    if (!(rd_start && rd_buf == 1'b1)) begin
-      $display("FAIL choice after overlap: rd_start %b rd_buf %b", rd_start, rd_buf);
+    if (buf_busy[0] !== 1'b0) begin
+      $display("FAIL newest taken: busy %b, buffer 0 is the target and free", buf_busy);
       errors++;
     end
+
+    // with the decoder on and nothing shown, a done frame is taken at once
+    reset_flags();
+    dec_idle = 1'b1;
+    cycle(.start(1), .enc_buf(0));
+    cycle(.coded(1), .enc_buf(0));
+    checks++;
+    if (disp_valid) begin
+      $display("FAIL nothing shown before done: disp_valid %b", disp_valid);
+      errors++;
+    end
+    cycle(.done(1), .done_buf(0));
+    #1;
+    checks++;
+    if (!(disp_valid && disp_buf == 1'b0)) begin
+      $display("FAIL taken at once: disp_valid %b disp_buf %b", disp_valid, disp_buf);
+      errors++;
+    end
+    @(negedge clk);
     dec_idle = 1'b0;
 
-    // the choice in the cycle of a start reads the flags before the clear
+    // A start registered in the cycle of a choice bars its buffer, so the
+    // decoder takes the other complete one.
+    reset_flags();
+    cycle(.mark(2'b01));
+    cycle(.mark(2'b10));
     idle(2);
     dec_idle = 1'b1;
     enc_frame_start = 1'b1;
     enc_frame_buf   = 1'b1;
     checks++;
     #1;
-    if (!(disp_valid && disp_buf == 1'b1)) begin
+    if (!(disp_valid && disp_buf == 1'b0)) begin
       $display("FAIL choice with start: disp_valid %b disp_buf %b", disp_valid, disp_buf);
       errors++;
     end
