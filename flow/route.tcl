@@ -25,7 +25,7 @@ repair_timing -skip_pin_swap -setup -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement
 global_route -start_incremental
-global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/5_1_congestion_final.rpt
+global_route -end_incremental -verbose -congestion_report_file $::env(FLOW_DIR)/5_1_congestion_final.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns -max
