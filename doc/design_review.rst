@@ -181,7 +181,8 @@ S1 made, and R14 to R18 from reviewing the change that fixed R13.
        give the rule for ending a burst (send again after a skip). With
        ``DEC_EN`` at 0 an untaken frame no longer makes its buffer busy, so
        software stops the skips while the panel timing is off.
-     - bench run ``back_to_back`` (a skipped last frame sent again and shown)
+     - bench run ``back_to_back`` (the skipped last image sent again after an
+       output frame, coded into the free buffer and shown whole)
    * - R15
      - ``MARK`` is applied whenever the core copies a commit. After a core
        reset, frame 0 starts in buffer 0, and a second commit marks buffer 0.
@@ -191,7 +192,8 @@ S1 made, and R14 to R18 from reviewing the change that fixed R13.
      - A mark is ignored for a buffer in which the encoder has started a
        frame since the core reset. The table of meeting requests gives a mark
        against a start and against a frame done.
-     - scanout unit test (mark after a start is ignored)
+     - scanout unit test (a mark after a start is ignored and not chosen, one
+       before any start is applied and chosen)
    * - R16
      - After a core reset during self-refresh, software must mark the buffer
        that holds the newest complete frame, and nothing tells it which. No
@@ -211,7 +213,8 @@ S1 made, and R14 to R18 from reviewing the change that fixed R13.
        shown.
      - low
      - The specification gives the third with its condition.
-     - model tests of the buffer rule (phase sweep)
+     - model test of the buffer rule at equal frame rates, swept over the
+       phase
    * - R18
      - The model and the older cases still followed R12's rule: the framing,
        table switch and back-to-back cases expected frames in one buffer or a

@@ -393,9 +393,11 @@ These rules give three properties, which the bench checks:
 
 When frames arrive faster than the decoder takes them, the encoder skips
 the frames that find no free buffer. With equal input and output frame rates
-the panel shows every second input frame at most phases, and every third
-where a frame's drain outlasts the input blanking and the decoder's frame
-boundary falls inside that drain. The panel never stays on a stale frame for
+the panel shows every second input frame at most phases, every third where
+a frame's drain outlasts the input blanking and the decoder's frame boundary
+falls inside that drain, and every frame where the drain ends inside the
+input blanking and the decoder's frame boundary falls between a completion
+and the next start of frame. The panel never stays on a stale frame for
 longer than one output frame after a newer one has completed.
 
 With two buffers, a frame is either skipped or overwritten when the decoder

@@ -26,7 +26,8 @@ def make_back_to_back(root, name, preload_height, height):
     """Buffer 0 holds a frame of its own height and is shown. Two different frames follow back to
     back while the frame memory is slow: the first goes to buffer 1, and the second finds it still
     draining and is skipped. Once the decoder shows buffer 1, a second pair does the same in
-    buffer 0."""
+    buffer 0. The skipped last image is then sent again, as the integration notes ask, and goes to
+    buffer 1 while buffer 0 is shown."""
     folder = os.path.join(root, name)
     os.makedirs(folder, exist_ok=True)
     config = cases.case_config(height)
@@ -42,33 +43,38 @@ def make_back_to_back(root, name, preload_height, height):
     cases.write_memory(os.path.join(folder, "pre.hex"), sorted(memory.items()))
     cases.write_rgb(os.path.join(folder, "out.hex"), decoded.rgb)
 
-    # two pairs of different frames at the west port
+    # two pairs of different frames at the west port, then the last image again
     images = [cases.natural_image(height, seed + k, row_offset=300 + 80 * k)
               for seed in (62, 64) for k in range(2)]
+    images.append(images[3])
     stream = []
     for image in images:
         stream += cases.frame_stream(image)
-    run = model.run_encoder(stream, config, [0, 0, 1, 1], trace=True, drained=False)
-    assert [frame.buffer for frame in run.frames] == [1, 0]
+    run = model.run_encoder(stream, config, [0, 0, 1, 1, 0], trace=True, drained=False)
+    assert [frame.buffer for frame in run.frames] == [1, 0, 1]
     assert all(frame.complete for frame in run.frames)
     assert run.frames[0].encoded.beats != run.frames[1].encoded.beats
+    assert run.frames[2].encoded.beats not in (run.frames[0].encoded.beats, run.frames[1].encoded.beats)
     assert run.status == (1 << model.ST_FRAME_DONE) | (1 << model.ST_FRAME_SKIP)
-    assert recon_of(images[0], config) == run.frames[0].encoded.recon
-    assert recon_of(images[2], config) == run.frames[1].encoded.recon
+    for frame, image in zip(run.frames, (images[0], images[2], images[4])):
+        assert recon_of(image, config) == frame.encoded.recon
 
+    # each frame's decode, from its own beats
     fm_beats = []
-    decoded = {}
+    decoded = []
     for frame in run.frames:
-        fm_beats += sorted(frame.memory_beats(config).items())
-        decoded[frame.buffer] = model.decode_frame(run.memory, config.fb_base[frame.buffer])
-        assert decoded[frame.buffer].recon == frame.encoded.recon
+        beats = frame.memory_beats(config)
+        fm_beats += sorted(beats.items())
+        decoded.append(model.decode_frame(beats, config.fb_base[frame.buffer]))
+        assert decoded[-1].recon == frame.encoded.recon
     cases.write_memory(os.path.join(folder, "fm.hex"), fm_beats)
-    cases.write_rgb(os.path.join(folder, "enc_out.hex"), decoded[1].rgb)
-    cases.write_rgb(os.path.join(folder, "enc_out0.hex"), decoded[0].rgb)
+    cases.write_rgb(os.path.join(folder, "enc_out1.hex"), decoded[0].rgb)
+    cases.write_rgb(os.path.join(folder, "enc_out0.hex"), decoded[1].rgb)
+    cases.write_rgb(os.path.join(folder, "enc_out.hex"), decoded[2].rgb)
     cases.write_stream(os.path.join(folder, "in.hex"), stream)
     cases.write_config(os.path.join(folder, "cfg.hex"), config.apb_writes(1))
 
-    meta = [height, len(run.frames) + run.skipped, 1, 1, config.vblank_min, 0, 0x3, run.status]
+    meta = [height, len(run.frames) + run.skipped, 1, 1, config.vblank_min, 0, 0x7, run.status]
     cases.write_hex(os.path.join(folder, "meta.hex"), 8, meta, cases.META_END)
     return {"name": name, "pre": encoded, "in": run.frames[0].encoded}
 

@@ -464,6 +464,84 @@ def test_back_to_back_frames_from_reset_are_shown():
     assert watch.coding == (2, 0)
 
 
+# EQUAL FRAME RATES
+
+def equal_rates(active, drain, phase, period=120, count=40):
+    """Input and output frames at one period. Input frame k starts at k * period, is coded after
+    active cycles and done drain cycles later; the decoder reaches a frame boundary at
+    phase + j * period. Returns the coded frames, each frame's completion time, and the frame
+    that every boundary takes."""
+    buffers = model.FrameBuffers()
+    events = [(k * period, 2, "start", k) for k in range(count)]
+    events += [(phase + j * period, 1, "boundary", j) for j in range(count + 2)]
+    placed = {}
+    held = [None, None]
+    coded = []
+    completed = {}
+    taken = []
+    while events:
+        events.sort()
+        time, _, name, frame = events.pop(0)
+        if name == "start":
+            buffer = buffers.start()
+            if buffer is not None:
+                placed[frame] = buffer
+                held[buffer] = None
+                coded.append(frame)
+                events.append((time + active, 0, "coded", frame))
+        elif name == "coded":
+            buffers.coded(placed[frame])
+            events.append((time + drain, 0, "done", frame))
+        elif name == "done":
+            buffers.done(placed[frame])
+            held[placed[frame]] = frame
+            completed[frame] = time
+        else:
+            buffers.frame_end()
+            if buffers.displayed is not None:
+                taken.append((time, held[buffers.displayed]))
+    return coded, completed, taken
+
+
+@pytest.mark.parametrize("active, drain", [(90, 10), (90, 25), (90, 50), (100, 60)],
+                         ids=["drain_short", "drain_near_blanking", "drain_long", "drain_longer"])
+def test_equal_rates_phase_sweep(active, drain):
+    period = 120
+    blanking = period - active
+    steady = {}
+    for phase in [step + 0.5 for step in range(period)]:
+        coded, completed, taken = equal_rates(active, drain, phase, period)
+
+        # every coded frame completes, and the gap between coded frames settles
+        assert sorted(completed) == coded[:len(completed)] and len(completed) >= len(coded) - 1
+        gaps = {later - earlier for earlier, later in zip(coded[6:], coded[7:])}
+        assert len(gaps) == 1, (phase, gaps)
+        gap = gaps.pop()
+        steady[phase] = gap
+
+        # every frame where the boundary falls between a completion and the next start, every
+        # third where it falls in a drain that outlasts the blanking, else every second
+        if drain < blanking:
+            expected = 1 if active + drain < phase < period else 2
+        else:
+            expected = 3 if phase < drain - blanking else 2
+        assert gap == expected, (phase, gap, expected)
+
+        # each boundary takes the newest complete frame, so no stale frame is shown for longer
+        # than one output frame after a newer one completed
+        for time, frame in taken:
+            newest = max((f for f, done in completed.items() if done < time), default=None)
+            assert frame == newest, (phase, time, frame, newest)
+        for frame, done in completed.items():
+            assert any(shown >= frame and done < time <= done + period for time, shown in taken), \
+                (phase, frame, done)
+
+    # every second frame at most phases, every third only when the drain outlasts the blanking
+    share = sum(gap == 2 for gap in steady.values()) / len(steady)
+    assert share > 0.5
+    assert (3 in steady.values()) == (drain > blanking)
+
+
 # TRACE AND VECTORS
 
 def test_trace_prints_every_group():

@@ -171,6 +171,35 @@ module fbc_tb;
   longint last_strobe_sent;
   bit     display_abort;
 
+  // EAST PAUSES
+  // Pauses are counted from pix_out_valid alone, without the east model's strobes. Every 960
+  // pixels make a line, and a cycle without a pixel inside one is a pause.
+  bit pause_check;
+  bit pause_open;
+  int pause_pixels;
+  int pause_lines;
+  int pause_cycles;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      pause_pixels = 0;
+      pause_open   = 0;
+    end else if (pix_out_valid === 1'b1) begin
+      pause_open = 0;
+      pause_pixels++;
+      if (pause_pixels == LINE_PIXELS) begin
+        pause_pixels = 0;
+        pause_lines++;
+      end
+    end else if (pause_pixels != 0) begin
+      pause_cycles++;
+      if (pause_check && !pause_open)
+        fail($sformatf("east: output paused inside line %0d of the run after %0d pixels", pause_lines,
+                       pause_pixels));
+      pause_open = 1;
+    end
+  end
+
   // CLOCK COUNT
   always @(posedge clk)
     cycle <= cycle + 1;
@@ -848,6 +877,7 @@ module fbc_tb;
     u_north.latency_min        = 2;
     u_north.latency_max        = 4;
     u_north.return_gap_percent = 0;
+    u_north.return_spacing     = 1;
     u_north.hold_returns       = 0;
     u_west.gap_percent         = 0;
     u_west.clean_stream        = 1;
@@ -934,7 +964,7 @@ module fbc_tb;
   endtask
 
   task automatic test_noise(input string name, input bit burst);
-    cycle_limit = 120000;
+    cycle_limit = cycle + 120000;
     load_case(name);
     arm_agents();
     clean_agents(!burst);
@@ -965,6 +995,66 @@ module fbc_tb;
     configure(name);
     encode_and_show(1, frame_gap, encoder_buffer);
     final_checks(32'd0, 32'd0, 1'b1);
+    if (burst && !u_east.pause_seen)
+      fail("east: no pause while the returns were held");
+  endtask
+
+  // The slowest frame memory that the specification allows at the shortest line period: each
+  // read returns LIMIT_LATENCY cycles after its request, one beat every LIMIT_SPACING cycles, and
+  // line 0 follows the shortest strobe-free interval that goes with them. No line may pause.
+  localparam int LIMIT_LATENCY = 623;
+  localparam int LIMIT_SPACING = 8;
+  localparam int LIMIT_PERIOD  = 965;
+  localparam int LIMIT_GAP     = 2750;
+
+  task automatic noise_at_limit();
+    int latency;
+    int spacing;
+    int period;
+    int gap;
+    int usual_period;
+    usual_period = line_period;
+    if (!$value$plusargs("fm_latency=%d", latency))
+      latency = LIMIT_LATENCY;
+    if (!$value$plusargs("fm_spacing=%d", spacing))
+      spacing = LIMIT_SPACING;
+    if (!$value$plusargs("line_period=%d", period))
+      period = LIMIT_PERIOD;
+    if (!$value$plusargs("frame_gap=%d", gap))
+      gap = LIMIT_GAP;
+    cycle_limit = 120000;
+    load_case("noise_step0");
+    arm_agents();
+    clean_agents(1'b1);
+    u_north.wr_ready_percent = 50;
+    u_north.latency_min      = latency;
+    u_north.latency_max      = latency;
+    u_north.return_spacing   = spacing;
+    u_west.gap_percent       = 5;
+    line_period              = period;
+    frame_gap                = gap;
+    $display("frame-memory limit: read latency %0d, one return per %0d cycles, line period %0d, frame gap %0d",
+             latency, spacing, line_period, frame_gap);
+    pause_lines  = 0;
+    pause_cycles = 0;
+    pause_check  = 1;
+    preload_memory();
+    configure("noise_step0 at the frame-memory limit");
+    encode_and_show(1, frame_gap, encoder_buffer);
+    pause_check = 0;
+    final_checks(32'd0, 32'd0, 1'b1);
+    $display("frame-memory limit: %0d lines out, %0d pause cycles inside lines", pause_lines, pause_cycles);
+    if (pause_lines < 3 * config_height)
+      fail($sformatf("frame-memory limit: only %0d lines out", pause_lines));
+    line_period = usual_period;
+  endtask
+
+  // the frame-memory limit, then bursts after stalls with FM_STALL
+  task automatic test_noise_step0();
+    noise_at_limit();
+    restart_core();
+    clear_encoder_buffer();
+    test_noise("noise_step0", 1'b1);
   endtask
 
   task automatic test_flat_text();
@@ -1482,7 +1572,7 @@ module fbc_tb;
       pulse_resets(1'b1, 1'b0, 1500.0);
       begin
         wait_apb_cycles(4);
-        write_reg(ADDR_COMMIT, COMMIT_CONFIG, 1'b1);
+        write_reg(ADDR_COMMIT, COMMIT_CONFIG | COMMIT_MARK0 | COMMIT_MARK1, 1'b1);
         read_reg(ADDR_COMMIT, data);
         if (data !== 32'd0)
           fail($sformatf("apb: COMMIT reads %08h while the core is in reset", data));
@@ -1490,6 +1580,7 @@ module fbc_tb;
     join
     wait_cycles(4);
     last_strobe_sent = cycle;
+    refused_marks();
     preload_memory();
     configure("reset_core");
 
@@ -1509,6 +1600,31 @@ module fbc_tb;
     u_east.available = has_preload;
     encode_and_show(1, frame_gap, encoder_buffer);
     final_checks(32'd0, 32'd0, 1'b1);
+  endtask
+
+  // Marks of a refused COMMIT are never applied: one written in core reset, and one written while
+  // a request without marks is held open by the stopped core clock. The open request must keep the
+  // marks of the write that opened it. The decoder is on and no buffer is complete, so an applied
+  // mark would show as a header read at once. The bus data after the refused write is random, so
+  // the held request is tried a few times.
+  task automatic refused_marks();
+    apply_config(1'b0, 32'h2, 32'd0);
+    write_reg(ADDR_COMMIT, COMMIT_CONFIG);
+    wait_not_busy("decoder on after a core reset");
+    wait_cycles(100);
+    if (u_north.header_reads != 0)
+      fail("north: a mark refused in core reset was applied");
+    for (int i = 0; i < 6; i++) begin
+      tick();
+      clock_hold = 1;
+      write_reg(ADDR_COMMIT, COMMIT_CONFIG);
+      write_reg(ADDR_COMMIT, COMMIT_CONFIG | COMMIT_MARK0 | COMMIT_MARK1, 1'b1);
+      clock_hold = 0;
+      wait_not_busy("marks refused while BUSY");
+      wait_cycles(100);
+      if (u_north.header_reads != 0)
+        fail($sformatf("north: a mark refused while BUSY was applied (attempt %0d)", i));
+    end
   endtask
 
   task automatic test_reset_both();
@@ -1768,9 +1884,10 @@ module fbc_tb;
   // R13 first. Then pairs of different frames enter back to back while the frame memory takes
   // writes slowly. With buffer 0 shown, the first frame of a pair goes to buffer 1, and the second
   // finds it still draining, so it is skipped with FRAME_SKIP and its pixels pass with the port
-  // open. Once the decoder has taken buffer 1, the next pair does the same in buffer 0. Whenever
-  // the decoder chooses a buffer, the buffer holds its whole newest complete frame. The preloaded
-  // frame in buffer 0 has another height than the coded ones.
+  // open. Once the decoder has taken buffer 1, the next pair does the same in buffer 0. The skipped
+  // last image is then sent again and must be shown (R14). Whenever the decoder chooses a buffer,
+  // the buffer holds its whole newest complete frame. The preloaded frame in buffer 0 has another
+  // height than the coded ones.
   task automatic test_back_to_back();
     int preload_height;
     int tallest;
@@ -1795,9 +1912,10 @@ module fbc_tb;
     u_east.buffer_height[1] = config_height;
     clean_agents(1'b1);
     u_north.wr_ready_percent = 5;
+    u_east.load_image(1, {case_dir, "/enc_out1.hex"});
     for (int i = 0; i < preload_count; i++)
       u_north.expect_beat(0, preload_entries[i][87:64], preload_entries[i][63:0]);
-    expect_coded(1);
+    expect_coded(1, 0);
     u_north.check_contents = 1;
     u_west.stop_index      = pair_pixels;
     u_west.mark_index      = pair_pixels / 2 + 3;
@@ -1814,13 +1932,14 @@ module fbc_tb;
     code_pair(preload_height, 1, 0);
 
     // second pair, with buffer 1 shown
-    expect_coded(0);
+    expect_coded(0, 1);
     u_east.load_image(0, {case_dir, "/enc_out0.hex"});
     u_east.buffer_height[0] = config_height;
     u_west.mark_index       = pair_pixels + pair_pixels / 2 + 3;
-    u_west.stop_index       = -1;
+    u_west.stop_index       = 2 * pair_pixels;
     code_pair(config_height, 0, cycle);
 
+    send_again(2 * pair_pixels, 1);
     stall_prefetch(config_height);
     if (u_north.contents_checked < 5)
       fail($sformatf("north: only %0d decoder choices checked", u_north.contents_checked));
@@ -1840,15 +1959,65 @@ module fbc_tb;
     u_north.header_read_cycle.delete();
   endtask
 
-  // the coded frame of fm.hex that buffer must hold whenever the decoder chooses it
-  task automatic expect_coded(input int buffer);
+  // frame of fm.hex, counted in the order of completion, that buffer must hold whenever the
+  // decoder chooses it
+  task automatic expect_coded(input int buffer, input int frame);
+    int length;
+    length = HEADER_BEATS + 2 * config_height * SLOT_BEATS;
     if (buffer == 0)
       u_north.expected0.delete();
     else
       u_north.expected1.delete();
-    for (int i = 0; i < expected_count; i++)
-      if (u_north.buffer_of(expected_entries[i][87:64]) == buffer)
-        u_north.expect_beat(buffer, expected_entries[i][87:64], expected_entries[i][63:0]);
+    for (int i = frame * length; i < (frame + 1) * length && i < expected_count; i++) begin
+      if (u_north.buffer_of(expected_entries[i][87:64]) != buffer)
+        fail($sformatf("back_to_back case: frame %0d of fm.hex is not in buffer %0d", frame, buffer));
+      u_north.expect_beat(buffer, expected_entries[i][87:64], expected_entries[i][63:0]);
+    end
+  endtask
+
+  // R14: the integration notes end a burst of frames this way. Software has waited an output frame
+  // after the last image, found FRAME_SKIP set and cleared it, and sends the image again. With
+  // the other buffer shown, it must be coded into that buffer, never skipped, and shown whole from
+  // the decoder's next frame boundary.
+  task automatic send_again(input int first, input int buffer);
+    longint      since;
+    longint      start;
+    int          headers [2];
+    int          lines;
+    int          shown;
+    logic [31:0] status;
+    expect_coded(buffer, 2);
+    u_east.load_image(buffer, {case_dir, "/enc_out.hex"});
+    since             = cycle;
+    u_west.stop_index = -1;
+    u_west.start_at(first);
+    start = cycle;
+    while (!(u_west.list_done() && cycle - u_north.last_write_cycle > 1500) && cycle - start < 80000)
+      show_frame(config_height, frame_gap);
+    show_until_buffer(buffer, 3);
+
+    // the frame once more, counted from its line-0 strobe
+    lines = u_east.lines_done;
+    shown = u_east.frames_from[buffer];
+    show_frame(config_height, frame_gap);
+    if (u_east.frames_from[buffer] != shown + 1 || u_east.lines_done != lines + config_height)
+      fail($sformatf("back to back: the image sent again was not shown whole from buffer %0d (%0d frames, %0d lines)",
+                     buffer, u_east.frames_from[buffer] - shown, u_east.lines_done - lines));
+
+    headers[0] = 0;
+    headers[1] = 0;
+    foreach (u_north.header_write_queue[i])
+      for (int b = 0; b < 2; b++)
+        if (u_north.header_write_queue[i] == config_base[b] && u_north.header_write_cycle[i] > since)
+          headers[b]++;
+    if (headers[buffer] != 1 || headers[1 - buffer] != 0)
+      fail($sformatf("back to back: the image sent again wrote %0d headers into buffer %0d and %0d into the other, expected 1 and 0",
+                     headers[buffer], buffer, headers[1 - buffer]));
+    wait_apb_cycles(40);
+    read_reg(ADDR_STATUS, status);
+    if (status[FRAME_SKIP] !== 1'b0)
+      fail($sformatf("status: %04h after the image was sent again", status));
+    $display("back to back: image sent again from %0d, coded into buffer %0d and shown", since, buffer);
   endtask
 
   // Shows frames until the pair has passed and the decoder has moved to the buffer of its first
@@ -1942,10 +2111,13 @@ module fbc_tb;
     next_buffer = 0;
     for (int i = 0; i < LINE_PIXELS; i++)
       u_west.stream[i] = {2'b00, i == 0, i == LINE_PIXELS - 1, 8'(i), 8'(255 - i / 4), 8'(i * 3)};
-    u_west.stream_length = LINE_PIXELS;
+    u_west.stream[LINE_PIXELS] = {4'b0000, 24'h5A3C96};
+    u_west.stream_length = LINE_PIXELS + 1;
     apply_config(1'b0, 32'h1, 32'd0);
     write_reg(ADDR_COMMIT, COMMIT_CONFIG);
     wait_not_busy("sweep start");
+    status_reset_sweep();
+    u_west.stop_index = LINE_PIXELS;
     for (int k = 0; k < iterations; k++) begin
       bit core;
       bit apb;
@@ -2022,6 +2194,64 @@ module fbc_tb;
     $display("sweep: %0d resets over %0.1f ns of the handshake", iterations, step_ns * iterations);
   endtask
 
+  // A reset in each phase of the status handshake, from the west event that raises SYNC_DROP to
+  // its arrival in STATUS. The event in flight is lost or has arrived, and nothing arrives after
+  // the reset; the first event after it must arrive.
+  task automatic status_reset_sweep();
+    int          iterations;
+    real         step_ns;
+    logic [31:0] data;
+    int          arrived;
+    iterations = 36;
+    step_ns    = 5.3;
+    arrived    = 0;
+    for (int k = 0; k < iterations; k++) begin
+      bit     core;
+      bit     apb;
+      longint accepted;
+      core = (k % 3) != 1;
+      apb  = (k % 3) != 0;
+      clear_status();
+
+      // a lone pixel without sof, which the encoder out of sync discards
+      accepted = u_west.accepted;
+      u_west.start_at(LINE_PIXELS);
+      wait (u_west.accepted > accepted);
+      #(DRIVE_SKEW + step_ns * k);
+      pulse_resets(core, apb, 50.0);
+      wait_cycles(4);
+      if (!apb) begin
+        wait_apb_cycles(40);
+        read_reg(ADDR_STATUS, data);
+        if (data[SYNC_DROP] === 1'b1)
+          arrived++;
+      end
+
+      if (apb)
+        apply_config(1'b0, 32'h1, 32'd0);
+      write_reg(ADDR_COMMIT, COMMIT_CONFIG);
+      wait_not_busy($sformatf("status sweep %0d", k));
+      clear_status();
+      wait_apb_cycles(40);
+      read_reg(ADDR_STATUS, data);
+      if (data !== 32'd0)
+        fail($sformatf("status sweep %0d: STATUS reads %04h after the reset and a clear", k, data));
+
+      // first transfer after the reset
+      accepted = u_west.accepted;
+      u_west.start_at(LINE_PIXELS);
+      wait (u_west.accepted > accepted);
+      wait_apb_cycles(40);
+      read_reg(ADDR_STATUS, data);
+      if (data !== (32'd1 << SYNC_DROP))
+        fail($sformatf("status sweep %0d: STATUS reads %04h after the first event since the reset", k, data));
+    end
+    $display("status sweep: %0d resets over %0.1f ns of the handshake, %0d of %0d events before a core reset alone arrived",
+             iterations, step_ns * iterations, arrived, iterations / 3);
+    if (arrived == 0 || arrived == iterations / 3)
+      fail("status sweep: the resets missed the status handshake");
+  endtask
+
   // FINISH
   task automatic finish_run();
     if (errors == 0) begin
@@ -2050,6 +2280,11 @@ module fbc_tb;
     display_abort = 0;
     random_running = 0;
     apb_access_cycles = 0;
+    pause_check   = 0;
+    pause_open    = 0;
+    pause_pixels  = 0;
+    pause_lines   = 0;
+    pause_cycles  = 0;
     apb_trace     = $test$plusargs("trace_apb");
     line_period   = 980;
     frame_gap     = 5000;
@@ -2083,7 +2318,7 @@ module fbc_tb;
     case (test_name)
       "workload":      test_workload();
       "noise_default": test_noise("noise_default", 1'b0);
-      "noise_step0":   test_noise("noise_step0", 1'b1);
+      "noise_step0":   test_noise_step0();
       "flat_text":     test_flat_text();
       "framing":       test_framing();
       "self_refresh":  test_self_refresh();

@@ -26,6 +26,7 @@ module fbc_tb_north (
   int          latency_min;
   int          latency_max;
   int          return_gap_percent;
+  int          return_spacing;           // cycles from one presented return to the next
   bit          keep_on_reset;            // returns of old requests survive a core reset
   bit          hold_returns;
   bit          check_ranges;
@@ -88,6 +89,7 @@ module fbc_tb_north (
   logic [23:0] read_stalled_addr;
   bit          in_reset;
   bit          trace;
+  longint      last_presented;
 
   function automatic void init();
     wr_ready_percent   = 100;
@@ -95,6 +97,8 @@ module fbc_tb_north (
     latency_min        = 2;
     latency_max        = 4;
     return_gap_percent = 0;
+    return_spacing     = 1;
+    last_presented     = -1000;
     keep_on_reset      = 0;
     hold_returns       = 0;
     check_ranges       = 0;
@@ -438,9 +442,11 @@ module fbc_tb_north (
       in_reset = 0;
     end
     if ((rst_n || keep_on_reset) && (!fm_rd_data_valid || taken)) begin
-      if (queue_addr.size() > 0 && !hold_returns && queue_due[0] <= cycle + 1 && !percent_roll(return_gap_percent)) begin
+      if (queue_addr.size() > 0 && !hold_returns && queue_due[0] <= cycle + 1 && !percent_roll(return_gap_percent)
+          && cycle + 1 - last_presented >= return_spacing) begin
         fm_rd_data_valid <= 1'b1;
         fm_rd_data       <= read_beat(queue_addr[0]);
+        last_presented   = cycle + 1;
       end else begin
         fm_rd_data_valid <= 1'b0;
         fm_rd_data       <= {$urandom(), $urandom()};

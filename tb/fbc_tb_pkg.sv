@@ -23,6 +23,7 @@ package fbc_tb_pkg;
   // COMMIT BITS
   localparam logic [31:0] COMMIT_CONFIG = 32'h01;
   localparam logic [31:0] COMMIT_MARK0  = 32'h10;
+  localparam logic [31:0] COMMIT_MARK1  = 32'h20;
 
   // WEST MODES
   localparam int WEST_IDLE    = 0;

@@ -5,6 +5,20 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD:-$root/build/dec}
 cells=${CELLS:-$build/cells.v}
 cd "$root"
+
+# behavioural stand-in for the gated clock cell, unless CELLS names another
+mkdir -p "$build"
+if [ -z "$CELLS" ]; then
+  cat >"$cells" <<'STUB'
+module sky130_fd_sc_hd__sdlclkp_4 (input logic GATE, input logic SCE, input logic CLK, output logic GCLK);
+  logic open_q;
+  always_latch begin
+    if (!CLK) open_q = GATE | SCE;
+  end
+  assign GCLK = CLK & open_q;
+endmodule
+STUB
+fi
 rtl="rtl/fbc_clock_gate.sv rtl/fbc_sram_256x32.sv rtl/fbc_sram_512x32.sv rtl/fbc_rc.sv
      rtl/fbc_unpacker.sv rtl/fbc_dec_parser.sv rtl/fbc_dec_fifo.sv rtl/fbc_dec_header.sv
      rtl/fbc_dec_recon.sv rtl/fbc_ycocg2rgb.sv rtl/fbc_dec.sv rtl/fbc_fm_rd.sv rtl/fbc_scanout.sv

@@ -92,6 +92,25 @@ module tb_scanout;
     end
   endtask
 
+  // buffer chosen within count cycles, -1 for none
+  task automatic watch_choice(input int count, output int chosen);
+    chosen = -1;
+    repeat (count) begin
+      @(negedge clk);
+      if (rd_start && chosen < 0) chosen = rd_buf;
+    end
+  endtask
+
+  task automatic expect_watch(input string step, input int count, input int buffer);
+    int chosen;
+    watch_choice(count, chosen);
+    checks++;
+    if (chosen != buffer) begin
+      $display("FAIL %s: chose %0d, expected %0d", step, chosen, buffer);
+      errors++;
+    end
+  endtask
+
   task automatic reset_flags();
     rst_n = 1'b0;
     idle(2);
@@ -168,6 +187,45 @@ module tb_scanout;
     expect_flags("mark wins newest over done", 2'b11, 1'b0);
     cycle(.start(1), .enc_buf(1), .mark(2'b10));
     expect_flags("clear wins over mark", 2'b01, 1'b1);
+
+    // MARK AFTER A START
+    // A mark applies only to a buffer in which no frame has started since reset, so the idle
+    // decoder never takes a buffer that the encoder is writing.
+    reset_flags();
+    cfg_dec_en = 1'b1;
+    dec_idle   = 1'b1;
+    cycle(.mark(2'b10));
+    expect_flags("mark before any start", 2'b10, 1'b1);
+    expect_watch("mark before any start", 4, 1);
+    dec_idle = 1'b0;
+
+    reset_flags();
+    dec_idle = 1'b1;
+    cycle(.start(1), .enc_buf(0));
+    idle(3);
+    cycle(.mark(2'b01));
+    expect_flags("mark after a start", 2'b00, 1'b0);
+    expect_watch("mark after a start", 8, -1);
+    cycle(.coded(1), .enc_buf(0));
+    idle(2);
+    cycle(.mark(2'b01));
+    expect_flags("mark while the started frame drains", 2'b00, 1'b0);
+    expect_watch("mark while the started frame drains", 8, -1);
+    cycle(.mark(2'b10));
+    expect_flags("mark of the other buffer after a start", 2'b10, 1'b1);
+    expect_watch("mark of the other buffer after a start", 4, 1);
+    dec_idle = 1'b0;
+    cycle(.done(1), .done_buf(0));
+    expect_flags("started frame done after the marks", 2'b11, 1'b0);
+
+    // a reset forgets the start
+    reset_flags();
+    dec_idle = 1'b1;
+    cycle(.mark(2'b01));
+    expect_flags("mark after a reset", 2'b01, 1'b0);
+    expect_watch("mark after a reset", 4, 0);
+    dec_idle   = 1'b0;
+    cfg_dec_en = 1'b0;
 
     // DECODER CHOICE
     // Buffer 0 is shown while a frame completes in buffer 1, which is then

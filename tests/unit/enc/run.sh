@@ -38,13 +38,17 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb
   rtl/fbc_enc.sv rtl/fbc_fm_wr.sv rtl/fbc_sram_512x32.sv rtl/fbc_sram_256x32.sv \
   rtl/fbc_clock_gate.sv "$out/sdlclkp_stub.sv" tests/models/*.v tests/unit/enc/tb_enc.sv \
   >"$out/tb_enc.build.log" 2>&1 || { echo "BUILD FAIL tb_enc"; exit 1; }
-# back_to_back and nothing_displayed need the decoder's frame timing, which
-# only the top-level bench has
+# The second frame of each back_to_back pair follows the first at once and is
+# skipped, and nothing_displayed skips frames as the timing gives.
 for folder in tests/cases/*/; do
   case_name=$(basename "$folder")
-  case $case_name in back_to_back|nothing_displayed) continue ;; esac
+  case $case_name in
+    back_to_back) frames="+back_to_back=a" ;;
+    nothing_displayed) frames="+back_to_back=ff +frames" ;;
+    *) frames="" ;;
+  esac
   for run in "" "+gaps=25 +stall=50 +seed=3"; do
-    "$out/obj_tb_enc/Vtb_enc" +case="$case_name" $run >"$out/tb_enc_$case_name.log" 2>&1 || true
+    "$out/obj_tb_enc/Vtb_enc" +case="$case_name" $frames $run >"$out/tb_enc_$case_name.log" 2>&1 || true
     result=$(grep -E "^(PASS|FAIL) tb_enc" "$out/tb_enc_$case_name.log" || echo "FAIL tb_enc $case_name: no result")
     echo "$result ${run:-+gaps=0 +stall=0}"
     echo "$result" | grep -q "^PASS" || status=1

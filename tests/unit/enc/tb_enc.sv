@@ -18,13 +18,19 @@ module tb_enc;
   logic              cfg_enc_en = 1'b0;
   logic              disp_valid = 1'b0;
   logic              disp_buf = 1'b0;
-  logic [1:0]        buf_busy = 2'b00;     // the frame memory keeps up with every frame
-  logic              dec_follow = 1'b0;    // the decoder takes each done frame at once
+  logic [1:0]        buf_busy;
+  logic              dec_follow = 1'b0;    // decoder enabled
 
   logic [43:0] cfg_entries [0:255];
   logic [27:0] in_entries [0:200000];
   logic [87:0] fm_entries [0:200000];
+  logic [87:0] frame_entries [0:200000];  // every frame of a case whose skips depend on timing
   logic [31:0] meta [0:15];
+  int          frame_count = 0;
+  int          frame_length = 0;
+  int          last_frame = -1;
+  int          first_done_buffer = -1;
+  int          frame_errors = 0;
 
   // DUT
   logic [23:0]       pix_in_data = '0;
@@ -87,11 +93,65 @@ module tb_enc;
     .wr_frame_buf  (wr_frame_buf)
   );
 
+  // BUFFER RULE
+  // The scanout's flags and a decoder that takes the newest complete frame at a frame boundary
+  // every frame_period cycles, and at once while nothing is shown. A start clears its buffer's
+  // flag at the edge, so the decoder cannot take it from the next cycle on, and a buffer that
+  // starts in the cycle of a choice is not chosen either.
+  logic [1:0] complete = 2'b00;
+  logic [1:0] draining = 2'b00;
+  logic       newest = 1'b0;
+  int         frame_period = 6000;
+  int         since_boundary = 0;
+  int         choices = 0;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      buf_busy[b] = draining[b] | (enc_frame_coded & (enc_frame_buf == 1'(b)));
+      if (dec_follow && disp_valid && disp_buf != 1'(b) && complete[b] && newest == 1'(b))
+        buf_busy[b] = 1'b1;
+    end
+  end
+
+  function automatic bit choosable(logic buffer);
+    return complete[buffer] && !(enc_frame_start && enc_frame_buf == buffer);
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      since_boundary++;
+      if (dec_follow && (!disp_valid || since_boundary >= frame_period)) begin
+        since_boundary = 0;
+        if (choosable(newest)) begin
+          disp_valid <= 1'b1;
+          disp_buf   <= newest;
+          choices++;
+        end else if (choosable(!newest)) begin
+          disp_valid <= 1'b1;
+          disp_buf   <= !newest;
+          choices++;
+        end else begin
+          disp_valid <= 1'b0;
+        end
+      end
+      if (enc_frame_coded)
+        draining[enc_frame_buf] <= 1'b1;
+      if (wr_frame_done) begin
+        draining[wr_frame_buf] <= 1'b0;
+        complete[wr_frame_buf] <= 1'b1;
+        newest                 <= wr_frame_buf;
+      end
+      if (enc_frame_start)
+        complete[enc_frame_buf] <= 1'b0;
+    end
+  end
+
   // FRAME MEMORY
   logic [63:0] memory [logic [23:0]];
   int          beats_written = 0;
   int          frames_done = 0;
   int          frames_coded = 0;
+  int          frames_skipped = 0;
   int          padding_accepts = 0;
   logic [15:0] status_seen = '0;
   int          stall_percent = 0;
@@ -105,10 +165,13 @@ module tb_enc;
     end
     if (wr_frame_done) begin
       frames_done++;
-      if (dec_follow) disp_buf <= wr_frame_buf;
+      if (frame_count > 0) check_done_frame(wr_frame_buf);
     end
     if (enc_frame_coded) begin
       frames_coded++;
+    end
+    if (status_set[ST_FRAME_SKIP]) begin
+      frames_skipped++;
     end
 
     // a short line is padded with the port closed
@@ -116,6 +179,33 @@ module tb_enc;
     status_seen = status_seen | status_set | (wr_frame_done ? 16'(1 << ST_FRAME_DONE) : 16'd0);
     fm_wr_ready <= ($urandom % 100) >= stall_percent;
   end
+
+  // FRAMES BY CONTENT
+  // A done buffer must hold one frame of frames.hex whole, later than the one done before.
+  function automatic void check_done_frame(logic buffer);
+    logic [23:0] base;
+    int          found;
+    base  = buffer ? cfg_fb_base1 : cfg_fb_base0;
+    found = -1;
+    for (int f = 0; f < frame_count && found < 0; f++) begin
+      bit same;
+      same = 1;
+      for (int k = 0; k < frame_length && same; k++) begin
+        logic [23:0] address;
+        address = frame_entries[f * frame_length + k][87:64] - cfg_fb_base0 + base;
+        if (!memory.exists(address) || memory[address] !== frame_entries[f * frame_length + k][63:0])
+          same = 0;
+      end
+      if (same) found = f;
+    end
+    if (found < 0 || found <= last_frame) begin
+      $display("FAIL frame done in buffer %0d is %s", buffer,
+               (found < 0) ? "no frame of the case" : $sformatf("frame %0d after frame %0d", found, last_frame));
+      frame_errors++;
+    end
+    if (first_done_buffer < 0) first_done_buffer = buffer;
+    last_frame = found;
+  endfunction
 
   // GROUP TRACE
   // Same columns as the model's trace, to find the first group that differs.
@@ -137,6 +227,13 @@ module tb_enc;
   int  pixel_count = 0;
   int  frames_sent = 0;
   bit  source_done = 1'b0;
+  int  back_to_back = 0;                   // frames, by bit, that follow the one before at once
+
+  // every frame sent is skipped or coded, nothing drains and the decoder shows the newest
+  function automatic bit decoder_caught_up();
+    return frames_skipped + frames_coded == frames_sent && !enc_frame_coded && draining == 2'b00 &&
+           !(complete[newest] && !(disp_valid && disp_buf == newest));
+  endfunction
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -149,7 +246,8 @@ module tb_enc;
         if (in_entries[pixel_index][27]) begin
           source_done  = 1'b1;
           pix_in_valid <= 1'b0;
-        end else if (dec_follow && in_entries[pixel_index][25] && frames_done < frames_sent) begin
+        end else if (dec_follow && in_entries[pixel_index][25] && frames_sent > 0 &&
+                     !back_to_back[frames_sent] && !decoder_caught_up()) begin
           // a frame waits until the decoder has taken the one before
           pix_in_valid <= 1'b0;
         end else if (($urandom % 100) >= gap_percent) begin
@@ -174,6 +272,8 @@ module tb_enc;
     void'($value$plusargs("stall=%d", stall_percent));
     void'($value$plusargs("gaps=%d", gap_percent));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("back_to_back=%h", back_to_back));
+    void'($value$plusargs("frame_period=%d", frame_period));
     trace = $test$plusargs("trace");
     void'($value$plusargs("line=%d", trace_line));
     void'($urandom(seed));
@@ -190,6 +290,13 @@ module tb_enc;
     for (int k = 0; k <= 200000; k++) fm_entries[k] = {24'hffffff, 64'd0};
     $readmemh({folder, "/fm.hex"}, fm_entries);
     $readmemh({folder, "/meta.hex"}, meta);
+    if ($test$plusargs("frames")) begin
+      for (int k = 0; k <= 200000; k++) frame_entries[k] = {24'hffffff, 64'd0};
+      $readmemh({folder, "/frames.hex"}, frame_entries);
+      frame_count = meta[1];
+      for (frame_length = 0; frame_entries[frame_length][87:64] != 24'hffffff; frame_length++);
+      frame_length = frame_length / frame_count;
+    end
 
     // register writes as the core's pending copy would hold them
     for (int k = 0; k < 256 && cfg_entries[k][43:32] != 12'hfff; k++) begin
@@ -214,8 +321,10 @@ module tb_enc;
         end
       endcase
     end
-    disp_valid = meta[3][0];
+    // a preloaded frame is marked in buffer 0 and shown
+    disp_valid = meta[3][0] && dec_follow;
     disp_buf   = 1'b0;
+    complete   = {1'b0, meta[3][0]};
 
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
@@ -231,7 +340,7 @@ module tb_enc;
     // COMPARE
     errors  = 0;
     checked = 0;
-    begin
+    if (frame_count == 0) begin
       logic [63:0] expected [logic [23:0]];
       for (int k = 0; fm_entries[k][87:64] != 24'hffffff; k++) begin
         expected[fm_entries[k][87:64]] = fm_entries[k][63:0];
@@ -248,7 +357,21 @@ module tb_enc;
         end
       end
     end
-    if (frames_done != $countones(meta[6])) begin
+    if (frame_count > 0) begin
+      // which frames are skipped depends on the timing: each done frame was checked whole, the
+      // first is in buffer 0, and a frame goes uncoded only with FRAME_SKIP
+      errors += frame_errors;
+      if (first_done_buffer != 0) begin
+        $display("FAIL %s: first frame done in buffer %0d", name, first_done_buffer);
+        errors++;
+      end
+      if ((frames_done < frame_count) != status_seen[ST_FRAME_SKIP]) begin
+        $display("FAIL %s: %0d of %0d frames done, FRAME_SKIP %0b", name, frames_done, frame_count,
+                 status_seen[ST_FRAME_SKIP]);
+        errors++;
+      end
+      status_seen[ST_FRAME_SKIP] = meta[7][ST_FRAME_SKIP];
+    end else if (frames_done != $countones(meta[6])) begin
       $display("FAIL %s: %0d frames done, expected %0d", name, frames_done, $countones(meta[6]));
       errors++;
     end
@@ -264,8 +387,8 @@ module tb_enc;
       $display("FAIL %s: status %04x expected %04x", name, status_seen, meta[7][15:0]);
       errors++;
     end
-    $display("%s: %0d pixels, %0d beats written, %0d expected beats checked, %0d frames done",
-             name, pixel_index, beats_written, checked, frames_done);
+    $display("%s: %0d pixels, %0d beats written, %0d expected beats checked, %0d frames done, %0d decoder choices",
+             name, pixel_index, beats_written, checked, frames_done, choices);
     if (errors == 0) $display("PASS tb_enc %s", name);
     else $display("FAIL tb_enc %s: %0d errors", name, errors);
     $finish;

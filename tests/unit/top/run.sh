@@ -1,7 +1,7 @@
 #!/bin/sh
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/top
+out=${BUILD:-$root/build/top}
 kit=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 mkdir -p "$out"
 passed=0

@@ -337,13 +337,13 @@ module tb_regs;
 
   // status collision monitor
   int  apb_edge;
-  int  arrival_edge [13];
-  int  clear_edge   [13];
-  logic [12:0] status_watch;
+  int  arrival_edge [14];
+  int  clear_edge   [14];
+  logic [13:0] status_watch;
 
   always @(posedge apb_pclk) begin
     apb_edge++;
-    for (int b = 0; b < 13; b++) begin
+    for (int b = 0; b < 14; b++) begin
       if (u_regs.status_take === 1'b1 && u_regs.status_data[b] === 1'b1) begin
         arrival_edge[b] = apb_edge;
       end
@@ -547,27 +547,27 @@ module tb_regs;
     pulse_status(16'h0001);
     repeat (20) apb_step();
     expect_read(A_STATUS, 32'h1, "SHORT_LINE set");
-    pulse_status(16'h1FFE);
+    pulse_status(16'h3FFE);
     repeat (20) apb_step();
-    expect_read(A_STATUS, 32'h1FFF, "every status bit set");
-    pulse_status(16'hE000);
+    expect_read(A_STATUS, 32'h3FFF, "every status bit set");
+    pulse_status(16'hC000);
     repeat (20) apb_step();
-    expect_read(A_STATUS, 32'h1FFF, "bits 15:13 are not status");
+    expect_read(A_STATUS, 32'h3FFF, "bits 15:14 are not status");
     apb_write(A_STATUS, 32'h0000_0F0F, 1'b0);
-    expect_read(A_STATUS, 32'h10F0, "W1C clears written ones");
+    expect_read(A_STATUS, 32'h30F0, "W1C clears written ones");
     apb_write(A_STATUS, 32'hFFFF_FFFF, 1'b0);
     expect_read(A_STATUS, 32'h0, "W1C clears all");
 
     // events in back-to-back cycles and during an open transfer
-    for (int i = 0; i < 13; i++) begin
+    for (int i = 0; i < 14; i++) begin
       clk_step();
       status_set = 16'(1 << i);
     end
     clk_step();
     status_set = 16'h0;
     repeat (30) apb_step();
-    expect_read(A_STATUS, 32'h1FFF, "burst of events is kept");
-    apb_write(A_STATUS, 32'h1FFF, 1'b0);
+    expect_read(A_STATUS, 32'h3FFF, "burst of events is kept");
+    apb_write(A_STATUS, 32'h3FFF, 1'b0);
 
     // stray count
     stray_value = 8'd5;
@@ -582,7 +582,7 @@ module tb_regs;
     for (int trial = 0; trial < 60; trial++) begin
       int bit_index;
       int lead;
-      bit_index = trial % 13;
+      bit_index = trial % 14;
       lead = trial % 12;
       arrival_edge[bit_index] = -1;
       clear_edge[bit_index] = -1;
@@ -607,7 +607,7 @@ module tb_regs;
       end else begin
         check(read_data[bit_index] === 1'b1, $sformatf("set after clear, bit %0d", bit_index));
       end
-      apb_write(A_STATUS, 32'h1FFF, 1'b0);
+      apb_write(A_STATUS, 32'h3FFF, 1'b0);
     end
     check(collisions > 0, $sformatf("set and clear met in one cycle (%0d times)", collisions));
     $display("status set and clear met in one cycle %0d times in 60 trials", collisions);
@@ -714,14 +714,14 @@ module tb_regs;
       end else begin
         core_reset(RESET_NS);
         apb_step();
-        apb_write(A_STATUS, 32'h1FFF, 1'b0);
+        apb_write(A_STATUS, 32'h3FFF, 1'b0);
       end
       stray_value = 8'(delay + 1);
       pulse_status(16'h0400);
       repeat (30) apb_step();
       expect_read(A_STATUS, 32'h400, $sformatf("status delivered after reset at %0d", delay));
       expect_read(A_STRAY, 32'(delay + 1), $sformatf("stray count delivered after reset at %0d", delay));
-      apb_write(A_STATUS, 32'h1FFF, 1'b0);
+      apb_write(A_STATUS, 32'h3FFF, 1'b0);
     end
 
     // stray count is sent again after an APB reset alone
