@@ -3,8 +3,6 @@ export PDK_ROOT ?= /opt/pdk
 
 include flow/config.mk
 include tools/tools.mk
-include checks/checks.mk
-include eco/eco.mk
 
 BUILD := build
 SYNTH_DIR := $(BUILD)/synth
@@ -26,6 +24,10 @@ timed = /usr/bin/time -f "$(1): %e s elapsed, %M kB" -a -o $(2)
 
 .PHONY: FORCE all synth floorplan place cts route final gds views congestion check_floorplan early equivalence clean model-test function ci picture fourstate signoff congestion-map
 all: place check_floorplan
+
+# The checks and the ECO revision use the folders above.
+include checks/checks.mk
+include eco/eco.mk
 
 # SRAM VIEWS
 # The flow reads copies of the SRAM views without their 0.04 ns input slew

@@ -72,3 +72,12 @@ tracks) in parentheses.
      - 0 (77)
      - 0
      - 33,169 cells, 426,519 um2 of cells
+   * - rebuilt base at the second RTL freeze (``06``)
+     - 9355ebe (RTL 8092d68)
+     - full sign-off, SIGNOFF PASS
+     - +0.311
+     - 0
+     - +0.057
+     - 0 (60)
+     - 0
+     - 33,427 cells, 433,665 um2 of cells
