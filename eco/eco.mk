@@ -21,6 +21,15 @@ $(ECO_SRC)/patched: $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv) $(FILE_LIST)
 	sed 's|^rtl/|$(ECO_SRC)/rtl/|' $(FILE_LIST) > $(ECO_FILE_LIST)
 	touch $@
 
+# BENCH VECTORS
+# Cases whose vectors the step increment changes have a rule-coded copy in
+# tests/cases_eco, which the patched bench reads in place of the base vectors.
+# The copies are committed, and the model tests check them against the
+# generator.
+.PHONY: eco-cases
+eco-cases:
+	python3 model/gen_eco_cases.py
+
 # SYNTHESIS
 eco-synth: $(ECO_NETLIST)
 $(ECO_NETLIST): $(ECO_SRC)/patched $(CONSTRAINTS) tools/synth.tcl $(SRAM_LIBS)

@@ -1,10 +1,60 @@
---- a/tb/fbc_tb.sv	2026-12-24 01:00:37.519226784 +0000
-+++ b/tb/fbc_tb.sv	2026-12-24 01:00:37.685703037 +0000
-@@ -1619,6 +1619,7 @@
+--- a/tb/fbc_tb.sv
++++ b/tb/fbc_tb.sv
+@@ -383,8 +383,19 @@
+   endtask
+ 
+   // CASE LOADING
++  // A case whose vectors the step increment changes has a rule-coded copy in tests/cases_eco,
++  // which the ECO revision reads instead of the base vectors.
++  function automatic string case_folder(input string name);
++    int handle;
++    handle = $fopen({"tests/cases_eco/", name, "/meta.hex"}, "r");
++    if (handle == 0)
++      return {"tests/cases/", name};
++    $fclose(handle);
++    return {"tests/cases_eco/", name};
++  endfunction
++
+   task automatic load_case(input string name);
+-    case_dir = {"tests/cases/", name};
++    case_dir = case_folder(name);
+     $readmemh({case_dir, "/cfg.hex"}, config_entries);
+     config_count = 0;
+     while (config_count < 256 && config_entries[config_count] !== 44'hfff_ffffffff)
+@@ -407,7 +418,7 @@
+       u_east.load_image(encoder_buffer, {case_dir, "/enc_out.hex"});
+     parse_config();
+     $display("case %s: height %0d, %0d frames in, encoder buffer %0d, preload %0d (%0d beats), %0d pixels, %0d expected beats, VBLANK_MIN %0d",
+-             name, meta[0], meta[1], encoder_buffer, has_preload, preload_count, u_west.stream_length,
++             case_dir, meta[0], meta[1], encoder_buffer, has_preload, preload_count, u_west.stream_length,
+              expected_count, config_vblank);
+   endtask
+ 
+@@ -1057,6 +1068,18 @@
+     test_noise("noise_step0", 1'b1);
+   endtask
+ 
++  // the default table, then the cases in which the step increment changes coded steps, in mid-line
++  // and at the start of every slice line
++  task automatic test_noise_default();
++    test_noise("noise_default", 1'b0);
++    restart_core();
++    clear_encoder_buffer();
++    test_noise("eco_noise", 1'b0);
++    restart_core();
++    clear_encoder_buffer();
++    test_noise("eco_rc_init", 1'b0);
++  endtask
++
+   task automatic test_flat_text();
+     cycle_limit = 120000;
+     load_case("flat_text");
+@@ -2317,7 +2340,7 @@
+     power_on();
+     case (test_name)
        "workload":      test_workload();
-       "noise_default": test_noise("noise_default", 1'b0);
-       "noise_step0":   test_noise("noise_step0", 1'b1);
-+      "eco_noise":     test_noise("eco_noise", 1'b0);
+-      "noise_default": test_noise("noise_default", 1'b0);
++      "noise_default": test_noise_default();
+       "noise_step0":   test_noise_step0();
        "flat_text":     test_flat_text();
        "framing":       test_framing();
-       "self_refresh":  test_self_refresh();

@@ -170,6 +170,7 @@ class RateControl:
         self.steps_table = tuple(steps)
         self.rc_init = rc_init
         self.eco = eco
+        self.raised = 0
 
     def table(self, fullness):
         for k in range(RANGE_ENTRIES - 1):
@@ -187,6 +188,8 @@ class RateControl:
         self.fullness = self.rc_init
         self.used = 0
         first = self.candidate(self.rc_init)
+        if first != self.table(self.rc_init):
+            self.raised += 2
         self.steps = [first, first] + [None] * (SLICE_GROUPS - 2)
         self.forced = [False] * SLICE_GROUPS
 
@@ -209,6 +212,8 @@ class RateControl:
             self.forced[following] = True
         else:
             self.steps[following] = candidate
+            if candidate != self.table(self.fullness):
+                self.raised += 1
 
 
 @dataclass
@@ -459,6 +464,7 @@ class EncodedFrame:
     recon: list          # per line, 960 (Y, Co+256, Cg+256)
     used: list           # per line, coded bits of slice 0 and slice 1
     records: list
+    raised: int = 0      # groups whose step the ECO rule raised
 
 
 def encode_frame(image, config, eco=False, trace=False):
@@ -490,7 +496,7 @@ def encode_frame(image, config, eco=False, trace=False):
         recon_lines.append(line_recon)
         used_lines.append(line_used)
 
-    return EncodedFrame(beats, recon_lines, used_lines, records)
+    return EncodedFrame(beats, recon_lines, used_lines, records, rate.raised)
 
 
 @dataclass
@@ -499,6 +505,7 @@ class DecodedFrame:
     recon: list
     config: Config
     records: list
+    raised: int = 0
 
 
 def decode_frame(memory, base, eco=False, trace=False):
@@ -527,7 +534,7 @@ def decode_frame(memory, base, eco=False, trace=False):
         recon_lines.append(line_recon)
         rgb_lines.append([codec_to_rgb(sample) for sample in line_recon])
 
-    return DecodedFrame(rgb_lines, recon_lines, config, records)
+    return DecodedFrame(rgb_lines, recon_lines, config, records, rate.raised)
 
 
 def recon_rgb(encoded):
@@ -900,6 +907,24 @@ def trace_case(case, source, line=None, slice_index=None, file=None):
     print_trace(decoded.records, file, line, slice_index)
 
 
+def raised_steps(case, file=None):
+    """Groups whose step the ECO rule raised, in the decode of pre.hex and the encode of in.hex."""
+    file = file or sys.stdout
+    config = read_config(f"{case}/cfg.hex")
+    meta = read_hex(f"{case}/meta.hex")
+    eco = bool(meta[5])
+    decoder = None
+    memory = read_memory(f"{case}/pre.hex")
+    if config.fb_base[0] in memory:
+        decoder = decode_frame(memory, config.fb_base[0], eco).raised
+        print(f"decoder, pre.hex: {decoder} groups raised", file=file)
+    run = run_encoder(read_stream(f"{case}/in.hex"), config, 0 if meta[3] else None, eco)
+    encoder = [frame.encoded.raised for frame in run.frames]
+    for frame, count in zip(run.frames, encoder):
+        print(f"encoder, frame {frame.index} of in.hex: {count} groups raised", file=file)
+    return decoder, encoder
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Lucknow-FBC reference model")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -909,12 +934,16 @@ def main(argv=None):
                        help="decode pre.hex or fm.hex, or encode in.hex")
     trace.add_argument("--line", type=int)
     trace.add_argument("--slice", type=int, choices=(0, 1))
+    raised = commands.add_parser("raised", help="groups whose step the ECO rule raised, on each side")
+    raised.add_argument("case", help="folder such as tests/cases/eco_noise")
     arguments = parser.parse_args(argv)
     if arguments.command == "trace":
         try:
             trace_case(arguments.case, arguments.source, arguments.line, arguments.slice)
         except BrokenPipeError:
             sys.stderr.close()
+    elif arguments.command == "raised":
+        raised_steps(arguments.case)
 
 
 if __name__ == "__main__":

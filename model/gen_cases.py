@@ -322,7 +322,7 @@ def has_unpacker_worst(encoded):
     return False
 
 
-def generate(root, quiet=False):
+def generate(root, quiet=False, eco=False):
     summaries = []
 
     # workload
@@ -331,19 +331,19 @@ def generate(root, quiet=False):
     workload_in = natural_image(16, 12, row_offset=420)
     # The decoder takes buffer 1 before the second frame starts, which then goes to buffer 0.
     summary = make_case(root, "workload", config, workload_pre, frame_stream(workload_in) * 2,
-                        displayed=[0, 1])
+                        eco=eco, displayed=[0, 1])
     assert [frame.buffer for frame in summary["run"].frames] == [1, 0]
     summaries.append(summary)
 
     # noise, default table
     config = case_config(8)
     summaries.append(make_case(root, "noise_default", config, noise_image(8, 21),
-                               frame_stream(noise_image(8, 22))))
+                               frame_stream(noise_image(8, 22)), eco=eco))
 
     # noise, every step 0
     config = case_config(8, steps=STEP0_STEPS)
     summary = make_case(root, "noise_step0", config, noise_image(8, 31),
-                        frame_stream(noise_image(8, 32)))
+                        frame_stream(noise_image(8, 32)), eco=eco)
     for encoded in (summary["pre"], summary["in"]):
         assert max(max(used) for used in encoded.used) <= model.SLOT_BITS
         assert model.TOP_STEP in steps_used(encoded)
@@ -352,13 +352,13 @@ def generate(root, quiet=False):
     # flat background and text
     config = case_config(8, rc_init=4096)
     summary = make_case(root, "flat_text", config, flat_text_image(8, 41),
-                        frame_stream(flat_text_image(8, 42)))
+                        frame_stream(flat_text_image(8, 42)), eco=eco)
     assert has_unpacker_worst(summary["pre"]) and has_unpacker_worst(summary["in"])
     summaries.append(summary)
 
     # west framing
     config = case_config(4, dec_en=False)
-    summary = make_case(root, "framing", config, None, framing_stream(4))
+    summary = make_case(root, "framing", config, None, framing_stream(4), eco=eco)
     frames = summary["run"].frames
     assert [frame.complete for frame in frames] == [True, True, False, False, True, True]
     assert [frame.buffer for frame in frames] == [0, 1, 0, 1, 0, 1]
@@ -367,11 +367,11 @@ def generate(root, quiet=False):
     # second table during self-refresh
     config = case_config(8)
     table_b = model.range_writes(config.thresholds, TABLE_B_STEPS) + [(model.REG_COMMIT, 1)]
-    summaries.append(make_case(root, "table_b", config, workload_pre[:8], (),
+    summaries.append(make_case(root, "table_b", config, workload_pre[:8], (), eco=eco,
                                extra={"table_b.hex": table_b}))
     table_a_steps = steps_used(summaries[-1]["pre"])
     table_b_config = case_config(8, steps=TABLE_B_STEPS)
-    assert steps_used(model.encode_frame(workload_pre[:8], table_b_config, trace=True)) != table_a_steps
+    assert steps_used(model.encode_frame(workload_pre[:8], table_b_config, eco, trace=True)) != table_a_steps
 
     # ECO rule
     config = case_config(8)

@@ -22,7 +22,7 @@ def short_lines_stream(image):
     return stream
 
 
-def make_back_to_back(root, name, preload_height, height):
+def make_back_to_back(root, name, preload_height, height, eco=False):
     """Buffer 0 holds a frame of its own height and is shown. Two different frames follow back to
     back while the frame memory is slow: the first goes to buffer 1, and the second finds it still
     draining and is skipped. Once the decoder shows buffer 1, a second pair does the same in
@@ -35,10 +35,10 @@ def make_back_to_back(root, name, preload_height, height):
 
     # preloaded frame, shown while the first pair is coded
     preload = cases.natural_image(preload_height, 61)
-    encoded = model.encode_frame(preload, preload_config, trace=True)
+    encoded = model.encode_frame(preload, preload_config, eco, trace=True)
     base = config.fb_base[0]
     memory = {base + offset: beat for offset, beat in encoded.beats.items()}
-    decoded = model.decode_frame(memory, base)
+    decoded = model.decode_frame(memory, base, eco)
     assert decoded.recon == encoded.recon and decoded.config.height == preload_height
     cases.write_memory(os.path.join(folder, "pre.hex"), sorted(memory.items()))
     cases.write_rgb(os.path.join(folder, "out.hex"), decoded.rgb)
@@ -50,14 +50,14 @@ def make_back_to_back(root, name, preload_height, height):
     stream = []
     for image in images:
         stream += cases.frame_stream(image)
-    run = model.run_encoder(stream, config, [0, 0, 1, 1, 0], trace=True, drained=False)
+    run = model.run_encoder(stream, config, [0, 0, 1, 1, 0], eco, trace=True, drained=False)
     assert [frame.buffer for frame in run.frames] == [1, 0, 1]
     assert all(frame.complete for frame in run.frames)
     assert run.frames[0].encoded.beats != run.frames[1].encoded.beats
     assert run.frames[2].encoded.beats not in (run.frames[0].encoded.beats, run.frames[1].encoded.beats)
     assert run.status == (1 << model.ST_FRAME_DONE) | (1 << model.ST_FRAME_SKIP)
     for frame, image in zip(run.frames, (images[0], images[2], images[4])):
-        assert recon_of(image, config) == frame.encoded.recon
+        assert recon_of(image, config, eco) == frame.encoded.recon
 
     # each frame's decode, from its own beats
     fm_beats = []
@@ -65,7 +65,7 @@ def make_back_to_back(root, name, preload_height, height):
     for frame in run.frames:
         beats = frame.memory_beats(config)
         fm_beats += sorted(beats.items())
-        decoded.append(model.decode_frame(beats, config.fb_base[frame.buffer]))
+        decoded.append(model.decode_frame(beats, config.fb_base[frame.buffer], eco))
         assert decoded[-1].recon == frame.encoded.recon
     cases.write_memory(os.path.join(folder, "fm.hex"), fm_beats)
     cases.write_rgb(os.path.join(folder, "enc_out1.hex"), decoded[0].rgb)
@@ -74,16 +74,16 @@ def make_back_to_back(root, name, preload_height, height):
     cases.write_stream(os.path.join(folder, "in.hex"), stream)
     cases.write_config(os.path.join(folder, "cfg.hex"), config.apb_writes(1))
 
-    meta = [height, len(run.frames) + run.skipped, 1, 1, config.vblank_min, 0, 0x7, run.status]
+    meta = [height, len(run.frames) + run.skipped, 1, 1, config.vblank_min, int(eco), 0x7, run.status]
     cases.write_hex(os.path.join(folder, "meta.hex"), 8, meta, cases.META_END)
     return {"name": name, "pre": encoded, "in": run.frames[0].encoded}
 
 
-def recon_of(image, config):
-    return model.encode_frame(image, config).recon
+def recon_of(image, config, eco=False):
+    return model.encode_frame(image, config, eco).recon
 
 
-def make_nothing_displayed(root, name, height, count):
+def make_nothing_displayed(root, name, height, count, eco=False):
     """Distinct frames back to back from reset, with the decoder enabled and no buffer complete.
     Which frames are skipped depends on the timing, so every frame's beats and decode are written,
     frame after frame, and the bench matches the buffers against them."""
@@ -94,7 +94,7 @@ def make_nothing_displayed(root, name, height, count):
     stream = []
     for image in images:
         stream += cases.frame_stream(image)
-    frames = [model.encode_frame(image, config, trace=True) for image in images]
+    frames = [model.encode_frame(image, config, eco, trace=True) for image in images]
 
     # the bench tells the frames apart by the first beat of any slot
     for offset in range(model.HEADER_BEATS, len(frames[0].beats), model.SLOT_BEATS):
@@ -105,7 +105,7 @@ def make_nothing_displayed(root, name, height, count):
     frame_rgb = []
     for frame in frames:
         memory = {base + offset: beat for offset, beat in frame.beats.items()}
-        decoded = model.decode_frame(memory, base)
+        decoded = model.decode_frame(memory, base, eco)
         assert decoded.recon == frame.recon
         frame_beats += sorted(memory.items())
         frame_rgb += decoded.rgb
@@ -113,7 +113,7 @@ def make_nothing_displayed(root, name, height, count):
     cases.write_rgb(os.path.join(folder, "frames_out.hex"), frame_rgb)
 
     # the first frame goes to buffer 0 whatever follows
-    run = model.run_encoder(cases.frame_stream(images[0]), config)
+    run = model.run_encoder(cases.frame_stream(images[0]), config, eco=eco)
     assert run.frames[0].buffer == 0 and run.frames[0].complete
     cases.write_memory(os.path.join(folder, "fm.hex"), sorted(run.memory.items()))
     cases.write_rgb(os.path.join(folder, "enc_out.hex"), frame_rgb[:height])
@@ -122,12 +122,12 @@ def make_nothing_displayed(root, name, height, count):
     cases.write_stream(os.path.join(folder, "in.hex"), stream)
     cases.write_config(os.path.join(folder, "cfg.hex"), config.apb_writes(0))
 
-    meta = [height, count, 0, 0, config.vblank_min, 0, (1 << count) - 1, run.status]
+    meta = [height, count, 0, 0, config.vblank_min, int(eco), (1 << count) - 1, run.status]
     cases.write_hex(os.path.join(folder, "meta.hex"), 8, meta, cases.META_END)
     return {"name": name, "in": frames[-1]}
 
 
-def make_table_switch(root, name, height):
+def make_table_switch(root, name, height, eco=False):
     """Frame 0 is coded with the default table A, then table B is committed and frame 1 is coded
     with it. The decoder is off, so both frames land in buffer 0 and are written to separate files.
     Frame 1's image coded with table A serves the bench's commits around a start of frame."""
@@ -139,16 +139,16 @@ def make_table_switch(root, name, height):
 
     # both tables must give other steps on both images, from group 0 on
     for image in images:
-        steps_a = cases.steps_used(model.encode_frame(image, config_a, trace=True))
-        steps_b = cases.steps_used(model.encode_frame(image, config_b, trace=True))
+        steps_a = cases.steps_used(model.encode_frame(image, config_a, eco, trace=True))
+        steps_b = cases.steps_used(model.encode_frame(image, config_b, eco, trace=True))
         assert steps_a[0] != steps_b[0]
         assert sum(a != b for a, b in zip(steps_a, steps_b)) >= len(steps_a) // 4
 
     # frame 0 with table A, frame 1 with table B, frame 1 again with table A
     stream = [cases.frame_stream(image) for image in images]
-    first = model.run_encoder(stream[0], config_a, trace=True)
-    second = model.run_encoder(stream[1], config_b, trace=True)
-    second_a = model.run_encoder(stream[1], config_a, trace=True)
+    first = model.run_encoder(stream[0], config_a, eco=eco, trace=True)
+    second = model.run_encoder(stream[1], config_b, eco=eco, trace=True)
+    second_a = model.run_encoder(stream[1], config_a, eco=eco, trace=True)
     for run in (first, second, second_a):
         assert [frame.complete for frame in run.frames] == [True]
         assert run.frames[0].buffer == 0
@@ -163,7 +163,7 @@ def make_table_switch(root, name, height):
                        sorted(second_a.frames[0].memory_beats(config_a).items()))
 
     # frame 1 decodes with the table in its header
-    decoded = model.decode_frame(second.memory, config_b.fb_base[0])
+    decoded = model.decode_frame(second.memory, config_b.fb_base[0], eco)
     assert decoded.recon == second.frames[0].encoded.recon and decoded.config.steps == config_b.steps
     cases.write_memory(os.path.join(folder, "pre.hex"), [])
     cases.write_rgb(os.path.join(folder, "out.hex"), [])
@@ -176,19 +176,19 @@ def make_table_switch(root, name, height):
     cases.write_config(os.path.join(folder, "table_b.hex"),
                        model.range_writes(config_b.thresholds, config_b.steps) + commit)
 
-    meta = [height, 2, 0, 0, config_a.vblank_min, 0, 3, first.status | second.status]
+    meta = [height, 2, 0, 0, config_a.vblank_min, int(eco), 3, first.status | second.status]
     cases.write_hex(os.path.join(folder, "meta.hex"), 8, meta, cases.META_END)
     return {"name": name, "pre": first.frames[0].encoded, "in": second.frames[0].encoded}
 
 
-def generate(root, quiet=False):
+def generate(root, quiet=False, eco=False):
     cases.TITLE = TITLE
     summaries = []
 
     # short lines, no preload, decoder off while coding
     config = cases.case_config(len(SHORT_LINE_ENDS), dec_en=False)
     image = cases.natural_image(len(SHORT_LINE_ENDS), 71, row_offset=260)
-    summary = cases.make_case(root, "short_line_ends", config, None, short_lines_stream(image))
+    summary = cases.make_case(root, "short_line_ends", config, None, short_lines_stream(image), eco=eco)
     frames = summary["run"].frames
     assert len(frames) == 1 and frames[0].complete
     assert summary["run"].status == (1 << model.ST_SHORT_LINE) | (1 << model.ST_FRAME_DONE)
@@ -197,13 +197,13 @@ def generate(root, quiet=False):
     summaries.append(summary)
 
     # back-to-back frames into one buffer, preload of another height
-    summaries.append(make_back_to_back(root, "back_to_back", 6, 4))
+    summaries.append(make_back_to_back(root, "back_to_back", 6, 4, eco))
 
     # table B committed between two frames
-    summaries.append(make_table_switch(root, "table_switch", 4))
+    summaries.append(make_table_switch(root, "table_switch", 4, eco))
 
     # frames back to back from reset, nothing displayed
-    summaries.append(make_nothing_displayed(root, "nothing_displayed", 4, 8))
+    summaries.append(make_nothing_displayed(root, "nothing_displayed", 4, 8, eco))
 
     if not quiet:
         for summary in summaries:

@@ -9,6 +9,7 @@ import pytest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import fbc_model as model  # noqa: E402
 import gen_cases  # noqa: E402
+import gen_eco_cases  # noqa: E402
 import gen_extra_cases  # noqa: E402
 import gen_short_lines  # noqa: E402
 
@@ -160,6 +161,39 @@ def test_eco_changes_a_step_on_eco_noise():
     changed = model.encode_frame(image, config, eco=True, trace=True)
     assert steps_of(base) != steps_of(changed)
     assert any(record.fullness > model.ECO_FULLNESS for record in base.records)
+
+
+def test_rule_raises_no_step_in_the_base():
+    config = config_with(4)
+    encoded, decoded = round_trip(gen_cases.noise_image(4, 5), config)
+    assert any(record.fullness > model.ECO_FULLNESS for record in encoded.records)
+    assert encoded.raised == 0 and decoded.raised == 0
+
+
+# The ECO bench checks these cases against the patched encoder and decoder, so the rule must
+# raise steps on both sides of each, and the files must be the patched model's.
+ECO_CASES = ["cases/eco_noise", "cases_eco/noise_default", "cases_eco/noise_step0", "cases_eco/eco_rc_init"]
+
+
+@pytest.mark.parametrize("folder", ECO_CASES)
+def test_eco_vectors_raise_steps_on_both_sides(folder):
+    case = os.path.join(ROOT, "tests", folder)
+    meta = model.read_hex(os.path.join(case, "meta.hex"))
+    assert meta[5] == 1
+    decoder, encoder = model.raised_steps(case, io.StringIO())
+    assert decoder > 0 and len(encoder) == 1 and encoder[0] > 0
+
+    config = model.read_config(os.path.join(case, "cfg.hex"))
+    pre = model.read_memory(os.path.join(case, "pre.hex"))
+    out = model.read_hex(os.path.join(case, "out.hex"))[:-1]
+    decoded = model.decode_frame(pre, config.fb_base[0], eco=True)
+    assert [pixel for line in decoded.rgb for pixel in line] == out
+
+    run = model.run_encoder(model.read_stream(os.path.join(case, "in.hex")), config, 0, eco=True)
+    assert run.memory == model.read_memory(os.path.join(case, "fm.hex"))
+    enc_out = model.read_hex(os.path.join(case, "enc_out.hex"))[:-1]
+    decoded = model.decode_frame(run.memory, config.fb_base[meta[2]], eco=True)
+    assert [pixel for line in decoded.rgb for pixel in line] == enc_out
 
 
 # FORMAT
@@ -578,6 +612,18 @@ def test_committed_extra_vectors_match_generators(tmp_path):
         match, mismatch, errors = filecmp.cmpfiles(fresh, os.path.join(committed, summary["name"]),
                                                    names, shallow=False)
         assert not mismatch and not errors, (summary["name"], mismatch, errors)
+
+
+def test_committed_eco_vectors_match_generator(tmp_path):
+    written = gen_eco_cases.generate(str(tmp_path), quiet=True)
+    committed = os.path.join(ROOT, "tests", "cases_eco")
+    assert sorted(written) == sorted(os.listdir(committed))
+    for name in written:
+        fresh = tmp_path / name
+        names = sorted(os.listdir(fresh))
+        assert names == sorted(os.listdir(os.path.join(committed, name)))
+        match, mismatch, errors = filecmp.cmpfiles(fresh, os.path.join(committed, name), names, shallow=False)
+        assert not mismatch and not errors, (name, mismatch, errors)
 
 
 def test_vectors_decode_from_files():
