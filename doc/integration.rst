@@ -40,15 +40,20 @@ Connections
 Channel congestion
 ------------------
 
-Global routing leaves every gcell edge below its real capacity. Against the
-adjusted capacity (met1 0.45, met2 0.35, met3 and met4 0.1 held back), 60
-edges are over by one or two tracks in the final report, and each still has
-free tracks (``runs/congestion.png``). They lie in two places:
+Base revision (commit 9355ebe). Global routing leaves every gcell edge below
+its real capacity. Against the adjusted capacity (met1 0.45, met2 0.35, met3
+and met4 0.1 held back for pin access), the router's final report counts 60
+edges over by 67 tracks in all, each with free tracks left
+(``runs/congestion.png``). Usage on them is at most 1.3 times the adjusted
+capacity, and the tightest area is 105% of what detailed routing can fill.
+The report lists them at 56 places, mostly in two areas:
 
-- the band above the decoder line buffers, where the unpacker's window and
-  the parser meet (around x 2400 um, y 850 um);
-- the mouth of the channel between the encoder rate buffers (around x 850 um,
-  y 1090 um), where the header and configuration bus reaches ``u_fm_wr``.
+- 49 in the band above the decoder line buffers, where the
+  unpacker's window and the parser meet (x 2200 to 2600 um, y 800 to
+  1000 um, tightest at x 2415 to 2443 um, y 814 to 842 um);
+- 3 at the mouth of the channel between the encoder rate buffers (around
+  x 850 um, y 1090 um), where the header and configuration bus reaches
+  ``u_fm_wr``; the other four are single places elsewhere.
 
 The macro channels themselves are not congested, because their soft
 blockages keep the placer out of the mouths, and detailed routing ends with no
