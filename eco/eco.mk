@@ -9,8 +9,8 @@ ECO_PATCHES := eco/fbc_rc.patch eco/tb.patch
 ECO_FILE_LIST := $(ECO_SRC)/rtl/files.f
 ECO_NETLIST := $(ECO_SYNTH_DIR)/fbc.v
 
-.PHONY: eco eco-rtl eco-synth eco-layout eco-gds eco-equivalence eco-signoff eco-clean
-eco: eco-layout eco-gds eco-equivalence
+.PHONY: eco eco-rtl eco-synth eco-layout eco-gds eco-equivalence eco-frozen eco-scan-sim eco-signoff eco-clean
+eco: eco-layout eco-gds eco-equivalence eco-frozen eco-scan-sim
 
 # PATCHED SOURCES
 eco-rtl: $(ECO_SRC)/patched
@@ -66,25 +66,40 @@ $(ECO_FINAL_DIR)/fbc.gds: $(ECO_FINAL_DIR)/fbc.def $(ECO_FINAL_DIR)/klayout.lyt
 
 # EQUIVALENCE
 # The flow's equivalence job, run in a folder of its own against the patched
-# RTL, with the job file kept for the ECO.
+# RTL, with the patched synthesis's stages as hints and a job file of its own.
+# The base synthesis's stages are left out: given beside these, they kept the
+# search from a result within 1,800 s, while these alone settle it in seconds.
 define eco_newline
 
 
 endef
-# Most of the netlist is still the base synthesis, so the job is also given
-# the base synthesis's stages as hints.
 eco_job = $(subst tools/$(EQUIVALENCE_TOOL).yaml,tools/$(EQUIVALENCE_TOOL)_eco.yaml,$(value run_equivalence))
-eco_job_hints = $(subst $$(EQUIVALENCE_DIR)/in/stages,$$(EQUIVALENCE_DIR)/in/stages && cp -r $$(realpath $$(BUILD))/synth/stages $$(EQUIVALENCE_DIR)/in/base_stages,$(eco_job))
-$(eval define run_eco_equivalence$(eco_newline)$(eco_job_hints)$(eco_newline)endef)
+$(eval define run_eco_equivalence$(eco_newline)$(eco_job)$(eco_newline)endef)
 eco-equivalence: private FILE_LIST := $(ECO_FILE_LIST)
 eco-equivalence: private SYNTH_DIR := $(ECO_SYNTH_DIR)
 eco-equivalence: private EQUIVALENCE_DIR = $(realpath $(ECO_DIR))/equivalence
 eco-equivalence: $(ECO_FINAL_DIR)/fbc.def
 	$(call run_eco_equivalence,$(ECO_FINAL_DIR)/fbc.v)
 
+# FROZEN LAYOUT
+# The sign-off command compares the grid on met5 only, because the macros and
+# the met1 and met4 grid share layers with the routing. This check compares
+# the macros' places and the special nets of the start and final DEF.
+eco-frozen: $(ECO_FINAL_DIR)/fbc.def
+	python3 checks/frozen_layout.py $(ECO_DIR)/start.def $(ECO_FINAL_DIR)/fbc.def $(SRAM_LEFS)
+
+# SCAN SHIFT SIMULATION
+# The project's shift simulation, on the ECO netlist with its longer chains
+eco-scan-sim: $(ECO_FINAL_DIR)/fbc.def
+	mkdir -p $(ECO_DIR)/scan
+	tclsh checks/scan/scan_chains.tcl $(ECO_FINAL_DIR)/fbc.v > $(ECO_DIR)/scan/chains.txt; status=$$?; \
+	  cat $(ECO_DIR)/scan/chains.txt; exit $$status
+	SCAN_SIM_THREADS=$(CHECK_THREADS) tools/scan_sim.sh $(ECO_FINAL_DIR)/fbc.v $(ECO_DIR)/scan/chains.txt $(ECO_DIR)/scan/scan_sim.log
+
 # SIGN-OFF
 eco-signoff: eco-layout eco-gds
 	signoff run signoff/fbc_eco.toml -j $(SIGNOFF_CORES) --out $(ECO_DIR)/signoff
+	$(MAKE) --no-print-directory eco-frozen eco-scan-sim
 
 eco-clean:
 	rm -rf $(ECO_DIR)

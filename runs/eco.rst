@@ -115,3 +115,178 @@ These failed:
 - design: ``bench/runs: 13 runs (at most 12)``, since ``eco_noise`` is a
   thirteenth run.
 - record: ``runs/signoff.csv`` has no row for ``fbc_eco``.
+
+Rework
+------
+
+Wrong reuse in the decoder
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The signatures tell nets apart only where some pattern separates them, and a
+net that differs on rare inputs, such as a wide compare near 7168, passes.
+The script's check simulated both cones on the same kind of patterns, so it
+passed the same nets. We reran the first script's reuse on the base of
+2182100 with the first patch, and had a SAT solver (z3 on the clauses of both
+cones down to registers, macro outputs and ports) judge every pair that it
+took. It refuted 14 of them:
+
+.. code-block:: text
+
+   eco: _23451_ has the signature of _23557_ but is not equal to it
+   eco: 14 candidates with equal signatures refuted, 603 proofs in 3.4 s
+
+``_23451_`` is the output of ``_50036_``, one of the suspects of the failed
+equivalence job. With the reuse left to signatures and the new check at the
+end, the script stops on the decoder's step, as the sign-off did:
+
+.. code-block:: text
+
+   eco: u_dec.u_rc.step\[0\]$_DFFE_PP0P_/D is not proved equal to the patched netlist
+   eco: u_dec.u_rc.step\[1\]$_DFFE_PP0P_/D is not proved equal to the patched netlist
+   eco: u_dec.u_rc.step\[2\]$_DFFE_PP0P_/D is not proved equal to the patched netlist
+   Error: eco_signatures.tcl, 757 eco: 3 register pins are not proved equal to the patched netlist
+
+The fix in ``flow/eco.tcl``:
+
+- Signatures only propose pairs. A net is reused, and a register pin is left
+  as it is, only where the solver proves it equal.
+- The check at the end proves each changed register pin equal to its pin in
+  the patched netlist, with both cones taken whole, so it trusts no earlier
+  proof.
+- A proof holds for both instances, but each instance takes the candidate
+  that suits it, ranked by late arrival at the slow corner and distance to
+  the register fed. The first script gave the encoder's reset net to both
+  new flops.
+
+Registered flag
+~~~~~~~~~~~~~~~
+
+``eco/fbc_rc.patch`` adds ``high_q`` to each ``fbc_rc``. It is loaded every
+cycle from the compare of the value that the fullness register loads, so it
+always equals ``fullness > 7168``: the next fullness after a group, and
+``RC_INIT`` at a line start. The guard cycle raises the candidate by
+``high_q``, and a line start by the same compare of ``RC_INIT``.
+
+A first version written as the plain RTL change made synthesis rebuild the
+whole step logic, and the cone copy needed 296 cells and swept 237 old ones.
+The patch now keeps three nets (``fullness_load``, ``candidate`` and
+``base_step``, the base's own choice of step) and writes the increment on top
+of them, so that the copy reuses the base's logic. On the same base the copy
+then needed 91 cells and removed none.
+
+The model tests pass (85), and the patched RTL passes ``noise_default`` with
+``eco_noise`` and ``eco_rc_init`` and ``noise_step0``. A k-induction proof
+(SBY, smtbmc with z3, depth 3, kept outside the repository) showed the patched
+``fbc_rc`` equal from reset to that of the first patch, which compares the
+fullness in the guard cycle as the model does.
+
+Placement, repair and timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+New cells go into the instance's area, the box of its registers with its ECO
+rows, where the fill is taken out. Each cell is drawn to the centre of its
+loads, so the logic gathers at the step registers, where the wires of the
+reused nets end. Placement estimates of the routed nets showed misses all
+over the block (worst -1.18 ns), so the script extracts the layout with the
+kit's rules at both corners, routes the changed nets, extracts again, and
+repairs only the new cells and the nets that they drive or that new gates
+read. The reset, scan and clock nets of the new flops stay as they are.
+
+The encoder's step paths decided the placement. Their base slack was about
+1 ns, and the init path runs from ``act_rc_init`` through the base's compare
+and table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement of the new cells
+     - Worst ECO setup slack after repair, own extraction (ns)
+   * - centre of all their pins
+     - -0.039 (``u_enc.u_rc.step[0]``)
+   * - centre of their inputs
+     - -0.050
+   * - centre of their loads
+     - +0.145
+
+Each new flop takes the nearest leaf of ``clk`` whose sinks stay under nine
+tenths of the tree's slew aim, and goes into a chain just ahead of the
+nearest scan flop on such a leaf.
+
+Equivalence job
+~~~~~~~~~~~~~~~
+
+With the stages of both syntheses as hints, the job on the correct netlist
+ended ``INCONCLUSIVE (exit 2)`` after 1,794 s (``no relation between the
+registers was found``, 483 points undecided). With the patched synthesis's
+stages alone it ended ``EQUIVALENT (exit 0)`` in 17 s, and the job now has a
+budget of 600 s. The same job on the first script's netlist ends
+``INCONCLUSIVE (exit 2)`` after 528 s with ``_50036_`` among the suspects, so
+it does not pass a wrong cone.
+
+Frozen layout
+~~~~~~~~~~~~~
+
+``[frozen]`` keeps the clock tree, pins, pin order, outline and ``met5``,
+which carries only the grid, and lets off the two new flops as clock sinks.
+``make eco-frozen`` compares the macros and the special nets of the start and
+final DEF. On a copy of the final DEF with ``u_dec.u_rate_s0.u_macro`` moved
+10 um east it fails:
+
+.. code-block:: text
+
+   frozen layout: 8 macros and 2 special nets (212249 wire statements) compared
+   frozen layout: macro u_dec.u_rate_s0.u_macro differs: start 'sky130_sram_1kbyte_1rw1r_32x256_8 + FIXED ( 1835400 1100600 ) FS ;', final 'sky130_sram_1kbyte_1rw1r_32x256_8 + FIXED ( 1845400 1100600 ) FS ;'
+   FROZEN LAYOUT FAIL: 1 differences
+
+Results after the rework
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the base of d91e990, ``make eco-layout`` takes 112 s. The sign-off of
+``signoff/fbc_eco.toml`` was run with ``--only`` on the checks that need no
+bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First script (2182100)
+     - Rework (d91e990)
+   * - Cells added, moved, removed
+     - 239, 0, 188
+     - 129, 0, 0 (2 flops, 94 copied gates, 33 buffers and inverters)
+   * - Nets rerouted
+     - 775
+     - 301
+   * - Setup slack, worst, func ss_100C_1v60 (ns)
+     - -0.509
+     - +0.309 (base +0.311); ECO endpoints +0.403
+   * - Hold slack, worst (ns)
+     - +0.033
+     - +0.057, shift ff_n40C_1v95 (base +0.057)
+   * - Slew, capacitance misses
+     - 49, 2
+     - 0, 0
+   * - equiv
+     - fail, ``u_dec.u_rc.step[2:0]``
+     - pass, 6635 of 6635 registers
+   * - Equivalence job
+     - ``INCONCLUSIVE (exit 2)``, 1275 s
+     - ``EQUIVALENT (exit 0)``, 16 s
+   * - Scan chains
+     - unchanged
+     - chains 1 and 6 one flop longer (887, 888), shift passes
+
+These passed: equiv, rtl, slack, electrical, frozen, clocks, placement,
+routing, antenna, grid, parasitics, corners, structure, crossings, sdc,
+constrained, exceptions, macros, drc and lvs, and the goal
+``eco_cells_changed`` (129 of 300). ``make eco-scan-sim`` passes on all eight
+chains. The new flops' clock pins see 0.204 and 0.211 ns at
+ss_100C_1v60 on our extraction, where 871 sinks of the base tree are over the
+0.2 ns aim already.
+
+Not run here: bench, gatesim, coverage, mutants, power, ir and record, and
+the goals from the bench. Our own gate-level run of ``noise_default`` and
+``noise_step0`` on the final netlist (kit models, unit-delay flops) matched
+every frame-memory beat and pixel, ``eco_rc_init`` included; it reports the
+ports active just after a core reset asserts, which the base netlist shows in
+that set-up too.

@@ -82,22 +82,18 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "registers are word aligned, and no writable field reaches bits 31:24"
 
-# REGISTER-LEVEL COMPARISON
-# The register-level comparison from arbitrary states finds next states of the
-# parser and its group FIFO that differ from the RTL as the sign-off reader
-# takes it, while the equivalence job of the flow proves the placed netlist
-# equal to the RTL from reset. Their cones rest on the random runs.
-[[retimed]]
-registers = ["u_dec.u_parser.*", "u_dec.u_groups.*"]
-reason = "the parser's next states differ only from states that reset never reaches; the flow's equivalence job proves the netlist equal to the RTL from reset"
-
 # ECO
 # The step increment is made on the base's final layout. Its clock tree,
-# pins and outline stay as they were, and it may add or move at most 300
-# cells.
+# pins, outline and top grid stay as they were, and it may add or move at
+# most 300 cells. Only met5 is compared here, since the other grid layers
+# carry signal wires too. The macros and the met1 and met4 grid are compared
+# by checks/frozen_layout.py (make eco-frozen).
 [frozen]
 start = "build/eco/start.def"
 keep = ["clock_tree", "pins", "pin_order", "outline"]
+layers = ["met5"]
+except = ["u_enc.u_rc.high_q$_DFF_PP0_", "u_dec.u_rc.high_q$_DFF_PP0_"]
+reason = "the seven-eighths flags are the ECO's two new flops, added as sinks on existing clock leaves"
 
 [[goal]]
 figure = "eco_cells_changed"
