@@ -177,10 +177,12 @@ fourstate:
 	tools/fourstate.sh
 
 # SIGN-OFF
-# Rebuilds every stage from the committed files, runs the sign-off command on
-# the final layout, then the project's own checks that it does not make.
-signoff: views picture congestion-map
-	signoff run signoff/fbc.toml -j $(SIGNOFF_CORES)
+# Rebuilds both revisions from the committed files, runs the sign-off command
+# on each final layout, then the project's own checks that it does not make.
+# SIGNOFF_FLAGS=--release applies the release bars to both revisions.
+SIGNOFF_FLAGS ?=
+signoff: views picture congestion-map eco-views
+	signoff run signoff/fbc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory fourstate scan-sim clock-report check_floorplan
 	$(MAKE) --no-print-directory eco-equivalence eco-signoff
 

@@ -9,7 +9,7 @@ ECO_PATCHES := eco/fbc_rc.patch eco/tb.patch
 ECO_FILE_LIST := $(ECO_SRC)/rtl/files.f
 ECO_NETLIST := $(ECO_SYNTH_DIR)/fbc.v
 
-.PHONY: eco eco-rtl eco-synth eco-layout eco-gds eco-equivalence eco-frozen eco-scan-sim eco-signoff eco-clean
+.PHONY: eco eco-rtl eco-synth eco-layout eco-gds eco-views eco-equivalence eco-frozen eco-scan-sim eco-fourstate eco-clock-report eco-signoff eco-clean
 eco: eco-layout eco-gds eco-equivalence eco-frozen eco-scan-sim
 
 # PATCHED SOURCES
@@ -64,6 +64,16 @@ $(ECO_FINAL_DIR)/fbc.gds: $(ECO_FINAL_DIR)/fbc.def $(ECO_FINAL_DIR)/klayout.lyt
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(ECO_FINAL_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_DIR)/gds.log 2>&1 || (tail $(ECO_DIR)/gds.log; exit 1)
 
+# HAND-OFF VIEWS
+# The same views as the base revision's, each corner in a session of its own,
+# from the ECO's final database.
+ECO_VIEW_CORNERS := slow typical fast
+eco-views: $(foreach corner,$(ECO_VIEW_CORNERS),$(ECO_FINAL_DIR)/fbc_$(corner).lib) $(ECO_FINAL_DIR)/fbc.gds
+	cp $(CONSTRAINTS) $(ECO_FINAL_DIR)/
+$(ECO_FINAL_DIR)/fbc_%.lib: $(ECO_FINAL_DIR)/fbc.def flow/views.tcl $(CONSTRAINTS)
+	FINAL_DIR=$(ECO_FINAL_DIR) CORNERS=$* $(call run_layout,flow/views.tcl) > $(ECO_DIR)/views_$*.log 2>&1 \
+	  || (grep -E "Error|ERROR" $(ECO_DIR)/views_$*.log | head; exit 1)
+
 # EQUIVALENCE
 # The flow's equivalence job, run in a folder of its own against the patched
 # RTL, with the patched synthesis's stages as hints and a job file of its own.
@@ -96,10 +106,19 @@ eco-scan-sim: $(ECO_FINAL_DIR)/fbc.def
 	  cat $(ECO_DIR)/scan/chains.txt; exit $$status
 	SCAN_SIM_THREADS=$(CHECK_THREADS) tools/scan_sim.sh $(ECO_FINAL_DIR)/fbc.v $(ECO_DIR)/scan/chains.txt $(ECO_DIR)/scan/scan_sim.log
 
+# FOUR-STATE AND CLOCK REPORT
+# The project's four-state run on the patched RTL, and its clock-tree report
+# at each corner on the ECO layout.
+eco-fourstate: $(ECO_SRC)/patched
+	tools/fourstate.sh $(ECO_FILE_LIST)
+
+eco-clock-report: $(ECO_FINAL_DIR)/fbc.def
+	$(MAKE) --no-print-directory clock-report FINAL_DIR=$(ECO_FINAL_DIR) CLOCK_DIR=$(ECO_DIR)/clock
+
 # SIGN-OFF
 eco-signoff: eco-layout eco-gds
-	signoff run signoff/fbc_eco.toml -j $(SIGNOFF_CORES) --out $(ECO_DIR)/signoff
-	$(MAKE) --no-print-directory eco-frozen eco-scan-sim
+	signoff run signoff/fbc_eco.toml -j $(SIGNOFF_CORES) --out $(ECO_DIR)/signoff $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory eco-frozen eco-scan-sim eco-fourstate eco-clock-report
 
 eco-clean:
 	rm -rf $(ECO_DIR)

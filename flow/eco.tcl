@@ -1208,6 +1208,7 @@ puts "eco: [llength [new_cells]] cells added in all ([llength $new_flops] flops,
 # HAND-OFF
 file mkdir $::env(ECO_OUT)
 write_db $::env(ECO_OUT)/fbc.odb
+write_abstract_lef -bloat_occupied_layers $::env(ECO_OUT)/fbc.lef
 write_def $::env(ECO_OUT)/fbc.def
 write_verilog $::env(ECO_OUT)/fbc.v
 write_verilog -include_pwr_gnd $::env(ECO_OUT)/fbc_power.v
