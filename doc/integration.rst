@@ -59,14 +59,55 @@ The macro channels themselves are not congested, because their soft
 blockages keep the placer out of the mouths, and detailed routing ends with no
 violation and no pin-access fault at the macro pins.
 
+Revisions
+---------
+
+Two revisions of the block are handed off. The base revision (``fbc``,
+``signoff/fbc.toml``) is the design as frozen. The ECO revision
+(``fbc_eco``, ``signoff/fbc_eco.toml``) adds the step increment: when a
+slice's fullness passes seven eighths, its next group's step rises one above
+the range table's. It is made by ``eco/fbc_rc.patch`` and the script
+``flow/eco.tcl`` on the base's routed database, and its views are in
+``build/eco/final`` (``make eco-views``). Both have the same ports, pins,
+outline, macros, clock tree and power grid.
+
 The ECO
 -------
 
-The ECO revision changes only the rate control, in both of its instances. Its
-cells land in the free rows kept beside ``u_enc.u_rc`` and ``u_dec.u_rc``. The
-macros, the clock tree and the power grid are unchanged. The ECO as scripted
-so far adds no flop and no scan cell. ``runs/eco.rst`` records where it
-landed.
+The ECO changes only the rate control, in both of its instances. Its cells
+sit in gaps inside each instance's area, drawn to the centre of their loads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Cells added
+     - Where (lower-left corners, um)
+   * - ``u_enc.u_rc``
+     - 67 (one flop), 2 of them in the free rows kept beside it
+     - x 890 to 1091, y 729 to 998
+   * - ``u_dec.u_rc``
+     - 62 (one flop)
+     - x 2376 to 2455, y 1297 to 1338
+
+No cell is moved or removed, and the script routes again only the nets whose
+pins changed (181, 212 and 214 nets in its three routing rounds). Each new
+flop (``high_q``, a scan flop) takes a nearby leaf of the ``clk`` tree and
+joins a scan chain just ahead of an existing scan flop, so chains 1 and 6
+are one flop longer (887 and 888). ``runs/eco.rst`` has the figures.
+
+Channel congestion of the ECO revision
+--------------------------------------
+
+The ECO's global route is incremental: only the nets whose pins changed are
+routed again. In its last round the router reports ``30 gcell edges exceed
+the adjusted capacity by 40 tracks; all have free tracks``. The report lists
+them at 27 places, all around the new cells: 19 beside ``u_enc.u_rc`` (x 800
+to 1000 um, y 600 to 800 um) and 8 beside ``u_dec.u_rc`` (x 2400 to 2600 um,
+y 1200 to 1400 um), with usage up to 1.75 times the adjusted capacity and no
+edge over its real capacity. None lies in a macro channel, and detailed
+routing ends with no violation. Elsewhere the wires are the base revision's,
+so its congestion above holds for the ECO revision too.
 
 Test
 ----

@@ -290,3 +290,23 @@ the goals from the bench. Our own gate-level run of ``noise_default`` and
 every frame-memory beat and pixel, ``eco_rc_init`` included; it reports the
 ports active just after a core reset asserts, which the base netlist shows in
 that set-up too.
+
+Recorded sign-off
+~~~~~~~~~~~~~~~~~
+
+On a clean checkout of 6239bf7 we ran ``make final eco-layout eco-gds``, the
+whole ``signoff run signoff/fbc_eco.toml --record``, and then ``make
+eco-frozen eco-scan-sim eco-equivalence``::
+
+   SIGNOFF PASS fbc_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   figures: ... synth_cells=33784 cell_area_um2=4.345e+05 power_mw=98.416
+            setup_slack_ns=0.3089 hold_slack_ns=0.057334 eco_cells_changed=129
+   FROZEN LAYOUT PASS
+   SCAN SHIFT PASS: 8 chains, 1144 cycles
+   Verdict: EQUIVALENT (exit 0)
+
+The bench runs twelve times with the rule-coded vectors, and coverage is
+98.6% of lines and 97.8% of branches. Mutants: 29 of 30 and 19 of 20, with
+the base's two survivors. The frozen tables show no change of the clock tree,
+pins, pin order, outline or met5. ``runs/signoff-eco-6239bf7.txt`` has every
+check's line, and ``runs/signoff.csv`` the ``fbc_eco`` rows.

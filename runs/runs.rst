@@ -81,3 +81,12 @@ tracks) in parentheses.
      - 0 (60)
      - 0
      - 33,427 cells, 433,665 um2 of cells
+   * - ECO revision, recorded sign-off (``eco.rst``)
+     - 6239bf7 (RTL 8092d68 and ``eco/``)
+     - full sign-off of ``fbc_eco``, SIGNOFF PASS
+     - +0.309
+     - 0
+     - +0.057
+     - 0 (30)
+     - 0
+     - 129 cells added, 0 moved, 0 removed

@@ -17,3 +17,22 @@ fbc,setup_slack_ns,0.311476
 fbc,synth_cells,33427
 fbc,timed_endpoints,32606
 fbc,wire_length_um,2.20747e+06
+fbc_eco,bench_cycles,87828
+fbc_eco,bench_decode_pixels_per_cycle,1
+fbc_eco,bench_encode_pixels_per_cycle,1
+fbc_eco,bench_scanout_latency_cycles,4
+fbc_eco,bench_sustained_mpixel_per_s,74.01
+fbc_eco,cell_area_um2,434504
+fbc_eco,core_area_um2,4.94375e+06
+fbc_eco,die_area_um2,5.04444e+06
+fbc_eco,eco_cells_changed,129
+fbc_eco,excepted_endpoints,1460
+fbc_eco,exceptions,12
+fbc_eco,hold_slack_ns,0.057334
+fbc_eco,max_delays_ns,12.2
+fbc_eco,period_ns,12.2
+fbc_eco,power_mw,98.4162
+fbc_eco,setup_slack_ns,0.308899
+fbc_eco,synth_cells,33784
+fbc_eco,timed_endpoints,32616
+fbc_eco,wire_length_um,2.2225e+06
