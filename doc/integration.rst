@@ -2,10 +2,40 @@ Integration notes
 =================
 
 Two instances of ``fbc`` sit on the chip, one for each 960-pixel half of the
-panel. Each is a hard block with its own abstract (``build/final/fbc.lef``),
-timing views at the slow, typical and fast corners
-(``build/final/fbc_{slow,typical,fast}.lib``), the routed netlist, the GDS and
-the constraints by mode. ``make views`` builds them all from a clean checkout.
+panel. Each is a hard block, handed off in two revisions (see Revisions
+below). ``make views`` builds the base revision's views in ``build/final``,
+and ``make eco-views`` the ECO revision's in ``build/eco/final``, both from a
+clean checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - How it is made
+   * - Layout
+     - ``fbc.gds``
+     - KLayout streams the final DEF with the cells' and SRAMs' GDS
+   * - Abstract
+     - ``fbc.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database
+   * - Timing
+     - ``fbc_slow.lib``, ``fbc_typical.lib``, ``fbc_fast.lib``
+     - ``write_timing_model``, one corner a session, without the SDC's
+       driving cells (``flow/views.tcl``)
+   * - Parasitics
+     - ``fbc_slow.spef``, ``fbc_typical.spef``, ``fbc_fast.spef``
+     - ``extract_parasitics`` with the platform's rules, one corner a session
+   * - Netlist
+     - ``fbc.v``, ``fbc_power.v`` (with supply pins)
+     - ``write_verilog`` on the final database
+   * - Constraints
+     - ``fbc_func.sdc``, ``fbc_shift.sdc`` (both source ``fbc.sdc``)
+     - copied from ``constraints/``
+
+The SRAMs have typical views only. The arcs of the Liberty views that pass
+through an SRAM use its typical timing at every corner, with a 10% derate.
+The power uses the same typical views. Those figures are estimates.
 
 Connections
 -----------
