@@ -2,6 +2,11 @@
 SYNTHESIS_TOOL := gatesyn
 run_synthesis = $(SYNTHESIS_TOOL) tools/synth.tcl $(1) $(2) $(SRAM_LIB_DIR) $(THREADS)
 
+# LOG SUMMARIES
+# Lines of the tools' logs that the make rules print after a stage
+SYNTH_SUMMARY = FLOW-040|cells$$
+ROUTE_SUMMARY = ^(worst|tns)|GRT-9010|violations|elapsed
+
 # LAYOUT
 # The layout scripts keep to OpenROAD's commands, which this tool takes.
 LAYOUT_TOOL := laypnr
