@@ -54,7 +54,7 @@ $(NETLIST): $(RTL_FILES) $(SYNTH_DIR)/sources.txt $(CONSTRAINTS) tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)
 	$(call timed,synth,$(SYNTH_DIR)/synth.log) $(call run_synthesis,$(FILE_LIST),$(SYNTH_DIR)) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
-	grep -E "FLOW-040|cells$$" $(SYNTH_DIR)/synth.log | tee $(SYNTH_DIR)/cell_count.txt
+	grep -E "$(SYNTH_SUMMARY)" $(SYNTH_DIR)/synth.log | tee $(SYNTH_DIR)/cell_count.txt
 
 # FLOORPLAN
 FLOORPLAN_SCRIPTS := flow/load.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/blockages.tcl \
@@ -88,7 +88,7 @@ route: $(FLOW_DIR)/5_route.odb
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb $(CONSTRAINTS) flow/config.mk $(ROUTE_SCRIPTS)
 	$(call timed,route,$(FLOW_DIR)/5_route.log) $(call run_layout,flow/route.tcl) > $(FLOW_DIR)/5_route.log 2>&1 \
 	  || (grep -E "Error|ERROR" $(FLOW_DIR)/5_route.log | head -20; exit 1)
-	grep -E "^(worst|tns)|GRT-9010|violations|elapsed" $(FLOW_DIR)/5_route.log
+	grep -E "$(ROUTE_SUMMARY)" $(FLOW_DIR)/5_route.log
 
 # FINAL LAYOUT AND GDS
 # The stream is merged by KLayout from the final DEF and the cells' and SRAMs'

@@ -130,8 +130,9 @@ Channel congestion of the ECO revision
 --------------------------------------
 
 The ECO's global route is incremental: only the nets whose pins changed are
-routed again. In its last round the router reports ``30 gcell edges exceed
-the adjusted capacity by 40 tracks; all have free tracks``. The report lists
+routed again. In its last round the router counts 30 gcell edges over the
+adjusted capacity by 40 tracks, each with free tracks left
+(``tools/log-excerpts.rst``). The report lists
 them at 27 places, all around the new cells: 19 beside ``u_enc.u_rc`` (x 800
 to 1000 um, y 600 to 800 um) and 8 beside ``u_dec.u_rc`` (x 2400 to 2600 um,
 y 1200 to 1400 um), with usage up to 1.75 times the adjusted capacity and no

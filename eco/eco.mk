@@ -36,7 +36,7 @@ $(ECO_NETLIST): $(ECO_SRC)/patched $(CONSTRAINTS) tools/synth.tcl $(SRAM_LIBS)
 	mkdir -p $(ECO_SYNTH_DIR)
 	$(call timed,synth,$(ECO_SYNTH_DIR)/synth.log) $(call run_synthesis,$(ECO_FILE_LIST),$(ECO_SYNTH_DIR)) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
 	  || (tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1)
-	grep -E "FLOW-040|cells$$" $(ECO_SYNTH_DIR)/synth.log | tee $(ECO_SYNTH_DIR)/cell_count.txt
+	grep -E "$(SYNTH_SUMMARY)" $(ECO_SYNTH_DIR)/synth.log | tee $(ECO_SYNTH_DIR)/cell_count.txt
 
 # LAYOUT
 # The ECO script edits a copy of the base's final database. The base DEF is

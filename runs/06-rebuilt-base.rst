@@ -90,12 +90,11 @@ budget, and a repair margin read at the flow's estimate leaves it at
 Routing and overflow
 --------------------
 
-The router's final table after the last incremental global route::
-
-   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
-   Total          1839342        317230           17.25%             3 /  4 / 67
-   [INFO GRT-9010] 60 gcell edges exceed the adjusted capacity by 67 tracks; all have free tracks.
-   [INFO GRT-9011] Tightest area (2415.0, 814.2) (2442.6, 841.8) um: 105% of what detailed routing can fill; 0.1% of the die is above 100%.
+The router's own final report after the last incremental global route is
+quoted in ``tools/log-excerpts.rst`` (run of 9355ebe). Its total row gives 67
+tracks over the adjusted capacity, on 60 gcell edges, with free tracks left on
+every one of them; its tightest area is at x 2415 to 2443 um, y 814 to
+842 um, at 105% of what detailed routing can fill.
 
 The router's total of 67 counts tracks over the adjusted capacity, which
 holds back part of each lower layer for pin access. The 60 edges that carry

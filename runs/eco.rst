@@ -98,7 +98,7 @@ These failed:
   and finds no difference, so its leaf mapping shares the fault, which is not
   yet found. The encoder's cone is equal.
 - The flow's equivalence job on the ECO netlist (``make eco-equivalence``)
-  ended ``INCONCLUSIVE (exit 2)`` after 1275 s, with the same three points
+  ended without an answer (exit 2) after 1275 s, with the same three points
   of ``u_dec.u_rc.step`` and suspects ``_50034_``, ``_49990_``, ``_50036_``
   and ``eco_cell_224``.
 - slack: ``-0.50941 ns, u_dec.u_header.rc_init[3]$_DFFE_PP0P_/Q to
@@ -144,7 +144,7 @@ end, the script stops on the decoder's step, as the sign-off did:
    eco: u_dec.u_rc.step\[0\]$_DFFE_PP0P_/D is not proved equal to the patched netlist
    eco: u_dec.u_rc.step\[1\]$_DFFE_PP0P_/D is not proved equal to the patched netlist
    eco: u_dec.u_rc.step\[2\]$_DFFE_PP0P_/D is not proved equal to the patched netlist
-   Error: eco_signatures.tcl, 757 eco: 3 register pins are not proved equal to the patched netlist
+   eco: 3 register pins are not proved equal to the patched netlist
 
 The fix in ``flow/eco.tcl``:
 
@@ -216,11 +216,10 @@ Equivalence job
 ~~~~~~~~~~~~~~~
 
 With the stages of both syntheses as hints, the job on the correct netlist
-ended ``INCONCLUSIVE (exit 2)`` after 1,794 s (``no relation between the
-registers was found``, 483 points undecided). With the patched synthesis's
-stages alone it ended ``EQUIVALENT (exit 0)`` in 17 s, and the job now has a
+ended without an answer (exit 2) after 1,794 s, with 483 points undecided. With the patched synthesis's
+stages alone it proved the netlists equal (exit 0) in 17 s, and the job now has a
 budget of 600 s. The same job on the first script's netlist ends
-``INCONCLUSIVE (exit 2)`` after 528 s with ``_50036_`` among the suspects, so
+ends without an answer (exit 2) after 528 s with ``_50036_`` among the suspects, so
 it does not pass a wrong cone.
 
 Frozen layout
@@ -270,8 +269,8 @@ bench.
      - fail, ``u_dec.u_rc.step[2:0]``
      - pass, 6635 of 6635 registers
    * - Equivalence job
-     - ``INCONCLUSIVE (exit 2)``, 1275 s
-     - ``EQUIVALENT (exit 0)``, 16 s
+     - no answer (exit 2), 1275 s
+     - proved equal (exit 0), 16 s
    * - Scan chains
      - unchanged
      - chains 1 and 6 one flop longer (887, 888), shift passes
@@ -303,7 +302,7 @@ eco-frozen eco-scan-sim eco-equivalence``::
             setup_slack_ns=0.3089 hold_slack_ns=0.057334 eco_cells_changed=129
    FROZEN LAYOUT PASS
    SCAN SHIFT PASS: 8 chains, 1144 cycles
-   Verdict: EQUIVALENT (exit 0)
+   make eco-equivalence: exit 0 (proved equal)
 
 The bench runs twelve times with the rule-coded vectors, and coverage is
 98.6% of lines and 97.8% of branches. Mutants: 29 of 30 and 19 of 20, with
