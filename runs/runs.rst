@@ -90,3 +90,21 @@ tracks) in parentheses.
      - 0 (30)
      - 0
      - 129 cells added, 0 moved, 0 removed
+   * - release 1.0, base (``signoff-release-e999ffc.txt``)
+     - e999ffc
+     - ``make signoff SIGNOFF_FLAGS=--release``, SIGNOFF PASS ``fbc``
+     - +0.311
+     - 0
+     - +0.057
+     - 0 (60)
+     - 0
+     - 33,427 cells, 433,665 um2 of cells
+   * - release 1.0, ECO (``signoff-release-e999ffc.txt``)
+     - e999ffc
+     - same run, SIGNOFF PASS ``fbc_eco``
+     - +0.309
+     - 0
+     - +0.057
+     - 0 (30)
+     - 0
+     - 129 cells added, 0 moved, 0 removed

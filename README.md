@@ -56,7 +56,9 @@ figures are estimates.
 ## Status
 
 The RTL is frozen at commit 8092d68, and the outline as it was frozen at
-0b7e37f. Both revisions pass the whole sign-off on a clean checkout: the base
+0b7e37f. Release 1.0 (below) passed the sign-off of both revisions with the
+release bars. Both revisions also pass the whole sign-off on a clean checkout
+with their figures recorded: the base
 at 9355ebe (`SIGNOFF PASS fbc: 29 passed`), the ECO revision at 6239bf7
 (`SIGNOFF PASS fbc_eco: 30 passed`). The project's own checks pass on both:
 four-state simulation after reset (12,598 pixels out), scan shift through
@@ -124,6 +126,22 @@ Open, with the reason:
 - Paths through the SRAMs and the power use the macros' typical-only views
   and are estimates. The static IR drop assumes the chip feeds every met5
   strap of the block.
+
+## Release 1.0
+
+Release 1.0 is commit e999ffc. On one clean checkout of it, `make signoff
+SIGNOFF_FLAGS=--release` rebuilt both revisions to GDS and their hand-off
+views in 45 minutes, ran the whole sign-off of each with the release bars,
+and the project's own checks; both ended SIGNOFF PASS (`fbc`: 30 passed,
+`fbc_eco`: 31 passed), with `signoff/pending` empty
+(`runs/signoff-release-e999ffc.txt`). Its figures equal those recorded in
+`runs/signoff.csv` from the runs of 9355ebe (base) and 6239bf7 (ECO), which
+the table above carries. Later commits change only documents, run records,
+and where the make rules take the log lines that they print.
+
+To rebuild a revision: `make views` (base, in `build/final`), then `make
+eco-views` (ECO, in `build/eco/final`), or `make signoff` for both with
+their checks.
 
 ## Building and testing
 
