@@ -28,6 +28,7 @@ all: place check_floorplan
 # The checks and the ECO revision use the folders above.
 include checks/checks.mk
 include eco/eco.mk
+include eco/proof.mk
 
 # SRAM VIEWS
 # The flow reads copies of the SRAM views without their 0.04 ns input slew

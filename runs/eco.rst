@@ -175,10 +175,62 @@ of them, so that the copy reuses the base's logic. On the same base the copy
 then needed 91 cells and removed none.
 
 The model tests pass (85), and the patched RTL passes ``noise_default`` with
-``eco_noise`` and ``eco_rc_init`` and ``noise_step0``. A k-induction proof
-(SBY, smtbmc with z3, depth 3, kept outside the repository) showed the patched
-``fbc_rc`` equal from reset to that of the first patch, which compares the
-fullness in the guard cycle as the model does.
+``eco_noise`` and ``eco_rc_init`` and ``noise_step0``. ``make
+eco-flag-proof`` proves the patched ``fbc_rc`` equal from reset to that of
+the first patch, which compares the fullness in the guard cycle as the model
+does (Flag proof, below).
+
+Flag proof
+~~~~~~~~~~
+
+``make eco-flag-proof`` proves that the ECO's ``fbc_rc``, with the registered
+``high_q``, gives the same steps as the first patch, which compares the
+fullness register against 7168 in the guard cycle as the model does. The
+first patch is kept as ``eco/fbc_rc_first.patch``. The rule builds both
+versions from ``rtl/fbc_rc.sv`` in ``$(ECO_DIR)/proof`` and runs SBY on the
+miter ``eco/proof/flag_miter.sv`` in prove mode (k-induction, depth 3). Yosys
+reads the sources with ``read_slang``, and the engine is smtbmc with z3. The
+asynchronous resets are made synchronous for the proof (``async2sync``).
+
+Both instances start in reset. ``rst_n`` is low in the first cycle and free
+after it, and every other input is free in every cycle, the range table and
+``RC_INIT`` included. From the second cycle on, the miter asserts that:
+
+- ``step_valid`` and ``step`` of the two instances are equal,
+- ``fullness``, ``bits_left``, ``reserve``, ``group_count``,
+  ``choose_pending``, ``below_q``, ``margin_q`` and ``repeat_step`` are equal,
+- ``high_q`` equals ``fullness > 7168``.
+
+The outputs alone are not inductive at depth 3. With the register asserts
+taken out, the induction step fails and SBY ends undecided, so the registers
+are compared as well. The rule passes only when SBY ends with ``PASS`` and
+reports a proof by k-induction. It fails on a counterexample, an undecided
+result, an error, and a time-out (``FLAG_PROOF_TIMEOUT``, 600 s by default).
+``make signoff`` runs it before the ECO revision's own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Time (s)
+   * - Committed patches
+     - ``FLAG PROOF PASS``, base case and induction pass
+     - 14 to 18
+   * - ``FLAG_PROOF_PATCH=eco/proof/wrong_flag.patch`` (flag set from
+       ``fullness >= 7168``)
+     - ``FLAG PROOF FAIL: counterexample``, the flag assert fails at step 2
+     - 1
+   * - ``FLAG_PROOF_TIMEOUT=1``
+     - ``FLAG PROOF FAIL: time-out after 1 s``
+     - 1
+
+With the flag assert taken out, a bounded run of the wrong flag still fails
+at step 2, on ``step``, at a line start with ``RC_INIT`` equal to 7168.
+
+The proof covers one ``fbc_rc``. That the encoder's and decoder's instances
+choose the same steps rests on the bench, and the routed netlist is compared
+with the patched RTL by the equivalence checks.
 
 Placement, repair and timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

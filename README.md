@@ -82,8 +82,10 @@ Closed:
   specification, and the noise_step0 run decodes at the limit with no pause
   inside a line;
 - the ECO: each reused net proved equal by a solver, a registered
-  seven-eighths flag in each rate control, new flops on existing clock
-  leaves and scan chains, and all timing and electrical limits met;
+  seven-eighths flag in each rate control, proved by k-induction equal to
+  the first patch's compare (`make eco-flag-proof`, seen to fail on a flag
+  one count off and on a time-out), new flops on existing clock leaves and
+  scan chains, and all timing and electrical limits met;
 - constraints by mode, synthesis, floorplan, power grid, scan (eight chains),
   clock tree, routing, GDS and the hand-off views of both revisions (LEF,
   Liberty at three corners, SPEF at three corners, netlist with and without
@@ -121,8 +123,6 @@ Open, with the reason:
   soon its line-0 strobe may come, so with a slow frame memory its line 0
   can pause (specification, Frame-memory latency and rate).
 - The ECO script proves its reused nets with Z3, which must be on the path.
-  The k-induction proof that the registered flag equals the first patch's
-  compare was run outside the repository and is not part of any check.
 - Paths through the SRAMs and the power use the macros' typical-only views
   and are estimates. The static IR drop assumes the chip feeds every met5
   strap of the block.
@@ -155,7 +155,8 @@ installs what it needs and calls it.
 hand-off views, and runs the whole sign-off of each with the project's own
 checks: the four-state simulation after reset, the scan shift simulation
 through every chain, the clock-tree report at each corner, the floorplan
-check (base), and the equivalence job and frozen-layout check (ECO).
+check (base), and the equivalence job, the frozen-layout check and the
+k-induction proof of the seven-eighths flag (`make eco-flag-proof`, ECO).
 `make signoff SIGNOFF_FLAGS=--release` applies the release bars. The block is
 one flat level with no hardened partition, so there is no flat timing across
 levels to run.
@@ -169,7 +170,7 @@ final database.
 Required tools: the `signoff` command (the project's sign-off), the
 synthesis, layout, simulation and equivalence tools listed with their
 versions in [tools/README.rst](tools/README.rst), OpenROAD, KLayout, Yosys,
-Verilator, Z3, Python 3.11 with pytest, and the sky130A kit with
+Verilator, Z3, SBY, Python 3.11 with pytest, and the sky130A kit with
 sky130_fd_sc_hd and the sky130 SRAM macros under `$PDK_ROOT`.
 
 | Folder | Contents |
