@@ -29,6 +29,7 @@ all: place check_floorplan
 include checks/checks.mk
 include eco/eco.mk
 include eco/proof.mk
+include checks/power.mk
 
 # SRAM VIEWS
 # The flow reads copies of the SRAM views without their 0.04 ns input slew
@@ -115,11 +116,26 @@ $(FINAL_DIR)/fbc.gds: $(FINAL_DIR)/fbc.def $(FINAL_DIR)/klayout.lyt
 # Parasitics and a timing view for each corner, each in a session of its own,
 # so that no corner's clock-to-output leaks into another's view.
 VIEW_CORNERS := slow typical fast
-views: $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/fbc_$(corner).lib) $(FINAL_DIR)/fbc.gds
-	cp $(CONSTRAINTS) $(FINAL_DIR)/
-$(FINAL_DIR)/fbc_%.lib: $(FINAL_DIR)/fbc.def flow/views.tcl $(CONSTRAINTS)
+VIEW_MODES := func shift
+views: $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/fbc_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(FINAL_DIR)/fbc_$(mode).sdc) $(FINAL_DIR)/fbc.gds
+$(FINAL_DIR)/fbc_%.lib: $(FINAL_DIR)/fbc_%.spef flow/views.tcl $(CONSTRAINTS)
 	CORNERS=$* $(call run_layout,flow/views.tcl) > $(FLOW_DIR)/7_views_$*.log 2>&1 \
 	  || (grep -E "Error|ERROR" $(FLOW_DIR)/7_views_$*.log | head; exit 1)
+
+# The parasitics are extracted by OpenROAD from the final DEF, as at sign-off
+# (tools/README.rst says why).
+run_extraction = openroad -no_init -threads $(THREADS) -exit flow/extract.tcl
+.PRECIOUS: $(FINAL_DIR)/fbc_%.spef $(BUILD)/eco/final/fbc_%.spef
+$(FINAL_DIR)/fbc_%.spef: $(FINAL_DIR)/fbc.def flow/extract.tcl flow/load.tcl
+	CORNERS=$* $(run_extraction) > $(FLOW_DIR)/7_extract_$*.log 2>&1 \
+	  || (grep -E "Error|ERROR" $(FLOW_DIR)/7_extract_$*.log | head; exit 1)
+
+# Each mode's constraints are written out with the built tree, in a session
+# that holds every corner's parasitics, so that they load without the project.
+$(FINAL_DIR)/fbc_%.sdc: $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/fbc_$(corner).lib) flow/handoff_sdc.tcl $(CONSTRAINTS)
+	CORNERS="$(VIEW_CORNERS)" SDC_FILE=constraints/fbc_$*.sdc $(call run_layout,flow/handoff_sdc.tcl) \
+	  > $(FLOW_DIR)/7_sdc_$*.log 2>&1 || (grep -E "Error|ERROR" $(FLOW_DIR)/7_sdc_$*.log | head; exit 1)
 
 # CHECKS
 check_floorplan: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/3_place.odb
@@ -184,7 +200,7 @@ fourstate:
 SIGNOFF_FLAGS ?=
 signoff: views picture congestion-map eco-views
 	signoff run signoff/fbc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory fourstate scan-sim clock-report check_floorplan
+	$(MAKE) --no-print-directory fourstate scan-sim clock-report check_floorplan handoff-check
 	$(MAKE) --no-print-directory eco-equivalence eco-signoff
 
 # CONGESTION MAP

@@ -27,3 +27,18 @@ clock-report:
 	  sed -n '/^clock-path slew limit/,$$p' $(CLOCK_DIR)/clock_report.log; \
 	  grep -E "^Error|^\[ERROR" $(CLOCK_DIR)/clock_report.log; \
 	  test $$status -eq 0 && grep -q "^CLOCK REPORT PASS" $(CLOCK_DIR)/clock_report.log
+
+# HAND-OFF CONSTRAINTS
+# Each handed-off SDC is read in a fresh timing session outside the project,
+# with only the handed-off netlist and parasitics and the kit's Liberty, and
+# its worst slack at each corner is set beside the sign-off's.
+HANDOFF_REPORT ?= build/signoff/fbc/report.json
+ECO_HANDOFF_REPORT ?= $(ECO_DIR)/signoff/report.json
+.PHONY: handoff-check eco-handoff-check
+handoff-check:
+	@test -f $(FINAL_DIR)/fbc.v || { echo "handoff-check: $(FINAL_DIR)/fbc.v is missing, build the final layout first"; exit 1; }
+	tclsh checks/handoff_check.tcl $(FINAL_DIR) $(HANDOFF_REPORT)
+
+eco-handoff-check:
+	@test -f $(ECO_FINAL_DIR)/fbc.v || { echo "eco-handoff-check: $(ECO_FINAL_DIR)/fbc.v is missing, build the ECO layout first"; exit 1; }
+	tclsh checks/handoff_check.tcl $(ECO_FINAL_DIR) $(ECO_HANDOFF_REPORT)

@@ -68,11 +68,18 @@ $(ECO_FINAL_DIR)/fbc.gds: $(ECO_FINAL_DIR)/fbc.def $(ECO_FINAL_DIR)/klayout.lyt
 # The same views as the base revision's, each corner in a session of its own,
 # from the ECO's final database.
 ECO_VIEW_CORNERS := slow typical fast
-eco-views: $(foreach corner,$(ECO_VIEW_CORNERS),$(ECO_FINAL_DIR)/fbc_$(corner).lib) $(ECO_FINAL_DIR)/fbc.gds
-	cp $(CONSTRAINTS) $(ECO_FINAL_DIR)/
-$(ECO_FINAL_DIR)/fbc_%.lib: $(ECO_FINAL_DIR)/fbc.def flow/views.tcl $(CONSTRAINTS)
+ECO_VIEW_MODES := func shift
+eco-views: $(foreach corner,$(ECO_VIEW_CORNERS),$(ECO_FINAL_DIR)/fbc_$(corner).lib) \
+  $(foreach mode,$(ECO_VIEW_MODES),$(ECO_FINAL_DIR)/fbc_$(mode).sdc) $(ECO_FINAL_DIR)/fbc.gds
+$(ECO_FINAL_DIR)/fbc_%.spef: $(ECO_FINAL_DIR)/fbc.def flow/extract.tcl flow/load.tcl
+	FINAL_DIR=$(ECO_FINAL_DIR) CORNERS=$* $(run_extraction) > $(ECO_DIR)/extract_$*.log 2>&1 \
+	  || (grep -E "Error|ERROR" $(ECO_DIR)/extract_$*.log | head; exit 1)
+$(ECO_FINAL_DIR)/fbc_%.lib: $(ECO_FINAL_DIR)/fbc_%.spef flow/views.tcl $(CONSTRAINTS)
 	FINAL_DIR=$(ECO_FINAL_DIR) CORNERS=$* $(call run_layout,flow/views.tcl) > $(ECO_DIR)/views_$*.log 2>&1 \
 	  || (grep -E "Error|ERROR" $(ECO_DIR)/views_$*.log | head; exit 1)
+$(ECO_FINAL_DIR)/fbc_%.sdc: $(foreach corner,$(ECO_VIEW_CORNERS),$(ECO_FINAL_DIR)/fbc_$(corner).lib) flow/handoff_sdc.tcl $(CONSTRAINTS)
+	FINAL_DIR=$(ECO_FINAL_DIR) CORNERS="$(ECO_VIEW_CORNERS)" SDC_FILE=constraints/fbc_$*.sdc $(call run_layout,flow/handoff_sdc.tcl) \
+	  > $(ECO_DIR)/sdc_$*.log 2>&1 || (grep -E "Error|ERROR" $(ECO_DIR)/sdc_$*.log | head; exit 1)
 
 # EQUIVALENCE
 # The flow's equivalence job, run in a folder of its own against the patched
@@ -118,7 +125,7 @@ eco-clock-report: $(ECO_FINAL_DIR)/fbc.def
 # SIGN-OFF
 eco-signoff: eco-layout eco-gds
 	signoff run signoff/fbc_eco.toml -j $(SIGNOFF_CORES) --out $(ECO_DIR)/signoff $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory eco-frozen eco-scan-sim eco-fourstate eco-clock-report
+	$(MAKE) --no-print-directory eco-frozen eco-scan-sim eco-fourstate eco-clock-report eco-handoff-check
 
 eco-clean:
 	rm -rf $(ECO_DIR)

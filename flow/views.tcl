@@ -7,8 +7,8 @@ set_propagated_clock [all_clocks]
 set corner [lindex $corners 0]
 
 # PARASITICS
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(FINAL_DIR)/fbc_$corner.spef
+# The SPEF of this corner is extracted beforehand (flow/extract.tcl).
+read_spef $::env(FINAL_DIR)/fbc_$corner.spef
 
 # TIMING VIEW
 # The view is written without the SDC's driving cells, which the model would

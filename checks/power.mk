@@ -1,0 +1,26 @@
+# POWER IN EACH OPERATING MODE
+# The sign-off command's power check runs once for each mode, on the final
+# layout, over a window that the bench marks with FIGURE lines. A plain
+# sign-off still measures the whole workload run.
+POWER_MODES := active selfrefresh idle
+power_run_active := test=workload,seed=1
+power_run_selfrefresh := test=self_refresh,seed=6
+power_run_idle := test=self_refresh,seed=6
+
+POWER_TARGETS := $(addprefix power-,$(POWER_MODES))
+ECO_POWER_TARGETS := $(addprefix eco-power-,$(POWER_MODES))
+
+.PHONY: power-modes eco-power-modes $(POWER_TARGETS) $(ECO_POWER_TARGETS)
+power-modes: $(POWER_TARGETS)
+eco-power-modes: $(ECO_POWER_TARGETS)
+
+$(POWER_TARGETS): power-%:
+	@test -f $(BUILD)/final/fbc.def || { echo "$@: $(BUILD)/final/fbc.def is missing, build the final layout first"; exit 1; }
+	signoff run signoff/fbc.toml --only power -j $(SIGNOFF_CORES) \
+	  -D power_run=$(power_run_$*) -D power_window=$* --out $(BUILD)/power/$*
+
+# The ECO revision's bench is the patched copy, so it is made first.
+$(ECO_POWER_TARGETS): eco-power-%: eco-rtl
+	@test -f $(BUILD)/eco/final/fbc.def || { echo "$@: $(BUILD)/eco/final/fbc.def is missing, build the ECO layout first"; exit 1; }
+	signoff run signoff/fbc_eco.toml --only power -j $(SIGNOFF_CORES) \
+	  -D power_run=$(power_run_$*) -D power_window=$* --out $(BUILD)/eco/power/$*
