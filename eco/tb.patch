@@ -30,7 +30,7 @@
               expected_count, config_vblank);
    endtask
  
-@@ -1057,6 +1068,18 @@
+@@ -1065,6 +1076,18 @@
      test_noise("noise_step0", 1'b1);
    endtask
  
@@ -49,7 +49,7 @@
    task automatic test_flat_text();
      cycle_limit = 120000;
      load_case("flat_text");
-@@ -2317,7 +2340,7 @@
+@@ -2402,7 +2425,7 @@
      power_on();
      case (test_name)
        "workload":      test_workload();

@@ -1,10 +1,23 @@
 include = "signoff/fbc.limits.toml"
 design = "designs/fbc_eco.json"
 
+# The power window is a pair of FIGURE lines of the run: run_from_ns and
+# run_to_ns span the whole run, and the bench marks the windows active,
+# selfrefresh and idle (make power-modes).
+[vars]
+power_run = "test=workload,seed=1"
+power_window = "run"
+
 [files]
 synth = "build/eco/synth/fbc.v"
 def = "build/eco/final/fbc.def"
 gds = "build/eco/final/fbc.gds"
+
+# POWER
+[power]
+workload = "$power_run"
+from_ns = "${power_window}_from_ns"
+to_ns = "${power_window}_to_ns"
 
 # MODES
 [[mode]]

@@ -927,6 +927,14 @@ module fbc_tb;
     configure("workload");
     frame_pixels = LINE_PIXELS * config_height;
 
+    // Output frame 1 codes the whole first input frame beside it, and frame 2 codes nothing.
+    fork
+      begin
+        frame_window("active", 1, frame_pixels, frame_pixels);
+        frame_window("selfrefresh", 2, 0, frame_pixels);
+      end
+    join_none
+
     // first frame
     u_east.load_image(1, {case_dir, "/enc_out.hex"});
     u_west.stop_index = frame_pixels;
@@ -1141,6 +1149,9 @@ module fbc_tb;
     preload_memory();
     configure("self_refresh");
 
+    fork
+      frame_window("selfrefresh", 1, 0, LINE_PIXELS * config_height);
+    join_none
     show_frame(config_height, frame_gap);
 
     table_commits = 0;
@@ -1183,6 +1194,7 @@ module fbc_tb;
       fail($sformatf("east: %0d whole frames of buffer 0 shown, expected 6", u_east.frames_from[0]));
     final_checks(32'd0, 32'd0, 1'b0);
     test_table_switch();
+    idle_window();
   endtask
 
   // TABLE SWITCH BETWEEN FRAMES
@@ -2252,8 +2264,79 @@ module fbc_tb;
       fail("status sweep: the resets missed the status handshake");
   endtask
 
+  // POWER WINDOWS
+  // A window prints its start and end as FIGURE lines, which the power check can take as its
+  // from_ns and to_ns. The traffic inside it is counted, so that it holds its mode alone.
+  localparam int IDLE_CYCLES = 4000;
+
+  longint pixels_taken;
+  longint pixels_shown;
+  longint beats_written;
+  longint reads_requested;
+  int     windows_open;
+
+  always @(posedge clk) begin
+    if (pix_in_valid === 1'b1 && pix_in_ready === 1'b1)
+      pixels_taken++;
+    if (pix_out_valid === 1'b1)
+      pixels_shown++;
+    if (fm_wr_valid === 1'b1 && fm_wr_ready === 1'b1)
+      beats_written++;
+    if (fm_rd_req_valid === 1'b1 && fm_rd_req_ready === 1'b1)
+      reads_requested++;
+  end
+
+  task automatic open_window(input string name, output longint start [4]);
+    start = '{pixels_taken, pixels_shown, beats_written, reads_requested};
+    windows_open++;
+    $display("FIGURE %s_from_ns %0.0f", name, $realtime);
+  endtask
+
+  task automatic close_window(input string name, input longint start [4], output longint counts [4]);
+    counts = '{pixels_taken - start[0], pixels_shown - start[1], beats_written - start[2],
+               reads_requested - start[3]};
+    windows_open--;
+    $display("FIGURE %s_to_ns %0.0f", name, $realtime);
+    $display("power window %s: %0d pixels in, %0d pixels out, %0d beats written, %0d reads", name, counts[0],
+             counts[1], counts[2], counts[3]);
+  endtask
+
+  // From the line-0 strobe of output frame number frame to the next one. A window without input
+  // pixels must write no beat either.
+  task automatic frame_window(input string name, input int frame, input longint pixels_in,
+                              input longint pixels_out);
+    longint start [4];
+    longint counts [4];
+    wait (u_east.frames_started == frame);
+    open_window(name, start);
+    wait (u_east.frames_started == frame + 1);
+    close_window(name, start, counts);
+    if (counts[0] != pixels_in || counts[1] != pixels_out || (pixels_in == 0 && counts[2] != 0))
+      fail($sformatf("power window %s: %0d pixels in, %0d out and %0d beats written, expected %0d in and %0d out",
+                     name, counts[0], counts[1], counts[2], pixels_in, pixels_out));
+  endtask
+
+  // Encoder and decoder off, both clocks running. The decoder may still be fetching line 0 of
+  // its next frame when it is turned off, so the window opens after a pause.
+  task automatic idle_window();
+    longint start [4];
+    longint counts [4];
+    write_reg(ADDR_CTRL, 32'h0);
+    write_reg(ADDR_COMMIT, COMMIT_CONFIG);
+    wait_not_busy("encoder and decoder off");
+    wait_cycles(2000);
+    open_window("idle", start);
+    wait_cycles(IDLE_CYCLES);
+    close_window("idle", start, counts);
+    if (counts[0] != 0 || counts[1] != 0 || counts[2] != 0 || counts[3] != 0)
+      fail("power window idle: frame-memory or pixel traffic with encoder and decoder off");
+  endtask
+
   // FINISH
   task automatic finish_run();
+    if (windows_open != 0)
+      fail("a power window was still open at the end of the run");
+    $display("FIGURE run_to_ns %0d", $rtoi($realtime));
     if (errors == 0) begin
       $display("test %s: %0d cycles, no errors", test_name, cycle);
       $display("BENCH PASS");
@@ -2285,6 +2368,7 @@ module fbc_tb;
     pause_pixels  = 0;
     pause_lines   = 0;
     pause_cycles  = 0;
+    windows_open  = 0;
     apb_trace     = $test$plusargs("trace_apb");
     line_period   = 980;
     frame_gap     = 5000;
@@ -2313,6 +2397,7 @@ module fbc_tb;
       end
     join_none
     $display("test %s, clk period %0.3f ns, APB period %0.1f ns", test_name, period_ns, apb_period_ns);
+    $display("FIGURE run_from_ns 0");
 
     power_on();
     case (test_name)
