@@ -1,8 +1,16 @@
 name,figure,value
+fbc,bench_active_from_ns,32495
+fbc,bench_active_to_ns,244152
 fbc,bench_cycles,87828
 fbc,bench_decode_pixels_per_cycle,1
 fbc,bench_encode_pixels_per_cycle,1
+fbc,bench_idle_from_ns,2.02471e+06
+fbc,bench_idle_to_ns,2.07351e+06
+fbc,bench_run_from_ns,0
+fbc,bench_run_to_ns,1.0715e+06
 fbc,bench_scanout_latency_cycles,4
+fbc,bench_selfrefresh_from_ns,244152
+fbc,bench_selfrefresh_to_ns,455810
 fbc,bench_sustained_mpixel_per_s,74.01
 fbc,cell_area_um2,433665
 fbc,core_area_um2,4.94375e+06
@@ -17,10 +25,18 @@ fbc,setup_slack_ns,0.311476
 fbc,synth_cells,33427
 fbc,timed_endpoints,32606
 fbc,wire_length_um,2.20747e+06
+fbc_eco,bench_active_from_ns,32495
+fbc_eco,bench_active_to_ns,244152
 fbc_eco,bench_cycles,87828
 fbc_eco,bench_decode_pixels_per_cycle,1
 fbc_eco,bench_encode_pixels_per_cycle,1
+fbc_eco,bench_idle_from_ns,2.02471e+06
+fbc_eco,bench_idle_to_ns,2.07351e+06
+fbc_eco,bench_run_from_ns,0
+fbc_eco,bench_run_to_ns,1.0715e+06
 fbc_eco,bench_scanout_latency_cycles,4
+fbc_eco,bench_selfrefresh_from_ns,244152
+fbc_eco,bench_selfrefresh_to_ns,455810
 fbc_eco,bench_sustained_mpixel_per_s,74.01
 fbc_eco,cell_area_um2,434504
 fbc_eco,core_area_um2,4.94375e+06
