@@ -108,3 +108,30 @@ tracks) in parentheses.
      - 0 (30)
      - 0
      - 129 cells added, 0 moved, 0 removed
+   * - hand-off views (``07``)
+     - 0564898
+     - hand-off SDC timed alone on the views' SPEF, before and after OpenROAD's extraction
+     - -0.010, then +0.311
+     -
+     -
+     -
+     -
+     - layout of release 1.0
+   * - release 1.0.1, base (``signoff-release-c42c156.txt``)
+     - c42c156
+     - ``make signoff SIGNOFF_FLAGS=--release``, SIGNOFF PASS ``fbc``
+     - +0.311
+     - 0
+     - +0.057
+     - 0 (60)
+     - 0
+     - 33,427 cells, 433,665 um2 of cells
+   * - release 1.0.1, ECO (``signoff-release-c42c156.txt``)
+     - c42c156
+     - same run, SIGNOFF PASS ``fbc_eco``
+     - +0.309
+     - 0
+     - +0.057
+     - 0 (30)
+     - 0
+     - 129 cells added, 0 moved, 0 removed

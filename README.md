@@ -51,13 +51,14 @@ figures are estimates.
 | Equivalence | proved | `equiv` and `rtl` pass; the flow's job proves the placed netlist | `equiv` and `rtl` pass; the flow's job proves the ECO netlist (16 s) | sign-off, `make equivalence`, `make eco-equivalence` |
 | Coverage | 90% lines and branches | 98.6% lines, 97.8% branches | 98.6%, 97.8% | sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off |
-| Power | | 98.4 mW at tt_025C_1v80, workload activity (estimate) | 98.4 mW (estimate) | sign-off |
+| Power | | 98.4 mW at tt_025C_1v80, whole workload run (estimate); by mode in `doc/integration.rst` | 98.4 mW (estimate) | sign-off, `make power-modes` |
 
 ## Status
 
 The RTL is frozen at commit 8092d68, and the outline as it was frozen at
-0b7e37f. Release 1.0 (below) passed the sign-off of both revisions with the
-release bars. Both revisions also pass the whole sign-off on a clean checkout
+0b7e37f. Release 1.0.1 (below) passed the sign-off of both revisions with
+the release bars, with the project's own checks and the check of the
+handed-off constraints. Both revisions also pass the whole sign-off on a clean checkout
 with their figures recorded: the base
 at 9355ebe (`SIGNOFF PASS fbc: 29 passed`), the ECO revision at 6239bf7
 (`SIGNOFF PASS fbc_eco: 30 passed`). The project's own checks pass on both:
@@ -76,8 +77,17 @@ Closed:
 - the frame-buffer rule of R13: with nothing displayed the encoder
   alternates buffers, and a start whose buffer is busy is skipped with
   `FRAME_SKIP`, so frames back to back from reset are shown;
-- the register-level comparison proves every register of the decoder's
-  parser, group FIFO and rate control (`runs/05-register-comparison.rst`);
+- the register-level comparison (`rtl`) passes on both revisions; it
+  proves every register of the decoder's group FIFO, while which registers
+  of the parser and the rate controls it proves depends on the speed and
+  load of the machine, and the others fall back to its random cycles, which its note
+  counts (`runs/05-register-comparison.rst`);
+- hand-off constraints that load on their own: each mode's SDC is written
+  from the final database, and `make handoff-check` times it outside the
+  project with only the handed-off netlist, Liberty and SPEF, within 3 ps of
+  the sign-off at every mode and corner (seen to fail on release 1.0's SDC);
+- clock insertion delay, port arcs and power in each operating mode for chip
+  integration (`doc/integration.rst`);
 - the decoder's frame-memory latency and rate limits are derived in the
   specification, and the noise_step0 run decodes at the limit with no pause
   inside a line;
@@ -101,6 +111,18 @@ Open, with the reason:
 - Review row R16: after a core reset during self-refresh, software cannot
   read which buffer holds the newest frame. Until a register shows it,
   software recovers by having the link send one frame.
+- The `rtl` check proves a compare point only where its solver pass ends
+  within the check's time. On a slower or busier machine, parser registers
+  (`carried`, `param`, `x_field`, `group_bits_sum`), both rate controls'
+  `margin_q` and some encoder and unpacker registers rest on its 64 random
+  runs of 20,000 cycles, which found no difference.
+- Seven reads past the end of an array in the decoder (four in the parser,
+  one each in the group FIFO and the reconstruction, listed in
+  `runs/05-register-comparison.rst`) put an X into the next state from states
+  that reset never reaches. They are not the cause of the points above. The
+  planned RTL fix bounds each index (`next_comp` below 3, `largest` at most
+  5, the FIFO's `head` below 6, `feed_phase` below 3) at the next RTL change;
+  the RTL stays frozen in this release.
 - Two mutants survive in both revisions. The decoder rate buffer's write
   select stuck on (`fbc_sram_256x32.sv`, line 18) rewrites, on idle cycles, a
   word that is free or already read, and a probe over all twelve runs saw no
@@ -116,9 +138,12 @@ Open, with the reason:
   and `table_switch`, which needs a table committed between its two frames,
   as only the top-level bench does.
 - The constraints set no clock-path slew limit, so the clock report checks
-  none; the clock tree's slew reaches 0.373 ns at the slow corner. The ECO's
-  two new flops see 0.204 and 0.211 ns at their clock pins, above the tree's
-  0.2 ns aim, as 871 sinks of the base tree already are.
+  none. On the handed-off parasitics of release 1.0.1 the tree's slew
+  reaches 0.457 ns at a buffer input at the slow corner, and 0.203 ns at a
+  register's clock pin, with 39 registers above the tree's 0.2 ns aim. In the
+  ECO revision the two new flops see 0.197 and 0.191 ns, and its registers
+  reach 0.220 ns (`u_enc.step_queue`). Release 1.0 quoted higher figures,
+  taken on the platform's nominal extraction.
 - The first frame after reset or after `DEC_EN` rises has no bound on how
   soon its line-0 strobe may come, so with a slow frame memory its line 0
   can pause (specification, Frame-memory latency and rate).
@@ -127,17 +152,45 @@ Open, with the reason:
   and are estimates. The static IR drop assumes the chip feeds every met5
   strap of the block.
 
+## Release 1.0.1
+
+Release 1.0.1 is commit c42c156. The RTL and both layouts are those of
+release 1.0 (the same netlists and DEFs). What changed:
+
+- the handed-off SDC of each mode is written from the final database and
+  loads on its own (`make handoff-check`, run by `make signoff`);
+- the handed-off SPEF is extracted as at sign-off (kit's rules for each
+  corner), and the Liberty views are written from it; release 1.0's views
+  had no wire parasitics and its SPEF the platform's nominal rules;
+- the integration notes give the clock insertion delay, the port arcs and
+  the power in each operating mode; the bench marks the power windows;
+- the k-induction proof of the ECO's seven-eighths flag is a make target
+  (`make eco-flag-proof`, run by `make signoff`);
+- the record of the register comparison states what the runs show.
+
+On one clean checkout of c42c156, `make signoff SIGNOFF_FLAGS=--release`
+rebuilt both revisions to GDS and their views in 66 minutes on this machine, ran
+the whole sign-off of each with the release bars, the project's own checks,
+the check of the handed-off constraints of each revision and the flag proof.
+Both ended SIGNOFF PASS (`fbc`: 30 passed, `fbc_eco`: 31 passed), with
+`signoff/pending` empty (`runs/signoff-release-c42c156.txt`, notes kept). The
+netlists and DEFs equal those of release 1.0, and the figures equal those in
+the table above. The power of each mode was measured on the same layouts at
+c42c156 (`make power-modes`, `make eco-power-modes`). Later commits change
+only the README, the integration notes and the run records.
+
 ## Release 1.0
 
 Release 1.0 is commit e999ffc. On one clean checkout of it, `make signoff
 SIGNOFF_FLAGS=--release` rebuilt both revisions to GDS and their hand-off
-views in 45 minutes, ran the whole sign-off of each with the release bars,
+views in 45 minutes on this machine (a repeat on a slower machine took 1 h 42
+min, so the time depends on the machine), ran the whole sign-off of each with the release bars,
 and the project's own checks; both ended SIGNOFF PASS (`fbc`: 30 passed,
 `fbc_eco`: 31 passed), with `signoff/pending` empty
 (`runs/signoff-release-e999ffc.txt`). Its figures equal those recorded in
 `runs/signoff.csv` from the runs of 9355ebe (base) and 6239bf7 (ECO), which
-the table above carries. Later commits change only documents, run records,
-and where the make rules take the log lines that they print.
+the table above carried. Its excerpt leaves out the command's `note:` lines;
+the excerpts from release 1.0.1 on keep them.
 
 To rebuild a revision: `make views` (base, in `build/final`), then `make
 eco-views` (ECO, in `build/eco/final`), or `make signoff` for both with
@@ -155,8 +208,12 @@ installs what it needs and calls it.
 hand-off views, and runs the whole sign-off of each with the project's own
 checks: the four-state simulation after reset, the scan shift simulation
 through every chain, the clock-tree report at each corner, the floorplan
-check (base), and the equivalence job, the frozen-layout check and the
-k-induction proof of the seven-eighths flag (`make eco-flag-proof`, ECO).
+check (base), the equivalence job, the frozen-layout check and the
+k-induction proof of the seven-eighths flag (`make eco-flag-proof`, ECO), and
+for each revision the check of the handed-off constraints (`make
+handoff-check`, `make eco-handoff-check`). Its time depends on the machine.
+`make power-modes` and `make eco-power-modes` measure the power of each
+operating mode with the sign-off command's power check on the final layouts.
 `make signoff SIGNOFF_FLAGS=--release` applies the release bars. The block is
 one flat level with no hardened partition, so there is no flat timing across
 levels to run.
@@ -180,11 +237,11 @@ sky130_fd_sc_hd and the sky130 SRAM macros under `$PDK_ROOT`.
 | `model/` | bit-exact reference model, its tests and the vector generators |
 | `tests/` | vectors (`cases/`, rule-coded `cases_eco/`), SRAM simulation models, unit benches, four-state bench |
 | `constraints/` | SDC by mode (`fbc_func.sdc`, `fbc_shift.sdc`, shared `fbc.sdc`) |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and view scripts |
-| `checks/` | scan shift simulation, clock-tree report, frozen-layout comparison |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, extraction and view scripts |
+| `checks/` | scan shift simulation, clock-tree report, frozen-layout comparison, hand-off constraint check, port arcs, power by mode |
 | `signoff/` | sign-off configurations of both revisions, locked limits, pending items |
 | `tools/` | everything that names the implementation tools |
 | `doc/` | specification, interface, design review, verification and integration notes |
-| `eco/` | the ECO revision's RTL and bench patches and its make rules |
+| `eco/` | the ECO revision's RTL and bench patches, its make rules and the flag proof |
 | `designs/` | the ECO revision's design description for the sign-off (the base's is `design.json`) |
 | `runs/` | run table, run records, layout picture, recorded sign-off figures |
