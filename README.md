@@ -154,8 +154,8 @@ Open, with the reason:
 
 ## Release 1.0.1
 
-Release 1.0.1 is commit c42c156. The RTL and both layouts are those of
-release 1.0 (the same netlists and DEFs). What changed:
+Release 1.0.1 is commit c42c156. The RTL, the flow up to the final
+database and both layouts are those of release 1.0. What changed:
 
 - the handed-off SDC of each mode is written from the final database and
   loads on its own (`make handoff-check`, run by `make signoff`);
@@ -173,9 +173,10 @@ rebuilt both revisions to GDS and their views in 66 minutes on this machine, ran
 the whole sign-off of each with the release bars, the project's own checks,
 the check of the handed-off constraints of each revision and the flag proof.
 Both ended SIGNOFF PASS (`fbc`: 30 passed, `fbc_eco`: 31 passed), with
-`signoff/pending` empty (`runs/signoff-release-c42c156.txt`, notes kept). The
-netlists and DEFs equal those of release 1.0, and the figures equal those in
-the table above. The power of each mode was measured on the same layouts at
+`signoff/pending` empty (`runs/signoff-release-c42c156.txt`, notes kept). Its
+netlists and DEFs are byte for byte those of the earlier build of the same
+RTL and flow kept on this machine, and its figures equal those in the table
+above. The power of each mode was measured on the same layouts at
 c42c156 (`make power-modes`, `make eco-power-modes`). Later commits change
 only the README, the integration notes and the run records.
 
