@@ -773,6 +773,134 @@ Clocking and power
   27.2 um. A macro grid ties each SRAM's met4 ring to the met5 straps, and the
   block's supply pins are its met5 straps. Signals route on met1 to met4.
 
+Clock gating
+------------
+
+Self-refresh is the block's main mode, and in it the encoder is enabled but
+receives nothing. We therefore stop the clock of every unit that has no work,
+and the clock of each SRAM port in every cycle where that port is not
+selected. Gating changes no function at the ports or registers: every
+register sees exactly the clock edges at which its value would change, in the
+same cycle as without gating.
+
+Every gate is ``fbc_clock_gate``, the latch-based sky130_fd_sc_hd__sdlclkp
+with its test enable on ``scan_en``. The latch is open while ``clk`` is low,
+so an enable that is 1 in a cycle passes the rising edge that ends the cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers and pins behind it
+     - Enable, 1 in a cycle where
+   * - ``u_enc.u_pipe_gate``
+     - encoder from the colour-transform flop to the packer: alignment and
+       loop stages, step queue, prediction loops, group assembly, packer,
+       ``u_enc.u_rc`` and ``u_enc.u_ratebuf``
+     - the framer hands over a pixel, a pixel is in any stage, a line-buffer
+       write or a slot close is left, the framer admits a line, or
+       ``u_fm_wr`` reads a rate-buffer word
+   * - ``u_fm_wr.u_gate``
+     - frame-memory writer
+     - a descriptor waits, the writer is in its header or slot phase, a
+       rate-buffer read is in flight, or ``fm_wr_valid`` is 1
+   * - ``u_dec.u_pipe_gate``
+     - decoder unpacker, parser, ``u_dec.u_rc``, group FIFO, reconstruction
+       and east output flops
+     - the decoder is not idle, a line is being prepared or shown, a flush,
+       start or ``line_go`` arrives, or ``u_fm_rd`` writes a rate-buffer word
+   * - ``u_fm_rd.u_gate``
+     - requester address and beat counters, header capture and skids
+     - a header or slot read is open, a request is presented, or a beat is
+       outstanding or waits in a skid
+   * - ``u_write_gate`` of each SRAM wrapper
+     - ``clk0`` of the macro
+     - the wrapper's ``wr_en``
+   * - ``u_read_gate`` of each SRAM wrapper
+     - ``clk1`` of the macro
+     - the wrapper's ``rd_en``
+   * - ``u_capture_gate`` of each SRAM wrapper
+     - the 32 read capture flops
+     - ``rd_pending``, a read in the previous cycle
+   * - ``u_enc.u_config_gate``
+     - active configuration of the encoder
+     - an accepted start of frame
+   * - ``u_dec.u_header.u_gate``
+     - decoder header copy
+     - a header beat arrives or the copy is cleared
+   * - ``u_regs`` bank gates
+     - APB registers and the core pending copy
+     - a write of the bank, or the taking of a configuration
+
+The rules that every enable keeps are these:
+
+- Whenever an enable is 0, every register behind the gate would load its own
+  value at that edge. This is the condition for gating without a change of
+  function, and ``make gating-trace`` checks it at the ports (below).
+- An enable is an OR of register outputs of the same clock, through at most
+  a few gates, and never depends on a port. At the slow corner it must meet
+  the gate's setup, which is earlier than a flop's by the gate's place in the
+  tree.
+- Events from the ports are taken by registers that stay clocked: the
+  framer, which accepts or discards pixels even with the encoder disabled,
+  the return stage of ``u_fm_rd``, which takes ``fm_rd_data_valid`` and counts
+  stray returns at any time, the scanout sequencer, which counts strobes and
+  blanking, the reset synchronizers and the core side of the register
+  handshakes. A gated unit hears of an event from one of these registers, in
+  the cycle where it must act on it.
+- An SRAM port's gate opens in exactly the cycles where the port was
+  selected before gating, and ``csb0`` and ``csb1`` keep their selects, so the
+  macros see the same accesses. The wrappers, their ``rd_pending`` flops and
+  their gates are clocked from the ungated ``clk``, so a port's clock does
+  not depend on the gate of the unit that drives it.
+
+The read hazard is the one known from the macros: ``dout1`` settles after
+the falling edge of a read cycle and is unknown after the next rising edge of
+``clk1``. A read pulses ``clk1`` once, the capture gate opens in the next
+cycle from ``rd_pending``, and the capture flops take ``dout1`` at that
+rising edge, before a following read can disturb it. With ``clk1`` stopped
+the macro keeps driving the last data, but the capture flops do not load
+again until after the next read. The prediction loops, the above-sample
+prefetch and the unpacker therefore see only data of a read cycle, exactly as
+before. Because a stopped port keeps its input registers, the simulation
+models count a same-word read and write only where both ports were clocked
+by the same edge.
+
+A decoder line buffer is idle while the other slice is decoded and in
+blanking, and the encoder's line buffers and rate buffers are idle while no
+line is coded, so their port clocks stop there. In self-refresh only the decoder, ``u_fm_rd`` and their macros'
+selected ports are clocked, and with both units disabled only the always
+clocked registers above are.
+
+Resets and scan
+~~~~~~~~~~~~~~~
+
+- Every enable register resets to 0 with its domain. The gated registers that
+  have a reset take it asynchronously without a clock edge, so a core reset
+  alone, in any cycle, leaves every core gate closed with its registers at
+  their reset values. The gate's latch has no reset; it follows the enable
+  in the first low phase of ``clk``, while the reset is held.
+- An APB reset alone touches no core gate. The register-bank gates of the
+  APB side close, and the core pending copy is not loaded.
+- After a core reset ends, a unit is clocked again from the first cycle in
+  which one of its enable registers is set, and the first edge through the
+  gate is the one at which the register that asked for it would change.
+- In ``shift`` mode ``scan_en`` at 1 opens every gate, so every scan flop and
+  every macro port is clocked at each shift edge. In capture (``scan_mode``
+  at 1 and ``scan_en`` at 0) the gates follow their enables, which are scan
+  flops themselves.
+
+Clock tree
+~~~~~~~~~~
+
+Each unit gate is placed at the centre of its registers, and each SRAM gate
+beside its macro's clock pin. The tree is built from the gates as its
+branch points: the root net of ``clk`` carries the ungated flops and the gate
+inputs, and every gated net gets a tree of its own. The insertion delay
+through a gate counts the gate's own delay, so the root net is balanced over
+gated and ungated sinks, and the port registers keep their mean arrival within
+the port skew of 1.0.1.
+
 Timing budgets
 --------------
 
