@@ -30,6 +30,7 @@ include checks/checks.mk
 include eco/eco.mk
 include eco/proof.mk
 include checks/power.mk
+include checks/gating.mk
 
 # SRAM VIEWS
 # The flow reads copies of the SRAM views without their 0.04 ns input slew

@@ -104,7 +104,7 @@ module fbc_fourstate_tb;
   task automatic report_unknown(input string name);
     unknowns++;
     if (unknowns <= 10) begin
-      $display("UNKNOWN %s at %0t ps", name, $time);
+      $display("UNKNOWN %s at %0t ps", name, $realtime);
     end
   endtask
 
@@ -127,6 +127,19 @@ module fbc_fourstate_tb;
     end
     checking_apb <= 1'b1;
   end
+
+  // CLOCK GATES
+  // A checker is bound into every instance of the gate wrapper and tests its
+  // enable and gated clock from the release of both resets on.
+  bind fbc_clock_gate fbc_gate_check u_gate_check (.*);
+
+  wire released = (rst_n === 1'b1) && (apb_presetn === 1'b1);
+  int  gates = 0;
+
+  function automatic void add_gate(input string name);
+    gates++;
+    $display("clock gate %s", name);
+  endfunction
 
   // ACTIVITY
   longint pixels_in = 0;
@@ -293,11 +306,15 @@ module fbc_fourstate_tb;
 
     $display("pixels in %0d, pixels out %0d, beats written %0d, requested %0d, returned %0d",
              pixels_in, pixels_out, beats_written, beats_requested, beats_returned);
-    if (unknowns == 0) begin
+    $display("clock gates checked: %0d", gates);
+    if (gates == 0) begin
+      $display("FOURSTATE FAIL, no clock gate was found");
+      $error("no clock gate was found");
+    end else if (unknowns == 0) begin
       $display("FOURSTATE PASS");
     end else begin
-      $display("FOURSTATE FAIL, %0d unknown control outputs", unknowns);
-      $error("control outputs were unknown after reset");
+      $display("FOURSTATE FAIL, %0d unknown control outputs or gate signals", unknowns);
+      $error("control outputs or gate signals were unknown after reset");
     end
     $finish;
   end
