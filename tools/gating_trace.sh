@@ -6,8 +6,10 @@ out=${2:-$root/build/gating/trace}
 jobs=${GATING_TRACE_JOBS:-4}
 [ "$jobs" -le 4 ] || jobs=4
 seconds=${GATING_TRACE_SECONDS:-300}
+window=${GATING_TRACE_WINDOW:-1024}
 kit=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 cd "$root"
+start=$(date +%s)
 
 fail() {
   echo "gating-trace: $*"
@@ -59,9 +61,19 @@ python3 checks/gating_trace.py emit "$reference_top" "$bench_top.dut" > "$out/re
 python3 checks/gating_trace.py emit "$design_top" "$bench_top.dut" > "$out/design/fbc_port_trace.sv" \
   || fail "no port list for the design"
 
+# REGISTER TRACE MODULE
+# Both revisions are elaborated for their register lists, and one trace module
+# reads the registers that they have in common by hierarchical name.
+python3 checks/gating_registers.py list "$top" "$kit/sky130_fd_sc_hd.v" "$out/reference/registers.json" \
+  $reference_models -- $reference_rtl || fail "no register list for the reference, see $out/reference/elaborated.log"
+python3 checks/gating_registers.py list "$top" "$kit/sky130_fd_sc_hd.v" "$out/design/registers.json" \
+  $design_models -- $design_rtl || fail "no register list for the design, see $out/design/elaborated.log"
+python3 checks/gating_registers.py emit "$out/reference/registers.json" "$out/design/registers.json" \
+  "$bench_top.dut" "$out/fbc_register_trace.sv" || fail "no register trace module"
+
 # BUILDS
-# The bench is built as the sign-off builds it, with the trace module as a
-# second top that reads the ports of the bench's instance.
+# The bench is built as the sign-off builds it, with the two trace modules as
+# further tops that read the ports and registers of the bench's instance.
 build() {
   revision=$1
   shift
@@ -69,17 +81,16 @@ build() {
     -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j 2 \
     --Mdir "$out/$revision/obj" -o bench \
     "$@" -v "$kit/primitives.v" -v "$kit/sky130_fd_sc_hd.v" \
-    $bench_files "$out/$revision/fbc_port_trace.sv" > "$out/$revision/build.log" 2>&1
+    $bench_files "$out/$revision/fbc_port_trace.sv" "$out/fbc_register_trace.sv" > "$out/$revision/build.log" 2>&1
 }
 
-start=$(date +%s)
 build reference $reference_rtl $reference_models &
 reference_build=$!
 build design $design_rtl $design_models &
 design_build=$!
 wait $reference_build || fail "the reference build failed, see $out/reference/build.log"
 wait $design_build || fail "the design build failed, see $out/design/build.log"
-echo "gating-trace: both builds done in $(( $(date +%s) - start )) s"
+echo "gating-trace: register lists and both builds done in $(( $(date +%s) - start )) s"
 
 # RUNS
 # Every bench run is simulated on both revisions, at most four at a time.
@@ -89,7 +100,8 @@ run() {
   shift 2
   status=0
   timeout "$seconds" "$out/$revision/obj/bench" +verilator+seed+1 "$@" +period_ns="$period" \
-    +port_trace="$out/$revision/$name.trace" > "$out/$revision/$name.log" 2>&1 || status=$?
+    +port_trace="$out/$revision/$name.trace" +register_trace="$out/$revision/$name.registers" \
+    +register_window="$window" > "$out/$revision/$name.log" 2>&1 || status=$?
   echo "$status" > "$out/$revision/$name.status"
 }
 
@@ -98,6 +110,7 @@ running=0
 while read -r plusargs; do
   name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
   names="$names $name"
+  echo "$plusargs" > "$out/$name.plusargs"
   for revision in reference design; do
     run "$revision" "$name" $plusargs &
     running=$((running + 1))
@@ -111,8 +124,28 @@ wait
 echo "gating-trace: all runs done in $(( $(date +%s) - start )) s"
 
 # COMPARISON
-# A run passes where both simulations ended on the bench's BENCH PASS and the
-# traces agree. The traces of a passing run are removed, being large.
+# A run passes where both simulations ended on the bench's BENCH PASS and
+# both the port and the register traces agree. Port traces that agree are
+# removed, being large. Where a unit's hash differs,
+# the run is simulated again on both revisions with every register of that
+# clock dumped over the first window that differs, to name the register.
+locate() {
+  name=$1
+  clock=$2
+  from=$3
+  to=$4
+  plusargs=$(cat "$out/$name.plusargs")
+  for revision in reference design; do
+    timeout "$seconds" "$out/$revision/obj/bench" +verilator+seed+1 $plusargs +period_ns="$period" \
+      +port_trace=/dev/null +register_trace="$out/$revision/$name.dump" +register_window="$window" \
+      +register_dump_clock="$clock" +register_dump_from="$from" +register_dump_to="$to" \
+      > "$out/$revision/$name.dump.log" 2>&1 &
+  done
+  wait
+  python3 checks/gating_registers.py locate "$name" "$out/fbc_register_trace.json" "$clock" \
+    "$out/reference/$name.dump" "$out/design/$name.dump" || true
+}
+
 passed=0
 failed=0
 for name in $names; do
@@ -129,15 +162,25 @@ for name in $names; do
       finished=0
     fi
   done
-  if python3 checks/gating_trace.py compare "$name" "$out/reference/$name.trace" "$out/design/$name.trace" \
-      && [ "$finished" = 1 ]; then
-    passed=$((passed + 1))
+  ports=0
+  python3 checks/gating_trace.py compare "$name" "$out/reference/$name.trace" "$out/design/$name.trace" || ports=1
+  if [ "$ports" = 0 ]; then
     rm -f "$out/reference/$name.trace" "$out/design/$name.trace"
+  fi
+  registers=0
+  python3 checks/gating_registers.py compare "$name" "$out/reference/$name.registers" "$out/design/$name.registers" \
+    "$window" > "$out/$name.registers.txt" || registers=1
+  grep -v '^dump ' "$out/$name.registers.txt"
+  if [ "$finished" = 1 ] && [ "$ports" = 0 ] && [ "$registers" = 0 ]; then
+    passed=$((passed + 1))
   else
     failed=$((failed + 1))
+    grep '^dump ' "$out/$name.registers.txt" | while read -r _ clock from to; do
+      locate "$name" "$clock" "$from" "$to"
+    done
   fi
 done
-echo "gating-trace: $passed passed, $failed failed, $(( $(date +%s) - start )) s"
+echo "gating-trace: $passed passed, $failed failed, $(( $(date +%s) - start )) s, two-state simulation"
 if [ "$failed" -ne 0 ] || [ "$passed" -eq 0 ]; then
   echo "GATING TRACE FAIL"
   exit 1
