@@ -6,7 +6,9 @@ it. Each reading worked concrete cases through the plan and kept only faults
 that it could show. The table keeps the failing case, its severity, the fix
 now in the specification, and the test or run that covers it. Rows S1 to S5
 come from a second reading of the plan, R12 from reviewing the change that
-S1 made, and R14 to R18 from reviewing the change that fixed R13.
+S1 made, R14 to R18 from reviewing the change that fixed R13, and G1 to G13
+from a reading of the clock-gating plan of release 1.1, hunting failures at
+mode changes.
 
 .. list-table::
    :header-rows: 1
@@ -224,3 +226,106 @@ S1 made, and R14 to R18 from reviewing the change that fixed R13.
      - The model takes the new rule, the vectors are generated again, and the
        unit benches drive and check ``buf_busy``.
      - every bench run, ``tests/unit``
+
+   * - G1
+     - ``u_fm_rd``'s gate listed only its own state, so after reset a start
+       from the scanout found the gate closed, the header read never opened
+       and the panel stayed blank.
+     - high
+     - The enable takes every event from a neighbour: start and flush from
+       ``u_scanout``, slot release from the decoder, a wanted request, and
+       the first cycle after reset.
+     - every bench run; ``make gating-trace``
+   * - G2
+     - A one-cycle pulse register behind a gate (``wr_frame_done``) could
+       stay 1 once the unit went idle, setting a complete flag again after
+       the encoder had cleared it.
+     - high
+     - The hold rule covers the return of a pulse to 0. ``wr_frame_done`` is
+       a term of the writer's enable, and the encoder's status pulses stay on
+       the ungated clock.
+     - ``make gating-trace`` (registers); ``back_to_back``
+   * - G3
+     - A port whose clock stopped right after an access stays selected, its
+       word line on, and a later write of the same word meets it. The first
+       draft hid this by changing the SRAM models' same-word check.
+     - high
+     - Each port gate also passes the edge after the last access
+       (``wr_pending``, ``rd_pending``) and is open in reset, so the macro
+       latches a deselect. The models are those of 1.0.1.
+     - bench on RTL and netlists with the 1.0.1 models; ``make gating-trace``
+   * - G4
+     - An APB reset alone clears the core side of the configuration handshake
+       asynchronously, which can drop the pending-copy gate's enable inside
+       the latch's setup window and send a runt pulse to registers that this
+       reset does not clear.
+     - high
+     - None in this release. The path is the register file's since 1.0.1 and
+       gating did not change it. The fix (clear the core side from a ``clk``
+       synchronizer of ``apb_presetn``) changes the crossing scheme and needs
+       its own review. Listed as open.
+     - ``reset_apb`` and ``reset_sweep`` cover the outcome at the ports in
+       simulation, not the runt pulse
+   * - G5
+     - ``desc_pop`` was not in the encoder's enable, so a descriptor popped
+       after the pipeline emptied would not advance the queue.
+     - medium
+     - ``desc_pop`` is a term of ``u_enc.u_pipe_gate``.
+     - ``make gating-trace``; ``back_to_back``
+   * - G6
+     - The last header beat could wait in the return register with every
+       enable term at 0.
+     - medium
+     - The return stage stays on the ungated clock, and an accepted return
+       is a term of ``u_fm_rd``'s enable.
+     - ``make gating-trace`` (``u_fm_rd`` registers)
+   * - G7
+     - ``pix_out_valid`` could stay 1 after the last pixel of a frame with
+       the decoder disabled.
+     - medium
+     - ``pix_out_valid`` is a term of the decoder's enable.
+     - ``make gating-trace`` (ports); ``scanout``
+   * - G8
+     - The plan did not say which registers sit behind the register-bank
+       gates. Status, commit and stray-count updates come without an APB
+       write.
+     - medium
+     - The plan lists the banks. Status, commit, stray count and the
+       handshake flops stay on the ungated clocks, as in 1.0.1.
+     - ``reset_apb``, ``reset_sweep``; status checks of every run
+   * - G9
+     - The SRAM selects were not stated to be registers, and no budget
+       covered the enables, which meet their setup earlier than a flop.
+     - medium
+     - The plan states the selects' logic and the enables' depth and
+       margin. Sign-off times every enable as a clock-gating check.
+     - sign-off ``slack`` at ss_100C_1v60 and ff
+   * - G10
+     - A comparison at the ports sees a register that missed an edge only
+       when the error reaches a port, or never.
+     - medium
+     - ``make gating-trace`` also compares every register common to both
+       revisions at every edge of its root clock (694 registers, 6,810 bits)
+       and names the first that differs. No formal proof per gate was made.
+     - ``make gating-trace`` (seen to fail on a register gated one case
+       short, where the bench passed)
+   * - G11
+     - The plan did not state what a core reset alone does to the pending
+       and active copies.
+     - medium
+     - Both take their reset values; their gates are open while the reset is
+       low.
+     - ``reset_core``, ``reset_both``
+   * - G12
+     - Wording: the port skew limit was not given in ns, and "every register
+       sees exactly the edges at which it changes" overstated the rule.
+     - low
+     - Corrected in the plan.
+     - none needed
+   * - G13
+     - In shift mode every macro port is clocked with random selects, which
+       writes random words into the macros.
+     - low
+     - No change. 1.0.1 clocked the macros at every shift edge too, and the
+       macros' contents are not part of the scan test.
+     - ``make scan-sim``

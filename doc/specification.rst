@@ -779,9 +779,9 @@ Clock gating
 Self-refresh is the block's main mode, and in it the encoder is enabled but
 receives nothing. We therefore stop the clock of every unit that has no work,
 and the clock of each SRAM port in every cycle where that port is not
-selected. Gating changes no function at the ports or registers: every
-register sees exactly the clock edges at which its value would change, in the
-same cycle as without gating.
+selected. Gating changes no function at the ports or registers: a register
+may miss only edges at which it would have loaded its own value, so every
+change happens in the same cycle as without gating.
 
 Every gate is ``fbc_clock_gate``, the latch-based sky130_fd_sc_hd__sdlclkp
 with its test enable on ``scan_en``. The latch is open while ``clk`` is low,
@@ -797,28 +797,39 @@ so an enable that is 1 in a cycle passes the rising edge that ends the cycle.
      - encoder from the colour-transform flop to the packer: alignment and
        loop stages, step queue, prediction loops, group assembly, packer,
        ``u_enc.u_rc`` and ``u_enc.u_ratebuf``
-     - the framer hands over a pixel, a pixel is in any stage, a line-buffer
-       write or a slot close is left, the framer admits a line, or
-       ``u_fm_wr`` reads a rate-buffer word
+     - the framer holds or hands over a pixel (``f_valid``, its padding and
+       source flags), a pixel is in the colour, alignment or loop stage, a
+       step is delivered, the group unit or the packer has work left (a
+       fold or decision, a code, line-buffer writes, a window word, a slot
+       tail), ``u_fm_wr`` reads a rate-buffer word or pops a descriptor, the
+       cycle after any of these (``pipe_trail``), or the core reset
    * - ``u_fm_wr.u_gate``
      - frame-memory writer
      - a descriptor waits, the writer is in its header or slot phase, a
-       rate-buffer read is in flight, or ``fm_wr_valid`` is 1
+       rate-buffer read is in flight, ``fm_wr_valid`` is 1,
+       ``wr_frame_done`` is 1, or the core reset
    * - ``u_dec.u_pipe_gate``
-     - decoder unpacker, parser, ``u_dec.u_rc``, group FIFO, reconstruction
-       and east output flops
-     - the decoder is not idle, a line is being prepared or shown, a flush,
-       start or ``line_go`` arrives, or ``u_fm_rd`` writes a rate-buffer word
+     - decoder frame state, unpacker, parser, ``u_dec.u_rc``, group FIFO,
+       reconstruction and east output flops
+     - a start, flush or ``line_go`` arrives, ``u_fm_rd`` writes a
+       rate-buffer word or a header beat, the header check changes, a step
+       is delivered, ``pix_out_valid`` is 1, the unpacker, parser or
+       reconstruction has a move it can make (a read, a capture, a take, a
+       free stage after a full one, a line in progress), the three cycles
+       after any of these (``pipe_settle``), or the core reset
    * - ``u_fm_rd.u_gate``
      - requester address and beat counters, header capture and skids
-     - a header or slot read is open, a request is presented, or a beat is
-       outstanding or waits in a skid
+     - a start or a flush arrives from ``u_scanout``, a slot is released by
+       the decoder, a request is wanted or presented, a bad header ends the
+       frame, a return is accepted, a skid holds a beat, the first cycle
+       after reset, or the core reset
    * - ``u_write_gate`` of each SRAM wrapper
      - ``clk0`` of the macro
-     - the wrapper's ``wr_en``
+     - the wrapper's ``wr_en``, or ``wr_pending`` (a write in the previous
+       cycle)
    * - ``u_read_gate`` of each SRAM wrapper
      - ``clk1`` of the macro
-     - the wrapper's ``rd_en``
+     - the wrapper's ``rd_en``, or ``rd_pending``
    * - ``u_capture_gate`` of each SRAM wrapper
      - the 32 read capture flops
      - ``rd_pending``, a read in the previous cycle
@@ -829,25 +840,49 @@ so an enable that is 1 in a cycle passes the rising edge that ends the cycle.
      - decoder header copy
      - a header beat arrives or the copy is cleared
    * - ``u_regs`` bank gates
-     - APB registers and the core pending copy
-     - a write of the bank, or the taking of a configuration
+     - configuration registers of the APB side (frame-buffer bases, height,
+       ``RC_INIT``, ``VBLANK_MIN``, the range table) and the core pending copy
+     - an APB write of that register, or the taking of a configuration, or
+       the bank's reset
 
 The rules that every enable keeps are these:
 
 - Whenever an enable is 0, every register behind the gate would load its own
   value at that edge. This is the condition for gating without a change of
-  function, and ``make gating-trace`` checks it at the ports (below).
-- An enable is an OR of register outputs of the same clock, through at most
-  a few gates, and never depends on a port. At the slow corner it must meet
-  the gate's setup, which is earlier than a flop's by the gate's place in the
-  tree.
+  function. It covers every event input from a neighbouring unit as well as
+  from the ports, and the cycle after a change that returns a register to its
+  rest value, such as the end of a one-cycle pulse. ``make gating-trace``
+  compares the ports of every bench run with release 1.0.1, cycle by cycle.
+- Status, commit and stray-count registers of the register file, and the
+  handshake flops, stay on the ungated clocks. Only the configuration
+  registers sit behind write gates.
+- An enable is formed from register outputs of the same clock and never
+  depends on a port. Most terms are flags. The deepest are the decoder's
+  read and request decisions (a 10-bit compare with a 4-bit add, a line
+  compare and a room select), about 2 ns at the slow corner. The SRAM
+  selects are registers or one gate from registers (``rd_en_q &&
+  rd_slice_q`` and the like). An enable must meet the gate's setup, which
+  comes earlier than a flop's by the difference in insertion delay, about
+  1.5 to 2 ns for a unit gate near the root and about 0.5 ns for an SRAM gate
+  at a leaf, so several ns remain. Sign-off times every gate's enable as a
+  clock-gating check.
 - Events from the ports are taken by registers that stay clocked: the
   framer, which accepts or discards pixels even with the encoder disabled,
-  the return stage of ``u_fm_rd``, which takes ``fm_rd_data_valid`` and counts
-  stray returns at any time, the scanout sequencer, which counts strobes and
-  blanking, the reset synchronizers and the core side of the register
-  handshakes. A gated unit hears of an event from one of these registers, in
-  the cycle where it must act on it.
+  the return stage of ``u_fm_rd`` (input flops, header beats,
+  ``fm_rd_data_ready`` and the stray count), which loads from the pins in
+  every cycle, the scanout sequencer, which counts strobes and blanking, the
+  reset synchronizers and the core side of the register handshakes. A gated
+  unit hears of an event from one of these registers, in the cycle where it
+  must act on it.
+- Some registers copy another register one to three cycles after it moved
+  (read addresses and slices, the group unit's predicted sizes, the parser's
+  extract stage). The encoder gate therefore stays open one cycle after its
+  last event and the decoder gate three, counted by ``pipe_trail`` and
+  ``pipe_settle`` on the ungated clock.
+- The decoder gate does not use ``dec_idle``, because the decoder leaves idle
+  as soon as a frame is parsed and chooses the next one, so it is almost never
+  idle in self-refresh. It closes in vertical blanking once every stage has
+  drained and no beat arrives.
 - An SRAM port's gate opens in exactly the cycles where the port was
   selected before gating, and ``csb0`` and ``csb1`` keep their selects, so the
   macros see the same accesses. The wrappers, their ``rd_pending`` flops and
@@ -856,15 +891,16 @@ The rules that every enable keeps are these:
 
 The read hazard is the one known from the macros: ``dout1`` settles after
 the falling edge of a read cycle and is unknown after the next rising edge of
-``clk1``. A read pulses ``clk1`` once, the capture gate opens in the next
-cycle from ``rd_pending``, and the capture flops take ``dout1`` at that
-rising edge, before a following read can disturb it. With ``clk1`` stopped
-the macro keeps driving the last data, but the capture flops do not load
-again until after the next read. The prediction loops, the above-sample
-prefetch and the unpacker therefore see only data of a read cycle, exactly as
-before. Because a stopped port keeps its input registers, the simulation
-models count a same-word read and write only where both ports were clocked
-by the same edge.
+``clk1``. The macro latches its select at the rising edge and keeps a
+selected port's word line on while the clock is low, so a port that stopped
+right after an access would stay selected. Each port gate therefore also
+passes the edge after the last access, at which the macro latches the
+deselect, as it did at every edge before gating. The capture gate opens in
+the cycle after a read from ``rd_pending``, and the capture flops take
+``dout1`` at that rising edge, the same edge and the same hold case as a
+read followed by another read. They do not load again until after the next
+read, so the prediction loops, the above-sample prefetch and the unpacker see
+only data of a read cycle, exactly as before.
 
 A decoder line buffer is idle while the other slice is decoded and in
 blanking, and the encoder's line buffers and rate buffers are idle while no
@@ -875,16 +911,29 @@ clocked registers above are.
 Resets and scan
 ~~~~~~~~~~~~~~~
 
-- Every enable register resets to 0 with its domain. The gated registers that
-  have a reset take it asynchronously without a clock edge, so a core reset
-  alone, in any cycle, leaves every core gate closed with its registers at
-  their reset values. The gate's latch has no reset; it follows the enable
-  in the first low phase of ``clk``, while the reset is held.
-- An APB reset alone touches no core gate. The register-bank gates of the
-  APB side close, and the core pending copy is not loaded.
-- After a core reset ends, a unit is clocked again from the first cycle in
-  which one of its enable registers is set, and the first edge through the
-  gate is the one at which the register that asked for it would change.
+- Every unit gate and both port gates of each SRAM are open while their
+  reset is low, as the register-bank gates were in 1.0.1. The gated
+  registers take their asynchronous reset without a clock edge in any case,
+  but a reset that is low from power-up clears a flop in simulation only at a
+  clock edge, and the macros latch a deselect of both ports at each edge in
+  reset, so no word line stays on from power-up. The trail and settle
+  registers reset to 1, so the gates also pass the first edge after reset,
+  at which some registers leave their reset values in 1.0.1 too.
+- The gate's latch has no reset; it follows the enable in each low phase of
+  ``clk``. A reset that asserts while the latch holds 1 lets that pulse end
+  normally, and the registers behind it are held in reset.
+- A core reset alone clears the core pending copy and the encoder's active
+  copy to their reset values, through their banks' asynchronous reset, whose
+  gate stays open while the reset is low.
+- An APB reset alone closes the register-bank gates of the APB side. It also
+  clears the core side of the configuration handshake, because both resets
+  clear the handshakes, and so it can end the taking of a configuration. That
+  was so before gating, and the outcome at the ports is stated in
+  ``interface.rst``.
+- After a core reset ends, a unit is clocked from the first cycle in which
+  one of its enable registers is set, and the first edge through the gate is
+  the one at which the register that asked for it would change. An access in
+  the first cycle after reset is taken by the ungated registers above.
 - In ``shift`` mode ``scan_en`` at 1 opens every gate, so every scan flop and
   every macro port is clocked at each shift edge. In capture (``scan_mode``
   at 1 and ``scan_en`` at 0) the gates follow their enables, which are scan
@@ -898,8 +947,9 @@ beside its macro's clock pin. The tree is built from the gates as its
 branch points: the root net of ``clk`` carries the ungated flops and the gate
 inputs, and every gated net gets a tree of its own. The insertion delay
 through a gate counts the gate's own delay, so the root net is balanced over
-gated and ungated sinks, and the port registers keep their mean arrival within
-the port skew of 1.0.1.
+gated and ungated sinks. At the slow corner the registers' insertion delay
+must stay near release 1.0.1's (2.80 to 3.17 ns, mean 3.01 ns), so that the
+port budgets, which count from the mean arrival, keep their margins.
 
 Timing budgets
 --------------

@@ -209,6 +209,7 @@ module fbc (
   fbc_fm_wr u_fm_wr (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .fm_wr_addr    (fm_wr_addr),
     .fm_wr_data    (fm_wr_data),
     .fm_wr_valid   (fm_wr_valid),
@@ -258,6 +259,7 @@ module fbc (
   fbc_fm_rd u_fm_rd (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .cfg_fb_base0     (cfg_fb_base0),
     .cfg_fb_base1     (cfg_fb_base1),
     .rd_start         (rd_start),

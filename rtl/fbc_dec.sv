@@ -66,8 +66,46 @@ module fbc_dec
   assign frame_start = hdr_ok && !hdr_ok_q;
   assign dec_bad     = hdr_bad;
 
-  // FRAME STATE
+  // PIPELINE CLOCK
+  // Followers such as the read address and slice flops copy a register that
+  // moved in an earlier cycle, so the gate stays open three cycles after work.
+  // The counter holds 1 in reset, which opens the gate in reset and for the
+  // first edge after it. Some followers (x_comp, x_count, x_mid, write_addr)
+  // load a value other than their reset value at that edge, and in simulation a
+  // reset that starts low clears a flop only at a clock edge.
+  logic       pipe_clk;
+  logic       pipe_work;
+  logic       pipe_enable;
+  logic [1:0] pipe_settle;
+  logic       unpacker_busy;
+  logic       parser_busy;
+  logic       recon_busy;
+  logic       rc_step_valid;
+
+  assign pipe_work   = rd_start || dec_flush || line_go || hdr_valid || rb_wr_en != 2'b00
+                       || hdr_ok != hdr_ok_q || rc_step_valid || pix_out_valid
+                       || unpacker_busy || parser_busy || recon_busy;
+  assign pipe_enable = pipe_work || pipe_settle != 2'd0 || !rst_n;
+
+  fbc_clock_gate u_pipe_gate (
+    .clk         (clk),
+    .enable      (pipe_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pipe_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pipe_settle <= 2'd1;
+    end else if (pipe_work) begin
+      pipe_settle <= 2'd3;
+    end else if (pipe_settle != 2'd0) begin
+      pipe_settle <= pipe_settle - 2'd1;
+    end
+  end
+
+  // FRAME STATE
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       hdr_ok_q <= 1'b0;
       dec_idle <= 1'b1;
@@ -91,23 +129,27 @@ module fbc_dec
   logic [31:0] rb_rd_data1;
 
   fbc_sram_256x32 u_rate_s0 (
-    .clk     (clk),
-    .wr_en   (rb_wr_en[0]),
-    .wr_addr (rb_wr_addr0),
-    .wr_data (rb_wr_data0),
-    .rd_en   (rb_rd_en[0]),
-    .rd_addr (rb_rd_addr),
-    .rd_data (rb_rd_data0)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .wr_en       (rb_wr_en[0]),
+    .wr_addr     (rb_wr_addr0),
+    .wr_data     (rb_wr_data0),
+    .rd_en       (rb_rd_en[0]),
+    .rd_addr     (rb_rd_addr),
+    .rd_data     (rb_rd_data0)
   );
 
   fbc_sram_256x32 u_rate_s1 (
-    .clk     (clk),
-    .wr_en   (rb_wr_en[1]),
-    .wr_addr (rb_wr_addr1),
-    .wr_data (rb_wr_data1),
-    .rd_en   (rb_rd_en[1]),
-    .rd_addr (rb_rd_addr),
-    .rd_data (rb_rd_data1)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .wr_en       (rb_wr_en[1]),
+    .wr_addr     (rb_wr_addr1),
+    .wr_data     (rb_wr_data1),
+    .rd_en       (rb_rd_en[1]),
+    .rd_addr     (rb_rd_addr),
+    .rd_data     (rb_rd_data1)
   );
 
   // UNPACKER
@@ -121,7 +163,7 @@ module fbc_dec
   logic                   slot_end;
 
   fbc_unpacker u_unpacker (
-    .clk          (clk),
+    .clk          (pipe_clk),
     .rst_n        (rst_n),
     .flush        (dec_flush),
     .rb_wr_en     (rb_wr_en),
@@ -137,21 +179,21 @@ module fbc_dec
     .shift_second (shift_second),
     .window       (window),
     .window_bits  (window_bits),
-    .second_field (second_field)
+    .second_field (second_field),
+    .busy         (unpacker_busy)
   );
 
   // PARSER AND RATE CONTROL
   logic        rc_line_start;
   logic        rc_group_done;
   logic [6:0]  rc_group_bits;
-  logic        rc_step_valid;
   logic [2:0]  rc_step;
   logic        group_push;
   logic [86:0] group_push_data;
   logic [2:0]  group_space;
 
   fbc_dec_parser u_parser (
-    .clk           (clk),
+    .clk           (pipe_clk),
     .rst_n         (rst_n),
     .flush         (dec_flush),
     .frame_start   (frame_start),
@@ -172,11 +214,12 @@ module fbc_dec
     .rc_step       (rc_step),
     .group_push    (group_push),
     .group_data    (group_push_data),
-    .group_space   (group_space)
+    .group_space   (group_space),
+    .busy          (parser_busy)
   );
 
   fbc_rc u_rc (
-    .clk         (clk),
+    .clk         (pipe_clk),
     .rst_n       (rst_n),
     .cfg_thr     (hdr_thr),
     .cfg_step    (hdr_step),
@@ -195,7 +238,7 @@ module fbc_dec
   logic        group_full;
 
   fbc_dec_fifo u_groups (
-    .clk        (clk),
+    .clk        (pipe_clk),
     .rst_n      (rst_n),
     .flush      (dec_flush),
     .push       (group_push),
@@ -222,7 +265,7 @@ module fbc_dec
   logic [8:0]  pixel_green;
 
   fbc_dec_recon u_recon (
-    .clk          (clk),
+    .clk          (pipe_clk),
     .rst_n        (rst_n),
     .flush        (dec_flush),
     .group_valid  (group_valid),
@@ -245,27 +288,32 @@ module fbc_dec
     .pixel_valid  (pixel_valid),
     .pixel_luma   (pixel_luma),
     .pixel_orange (pixel_orange),
-    .pixel_green  (pixel_green)
+    .pixel_green  (pixel_green),
+    .busy         (recon_busy)
   );
 
   fbc_sram_512x32 u_line_s0 (
-    .clk     (clk),
-    .wr_en   (lb_wr_en[0]),
-    .wr_addr (lb_wr_addr),
-    .wr_data (lb_wr_data),
-    .rd_en   (lb_rd_en[0]),
-    .rd_addr (lb_rd_addr),
-    .rd_data (lb_rd_data0)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .wr_en       (lb_wr_en[0]),
+    .wr_addr     (lb_wr_addr),
+    .wr_data     (lb_wr_data),
+    .rd_en       (lb_rd_en[0]),
+    .rd_addr     (lb_rd_addr),
+    .rd_data     (lb_rd_data0)
   );
 
   fbc_sram_512x32 u_line_s1 (
-    .clk     (clk),
-    .wr_en   (lb_wr_en[1]),
-    .wr_addr (lb_wr_addr),
-    .wr_data (lb_wr_data),
-    .rd_en   (lb_rd_en[1]),
-    .rd_addr (lb_rd_addr),
-    .rd_data (lb_rd_data1)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .wr_en       (lb_wr_en[1]),
+    .wr_addr     (lb_wr_addr),
+    .wr_data     (lb_wr_data),
+    .rd_en       (lb_rd_en[1]),
+    .rd_addr     (lb_rd_addr),
+    .rd_data     (lb_rd_data1)
   );
 
   // COLOUR TRANSFORM AND EAST OUTPUT
@@ -278,7 +326,7 @@ module fbc_dec
     .rgb           (pixel_rgb)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       pix_out_valid <= 1'b0;
       pix_out_data  <= '0;

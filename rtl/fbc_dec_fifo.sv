@@ -23,8 +23,9 @@ module fbc_dec_fifo #(
   logic [2:0]       tail;
   logic [2:0]       count;
 
+  // head wraps before 6, and the clamp keeps the read inside the entries
   assign head_valid = count != 3'd0;
-  assign head_data  = entry[head];
+  assign head_data  = entry[head < 3'(DEPTH) ? head : 3'(DEPTH - 1)];
   assign space      = 3'(DEPTH) - count;
   assign full       = count == 3'(DEPTH);
 

@@ -31,7 +31,9 @@ module fbc_dec_parser
   // parsed groups
   output logic                   group_push,
   output logic [86:0]            group_data,
-  input  logic [2:0]             group_space
+  input  logic [2:0]             group_space,
+
+  output logic                   busy
 );
 
   localparam int W = WINDOW_BITS;
@@ -77,7 +79,7 @@ module fbc_dec_parser
     for (int k = 0; k < 6; k++) begin
       if (k == int'(largest)) begin
         result[k] = run;
-      end else if (k < int'(largest)) begin
+      end else if (k < int'(largest) && k < 5) begin
         result[k] = run && !head[4-k];
       end
       if (k < 5) begin
@@ -154,16 +156,28 @@ module fbc_dec_parser
   logic        parse_on;
   logic        group_end;
   logic        slot_start_now;
+  logic        param_valid_first;
+  logic [7:0]  next_group_first;
+  logic [2:0]  largest_first;
+  logic [2:0]  largest_second;
 
   assign comp_first   = next_comp;
   assign comp_second  = next_comp == 2'd0 ? 2'd1 : 2'd2;
-  // next_comp never holds 3; reading it as Cg keeps the select defined
-  assign param_first  = comp_first == 2'd0 ? param[0] : comp_first == 2'd1 ? param[1] : param[2];
-  assign param_second = param[comp_second];
+  // next_comp never holds 3; reading it as Cg keeps the selects defined
+  assign param_first       = comp_first == 2'd0 ? param[0] : comp_first == 2'd1 ? param[1] : param[2];
+  assign param_valid_first = comp_first == 2'd0 ? param_valid[0] : comp_first == 2'd1 ? param_valid[1]
+                                                                   : param_valid[2];
+  assign next_group_first  = comp_first == 2'd0 ? next_group[0] : comp_first == 2'd1 ? next_group[1]
+                                                                  : next_group[2];
+  assign param_second      = param[comp_second];
+
+  // param_calc caps largest at 5, and the clamp keeps the prefix reads inside their vectors
+  assign largest_first  = param_first.largest > 3'd5 ? 3'd5 : param_first.largest;
+  assign largest_second = param_second.largest > 3'd5 ? 3'd5 : param_second.largest;
   assign group_room   = next_comp != 2'd0 || ({1'b0, open_groups} < group_space);
   assign parse_on     = slot_on && group < 8'(SLICE_GROUPS);
 
-  assign count_first = prefix_count(window[W-1 -: 5], param_first.largest);
+  assign count_first = prefix_count(window[W-1 -: 5], largest_first);
 
   always_comb begin
     length_first = '0;
@@ -189,7 +203,7 @@ module fbc_dec_parser
   end
 
   assign head_pick    = count_first & fit_second;
-  assign count_second = prefix_count(head_chosen, param_second.largest);
+  assign count_second = prefix_count(head_chosen, largest_second);
 
   always_comb begin
     length_second = '0;
@@ -200,7 +214,7 @@ module fbc_dec_parser
     end
   end
 
-  assign take_first  = parse_on && param_valid[comp_first] && group_room
+  assign take_first  = parse_on && param_valid_first && group_room
                        && |(count_first & fit_first);
   assign take_second = take_first && next_comp != 2'd2 && param_valid[comp_second]
                        && |head_pick;
@@ -376,7 +390,7 @@ module fbc_dec_parser
       // slot start
       if (slot_start_now) begin
         slot_on        <= 1'b1;
-          slot_begin     <= 1'b1;
+        slot_begin     <= 1'b1;
         slot_slice     <= slice;
         rc_line_start  <= 1'b1;
         group          <= '0;
@@ -418,8 +432,8 @@ module fbc_dec_parser
       x_field[1] <= second_field;
       x_count[0] <= count_first;
       x_count[1] <= count_second;
-      x_mid[0]   <= count_first[param_first.largest];
-      x_mid[1]   <= count_second[param_second.largest];
+      x_mid[0]   <= count_first[largest_first];
+      x_mid[1]   <= count_second[largest_second];
       x_param[0] <= param_first;
       x_param[1] <= param_second;
       x_last     <= group_end;
@@ -430,7 +444,7 @@ module fbc_dec_parser
       if (take_first) begin
         param_valid[comp_first]   <= 1'b0;
         carried_valid[comp_first] <= 1'b0;
-        next_group[comp_first]    <= next_group[comp_first] + 8'd1;
+        next_group[comp_first]    <= next_group_first + 8'd1;
         if (take_second) begin
           param_valid[comp_second]   <= 1'b0;
           carried_valid[comp_second] <= 1'b0;
@@ -464,5 +478,12 @@ module fbc_dec_parser
       open_groups <= open_groups + {1'b0, take_first && next_comp == 2'd0} - {1'b0, x_last};
     end
   end
+
+  // WORK
+  // The take term leaves out whether the window holds the next code, to keep
+  // the enable shallow, so the parser stays clocked while it waits for data.
+  assign busy = slot_begin || slot_end || rc_line_start || rc_group_done || frame_parsed
+                || x_valid != 2'b00 || x_last || slot_start_now
+                || (parse_on && param_valid_first && group_room);
 
 endmodule

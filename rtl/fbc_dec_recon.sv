@@ -33,7 +33,9 @@ module fbc_dec_recon
   output logic        pixel_valid,
   output logic [7:0]  pixel_luma,
   output logic [8:0]  pixel_orange,
-  output logic [8:0]  pixel_green
+  output logic [8:0]  pixel_green,
+
+  output logic        busy
 );
 
   localparam int QUEUE = 8;
@@ -360,7 +362,18 @@ module fbc_dec_recon
       s1_step       <= group_data[86:84];
       for (int c = 0; c < 3; c++) begin
         s1_mid[c]        <= group_data[28*c + 27];
-        s1_residual[c]   <= group_data[28*c + 9*int'(feed_phase) +: 9];
+        // feed_phase wraps before 3, and reading 3 as 2 keeps the select inside the group
+        case (feed_phase)
+          2'd0: begin
+            s1_residual[c] <= group_data[28*c +: 9];
+          end
+          2'd1: begin
+            s1_residual[c] <= group_data[28*c + 9 +: 9];
+          end
+          default: begin
+            s1_residual[c] <= group_data[28*c + 18 +: 9];
+          end
+        endcase
         s1_above[c]      <= above_mid[c];
         s1_above_prev[c] <= s1_above[c];
         s1_delta[c]      <= delta_in[c];
@@ -511,5 +524,12 @@ module fbc_dec_recon
 
   assign line_ready = s3_valid && s3_first && !s3_slice && group_full;
   assign line_zero  = s3_line0;
+
+  // WORK
+  // A stage that waits for the one after it moves only when that one does, so
+  // only a stage with free room after it, or the line itself, marks work.
+  assign busy = line_active || pixel_valid || write_pending || line_done || stall_event
+                || (feed_ok && !s1_valid) || (s1_valid && !s2_valid) || (s2_valid && !s3_valid)
+                || read_issue || rd_en_q || macro_valid || capture_valid;
 
 endmodule

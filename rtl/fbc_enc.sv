@@ -75,6 +75,7 @@ module fbc_enc
   logic [1:0]  line_rd_en;
   logic [8:0]  line_rd_addr;
   logic [5:0]  framing_status;
+  logic        pixel_pending;
 
   fbc_enc_framer u_framer (
     .clk              (clk),
@@ -103,7 +104,8 @@ module fbc_enc
     .pixel_tag        (f_tag),
     .line_rd_en       (line_rd_en),
     .line_rd_addr     (line_rd_addr),
-    .status_pulse     (framing_status)
+    .status_pulse     (framing_status),
+    .pixel_pending    (pixel_pending)
   );
 
   // ACTIVE CONFIGURATION
@@ -162,6 +164,41 @@ module fbc_enc
     end
   end
 
+  // PIPELINE CLOCK GATE
+  logic pipe_clk;
+  logic pipe_busy;
+  logic pipe_trail;
+  logic group_busy;
+  logic pack_busy;
+  logic c_valid;
+  logic a_valid;
+  logic l_valid;
+  logic rc_step_valid;
+
+  // A line admission moves the reservations in its own cycle but is not a
+  // register. The gate opens for every pixel that the framer could emit.
+  assign pipe_busy = f_valid || c_valid || a_valid || l_valid || rc_step_valid || group_busy || pack_busy ||
+                     pixel_pending || rb_rd_en != 2'b00 || desc_pop;
+
+  // The group unit's predicted sizes load every cycle from registers behind
+  // the gate, so the gate stays open one cycle after the last event. They
+  // also leave their reset values at the first edge after reset, so the trail
+  // is set by reset and clocked by clk.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pipe_trail <= 1'b1;
+    end else begin
+      pipe_trail <= pipe_busy;
+    end
+  end
+
+  fbc_clock_gate u_pipe_gate (
+    .clk         (clk),
+    .enable      (pipe_busy || pipe_trail || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pipe_clk)
+  );
+
   // COLOUR TRANSFORM
   logic [7:0]  luma;
   logic [8:0]  chroma_orange;
@@ -174,7 +211,6 @@ module fbc_enc
     .chroma_green  (chroma_green)
   );
 
-  logic            c_valid;
   logic [2:0][8:0] c_sample;
   logic            c_slice;
   logic [8:0]      c_column;
@@ -183,7 +219,7 @@ module fbc_enc
   logic            c_first_line;
   logic [11:0]     c_tag;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       c_valid      <= 1'b0;
       c_sample     <= '0;
@@ -215,27 +251,30 @@ module fbc_enc
   logic [31:0] line_rd_data1;
 
   fbc_sram_512x32 u_line_s0 (
-    .clk     (clk),
-    .wr_en   (line_wr_en[0]),
-    .wr_addr (line_wr_addr),
-    .wr_data (line_wr_data),
-    .rd_en   (line_rd_en[0]),
-    .rd_addr (line_rd_addr),
-    .rd_data (line_rd_data0)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .wr_en       (line_wr_en[0]),
+    .wr_addr     (line_wr_addr),
+    .wr_data     (line_wr_data),
+    .rd_en       (line_rd_en[0]),
+    .rd_addr     (line_rd_addr),
+    .rd_data     (line_rd_data0)
   );
 
   fbc_sram_512x32 u_line_s1 (
-    .clk     (clk),
-    .wr_en   (line_wr_en[1]),
-    .wr_addr (line_wr_addr),
-    .wr_data (line_wr_data),
-    .rd_en   (line_rd_en[1]),
-    .rd_addr (line_rd_addr),
-    .rd_data (line_rd_data1)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .wr_en       (line_wr_en[1]),
+    .wr_addr     (line_wr_addr),
+    .wr_data     (line_wr_data),
+    .rd_en       (line_rd_en[1]),
+    .rd_addr     (line_rd_addr),
+    .rd_data     (line_rd_data1)
   );
 
   // ALIGNMENT WITH THE ABOVE SAMPLES
-  logic            a_valid;
   logic [2:0][8:0] a_sample;
   logic            a_slice;
   logic [1:0]      a_index;
@@ -245,7 +284,7 @@ module fbc_enc
   logic            a_first_column;
   logic            a_last_column;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       a_valid        <= 1'b0;
       a_sample       <= '0;
@@ -313,7 +352,7 @@ module fbc_enc
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       above_first    <= '0;
       above_current  <= '0;
@@ -328,7 +367,6 @@ module fbc_enc
   end
 
   // LOOP STAGE REGISTERS
-  logic             l_valid;
   logic [2:0][8:0]  l_sample;
   logic [2:0][8:0]  l_above;
   logic [2:0][8:0]  l_above_left;
@@ -345,7 +383,7 @@ module fbc_enc
   logic             l_first_line;
   logic [11:0]      l_tag;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       l_valid        <= 1'b0;
       l_sample       <= '0;
@@ -386,13 +424,12 @@ module fbc_enc
   end
 
   // RATE CONTROL AND STEP QUEUE
-  logic       rc_step_valid;
   logic [2:0] rc_step;
   logic       group_done;
   logic [6:0] group_bits;
 
   fbc_rc u_rc (
-    .clk         (clk),
+    .clk         (pipe_clk),
     .rst_n       (rst_n),
     .cfg_thr     (act_thr),
     .cfg_step    (act_step),
@@ -417,7 +454,7 @@ module fbc_enc
   assign step_first = (step_count == 2'd0) ? rc_step : step_queue[0];
   assign pixel_step = (l_index == 2'd0) ? step_first : group_step;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       step_queue <= '0;
       step_count <= '0;
@@ -457,7 +494,7 @@ module fbc_enc
   logic [2:0][9:0]  residual_midpoint;
 
   fbc_enc_predict #(.BITS(8), .MIDPOINT(128)) u_predict_y (
-    .clk               (clk),
+    .clk               (pipe_clk),
     .rst_n             (rst_n),
     .valid             (l_valid),
     .first_line        (l_first_line),
@@ -484,7 +521,7 @@ module fbc_enc
   assign recon_midpoint[0][8] = 1'b0;
 
   fbc_enc_predict #(.BITS(9), .MIDPOINT(256)) u_predict_co (
-    .clk               (clk),
+    .clk               (pipe_clk),
     .rst_n             (rst_n),
     .valid             (l_valid),
     .first_line        (l_first_line),
@@ -508,7 +545,7 @@ module fbc_enc
   );
 
   fbc_enc_predict #(.BITS(9), .MIDPOINT(256)) u_predict_cg (
-    .clk               (clk),
+    .clk               (pipe_clk),
     .rst_n             (rst_n),
     .valid             (l_valid),
     .first_line        (l_first_line),
@@ -540,7 +577,7 @@ module fbc_enc
   logic [11:0] comp_tag;
 
   fbc_enc_group u_group (
-    .clk               (clk),
+    .clk               (pipe_clk),
     .rst_n             (rst_n),
     .pixel_valid       (l_valid),
     .pixel_index       (l_index),
@@ -563,7 +600,8 @@ module fbc_enc
     .comp_tag          (comp_tag),
     .line_wr_en        (line_wr_en),
     .line_wr_addr      (line_wr_addr),
-    .line_wr_data      (line_wr_data)
+    .line_wr_data      (line_wr_data),
+    .busy              (group_busy)
   );
 
   // PACKER
@@ -572,7 +610,7 @@ module fbc_enc
   logic [1:0]       slot_done;
 
   fbc_packer u_packer (
-    .clk         (clk),
+    .clk         (pipe_clk),
     .rst_n       (rst_n),
     .comp_valid  (comp_valid),
     .comp_code   (comp_code),
@@ -581,7 +619,8 @@ module fbc_enc
     .comp_slice  (comp_slice),
     .wr_en       (pack_wr_en),
     .wr_data     (pack_wr_data),
-    .slot_done   (slot_done)
+    .slot_done   (slot_done),
+    .busy        (pack_busy)
   );
 
   // RATE BUFFERS
@@ -590,7 +629,7 @@ module fbc_enc
   logic [1:0][31:0] rb_wr_data;
 
   fbc_enc_ratebuf u_ratebuf (
-    .clk        (clk),
+    .clk        (pipe_clk),
     .rst_n      (rst_n),
     .wr_en      (pack_wr_en),
     .wr_data    (pack_wr_data),
@@ -611,23 +650,27 @@ module fbc_enc
   );
 
   fbc_sram_256x32 u_rate_s0 (
-    .clk     (clk),
-    .wr_en   (rb_wr_en[0]),
-    .wr_addr (rb_wr_addr[0]),
-    .wr_data (rb_wr_data[0]),
-    .rd_en   (rb_rd_en[0]),
-    .rd_addr (rb_rd_addr0),
-    .rd_data (rb_rd_data0)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .wr_en       (rb_wr_en[0]),
+    .wr_addr     (rb_wr_addr[0]),
+    .wr_data     (rb_wr_data[0]),
+    .rd_en       (rb_rd_en[0]),
+    .rd_addr     (rb_rd_addr0),
+    .rd_data     (rb_rd_data0)
   );
 
   fbc_sram_256x32 u_rate_s1 (
-    .clk     (clk),
-    .wr_en   (rb_wr_en[1]),
-    .wr_addr (rb_wr_addr[1]),
-    .wr_data (rb_wr_data[1]),
-    .rd_en   (rb_rd_en[1]),
-    .rd_addr (rb_rd_addr1),
-    .rd_data (rb_rd_data1)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .wr_en       (rb_wr_en[1]),
+    .wr_addr     (rb_wr_addr[1]),
+    .wr_data     (rb_wr_data[1]),
+    .rd_en       (rb_rd_en[1]),
+    .rd_addr     (rb_rd_addr1),
+    .rd_data     (rb_rd_data1)
   );
 
 endmodule

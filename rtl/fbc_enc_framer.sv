@@ -37,7 +37,8 @@ module fbc_enc_framer
   output logic [1:0]  line_rd_en,
   output logic [8:0]  line_rd_addr,
 
-  output logic [5:0]  status_pulse     // status bits 5 to 0
+  output logic [5:0]  status_pulse,    // status bits 5 to 0
+  output logic        pixel_pending    // a pixel can be emitted in this cycle
 );
 
   typedef enum logic [1:0] {
@@ -100,6 +101,8 @@ module fbc_enc_framer
   assign source_sof   = source[25];
   assign source_eol   = source[24];
   assign admit        = room && enable && !header_waiting;
+
+  assign pixel_pending = padding || source_valid;
 
   // FRAMING DECISION
   logic        consume;

@@ -35,7 +35,9 @@ module fbc_enc_group
   // LINE-BUFFER WRITES
   output logic [1:0]            line_wr_en,
   output logic [8:0]            line_wr_addr,
-  output logic [31:0]           line_wr_data
+  output logic [31:0]           line_wr_data,
+
+  output logic                  busy
 );
 
   localparam int WIDTH [3] = '{8, 9, 9};
@@ -287,6 +289,9 @@ module fbc_enc_group
   assign line_wr_en[0] = line_left != 2'd0 && !line_slice;
   assign line_wr_en[1] = line_left != 2'd0 && line_slice;
   assign line_wr_data  = line_words[0];
+
+  // ACTIVITY
+  assign busy = fold_valid || decide_valid || group_done || code_left != 2'd0 || line_left != 2'd0 || comp_valid;
 
   // COMPONENT CODE
   logic [31:0] code_full;

@@ -4,6 +4,7 @@ module fbc_fm_rd
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // configuration
   input  logic [23:0] cfg_fb_base0,
@@ -76,7 +77,37 @@ module fbc_fm_rd
   // this cycle, so ready steers the request registers directly.
   assign issue = want && (!fm_rd_req_valid || request_taken);
 
+  // GATED CLOCK
+  // The input flops and the header beats load from the return pins in every
+  // cycle, so they stay on clk with data ready and the stray count.
+  logic       gated_clk;
+  logic       gate_enable;
+  logic       gate_reset;
+  logic       accepted;
+  logic [1:0] skid_words [2];
+
+  assign gate_enable = !rst_n || gate_reset || rd_start || dec_flush || fm_rd_req_valid || want
+                       || (frame_on && hdr_bad) || rb_release != 2'b00 || accepted
+                       || skid_words[0] != 2'd0 || skid_words[1] != 2'd0;
+
+  // The gate is held open in reset, because in simulation a reset that starts
+  // low clears a flop only at a clock edge.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gate_reset <= 1'b1;
+    end else begin
+      gate_reset <= 1'b0;
+    end
+  end
+
+  fbc_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       fm_rd_req_valid <= 1'b0;
       fm_rd_req_addr  <= '0;
@@ -151,7 +182,6 @@ module fbc_fm_rd
   logic        ret_header_phase;
   logic [2:0]  ret_header;
   logic        ret_slice;
-  logic        accepted;
   logic        stray;
   logic        dropped;
   logic        kept;
@@ -175,7 +205,7 @@ module fbc_fm_rd
   assign dropped  = accepted && !stray && drop_count != 9'd0;
   assign kept     = accepted && !stray && drop_count == 9'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       outstanding      <= '0;
       drop_count       <= '0;
@@ -223,14 +253,13 @@ module fbc_fm_rd
 
   // SKID REGISTERS
   logic [63:0] skid_data [2];
-  logic [1:0]  skid_words [2];
   logic [7:0]  write_addr [2];
   logic [1:0]  skid_load;
 
   assign skid_load[0] = kept && !ret_header_phase && !ret_slice && !(dec_flush || rd_start);
   assign skid_load[1] = kept && !ret_header_phase && ret_slice && !(dec_flush || rd_start);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < 2; s++) begin
         skid_data[s]  <= '0;

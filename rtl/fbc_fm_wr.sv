@@ -4,6 +4,7 @@ module fbc_fm_wr
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // NORTH WRITE PORT
   output logic [23:0]       fm_wr_addr,
@@ -112,7 +113,26 @@ module fbc_fm_wr
   assign load_slot_beat   = can_load && phase == SLOT && fifo_count >= 3'd2;
   assign desc_pop         = phase == IDLE && desc_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // CLOCK GATE
+  // The output register stays clocked while it holds a beat, because ready
+  // is a port and can end the beat at any edge. The gate is open in reset,
+  // because in simulation a reset that starts low clears a flop only at a
+  // clock edge.
+  logic write_clk;
+  logic write_enable;
+
+  assign write_enable = desc_valid || phase != IDLE || read_enable || read_pending != 2'b00 || fm_wr_valid
+                        || wr_frame_done || !rst_n;
+
+  fbc_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  // RATE-BUFFER READS
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_enable  <= 1'b0;
       read_pending <= '0;
@@ -155,7 +175,7 @@ module fbc_fm_wr
 
   assign slot_index = {desc[9:0], desc[10]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase           <= IDLE;
       header_beat     <= '0;

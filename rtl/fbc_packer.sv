@@ -11,7 +11,8 @@ module fbc_packer
   input  logic             comp_slice,
   output logic [1:0]       wr_en,
   output logic [1:0][31:0] wr_data,
-  output logic [1:0]       slot_done      // with the 120th word of a slot
+  output logic [1:0]       slot_done,     // with the 120th word of a slot
+  output logic             busy
 );
 
   // The window is 64 bits whatever WINDOW_BITS says, because the bound below
@@ -87,6 +88,9 @@ module fbc_packer
       tail_active <= tail_words != 7'(SLOT_WORDS - 1);
     end
   end
+
+  // ACTIVITY
+  assign busy = detach || fill >= 7'd32 || tail_active;
 
   // WRITE PORTS
   always_comb begin

@@ -26,7 +26,9 @@ module fbc_unpacker
   input  logic [5:0]             shift_second,
   output logic [WINDOW_BITS-1:0] window,
   output logic [7:0]             window_bits,
-  output logic [31:0]            second_field
+  output logic [31:0]            second_field,
+
+  output logic                   busy
 );
 
   localparam int W         = WINDOW_BITS;
@@ -197,5 +199,10 @@ module fbc_unpacker
       end
     end
   end
+
+  // WORK
+  // A pop without a take needs room in the window, which the second term covers.
+  assign busy = issue || rd_en_q || macro_valid || capture_valid || rb_release != 2'b00
+                || (staging_valid && window_bits <= 8'(W - 32));
 
 endmodule

@@ -6,9 +6,15 @@ module tb_dec_path;
   localparam int FRAMES      = 2;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n;
 
   always #5 clk = !clk;
+
+  // Reset falls after time 0, so that flops behind a closed clock gate see its edge.
+  initial begin
+    rst_n = 1'b1;
+    #1 rst_n = 1'b0;
+  end
 
   // DUT SIGNALS
   logic        pix_out_line_start;
@@ -62,7 +68,7 @@ module tb_dec_path;
     .frame_height (frame_height), .status_set (status_scanout));
 
   fbc_fm_rd u_fm_rd (
-    .clk (clk), .rst_n (rst_n), .cfg_fb_base0 (fb_base0), .cfg_fb_base1 (fb_base1),
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .cfg_fb_base0 (fb_base0), .cfg_fb_base1 (fb_base1),
     .rd_start (rd_start), .rd_buf (rd_buf), .dec_flush (dec_flush),
     .fm_rd_req_addr (fm_rd_req_addr), .fm_rd_req_valid (fm_rd_req_valid),
     .fm_rd_req_ready (fm_rd_req_ready), .fm_rd_data (fm_rd_data),

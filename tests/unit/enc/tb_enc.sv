@@ -70,6 +70,7 @@ module tb_enc;
   fbc_fm_wr u_fm_wr (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .fm_wr_addr    (fm_wr_addr),
     .fm_wr_data    (fm_wr_data),
     .fm_wr_valid   (fm_wr_valid),

@@ -16,6 +16,7 @@ module tb_packer;
   logic [1:0]       wr_en;
   logic [1:0][31:0] wr_data;
   logic [1:0]       slot_done;
+  logic             busy;
 
   fbc_packer u_packer (.*);
 

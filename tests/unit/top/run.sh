@@ -34,9 +34,9 @@ run() {
 }
 
 cd "$root"
-build tb_sram rtl/fbc_sram_512x32.sv rtl/fbc_sram_256x32.sv \
+build tb_sram rtl/fbc_clock_gate.sv rtl/fbc_sram_512x32.sv rtl/fbc_sram_256x32.sv \
   tests/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tests/models/sky130_sram_1kbyte_1rw1r_32x256_8.v \
-  tests/unit/top/tb_sram.sv
+  -v "$kit/primitives.v" -v "$kit/sky130_fd_sc_hd.v" tests/unit/top/tb_sram.sv
 build tb_regs rtl/fbc_pkg.sv rtl/fbc_sync.sv rtl/fbc_reset_sync.sv rtl/fbc_clock_gate.sv \
   rtl/fbc_regs_bank.sv rtl/fbc_regs.sv -v "$kit/primitives.v" -v "$kit/sky130_fd_sc_hd.v" \
   tests/unit/top/tb_regs.sv

@@ -4,6 +4,7 @@
 module tb_sram;
 
   logic        clk;
+  logic        rst_n;
   logic        wr_en;
   logic [8:0]  wr_addr;
   logic [31:0] wr_data;
@@ -20,7 +21,9 @@ module tb_sram;
   end
 
   fbc_sram_512x32 u_big (
-    .clk     (clk),
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (1'b0),
     .wr_en   (wr_en),
     .wr_addr (wr_addr),
     .wr_data (wr_data),
@@ -30,7 +33,9 @@ module tb_sram;
   );
 
   fbc_sram_256x32 u_small (
-    .clk     (clk),
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (1'b0),
     .wr_en   (wr_en),
     .wr_addr (wr_addr[7:0]),
     .wr_data (wr_data),
@@ -58,11 +63,14 @@ module tb_sram;
   endtask
 
   initial begin
+    rst_n   = 1'b0;
     wr_en   = 1'b0;
     rd_en   = 1'b0;
     wr_addr = '0;
     rd_addr = '0;
     wr_data = '0;
+    repeat (2) step();
+    rst_n = 1'b1;
     repeat (2) step();
 
     // fill words 0 to 255
