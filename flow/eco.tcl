@@ -906,7 +906,9 @@ for {set round 0} {$round < 20} {incr round} {
 settle $added
 
 # CLOCK AND SCAN OF THE NEW FLOPS
-# The clock leaves are the nets that the clock port reaches through buffers
+# A new flop joins the clock branch of its unit's registers: the net that
+# the unit's clock gate, or the clock port, drives ahead of the tree's
+# buffers. The leaves are the nets that this root reaches through buffers
 # and an even number of inverters, and that clock registers. A new flop
 # takes the nearest leaf whose sinks see a slew under nine tenths of the
 # tree's aim at the slow corner, and goes into a scan chain just ahead of
@@ -921,29 +923,68 @@ proc single_input {master} {
   return ""
 }
 
-set clock_leaves [dict create]
-set queue [list [list [[$block findBTerm clk] getNet] 0]]
-while {[llength $queue]} {
-  set queue [lassign $queue entry]
-  lassign $entry net inverted
-  set clocks_registers 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set kind [single_input [[$inst getMaster] getName]]
-    if {$kind ne ""} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend queue [list [$output getNet] [expr {$inverted ^ ($kind eq "inverter")}]]
-        }
-      }
-    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [is_register $inst]} {
-      set clocks_registers 1
+proc branch_root {net} {
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq ""} { return $net }
+    set inst [$driver getInst]
+    if {[single_input [[$inst getMaster] getName]] eq ""} { return $net }
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input [$iterm getNet] }
     }
+    if {$input eq ""} { return $net }
+    set net $input
   }
-  if {$clocks_registers && !$inverted} { dict set clock_leaves $net 1 }
 }
-puts "eco: [dict size $clock_leaves] clock leaves of clk"
+
+proc branch_leaves {root} {
+  set leaves [dict create]
+  set queue [list [list $root 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net inverted
+    set clocks_registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set kind [single_input [[$inst getMaster] getName]]
+      if {$kind ne ""} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [list [$output getNet] [expr {$inverted ^ ($kind eq "inverter")}]]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [is_register $inst]} {
+        set clocks_registers 1
+      }
+    }
+    if {$clocks_registers && !$inverted} { dict set leaves $net 1 }
+  }
+  return $leaves
+}
+
+set unit_leaves [dict create]
+set clock_leaves [dict create]
+foreach unit $units {
+  set roots [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match "$unit.*" [$inst getName]] || ![is_register $inst]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    dict set roots [branch_root [$clock_pin getNet]] 1
+  }
+  if {[dict size $roots] != 1} {
+    error "eco: the registers of $unit hang on [dict size $roots] clock branches, not one"
+  }
+  set root [lindex [dict keys $roots] 0]
+  set leaves [branch_leaves $root]
+  dict set unit_leaves $unit $leaves
+  set clock_leaves [dict merge $clock_leaves $leaves]
+  set root_driver [net_driver $root]
+  set root_name [expr {$root_driver eq "" ? "the port" : [[$root_driver getInst] getName]}]
+  puts "eco: $unit on the branch of [$root getName] from $root_name, [dict size $leaves] clock leaves"
+}
 
 proc leaf_slew {net} {
   set worst 0.0
@@ -964,7 +1005,7 @@ foreach flop $new_flops {
   lassign [$flop getLocation] x y
 
   set leaves {}
-  dict for {net flag} $clock_leaves {
+  dict for {net flag} [dict get $unit_leaves [dict get $cell_unit $flop]] {
     lappend leaves [list [distance [[net_driver $net] getInst] $x $y] $net]
   }
   set leaf ""
