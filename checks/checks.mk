@@ -18,15 +18,21 @@ scan-sim:
 	SCAN_SIM_THREADS=$(CHECK_THREADS) tools/scan_sim.sh $(FINAL_DIR)/fbc.v $(SCAN_DIR)/chains.txt $(SCAN_DIR)/scan_sim.log
 
 # CLOCK TREE REPORT
+# Each mode is read in a session of its own, and make fails if a clock pin is
+# over the limit at any corner of either mode.
 CLOCK_DIR := build/clock
+CLOCK_MODES := func shift
 clock-report:
 	@test -f $(FINAL_DIR)/fbc.def || { echo "clock-report: $(FINAL_DIR)/fbc.def is missing, build the final layout first"; exit 1; }
 	mkdir -p $(CLOCK_DIR)
-	FINAL_DIR=$(FINAL_DIR) CLOCK_REPORT_DIR=$(CLOCK_DIR) CHECK_THREADS=$(CHECK_THREADS) \
-	  openroad -no_init -exit checks/clock_report.tcl > $(CLOCK_DIR)/clock_report.log 2>&1; status=$$?; \
-	  sed -n '/^clock-path slew limit/,$$p' $(CLOCK_DIR)/clock_report.log; \
-	  grep -E "^Error|^\[ERROR" $(CLOCK_DIR)/clock_report.log; \
-	  test $$status -eq 0 && grep -q "^CLOCK REPORT PASS" $(CLOCK_DIR)/clock_report.log
+	status=0; for mode in $(CLOCK_MODES); do \
+	  log=$(CLOCK_DIR)/clock_report_$$mode.log; \
+	  FINAL_DIR=$(FINAL_DIR) CLOCK_REPORT_DIR=$(CLOCK_DIR) CLOCK_REPORT_MODE=$$mode CHECK_THREADS=$(CHECK_THREADS) \
+	    openroad -no_init -exit checks/clock_report.tcl > $$log 2>&1 || status=1; \
+	  sed -n '/^clock-path slew limit/,$$p' $$log; \
+	  grep -E "^Error|^\[ERROR" $$log; \
+	  grep -q "^CLOCK REPORT PASS" $$log || status=1; \
+	done; exit $$status
 
 # HAND-OFF CONSTRAINTS
 # Each handed-off SDC is read in a fresh timing session outside the project,

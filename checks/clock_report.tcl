@@ -48,7 +48,10 @@ proc set_max_transition {args} {
   }
   sdc_set_max_transition {*}$args
 }
-set sdc_file [setting CLOCK_REPORT_SDC constraints/fbc_func.sdc]
+# One session for each mode, since case analysis decides which pins carry a
+# clock and how far it passes the gates.
+set mode [setting CLOCK_REPORT_MODE func]
+set sdc_file [setting CLOCK_REPORT_SDC constraints/fbc_$mode.sdc]
 read_sdc $sdc_file
 rename set_max_transition {}
 rename sdc_set_max_transition set_max_transition
@@ -57,7 +60,7 @@ set_propagated_clock [all_clocks]
 # PARASITICS
 # The flow writes one SPEF a corner next to the final layout. One older than
 # the layout is not used; the routed wires are then extracted with the
-# platform's rules, the same at every corner.
+# platform's rules, the same at every corner, once for all modes.
 set work_dir [setting CLOCK_REPORT_DIR build/clock]
 set extracted ""
 set parasitics {}
@@ -71,8 +74,10 @@ dict for {corner lib} $corner_libs {
   if {$extracted eq ""} {
     file mkdir $work_dir
     set extracted $work_dir/fbc.spef
-    extract_parasitics -ext_model_file $flow_home/platforms/sky130hd/rcx_patterns.rules
-    write_spef $extracted
+    if {![file exists $extracted] || [file mtime $extracted] < [file mtime $def_file]} {
+      extract_parasitics -ext_model_file $flow_home/platforms/sky130hd/rcx_patterns.rules
+      write_spef $extracted
+    }
   }
   read_spef -corner $corner $extracted
   dict set parasitics $corner "extracted here ($extracted)"
@@ -170,6 +175,7 @@ if {[dict size $limit_of]} {
 } else {
   puts "clock-path slew limit: none in $sdc_file (no set_max_transition -clock_path), so no slew is failed"
 }
+puts "mode $mode: $sdc_file"
 
 # REPORT
 set over 0
@@ -179,7 +185,8 @@ set summaries {}
 foreach corner [dict keys $corner_libs] {
   set scene [sta::find_scene $corner]
   puts ""
-  puts "CORNER $corner: [dict get $corner_libs $corner], parasitics [dict get $parasitics $corner]"
+  puts "MODE $mode CORNER $corner: [dict get $corner_libs $corner], parasitics [dict get $parasitics $corner]"
+  set corner_over 0
   set latency {}
   set slews {}
   set worst {}
@@ -193,8 +200,10 @@ foreach corner [dict keys $corner_libs] {
         dict set worst $clock [list $slew [get_full_name $pin] $kind]
       }
       if {[dict exists $limit_of $clock] && $slew > [dict get $limit_of $clock]} {
-        puts [format "  slew over limit: %s %s %.3f ns > %.3f ns" $clock [get_full_name $pin] $slew [dict get $limit_of $clock]]
-        incr over
+        if {$corner_over < 20} {
+          puts [format "  slew over limit: %s %s (%s) %.3f ns > %.3f ns" $clock [get_full_name $pin] $kind $slew [dict get $limit_of $clock]]
+        }
+        incr corner_over
       }
     }
     if {$kind in {register macro}} {
@@ -204,7 +213,11 @@ foreach corner [dict keys $corner_libs] {
     }
   }
 
-  set summary "SUMMARY $corner:"
+  if {$corner_over} {
+    puts "  $corner_over clock pin slews over the limit at $corner, all in the table below"
+  }
+  incr over $corner_over
+  set summary "SUMMARY $mode $corner:"
   foreach clock $clock_names {
     puts "  clock $clock"
     puts [format "    %-10s %6s %8s %8s %8s %8s" sinks count min mean max spread]
@@ -246,7 +259,8 @@ foreach corner [dict keys $corner_libs] {
 
 # Every tree pin with its slew at each corner
 file mkdir $work_dir
-set table [open $work_dir/clock_pin_slews.txt w]
+set table_file $work_dir/clock_pin_slews_$mode.txt
+set table [open $table_file w]
 puts $table [format "%-10s %-9s %8s %8s %8s  %s" clock kind {*}[dict keys $corner_libs] pin]
 foreach item $tree_pins {
   lassign $item pin kind clocks
@@ -255,12 +269,12 @@ foreach item $tree_pins {
 }
 close $table
 puts ""
-puts "slew at each of [llength $tree_pins] clock tree pins: $work_dir/clock_pin_slews.txt"
+puts "slew at each of [llength $tree_pins] clock tree pins in mode $mode: $table_file"
 foreach summary $summaries {
   puts $summary
 }
 if {$over || $missing} {
-  puts "CLOCK REPORT FAIL: $over clock pin slews over the constraints' clock-path limit, $missing clocks without a tree"
+  puts "CLOCK REPORT FAIL ($mode): $over clock pin slews over the constraints' clock-path limit, $missing clocks without a tree"
   exit 1
 }
-puts "CLOCK REPORT PASS"
+puts "CLOCK REPORT PASS ($mode)"

@@ -19,6 +19,10 @@ create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name apb_pclk -period $apb_period [get_ports apb_pclk]
 set_clock_uncertainty -setup 0.37 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+# Every pin of both trees at every corner. The tree aims at 0.2 ns at the
+# registers; 0.23 ns at the slow corner keeps the cells' edges within the
+# 150 ps that sign-off allows at typical.
+set_max_transition -clock_path 0.23 [all_clocks]
 
 # TEST PINS BY MODE
 if {$sdc_mode ne "shift"} {

@@ -42,6 +42,10 @@ export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_MAX_SLEW = 0.2
 export CTS_MAX_SKEW = 0.3
+# Share of a tree cell's capacitance limit that it may drive. clkbuf_16 at
+# 0.12 pF has a 0.2 ns edge at the slow corner; the limit of 1.0 pF let the
+# builder load its cells far past the slew aim and the insertion grew.
+export CTS_LOAD_SHARE = 0.12
 export HOLD_MARGIN = 0.1
 
 # ROUTING

@@ -8,6 +8,58 @@ set_dont_use $::env(DONT_USE_CELLS)
 buffer_ports
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
+# CLOCK GATES
+# The placer leaves each clock gate near its enable logic, which can lie
+# hundreds of microns from the registers it clocks. Each gate is moved to the
+# centre of its loads, or beside the clock pin of a macro that it alone
+# clocks, so that the gated net gets a short tree of its own.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set gate_masters [lmap cell [get_lib_cells -filter "is_clock_gate == 1" */*] { get_name $cell }]
+set halo [expr {round(($::env(MACRO_HALO) + 1) * $dbu)}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+
+# A point inside a macro or its halo goes to the nearest edge outside it.
+proc outside_macros {x y boxes} {
+  foreach box $boxes {
+    lassign $box lx ly ux uy
+    if {$x <= $lx || $x >= $ux || $y <= $ly || $y >= $uy} continue
+    set moves [list [list [expr {$x - $lx}] $lx $y] [list [expr {$ux - $x}] $ux $y] \
+      [list [expr {$y - $ly}] $x $ly] [list [expr {$uy - $y}] $x $uy]]
+    lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+  }
+  list $x $y
+}
+
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $gate_masters} continue
+  set loads [lsearch -all -inline -not -exact [[[$inst findITerm GCLK] getNet] getITerms] [$inst findITerm GCLK]]
+  if {![llength $loads]} continue
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set master [$inst getMaster]
+  set x [expr {$sum_x / [llength $loads] - [$master getWidth] / 2}]
+  set y [expr {$sum_y / [llength $loads] - [$master getHeight] / 2}]
+  lassign [outside_macros $x $y $macro_boxes] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr moved_gates
+}
+puts "clock gates: $moved_gates placed at their loads"
+
 # SCAN CHAINS AND ECO ROWS
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
 source $::env(FLOW_SCRIPTS)/eco_rows.tcl
