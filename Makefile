@@ -196,13 +196,15 @@ fourstate:
 
 # SIGN-OFF
 # Rebuilds both revisions from the committed files, runs the sign-off command
-# on each final layout, then the project's own checks that it does not make.
-# SIGNOFF_FLAGS=--release applies the release bars to both revisions.
+# on each final layout, then the project's own checks that it does not make,
+# and last the power of each operating mode of both revisions against its
+# target. SIGNOFF_FLAGS=--release applies the release bars to both revisions.
 SIGNOFF_FLAGS ?=
 signoff: views picture congestion-map eco-views
 	signoff run signoff/fbc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory fourstate scan-sim clock-report check_floorplan handoff-check
+	$(MAKE) --no-print-directory fourstate gating-trace scan-sim clock-report check_floorplan handoff-check
 	$(MAKE) --no-print-directory eco-equivalence eco-signoff
+	$(MAKE) --no-print-directory -j 3 power-modes eco-power-modes SIGNOFF_CORES=4
 
 # CONGESTION MAP
 # runs/congestion.png marks the global-route edges over the adjusted capacity
