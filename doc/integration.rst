@@ -94,7 +94,7 @@ the cells and SRAMs and the handed-off SPEF of the corner. It fails on any
 error or any name that matches nothing, and prints the worst slack beside the
 sign-off's. It failed on the SDC of release 1.0, which sourced
 ``constraints/fbc.sdc`` (``couldn't read file "constraints/fbc.sdc"``).
-``make signoff`` runs it for both revisions. On the release 1.0.1 run:
+``make signoff`` runs it for both revisions. On the release 1.1 run:
 
 .. list-table:: Worst slack in ns, handed-off SDC and SPEF against sign-off
    :header-rows: 1
@@ -107,46 +107,83 @@ sign-off's. It failed on the SDC of release 1.0, which sourced
      - Sign-off
    * - func
      - ss_100C_1v60
-     - 0.3115
-     - 0.3115
-     - 0.3910
-     - 0.3910
+     - 0.6785
+     - 0.6791
+     - 0.4781
+     - 0.4781
    * - func
      - tt_025C_1v80
-     - 3.0166
-     - 3.0145
-     - 0.1784
-     - 0.1784
+     - 3.0647
+     - 3.0644
+     - 0.2096
+     - 0.2096
    * - func
      - ff_n40C_1v95
-     - 4.0967
-     - 4.0970
-     - 0.0937
-     - 0.0937
+     - 4.1804
+     - 4.1799
+     - 0.0996
+     - 0.0996
    * - shift
      - ss_100C_1v60
-     - 9.9795
-     - 9.9795
-     - 0.3451
-     - 0.3428
+     - 10.2000
+     - 10.2000
+     - 0.4781
+     - 0.4781
    * - shift
      - tt_025C_1v80
-     - 11.1259
-     - 11.1259
-     - 0.1419
-     - 0.1437
+     - 11.2321
+     - 11.2321
+     - 0.2075
+     - 0.2063
    * - shift
      - ff_n40C_1v95
-     - 11.5382
-     - 11.5382
-     - 0.0574
-     - 0.0572
+     - 11.6147
+     - 11.6147
+     - 0.0996
+     - 0.0996
 
 The table is the base revision's. The ECO revision's agrees with its own
-sign-off as closely (``runs/signoff-release-c42c156.txt``). The small
+sign-off as closely (``runs/signoff-release-e85d49a.txt``). The small
 differences are on port paths. Sign-off picks a budget's reference pin in
 each corner's session, while the handed-off SDC names one pin for all three
-corners, which lies within 2.4 ps of the mean arrival at each.
+corners, which lies within a few ps of the mean arrival at each.
+
+Clocks that stop in each mode
+-----------------------------
+
+From release 1.1 the block gates its own clocks (specification, Clock
+gating). The chip keeps ``clk`` and ``apb_pclk`` running in every mode and
+sees no change at the ports: every port and every register behaves in the
+same cycle as in release 1.0.1, which ``make gating-trace`` checks on all
+twelve bench runs. What stops inside the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocked
+     - Stopped
+   * - Link active
+     - nearly everything; SRAM ports only in their access cycles and the
+       cycle after
+     - each SRAM port between accesses, the frame-memory requester between
+       requests and returns
+   * - Self-refresh (encoder enabled, no pixels)
+     - decoder datapath, requester, decoder SRAM ports in their cycles, the
+       always-clocked registers below
+     - encoder pipeline, frame-memory writer, all four encoder SRAMs, the
+       decoder in most of vertical blanking
+   * - Idle (``CTRL`` at 0)
+     - the framer, the requester's return stage, the scanout sequencer, the
+       register file, the reset synchronizers and the root of the tree up
+       to the gates
+     - every unit gate and every SRAM port
+
+The load on the chip's clock nets is the block's clock pin alone, as before,
+so the chip's tree sees no change of load between modes. The supply current
+changes with the mode (Power in each mode, below), by about 50 mW between
+link active and idle, and it steps from one cycle to the next when traffic
+starts or stops, which the chip's grid and decoupling must take.
 
 Clocks at the block's pins
 --------------------------
@@ -155,7 +192,10 @@ Clocks at the block's pins
 is the arrival of the rising edge at the sinks, after the block's clock pin,
 the midpoint of early and late arrival, from ``make clock-report`` on the
 handed-off SPEF. Its mean at the registers equals sign-off's
-``clock_latency`` figure (3.008 ns at ss_100C_1v60).
+``clock_latency`` figure (4.251 ns at ss_100C_1v60). The sinks of ``clk``
+include the registers behind every clock gate, and the SRAM clock pins hang
+on their port gates, so these are the arrivals of an edge that the gates
+pass.
 
 .. list-table:: Insertion delay in ns, base revision (minimum / mean / maximum)
    :header-rows: 1
@@ -166,35 +206,41 @@ handed-off SPEF. Its mean at the registers equals sign-off's
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk``
-     - 6,204 registers
-     - 2.802 / 3.008 / 3.165
-     - 1.568 / 1.684 / 1.745
-     - 1.042 / 1.125 / 1.164
+     - 6,216 registers
+     - 3.938 / 4.251 / 4.522
+     - 2.187 / 2.353 / 2.518
+     - 1.465 / 1.574 / 1.685
    * - ``clk``
      - 16 SRAM clock pins
-     - 2.857 / 2.950 / 3.045
-     - 1.601 / 1.651 / 1.706
-     - 1.064 / 1.100 / 1.134
+     - 4.092 / 4.229 / 4.330
+     - 2.254 / 2.334 / 2.405
+     - 1.502 / 1.556 / 1.606
    * - ``apb_pclk``
      - 429 registers
-     - 2.151 / 2.194 / 2.247
-     - 1.170 / 1.214 / 1.260
-     - 0.769 / 0.804 / 0.840
+     - 2.895 / 2.986 / 3.083
+     - 1.593 / 1.649 / 1.702
+     - 1.063 / 1.103 / 1.140
 
-The ECO revision has two more ``clk`` registers (6,206), on existing leaves.
-Its figures differ from these by at most 2 ps (``clk`` at the registers:
-2.801 / 3.010 / 3.167 at ss_100C_1v60).
+The ECO revision has two more ``clk`` registers (6,218), on existing leaves
+of the gated branches of the two rate controls. Its figures differ from
+these by at most 3 ps (``clk`` at the registers: 3.941 / 4.253 / 4.522 at
+ss_100C_1v60), and its tree is within the clock-path limit too (0.204 ns).
+
+Release 1.0.1 had 3.008 ns at the registers at ss_100C_1v60. The tree of
+release 1.1 holds every pin to the clock-path limit of 0.23 ns, which needs
+shorter spans and more levels, and its insertion is 1.24 ns later
+(``runs/08-clock-gating.rst``).
 
 The port budgets of the specification count from the mean arrival at the
 registers, not from the clock pin. The chip's clock tree must therefore treat
 each clock pin as a sink whose own insertion is the mean above, and reach it
 that much earlier than the registers of the chip that exchange data with the
-block: 3.0 ns at ss_100C_1v60, 1.7 ns at tt_025C_1v80 and 1.1 ns at
-ff_n40C_1v95 for ``clk``, and 2.2, 1.2 and 0.8 ns for ``apb_pclk``. The two
+block: 4.3 ns at ss_100C_1v60, 2.4 ns at tt_025C_1v80 and 1.6 ns at
+ff_n40C_1v95 for ``clk``, and 3.0, 1.6 and 1.1 ns for ``apb_pclk``. The two
 instances need the same treatment. A tree that balances the pin like a
-register's clock pin instead clocks the block's registers 3.0 ns late at the
-slow corner. The inputs must then be held for over 2 ns after the chip's edge,
-and the outputs come about 3 ns later than the budgets allow for.
+register's clock pin instead clocks the block's registers 4.3 ns late at the
+slow corner. The inputs must then be held for over 3 ns after the chip's edge,
+and the outputs come about 4 ns later than the budgets allow for.
 
 Port arcs
 ---------
@@ -216,64 +262,64 @@ on the data, with the output loads of the constraints:
    * - West
      - ``pix_in_valid``
      - setup / hold
-     - -1.565 / 2.259
-     - -0.954 / 1.301
-     - -0.674 / 0.904
+     - -2.477 / 3.347
+     - -1.460 / 1.901
+     - -1.011 / 1.297
    * - West
      - ``pix_in_ready``
      - clock to output, 10 fF
-     - 4.299
-     - 2.342
-     - 1.554
+     - 5.464
+     - 2.995
+     - 1.980
    * - East
      - ``pix_out_line_start``
      - setup / hold
-     - -0.445 / 1.326
-     - -0.343 / 0.782
-     - -0.277 / 0.567
+     - -2.273 / 3.228
+     - -1.361 / 1.864
+     - -0.955 / 1.286
    * - East
      - ``pix_out_valid``
      - clock to output, 10 fF
-     - 4.341
-     - 2.370
-     - 1.565
+     - 6.379
+     - 3.468
+     - 2.281
    * - North
      - ``fm_rd_data_valid``
      - setup / hold
-     - -1.156 / 1.938
-     - -0.735 / 1.130
-     - -0.524 / 0.784
+     - -2.415 / 3.304
+     - -1.381 / 1.835
+     - -0.955 / 1.246
    * - North
      - ``fm_wr_valid``
      - clock to output, 20 fF
-     - 5.388
-     - 2.926
-     - 1.917
+     - 5.909
+     - 3.224
+     - 2.123
    * - APB
      - ``apb_psel``
      - setup / hold (``apb_pclk``)
-     - -0.563 / 1.241
-     - -0.360 / 0.701
-     - -0.270 / 0.483
+     - -1.267 / 2.015
+     - -0.735 / 1.114
+     - -0.523 / 0.761
    * - APB
      - ``apb_pready``
      - clock to output, 10 fF
-     - 3.394
-     - 1.847
-     - 1.216
+     - 4.096
+     - 2.221
+     - 1.469
 
 Moved to the registers' mean arrival, as the chip's tree above places them,
 each arc becomes a share of the period inside the block. At the slow corner
-``pix_in_valid`` needs -1.565 + 3.008 = 1.44 ns before the registers' edge
-and holds for 2.259 - 3.008 = -0.75 ns, so data may change before the edge.
+``pix_in_valid`` needs -2.477 + 4.251 = 1.77 ns before the registers' edge
+and holds for 3.347 - 4.251 = -0.90 ns, so data may change before the edge.
 With the west budget of 4.9 ns outside and 0.37 ns of uncertainty, 6.93 ns
-remain for the inside, and the 0.2 ns hold budget is met with 0.9 ns to
+remain for the inside, and the 0.2 ns hold budget is met with 1.0 ns to
 spare after the 0.05 ns uncertainty.
-``pix_in_ready`` leaves the block 4.299 - 3.008 = 1.29 ns after the
+``pix_in_ready`` leaves the block 5.464 - 4.251 = 1.21 ns after the
 registers' edge, within the 12.2 - 4.9 - 0.37 = 6.93 ns that the budget
 leaves. The north and APB ports follow in the same way from their budgets of
-6.1 and 10 ns (``apb_pclk``'s mean 2.194 ns in place of 3.008). The figures
-come from the views of the release 1.0.1 run.
+6.1 and 10 ns (``apb_pclk``'s mean 2.986 ns in place of 4.251). The figures
+come from the views of the release 1.1 run.
 
 Power in each mode
 ------------------
@@ -302,10 +348,6 @@ figure is an estimate.
      - ``test=self_refresh,seed=6``
      - output frame 1, 32,482 to 148,492 ns (9,509 cycles, 8 lines)
      - 7,680 pixels out, encoder enabled with no pixel in and no beat written
-   * - Self-refresh, 16 lines
-     - ``test=workload,seed=1``
-     - output frame 2, 244,152 to 455,810 ns (17,349 cycles)
-     - 15,360 pixels out, no pixel in and no beat written
    * - Idle
      - ``test=self_refresh,seed=6``
      - 4,000 cycles at the end of the run
@@ -316,7 +358,7 @@ load of 4 mW for each 512x32 and 2.5 mW for each 256x32 SRAM that the
 specification's limits give the IR analysis (26.0 mW), which the check adds
 in every mode. Leakage is contained in the classes.
 
-.. list-table:: Power at tt_025C_1v80 in mW (estimates), commit c42c156
+.. list-table:: Power at tt_025C_1v80 in mW (estimates), release 1.1 run of e85d49a
    :header-rows: 1
 
    * - Mode
@@ -329,120 +371,125 @@ in every mode. Leakage is contained in the classes.
      - Leakage
    * - Link active
      - base
-     - 101.2
-     - 11.8
-     - 22.0
-     - 10.5
-     - 56.9
+     - 82.6
+     - 17.7
+     - 18.4
+     - 10.3
+     - 36.1
      - 0.11
    * - Link active
      - ECO
-     - 101.3
-     - 11.8
-     - 22.0
+     - 82.6
+     - 17.7
+     - 18.5
+     - 10.4
+     - 36.1
+     - 0.11
+   * - Self-refresh
+     - base
+     - 57.7
+     - 10.7
      - 10.6
-     - 56.9
-     - 0.11
-   * - Self-refresh
-     - base
-     - 95.8
-     - 11.8
-     - 21.1
-     - 6.1
-     - 56.8
+     - 6.0
+     - 30.4
      - 0.11
    * - Self-refresh
      - ECO
-     - 95.8
-     - 11.8
-     - 21.1
-     - 6.1
-     - 56.8
-     - 0.11
-   * - Self-refresh, 16 lines
-     - base
-     - 96.7
-     - 11.8
-     - 21.2
-     - 6.9
-     - 56.8
+     - 57.7
+     - 10.8
+     - 10.6
+     - 6.0
+     - 30.4
      - 0.11
    * - Idle
      - base
-     - 89.2
-     - 11.8
-     - 20.1
+     - 33.0
+     - 3.9
+     - 2.6
      - 0.4
-     - 56.8
+     - 26.1
      - 0.11
    * - Idle
      - ECO
-     - 89.2
-     - 11.8
-     - 20.2
+     - 33.0
+     - 3.9
+     - 2.6
      - 0.4
-     - 56.8
+     - 26.1
      - 0.11
 
-The whole workload run, which the sign-off measures, gives 98.4 mW for both
-revisions (both directions busy in two of its five output frames).
+Each figure is within its target: at most 70.0 mW in self-refresh, 40.0 mW
+idle, and no more than release 1.0.1's 101.2 mW with the link active. ``make
+power-modes`` and ``make eco-power-modes`` fail over a target. Release 1.0.1
+measured 101.2, 95.8 and 89.2 mW on the same windows. The whole workload
+run, which the sign-off measures, gives 68.8 mW for both revisions.
 
-In self-refresh the SRAMs dominate: 56.8 mW of the 95.8 mW, of which the
-typical views charge about 30.8 mW for clock edges whether a macro is
-selected or not, and the fixed IR load 26.0 mW. The views cannot show a
-difference between modes there. Among the logic, the sequential class is
-next (21.1 mW), and 20.2 mW of it remains in idle, because the encoder and
-decoder pipelines have no clock gating. The clock tree takes 11.8 mW in every
-mode. The largest units in self-refresh, from the per-instance list (which
-leaves out the fixed IR load), are:
+The macro class is now mostly the fixed IR load of 26.0 mW. The SRAM views
+charge their power at clock edges whether a macro is selected or not, and the
+port gates pass an edge only in an access cycle and the cycle after, so in
+idle the eight macros add 0.1 mW to the fixed load, and in self-refresh the
+four decoder macros add 4.4 mW. The clock class is the tree above the gates
+and the branches that run. It is larger with the link active than in 1.0.1
+(17.7 against 11.8 mW), because the tree that meets the 0.23 ns clock-path
+limit has about 380 more buffers (``runs/08-clock-gating.rst``).
 
-.. list-table:: Self-refresh, base revision, largest units (mW)
+.. list-table:: Largest units without the fixed SRAM load, base revision (mW)
    :header-rows: 1
 
-   * - Unit
+   * - Self-refresh
+     - Power
+     - Idle
      - Power
    * - clock tree buffers
-     - 11.77
-   * - ``u_dec`` (flops and named cells)
-     - 9.34
-   * - ``u_enc`` (flops and named cells)
-     - 7.81
-   * - each line-buffer SRAM (four)
-     - 4.56
+     - 10.63
+     - clock tree buffers
+     - 3.79
    * - logic without a unit name (flat synthesis)
-     - 3.49
-   * - each rate-buffer SRAM (four)
-     - 3.16
-   * - repair and port buffers
-     - 2.59
+     - 5.97
+     - ``u_fm_rd`` (return stage, always clocked)
+     - 0.94
+   * - ``u_dec.u_recon``
+     - 2.94
+     - ``u_enc.u_framer`` (always clocked)
+     - 0.87
+   * - each decoder line-buffer SRAM (two)
+     - 1.81
+     - logic without a unit name
+     - 0.40
+   * - ``u_dec.u_parser``
+     - 1.66
+     - ``u_regs``
+     - 0.38
+   * - ``u_dec.u_groups``
+     - 1.51
+     - ``u_scanout``
+     - 0.27
 
-Traffic adds 6.6 mW above idle in self-refresh and 12.0 mW with the link
-active. The bench's pixel rate is about 1.6 to 1.75 times the panel's, so
-this part is on the high side. This table is the baseline for later power
-work. The encoder's 7.8 mW, the same in self-refresh as in idle, is the
-first candidate for clock gating.
+In self-refresh the decoder's gate is open in 85% of the window's cycles,
+closing in vertical blanking, the requester's in 11%, and the encoder's and
+the writer's in none. What stays in idle is the root of the tree up to the
+gates and the registers that watch the ports.
 
 Channel congestion
 ------------------
 
-Base revision (commit 9355ebe). Global routing leaves every gcell edge below
-its real capacity. Against the adjusted capacity (met1 0.45, met2 0.35, met3
-and met4 0.1 held back for pin access), the router's final report counts 60
-edges over by 67 tracks in all, each with free tracks left
-(``runs/congestion.png``). Usage on them is at most 1.3 times the adjusted
-capacity, and the tightest area is 105% of what detailed routing can fill.
-The report lists them at 56 places, mostly in two areas:
+Base revision, release 1.1 (commit e85d49a). Global routing leaves every
+gcell edge below its real capacity. Against the adjusted capacity (met1
+0.45, met2 0.35, met3 and met4 0.1 held back for pin access), the router's
+final report counts 77 edges over by 86 tracks in all, each with free tracks
+left (``runs/congestion.png``). Usage on them is at most 1.36 times the
+adjusted capacity. The report lists them at 75 places, mostly in two areas:
 
-- 49 in the band above the decoder line buffers, where the
-  unpacker's window and the parser meet (x 2200 to 2600 um, y 800 to
-  1000 um, tightest at x 2415 to 2443 um, y 814 to 842 um);
-- 3 at the mouth of the channel between the encoder rate buffers (around
-  x 850 um, y 1090 um), where the header and configuration bus reaches
-  ``u_fm_wr``; the other four are single places elsewhere.
+- 55 in the band above the decoder line buffers, where the unpacker's
+  window and the parser meet (x 2200 to 2600 um, y 800 to 1000 um);
+- 15 around the mouth of the channel between the encoder rate buffers
+  (x 800 to 1200 um, y 800 to 1200 um), where the header and configuration
+  bus reaches ``u_fm_wr``; the other five are single places elsewhere.
 
 The macro channels themselves are not congested, because their soft
 blockages keep the placer out of the mouths, and detailed routing ends with no
-violation and no pin-access fault at the macro pins.
+violation and no pin-access fault at the macro pins. The clock gates of the
+SRAM ports sit just outside each macro's halo, beside its clock pins.
 
 Revisions
 ---------
@@ -454,46 +501,44 @@ slice's fullness passes seven eighths, its next group's step rises one above
 the range table's. It is made by ``eco/fbc_rc.patch`` and the script
 ``flow/eco.tcl`` on the base's routed database, and its views are in
 ``build/eco/final`` (``make eco-views``). Both have the same ports, pins,
-outline, macros, clock tree and power grid.
+outline, macros, clock tree, clock gates and power grid.
 
 The ECO
 -------
 
 The ECO changes only the rate control, in both of its instances. Its cells
-sit in gaps inside each instance's area, drawn to the centre of their loads:
+sit in gaps inside each instance's area, drawn to the centre of their loads
+(release 1.1, commit e85d49a):
 
 .. list-table::
    :header-rows: 1
 
    * - Instance
      - Cells added
-     - Where (lower-left corners, um)
+     - Area searched (um)
    * - ``u_enc.u_rc``
-     - 67 (one flop), 2 of them in the free rows kept beside it
-     - x 890 to 1091, y 729 to 998
+     - 83 (one flop), none in the free rows kept beside it
+     - x 881 to 1204, y 759 to 1031
    * - ``u_dec.u_rc``
-     - 62 (one flop)
-     - x 2376 to 2455, y 1297 to 1338
+     - 74 (one flop)
+     - x 2348 to 2498, y 1069 to 1450
 
 No cell is moved or removed, and the script routes again only the nets whose
-pins changed (181, 212 and 214 nets in its three routing rounds). Each new
-flop (``high_q``, a scan flop) takes a nearby leaf of the ``clk`` tree and
-joins a scan chain just ahead of an existing scan flop, so chains 1 and 6
-are one flop longer (887 and 888). ``runs/eco.rst`` has the figures.
+pins changed (185 nets, then 250 after its repair round). Each new flop
+(``high_q``, a scan flop) takes a nearby leaf of its own unit's gated branch,
+below ``u_enc.u_pipe_gate`` or ``u_dec.u_pipe_gate``, and joins a scan chain
+just ahead of an existing scan flop on such a leaf, so chains 1 and 6 are one
+flop longer (889 against 888). ``runs/eco.rst`` has the method.
 
 Channel congestion of the ECO revision
 --------------------------------------
 
 The ECO's global route is incremental: only the nets whose pins changed are
-routed again. In its last round the router counts 30 gcell edges over the
-adjusted capacity by 40 tracks, each with free tracks left
-(``tools/log-excerpts.rst``). The report lists
-them at 27 places, all around the new cells: 19 beside ``u_enc.u_rc`` (x 800
-to 1000 um, y 600 to 800 um) and 8 beside ``u_dec.u_rc`` (x 2400 to 2600 um,
-y 1200 to 1400 um), with usage up to 1.75 times the adjusted capacity and no
-edge over its real capacity. None lies in a macro channel, and detailed
-routing ends with no violation. Elsewhere the wires are the base revision's,
-so its congestion above holds for the ECO revision too.
+routed again. In its last round the router counts 4 gcell edges over the
+adjusted capacity by 4 tracks, each with free tracks left, and no edge over
+its real capacity. Detailed routing ends with no violation. Elsewhere the
+wires are the base revision's, so its congestion above holds for the ECO
+revision too.
 
 Test
 ----

@@ -761,10 +761,10 @@ Clocking and power
 
 - The clock tree is built at the slow corner with clkbuf_4, clkbuf_8 and
   clkbuf_16 (a clkbuf_16 root), clusters of 24 within 60 um, a slew aim of
-  0.2 ns and a skew bound of 0.3 ns. Both SRAM clock pins of every macro are
-  sinks of the same tree as the flops that capture their data, and
-  ``make clock-report`` shows their insertion delay at each corner beside the
-  registers'.
+  0.2 ns and a skew bound of 0.3 ns, from the clock gates as branch points
+  (Clock gating, below). Both SRAM clock pins of every macro hang on their
+  port gates beside the macro, and ``make clock-report`` shows their
+  insertion delay at each corner beside the registers'.
 - Scan: every flop is swapped for its scan twin after the floorplan, and
   eight chains are stitched by location after global placement, seven in
   ``clk`` and one in ``apb_pclk``. No chain ends on a synchronizer's first
@@ -852,7 +852,8 @@ The rules that every enable keeps are these:
   function. It covers every event input from a neighbouring unit as well as
   from the ports, and the cycle after a change that returns a register to its
   rest value, such as the end of a one-cycle pulse. ``make gating-trace``
-  compares the ports of every bench run with release 1.0.1, cycle by cycle.
+  compares the ports and the registers of every bench run with release
+  1.0.1, edge by edge.
 - Status, commit and stray-count registers of the register file, and the
   handshake flops, stay on the ungated clocks. Only the configuration
   registers sit behind write gates.
@@ -942,14 +943,153 @@ Resets and scan
 Clock tree
 ~~~~~~~~~~
 
-Each unit gate is placed at the centre of its registers, and each SRAM gate
-beside its macro's clock pin. The tree is built from the gates as its
-branch points: the root net of ``clk`` carries the ungated flops and the gate
-inputs, and every gated net gets a tree of its own. The insertion delay
-through a gate counts the gate's own delay, so the root net is balanced over
-gated and ungated sinks. At the slow corner the registers' insertion delay
-must stay near release 1.0.1's (2.80 to 3.17 ns, mean 3.01 ns), so that the
-port budgets, which count from the mean arrival, keep their margins.
+The gates are the branch points of the tree. After global placement each
+clock gate is moved to the centre of the pins it clocks, or beside the clock
+pin of the one macro it clocks, and legalized with the rest. The placer alone
+leaves a gate near its enable logic, which put the SRAM port gates up to
+430 um from their macro pin and ``u_enc.u_config_gate`` 330 um from the
+centre of its 288 registers.
+
+The tree is built in two passes at the slow corner:
+
+- Every gate with more than one load gets a tree of its own below it (the
+  capture gates, the unit gates, the header copy and the register banks). A
+  gate beside its macro pin drives the pin directly.
+- The root tree of each clock is then built over the free registers and the
+  gates, with each gate counted as a sink that carries the insertion delay of
+  its own branch. Gated and free registers are so balanced together, and the
+  root reaches a gate with a large branch earlier than a free register. The
+  root is balanced without regard to the data paths, because the timing-driven
+  root came out 0.3 ns later and 0.25 ns worse in setup before repair.
+- The tree keeps its cells through the repairs that follow (they are marked
+  so). Repair had taken 39 of the 47 gates down to sdlclkp_1 and sdlclkp_2,
+  whose edges at 20 fF are 0.32 and 0.19 ns at the slow corner, and moved
+  their branches against the rest.
+- A tree cell may drive at most 12% of its capacitance limit
+  (``CTS_LOAD_SHARE``). At the kit's limits the builder loaded clkbuf_16 up
+  to 0.19 pF, where its edge is 0.3 ns at the slow corner, and each such stage
+  was slower. clkbuf_16 at 0.12 pF has a 0.2 ns edge.
+- The builder holds its slew aim at the register pins only. After each pass
+  every clock net that drives buffers or gates is held at placement to the
+  clock-path limit divided by 1.3, because routing made such nets up to 1.3
+  times slower than their estimate (the long trunks most). A slower net first
+  gets the root buffer clkbuf_16 as its driver, then a copy of that driver
+  beside it on the same input, which takes the far half of the loads. A net
+  below a clock gate, which cannot be copied, gets its buffers moved next to
+  the gate. The tree keeps its levels.
+- Where a clock net comes within a tenth of the clock-path slew limit at
+  placement, its plain buffer loads (buf_12, buf_16) are replaced by the root
+  buffer clkbuf_16, which drives as much from about half the input
+  capacitance.
+
+Clock-path slew limit
+~~~~~~~~~~~~~~~~~~~~~
+
+The constraints hold every pin of both trees (buffers, gates, macro and
+register clock pins) to 0.23 ns in every mode and at every corner. The limit
+follows from the clock pins of the registers. Sign-off allows 150 ps there at
+typical, and the cells of the tree have a slew ratio between ss_100C_1v60 and
+tt_025C_1v80 of 1.53 (clkbuf_16 at 100 fF) to 1.72 (sdlclkp_4 at 20 fF) for
+the same load. The smallest ratio gives 150 ps x 1.53 = 0.23 ns as the
+largest slow-corner slew that still meets the typical limit for any of them.
+The tree aims at 0.2 ns at the registers (``CTS_MAX_SLEW``), which leaves
+30 ps for what routing adds to the placement estimate.
+
+The cost of a slower clock edge is small at the registers and gates but adds
+up along the tree, so the same limit is held at every pin. At ss_100C_1v60,
+from the kit's Liberty:
+
+.. list-table:: Growth with clock slew between 0.2 and 0.4 ns, ss_100C_1v60
+   :header-rows: 1
+
+   * - Cell and arc
+     - At 0.20 ns
+     - Growth (ps per ps of slew)
+   * - sdfrtp_1, CLK to Q at 5 fF
+     - 0.740 ns
+     - +0.39
+   * - sdfrtp_1, setup of D
+     - 0.640 ns
+     - -0.25
+   * - sdfrtp_1, hold of D
+     - -0.193 ns
+     - +0.12
+   * - sdfrtp_1, least high pulse on CLK
+     - 0.602 ns
+     - +1.55
+   * - sdlclkp_4, CLK to GCLK at 20 fF
+     - 0.400 ns
+     - +0.35
+   * - sdlclkp_4, setup of GATE
+     - 0.259 ns
+     - -0.16
+   * - clkbuf_4, A to X at 30 fF
+     - 0.375 ns
+     - +0.45
+   * - clkbuf_16, A to X at 30 fF
+     - 0.296 ns
+     - +0.42
+
+A register-to-register path whose ends both see the limit instead of the aim
+loses about 4 ps (clock to output +12 ps, setup -8 ps). Each buffer stage on
+a slow edge is 13 ps later, and the ratio of slow to fast corner edges of
+the tree's cells (2.0 to 2.4) moves such a branch differently at each
+corner. That is why the buffer inputs inside the tree keep the same limit as
+the registers.
+
+The limit lengthens the tree. On the netlist of release 1.0.1 the tree
+builder's own estimate of insertion at the slow corner was 2.58 to 3.00 ns
+without a limit, 3.43 to 3.81 ns at 0.30 ns and 3.94 to 4.15 ns at 0.23 ns,
+because the upper nets must be cut into shorter spans. The gates themselves
+add no insertion: with all of them the tree is 3.87 to 4.06 ns by the same
+estimate.
+
+``make clock-report`` reads the slew at every pin of the tree in each mode
+(``fbc_func.sdc`` and ``fbc_shift.sdc``, one session each) at the three
+corners, on the hand-off parasitics, and fails if any pin is over the limit.
+It also gives the insertion delay at the registers and the SRAM clock pins.
+
+.. list-table:: Routed layout, clk, ns (sign-off and ``make clock-report``)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0.1
+     - Unit gates, before splitting
+     - Unit gates, split nets
+   * - Insertion at registers, ss (min / mean / max)
+     - 2.802 / 3.008 / 3.165
+     - 4.387 / 4.631 / 4.827
+     - 3.938 / 4.251 / 4.522
+   * - Insertion at SRAM clock pins, ss
+     - 2.857 / 2.950 / 3.045
+     - 4.571 / 4.678 / 4.734
+     - 4.092 / 4.229 / 4.330
+   * - Worst clock slew, ss: buffers / gates / registers
+     - 0.457 / - / 0.203
+     - 0.327 / 0.237 / 0.169
+     - 0.204 / 0.201 / 0.151
+   * - Tree pins over 0.23 ns at ss
+     - -
+     - 178
+     - 0
+   * - Port skew at ss (sign-off)
+     - 0.192
+     - -
+     - 0.273
+   * - Worst setup / hold (sign-off)
+     - +0.311 / +0.057
+     - -
+     - +0.679 / +0.100
+
+Every pin of both trees is within the limit in both modes at every corner.
+The tree contains 1,429 buffers and 51 gates, against 1,053 buffers and 23
+gates in release 1.0.1 after its clock-tree stage. Its leaves are mostly buf_12 (691), which the builder picks
+by load. Insertion is still 1.2 ns above release 1.0.1, because the gated
+branches are up to five levels deep below gates that sit at the leaf level
+of the root. The root reaches the gates 2 ns before their registers, which
+costs the enable paths as much. ``u_dec.u_pipe_gate`` has the worst enable
+at +0.84 ns (ss, setup). Sign-off was not run on the layout before
+splitting.
 
 Timing budgets
 --------------

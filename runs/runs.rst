@@ -135,3 +135,57 @@ tracks) in parentheses.
      - 0 (30)
      - 0
      - 129 cells added, 0 moved, 0 removed
+   * - gated RTL on 1.0.1's tree scripts (``08``, layout A)
+     - c551103
+     - routed, power of each mode
+     - +0.57 (flow)
+     - 0
+     - +0.10 (flow)
+     -
+     -
+     - active 75.8, self-refresh 54.1, idle 32.5 mW
+   * - gates as branch points, 0.23 ns clock slew limit (``08``, layout B)
+     - a90d8a8
+     - routed, power of each mode, timing sign-off
+     - +0.679
+     - 0
+     - +0.100
+     - 0 (77)
+     -
+     - active 82.6, self-refresh 57.7, idle 33.0 mW
+   * - recorded sign-off of release 1.1, base
+     - a90d8a8 with 90348af's Makefile
+     - whole sign-off with ``--record``, SIGNOFF PASS ``fbc``
+     - +0.679
+     - 0
+     - +0.100
+     - 0 (77)
+     - 0
+     - 33,449 cells, 447,095 um2 of cells
+   * - recorded sign-off of release 1.1, ECO
+     - same
+     - whole sign-off with ``--record``, SIGNOFF PASS ``fbc_eco``
+     - +0.458
+     - 0
+     - +0.100
+     - 0 (4)
+     - 0
+     - 157 cells added, 0 moved, 0 removed
+   * - release 1.1, base (``signoff-release-e85d49a.txt``)
+     - e85d49a
+     - ``make signoff SIGNOFF_FLAGS=--release``, SIGNOFF PASS ``fbc``
+     - +0.679
+     - 0
+     - +0.100
+     - 0 (77)
+     - 0
+     - 33,449 cells; active 82.6, self-refresh 57.7, idle 33.0 mW
+   * - release 1.1, ECO (``signoff-release-e85d49a.txt``)
+     - e85d49a
+     - same run, SIGNOFF PASS ``fbc_eco``
+     - +0.458
+     - 0
+     - +0.100
+     - 0 (4)
+     - 0
+     - 157 cells added, 0 moved, 0 removed; 82.6, 57.7, 33.0 mW

@@ -6,13 +6,16 @@ one 960x720 half of the cluster display into the frame memory at 8 bits per
 pixel while the host link is active, and refreshes the panel half from that
 compressed copy while the link sleeps. Encoder and decoder run at once, one
 pixel per cycle each. The block is one flat level, `fbc`, in sky130hd at
-82 MHz, with about 33,400 standard cells and eight SRAM macros.
+82 MHz, with about 33,400 standard cells and eight SRAM macros. From release
+1.1 it stops the clocks of every unit without work and of every SRAM port
+between accesses, so that self-refresh takes 57.7 mW and idle 33.0 mW
+against 82.6 mW with the link active (estimates on the SRAMs' typical views).
 
 Two revisions are handed off. The base revision (`fbc`) is the design as
 frozen. The ECO revision (`fbc_eco`) adds one function: when a slice's
 rate-buffer fullness passes seven eighths, the next group's quantization step
 rises one above the range table's. It is a patch (`eco/`) and a script on the
-base's routed database (`flow/eco.tcl`), with 129 cells added and none moved.
+base's routed database (`flow/eco.tcl`), with 157 cells added and none moved.
 
 ![Routed layout](runs/layout.png)
 
@@ -23,113 +26,132 @@ picture is made by `make picture` from the final DEF.
 ## Targets and results
 
 Each figure names its source. "Sign-off" means the whole sign-off of that
-revision on a clean checkout, with the figures recorded in
-`runs/signoff.csv`: the base revision at commit 9355ebe
-(`runs/signoff-9355ebe.txt`, `runs/06-rebuilt-base.rst`), the ECO revision at
-commit 6239bf7 (`runs/signoff-eco-6239bf7.txt`, `runs/eco.rst`). Paths that
-touch the SRAMs use their typical-only view with a 10% derate, so those
-figures are estimates.
+revision at release 1.1, commit e85d49a, on one clean checkout
+(`runs/signoff-release-e85d49a.txt`), with the figures recorded in
+`runs/signoff.csv`. Power figures come from `make power-modes` and `make
+eco-power-modes` on the same run's layouts. Paths that touch the SRAMs, and
+all power figures, use their typical-only view, so those figures are
+estimates.
 
 | Target | Specification | Base (`fbc`) | ECO (`fbc_eco`) | Source |
 |---|---|---|---|---|
-| Core clock, setup at ss_100C_1v60 with 5% OCV and 0.37 ns uncertainty | 12.2 ns (82 MHz) | +0.311 ns | +0.309 ns | sign-off |
-| Hold at ss and ff, both modes, 50 ps uncertainty | met | +0.057 ns (shift, ff); func +0.094 ns (ff) | +0.057 ns (shift, ff) | sign-off |
+| Core clock, setup at ss_100C_1v60 with 5% OCV and 0.37 ns uncertainty | 12.2 ns (82 MHz) | +0.679 ns | +0.458 ns | sign-off |
+| Hold at ss and ff, both modes, 50 ps uncertainty | met | +0.100 ns (ff, both modes) | +0.100 ns | sign-off |
 | APB clock, asynchronous | 25 ns | timed in func, crossings bounded at 12.2 ns | same | sign-off |
-| Scan shift mode | 40 ns | 8 chains shift through | 8 chains shift through (chains 1 and 6 one flop longer) | sign-off, `make scan-sim`, `make eco-scan-sim` |
-| Port budgets (west 4.9, east 5.5, north 6.1, APB 10 ns) | locked | met; port skew 0.192 ns on `clk` at ss | met | sign-off |
-| Outline | about 2:1 at 46% starting utilization; die 5.02 to 5.07 mm2 | core 3144.56 x 1572.16 um (2.00:1), 46.0% at the floorplan; die 5.044 mm2 | unchanged (frozen) | `make check_floorplan`, sign-off |
+| Scan shift mode | 40 ns | 8 chains shift through | 8 chains shift through | sign-off, `make scan-sim`, `make eco-scan-sim` |
+| Port budgets (west 4.9, east 5.5, north 6.1, APB 10 ns) | locked | met; port skew 0.273 ns on `clk` at ss | met | sign-off |
+| Clock-path slew | 0.23 ns at every tree pin, derived in the specification | 0.204 ns worst at ss, both modes | within the limit | `make clock-report`, `make eco-clock-report` |
+| Outline | about 2:1 at 46% starting utilization; die 5.02 to 5.07 mm2 | core 3144.56 x 1572.16 um (2.00:1), frozen; die 5.044 mm2 | unchanged (frozen) | `make check_floorplan`, sign-off |
 | Layers | signals met1 to met4, power met4 and met5 | no signal wire above met4 | same | sign-off |
-| Static IR drop | 3% per rail | 0.040% (0.718 mV) | 0.040% (0.718 mV) | sign-off |
+| Static IR drop | 3% per rail | 0.028% (0.50 mV) | 0.028% (0.50 mV) | sign-off |
 | Throughput, each direction | 1 pixel a cycle | 1.0 encode, 1.0 decode | 1.0, 1.0 | testbench workload |
 | Sustained rate | 41.5 Mpixel/s | 74.0 Mpixel/s | 74.0 Mpixel/s | testbench workload |
 | Scanout latency | at most 10 cycles | 4 cycles | 4 cycles | testbench workload |
-| Size | about 36,000 cells (locked ceiling 72,000) | 33,427 cells | 33,784 cells in its own synthesis; 129 cells added to the layout | sign-off |
-| ECO change | at most 300 cells added or moved | | 129 added, 0 moved, 0 removed | sign-off |
-| Frozen in the ECO | macros, clock tree, grid, pins, outline | | 0 changes; macros and special nets equal | sign-off, `make eco-frozen` |
-| Routing | no overflow, no pin-access fault | 0 router violations, no edge over its real capacity (60 over the adjusted capacity, all with free tracks) | 0 router violations, no edge over its real capacity | sign-off, flow |
+| Size | about 36,000 cells (locked ceiling 72,000) | 33,449 cells | 33,388 cells in its own synthesis; 157 cells added to the layout | sign-off |
+| ECO change | at most 300 cells added or moved | | 157 added, 0 moved, 0 removed | sign-off |
+| Frozen in the ECO | macros, clock tree, grid, pins, outline | | 0 changes but the two new flops on existing leaves | sign-off, `make eco-frozen` |
+| Routing | no overflow, no pin-access fault | 0 router violations, no edge over its real capacity (77 over the adjusted capacity, all with free tracks) | 0 router violations, no edge over its real capacity | sign-off, flow |
 | DRC and LVS | clean | clean (SRAMs as black boxes) | clean | sign-off |
-| Equivalence | proved | `equiv` and `rtl` pass; the flow's job proves the placed netlist | `equiv` and `rtl` pass; the flow's job proves the ECO netlist (16 s) | sign-off, `make equivalence`, `make eco-equivalence` |
-| Coverage | 90% lines and branches | 98.6% lines, 97.8% branches | 98.6%, 97.8% | sign-off |
+| Equivalence | proved | `equiv` and `rtl` pass; the flow's job proves the placed netlist | `equiv` and `rtl` pass; the flow's job proves the ECO netlist | sign-off, `make equivalence`, `make eco-equivalence` |
+| Function unchanged by gating | ports and registers as in 1.0.1 | all 12 bench runs identical at every port and at 694 registers (6,810 bits) on every clock edge | | `make gating-trace` |
+| Coverage | 90% lines and branches | 98.6% lines, 97.6% branches | 98.6%, 97.6% | sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off |
-| Power | | 98.4 mW at tt_025C_1v80, whole workload run (estimate); by mode in `doc/integration.rst` | 98.4 mW (estimate) | sign-off, `make power-modes` |
+| Power, link active (`active` window) | no higher than 101.2 mW | 82.6 mW | 82.6 mW | `make power-modes`, `make eco-power-modes` |
+| Power, self-refresh (`selfrefresh` window, 8 lines) | at most 70.0 mW | 57.7 mW | 57.7 mW | same |
+| Power, idle (`idle` window) | at most 40.0 mW | 33.0 mW | 33.0 mW | same |
 
 ## Status
 
-The RTL is frozen at commit 8092d68, and the outline as it was frozen at
-0b7e37f. Release 1.0.1 (below) passed the sign-off of both revisions with
-the release bars, with the project's own checks and the check of the
-handed-off constraints. Both revisions also pass the whole sign-off on a clean checkout
-with their figures recorded: the base
-at 9355ebe (`SIGNOFF PASS fbc: 29 passed`), the ECO revision at 6239bf7
-(`SIGNOFF PASS fbc_eco: 30 passed`). The project's own checks pass on both:
-four-state simulation after reset (12,598 pixels out), scan shift through
-all eight chains, the clock-tree report at each corner, the floorplan and scan
-check with utilization and outline (base), and the comparison of the ECO's
-macros and special nets with the base's (ECO).
+The RTL is frozen at commit ed23438 (release 1.1, clock gating), and the
+outline as it was frozen at 0b7e37f. Release 1.1 (below) passed the whole
+sign-off of both revisions with the release bars on one clean checkout of
+e85d49a, with the project's own checks, the check of the handed-off
+constraints, the flag proof and the power targets of every mode.
 
 Closed:
 
-- specification, interface, review table (R1 to R18, S1 to S5), reference
-  model with its tests, and the vectors of every case, with rule-coded
-  vectors for the ECO revision;
+- specification, interface, review table (R1 to R18, S1 to S5, and G1 to G13
+  from the review of the clock-gating plan, G4 aside), reference model with
+  its tests, and the vectors of every case, with rule-coded vectors for the
+  ECO revision;
 - full RTL at size, with its twelve-run testbench passing in Verilator for
   both revisions;
+- clock gating (release 1.1): the encoder pipeline stops on activity, not on
+  the enable bit, and the frame-memory writer, the decoder datapath and the
+  requester each stop without work; every SRAM port is clocked only in its
+  access cycles and the cycle after, and the capture flops only after a
+  read. `make gating-trace` finds all twelve bench runs identical to release
+  1.0.1 at every port and at every register the two share, on every clock
+  edge (seen to fail on a register gated one case short that the bench
+  missed), and the four-state run checks the enable and output of all 51
+  gates after reset;
+- the seven reads past the end of an array in the decoder are bounded
+  (`next_comp` below 3, `largest` at most 5, the FIFO's `head` below 6,
+  `feed_phase` below 3), without a change to any state reachable from reset;
+- a clock-path slew limit of 0.23 ns in the constraints, derived in the
+  specification, which the tree meets at every pin and corner in both modes
+  and `make clock-report` enforces (seen to fail at 57 and 178 pins on
+  earlier trees);
+- power targets of every mode on both revisions, each held by `make
+  power-modes` and `make eco-power-modes` (seen to fail on release 1.0.1's
+  idle figure);
 - the frame-buffer rule of R13: with nothing displayed the encoder
   alternates buffers, and a start whose buffer is busy is skipped with
   `FRAME_SKIP`, so frames back to back from reset are shown;
-- the register-level comparison (`rtl`) passes on both revisions; it
-  proves every register of the decoder's group FIFO, while which registers
-  of the parser and the rate controls it proves depends on the speed and
-  load of the machine, and the others fall back to its random cycles, which its note
-  counts (`runs/05-register-comparison.rst`);
-- hand-off constraints that load on their own: each mode's SDC is written
-  from the final database, and `make handoff-check` times it outside the
-  project with only the handed-off netlist, Liberty and SPEF, within 3 ps of
-  the sign-off at every mode and corner (seen to fail on release 1.0's SDC);
-- clock insertion delay, port arcs and power in each operating mode for chip
-  integration (`doc/integration.rst`);
+- hand-off constraints that load on their own, checked outside the project
+  by `make handoff-check` within 2 ps of the sign-off at every mode and
+  corner;
+- clock insertion delay, stopped clocks by mode, port arcs and power in each
+  operating mode for chip integration (`doc/integration.rst`);
 - the decoder's frame-memory latency and rate limits are derived in the
   specification, and the noise_step0 run decodes at the limit with no pause
   inside a line;
-- the ECO: each reused net proved equal by a solver, a registered
-  seven-eighths flag in each rate control, proved by k-induction equal to
-  the first patch's compare (`make eco-flag-proof`, seen to fail on a flag
-  one count off and on a time-out), new flops on existing clock leaves and
-  scan chains, and all timing and electrical limits met;
+- the ECO on the gated base: each reused net proved equal by a solver, a
+  registered seven-eighths flag in each rate control, proved by k-induction
+  equal to the first patch's compare (`make eco-flag-proof`), each new flop
+  on an existing leaf of its own unit's gated branch and in an existing scan
+  chain, and all timing and electrical limits met;
 - constraints by mode, synthesis, floorplan, power grid, scan (eight chains),
   clock tree, routing, GDS and the hand-off views of both revisions (LEF,
   Liberty at three corners, SPEF at three corners, netlist with and without
   supply pins, SDC of each mode);
 - the project's own checks: four-state simulation after reset, scan shift
   through every chain (seen to fail on a cut chain and on swapped outputs),
-  clock-tree report at each corner, floorplan and scan check (seen to fail on
-  a flipped macro and a misplaced pin), and the ECO's frozen-layout check
-  (seen to fail on a moved macro).
+  clock-tree report, floorplan and scan check (seen to fail on a flipped
+  macro and a misplaced pin), the ECO's frozen-layout check (seen to fail on
+  a moved macro), and the gating comparison.
 
 Open, with the reason:
 
+- Clock insertion delay at the registers is 4.25 ns mean at ss_100C_1v60,
+  against 3.01 ns in release 1.0.1, which the job asked to keep near. The
+  0.23 ns limit at every tree pin sets it, not the gates: on the netlist of
+  1.0.1 the tree builder's own estimate is 2.6 to 3.0 ns without a limit and
+  3.9 to 4.2 ns at 0.23 ns. Three attempts to bring it down within the limit
+  (a load share per tree cell, kept; a double-width rule on the trunks; a
+  tree of clock buffers only) left it at 4.25 ns. The port budgets count
+  from the mean arrival and are met; the chip's tree must bring the clock
+  pin 4.3 ns early at ss (`doc/integration.rst`, `runs/08-clock-gating.rst`).
+- Review row G4: an APB reset alone clears the core side of the
+  configuration handshake asynchronously, and if that falls inside the
+  pending-copy gate's setup window it can send a runt pulse to registers that
+  the reset does not clear. The path is unchanged since 1.0.1. The planned
+  fix clears the core side from a `clk` synchronizer of `apb_presetn`, which
+  changes the crossing scheme and needs its own review.
 - Review row R16: after a core reset during self-refresh, software cannot
   read which buffer holds the newest frame. Until a register shows it,
   software recovers by having the link send one frame.
 - The `rtl` check proves a compare point only where its solver pass ends
-  within the check's time. On a slower or busier machine, parser registers
-  (`carried`, `param`, `x_field`, `group_bits_sum`), both rate controls'
-  `margin_q` and some encoder and unpacker registers rest on its 64 random
-  runs of 20,000 cycles, which found no difference.
-- Seven reads past the end of an array in the decoder (four in the parser,
-  one each in the group FIFO and the reconstruction, listed in
-  `runs/05-register-comparison.rst`) put an X into the next state from states
-  that reset never reaches. They are not the cause of the points above. The
-  planned RTL fix bounds each index (`next_comp` below 3, `largest` at most
-  5, the FIFO's `head` below 6, `feed_phase` below 3) at the next RTL change;
-  the RTL stays frozen in this release.
-- Two mutants survive in both revisions. The decoder rate buffer's write
-  select stuck on (`fbc_sram_256x32.sv`, line 18) rewrites, on idle cycles, a
-  word that is free or already read, and a probe over all twelve runs saw no
-  read of a changed word. The core-side handshake synchronizer's first stage
-  without reset (`fbc_reset_sync.sv`, line 12) is released one `clk` cycle
-  before the core logic, when no event can be raised; it would show only with
-  the core clock stopped across the release.
+  within the check's time. At release 1.1, 196 of 20,600 points
+  (`u_enc.u_group.store_recon` and others) rest on its 64 random runs of
+  20,000 cycles, which found no difference; which points they are depends on
+  the machine (`runs/05-register-comparison.rst`).
+- Two mutants survive in both revisions. Survivor 111 drops `l_valid` from
+  the encoder's gate enable; `l_valid` is 1 only in the cycle after
+  `a_valid`, when `pipe_trail` already holds the gate open, so the mutant is
+  equivalent. Survivor 13 holds the decoder rate buffer's port 0 selected;
+  in the cycle after a write it rewrites the word at the writer's current
+  address, the word just written or the next free one, which no read sees.
 - With the core clock stopped while its reset is released, the APB side
   takes a `COMMIT` that the core still holds in reset. The interface notes
   do not cover a stopped core clock.
@@ -137,20 +159,46 @@ Open, with the reason:
   listed misses: `eco_noise`, whose vectors are coded with the ECO's rule,
   and `table_switch`, which needs a table committed between its two frames,
   as only the top-level bench does.
-- The constraints set no clock-path slew limit, so the clock report checks
-  none. On the handed-off parasitics of release 1.0.1 the tree's slew
-  reaches 0.457 ns at a buffer input at the slow corner, and 0.203 ns at a
-  register's clock pin, with 39 registers above the tree's 0.2 ns aim. In the
-  ECO revision the two new flops see 0.197 and 0.191 ns, and its registers
-  reach 0.220 ns (`u_enc.step_queue`). Release 1.0 quoted higher figures,
-  taken on the platform's nominal extraction.
 - The first frame after reset or after `DEC_EN` rises has no bound on how
   soon its line-0 strobe may come, so with a slow frame memory its line 0
   can pause (specification, Frame-memory latency and rate).
+- The gating comparison is a simulation of the twelve bench runs, in two
+  states; no formal proof shows, gate by gate, that a register behind a
+  closed gate would have held its value.
 - The ECO script proves its reused nets with Z3, which must be on the path.
 - Paths through the SRAMs and the power use the macros' typical-only views
   and are estimates. The static IR drop assumes the chip feeds every met5
   strap of the block.
+
+## Release 1.1
+
+Release 1.1 is commit e85d49a. It recovers self-refresh power by clock
+gating on both revisions (`runs/08-clock-gating.rst`). What changed:
+
+- RTL (freeze ed23438): four unit clock gates on activity, three gates in
+  each SRAM wrapper, every gate open in reset, and the decoder's seven
+  array reads bounded; port and register behaviour as in 1.0.1;
+- the clock tree is built from the gates as branch points, with the gates
+  placed at their loads, and meets a 0.23 ns clock-path slew limit that the
+  constraints now set;
+- the ECO's new flops join leaves of their unit's gated branch;
+- `make signoff` also runs `make gating-trace`, and `make power-modes` and
+  `make eco-power-modes`, which fail over each mode's target.
+
+On one clean checkout of e85d49a, `make signoff SIGNOFF_FLAGS=--release`
+rebuilt both revisions to GDS and their views in 77 minutes on this machine,
+ran the whole sign-off of each with the release bars, the project's own
+checks, the check of the handed-off constraints of each revision, the
+gating comparison, the flag proof, and the power of every mode of both
+revisions against its target. Both ended SIGNOFF PASS (`fbc`: 30 passed,
+`fbc_eco`: 31 passed), with `signoff/pending` empty and the figures within
+2% of those recorded (`runs/signoff-release-e85d49a.txt`, notes kept). Every
+mode of both revisions met its power target: 82.6 mW link active, 57.7 mW
+self-refresh and 33.0 mW idle, the ECO revision within 0.1 mW of the base. Later commits change only
+the README, the documents and the run records.
+
+Release 1.0.1 rebuilds from its own commit: `git checkout c42c156`, then
+`make signoff` (or `make views` and `make eco-views`).
 
 ## Release 1.0.1
 
@@ -175,10 +223,10 @@ the check of the handed-off constraints of each revision and the flag proof.
 Both ended SIGNOFF PASS (`fbc`: 30 passed, `fbc_eco`: 31 passed), with
 `signoff/pending` empty (`runs/signoff-release-c42c156.txt`, notes kept). Its
 netlists and DEFs are byte for byte those of the earlier build of the same
-RTL and flow kept on this machine, and its figures equal those in the table
-above. The power of each mode was measured on the same layouts at
-c42c156 (`make power-modes`, `make eco-power-modes`). Later commits change
-only the README, the integration notes and the run records.
+RTL and flow kept on this machine, and its figures are those of the README
+at that commit. The power of each mode was measured on the same layouts at
+c42c156 (`make power-modes`, `make eco-power-modes`): 101.2 mW link active,
+95.8 mW self-refresh and 89.2 mW idle (base).
 
 ## Release 1.0
 
@@ -190,7 +238,7 @@ and the project's own checks; both ended SIGNOFF PASS (`fbc`: 30 passed,
 `fbc_eco`: 31 passed), with `signoff/pending` empty
 (`runs/signoff-release-e999ffc.txt`). Its figures equal those recorded in
 `runs/signoff.csv` from the runs of 9355ebe (base) and 6239bf7 (ECO), which
-the table above carried. Its excerpt leaves out the command's `note:` lines;
+the README carried then. Its excerpt leaves out the command's `note:` lines;
 the excerpts from release 1.0.1 on keep them.
 
 To rebuild a revision: `make views` (base, in `build/final`), then `make
@@ -207,14 +255,17 @@ installs what it needs and calls it.
 
 `make signoff` rebuilds both revisions from a clean checkout to GDS and the
 hand-off views, and runs the whole sign-off of each with the project's own
-checks: the four-state simulation after reset, the scan shift simulation
-through every chain, the clock-tree report at each corner, the floorplan
-check (base), the equivalence job, the frozen-layout check and the
+checks: the four-state simulation after reset, the comparison of every
+bench run with release 1.0.1 at the ports and registers (`make
+gating-trace`), the scan shift simulation through every chain, the
+clock-tree report at each corner in both modes, the floorplan check (base),
+the equivalence job, the frozen-layout check and the
 k-induction proof of the seven-eighths flag (`make eco-flag-proof`, ECO), and
 for each revision the check of the handed-off constraints (`make
-handoff-check`, `make eco-handoff-check`). Its time depends on the machine.
-`make power-modes` and `make eco-power-modes` measure the power of each
-operating mode with the sign-off command's power check on the final layouts.
+handoff-check`, `make eco-handoff-check`), and last `make power-modes` and
+`make eco-power-modes`, which measure the power of each operating mode with
+the sign-off command's power check on the final layouts and fail over each
+mode's target. Its time depends on the machine.
 `make signoff SIGNOFF_FLAGS=--release` applies the release bars. The block is
 one flat level with no hardened partition, so there is no flat timing across
 levels to run.
@@ -239,7 +290,7 @@ sky130_fd_sc_hd and the sky130 SRAM macros under `$PDK_ROOT`.
 | `tests/` | vectors (`cases/`, rule-coded `cases_eco/`), SRAM simulation models, unit benches, four-state bench |
 | `constraints/` | SDC by mode (`fbc_func.sdc`, `fbc_shift.sdc`, shared `fbc.sdc`) |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, extraction and view scripts |
-| `checks/` | scan shift simulation, clock-tree report, frozen-layout comparison, hand-off constraint check, port arcs, power by mode |
+| `checks/` | scan shift simulation, clock-tree report, frozen-layout comparison, hand-off constraint check, port arcs, power by mode against its target, comparison of the gated RTL with release 1.0.1 |
 | `signoff/` | sign-off configurations of both revisions, locked limits, pending items |
 | `tools/` | everything that names the implementation tools |
 | `doc/` | specification, interface, design review, verification and integration notes |
