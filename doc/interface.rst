@@ -212,6 +212,12 @@ nothing.
      - r
      - 7:0 stray returns dropped since core reset, saturating
      - 0
+   * - 0x024
+     - ``BUFFERS``
+     - r
+     - 0 ``COMPLETE0``, 1 ``COMPLETE1``, 2 ``NEWEST``: the core's buffer
+       flags and newest index as last carried by the status handshake
+     - 0
    * - 0x040 + 4k
      - ``RANGE_k``, k = 0 to 14
      - rw, cfg
@@ -230,14 +236,71 @@ nothing.
   or 1 complete, buffer 1 winning as newest when both are set. They are
   applied when the core copies the registers, and only to a buffer in which
   the encoder has started no frame since the core reset.
-- While the core domain is in reset, a write to ``COMMIT`` answers
-  ``PSLVERR`` and has no effect. ``BUSY`` reads 0.
+- While the core side of the handshakes is not up, a write to ``COMMIT``
+  that sets ``CONFIG``, ``MARK0`` or ``MARK1`` answers ``PSLVERR`` and has no
+  effect, and ``BUSY`` reads 0. The core side is not up while the core is in
+  reset, until ``clk`` has run two edges after ``rst_n`` rose (also when
+  ``clk`` is stopped), and after an APB reset until ``clk`` has run and the
+  core side has been cleared and come up again (Resets, below).
 - ``STATUS`` bits are set by core events carried across by the status
   handshake, a few ``apb_pclk`` cycles after the event. Writing 1 clears a
   bit. If a set arrives in the cycle of the clearing write, the bit stays 1.
 - ``STRAY_COUNT`` is carried with the status handshake. After an APB reset
   alone it reads 0 until the next status transfer.
-- Writes to ``ID`` and ``STRAY_COUNT`` are ignored without an error.
+- ``BUFFERS`` is loaded by each status transfer with the flags and the
+  newest index that the core sent, and the core sends them whenever they
+  differ from those it sent last. A core reset alone leaves ``BUFFERS`` as it
+  was, so after a core reset in self-refresh it names the buffer that holds
+  the newest complete frame: software marks that buffer with ``COMMIT``
+  (``CONFIG`` and ``MARKn``, ``DEC_EN`` set) and the panel is refreshed from
+  it without a link frame. An APB reset clears ``BUFFERS``; the core then
+  sends its current flags again within one status transfer. A change of the
+  flags in the last 350 ns before a core reset can be missing.
+- Writes to ``ID``, ``STRAY_COUNT`` and ``BUFFERS`` are ignored without an
+  error.
+
+Resets
+------
+
+Each reset is held low for at least 50 ns with both clocks running (the
+specification's Handshake resets gives the count). The outcome of every APB
+access while the core is in reset or its clock is stopped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State of the core
+     - APB access
+     - Outcome
+   * - in reset (``rst_n`` low), ``clk`` running or stopped
+     - read of any register
+     - answered in the usual time; ``STATUS`` and ``BUFFERS`` keep their
+       values, ``COMMIT`` reads 0, ``STRAY_COUNT`` reads 0 from the third
+       ``apb_pclk`` edge after ``rst_n`` falls
+   * - same
+     - write of a cfg register
+     - accepted (the request cannot be open)
+   * - same
+     - write of ``COMMIT`` with ``CONFIG``, ``MARK0`` or ``MARK1``
+     - ``PSLVERR``, no effect; nothing is applied when the core comes up
+   * - ``rst_n`` high, but ``clk`` stopped since before it rose (the core is
+       still in reset)
+     - any
+     - as in reset; ``COMMIT`` is accepted only from 2 ``clk`` and 4
+       ``apb_pclk`` periods after the clock has started
+   * - out of reset, ``clk`` stopped
+     - write of ``COMMIT``
+     - accepted; ``BUSY`` reads 1 until the clock runs and the core takes
+       the copy; cfg writes answer ``PSLVERR`` meanwhile
+   * - ``clk`` stopped across an APB reset
+     - write of ``COMMIT`` after the APB reset
+     - ``PSLVERR`` until the clock runs and the core side has been cleared
+       and come up (at most 4 ``clk`` and 7 ``apb_pclk`` periods, 225 ns,
+       after the clock starts)
+   * - running, in the first cycles after an APB reset
+     - write of ``COMMIT``
+     - ``PSLVERR`` for at most 2 ``clk`` and 10 ``apb_pclk`` periods after
+       ``apb_presetn`` rises, then accepted
 
 Status bits
 -----------
@@ -384,5 +447,13 @@ Requests that meet
    * - ``MARK`` and a frame done in one cycle
      - the mark wins newest
    * - Reset of either domain while a handshake is open
-     - both sides of the handshake clear; the transfer is lost and ``BUSY``
-       reads 0
+     - both sides of the handshake clear, the reset's own side at once and
+       the other on an edge of its own clock; the transfer is lost and
+       ``BUSY`` reads 0. A configuration being taken by the core is either
+       copied whole at one ``clk`` edge or not at all
+   * - APB reset alone inside any ``clk`` cycle of a configuration transfer
+     - the pending copy is either the old one or the new one, whole; no
+       register behind the pending-copy gate sees a cut clock pulse
+   * - Core reset while a status transfer carrying a change of the buffer
+       flags is open
+     - the change is lost and ``BUFFERS`` keeps the state sent before

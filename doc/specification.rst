@@ -36,20 +36,98 @@ Clocks, modes and resets
   asserts asynchronously and is released through a two-flop reset
   synchronizer of its own domain. With ``scan_mode`` at 1 the synchronizers
   are bypassed and the tester drives the resets directly.
-- The configuration and status handshakes between the domains are reset by
-  either reset. Their flops in the APB domain are cleared through a reset
-  synchronizer fed by ``rst_n & apb_presetn`` and clocked by ``apb_pclk``, and
-  their flops in the core domain through one clocked by ``clk``. A reset of
-  one domain alone therefore clears the handshake on both sides, and neither
-  side waits for the other after it.
-- Each reset must be held low for at least 50 ns, two ``apb_pclk`` periods.
-  That covers the asynchronous assertion of every synchronizer in both
-  domains. The first access after release is accepted in the third cycle of
-  the reset domain's own clock, once its synchronizer has released.
+- The configuration and status handshakes between the domains are cleared
+  by either reset, but each side is cleared only on an edge of its own
+  clock, except by its own domain's reset (Handshake resets, below). A reset
+  of one domain alone therefore clears the handshake on both sides, and
+  neither side waits for the other after it.
+- Each reset must be held low for at least 50 ns, two ``apb_pclk`` periods,
+  with both clocks running at their own periods (Handshake resets gives the
+  count). A core reset is applied to the core's registers also with ``clk``
+  stopped, but the core leaves it only at the second ``clk`` edge after
+  ``rst_n`` rises. The first access after release is accepted in the third
+  cycle of the reset domain's own clock, once its synchronizer has released;
+  ``COMMIT`` is accepted only once both sides of the handshakes are up
+  again.
 - While a domain is in reset, no port of that domain accepts a transfer:
   ``pix_in_ready``, ``fm_rd_data_ready``, ``fm_wr_valid``,
   ``fm_rd_req_valid`` and ``pix_out_valid`` are 0 during core reset, and
   ``apb_pready`` is 0 during APB reset.
+
+Handshake resets
+~~~~~~~~~~~~~~~~
+
+Each side of the two handshakes has its own handshake reset:
+``core_hs_rst_n`` in ``clk`` and ``apb_hs_rst_n`` in ``apb_pclk``. Up to
+release 1.1 both were synchronizers of ``rst_n & apb_presetn``, so a reset of
+one domain cleared the other domain's side asynchronously, at any point of
+that domain's clock cycle (review row G4; a core reset alone did the same
+to the APB side). From release 1.2:
+
+- ``hs_open`` is an ``apb_pclk`` flop, cleared by the APB reset
+  (``apb_rst_n``). It is 0 from an APB reset until the APB side has seen the
+  core side cleared, and then 1. It is the APB domain's request that the
+  core side of the handshakes run.
+- ``u_core_hs_reset_sync`` (the reset-synchronizer wrapper) takes ``rst_n``
+  as its asynchronous clear and ``hs_open`` as its data: two ``clk`` flops,
+  ``meta <= hs_open`` and ``released <= meta``. ``core_hs_rst_n`` is
+  ``released``. A core reset clears it at once; an APB reset clears it at
+  the second ``clk`` edge after ``hs_open`` falls, on a ``clk`` edge.
+  ``released`` is also ``core_live``, the core side's report that it is up.
+- ``u_apb_hs_reset_sync`` (the same wrapper) takes ``apb_presetn`` as its
+  asynchronous clear and ``core_live`` as its data, with its flops set to 1
+  (not 0) by the APB reset: ``core_seen`` is ``core_live`` two ``apb_pclk``
+  edges later, and 1 until the APB side has seen the core side down.
+- ``hs_open`` rises at the first ``apb_pclk`` edge with ``core_seen`` at 0,
+  and stays 1 until the next APB reset.
+- ``apb_hs_rst_n`` is an ``apb_pclk`` flop, cleared by the APB reset, loaded
+  with ``hs_open & core_seen``. A core reset clears it at the third
+  ``apb_pclk`` edge after ``rst_n`` falls, on an ``apb_pclk`` edge.
+- With ``scan_mode`` at 1 both handshake resets are ``rst_n & apb_presetn``,
+  as every reset synchronizer is bypassed in scan mode.
+
+Sequences, with both clocks running:
+
+- Core reset alone: the core side clears when ``rst_n`` falls; the APB side
+  at the third ``apb_pclk`` edge after that (at most 75 ns later). The core
+  side releases at the second ``clk`` edge after ``rst_n`` rises, with the
+  core; the APB side at the third ``apb_pclk`` edge after that, and
+  ``COMMIT`` is accepted from the next cycle, at most 2 ``clk`` and 4
+  ``apb_pclk`` periods (125 ns) after ``rst_n`` rises.
+- APB reset alone: the APB side clears when ``apb_presetn`` falls, the core
+  side at the second ``clk`` edge after that. Once the APB domain is out of
+  reset, ``core_seen`` falls within two ``apb_pclk`` edges, ``hs_open`` rises
+  at the next, the core side releases two ``clk`` edges later, and the APB
+  side three ``apb_pclk`` edges after that: ``COMMIT`` is accepted at most 2
+  ``clk`` and 10 ``apb_pclk`` periods (275 ns) after ``apb_presetn`` rises.
+- Both resets: the sides clear when their resets fall, and come up as after
+  an APB reset alone.
+- Core clock stopped: a core reset still clears the core side at once, but
+  the core side stays cleared until the clock has run two edges after
+  ``rst_n`` rose, and until then ``COMMIT`` is refused. An APB reset while
+  ``clk`` is stopped clears the APB side; ``core_seen`` stays 1, so
+  ``hs_open`` stays 0 and ``COMMIT`` is refused until the clock runs and the
+  core side has cleared and come up again. A ``COMMIT`` can therefore never
+  be accepted by an APB side whose partner still holds the state of an older
+  transfer, or is in reset.
+
+Minimum reset lengths, counting the added stage:
+
+- ``rst_n``: ``core_live`` is 0 from the fall of ``rst_n`` until the second
+  ``clk`` edge after its rise, so for at least the reset's length plus one
+  ``clk`` period. ``u_apb_hs_reset_sync`` sees it surely if it is 0 for
+  longer than one ``apb_pclk`` period plus the flop's setup and hold: 50 ns
+  (two ``apb_pclk`` periods) leaves more than one period of margin, and also
+  covers the asynchronous assertion of every flop.
+- ``apb_presetn``: the core side does not depend on its length, because
+  ``hs_open`` holds the request until the APB side has seen the core side
+  down. 50 ns covers the asynchronous assertion of every APB flop and the
+  APB domain's own synchronizer.
+- A shorter core reset may be missed by the APB side. The core side is then
+  cleared and the APB side not; the four-phase handshakes recover by
+  themselves, but an open configuration request is then taken by the core
+  after its reset instead of being lost. The bench applies only resets of
+  the minimum length and longer.
 
 Colour transform
 ----------------
@@ -379,6 +457,25 @@ the newest complete buffer.
   flags. A mark is ignored for a buffer in which the encoder has started a
   frame since the core reset, so a mark can never expose a frame that is
   being written.
+- The flags and the newest index are shown to software in ``BUFFERS``
+  (``COMPLETE0``, ``COMPLETE1``, ``NEWEST``), an ``apb_pclk`` register that
+  the status handshake loads and that only an APB reset clears. The core
+  side sends the three bits with the status bits whenever they differ from
+  the three it sent last; that copy is cleared with the core side of the
+  handshake. A core reset clears flags, index and copy alike, so nothing is
+  sent and ``BUFFERS`` keeps the state from before the core reset. After an
+  APB reset alone the core side has been cleared too, so it sends the
+  current state again, unless that is all 0.
+- After a core reset during self-refresh, software reads ``BUFFERS``, and if
+  the buffer named by ``NEWEST`` has its complete bit set, writes
+  ``COMMIT`` with ``CONFIG`` and the ``MARK`` bit of that buffer (``DEC_EN``
+  set in ``CTRL``). The decoder then takes that buffer at once and the panel
+  is refreshed from the newest complete frame without a frame from the link.
+  A change of the flags in the last 350 ns before the core reset (one status
+  transfer that was still in flight, behind another) can be missing from
+  ``BUFFERS``; it then names the buffer completed before, which still holds
+  that older complete frame, since the encoder clears a buffer's complete bit
+  only when it starts a frame there, and that change is sent first.
 
 These rules give three properties, which the bench checks:
 
@@ -432,6 +529,9 @@ request is open is refused with ``PSLVERR`` and changes nothing.
 
 Status crosses back through a handshake of the same kind: the core collects
 sticky event bits and sends them, and the APB side ORs them into ``STATUS``.
+The same transfer carries the stray-return count into ``STRAY_COUNT`` and the
+buffer flags into ``BUFFERS`` (Frame buffers). A transfer starts when an event
+bit is pending, or when the count or the flags differ from those last sent.
 
 West input and framing
 ----------------------
@@ -926,11 +1026,58 @@ Resets and scan
 - A core reset alone clears the core pending copy and the encoder's active
   copy to their reset values, through their banks' asynchronous reset, whose
   gate stays open while the reset is low.
-- An APB reset alone closes the register-bank gates of the APB side. It also
-  clears the core side of the configuration handshake, because both resets
-  clear the handshakes, and so it can end the taking of a configuration. That
-  was so before gating, and the outcome at the ports is stated in
-  ``interface.rst``.
+- An APB reset alone closes the register-bank gates of the APB side. From
+  release 1.2 it clears the core side of the handshakes only on a ``clk``
+  edge (Handshake resets), so it can end the taking of a configuration only
+  between two edges and never inside the latch window of the pending-copy
+  gate. The outcome at the ports is stated in ``interface.rst``.
+- Enable rule: the enable of every gate changes only on a rising edge of its
+  own clock, except while every register behind the gate is held in reset by
+  the reset that moves the enable. The gates and the one reset that may move
+  each enable between edges:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Gates
+       - Clock
+       - Enable
+       - May move between edges
+     * - ``u_regs.u_fb_base0``, ``u_fb_base1``, ``u_height``,
+         ``u_rc_init``, ``u_vblank``, ``g_range[0..14].u_range`` (20 banks)
+       - ``apb_pclk``
+       - an accepted write to the register, or ``~apb_rst_n``; the write's
+         acceptance depends on ``BUSY`` and on the APB side of the
+         handshake being up
+       - ``apb_presetn`` (``apb_rst_n`` and ``apb_hs_rst_n`` fall with it),
+         which resets every bank register
+     * - ``u_regs.u_pending``
+       - ``clk``
+       - ``config_take`` (core side of the configuration handshake) or
+         ``~rst_n``
+       - ``rst_n`` (``core_hs_rst_n`` and the core reset fall with it), which
+         resets the pending copy; an APB reset moves ``config_take`` only on
+         a ``clk`` edge
+     * - ``u_enc.u_config_gate``, ``u_enc.u_pipe_gate``, ``u_fm_wr.u_gate``,
+         ``u_dec.u_pipe_gate``, ``u_dec.u_header.u_gate``, ``u_fm_rd.u_gate``
+       - ``clk``
+       - core registers (Clock gating table)
+       - ``rst_n``, which resets every register behind them
+     * - write, read and capture gates of the eight SRAM wrappers (24)
+       - ``clk``
+       - ``wr_en``, ``rd_en``, the pending flops, ``~rst_n``
+       - ``rst_n``. The macros have no reset, but they hold only line and
+         rate-buffer words, and after a core reset every word is written
+         before it is read, so a clock pulse cut by the reset's assertion
+         can spoil no word that is used; the flops behind the capture gates
+         are reset by ``rst_n``
+
+  Every enable is a function of registers of the gate's own domain and of
+  that domain's resets, and no port reaches an enable without a register, so
+  nothing else can move it between edges. A simulation check bound to every
+  gate (``tb/fbc_gate_rule.sv``) fails an enable that changes in a time step
+  without a rising edge of the gate's clock while the gate's listed reset is
+  high, in every bench run.
 - After a core reset ends, a unit is clocked from the first cycle in which
   one of its enable registers is set, and the first edge through the gate is
   the one at which the register that asked for it would change. An access in
