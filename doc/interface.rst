@@ -216,7 +216,8 @@ nothing.
      - ``BUFFERS``
      - r
      - 0 ``COMPLETE0``, 1 ``COMPLETE1``, 2 ``NEWEST``: the core's buffer
-       flags and newest index as last carried by the status handshake
+       flags and newest index as last carried by the status handshake; 3
+       ``VALID``: flags carried since the last APB reset
      - 0
    * - 0x040 + 4k
      - ``RANGE_k``, k = 0 to 14
@@ -230,7 +231,9 @@ nothing.
      - 
 
 - ``COMMIT.CONFIG`` opens the configuration request and sets ``BUSY``, which
-  clears when the core has copied the registers. A write with ``CONFIG`` set
+  clears when the core has copied the registers and its acknowledge has
+  returned to 0, so a ``COMMIT`` accepted after ``BUSY`` reads 0 always
+  starts a new four-phase transfer. A write with ``CONFIG`` set
   while ``BUSY`` is 1 answers ``PSLVERR``.
 - ``MARK0`` and ``MARK1`` travel with the same request and declare buffer 0
   or 1 complete, buffer 1 winning as newest when both are set. They are
@@ -247,15 +250,16 @@ nothing.
   bit. If a set arrives in the cycle of the clearing write, the bit stays 1.
 - ``STRAY_COUNT`` is carried with the status handshake. After an APB reset
   alone it reads 0 until the next status transfer.
-- ``BUFFERS`` is loaded by each status transfer with the flags and the
-  newest index that the core sent, and the core sends them whenever they
-  differ from those it sent last. A core reset alone leaves ``BUFFERS`` as it
-  was, so after a core reset in self-refresh it names the buffer that holds
-  the newest complete frame: software marks that buffer with ``COMMIT``
-  (``CONFIG`` and ``MARKn``, ``DEC_EN`` set) and the panel is refreshed from
-  it without a link frame. An APB reset clears ``BUFFERS``; the core then
-  sends its current flags again within one status transfer. A change of the
-  flags in the last 350 ns before a core reset can be missing.
+- ``BUFFERS`` is loaded by each status transfer that carries the buffer
+  flags, and the core sends them whenever they differ from those it sent
+  last. A core reset alone leaves ``BUFFERS`` as it was, so after a core reset
+  in self-refresh it names the buffer that holds the newest complete frame:
+  software marks that buffer with ``COMMIT`` (``CONFIG`` and ``MARKn``,
+  ``DEC_EN`` set) and the panel is refreshed from it without a link frame. An
+  APB reset clears ``BUFFERS``; the core sends its current flags again once
+  the handshake is up, and ``VALID`` rises with them. With ``clk`` running, a
+  change of the flags in the last 350 ns before a core reset can be missing,
+  and the outcome of a ``MARK`` shows at most 350 ns after ``BUSY`` reads 0.
 - Writes to ``ID``, ``STRAY_COUNT`` and ``BUFFERS`` are ignored without an
   error.
 
@@ -263,8 +267,11 @@ Resets
 ------
 
 Each reset is held low for at least 50 ns with both clocks running (the
-specification's Handshake resets gives the count). The outcome of every APB
-access while the core is in reset or its clock is stopped:
+specification's Handshake resets gives the count). A write of 0 to
+``COMMIT`` does nothing, and answers ``PSLVERR`` exactly while the core side
+of the handshakes is not up, so software can use it to wait for the core.
+The outcome of every APB access while the core is in reset or its clock is
+stopped:
 
 .. list-table::
    :header-rows: 1
@@ -275,19 +282,20 @@ access while the core is in reset or its clock is stopped:
    * - in reset (``rst_n`` low), ``clk`` running or stopped
      - read of any register
      - answered in the usual time; ``STATUS`` and ``BUFFERS`` keep their
-       values, ``COMMIT`` reads 0, ``STRAY_COUNT`` reads 0 from the third
-       ``apb_pclk`` edge after ``rst_n`` falls
+       values, ``COMMIT`` reads 0, ``STRAY_COUNT`` reads 0 from at most four
+       ``apb_pclk`` periods after ``rst_n`` falls
    * - same
      - write of a cfg register
-     - accepted (the request cannot be open)
+     - accepted while ``BUSY`` is 0, as at any time; ``BUSY`` is 0 from at
+       most four ``apb_pclk`` periods after ``rst_n`` falls
    * - same
-     - write of ``COMMIT`` with ``CONFIG``, ``MARK0`` or ``MARK1``
+     - write of ``COMMIT``
      - ``PSLVERR``, no effect; nothing is applied when the core comes up
    * - ``rst_n`` high, but ``clk`` stopped since before it rose (the core is
        still in reset)
      - any
-     - as in reset; ``COMMIT`` is accepted only from 2 ``clk`` and 4
-       ``apb_pclk`` periods after the clock has started
+     - as in reset, until the clock has run; ``COMMIT`` is accepted at most
+       7 ``clk`` and 5 ``apb_pclk`` periods after the clock starts
    * - out of reset, ``clk`` stopped
      - write of ``COMMIT``
      - accepted; ``BUSY`` reads 1 until the clock runs and the core takes
@@ -295,12 +303,20 @@ access while the core is in reset or its clock is stopped:
    * - ``clk`` stopped across an APB reset
      - write of ``COMMIT`` after the APB reset
      - ``PSLVERR`` until the clock runs and the core side has been cleared
-       and come up (at most 4 ``clk`` and 7 ``apb_pclk`` periods, 225 ns,
-       after the clock starts)
-   * - running, in the first cycles after an APB reset
+       and come up again, at most 6 ``clk`` and 9 ``apb_pclk`` periods after
+       the clock starts. Software writes no cfg register before then, since
+       a copy that was due when the clock stopped is taken at its first edges
+   * - running, after an APB reset
      - write of ``COMMIT``
-     - ``PSLVERR`` for at most 2 ``clk`` and 10 ``apb_pclk`` periods after
+     - ``PSLVERR`` for at most 3 ``clk`` and 12 ``apb_pclk`` periods after
        ``apb_presetn`` rises, then accepted
+   * - running, after a core reset alone
+     - write of ``COMMIT``
+     - ``PSLVERR`` until at most 7 ``clk`` and 5 ``apb_pclk`` periods after
+       ``rst_n`` rises, or 4 ``clk`` and 9 ``apb_pclk`` periods after it
+       falls, whichever is later
+
+After scan, both resets must be applied before functional use.
 
 Status bits
 -----------
@@ -446,14 +462,16 @@ Requests that meet
        ignored
    * - ``MARK`` and a frame done in one cycle
      - the mark wins newest
-   * - Reset of either domain while a handshake is open
+   * - Reset of either domain while a configuration transfer is open
      - both sides of the handshake clear, the reset's own side at once and
-       the other on an edge of its own clock; the transfer is lost and
-       ``BUSY`` reads 0. A configuration being taken by the core is either
-       copied whole at one ``clk`` edge or not at all
-   * - APB reset alone inside any ``clk`` cycle of a configuration transfer
-     - the pending copy is either the old one or the new one, whole; no
-       register behind the pending-copy gate sees a cut clock pulse
+       the other on an edge of its own clock; ``BUSY`` reads 0. A core reset
+       clears the pending copy. After an APB reset the pending copy is the
+       one from before the transfer, the committed one, or its reset values,
+       each whole (specification, Handshake resets); no register behind the
+       pending-copy gate sees a cut clock pulse
+   * - Reset of either domain while a status transfer is open
+     - the transfer is delivered whole or lost whole; event bits that meet
+       an APB reset are sent once the handshake is up again
    * - Core reset while a status transfer carrying a change of the buffer
        flags is open
-     - the change is lost and ``BUFFERS`` keeps the state sent before
+     - if the transfer is lost, ``BUFFERS`` keeps the state sent before

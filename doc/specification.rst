@@ -62,72 +62,101 @@ Each side of the two handshakes has its own handshake reset:
 release 1.1 both were synchronizers of ``rst_n & apb_presetn``, so a reset of
 one domain cleared the other domain's side asynchronously, at any point of
 that domain's clock cycle (review row G4; a core reset alone did the same
-to the APB side). From release 1.2:
+to the APB side). From release 1.2 each side is cleared by its own domain's
+reset at once, by the other domain's reset only on an edge of its own clock,
+and comes up again only after it has seen the other side down:
 
 - ``hs_open`` is an ``apb_pclk`` flop, cleared by the APB reset
   (``apb_rst_n``). It is 0 from an APB reset until the APB side has seen the
-  core side cleared, and then 1. It is the APB domain's request that the
-  core side of the handshakes run.
-- ``u_core_hs_reset_sync`` (the reset-synchronizer wrapper) takes ``rst_n``
-  as its asynchronous clear and ``hs_open`` as its data: two ``clk`` flops,
-  ``meta <= hs_open`` and ``released <= meta``. ``core_hs_rst_n`` is
-  ``released``. A core reset clears it at once; an APB reset clears it at
-  the second ``clk`` edge after ``hs_open`` falls, on a ``clk`` edge.
-  ``released`` is also ``core_live``, the core side's report that it is up.
-- ``u_apb_hs_reset_sync`` (the same wrapper) takes ``apb_presetn`` as its
-  asynchronous clear and ``core_live`` as its data, with its flops set to 1
-  (not 0) by the APB reset: ``core_seen`` is ``core_live`` two ``apb_pclk``
-  edges later, and 1 until the APB side has seen the core side down.
-- ``hs_open`` rises at the first ``apb_pclk`` edge with ``core_seen`` at 0,
+  core side down, and then 1. It is the APB domain's request that the core
+  side of the handshakes run.
+- ``u_core_hs_reset_sync`` is the reset-synchronizer wrapper, whose first
+  flop takes a hold input that is 1 in the plain synchronizers. Its
+  asynchronous clear is ``rst_n`` and its hold input ``hs_open & (core_live
+  | ~apb_seen)``: two ``clk`` flops, ``meta`` and ``released``.
+  ``core_hs_rst_n`` is ``released``, also called ``core_live``. A core reset
+  clears it at once; an APB reset clears it at the second ``clk`` edge after
+  ``hs_open`` falls, on a ``clk`` edge.
+- ``u_apb_seen_sync`` is a two-flop ``clk`` synchronizer of ``apb_hs_up``
+  (below) whose flops the core reset sets to 1. After a core reset the core
+  side stays down until ``apb_seen`` has been 0, that is until the APB side
+  has been cleared.
+- ``u_core_live_sync`` is a two-flop ``apb_pclk`` synchronizer of
+  ``core_live`` whose flops the APB reset sets to 1: ``core_seen``.
+- ``hs_open`` rises at the first ``apb_pclk`` edge after ``core_seen`` is 0,
   and stays 1 until the next APB reset.
-- ``apb_hs_rst_n`` is an ``apb_pclk`` flop, cleared by the APB reset, loaded
-  with ``hs_open & core_seen``. A core reset clears it at the third
-  ``apb_pclk`` edge after ``rst_n`` falls, on an ``apb_pclk`` edge.
+- ``apb_hs_rst_n`` is the ``apb_pclk`` flop ``apb_hs_up``, cleared by the APB
+  reset and loaded with ``hs_open & core_seen``. A core reset clears it at
+  the third or fourth ``apb_pclk`` edge after ``rst_n`` falls, on an
+  ``apb_pclk`` edge.
 - With ``scan_mode`` at 1 both handshake resets are ``rst_n & apb_presetn``,
-  as every reset synchronizer is bypassed in scan mode.
+  as every reset synchronizer is bypassed in scan mode. After scan, both
+  resets must be applied before functional use, since the handshake flops
+  hold shifted values.
 
-Sequences, with both clocks running:
+The flops that clear an APB-side register asynchronously right after an
+``apb_pclk`` edge (``apb_hs_up``) make that register change as if clocked,
+one reset-to-output delay later, and the timing of that path is checked with
+the rest of ``apb_pclk``.
 
-- Core reset alone: the core side clears when ``rst_n`` falls; the APB side
-  at the third ``apb_pclk`` edge after that (at most 75 ns later). The core
-  side releases at the second ``clk`` edge after ``rst_n`` rises, with the
-  core; the APB side at the third ``apb_pclk`` edge after that, and
-  ``COMMIT`` is accepted from the next cycle, at most 2 ``clk`` and 4
-  ``apb_pclk`` periods (125 ns) after ``rst_n`` rises.
+Sequences, with both clocks running (bounds count one more edge for an input
+that lands in a synchronizer's setup window):
+
+- Core reset alone: the core side clears when ``rst_n`` falls, the APB side
+  within four ``apb_pclk`` periods after that. The core leaves its reset at
+  the second ``clk`` edge after ``rst_n`` rises, but the core side of the
+  handshakes only after it has seen the APB side down: at most seven ``clk``
+  periods after ``rst_n`` rises, or four ``clk`` periods after the APB side
+  clears, whichever is later. ``COMMIT`` is accepted again at most 5
+  ``apb_pclk`` periods after that. A ``COMMIT`` open at the reset is lost
+  and ``BUSY`` reads 0; neither side ever meets the other's state from before
+  the reset.
 - APB reset alone: the APB side clears when ``apb_presetn`` falls, the core
-  side at the second ``clk`` edge after that. Once the APB domain is out of
-  reset, ``core_seen`` falls within two ``apb_pclk`` edges, ``hs_open`` rises
-  at the next, the core side releases two ``clk`` edges later, and the APB
-  side three ``apb_pclk`` edges after that: ``COMMIT`` is accepted at most 2
-  ``clk`` and 10 ``apb_pclk`` periods (275 ns) after ``apb_presetn`` rises.
+  side at the second or third ``clk`` edge after that. Once the APB domain
+  is out of reset, ``core_seen`` falls within three ``apb_pclk`` edges,
+  ``hs_open`` rises at the next, the core side comes up at most three
+  ``clk`` periods later, and ``COMMIT`` is accepted at most 5 ``apb_pclk``
+  periods after that.
 - Both resets: the sides clear when their resets fall, and come up as after
   an APB reset alone.
-- Core clock stopped: a core reset still clears the core side at once, but
-  the core side stays cleared until the clock has run two edges after
-  ``rst_n`` rose, and until then ``COMMIT`` is refused. An APB reset while
-  ``clk`` is stopped clears the APB side; ``core_seen`` stays 1, so
-  ``hs_open`` stays 0 and ``COMMIT`` is refused until the clock runs and the
-  core side has cleared and come up again. A ``COMMIT`` can therefore never
-  be accepted by an APB side whose partner still holds the state of an older
-  transfer, or is in reset.
+- Core clock stopped: a core reset still clears the core side at once, and
+  the core side stays down until the clock runs. An APB reset while ``clk``
+  is stopped clears the APB side; ``core_seen`` stays 1, so ``hs_open``
+  stays 0 and ``COMMIT`` is refused until the clock runs and the core side
+  has been cleared and come up again.
 
-Minimum reset lengths, counting the added stage:
+The configuration registers are cleared by the APB reset at once, but the
+core hears of it only two or three ``clk`` edges later, and a copy that it
+takes in that time can hold the reset values, or a mix of committed and
+reset values if the reset fell inside the setup window of the taking edge.
+The core therefore takes the copy again at the ``clk`` edge after its side is
+cleared, if it took one at any of the three edges before. The registers then
+hold their reset values, which are stable while the APB domain is in reset,
+so the pending copy ends either as it was (the reset came before the core
+saw the request), as committed (the reset came more than three edges after
+the take), or at its reset values, whole. For at most three ``clk`` cycles
+before that second take, a copy taken inside the reset's setup window can be
+used as it was taken. With ``clk`` stopped across an APB reset, a take that
+was due when the clock stopped happens at its first edge, with the registers
+as they are then, and is taken again two edges later; software must not
+write the configuration registers until a write of 0 to ``COMMIT`` answers
+without ``PSLVERR`` (interface, Resets).
 
-- ``rst_n``: ``core_live`` is 0 from the fall of ``rst_n`` until the second
-  ``clk`` edge after its rise, so for at least the reset's length plus one
-  ``clk`` period. ``u_apb_hs_reset_sync`` sees it surely if it is 0 for
-  longer than one ``apb_pclk`` period plus the flop's setup and hold: 50 ns
-  (two ``apb_pclk`` periods) leaves more than one period of margin, and also
-  covers the asynchronous assertion of every flop.
-- ``apb_presetn``: the core side does not depend on its length, because
-  ``hs_open`` holds the request until the APB side has seen the core side
-  down. 50 ns covers the asynchronous assertion of every APB flop and the
-  APB domain's own synchronizer.
-- A shorter core reset may be missed by the APB side. The core side is then
-  cleared and the APB side not; the four-phase handshakes recover by
-  themselves, but an open configuration request is then taken by the core
-  after its reset instead of being lost. The bench applies only resets of
-  the minimum length and longer.
+Minimum reset lengths, counting the added stages:
+
+- ``rst_n``: 50 ns, two ``apb_pclk`` periods. ``core_live`` is 0 from the
+  fall of ``rst_n`` until the core side has seen the APB side down, so for at
+  least the reset's length plus one ``clk`` period, which
+  ``u_core_live_sync`` samples surely in more than one ``apb_pclk`` period
+  plus setup and hold. The core side cannot come up before the APB side has
+  cleared, so no added length is needed for the order of the two sides.
+- ``apb_presetn``: 50 ns. The core side does not depend on its length,
+  because ``hs_open`` holds the request until the APB side has seen the core
+  side down. 50 ns covers the asynchronous assertion of every APB flop and
+  the APB domain's own synchronizer, and keeps the configuration registers
+  at their reset values beyond the core's second take (at most four ``clk``
+  periods after ``apb_presetn`` falls, against at least 75 ns of
+  ``apb_rst_n``).
 
 Colour transform
 ----------------
@@ -458,25 +487,29 @@ the newest complete buffer.
   frame since the core reset, so a mark can never expose a frame that is
   being written.
 - The flags and the newest index are shown to software in ``BUFFERS``
-  (``COMPLETE0``, ``COMPLETE1``, ``NEWEST``), an ``apb_pclk`` register that
-  the status handshake loads and that only an APB reset clears. The core
-  side sends the three bits with the status bits whenever they differ from
-  the three it sent last; that copy is cleared with the core side of the
-  handshake. A core reset clears flags, index and copy alike, so nothing is
-  sent and ``BUFFERS`` keeps the state from before the core reset. After an
-  APB reset alone the core side has been cleared too, so it sends the
-  current state again, unless that is all 0.
+  (``COMPLETE0``, ``COMPLETE1``, ``NEWEST`` and ``VALID``), an ``apb_pclk``
+  register that only an APB reset clears. The core side sends the three bits
+  with a status transfer whenever they differ from the three it sent last,
+  and marks that transfer as one that carries the flags. Only such a
+  transfer loads ``BUFFERS`` and sets ``VALID``; a transfer for events or the
+  stray count alone leaves it. A core reset clears the flags and the copy
+  last sent alike, so nothing is sent and ``BUFFERS`` keeps the state from
+  before the core reset. After an APB reset alone the core side marks its
+  copy as not sent, so it sends the current flags once its side is up again,
+  also when they are 0, and ``VALID`` tells software that they have
+  arrived. After both resets ``VALID`` stays 0 until the flags first change.
 - After a core reset during self-refresh, software reads ``BUFFERS``, and if
-  the buffer named by ``NEWEST`` has its complete bit set, writes
-  ``COMMIT`` with ``CONFIG`` and the ``MARK`` bit of that buffer (``DEC_EN``
-  set in ``CTRL``). The decoder then takes that buffer at once and the panel
-  is refreshed from the newest complete frame without a frame from the link.
-  A change of the flags in the last 350 ns before the core reset (one status
-  transfer that was still in flight, behind another) can be missing from
-  ``BUFFERS``; it then names the buffer completed before, which still holds
-  that older complete frame, since the encoder clears a buffer's complete bit
-  only when it starts a frame there, and that change is sent first.
-
+  ``VALID`` is 1 and the buffer named by ``NEWEST`` has its complete bit set,
+  writes ``COMMIT`` with ``CONFIG`` and the ``MARK`` bit of that buffer
+  (``DEC_EN`` set in ``CTRL``). The decoder then takes that buffer at once
+  and the panel is refreshed from the newest complete frame without a frame
+  from the link. With ``clk`` running, a change of the flags in the last
+  350 ns before the core reset (one status transfer in flight, behind
+  another) can be missing from ``BUFFERS``. It then names the buffer
+  completed before, which still holds that older complete frame, since the
+  encoder clears a buffer's complete bit only when it starts a frame there,
+  and that change is sent first. The outcome of a ``MARK`` shows in
+  ``BUFFERS`` at most 350 ns after ``BUSY`` reads 0.
 These rules give three properties, which the bench checks:
 
 - The encoder never writes the buffer being displayed, and a buffer is never
@@ -531,7 +564,14 @@ Status crosses back through a handshake of the same kind: the core collects
 sticky event bits and sends them, and the APB side ORs them into ``STATUS``.
 The same transfer carries the stray-return count into ``STRAY_COUNT`` and the
 buffer flags into ``BUFFERS`` (Frame buffers). A transfer starts when an event
-bit is pending, or when the count or the flags differ from those last sent.
+bit is pending, or when the count or the flags differ from those last sent,
+and only while the core side of the handshakes is up. The collected event
+bits are cleared only by a core reset, so events that meet an APB reset are
+kept and sent once the handshake is up again, and can appear in ``STATUS``
+after that reset. The transfer's data flops have no reset and load only when
+a transfer starts, so a take at the APB side in the edges after a core reset
+still finds the whole data of the transfer that was open: a status transfer
+open at a core reset is delivered whole or lost whole.
 
 West input and framing
 ----------------------
@@ -954,8 +994,9 @@ The rules that every enable keeps are these:
   rest value, such as the end of a one-cycle pulse. ``make gating-trace``
   compares the ports and the registers of every bench run with release
   1.0.1, edge by edge.
-- Status, commit and stray-count registers of the register file, and the
-  handshake flops, stay on the ungated clocks. Only the configuration
+- Status, commit, stray-count and ``BUFFERS`` registers of the register
+  file, the handshake flops and the handshake reset flops stay on the
+  ungated clocks. Only the configuration
   registers sit behind write gates.
 - An enable is formed from register outputs of the same clock and never
   depends on a port. Most terms are flags. The deepest are the decoder's
@@ -1046,18 +1087,19 @@ Resets and scan
      * - ``u_regs.u_fb_base0``, ``u_fb_base1``, ``u_height``,
          ``u_rc_init``, ``u_vblank``, ``g_range[0..14].u_range`` (20 banks)
        - ``apb_pclk``
-       - an accepted write to the register, or ``~apb_rst_n``; the write's
-         acceptance depends on ``BUSY`` and on the APB side of the
-         handshake being up
+       - an accepted write to the register, or ``~apb_rst_n`` (the
+         synchronized APB reset); the write is accepted while ``BUSY`` is 0
        - ``apb_presetn`` (``apb_rst_n`` and ``apb_hs_rst_n`` fall with it),
-         which resets every bank register
+         which resets every bank register; a core reset moves ``BUSY`` only
+         on an ``apb_pclk`` edge
      * - ``u_regs.u_pending``
        - ``clk``
-       - ``config_take`` (core side of the configuration handshake) or
-         ``~rst_n``
-       - ``rst_n`` (``core_hs_rst_n`` and the core reset fall with it), which
-         resets the pending copy; an APB reset moves ``config_take`` only on
-         a ``clk`` edge
+       - ``config_take`` (core side of the configuration handshake), the
+         second take after an APB reset, or ``~rst_n`` (the synchronized
+         core reset ``core_rst_n``)
+       - ``rst_n`` (``core_hs_rst_n`` and ``core_rst_n`` fall with it), which
+         resets the pending copy; an APB reset moves the enable only on a
+         ``clk`` edge
      * - ``u_enc.u_config_gate``, ``u_enc.u_pipe_gate``, ``u_fm_wr.u_gate``,
          ``u_dec.u_pipe_gate``, ``u_dec.u_header.u_gate``, ``u_fm_rd.u_gate``
        - ``clk``
@@ -1065,7 +1107,7 @@ Resets and scan
        - ``rst_n``, which resets every register behind them
      * - write, read and capture gates of the eight SRAM wrappers (24)
        - ``clk``
-       - ``wr_en``, ``rd_en``, the pending flops, ``~rst_n``
+       - ``wr_en``, ``rd_en``, the pending flops, ``~rst_n`` (``core_rst_n``)
        - ``rst_n``. The macros have no reset, but they hold only line and
          rate-buffer words, and after a core reset every word is written
          before it is read, so a clock pulse cut by the reset's assertion
@@ -1074,7 +1116,10 @@ Resets and scan
 
   Every enable is a function of registers of the gate's own domain and of
   that domain's resets, and no port reaches an enable without a register, so
-  nothing else can move it between edges. A simulation check bound to every
+  nothing else can move it between edges. In scan mode the rule does not
+  hold and need not: ``scan_en`` opens every gate through its test enable in
+  shift, and in capture the resets come from the ports and are held inactive
+  by the tester. A simulation check bound to every
   gate (``tb/fbc_gate_rule.sv``) fails an enable that changes in a time step
   without a rising edge of the gate's clock while the gate's listed reset is
   high, in every bench run.

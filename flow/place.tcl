@@ -60,6 +60,55 @@ foreach inst [$block getInsts] {
 }
 puts "clock gates: $moved_gates placed at their loads"
 
+# HANDSHAKE RESET FLOPS
+# The flops that clear each side of the register file's handshakes go beside
+# that side's request and acknowledge flops, so that the synchronizers'
+# stages stay short and the handshake resets reach their flops directly.
+proc centre_of {block patterns} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set box [$inst getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr count
+        break
+      }
+    }
+  }
+  if {!$count} { error "handshake flops: nothing matches $patterns" }
+  list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count
+}
+
+set handshake_sides {
+  {u_core_hs_reset_sync.*}
+  {u_regs.config_ack$* u_regs.u_config_req_sync.* u_regs.status_req$* u_regs.u_status_ack_sync.*}
+  {u_core_live_sync.* hs_open$* apb_hs_up$*}
+  {u_regs.config_req$* u_regs.u_config_ack_sync.* u_regs.status_ack$* u_regs.u_status_req_sync.* u_regs.core_up$*}
+}
+set ::handshake_sides $handshake_sides
+foreach {new_flops side_flops} $handshake_sides {
+  lassign [centre_of $block $side_flops] x y
+  set moved 0
+  foreach inst [$block getInsts] {
+    foreach pattern $new_flops {
+      if {[string match $pattern [$inst getName]]} {
+        set master [$inst getMaster]
+        $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+        incr moved
+        break
+      }
+    }
+  }
+  if {!$moved} { error "handshake flops: nothing matches $new_flops" }
+  puts "handshake reset flops: $moved placed beside [lindex $side_flops 0]"
+}
+
 # SCAN CHAINS AND ECO ROWS
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
 source $::env(FLOW_SCRIPTS)/eco_rows.tcl
@@ -81,6 +130,21 @@ if {$::env(PLACE_REPAIR_TIMING)} {
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement
+
+# Each new flop must stay within 30 um of its side's handshake flops.
+foreach {new_flops side_flops} $::handshake_sides {
+  lassign [centre_of $block $side_flops] x y
+  foreach inst [$block getInsts] {
+    foreach pattern $new_flops {
+      if {![string match $pattern [$inst getName]]} continue
+      set box [$inst getBBox]
+      set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($dbu)}]
+      puts [format "handshake reset flop %s: %.1f um from its side's flops" [$inst getName] $distance]
+      if {$distance > 30.0} { error "handshake flop [$inst getName] lies $distance um from its side's flops" }
+      break
+    }
+  }
+}
 
 # TIMING AT PLACEMENT
 estimate_parasitics -placement

@@ -55,37 +55,79 @@ module fbc (
   logic both_rst_n;
   logic core_hs_rst_n;
   logic apb_hs_rst_n;
+  logic hs_open;         // APB side asks the core side of the handshakes to run
+  logic core_live;       // core side of the handshakes is out of reset
+  logic core_seen;       // core_live in apb_pclk, 1 until seen low after an APB reset
+  logic apb_hs_up;
+  logic apb_seen;        // apb_hs_up in clk, 1 until seen low after a core reset
+  logic core_hs_hold_n;
 
   fbc_reset_sync u_core_reset_sync (
     .clk         (clk),
     .async_rst_n (rst_n),
+    .hold_n      (1'b1),
     .scan_mode   (scan_mode),
-    .rst_n_out   (core_rst_n)
+    .scan_rst_n  (rst_n),
+    .rst_n_out   (core_rst_n),
+    .released    ()
   );
 
   fbc_reset_sync u_apb_reset_sync (
     .clk         (apb_pclk),
     .async_rst_n (apb_presetn),
+    .hold_n      (1'b1),
     .scan_mode   (scan_mode),
-    .rst_n_out   (apb_rst_n)
+    .scan_rst_n  (apb_presetn),
+    .rst_n_out   (apb_rst_n),
+    .released    ()
   );
 
-  // The handshakes between the domains are cleared by either reset.
+  // HANDSHAKE RESETS
+  // Each side of the handshakes is cleared by its own domain's reset at once,
+  // and by the other domain's reset only on an edge of its own clock, so that
+  // no gate enable in one domain moves between edges on the other's reset.
+  // Neither side comes up again before it has seen the other side down.
   assign both_rst_n = rst_n & apb_presetn;
+
+  fbc_sync #(.WIDTH(1), .RESET(1'b1)) u_apb_seen_sync (
+    .clk      (clk),
+    .rst_n    (core_rst_n),
+    .async_in (apb_hs_up),
+    .sync_out (apb_seen)
+  );
+
+  assign core_hs_hold_n = hs_open & (core_live | ~apb_seen);
 
   fbc_reset_sync u_core_hs_reset_sync (
     .clk         (clk),
-    .async_rst_n (both_rst_n),
+    .async_rst_n (rst_n),
+    .hold_n      (core_hs_hold_n),
     .scan_mode   (scan_mode),
-    .rst_n_out   (core_hs_rst_n)
+    .scan_rst_n  (both_rst_n),
+    .rst_n_out   (core_hs_rst_n),
+    .released    (core_live)
   );
 
-  fbc_reset_sync u_apb_hs_reset_sync (
-    .clk         (apb_pclk),
-    .async_rst_n (both_rst_n),
-    .scan_mode   (scan_mode),
-    .rst_n_out   (apb_hs_rst_n)
+  fbc_sync #(.WIDTH(1), .RESET(1'b1)) u_core_live_sync (
+    .clk      (apb_pclk),
+    .rst_n    (apb_rst_n),
+    .async_in (core_live),
+    .sync_out (core_seen)
   );
+
+  // After an APB reset the core side is let up only once it has been seen
+  // down, so a core whose clock was stopped across the reset is cleared first.
+  always_ff @(posedge apb_pclk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      hs_open   <= 1'b0;
+      apb_hs_up <= 1'b0;
+    end else begin
+      hs_open   <= hs_open | ~core_seen;
+      apb_hs_up <= hs_open & core_seen;
+    end
+  end
+
+  assign apb_hs_rst_n = scan_mode ? both_rst_n : apb_hs_up;
 
   // CONFIGURATION AND STATUS
   logic [14:0][12:0] cfg_thr;
@@ -105,6 +147,7 @@ module fbc (
   logic [15:0]       scanout_status_set;
   logic [15:0]       fm_wr_status_set;
   logic [7:0]        stray_count;
+  logic [2:0]        buf_state;
 
   assign status_set = enc_status_set | fm_wr_status_set | fm_rd_status_set | dec_status_set
                     | scanout_status_set;
@@ -124,6 +167,7 @@ module fbc (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .core_hs_rst_n  (core_hs_rst_n),
+    .core_live      (core_live),
     .scan_en        (scan_en),
     .cfg_thr        (cfg_thr),
     .cfg_step       (cfg_step),
@@ -136,7 +180,8 @@ module fbc (
     .cfg_dec_en     (cfg_dec_en),
     .mark_pulse     (mark_pulse),
     .status_set     (status_set),
-    .stray_count    (stray_count)
+    .stray_count    (stray_count),
+    .buf_state      (buf_state)
   );
 
   // ENCODER AND FRAME-MEMORY WRITER
@@ -331,6 +376,7 @@ module fbc (
     .disp_valid         (disp_valid),
     .disp_buf           (disp_buf),
     .buf_busy           (buf_busy),
+    .buf_state          (buf_state),
     .rd_start           (rd_start),
     .rd_buf             (rd_buf),
     .dec_flush          (dec_flush),

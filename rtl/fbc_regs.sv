@@ -19,6 +19,7 @@ module fbc_regs
   input  logic              clk,
   input  logic              rst_n,          // core reset, synchronized
   input  logic              core_hs_rst_n,  // handshake reset in clk
+  input  logic              core_live,      // core side of the handshakes is up
   input  logic              scan_en,
   output logic [14:0][12:0] cfg_thr,
   output logic [14:0][2:0]  cfg_step,
@@ -31,7 +32,8 @@ module fbc_regs
   output logic              cfg_dec_en,
   output logic [1:0]        mark_pulse,
   input  logic [15:0]       status_set,
-  input  logic [7:0]        stray_count
+  input  logic [7:0]        stray_count,
+  input  logic [2:0]        buf_state       // {newest, complete}
 );
 
   localparam int STATUS_BITS = ST_FRAME_SKIP + 1;
@@ -48,6 +50,7 @@ module fbc_regs
   localparam logic [9:0] WORD_RC_INIT      = 10'h006;
   localparam logic [9:0] WORD_VBLANK_MIN   = 10'h007;
   localparam logic [9:0] WORD_STRAY_COUNT  = 10'h008;
+  localparam logic [9:0] WORD_BUFFERS      = 10'h009;
   localparam logic [9:0] WORD_ID           = 10'h03F;
 
   localparam logic [31:0] ID_VALUE = 32'h4642_4301;
@@ -119,6 +122,7 @@ module fbc_regs
   logic       sel_rc_init;
   logic       sel_vblank;
   logic       sel_stray;
+  logic       sel_buffers;
   logic       sel_id;
   logic       sel_range;
   logic [3:0] range_index;
@@ -135,11 +139,12 @@ module fbc_regs
   assign sel_rc_init  = (word_q == WORD_RC_INIT);
   assign sel_vblank   = (word_q == WORD_VBLANK_MIN);
   assign sel_stray    = (word_q == WORD_STRAY_COUNT);
+  assign sel_buffers  = (word_q == WORD_BUFFERS);
   assign sel_id       = (word_q == WORD_ID);
   assign range_index  = word_q[3:0];
   assign sel_range    = (word_q[9:4] == 6'd1) & (range_index != 4'hF);
   assign sel_config   = sel_ctrl | sel_fb_base0 | sel_fb_base1 | sel_height | sel_rc_init | sel_vblank | sel_range;
-  assign mapped       = sel_config | sel_commit | sel_status | sel_stray | sel_id;
+  assign mapped       = sel_config | sel_commit | sel_status | sel_stray | sel_buffers | sel_id;
 
   // WRITE CHECKS
   logic busy;
@@ -288,6 +293,29 @@ module fbc_regs
     .sync_out (config_ack_apb)
   );
 
+  // TAKE AGAIN AFTER AN APB RESET
+  // An APB reset clears the registers under the core's copy, and the core
+  // hears of it two edges later. A copy taken in that time is taken again at
+  // the edge after the core side is cleared, when the registers hold their
+  // reset values, so that no mix of old and reset values stays.
+  logic       core_was_live;
+  logic [2:0] took;
+  logic       apb_cleared;
+  logic       retake;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_was_live <= 1'b0;
+      took          <= '0;
+    end else begin
+      core_was_live <= core_live;
+      took          <= {took[1:0], config_take};
+    end
+  end
+
+  assign apb_cleared = core_was_live & ~core_live;
+  assign retake      = apb_cleared & (took != '0);
+
   // PENDING COPY
   // The APB registers are held while the request is open, so they cross as
   // data qualified by the synchronized request.
@@ -308,7 +336,7 @@ module fbc_regs
   ) u_pending (
     .clk     (clk),
     .rst_n   (rst_n),
-    .load    (config_take),
+    .load    (config_take | retake),
     .scan_en (scan_en),
     .d       (config_apb),
     .q       (config_core)
@@ -332,34 +360,62 @@ module fbc_regs
   end
 
   // STATUS REQUEST, CORE SIDE
+  // Events wait for the handshake through an APB reset. The transfer's data
+  // flops have no reset, so that a take at the APB side in the edges after a
+  // core reset still sees whole data. The count and the buffer flags are sent
+  // whenever they differ from the copies last sent. A core reset clears the
+  // flags and their copy alike, so BUFFERS keeps the state from before it; an
+  // APB reset alone marks the copy as not sent, so the flags go out again.
   logic [STATUS_BITS-1:0] status_pending;
   logic [STATUS_BITS-1:0] status_data;
   logic [7:0]             stray_data;
+  logic [7:0]             stray_sent;
+  logic [2:0]             buf_data;
+  logic                   buf_carry;
+  logic [3:0]             buf_sent;       // {sent since the APB side was cleared, newest, complete}
+  logic                   buf_changed;
   logic                   status_req;
   logic                   status_ack;
   logic                   status_ack_core;
   logic                   status_send;
 
-  // The count is sent whenever it differs from the last value sent, so the
-  // APB copy also recovers after an APB reset alone.
-  assign status_send = ~status_req & ~status_ack_core & ((status_pending != '0) | (stray_count != stray_data));
+  assign buf_changed = ({1'b1, buf_state} != buf_sent);
+  assign status_send = core_live & ~status_req & ~status_ack_core
+                     & ((status_pending != '0) | (stray_count != stray_sent) | buf_changed);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_pending <= '0;
+      buf_sent       <= 4'b1000;
+    end else if (status_send) begin
+      status_pending <= status_set[STATUS_BITS-1:0];
+      buf_sent       <= {1'b1, buf_state};
+    end else begin
+      status_pending <= status_pending | status_set[STATUS_BITS-1:0];
+      if (apb_cleared) begin
+        buf_sent[3] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (status_send) begin
+      status_data <= status_pending;
+      stray_data  <= stray_count;
+      buf_data    <= buf_state;
+      buf_carry   <= buf_changed;
+    end
+  end
 
   always_ff @(posedge clk or negedge core_hs_rst_n) begin
     if (!core_hs_rst_n) begin
-      status_pending <= '0;
-      status_data    <= '0;
-      stray_data     <= '0;
-      status_req     <= 1'b0;
+      stray_sent <= '0;
+      status_req <= 1'b0;
     end else if (status_send) begin
-      status_pending <= status_set[STATUS_BITS-1:0];
-      status_data    <= status_pending;
-      stray_data     <= stray_count;
-      status_req     <= 1'b1;
-    end else begin
-      status_pending <= status_pending | status_set[STATUS_BITS-1:0];
-      if (status_ack_core) begin
-        status_req <= 1'b0;
-      end
+      stray_sent <= stray_count;
+      status_req <= 1'b1;
+    end else if (status_ack_core) begin
+      status_req <= 1'b0;
     end
   end
 
@@ -400,6 +456,18 @@ module fbc_regs
       stray_q <= '0;
     end else if (status_take) begin
       stray_q <= stray_data;
+    end
+  end
+
+  // BUFFER FLAGS
+  // Only an APB reset clears the copy, so it survives a core reset alone.
+  logic [3:0] buffers_q;   // {valid, newest, complete}
+
+  always_ff @(posedge apb_pclk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      buffers_q <= '0;
+    end else if (status_take & buf_carry) begin
+      buffers_q <= {1'b1, buf_data};
     end
   end
 
@@ -457,6 +525,9 @@ module fbc_regs
     end
     if (sel_stray) begin
       read_data[7:0] = stray_q;
+    end
+    if (sel_buffers) begin
+      read_data[3:0] = buffers_q;
     end
     if (sel_range) begin
       read_data[18:16] = range_read[15:13];

@@ -22,6 +22,7 @@ module fbc_scanout
   output logic        disp_valid,
   output logic        disp_buf,
   output logic [1:0]  buf_busy,
+  output logic [2:0]  buf_state,       // {newest, complete}
 
   // decoder control
   output logic        rd_start,
@@ -146,6 +147,8 @@ module fbc_scanout
       end
     end
   end
+
+  assign buf_state = {newest, complete};
 
   // LINE SEQUENCING
   logic       in_line;

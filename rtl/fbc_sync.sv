@@ -1,6 +1,7 @@
 // Two-flop synchronizer for level signals from another clock domain.
 module fbc_sync #(
-  parameter int WIDTH = 1
+  parameter int               WIDTH = 1,
+  parameter logic [WIDTH-1:0] RESET = '0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -12,8 +13,8 @@ module fbc_sync #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      meta     <= '0;
-      sync_out <= '0;
+      meta     <= RESET;
+      sync_out <= RESET;
     end else begin
       meta     <= async_in;
       sync_out <= meta;

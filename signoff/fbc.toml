@@ -67,7 +67,12 @@ reason = "scan flops are swapped in and stitched by the layout flow"
 scheme = "reset"
 from = ["rst_n", "apb_presetn"]
 modes = ["func"]
-reason = "both resets assert asynchronously and are released through two-flop reset synchronizers, and the handshake resets take both"
+reason = "each reset asserts asynchronously only in its own domain, through two-flop reset synchronizers; the other domain's side of the handshakes is cleared through a synchronizer of hs_open or core_live, on an edge of its own clock, so that no gate enable moves between edges on the other domain's reset (review row G4)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["hs_open", "u_core_hs_reset_sync.released"]
+reason = "handshake resets: hs_open (apb_pclk) is the data of the core's handshake reset synchronizer, which clears the core side on a clk edge after an APB reset; core_live (clk) returns through a two-flop synchronizer set to 1 by the APB reset, so the APB side is cleared on an apb_pclk edge after a core reset and lets the core side up only after seeing it down"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -81,8 +86,8 @@ reason = "configuration registers are held stable while the request is open; the
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.status_data", "u_regs.stray_data"]
-reason = "status bits and the stray count are held stable while the status request is open; the APB side takes them when the synchronized request rises"
+from = ["u_regs.status_data", "u_regs.stray_data", "u_regs.buf_data"]
+reason = "status bits, the stray count and the buffer flags are held stable while the status request is open; the APB side takes them when the synchronized request rises"
 
 # STRUCTURE
 [[allow]]
