@@ -6,9 +6,10 @@ it. Each reading worked concrete cases through the plan and kept only faults
 that it could show. The table keeps the failing case, its severity, the fix
 now in the specification, and the test or run that covers it. Rows S1 to S5
 come from a second reading of the plan, R12 from reviewing the change that
-S1 made, R14 to R18 from reviewing the change that fixed R13, and G1 to G13
+S1 made, R14 to R18 from reviewing the change that fixed R13, G1 to G13
 from a reading of the clock-gating plan of release 1.1, hunting failures at
-mode changes.
+mode changes, and H1 to H16 from a reading of the reset plan of release 1.2,
+hunting failures at resets and crossings.
 
 .. list-table::
    :header-rows: 1
@@ -202,11 +203,11 @@ mode changes.
        register shows the complete flags or the newest index, and in the
        frame memory a frame cut short has a valid header like a complete one.
      - medium
-     - Open. Planned: the core sends the flags and the newest index over the
-       status handshake into a read-only register that a core reset alone
-       leaves as it was. Until then, software recovers from a core reset in
-       self-refresh by having the link send one frame.
-     - none yet
+     - Release 1.2: the core sends the flags and the newest index over the
+       status handshake into ``BUFFERS``, which only an APB reset clears, so
+       it keeps the state from before a core reset; software marks the
+       buffer it names (H2, H8 refine it).
+     - bench run ``core_reset_refresh``
    * - R17
      - At equal input and output rates the specification expected at worst
        every second frame shown. When a frame drains for longer than the
@@ -260,12 +261,12 @@ mode changes.
        the latch's setup window and send a runt pulse to registers that this
        reset does not clear.
      - high
-     - None in this release. The path is the register file's since 1.0.1 and
-       gating did not change it. The fix (clear the core side from a ``clk``
-       synchronizer of ``apb_presetn``) changes the crossing scheme and needs
-       its own review. Listed as open.
-     - ``reset_apb`` and ``reset_sweep`` cover the outcome at the ports in
-       simulation, not the runt pulse
+     - Release 1.2: each side of the handshakes is cleared by the other
+       domain's reset only through a synchronizer, on an edge of its own
+       clock (specification, Handshake resets), so every gate's enable moves
+       between edges only with the reset of the registers behind it.
+     - bench run ``reset_handshake``; the enable-rule check bound to all 51
+       gates in every run (seen to fail on release 1.1)
    * - G5
      - ``desc_pop`` was not in the encoder's enable, so a descriptor popped
        after the pipeline emptied would not advance the queue.
@@ -329,3 +330,121 @@ mode changes.
      - No change. 1.0.1 clocked the macros at every shift edge too, and the
        macros' contents are not part of the scan test.
      - ``make scan-sim``
+   * - H1
+     - An APB reset clears the configuration registers at once, while the core
+       side still copies them for two more ``clk`` edges: the pending copy can
+       take the reset values, or a mix of committed and reset values if the
+       reset falls in the taking edge's setup window.
+     - high
+     - The core takes the copy again at the edge after its side is cleared,
+       when the registers hold stable reset values, if it took one at any of
+       the three edges before. The copy then ends as before, as committed, or
+       at its reset values, each whole. The reviewer's fix (registers held
+       through the APB reset) was not taken, since the registers must read
+       their reset values at once after the reset. For at most three cycles
+       before the second take, a copy taken inside the setup window is used
+       as taken: listed as open.
+     - bench run ``reset_handshake`` (APB reset swept over every cycle of a
+       transfer, pending copy checked)
+   * - H2
+     - A status transfer after a core reset in self-refresh (stray returns)
+       would carry the cleared flags and wipe ``BUFFERS``.
+     - high
+     - Each transfer says whether it carries the flags; only such a transfer
+       loads ``BUFFERS``.
+     - bench run ``core_reset_refresh`` (reads outstanding at the reset)
+   * - H3
+     - After ``rst_n`` falls the APB side can still take status data for up
+       to three ``apb_pclk`` edges, and the core reset had cleared that data.
+     - high
+     - The transfer's data flops have no reset and load only when a transfer
+       starts, so such a take finds whole data.
+     - bench runs ``reset_minimum``, ``reset_core``
+   * - H4
+     - With a 50 ns core reset the core side could come up before the APB
+       side had cleared, take an old request, or end a new status transfer on
+       the old acknowledge.
+     - high
+     - Neither side comes up before it has seen the other down
+       (``u_apb_seen_sync``), so 50 ns stays the minimum.
+     - bench run ``reset_minimum``
+   * - H5
+     - With ``clk`` stopped across an APB reset, a take that was due when the
+       clock stopped happens at its first edges, with the registers as
+       software is writing them.
+     - high
+     - Stated in the interface: a write of 0 to ``COMMIT`` answers
+       ``PSLVERR`` until the core side is up, and software writes no cfg
+       register before. The second take then loads stable values.
+     - bench run ``commit_in_reset``
+   * - H6
+     - A core reset alone clears the port output flops asynchronously, so a
+       partner that is not in reset can see ``fm_wr_valid`` or
+       ``pix_in_ready`` change inside its setup window.
+     - high
+     - Not changed in 1.2. The ports have reset this way since 1.0, and a
+       synchronous assertion changes every port's reset behaviour. Listed as
+       open.
+     - none
+   * - H7
+     - ``BUSY`` could fall before the four-phase return to zero ends, so a
+       quick second ``COMMIT`` could complete without a take.
+     - medium
+     - ``BUSY`` is the request or the synchronized acknowledge, so it reads 1
+       until the acknowledge is seen low. Stated in the interface.
+     - bench runs ``reset_handshake``, ``table_switch`` (commits back to back)
+   * - H8
+     - After an APB reset, ``BUFFERS`` reads 0 with no sign that the flags
+       have not arrived.
+     - medium
+     - ``BUFFERS.VALID``; the core sends its flags once after an APB reset
+       alone, also when they are 0.
+     - bench run ``core_reset_refresh``
+   * - H9
+     - After a ``MARK``, ``BUSY`` reads 0 before ``BUFFERS`` shows the outcome.
+     - medium
+     - The interface bounds it: at most 350 ns after ``BUSY`` reads 0.
+     - bench run ``core_reset_refresh``
+   * - H10
+     - Status events around an APB reset had no stated outcome.
+     - medium
+     - The collected events are cleared only by a core reset and are sent
+       once the handshake is up again.
+     - bench run ``reset_minimum``
+   * - H11
+     - Software cannot see that a core reset happened.
+     - medium
+     - No change: a new ``STATUS`` bit would change every run's status
+       checks, and the chip's reset controller reports its resets. Listed as
+       open.
+     - none
+   * - H12
+     - The enable table and the Resets table disagreed on cfg writes while
+       the APB side of the handshake is down.
+     - medium
+     - One rule: a cfg write is accepted while ``BUSY`` is 0.
+     - bench runs ``commit_in_reset``, ``reset_apb``
+   * - H13
+     - The crossing bounds counted no edge for an input that lands in a
+       synchronizer's setup window.
+     - low
+     - Each bound counts one more edge of the receiving clock.
+     - bench runs ``commit_in_reset``, ``reset_handshake`` (bounds measured)
+   * - H14
+     - The enable table did not say which reset is meant, listed no scan-mode
+       inputs, and left ``BUFFERS`` out of the ungated registers.
+     - low
+     - Corrected: the synchronized resets, a scan-mode sentence, ``BUFFERS``
+       listed.
+     - the enable-rule check
+   * - H15
+     - "The transfer is lost" contradicted the APB-reset row, and the 350 ns
+       bound held only with ``clk`` running.
+     - low
+     - Rows reworded; the bound says ``clk`` running.
+     - none needed
+   * - H16
+     - Leaving scan mode did not require a reset.
+     - low
+     - Stated in the specification and interface.
+     - ``make scan-sim`` ends in scan mode; not covered by a functional run

@@ -71,8 +71,8 @@ reason = "each reset asserts asynchronously only in its own domain, through two-
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["hs_open", "u_core_hs_reset_sync.released"]
-reason = "handshake resets: hs_open (apb_pclk) is the data of the core's handshake reset synchronizer, which clears the core side on a clk edge after an APB reset; core_live (clk) returns through a two-flop synchronizer set to 1 by the APB reset, so the APB side is cleared on an apb_pclk edge after a core reset and lets the core side up only after seeing it down"
+from = ["hs_open", "u_core_hs_reset_sync.released", "apb_hs_up"]
+reason = "handshake resets: hs_open (apb_pclk) is the hold input of the core's handshake reset synchronizer, which clears the core side on a clk edge after an APB reset; core_live (clk) and apb_hs_up (apb_pclk) each return through a two-flop synchronizer set to 1 by its own domain's reset, so each side is cleared on an edge of its own clock after the other domain's reset and comes up only after seeing the other side down"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -86,7 +86,7 @@ reason = "configuration registers are held stable while the request is open; the
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.status_data", "u_regs.stray_data", "u_regs.buf_data"]
+from = ["u_regs.status_data", "u_regs.stray_data", "u_regs.buf_data", "u_regs.buf_carry"]
 reason = "status bits, the stray count and the buffer flags are held stable while the status request is open; the APB side takes them when the synchronized request rises"
 
 # STRUCTURE
