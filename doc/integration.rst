@@ -75,6 +75,60 @@ Connections
   8 + 120 x height beats, 86,408 beats at 720 lines, so the two buffers of
   one instance need at least that spacing.
 
+Resets
+------
+
+Both resets are asynchronous and active low, and each must be held low for
+at least 50 ns with both clocks running. Each clears its own domain at once
+and is released through a two-flop synchronizer of its own clock. From
+release 1.2 the other domain's side of the configuration and status
+handshakes is cleared only on an edge of that domain's clock, and neither
+side comes up again before it has seen the other side down (specification,
+Handshake resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Ports
+     - Registers
+   * - ``rst_n`` alone
+     - every core output goes to 0 when ``rst_n`` falls (``pix_in_ready``,
+       ``fm_wr_valid``, ``fm_rd_req_valid``, ``fm_rd_data_ready``,
+       ``pix_out_valid``); the APB port keeps answering
+     - core units, pending copy, buffer flags; ``BUSY`` and
+       ``STRAY_COUNT`` clear within four ``apb_pclk`` periods. ``CTRL``,
+       the configuration registers, ``STATUS`` and ``BUFFERS`` keep their
+       values
+   * - ``apb_presetn`` alone
+     - ``apb_pready`` and ``apb_pslverr`` are 0; the core ports keep running
+     - every APB register takes its reset value; the core keeps its pending
+       copy unless the reset met a copy being taken, and then takes its
+       reset values (specification, Handshake resets)
+   * - both
+     - both of the above
+     - everything, ``BUFFERS.VALID`` 0
+
+The flops that clear each side are placed beside that side's handshake flops
+in the register file (``flow/place.tcl`` checks them within 30 um).
+
+- A core reset alone in self-refresh clears the buffer flags, and the panel
+  goes dark. Software reads ``BUFFERS``: with ``VALID`` at 1 and the complete
+  bit of the buffer named by ``NEWEST`` set, it writes ``CTRL`` (``DEC_EN``)
+  and then ``COMMIT`` with ``CONFIG`` and that buffer's ``MARK`` bit. The
+  decoder takes the buffer at once, and the panel is refreshed from the
+  newest complete frame without a frame from the link. With ``clk`` running,
+  a frame completed within 350 ns before the reset can be missing, and the
+  register then names the older complete frame.
+- ``COMMIT`` answers ``PSLVERR`` while the core side of the handshakes is not
+  up: during a core reset, until ``clk`` has run after one, and after an APB
+  reset until the core side has been cleared and come up again (at most 3
+  ``clk`` and 12 ``apb_pclk`` periods with both clocks running). A write of 0
+  to ``COMMIT`` does nothing and can be used to wait. If ``clk`` can be
+  stopped across an APB reset, software must wait so before it writes the
+  configuration registers.
+- After scan, both resets must be applied before functional use.
+
 Constraints
 -----------
 

@@ -474,14 +474,17 @@ proc unit_center {unit} {
 # Candidates are ranked by their late arrival at the slow corner, with
 # 10 ps for each micron that their driver lies from the register that the
 # cone feeds. The net that fed that register pin before comes first, since
-# its wire already ends there, and nets whose slew is already near the
-# limit come last.
+# its wire already ends there, unless a buffer or delay cell drives it: the
+# base's hold repair sized those for the old path, so such a net ranks
+# 0.5 ns late and the same signal ahead of the cell usually wins. Nets whose
+# slew is already near the limit come last.
 proc by_arrival {nets center} {
   lassign $center cx cy
   set ranked {}
   foreach net $nets {
     set driver [net_driver $net]
-    if {[dict exists $::register_nets $net]} {
+    set delayed [expr {$driver ne "" && [regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)[0-9a-z]*_[0-9]+$} [[[$driver getInst] getMaster] getName]]}]
+    if {[dict exists $::register_nets $net] && !$delayed} {
       set cost -1e6
     } elseif {$driver eq ""} {
       set cost 1e6
@@ -490,7 +493,7 @@ proc by_arrival {nets center} {
       set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
       set arrival [expr {[llength $pin] ? [get_property $pin arrival_max] : 0.0}]
       if {$arrival eq "" || ![string is double $arrival]} { set arrival 0.0 }
-      set cost [expr {$arrival + 0.01 * (abs($x - $cx) + abs($y - $cy)) / $::dbu}]
+      set cost [expr {$arrival + 0.01 * (abs($x - $cx) + abs($y - $cy)) / $::dbu + ($delayed ? 0.5 : 0.0)}]
       foreach iterm [$net getITerms] {
         set load [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
         if {[llength $load] && [get_property $load slew_max] > 0.75} {
