@@ -12,7 +12,8 @@ FLAG_PROOF_FILES := eco/fbc_rc_first.patch eco/proof/flag.sby eco/proof/flag_mit
 eco-flag-proof: $(ECO_SRC)/patched $(FLAG_PROOF_FILES) $(FLAG_PROOF_PATCH)
 	rm -rf $(FLAG_PROOF_DIR) && mkdir -p $(FLAG_PROOF_DIR)
 	cp $(ECO_SRC)/rtl/fbc_pkg.sv $(ECO_SRC)/rtl/fbc_rc.sv eco/proof/flag.sby eco/proof/flag_miter.sv $(FLAG_PROOF_DIR)/
-	patch -s -o $(FLAG_PROOF_DIR)/fbc_rc_first.sv rtl/fbc_rc.sv < eco/fbc_rc_first.patch
+	cp rtl/fbc_rc.sv $(FLAG_PROOF_DIR)/fbc_rc_first.sv
+	patch -s $(FLAG_PROOF_DIR)/fbc_rc_first.sv < eco/fbc_rc_first.patch
 	sed -i 's/^module fbc_rc$$/module fbc_rc_first/' $(FLAG_PROOF_DIR)/fbc_rc_first.sv
 	for patch in $(FLAG_PROOF_PATCH); do patch -s $(FLAG_PROOF_DIR)/fbc_rc.sv < $$patch || exit 1; done
 	@cd $(FLAG_PROOF_DIR); depth=$$(sed -n 's/^depth *//p' flag.sby); begin=$$(date +%s); \
