@@ -1,6 +1,6 @@
 --- a/tb/fbc_tb.sv
 +++ b/tb/fbc_tb.sv
-@@ -383,8 +383,19 @@
+@@ -385,8 +385,19 @@
    endtask
  
    // CASE LOADING
@@ -21,7 +21,7 @@
      $readmemh({case_dir, "/cfg.hex"}, config_entries);
      config_count = 0;
      while (config_count < 256 && config_entries[config_count] !== 44'hfff_ffffffff)
-@@ -407,7 +418,7 @@
+@@ -409,7 +420,7 @@
        u_east.load_image(encoder_buffer, {case_dir, "/enc_out.hex"});
      parse_config();
      $display("case %s: height %0d, %0d frames in, encoder buffer %0d, preload %0d (%0d beats), %0d pixels, %0d expected beats, VBLANK_MIN %0d",
@@ -30,7 +30,7 @@
               expected_count, config_vblank);
    endtask
  
-@@ -1065,6 +1076,18 @@
+@@ -1076,6 +1087,18 @@
      test_noise("noise_step0", 1'b1);
    endtask
  
@@ -49,7 +49,7 @@
    task automatic test_flat_text();
      cycle_limit = 120000;
      load_case("flat_text");
-@@ -2402,7 +2425,7 @@
+@@ -3870,7 +3893,7 @@
      power_on();
      case (test_name)
        "workload":      test_workload();

@@ -277,6 +277,7 @@ module fbc_tb;
 
   // APB MASTER
   bit apb_lock;
+  int apb_last_waits;                      // wait cycles of the last answered access
 
   task automatic apb_access(input logic [11:0] addr, input bit write, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit error, output bit aborted);
@@ -306,6 +307,7 @@ module fbc_tb;
       if (apb_pready === 1'b1) begin
         rdata = apb_prdata;
         error = apb_pslverr;
+        apb_last_waits = waits;
         break;
       end
       waits++;
@@ -701,8 +703,13 @@ module fbc_tb;
 
   // RANDOM TRAFFIC
   bit random_running;
+  bit random_strobes_active;
+  bit random_apb_hold;                     // ends the random accesses alone
+  bit random_apb_active;
+  bit random_buffers;                      // BUFFERS joins the addresses read
 
   task automatic random_strobes();
+    random_strobes_active = 1;
     while (random_running) begin
       int wait_length;
       wait_length = percent_roll(20) ? $urandom_range(config_vblank + 800, config_vblank + 200) : $urandom_range(1100, 150);
@@ -710,10 +717,11 @@ module fbc_tb;
       if (random_running)
         send_strobe();
     end
+    random_strobes_active = 0;
   endtask
 
   task automatic random_apb(input bit with_writes);
-    logic [11:0] listed [22];
+    logic [11:0] listed [23];
     listed[0] = ADDR_CTRL;
     listed[1] = ADDR_COMMIT;
     listed[2] = ADDR_STATUS;
@@ -726,12 +734,14 @@ module fbc_tb;
     listed[9] = ADDR_ID;
     for (int k = 0; k < 12; k++)
       listed[10 + k] = ADDR_RANGE + 12'(4 * $urandom_range(14));
-    while (random_running) begin
+    listed[22] = ADDR_BUFFERS;
+    random_apb_active = 1;
+    while (random_running && !random_apb_hold) begin
       logic [11:0] addr;
       logic [31:0] data;
       bit error;
       bit aborted;
-      addr = listed[$urandom_range(21)];
+      addr = listed[$urandom_range(random_buffers ? 22 : 21)];
       if (with_writes && percent_roll(40) && addr != ADDR_STRAY_COUNT && addr != ADDR_ID) begin
         data = $urandom();
         if (addr == ADDR_FRAME_HEIGHT)
@@ -748,6 +758,7 @@ module fbc_tb;
       end
       wait_apb_cycles($urandom_range(12));
     end
+    random_apb_active = 0;
   endtask
 
   task automatic random_traffic(input longint duration, input bit apb_writes);
@@ -1688,7 +1699,7 @@ module fbc_tb;
   // register rules: refused accesses, field widths, ignored address bits
   task automatic check_register_rules();
     logic [31:0] data;
-    logic [11:0] unlisted [7] = '{12'h024, 12'h030, 12'h03C, 12'h07C, 12'h0F8, 12'h100, 12'hFFC};
+    logic [11:0] unlisted [7] = '{12'h028, 12'h030, 12'h03C, 12'h07C, 12'h0F8, 12'h100, 12'hFFC};
     foreach (unlisted[i]) begin
       read_reg(unlisted[i], data, 1'b1);
       if (data !== 32'd0)
@@ -2264,6 +2275,1457 @@ module fbc_tb;
       fail("status sweep: the resets missed the status handshake");
   endtask
 
+  // BUS SERVER
+  // The reset steps below reach the bus through this one process, so that their many accesses
+  // share one copy of the access task.
+  typedef struct packed {
+    logic [11:0] addr;
+    logic        write;
+    logic [31:0] data;
+  } bus_request_t;
+
+  bus_request_t bus_queue [$];
+  logic [31:0]  bus_data [int];
+  bit           bus_error [int];
+  int           bus_waits [int];
+  int           bus_requested;
+  int           bus_served;
+  int           bus_last_waits;
+  event         bus_kick;
+  event         bus_finished;
+
+  initial begin : bus_server
+    bus_requested = 0;
+    bus_served    = 0;
+    forever begin
+      bus_request_t request;
+      logic [31:0]  rdata;
+      bit           error;
+      bit           aborted;
+      while (bus_queue.size() == 0)
+        @(bus_kick);
+      request = bus_queue.pop_front();
+      apb_access(request.addr, request.write, request.data, rdata, error, aborted);
+      bus_data[bus_served]  = rdata;
+      bus_error[bus_served] = error && !aborted;
+      bus_waits[bus_served] = apb_last_waits;
+      bus_served++;
+      -> bus_finished;
+    end
+  end
+
+  task automatic bus_access(input logic [11:0] addr, input bit write, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error);
+    int id;
+    id = bus_requested;
+    bus_requested++;
+    bus_queue.push_back('{addr, write, wdata});
+    -> bus_kick;
+    while (bus_served <= id)
+      @(bus_finished);
+    rdata          = bus_data[id];
+    error          = bus_error[id];
+    bus_last_waits = bus_waits[id];
+    bus_data.delete(id);
+    bus_error.delete(id);
+    bus_waits.delete(id);
+  endtask
+
+  task automatic bus_write(input logic [11:0] addr, input logic [31:0] data, input bit expect_error = 0);
+    logic [31:0] rdata;
+    bit          error;
+    bus_access(addr, 1'b1, data, rdata, error);
+    if (error != expect_error)
+      fail($sformatf("apb: write of %08h to %03h answered pslverr %0b, expected %0b", data, addr, error, expect_error));
+  endtask
+
+  task automatic bus_read(input logic [11:0] addr, output logic [31:0] data, input bit expect_error = 0);
+    bit error;
+    bus_access(addr, 1'b0, 32'd0, data, error);
+    if (error != expect_error)
+      fail($sformatf("apb: read of %03h answered pslverr %0b, expected %0b", addr, error, expect_error));
+  endtask
+
+  task automatic bus_expect(input logic [11:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    bus_read(addr, data);
+    if (data !== expected)
+      fail($sformatf("apb: %s reads %08h at %03h, expected %08h", what, data, addr, expected));
+  endtask
+
+  task automatic bus_wait_not_busy(input string where);
+    logic [31:0] data;
+    for (int i = 0; i < 200; i++) begin
+      bus_read(ADDR_COMMIT, data);
+      if (data[0] === 1'b0)
+        return;
+    end
+    fail($sformatf("apb: COMMIT.BUSY still set (%s)", where));
+  endtask
+
+  // the case's configuration writes, with CTRL given and without COMMIT
+  task automatic bus_case_config(input logic [31:0] ctrl_value);
+    for (int i = 0; i < config_count; i++)
+      if (config_entries[i][43:32] != ADDR_COMMIT)
+        bus_write(config_entries[i][43:32], (config_entries[i][43:32] == ADDR_CTRL) ? ctrl_value : config_entries[i][31:0]);
+  endtask
+
+  task automatic bus_check_status(input logic [31:0] must_set, input logic [31:0] dont_care, input string where);
+    logic [31:0] status;
+    logic [31:0] must_clear;
+    wait_apb_cycles(40);
+    bus_read(ADDR_STATUS, status);
+    must_clear = STATUS_ALL & ~must_set & ~dont_care;
+    $display("status (%s): %04h, must be set %04h, must be clear %04h", where, status, must_set, must_clear);
+    if ((status & must_set) !== must_set || (status & must_clear) !== 32'd0 || (status & ~STATUS_ALL) !== 32'd0)
+      fail($sformatf("status (%s) is %04h: missing %04h, unexpected %04h", where, status,
+                     must_set & ~status, status & (must_clear | ~STATUS_ALL)));
+  endtask
+
+  // CTRL, the five single registers and RANGE_0 to RANGE_14
+  function automatic logic [11:0] cfg_address(input int index);
+    logic [11:0] listed [6] = '{ADDR_CTRL, ADDR_FB_BASE0, ADDR_FB_BASE1, ADDR_FRAME_HEIGHT, ADDR_RC_INIT, ADDR_VBLANK_MIN};
+    return (index < 6) ? listed[index] : ADDR_RANGE + 12'(4 * (index - 6));
+  endfunction
+
+  function automatic logic [31:0] reset_value(input int index);
+    case (index)
+      2:       return 32'h020000;
+      3:       return 32'd720;
+      4:       return 32'd6656;
+      5:       return 32'd4096;
+      default: return (index >= 6) ? default_range(index - 6) : 32'd0;
+    endcase
+  endfunction
+
+  // every register that an APB reset sets
+  task automatic bus_check_defaults();
+    for (int i = 0; i < 21; i++)
+      bus_expect(cfg_address(i), reset_value(i), "register after an APB reset");
+    bus_expect(ADDR_COMMIT, 32'd0, "COMMIT after an APB reset");
+    bus_expect(ADDR_ID, ID_VALUE, "ID");
+  endtask
+
+  // RESETS AGAINST THE HANDSHAKES
+  // COMMIT bounds count from the rise of a reset, or from the first edge of a clock that was
+  // stopped, in ns (interface, Resets).
+  typedef struct packed {
+    logic [23:0]       base1;
+    logic [23:0]       base0;
+    logic [9:0]        height;
+    logic [12:0]       rc_init;
+    logic [15:0]       vblank;
+    logic [14:0][15:0] ranges;             // {S_k, T_k}
+    logic [1:0]        ctrl;
+  } config_set_t;
+
+  bit   probe_reference_set;
+  real  probe_reference;
+  event apb_decision;                      // first access cycle of a chained access ends
+
+  function automatic real after_apb_reset();
+    return 3.0 * period_ns + 12.0 * apb_period_ns;
+  endfunction
+
+  // Answers up to these times must be refused, because the sequences of the specification's
+  // Handshake resets bring the APB side up no sooner. After an APB reset the answer comes at the
+  // eighth apb_pclk edge at the earliest. After a core reset, or a clock restart with rst_n already
+  // high, the core side needs four clk edges and the APB side then three apb_pclk edges, and the
+  // write is decided one cycle later.
+  function automatic real apb_reset_down();
+    return 6.0 * apb_period_ns;
+  endfunction
+
+  function automatic real core_reset_down();
+    return 3.0 * period_ns + 4.0 * apb_period_ns - 0.5;
+  endfunction
+
+  function automatic real after_core_reset(input real length);
+    real from_rise;
+    real from_fall;
+    from_rise = 7.0 * period_ns + 5.0 * apb_period_ns;
+    from_fall = 4.0 * period_ns + 9.0 * apb_period_ns - length;
+    return (from_rise > from_fall) ? from_rise : from_fall;
+  endfunction
+
+  // Back-to-back accesses, with no idle cycle between them. The caller holds the bus from
+  // chain_begin to chain_end and is a skew after an edge of apb_pclk. The slave registers its
+  // answer at the decision edge, the edge that ends the first cycle of the access phase.
+  task automatic chain_begin();
+    while (apb_lock)
+      apb_tick();
+    apb_lock = 1;
+    apb_tick();
+  endtask
+
+  task automatic chain_end();
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+    apb_paddr   = 12'($urandom());
+    apb_pwdata  = $urandom();
+    apb_lock    = 0;
+  endtask
+
+  task automatic chain_access(input logic [11:0] addr, input bit write, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit error, output bit aborted,
+                              output real decision, output real answer);
+    int waits;
+    rdata   = 32'd0;
+    error   = 0;
+    aborted = 0;
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_paddr   = addr;
+    apb_pwrite  = write;
+    apb_pwdata  = write ? wdata : $urandom();
+    apb_tick();
+    apb_penable = 1'b1;
+    waits = 0;
+    forever begin
+      @(posedge apb_pclk);
+      if (waits == 0) begin
+        decision = $realtime;
+        -> apb_decision;
+      end
+      if (!apb_presetn) begin
+        aborted = 1;
+        break;
+      end
+      if (apb_pready === 1'b1) begin
+        rdata = apb_prdata;
+        error = apb_pslverr;
+        break;
+      end
+      waits++;
+      if (waits > 64) begin
+        fail($sformatf("apb: no pready for access to %03h", addr));
+        aborted = 1;
+        break;
+      end
+    end
+    answer         = $realtime;
+    bus_last_waits = waits;
+    #(DRIVE_SKEW);
+    apb_penable = 1'b0;
+  endtask
+
+  // A read set up as the APB reset ends waits until the domain is out of reset, which its
+  // synchronizer releases at the second apb_pclk edge after the rise, and is answered in the third
+  // cycle after that at the earliest, so at the fifth edge, with the handshake still down. Called at
+  // the rise. A rise within a few ps of an edge may count that edge, so the bound is not checked then.
+  task automatic first_access_timing(input string what, input logic [11:0] addr, input logic [31:0] expected);
+    int  edges;
+    real rise;
+    real first_edge;
+    rise        = $realtime;
+    apb_lock    = 1;
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_paddr   = addr;
+    apb_pwrite  = 1'b0;
+    @(posedge apb_pclk);
+    first_edge = $realtime;
+    #(DRIVE_SKEW);
+    apb_penable = 1'b1;
+    edges       = 1;
+    while (apb_pready !== 1'b1 && edges < 20) begin
+      @(posedge apb_pclk);
+      edges++;
+    end
+    if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0)
+      fail($sformatf("%s: first access after the APB reset, to %03h, not answered", what, addr));
+    else if (edges < 5 && first_edge - rise > 0.01)
+      fail($sformatf("%s: first access after the APB reset answered at apb_pclk edge %0d after the rise", what, edges));
+    else if (apb_prdata !== expected)
+      fail($sformatf("%s: %03h reads %08h in the first access after the APB reset, expected %08h", what, addr,
+                     apb_prdata, expected));
+    #(DRIVE_SKEW);
+    chain_end();
+  endtask
+
+  // COMMIT written back to back until it is accepted, with CONFIG or as a write of 0, which does
+  // nothing and is refused exactly while the core side is down. A write answered within refuse_ns
+  // of the reference must be refused, and one whose decision edge is accept_ns or more after it
+  // must be accepted. Until another process sets the reference, every write must be refused. The
+  // first access may be a read, which must give first_value while the handshake is down (COMMIT
+  // at any time before the acceptance). After an accepted write of 0, COMMIT.CONFIG must be
+  // accepted at once.
+  task automatic commit_probe(input string what, input real refuse_ns, input real accept_ns,
+                              input logic [31:0] commit_value, input bit first_read,
+                              input logic [11:0] read_addr, input logic [31:0] first_value,
+                              output int refused);
+    logic [31:0] rdata;
+    bit          error;
+    bit          aborted;
+    real         decision;
+    real         answer;
+    bit          accepted;
+    bit          late;
+    refused  = 0;
+    accepted = 0;
+    late     = 0;
+    chain_begin();
+    if (first_read) begin
+      chain_access(read_addr, 1'b0, 32'd0, rdata, error, aborted, decision, answer);
+      if (error)
+        fail($sformatf("%s: read of %03h answered pslverr", what, read_addr));
+      if ((read_addr == ADDR_COMMIT || !probe_reference_set || answer <= probe_reference + refuse_ns) &&
+          rdata !== first_value)
+        fail($sformatf("%s: %03h reads %08h %0.1f ns after the reference, expected %08h", what, read_addr, rdata,
+                       probe_reference_set ? answer - probe_reference : -1.0, first_value));
+    end
+    for (int i = 0; i < 100 && !accepted; i++) begin
+      // Writes follow back to back, except that the bench idles so that one decision edge falls on
+      // the first apb_pclk edge at or after the bound, which shows the bound exactly.
+      if (probe_reference_set) begin
+        real bound_edge;
+        real gap;
+        bound_edge = $realtime - DRIVE_SKEW;
+        while (bound_edge < probe_reference + accept_ns - 0.001)
+          bound_edge = bound_edge + apb_period_ns;
+        gap = bound_edge - 2.0 * apb_period_ns - ($realtime - DRIVE_SKEW);
+        if (gap > 0.001 && gap < 3.0 * apb_period_ns)
+          repeat (int'($floor(gap / apb_period_ns + 0.5))) begin
+            apb_psel    = 1'b0;
+            apb_penable = 1'b0;
+            apb_tick();
+          end
+      end
+      chain_access(ADDR_COMMIT, 1'b1, commit_value, rdata, error, aborted, decision, answer);
+      if (aborted) begin
+        fail($sformatf("%s: COMMIT write aborted", what));
+        break;
+      end
+      if (error) begin
+        refused++;
+        if (probe_reference_set && decision >= probe_reference + accept_ns && !late)
+          fail($sformatf("%s: COMMIT of %0h refused at a decision edge %0.1f ns after the reference, bound %0.1f ns",
+                         what, commit_value, decision - probe_reference, accept_ns));
+        late = late || (probe_reference_set && decision >= probe_reference + accept_ns);
+      end else begin
+        accepted = 1;
+        if (!probe_reference_set)
+          fail($sformatf("%s: COMMIT of %0h accepted while the handshake must still be down", what, commit_value));
+        else if (answer <= probe_reference + refuse_ns)
+          fail($sformatf("%s: COMMIT of %0h accepted %0.1f ns after the reference, before the handshake can be up",
+                         what, commit_value, answer - probe_reference));
+        else
+          $display("%s: COMMIT of %0h accepted %0.1f ns after the reference, %0d refused before", what,
+                   commit_value, answer - probe_reference, refused);
+      end
+    end
+    if (accepted && commit_value == 32'd0) begin
+      chain_access(ADDR_COMMIT, 1'b0, 32'd0, rdata, error, aborted, decision, answer);
+      if (rdata !== 32'd0)
+        fail($sformatf("%s: COMMIT reads %08h after a write of 0", what, rdata));
+      chain_access(ADDR_COMMIT, 1'b1, COMMIT_CONFIG, rdata, error, aborted, decision, answer);
+      if (error)
+        fail($sformatf("%s: COMMIT.CONFIG refused after a write of 0 was accepted", what));
+    end
+    chain_end();
+    if (!accepted)
+      fail($sformatf("%s: COMMIT never accepted", what));
+  endtask
+
+  // CLOCK STOP
+  // The clock stops low after its next fall, and restarts on its own grid of half periods.
+  task automatic stop_clock();
+    tick();
+    clock_hold = 1;
+    @(negedge clk);
+    #(DRIVE_SKEW);
+  endtask
+
+  task automatic start_clock(output real first_edge);
+    clock_hold = 0;
+    @(posedge clk);
+    first_edge = $realtime;
+    #(DRIVE_SKEW);
+  endtask
+
+  // The first clk edge of the restart comes lead ns before an apb_pclk edge, so that the APB side
+  // samples the core side in the first clk cycle. The clock rises on its half-period grid.
+  task automatic start_clock_before_apb_edge(input real lead, output real first_edge);
+    real half;
+    real target;
+    half = period_ns / 2.0;
+    @(posedge apb_pclk);
+    target = $floor(($realtime + apb_period_ns - lead) / half + 0.001) * half;
+    #(target - half - $realtime + 0.01);
+    start_clock(first_edge);
+    if (first_edge - target > 0.01 || target - first_edge > 0.01)
+      fail($sformatf("clock restart at %0.2f ns, planned for %0.2f ns", first_edge, target));
+  endtask
+
+  // CONFIGURATION SETS
+  function automatic config_set_t random_set(input logic [23:0] base, input logic [9:0] height);
+    config_set_t set;
+    set.base0   = base;
+    set.base1   = base + 24'h1000;
+    set.height  = height;
+    set.rc_init = 13'($urandom());
+    set.vblank  = 16'($urandom_range(65535, 1100));
+    for (int k = 0; k < 15; k++)
+      set.ranges[k] = 16'($urandom());
+    set.ctrl = 2'b01;
+    return set;
+  endfunction
+
+  // every field of the second set differs from the first
+  function automatic config_set_t other_set(input config_set_t first, input logic [23:0] base);
+    config_set_t set;
+    set = random_set(base, (first.height == 10'd1) ? 10'd2 : 10'd1);
+    if (set.rc_init == first.rc_init)
+      set.rc_init = ~first.rc_init;
+    if (set.vblank == first.vblank)
+      set.vblank = first.vblank ^ 16'h0100;
+    for (int k = 0; k < 15; k++)
+      if (set.ranges[k] == first.ranges[k])
+        set.ranges[k] = ~first.ranges[k];
+    return set;
+  endfunction
+
+  function automatic logic [31:0] set_value(input config_set_t set, input int index);
+    case (index)
+      0:       return {30'd0, set.ctrl};
+      1:       return {8'd0, set.base0};
+      2:       return {8'd0, set.base1};
+      3:       return {22'd0, set.height};
+      4:       return {19'd0, set.rc_init};
+      5:       return {16'd0, set.vblank};
+      default: return {13'd0, set.ranges[index - 6][15:13], 3'd0, set.ranges[index - 6][12:0]};
+    endcase
+  endfunction
+
+  // CTRL last, as software would
+  task automatic write_set(input config_set_t set);
+    for (int i = 1; i <= 21; i++)
+      bus_write(cfg_address(i % 21), set_value(set, i % 21));
+  endtask
+
+  function automatic logic [63:0] header_beat(input config_set_t set, input int beat);
+    logic [31:0] words [16];
+    words[0] = {16'h4642, 6'd0, set.height};
+    words[1] = {19'd0, set.rc_init};
+    for (int w = 2; w < 10; w++)
+      words[w] = {(w == 9) ? 16'd0 : set.ranges[2 * (w - 2) + 1], set.ranges[2 * (w - 2)]};
+    for (int w = 10; w < 16; w++)
+      words[w] = 32'd0;
+    return {words[2 * beat], words[2 * beat + 1]};
+  endfunction
+
+  function automatic void clear_headers(input config_set_t sets [2]);
+    for (int s = 0; s < 2; s++) begin
+      u_north.clear_range(sets[s].base0, HEADER_BEATS);
+      u_north.clear_range(sets[s].base1, HEADER_BEATS);
+    end
+  endfunction
+
+  // Which set the header written since clear_headers carries: 0 or 1, -1 for none yet, -2 for
+  // a header that matches neither set whole.
+  function automatic int header_set(input config_set_t sets [2], input bit report, input string what);
+    int found;
+    found = -1;
+    for (int s = 0; s < 2; s++)
+      for (int b = 0; b < 2; b++) begin
+        logic [23:0] base;
+        bit          whole;
+        if (s == 1 && sets[1] == sets[0])
+          continue;
+        base  = (b == 0) ? sets[s].base0 : sets[s].base1;
+        whole = 1;
+        for (int k = 0; k < HEADER_BEATS; k++)
+          if (!u_north.beat_written(base + 24'(k)))
+            whole = 0;
+        if (u_north.beat_written(base) && !whole)
+          return -1;
+        if (!whole)
+          continue;
+        if (found != -1) begin
+          if (report)
+            fail($sformatf("%s: headers at two bases", what));
+          return -2;
+        end
+        found = s;
+        for (int k = 0; k < HEADER_BEATS; k++)
+          if (u_north.read_beat(base + 24'(k)) !== header_beat(sets[s], k)) begin
+            if (report)
+              fail($sformatf("%s: header at %06h (base of the %s copy) beat %0d is %016h, expected %016h", what, base,
+                             (s == 0) ? "old" : "new", k, u_north.read_beat(base + 24'(k)), header_beat(sets[s], k)));
+            found = -2;
+            break;
+          end
+      end
+    return found;
+  endfunction
+
+  task automatic wait_header(input config_set_t sets [2], input string what, output int which);
+    longint start;
+    start = cycle;
+    which = header_set(sets, 1'b0, what);
+    while (which == -1 && cycle - start < 1500) begin
+      tick();
+      which = header_set(sets, 1'b0, what);
+    end
+    which = header_set(sets, 1'b1, what);
+  endtask
+
+  // After a failed step the start of frame may still wait at the west port. A core reset lets it
+  // pass with the encoder off, so that the next step starts clean.
+  task automatic recover_encoder(input string what);
+    u_west.mode = WEST_IDLE;
+    pulse_resets(1'b1, 1'b0, 50.0);
+    wait_cycles(20);
+    if (pix_in_valid === 1'b1)
+      fail($sformatf("%s: west pixel still waiting after a core reset", what));
+    line_writes = u_north.writes;
+  endtask
+
+  // One line of a frame, with sof and eol, from the west list at first. It is coded as a header
+  // and two slots, unless the encoder is off.
+  longint line_writes;
+
+  task automatic send_line(input int first);
+    line_writes       = u_north.writes + HEADER_BEATS + 2 * SLOT_BEATS;
+    u_west.stop_index = first + LINE_PIXELS;
+    u_west.start_at(first);
+  endtask
+
+  task automatic wait_line_drained();
+    longint start;
+    start = cycle;
+    while (!((u_west.mode != WEST_LIST || u_west.list_done()) && u_north.writes >= line_writes &&
+             cycle - u_north.last_write_cycle > 20) && cycle - start < 8000)
+      tick();
+    if (u_west.mode == WEST_LIST && !u_west.list_done())
+      fail("west: line not taken");
+  endtask
+
+  // A configuration that must be taken whole: committed, then a one-line frame must carry it in its
+  // header at one of its bases.
+  task automatic commit_and_code(input config_set_t set, input string what);
+    write_set(set);
+    bus_write(ADDR_COMMIT, COMMIT_CONFIG);
+    bus_wait_not_busy(what);
+    check_coded(set, what);
+  endtask
+
+  task automatic check_coded(input config_set_t set, input string what);
+    config_set_t sets [2];
+    int          which;
+    sets[0] = set;
+    sets[1] = set;
+    clear_headers(sets);
+    send_line(0);
+    wait_header(sets, what, which);
+    if (which == -1)
+      fail($sformatf("%s: no frame coded after the COMMIT", what));
+    wait_line_drained();
+  endtask
+
+  // BOTH RESETS BETWEEN STEPS
+  task automatic fresh_start(input string name);
+    random_running  = 0;
+    random_apb_hold = 0;
+    random_buffers  = 0;
+    scanout_running = 0;
+    display_abort   = 0;
+    clock_hold      = 0;
+    clean_agents(1'b0);
+    u_east.model_enable    = 0;
+    u_east.frame_mode      = 0;
+    u_west.stop_index      = -1;
+    u_west.mark_index      = -1;
+    u_west.check_padding   = 0;
+    u_north.track_frames   = 0;
+    u_north.check_contents = 0;
+    u_north.keep_on_reset  = 0;
+    u_north.request_budget = -1;
+    u_north.check_ranges   = 0;
+    wait_cycles(4);
+    pulse_resets(1'b1, 1'b1, 50.0);
+    wait_cycles(4);
+    wait_apb_cycles(12);
+    u_east.clear_results();
+    u_east.buffer_height[0] = 0;
+    u_east.buffer_height[1] = 0;
+    u_north.memory.delete();
+    u_north.header_write_queue.delete();
+    u_north.header_write_cycle.delete();
+    u_north.header_read_cycle.delete();
+    u_north.clear_tracking();
+    last_strobe_sent = cycle;
+    line_writes      = u_north.writes;
+    $display("%s: from both resets at cycle %0d", name, cycle);
+  endtask
+
+  // APB RESET INSIDE A CONFIGURATION TRANSFER
+  // Cycles from the decision edge of an accepted COMMIT to the decision edge of the first read that
+  // finds BUSY clear, the longest of a few transfers at different phases.
+  task automatic measure_transfer(output int cycles);
+    real worst;
+    worst = 0.0;
+    for (int i = 0; i < 8; i++) begin
+      logic [31:0] rdata;
+      bit          error;
+      bit          aborted;
+      real         start;
+      real         decision;
+      real         answer;
+      chain_begin();
+      chain_access(ADDR_COMMIT, 1'b1, COMMIT_CONFIG, rdata, error, aborted, start, answer);
+      if (error)
+        fail("transfer length: COMMIT refused");
+      for (int k = 0; k < 40; k++) begin
+        chain_access(ADDR_COMMIT, 1'b0, 32'd0, rdata, error, aborted, decision, answer);
+        if (rdata[0] === 1'b0)
+          break;
+      end
+      chain_end();
+      if (decision - start > worst)
+        worst = decision - start;
+      wait_apb_cycles($urandom_range(3));
+      #(real'($urandom_range(12000)) / 1000.0);
+    end
+    cycles = int'($ceil(worst / period_ns));
+    $display("handshake sweep: a configuration transfer takes up to %0.1f ns, %0d clk cycles, from the decision edge to BUSY clear",
+             worst, cycles);
+  endtask
+
+  // With the encoder in sync between lines, ENC_EN at 0 must leave the framer taking pixels, which
+  // it discards, since a disabled encoder is out of sync and keeps pix_in_ready high.
+  task automatic encoder_off_between_lines();
+    config_set_t set;
+    for (int height = 1; height <= 2; height++) begin
+      longint taken;
+      set = random_set(24'h300000 + 24'(height * 24'h10000), 10'(height));
+      commit_and_code(set, $sformatf("encoder off after a line of a %0d-line frame", height));
+      bus_write(ADDR_CTRL, 32'h0);
+      bus_write(ADDR_COMMIT, COMMIT_CONFIG);
+      bus_wait_not_busy("encoder off between lines");
+      taken = u_west.accepted;
+      send_line(0);
+      wait_cycles(40);
+      if (u_west.accepted == taken)
+        fail($sformatf("west: no pixel taken with ENC_EN at 0 after a line of a %0d-line frame, pix_in_ready %b",
+                       height, pix_in_ready));
+      recover_encoder("encoder off between lines");
+    end
+  endtask
+
+  // The old copy is committed and the new one written. An APB reset of the minimum length then
+  // meets the transfer of the new copy at offsets of an eighth of a clk period over every clk
+  // cycle from the COMMIT write's decision edge until BUSY clears. The outcome is read at the
+  // port: a one-line frame whose start of frame reaches the core as the reset ends takes the
+  // pending copy, and its header must be the old or the new copy whole, at one of that copy's
+  // bases. The third outcome, the reset values, leaves the encoder off, so no frame is coded and
+  // the start of frame is discarded. At least two outcomes must occur. After the reset BUSY
+  // reads 0 and COMMIT is refused, then accepted within its bound, with CONFIG at even points
+  // and as a write of 0 at odd ones, where a read of COMMIT set up at the rise comes first.
+  localparam int SWEEP_OFFSETS = 8;
+
+  longint sweep_taken;                     // input pixels before the start of frame
+  longint sweep_taken_late;                // and six clk cycles after it was presented
+
+  task automatic test_reset_handshake();
+    int          window;
+    int          outcomes [3][64];             // by outcome and clk cycle
+    int          totals [3];
+    int          busy_reads;
+    config_set_t sets [2];
+    cycle_limit = cycle + 800000;
+    fresh_start("handshake sweep");
+    for (int i = 0; i < LINE_PIXELS; i++)
+      u_west.stream[i] = {2'b00, i == 0, i == LINE_PIXELS - 1, 8'(i * 7), 8'(255 - i / 4), 8'(i * 3 + 40)};
+    u_west.stream_length = LINE_PIXELS;
+    encoder_off_between_lines();
+    measure_transfer(window);
+    window = window + 1;
+    if (window > 64)
+      window = 64;
+    for (int o = 0; o < 3; o++) begin
+      totals[o] = 0;
+      for (int c = 0; c < 64; c++)
+        outcomes[o][c] = 0;
+    end
+    busy_reads = 0;
+
+    for (int point = 0; point < window * SWEEP_OFFSETS; point++) begin
+      logic [23:0] area;
+      real         delay;
+      int          which;
+      int          refused;
+      bit          odd;
+      string       what;
+      area    = 24'h200000 + 24'((point % 64) * 24'h4000);
+      sets[0] = random_set(area, 10'($urandom_range(2, 1)));
+      sets[1] = other_set(sets[0], area + 24'h2000);
+      delay   = real'(point + 1) * period_ns / real'(SWEEP_OFFSETS);
+      odd     = point % 2;
+      what    = $sformatf("handshake sweep %0d (reset %0.2f ns after the decision edge)", point, delay);
+      clear_headers(sets);
+      write_set(sets[0]);
+      bus_write(ADDR_COMMIT, COMMIT_CONFIG);
+      bus_wait_not_busy(what);
+      write_set(sets[1]);
+      wait_line_drained();
+
+      probe_reference_set = 0;
+      fork
+        begin
+          logic [31:0] rdata;
+          bit          error;
+          bit          aborted;
+          real         decision;
+          real         answer;
+          chain_begin();
+          chain_access(ADDR_COMMIT, 1'b1, COMMIT_CONFIG, rdata, error, aborted, decision, answer);
+          chain_end();
+          if (!aborted && error)
+            fail($sformatf("%s: COMMIT of the new copy refused", what));
+        end
+        begin
+          @(apb_decision);
+          #(delay);
+          pulse_resets(1'b0, 1'b1, 50.0);
+          probe_reference     = $realtime;
+          probe_reference_set = 1;
+          sweep_taken      = u_west.accepted;
+          sweep_taken_late = -1;
+          send_line(0);
+          fork
+            begin
+              wait_cycles(6);
+              sweep_taken_late = u_west.accepted;
+            end
+          join_none
+          if (odd)
+            first_access_timing(what, ADDR_COMMIT, 32'd0);
+          commit_probe(what, apb_reset_down(), after_apb_reset(), odd ? 32'd0 : COMMIT_CONFIG, 1'b0, ADDR_COMMIT, 32'd0,
+                       refused);
+          if (odd)
+            busy_reads++;
+          else if (refused == 0)
+            fail($sformatf("%s: the first COMMIT after the APB reset was accepted", what));
+        end
+      join
+      probe_reference_set = 0;
+      bus_wait_not_busy(what);
+
+      wait_header(sets, what, which);
+      if (which == -1) begin
+        if (sweep_taken_late == sweep_taken)
+          fail($sformatf("%s: reset values taken, and the start of frame waited with pix_in_ready %b", what,
+                         pix_in_ready));
+        recover_encoder(what);
+        which = 2;
+      end else if (sweep_taken_late == sweep_taken) begin
+        fail($sformatf("%s: the start of frame was not taken as the reset ended", what));
+      end
+      if (which >= 0) begin
+        outcomes[which][point / SWEEP_OFFSETS] = outcomes[which][point / SWEEP_OFFSETS] + 1;
+        totals[which] = totals[which] + 1;
+      end
+    end
+    wait_line_drained();
+
+    for (int c = 0; c < window; c++)
+      $display("handshake sweep: clk cycle %0d after the decision edge, %0d old copies, %0d new, %0d reset values", c,
+               outcomes[0][c], outcomes[1][c], outcomes[2][c]);
+    if ((totals[0] > 0) + (totals[1] > 0) + (totals[2] > 0) < 2)
+      fail("handshake sweep: the resets missed the copy");
+
+    // a COMMIT right after BUSY reads 0 starts a transfer of its own
+    sets[0] = random_set(24'h380000, 10'd2);
+    write_set(sets[0]);
+    bus_write(ADDR_COMMIT, COMMIT_CONFIG);
+    bus_wait_not_busy("first of two commits");
+    sets[1] = other_set(sets[0], 24'h390000);
+    commit_and_code(sets[1], "second of two commits");
+    $display("handshake sweep: %0d resets over %0d clk cycles, %0d old, %0d new, %0d reset values, BUSY read %0d times in the refusal window",
+             window * SWEEP_OFFSETS, window, totals[0], totals[1], totals[2], busy_reads);
+  endtask
+
+  // BUFFERS
+  task automatic expect_buffers(input logic [3:0] expected, input string what, input real wait_ns = 1000.0);
+    #(wait_ns);
+    bus_expect(ADDR_BUFFERS, {28'd0, expected}, $sformatf("BUFFERS %s", what));
+  endtask
+
+  // After an APB reset alone BUFFERS reads 0 until the handshake is up, and then VALID with the
+  // flags that the core sends once its side is up. The bench allows the bound of COMMIT and
+  // 350 ns for the transfer. After both resets it stays 0. Reads start at the reset's rise.
+  task automatic buffers_after_apb_reset(input real rise, input logic [3:0] restored, input string what);
+    real limit;
+    bit  done;
+    limit = rise + after_apb_reset() + 350.0;
+    done  = 0;
+    chain_begin();
+    for (int i = 0; i < 30 && !done; i++) begin
+      logic [31:0] rdata;
+      bit          error;
+      bit          aborted;
+      real         decision;
+      real         answer;
+      chain_access(ADDR_BUFFERS, 1'b0, 32'd0, rdata, error, aborted, decision, answer);
+      if (error)
+        fail($sformatf("%s: BUFFERS read answered pslverr", what));
+      if (answer <= rise + apb_reset_down() && rdata !== 32'd0)
+        fail($sformatf("%s: BUFFERS reads %08h %0.1f ns after the APB reset, before the handshake can be up", what,
+                       rdata, answer - rise));
+      else if (rdata !== 32'd0 && rdata !== {28'd0, restored})
+        fail($sformatf("%s: BUFFERS reads %08h after the APB reset, expected 0 or %0h", what, rdata, restored));
+      if (rdata === {28'd0, restored} && (restored != 4'd0 || decision >= limit)) begin
+        if (restored != 4'd0)
+          $display("%s: BUFFERS restored to %0h %0.1f ns after the APB reset", what, restored, answer - rise);
+        done = 1;
+      end else if (decision >= limit) begin
+        fail($sformatf("%s: BUFFERS still %08h %0.1f ns after the APB reset, expected %0h", what, rdata,
+                       decision - rise, restored));
+        done = 1;
+      end
+    end
+    chain_end();
+  endtask
+
+  // CORE RESET IN SELF-REFRESH
+  localparam int FRAME_PIXELS_4 = 4 * LINE_PIXELS;   // a frame of the nothing_displayed case
+
+  // One output frame. The line-0 strobe waits until the decoder has had time to prepare the
+  // frame it chose last, and the east model then expects it.
+  task automatic show_ready_frame();
+    wait_until(last_strobe_sent + frame_gap + 1);
+    if (u_north.header_read_cycle.size() > 0) begin
+      wait_until(u_north.header_read_cycle[$] + 1000);
+      u_east.available = 1;
+    end
+    show_frame(config_height, 0);
+  endtask
+
+  // frame number of the nothing_displayed input, coded while frames are shown
+  task automatic code_frame(input int frame);
+    longint start;
+    u_west.stop_index = (frame + 1) * FRAME_PIXELS_4;
+    u_west.start_at(frame * FRAME_PIXELS_4);
+    start = cycle;
+    while (!(u_west.list_done() && cycle - u_north.last_write_cycle > 1500) && cycle - start < 60000)
+      show_ready_frame();
+    if (!u_west.list_done())
+      fail($sformatf("refresh: frame %0d not taken", frame));
+  endtask
+
+  task automatic show_until_frame(input int frame);
+    for (int f = 0; f < 4; f++) begin
+      if (u_east.shown.size() > 0 && u_east.shown[$] == frame)
+        return;
+      show_ready_frame();
+    end
+    if (u_east.shown.size() == 0 || u_east.shown[$] != frame)
+      fail($sformatf("refresh: frame %0d not shown", frame));
+  endtask
+
+  // A core reset in the middle of a shown frame with the link stopped, with reads outstanding that
+  // come back as stray returns, so that a status transfer without the flags follows the reset.
+  // BUFFERS must still name the buffer that holds the newest complete frame, and COMMIT with its
+  // MARK bit must bring that frame back to the panel, exactly, with no write and no input pixel.
+  task automatic refresh_after_core_reset(input logic [3:0] kept, input int frame);
+    logic [31:0] data;
+    int          newest;
+    longint      writes;
+    longint      accepted;
+    longint      strays;
+    int          started;
+    started = u_east.frames_started;
+    strays  = u_north.strays_taken;
+    fork
+      show_ready_frame();
+      begin
+        longint held;
+        wait (u_east.frames_started == started + 1 && u_east.frame_line == 1);
+        wait_cycles($urandom_range(300));
+        u_east.strict         = 0;
+        u_north.keep_on_reset = 1;
+        u_north.hold_returns  = 1;
+        held = cycle;
+        while (u_north.outstanding() < 2 && cycle - held < 600)
+          tick();
+        $display("refresh: core reset with %0d reads outstanding", u_north.outstanding());
+        display_abort = 1;
+        #(real'($urandom_range(12000)) / 1000.0);
+        pulse_resets(1'b1, 1'b0, 50.0);
+        last_strobe_sent = cycle;
+      end
+    join
+    display_abort = 0;
+    wait_cycles(4);
+    u_north.hold_returns = 0;
+    while (u_north.outstanding() > 0)
+      tick();
+    u_north.keep_on_reset = 0;
+    u_east.strict         = 1;
+    strays   = u_north.strays_taken - strays;
+    writes   = u_north.writes;
+    accepted = u_west.accepted;
+    if (strays == 0)
+      fail("refresh: no stray return after the core reset");
+    wait_apb_cycles(40);
+    bus_expect(ADDR_STRAY_COUNT, 32'(strays), "STRAY_COUNT after the core reset in self-refresh");
+
+    bus_read(ADDR_BUFFERS, data);
+    if (data !== {28'd0, kept})
+      fail($sformatf("refresh: BUFFERS reads %08h after a core reset in self-refresh, expected %0h", data, kept));
+    newest = int'(data[2]);
+    if (data[3] !== 1'b1 || data[newest] !== 1'b1)
+      fail($sformatf("refresh: BUFFERS %08h names buffer %0d, which it does not show valid and complete", data, newest));
+    if (u_north.held[newest] != frame || u_north.completed[$] != frame)
+      fail($sformatf("refresh: BUFFERS names buffer %0d, which holds frame %0d; the newest complete frame is %0d",
+                     newest, u_north.held[newest], u_north.completed[$]));
+
+    bus_write(ADDR_COMMIT, COMMIT_CONFIG | ((newest == 0) ? COMMIT_MARK0 : COMMIT_MARK1));
+    bus_wait_not_busy("refresh, mark after the core reset");
+    expect_buffers({1'b1, newest == 1, newest == 1, newest == 0}, "350 ns after the mark", 350.0);
+    show_until_frame(frame);
+    if (u_east.frames_from[newest] == 0 || u_north.last_header_buffer != newest)
+      fail($sformatf("refresh: frame %0d not shown from buffer %0d after the mark", frame, newest));
+    if (u_north.writes != writes || u_west.accepted != accepted)
+      fail($sformatf("refresh: %0d writes and %0d input pixels during the refresh after the core reset",
+                     u_north.writes - writes, u_west.accepted - accepted));
+  endtask
+
+  task automatic test_core_reset_refresh();
+    real rise;
+    cycle_limit = cycle + 400000;
+    fresh_start("refresh");
+    load_case("nothing_displayed");
+    arm_agents();
+    load_frames();
+    clean_agents(1'b1);
+    u_north.track_frames = 1;
+    u_north.clear_tracking();
+    bus_case_config(config_ctrl);
+    bus_write(ADDR_COMMIT, config_commit);
+    bus_wait_not_busy("refresh");
+    expect_buffers(4'b0000, "after both resets");
+
+    // frame 0 into buffer 0, taken at once, then frame 1 into buffer 1
+    code_frame(0);
+    show_until_frame(0);
+    expect_buffers(4'b1001, "with frame 0 complete");
+    code_frame(1);
+    show_until_frame(1);
+    expect_buffers(4'b1111, "with frames 0 and 1 complete");
+    show_ready_frame();
+    refresh_after_core_reset(4'b1111, 1);
+
+    // frame 2 goes to buffer 0, beside the refreshed buffer 1
+    code_frame(2);
+    show_until_frame(2);
+    expect_buffers(4'b1011, "with frame 2 complete in buffer 0");
+    show_ready_frame();
+    refresh_after_core_reset(4'b1011, 2);
+    show_ready_frame();
+
+    // APB reset alone: cleared, then sent again by the core
+    wait_cycles($urandom_range(2000));
+    #(real'($urandom_range(25000)) / 1000.0);
+    pulse_resets(1'b0, 1'b1, 50.0);
+    rise = $realtime;
+    buffers_after_apb_reset(rise, 4'b1001, "refresh, APB reset");
+    expect_buffers(4'b1001, "after the APB reset");
+    show_ready_frame();
+
+    // both resets clear flags and register, and nothing is sent until the flags change
+    #(real'($urandom_range(25000)) / 1000.0);
+    pulse_resets(1'b1, 1'b1, 50.0);
+    rise = $realtime;
+    buffers_after_apb_reset(rise, 4'b0000, "refresh, both resets");
+    expect_buffers(4'b0000, "after both resets");
+    if (u_east.mismatches != 0)
+      fail($sformatf("refresh: %0d pixels differ", u_east.mismatches));
+    $display("refresh: %0d frames shown, %0d from buffer 0 and %0d from buffer 1", u_east.frames_started,
+             u_east.frames_from[0], u_east.frames_from[1]);
+    u_north.track_frames = 0;
+    u_east.frame_mode    = 0;
+  endtask
+
+  // COMMIT WITH THE CORE IN RESET OR ITS CLOCK STOPPED
+  // Accesses while the core is in reset: reads in the usual time, STATUS and BUFFERS unchanged,
+  // COMMIT 0, STRAY_COUNT 0, cfg writes accepted, and every write of COMMIT refused.
+  task automatic accesses_in_reset(input string what, input logic [31:0] status, input logic [31:0] buffers,
+                                   input int usual_waits, input logic [23:0] base0);
+    logic [31:0] data;
+    bus_read(ADDR_ID, data);
+    if (data !== ID_VALUE || bus_last_waits != usual_waits)
+      fail($sformatf("%s: ID reads %08h after %0d wait cycles, usually %0d", what, data, bus_last_waits, usual_waits));
+    bus_read(ADDR_STATUS, data);
+    if (data !== status || bus_last_waits != usual_waits)
+      fail($sformatf("%s: STATUS reads %08h after %0d wait cycles, expected %08h", what, data, bus_last_waits, status));
+    bus_read(ADDR_BUFFERS, data);
+    if (data !== buffers)
+      fail($sformatf("%s: BUFFERS reads %08h, expected %08h", what, data, buffers));
+    bus_expect(ADDR_COMMIT, 32'd0, $sformatf("COMMIT (%s)", what));
+    bus_expect(ADDR_STRAY_COUNT, 32'd0, $sformatf("STRAY_COUNT (%s)", what));
+    bus_write(ADDR_FB_BASE0, {8'd0, base0});
+    bus_expect(ADDR_FB_BASE0, {8'd0, base0}, $sformatf("FB_BASE0 written (%s)", what));
+    bus_write(ADDR_CTRL, 32'h3);
+    for (int i = 0; i < 5; i++)
+      bus_write(ADDR_COMMIT, (i == 4) ? COMMIT_CONFIG | COMMIT_MARK0 | COMMIT_MARK1 :
+                             (i == 3) ? COMMIT_MARK1 : (i == 2) ? COMMIT_MARK0 : (i == 1) ? COMMIT_CONFIG : 32'd0, 1'b1);
+    bus_expect(ADDR_COMMIT, 32'd0, $sformatf("COMMIT after refused writes (%s)", what));
+  endtask
+
+  // Nothing of a refused COMMIT may be applied once the core is up: a frame sent with ENC_EN set
+  // only in the registers must write nothing, and a decoder turned on by an accepted COMMIT without
+  // marks must find no complete buffer.
+  task automatic nothing_applied(input string what);
+    longint writes;
+    longint headers;
+    writes  = u_north.writes;
+    headers = u_north.header_reads;
+    bus_expect(ADDR_COMMIT, 32'd0, $sformatf("COMMIT once the core is up (%s)", what));
+    u_west.stop_index = FRAME_PIXELS_4;
+    u_west.start_list();
+    wait_encoder_done(20000);
+    if (u_north.writes != writes)
+      fail($sformatf("%s: %0d beats written, so the configuration of a refused COMMIT was taken", what,
+                     u_north.writes - writes));
+    bus_write(ADDR_CTRL, 32'h2);
+    bus_write(ADDR_COMMIT, COMMIT_CONFIG);
+    bus_wait_not_busy(what);
+    wait_cycles(300);
+    if (u_north.header_reads != headers)
+      fail($sformatf("%s: a buffer was chosen, so a refused mark was applied", what));
+    bus_write(ADDR_CTRL, 32'h0);
+    bus_write(ADDR_COMMIT, COMMIT_CONFIG);
+    bus_wait_not_busy(what);
+  endtask
+
+  // the core leaves reset at the second clk edge after rst_n rose, here the clock's restart
+  task automatic core_leaves_reset(input string what);
+    for (int e = 1; e <= 40; e++) begin
+      if (e > 1)
+        tick();
+      if (e <= 2 && pix_in_ready !== 1'b0)
+        fail($sformatf("%s: pix_in_ready is %b after clk edge %0d", what, pix_in_ready, e));
+      if (pix_in_ready === 1'b1)
+        return;
+    end
+    fail($sformatf("%s: pix_in_ready still low 40 clk edges after the restart", what));
+  endtask
+
+  // A discarded pixel raises SYNC_DROP in the core, and an APB reset follows within a clk cycle, so
+  // the event meets the reset. It must be kept and reach STATUS once the handshake is up again.
+  task automatic events_over_apb_reset();
+    logic [31:0] data;
+    longint first;
+    bus_case_config(32'h1);
+    bus_write(ADDR_COMMIT, COMMIT_CONFIG);
+    bus_wait_not_busy("events over an APB reset");
+
+    // a pixel without sof after a whole frame drops the encoder out of sync
+    first             = u_west.accepted;
+    u_west.stop_index = 2;
+    u_west.start_at(1);
+    wait (u_west.accepted > first);
+    for (int i = 0; i < 4; i++) begin
+      longint accepted;
+      wait_apb_cycles(40);
+      bus_write(ADDR_STATUS, STATUS_ALL);
+      wait_apb_cycles(4);
+      accepted          = u_west.accepted;
+      u_west.stop_index = 2;
+      u_west.start_at(1);
+      wait (u_west.accepted > accepted);
+      #(real'($urandom_range(int'(period_ns * 1000.0))) / 1000.0);
+      pulse_resets(1'b0, 1'b1, 50.0);
+      wait_apb_cycles(40);
+      bus_read(ADDR_STATUS, data);
+      if (data[SYNC_DROP] !== 1'b1)
+        fail($sformatf("events over an APB reset: STATUS reads %04h, the SYNC_DROP that met the reset was lost", data));
+    end
+  endtask
+
+  task automatic test_commit_in_reset();
+    logic [31:0] status;
+    logic [31:0] buffers;
+    logic [31:0] data;
+    int          usual_waits;
+    int          refused;
+    longint      strays;
+    real         first_edge;
+    config_set_t set;
+    cycle_limit = cycle + 300000;
+    fresh_start("commit in reset");
+    load_case("nothing_displayed");
+    arm_agents();
+    clean_agents(1'b0);
+    u_north.check_ranges = 0;
+    bus_read(ADDR_ID, data);
+    usual_waits = bus_last_waits;
+
+    // start state: both buffers marked, and header reads held across a core reset come back stray
+    bus_case_config(32'h1);
+    bus_write(ADDR_COMMIT, COMMIT_CONFIG | COMMIT_MARK0);
+    bus_wait_not_busy("commit in reset, MARK0");
+    bus_write(ADDR_COMMIT, COMMIT_CONFIG | COMMIT_MARK1);
+    bus_wait_not_busy("commit in reset, MARK1");
+    expect_buffers(4'b1111, "after MARK0 and MARK1", 350.0);
+    strays                = u_north.strays_taken;
+    u_north.hold_returns  = 1;
+    u_north.keep_on_reset = 1;
+    bus_write(ADDR_CTRL, 32'h2);
+    bus_write(ADDR_COMMIT, COMMIT_CONFIG);
+    bus_wait_not_busy("commit in reset, decoder on");
+    wait_cycles(40);
+    if (u_north.outstanding() == 0)
+      fail("commit in reset: no header read outstanding");
+    pulse_resets(1'b1, 1'b0, 50.0);
+    wait_cycles(4);
+    u_north.hold_returns = 0;
+    wait_cycles(100);
+    u_north.keep_on_reset = 0;
+    wait_apb_cycles(40);
+    bus_read(ADDR_STRAY_COUNT, data);
+    strays = u_north.strays_taken - strays;
+    if (strays == 0 || data !== 32'(strays))
+      fail($sformatf("commit in reset: STRAY_COUNT reads %0d after %0d stray returns", data, strays));
+    bus_read(ADDR_STATUS, status);
+    bus_read(ADDR_BUFFERS, buffers);
+    if (buffers !== 32'hF)
+      fail($sformatf("commit in reset: BUFFERS reads %08h after a core reset, expected f", buffers));
+
+    // a write of 0 does nothing while the core side is up
+    bus_write(ADDR_COMMIT, 32'd0);
+    bus_expect(ADDR_COMMIT, 32'd0, "COMMIT after a write of 0");
+
+    // core reset with the clock running
+    rst_n = 1'b0;
+    wait_apb_cycles(5);
+    accesses_in_reset("core reset", status, buffers, usual_waits, 24'h002400);
+    rst_n = 1'b1;
+    wait_cycles(20);
+    bus_expect(ADDR_BUFFERS, buffers, "BUFFERS after the core reset");
+    nothing_applied("core reset");
+
+    // core reset with the clock stopped, released before the clock starts
+    bus_read(ADDR_STATUS, status);
+    stop_clock();
+    bus_write(ADDR_CTRL, 32'h3);
+    rst_n = 1'b0;
+    wait_apb_cycles(5);
+    accesses_in_reset("core reset, clk stopped", status, buffers, usual_waits, 24'h002800);
+    rst_n = 1'b1;
+    wait_apb_cycles(3);
+    accesses_in_reset("rst_n released, clk stopped", status, buffers, usual_waits, 24'h002C00);
+    check_core_quiet("rst_n released, clk stopped");
+    start_clock(first_edge);
+    core_leaves_reset("clk started after a core reset");
+    wait_cycles(40);
+    nothing_applied("clk started after a core reset");
+
+    // The same, with COMMIT written across the restart, which must then take effect. A core side
+    // that came up at the restart without having seen the APB side down would show for one clk
+    // cycle, so the restart is placed just before an apb_pclk edge, at six leads.
+    for (int i = 0; i < 6; i++) begin
+      set = random_set(24'h00C000 + 24'(i * 24'h2000), 10'd1);
+      write_set(set);
+      stop_clock();
+      rst_n = 1'b0;
+      #(50.0 + real'($urandom_range(25000)) / 1000.0);
+      rst_n = 1'b1;
+      probe_reference_set = 0;
+      fork
+        commit_probe("clk started after a core reset", core_reset_down(), 7.0 * period_ns + 5.0 * apb_period_ns,
+                     COMMIT_CONFIG, i == 0, ADDR_STRAY_COUNT, 32'd0, refused);
+        begin
+          wait_apb_cycles($urandom_range(16, 8));
+          start_clock_before_apb_edge(1.0 + 1.6 * real'(i), first_edge);
+          probe_reference     = first_edge;
+          probe_reference_set = 1;
+        end
+      join
+      probe_reference_set = 0;
+      bus_wait_not_busy("clk started after a core reset");
+      check_coded(set, "COMMIT accepted after the restart");
+    end
+
+    // out of reset with the clock stopped: COMMIT accepted, BUSY held, cfg writes refused
+    bus_read(ADDR_FB_BASE1, data);
+    stop_clock();
+    bus_write(ADDR_COMMIT, COMMIT_CONFIG);
+    bus_expect(ADDR_COMMIT, 32'd1, "COMMIT with the clock stopped");
+    bus_write(ADDR_FB_BASE1, 32'h0000_3400, 1'b1);
+    bus_expect(ADDR_FB_BASE1, data, "FB_BASE1 after a write refused with the clock stopped");
+    bus_expect(ADDR_COMMIT, 32'd1, "COMMIT still open with the clock stopped");
+    start_clock(first_edge);
+    bus_wait_not_busy("clock restarted with the request open");
+
+    // APB reset with the clock stopped; software waits with writes of 0 before it writes cfg
+    stop_clock();
+    #(real'($urandom_range(25000)) / 1000.0);
+    pulse_resets(1'b0, 1'b1, 50.0);
+    probe_reference_set = 0;
+    fork
+      commit_probe("clk stopped across an APB reset", 2.0 * period_ns + 6.0 * apb_period_ns - 0.5,
+                   6.0 * period_ns + 9.0 * apb_period_ns, 32'd0, 1'b1, ADDR_COMMIT, 32'd0, refused);
+      begin
+        wait_apb_cycles($urandom_range(24, 12));
+        #(real'($urandom_range(25000)) / 1000.0);
+        start_clock(first_edge);
+        probe_reference     = first_edge;
+        probe_reference_set = 1;
+      end
+    join
+    probe_reference_set = 0;
+    bus_wait_not_busy("clk stopped across an APB reset");
+    set = random_set(24'h004000, 10'd1);
+    commit_and_code(set, "commit after an APB reset with the clock stopped");
+
+    // APB reset with both clocks running
+    wait_cycles($urandom_range(300));
+    #(real'($urandom_range(25000)) / 1000.0);
+    pulse_resets(1'b0, 1'b1, 50.0);
+    probe_reference     = $realtime;
+    probe_reference_set = 1;
+    first_access_timing("APB reset", ADDR_STRAY_COUNT, 32'd0);
+    commit_probe("APB reset", apb_reset_down(), after_apb_reset(), COMMIT_CONFIG, 1'b0, ADDR_COMMIT, 32'd0, refused);
+    if (refused == 0)
+      fail("APB reset: the first COMMIT after the reset was accepted");
+    probe_reference_set = 0;
+    bus_wait_not_busy("APB reset");
+
+    // core reset with both clocks running, COMMIT written from the third apb_pclk edge on
+    wait_cycles($urandom_range(300));
+    #(real'($urandom_range(12000)) / 1000.0);
+    probe_reference_set = 0;
+    fork
+      begin
+        repeat (2) @(posedge apb_pclk);
+        commit_probe("core reset", core_reset_down(), after_core_reset(50.0), 32'd0, 1'b0, ADDR_COMMIT, 32'd0,
+                     refused);
+      end
+      begin
+        rst_n = 1'b0;
+        #(50.0);
+        rst_n = 1'b1;
+        probe_reference     = $realtime;
+        probe_reference_set = 1;
+      end
+    join
+    probe_reference_set = 0;
+    bus_wait_not_busy("core reset");
+    set = random_set(24'h008000, 10'd1);
+    commit_and_code(set, "commit after a core reset");
+    events_over_apb_reset();
+  endtask
+
+  // RESETS OF THE MINIMUM LENGTH FROM A RANDOM STATE
+  // Random traffic with random register writes, commits and marks, then the input stops, so that
+  // the buffer flags hold still, while strobes and frame-memory reads go on. Each reset then comes
+  // at a random phase, exactly 50 ns long.
+  localparam int CORE_ALONE  = 0;
+  localparam int APB_ALONE   = 1;
+  localparam int BOTH_RESETS = 2;
+
+  task automatic reset_from_random(input int kind, input int step);
+    string       what;
+    logic [31:0] buffers;
+    logic [31:0] status;
+    logic [31:0] registers [21];
+    logic [31:0] data;
+    logic [11:0] first_read;
+    real         rise;
+    int          refused;
+    what = $sformatf("minimum reset %0d (%s)", step,
+                     (kind == CORE_ALONE) ? "core" : (kind == APB_ALONE) ? "APB" : "both");
+
+    // random start state
+    u_east.model_enable        = 0;
+    u_north.check_ranges       = 0;
+    u_north.wr_ready_percent   = 60;
+    u_north.req_ready_percent  = 60;
+    u_north.latency_min        = 1;
+    u_north.latency_max        = 12;
+    u_north.return_gap_percent = 20;
+    u_west.gap_percent         = 30;
+    u_west.garbage_sof_rate    = 40;
+    u_west.garbage_eol_rate    = 5;
+    u_west.clean_stream        = 0;
+    u_west.mode                = WEST_GARBAGE;
+    random_buffers             = 1;
+    random_apb_hold            = 0;
+    random_running             = 1;
+    fork
+      random_strobes();
+      random_apb(1'b1);
+    join_none
+    wait_cycles($urandom_range(5000, 1500));
+    random_apb_hold = 1;
+    u_west.mode     = WEST_IDLE;
+    wait (!random_apb_active);
+    wait_cycles(3000);
+    bus_read(ADDR_BUFFERS, buffers);
+    bus_read(ADDR_STATUS, status);
+    if (kind == CORE_ALONE)
+      for (int i = 0; i < 21; i++)
+        bus_read(cfg_address(i), registers[i]);
+
+    // the reset, with strobes and reads going on
+    #(real'($urandom_range(25000)) / 1000.0);
+    first_read = (step % 4 == 0) ? ADDR_STATUS : (step % 4 == 1) ? ADDR_STRAY_COUNT :
+                 (step % 4 == 2) ? ADDR_BUFFERS : ADDR_COMMIT;
+    probe_reference_set = 0;
+    if (kind == CORE_ALONE) begin
+      fork
+        begin
+          repeat (2) @(posedge apb_pclk);
+          commit_probe(what, core_reset_down(), after_core_reset(50.0), step[0] ? 32'd0 : COMMIT_CONFIG, 1'b0,
+                       ADDR_COMMIT, 32'd0, refused);
+        end
+        begin
+          rst_n = 1'b0;
+          #(50.0);
+          rst_n = 1'b1;
+          probe_reference     = $realtime;
+          probe_reference_set = 1;
+        end
+      join
+    end else begin
+      pulse_resets(kind == BOTH_RESETS, 1'b1, 50.0);
+      rise                = $realtime;
+      probe_reference     = rise;
+      probe_reference_set = 1;
+      first_access_timing(what, first_read, 32'd0);
+      commit_probe(what, apb_reset_down(), after_apb_reset(), step[0] ? 32'd0 : COMMIT_CONFIG, 1'b0, first_read,
+                   32'd0, refused);
+      buffers_after_apb_reset(rise, (kind == APB_ALONE) ? {1'b1, buffers[2:0]} : 4'b0000, what);
+    end
+    probe_reference_set = 0;
+    bus_wait_not_busy(what);
+
+    // reset values and the status rules
+    if (kind == CORE_ALONE) begin
+      for (int i = 0; i < 21; i++)
+        bus_expect(cfg_address(i), registers[i], $sformatf("register %03h after a core reset", cfg_address(i)));
+      bus_expect(ADDR_BUFFERS, buffers, "BUFFERS after a core reset");
+      bus_read(ADDR_STATUS, data);
+      if ((data & status) !== status)
+        fail($sformatf("%s: STATUS reads %08h, had %08h before", what, data, status));
+    end else begin
+      bus_check_defaults();
+    end
+    bus_expect(ADDR_STRAY_COUNT, 32'd0, $sformatf("STRAY_COUNT (%s)", what));
+    wait_apb_cycles(40);
+    bus_expect(ADDR_BUFFERS, (kind == BOTH_RESETS) ? 32'd0 : (kind == APB_ALONE) ? {28'd0, 1'b1, buffers[2:0]} : buffers,
+               $sformatf("BUFFERS later (%s)", what));
+
+    // normal work: a configuration, a coded frame and its display
+    random_running = 0;
+    wait (!random_strobes_active);
+    work_after_reset(what);
+    random_buffers = 0;
+  endtask
+
+  // The buffer flags left by the random traffic decide where the frame goes, so the bench finds
+  // its buffer from the header and expects it there, then shows it with the decoder on.
+  task automatic work_after_reset(input string what);
+    int          buffer;
+    int          found;
+    int          wrong;
+    longint      headers;
+    logic [31:0] must_set;
+    logic [31:0] dont_care;
+    clean_agents(1'b1);
+    u_north.check_ranges = 0;
+    u_east.model_enable  = 0;
+    u_west.clean_stream  = 0;
+    bus_case_config(32'h0);
+    bus_write(ADDR_COMMIT, COMMIT_CONFIG);
+    bus_wait_not_busy(what);
+
+    // Pixels without sof complete a line that the traffic left open, with the encoder off.
+    u_west.garbage_sof_rate = 0;
+    u_west.garbage_eol_rate = 0;
+    u_west.mode             = WEST_GARBAGE;
+    wait_cycles(LINE_PIXELS + 40);
+    u_west.mode = WEST_IDLE;
+    wait_cycles(1500);
+    clear_buffers();
+    u_north.header_write_queue.delete();
+    wait_apb_cycles(40);
+    bus_write(ADDR_STATUS, STATUS_ALL);
+    bus_write(ADDR_CTRL, 32'h1);
+    bus_write(ADDR_COMMIT, COMMIT_CONFIG);
+    bus_wait_not_busy(what);
+    u_west.stop_index = FRAME_PIXELS_4;
+    u_west.start_list();
+    wait_encoder_done(30000);
+
+    found = 0;
+    buffer = -1;
+    for (int b = 0; b < 2; b++)
+      if (u_north.beat_written(config_base[b])) begin
+        found++;
+        buffer = b;
+      end
+    if (found != 1) begin
+      fail($sformatf("%s: the frame after the reset wrote %0d headers", what, found));
+      return;
+    end
+    wrong = 0;
+    for (int i = 0; i < expected_count; i++) begin
+      logic [23:0] place;
+      place = expected_entries[i][87:64] - config_base[0] + config_base[buffer];
+      if (u_north.read_beat(place) !== expected_entries[i][63:0] || !u_north.beat_written(place))
+        wrong++;
+    end
+    if (wrong != 0)
+      fail($sformatf("%s: %0d beats of the frame in buffer %0d differ", what, wrong, buffer));
+    bus_check_status(meta[7], 32'h3F, $sformatf("%s, coded", what));
+
+    // decoder on: it takes the frame at once or at its next frame boundary
+    headers = u_north.header_reads;
+    u_east.clear_results();
+    u_east.available = 0;
+    u_east.load_image(buffer, {case_dir, "/frames_out.hex"});
+    bus_write(ADDR_CTRL, 32'h3);
+    bus_write(ADDR_COMMIT, COMMIT_CONFIG);
+    bus_wait_not_busy(what);
+    for (int f = 0; f < 3 && !(u_north.header_reads > headers && u_north.last_header_buffer == buffer); f++)
+      show_frame(config_height, frame_gap);
+    wait_apb_cycles(40);
+    bus_write(ADDR_STATUS, STATUS_ALL);
+    u_east.model_enable = 1;
+    u_east.strict       = 1;
+    show_ready_frame();
+    if (u_east.frames_from[buffer] != 1 || u_east.lines_done != config_height)
+      fail($sformatf("%s: %0d frames and %0d lines shown from buffer %0d after the reset", what,
+                     u_east.frames_from[buffer], u_east.lines_done, buffer));
+    must_set  = 32'd0;
+    dont_care = 32'd0;
+    scanout_status(must_set, dont_care);
+    bus_check_status(must_set, dont_care, $sformatf("%s, shown", what));
+    bus_write(ADDR_CTRL, 32'h0);
+    bus_write(ADDR_COMMIT, COMMIT_CONFIG);
+    bus_wait_not_busy(what);
+    u_east.model_enable = 0;
+  endtask
+
+  task automatic test_reset_minimum();
+    int kinds [6] = '{CORE_ALONE, APB_ALONE, BOTH_RESETS, APB_ALONE, BOTH_RESETS, CORE_ALONE};
+    cycle_limit = cycle + 500000;
+    fresh_start("minimum resets");
+    load_case("nothing_displayed");
+    arm_agents();
+    bus_case_config(32'h3);
+    bus_write(ADDR_COMMIT, COMMIT_CONFIG);
+    bus_wait_not_busy("minimum resets");
+    for (int step = 0; step < 6; step++)
+      reset_from_random(kinds[step], step);
+  endtask
+
+
   // POWER WINDOWS
   // A window prints its start and end as FIGURE lines, which the power check can take as its
   // from_ns and to_ns. The traffic inside it is counted, so that it holds its mode alone.
@@ -2362,6 +3824,12 @@ module fbc_tb;
     apb_lock      = 0;
     display_abort = 0;
     random_running = 0;
+    random_strobes_active = 0;
+    random_apb_hold = 0;
+    random_apb_active = 0;
+    random_buffers = 0;
+    probe_reference_set = 0;
+    apb_last_waits = 0;
     apb_access_cycles = 0;
     pause_check   = 0;
     pause_open    = 0;
@@ -2413,8 +3881,19 @@ module fbc_tb;
       "reset_both":    test_reset_both();
       "reset_sweep":   test_reset_sweep();
       "back_to_back":  test_back_to_back();
+      "core_reset_refresh", "reset_handshake", "reset_minimum", "commit_in_reset": ;
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
+
+    // The release 1.2 reset steps follow four of the runs, and can be run alone by their names.
+    if (test_name == "reset_core" || test_name == "core_reset_refresh")
+      test_core_reset_refresh();
+    if (test_name == "reset_apb" || test_name == "reset_handshake")
+      test_reset_handshake();
+    if (test_name == "reset_both" || test_name == "reset_minimum")
+      test_reset_minimum();
+    if (test_name == "reset_sweep" || test_name == "commit_in_reset")
+      test_commit_in_reset();
     finish_run();
   end
 

@@ -16,6 +16,7 @@ package fbc_tb_pkg;
   localparam logic [11:0] ADDR_RC_INIT      = 12'h018;
   localparam logic [11:0] ADDR_VBLANK_MIN   = 12'h01C;
   localparam logic [11:0] ADDR_STRAY_COUNT  = 12'h020;
+  localparam logic [11:0] ADDR_BUFFERS      = 12'h024;
   localparam logic [11:0] ADDR_RANGE        = 12'h040;
   localparam logic [11:0] ADDR_ID           = 12'h0FC;
   localparam logic [31:0] ID_VALUE          = 32'h4642_4301;
