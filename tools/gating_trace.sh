@@ -1,12 +1,14 @@
 #!/bin/bash
 set -e
 root=$(cd "$(dirname "$0")/.." && pwd)
-commit=${1:-c42c156}
+commit=${1:-e85d49a}
 out=${2:-$root/build/gating/trace}
 jobs=${GATING_TRACE_JOBS:-4}
 [ "$jobs" -le 4 ] || jobs=4
 seconds=${GATING_TRACE_SECONDS:-300}
 window=${GATING_TRACE_WINDOW:-1024}
+dumps=${GATING_TRACE_DUMPS:-4}
+expected=${GATING_EXPECTED:-checks/gating_expected.txt}
 kit=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 cd "$root"
 start=$(date +%s)
@@ -48,7 +50,7 @@ bench_files=$(design_key design.json "['bench']['files']")
 bench_top=$(design_key design.json "['bench']['top']")
 top=$(design_key design.json "['top']")
 period=$(design_key design.json "['clocks'][0]['period_ns']")
-for file in $design_rtl $design_models $bench_files; do
+for file in $design_rtl $design_models $bench_files $expected; do
   [ -r "$file" ] || fail "$file is missing"
 done
 
@@ -93,16 +95,26 @@ wait $design_build || fail "the design build failed, see $out/design/build.log"
 echo "gating-trace: register lists and both builds done in $(( $(date +%s) - start )) s"
 
 # RUNS
-# Every bench run is simulated on both revisions, at most four at a time.
-run() {
+# Every bench run is simulated on both revisions, at most four at a time. The
+# error limit is raised so that a run whose bench fails on one revision still
+# goes on to its end, and both traces cover the whole run.
+simulate() {
   revision=$1
   name=$2
-  shift 2
+  log=$3
+  shift 3
   status=0
-  timeout "$seconds" "$out/$revision/obj/bench" +verilator+seed+1 "$@" +period_ns="$period" \
-    +port_trace="$out/$revision/$name.trace" +register_trace="$out/$revision/$name.registers" \
-    +register_window="$window" > "$out/$revision/$name.log" 2>&1 || status=$?
-  echo "$status" > "$out/$revision/$name.status"
+  timeout "$seconds" "$out/$revision/obj/bench" +verilator+seed+1 +verilator+error+limit+100000 \
+    $(cat "$out/$name.plusargs") +period_ns="$period" "$@" > "$log" 2>&1 || status=$?
+  echo "$status" > "$log.status"
+}
+
+throttle() {
+  running=$((running + 1))
+  if [ "$running" -ge "$jobs" ]; then
+    wait -n || true
+    running=$((running - 1))
+  fi
 }
 
 names=""
@@ -112,74 +124,107 @@ while read -r plusargs; do
   names="$names $name"
   echo "$plusargs" > "$out/$name.plusargs"
   for revision in reference design; do
-    run "$revision" "$name" $plusargs &
-    running=$((running + 1))
-    if [ "$running" -ge "$jobs" ]; then
-      wait -n || true
-      running=$((running - 1))
-    fi
+    simulate "$revision" "$name" "$out/$revision/$name.log" +port_trace="$out/$revision/$name.trace" \
+      +register_trace="$out/$revision/$name.registers" +register_window="$window" &
+    throttle
   done
 done < <(design_key design.json "['bench']['plusargs']")
 wait
 echo "gating-trace: all runs done in $(( $(date +%s) - start )) s"
 
-# COMPARISON
-# A run passes where both simulations ended on the bench's BENCH PASS and
-# both the port and the register traces agree. Port traces that agree are
-# removed, being large. Where a unit's hash differs,
-# the run is simulated again on both revisions with every register of that
-# clock dumped over the first window that differs, to name the register.
-locate() {
-  name=$1
-  clock=$2
-  from=$3
-  to=$4
-  plusargs=$(cat "$out/$name.plusargs")
-  for revision in reference design; do
-    timeout "$seconds" "$out/$revision/obj/bench" +verilator+seed+1 $plusargs +period_ns="$period" \
-      +port_trace=/dev/null +register_trace="$out/$revision/$name.dump" +register_window="$window" \
-      +register_dump_clock="$clock" +register_dump_from="$from" +register_dump_to="$to" \
-      > "$out/$revision/$name.dump.log" 2>&1 &
-  done
-  wait
-  python3 checks/gating_registers.py locate "$name" "$out/fbc_register_trace.json" "$clock" \
-    "$out/reference/$name.dump" "$out/design/$name.dump" || true
+# OUTCOMES
+# The design must pass its bench in every run. The reference may fail the
+# checks of a run written for a later release, and is compared all the same.
+outcome() {
+  log=$1
+  status=$(cat "$log.status" 2>/dev/null || echo missing)
+  to=$(grep "^FIGURE run_to_ns" "$log" | tail -1 | cut -d' ' -f3)
+  if [ "$status" = 124 ]; then
+    echo "timeout"
+  elif grep -q "^BENCH PASS" "$log" && [ "$status" = 0 ] && ! grep -q -e "BENCH FAIL" -e "%Error" "$log"; then
+    echo "BENCH PASS, ran to ${to} ns"
+  elif [ -n "$to" ]; then
+    echo "BENCH FAIL, ran to ${to} ns, $(grep -m1 "^test .* errors, first:" "$log" | sed 's/^test [^ ]* //')"
+  else
+    echo "stopped (exit $status) before its end"
+  fi
 }
 
+# FIRST COMPARISON
+# Ports are compared edge by edge. Registers are compared by window hashes,
+# and the windows that differ are simulated again with a dump.
+again=""
+finished=""
+bench_failed=""
+for name in $names; do
+  reference_outcome=$(outcome "$out/reference/$name.log")
+  design_outcome=$(outcome "$out/design/$name.log")
+  echo "$name: reference $reference_outcome"
+  echo "$name: design $design_outcome"
+  case "$reference_outcome,$design_outcome" in
+    timeout*|stopped*|*,timeout*|*,stopped*)
+      echo "$name: FAIL, the comparison needs both runs to their end"
+      continue ;;
+    *,BENCH\ FAIL*)
+      echo "$name: FAIL, the design's bench fails, compared all the same"
+      bench_failed="$bench_failed $name" ;;
+  esac
+  python3 checks/gating_trace.py compare "$name" "$out/reference/$name.trace" "$out/design/$name.trace" \
+    "$out/$name.ports.tsv" || { echo "$name: FAIL, no port comparison"; continue; }
+  if [ ! -s "$out/$name.ports.tsv" ]; then
+    rm -f "$out/reference/$name.trace" "$out/design/$name.trace"
+  fi
+  status=0
+  python3 checks/gating_registers.py windows "$name" "$out/fbc_register_trace.json" "$out/reference/$name.registers" \
+    "$out/design/$name.registers" "$window" "$dumps" "$out/$name.request" "$out/$name.windows.json" || status=$?
+  case $status in
+    0) : > "$out/$name.registers.tsv"; finished="$finished $name" ;;
+    1) again="$again $name"; finished="$finished $name" ;;
+    *) echo "$name: FAIL, no register comparison" ;;
+  esac
+done
+
+# SECOND PASS
+running=0
+for name in $again; do
+  for revision in reference design; do
+    simulate "$revision" "$name" "$out/$revision/$name.dump.log" +port_trace=/dev/null \
+      +register_trace="$out/$revision/$name.dump" +register_window="$window" +register_dump="$out/$name.request" &
+    throttle
+  done
+done
+wait
+for name in $again; do
+  python3 checks/gating_registers.py differences "$name" "$out/fbc_register_trace.json" "$out/$name.windows.json" \
+    "$out/reference/$name.dump" "$out/design/$name.dump" "$window" "$out/$name.registers.tsv" \
+    || { echo "$name: FAIL, no register differences"; finished=$(echo " $finished " | sed "s/ $name / /"); }
+done
+
+# EXPECTED DIFFERENCES
+# A run passes when every port or register that differs is listed for it,
+# with its cause. A run with nothing listed must be identical.
 passed=0
 failed=0
 for name in $names; do
-  finished=1
-  for revision in reference design; do
-    log="$out/$revision/$name.log"
-    status=$(cat "$out/$revision/$name.status" 2>/dev/null || echo missing)
-    last=$(grep -v -e '^- ' -e '^$' "$log" 2>/dev/null | tail -1)
-    if [ "$status" = 124 ]; then
-      echo "$name: the $revision simulation did not finish in $seconds s, see $log"
-      finished=0
-    elif [ "$status" != 0 ] || [ "$last" != "BENCH PASS" ] || grep -q -e "BENCH FAIL" -e "%Error" "$log"; then
-      echo "$name: the $revision simulation did not pass (exit $status, last line '$last'), see $log"
-      finished=0
-    fi
-  done
-  ports=0
-  python3 checks/gating_trace.py compare "$name" "$out/reference/$name.trace" "$out/design/$name.trace" || ports=1
-  if [ "$ports" = 0 ]; then
-    rm -f "$out/reference/$name.trace" "$out/design/$name.trace"
-  fi
-  registers=0
-  python3 checks/gating_registers.py compare "$name" "$out/reference/$name.registers" "$out/design/$name.registers" \
-    "$window" > "$out/$name.registers.txt" || registers=1
-  grep -v '^dump ' "$out/$name.registers.txt"
-  if [ "$finished" = 1 ] && [ "$ports" = 0 ] && [ "$registers" = 0 ]; then
+  case " $finished " in
+    *" $name "*) ;;
+    *) failed=$((failed + 1)); continue ;;
+  esac
+  listed=0
+  python3 checks/gating_trace.py judge "$name" "$expected" "$out/$name.differences.txt" \
+    "$out/$name.ports.tsv" "$out/$name.registers.tsv" || listed=1
+  case " $bench_failed " in
+    *" $name "*) listed=1 ;;
+  esac
+  if [ "$listed" = 0 ]; then
     passed=$((passed + 1))
   else
     failed=$((failed + 1))
-    grep '^dump ' "$out/$name.registers.txt" | while read -r _ clock from to; do
-      locate "$name" "$clock" "$from" "$to"
-    done
   fi
 done
+used=$(for name in $finished; do echo "$out/$name.differences.txt.used"; done)
+python3 checks/gating_trace.py unused "$expected" $used || failed=$((failed + 1))
+
 echo "gating-trace: $passed passed, $failed failed, $(( $(date +%s) - start )) s, two-state simulation"
 if [ "$failed" -ne 0 ] || [ "$passed" -eq 0 ]; then
   echo "GATING TRACE FAIL"
