@@ -202,7 +202,7 @@ fourstate:
 SIGNOFF_FLAGS ?=
 signoff: views picture congestion-map eco-views
 	signoff run signoff/fbc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory fourstate gating-trace scan-sim clock-report check_floorplan handoff-check
+	$(MAKE) --no-print-directory fourstate gate-rule gating-trace scan-sim clock-report check_floorplan handoff-check
 	$(MAKE) --no-print-directory eco-equivalence eco-signoff
 	$(MAKE) --no-print-directory -j 3 power-modes eco-power-modes SIGNOFF_CORES=4
 

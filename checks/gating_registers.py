@@ -131,13 +131,6 @@ def command_list(arguments):
 
 
 # COMMON REGISTERS
-# A unit is the instance path to two levels, and every register of a unit on
-# one clock is folded into one hash at each edge of that clock.
-def unit_of(register):
-    path = register["instance"].split(".") if register["instance"] else []
-    return ".".join(path[:2]) if path else "top"
-
-
 def read_list(path):
     with open(path) as source:
         listing = json.load(source)
@@ -155,11 +148,8 @@ def common_registers(reference, design):
     return common, mismatched
 
 
-def groups(registers):
-    grouped = {}
-    for register in registers:
-        grouped.setdefault((register["clock"], unit_of(register)), []).append(register)
-    return [(clock, unit, grouped[(clock, unit)]) for clock in CLOCKS for unit in sorted({u for c, u in grouped if c == clock})]
+def by_clock(registers):
+    return {clock: [register for register in registers if register["clock"] == clock] for clock in CLOCKS}
 
 
 def bits(registers):
@@ -170,27 +160,39 @@ def bits(registers):
 # Sampling is done in the active region of the root clock's rising edge, so a
 # value is the one held just before the edge. A gated register is sampled at
 # every edge of its root clock, which also catches a change at an edge where
-# the reference held. Each hash is chained over the edges and written once a
-# window; the second pass dumps every register of one clock over one window.
+# the reference held. Every register has its own hash, started afresh in each
+# window of edges and written at the window's end, so that every window in
+# which a register differs is known. The second pass dumps the registers that
+# differ at every edge of the windows that a request file names.
+def hash_lines(clock, index, register, instance):
+    path = f"{instance}.{register['name']}"
+    width = register["width"]
+    if width <= 64:
+        return [f"    {clock}_hash[{index}] = mix({clock}_hash[{index}], 64'({path}));"]
+    lines = []
+    for low in range(0, width, 64):
+        high = min(low + 63, width - 1)
+        lines.append(f"    {clock}_hash[{index}] = mix({clock}_hash[{index}], 64'({path}[{high}:{low}]));")
+    return lines
 
-def emit(common, macros, instance):
+
+def emit(common, instance):
+    registers = by_clock(common)
     lines = [
         "`timescale 1ps/1ps",
         "module fbc_register_trace;",
         "",
         "  int          file;",
         "  longint      window = 1024;",
-        "  string       dump_clock = \"\";",
-        "  longint      dump_from = -1;",
-        "  longint      dump_to = -1;",
     ]
-    units = groups(common)
     for clock in CLOCKS:
-        lines.append(f"  longint      {clock}_edges = 0;")
-    for index, (clock, unit, registers) in enumerate(units):
-        words = (bits(registers) + 63) // 64
-        lines.append(f"  logic [63:0] chain_{index} = 64'h0;  // {clock} {unit}")
-        lines.append(f"  logic [{64 * words - 1}:0] value_{index};")
+        count = max(len(registers[clock]), 1)
+        lines += [
+            f"  longint      {clock}_edges = 0;",
+            f"  logic [63:0] {clock}_hash [{count}];",
+            f"  bit          {clock}_dump_register [{count}];",
+            f"  bit          {clock}_dump_window [longint];",
+        ]
     # Each step maps the hash one to one for a given word, so a single
     # difference is never cancelled by the words that follow it.
     lines += [
@@ -202,45 +204,62 @@ def emit(common, macros, instance):
         "  endfunction",
         "",
         "  initial begin",
-        "    string path;",
+        "    string  path;",
+        "    string  request;",
+        "    string  kind;",
+        "    string  clock;",
+        "    longint number;",
+        "    int     source;",
         '    if (!$value$plusargs("register_trace=%s", path))',
         '      path = "register_trace.txt";',
         '    void\'($value$plusargs("register_window=%d", window));',
-        '    void\'($value$plusargs("register_dump_clock=%s", dump_clock));',
-        '    void\'($value$plusargs("register_dump_from=%d", dump_from));',
-        '    void\'($value$plusargs("register_dump_to=%d", dump_to));',
+        '    if ($value$plusargs("register_dump=%s", request)) begin',
+        '      source = $fopen(request, "r");',
+        '      while ($fscanf(source, "%s %s %d", kind, clock, number) == 3) begin',
+    ]
+    for clock in CLOCKS:
+        lines += [
+            f'        if (kind == "window" && clock == "{clock}")',
+            f"          {clock}_dump_window[number] = 1;",
+            f'        if (kind == "register" && clock == "{clock}")',
+            f"          {clock}_dump_register[number] = 1;",
+        ]
+    lines += [
+        "      end",
+        "      $fclose(source);",
+        "    end",
         '    file = $fopen(path, "w");',
     ]
     for clock in CLOCKS:
-        names = " ".join(unit for c, unit, _ in units if c == clock)
-        lines.append(f'    $fwrite(file, "units {clock} {names}\\n");')
+        lines.append(f'    $fwrite(file, "registers {clock} %0d\\n", {len(registers[clock])});')
     lines.append("  end")
 
     for clock in CLOCKS:
-        members = [(index, registers) for index, (c, _, registers) in enumerate(units) if c == clock]
-        hashes = " ".join("%h" for _ in members)
-        chains = ", ".join(f"chain_{index}" for index, _ in members)
+        members = registers[clock]
         lines += [
             "",
             f"  always @(posedge {instance}.{clock}) begin",
+            f"    if ({clock}_edges % window == 0)",
+            f"      foreach ({clock}_hash[index])",
+            f"        {clock}_hash[index] = 64'h0;",
         ]
-        for index, registers in members:
-            words = (bits(registers) + 63) // 64
-            concatenation = ", ".join(f"{instance}.{register['name']}" for register in registers)
-            lines += [
-                f"    value_{index} = {{{concatenation}}};",
-                f"    for (int word = 0; word < {words}; word++)",
-                f"      chain_{index} = mix(chain_{index}, value_{index}[64 * word +: 64]);",
-            ]
+        for index, register in enumerate(members):
+            lines += hash_lines(clock, index, register, instance)
         lines += [
-            f"    if ({clock}_edges % window == window - 1)",
-            f'      $fwrite(file, "{clock} %0d %0d {hashes}\\n", {clock}_edges, $time, {chains});',
-            f'    if (dump_clock == "{clock}" && {clock}_edges >= dump_from && {clock}_edges <= dump_to) begin',
+            f"    if ({clock}_edges % window == window - 1) begin",
+            f'      $fwrite(file, "{clock} %0d %0d", {clock}_edges, $time);',
+            f"      foreach ({clock}_hash[index])",
+            f'        $fwrite(file, " %h", {clock}_hash[index]);',
+            '      $fwrite(file, "\\n");',
+            "    end",
+            f"    if ({clock}_dump_window.exists({clock}_edges / window)) begin",
             f'      $fwrite(file, "dump {clock} %0d %0d", {clock}_edges, $time);',
         ]
-        for _, registers in members:
-            for register in registers:
-                lines.append(f'      $fwrite(file, " %h", {instance}.{register["name"]});')
+        for index, register in enumerate(members):
+            lines += [
+                f"      if ({clock}_dump_register[{index}])",
+                f'        $fwrite(file, " {index}:%h", {instance}.{register["name"]});',
+            ]
         lines += [
             '      $fwrite(file, "\\n");',
             "    end",
@@ -248,12 +267,17 @@ def emit(common, macros, instance):
             "  end",
         ]
 
+    # The last window is written even when it is not full.
     lines += ["", "  final begin"]
     for clock in CLOCKS:
-        members = [index for index, (c, _, _) in enumerate(units) if c == clock]
-        hashes = " ".join("%h" for _ in members)
-        chains = ", ".join(f"chain_{index}" for index in members)
-        lines.append(f'    $fwrite(file, "{clock} %0d %0d {hashes}\\n", {clock}_edges - 1, $time, {chains});')
+        lines += [
+            f"    if ({clock}_edges % window != 0) begin",
+            f'      $fwrite(file, "{clock} %0d %0d", {clock}_edges - 1, $time);',
+            f"      foreach ({clock}_hash[index])",
+            f'        $fwrite(file, " %h", {clock}_hash[index]);',
+            '      $fwrite(file, "\\n");',
+            "    end",
+        ]
     lines += [
         '    $fwrite(file, "end %0d %0d %0d\\n", $time, clk_edges, apb_pclk_edges);',
         "    $fclose(file);",
@@ -274,127 +298,148 @@ def command_emit(arguments):
     if not common:
         sys.exit("gating_registers: the revisions have no register in common")
     with open(output, "w") as target:
-        target.write(emit(common, design_macros, instance))
+        target.write(emit(common, instance))
+    registers = by_clock(common)
     with open(os.path.splitext(output)[0] + ".json", "w") as target:
-        json.dump({"units": [[clock, unit, [register["name"] for register in registers]]
-                             for clock, unit, registers in groups(common)]}, target, indent=0)
+        json.dump({clock: [register["name"] for register in registers[clock]] for clock in CLOCKS}, target, indent=0)
 
-    print(f"gating-trace: registers compared: {len(common)} ({bits(common)} bits) in {len(groups(common))} units, "
-          f"two-state, from zero at time 0")
+    print(f"gating-trace: registers compared: {len(common)} ({bits(common)} bits), "
+          f"{len(registers['clk'])} on clk and {len(registers['apb_pclk'])} on apb_pclk, two-state, from zero at time 0")
     for label, own, other, variables in (("reference", reference, design, reference_variables),
                                          ("design", design, reference, design_variables)):
         left = sorted(set(own) - set(other)) + mismatched
         print(f"gating-trace: registers of the {label} left out: {len(left)} ({bits(own[name] for name in left)} bits)")
         for name in left:
             reason = "width or clock differs" if name in mismatched else f"not in the {'design' if label == 'reference' else 'reference'}"
-            print(f"gating-trace:   {name} (width {own[name]['width']}), {reason}")
+            print(f"gating-trace:   {name} (width {own[name]['width']}, {own[name]['clock']}), {reason}")
         if variables:
             print(f"gating-trace: block variables of the {label} skipped, not registers: {', '.join(variables)}")
 
 
-# COMPARISON
+# FIRST PASS
+# The window hashes of both revisions are paired by clock and edge. Where one
+# run is longer, only the windows that both have are compared.
 def read_windows(path):
-    units = {}
-    windows = []
+    counts = {}
+    windows = {}
     end = None
     with open(path) as trace:
         for line in trace:
             fields = line.split()
             if not fields:
                 continue
-            if fields[0] == "units":
-                units[fields[1]] = fields[2:]
+            if fields[0] == "registers":
+                counts[fields[1]] = int(fields[2])
             elif fields[0] in CLOCKS:
-                windows.append((fields[0], int(fields[1]), int(fields[2]), fields[3:]))
+                windows[(fields[0], int(fields[1]))] = (int(fields[2]), fields[3:])
             elif fields[0] == "end":
                 end = tuple(int(field) for field in fields[1:])
     if end is None:
         raise ValueError(f"{path} has no end line, so its simulation stopped early")
-    return units, windows, end
+    return counts, windows, end
 
 
-def command_compare(arguments):
-    run, reference_path, design_path, window = arguments
+def command_windows(arguments):
+    run, listing, reference_path, design_path, window, dump_windows, request_path, output = arguments
     window = int(window)
+    dump_windows = int(dump_windows)
+    with open(listing) as source:
+        names = json.load(source)
     try:
-        reference_units, reference_windows, reference_end = read_windows(reference_path)
-        design_units, design_windows, design_end = read_windows(design_path)
+        reference_counts, reference_windows, _ = read_windows(reference_path)
+        design_counts, design_windows, _ = read_windows(design_path)
     except (OSError, ValueError) as error:
         print(f"{run}: {error}")
-        sys.exit(1)
-    if reference_units != design_units:
-        print(f"{run}: the unit lists differ")
-        sys.exit(1)
-    first = {}
-    for reference, design in zip(reference_windows, design_windows):
-        clock, edge, time, reference_hashes = reference
-        if design[:2] != (clock, edge):
-            print(f"{run}: the traces part at {clock} edge {edge}")
-            sys.exit(1)
-        if clock in first:
-            continue
-        differing = [unit for unit, old, new in zip(reference_units[clock], reference_hashes, design[3]) if old != new]
-        if differing:
-            first[clock] = (edge, time, differing)
-    if len(reference_windows) != len(design_windows) or reference_end != design_end:
-        print(f"{run}: end (time ps, clk edges, apb_pclk edges) is {reference_end} in the reference, {design_end} in the design")
-        if not first:
-            sys.exit(1)
-    if not first:
-        print(f"{run}: registers identical at {reference_end[1]} clk and {reference_end[2]} apb_pclk edges")
+        sys.exit(2)
+    for clock in CLOCKS:
+        if reference_counts.get(clock) != len(names[clock]) or design_counts.get(clock) != len(names[clock]):
+            print(f"{run}: the register traces do not list the {len(names[clock])} {clock} registers")
+            sys.exit(2)
+
+    differing = {}
+    for key in sorted(set(reference_windows) & set(design_windows)):
+        clock, edge = key
+        _, reference_hashes = reference_windows[key]
+        _, design_hashes = design_windows[key]
+        for index, (old, new) in enumerate(zip(reference_hashes, design_hashes)):
+            if old != new:
+                differing.setdefault((clock, index), []).append(edge // window)
+    with open(output, "w") as target:
+        json.dump({f"{clock} {index}": windows for (clock, index), windows in differing.items()}, target)
+    if not differing:
         return
-    for clock, (edge, time, differing) in first.items():
-        start = edge - edge % window
-        print(f"{run}: {clock} window of edges {start} to {edge} (to {time} ps): "
-              f"registers differ in {', '.join(differing)}")
-        print(f"dump {clock} {start} {edge}")
+
+    # Each register that differs is dumped over its first windows that differ.
+    requested = set()
+    with open(request_path, "w") as request:
+        for (clock, index), windows in sorted(differing.items()):
+            request.write(f"register {clock} {index}\n")
+            requested.update((clock, number) for number in windows[:dump_windows])
+        for clock, number in sorted(requested):
+            request.write(f"window {clock} {number}\n")
     sys.exit(1)
 
 
-def read_dump(path, clock):
-    dumps = []
+# SECOND PASS
+def read_dump(path):
+    dumps = {}
     with open(path) as trace:
         for line in trace:
             fields = line.split()
-            if fields and fields[0] == "dump" and fields[1] == clock:
-                dumps.append((int(fields[2]), int(fields[3]), fields[4:]))
+            if fields and fields[0] == "dump":
+                values = dict(field.split(":") for field in fields[4:])
+                dumps[(fields[1], int(fields[2]))] = (int(fields[3]), values)
     return dumps
 
 
-def command_locate(arguments):
-    run, listing, clock, reference_path, design_path = arguments
-    limit = 8
+def command_differences(arguments):
+    run, listing, windows_path, reference_path, design_path, window, output = arguments
+    window = int(window)
     with open(listing) as source:
-        units = json.load(source)["units"]
-    names = [name for c, _, members in units if c == clock for name in members]
-    owner = {name: unit for c, unit, members in units if c == clock for name in members}
-    reference = read_dump(reference_path, clock)
-    design = read_dump(design_path, clock)
-    if not reference or len(reference) != len(design):
-        print(f"{run}: the second pass gave {len(reference)} and {len(design)} {clock} edges")
-        sys.exit(1)
-    reported = 0
-    for (edge, time, old_values), (_, _, new_values) in zip(reference, design):
-        for name, old, new in zip(names, old_values, new_values):
-            if old != new:
-                print(f"{run}: {time} ps, {clock} edge {edge}: {owner[name]} register {name} "
-                      f"is {old} in the reference, {new} in the design")
-                reported += 1
-                if reported == limit:
-                    print(f"{run}: stopped after {limit} registers")
-                    break
-        if reported:
-            break
-    if not reported:
-        print(f"{run}: the second pass found no register that differs in the window")
-    sys.exit(1)
+        names = json.load(source)
+    with open(windows_path) as source:
+        differing = {tuple(key.split()): windows for key, windows in json.load(source).items()}
+    reference = read_dump(reference_path)
+    design = read_dump(design_path)
+    present = {clock: {edge // window for c, edge in reference if c == clock} for clock in CLOCKS}
+    records = []
+    for (clock, index), windows in sorted(differing.items(), key=lambda item: (item[0][0], int(item[0][1]))):
+        name = names[clock][int(index)]
+        dumped = set(windows) & present[clock]
+        first = None
+        count = 0
+        missing = 0
+        for edge in sorted(edge for c, edge in reference if c == clock and edge // window in dumped):
+            if (clock, edge) not in design:
+                missing += 1
+                continue
+            time, old_values = reference[(clock, edge)]
+            new = design[(clock, edge)][1].get(index)
+            if old_values.get(index) != new:
+                count += 1
+                if first is None:
+                    first = (edge, time, old_values.get(index), new)
+        if first is None:
+            note = "hash differs but the dump shows no difference" if not missing else "second pass incomplete"
+            records.append((f"{name}", -1, clock, windows[0] * window, 0, note))
+            continue
+        note = f"{first[2]} in the reference, {first[3]} in the design"
+        if len(windows) > len(dumped):
+            note += f"; {len(windows)} windows of {window} edges differ, {len(dumped)} dumped"
+            count = f"{count}+"
+        records.append((name, first[1], clock, first[0], count, note))
+    with open(output, "w") as target:
+        for record in records:
+            target.write("\t".join(str(field) for field in record) + "\n")
 
 
 def main():
-    commands = {"list": command_list, "emit": command_emit, "compare": command_compare, "locate": command_locate}
+    commands = {"list": command_list, "emit": command_emit, "windows": command_windows,
+                "differences": command_differences}
     if len(sys.argv) < 2 or sys.argv[1] not in commands:
         sys.exit("usage: gating_registers.py list TOP KIT OUT.json MODELS... -- FILES... | emit REFERENCE.json DESIGN.json "
-                 "INSTANCE OUT.sv | compare RUN REFERENCE DESIGN WINDOW | locate RUN LIST.json CLOCK REFERENCE DESIGN")
+                 "INSTANCE OUT.sv | windows RUN LIST.json REFERENCE DESIGN WINDOW DUMPS REQUEST OUT.json | "
+                 "differences RUN LIST.json WINDOWS.json REFERENCE DESIGN WINDOW OUT.tsv")
     commands[sys.argv[1]](sys.argv[2:])
 
 

@@ -1,3 +1,4 @@
+import fnmatch
 import re
 import sys
 
@@ -80,8 +81,11 @@ def emit(top_path, instance):
 
 
 # COMPARISON
+# Each difference is a record: signal, first time (ps), clock, first edge,
+# number of edges, note. Ports are named port:NAME, a clock edge that comes at
+# another time timing:CLOCK, and a run that ends elsewhere end.
 def read_trace(path):
-    events = []
+    events = {clock: [] for clock in CLOCKS}
     names = None
     end = None
     with open(path) as trace:
@@ -92,11 +96,13 @@ def read_trace(path):
             if fields[0] == "ports":
                 names = [field.split(":")[0] for field in fields[1:]]
             elif fields[0] in CLOCKS:
-                events.append((int(fields[2]), fields[0], int(fields[1]), fields[3:]))
+                events[fields[0]].append((int(fields[1]), int(fields[2]), fields[3:]))
             elif fields[0] == "end":
                 end = tuple(int(field) for field in fields[1:])
     if names is None:
         raise ValueError(f"{path} has no port list")
+    if end is None:
+        raise ValueError(f"{path} has no end line, so its simulation stopped early")
     return names, events, end
 
 
@@ -110,101 +116,151 @@ def same_files(first_path, second_path):
                 return True
 
 
-def trace_end(path):
-    with open(path, "rb") as trace:
-        names = trace.readline().split()[0] == b"ports"
-        trace.seek(0, 2)
-        trace.seek(max(trace.tell() - 200, 0))
-        fields = trace.read().decode().splitlines()[-1].split()
-    if not names or fields[0] != "end":
-        raise ValueError(f"{path} is incomplete (no port list or no end line)")
-    return tuple(int(field) for field in fields[1:])
-
-
-def last_edges(events, end):
-    # The end line gives each clock's edge count; a trace without one ends
-    # at its own last line.
-    if end is not None:
-        return {"clk": end[1] - 1, "apb_pclk": end[2] - 1}
-    last = {}
-    for _, clock, edge, _ in events:
-        last[clock] = edge
-    return last
-
-
-def compare(run, reference_path, design_path, limit=4):
+def compare(run, reference_path, design_path, output):
+    records = []
     try:
         if same_files(reference_path, design_path):
-            end = trace_end(reference_path)
-            print(f"{run}: identical, {end[1]} clk and {end[2]} apb_pclk edges to {end[0]} ps")
+            _, _, end = read_trace(reference_path)
+            open(output, "w").close()
+            print(f"{run}: ports compared to clk edge {end[1]} and apb_pclk edge {end[2]} ({end[0]} ps)")
             return True
-        reference_names, reference_events, reference_end = read_trace(reference_path)
+        names, reference_events, reference_end = read_trace(reference_path)
         design_names, design_events, design_end = read_trace(design_path)
     except (OSError, ValueError) as error:
         print(f"{run}: {error}")
         return False
-    if reference_names != design_names:
-        print(f"{run}: port lists differ: {reference_names} against {design_names}")
+    if names != design_names:
+        print(f"{run}: port lists differ: {names} against {design_names}")
         return False
 
-    # Both traces are walked edge by edge; a clock with no line at an edge
-    # keeps the values of its previous line.
-    reference_by_edge = {(clock, edge): (time, values) for time, clock, edge, values in reference_events}
-    design_by_edge = {(clock, edge): (time, values) for time, clock, edge, values in design_events}
-    reference_last = last_edges(reference_events, reference_end)
-    design_last = last_edges(design_events, design_end)
-    keys = sorted(set(reference_by_edge) | set(design_by_edge),
-                  key=lambda key: ((reference_by_edge.get(key) or design_by_edge.get(key))[0], key))
-    reference_now = {}
-    design_now = {}
-    differences = 0
-    for key in keys:
-        clock, edge = key
-        time = (reference_by_edge.get(key) or design_by_edge.get(key))[0]
-        if edge > reference_last.get(clock, -1) or edge > design_last.get(clock, -1):
-            label = "reference" if edge > reference_last.get(clock, -1) else "design"
-            print(f"{run}: the trace of the {label} ends before {clock} edge {edge} at {time} ps")
-            differences += 1
-            break
-        if key in reference_by_edge:
-            reference_now[clock] = reference_by_edge[key]
-        if key in design_by_edge:
-            design_now[clock] = design_by_edge[key]
-        reference_time, reference_values = reference_now[clock]
-        design_time, design_values = design_now[clock]
-        if key in reference_by_edge and key in design_by_edge and reference_time != design_time:
-            print(f"{run}: {clock} edge {edge} at {reference_time} ps in the reference, at {design_time} ps in the design")
-            differences += 1
-        else:
-            for name, old, new in zip(reference_names, reference_values, design_values):
+    # Both traces are walked edge by edge up to the last edge that both
+    # reached. A line stands until the next line of its clock, so a value that
+    # differs counts at every edge up to the next line of either side.
+    last_edges = {"clk": min(reference_end[1], design_end[1]), "apb_pclk": min(reference_end[2], design_end[2])}
+    first = {}
+    counts = {}
+    for clock in CLOCKS:
+        reference_lines = {edge: (time, values) for edge, time, values in reference_events[clock]}
+        design_lines = {edge: (time, values) for edge, time, values in design_events[clock]}
+        edges = sorted(edge for edge in set(reference_lines) | set(design_lines) if edge < last_edges[clock])
+        reference_now = None
+        design_now = None
+        for position, edge in enumerate(edges):
+            following = edges[position + 1] if position + 1 < len(edges) else last_edges[clock]
+            reference_now = reference_lines.get(edge, reference_now)
+            design_now = design_lines.get(edge, design_now)
+            if reference_now is None or design_now is None:
+                continue
+            time = reference_now[0] if edge in reference_lines else design_now[0]
+            if edge in reference_lines and edge in design_lines and reference_lines[edge][0] != design_lines[edge][0]:
+                signal = f"timing:{clock}"
+                counts[signal] = counts.get(signal, 0) + 1
+                first.setdefault(signal, (time, clock, edge, f"{reference_lines[edge][0]} ps in the reference, "
+                                                            f"{design_lines[edge][0]} ps in the design"))
+            for name, old, new in zip(names, reference_now[1], design_now[1]):
                 if old != new:
-                    print(f"{run}: {time} ps, {clock} edge {edge}: {name} is {old} in the reference, {new} in the design")
-                    differences += 1
-                    if differences >= limit:
-                        break
-        if differences >= limit:
-            print(f"{run}: stopped after {limit} differences")
-            return False
-    for label, end in (("the reference", reference_end), ("the design", design_end)):
-        if end is None:
-            print(f"{run}: the trace of {label} has no end line, so its simulation stopped early")
-            differences += 1
-    if reference_end != design_end and None not in (reference_end, design_end):
-        print(f"{run}: end (time ps, clk edges, apb_pclk edges) is {reference_end} in the reference, {design_end} in the design")
-        differences += 1
-    if differences:
-        return False
-    print(f"{run}: identical, {reference_end[1]} clk and {reference_end[2]} apb_pclk edges to {reference_end[0]} ps")
+                    signal = f"port:{name}"
+                    counts[signal] = counts.get(signal, 0) + following - edge
+                    first.setdefault(signal, (time, clock, edge, f"{old} in the reference, {new} in the design"))
+    for signal, (time, clock, edge, note) in sorted(first.items(), key=lambda item: item[1][0]):
+        records.append((signal, time, clock, edge, counts[signal], note))
+    if reference_end != design_end:
+        records.append(("end", min(reference_end[0], design_end[0]), "clk", last_edges["clk"], 0,
+                        f"the reference ends at {reference_end[0]} ps after {reference_end[1]} clk and "
+                        f"{reference_end[2]} apb_pclk edges, the design at {design_end[0]} ps after {design_end[1]} "
+                        f"and {design_end[2]}"))
+    with open(output, "w") as target:
+        for record in records:
+            target.write("\t".join(str(field) for field in record) + "\n")
+    print(f"{run}: ports compared to clk edge {last_edges['clk']} and apb_pclk edge {last_edges['apb_pclk']} "
+          f"({min(reference_end[0], design_end[0])} ps)")
     return True
+
+
+# EXPECTED DIFFERENCES
+# Each line of the list is a run pattern, a signal pattern and the cause.
+def read_expected(path):
+    entries = []
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            text = line.split("#", 1)[0].strip()
+            if not text:
+                continue
+            fields = text.split(None, 2)
+            if len(fields) < 3:
+                sys.exit(f"gating_trace: {path}:{number}: a line needs a run, a signal and a cause")
+            entries.append((number, fields[0], fields[1], fields[2]))
+    return entries
+
+
+def judge(run, expected_path, record_paths, listing_path, shown=12):
+    entries = [entry for entry in read_expected(expected_path) if fnmatch.fnmatchcase(run, entry[1])]
+    records = []
+    for path in record_paths:
+        with open(path) as source:
+            for line in source:
+                signal, time, clock, edge, count, note = line.rstrip("\n").split("\t")
+                records.append((signal, int(time), clock, int(edge), count, note))
+    records.sort(key=lambda record: (record[1], record[0]))
+    unlisted = 0
+    used = set()
+    lines = []
+    missing = []
+    for signal, time, clock, edge, count, note in records:
+        match = next((entry for entry in entries if fnmatch.fnmatchcase(signal, entry[2])), None)
+        if match:
+            used.add(match[0])
+            cause = match[3]
+        else:
+            unlisted += 1
+            cause = "NOT LISTED"
+        edges = f"at least {count[:-1]}" if count.endswith("+") else count
+        edges += " edge" if edges.endswith(" 1") or edges == "1" else " edges"
+        where = f"first at {time} ps, {clock} edge {edge}, {edges}" if time >= 0 else f"{clock} window from edge {edge}"
+        line = f"{run}:   {signal}: {where} ({note}): {cause}"
+        lines.append(line)
+        if not match:
+            missing.append(line)
+    with open(listing_path, "w") as target:
+        target.write("\n".join(lines) + ("\n" if lines else ""))
+    if not records:
+        print(f"{run}: identical")
+    else:
+        # Unlisted differences are shown first.
+        print(f"{run}: {len(records)} signals differ, {len(records) - unlisted} listed and {unlisted} not")
+        chosen = missing[:shown] + [line for line in lines if line not in missing][:max(shown - len(missing), 0)]
+        for line in chosen:
+            print(line)
+        if len(lines) > len(chosen):
+            print(f"{run}:   and {len(lines) - len(chosen)} more, see {listing_path}")
+    with open(listing_path + ".used", "w") as target:
+        target.write("".join(f"{number}\n" for number in sorted(used)))
+    return unlisted == 0
+
+
+def unused(expected_path, used_paths):
+    used = set()
+    for path in used_paths:
+        with open(path) as source:
+            used.update(int(line) for line in source if line.strip())
+    stale = [entry for entry in read_expected(expected_path) if entry[0] not in used]
+    for number, run, signal, cause in stale:
+        print(f"gating-trace: listed difference seen in no run: line {number}, {run} {signal}: {cause}")
+    return not stale
 
 
 def main():
     if len(sys.argv) == 4 and sys.argv[1] == "emit":
         emit(sys.argv[2], sys.argv[3])
-    elif len(sys.argv) == 5 and sys.argv[1] == "compare":
-        sys.exit(0 if compare(sys.argv[2], sys.argv[3], sys.argv[4]) else 1)
+    elif len(sys.argv) == 6 and sys.argv[1] == "compare":
+        sys.exit(0 if compare(*sys.argv[2:6]) else 2)
+    elif len(sys.argv) >= 5 and sys.argv[1] == "judge":
+        sys.exit(0 if judge(sys.argv[2], sys.argv[3], sys.argv[5:], sys.argv[4]) else 1)
+    elif len(sys.argv) >= 3 and sys.argv[1] == "unused":
+        sys.exit(0 if unused(sys.argv[2], sys.argv[3:]) else 1)
     else:
-        sys.exit("usage: gating_trace.py emit TOP.sv INSTANCE | compare RUN REFERENCE DESIGN")
+        sys.exit("usage: gating_trace.py emit TOP.sv INSTANCE | compare RUN REFERENCE DESIGN OUT.tsv | "
+                 "judge RUN EXPECTED LISTING RECORDS... | unused EXPECTED USED...")
 
 
 if __name__ == "__main__":
