@@ -329,7 +329,9 @@ module fbc_enc_framer
 
   // READY FOR THE NEXT CYCLE
   // Inside a line, in a dropped tail and out of sync the port stays open. At a
-  // line boundary it opens only when the line can be admitted.
+  // line boundary it opens only when the line can be admitted, or when the
+  // encoder is disabled, so that the next pixel takes the framer out of sync
+  // instead of waiting for an enable that may never come.
   logic       next_padding;
   logic [9:0] next_column;
   logic       next_in_line;
@@ -348,7 +350,7 @@ module fbc_enc_framer
     end else begin
       pix_in_ready <= next_hold_count == 2'd0 && !next_padding &&
                       (settled_state == OUT_OF_SYNC || settled_state == SKIPPING || next_tail || next_in_line ||
-                       (admit && !line_admit));
+                       (admit && !line_admit) || !enable);
     end
   end
 
