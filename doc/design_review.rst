@@ -207,7 +207,7 @@ hunting failures at resets and crossings.
        status handshake into ``BUFFERS``, which only an APB reset clears, so
        it keeps the state from before a core reset; software marks the
        buffer it names (H2, H8 refine it).
-     - bench run ``core_reset_refresh``
+     - step ``core_reset_refresh`` of bench run ``reset_core``
    * - R17
      - At equal input and output rates the specification expected at worst
        every second frame shown. When a frame drains for longer than the
@@ -265,7 +265,7 @@ hunting failures at resets and crossings.
        domain's reset only through a synchronizer, on an edge of its own
        clock (specification, Handshake resets), so every gate's enable moves
        between edges only with the reset of the registers behind it.
-     - bench run ``reset_handshake``; the enable-rule check bound to all 51
+     - step ``reset_handshake`` of bench run ``reset_apb``; the enable-rule check bound to all 51
        gates in every run (seen to fail on release 1.1)
    * - G5
      - ``desc_pop`` was not in the encoder's enable, so a descriptor popped
@@ -344,7 +344,7 @@ hunting failures at resets and crossings.
        their reset values at once after the reset. For at most three cycles
        before the second take, a copy taken inside the setup window is used
        as taken: listed as open.
-     - bench run ``reset_handshake`` (APB reset swept over every cycle of a
+     - step ``reset_handshake`` of bench run ``reset_apb`` (APB reset swept over every cycle of a
        transfer, pending copy checked)
    * - H2
      - A status transfer after a core reset in self-refresh (stray returns)
@@ -352,14 +352,14 @@ hunting failures at resets and crossings.
      - high
      - Each transfer says whether it carries the flags; only such a transfer
        loads ``BUFFERS``.
-     - bench run ``core_reset_refresh`` (reads outstanding at the reset)
+     - step ``core_reset_refresh`` of bench run ``reset_core`` (reads outstanding at the reset)
    * - H3
      - After ``rst_n`` falls the APB side can still take status data for up
        to three ``apb_pclk`` edges, and the core reset had cleared that data.
      - high
      - The transfer's data flops have no reset and load only when a transfer
        starts, so such a take finds whole data.
-     - bench runs ``reset_minimum``, ``reset_core``
+     - steps ``reset_minimum`` (in ``reset_both``), ``reset_core``
    * - H4
      - With a 50 ns core reset the core side could come up before the APB
        side had cleared, take an old request, or end a new status transfer on
@@ -367,7 +367,7 @@ hunting failures at resets and crossings.
      - high
      - Neither side comes up before it has seen the other down
        (``u_apb_seen_sync``), so 50 ns stays the minimum.
-     - bench run ``reset_minimum``
+     - step ``reset_minimum`` of bench run ``reset_both``
    * - H5
      - With ``clk`` stopped across an APB reset, a take that was due when the
        clock stopped happens at its first edges, with the registers as
@@ -376,7 +376,7 @@ hunting failures at resets and crossings.
      - Stated in the interface: a write of 0 to ``COMMIT`` answers
        ``PSLVERR`` until the core side is up, and software writes no cfg
        register before. The second take then loads stable values.
-     - bench run ``commit_in_reset``
+     - step ``commit_in_reset`` of bench run ``reset_sweep``
    * - H6
      - A core reset alone clears the port output flops asynchronously, so a
        partner that is not in reset can see ``fm_wr_valid`` or
@@ -392,25 +392,25 @@ hunting failures at resets and crossings.
      - medium
      - ``BUSY`` is the request or the synchronized acknowledge, so it reads 1
        until the acknowledge is seen low. Stated in the interface.
-     - bench runs ``reset_handshake``, ``table_switch`` (commits back to back)
+     - steps ``reset_handshake`` (in ``reset_apb``), ``table_switch`` (commits back to back)
    * - H8
      - After an APB reset, ``BUFFERS`` reads 0 with no sign that the flags
        have not arrived.
      - medium
      - ``BUFFERS.VALID``; the core sends its flags once after an APB reset
        alone, also when they are 0.
-     - bench run ``core_reset_refresh``
+     - step ``core_reset_refresh`` of bench run ``reset_core``
    * - H9
      - After a ``MARK``, ``BUSY`` reads 0 before ``BUFFERS`` shows the outcome.
      - medium
      - The interface bounds it: at most 350 ns after ``BUSY`` reads 0.
-     - bench run ``core_reset_refresh``
+     - step ``core_reset_refresh`` of bench run ``reset_core``
    * - H10
      - Status events around an APB reset had no stated outcome.
      - medium
      - The collected events are cleared only by a core reset and are sent
        once the handshake is up again.
-     - bench run ``reset_minimum``
+     - step ``reset_minimum`` of bench run ``reset_both``
    * - H11
      - Software cannot see that a core reset happened.
      - medium
@@ -423,13 +423,13 @@ hunting failures at resets and crossings.
        the APB side of the handshake is down.
      - medium
      - One rule: a cfg write is accepted while ``BUSY`` is 0.
-     - bench runs ``commit_in_reset``, ``reset_apb``
+     - steps ``commit_in_reset`` (in ``reset_sweep``), ``reset_apb``
    * - H13
      - The crossing bounds counted no edge for an input that lands in a
        synchronizer's setup window.
      - low
      - Each bound counts one more edge of the receiving clock.
-     - bench runs ``commit_in_reset``, ``reset_handshake`` (bounds measured)
+     - steps ``commit_in_reset`` (in ``reset_sweep``), ``reset_handshake`` (bounds measured)
    * - H14
      - The enable table did not say which reset is meant, listed no scan-mode
        inputs, and left ``BUFFERS`` out of the ungated registers.

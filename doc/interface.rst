@@ -290,7 +290,10 @@ stopped:
        most four ``apb_pclk`` periods after ``rst_n`` falls
    * - same
      - write of ``COMMIT``
-     - ``PSLVERR``, no effect; nothing is applied when the core comes up
+     - ``PSLVERR``, no effect; nothing is applied when the core comes up.
+       The APB side hears of the reset within four ``apb_pclk`` periods of
+       the fall of ``rst_n``; a ``COMMIT`` answered before that can be
+       accepted, and is then lost with ``BUSY`` reading 0
    * - ``rst_n`` high, but ``clk`` stopped since before it rose (the core is
        still in reset)
      - any

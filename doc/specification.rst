@@ -1120,7 +1120,8 @@ Resets and scan
   hold and need not: ``scan_en`` opens every gate through its test enable in
   shift, and in capture the resets come from the ports and are held inactive
   by the tester. A simulation check bound to every
-  gate (``tb/fbc_gate_rule.sv``) fails an enable that changes in a time step
+  gate (``tb/fbc_gate_rule.sv``, ``make gate-rule``) fails an enable that
+  changes in a time step
   without a rising edge of the gate's clock while the gate's listed reset is
   high, in every bench run.
 - After a core reset ends, a unit is clocked from the first cycle in which
