@@ -105,7 +105,7 @@ simulate() {
   shift 3
   status=0
   timeout "$seconds" "$out/$revision/obj/bench" +verilator+seed+1 +verilator+error+limit+100000 \
-    $(cat "$out/$name.plusargs") +period_ns="$period" "$@" > "$log" 2>&1 || status=$?
+    $(cat "$out/$name.plusargs") +no_steps +period_ns="$period" "$@" > "$log" 2>&1 || status=$?
   echo "$status" > "$log.status"
 }
 
