@@ -138,6 +138,7 @@ module fbc_tb;
 
   // CASE DATA
   string       test_name;
+  bit          with_steps;
   string       case_dir;
   logic [43:0] config_entries [0:255];
   int          config_count;
@@ -3886,13 +3887,15 @@ module fbc_tb;
     endcase
 
     // The release 1.2 reset steps follow four of the runs, and can be run alone by their names.
-    if (test_name == "reset_core" || test_name == "core_reset_refresh")
+    // +no_steps leaves them out, so that a run can be compared with release 1.1 as it was.
+    with_steps = !$test$plusargs("no_steps");
+    if (with_steps && (test_name == "reset_core" || test_name == "core_reset_refresh"))
       test_core_reset_refresh();
-    if (test_name == "reset_apb" || test_name == "reset_handshake")
+    if (with_steps && (test_name == "reset_apb" || test_name == "reset_handshake"))
       test_reset_handshake();
-    if (test_name == "reset_both" || test_name == "reset_minimum")
+    if (with_steps && (test_name == "reset_both" || test_name == "reset_minimum"))
       test_reset_minimum();
-    if (test_name == "reset_sweep" || test_name == "commit_in_reset")
+    if (with_steps && (test_name == "reset_sweep" || test_name == "commit_in_reset"))
       test_commit_in_reset();
     finish_run();
   end
