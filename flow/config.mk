@@ -47,6 +47,9 @@ export CTS_MAX_SKEW = 0.3
 # builder load its cells far past the slew aim and the insertion grew.
 export CTS_LOAD_SHARE = 0.12
 export HOLD_MARGIN = 0.1
+# Setup uncertainty at the rate controls' step registers during repair, in
+# place of the clock's 0.37 ns: room for the step-increment ECO's gates.
+export ECO_MARGIN = 1.5
 
 # ROUTING
 export ROUTE_ADJUSTMENTS = met1 0.45 met2 0.35 met3 0.1 met4 0.1

@@ -214,7 +214,14 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR
+# The step-increment ECO adds about four gates ahead of the rate controls'
+# step registers, so their paths are repaired with ECO_MARGIN in hand. The
+# margin is taken off again before any report.
+set eco_margin_pins [get_pins {u_enc.u_rc.step\[*/CLK u_dec.u_rc.step\[*/CLK}]
+if {[llength $eco_margin_pins] != 6} { error "ECO margin: [llength $eco_margin_pins] step register clock pins, expected 6" }
+set_clock_uncertainty -setup $::env(ECO_MARGIN) $eco_margin_pins
 repair_timing -skip_pin_swap -setup -hold -hold_margin $::env(HOLD_MARGIN)
+unset_clock_uncertainty -setup $eco_margin_pins
 detailed_placement
 check_placement
 

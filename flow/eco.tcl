@@ -1158,8 +1158,13 @@ proc repair_changes {} {
     $object setDoNotTouch 0
   }
 
-  # Cells that the repairs added belong to the instance nearest to them.
   set cells [new_cells]
+  assign_units $cells
+  settle $cells
+}
+
+# Cells that the repairs added belong to the instance nearest to them.
+proc assign_units {cells} {
   foreach cell $cells {
     if {[dict exists $::cell_unit $cell]} continue
     set best ""
@@ -1170,7 +1175,6 @@ proc repair_changes {} {
     }
     dict set ::cell_unit $cell [lindex $best 1]
   }
-  settle $cells
 }
 
 for {set round 1} {$round <= 3} {incr round} {
@@ -1183,6 +1187,8 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 check_placement
 
+# Antenna diodes that routing added belong to the nearest instance too.
+assign_units [new_cells]
 set outside 0
 foreach unit $units {
   set in_rows 0
