@@ -16,9 +16,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # Splitting of slow clock nets. The builder holds its slew aim at the
 # register pins only, and a net above the leaves can carry a dozen leaf
-# buffers over 400 um. Routing made such nets up to 1.3 times slower than
+# buffers over 400 um. Routing made such nets up to 1.33 times slower than
 # their estimate at placement, so a net that drives tree cells is held to the
-# clock-path limit over 1.3. Over that, any other driver becomes the root
+# clock-path limit over 1.4. Over that, any other driver becomes the root
 # buffer, a root buffer gets a copy beside it on the same input that takes the
 # far half of the loads, and the buffers below a clock gate are moved next to
 # it. The tree keeps its levels.
@@ -141,7 +141,7 @@ foreach inst [$block getInsts] {
 puts "clock gates: [llength $gates], [llength $gated_nets] with a tree below"
 clock_tree_synthesis {*}$cts_options -clk_nets $gated_nets
 set_propagated_clock [all_clocks]
-set trunk_slew [expr {$::clock_slew_limit / 1.3}]
+set trunk_slew [expr {$::clock_slew_limit / 1.4}]
 split_slow_clock_nets $block $trunk_slew
 
 # The root trees then take the gates as sinks that carry their branch's

@@ -2,7 +2,18 @@ source $::env(FLOW_SCRIPTS)/load.tcl
 
 read_db $::env(FLOW_DIR)/4_cts.odb
 set ::clock_tree_built 1
+
+# The clock-path slew limit is taken from the constraints as they are read.
+set ::clock_slew_limit ""
+rename set_max_transition sdc_set_max_transition
+proc set_max_transition {args} {
+  if {"-clock_path" in $args} {
+    set ::clock_slew_limit [lindex [lsearch -all -inline -not -regexp $args {^-}] 0]
+  }
+  sdc_set_max_transition {*}$args
+}
 read_constraints
+if {$::clock_slew_limit eq ""} { error "route: the constraints set no clock-path slew limit" }
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -17,6 +28,38 @@ global_route -congestion_report_file $::env(FLOW_DIR)/5_1_congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+
+# CLOCK-PATH SLEW
+# Routed wires load some tree nets more than the placement estimate did, and
+# a few pins came out up to 9 ps over the limit after extraction. Where a
+# clock net comes within a tenth of the limit here, its driver is raised one
+# clock-buffer size; the legalization below makes room for it.
+set block [ord::get_db_block]
+set clock_sizes {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+                 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set raised 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set worst 0.0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || $worst < 0.9 * $::clock_slew_limit} continue
+  set size [lsearch -exact $clock_sizes [[$driver getMaster] getName]]
+  if {$size < 0 || $size == [llength $clock_sizes] - 1} {
+    puts [format "clock tree: %s at %.3f ns, its driver %s cannot be raised" [$net getName] $worst [[$driver getMaster] getName]]
+    continue
+  }
+  $driver setDoNotTouch 0
+  replace_cell [$driver getName] [lindex $clock_sizes [expr {$size + 1}]]
+  $driver setDoNotTouch 1
+  incr raised
+}
+puts "clock tree: $raised drivers of slow clock nets raised one size at global route"
+estimate_parasitics -global_routing
 
 # REPAIR
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
