@@ -246,7 +246,7 @@ Clocks at the block's pins
 is the arrival of the rising edge at the sinks, after the block's clock pin,
 the midpoint of early and late arrival, from ``make clock-report`` on the
 handed-off SPEF. Its mean at the registers equals sign-off's
-``clock_latency`` figure (4.251 ns at ss_100C_1v60). The sinks of ``clk``
+``clock_latency`` figure (4.751 ns at ss_100C_1v60). The sinks of ``clk``
 include the registers behind every clock gate, and the SRAM clock pins hang
 on their port gates, so these are the arrivals of an edge that the gates
 pass.
@@ -260,39 +260,42 @@ pass.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk``
-     - 6,216 registers
-     - 3.938 / 4.251 / 4.522
-     - 2.187 / 2.353 / 2.518
-     - 1.465 / 1.574 / 1.685
+     - 6,238 registers
+     - 4.364 / 4.751 / 4.992
+     - 2.425 / 2.639 / 2.775
+     - 1.624 / 1.768 / 1.860
    * - ``clk``
      - 16 SRAM clock pins
-     - 4.092 / 4.229 / 4.330
-     - 2.254 / 2.334 / 2.405
-     - 1.502 / 1.556 / 1.606
+     - 4.430 / 4.666 / 4.784
+     - 2.444 / 2.576 / 2.648
+     - 1.631 / 1.717 / 1.768
    * - ``apb_pclk``
-     - 429 registers
-     - 2.895 / 2.986 / 3.083
-     - 1.593 / 1.649 / 1.702
-     - 1.063 / 1.103 / 1.140
+     - 435 registers
+     - 2.347 / 2.493 / 2.614
+     - 1.307 / 1.372 / 1.433
+     - 0.871 / 0.916 / 0.954
 
-The ECO revision has two more ``clk`` registers (6,218), on existing leaves
+The ECO revision has two more ``clk`` registers (6,240), on existing leaves
 of the gated branches of the two rate controls. Its figures differ from
-these by at most 3 ps (``clk`` at the registers: 3.941 / 4.253 / 4.522 at
-ss_100C_1v60), and its tree is within the clock-path limit too (0.204 ns).
+these by at most 2 ps (``clk`` at the registers: 4.364 / 4.753 / 4.993 at
+ss_100C_1v60), and its tree is within the clock-path limit too (0.201 ns).
 
 Release 1.0.1 had 3.008 ns at the registers at ss_100C_1v60. The tree of
 release 1.1 holds every pin to the clock-path limit of 0.23 ns, which needs
-shorter spans and more levels, and its insertion is 1.24 ns later
-(``runs/08-clock-gating.rst``).
+shorter spans and more levels, and its insertion was 4.251 ns
+(``runs/08-clock-gating.rst``). Release 1.2 rebuilt the base from the new
+RTL with the same tree scripts, and split trunk nets sooner to keep every
+pin within the limit; its insertion is 0.50 ns later again
+(``runs/09-handshake-resets.rst``).
 
 The port budgets of the specification count from the mean arrival at the
 registers, not from the clock pin. The chip's clock tree must therefore treat
 each clock pin as a sink whose own insertion is the mean above, and reach it
 that much earlier than the registers of the chip that exchange data with the
-block: 4.3 ns at ss_100C_1v60, 2.4 ns at tt_025C_1v80 and 1.6 ns at
-ff_n40C_1v95 for ``clk``, and 3.0, 1.6 and 1.1 ns for ``apb_pclk``. The two
+block: 4.8 ns at ss_100C_1v60, 2.6 ns at tt_025C_1v80 and 1.8 ns at
+ff_n40C_1v95 for ``clk``, and 2.5, 1.4 and 0.9 ns for ``apb_pclk``. The two
 instances need the same treatment. A tree that balances the pin like a
-register's clock pin instead clocks the block's registers 4.3 ns late at the
+register's clock pin instead clocks the block's registers 4.8 ns late at the
 slow corner. The inputs must then be held for over 3 ns after the chip's edge,
 and the outputs come about 4 ns later than the budgets allow for.
 
@@ -316,64 +319,64 @@ on the data, with the output loads of the constraints:
    * - West
      - ``pix_in_valid``
      - setup / hold
-     - -2.477 / 3.347
-     - -1.460 / 1.901
-     - -1.011 / 1.297
+     - -2.125 / 3.204
+     - -1.349 / 1.837
+     - -0.935 / 1.247
    * - West
      - ``pix_in_ready``
      - clock to output, 10 fF
-     - 5.464
-     - 2.995
-     - 1.980
+     - 6.286
+     - 3.386
+     - 2.236
    * - East
      - ``pix_out_line_start``
      - setup / hold
-     - -2.273 / 3.228
-     - -1.361 / 1.864
-     - -0.955 / 1.286
+     - -2.367 / 3.402
+     - -1.416 / 1.922
+     - -1.002 / 1.335
    * - East
      - ``pix_out_valid``
      - clock to output, 10 fF
-     - 6.379
-     - 3.468
-     - 2.281
+     - 6.704
+     - 3.664
+     - 2.430
    * - North
      - ``fm_rd_data_valid``
      - setup / hold
-     - -2.415 / 3.304
-     - -1.381 / 1.835
-     - -0.955 / 1.246
+     - -2.697 / 3.541
+     - -1.550 / 1.987
+     - -1.073 / 1.352
    * - North
      - ``fm_wr_valid``
      - clock to output, 20 fF
-     - 5.909
-     - 3.224
-     - 2.123
+     - 6.347
+     - 3.431
+     - 2.271
    * - APB
      - ``apb_psel``
      - setup / hold (``apb_pclk``)
-     - -1.267 / 2.015
-     - -0.735 / 1.114
-     - -0.523 / 0.761
+     - -0.744 / 1.422
+     - -0.450 / 0.794
+     - -0.331 / 0.544
    * - APB
      - ``apb_pready``
      - clock to output, 10 fF
-     - 4.096
-     - 2.221
-     - 1.469
+     - 3.417
+     - 1.852
+     - 1.224
 
 Moved to the registers' mean arrival, as the chip's tree above places them,
 each arc becomes a share of the period inside the block. At the slow corner
-``pix_in_valid`` needs -2.477 + 4.251 = 1.77 ns before the registers' edge
-and holds for 3.347 - 4.251 = -0.90 ns, so data may change before the edge.
+``pix_in_valid`` needs -2.125 + 4.751 = 2.63 ns before the registers' edge
+and holds for 3.204 - 4.751 = -1.55 ns, so data may change before the edge.
 With the west budget of 4.9 ns outside and 0.37 ns of uncertainty, 6.93 ns
-remain for the inside, and the 0.2 ns hold budget is met with 1.0 ns to
+remain for the inside, and the 0.2 ns hold budget is met with 1.7 ns to
 spare after the 0.05 ns uncertainty.
-``pix_in_ready`` leaves the block 5.464 - 4.251 = 1.21 ns after the
+``pix_in_ready`` leaves the block 6.286 - 4.751 = 1.54 ns after the
 registers' edge, within the 12.2 - 4.9 - 0.37 = 6.93 ns that the budget
 leaves. The north and APB ports follow in the same way from their budgets of
-6.1 and 10 ns (``apb_pclk``'s mean 2.986 ns in place of 4.251). The figures
-come from the views of the release 1.1 run.
+6.1 and 10 ns (``apb_pclk``'s mean 2.493 ns in place of 4.751). The figures
+come from the views of the release 1.2 build.
 
 Power in each mode
 ------------------
@@ -412,7 +415,7 @@ load of 4 mW for each 512x32 and 2.5 mW for each 256x32 SRAM that the
 specification's limits give the IR analysis (26.0 mW), which the check adds
 in every mode. Leakage is contained in the classes.
 
-.. list-table:: Power at tt_025C_1v80 in mW (estimates), release 1.1 run of e85d49a
+.. list-table:: Power at tt_025C_1v80 in mW (estimates), release 1.2 build
    :header-rows: 1
 
    * - Mode
@@ -425,58 +428,60 @@ in every mode. Leakage is contained in the classes.
      - Leakage
    * - Link active
      - base
-     - 82.6
-     - 17.7
-     - 18.4
-     - 10.3
+     - 84.2
+     - 19.2
+     - 18.6
+     - 10.4
      - 36.1
      - 0.11
    * - Link active
      - ECO
-     - 82.6
-     - 17.7
-     - 18.5
+     - 84.2
+     - 19.2
+     - 18.6
      - 10.4
      - 36.1
      - 0.11
    * - Self-refresh
      - base
-     - 57.7
+     - 58.8
+     - 11.7
      - 10.7
-     - 10.6
      - 6.0
      - 30.4
      - 0.11
    * - Self-refresh
      - ECO
-     - 57.7
-     - 10.8
-     - 10.6
+     - 58.8
+     - 11.7
+     - 10.7
      - 6.0
      - 30.4
      - 0.11
    * - Idle
      - base
-     - 33.0
-     - 3.9
-     - 2.6
-     - 0.4
+     - 33.6
+     - 4.4
+     - 2.7
+     - 0.5
      - 26.1
      - 0.11
    * - Idle
      - ECO
-     - 33.0
-     - 3.9
-     - 2.6
-     - 0.4
+     - 33.6
+     - 4.4
+     - 2.7
+     - 0.5
      - 26.1
      - 0.11
 
 Each figure is within its target: at most 70.0 mW in self-refresh, 40.0 mW
 idle, and no more than release 1.0.1's 101.2 mW with the link active. ``make
 power-modes`` and ``make eco-power-modes`` fail over a target. Release 1.0.1
-measured 101.2, 95.8 and 89.2 mW on the same windows. The whole workload
-run, which the sign-off measures, gives 68.8 mW for both revisions.
+measured 101.2, 95.8 and 89.2 mW on the same windows, and release 1.1
+82.6, 57.7 and 33.0 mW; release 1.2's larger clock tree adds about 1.5 mW
+to the clock class when it runs. The whole workload run, which the sign-off
+measures, gives 70.1 mW for the base revision.
 
 The macro class is now mostly the fixed IR load of 26.0 mW. The SRAM views
 charge their power at clock edges whether a macro is selected or not, and the
@@ -562,7 +567,7 @@ The ECO
 
 The ECO changes only the rate control, in both of its instances. Its cells
 sit in gaps inside each instance's area, drawn to the centre of their loads
-(release 1.1, commit e85d49a):
+(release 1.2 build):
 
 .. list-table::
    :header-rows: 1
@@ -571,18 +576,21 @@ sit in gaps inside each instance's area, drawn to the centre of their loads
      - Cells added
      - Area searched (um)
    * - ``u_enc.u_rc``
-     - 83 (one flop), none in the free rows kept beside it
-     - x 881 to 1204, y 759 to 1031
+     - 97 (one flop), two in the free rows kept beside it
+     - x 771 to 1172, y 699 to 993
    * - ``u_dec.u_rc``
-     - 74 (one flop)
-     - x 2348 to 2498, y 1069 to 1450
+     - 66 (one flop)
+     - x 2339 to 2489, y 1210 to 1450
 
-No cell is moved or removed, and the script routes again only the nets whose
-pins changed (185 nets, then 250 after its repair round). Each new flop
+The script counts 163 new cells; the sign-off counts 152 added. No cell is
+moved. Three delay cells that the base's hold repair had put on
+the old step paths are left without a load and removed. The script routes
+again only the nets whose pins changed (200 nets, then 254 after its repair
+round). Each new flop
 (``high_q``, a scan flop) takes a nearby leaf of its own unit's gated branch,
 below ``u_enc.u_pipe_gate`` or ``u_dec.u_pipe_gate``, and joins a scan chain
-just ahead of an existing scan flop on such a leaf, so chains 1 and 6 are one
-flop longer (889 against 888). ``runs/eco.rst`` has the method.
+just ahead of an existing scan flop on such a leaf, so the two chains that
+take them are one flop longer than in the base. ``runs/eco.rst`` has the method.
 
 Channel congestion of the ECO revision
 --------------------------------------

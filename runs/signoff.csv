@@ -12,19 +12,19 @@ fbc,bench_scanout_latency_cycles,4
 fbc,bench_selfrefresh_from_ns,244152
 fbc,bench_selfrefresh_to_ns,455810
 fbc,bench_sustained_mpixel_per_s,74.01
-fbc,cell_area_um2,447095
+fbc,cell_area_um2,451280
 fbc,core_area_um2,4.94375e+06
 fbc,die_area_um2,5.04444e+06
-fbc,excepted_endpoints,1460
+fbc,excepted_endpoints,1476
 fbc,exceptions,12
-fbc,hold_slack_ns,0.099615
+fbc,hold_slack_ns,0.095854
 fbc,max_delays_ns,12.2
 fbc,period_ns,12.2
-fbc,power_mw,68.7781
-fbc,setup_slack_ns,0.679097
-fbc,synth_cells,33449
-fbc,timed_endpoints,32712
-fbc,wire_length_um,2.25163e+06
+fbc,power_mw,70.1041
+fbc,setup_slack_ns,0.435225
+fbc,synth_cells,33445
+fbc,timed_endpoints,32830
+fbc,wire_length_um,2.23701e+06
 fbc_eco,bench_active_from_ns,32495
 fbc_eco,bench_active_to_ns,244152
 fbc_eco,bench_cycles,87828
@@ -38,17 +38,17 @@ fbc_eco,bench_scanout_latency_cycles,4
 fbc_eco,bench_selfrefresh_from_ns,244152
 fbc_eco,bench_selfrefresh_to_ns,455810
 fbc_eco,bench_sustained_mpixel_per_s,74.01
-fbc_eco,cell_area_um2,448106
+fbc_eco,cell_area_um2,452180
 fbc_eco,core_area_um2,4.94375e+06
 fbc_eco,die_area_um2,5.04444e+06
-fbc_eco,eco_cells_changed,157
-fbc_eco,excepted_endpoints,1460
+fbc_eco,eco_cells_changed,152
+fbc_eco,excepted_endpoints,1476
 fbc_eco,exceptions,12
-fbc_eco,hold_slack_ns,0.099515
+fbc_eco,hold_slack_ns,0.095864
 fbc_eco,max_delays_ns,12.2
 fbc_eco,period_ns,12.2
-fbc_eco,power_mw,68.8219
-fbc_eco,setup_slack_ns,0.458384
-fbc_eco,synth_cells,33388
-fbc_eco,timed_endpoints,32722
-fbc_eco,wire_length_um,2.26635e+06
+fbc_eco,power_mw,70.1521
+fbc_eco,setup_slack_ns,0.399252
+fbc_eco,synth_cells,33461
+fbc_eco,timed_endpoints,32840
+fbc_eco,wire_length_um,2.25842e+06

@@ -8,14 +8,17 @@ compressed copy while the link sleeps. Encoder and decoder run at once, one
 pixel per cycle each. The block is one flat level, `fbc`, in sky130hd at
 82 MHz, with about 33,400 standard cells and eight SRAM macros. From release
 1.1 it stops the clocks of every unit without work and of every SRAM port
-between accesses, so that self-refresh takes 57.7 mW and idle 33.0 mW
-against 82.6 mW with the link active (estimates on the SRAMs' typical views).
+between accesses, so that self-refresh takes 58.8 mW and idle 33.6 mW
+against 84.2 mW with the link active (estimates on the SRAMs' typical views).
+Release 1.2 clears each side of the handshakes between its two clock domains
+only on its own clock's edge, and shows software which frame buffer holds
+the newest frame (`BUFFERS`).
 
 Two revisions are handed off. The base revision (`fbc`) is the design as
 frozen. The ECO revision (`fbc_eco`) adds one function: when a slice's
 rate-buffer fullness passes seven eighths, the next group's quantization step
 rises one above the range table's. It is a patch (`eco/`) and a script on the
-base's routed database (`flow/eco.tcl`), with 157 cells added and none moved.
+base's routed database (`flow/eco.tcl`), with 152 cells added and none moved.
 
 ![Routed layout](runs/layout.png)
 
@@ -26,8 +29,8 @@ picture is made by `make picture` from the final DEF.
 ## Targets and results
 
 Each figure names its source. "Sign-off" means the whole sign-off of that
-revision at release 1.1, commit e85d49a, on one clean checkout
-(`runs/signoff-release-e85d49a.txt`), with the figures recorded in
+revision at release 1.2 (section Release 1.2, `runs/09-handshake-resets.rst`),
+with the figures recorded in
 `runs/signoff.csv`. Power figures come from `make power-modes` and `make
 eco-power-modes` on the same run's layouts. Paths that touch the SRAMs, and
 all power figures, use their typical-only view, so those figures are
@@ -35,47 +38,66 @@ estimates.
 
 | Target | Specification | Base (`fbc`) | ECO (`fbc_eco`) | Source |
 |---|---|---|---|---|
-| Core clock, setup at ss_100C_1v60 with 5% OCV and 0.37 ns uncertainty | 12.2 ns (82 MHz) | +0.679 ns | +0.458 ns | sign-off |
-| Hold at ss and ff, both modes, 50 ps uncertainty | met | +0.100 ns (ff, both modes) | +0.100 ns | sign-off |
+| Core clock, setup at ss_100C_1v60 with 5% OCV and 0.37 ns uncertainty | 12.2 ns (82 MHz) | +0.435 ns | +0.399 ns | sign-off |
+| Hold at ss and ff, both modes, 50 ps uncertainty | met | +0.096 ns (ff, both modes) | +0.096 ns | sign-off |
 | APB clock, asynchronous | 25 ns | timed in func, crossings bounded at 12.2 ns | same | sign-off |
 | Scan shift mode | 40 ns | 8 chains shift through | 8 chains shift through | sign-off, `make scan-sim`, `make eco-scan-sim` |
-| Port budgets (west 4.9, east 5.5, north 6.1, APB 10 ns) | locked | met; port skew 0.273 ns on `clk` at ss | met | sign-off |
-| Clock-path slew | 0.23 ns at every tree pin, derived in the specification | 0.204 ns worst at ss, both modes | within the limit | `make clock-report`, `make eco-clock-report` |
+| Port budgets (west 4.9, east 5.5, north 6.1, APB 10 ns) | locked | met; port skew 0.387 ns on `clk` at ss | met | sign-off |
+| Clock-path slew | 0.23 ns at every tree pin, derived in the specification | 0.201 ns worst at ss, both modes | 0.201 ns | `make clock-report`, `make eco-clock-report` |
 | Outline | about 2:1 at 46% starting utilization; die 5.02 to 5.07 mm2 | core 3144.56 x 1572.16 um (2.00:1), frozen; die 5.044 mm2 | unchanged (frozen) | `make check_floorplan`, sign-off |
 | Layers | signals met1 to met4, power met4 and met5 | no signal wire above met4 | same | sign-off |
 | Static IR drop | 3% per rail | 0.028% (0.50 mV) | 0.028% (0.50 mV) | sign-off |
 | Throughput, each direction | 1 pixel a cycle | 1.0 encode, 1.0 decode | 1.0, 1.0 | testbench workload |
 | Sustained rate | 41.5 Mpixel/s | 74.0 Mpixel/s | 74.0 Mpixel/s | testbench workload |
 | Scanout latency | at most 10 cycles | 4 cycles | 4 cycles | testbench workload |
-| Size | about 36,000 cells (locked ceiling 72,000) | 33,449 cells | 33,388 cells in its own synthesis; 157 cells added to the layout | sign-off |
-| ECO change | at most 300 cells added or moved | | 157 added, 0 moved, 0 removed | sign-off |
+| Size | about 36,000 cells (locked ceiling 72,000) | 33,445 cells | 33,461 cells in its own synthesis; 152 cells added to the layout | sign-off |
+| ECO change | at most 300 cells added or moved | | 152 added, 0 moved, 3 removed (delay cells left without a load) | sign-off |
 | Frozen in the ECO | macros, clock tree, grid, pins, outline | | 0 changes but the two new flops on existing leaves | sign-off, `make eco-frozen` |
-| Routing | no overflow, no pin-access fault | 0 router violations, no edge over its real capacity (77 over the adjusted capacity, all with free tracks) | 0 router violations, no edge over its real capacity | sign-off, flow |
+| Routing | no overflow, no pin-access fault | 0 router violations, no edge over its real capacity (105 over the adjusted capacity, all with free tracks) | 0 router violations, no edge over its real capacity | sign-off, flow |
 | DRC and LVS | clean | clean (SRAMs as black boxes) | clean | sign-off |
 | Equivalence | proved | `equiv` and `rtl` pass; the flow's job proves the placed netlist | `equiv` and `rtl` pass; the flow's job proves the ECO netlist | sign-off, `make equivalence`, `make eco-equivalence` |
-| Function unchanged by gating | ports and registers as in 1.0.1 | all 12 bench runs identical at every port and at 694 registers (6,810 bits) on every clock edge | | `make gating-trace` |
-| Coverage | 90% lines and branches | 98.6% lines, 97.6% branches | 98.6%, 97.6% | sign-off |
+| Function against release 1.1 | every difference listed with its cause | 12 runs compared at every port and 703 registers on every clock edge; every difference listed (`checks/gating_expected.txt`) | | `make gating-trace` |
+| Clock-gate enable rule | enables move only on their clock's edge, or in their registers' reset | 51 gates checked in every run | | `make gate-rule` |
+| Coverage | 90% lines and branches | 99.2% lines, 98.3% branches | 99.1%, 98.3% | sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off |
-| Power, link active (`active` window) | no higher than 101.2 mW | 82.6 mW | 82.6 mW | `make power-modes`, `make eco-power-modes` |
-| Power, self-refresh (`selfrefresh` window, 8 lines) | at most 70.0 mW | 57.7 mW | 57.7 mW | same |
-| Power, idle (`idle` window) | at most 40.0 mW | 33.0 mW | 33.0 mW | same |
+| Power, link active (`active` window) | no higher than 101.2 mW | 84.2 mW | 84.2 mW | `make power-modes`, `make eco-power-modes` |
+| Power, self-refresh (`selfrefresh` window, 8 lines) | at most 70.0 mW | 58.8 mW | 58.8 mW | same |
+| Power, idle (`idle` window) | at most 40.0 mW | 33.6 mW | 33.6 mW | same |
 
 ## Status
 
-The RTL is frozen at commit ed23438 (release 1.1, clock gating), and the
-outline as it was frozen at 0b7e37f. Release 1.1 (below) passed the whole
-sign-off of both revisions with the release bars on one clean checkout of
-e85d49a, with the project's own checks, the check of the handed-off
-constraints, the flag proof and the power targets of every mode.
+The RTL is frozen at commit a46b646 (release 1.2: handshake resets,
+`BUFFERS`, `COMMIT` with the core in reset), and the outline as it was
+frozen at 0b7e37f. Release 1.2 (below) is the release that these figures
+come from.
 
 Closed:
 
-- specification, interface, review table (R1 to R18, S1 to S5, and G1 to G13
-  from the review of the clock-gating plan, G4 aside), reference model with
+- specification, interface, review table (R1 to R18, S1 to S5, G1 to G13
+  from the review of the clock-gating plan, and H1 to H16 from the review of
+  the reset plan, with H1 in part and H6 and H11 open), reference model with
   its tests, and the vectors of every case, with rule-coded vectors for the
   ECO revision;
-- full RTL at size, with its twelve-run testbench passing in Verilator for
-  both revisions;
+- full RTL at size, with its twelve-run testbench passing for both
+  revisions;
+- handshake resets (release 1.2, review row G4): each side of the
+  configuration and status handshakes is cleared by the other domain's reset
+  only through a synchronizer, on an edge of its own clock, and comes up
+  only after it has seen the other side down; so every clock gate's enable
+  moves between edges only with the reset of the registers behind it. `make
+  gate-rule` binds a checker to all 51 gates in every bench run (seen to fail
+  on release 1.1 in `reset_sweep` and in a directed APB reset inside the
+  take, and on an enable driven from a port);
+- `BUFFERS` (release 1.2, review row R16): the buffer flags and the newest
+  index, carried by the status handshake and kept through a core reset, so
+  software recovers the refresh after a core reset in self-refresh without a
+  link frame (step `core_reset_refresh` of the `reset_core` run);
+- `COMMIT` is refused while the core side of the handshakes is not up,
+  also with `clk` stopped, and every APB access in core reset or with a
+  stopped clock has a stated outcome (interface, Resets), checked by step
+  `commit_in_reset` of the `reset_sweep` run;
+- a disabled encoder at a line boundary no longer holds `pix_in_ready` low
+  (found by the new bench steps, present since release 1.0);
 - clock gating (release 1.1): the encoder pipeline stops on activity, not on
   the enable bit, and the frame-memory writer, the decoder datapath and the
   requester each stop without work; every SRAM port is clocked only in its
@@ -123,38 +145,45 @@ Closed:
 
 Open, with the reason:
 
-- Clock insertion delay at the registers is 4.25 ns mean at ss_100C_1v60,
-  against 3.01 ns in release 1.0.1, which the job asked to keep near. The
-  0.23 ns limit at every tree pin sets it, not the gates: on the netlist of
-  1.0.1 the tree builder's own estimate is 2.6 to 3.0 ns without a limit and
-  3.9 to 4.2 ns at 0.23 ns. Three attempts to bring it down within the limit
-  (a load share per tree cell, kept; a double-width rule on the trunks; a
-  tree of clock buffers only) left it at 4.25 ns. The port budgets count
-  from the mean arrival and are met; the chip's tree must bring the clock
-  pin 4.3 ns early at ss (`doc/integration.rst`, `runs/08-clock-gating.rst`).
-- Review row G4: an APB reset alone clears the core side of the
-  configuration handshake asynchronously, and if that falls inside the
-  pending-copy gate's setup window it can send a runt pulse to registers that
-  the reset does not clear. The path is unchanged since 1.0.1. The planned
-  fix clears the core side from a `clk` synchronizer of `apb_presetn`, which
-  changes the crossing scheme and needs its own review.
-- Review row R16: after a core reset during self-refresh, software cannot
-  read which buffer holds the newest frame. Until a register shows it,
-  software recovers by having the link send one frame.
+- Clock insertion delay at the registers is 4.75 ns mean at ss_100C_1v60,
+  against 3.01 ns in release 1.0.1 and 4.25 ns in release 1.1. The 0.23 ns
+  limit at every tree pin sets it, not the gates: on the netlist of 1.0.1
+  the tree builder's own estimate is 2.6 to 3.0 ns without a limit and 3.9
+  to 4.2 ns at 0.23 ns. Three attempts in release 1.1 (a load share per
+  tree cell, kept; a double-width rule on the trunks; a tree of clock
+  buffers only) left it at 4.25 ns. The rebuilt base of release 1.2 came
+  out with six tree pins up to 9 ps over the limit, and splitting trunk nets
+  sooner, which mended that, added 0.50 ns. The port budgets count from the
+  mean arrival and are met; the chip's tree must bring the clock pin 4.8 ns
+  early at ss (`doc/integration.rst`, `runs/09-handshake-resets.rst`).
+- Setup slack fell from +0.679 ns (release 1.1) to +0.435 ns and port skew
+  rose from 0.273 to 0.387 ns on the rebuilt base, both within their limits
+  (`runs/09-handshake-resets.rst`).
+- Review row H1, in part: an APB reset clears the configuration registers
+  at once, and the core hears of it two or three `clk` edges later. A copy
+  taken in that time is taken again with the reset values, so the pending
+  copy always ends whole, but for at most three cycles before that a copy
+  taken inside the reset's setup window can be used as taken.
+- Review row H6: a core reset alone clears the port output flops
+  asynchronously, so a partner that stays out of reset can see a valid or
+  ready change inside its setup window. The ports have reset so since 1.0.
+- Review row H11: no register tells software that a core reset happened.
+- The four new reset steps follow four of the twelve runs, because the
+  sign-off command takes at most twelve runs. `make gating-trace` compares
+  the twelve runs with release 1.1 without those steps (`+no_steps`); on
+  release 1.1 the steps themselves fail, as `doc/verification.rst` lists.
 - The `rtl` check proves a compare point only where its solver pass ends
-  within the check's time. At release 1.1, 196 of 20,600 points
+  within the check's time. At release 1.2, 199 of 20,684 points
   (`u_enc.u_group.store_recon` and others) rest on its 64 random runs of
   20,000 cycles, which found no difference; which points they are depends on
   the machine (`runs/05-register-comparison.rst`).
 - Two mutants survive in both revisions. Survivor 111 drops `l_valid` from
   the encoder's gate enable; `l_valid` is 1 only in the cycle after
   `a_valid`, when `pipe_trail` already holds the gate open, so the mutant is
-  equivalent. Survivor 13 holds the decoder rate buffer's port 0 selected;
+  equivalent. Survivor 12 (13 at release 1.1, renumbered by the new code)
+  holds the decoder rate buffer's port 0 selected;
   in the cycle after a write it rewrites the word at the writer's current
   address, the word just written or the next free one, which no read sees.
-- With the core clock stopped while its reset is released, the APB side
-  takes a `COMMIT` that the core still holds in reset. The interface notes
-  do not cover a stopped core clock.
 - The encoder unit bench (`tests/unit/enc`) fails on two cases, kept as
   listed misses: `eco_noise`, whose vectors are coded with the ECO's rule,
   and `table_switch`, which needs a table committed between its two frames,
@@ -169,6 +198,43 @@ Open, with the reason:
 - Paths through the SRAMs and the power use the macros' typical-only views
   and are estimates. The static IR drop assumes the chip feeds every met5
   strap of the block.
+
+## Release 1.2
+
+Release 1.2 is the commit that records the sign-off figures of both
+revisions of release 1.2. It closes review rows G4 and R16 and states
+the outcome of `COMMIT` with the core in reset or its clock stopped, on both
+revisions (`runs/09-handshake-resets.rst`). What changed:
+
+- RTL (freeze a46b646): each side of the configuration and status
+  handshakes is cleared by the other domain's reset only through a
+  synchronizer, on an edge of its own clock, and comes up only after it has
+  seen the other side down (`hs_open`, `u_core_hs_reset_sync`,
+  `u_core_live_sync`, `u_apb_seen_sync`, `apb_hs_up`); an APB reset that
+  meets a configuration take makes the core take the reset values again;
+  status events are kept through an APB reset, and the transfer's data
+  flops have no reset; `BUFFERS` at 0x024 with `VALID`; a disabled encoder
+  no longer holds `pix_in_ready` low at a line boundary;
+- the plan was reviewed once more (rows H1 to H16), and the bench has four
+  new steps after the reset runs; `make gate-rule` checks the enable rule at
+  all 51 gates in every run, and `make gating-trace` compares with release
+  1.1 against a list of expected differences;
+- layout: the handshake reset flops are placed beside their side's
+  handshake flops; the base repairs the rate controls' step paths with
+  1.5 ns of room for the ECO; drivers of slow clock nets are raised one size
+  at global route, and trunk nets are split at 1/1.4 of the clock-path limit
+  (1/1.3 before);
+- the ECO script reuses the signal ahead of a base buffer or hold delay cell.
+
+The figures of this README come from the whole sign-off of each revision
+with `--record` on a working tree with this commit's RTL, bench and flow:
+SIGNOFF PASS `fbc` (29 passed) and `fbc_eco` (30 passed), with the project's
+own checks and the power of every mode passing on the same layouts. The
+release run of `make signoff SIGNOFF_FLAGS=--release` on one clean checkout
+of the release commit is recorded after it.
+
+Release 1.1 rebuilds from its own commit: `git checkout e85d49a`, then
+`make signoff` (or `make views` and `make eco-views`).
 
 ## Release 1.1
 
@@ -255,9 +321,11 @@ installs what it needs and calls it.
 
 `make signoff` rebuilds both revisions from a clean checkout to GDS and the
 hand-off views, and runs the whole sign-off of each with the project's own
-checks: the four-state simulation after reset, the comparison of every
-bench run with release 1.0.1 at the ports and registers (`make
-gating-trace`), the scan shift simulation through every chain, the
+checks: the four-state simulation after reset, the enable rule at every
+clock gate in every bench run (`make gate-rule`), the comparison of every
+bench run with release 1.1 at the ports and registers against the list of
+expected differences (`make gating-trace`), the scan shift simulation
+through every chain, the
 clock-tree report at each corner in both modes, the floorplan check (base),
 the equivalence job, the frozen-layout check and the
 k-induction proof of the seven-eighths flag (`make eco-flag-proof`, ECO), and
@@ -290,7 +358,7 @@ sky130_fd_sc_hd and the sky130 SRAM macros under `$PDK_ROOT`.
 | `tests/` | vectors (`cases/`, rule-coded `cases_eco/`), SRAM simulation models, unit benches, four-state bench |
 | `constraints/` | SDC by mode (`fbc_func.sdc`, `fbc_shift.sdc`, shared `fbc.sdc`) |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, extraction and view scripts |
-| `checks/` | scan shift simulation, clock-tree report, frozen-layout comparison, hand-off constraint check, port arcs, power by mode against its target, comparison of the gated RTL with release 1.0.1 |
+| `checks/` | scan shift simulation, clock-tree report, frozen-layout comparison, hand-off constraint check, port arcs, power by mode against its target, comparison with release 1.1 and its expected differences, the clock-gate enable rule |
 | `signoff/` | sign-off configurations of both revisions, locked limits, pending items |
 | `tools/` | everything that names the implementation tools |
 | `doc/` | specification, interface, design review, verification and integration notes |
