@@ -209,3 +209,9 @@ none of the five worst touches the register file.
 Every limit holds. Not run: a gate-level simulation of the new reset steps
 beyond the sign-off's own netlist runs, and any check of the reset paths at
 sub-cycle offsets on the netlist with delays.
+
+Release run: on one clean checkout of f80a557, ``make signoff
+SIGNOFF_FLAGS=--release`` took 68 minutes and ended SIGNOFF PASS for
+``fbc`` (30 passed) and ``fbc_eco`` (31 passed), with every project check
+and power target passing and the figures equal to those above
+(``runs/signoff-release-f80a557.txt``).

@@ -189,3 +189,66 @@ tracks) in parentheses.
      - 0 (4)
      - 0
      - 157 cells added, 0 moved, 0 removed; 82.6, 57.7, 33.0 mW
+   * - first rebuilt base of release 1.2 (``09``)
+     - 8a834f5
+     - partial sign-off, all layout and timing checks pass
+     - +0.444
+     - 0
+     - +0.097
+     - 0
+     -
+     - 33,768 cells; the ECO on it missed by 1.17 ns
+   * - ECO with the buffer-aware reuse (``09``)
+     - be50aaf
+     - ECO layout, partial sign-off
+     - +0.449
+     - 0
+     - +0.097
+     -
+     -
+     - 179 cells added, 0 moved, 6 removed
+   * - base after the framer fix (``09``)
+     - a46b646
+     - base layout; ECO missed by 0.38 ns, ``make clock-report`` failed at 6 pins (0.239 ns)
+     - 
+     -
+     -
+     -
+     -
+     - led to ``ECO_MARGIN`` and the trunk split at 1/1.4
+   * - recorded sign-off of release 1.2, base
+     - 712755b (the RTL, bench and flow of f80a557)
+     - whole sign-off with ``--record``, SIGNOFF PASS ``fbc``
+     - +0.435
+     - 0
+     - +0.096
+     - 0 (105)
+     - 0
+     - 33,445 cells, 451,280 um2 of cells
+   * - recorded sign-off of release 1.2, ECO
+     - same
+     - whole sign-off with ``--record``, SIGNOFF PASS ``fbc_eco``
+     - +0.399
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 152 cells added, 0 moved, 3 removed
+   * - release 1.2, base (``signoff-release-f80a557.txt``)
+     - f80a557
+     - ``make signoff SIGNOFF_FLAGS=--release``, SIGNOFF PASS ``fbc``
+     - +0.435
+     - 0
+     - +0.096
+     - 0 (105)
+     - 0
+     - 33,445 cells; active 84.2, self-refresh 58.8, idle 33.6 mW
+   * - release 1.2, ECO (``signoff-release-f80a557.txt``)
+     - f80a557
+     - same run, SIGNOFF PASS ``fbc_eco``
+     - +0.399
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 152 cells added, 0 moved, 3 removed; 84.2, 58.8, 33.6 mW

@@ -29,8 +29,8 @@ picture is made by `make picture` from the final DEF.
 ## Targets and results
 
 Each figure names its source. "Sign-off" means the whole sign-off of that
-revision at release 1.2 (section Release 1.2, `runs/09-handshake-resets.rst`),
-with the figures recorded in
+revision at release 1.2, commit f80a557, on one clean checkout
+(`runs/signoff-release-f80a557.txt`), with the figures recorded in
 `runs/signoff.csv`. Power figures come from `make power-modes` and `make
 eco-power-modes` on the same run's layouts. Paths that touch the SRAMs, and
 all power figures, use their typical-only view, so those figures are
@@ -68,8 +68,10 @@ estimates.
 
 The RTL is frozen at commit a46b646 (release 1.2: handshake resets,
 `BUFFERS`, `COMMIT` with the core in reset), and the outline as it was
-frozen at 0b7e37f. Release 1.2 (below) is the release that these figures
-come from.
+frozen at 0b7e37f. Release 1.2 (below) passed the whole sign-off of both
+revisions with the release bars on one clean checkout of f80a557, with the
+project's own checks, the check of the handed-off constraints, the flag proof
+and the power targets of every mode.
 
 Closed:
 
@@ -201,8 +203,7 @@ Open, with the reason:
 
 ## Release 1.2
 
-Release 1.2 is the commit that records the sign-off figures of both
-revisions of release 1.2. It closes review rows G4 and R16 and states
+Release 1.2 closes review rows G4 and R16 and states
 the outcome of `COMMIT` with the core in reset or its clock stopped, on both
 revisions (`runs/09-handshake-resets.rst`). What changed:
 
@@ -226,12 +227,20 @@ revisions (`runs/09-handshake-resets.rst`). What changed:
   (1/1.3 before);
 - the ECO script reuses the signal ahead of a base buffer or hold delay cell.
 
-The figures of this README come from the whole sign-off of each revision
-with `--record` on a working tree with this commit's RTL, bench and flow:
-SIGNOFF PASS `fbc` (29 passed) and `fbc_eco` (30 passed), with the project's
-own checks and the power of every mode passing on the same layouts. The
-release run of `make signoff SIGNOFF_FLAGS=--release` on one clean checkout
-of the release commit is recorded after it.
+Release 1.2 is commit f80a557. On one clean checkout of it, `make signoff
+SIGNOFF_FLAGS=--release` rebuilt both revisions to GDS and their views in 68
+minutes on this machine and ran the whole sign-off of each with the release
+bars, the project's own checks (four-state run, enable rule at all 51 gates
+in every bench run, comparison with release 1.1 against its list, scan shift,
+clock report, floorplan check, hand-off check of both revisions, frozen
+layout, flag proof) and the power of every mode of both revisions. Both
+ended SIGNOFF PASS (`fbc`: 30 passed, `fbc_eco`: 31 passed), with
+`signoff/pending` empty and every figure equal to the recorded one
+(`runs/signoff-release-f80a557.txt`, made by `runs/excerpt.sh`, notes kept).
+Every mode met its power target on both revisions: 84.2 mW link active,
+58.8 mW self-refresh and 33.6 mW idle. CI (`.ci/run`, empty HOME, clean clone
+of f80a557): 6 passed, 0 failed, 8.9 minutes. Later commits change only the
+README, the run records and this excerpt.
 
 Release 1.1 rebuilds from its own commit: `git checkout e85d49a`, then
 `make signoff` (or `make views` and `make eco-views`).
