@@ -19,15 +19,22 @@ scan-sim:
 
 # CLOCK TREE REPORT
 # Each mode is read in a session of its own, and make fails if a clock pin is
-# over the limit at any corner of either mode.
+# over the limit at any corner of either mode, or if the insertion of clk at
+# the registers in func mode at the slow corner misses its targets.
 CLOCK_DIR := build/clock
 CLOCK_MODES := func shift
+
+# Insertion targets in ns, mean and max minus min
+CLOCK_INSERTION_MEAN_MAX := 3.0
+CLOCK_INSERTION_SPREAD_MAX := 0.50
+
 clock-report:
 	@test -f $(FINAL_DIR)/fbc.def || { echo "clock-report: $(FINAL_DIR)/fbc.def is missing, build the final layout first"; exit 1; }
 	mkdir -p $(CLOCK_DIR)
 	status=0; for mode in $(CLOCK_MODES); do \
 	  log=$(CLOCK_DIR)/clock_report_$$mode.log; \
 	  FINAL_DIR=$(FINAL_DIR) CLOCK_REPORT_DIR=$(CLOCK_DIR) CLOCK_REPORT_MODE=$$mode CHECK_THREADS=$(CHECK_THREADS) \
+	  CLOCK_INSERTION_MEAN_MAX=$(CLOCK_INSERTION_MEAN_MAX) CLOCK_INSERTION_SPREAD_MAX=$(CLOCK_INSERTION_SPREAD_MAX) \
 	    openroad -no_init -exit checks/clock_report.tcl > $$log 2>&1 || status=1; \
 	  sed -n '/^clock-path slew limit/,$$p' $$log; \
 	  grep -E "^Error|^\[ERROR" $$log; \
@@ -48,3 +55,18 @@ handoff-check:
 eco-handoff-check:
 	@test -f $(ECO_FINAL_DIR)/fbc.v || { echo "eco-handoff-check: $(ECO_FINAL_DIR)/fbc.v is missing, build the ECO layout first"; exit 1; }
 	tclsh checks/handoff_check.tcl $(ECO_FINAL_DIR) $(ECO_HANDOFF_REPORT)
+
+# TIMING TARGETS
+# The release's slack and port skew targets, judged on the figures that the
+# sign-off command wrote for each revision, so it must have run first.
+TIMING_REPORT_DIR ?= $(BUILD)/signoff/fbc
+ECO_TIMING_REPORT_DIR ?= $(ECO_DIR)/signoff
+TIMING_SETUP_MIN := 0.30
+TIMING_HOLD_MIN := 0.05
+TIMING_PORT_SKEW_MAX := 0.30
+.PHONY: timing-targets eco-timing-targets
+timing-targets:
+	python3 checks/timing_target.py $(TIMING_REPORT_DIR) $(TIMING_SETUP_MIN) $(TIMING_HOLD_MIN) $(TIMING_PORT_SKEW_MAX)
+
+eco-timing-targets:
+	python3 checks/timing_target.py $(ECO_TIMING_REPORT_DIR) $(TIMING_SETUP_MIN) $(TIMING_HOLD_MIN) $(TIMING_PORT_SKEW_MAX)

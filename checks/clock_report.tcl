@@ -4,6 +4,20 @@ proc setting {name default} {
 
 set_thread_count [setting CHECK_THREADS 4]
 
+# INSERTION TARGETS
+# The targets come from checks/checks.mk and have no default here, so a run
+# without them fails instead of passing unjudged.
+set insertion_targets {}
+foreach name {CLOCK_INSERTION_MEAN_MAX CLOCK_INSERTION_SPREAD_MAX} {
+  set value [setting $name ""]
+  if {![string is double -strict $value]} {
+    puts "CLOCK REPORT FAIL: $name is not set to a number (\"$value\")"
+    exit 1
+  }
+  lappend insertion_targets $value
+}
+lassign $insertion_targets insertion_mean_max insertion_spread_max
+
 # LIBRARIES
 set flow_home [setting FLOW_HOME /opt/orfs/flow]
 set kit [setting PDK_ROOT /opt/pdk]/sky130A/libs.ref
@@ -182,6 +196,7 @@ set over 0
 set missing 0
 set pin_slews {}
 set summaries {}
+set insertion {}
 foreach corner [dict keys $corner_libs] {
   set scene [sta::find_scene $corner]
   puts ""
@@ -246,6 +261,9 @@ foreach corner [dict keys $corner_libs] {
     lassign [dict get $worst $clock] slew name kind
     puts [format "    worst slew %.3f ns at %s (%s)" $slew $name $kind]
     lassign $figures(register) count low mean high spread
+    if {$mode eq "func" && $corner eq "slow" && $clock eq "clk"} {
+      set insertion [list $mean $spread]
+    }
     lassign $figures(macro) macro_count macro_low macro_mean macro_high
     append summary " $clock insertion [format_ns $mean] ns ([format_ns $low] to [format_ns $high]),\
       skew [format_ns $spread] ns,"
@@ -273,8 +291,26 @@ puts "slew at each of [llength $tree_pins] clock tree pins in mode $mode: $table
 foreach summary $summaries {
   puts $summary
 }
-if {$over || $missing} {
-  puts "CLOCK REPORT FAIL ($mode): $over clock pin slews over the constraints' clock-path limit, $missing clocks without a tree"
+
+# Insertion of clk at the registers, func mode, slow corner
+set missed 0
+if {$mode eq "func"} {
+  if {![llength $insertion]} {
+    puts "CLOCK REPORT TARGET: clk insertion at slow has no figure, FAIL"
+    incr missed
+  } else {
+    lassign $insertion mean spread
+    foreach {label value limit} [list "mean insertion" $mean $insertion_mean_max \
+        "insertion spread" $spread $insertion_spread_max] {
+      set verdict [expr {$value > $limit ? "FAIL" : "PASS"}]
+      puts [format "CLOCK REPORT TARGET: clk %s %.3f ns at slow, at most %.3f ns, %s" $label $value $limit $verdict]
+      if {$verdict eq "FAIL"} { incr missed }
+    }
+  }
+}
+
+if {$over || $missing || $missed} {
+  puts "CLOCK REPORT FAIL ($mode): $over clock pin slews over the constraints' clock-path limit, $missing clocks without a tree, $missed insertion targets missed"
   exit 1
 }
 puts "CLOCK REPORT PASS ($mode)"

@@ -7,10 +7,13 @@ power_run_active := test=workload,seed=1
 power_run_selfrefresh := test=self_refresh,seed=6
 power_run_idle := test=self_refresh,seed=6
 
-# Targets of release 1.1, in mW with the fixed SRAM load included
-power_max_active := 101.2
-power_max_selfrefresh := 70.0
-power_max_idle := 40.0
+# Targets in mW, the totals with the fixed SRAM load included
+power_max_active := 80.0
+power_max_selfrefresh := 56.0
+power_max_idle := 33.0
+clock_power_max_active := 14.0
+clock_power_max_selfrefresh := 8.0
+clock_power_max_idle := 3.0
 
 POWER_TARGETS := $(addprefix power-,$(POWER_MODES))
 ECO_POWER_TARGETS := $(addprefix eco-power-,$(POWER_MODES))
@@ -23,11 +26,11 @@ $(POWER_TARGETS): power-%:
 	@test -f $(BUILD)/final/fbc.def || { echo "$@: $(BUILD)/final/fbc.def is missing, build the final layout first"; exit 1; }
 	signoff run signoff/fbc.toml --only power -j $(SIGNOFF_CORES) \
 	  -D power_run=$(power_run_$*) -D power_window=$* --out $(BUILD)/power/$*
-	python3 checks/power_target.py $(BUILD)/power/$* $* $(power_max_$*)
+	python3 checks/power_target.py $(BUILD)/power/$* $* $(power_max_$*) $(clock_power_max_$*)
 
 # The ECO revision's bench is the patched copy, so it is made first.
 $(ECO_POWER_TARGETS): eco-power-%: eco-rtl
 	@test -f $(BUILD)/eco/final/fbc.def || { echo "$@: $(BUILD)/eco/final/fbc.def is missing, build the ECO layout first"; exit 1; }
 	signoff run signoff/fbc_eco.toml --only power -j $(SIGNOFF_CORES) \
 	  -D power_run=$(power_run_$*) -D power_window=$* --out $(BUILD)/eco/power/$*
-	python3 checks/power_target.py $(BUILD)/eco/power/$* $* $(power_max_$*)
+	python3 checks/power_target.py $(BUILD)/eco/power/$* $* $(power_max_$*) $(clock_power_max_$*)

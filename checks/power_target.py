@@ -17,7 +17,7 @@ def unit_of(instance, cell):
     # Clock buffers are named after the net they drive, gates and flops
     # after their module path, and synthesized logic has no unit.
     name = instance.replace("\\", "")
-    if name.startswith("clkbuf_") or name.startswith("clkload"):
+    if name.startswith(("clkbuf_", "clkload", "clktrunk_", "clktap_")):
         return "clock tree"
     parts = name.split(".")
     if len(parts) < 2:
@@ -28,13 +28,16 @@ def unit_of(instance, cell):
 
 
 def main():
-    if len(sys.argv) != 4:
-        fail("usage: power_target.py REPORT_DIR MODE MAX_MW")
-    report_dir, mode, limit = sys.argv[1], sys.argv[2], sys.argv[3]
-    try:
-        limit = float(limit)
-    except ValueError:
-        fail(f"target {limit!r} is not a number")
+    if len(sys.argv) != 5:
+        fail("usage: power_target.py REPORT_DIR MODE MAX_MW CLOCK_MAX_MW")
+    report_dir, mode = sys.argv[1], sys.argv[2]
+    limits = []
+    for text in sys.argv[3:5]:
+        try:
+            limits.append(float(text))
+        except ValueError:
+            fail(f"target {text!r} is not a number")
+    limit, clock_limit = limits
 
     path = os.path.join(report_dir, "report.json")
     try:
@@ -56,6 +59,7 @@ def main():
         values[name] = float(value)
 
     print(f"power in mode {mode}: {values['power_mw']:.1f} mW (target at most {limit:.1f} mW)")
+    print(f"power in mode {mode}, clock class: {values['clock_power_mw']:.1f} mW (target at most {clock_limit:.1f} mW)")
     for name in CLASSES:
         print(f"  {name:14s} {values[name + '_power_mw']:7.2f} mW")
 
@@ -71,8 +75,14 @@ def main():
     for unit, value in sorted(units.items(), key=lambda item: -item[1])[:8]:
         print(f"    {unit:16s} {value:7.2f} mW")
 
+    misses = []
     if values["power_mw"] > limit:
-        fail(f"{values['power_mw']:.1f} mW in mode {mode} is over its target of {limit:.1f} mW")
+        misses.append(f"{values['power_mw']:.1f} mW in mode {mode} is over its target of {limit:.1f} mW")
+    if values["clock_power_mw"] > clock_limit:
+        misses.append(f"the clock class's {values['clock_power_mw']:.1f} mW in mode {mode}"
+                      f" is over its target of {clock_limit:.1f} mW")
+    if misses:
+        fail(", and ".join(misses))
     print(f"POWER TARGET PASS: {mode}")
 
 
