@@ -899,12 +899,13 @@ margin. The outline is frozen at RTL freeze through ``CORE_WIDTH`` and
 Clocking and power
 ------------------
 
-- The clock tree is built at the slow corner with clkbuf_4, clkbuf_8 and
-  clkbuf_16 (a clkbuf_16 root), clusters of 24 within 60 um, a slew aim of
-  0.2 ns and a skew bound of 0.3 ns, from the clock gates as branch points
-  (Clock gating, below). Both SRAM clock pins of every macro hang on their
-  port gates beside the macro, and ``make clock-report`` shows their
-  insertion delay at each corner beside the registers'.
+- Each clock has a designed trunk of clkinv_16 inverters from its pin to
+  the unit gates and to taps beside the other loads (Clock tree, below). The
+  tree builder works only below the gates and taps, with clkbuf_8,
+  clkbuf_16, clkinv_8 and clkinv_16, clusters of 48 within 120 um, a slew aim
+  of 0.2 ns and a skew bound of 0.3 ns. Both SRAM clock pins of every macro
+  hang on their port gates beside the macro, and ``make clock-report`` shows
+  their insertion delay at each corner beside the registers'.
 - Scan: every flop is swapped for its scan twin after the floorplan, and
   eight chains are stitched by location after global placement, seven in
   ``clk`` and one in ``apb_pclk``. No chain ends on a synchronizer's first
@@ -1136,44 +1137,182 @@ Resets and scan
 Clock tree
 ~~~~~~~~~~
 
-The gates are the branch points of the tree. After global placement each
-clock gate is moved to the centre of the pins it clocks, or beside the clock
-pin of the one macro it clocks, and legalized with the rest. The placer alone
-leaves a gate near its enable logic, which put the SRAM port gates up to
-430 um from their macro pin and ``u_enc.u_config_gate`` 330 um from the
-centre of its 288 registers.
+Release 1.2 left the tree to the builder from the pins down. Its root was a
+chain of up to nine clkbuf_16 stages ahead of the unit gates, each about
+0.3 ns at the slow corner, because the builder balances the gates' deep
+branches against the free registers and then cuts every upper net that
+breaks the clock-path limit. The registers saw 4.36 to 4.99 ns. From release
+1.3 the part of the tree that crosses the die is designed, and the builder
+only fills in the short branches below it.
 
-The tree is built in two passes at the slow corner:
+The plan rests on one fact of the library: at ss_100C_1v60 clkinv_16 passes
+an edge in about 0.2 ns into 0.15 pF, while clkbuf_16, whose first stage is
+small, needs 0.3 ns into the same load and 0.23 ns into none. An inverter
+every 400 um therefore carries the clock about 2.5 times as far per
+nanosecond as the builder's buffers did.
 
-- Every gate with more than one load gets a tree of its own below it (the
-  capture gates, the unit gates, the header copy and the register banks). A
-  gate beside its macro pin drives the pin directly.
-- The root tree of each clock is then built over the free registers and the
-  gates, with each gate counted as a sink that carries the insertion delay of
-  its own branch. Gated and free registers are so balanced together, and the
-  root reaches a gate with a large branch earlier than a free register. The
-  root is balanced without regard to the data paths, because the timing-driven
-  root came out 0.3 ns later and 0.25 ns worse in setup before repair.
-- The tree keeps its cells through the repairs that follow (they are marked
-  so). Repair had taken 39 of the 47 gates down to sdlclkp_1 and sdlclkp_2,
-  whose edges at 20 fF are 0.32 and 0.19 ns at the slow corner, and moved
-  their branches against the rest.
-- A tree cell may drive at most 12% of its capacitance limit
-  (``CTS_LOAD_SHARE``). At the kit's limits the builder loaded clkbuf_16 up
-  to 0.19 pF, where its edge is 0.3 ns at the slow corner, and each such stage
-  was slower. clkbuf_16 at 0.12 pF has a 0.2 ns edge.
-- The builder holds its slew aim at the register pins only. After each pass
-  every clock net that drives buffers or gates is held at placement to the
-  clock-path limit divided by 1.3, because routing made such nets up to 1.3
-  times slower than their estimate (the long trunks most). A slower net first
-  gets the root buffer clkbuf_16 as its driver, then a copy of that driver
-  beside it on the same input, which takes the far half of the loads. A net
-  below a clock gate, which cannot be copied, gets its buffers moved next to
-  the gate. The tree keeps its levels.
-- Where a clock net comes within a tenth of the clock-path slew limit at
-  placement, its plain buffer loads (buf_12, buf_16) are replaced by the root
-  buffer clkbuf_16, which drives as much from about half the input
-  capacitance.
+Trunk
+    Each clock leaves its pin at the south centre (x = 1606 um) through a
+    clkinv_16 beside the pin, runs north on met4 up the middle channel to a
+    hub at the centre of the logic band (y = 785 um, halfway between the
+    macro rows at 470 and 1101 um), and from the hub west and east on met3
+    along the band. An inverter sits at every pitch of 400 um, both on the
+    spine and on the arms. The arm nodes are the junctions of the columns
+    at x = 1606 ± 400 k um, k = 1 to 4, clipped to the core.
+Columns and ribs
+    Every load of the clock pin is given to the column whose junction is
+    nearest in x. A unit gate (20 or more registers behind it) hangs on a
+    rib: one clkinv_16 beside the junction, driving the clock pins of at
+    most two gates within 900 um of wire (a rib that must reach beyond
+    800 um gets an inverter every pitch on the way). The ribs of a column
+    leave a rib hub at the junction, a clkinv_16 where the junction is
+    upright and a clkbuf_16 where it is inverted, so that every rib arrives
+    upright. The other loads of the logic band (free registers, SRAM port
+    gates with their one macro pin) hang on a column driver beside the
+    junction, one inverter or two to make it upright, whose net the builder
+    spreads. Loads in the strips north and south of the macros are grouped
+    by column and halved until a group spans 300 um at most; each group gets
+    a tap on its load nearest the group's centre, fed by a wire of its own
+    from the junction (a clkbuf_16 and then an inverter every pitch), and the
+    builder spreads the tap's net.
+Gate copies
+    A unit gate with more than 150 registers is copied in the layout, so
+    that each copy clocks at most 150 registers that lie together, found by
+    halving the loads along the longer side and six rounds of reassigning
+    each load to the nearest copy. A copy has the gate's own cell, enable,
+    test enable and clock, so it passes the same edges, and the netlist
+    comparisons take copied gates as the same function. The encoder and
+    decoder pipeline gates, the register file's pending copy, the
+    frame-memory units, the configuration gate and the header copy are
+    copied (33 copies in all). Without copies the two pipeline gates each
+    drove one branch across half the die, five to seven builder levels and
+    1.5 ns deep.
+Below the gates
+    The builder builds every gate's branch first, then the tap and column
+    nets with the gates as sinks that carry their branch's delay. The root
+    buffer that it puts behind a tap or column driver is removed and its
+    loads join the driver's net, since the driver stands in for it. Clusters
+    of 48 within 120 um let a branch of 150 registers end in two levels: at
+    1.8 fF a clock pin, 48 pins and their wire are about 0.15 pF, which
+    clkbuf_16 drives with a 0.2 ns edge. The builder's upper nets that
+    exceed the clock-path limit over 1.4 at placement get the largest cell
+    of their kind or a copy of their driver, as in release 1.2; the trunk's
+    own nets are left alone.
+Balance
+    After legal placement each rib, column driver and strip wire is timed at
+    the slow corner, and every one whose registers come earlier than the
+    latest of its clock by more than 0.2 ns gets delay cells (clkbuf_4,
+    about 0.25 ns each into another delay cell) ahead of its input. The same
+    is done again on the global route's parasitics, which read long clock
+    wires up to 0.5 ns faster than the placement estimate. Release 1.2 had
+    balanced with the builder's chains, 0.63 ns apart at the registers.
+apb_pclk
+    The same scripts build ``apb_pclk``: its loads lie in two columns near
+    the middle channel (the register file and the APB interface), and its
+    bank gates, each with 10 to 24 registers, hang on ribs.
+
+Every stage of the trunk, calculated from the kit's Liberty at
+ss_100C_1v60 and the platform's layer RC (met3 0.215 fF and 0.157 ohm per
+um, met4 0.148 fF and 0.157 ohm per um) by ``flow/clock_stages.py``, with
+the loads that the stage carries in the layout (2 inverters and up to 4
+delay cells at a junction):
+
+.. list-table:: Trunk stages at ss_100C_1v60 (input edge 0.2 ns at the pin)
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Wire
+     - Load (pF)
+     - Delay (ns)
+     - Edge (ns)
+   * - pin to spine repeater
+     - clkinv_16
+     - 392 um met4
+     - 0.099
+     - 0.198
+     - 0.129
+   * - spine repeater to hub
+     - clkinv_16
+     - 385 um met4
+     - 0.184
+     - 0.240
+     - 0.206
+   * - arm, each pitch
+     - clkinv_16
+     - 400 um met3
+     - 0.176
+     - 0.266
+     - 0.201
+   * - rib hub, six ribs
+     - clkinv_16
+     - 60 um met3
+     - 0.142
+     - 0.212
+     - 0.166
+   * - rib, two gates, 900 um
+     - clkinv_16
+     - 900 um met4
+     - 0.141
+     - 0.221
+     - 0.167
+   * - column driver
+     - clkinv_16
+     - 150 um met3
+     - 0.064
+     - 0.151
+     - 0.091
+   * - gate to its branch root
+     - sdlclkp_4
+     - 20 um
+     - 0.012
+     - 0.358
+     - 0.103
+
+A gate in the second column west of the hub is so reached in about 1.2 ns
+(pin, 2 spine, 2 arm and 2 rib stages, with the pin's own 0.16 ns), its
+copy's branch takes 0.36 ns for the gate and two builder levels of about
+0.3 ns, and its registers see about 2.2 ns plus the balance. No stage nears
+the 0.23 ns limit in this calculation. The sum of a junction's loads is the
+one to watch: an arm node carries the next arm inverter, the column driver
+and the rib hub, and delay cells ahead of the column and strip drivers keep
+the rest light.
+
+The trunk script (``flow/trunk.tcl``, called from ``flow/cts.tcl``) finds
+the clock pins, macros, gates and loads by query and stops when what it
+finds is not what this plan says: a clock pin more than 100 um from the
+core's centre or above the south edge, a count of macros other than eight,
+a trunk segment longer than the pitch, a gate more than 900 um from its
+junction, a load more than 900 um from its tap, or a rib or tap whose
+inversions from the pin are odd.
+
+.. list-table:: Targets of release 1.3, held by project checks
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Check
+   * - ``clk`` insertion at the registers, ss, mean
+     - 3.0 ns at most
+     - ``make clock-report``
+   * - ``clk`` insertion at the registers, ss, max minus min
+     - 0.50 ns at most
+     - ``make clock-report``
+   * - Every tree pin, every corner, both modes
+     - 0.23 ns at most
+     - ``make clock-report``
+   * - Clock class power, active / self-refresh / idle
+     - 14.0 / 8.0 / 3.0 mW at most
+     - ``make power-modes``
+   * - Total power, active / self-refresh / idle
+     - 80.0 / 56.0 / 33.0 mW at most
+     - ``make power-modes``, ``make eco-power-modes``
+   * - Port skew on ``clk`` at ss
+     - 0.30 ns at most
+     - ``make timing-targets``
+   * - Setup and hold slack at sign-off, both revisions
+     - +0.30 ns and +0.05 ns at least
+     - ``make timing-targets``, ``make eco-timing-targets``
 
 Clock-path slew limit
 ~~~~~~~~~~~~~~~~~~~~~
