@@ -78,7 +78,7 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_floorplan.odb $(CONSTRAINTS) flow/config.
 	grep -E "^(scan|eco|worst|tns|stage|Design area)" $(FLOW_DIR)/3_place.log
 
 # CLOCK TREE
-CTS_SCRIPTS := flow/load.tcl flow/cts.tcl flow/stage_checks.tcl
+CTS_SCRIPTS := flow/load.tcl flow/cts.tcl flow/trunk.tcl flow/stage_checks.tcl
 cts: $(FLOW_DIR)/4_cts.odb
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb $(CONSTRAINTS) flow/config.mk $(CTS_SCRIPTS)
 	$(call timed,cts,$(FLOW_DIR)/4_cts.log) $(call run_layout,flow/cts.tcl) > $(FLOW_DIR)/4_cts.log 2>&1 \
@@ -86,7 +86,7 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb $(CONSTRAINTS) flow/config.mk $(C
 	grep -E "^(worst|tns|stage|Design area)" $(FLOW_DIR)/4_cts.log
 
 # ROUTING
-ROUTE_SCRIPTS := flow/load.tcl flow/route.tcl
+ROUTE_SCRIPTS := flow/load.tcl flow/route.tcl flow/trunk.tcl flow/cut_resistance.tcl
 route: $(FLOW_DIR)/5_route.odb
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb $(CONSTRAINTS) flow/config.mk $(ROUTE_SCRIPTS)
 	$(call timed,route,$(FLOW_DIR)/5_route.log) $(call run_layout,flow/route.tcl) > $(FLOW_DIR)/5_route.log 2>&1 \
@@ -128,7 +128,7 @@ $(FINAL_DIR)/fbc_%.lib: $(FINAL_DIR)/fbc_%.spef flow/views.tcl $(CONSTRAINTS)
 # (tools/README.rst says why).
 run_extraction = openroad -no_init -threads $(THREADS) -exit flow/extract.tcl
 .PRECIOUS: $(FINAL_DIR)/fbc_%.spef $(BUILD)/eco/final/fbc_%.spef
-$(FINAL_DIR)/fbc_%.spef: $(FINAL_DIR)/fbc.def flow/extract.tcl flow/load.tcl
+$(FINAL_DIR)/fbc_%.spef: $(FINAL_DIR)/fbc.def flow/extract.tcl flow/load.tcl flow/cut_resistance.tcl
 	CORNERS=$* $(run_extraction) > $(FLOW_DIR)/7_extract_$*.log 2>&1 \
 	  || (grep -E "Error|ERROR" $(FLOW_DIR)/7_extract_$*.log | head; exit 1)
 
@@ -202,8 +202,8 @@ fourstate:
 SIGNOFF_FLAGS ?=
 signoff: views picture congestion-map eco-views
 	signoff run signoff/fbc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory fourstate gate-rule gating-trace scan-sim clock-report check_floorplan handoff-check
-	$(MAKE) --no-print-directory eco-equivalence eco-signoff
+	$(MAKE) --no-print-directory fourstate gate-rule gating-trace scan-sim clock-report check_floorplan handoff-check timing-targets
+	$(MAKE) --no-print-directory eco-equivalence eco-signoff eco-timing-targets
 	$(MAKE) --no-print-directory -j 3 power-modes eco-power-modes SIGNOFF_CORES=4
 
 # CONGESTION MAP

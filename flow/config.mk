@@ -36,16 +36,41 @@ export PLACE_REPAIR_TIMING = 1
 
 # CLOCK TREE
 # The slew aim at the slow corner keeps clock pins under 150 ps at typical.
-export CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
 export CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
-export CTS_CLUSTER_SIZE = 24
-export CTS_CLUSTER_DIAMETER = 60
+export CTS_CLUSTER_SIZE = 48
+export CTS_CLUSTER_DIAMETER = 120
 export CTS_MAX_SLEW = 0.2
 export CTS_MAX_SKEW = 0.3
 # Share of a tree cell's capacitance limit that it may drive. clkbuf_16 at
 # 0.12 pF has a 0.2 ns edge at the slow corner; the limit of 1.0 pF let the
 # builder load its cells far past the slew aim and the insertion grew.
 export CTS_LOAD_SHARE = 0.12
+# Trunk: an inverter every pitch from the pin to the hub and along the band,
+# taps within reach of their loads, delay cells to balance the taps.
+export TRUNK_PITCH = 400
+export TRUNK_INVERTER = sky130_fd_sc_hd__clkinv_16
+export TRUNK_BUFFER = sky130_fd_sc_hd__clkbuf_16
+export TRUNK_DELAY_CELL = sky130_fd_sc_hd__clkbuf_4
+export TRUNK_DELAY_LAST = sky130_fd_sc_hd__clkbuf_8
+export TRUNK_DELAY_STEP = 0.25
+export TRUNK_MACROS = 8
+export TRUNK_PORT_REACH = 100
+export TRUNK_BAND_MARGIN = 40
+export TRUNK_TAP_REACH = 900
+export TRUNK_GROUP_SPAN = 300
+export TRUNK_RIB_LOADS = 2
+export TRUNK_RIB_MATCH = 0.2
+export TRUNK_RIB_WIRE = 900
+export TRUNK_RIB_REACH = 800
+export TRUNK_HUB_RIBS = 12
+export TRUNK_CHANNEL_GAP = 20
+export TRUNK_HUB_LOAD = 0.25
+export TRUNK_RIB_GATE = 20
+export GATE_COPY_LOADS = 150
+export GATE_COPY_ROUNDS = 6
+export TRUNK_BALANCE_WINDOW = 0.2
+export TRUNK_SPREAD = 0.4
 export HOLD_MARGIN = 0.1
 # Setup uncertainty at the rate controls' step registers during repair, in
 # place of the clock's 0.37 ns: room for the step-increment ECO's gates.

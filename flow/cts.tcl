@@ -47,10 +47,11 @@ proc split_slow_clock_nets {block trunk_slew} {
           continue
         }
         set cell [get_lib_cells -of_objects [$iterm getInst]]
-        if {[get_property $cell is_buffer] || [get_property $cell is_clock_gate]} {
+        if {[get_property $cell is_buffer] || [get_property $cell is_inverter] || [get_property $cell is_clock_gate]} {
           incr tree_loads
         }
       }
+      if {$driver ne "" && [regexp {^clk(trunk|tap|delay)_} [[$driver getInst] getName]]} continue
       if {$driver ne "" && $tree_loads && $worst > $trunk_slew} {
         lappend slow_nets [list $net $driver]
       }
@@ -70,9 +71,15 @@ proc split_slow_clock_nets {block trunk_slew} {
         }
         continue
       }
-      if {![get_property $cell is_buffer]} continue
-      if {[get_name $cell] ne $::env(CTS_ROOT_BUFFER)} {
-        replace_cell [$inst getName] $::env(CTS_ROOT_BUFFER)
+      if {[get_property $cell is_inverter]} {
+        set largest $::env(TRUNK_INVERTER)
+      } elseif {[get_property $cell is_buffer]} {
+        set largest $::env(CTS_ROOT_BUFFER)
+      } else {
+        continue
+      }
+      if {[get_name $cell] ne $largest} {
+        replace_cell [$inst getName] $largest
         incr resized
         continue
       }
@@ -110,7 +117,7 @@ proc split_slow_clock_nets {block trunk_slew} {
   }
   global_connect
   set single [lsort -unique $single]
-  puts "clock tree: $split nets split, $resized drivers made $::env(CTS_ROOT_BUFFER), $moved buffers moved to their gate"
+  puts "clock tree: $split nets split, $resized drivers made the largest of their kind, $moved buffers moved to their gate"
   puts "clock tree: [llength $single] slow nets with one load left as they are: $single"
 }
 
@@ -127,6 +134,9 @@ set cts_options [list -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BU
 # Gated branches first. Every clock gate with more than one load gets a tree
 # of its own below it; a gate beside the one macro pin it clocks needs none.
 set block [ord::get_db_block]
+source $::env(FLOW_SCRIPTS)/trunk.tcl
+puts "gate copies: [copy_gates $block] added"
+global_connect
 set gate_masters [lmap cell [get_lib_cells -filter "is_clock_gate == 1" */*] { get_name $cell }]
 set gates {}
 set gated_nets {}
@@ -144,18 +154,25 @@ set_propagated_clock [all_clocks]
 set trunk_slew [expr {$::clock_slew_limit / 1.4}]
 split_slow_clock_nets $block $trunk_slew
 
-# The root trees then take the gates as sinks that carry their branch's
-# insertion delay, so gated and free registers are balanced together. The
-# root is balanced without regard to the data paths: with them, the tree
-# came out 0.3 ns later and the worst path 0.25 ns worse before repair.
-set root_nets {}
+# TRUNK
+# The builder's own root was a chain of up to nine clkbuf_16 stages, about
+# 0.3 ns each, ahead of the unit gates. Each clock now gets an inverter trunk
+# to ribs for its unit gates, column drivers and taps (flow/trunk.tcl), and
+# the builder works below them, taking each gate as a sink that carries its
+# branch's insertion delay.
+set tap_nets {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
-    lappend root_nets [[[$block findBTerm [get_full_name $source]] getNet] getName]
+    lappend tap_nets {*}[build_trunk $block [get_full_name $source]]
   }
 }
-clock_tree_synthesis {*}$cts_options -clk_nets $root_nets -no_timing
+global_connect
+clock_tree_synthesis {*}$cts_options -clk_nets $tap_nets -no_timing
+puts "clock trunk: [collapse_tap_roots $block $tap_nets] root buffers of the builder removed behind taps"
+clock_tree_synthesis {*}$cts_options -clk_nets $::trunk_column_nets -no_timing
+puts "clock trunk: [collapse_tap_roots $block $::trunk_column_nets] root buffers of the builder removed behind column drivers"
 split_slow_clock_nets $block $trunk_slew
+set_propagated_clock [all_clocks]
 
 # The tree sizes its cells by load and also takes plain buffers, whose large
 # inputs can slow the net above them past the clock-path limit once routed.
@@ -185,6 +202,21 @@ foreach net [$block getNets] {
   }
 }
 puts "clock tree: $resized buffers below slow nets made $::env(CTS_ROOT_BUFFER)"
+
+# BALANCE
+# The trunk's drivers are balanced here on legal places, and topped up on
+# the route stage's global route, which reads long clock wires up to 0.5 ns
+# faster than this estimate and also holds the earliest registers of each
+# driver to the spread.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+set delays [balance_taps $block $::trunk_column_drivers -placement 0]
+check_hub_loads $block
+global_connect
+puts "clock trunk: $::trunk_cells trunk and tap cells, $delays delay cells"
+set points [open $::env(FLOW_DIR)/4_cts_balance.txt w]
+puts $points [join [lmap inst $::trunk_column_drivers { $inst getName }] \n]
+close $points
 
 # Repair would resize the tree's cells. It took most gates down to the
 # smallest clock gate, which slows their edges and moves their branches.

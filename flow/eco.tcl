@@ -977,16 +977,24 @@ foreach unit $units {
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
     dict set roots [branch_root [$clock_pin getNet]] 1
   }
-  if {[dict size $roots] != 1} {
-    error "eco: the registers of $unit hang on [dict size $roots] clock branches, not one"
+  # The layout copies a large unit gate, so that a unit's registers can hang
+  # on the branches of several copies of one gate, which pass the same edges.
+  set gates [dict create]
+  foreach root [dict keys $roots] {
+    set root_driver [net_driver $root]
+    set root_name [expr {$root_driver eq "" ? "the port" : [[$root_driver getInst] getName]}]
+    dict set gates [regsub {_copy[0-9]+$} $root_name ""] 1
   }
-  set root [lindex [dict keys $roots] 0]
-  set leaves [branch_leaves $root]
+  if {[dict size $gates] != 1} {
+    error "eco: the registers of $unit hang on the branches of [dict size $gates] clock gates, not one"
+  }
+  set leaves [dict create]
+  foreach root [dict keys $roots] {
+    set leaves [dict merge $leaves [branch_leaves $root]]
+  }
   dict set unit_leaves $unit $leaves
   set clock_leaves [dict merge $clock_leaves $leaves]
-  set root_driver [net_driver $root]
-  set root_name [expr {$root_driver eq "" ? "the port" : [[$root_driver getInst] getName]}]
-  puts "eco: $unit on the branch of [$root getName] from $root_name, [dict size $leaves] clock leaves"
+  puts "eco: $unit on [dict size $roots] branches of [lindex [dict keys $gates] 0] and its copies, [dict size $leaves] clock leaves"
 }
 
 proc leaf_slew {net} {

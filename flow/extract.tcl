@@ -3,12 +3,7 @@ source $::env(FLOW_SCRIPTS)/load.tcl
 read_def $::env(FINAL_DIR)/fbc.def
 set corner [lindex $corners 0]
 
-# CUT RESISTANCE
-# The technology LEF gives the cuts no resistance. These are the kit's
-# figures for one cut, in ohms.
-foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
+source $::env(FLOW_SCRIPTS)/cut_resistance.tcl
 
 # PARASITICS
 # Each corner is extracted with the kit's rules for its process corner:

@@ -61,6 +61,24 @@ foreach net [$block getNets] {
 puts "clock tree: $raised drivers of slow clock nets raised one size at global route"
 estimate_parasitics -global_routing
 
+# BALANCE ON ROUTED WIRES
+source $::env(FLOW_SCRIPTS)/trunk.tcl
+set points {}
+set names [open $::env(FLOW_DIR)/4_cts_balance.txt]
+foreach name [split [string trim [read $names]] \n] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "route: no trunk driver $name" }
+  lappend points $inst
+}
+close $names
+set delays [balance_taps $block $points -global_routing $::env(TRUNK_SPREAD)]
+check_hub_loads $block
+global_connect
+foreach inst [$block getInsts] {
+  if {[string match clkdelay_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+puts "clock trunk: $delays delay cells added at global route"
+
 # REPAIR
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 repair_design
@@ -86,5 +104,41 @@ write_db $::env(FLOW_DIR)/5_1_grt.odb
 
 # DETAILED ROUTE
 detailed_route -output_drc $::env(FLOW_DIR)/5_2_route_drc.rpt
+
+# BALANCE ON EXTRACTED WIRES
+# The global route still left the earliest registers up to 0.1 ns apart
+# from extraction. The last balance reads the routed wires, extracted with
+# the slow corner's rules as the hand-off is, and its delay cells are placed
+# and routed with everything else held.
+source $::env(FLOW_SCRIPTS)/cut_resistance.tcl
+define_process_corner -ext_model_index 0 slow
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+global_route -start_incremental
+set ::trunk_touched {}
+set delays [balance_taps $block $points none $::env(TRUNK_SPREAD)]
+check_hub_loads $block
+puts "clock trunk: $delays delay cells added on the routed wires"
+if {$delays} {
+  global_connect
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match clkdelay_* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  foreach net $::trunk_touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(FLOW_DIR)/5_2_route_drc.rpt
+} else {
+  global_route -end_incremental
+}
+foreach inst [$block getInsts] {
+  if {[string match clkdelay_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
 check_antennas -report_file $::env(FLOW_DIR)/5_2_antennas.rpt
 write_stage 5_route
