@@ -58,8 +58,8 @@ def main():
             fail(f"{path} has no figure {name}")
         values[name] = float(value)
 
-    print(f"power in mode {mode}: {values['power_mw']:.1f} mW (target at most {limit:.1f} mW)")
-    print(f"power in mode {mode}, clock class: {values['clock_power_mw']:.1f} mW (target at most {clock_limit:.1f} mW)")
+    print(f"power in mode {mode}: {values['power_mw']:.2f} mW (target at most {limit:.1f} mW)")
+    print(f"power in mode {mode}, clock class: {values['clock_power_mw']:.2f} mW (target at most {clock_limit:.1f} mW)")
     for name in CLASSES:
         print(f"  {name:14s} {values[name + '_power_mw']:7.2f} mW")
 
@@ -77,9 +77,9 @@ def main():
 
     misses = []
     if values["power_mw"] > limit:
-        misses.append(f"{values['power_mw']:.1f} mW in mode {mode} is over its target of {limit:.1f} mW")
+        misses.append(f"{values['power_mw']:.2f} mW in mode {mode} is over its target of {limit:.1f} mW")
     if values["clock_power_mw"] > clock_limit:
-        misses.append(f"the clock class's {values['clock_power_mw']:.1f} mW in mode {mode}"
+        misses.append(f"the clock class's {values['clock_power_mw']:.2f} mW in mode {mode}"
                       f" is over its target of {clock_limit:.1f} mW")
     if misses:
         fail(", and ".join(misses))

@@ -8,8 +8,10 @@ now in the specification, and the test or run that covers it. Rows S1 to S5
 come from a second reading of the plan, R12 from reviewing the change that
 S1 made, R14 to R18 from reviewing the change that fixed R13, G1 to G13
 from a reading of the clock-gating plan of release 1.1, hunting failures at
-mode changes, and H1 to H16 from a reading of the reset plan of release 1.2,
-hunting failures at resets and crossings.
+mode changes, H1 to H16 from a reading of the reset plan of release 1.2,
+hunting failures at resets and crossings, and K1 to K12 from a reading of the
+clock trunk of release 1.3 with its scripts and a trial layout, hunting
+failures of the tree.
 
 .. list-table::
    :header-rows: 1
@@ -448,3 +450,97 @@ hunting failures at resets and crossings.
      - low
      - Stated in the specification and interface.
      - ``make scan-sim`` ends in scan mode; not covered by a functional run
+   * - K1
+     - The integration notes gave the chip release 1.2's insertion (4.8 ns
+       early at ss). A chip tree built to them would clock the block about
+       2 ns ahead of its own registers and take that from every input's
+       setup.
+     - high
+     - The notes give release 1.3's insertion from ``make clock-report`` at
+       each corner for both clocks.
+     - ``make clock-report`` of the release run; the notes quote it
+   * - K2
+     - The balance read placement estimates only. A rib with a long wire set
+       a target that was 0.5 ns late at global route, every other driver was
+       padded to it, and no step could take a delay cell out again; two
+       gates of unlike branches on one rib could not be balanced apart
+       (spreads of 0.51 to 0.69 ns in trial layouts).
+     - high
+     - Ribs pair only gates whose branches differ by 0.2 ns at most. The
+       balance is topped up at global route and again on the extracted
+       routing, with delay cells placed and routed incrementally, and also
+       holds each driver's earliest register within 0.4 ns of the latest.
+     - ``make clock-report`` (spread at most 0.50 ns); no delay cell is ever
+       removed, so an overshoot stays
+   * - K3
+     - The last delay cell ahead of a rib driver was clkbuf_4 into a
+       clkinv_16 input, 0.213 to 0.220 ns at ss.
+     - medium
+     - The delay cell next to a driver is clkbuf_8.
+     - ``make clock-report`` slew at every tree pin
+   * - K4
+     - A capture gate in the north strip hung on a rib 870 um from its
+       junction, 0.224 ns at its clock pin; the rib's repeaters fell on a
+       macro and were legalized far off.
+     - medium
+     - A wire whose vertical run would cross a macro takes the channel
+       beside it; a gate beyond 800 um gets a rib of its own with a
+       repeater every pitch.
+     - ``make clock-report``
+   * - K5
+     - A rib hub can drive up to twelve clkinv_16 inputs where no delay cell
+       stands ahead of a rib, about 0.5 pF.
+     - medium
+     - The stage stops if a hub's pins add up to more than 0.25 pF (checked
+       at each balance).
+     - ``flow/trunk.tcl`` stop; ``make clock-report``
+   * - K6
+     - The SRAM port gates sit on column nets and the capture gates on
+       ribs, so a macro's clock pin and its capture flops are balanced
+       apart; the half-cycle read path from ``dout1`` sees their
+       difference.
+     - medium
+     - Not changed. The arrival of the macro pins is reported beside the
+       registers'.
+     - sign-off setup and hold at every corner; no separate bound
+   * - K7
+     - No duty cycle is stated for the chip's clock, and the read paths
+       from the macros are half-cycle paths.
+     - medium
+     - The integration notes state that the block is timed at a 50 % duty
+       cycle.
+     - Open: no margin for duty-cycle error is in the constraints
+   * - K8
+     - One enable net reaches copies of a gate across half the die; at the
+       clock-tree stage the worst setup end was a copy's enable at
+       -0.43 ns before repair.
+     - medium
+     - Repair buffers the enable nets; sign-off times every gate and copy
+       as a clock-gating check.
+     - sign-off setup (clock-gating checks) at ss
+   * - K9
+     - Delay chains of up to eight cells sit on unshared clock paths, so
+       OCV derates cost hold between drivers, most of all on scan paths in
+       shift, and the fast corner orders the drivers differently.
+     - low
+     - Hold is repaired on the routed tree in both modes.
+     - sign-off hold in shift and func mode at ff and ss
+   * - K10
+     - The ECO's new flop takes the nearest leaf and the nearest chain
+       position apart, so its scan hop can cross gate copies.
+     - low
+     - Not changed.
+     - ECO sign-off hold in shift mode
+   * - K11
+     - ``scan_en`` is held by case analysis in both sign-off modes, so its
+       own paths to the gates' test enables are timed only in the flow.
+     - low
+     - Not changed.
+     - Open
+   * - K12
+     - Parity is checked for the trunk only; the builder places inverters
+       below it.
+     - low
+     - Not changed.
+     - ``make clock-report`` insertion per register (an inverted register
+       would show half a period late); no parity check of its own

@@ -242,11 +242,14 @@ starts or stops, which the chip's grid and decoupling must take.
 Clocks at the block's pins
 --------------------------
 
-``clk`` and ``apb_pclk`` each drive the block's own tree. The insertion delay
-is the arrival of the rising edge at the sinks, after the block's clock pin,
-the midpoint of early and late arrival, from ``make clock-report`` on the
+``clk`` and ``apb_pclk`` each drive the block's own tree, an inverter trunk
+from the pin up the middle channel and along the logic band, with the unit
+gates and their copies on ribs from the trunk and the tree builder's short
+branches below them (specification, Clock tree). The insertion delay is the
+arrival of the rising edge at the sinks, after the block's clock pin, the
+midpoint of early and late arrival, from ``make clock-report`` on the
 handed-off SPEF. Its mean at the registers equals sign-off's
-``clock_latency`` figure (4.751 ns at ss_100C_1v60). The sinks of ``clk``
+``clock_latency`` figure (2.872 ns at ss_100C_1v60). The sinks of ``clk``
 include the registers behind every clock gate, and the SRAM clock pins hang
 on their port gates, so these are the arrivals of an edge that the gates
 pass.
@@ -261,43 +264,48 @@ pass.
      - ff_n40C_1v95
    * - ``clk``
      - 6,238 registers
-     - 4.364 / 4.751 / 4.992
-     - 2.425 / 2.639 / 2.775
-     - 1.624 / 1.768 / 1.860
+     - 2.656 / 2.872 / 3.018
+     - 1.492 / 1.615 / 1.709
+     - 1.014 / 1.100 / 1.167
    * - ``clk``
      - 16 SRAM clock pins
-     - 4.430 / 4.666 / 4.784
-     - 2.444 / 2.576 / 2.648
-     - 1.631 / 1.717 / 1.768
+     - 2.802 / 2.908 / 3.034
+     - 1.571 / 1.625 / 1.701
+     - 1.062 / 1.102 / 1.155
    * - ``apb_pclk``
      - 435 registers
-     - 2.347 / 2.493 / 2.614
-     - 1.307 / 1.372 / 1.433
-     - 0.871 / 0.916 / 0.954
+     - 1.889 / 1.992 / 2.071
+     - 1.049 / 1.110 / 1.169
+     - 0.715 / 0.754 / 0.801
 
 The ECO revision has two more ``clk`` registers (6,240), on existing leaves
-of the gated branches of the two rate controls. Its figures differ from
-these by at most 2 ps (``clk`` at the registers: 4.364 / 4.753 / 4.993 at
-ss_100C_1v60), and its tree is within the clock-path limit too (0.201 ns).
+of the gate copies' branches of the two rate controls. Its sign-off reads a
+mean of 2.873 ns at the registers at ss_100C_1v60 (``clock_latency``) and a
+spread of 0.361 ns, and its tree is within the clock-path limit.
 
-Release 1.0.1 had 3.008 ns at the registers at ss_100C_1v60. The tree of
-release 1.1 holds every pin to the clock-path limit of 0.23 ns, which needs
-shorter spans and more levels, and its insertion was 4.251 ns
-(``runs/08-clock-gating.rst``). Release 1.2 rebuilt the base from the new
-RTL with the same tree scripts, and split trunk nets sooner to keep every
-pin within the limit; its insertion is 0.50 ns later again
-(``runs/09-handshake-resets.rst``).
+Release 1.0.1 had 3.008 ns at the registers at ss_100C_1v60, release 1.1
+4.251 ns and release 1.2 4.751 ns, each tree built by the builder from the
+pins down (``runs/08-clock-gating.rst``, ``runs/09-handshake-resets.rst``).
+Release 1.3 has 2.872 ns, with the registers 0.362 ns apart, against
+0.628 ns in release 1.2 (``runs/10-clock-trunk.rst``).
 
 The port budgets of the specification count from the mean arrival at the
 registers, not from the clock pin. The chip's clock tree must therefore treat
 each clock pin as a sink whose own insertion is the mean above, and reach it
 that much earlier than the registers of the chip that exchange data with the
-block: 4.8 ns at ss_100C_1v60, 2.6 ns at tt_025C_1v80 and 1.8 ns at
-ff_n40C_1v95 for ``clk``, and 2.5, 1.4 and 0.9 ns for ``apb_pclk``. The two
-instances need the same treatment. A tree that balances the pin like a
-register's clock pin instead clocks the block's registers 4.8 ns late at the
-slow corner. The inputs must then be held for over 3 ns after the chip's edge,
-and the outputs come about 4 ns later than the budgets allow for.
+block: 2.9 ns at ss_100C_1v60, 1.6 ns at tt_025C_1v80 and 1.1 ns at
+ff_n40C_1v95 for ``clk``, and 2.0, 1.1 and 0.75 ns for ``apb_pclk``. The two
+instances need the same treatment. A tree built to release 1.2's figures
+(4.8, 2.6 and 1.8 ns for ``clk``) would clock the block about 1.9 ns ahead
+of its own registers at the slow corner and take that from every input's
+setup. A tree that balances the pin like a register's clock pin instead
+clocks the block's registers 2.9 ns late at the slow corner; the inputs must
+then be held for about 1.5 ns after the chip's edge.
+
+The block is timed at a 50 % duty cycle on both clocks (the constraints'
+default waveform). The SRAM read data settle after the falling edge, so the
+read paths are half-cycle paths, and the constraints hold no margin for a
+duty-cycle error of the chip's clock (review row K7).
 
 Port arcs
 ---------
@@ -319,64 +327,64 @@ on the data, with the output loads of the constraints:
    * - West
      - ``pix_in_valid``
      - setup / hold
-     - -2.125 / 3.204
-     - -1.349 / 1.837
-     - -0.935 / 1.247
+     - -0.839 / 1.634
+     - -0.631 / 1.016
+     - -0.494 / 0.749
    * - West
      - ``pix_in_ready``
      - clock to output, 10 fF
-     - 6.286
-     - 3.386
-     - 2.236
+     - 4.329
+     - 2.398
+     - 1.606
    * - East
      - ``pix_out_line_start``
      - setup / hold
-     - -2.367 / 3.402
-     - -1.416 / 1.922
-     - -1.002 / 1.335
+     - -0.584 / 1.431
+     - -0.442 / 0.849
+     - -0.365 / 0.633
    * - East
      - ``pix_out_valid``
      - clock to output, 10 fF
-     - 6.704
-     - 3.664
-     - 2.430
+     - 4.764
+     - 2.585
+     - 1.716
    * - North
      - ``fm_rd_data_valid``
      - setup / hold
-     - -2.697 / 3.541
-     - -1.550 / 1.987
-     - -1.073 / 1.352
+     - -1.414 / 2.142
+     - -0.899 / 1.260
+     - -0.660 / 0.896
    * - North
      - ``fm_wr_valid``
      - clock to output, 20 fF
-     - 6.347
-     - 3.431
-     - 2.271
+     - 4.509
+     - 2.460
+     - 1.624
    * - APB
      - ``apb_psel``
      - setup / hold (``apb_pclk``)
-     - -0.744 / 1.422
-     - -0.450 / 0.794
-     - -0.331 / 0.544
+     - -0.328 / 0.959
+     - -0.234 / 0.552
+     - -0.198 / 0.397
    * - APB
      - ``apb_pready``
      - clock to output, 10 fF
-     - 3.417
-     - 1.852
-     - 1.224
+     - 3.003
+     - 1.636
+     - 1.095
 
 Moved to the registers' mean arrival, as the chip's tree above places them,
 each arc becomes a share of the period inside the block. At the slow corner
-``pix_in_valid`` needs -2.125 + 4.751 = 2.63 ns before the registers' edge
-and holds for 3.204 - 4.751 = -1.55 ns, so data may change before the edge.
+``pix_in_valid`` needs -0.839 + 2.872 = 2.03 ns before the registers' edge
+and holds for 1.634 - 2.872 = -1.24 ns, so data may change before the edge.
 With the west budget of 4.9 ns outside and 0.37 ns of uncertainty, 6.93 ns
-remain for the inside, and the 0.2 ns hold budget is met with 1.7 ns to
+remain for the inside, and the 0.2 ns hold budget is met with 1.4 ns to
 spare after the 0.05 ns uncertainty.
-``pix_in_ready`` leaves the block 6.286 - 4.751 = 1.54 ns after the
+``pix_in_ready`` leaves the block 4.329 - 2.872 = 1.46 ns after the
 registers' edge, within the 12.2 - 4.9 - 0.37 = 6.93 ns that the budget
 leaves. The north and APB ports follow in the same way from their budgets of
-6.1 and 10 ns (``apb_pclk``'s mean 2.493 ns in place of 4.751). The figures
-come from the views of the release 1.2 build.
+6.1 and 10 ns (``apb_pclk``'s mean 1.992 ns in place of 2.872). The figures
+come from the views of the release 1.3 build.
 
 Power in each mode
 ------------------
@@ -415,7 +423,7 @@ load of 4 mW for each 512x32 and 2.5 mW for each 256x32 SRAM that the
 specification's limits give the IR analysis (26.0 mW), which the check adds
 in every mode. Leakage is contained in the classes.
 
-.. list-table:: Power at tt_025C_1v80 in mW (estimates), release 1.2 build
+.. list-table:: Power at tt_025C_1v80 in mW (estimates), release 1.3 build
    :header-rows: 1
 
    * - Mode
@@ -428,106 +436,78 @@ in every mode. Leakage is contained in the classes.
      - Leakage
    * - Link active
      - base
-     - 84.2
-     - 19.2
-     - 18.6
-     - 10.4
-     - 36.1
+     - 80.04
+     - 15.82
+     - 18.48
+     - 9.67
+     - 36.07
      - 0.11
    * - Link active
      - ECO
-     - 84.2
-     - 19.2
-     - 18.6
-     - 10.4
-     - 36.1
-     - 0.11
+     - 80.12
+     - 15.83
+     - -
+     - -
+     - -
+     - -
    * - Self-refresh
      - base
-     - 58.8
-     - 11.7
-     - 10.7
-     - 6.0
-     - 30.4
+     - 57.99
+     - 11.51
+     - 10.64
+     - 5.44
+     - 30.39
      - 0.11
    * - Self-refresh
      - ECO
-     - 58.8
-     - 11.7
-     - 10.7
-     - 6.0
-     - 30.4
-     - 0.11
+     - 58.01
+     - 11.52
+     - -
+     - -
+     - -
+     - -
    * - Idle
      - base
-     - 33.6
-     - 4.4
-     - 2.7
-     - 0.5
-     - 26.1
+     - 36.68
+     - 7.45
+     - 2.68
+     - 0.43
+     - 26.11
      - 0.11
    * - Idle
      - ECO
-     - 33.6
-     - 4.4
-     - 2.7
-     - 0.5
-     - 26.1
-     - 0.11
+     - 36.68
+     - 7.46
+     - -
+     - -
+     - -
+     - -
 
-Each figure is within its target: at most 70.0 mW in self-refresh, 40.0 mW
-idle, and no more than release 1.0.1's 101.2 mW with the link active. ``make
-power-modes`` and ``make eco-power-modes`` fail over a target. Release 1.0.1
-measured 101.2, 95.8 and 89.2 mW on the same windows, and release 1.1
-82.6, 57.7 and 33.0 mW; release 1.2's larger clock tree adds about 1.5 mW
-to the clock class when it runs. The whole workload run, which the sign-off
-measures, gives 70.1 mW for the base revision.
+Release 1.2 had 84.2, 58.8 and 33.6 mW, with 19.2, 11.7 and 4.4 mW in the
+clock class. Release 1.3's targets (80.0, 56.0 and 33.0 mW, clock class
+14.0, 8.0 and 3.0 mW) are missed, most in idle, where the ungated trunk,
+ribs and delay cells of the new tree take 4.9 mW (``runs/10-clock-trunk.rst``).
+
+
+``make power-modes`` and ``make eco-power-modes`` fail over a target.
+Release 1.0.1 measured 101.2, 95.8 and 89.2 mW on the same windows, release
+1.1 82.6, 57.7 and 33.0 mW, and release 1.2 84.2, 58.8 and 33.6 mW. The
+whole workload run, which the sign-off measures, gives 67.8 mW for the base
+revision of release 1.3 (70.1 mW in release 1.2).
 
 The macro class is now mostly the fixed IR load of 26.0 mW. The SRAM views
 charge their power at clock edges whether a macro is selected or not, and the
 port gates pass an edge only in an access cycle and the cycle after, so in
 idle the eight macros add 0.1 mW to the fixed load, and in self-refresh the
 four decoder macros add 4.4 mW. The clock class is the tree above the gates
-and the branches that run. It is larger with the link active than in 1.0.1
-(17.7 against 11.8 mW), because the tree that meets the 0.23 ns clock-path
-limit has about 380 more buffers (``runs/08-clock-gating.rst``).
-
-.. list-table:: Largest units without the fixed SRAM load, base revision (mW)
-   :header-rows: 1
-
-   * - Self-refresh
-     - Power
-     - Idle
-     - Power
-   * - clock tree buffers
-     - 10.63
-     - clock tree buffers
-     - 3.79
-   * - logic without a unit name (flat synthesis)
-     - 5.97
-     - ``u_fm_rd`` (return stage, always clocked)
-     - 0.94
-   * - ``u_dec.u_recon``
-     - 2.94
-     - ``u_enc.u_framer`` (always clocked)
-     - 0.87
-   * - each decoder line-buffer SRAM (two)
-     - 1.81
-     - logic without a unit name
-     - 0.40
-   * - ``u_dec.u_parser``
-     - 1.66
-     - ``u_regs``
-     - 0.38
-   * - ``u_dec.u_groups``
-     - 1.51
-     - ``u_scanout``
-     - 0.27
-
-In self-refresh the decoder's gate is open in 85% of the window's cycles,
-closing in vertical blanking, the requester's in 11%, and the encoder's and
-the writer's in none. What stays in idle is the root of the tree up to the
-gates and the registers that watch the ports.
+and the branches that run. In idle it splits into the trunk, ribs and taps
+(3.26 mW, 123 cells), the balance's delay cells (1.59 mW, 189 cells), the
+builder's cells that run, those under the column drivers and taps (2.44 mW),
+and the gates and copies (0.17 mW); with the link active the builder's
+cells take 10.54 mW. In self-refresh the decoder's gate is open in most of
+the window's cycles and closes in vertical blanking, and the encoder's and
+the writer's stay shut. What stays in idle is the trunk up to the gates and
+the registers that watch the ports.
 
 Channel congestion
 ------------------

@@ -1386,42 +1386,50 @@ It also gives the insertion delay at the registers and the SRAM clock pins.
 
    * - Figure
      - Release 1.0.1
-     - Unit gates, before splitting
-     - Unit gates, split nets
+     - Release 1.1
+     - Release 1.2
+     - Release 1.3
    * - Insertion at registers, ss (min / mean / max)
      - 2.802 / 3.008 / 3.165
-     - 4.387 / 4.631 / 4.827
      - 3.938 / 4.251 / 4.522
+     - 4.364 / 4.751 / 4.992
+     - 2.656 / 2.872 / 3.018
    * - Insertion at SRAM clock pins, ss
      - 2.857 / 2.950 / 3.045
-     - 4.571 / 4.678 / 4.734
      - 4.092 / 4.229 / 4.330
+     - 4.430 / 4.666 / 4.784
+     - 2.802 / 2.908 / 3.034
    * - Worst clock slew, ss: buffers / gates / registers
      - 0.457 / - / 0.203
-     - 0.327 / 0.237 / 0.169
      - 0.204 / 0.201 / 0.151
+     - 0.201 / 0.201 / 0.184
+     - 0.203 / 0.179 / 0.185
    * - Tree pins over 0.23 ns at ss
      - -
-     - 178
+     - 0
+     - 0
      - 0
    * - Port skew at ss (sign-off)
      - 0.192
-     - -
      - 0.273
+     - 0.387
+     - 0.141
    * - Worst setup / hold (sign-off)
      - +0.311 / +0.057
-     - -
      - +0.679 / +0.100
+     - +0.435 / +0.096
+     - +0.338 / +0.076
 
 Every pin of both trees is within the limit in both modes at every corner.
-The tree contains 1,429 buffers and 51 gates, against 1,053 buffers and 23
-gates in release 1.0.1 after its clock-tree stage. Its leaves are mostly buf_12 (691), which the builder picks
-by load. Insertion is still 1.2 ns above release 1.0.1, because the gated
-branches are up to five levels deep below gates that sit at the leaf level
-of the root. The root reaches the gates 2 ns before their registers, which
-costs the enable paths as much. ``u_dec.u_pipe_gate`` has the worst enable
-at +0.84 ns (ss, setup). Sign-off was not run on the layout before
-splitting.
+In release 1.3 the ``clk`` tree holds 105 trunk, rib, column and tap cells,
+176 delay cells and 579 cells of the builder, and 64 gates (the 31 gates of
+the RTL and 33 copies); release 1.2 had 1,286 buffers and inverters and 31 gates
+(half the buffer pins of its clock report). The
+registers sit 12 to 15 cells below the pin, counting the delay cells.
+The worst setup path at sign-off is a register path of the encoder
+(``u_enc.step_count[1]`` to ``u_enc.u_group.store_residual[57]``),
+launched behind one copy of the pipeline gate and captured behind another,
+at +0.338 ns against release 1.2's +0.435 ns.
 
 Timing budgets
 --------------

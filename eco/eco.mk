@@ -6,6 +6,11 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_FINAL_DIR := $(ECO_DIR)/final
 ECO_PATCHES := eco/fbc_rc.patch eco/tb.patch
+
+# Setup margin of the ECO's own repair, above the release's +0.30 ns target:
+# its new gates load the step registers' outputs, which feed the encoder's
+# group unit, the worst path of the base.
+export ECO_SETUP_MARGIN := 0.4
 ECO_FILE_LIST := $(ECO_SRC)/rtl/files.f
 ECO_NETLIST := $(ECO_SYNTH_DIR)/fbc.v
 
@@ -46,7 +51,7 @@ $(ECO_DIR)/start.odb: $(FINAL_DIR)/fbc.def
 	mkdir -p $(ECO_DIR)
 	cp $(FINAL_DIR)/fbc.odb $@
 	cp $(FINAL_DIR)/fbc.def $(ECO_DIR)/start.def
-$(ECO_FINAL_DIR)/fbc.def: $(ECO_DIR)/start.odb $(ECO_NETLIST) flow/eco.tcl flow/load.tcl flow/config.mk $(CONSTRAINTS)
+$(ECO_FINAL_DIR)/fbc.def: $(ECO_DIR)/start.odb $(ECO_NETLIST) flow/eco.tcl flow/load.tcl flow/config.mk eco/eco.mk $(CONSTRAINTS)
 	mkdir -p $(ECO_FINAL_DIR)
 	ECO_START=$(ECO_DIR)/start.odb ECO_NETLIST=$(ECO_NETLIST) ECO_OUT=$(ECO_FINAL_DIR) ECO_REPORTS=$(ECO_DIR) \
 	  $(call timed,eco,$(ECO_DIR)/eco.log) $(call run_layout,flow/eco.tcl) > $(ECO_DIR)/eco.log 2>&1 \
@@ -71,7 +76,7 @@ ECO_VIEW_CORNERS := slow typical fast
 ECO_VIEW_MODES := func shift
 eco-views: $(foreach corner,$(ECO_VIEW_CORNERS),$(ECO_FINAL_DIR)/fbc_$(corner).lib) \
   $(foreach mode,$(ECO_VIEW_MODES),$(ECO_FINAL_DIR)/fbc_$(mode).sdc) $(ECO_FINAL_DIR)/fbc.gds
-$(ECO_FINAL_DIR)/fbc_%.spef: $(ECO_FINAL_DIR)/fbc.def flow/extract.tcl flow/load.tcl
+$(ECO_FINAL_DIR)/fbc_%.spef: $(ECO_FINAL_DIR)/fbc.def flow/extract.tcl flow/load.tcl flow/cut_resistance.tcl
 	FINAL_DIR=$(ECO_FINAL_DIR) CORNERS=$* $(run_extraction) > $(ECO_DIR)/extract_$*.log 2>&1 \
 	  || (grep -E "Error|ERROR" $(ECO_DIR)/extract_$*.log | head; exit 1)
 $(ECO_FINAL_DIR)/fbc_%.lib: $(ECO_FINAL_DIR)/fbc_%.spef flow/views.tcl $(CONSTRAINTS)

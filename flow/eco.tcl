@@ -1160,7 +1160,7 @@ proc repair_changes {} {
     }
   }
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0.1 -skip_cell_moves -skip_last_gasp -skip_pin_swap -skip_gate_cloning
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_last_gasp -skip_pin_swap -skip_gate_cloning
   repair_timing -hold -hold_margin 0.05 -skip_cell_moves -skip_last_gasp
   foreach object $held {
     $object setDoNotTouch 0

@@ -252,3 +252,39 @@ tracks) in parentheses.
      - 0
      - 0
      - 152 cells added, 0 moved, 3 removed; 84.2, 58.8, 33.6 mW
+   * - clock trunk, trial: taps only (``10``)
+     - working tree
+     - route and clock report; 143 tree pins over 0.23 ns
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - ``clk`` 2.912 ns mean, spread 0.486 ns
+   * - clock trunk, trial: gate copies and ribs (``10``)
+     - working tree
+     - route and clock report; 20 tree pins over 0.23 ns
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - ``clk`` 2.472 ns mean, spread 0.625 ns
+   * - recorded sign-off of release 1.3, base (``10``)
+     - 951a65a and later flow
+     - whole sign-off with ``--record``, SIGNOFF PASS ``fbc``
+     - +0.338
+     - 0
+     - +0.076
+     - 0 (75)
+     - 0
+     - 33,445 cells; ``clk`` 2.872 ns mean, spread 0.362 ns; active 80.04, self-refresh 57.99, idle 36.68 mW
+   * - recorded sign-off of release 1.3, ECO (``10``)
+     - same
+     - whole sign-off with ``--record``, SIGNOFF PASS ``fbc_eco``
+     - +0.286
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 156 cells added, 0 moved, 3 removed; 80.12, 58.01, 36.68 mW

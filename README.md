@@ -8,17 +8,20 @@ compressed copy while the link sleeps. Encoder and decoder run at once, one
 pixel per cycle each. The block is one flat level, `fbc`, in sky130hd at
 82 MHz, with about 33,400 standard cells and eight SRAM macros. From release
 1.1 it stops the clocks of every unit without work and of every SRAM port
-between accesses, so that self-refresh takes 58.8 mW and idle 33.6 mW
-against 84.2 mW with the link active (estimates on the SRAMs' typical views).
+between accesses, so that self-refresh takes 58.0 mW and idle 36.7 mW
+against 80.0 mW with the link active (release 1.3, estimates on the SRAMs'
+typical views).
 Release 1.2 clears each side of the handshakes between its two clock domains
 only on its own clock's edge, and shows software which frame buffer holds
-the newest frame (`BUFFERS`).
+the newest frame (`BUFFERS`). Release 1.3 replaces the builder's clock root
+by a designed inverter trunk: the registers see `clk` 2.87 ns after the pin
+at the slow corner, against 4.75 ns in release 1.2.
 
 Two revisions are handed off. The base revision (`fbc`) is the design as
 frozen. The ECO revision (`fbc_eco`) adds one function: when a slice's
 rate-buffer fullness passes seven eighths, the next group's quantization step
 rises one above the range table's. It is a patch (`eco/`) and a script on the
-base's routed database (`flow/eco.tcl`), with 152 cells added and none moved.
+base's routed database (`flow/eco.tcl`), with 156 cells added and none moved.
 
 ![Routed layout](runs/layout.png)
 
@@ -29,55 +32,60 @@ picture is made by `make picture` from the final DEF.
 ## Targets and results
 
 Each figure names its source. "Sign-off" means the whole sign-off of that
-revision at release 1.2, commit f80a557, on one clean checkout
-(`runs/signoff-release-f80a557.txt`), with the figures recorded in
-`runs/signoff.csv`. Power figures come from `make power-modes` and `make
+revision at release 1.3 with `--record`, on the layouts of the release's
+flow, with the figures recorded in `runs/signoff.csv` (the release run of
+one clean checkout is below, under Release 1.3). Power figures come from `make power-modes` and `make
 eco-power-modes` on the same run's layouts. Paths that touch the SRAMs, and
 all power figures, use their typical-only view, so those figures are
 estimates.
 
 | Target | Specification | Base (`fbc`) | ECO (`fbc_eco`) | Source |
 |---|---|---|---|---|
-| Core clock, setup at ss_100C_1v60 with 5% OCV and 0.37 ns uncertainty | 12.2 ns (82 MHz) | +0.435 ns | +0.399 ns | sign-off |
-| Hold at ss and ff, both modes, 50 ps uncertainty | met | +0.096 ns (ff, both modes) | +0.096 ns | sign-off |
+| Core clock, setup at ss_100C_1v60 with 5% OCV and 0.37 ns uncertainty | 12.2 ns (82 MHz); release 1.3: +0.30 ns at least | +0.338 ns | +0.286 ns (missed) | sign-off, `make timing-targets`, `make eco-timing-targets` |
+| Hold at ss and ff, both modes, 50 ps uncertainty | met; release 1.3: +0.05 ns at least | +0.076 ns (ff, shift) | +0.076 ns | same |
 | APB clock, asynchronous | 25 ns | timed in func, crossings bounded at 12.2 ns | same | sign-off |
 | Scan shift mode | 40 ns | 8 chains shift through | 8 chains shift through | sign-off, `make scan-sim`, `make eco-scan-sim` |
-| Port budgets (west 4.9, east 5.5, north 6.1, APB 10 ns) | locked | met; port skew 0.387 ns on `clk` at ss | met | sign-off |
-| Clock-path slew | 0.23 ns at every tree pin, derived in the specification | 0.201 ns worst at ss, both modes | 0.201 ns | `make clock-report`, `make eco-clock-report` |
+| Port budgets (west 4.9, east 5.5, north 6.1, APB 10 ns) | locked; release 1.3: port skew on `clk` at ss 0.30 ns at most | met; port skew 0.141 ns | met; 0.142 ns | sign-off, `make timing-targets` |
+| `clk` insertion at the registers, ss, mean | release 1.3: 3.0 ns at most | 2.872 ns (release 1.2: 4.751) | 2.873 (sign-off `clock_latency`) ns | `make clock-report`, `make eco-clock-report` |
+| `clk` insertion, max minus min | release 1.3: 0.50 ns at most | 0.362 ns (2.656 to 3.018) | 0.361 (sign-off `clock_skew`) ns | same |
+| Clock-path slew | 0.23 ns at every tree pin, derived in the specification | 0.203 ns (`clk`), 0.226 ns (`apb_pclk`) worst at ss, both modes | within 0.23 ns (sign-off `clocks`) | same |
 | Outline | about 2:1 at 46% starting utilization; die 5.02 to 5.07 mm2 | core 3144.56 x 1572.16 um (2.00:1), frozen; die 5.044 mm2 | unchanged (frozen) | `make check_floorplan`, sign-off |
 | Layers | signals met1 to met4, power met4 and met5 | no signal wire above met4 | same | sign-off |
 | Static IR drop | 3% per rail | 0.028% (0.50 mV) | 0.028% (0.50 mV) | sign-off |
 | Throughput, each direction | 1 pixel a cycle | 1.0 encode, 1.0 decode | 1.0, 1.0 | testbench workload |
 | Sustained rate | 41.5 Mpixel/s | 74.0 Mpixel/s | 74.0 Mpixel/s | testbench workload |
 | Scanout latency | at most 10 cycles | 4 cycles | 4 cycles | testbench workload |
-| Size | about 36,000 cells (locked ceiling 72,000) | 33,445 cells | 33,461 cells in its own synthesis; 152 cells added to the layout | sign-off |
-| ECO change | at most 300 cells added or moved | | 152 added, 0 moved, 3 removed (delay cells left without a load) | sign-off |
+| Size | about 36,000 cells (locked ceiling 72,000) | 33,445 cells | 33,461 cells in its own synthesis; 156 cells added to the layout | sign-off |
+| ECO change | at most 300 cells added or moved | | 156 added, 0 moved, 3 removed (delay cells left without a load) | sign-off |
 | Frozen in the ECO | macros, clock tree, grid, pins, outline | | 0 changes but the two new flops on existing leaves | sign-off, `make eco-frozen` |
-| Routing | no overflow, no pin-access fault | 0 router violations, no edge over its real capacity (105 over the adjusted capacity, all with free tracks) | 0 router violations, no edge over its real capacity | sign-off, flow |
+| Routing | no overflow, no pin-access fault | 0 router violations, no edge over its real capacity (75 over the adjusted capacity, all with free tracks) | 0 router violations | sign-off, flow |
 | DRC and LVS | clean | clean (SRAMs as black boxes) | clean | sign-off |
-| Equivalence | proved | `equiv` and `rtl` pass; the flow's job proves the placed netlist | `equiv` and `rtl` pass; the flow's job proves the ECO netlist | sign-off, `make equivalence`, `make eco-equivalence` |
+| Equivalence | proved | `equiv` and `rtl` pass; the flow's job proves the placed netlist | `equiv` and `rtl` pass; the flow's own job ends undecided (open) | sign-off, `make equivalence`, `make eco-equivalence` |
 | Function against release 1.1 | every difference listed with its cause | 12 runs compared at every port and 703 registers on every clock edge; every difference listed (`checks/gating_expected.txt`) | | `make gating-trace` |
 | Clock-gate enable rule | enables move only on their clock's edge, or in their registers' reset | 51 gates checked in every run | | `make gate-rule` |
 | Coverage | 90% lines and branches | 99.2% lines, 98.3% branches | 99.1%, 98.3% | sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off |
-| Power, link active (`active` window) | no higher than 101.2 mW | 84.2 mW | 84.2 mW | `make power-modes`, `make eco-power-modes` |
-| Power, self-refresh (`selfrefresh` window, 8 lines) | at most 70.0 mW | 58.8 mW | 58.8 mW | same |
-| Power, idle (`idle` window) | at most 40.0 mW | 33.6 mW | 33.6 mW | same |
+| Clock class power, active / self-refresh / idle | release 1.3: 14.0 / 8.0 / 3.0 mW at most | 15.82 / 11.51 / 7.45 mW (missed) | 15.83 / 11.52 / 7.46 mW (missed) | `make power-modes`, `make eco-power-modes` |
+| Power, link active (`active` window) | release 1.3: 80.0 mW at most | 80.04 (missed by 0.04) mW | 80.12 (missed) mW | same |
+| Power, self-refresh (`selfrefresh` window, 8 lines) | release 1.3: 56.0 mW at most | 57.99 mW (missed) | 58.01 (missed) mW | same |
+| Power, idle (`idle` window) | release 1.3: 33.0 mW at most | 36.68 mW (missed) | 36.68 (missed) mW | same |
 
 ## Status
 
 The RTL is frozen at commit a46b646 (release 1.2: handshake resets,
 `BUFFERS`, `COMMIT` with the core in reset), and the outline as it was
-frozen at 0b7e37f. Release 1.2 (below) passed the whole sign-off of both
-revisions with the release bars on one clean checkout of f80a557, with the
-project's own checks, the check of the handed-off constraints, the flag proof
-and the power targets of every mode.
+frozen at 0b7e37f. Release 1.3 (below) builds the clock trunk by script.
+Both revisions pass their whole sign-off with `--record`; the `clk`
+insertion, spread, slew and port-skew targets and the base's slack targets
+are met, and the clock and mode power targets and the ECO's setup target
+are missed (open, below).
 
 Closed:
 
 - specification, interface, review table (R1 to R18, S1 to S5, G1 to G13
-  from the review of the clock-gating plan, and H1 to H16 from the review of
-  the reset plan, with H1 in part and H6 and H11 open), reference model with
+  from the review of the clock-gating plan, H1 to H16 from the review of
+  the reset plan, with H1 in part and H6 and H11 open, and K1 to K12 from
+  the review of the clock trunk, with K7 and K11 open), reference model with
   its tests, and the vectors of every case, with rule-coded vectors for the
   ECO revision;
 - full RTL at size, with its twelve-run testbench passing for both
@@ -112,6 +120,14 @@ Closed:
 - the seven reads past the end of an array in the decoder are bounded
   (`next_comp` below 3, `largest` at most 5, the FIFO's `head` below 6,
   `feed_phase` below 3), without a change to any state reachable from reset;
+- a designed clock trunk (release 1.3): `clk` reaches the registers
+  2.872 ns after its pin at ss_100C_1v60 (2.656 to 3.018 ns, a spread of
+  0.362 ns), against 4.751 ns and 0.628 ns in release 1.2, with 64 gates (33
+  of them copies) and 860 buffers, inverters and delay cells against 1,286
+  buffers; `make clock-report` fails above a mean of 3.0 ns or a spread of
+  0.50 ns (seen to fail on release 1.2's layout), and port skew, setup and
+  hold are held by `make timing-targets` (seen to fail on release 1.2's
+  port skew of 0.387 ns);
 - a clock-path slew limit of 0.23 ns in the constraints, derived in the
   specification, which the tree meets at every pin and corner in both modes
   and `make clock-report` enforces (seen to fail at 57 and 178 pins on
@@ -147,20 +163,33 @@ Closed:
 
 Open, with the reason:
 
-- Clock insertion delay at the registers is 4.75 ns mean at ss_100C_1v60,
-  against 3.01 ns in release 1.0.1 and 4.25 ns in release 1.1. The 0.23 ns
-  limit at every tree pin sets it, not the gates: on the netlist of 1.0.1
-  the tree builder's own estimate is 2.6 to 3.0 ns without a limit and 3.9
-  to 4.2 ns at 0.23 ns. Three attempts in release 1.1 (a load share per
-  tree cell, kept; a double-width rule on the trunks; a tree of clock
-  buffers only) left it at 4.25 ns. The rebuilt base of release 1.2 came
-  out with six tree pins up to 9 ps over the limit, and splitting trunk nets
-  sooner, which mended that, added 0.50 ns. The port budgets count from the
-  mean arrival and are met; the chip's tree must bring the clock pin 4.8 ns
-  early at ss (`doc/integration.rst`, `runs/09-handshake-resets.rst`).
-- Setup slack fell from +0.679 ns (release 1.1) to +0.435 ns and port skew
-  rose from 0.273 to 0.387 ns on the rebuilt base, both within their limits
-  (`runs/09-handshake-resets.rst`).
+- Power targets of release 1.3, missed on both revisions after one
+  attempt: the clock class takes 15.8, 11.5 and 7.5 mW (targets 14.0, 8.0
+  and 3.0) and the modes 80.04, 58.0 and 36.7 mW (targets 80.0, 56.0 and
+  33.0) with the link active, in self-refresh and idle; idle is 3.1 mW above
+  release 1.2. The ungated trunk and ribs now carry the clock to gates that
+  sit beside their registers (3.3 mW in idle), and the 189 delay cells of
+  the balance toggle in every cycle (1.6 mW); release 1.2 carried that
+  distance below its gates (`runs/10-clock-trunk.rst`).
+- The ECO's setup slack is +0.286 ns against the +0.30 ns target (base
+  +0.338 ns): its new gates load base inverters on `u_enc.u_rc.step[2]`'s
+  output, which feeds the encoder's group unit, and the ECO may not resize
+  base cells; a repair margin of 0.4 ns instead of 0.1 did not move it.
+- The ECO's own equivalence job (`make eco-equivalence`) ends undecided:
+  with the copied clock gates it left 203 compare points open at 240 s (and
+  found no register relation in 600 s before the copies were allowed as
+  enables), where release 1.2's took 16 s. It is not part of `make signoff`
+  at this release; the sign-off's `equiv` check proves the ECO's final
+  netlist equal to its resynthesized RTL, and `rtl` compares it with the
+  RTL.
+- Review row K7: the block is timed at a 50 % duty cycle, and the read paths
+  from the SRAMs are half-cycle paths, with no margin in the constraints for
+  a duty-cycle error of the chip's clock. Review row K11: `scan_en` is held
+  by case analysis in both sign-off modes, so its own paths are timed only
+  in the flow.
+- The balance adds delay cells and never takes one out, so a driver that a
+  later reading finds late stays padded; the spread at the registers is
+  0.362 ns against the 0.50 ns target (review row K2).
 - Review row H1, in part: an APB reset clears the configuration registers
   at once, and the core hears of it two or three `clk` edges later. A copy
   taken in that time is taken again with the reset values, so the pending
@@ -200,6 +229,42 @@ Open, with the reason:
 - Paths through the SRAMs and the power use the macros' typical-only views
   and are estimates. The static IR drop assumes the chip feeds every met5
   strap of the block.
+
+## Release 1.3
+
+Release 1.3 builds each clock's trunk by script instead of leaving the whole
+tree to the builder, on both revisions (`runs/10-clock-trunk.rst`). The RTL
+is the freeze a46b646 of release 1.2; floorplan, outline, macros, pins, grid
+and constraints are unchanged. What changed:
+
+- plan: the clock structure in the specification (Clock tree), with the
+  slew and delay of each trunk stage calculated from the Liberty and the
+  layer RC (`flow/clock_stages.py`), and the release's targets; one fresh
+  review of the plan, its scripts and a trial layout (rows K1 to K12);
+- tree (`flow/trunk.tcl`, called from `flow/cts.tcl` and `flow/route.tcl`):
+  clkinv_16 every 400 um from each pin up the middle channel and along the
+  band; ribs of at most two like gates from a hub beside each junction;
+  copies of every unit gate over 150 registers (33 copies), each at the
+  centre of its registers; a column driver whose net the builder spreads for
+  the band's other loads, and wires of their own, beside the macros, to taps
+  in the strips; the builder only below gates and taps, with clusters of 48
+  within 120 um; delay cells that balance the drivers at placement, global
+  route and on the extracted routing; stops where a count, distance, load or
+  inversion is not what the plan says;
+- checks: `make clock-report` holds the `clk` insertion mean and spread,
+  `make power-modes` and `make eco-power-modes` the clock class and the new
+  mode totals, and `make timing-targets` and `make eco-timing-targets` setup,
+  hold and port skew on each revision's sign-off report; each fails on
+  release 1.2's figures;
+- ECO: a new flop takes a leaf of any copy of its unit's gate, and its
+  repair holds a setup margin of 0.4 ns (`ECO_SETUP_MARGIN`).
+
+Whole sign-offs with `--record` of this flow ended SIGNOFF PASS for `fbc`
+(29 passed) and `fbc_eco` (30 passed). The release run from one clean
+checkout has not been made yet.
+
+Release 1.2 rebuilds from its own commit: `git checkout f80a557`, then
+`make signoff` (or `make views` and `make eco-views`).
 
 ## Release 1.2
 
