@@ -279,9 +279,10 @@ pass.
      - 0.715 / 0.754 / 0.801
 
 The ECO revision has two more ``clk`` registers (6,240), on existing leaves
-of the gate copies' branches of the two rate controls. Its sign-off reads a
-mean of 2.873 ns at the registers at ss_100C_1v60 (``clock_latency``) and a
-spread of 0.361 ns, and its tree is within the clock-path limit.
+of the gate copies' branches of the two rate controls. Its figures differ
+from these by at most 2 ps (``clk`` at the registers: 2.656 / 2.873 / 3.017
+at ss_100C_1v60), and its tree is within the clock-path limit too
+(0.203 ns).
 
 Release 1.0.1 had 3.008 ns at the registers at ss_100C_1v60, release 1.1
 4.251 ns and release 1.2 4.751 ns, each tree built by the builder from the

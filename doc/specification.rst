@@ -1163,8 +1163,9 @@ Columns and ribs
     Every load of the clock pin is given to the column whose junction is
     nearest in x. A unit gate (20 or more registers behind it) hangs on a
     rib: one clkinv_16 beside the junction, driving the clock pins of at
-    most two gates within 900 um of wire (a rib that must reach beyond
-    800 um gets an inverter every pitch on the way). The ribs of a column
+    most two gates whose branches differ by 0.2 ns or less, within 900 um
+    of wire (a gate beyond 800 um gets a rib of its own with an inverter
+    every pitch on the way). The ribs of a column
     leave a rib hub at the junction, a clkinv_16 where the junction is
     upright and a clkbuf_16 where it is inverted, so that every rib arrives
     upright. The other loads of the logic band (free registers, SRAM port
@@ -1174,7 +1175,9 @@ Columns and ribs
     by column and halved until a group spans 300 um at most; each group gets
     a tap on its load nearest the group's centre, fed by a wire of its own
     from the junction (a clkbuf_16 and then an inverter every pitch), and the
-    builder spreads the tap's net.
+    builder spreads the tap's net. A wire whose vertical run would cross a
+    macro takes the channel beside it, so that no repeater lands on a
+    macro.
 Gate copies
     A unit gate with more than 150 registers is copied in the layout, so
     that each copy clocks at most 150 registers that lie together, found by
@@ -1202,10 +1205,16 @@ Balance
     After legal placement each rib, column driver and strip wire is timed at
     the slow corner, and every one whose registers come earlier than the
     latest of its clock by more than 0.2 ns gets delay cells (clkbuf_4,
-    about 0.25 ns each into another delay cell) ahead of its input. The same
+    about 0.25 ns each into another delay cell, and clkbuf_8 next to the
+    driver, whose clkinv_16 input it drives) ahead of its input. The same
     is done again on the global route's parasitics, which read long clock
-    wires up to 0.5 ns faster than the placement estimate. Release 1.2 had
-    balanced with the builder's chains, 0.63 ns apart at the registers.
+    wires up to 0.5 ns faster than the placement estimate, and last on the
+    detailed routing, extracted with the slow corner's rules, with the new
+    cells placed and routed incrementally. These two also add cells to a
+    driver whose earliest register leads the clock's last by more than
+    0.4 ns, as far as its own last register allows. No step takes a delay
+    cell out again. Release 1.2 had balanced with the builder's chains,
+    0.63 ns apart at the registers.
 apb_pclk
     The same scripts build ``apb_pclk``: its loads lie in two columns near
     the middle channel (the register file and the APB interface), and its
@@ -1283,8 +1292,9 @@ the clock pins, macros, gates and loads by query and stops when what it
 finds is not what this plan says: a clock pin more than 100 um from the
 core's centre or above the south edge, a count of macros other than eight,
 a trunk segment longer than the pitch, a gate more than 900 um from its
-junction, a load more than 900 um from its tap, or a rib or tap whose
-inversions from the pin are odd.
+junction, a load more than 900 um from its tap, a rib or tap whose
+inversions from the pin are odd, or a rib hub whose loads' pins add up to
+more than 0.25 pF.
 
 .. list-table:: Targets of release 1.3, held by project checks
    :header-rows: 1

@@ -14,7 +14,8 @@ unchanged.
 Each trial below was built from the same placement (``make cts``, then
 route, final and ``make clock-report``) and judged at the clock-tree stage
 by the builder's and the balance's arrivals, and after routing by the clock
-report on extracted parasitics. All are at ss_100C_1v60, ``func`` mode.
+report on extracted parasitics. All are at ss_100C_1v60, ``func`` mode. The
+power and the sign-off were measured on the kept design only.
 
 Attempts
 --------
@@ -150,8 +151,9 @@ Results
 
 Whole sign-offs with ``--record`` on the working tree at the release 1.3
 flow: SIGNOFF PASS ``fbc`` (29 passed) and SIGNOFF PASS ``fbc_eco`` (30
-passed). Clock figures are from ``make clock-report`` and ``make
-eco-clock-report`` (ss_100C_1v60, ``func``), timing from the sign-off
+passed). The release run of commit c13a342 from one clean checkout repeated
+every figure (``signoff-release-c13a342.txt``). Clock figures are from
+``make clock-report`` and ``make eco-clock-report`` (ss_100C_1v60, ``func``), timing from the sign-off
 reports, power from ``make power-modes`` and ``make eco-power-modes``
 (tt_025C_1v80, estimates on the SRAMs' typical views).
 
@@ -167,22 +169,22 @@ reports, power from ``make power-modes`` and ``make eco-power-modes``
      - 3.0 ns at most
      - 4.751 (4.364 to 4.992)
      - 2.872 (2.656 to 3.018)
-     - 2.873 (sign-off ``clock_latency``)
+     - 2.873 (2.656 to 3.017)
    * - Spread, max minus min
      - 0.50 ns at most
      - 0.628
      - 0.362
-     - 0.361 (sign-off ``clock_skew``)
+     - 0.361
    * - Worst tree-pin slew, ``clk`` / ``apb_pclk``
      - 0.23 ns at most
      - 0.201 / 0.194
      - 0.203 / 0.226
-     - within 0.23 (sign-off ``clocks``)
+     - 0.203 / 0.226
    * - ``apb_pclk`` insertion, mean
      - -
      - 2.493
      - 1.992
-     - -
+     - 1.992
    * - Clock class, active / self-refresh / idle (mW)
      - 14.0 / 8.0 / 3.0
      - 19.2 / 11.7 / 4.4

@@ -288,3 +288,21 @@ tracks) in parentheses.
      - 0
      - 0
      - 156 cells added, 0 moved, 3 removed; 80.12, 58.01, 36.68 mW
+   * - release 1.3, base (``signoff-release-c13a342.txt``)
+     - c13a342
+     - ``make signoff SIGNOFF_FLAGS=--release``, SIGNOFF PASS ``fbc``
+     - +0.338
+     - 0
+     - +0.076
+     - 0 (75)
+     - 0
+     - 33,445 cells; active 80.04, self-refresh 57.99, idle 36.68 mW (targets missed)
+   * - release 1.3, ECO (``signoff-release-c13a342.txt``)
+     - c13a342
+     - same run, SIGNOFF PASS ``fbc_eco``
+     - +0.286
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 156 cells added, 0 moved, 3 removed; 80.12, 58.01, 36.68 mW

@@ -32,9 +32,9 @@ picture is made by `make picture` from the final DEF.
 ## Targets and results
 
 Each figure names its source. "Sign-off" means the whole sign-off of that
-revision at release 1.3 with `--record`, on the layouts of the release's
-flow, with the figures recorded in `runs/signoff.csv` (the release run of
-one clean checkout is below, under Release 1.3). Power figures come from `make power-modes` and `make
+revision at release 1.3, commit c13a342, on one clean checkout
+(`runs/signoff-release-c13a342.txt`), with the figures recorded in
+`runs/signoff.csv`. Power figures come from `make power-modes` and `make
 eco-power-modes` on the same run's layouts. Paths that touch the SRAMs, and
 all power figures, use their typical-only view, so those figures are
 estimates.
@@ -46,9 +46,9 @@ estimates.
 | APB clock, asynchronous | 25 ns | timed in func, crossings bounded at 12.2 ns | same | sign-off |
 | Scan shift mode | 40 ns | 8 chains shift through | 8 chains shift through | sign-off, `make scan-sim`, `make eco-scan-sim` |
 | Port budgets (west 4.9, east 5.5, north 6.1, APB 10 ns) | locked; release 1.3: port skew on `clk` at ss 0.30 ns at most | met; port skew 0.141 ns | met; 0.142 ns | sign-off, `make timing-targets` |
-| `clk` insertion at the registers, ss, mean | release 1.3: 3.0 ns at most | 2.872 ns (release 1.2: 4.751) | 2.873 (sign-off `clock_latency`) ns | `make clock-report`, `make eco-clock-report` |
-| `clk` insertion, max minus min | release 1.3: 0.50 ns at most | 0.362 ns (2.656 to 3.018) | 0.361 (sign-off `clock_skew`) ns | same |
-| Clock-path slew | 0.23 ns at every tree pin, derived in the specification | 0.203 ns (`clk`), 0.226 ns (`apb_pclk`) worst at ss, both modes | within 0.23 ns (sign-off `clocks`) | same |
+| `clk` insertion at the registers, ss, mean | release 1.3: 3.0 ns at most | 2.872 ns (release 1.2: 4.751) | 2.873 ns (2.656 to 3.017) | `make clock-report`, `make eco-clock-report` |
+| `clk` insertion, max minus min | release 1.3: 0.50 ns at most | 0.362 ns (2.656 to 3.018) | 0.361 ns | same |
+| Clock-path slew | 0.23 ns at every tree pin, derived in the specification | 0.203 ns (`clk`), 0.226 ns (`apb_pclk`) worst at ss, both modes | 0.203 ns, 0.226 ns | same |
 | Outline | about 2:1 at 46% starting utilization; die 5.02 to 5.07 mm2 | core 3144.56 x 1572.16 um (2.00:1), frozen; die 5.044 mm2 | unchanged (frozen) | `make check_floorplan`, sign-off |
 | Layers | signals met1 to met4, power met4 and met5 | no signal wire above met4 | same | sign-off |
 | Static IR drop | 3% per rail | 0.028% (0.50 mV) | 0.028% (0.50 mV) | sign-off |
@@ -74,11 +74,11 @@ estimates.
 
 The RTL is frozen at commit a46b646 (release 1.2: handshake resets,
 `BUFFERS`, `COMMIT` with the core in reset), and the outline as it was
-frozen at 0b7e37f. Release 1.3 (below) builds the clock trunk by script.
-Both revisions pass their whole sign-off with `--record`; the `clk`
-insertion, spread, slew and port-skew targets and the base's slack targets
-are met, and the clock and mode power targets and the ECO's setup target
-are missed (open, below).
+frozen at 0b7e37f. Release 1.3 (below, commit c13a342) builds the clock
+trunk by script. Both revisions passed their whole sign-off with the release
+bars on one clean checkout; the `clk` insertion, spread, slew and port-skew
+targets and the base's slack targets are met, and the clock and mode power
+targets and the ECO's setup target are missed (open, below).
 
 Closed:
 
@@ -176,9 +176,9 @@ Open, with the reason:
   output, which feeds the encoder's group unit, and the ECO may not resize
   base cells; a repair margin of 0.4 ns instead of 0.1 did not move it.
 - The ECO's own equivalence job (`make eco-equivalence`) ends undecided:
-  with the copied clock gates it left 203 compare points open at 240 s (and
-  found no register relation in 600 s before the copies were allowed as
-  enables), where release 1.2's took 16 s. It is not part of `make signoff`
+  with the copied clock gates allowed as enables it left 203 compare points
+  open at 240 s, and with a budget of 2,400 s it gave up at 1,672 s with no
+  relation between the registers found, where release 1.2's took 16 s. It is not part of `make signoff`
   at this release; the sign-off's `equiv` check proves the ECO's final
   netlist equal to its resynthesized RTL, and `rtl` compares it with the
   RTL.
@@ -204,10 +204,10 @@ Open, with the reason:
   the twelve runs with release 1.1 without those steps (`+no_steps`); on
   release 1.1 the steps themselves fail, as `doc/verification.rst` lists.
 - The `rtl` check proves a compare point only where its solver pass ends
-  within the check's time. At release 1.2, 199 of 20,684 points
-  (`u_enc.u_group.store_recon` and others) rest on its 64 random runs of
-  20,000 cycles, which found no difference; which points they are depends on
-  the machine (`runs/05-register-comparison.rst`).
+  within the check's time. At release 1.3, 199 of 20,684 points of the
+  base and 202 of 20,690 of the ECO (`u_enc.u_group.store_recon` and
+  others) rest on 20,000 random cycles, which found no difference; which
+  points they are depends on the machine (`runs/05-register-comparison.rst`).
 - Two mutants survive in both revisions. Survivor 111 drops `l_valid` from
   the encoder's gate enable; `l_valid` is 1 only in the cycle after
   `a_valid`, when `pipe_trail` already holds the gate open, so the mutant is
@@ -259,9 +259,21 @@ and constraints are unchanged. What changed:
 - ECO: a new flop takes a leaf of any copy of its unit's gate, and its
   repair holds a setup margin of 0.4 ns (`ECO_SETUP_MARGIN`).
 
-Whole sign-offs with `--record` of this flow ended SIGNOFF PASS for `fbc`
-(29 passed) and `fbc_eco` (30 passed). The release run from one clean
-checkout has not been made yet.
+Release 1.3 is commit c13a342. On one clean checkout of it, `make signoff
+SIGNOFF_FLAGS=--release` rebuilt both revisions to GDS and their views in 58
+minutes on this machine and ran the whole sign-off of each with the release
+bars: SIGNOFF PASS `fbc` (30 passed) and SIGNOFF PASS `fbc_eco` (31 passed),
+with `signoff/pending` empty and every figure equal to the recorded one. The
+project's own checks passed (four-state run, enable rule at all 51 gates in
+every bench run, comparison with release 1.1 against its list, scan shift,
+clock report with the insertion targets, floorplan check, hand-off check of
+both revisions, frozen layout, flag proof), and so did the base's timing
+targets. The run then ended with exit status 2, because the power targets
+of every mode on both revisions and the ECO's setup target are missed, as
+listed under Status (`runs/signoff-release-c13a342.txt`, made by
+`runs/excerpt.sh`, notes kept). CI (`.ci/run`, empty HOME, clean clone of
+c13a342): 6 passed, 0 failed, 7.1 minutes. Later commits change only the
+README, the documents and the run records.
 
 Release 1.2 rebuilds from its own commit: `git checkout f80a557`, then
 `make signoff` (or `make views` and `make eco-views`).
@@ -400,14 +412,17 @@ clock gate in every bench run (`make gate-rule`), the comparison of every
 bench run with release 1.1 at the ports and registers against the list of
 expected differences (`make gating-trace`), the scan shift simulation
 through every chain, the
-clock-tree report at each corner in both modes, the floorplan check (base),
-the equivalence job, the frozen-layout check and the
-k-induction proof of the seven-eighths flag (`make eco-flag-proof`, ECO), and
-for each revision the check of the handed-off constraints (`make
-handoff-check`, `make eco-handoff-check`), and last `make power-modes` and
-`make eco-power-modes`, which measure the power of each operating mode with
-the sign-off command's power check on the final layouts and fail over each
-mode's target. Its time depends on the machine.
+clock-tree report at each corner in both modes with the insertion targets,
+the floorplan check (base), the frozen-layout check and the k-induction
+proof of the seven-eighths flag (`make eco-flag-proof`, ECO), and for each
+revision the check of the handed-off constraints (`make handoff-check`,
+`make eco-handoff-check`), and last the release's targets, all run even
+where one misses: `make power-modes` and `make eco-power-modes`, which
+measure the power of each operating mode with the sign-off command's power
+check on the final layouts and fail over each mode's targets, and `make
+timing-targets` and `make eco-timing-targets` on each sign-off's slack and
+port skew. The ECO's own equivalence job (`make eco-equivalence`) is not in
+it at this release (open, above). Its time depends on the machine.
 `make signoff SIGNOFF_FLAGS=--release` applies the release bars. The block is
 one flat level with no hardened partition, so there is no flat timing across
 levels to run.
