@@ -62,27 +62,37 @@ def stage(text, cell, slew_in, layer, length, pins):
 
 def main():
     text = open(LIB).read()
-    inverter = 0.0408          # clkinv_16 input
-    buffer = 0.0079            # clkbuf_16 input
-    delay = 0.0022             # clkbuf_4 input, the delay cell
-    gate_clk = 0.0040          # sdlclkp_4 CLK
+    inverter = 0.0384         # clkinv_16 input
+    small_inverter = 0.0204   # clkinv_8 input
+    buffer = 0.0075           # clkbuf_16 input
+    delay = 0.0021            # clkbuf_1 input, the delay cell
+    gate_clk = 0.0043         # sdlclkp_4 CLK
+    # A junction carries the next arm inverter, the column driver, up to six
+    # gates, one hub buffer and the heads of five delay chains.
+    junction = 2 * inverter + 6 * gate_clk + buffer + 5 * delay
     stages = [
         ("pin to spine", "clkinv_16", "met4", 392, inverter),
-        ("spine to hub", "clkinv_16", "met4", 385, 3 * inverter + 2 * delay),
-        ("arm, per pitch", "clkinv_16", "met3", 400, 2 * inverter + 4 * delay),
-        ("arm, last junction", "clkinv_16", "met3", 400, inverter + 2 * delay),
-        ("rib hub, 6 ribs", "clkinv_16", "met3", 60, 3 * inverter + 3 * delay),
-        ("rib, 900 um of wire", "clkinv_16", "met4", 900, 2 * gate_clk),
-        ("rib, 400 um of wire", "clkinv_16", "met4", 400, 2 * gate_clk),
+        ("spine to hub", "clkinv_16", "met4", 385, junction),
+        ("arm, per pitch", "clkinv_16", "met3", 400, junction),
+        ("arm, last junction", "clkinv_16", "met3", 400, inverter + 6 * gate_clk + buffer + 3 * delay),
+        ("hub, 12 gates", "clkbuf_16", "met3", 120, 12 * gate_clk),
+        ("hub inverter, 12 gates", "clkinv_16", "met3", 120, 12 * gate_clk),
+        ("gate to rib inverter", "sdlclkp_4", "met3", 20, small_inverter),
+        ("gate to rib buffer", "sdlclkp_4", "met3", 20, buffer),
+        ("rib, clkinv_8 stage", "clkinv_8", "met4", 340, inverter),
+        ("rib, clkbuf_16 stage", "clkbuf_16", "met4", 400, inverter),
+        ("rib, clkinv_16 stage", "clkinv_16", "met4", 400, inverter),
+        ("rib end to branch", "clkinv_16", "met4", 400, 3 * buffer),
         ("column driver", "clkinv_16", "met3", 150, 4 * buffer),
-        ("gate to branch root", "sdlclkp_4", "met3", 20, buffer),
-        ("delay cell", "clkbuf_4", "met3", 5, inverter),
+        ("delay cell", "clkbuf_1", "met3", 10, delay),
+        ("delay cell to rib", "clkbuf_4", "met3", 10, small_inverter),
+        ("delay cell to arm", "clkbuf_8", "met3", 10, inverter),
     ]
     slew = 0.20
     print("%-22s %-10s %-6s %7s %9s %9s %9s" % ("stage", "cell", "layer", "wire um", "load pF", "delay ns", "slew ns"))
     for name, cell, layer, length, pins in stages:
-        load, delay, out = stage(text, cell, slew, layer, length, pins)
-        print("%-22s %-10s %-6s %7d %9.3f %9.3f %9.3f" % (name, cell, layer, length, load, delay, out))
+        load, delay_ns, out = stage(text, cell, slew, layer, length, pins)
+        print("%-22s %-10s %-6s %7d %9.3f %9.3f %9.3f" % (name, cell, layer, length, load, delay_ns, out))
         if name.startswith("pin") or name.startswith("spine") or name.startswith("arm"):
             slew = out
     return 0

@@ -36,7 +36,7 @@ export PLACE_REPAIR_TIMING = 1
 
 # CLOCK TREE
 # The slew aim at the slow corner keeps clock pins under 150 ps at typical.
-export CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
+export CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
 export CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
 export CTS_CLUSTER_SIZE = 48
 export CTS_CLUSTER_DIAMETER = 120
@@ -51,9 +51,23 @@ export CTS_LOAD_SHARE = 0.12
 export TRUNK_PITCH = 400
 export TRUNK_INVERTER = sky130_fd_sc_hd__clkinv_16
 export TRUNK_BUFFER = sky130_fd_sc_hd__clkbuf_16
-export TRUNK_DELAY_CELL = sky130_fd_sc_hd__clkbuf_4
+# Delay cells: clkbuf_1 in a chain, clkbuf_8 next to an inverter driver,
+# clkbuf_4 next to a buffer driver or a gate's branch.
+export TRUNK_DELAY_CELL = sky130_fd_sc_hd__clkbuf_1
 export TRUNK_DELAY_LAST = sky130_fd_sc_hd__clkbuf_8
-export TRUNK_DELAY_STEP = 0.25
+export TRUNK_DELAY_BRANCH = sky130_fd_sc_hd__clkbuf_4
+export TRUNK_DELAY_STEP = 0.22
+# Unit gates stand at their junctions and drive ribs of their own, with their
+# delay cells below them. With both 0 they hang on shared ribs of like gates
+# (the rib settings below) with delay cells ahead of the ribs, as in commit
+# c13a342, which also had clkbuf_4 delay cells at a step of 0.25 ns and no
+# clkbuf_4 for the builder.
+export TRUNK_GATE_DELAYS = 1
+export TRUNK_GATED_RIBS = 1
+export TRUNK_GATE_INVERTER = sky130_fd_sc_hd__clkinv_8
+export TRUNK_GATE_OFFSET = 60
+export TRUNK_HUB_GATES = 12
+export TRUNK_JUNCTION_GATES = 6
 export TRUNK_MACROS = 8
 export TRUNK_PORT_REACH = 100
 export TRUNK_BAND_MARGIN = 40

@@ -854,10 +854,11 @@ foreach cell $added {
   dict unset start_set $cell
 }
 
+set resized [dict create]
 proc legalize {} {
   set statuses {}
   foreach inst [$::block getInsts] {
-    if {![dict exists $::start_set $inst]} continue
+    if {![dict exists $::start_set $inst] || [dict exists $::resized $inst]} continue
     lappend statuses $inst [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
   }
@@ -1146,9 +1147,27 @@ proc repair_changes {} {
       if {[$iterm isOutputSignal] || ![is_register $cell]} { dict set eco_nets $net 1 }
     }
   }
+  # The base's logic cells that drive a net which new gates read may take
+  # another size: the new loads slow them, and paths of the base run through
+  # them. They are legalized and routed again with the new cells.
+  set sizable [dict create]
+  foreach cell [new_cells] {
+    if {[is_register $cell]} continue
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set driver [net_driver $net]
+      if {$driver eq ""} continue
+      set inst [$driver getInst]
+      if {[dict exists $::start_set $inst] && ![is_register $inst] && ![$inst isDoNotTouch] &&
+          [[$inst getMaster] getType] eq "CORE" && [single_input [[$inst getMaster] getName]] ne ""} {
+        dict set sizable $inst [[$inst getMaster] getName]
+      }
+    }
+  }
   set held {}
   foreach inst [$::block getInsts] {
-    if {[dict exists $::start_set $inst] && ![$inst isDoNotTouch]} {
+    if {[dict exists $::start_set $inst] && ![$inst isDoNotTouch] && !($::env(ECO_RESIZE_READ) && [dict exists $sizable $inst])} {
       $inst setDoNotTouch 1
       lappend held $inst
     }
@@ -1164,6 +1183,16 @@ proc repair_changes {} {
   repair_timing -hold -hold_margin 0.05 -skip_cell_moves -skip_last_gasp
   foreach object $held {
     $object setDoNotTouch 0
+  }
+  dict for {inst master} $sizable {
+    if {[[$inst getMaster] getName] ne $master} {
+      dict set ::resized $inst 1
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set ::touched $net 1 }
+      }
+      puts "eco: base cell [$inst getName] resized from $master to [[$inst getMaster] getName]"
+    }
   }
 
   set cells [new_cells]

@@ -258,6 +258,10 @@ proc build_trunk {block port_name} {
   # after an inverted junction.
   set gate_count 0
   set rib_hubs {}
+  if {$::env(TRUNK_GATED_RIBS)} {
+    set gate_count [gated_ribs $block $prefix $band_gates $junctions $columns_of]
+    set band_gates {}
+  }
   dict for {key members} $band_gates {
     set column [lindex $key 0]
     lassign [dict get $junctions $column] net parity junction
@@ -289,7 +293,13 @@ proc build_trunk {block port_name} {
         set master [expr {($hub_parity + $segments - 1) % 2 ? $::trunk_inverter : $::trunk_buffer}]
         lassign [trunk_wire $block ${prefix}_${name}_rib $rib_hub $hub_parity $junction $centre $master] rib_net rib_parity
       }
-      lappend ::trunk_column_drivers [$block findInst ${prefix}_${name}_rib_$first]
+      # The balance delays each gate of the rib below its output, where the
+      # delay cells stop with the gate, or the rib ahead of its driver.
+      if {$::env(TRUNK_GATE_DELAYS)} {
+        foreach iterm $rib { lappend ::trunk_column_drivers [$iterm getInst] }
+      } else {
+        lappend ::trunk_column_drivers [$block findInst ${prefix}_${name}_rib_$first]
+      }
       if {$rib_parity % 2} { error "trunk: rib ${prefix}_${name}_rib_$first inverts the clock" }
       foreach iterm $rib { $iterm connect $rib_net }
     }
@@ -364,6 +374,87 @@ proc build_trunk {block port_name} {
   return $tap_nets
 }
 
+# GATED RIBS
+# Each unit gate moves to its junction, where it takes the clock upright:
+# from the junction net itself, or from a hub inverter beside an inverted
+# junction. Its branch then runs on a rib of its own from the junction to the
+# place the gate had among its registers, so that the rib stops with the
+# gate. The rib has a clkinv_16 every pitch, and starts on a clkbuf_16 where
+# its inverters alone would invert the clock, or else on a clkinv_8, which
+# the gate drives with a lighter load. Each gate is a balance point, with its
+# delay cells between the gate and its rib.
+proc gated_ribs {block prefix band_gates junctions columns_of} {
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  set hubs {}
+  dict for {key members} $band_gates {
+    set column [lindex $key 0]
+    lassign [dict get $junctions $column] net parity junction
+    set name [lindex [dict get $columns_of $column] 3]
+    # The gates whose branch and rib are the longest take an upright junction
+    # itself, up to a few; the others take hubs, buffers after an upright
+    # junction and inverters after an inverted one.
+    set dbu_pitch [expr {$::trunk_pitch_um * $dbu}]
+    set ordered [lsort -real -decreasing -index 0 [lmap iterm $members {
+      set centre [lrange [$iterm getAvgXY] 1 2]
+      list [expr {[dict get $::branch_delays $iterm] + $::env(TRUNK_DELAY_STEP) * [trunk_segments $block $junction $centre]}] $iterm
+    }]]
+    set direct [expr {$parity % 2 ? 0 : $::env(TRUNK_JUNCTION_GATES)}]
+    foreach entry $ordered {
+      set iterm [lindex $entry 1]
+      set inst [$iterm getInst]
+      set centre [lrange [$iterm getAvgXY] 1 2]
+      set reach [expr {[trunk_distance $centre $junction] / double($dbu)}]
+      if {$reach > $::env(TRUNK_TAP_REACH)} {
+        error [format "trunk: gate %s lies %.0f um from its junction" [$inst getName] $reach]
+      }
+      set feed $net
+      if {$direct > 0} {
+        incr direct -1
+      } else {
+        if {![dict exists $hubs $column] || [lindex [dict get $hubs $column] 1] >= $::env(TRUNK_HUB_GATES)} {
+          set master [expr {$parity % 2 ? $::trunk_inverter : $::trunk_buffer}]
+          set hub [trunk_cell $block ${prefix}_${name}_ribs $master $junction $net]
+          dict set hubs $column [list [[trunk_pin $hub out] getNet] 0]
+        }
+        lassign [dict get $hubs $column] feed gates
+        dict set hubs $column [list $feed [expr {$gates + 1}]]
+      }
+      $iterm connect $feed
+      # The gate stands a little toward its registers, so that the gates of
+      # one junction and their delay cells do not crowd one spot.
+      set master [$inst getMaster]
+      set span [trunk_distance $centre $junction]
+      set share [expr {$span ? min(1.0, $::env(TRUNK_GATE_OFFSET) * $dbu / double($span)) : 0.0}]
+      set place [list [expr {int([lindex $junction 0] + $share * ([lindex $centre 0] - [lindex $junction 0]))}] \
+                      [expr {int([lindex $junction 1] + $share * ([lindex $centre 1] - [lindex $junction 1]))}]]
+      $inst setLocation [expr {[lindex $place 0] - [$master getWidth] / 2}] [expr {[lindex $place 1] - [$master getHeight] / 2}]
+
+      set output [trunk_pin $inst out]
+      set branch [$output getNet]
+      $output disconnect
+      set gate_net [odb::dbNet_create $block [$branch getName]_gate]
+      $gate_net setSigType CLOCK
+      $output connect $gate_net
+      set segments [trunk_segments $block $place $centre]
+      set first_cell $::trunk_cells
+      set first $::trunk_buffer
+      if {$segments % 2 == 0} { set first $::env(TRUNK_GATE_INVERTER) }
+      lassign [trunk_wire $block ${prefix}_${name}_rib $gate_net 0 $place $centre $first] rib_net rib_parity
+      if {$rib_parity % 2} { error "trunk: rib ${prefix}_${name}_rib_$first_cell below [$inst getName] inverts the clock" }
+      foreach load [$branch getITerms] {
+        $load disconnect
+        $load connect $rib_net
+      }
+      odb::dbNet_destroy $branch
+      lappend ::trunk_column_drivers $inst
+      incr count
+      puts [format "trunk: gate %s moved to the junction of column %s, its rib %.0f um long in %d stages" [$inst getName] $column $reach $segments]
+    }
+  }
+  return $count
+}
+
 # GATE COPIES
 # A unit gate with more loads than a copy may take is copied, and its loads
 # are cut into that many groups by halving along the longer side. Each copy
@@ -404,13 +495,25 @@ proc branch_delay {iterm} {
 }
 
 proc match_ribs {loads junction wire reach} {
-  set ordered [lsort -real -index 0 [lmap iterm $loads { list [dict get $::branch_delays $iterm] $iterm }]]
+  if {$::env(TRUNK_GATE_DELAYS)} {
+    # Each gate is balanced below itself, so a rib takes its neighbours by
+    # direction from the junction, whatever their branches.
+    lassign $junction jx jy
+    set ordered [lsort -real -index 0 [lmap iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      list [expr {atan2($y - $jy, $x - $jx)}] $iterm
+    }]]
+    set match 1e9
+  } else {
+    set ordered [lsort -real -index 0 [lmap iterm $loads { list [dict get $::branch_delays $iterm] $iterm }]]
+    set match $::env(TRUNK_RIB_MATCH)
+  }
   set ribs {}
   set rib {}
   foreach entry $ordered {
     lassign $entry delay iterm
     set distance [trunk_distance [lrange [$iterm getAvgXY] 1 2] $junction]
-    if {[llength $rib] && ([llength $rib] >= $::env(TRUNK_RIB_LOADS) || $delay - $first_delay > $::env(TRUNK_RIB_MATCH) ||
+    if {[llength $rib] && ([llength $rib] >= $::env(TRUNK_RIB_LOADS) || $delay - $first_delay > $match ||
         $length + $distance > $wire || $distance > $reach || $far > $reach)} {
       lappend ribs $rib
       set rib {}
@@ -551,8 +654,11 @@ proc trunk_insertion {pins} {
 # the window gets delay cells ahead of its clock input, as many as bring it
 # into the window. Given a spread, a driver whose earliest register leads the
 # clock's last register by more than the spread gets more. The timing is read
-# once, before any cell is added. The cell next to the driver is the larger
-# one, since it drives a clkinv_16 input and its wire.
+# once, before any cell is added. The cell next to an inverter driver is the
+# larger one, since it drives a clkinv_16 input; next to a buffer it is the
+# smaller one. A clock gate gets its delay cells below its output instead, so
+# that they stop whenever the gate does: the first drives the gate's branch,
+# the rest the chain.
 proc clock_input {inst} {
   set clk [$inst findITerm CLK]
   expr {$clk ne "NULL" ? $clk : [trunk_pin $inst in]}
@@ -591,19 +697,51 @@ proc balance_taps {block points parasitics spread} {
     }
     puts [format "trunk balance: %s (%s) at %.3f ns, first %.3f ns, %d delay cells" [$inst getName] $clock $mean $first $count]
     set box [$inst getBBox]
+    if {[get_property [trunk_lib_cell $inst] is_clock_gate]} {
+      set output [trunk_pin $inst out]
+      for {set index 0} {$index < $count} {incr index} {
+        set net [$output getNet]
+        set loads [lsearch -all -inline -not -exact [$net getITerms] $output]
+        set chained [expr {[llength $loads] == 1 && [string match clkdelay_* [[[lindex $loads 0] getInst] getName]]}]
+        set master [expr {$chained ? $::env(TRUNK_DELAY_CELL) : $::env(TRUNK_DELAY_BRANCH)}]
+        set delay [trunk_cell $block clkdelay_[$inst getName] $master [list [$box xMin] [$box yMin]] $net]
+        set delay_net [[trunk_pin $delay out] getNet]
+        foreach iterm $loads {
+          set load [$iterm getInst]
+          set load_kept [$load isDoNotTouch]
+          $load setDoNotTouch 0
+          $iterm disconnect
+          $iterm connect $delay_net
+          $load setDoNotTouch $load_kept
+        }
+        lappend ::trunk_touched $net $delay_net
+        incr added
+      }
+      continue
+    }
     set input [clock_input $inst]
-    set kept [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
+    set next [expr {[trunk_is_inverter $inst] ? $::env(TRUNK_DELAY_LAST) : $::env(TRUNK_DELAY_BRANCH)}]
+    # A later round adds its cells at the head of the driver's chain.
+    while {1} {
+      set feeder [[$input getNet] getFirstOutput]
+      if {$feeder eq "NULL" || ![string match clkdelay_[$inst getName]_* [[$feeder getInst] getName]]} break
+      set input [trunk_pin [$feeder getInst] in]
+      set next $::env(TRUNK_DELAY_CELL)
+    }
+    set owner [$input getInst]
+    set kept [$owner isDoNotTouch]
+    $owner setDoNotTouch 0
     for {set index 0} {$index < $count} {incr index} {
-      set master [expr {$index ? $::env(TRUNK_DELAY_CELL) : $::env(TRUNK_DELAY_LAST)}]
+      set master [expr {$index ? $::env(TRUNK_DELAY_CELL) : $next}]
       set delay [trunk_cell $block clkdelay_[$inst getName] $master [list [$box xMin] [$box yMin]] [$input getNet]]
       lappend ::trunk_touched [$input getNet] [[trunk_pin $delay out] getNet]
       $input disconnect
       $input connect [[trunk_pin $delay out] getNet]
       set input [trunk_pin $delay in]
+      set next $::env(TRUNK_DELAY_CELL)
       incr added
     }
-    $inst setDoNotTouch $kept
+    $owner setDoNotTouch $kept
   }
   dict for {clock time} $latest {
     puts [format "trunk balance: latest of %s %.3f ns late at the slow corner, window %.2f ns" $clock $time $::env(TRUNK_BALANCE_WINDOW)]
