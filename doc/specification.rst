@@ -1159,17 +1159,23 @@ Trunk
     along the band. An inverter sits at every pitch of 400 um, both on the
     spine and on the arms. The arm nodes are the junctions of the columns
     at x = 1606 ± 400 k um, k = 1 to 4, clipped to the core.
-Columns and ribs
+Columns, hubs and ribs
     Every load of the clock pin is given to the column whose junction is
-    nearest in x. A unit gate (20 or more registers behind it) hangs on a
-    rib: one clkinv_16 beside the junction, driving the clock pins of at
-    most two gates whose branches differ by 0.2 ns or less, within 900 um
-    of wire (a gate beyond 800 um gets a rib of its own with an inverter
-    every pitch on the way). The ribs of a column
-    leave a rib hub at the junction, a clkinv_16 where the junction is
-    upright and a clkbuf_16 where it is inverted, so that every rib arrives
-    upright. The other loads of the logic band (free registers, SRAM port
-    gates with their one macro pin) hang on a column driver beside the
+    nearest in x. A unit gate (20 or more registers behind it) moves to its
+    junction, 60 um from it toward its registers, and drives a rib of its
+    own from there to the place it had at the centre of its registers,
+    where the rib's last stage drives the gate's branch. The rib has a
+    clkinv_16 every pitch of 400 um; it starts on a clkbuf_16 where its
+    inverters alone would invert the clock, and else on a clkinv_8, so that
+    it arrives upright and the gate drives a light input. A rib so stops
+    with its gate, and in idle only the trunk to the gates' clock pins
+    toggles. The gate takes the clock upright at its junction: the six
+    gates of a column with the deepest branch and rib (the builder's branch
+    delay and 0.22 ns a rib stage) take an upright junction net itself, and
+    the others a hub beside the junction, a clkbuf_16 after an upright
+    junction and a clkinv_16 after an inverted one, with at most twelve
+    gates each. The other loads of the logic band (free registers, SRAM
+    port gates with their one macro pin) hang on a column driver beside the
     junction, one inverter or two to make it upright, whose net the builder
     spreads. Loads in the strips north and south of the macros are grouped
     by column and halved until a group spans 300 um at most; each group gets
@@ -1177,7 +1183,9 @@ Columns and ribs
     from the junction (a clkbuf_16 and then an inverter every pitch), and the
     builder spreads the tap's net. A wire whose vertical run would cross a
     macro takes the channel beside it, so that no repeater lands on a
-    macro.
+    macro. (The first tree of release 1.3, commit c13a342, left the gates
+    beside their registers and hung them on shared ribs of like gates,
+    which carried the clock ungated to every gate.)
 Gate copies
     A unit gate with more than 150 registers is copied in the layout, so
     that each copy clocks at most 150 registers that lie together, found by
@@ -1191,40 +1199,44 @@ Gate copies
     drove one branch across half the die, five to seven builder levels and
     1.5 ns deep.
 Below the gates
-    The builder builds every gate's branch first, then the tap and column
-    nets with the gates as sinks that carry their branch's delay. The root
-    buffer that it puts behind a tap or column driver is removed and its
-    loads join the driver's net, since the driver stands in for it. Clusters
-    of 48 within 120 um let a branch of 150 registers end in two levels: at
-    1.8 fF a clock pin, 48 pins and their wire are about 0.15 pF, which
-    clkbuf_16 drives with a 0.2 ns edge. The builder's upper nets that
-    exceed the clock-path limit over 1.4 at placement get the largest cell
-    of their kind or a copy of their driver, as in release 1.2; the trunk's
-    own nets are left alone.
+    The builder builds every gate's branch first, with the gate at its
+    registers' centre, then the tap and column nets with the gates as
+    sinks that carry their branch's delay. The root buffer that it puts
+    behind a tap or column driver is removed and its loads join the
+    driver's net, since the driver stands in for it. Clusters of 48 within
+    120 um let a branch of 150 registers end in two levels: at 1.8 fF a
+    clock pin, 48 pins and their wire are about 0.15 pF, which clkbuf_16
+    drives with a 0.2 ns edge; a small cluster of free registers takes a
+    clkbuf_4. The builder's upper nets that exceed the clock-path limit
+    over 1.4 at placement get the largest cell of their kind or a copy of
+    their driver, as in release 1.2; the trunk's own nets are left alone.
 Balance
-    After legal placement each rib, column driver and strip wire is timed at
-    the slow corner, and every one whose registers come earlier than the
-    latest of its clock by more than 0.2 ns gets delay cells (clkbuf_4,
-    about 0.25 ns each into another delay cell, and clkbuf_8 next to the
-    driver, whose clkinv_16 input it drives) ahead of its input. The same
-    is done again on the global route's parasitics, which read long clock
-    wires up to 0.5 ns faster than the placement estimate, and last on the
-    detailed routing, extracted with the slow corner's rules, with the new
-    cells placed and routed incrementally. These two also add cells to a
-    driver whose earliest register leads the clock's last by more than
-    0.4 ns, as far as its own last register allows. No step takes a delay
-    cell out again. Release 1.2 had balanced with the builder's chains,
-    0.63 ns apart at the registers.
+    After legal placement each gate on a rib, column driver and strip wire
+    is timed at the slow corner, and every one whose registers come earlier
+    than the latest of its clock by more than 0.2 ns gets delay cells,
+    about 0.22 ns each. A gate gets them between its output and its rib (a
+    clkbuf_4 next to the rib, clkbuf_1 above it), so that they stop with
+    the gate; a driver gets them ahead of its input (clkbuf_8 next to an
+    inverter, whose clkinv_16 input it drives, clkbuf_4 next to a buffer,
+    clkbuf_1 above). The same is done again on the global route's
+    parasitics, which read long clock wires up to 0.5 ns faster than the
+    placement estimate, and last on the detailed routing, extracted with
+    the slow corner's rules, with the new cells placed and routed
+    incrementally; a later round adds its cells at the head of a chain.
+    These two also add cells to a point whose earliest register leads the
+    clock's last by more than 0.4 ns, as far as its own last register
+    allows. No step takes a delay cell out again. Release 1.2 had balanced
+    with the builder's chains, 0.63 ns apart at the registers.
 apb_pclk
     The same scripts build ``apb_pclk``: its loads lie in two columns near
     the middle channel (the register file and the APB interface), and its
-    bank gates, each with 10 to 24 registers, hang on ribs.
+    bank gates, each with 10 to 24 registers, stand at their junctions.
 
 Every stage of the trunk, calculated from the kit's Liberty at
 ss_100C_1v60 and the platform's layer RC (met3 0.215 fF and 0.157 ohm per
 um, met4 0.148 fF and 0.157 ohm per um) by ``flow/clock_stages.py``, with
-the loads that the stage carries in the layout (2 inverters and up to 4
-delay cells at a junction):
+the loads that the stage carries in the layout (at a junction the next arm
+inverter, the column driver, six gates, a hub and five delay chains):
 
 .. list-table:: Trunk stages at ss_100C_1v60 (input edge 0.2 ns at the pin)
    :header-rows: 1
@@ -1238,54 +1250,72 @@ delay cells at a junction):
    * - pin to spine repeater
      - clkinv_16
      - 392 um met4
-     - 0.099
-     - 0.198
-     - 0.129
+     - 0.096
+     - 0.196
+     - 0.127
    * - spine repeater to hub
      - clkinv_16
      - 385 um met4
-     - 0.184
-     - 0.240
-     - 0.206
+     - 0.178
+     - 0.234
+     - 0.200
    * - arm, each pitch
      - clkinv_16
      - 400 um met3
-     - 0.176
-     - 0.266
-     - 0.201
-   * - rib hub, six ribs
+     - 0.207
+     - 0.288
+     - 0.230
+   * - hub buffer, twelve gates
+     - clkbuf_16
+     - 120 um met3
+     - 0.077
+     - 0.373
+     - 0.149
+   * - gate to a clkinv_8 rib
+     - sdlclkp_4
+     - 20 um
+     - 0.025
+     - 0.416
+     - 0.155
+   * - rib, clkinv_8 stage
+     - clkinv_8
+     - 340 um met4
+     - 0.089
+     - 0.232
+     - 0.178
+   * - rib, clkbuf_16 stage
+     - clkbuf_16
+     - 400 um met4
+     - 0.098
+     - 0.392
+     - 0.178
+   * - rib, clkinv_16 stage
      - clkinv_16
-     - 60 um met3
-     - 0.142
-     - 0.212
-     - 0.166
-   * - rib, two gates, 900 um
-     - clkinv_16
-     - 900 um met4
-     - 0.141
-     - 0.221
-     - 0.167
+     - 400 um met4
+     - 0.098
+     - 0.194
+     - 0.127
    * - column driver
      - clkinv_16
      - 150 um met3
-     - 0.064
-     - 0.151
-     - 0.091
-   * - gate to its branch root
-     - sdlclkp_4
-     - 20 um
-     - 0.012
-     - 0.358
-     - 0.103
+     - 0.062
+     - 0.163
+     - 0.094
+   * - delay cell into a delay cell
+     - clkbuf_1
+     - 10 um
+     - 0.004
+     - 0.232
+     - 0.101
 
 A gate in the second column west of the hub is so reached in about 1.2 ns
-(pin, 2 spine, 2 arm and 2 rib stages, with the pin's own 0.16 ns), its
-copy's branch takes 0.36 ns for the gate and two builder levels of about
-0.3 ns, and its registers see about 2.2 ns plus the balance. No stage nears
-the 0.23 ns limit in this calculation. The sum of a junction's loads is the
-one to watch: an arm node carries the next arm inverter, the column driver
-and the rib hub, and delay cells ahead of the column and strip drivers keep
-the rest light.
+(pin, 2 spine and 2 arm stages with the pin's own 0.16 ns), or 1.5 ns
+through a hub. The gate takes 0.42 ns, its rib of two stages about 0.43 ns
+and its copy's branch two builder levels of about 0.3 ns, so that its
+registers see about 2.6 ns plus the balance. The junction is the stage to watch: by this calculation an arm
+stage that carries six gates, a hub and five delay chains reaches the
+0.23 ns limit, which is why only six gates take a junction net and the rest
+a hub. The routed layout's worst tree pin is on such a junction net.
 
 The trunk script (``flow/trunk.tcl``, called from ``flow/cts.tcl``) finds
 the clock pins, macros, gates and loads by query and stops when what it

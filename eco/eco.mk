@@ -11,9 +11,11 @@ ECO_PATCHES := eco/fbc_rc.patch eco/tb.patch
 # its new gates load the step registers' outputs, which feed the encoder's
 # group unit, the worst path of the base.
 export ECO_SETUP_MARGIN := 0.4
-# The ECO may resize the base's buffers and inverters whose nets its new
-# gates read (flow/eco.tcl); every other base cell is held.
-export ECO_RESIZE_READ := 1
+# With 1 the ECO may also resize the base's buffers and inverters whose nets
+# its new gates read (flow/eco.tcl). On the gated-rib base it changed one
+# inverter and left the ECO's setup where it was (+0.418 against +0.419 ns
+# without), so every base cell is held.
+export ECO_RESIZE_READ := 0
 ECO_FILE_LIST := $(ECO_SRC)/rtl/files.f
 ECO_NETLIST := $(ECO_SYNTH_DIR)/fbc.v
 
