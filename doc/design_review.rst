@@ -11,7 +11,9 @@ from a reading of the clock-gating plan of release 1.1, hunting failures at
 mode changes, H1 to H16 from a reading of the reset plan of release 1.2,
 hunting failures at resets and crossings, and K1 to K12 from a reading of the
 clock trunk of release 1.3 with its scripts and a trial layout, hunting
-failures of the tree.
+failures of the tree. Rows K13 to K16 were found while the gates were moved
+to their junctions in release 1.3 (``runs/10-clock-trunk.rst``), by the
+project's own analysis of that change, not by a separate reading.
 
 .. list-table::
    :header-rows: 1
@@ -470,6 +472,8 @@ failures of the tree.
        balance is topped up at global route and again on the extracted
        routing, with delay cells placed and routed incrementally, and also
        holds each driver's earliest register within 0.4 ns of the latest.
+       From the gated ribs on, every gate is balanced on its own, below its
+       output.
      - ``make clock-report`` (spread at most 0.50 ns); no delay cell is ever
        removed, so an overshoot stays
    * - K3
@@ -544,3 +548,41 @@ failures of the tree.
      - Not changed.
      - ``make clock-report`` insertion per register (an inverted register
        would show half a period late); no parity check of its own
+   * - K13
+     - With the gates at their junctions, each gate's enable and test
+       enable run from its unit to the junction, up to about 900 um, and a
+       copied gate's enable to several junctions; the gate's clock now
+       arrives about 1 ns earlier, which the enable's setup loses.
+     - medium
+     - Repair buffers the enable nets; sign-off times every gate and copy
+       as a clock-gating check. The worst enable has 1.75 ns of setup slack
+       at ss (1.80 ns on the first tree).
+     - sign-off setup (clock-gating checks) at ss
+   * - K14
+     - A junction net carries the next arm inverter, the column driver,
+       the gates that take it, a hub and the heads of delay chains; by the
+       stage calculation it reaches the 0.23 ns limit, and with eight gates
+       on it trial layouts gave 0.229 to 0.250 ns.
+     - medium
+     - At most six gates take a junction net, the deepest ones; the rest
+       take hubs. The worst tree pin of the release layout is on a junction
+       net, 0.222 ns.
+     - ``make clock-report`` at every pin; no margin of its own
+   * - K15
+     - The delay cells now stand between a gate and its rib, up to five on
+       one gate's path (a clkbuf_4 and four clkbuf_1), and the gates of one junction are
+       balanced each on its own; their paths share nothing below the
+       junction, so derates and the fast corner's order cost hold between
+       the branches.
+     - low
+     - Hold is repaired on the routed tree in both modes.
+     - sign-off hold in shift and func mode at ff and ss
+   * - K16
+     - The ECO can resize base buffers and inverters whose nets its gates
+       read (``ECO_RESIZE_READ``); a resized cell is legalized and routed
+       again with the new cells and is a change to the base outside the
+       ECO's own cells.
+     - low
+     - Left off: on the gated-rib base it changed one inverter and the
+       ECO's setup by 1 ps.
+     - ECO sign-off ``frozen`` and ``goals`` would count such a cell

@@ -244,12 +244,13 @@ Clocks at the block's pins
 
 ``clk`` and ``apb_pclk`` each drive the block's own tree, an inverter trunk
 from the pin up the middle channel and along the logic band, with the unit
-gates and their copies on ribs from the trunk and the tree builder's short
-branches below them (specification, Clock tree). The insertion delay is the
+gates and their copies at the trunk's junctions, each driving a rib of its
+own to its registers, and the tree builder's short branches below them
+(specification, Clock tree). The insertion delay is the
 arrival of the rising edge at the sinks, after the block's clock pin, the
 midpoint of early and late arrival, from ``make clock-report`` on the
 handed-off SPEF. Its mean at the registers equals sign-off's
-``clock_latency`` figure (2.872 ns at ss_100C_1v60). The sinks of ``clk``
+``clock_latency`` figure (2.722 ns at ss_100C_1v60). The sinks of ``clk``
 include the registers behind every clock gate, and the SRAM clock pins hang
 on their port gates, so these are the arrivals of an edge that the gates
 pass.
@@ -264,44 +265,45 @@ pass.
      - ff_n40C_1v95
    * - ``clk``
      - 6,238 registers
-     - 2.656 / 2.872 / 3.018
-     - 1.492 / 1.615 / 1.709
-     - 1.014 / 1.100 / 1.167
+     - 2.576 / 2.722 / 2.850
+     - 1.435 / 1.525 / 1.616
+     - 0.975 / 1.036 / 1.108
    * - ``clk``
      - 16 SRAM clock pins
-     - 2.802 / 2.908 / 3.034
-     - 1.571 / 1.625 / 1.701
-     - 1.062 / 1.102 / 1.155
+     - 2.688 / 2.758 / 2.884
+     - 1.499 / 1.535 / 1.612
+     - 1.002 / 1.038 / 1.090
    * - ``apb_pclk``
      - 435 registers
-     - 1.889 / 1.992 / 2.071
-     - 1.049 / 1.110 / 1.169
-     - 0.715 / 0.754 / 0.801
+     - 1.823 / 1.976 / 2.061
+     - 1.034 / 1.105 / 1.146
+     - 0.708 / 0.750 / 0.776
 
 The ECO revision has two more ``clk`` registers (6,240), on existing leaves
 of the gate copies' branches of the two rate controls. Its figures differ
-from these by at most 2 ps (``clk`` at the registers: 2.656 / 2.873 / 3.017
+from these by at most 2 ps (``clk`` at the registers: 2.576 / 2.723 / 2.851
 at ss_100C_1v60), and its tree is within the clock-path limit too
-(0.203 ns).
+(0.223 ns).
 
 Release 1.0.1 had 3.008 ns at the registers at ss_100C_1v60, release 1.1
 4.251 ns and release 1.2 4.751 ns, each tree built by the builder from the
 pins down (``runs/08-clock-gating.rst``, ``runs/09-handshake-resets.rst``).
-Release 1.3 has 2.872 ns, with the registers 0.362 ns apart, against
-0.628 ns in release 1.2 (``runs/10-clock-trunk.rst``).
+Release 1.3 has 2.722 ns, with the registers 0.274 ns apart, against
+0.628 ns in release 1.2 (``runs/10-clock-trunk.rst``); its first tree,
+commit c13a342, had 2.872 ns and 0.362 ns.
 
 The port budgets of the specification count from the mean arrival at the
 registers, not from the clock pin. The chip's clock tree must therefore treat
 each clock pin as a sink whose own insertion is the mean above, and reach it
 that much earlier than the registers of the chip that exchange data with the
-block: 2.9 ns at ss_100C_1v60, 1.6 ns at tt_025C_1v80 and 1.1 ns at
+block: 2.7 ns at ss_100C_1v60, 1.5 ns at tt_025C_1v80 and 1.0 ns at
 ff_n40C_1v95 for ``clk``, and 2.0, 1.1 and 0.75 ns for ``apb_pclk``. The two
 instances need the same treatment. A tree built to release 1.2's figures
-(4.8, 2.6 and 1.8 ns for ``clk``) would clock the block about 1.9 ns ahead
+(4.8, 2.6 and 1.8 ns for ``clk``) would clock the block about 2.0 ns ahead
 of its own registers at the slow corner and take that from every input's
 setup. A tree that balances the pin like a register's clock pin instead
-clocks the block's registers 2.9 ns late at the slow corner; the inputs must
-then be held for about 1.5 ns after the chip's edge.
+clocks the block's registers 2.7 ns late at the slow corner; the inputs must
+then be held for about 1.7 ns after the chip's edge.
 
 The block is timed at a 50 % duty cycle on both clocks (the constraints'
 default waveform). The SRAM read data settle after the falling edge, so the
@@ -328,63 +330,63 @@ on the data, with the output loads of the constraints:
    * - West
      - ``pix_in_valid``
      - setup / hold
-     - -0.839 / 1.634
-     - -0.631 / 1.016
-     - -0.494 / 0.749
+     - -0.969 / 1.741
+     - -0.674 / 1.013
+     - -0.507 / 0.734
    * - West
      - ``pix_in_ready``
      - clock to output, 10 fF
-     - 4.329
-     - 2.398
-     - 1.606
+     - 4.342
+     - 2.389
+     - 1.584
    * - East
      - ``pix_out_line_start``
      - setup / hold
-     - -0.584 / 1.431
-     - -0.442 / 0.849
-     - -0.365 / 0.633
+     - -0.327 / 1.127
+     - -0.271 / 0.647
+     - -0.244 / 0.493
    * - East
      - ``pix_out_valid``
      - clock to output, 10 fF
-     - 4.764
-     - 2.585
-     - 1.716
+     - 4.652
+     - 2.533
+     - 1.671
    * - North
      - ``fm_rd_data_valid``
      - setup / hold
-     - -1.414 / 2.142
-     - -0.899 / 1.260
-     - -0.660 / 0.896
+     - -1.092 / 1.825
+     - -0.719 / 1.081
+     - -0.528 / 0.763
    * - North
      - ``fm_wr_valid``
      - clock to output, 20 fF
-     - 4.509
-     - 2.460
-     - 1.624
+     - 4.176
+     - 2.273
+     - 1.473
    * - APB
      - ``apb_psel``
      - setup / hold (``apb_pclk``)
-     - -0.328 / 0.959
-     - -0.234 / 0.552
-     - -0.198 / 0.397
+     - -0.349 / 1.114
+     - -0.312 / 0.681
+     - -0.251 / 0.486
    * - APB
      - ``apb_pready``
      - clock to output, 10 fF
-     - 3.003
-     - 1.636
-     - 1.095
+     - 2.793
+     - 1.516
+     - 1.011
 
 Moved to the registers' mean arrival, as the chip's tree above places them,
 each arc becomes a share of the period inside the block. At the slow corner
-``pix_in_valid`` needs -0.839 + 2.872 = 2.03 ns before the registers' edge
-and holds for 1.634 - 2.872 = -1.24 ns, so data may change before the edge.
+``pix_in_valid`` needs -0.969 + 2.722 = 1.75 ns before the registers' edge
+and holds for 1.741 - 2.722 = -0.98 ns, so data may change before the edge.
 With the west budget of 4.9 ns outside and 0.37 ns of uncertainty, 6.93 ns
-remain for the inside, and the 0.2 ns hold budget is met with 1.4 ns to
+remain for the inside, and the 0.2 ns hold budget is met with 1.1 ns to
 spare after the 0.05 ns uncertainty.
-``pix_in_ready`` leaves the block 4.329 - 2.872 = 1.46 ns after the
+``pix_in_ready`` leaves the block 4.342 - 2.722 = 1.62 ns after the
 registers' edge, within the 12.2 - 4.9 - 0.37 = 6.93 ns that the budget
 leaves. The north and APB ports follow in the same way from their budgets of
-6.1 and 10 ns (``apb_pclk``'s mean 1.992 ns in place of 2.872). The figures
+6.1 and 10 ns (``apb_pclk``'s mean 1.976 ns in place of 2.722). The figures
 come from the views of the release 1.3 build.
 
 Power in each mode
@@ -437,78 +439,82 @@ in every mode. Leakage is contained in the classes.
      - Leakage
    * - Link active
      - base
-     - 80.04
-     - 15.82
-     - 18.48
-     - 9.67
-     - 36.07
+     - 79.32
+     - 14.43
+     - 18.51
+     - 10.32
+     - 36.05
      - 0.11
    * - Link active
      - ECO
-     - 80.12
-     - 15.83
-     - -
-     - -
-     - -
-     - -
+     - 79.40
+     - 14.44
+     - 18.53
+     - 10.38
+     - 36.05
+     - 0.11
    * - Self-refresh
      - base
-     - 57.99
-     - 11.51
-     - 10.64
-     - 5.44
+     - 56.68
+     - 9.68
+     - 10.66
+     - 5.95
      - 30.39
      - 0.11
    * - Self-refresh
      - ECO
-     - 58.01
-     - 11.52
-     - -
-     - -
-     - -
-     - -
+     - 56.70
+     - 9.68
+     - 10.67
+     - 5.96
+     - 30.39
+     - 0.11
    * - Idle
      - base
-     - 36.68
-     - 7.45
+     - 34.31
+     - 5.08
      - 2.68
-     - 0.43
+     - 0.44
      - 26.11
      - 0.11
    * - Idle
      - ECO
-     - 36.68
-     - 7.46
-     - -
-     - -
-     - -
-     - -
+     - 34.31
+     - 5.08
+     - 2.68
+     - 0.44
+     - 26.11
+     - 0.11
 
 Release 1.2 had 84.2, 58.8 and 33.6 mW, with 19.2, 11.7 and 4.4 mW in the
-clock class. Release 1.3's targets (80.0, 56.0 and 33.0 mW, clock class
-14.0, 8.0 and 3.0 mW) are missed, most in idle, where the ungated trunk,
-ribs and delay cells of the new tree take 4.9 mW (``runs/10-clock-trunk.rst``).
-
+clock class, and the first tree of release 1.3 (c13a342) 80.04, 57.99 and
+36.68 mW, with 15.82, 11.51 and 7.45 mW. Release 1.3's targets (80.0, 56.0
+and 33.0 mW, clock class 14.0, 8.0 and 3.0 mW) are met only for the total
+with the link active; the others are missed after three attempts
+(``runs/10-clock-trunk.rst``).
 
 ``make power-modes`` and ``make eco-power-modes`` fail over a target.
 Release 1.0.1 measured 101.2, 95.8 and 89.2 mW on the same windows, release
 1.1 82.6, 57.7 and 33.0 mW, and release 1.2 84.2, 58.8 and 33.6 mW. The
-whole workload run, which the sign-off measures, gives 67.8 mW for the base
-revision of release 1.3 (70.1 mW in release 1.2).
+whole workload run, which the sign-off measures, gives 66.8 mW for the base
+revision of release 1.3 (67.8 mW on its first tree, 70.1 mW in release 1.2).
 
 The macro class is now mostly the fixed IR load of 26.0 mW. The SRAM views
 charge their power at clock edges whether a macro is selected or not, and the
 port gates pass an edge only in an access cycle and the cycle after, so in
 idle the eight macros add 0.1 mW to the fixed load, and in self-refresh the
 four decoder macros add 4.4 mW. The clock class is the tree above the gates
-and the branches that run. In idle it splits into the trunk, ribs and taps
-(3.26 mW, 123 cells), the balance's delay cells (1.59 mW, 189 cells), the
-builder's cells that run, those under the column drivers and taps (2.44 mW),
-and the gates and copies (0.17 mW); with the link active the builder's
-cells take 10.54 mW. In self-refresh the decoder's gate is open in most of
-the window's cycles and closes in vertical blanking, and the encoder's and
-the writer's stay shut. What stays in idle is the trunk up to the gates and
-the registers that watch the ports.
+and the branches that run. In idle it splits into the builder's cells under
+the column drivers and taps, which clock the free registers (2.06 mW, 143
+cells), the strip taps' wires (1.46 mW, 56 cells), the trunk and hubs
+(0.97 mW, 35 cells), the delay cells ahead of columns and taps (0.43 mW, 119
+cells) and the gates' clock pins (0.15 mW); the gates' ribs and delay
+cells and the builder's cells below the gates are still. With the link
+active the cells below the gates take 9.17 mW. In self-refresh the
+decoder's gate is open in most of the window's cycles and closes in
+vertical blanking, and the encoder's and the writer's stay shut. What stays
+in idle is the trunk up to the gates and the tree of the 656 registers that
+watch the ports, which also take 2.68 mW of sequential power.
 
 Channel congestion
 ------------------

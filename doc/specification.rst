@@ -1428,48 +1428,56 @@ It also gives the insertion delay at the registers and the SRAM clock pins.
      - Release 1.0.1
      - Release 1.1
      - Release 1.2
+     - Release 1.3, first tree (c13a342)
      - Release 1.3
    * - Insertion at registers, ss (min / mean / max)
      - 2.802 / 3.008 / 3.165
      - 3.938 / 4.251 / 4.522
      - 4.364 / 4.751 / 4.992
      - 2.656 / 2.872 / 3.018
+     - 2.576 / 2.722 / 2.850
    * - Insertion at SRAM clock pins, ss
      - 2.857 / 2.950 / 3.045
      - 4.092 / 4.229 / 4.330
      - 4.430 / 4.666 / 4.784
      - 2.802 / 2.908 / 3.034
+     - 2.688 / 2.758 / 2.884
    * - Worst clock slew, ss: buffers / gates / registers
      - 0.457 / - / 0.203
      - 0.204 / 0.201 / 0.151
      - 0.201 / 0.201 / 0.184
      - 0.203 / 0.179 / 0.185
+     - 0.222 / 0.222 / 0.190
    * - Tree pins over 0.23 ns at ss
      - -
      - 0
      - 0
      - 0
-   * - Port skew at ss (sign-off)
+     - 0
+   * - Port skew on ``clk`` at ss (sign-off)
      - 0.192
      - 0.273
      - 0.387
      - 0.141
+     - 0.114
    * - Worst setup / hold (sign-off)
      - +0.311 / +0.057
      - +0.679 / +0.100
      - +0.435 / +0.096
      - +0.338 / +0.076
+     - +0.420 / +0.076
 
 Every pin of both trees is within the limit in both modes at every corner.
-In release 1.3 the ``clk`` tree holds 105 trunk, rib, column and tap cells,
-176 delay cells and 579 cells of the builder, and 64 gates (the 31 gates of
-the RTL and 33 copies); release 1.2 had 1,286 buffers and inverters and 31 gates
-(half the buffer pins of its clock report). The
-registers sit 12 to 15 cells below the pin, counting the delay cells.
-The worst setup path at sign-off is a register path of the encoder
-(``u_enc.step_count[1]`` to ``u_enc.u_group.store_residual[57]``),
-launched behind one copy of the pipeline gate and captured behind another,
-at +0.338 ns against release 1.2's +0.435 ns.
+In release 1.3 the ``clk`` tree holds 131 trunk, hub, column, tap and rib
+cells, 207 delay cells and 580 cells of the builder, and 64 gates (the 31
+gates of the RTL and 33 copies); its first tree had 105, 176 and 579, and
+release 1.2 had 1,286 buffers and inverters and 31 gates (half the buffer
+pins of its clock report). The unit gates sit 5 to 7 cells below the pin
+and the registers 11 to 16, counting the delay cells. The worst setup path
+at sign-off enters at the north port ``fm_rd_req_ready`` and ends at
+``u_fm_rd.room[1][6]``, +0.420 ns; the first tree's was a register path of
+the encoder (``u_enc.step_count[1]`` to
+``u_enc.u_group.store_residual[57]``) at +0.338 ns.
 
 Timing budgets
 --------------

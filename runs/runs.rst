@@ -306,3 +306,39 @@ tracks) in parentheses.
      - 0
      - 0
      - 156 cells added, 0 moved, 3 removed; 80.12, 58.01, 36.68 mW
+   * - power attempt 2, trial: delay cells below the gates (``10``)
+     - working tree
+     - route, clock report and idle power; 15 tree pins over 0.23 ns
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - ``clk`` 2.695 ns mean, spread 0.244 ns; idle clock class 6.24 mW
+   * - power attempt 3, trial: eight gates a junction (``10``)
+     - working tree
+     - route, clock report and idle power; 2 tree pins over 0.23 ns
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - ``clk`` 2.795 ns mean, spread 0.312 ns; idle 34.31 mW, clock class 5.06 mW
+   * - recorded sign-off of release 1.3, gates at their junctions, base (``10``)
+     - 97c89a4 and 9a93742
+     - whole sign-off with ``--record``, SIGNOFF PASS ``fbc``
+     - +0.420
+     - 0
+     - +0.076
+     - 0 (136)
+     - 0
+     - 33,445 cells; ``clk`` 2.722 ns mean, spread 0.274 ns; active 79.32, self-refresh 56.68, idle 34.31 mW
+   * - recorded sign-off of release 1.3, gates at their junctions, ECO (``10``)
+     - same
+     - whole sign-off with ``--record``, SIGNOFF PASS ``fbc_eco``
+     - +0.419
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 147 cells added, 0 moved, 3 removed; 79.40, 56.70, 34.31 mW

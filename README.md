@@ -8,20 +8,21 @@ compressed copy while the link sleeps. Encoder and decoder run at once, one
 pixel per cycle each. The block is one flat level, `fbc`, in sky130hd at
 82 MHz, with about 33,400 standard cells and eight SRAM macros. From release
 1.1 it stops the clocks of every unit without work and of every SRAM port
-between accesses, so that self-refresh takes 58.0 mW and idle 36.7 mW
-against 80.0 mW with the link active (release 1.3, estimates on the SRAMs'
+between accesses, so that self-refresh takes 56.7 mW and idle 34.3 mW
+against 79.3 mW with the link active (release 1.3, estimates on the SRAMs'
 typical views).
 Release 1.2 clears each side of the handshakes between its two clock domains
 only on its own clock's edge, and shows software which frame buffer holds
 the newest frame (`BUFFERS`). Release 1.3 replaces the builder's clock root
-by a designed inverter trunk: the registers see `clk` 2.87 ns after the pin
-at the slow corner, against 4.75 ns in release 1.2.
+by a designed inverter trunk with every unit gate at one of its junctions:
+the registers see `clk` 2.72 ns after the pin at the slow corner, against
+4.75 ns in release 1.2.
 
 Two revisions are handed off. The base revision (`fbc`) is the design as
 frozen. The ECO revision (`fbc_eco`) adds one function: when a slice's
 rate-buffer fullness passes seven eighths, the next group's quantization step
 rises one above the range table's. It is a patch (`eco/`) and a script on the
-base's routed database (`flow/eco.tcl`), with 156 cells added and none moved.
+base's routed database (`flow/eco.tcl`), with 147 cells added and none moved.
 
 ![Routed layout](runs/layout.png)
 
@@ -32,53 +33,55 @@ picture is made by `make picture` from the final DEF.
 ## Targets and results
 
 Each figure names its source. "Sign-off" means the whole sign-off of that
-revision at release 1.3, commit c13a342, on one clean checkout
-(`runs/signoff-release-c13a342.txt`), with the figures recorded in
-`runs/signoff.csv`. Power figures come from `make power-modes` and `make
+revision at release 1.3 with `--record`, on the layouts of the release's
+flow (commits 97c89a4 and 9a93742), with the figures recorded in
+`runs/signoff.csv` (the release run of one clean checkout is below, under
+Release 1.3). Power figures come from `make power-modes` and `make
 eco-power-modes` on the same run's layouts. Paths that touch the SRAMs, and
 all power figures, use their typical-only view, so those figures are
 estimates.
 
 | Target | Specification | Base (`fbc`) | ECO (`fbc_eco`) | Source |
 |---|---|---|---|---|
-| Core clock, setup at ss_100C_1v60 with 5% OCV and 0.37 ns uncertainty | 12.2 ns (82 MHz); release 1.3: +0.30 ns at least | +0.338 ns | +0.286 ns (missed) | sign-off, `make timing-targets`, `make eco-timing-targets` |
+| Core clock, setup at ss_100C_1v60 with 5% OCV and 0.37 ns uncertainty | 12.2 ns (82 MHz); release 1.3: +0.30 ns at least | +0.420 ns | +0.419 ns | sign-off, `make timing-targets`, `make eco-timing-targets` |
 | Hold at ss and ff, both modes, 50 ps uncertainty | met; release 1.3: +0.05 ns at least | +0.076 ns (ff, shift) | +0.076 ns | same |
 | APB clock, asynchronous | 25 ns | timed in func, crossings bounded at 12.2 ns | same | sign-off |
 | Scan shift mode | 40 ns | 8 chains shift through | 8 chains shift through | sign-off, `make scan-sim`, `make eco-scan-sim` |
-| Port budgets (west 4.9, east 5.5, north 6.1, APB 10 ns) | locked; release 1.3: port skew on `clk` at ss 0.30 ns at most | met; port skew 0.141 ns | met; 0.142 ns | sign-off, `make timing-targets` |
-| `clk` insertion at the registers, ss, mean | release 1.3: 3.0 ns at most | 2.872 ns (release 1.2: 4.751) | 2.873 ns (2.656 to 3.017) | `make clock-report`, `make eco-clock-report` |
-| `clk` insertion, max minus min | release 1.3: 0.50 ns at most | 0.362 ns (2.656 to 3.018) | 0.361 ns | same |
-| Clock-path slew | 0.23 ns at every tree pin, derived in the specification | 0.203 ns (`clk`), 0.226 ns (`apb_pclk`) worst at ss, both modes | 0.203 ns, 0.226 ns | same |
+| Port budgets (west 4.9, east 5.5, north 6.1, APB 10 ns) | locked; release 1.3: port skew on `clk` at ss 0.30 ns at most | met; port skew 0.114 ns | met; 0.114 ns | sign-off, `make timing-targets` |
+| `clk` insertion at the registers, ss, mean | release 1.3: 3.0 ns at most | 2.722 ns (release 1.2: 4.751) | 2.723 ns (2.576 to 2.851) | `make clock-report`, `make eco-clock-report` |
+| `clk` insertion, max minus min | release 1.3: 0.50 ns at most | 0.274 ns (2.576 to 2.850) | 0.275 ns | same |
+| Clock-path slew | 0.23 ns at every tree pin, derived in the specification | 0.222 ns (`clk`), 0.200 ns (`apb_pclk`) worst at ss, both modes | 0.223 ns, 0.200 ns | same |
 | Outline | about 2:1 at 46% starting utilization; die 5.02 to 5.07 mm2 | core 3144.56 x 1572.16 um (2.00:1), frozen; die 5.044 mm2 | unchanged (frozen) | `make check_floorplan`, sign-off |
 | Layers | signals met1 to met4, power met4 and met5 | no signal wire above met4 | same | sign-off |
 | Static IR drop | 3% per rail | 0.028% (0.50 mV) | 0.028% (0.50 mV) | sign-off |
 | Throughput, each direction | 1 pixel a cycle | 1.0 encode, 1.0 decode | 1.0, 1.0 | testbench workload |
 | Sustained rate | 41.5 Mpixel/s | 74.0 Mpixel/s | 74.0 Mpixel/s | testbench workload |
 | Scanout latency | at most 10 cycles | 4 cycles | 4 cycles | testbench workload |
-| Size | about 36,000 cells (locked ceiling 72,000) | 33,445 cells | 33,461 cells in its own synthesis; 156 cells added to the layout | sign-off |
-| ECO change | at most 300 cells added or moved | | 156 added, 0 moved, 3 removed (delay cells left without a load) | sign-off |
+| Size | about 36,000 cells (locked ceiling 72,000) | 33,445 cells | 33,461 cells in its own synthesis; 147 cells added to the layout | sign-off |
+| ECO change | at most 300 cells added or moved | | 147 added, 0 moved, 3 removed (delay cells left without a load) | sign-off |
 | Frozen in the ECO | macros, clock tree, grid, pins, outline | | 0 changes but the two new flops on existing leaves | sign-off, `make eco-frozen` |
-| Routing | no overflow, no pin-access fault | 0 router violations, no edge over its real capacity (75 over the adjusted capacity, all with free tracks) | 0 router violations | sign-off, flow |
+| Routing | no overflow, no pin-access fault | 0 router violations, no edge over its real capacity (136 over the adjusted capacity, all with free tracks) | 0 router violations | sign-off, flow |
 | DRC and LVS | clean | clean (SRAMs as black boxes) | clean | sign-off |
 | Equivalence | proved | `equiv` and `rtl` pass; the flow's job proves the placed netlist | `equiv` and `rtl` pass; the flow's own job ends undecided (open) | sign-off, `make equivalence`, `make eco-equivalence` |
 | Function against release 1.1 | every difference listed with its cause | 12 runs compared at every port and 703 registers on every clock edge; every difference listed (`checks/gating_expected.txt`) | | `make gating-trace` |
 | Clock-gate enable rule | enables move only on their clock's edge, or in their registers' reset | 51 gates checked in every run | | `make gate-rule` |
 | Coverage | 90% lines and branches | 99.2% lines, 98.3% branches | 99.1%, 98.3% | sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off |
-| Clock class power, active / self-refresh / idle | release 1.3: 14.0 / 8.0 / 3.0 mW at most | 15.82 / 11.51 / 7.45 mW (missed) | 15.83 / 11.52 / 7.46 mW (missed) | `make power-modes`, `make eco-power-modes` |
-| Power, link active (`active` window) | release 1.3: 80.0 mW at most | 80.04 (missed by 0.04) mW | 80.12 (missed) mW | same |
-| Power, self-refresh (`selfrefresh` window, 8 lines) | release 1.3: 56.0 mW at most | 57.99 mW (missed) | 58.01 (missed) mW | same |
-| Power, idle (`idle` window) | release 1.3: 33.0 mW at most | 36.68 mW (missed) | 36.68 (missed) mW | same |
+| Clock class power, active / self-refresh / idle | release 1.3: 14.0 / 8.0 / 3.0 mW at most | 14.43 / 9.68 / 5.08 mW (missed after three attempts) | 14.44 / 9.68 / 5.08 mW (missed) | `make power-modes`, `make eco-power-modes` |
+| Power, link active (`active` window) | release 1.3: 80.0 mW at most | 79.32 mW | 79.40 mW | same |
+| Power, self-refresh (`selfrefresh` window, 8 lines) | release 1.3: 56.0 mW at most | 56.68 mW (missed after three attempts) | 56.70 (missed) mW | same |
+| Power, idle (`idle` window) | release 1.3: 33.0 mW at most | 34.31 mW (missed after three attempts) | 34.31 (missed) mW | same |
 
 ## Status
 
 The RTL is frozen at commit a46b646 (release 1.2: handshake resets,
 `BUFFERS`, `COMMIT` with the core in reset), and the outline as it was
-frozen at 0b7e37f. Release 1.3 (below, commit c13a342) builds the clock
-trunk by script. Both revisions passed their whole sign-off with the release
-bars on one clean checkout; the `clk` insertion, spread, slew and port-skew
-targets and the base's slack targets are met, and the clock and mode power
-targets and the ECO's setup target are missed (open, below).
+frozen at 0b7e37f. Release 1.3 (below) builds the clock trunk by script,
+with every unit gate at one of its junctions. Both revisions passed their
+whole sign-off with `--record`; the `clk` insertion, spread, slew and
+port-skew targets, both revisions' slack targets and the total power with
+the link active are met, and the clock class in every mode and the totals
+in self-refresh and idle are missed after three attempts (open, below).
 
 Closed:
 
@@ -121,13 +124,16 @@ Closed:
   (`next_comp` below 3, `largest` at most 5, the FIFO's `head` below 6,
   `feed_phase` below 3), without a change to any state reachable from reset;
 - a designed clock trunk (release 1.3): `clk` reaches the registers
-  2.872 ns after its pin at ss_100C_1v60 (2.656 to 3.018 ns, a spread of
-  0.362 ns), against 4.751 ns and 0.628 ns in release 1.2, with 64 gates (33
-  of them copies) and 860 buffers, inverters and delay cells against 1,286
+  2.722 ns after its pin at ss_100C_1v60 (2.576 to 2.850 ns, a spread of
+  0.274 ns), against 4.751 ns and 0.628 ns in release 1.2, with 64 gates (33
+  of them copies), each unit gate at a junction of the trunk driving a rib
+  of its own, and 918 buffers, inverters and delay cells against 1,286
   buffers; `make clock-report` fails above a mean of 3.0 ns or a spread of
   0.50 ns (seen to fail on release 1.2's layout), and port skew, setup and
   hold are held by `make timing-targets` (seen to fail on release 1.2's
   port skew of 0.387 ns);
+- the ECO's setup target of release 1.3: +0.419 ns against +0.30 ns, on the
+  base with the gates at their junctions (the first tree gave +0.286 ns);
 - a clock-path slew limit of 0.23 ns in the constraints, derived in the
   specification, which the tree meets at every pin and corner in both modes
   and `make clock-report` enforces (seen to fail at 57 and 178 pins on
@@ -163,18 +169,18 @@ Closed:
 
 Open, with the reason:
 
-- Power targets of release 1.3, missed on both revisions after one
-  attempt: the clock class takes 15.8, 11.5 and 7.5 mW (targets 14.0, 8.0
-  and 3.0) and the modes 80.04, 58.0 and 36.7 mW (targets 80.0, 56.0 and
-  33.0) with the link active, in self-refresh and idle; idle is 3.1 mW above
-  release 1.2. The ungated trunk and ribs now carry the clock to gates that
-  sit beside their registers (3.3 mW in idle), and the 189 delay cells of
-  the balance toggle in every cycle (1.6 mW); release 1.2 carried that
-  distance below its gates (`runs/10-clock-trunk.rst`).
-- The ECO's setup slack is +0.286 ns against the +0.30 ns target (base
-  +0.338 ns): its new gates load base inverters on `u_enc.u_rc.step[2]`'s
-  output, which feeds the encoder's group unit, and the ECO may not resize
-  base cells; a repair margin of 0.4 ns instead of 0.1 did not move it.
+- Power targets of release 1.3, missed on both revisions after three
+  attempts (the first tree, delay cells below the gates, gates at their
+  junctions): the clock class takes 14.43, 9.68 and 5.08 mW (targets 14.0,
+  8.0 and 3.0) with the link active, in self-refresh and idle, and the
+  totals in self-refresh and idle are 56.68 and 34.31 mW (targets 56.0 and
+  33.0); the total with the link active, 79.32 mW, meets its 80.0 mW. In
+  idle what runs is the builder's trees of the 656 free registers (2.06 mW),
+  the strip taps (1.46 mW), the trunk and hubs (0.97 mW) and the delay cells
+  ahead of columns and taps (0.43 mW): 5.8 pF of wire and 6.6 pF of pins
+  that reach 84 gates and free registers across the die, where the target
+  would need about half. Idle is 0.7 mW above release 1.2
+  (`runs/10-clock-trunk.rst`).
 - The ECO's own equivalence job (`make eco-equivalence`) ends undecided:
   with the copied clock gates allowed as enables it left 203 compare points
   open at 240 s, and with a budget of 2,400 s it gave up at 1,672 s with no
@@ -189,7 +195,10 @@ Open, with the reason:
   in the flow.
 - The balance adds delay cells and never takes one out, so a driver that a
   later reading finds late stays padded; the spread at the registers is
-  0.362 ns against the 0.50 ns target (review row K2).
+  0.274 ns against the 0.50 ns target (review row K2).
+- The junction nets are the tree's nearest stage to the clock-path limit:
+  0.222 ns against 0.23 ns at ss, with six gates a junction (review row
+  K14). `make clock-report` checks every pin; nothing else holds a margin.
 - Review row H1, in part: an APB reset clears the configuration registers
   at once, and the core hears of it two or three `clk` edges later. A copy
   taken in that time is taken again with the reset values, so the pending
@@ -240,40 +249,38 @@ and constraints are unchanged. What changed:
 - plan: the clock structure in the specification (Clock tree), with the
   slew and delay of each trunk stage calculated from the Liberty and the
   layer RC (`flow/clock_stages.py`), and the release's targets; one fresh
-  review of the plan, its scripts and a trial layout (rows K1 to K12);
+  review of the plan, its scripts and a trial layout (rows K1 to K12), and
+  rows K13 to K16 from the project's own analysis of the gated ribs;
 - tree (`flow/trunk.tcl`, called from `flow/cts.tcl` and `flow/route.tcl`):
   clkinv_16 every 400 um from each pin up the middle channel and along the
-  band; ribs of at most two like gates from a hub beside each junction;
-  copies of every unit gate over 150 registers (33 copies), each at the
-  centre of its registers; a column driver whose net the builder spreads for
-  the band's other loads, and wires of their own, beside the macros, to taps
-  in the strips; the builder only below gates and taps, with clusters of 48
-  within 120 um; delay cells that balance the drivers at placement, global
-  route and on the extracted routing; stops where a count, distance, load or
-  inversion is not what the plan says;
+  band; copies of every unit gate over 150 registers (33 copies); each unit
+  gate at its junction, on the junction net (the six deepest of a column)
+  or on a hub, driving a rib of its own to its registers' centre, so that
+  the rib stops with the gate; a column driver whose net the builder spreads
+  for the band's other loads, and wires of their own, beside the macros, to
+  taps in the strips; the builder only below gates and taps, with clusters
+  of 48 within 120 um and clkbuf_4 for small ones; delay cells (clkbuf_1
+  chains) below each gate and ahead of columns and taps, at placement,
+  global route and on the extracted routing; stops where a count, distance,
+  load or inversion is not what the plan says;
 - checks: `make clock-report` holds the `clk` insertion mean and spread,
   `make power-modes` and `make eco-power-modes` the clock class and the new
   mode totals, and `make timing-targets` and `make eco-timing-targets` setup,
   hold and port skew on each revision's sign-off report; each fails on
   release 1.2's figures;
 - ECO: a new flop takes a leaf of any copy of its unit's gate, and its
-  repair holds a setup margin of 0.4 ns (`ECO_SETUP_MARGIN`).
+  repair holds a setup margin of 0.4 ns (`ECO_SETUP_MARGIN`); an option to
+  resize the base cells whose nets the ECO reads (`ECO_RESIZE_READ`) is off.
 
-Release 1.3 is commit c13a342. On one clean checkout of it, `make signoff
-SIGNOFF_FLAGS=--release` rebuilt both revisions to GDS and their views in 58
-minutes on this machine and ran the whole sign-off of each with the release
-bars: SIGNOFF PASS `fbc` (30 passed) and SIGNOFF PASS `fbc_eco` (31 passed),
-with `signoff/pending` empty and every figure equal to the recorded one. The
-project's own checks passed (four-state run, enable rule at all 51 gates in
-every bench run, comparison with release 1.1 against its list, scan shift,
-clock report with the insertion targets, floorplan check, hand-off check of
-both revisions, frozen layout, flag proof), and so did the base's timing
-targets. The run then ended with exit status 2, because the power targets
-of every mode on both revisions and the ECO's setup target are missed, as
-listed under Status (`runs/signoff-release-c13a342.txt`, made by
-`runs/excerpt.sh`, notes kept). CI (`.ci/run`, empty HOME, clean clone of
-c13a342): 6 passed, 0 failed, 7.1 minutes. Later commits change only the
-README, the documents and the run records.
+The first tree of release 1.3, commit c13a342, hung the gates beside their
+registers on shared ribs with the delay cells ahead of them. On one clean
+checkout of it `make signoff SIGNOFF_FLAGS=--release` ended SIGNOFF PASS for
+both revisions, with 2.872 ns of insertion, and missed the power targets
+and the ECO's setup (+0.286 ns); its record is
+`runs/signoff-release-c13a342.txt`. Whole sign-offs with `--record` of the
+current flow ended SIGNOFF PASS for `fbc` (29 passed) and `fbc_eco` (30
+passed). The release run from one clean checkout of the current flow has
+not been made yet.
 
 Release 1.2 rebuilds from its own commit: `git checkout f80a557`, then
 `make signoff` (or `make views` and `make eco-views`).
