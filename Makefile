@@ -211,6 +211,14 @@ signoff: views picture congestion-map eco-views
 	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory -k -j 3 power-modes eco-power-modes timing-targets eco-timing-targets SIGNOFF_CORES=4
 
+# CLOCK MAP
+# runs/clock_tree.png draws the clk tree's cells and nets over the macro
+# outlines from the final DEF (flow/clock_map.py): what runs in every cycle,
+# the gates with their ribs, the delay cells and the builder's branches.
+.PHONY: clock-map
+clock-map: $(FINAL_DIR)/fbc.def
+	python3 flow/clock_map.py $(FINAL_DIR)/fbc.def runs/clock_tree.png
+
 # CONGESTION MAP
 # runs/congestion.png marks the global-route edges over the adjusted capacity
 # on the macro outlines, from the final global route's report.
