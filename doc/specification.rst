@@ -1163,8 +1163,8 @@ Columns, hubs and ribs
     Every load of the clock pin is given to the column whose junction is
     nearest in x. A unit gate (20 or more registers behind it) moves to its
     junction, 60 um from it toward its registers, and drives a rib of its
-    own from there to the place it had at the centre of its registers,
-    where the rib's last stage drives the gate's branch. The rib has a
+    own from there to the place it had among its registers (a copy's at
+    their centre), where the rib's last stage drives the gate's branch. The rib has a
     clkinv_16 every pitch of 400 um; it starts on a clkbuf_16 where its
     inverters alone would invert the clock, and else on a clkinv_8, so that
     it arrives upright and the gate drives a light input. A rib so stops
@@ -1199,8 +1199,8 @@ Gate copies
     drove one branch across half the die, five to seven builder levels and
     1.5 ns deep.
 Below the gates
-    The builder builds every gate's branch first, with the gate at its
-    registers' centre, then the tap and column nets with the gates as
+    The builder builds every gate's branch first, with the gate still among
+    its registers, then the tap and column nets with the gates as
     sinks that carry their branch's delay. The root buffer that it puts
     behind a tap or column driver is removed and its loads join the
     driver's net, since the driver stands in for it. Clusters of 48 within

@@ -220,7 +220,8 @@ The registers sit 12 to 15 cells below the pin in release 1.3 (1,980, 2,986,
 20 bank gates.
 
 The kept tree, with the gates at their junctions (same classes; trunk now
-also holds the gates' ribs):
+also holds the gates' ribs; ``runs/clock_tree.png``, made by ``make
+clock-map``, draws it over the macros):
 
 .. list-table:: Cells of the ``clk`` tree by level, gates at their junctions
    :header-rows: 1
@@ -281,7 +282,8 @@ Results
 
 Whole sign-offs with ``--record`` on the working tree of the kept tree
 (commits 97c89a4 and 9a93742): SIGNOFF PASS ``fbc`` (29 passed) and SIGNOFF
-PASS ``fbc_eco`` (30 passed). In that run the ECO's hand-off views were left
+PASS ``fbc_eco`` (30 passed). The release run of commit ca2a457 from one
+clean checkout repeated every figure (``signoff-release-ca2a457.txt``). In that run the ECO's hand-off views were left
 from an ECO layout made before ``ECO_RESIZE_READ`` was turned off, and
 ``make eco-handoff-check`` failed on them (1,332 names of the SPEF not in
 the netlist); ``make eco-views`` made them again from the final ECO layout,

@@ -342,3 +342,21 @@ tracks) in parentheses.
      - 0
      - 0
      - 147 cells added, 0 moved, 3 removed; 79.40, 56.70, 34.31 mW
+   * - release 1.3, base (``signoff-release-ca2a457.txt``)
+     - ca2a457
+     - ``make signoff SIGNOFF_FLAGS=--release``, SIGNOFF PASS ``fbc``
+     - +0.420
+     - 0
+     - +0.076
+     - 0 (136)
+     - 0
+     - 33,445 cells; ``clk`` 2.722 ns mean, spread 0.274 ns; active 79.32, self-refresh 56.68, idle 34.31 mW (clock class and two totals missed)
+   * - release 1.3, ECO (``signoff-release-ca2a457.txt``)
+     - ca2a457
+     - same run, SIGNOFF PASS ``fbc_eco``
+     - +0.419
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 147 cells added, 0 moved, 3 removed; 79.40, 56.70, 34.31 mW

@@ -30,13 +30,22 @@ The routed base block (3164.7 x 1593.9 um die): rate buffers in the north
 row, line buffers in the south row, encoder west and decoder east. The
 picture is made by `make picture` from the final DEF.
 
+![Clock tree](runs/clock_tree.png)
+
+The `clk` tree of the same layout, each net drawn straight from its driver
+to its loads (`make clock-map`): in red what runs in every cycle (the trunk
+up the middle channel and along the band, hubs, column drivers and the
+wires to the strips' taps), in green the unit gates (white) and the ribs
+that each drives from its junction to its registers, in magenta the delay
+cells, in orange the builder's branches of the free registers and in blue
+its branches below the gates.
+
 ## Targets and results
 
 Each figure names its source. "Sign-off" means the whole sign-off of that
-revision at release 1.3 with `--record`, on the layouts of the release's
-flow (commits 97c89a4 and 9a93742), with the figures recorded in
-`runs/signoff.csv` (the release run of one clean checkout is below, under
-Release 1.3). Power figures come from `make power-modes` and `make
+revision at release 1.3, commit ca2a457, on one clean checkout
+(`runs/signoff-release-ca2a457.txt`), with the figures recorded in
+`runs/signoff.csv`. Power figures come from `make power-modes` and `make
 eco-power-modes` on the same run's layouts. Paths that touch the SRAMs, and
 all power figures, use their typical-only view, so those figures are
 estimates.
@@ -78,7 +87,7 @@ The RTL is frozen at commit a46b646 (release 1.2: handshake resets,
 `BUFFERS`, `COMMIT` with the core in reset), and the outline as it was
 frozen at 0b7e37f. Release 1.3 (below) builds the clock trunk by script,
 with every unit gate at one of its junctions. Both revisions passed their
-whole sign-off with `--record`; the `clk` insertion, spread, slew and
+whole sign-off with the release bars on one clean checkout; the `clk` insertion, spread, slew and
 port-skew targets, both revisions' slack targets and the total power with
 the link active are met, and the clock class in every mode and the totals
 in self-refresh and idle are missed after three attempts (open, below).
@@ -277,10 +286,28 @@ registers on shared ribs with the delay cells ahead of them. On one clean
 checkout of it `make signoff SIGNOFF_FLAGS=--release` ended SIGNOFF PASS for
 both revisions, with 2.872 ns of insertion, and missed the power targets
 and the ECO's setup (+0.286 ns); its record is
-`runs/signoff-release-c13a342.txt`. Whole sign-offs with `--record` of the
-current flow ended SIGNOFF PASS for `fbc` (29 passed) and `fbc_eco` (30
-passed). The release run from one clean checkout of the current flow has
-not been made yet.
+`runs/signoff-release-c13a342.txt`.
+
+Release 1.3 is commit ca2a457. On one clean checkout of it, `make signoff
+SIGNOFF_FLAGS=--release` rebuilt both revisions to GDS and their views in 78
+minutes on this machine (CI ran beside it for the first ten) and ran the
+whole sign-off of each with the release bars: SIGNOFF PASS `fbc` (29 passed)
+and SIGNOFF PASS `fbc_eco` (31 passed), with `signoff/pending` empty and
+every figure equal to the recorded one. The checkout had no `../shared/lock`
+when the base's sign-off ran, so its `lock` check was not applicable; `lock`
+run on the same checkout afterwards passed (3 of 3), and the ECO's sign-off,
+which started after, ran it and passed. The project's own checks passed
+(four-state run, enable rule at all 51 gates in every bench run, comparison
+with release 1.1 against its list, scan shift, clock report with the
+insertion targets, floorplan check, hand-off check of both revisions, frozen
+layout, flag proof), and so did the timing targets of both revisions. The
+run then ended with exit status 2, because the clock-class targets of every
+mode and the self-refresh and idle totals of both revisions are missed, as
+listed under Status (`runs/signoff-release-ca2a457.txt`, made by
+`runs/excerpt.sh`, notes kept). CI (`.ci/run`, empty HOME, clean clone of
+ca2a457): 6 passed, 0 failed, 9.2 minutes. Later commits add the clock map
+(`make clock-map`, `runs/clock_tree.png`) and change the README, the
+documents and the run records.
 
 Release 1.2 rebuilds from its own commit: `git checkout f80a557`, then
 `make signoff` (or `make views` and `make eco-views`).
