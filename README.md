@@ -191,9 +191,12 @@ Open, with the reason:
   would need about half. Idle is 0.7 mW above release 1.2
   (`runs/10-clock-trunk.rst`).
 - The ECO's own equivalence job (`make eco-equivalence`) ends undecided:
-  with the copied clock gates allowed as enables it left 203 compare points
-  open at 240 s, and with a budget of 2,400 s it gave up at 1,672 s with no
-  relation between the registers found, where release 1.2's took 16 s. It is not part of `make signoff`
+  on the first tree, with the copied clock gates allowed as enables, it left
+  203 compare points open at 240 s, and with a budget of 2,400 s it gave up
+  at 1,672 s with no relation between the registers found, where release
+  1.2's took 16 s. Run again on the final ECO layout of ca2a457's flow, it
+  ended at its 600 s budget with 9,234 compare points undecided and no
+  relation between the registers found. It is not part of `make signoff`
   at this release; the sign-off's `equiv` check proves the ECO's final
   netlist equal to its resynthesized RTL, and `rtl` compares it with the
   RTL.
