@@ -896,6 +896,92 @@ margin. The outline is frozen at RTL freeze through ``CORE_WIDTH`` and
 - Two free rows are kept above and below the cells of both ``u_rc``
   instances for the ECO, as hard blockages that the ECO script removes.
 
+Spare cells
+-----------
+
+From release 1.4 the base carries spare cells, so that a later fix can be
+made by changing met1 to met3 and their vias only, without new masks for
+the base layers. The cells are added by the layout flow
+(``flow/spares.tcl``, in the placement stage), not by the RTL, so the
+synthesized netlist and its cell count stay as they were and every spare is
+added on top of the count given above.
+
+We size the spares from the two changes this block has met. The step
+increment of the ECO took about 60 gates (compares, adders of a few bits,
+and-or terms and muxes on the step registers) and two flops, and the
+``CORE_RESET`` fix of release 1.4 (``interface.rst``) takes two flops and
+up to eight two-input gates in the register file. Both are local to one
+unit, so what matters is the stock within reach of a unit's registers, not
+the total.
+
+- A group holds 15 cells: one ``sdfrtp_1`` (the scan flop with
+  asynchronous reset that every register of the design uses), two
+  ``nand2_1``, two ``nor2_1``, one each of ``and2_1``, ``or2_1``,
+  ``xor2_1``, ``mux2_1`` and ``a21o_1``, two ``inv_2``, one ``buf_2`` and
+  one ``buf_8`` for a longer net, and one ``conb_1`` as the group's tie.
+  That is 13 logic gates and one flop a group, 117.6 um2 of cell area.
+- Every input is tied to the group's ``conb_1`` low output, except the
+  flop's ``RESET_B``, which is tied high. Outputs are left open. The flop's
+  ``CLK``, ``D``, ``SCD`` and ``SCE`` are low, so a spare flop is in no scan
+  chain and no clock tree, and the spares draw no clock or switching power.
+- Reach: within 300 um of every register of the base (cell centre to cell
+  centre) there are at least 4 spare flops and at least 66 spare logic
+  gates, enough for this fix and a change the size of the step increment
+  together. That takes at least six groups within 300 um of any register.
+  The script first places groups on a grid over the standard-cell area
+  outside the macros, their halos and the ECO rows, then adds groups beside
+  the registers that are still short, and stops with an error if a count,
+  the mix or a distance is not met.
+- The cells of a group are placed side by side, are marked so that repair
+  and buffer removal leave them, and are named ``spare_gNNN_CELL_K`` (for
+  example ``spare_g012_nand2_1``), with tie nets ``spare_gNNN_lo`` and
+  ``spare_gNNN_hi``. The sign-off's structure check lists them under
+  ``spare_*`` with that reason, and the step ECO leaves every spare free and
+  in place.
+- A fix that uses a spare flop connects its ``CLK`` to the nearest leaf net
+  of the flop's clock domain and its ``RESET_B`` to a reset net of that
+  domain, and stitches it into the nearest scan chain of the same domain
+  (``SCE`` to a ``scan_en`` net, ``SCD`` from the predecessor, ``Q`` to the
+  successor), so that scan stays complete. Its hold is then judged by the
+  fix revision's own sign-off.
+- Cost, planned: about 100 groups, 1,500 cells and 12,000 um2 (under 3% of
+  the cell area), a leakage of a few nW at typical, and no clock power.
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A fix revision is built from a routed revision by ``flow/metal_fix.tcl``,
+which reconnects spare cells and existing nets only. No cell is added,
+moved, resized or removed, fill stays as it is, and the touched nets are
+routed again incrementally on met1 to met3. Nets that carry met4 wires are
+not touched, so met4, via3, met5 and via4 stay as they were, and only the
+masks of met1 to met3 and their vias change. The script finds every object
+by query and stops if a count is not the planned one. The sign-off of a fix
+revision (``signoff/fbc_fix.toml``, ``signoff/fbc_eco_fix.toml``) proves its
+netlist equal to the resynthesis of its patched RTL, and its ``[frozen]``
+table keeps the base layers, pins and outline and those four layers against
+the start database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Built from
+     - ``ID``
+   * - ``fbc``
+     - the RTL
+     - 0x46424301
+   * - ``fbc_eco``
+     - ``fbc`` with the step increment (``eco/fbc_rc.patch``)
+     - 0x46424301
+   * - ``fbc_fix``
+     - ``fbc`` with the ``CORE_RESET`` fix (``eco/core_reset.patch``),
+       metal only
+     - 0x46424311
+   * - ``fbc_eco_fix``
+     - ``fbc_eco`` with the same fix, metal only
+     - 0x46424311
+
 Clocking and power
 ------------------
 
