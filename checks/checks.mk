@@ -18,11 +18,14 @@ scan-sim:
 	SCAN_SIM_THREADS=$(CHECK_THREADS) tools/scan_sim.sh $(FINAL_DIR)/fbc.v $(SCAN_DIR)/chains.txt $(SCAN_DIR)/scan_sim.log
 
 # CLOCK TREE REPORT
-# Each mode is read in a session of its own, and make fails if a clock pin is
-# over the limit at any corner of either mode, or if the insertion of clk at
-# the registers in func mode at the slow corner misses its targets.
+# Each mode is read in a session of its own. The report fails if it cannot
+# judge a target, and prints each target with its key otherwise: a clock pin
+# over the slew limit at any corner of a mode, and the insertion of clk at the
+# registers in func mode at the slow corner. checks/clock_target.py then fails
+# a miss that signoff/pending does not list.
 CLOCK_DIR := build/clock
 CLOCK_MODES := func shift
+CLOCK_KEY := clock
 
 # Insertion targets in ns, mean and max minus min
 CLOCK_INSERTION_MEAN_MAX := 3.0
@@ -38,8 +41,9 @@ clock-report:
 	    openroad -no_init -exit checks/clock_report.tcl > $$log 2>&1 || status=1; \
 	  sed -n '/^clock-path slew limit/,$$p' $$log; \
 	  grep -E "^Error|^\[ERROR" $$log; \
-	  grep -q "^CLOCK REPORT PASS" $$log || status=1; \
-	done; exit $$status
+	done; \
+	python3 checks/clock_target.py $(CLOCK_KEY) $(foreach mode,$(CLOCK_MODES),$(CLOCK_DIR)/clock_report_$(mode).log) || status=1; \
+	exit $$status
 
 # HAND-OFF CONSTRAINTS
 # Each handed-off SDC is read in a fresh timing session outside the project,
@@ -64,9 +68,11 @@ ECO_TIMING_REPORT_DIR ?= $(ECO_DIR)/signoff
 TIMING_SETUP_MIN := 0.30
 TIMING_HOLD_MIN := 0.05
 TIMING_PORT_SKEW_MAX := 0.30
+timing_target = python3 checks/timing_target.py $(1) $(TIMING_SETUP_MIN) $(TIMING_HOLD_MIN) $(TIMING_PORT_SKEW_MAX) $(2)
+
 .PHONY: timing-targets eco-timing-targets
 timing-targets:
-	python3 checks/timing_target.py $(TIMING_REPORT_DIR) $(TIMING_SETUP_MIN) $(TIMING_HOLD_MIN) $(TIMING_PORT_SKEW_MAX)
+	$(call timing_target,$(TIMING_REPORT_DIR),timing)
 
 eco-timing-targets:
-	python3 checks/timing_target.py $(ECO_TIMING_REPORT_DIR) $(TIMING_SETUP_MIN) $(TIMING_HOLD_MIN) $(TIMING_PORT_SKEW_MAX)
+	$(call timing_target,$(ECO_TIMING_REPORT_DIR),eco-timing)

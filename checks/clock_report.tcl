@@ -187,7 +187,7 @@ foreach limit $clock_slew_limits {
 if {[dict size $limit_of]} {
   puts "clock-path slew limit: [join [lmap {name value} $limit_of { format "%s %.3f ns" $name $value }] {, }]"
 } else {
-  puts "clock-path slew limit: none in $sdc_file (no set_max_transition -clock_path), so no slew is failed"
+  puts "clock-path slew limit: none in $sdc_file (no set_max_transition -clock_path)"
 }
 puts "mode $mode: $sdc_file"
 
@@ -292,25 +292,40 @@ foreach summary $summaries {
   puts $summary
 }
 
-# Insertion of clk at the registers, func mode, slow corner
+# TARGETS
+# A missed target is printed with its key and does not end the report with
+# an error: checks/clock_target.py judges the misses against the open items.
+# A report that cannot judge a target fails here.
+proc target {key text met} {
+  puts "CLOCK REPORT TARGET $key: $text, [expr {$met ? "PASS" : "MISSED"}]"
+  if {!$met} { incr ::missed }
+}
 set missed 0
+set faults {}
+if {![dict size $limit_of]} {
+  lappend faults "no clock-path slew limit to judge"
+} else {
+  set worst_slew [tcl::mathfunc::max 0.0 {*}[concat {*}[dict values $pin_slews]]]
+  target slew-$mode [format "%d clock pin slews over the clock-path limit at any corner, worst %.3f ns" $over $worst_slew] \
+    [expr {$over == 0}]
+}
+if {$missing} {
+  lappend faults "$missing clocks without a tree"
+}
 if {$mode eq "func"} {
   if {![llength $insertion]} {
-    puts "CLOCK REPORT TARGET: clk insertion at slow has no figure, FAIL"
-    incr missed
+    lappend faults "clk insertion at slow has no figure"
   } else {
     lassign $insertion mean spread
-    foreach {label value limit} [list "mean insertion" $mean $insertion_mean_max \
-        "insertion spread" $spread $insertion_spread_max] {
-      set verdict [expr {$value > $limit ? "FAIL" : "PASS"}]
-      puts [format "CLOCK REPORT TARGET: clk %s %.3f ns at slow, at most %.3f ns, %s" $label $value $limit $verdict]
-      if {$verdict eq "FAIL"} { incr missed }
-    }
+    target insertion-mean [format "clk mean insertion %.3f ns at slow, at most %.3f ns" $mean $insertion_mean_max] \
+      [expr {$mean <= $insertion_mean_max}]
+    target insertion-spread [format "clk insertion spread %.3f ns at slow, at most %.3f ns" $spread $insertion_spread_max] \
+      [expr {$spread <= $insertion_spread_max}]
   }
 }
 
-if {$over || $missing || $missed} {
-  puts "CLOCK REPORT FAIL ($mode): $over clock pin slews over the constraints' clock-path limit, $missing clocks without a tree, $missed insertion targets missed"
+if {[llength $faults]} {
+  puts "CLOCK REPORT FAIL ($mode): [join $faults {, }]"
   exit 1
 }
-puts "CLOCK REPORT PASS ($mode)"
+puts "CLOCK REPORT DONE ($mode): $missed targets missed"

@@ -26,11 +26,11 @@ $(POWER_TARGETS): power-%:
 	@test -f $(BUILD)/final/fbc.def || { echo "$@: $(BUILD)/final/fbc.def is missing, build the final layout first"; exit 1; }
 	signoff run signoff/fbc.toml --only power -j $(SIGNOFF_CORES) \
 	  -D power_run=$(power_run_$*) -D power_window=$* --out $(BUILD)/power/$*
-	python3 checks/power_target.py $(BUILD)/power/$* $* $(power_max_$*) $(clock_power_max_$*)
+	python3 checks/power_target.py $(BUILD)/power/$* $* $(power_max_$*) $(clock_power_max_$*) power-$*
 
 # The ECO revision's bench is the patched copy, so it is made first.
 $(ECO_POWER_TARGETS): eco-power-%: eco-rtl
 	@test -f $(BUILD)/eco/final/fbc.def || { echo "$@: $(BUILD)/eco/final/fbc.def is missing, build the ECO layout first"; exit 1; }
 	signoff run signoff/fbc_eco.toml --only power -j $(SIGNOFF_CORES) \
 	  -D power_run=$(power_run_$*) -D power_window=$* --out $(BUILD)/eco/power/$*
-	python3 checks/power_target.py $(BUILD)/eco/power/$* $* $(power_max_$*) $(clock_power_max_$*)
+	python3 checks/power_target.py $(BUILD)/eco/power/$* $* $(power_max_$*) $(clock_power_max_$*) eco-power-$*

@@ -1,9 +1,12 @@
 #!/usr/bin/env python3
+import argparse
 import collections
 import csv
 import json
 import os
 import sys
+
+from open_targets import PENDING, judge
 
 CLASSES = ["clock", "sequential", "combinational", "macro", "leakage"]
 
@@ -28,16 +31,15 @@ def unit_of(instance, cell):
 
 
 def main():
-    if len(sys.argv) != 5:
-        fail("usage: power_target.py REPORT_DIR MODE MAX_MW CLOCK_MAX_MW")
-    report_dir, mode = sys.argv[1], sys.argv[2]
-    limits = []
-    for text in sys.argv[3:5]:
-        try:
-            limits.append(float(text))
-        except ValueError:
-            fail(f"target {text!r} is not a number")
-    limit, clock_limit = limits
+    parser = argparse.ArgumentParser()
+    parser.add_argument("report_dir")
+    parser.add_argument("mode")
+    parser.add_argument("limit", type=float, help="total in mW")
+    parser.add_argument("clock_limit", type=float, help="clock class in mW")
+    parser.add_argument("key", help="key of the targets in the open-items list, e.g. eco-power-idle")
+    parser.add_argument("--pending", default=PENDING)
+    args = parser.parse_args()
+    report_dir, mode, limit, clock_limit = args.report_dir, args.mode, args.limit, args.clock_limit
 
     path = os.path.join(report_dir, "report.json")
     try:
@@ -58,8 +60,7 @@ def main():
             fail(f"{path} has no figure {name}")
         values[name] = float(value)
 
-    print(f"power in mode {mode}: {values['power_mw']:.2f} mW (target at most {limit:.1f} mW)")
-    print(f"power in mode {mode}, clock class: {values['clock_power_mw']:.2f} mW (target at most {clock_limit:.1f} mW)")
+    print(f"power in mode {mode}: {values['power_mw']:.3f} mW")
     for name in CLASSES:
         print(f"  {name:14s} {values[name + '_power_mw']:7.2f} mW")
 
@@ -75,15 +76,12 @@ def main():
     for unit, value in sorted(units.items(), key=lambda item: -item[1])[:8]:
         print(f"    {unit:16s} {value:7.2f} mW")
 
-    misses = []
-    if values["power_mw"] > limit:
-        misses.append(f"{values['power_mw']:.2f} mW in mode {mode} is over its target of {limit:.1f} mW")
-    if values["clock_power_mw"] > clock_limit:
-        misses.append(f"the clock class's {values['clock_power_mw']:.2f} mW in mode {mode}"
-                      f" is over its target of {clock_limit:.1f} mW")
-    if misses:
-        fail(", and ".join(misses))
-    print(f"POWER TARGET PASS: {mode}")
+    results = []
+    for part, value, bound in [("total", values["power_mw"], limit), ("clock", values["clock_power_mw"], clock_limit)]:
+        met = value <= bound
+        print(f"POWER TARGET: {args.key}-{part} {value:.3f} mW, at most {bound:.2f} mW, {'PASS' if met else 'MISSED'}")
+        results.append((f"{args.key}-{part}", met))
+    sys.exit(judge(f"POWER TARGET {mode}", results, f"{args.key}-", args.pending))
 
 
 main()

@@ -1,8 +1,11 @@
 #!/usr/bin/env python3
+import argparse
 import json
 import os
 import re
 import sys
+
+from open_targets import PENDING, judge
 
 SKEW_ITEM = "port_skew/func/ss_100C_1v60/clk"
 
@@ -28,15 +31,16 @@ def item_ns(report, check, name):
 
 
 def main():
-    if len(sys.argv) != 5:
-        fail("usage: timing_target.py SIGNOFF_DIR SETUP_MIN_NS HOLD_MIN_NS PORT_SKEW_MAX_NS")
-    report_dir = sys.argv[1]
-    try:
-        setup_min, hold_min, skew_max = (float(text) for text in sys.argv[2:5])
-    except ValueError:
-        fail(f"targets {sys.argv[2:5]} are not all numbers")
+    parser = argparse.ArgumentParser()
+    parser.add_argument("report_dir", help="the sign-off's folder, which holds report.json")
+    parser.add_argument("setup_min", type=float, help="ns")
+    parser.add_argument("hold_min", type=float, help="ns")
+    parser.add_argument("skew_max", type=float, help="ns")
+    parser.add_argument("key", help="key of the targets in the open-items list, e.g. fix-timing")
+    parser.add_argument("--pending", default=PENDING)
+    args = parser.parse_args()
 
-    path = os.path.join(report_dir, "report.json")
+    path = os.path.join(args.report_dir, "report.json")
     try:
         with open(path) as handle:
             report = json.load(handle)
@@ -44,26 +48,23 @@ def main():
         fail(f"cannot read {path}: {error}")
     name = report.get("name", "?")
 
-    # Each row: label, figure, bound, True where the bound is a minimum
+    # Each row: target, label, figure, bound, True where the bound is a minimum
     rows = [
-        ("setup slack", figure(report, "setup_slack_ns"), setup_min, True),
-        ("hold slack", figure(report, "hold_slack_ns"), hold_min, True),
-        (f"clk port skew ({SKEW_ITEM})", item_ns(report, "clocks", SKEW_ITEM), skew_max, False),
+        ("setup", "setup slack", figure(report, "setup_slack_ns"), args.setup_min, True),
+        ("hold", "hold slack", figure(report, "hold_slack_ns"), args.hold_min, True),
+        ("port-skew", f"clk port skew ({SKEW_ITEM})", item_ns(report, "clocks", SKEW_ITEM), args.skew_max, False),
     ]
-    missed = 0
-    for label, value, bound, is_minimum in rows:
-        if value is None:
-            print(f"TIMING TARGET: {label} has no figure in {path}, FAIL")
-            missed += 1
-            continue
-        ok = value >= bound if is_minimum else value <= bound
-        sense = "at least" if is_minimum else "at most"
-        print(f"TIMING TARGET: {label} {value:.3f} ns, {sense} {bound:.3f} ns, {'PASS' if ok else 'FAIL'}")
-        missed += not ok
+    missing = [label for _, label, value, _, _ in rows if value is None]
+    if missing:
+        fail(f"{path} has no figure for {', '.join(missing)}")
 
-    if missed:
-        fail(f"{name}, {missed} of {len(rows)} targets missed")
-    print(f"TIMING TARGET PASS: {name}")
+    results = []
+    for target, label, value, bound, is_minimum in rows:
+        met = value >= bound if is_minimum else value <= bound
+        sense = "at least" if is_minimum else "at most"
+        print(f"TIMING TARGET: {args.key}-{target} {label} {value:.3f} ns, {sense} {bound:.3f} ns, {'PASS' if met else 'MISSED'}")
+        results.append((f"{args.key}-{target}", met))
+    sys.exit(judge(f"TIMING TARGET {name}", results, f"{args.key}-", args.pending))
 
 
 main()

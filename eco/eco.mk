@@ -130,7 +130,7 @@ eco-fourstate: $(ECO_SRC)/patched
 	tools/fourstate.sh $(ECO_FILE_LIST)
 
 eco-clock-report: $(ECO_FINAL_DIR)/fbc.def
-	$(MAKE) --no-print-directory clock-report FINAL_DIR=$(ECO_FINAL_DIR) CLOCK_DIR=$(ECO_DIR)/clock
+	$(MAKE) --no-print-directory clock-report FINAL_DIR=$(ECO_FINAL_DIR) CLOCK_DIR=$(ECO_DIR)/clock CLOCK_KEY=eco-clock
 
 # SIGN-OFF
 eco-signoff: eco-layout eco-gds
