@@ -45,6 +45,14 @@ clock-report:
 	python3 checks/clock_target.py $(CLOCK_KEY) $(foreach mode,$(CLOCK_MODES),$(CLOCK_DIR)/clock_report_$(mode).log) || status=1; \
 	exit $$status
 
+# The fix revisions' layouts, each with its own keys
+.PHONY: fix-clock-report eco-fix-clock-report
+fix-clock-report:
+	$(MAKE) --no-print-directory clock-report FINAL_DIR=$(BUILD)/fix/final CLOCK_DIR=$(BUILD)/fix/clock CLOCK_KEY=fix-clock
+
+eco-fix-clock-report:
+	$(MAKE) --no-print-directory clock-report FINAL_DIR=$(BUILD)/eco_fix/final CLOCK_DIR=$(BUILD)/eco_fix/clock CLOCK_KEY=eco-fix-clock
+
 # HAND-OFF CONSTRAINTS
 # Each handed-off SDC is read in a fresh timing session outside the project,
 # with only the handed-off netlist and parasitics and the kit's Liberty, and
@@ -65,14 +73,22 @@ eco-handoff-check:
 # sign-off command wrote for each revision, so it must have run first.
 TIMING_REPORT_DIR ?= $(BUILD)/signoff/fbc
 ECO_TIMING_REPORT_DIR ?= $(ECO_DIR)/signoff
+FIX_TIMING_REPORT_DIR ?= $(BUILD)/fix/signoff
+ECO_FIX_TIMING_REPORT_DIR ?= $(BUILD)/eco_fix/signoff
 TIMING_SETUP_MIN := 0.30
 TIMING_HOLD_MIN := 0.05
 TIMING_PORT_SKEW_MAX := 0.30
 timing_target = python3 checks/timing_target.py $(1) $(TIMING_SETUP_MIN) $(TIMING_HOLD_MIN) $(TIMING_PORT_SKEW_MAX) $(2)
 
-.PHONY: timing-targets eco-timing-targets
+.PHONY: timing-targets eco-timing-targets fix-timing-targets eco-fix-timing-targets
 timing-targets:
 	$(call timing_target,$(TIMING_REPORT_DIR),timing)
 
 eco-timing-targets:
 	$(call timing_target,$(ECO_TIMING_REPORT_DIR),eco-timing)
+
+fix-timing-targets:
+	$(call timing_target,$(FIX_TIMING_REPORT_DIR),fix-timing)
+
+eco-fix-timing-targets:
+	$(call timing_target,$(ECO_FIX_TIMING_REPORT_DIR),eco-fix-timing)
