@@ -195,21 +195,37 @@ fourstate:
 	tools/fourstate.sh
 
 # SIGN-OFF
-# Rebuilds both revisions from the committed files, runs the sign-off command
-# on each final layout, then the project's own checks that it does not make,
-# and last the release's targets: the power of each operating mode of both
-# revisions, and the slack and port skew of each sign-off, all of them run
-# even where one misses. SIGNOFF_FLAGS=--release applies the release bars to
-# both revisions.
+# Rebuilds the base and ECO revisions from the committed files and the two
+# fix revisions from their final layouts, runs the sign-off command on each
+# of the four with the project's own checks that it does not make, and last
+# the release's targets: the power of each operating mode of the base and
+# ECO revisions, and the slack and port skew of all four sign-offs. Every
+# step runs even where an earlier one failed, and make fails at the end if
+# one did. A missed target that signoff/pending lists is printed as open and
+# fails nothing. SIGNOFF_FLAGS=--release applies the release bars to each
+# revision's sign-off.
 # The ECO's own equivalence job (make eco-equivalence) is left out: with the
 # copied clock gates of release 1.3 it ends undecided within its budget,
 # and the sign-off's equiv check proves the ECO netlist instead.
 SIGNOFF_FLAGS ?=
+SIGNOFF_STEPS := base-signoff eco-signoff fix-signoff eco-fix-signoff fix-clock-report eco-fix-clock-report signoff-targets
+.PHONY: base-signoff signoff-targets
 signoff: views picture congestion-map eco-views
-	signoff run signoff/fbc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory fourstate gate-rule gating-trace scan-sim clock-report check_floorplan handoff-check
-	$(MAKE) --no-print-directory eco-signoff
-	$(MAKE) --no-print-directory -k -j 3 power-modes eco-power-modes timing-targets eco-timing-targets SIGNOFF_CORES=4
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed or is open"
+
+base-signoff:
+	status=0; signoff run signoff/fbc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) --no-print-directory -k fourstate gate-rule gating-trace scan-sim clock-report check_floorplan handoff-check || status=1; \
+	  exit $$status
+
+signoff-targets:
+	$(MAKE) --no-print-directory -k -j 3 power-modes eco-power-modes \
+	  timing-targets eco-timing-targets fix-timing-targets eco-fix-timing-targets SIGNOFF_CORES=4
 
 # CLOCK MAP
 # runs/clock_tree.png draws the clk tree's cells and nets over the macro
