@@ -204,9 +204,6 @@ fourstate:
 # one did. A missed target that signoff/pending lists is printed as open and
 # fails nothing. SIGNOFF_FLAGS=--release applies the release bars to each
 # revision's sign-off.
-# The ECO's own equivalence job (make eco-equivalence) is left out: with the
-# copied clock gates of release 1.3 it ends undecided within its budget,
-# and the sign-off's equiv check proves the ECO netlist instead.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := base-signoff eco-signoff fix-signoff eco-fix-signoff fix-clock-report eco-fix-clock-report signoff-targets
 .PHONY: base-signoff signoff-targets

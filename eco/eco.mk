@@ -92,21 +92,32 @@ $(ECO_FINAL_DIR)/fbc_%.sdc: $(foreach corner,$(ECO_VIEW_CORNERS),$(ECO_FINAL_DIR
 	  > $(ECO_DIR)/sdc_$*.log 2>&1 || (grep -E "Error|ERROR" $(ECO_DIR)/sdc_$*.log | head; exit 1)
 
 # EQUIVALENCE
-# The flow's equivalence job, run in a folder of its own against the patched
-# RTL, with the patched synthesis's stages as hints and a job file of its own.
-# The base synthesis's stages are left out: given beside these, they kept the
-# search from a result within 1,800 s, while these alone settle it in seconds.
+# Two jobs, each in a folder of its own. The first proves the patched
+# synthesis against the patched RTL, with that synthesis's stages as hints,
+# and the second the final netlist against the patched synthesis, register
+# by register. A single job from the RTL to the final netlist ended
+# undecided, because it pairs registers freely and so cannot take the
+# layout's copies of clock gates (tools/README.rst). The base synthesis's
+# stages are left out of the first job, since beside the patched ones they
+# kept the search from a result within 1,800 s.
 define eco_newline
 
 
 endef
 eco_job = $(subst tools/$(EQUIVALENCE_TOOL).yaml,tools/$(EQUIVALENCE_TOOL)_eco.yaml,$(value run_equivalence))
 $(eval define run_eco_equivalence$(eco_newline)$(eco_job)$(eco_newline)endef)
-eco-equivalence: private FILE_LIST := $(ECO_FILE_LIST)
-eco-equivalence: private SYNTH_DIR := $(ECO_SYNTH_DIR)
-eco-equivalence: private EQUIVALENCE_DIR = $(realpath $(ECO_DIR))/equivalence
-eco-equivalence: $(ECO_FINAL_DIR)/fbc.def
-	$(call run_eco_equivalence,$(ECO_FINAL_DIR)/fbc.v)
+.PHONY: eco-equivalence-synth eco-equivalence-layout
+eco-equivalence: eco-equivalence-synth eco-equivalence-layout
+
+eco-equivalence-synth: private FILE_LIST := $(ECO_FILE_LIST)
+eco-equivalence-synth: private SYNTH_DIR := $(ECO_SYNTH_DIR)
+eco-equivalence-synth: private EQUIVALENCE_DIR = $(realpath $(ECO_DIR))/equivalence/synth
+eco-equivalence-synth: $(ECO_NETLIST)
+	$(call run_eco_equivalence,$(ECO_NETLIST))
+
+eco-equivalence-layout: private EQUIVALENCE_DIR = $(realpath $(ECO_DIR))/equivalence/layout
+eco-equivalence-layout: $(ECO_FINAL_DIR)/fbc.def
+	$(call run_netlist_equivalence,$(ECO_NETLIST),$(ECO_FINAL_DIR)/fbc.v)
 
 # FROZEN LAYOUT
 # The sign-off command compares the grid on met5 only, because the macros and
@@ -135,7 +146,7 @@ eco-clock-report: $(ECO_FINAL_DIR)/fbc.def
 # SIGN-OFF
 eco-signoff: eco-layout eco-gds
 	signoff run signoff/fbc_eco.toml -j $(SIGNOFF_CORES) --out $(ECO_DIR)/signoff $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory eco-frozen eco-scan-sim eco-fourstate eco-clock-report eco-handoff-check
+	$(MAKE) --no-print-directory -k eco-equivalence eco-frozen eco-scan-sim eco-fourstate eco-clock-report eco-handoff-check
 
 eco-clean:
 	rm -rf $(ECO_DIR)
