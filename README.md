@@ -71,7 +71,7 @@ estimates.
 | Frozen in the ECO | macros, clock tree, grid, pins, outline | | 0 changes but the two new flops on existing leaves | sign-off, `make eco-frozen` |
 | Routing | no overflow, no pin-access fault | 0 router violations, no edge over its real capacity (136 over the adjusted capacity, all with free tracks) | 0 router violations | sign-off, flow |
 | DRC and LVS | clean | clean (SRAMs as black boxes) | clean | sign-off |
-| Equivalence | proved | `equiv` and `rtl` pass; the flow's job proves the placed netlist | `equiv` and `rtl` pass; the flow's own job ends undecided (open) | sign-off, `make equivalence`, `make eco-equivalence` |
+| Equivalence | proved | `equiv` and `rtl` pass; the flow's job proves the placed netlist | `equiv` and `rtl` pass; the flow's two jobs prove the patched synthesis and, register by register, the final netlist | sign-off, `make equivalence`, `make eco-equivalence` |
 | Function against release 1.1 | every difference listed with its cause | 12 runs compared at every port and 703 registers on every clock edge; every difference listed (`checks/gating_expected.txt`) | | `make gating-trace` |
 | Clock-gate enable rule | enables move only on their clock's edge, or in their registers' reset | 51 gates checked in every run | | `make gate-rule` |
 | Coverage | 90% lines and branches | 99.2% lines, 98.3% branches | 99.1%, 98.3% | sign-off |
@@ -190,16 +190,6 @@ Open, with the reason:
   that reach 84 gates and free registers across the die, where the target
   would need about half. Idle is 0.7 mW above release 1.2
   (`runs/10-clock-trunk.rst`).
-- The ECO's own equivalence job (`make eco-equivalence`) ends undecided:
-  on the first tree, with the copied clock gates allowed as enables, it left
-  203 compare points open at 240 s, and with a budget of 2,400 s it gave up
-  at 1,672 s with no relation between the registers found, where release
-  1.2's took 16 s. Run again on the final ECO layout of ca2a457's flow, it
-  ended at its 600 s budget with 9,234 compare points undecided and no
-  relation between the registers found. It is not part of `make signoff`
-  at this release; the sign-off's `equiv` check proves the ECO's final
-  netlist equal to its resynthesized RTL, and `rtl` compares it with the
-  RTL.
 - Review row K7: the block is timed at a 50 % duty cycle, and the read paths
   from the SRAMs are half-cycle paths, with no margin in the constraints for
   a duty-cycle error of the chip's clock. Review row K11: `scan_en` is held
@@ -458,8 +448,14 @@ where one misses: `make power-modes` and `make eco-power-modes`, which
 measure the power of each operating mode with the sign-off command's power
 check on the final layouts and fail over each mode's targets, and `make
 timing-targets` and `make eco-timing-targets` on each sign-off's slack and
-port skew. The ECO's own equivalence job (`make eco-equivalence`) is not in
-it at this release (open, above). Its time depends on the machine.
+port skew. The ECO's equivalence jobs (`make eco-equivalence`) run with its
+other checks. After the base and the ECO it signs off the two fix revisions
+(`make fix-signoff`, `make eco-fix-signoff`) with their clock reports, and
+the timing targets cover all four revisions. Every step runs even where an
+earlier one failed. A missed target that a row of `signoff/pending` lists
+under its key (such as `eco-power-idle-clock`, with the figure and cause) is
+printed as open, and a listed target that is met fails as a stale row. The
+run's time depends on the machine.
 `make signoff SIGNOFF_FLAGS=--release` applies the release bars. The block is
 one flat level with no hardened partition, so there is no flat timing across
 levels to run.
