@@ -28,6 +28,7 @@ all: place check_floorplan
 # The checks and the ECO revision use the folders above.
 include checks/checks.mk
 include eco/eco.mk
+include eco/fix.mk
 include eco/proof.mk
 include checks/power.mk
 include checks/gating.mk
