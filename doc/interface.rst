@@ -227,7 +227,7 @@ nothing.
    * - 0x0FC
      - ``ID``
      - r
-     - 0x46424301
+     - 31:8 0x464243, 7:0 revision
      - 
 
 - ``COMMIT.CONFIG`` opens the configuration request and sets ``BUSY``, which
@@ -248,6 +248,8 @@ nothing.
 - ``STATUS`` bits are set by core events carried across by the status
   handshake, a few ``apb_pclk`` cycles after the event. Writing 1 clears a
   bit. If a set arrives in the cycle of the clearing write, the bit stays 1.
+  Bit 14 (``CORE_RESET``, fix revisions only) is set by the APB side
+  itself (Status bits, below).
 - ``STRAY_COUNT`` is carried with the status handshake. After an APB reset
   alone it reads 0 until the next status transfer.
 - ``BUFFERS`` is loaded by each status transfer that carries the buffer
@@ -262,6 +264,9 @@ nothing.
   and the outcome of a ``MARK`` shows at most 350 ns after ``BUSY`` reads 0.
 - Writes to ``ID``, ``STRAY_COUNT`` and ``BUFFERS`` are ignored without an
   error.
+- ``ID`` reads 0x46424301 in the base revision ``fbc`` and the step ECO
+  ``fbc_eco``, and 0x46424311 in the fix revisions ``fbc_fix`` and
+  ``fbc_eco_fix``. Bit 4 of the revision marks the metal fix.
 
 Resets
 ------
@@ -282,8 +287,9 @@ stopped:
    * - in reset (``rst_n`` low), ``clk`` running or stopped
      - read of any register
      - answered in the usual time; ``STATUS`` and ``BUFFERS`` keep their
-       values, ``COMMIT`` reads 0, ``STRAY_COUNT`` reads 0 from at most four
-       ``apb_pclk`` periods after ``rst_n`` falls
+       values (``STATUS.CORE_RESET`` aside), ``COMMIT`` reads 0,
+       ``STRAY_COUNT`` reads 0 from at most four ``apb_pclk`` periods after
+       ``rst_n`` falls
    * - same
      - write of a cfg register
      - accepted while ``BUSY`` is 0, as at any time; ``BUSY`` is 0 from at
@@ -372,6 +378,42 @@ Status bits
    * - 13
      - ``FRAME_SKIP``
      - a start of frame found its target buffer busy and the frame was discarded
+   * - 14
+     - ``CORE_RESET``
+     - a core reset took the core side of the handshakes down (fix revisions
+       only)
+
+``CORE_RESET`` exists in ``fbc_fix`` and ``fbc_eco_fix`` only. In ``fbc``
+and ``fbc_eco`` bit 14 reads 0 and ignores writes.
+
+The bit is not carried by the status handshake. The APB side sets it when it
+sees the core side of the handshakes go down while it holds the handshakes
+open, which a core reset does whether ``clk`` runs or not. An APB reset
+closes the handshakes on the APB side before the core side goes down, so it
+never sets the bit, and neither does the core side coming up again. Like the
+other bits, ``CORE_RESET`` is sticky and cleared by writing 1 or by the APB
+reset, and a set in the cycle of a clearing write wins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ``CORE_RESET``
+   * - core reset alone, ``apb_pclk`` running, ``clk`` running or stopped
+     - reads 1 from at most four ``apb_pclk`` periods after ``rst_n``
+       falls, until software writes 1 to it
+   * - APB reset alone
+     - reads 0
+   * - both resets overlapping, or a core reset that starts after an APB
+       reset and before the core side of the handshakes is up again
+     - reads 0
+   * - first access after ``apb_presetn`` rises
+     - answered normally, also in the first ``apb_pclk`` cycle, and
+       ``STATUS`` reads 0
+   * - first access after ``rst_n`` rises
+     - answered as the Resets table says (``COMMIT`` may answer
+       ``PSLVERR``); the bit reads 1 if at least four ``apb_pclk`` periods
+       have passed since ``rst_n`` fell, and 0 or 1 before that
 
 Default range table
 -------------------
