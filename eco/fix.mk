@@ -20,11 +20,12 @@ ECO_FIX_PATCHES := $(ECO_PATCHES) $(FIX_PATCHES)
 .PHONY: fix-rtl fix-synth fix-fourstate eco-fix-rtl eco-fix-synth eco-fix-fourstate fix-designs fix-clean
 
 # PATCHED SOURCES
+# The fix goes on two different sources, so no hunk may be placed by fuzz.
 fix-rtl: $(FIX_SRC)/patched
 $(FIX_SRC)/patched: $(FIX_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv) $(FILE_LIST)
 	rm -rf $(FIX_SRC) && mkdir -p $(FIX_SRC)
 	cp -r rtl tb $(FIX_SRC)/
-	for patch in $(FIX_PATCHES); do patch -p1 -s -d $(FIX_SRC) < $$patch || exit 1; done
+	for patch in $(FIX_PATCHES); do patch -p1 -s --fuzz=0 -d $(FIX_SRC) < $$patch || exit 1; done
 	sed 's|^rtl/|$(FIX_SRC)/rtl/|' $(FILE_LIST) > $(FIX_FILE_LIST)
 	touch $@
 
@@ -32,7 +33,7 @@ eco-fix-rtl: $(ECO_FIX_SRC)/patched
 $(ECO_FIX_SRC)/patched: $(ECO_FIX_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv) $(FILE_LIST)
 	rm -rf $(ECO_FIX_SRC) && mkdir -p $(ECO_FIX_SRC)
 	cp -r rtl tb $(ECO_FIX_SRC)/
-	for patch in $(ECO_FIX_PATCHES); do patch -p1 -s -d $(ECO_FIX_SRC) < $$patch || exit 1; done
+	for patch in $(ECO_FIX_PATCHES); do patch -p1 -s --fuzz=0 -d $(ECO_FIX_SRC) < $$patch || exit 1; done
 	sed 's|^rtl/|$(ECO_FIX_SRC)/rtl/|' $(FILE_LIST) > $(ECO_FIX_FILE_LIST)
 	touch $@
 
