@@ -1,3 +1,4 @@
+import json
 import sys
 
 source, patched_src, bench_run, target = sys.argv[1:]
@@ -15,7 +16,7 @@ def moved(path):
 
 design["files"] = [moved(path) for path in design["files"]]
 design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
-if bench_run not in design["bench"]["plusargs"]:
+if bench_run and bench_run not in design["bench"]["plusargs"]:
     design["bench"]["plusargs"].append(bench_run)
 
 with open(target, "w") as file:
