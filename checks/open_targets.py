@@ -5,7 +5,7 @@ PENDING = "signoff/pending"
 # Keys of the release targets, with the revision in front
 REVISION = r"(?:eco-)?(?:fix-)?"
 TARGET_KEY = re.compile(REVISION + r"(?:power|timing|clock)-")
-KNOWN_KEY = re.compile(REVISION + r"(?:power-(?:active|selfrefresh|idle)-(?:total|clock)"
+KNOWN_KEY = re.compile(REVISION + r"(?:power-(?:active|selfrefresh|idle)-(?:total|clock)(?:-rise)?"
                        r"|timing-(?:setup|hold|port-skew)"
                        r"|clock-(?:insertion-mean|insertion-spread|slew-func|slew-shift))")
 

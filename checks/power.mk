@@ -7,14 +7,23 @@ power_run_active := test=workload,seed=1
 power_run_selfrefresh := test=self_refresh,seed=6
 power_run_idle := test=self_refresh,seed=6
 
-# Targets in mW, the totals with the fixed SRAM load included: release 1.3's
-# figures with 0.1 mW of room, for both revisions
-power_max_active := 79.42
-power_max_selfrefresh := 56.78
-power_max_idle := 34.41
-clock_power_max_active := 14.53
-clock_power_max_selfrefresh := 9.78
-clock_power_max_idle := 5.18
+# Targets in mW, the totals with the fixed SRAM load included, both revisions
+power_max_active := 80.0
+power_max_selfrefresh := 56.0
+power_max_idle := 33.0
+clock_power_max_active := 14.0
+clock_power_max_selfrefresh := 8.0
+clock_power_max_idle := 3.0
+
+# Release 1.4 adds at most 0.1 mW to release 1.3's base figures in each mode
+power_reference_active := 79.32
+power_reference_selfrefresh := 56.68
+power_reference_idle := 34.31
+clock_power_reference_active := 14.43
+clock_power_reference_selfrefresh := 9.68
+clock_power_reference_idle := 5.08
+power_rise_max := 0.1
+power_bounds = $(power_max_$(1)) $(clock_power_max_$(1)) $(2) $(power_reference_$(1)) $(clock_power_reference_$(1)) $(power_rise_max)
 
 POWER_TARGETS := $(addprefix power-,$(POWER_MODES))
 ECO_POWER_TARGETS := $(addprefix eco-power-,$(POWER_MODES))
@@ -27,11 +36,11 @@ $(POWER_TARGETS): power-%:
 	@test -f $(BUILD)/final/fbc.def || { echo "$@: $(BUILD)/final/fbc.def is missing, build the final layout first"; exit 1; }
 	signoff run signoff/fbc.toml --only power -j $(SIGNOFF_CORES) \
 	  -D power_run=$(power_run_$*) -D power_window=$* --out $(BUILD)/power/$*
-	python3 checks/power_target.py $(BUILD)/power/$* $* $(power_max_$*) $(clock_power_max_$*) power-$*
+	python3 checks/power_target.py $(BUILD)/power/$* $* $(call power_bounds,$*,power-$*)
 
 # The ECO revision's bench is the patched copy, so it is made first.
 $(ECO_POWER_TARGETS): eco-power-%: eco-rtl
 	@test -f $(BUILD)/eco/final/fbc.def || { echo "$@: $(BUILD)/eco/final/fbc.def is missing, build the ECO layout first"; exit 1; }
 	signoff run signoff/fbc_eco.toml --only power -j $(SIGNOFF_CORES) \
 	  -D power_run=$(power_run_$*) -D power_window=$* --out $(BUILD)/eco/power/$*
-	python3 checks/power_target.py $(BUILD)/eco/power/$* $* $(power_max_$*) $(clock_power_max_$*) eco-power-$*
+	python3 checks/power_target.py $(BUILD)/eco/power/$* $* $(call power_bounds,$*,eco-power-$*)

@@ -37,6 +37,9 @@ def main():
     parser.add_argument("limit", type=float, help="total in mW")
     parser.add_argument("clock_limit", type=float, help="clock class in mW")
     parser.add_argument("key", help="key of the targets in the open-items list, e.g. eco-power-idle")
+    parser.add_argument("reference", type=float, help="release 1.3's total in mW")
+    parser.add_argument("clock_reference", type=float, help="release 1.3's clock class in mW")
+    parser.add_argument("rise", type=float, help="room above release 1.3 in mW")
     parser.add_argument("--pending", default=PENDING)
     args = parser.parse_args()
     report_dir, mode, limit, clock_limit = args.report_dir, args.mode, args.limit, args.clock_limit
@@ -77,7 +80,14 @@ def main():
         print(f"    {unit:16s} {value:7.2f} mW")
 
     results = []
-    for part, value, bound in [("total", values["power_mw"], limit), ("clock", values["clock_power_mw"], clock_limit)]:
+    # The specification's bounds, and no more than the given room above release 1.3
+    bounds = [
+        ("total", values["power_mw"], limit),
+        ("clock", values["clock_power_mw"], clock_limit),
+        ("total-rise", values["power_mw"], args.reference + args.rise),
+        ("clock-rise", values["clock_power_mw"], args.clock_reference + args.rise),
+    ]
+    for part, value, bound in bounds:
         met = value <= bound
         print(f"POWER TARGET: {args.key}-{part} {value:.3f} mW, at most {bound:.2f} mW, {'PASS' if met else 'MISSED'}")
         results.append((f"{args.key}-{part}", met))
