@@ -404,9 +404,15 @@ reset, and a set in the cycle of a clearing write wins.
        falls, until software writes 1 to it
    * - APB reset alone
      - reads 0
-   * - both resets overlapping, or a core reset that starts after an APB
-       reset and before the core side of the handshakes is up again
+   * - both resets overlapping
      - reads 0
+   * - core reset that starts after an APB reset has ended, while
+       ``COMMIT`` still answers ``PSLVERR``
+     - reads 0 if the core reset starts before the core side has come up
+       again, 1 if it starts once the APB side has seen the core side up
+       (at most two ``apb_pclk`` periods later), and either value in
+       between. Software that needs the bit waits after an APB reset until
+       ``COMMIT`` is accepted
    * - first access after ``apb_presetn`` rises
      - answered normally, also in the first ``apb_pclk`` cycle, and
        ``STATUS`` reads 0
