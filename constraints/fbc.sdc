@@ -17,8 +17,23 @@ set max_crossing_delay 12.2
 
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name apb_pclk -period $apb_period [get_ports apb_pclk]
-set_clock_uncertainty -setup 0.37 [all_clocks]
-set_clock_uncertainty -hold 0.05 [all_clocks]
+set setup_uncertainty 0.37
+set hold_uncertainty 0.05
+set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
+
+# clk may arrive with a duty cycle of 45 to 55 %, so either phase can be 5 %
+# of the period short. Paths between opposite edges of clk (the SRAM read
+# data, launched on the falling edge) carry that on top of the common
+# uncertainty, for setup and hold. Same-edge paths keep the common figure.
+if {$sdc_mode ne "shift"} {
+  set duty_margin [expr {0.05 * $core_period}]
+  foreach {from to} {-rise_from -fall_to -fall_from -rise_to} {
+    set_clock_uncertainty -setup [expr {$setup_uncertainty + $duty_margin}] $from [get_clocks clk] $to [get_clocks clk]
+    set_clock_uncertainty -hold [expr {$hold_uncertainty + $duty_margin}] $from [get_clocks clk] $to [get_clocks clk]
+  }
+}
+
 # Every pin of both trees at every corner. The tree aims at 0.2 ns at the
 # registers; 0.23 ns at the slow corner keeps the cells' edges within the
 # 150 ps that sign-off allows at typical.

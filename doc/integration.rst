@@ -305,10 +305,11 @@ setup. A tree that balances the pin like a register's clock pin instead
 clocks the block's registers 2.7 ns late at the slow corner; the inputs must
 then be held for about 1.7 ns after the chip's edge.
 
-The block is timed at a 50 % duty cycle on both clocks (the constraints'
-default waveform). The SRAM read data settle after the falling edge, so the
-read paths are half-cycle paths, and the constraints hold no margin for a
-duty-cycle error of the chip's clock (review row K7).
+The chip must deliver ``clk`` to the pin with a duty cycle of 45 to 55 %,
+so that each phase is at least 5.49 ns. The SRAM read data settle after the
+falling edge, so the read paths are half-cycle paths, and the block is timed
+at both ends of that range (review row K7). ``apb_pclk`` has no path between
+opposite edges and is timed at a 50 % duty cycle.
 
 Port arcs
 ---------

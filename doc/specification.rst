@@ -1510,3 +1510,47 @@ bounded at one core period, 12.2 ns, without clock latency. The SRAM input
 pins carry a 0.04 ns slew limit in their views that no cell meets, so the
 flow reads copies without it and the constraints hold those pins to the
 design limit of 1.0 ns.
+
+Duty cycle of ``clk``
+~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` may reach the pin with a duty cycle of 45 to 55 %, so either phase
+can be 5 % of the period, 0.61 ns, shorter than half a period. Only paths
+between opposite edges of ``clk`` see this. In this design they are the SRAM
+read paths: ``dout0`` and ``dout1`` change after the falling edge at the
+macro's clock pin and are taken by flops at the next rising edge (232
+endpoints). No path runs from a rising to a falling edge, no register is
+clocked on the falling edge, and the clock gates check their enables at the
+rising edge, so none of these depends on the duty cycle.
+
+At 55 % the low phase is 5.49 ns, which the read path's setup loses. At 45 %
+the high phase is 5.49 ns, which brings the read path's hold edge 0.61 ns
+closer. The constraints therefore add 0.61 ns to the uncertainty between
+opposite edges of ``clk`` in ``func`` and in the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edges of ``clk``
+     - Setup uncertainty (ns)
+     - Hold uncertainty (ns)
+   * - Rise to rise
+     - 0.37
+     - 0.05
+   * - Rise to fall, fall to rise
+     - 0.98
+     - 0.66
+
+On release 1.3's layout the worst read path (``u_dec.u_rate_s0`` bit 24 at
+ss) then has 3.33 ns of setup slack instead of 3.94 ns, and the read paths'
+hold slack is 5.64 ns instead of 6.25 ns.
+
+The shortest phase, 5.49 ns, must also cover the pulse widths. The largest
+Liberty requirement is the 2 kbyte SRAM's 0.978 ns on its clock pins
+(1.08 ns with the 10 % derate), and a flop needs under 0.9 ns at ss. The
+sign-off's pulse-width check uses the 50 % waveform, and its smallest margin
+is 4.99 ns at an SRAM clock pin at ss, which leaves 4.38 ns at 45 %. No
+pulse-width setting is needed in the constraints.
+
+``shift`` runs at 40 ns, where a read path has about 20 ns to spare, and
+gets no duty-cycle margin.
