@@ -49,11 +49,21 @@ if {$sdc_mode eq "func"} {
   # Functional mode: shift off, so every scan flop captures its D input
   set_case_analysis 0 [get_ports scan_en]
 }
+# scan_en is left free in shift, so that its own paths to the clk scan flops
+# and gates are timed against its port budget.
 if {$sdc_mode eq "shift"} {
   # Shift mode: test mode on, the tester drives the resets past the synchronizers
   set_case_analysis 1 [get_ports scan_mode]
-  # Shift mode: every scan flop loads from its chain neighbour
-  set_case_analysis 1 [get_ports scan_en]
+  # Shift mode: the apb_pclk registers load from their chain neighbour. Their
+  # scan enables are held at 1, because scan_en timed from clk meets them as a
+  # crossing, bounded at 12.2 ns, which its 16 ns budget can never meet.
+  set apb_scan_enables {}
+  foreach pin [get_pins */SCE] {
+    set clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"]
+    set clocks [get_property $clock_pin clocks]
+    if {[llength $clocks] == 1 && [get_name $clocks] eq "apb_pclk"} { lappend apb_scan_enables $pin }
+  }
+  set_case_analysis 1 $apb_scan_enables
   # Shift mode: the core reset is held inactive by the tester
   set_case_analysis 1 [get_ports rst_n]
   # Shift mode: the APB reset is held inactive by the tester

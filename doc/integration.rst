@@ -597,3 +597,10 @@ In ``shift`` mode, with ``scan_mode`` and ``scan_en`` at 1 and both resets
 held high, chains 0 to 6 shift on ``clk`` and chain 7 on ``apb_pclk``, from
 ``scan_in[i]`` to ``scan_out[i]``. ``make scan-sim`` traces the chain lengths
 from the final netlist and shifts a pattern through each.
+
+``scan_en`` is timed in ``shift`` against ``clk`` like the scan inputs. The
+tester must not change it before a ``clk`` edge and must settle it within
+16 ns (40 % of the 40 ns period) after the edge, counted as every port budget
+from the mean clock arrival at the block's registers. The ``apb_pclk``
+chain's enables are not timed from the pin, so the tester must keep the same
+window around the ``apb_pclk`` edges (review row K11).

@@ -1554,3 +1554,39 @@ pulse-width setting is needed in the constraints.
 
 ``shift`` runs at 40 ns, where a read path has about 20 ns to spare, and
 gets no duty-cycle margin.
+
+``scan_en`` in shift
+~~~~~~~~~~~~~~~~~~~~
+
+``func`` holds ``scan_en`` at 0. In ``shift`` it is timed like the other
+test pins, with an input delay of at most 16 ns (40 % of the 40 ns period)
+and at least 0 ns from the mean ``clk`` arrival. It drives the scan enables
+of 6,302 flops and clock gates in the ``clk`` domain (64 of them gates) and
+455 in the ``apb_pclk`` domain (20 gates). Only the ``clk`` ones are timed
+from the port. Toward the ``apb_pclk`` registers the path is a crossing,
+and the crossing bound of 12.2 ns can never hold a 16 ns input delay; a
+second delay from ``apb_pclk`` makes the same crossing toward the ``clk``
+registers. The ``apb_pclk`` scan enables are therefore held at 1 in
+``shift`` at their pins.
+
+.. list-table:: ``scan_en`` in ``shift`` on release 1.3's layout, worst slack (ns)
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+   * - ss_100C_1v60
+     - 17.43
+     - 0.735
+   * - tt_025C_1v80
+     - 20.17
+     - 0.394
+   * - ff_n40C_1v95
+     - 21.32
+     - 0.250
+
+The worst setup end is a clock gate's test enable, ``u_enc.u_rate_s1``'s
+capture gate, which the port reaches through 3.8 ns of buffers at ss. Timed
+once from ``apb_pclk`` as well, with the crossing left unbounded, the
+``apb_pclk`` scan enables had 20.5 ns of setup slack at ss and 0.177 ns of
+hold slack at ff.
