@@ -305,10 +305,11 @@ setup. A tree that balances the pin like a register's clock pin instead
 clocks the block's registers 2.7 ns late at the slow corner; the inputs must
 then be held for about 1.7 ns after the chip's edge.
 
-The block is timed at a 50 % duty cycle on both clocks (the constraints'
-default waveform). The SRAM read data settle after the falling edge, so the
-read paths are half-cycle paths, and the constraints hold no margin for a
-duty-cycle error of the chip's clock (review row K7).
+The chip must deliver ``clk`` to the pin with a duty cycle of 45 to 55 %,
+so that each phase is at least 5.49 ns. The SRAM read data settle after the
+falling edge, so the read paths are half-cycle paths, and the block is timed
+at both ends of that range (review row K7). ``apb_pclk`` has no path between
+opposite edges and is timed at a 50 % duty cycle.
 
 Port arcs
 ---------
@@ -596,3 +597,10 @@ In ``shift`` mode, with ``scan_mode`` and ``scan_en`` at 1 and both resets
 held high, chains 0 to 6 shift on ``clk`` and chain 7 on ``apb_pclk``, from
 ``scan_in[i]`` to ``scan_out[i]``. ``make scan-sim`` traces the chain lengths
 from the final netlist and shifts a pattern through each.
+
+``scan_en`` is timed in ``shift`` against ``clk`` like the scan inputs. The
+tester must not change it before a ``clk`` edge and must settle it within
+16 ns (40 % of the 40 ns period) after the edge, counted as every port budget
+from the mean clock arrival at the block's registers. The ``apb_pclk``
+chain's enables are not timed from the pin, so the tester must keep the same
+window around the ``apb_pclk`` edges (review row K11).
