@@ -9,7 +9,7 @@
      test_table_switch();
      idle_window();
    endtask
-@@ -3795,6 +3795,289 @@
+@@ -3795,6 +3795,296 @@
        fail("power window idle: frame-memory or pixel traffic with encoder and decoder off");
    endtask
  
@@ -278,7 +278,12 @@
 +    end
 +
 +    // core reset with the clock stopped
++    // The frame-memory agent takes every request before the stop, because it sees no core reset
++    // that begins and ends while clk is stopped and would hold a withdrawn request against it.
 +    clear_flag("before the clock stops");
++    u_north.wr_ready_percent  = 100;
++    u_north.req_ready_percent = 100;
++    wait_cycles(2);
 +    stop_clock();
 +    flag_fall = $realtime;
 +    pulse_resets(1'b1, 1'b0, 50.0);
@@ -288,6 +293,8 @@
 +      real first_edge;
 +      start_clock(first_edge);
 +    end
++    u_north.wr_ready_percent  = 60;
++    u_north.req_ready_percent = 60;
 +    flag_core_up("after a core reset with clk stopped");
 +    expect_flag(1'b1, "with clk running again", status);
 +    clear_flag("after the clock stop");
@@ -299,7 +306,7 @@
    // FINISH
    task automatic finish_run();
      if (windows_open != 0)
-@@ -3882,6 +4165,7 @@
+@@ -3882,6 +4172,7 @@
        "reset_both":    test_reset_both();
        "reset_sweep":   test_reset_sweep();
        "back_to_back":  test_back_to_back();
@@ -307,7 +314,7 @@
        "core_reset_refresh", "reset_handshake", "reset_minimum", "commit_in_reset": ;
        default:         fail($sformatf("unknown test %s", test_name));
      endcase
-@@ -3897,6 +4181,9 @@
+@@ -3897,6 +4188,9 @@
        test_reset_minimum();
      if (with_steps && (test_name == "reset_sweep" || test_name == "commit_in_reset"))
        test_commit_in_reset();
