@@ -61,9 +61,10 @@ eco-fix-fourstate: $(ECO_FIX_SRC)/patched
 
 # DESIGN FILES
 # The committed design files of the fix revisions are the base's and the
-# ECO's with their sources moved to the patched copies and the fix's bench
-# run added. This writes them again after a change to either.
-FIX_BENCH_RUN := +test=core_reset +seed=1
+# ECO's with their sources moved to the patched copies. The fix's bench test
+# runs inside reset_core, so the runs stay twelve; FIX_BENCH_RUN can add it
+# as a run of its own. This writes them again after a change to either.
+FIX_BENCH_RUN :=
 fix-designs:
 	python3 eco/fix_design.py design.json $(FIX_SRC) "$(FIX_BENCH_RUN)" designs/fbc_fix.json
 	python3 eco/fix_design.py designs/fbc_eco.json $(ECO_FIX_SRC) "$(FIX_BENCH_RUN)" designs/fbc_eco_fix.json
