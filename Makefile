@@ -31,6 +31,7 @@ include eco/eco.mk
 include eco/proof.mk
 include checks/power.mk
 include checks/gating.mk
+include eco/fix_layout.mk
 
 # SRAM VIEWS
 # The flow reads copies of the SRAM views without their 0.04 ns input slew
