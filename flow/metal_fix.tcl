@@ -131,6 +131,8 @@ set id_read [register u_regs.id_read_q]
 set core_seen [pin_net $core_sync Q]
 set hs_open [pin_net $hs_open_reg Q]
 set wdata_14 [pin_net $wdata_reg Q]
+set id_read_data [pin_net $id_read D]
+
 # READ DATA CUTS
 # The OR into a read data flop goes on the first net back from its D pin,
 # through buffers that drive nothing else, whose wiring lies below met4.
@@ -154,7 +156,6 @@ set read_14_data [$read_14_cut getNet]
 set read_4_data [$read_4_cut getNet]
 puts "fix: read data bit 14 taken at [[$read_14_cut getInst] getName]/[[$read_14_cut getMTerm] getName] from [$read_14_data getName]"
 puts "fix: read data bit 4 taken at [[$read_4_cut getInst] getName]/[[$read_4_cut getMTerm] getName] from [$read_4_data getName]"
-set id_read_data [pin_net $id_read D]
 
 # DECODE NETS
 # The write and read strobes of STATUS are taken from the logic that clears
@@ -399,7 +400,7 @@ proc midpoint {insts} {
 }
 
 set was_seen_flop [take_spare sky130_fd_sc_hd__sdfrtp_1 [midpoint [list $core_sync $hs_open_reg]] core_was_seen]
-set status_flop [take_spare sky130_fd_sc_hd__sdfrtp_1 [midpoint [list $read_14 $wdata_reg]] u_regs.core_reset_status]
+set status_flop [take_spare sky130_fd_sc_hd__sdfrtp_1 [center $read_14] u_regs.core_reset_status]
 set open_gate [take_spare sky130_fd_sc_hd__nand2_1 [midpoint [list $was_seen_flop $hs_open_reg]] "core_was_seen & hs_open, inverted"]
 set set_gate [take_spare sky130_fd_sc_hd__nor2_1 [midpoint [list $open_gate $core_sync]] core_reset_seen]
 set keep_gate [take_spare sky130_fd_sc_hd__nand2_1 [midpoint [list $wdata_reg $status_flop]] "the clear of bit 14, inverted"]
@@ -408,13 +409,18 @@ set read_gate [take_spare sky130_fd_sc_hd__a21o_1 [center $read_14] "read data b
 set id_gate [take_spare sky130_fd_sc_hd__or2_1 [center $read_4] "read data bit 4"]
 
 # CLOCK, RESET AND SCAN OF THE SPARE FLOPS
+# The leaf whose nearest clock pin lies closest to the flop gets the
+# shortest branch.
 proc nearest_leaf {flop} {
   set best ""
   dict for {net flag} $::apb_leaves {
-    set gap [distance [center [[net_driver $net] getInst]] [center $flop]]
-    if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap $net] }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set gap [distance [center [$iterm getInst]] [center $flop]]
+      if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap $net] }
+    }
   }
-  return [lindex $best 1]
+  return $best
 }
 
 proc nearest_reset {flop} {
@@ -520,10 +526,10 @@ connect [$read_4_cut getInst] [[$read_4_cut getMTerm] getName] $read_4_new
 
 set scan_ends {}
 foreach flop [list $was_seen_flop $status_flop] {
-  set leaf [nearest_leaf $flop]
+  lassign [nearest_leaf $flop] gap leaf
   connect $flop CLK $leaf
-  puts [format "fix: %s clocked by %s (%d sinks), driver %.1f um away" [$flop getName] [$leaf getName] \
-    [expr {[llength [$leaf getITerms]] - 1}] [distance [center [[net_driver $leaf] getInst]] [center $flop]]]
+  puts [format "fix: %s clocked by %s (%d sinks), a clock pin %.1f um and the driver %.1f um away" [$flop getName] \
+    [$leaf getName] [expr {[llength [$leaf getITerms]] - 1}] $gap [distance [center [[net_driver $leaf] getInst]] [center $flop]]]
   set reset [nearest_reset $flop]
   connect $flop RESET_B $reset
   puts "fix: [$flop getName] reset by [$reset getName]"
@@ -628,6 +634,22 @@ foreach endpoint $endpoints {
 }
 report_worst_slack -max
 report_worst_slack -min
+
+# A leaf that takes a spare flop must stay within the release's limit of
+# 0.23 ns on clock pins at the slow corner.
+set clock_slew_limit 0.23
+foreach flop [list $was_seen_flop $status_flop] {
+  set leaf [[$flop findITerm CLK] getNet]
+  set leaf_slew 0.0
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set leaf_slew [expr {max($leaf_slew, [get_property $pin slew_max])}]
+  }
+  puts [format "fix: %s clock pin slew %.3f ns, worst on %s %.3f ns" [$flop getName] \
+    [get_property [get_pins [$flop getName]/CLK] slew_max] [$leaf getName] $leaf_slew]
+  if {$leaf_slew > $clock_slew_limit} { error "fix: [$leaf getName] has a slew of $leaf_slew ns on a clock pin" }
+}
 if {$worst < 0} { error [format "fix: an endpoint of the fix misses by %.3f ns" $worst] }
 
 # HAND-OFF
