@@ -15,8 +15,8 @@ foreach inst [$block getInsts] {
 }
 
 # CELL FUNCTIONS
-# Outputs of flops, latches and clock gates are leaves; every other output
-# is evaluated from its Liberty function.
+# Outputs of flops, latches and clock gates are leaves, and every other
+# output is evaluated from its Liberty function.
 set functions [dict create]
 set sequential [dict create]
 set liberty [open $cell_lib_dir/[dict get $corner_libs slow]]
