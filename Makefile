@@ -32,6 +32,7 @@ include eco/fix.mk
 include eco/proof.mk
 include checks/power.mk
 include checks/gating.mk
+include eco/fix_layout.mk
 
 # SRAM VIEWS
 # The flow reads copies of the SRAM views without their 0.04 ns input slew
