@@ -49,21 +49,11 @@ if {$sdc_mode eq "func"} {
   # Functional mode: shift off, so every scan flop captures its D input
   set_case_analysis 0 [get_ports scan_en]
 }
-# scan_en is left free in shift, so that its own paths to the clk scan flops
-# and gates are timed against its port budget.
+# scan_en is left free in shift, so that its paths to every scan flop and
+# gate of both clocks are timed against its port budget.
 if {$sdc_mode eq "shift"} {
   # Shift mode: test mode on, the tester drives the resets past the synchronizers
   set_case_analysis 1 [get_ports scan_mode]
-  # Shift mode: the apb_pclk registers load from their chain neighbour. Their
-  # scan enables are held at 1, because scan_en timed from clk meets them as a
-  # crossing, bounded at 12.2 ns, which its 16 ns budget can never meet.
-  set apb_scan_enables {}
-  foreach pin [get_pins */SCE] {
-    set clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"]
-    set clocks [get_property $clock_pin clocks]
-    if {[llength $clocks] == 1 && [get_name $clocks] eq "apb_pclk"} { lappend apb_scan_enables $pin }
-  }
-  set_case_analysis 1 $apb_scan_enables
   # Shift mode: the core reset is held inactive by the tester
   set_case_analysis 1 [get_ports rst_n]
   # Shift mode: the APB reset is held inactive by the tester
@@ -163,6 +153,12 @@ set_input_budget $core_clock $core_scan_inputs $scan_budget 0.0
 set_output_delay {*}$core_clock -max $scan_budget $core_scan_outputs
 set_output_delay {*}$core_clock -min 0.0 $core_scan_outputs
 set_input_budget $apb_clock $apb_scan_inputs $apb_scan_budget 0.0
+# In shift scan_en also reaches the apb_pclk flops and gates, and from a delay
+# of their own clock their hold is timed there as well.
+if {$sdc_mode eq "shift"} {
+  set_input_delay {*}$apb_clock -max $apb_scan_budget -add_delay [get_ports scan_en]
+  set_input_delay {*}$apb_clock -min 0.0 -add_delay [get_ports scan_en]
+}
 set_output_delay {*}$apb_clock -max $apb_scan_budget $apb_scan_outputs
 set_output_delay {*}$apb_clock -min 0.0 $apb_scan_outputs
 
@@ -184,8 +180,13 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/sky130_sram_2kbyte_1r
 # The two clocks are asynchronous. Every crossing passes a synchronizer or is
 # data held stable under a synchronized handshake, so it is bounded by one core
 # period without clock latency, and has no hold relation.
-set_max_delay -ignore_clock_latency $max_crossing_delay -from [get_clocks clk] -to [get_clocks apb_pclk]
-set_max_delay -ignore_clock_latency $max_crossing_delay -from [get_clocks apb_pclk] -to [get_clocks clk]
+# In shift the tester drives both clocks at the same period and phase, so the
+# paths between them, scan_en's to the apb_pclk flops among them, are timed
+# as one clock's there.
+if {$sdc_mode ne "shift"} {
+  set_max_delay -ignore_clock_latency $max_crossing_delay -from [get_clocks clk] -to [get_clocks apb_pclk]
+  set_max_delay -ignore_clock_latency $max_crossing_delay -from [get_clocks apb_pclk] -to [get_clocks clk]
+}
 # No hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
 # No hold relation between asynchronous clocks
