@@ -598,9 +598,12 @@ held high, chains 0 to 6 shift on ``clk`` and chain 7 on ``apb_pclk``, from
 ``scan_in[i]`` to ``scan_out[i]``. ``make scan-sim`` traces the chain lengths
 from the final netlist and shifts a pattern through each.
 
-``scan_en`` is timed in ``shift`` against ``clk`` like the scan inputs. The
-tester must not change it before a ``clk`` edge and must settle it within
-16 ns (40 % of the 40 ns period) after the edge, counted as every port budget
-from the mean clock arrival at the block's registers. The ``apb_pclk``
-chain's enables are not timed from the pin, so the tester must keep the same
-window around the ``apb_pclk`` edges (review row K11).
+``scan_en`` is timed in ``shift`` against both clocks like the scan inputs.
+The tester must not change it before a clock edge and must settle it within
+16 ns (40 % of the 40 ns period) after the edge, counted as every port
+budget from the mean clock arrival at the block's registers. In ``shift``
+the tester drives ``clk`` and ``apb_pclk`` at the same period and in phase,
+and the constraints time the paths between them as one clock's. Capture
+cycles that clock both domains at once are not timed for hold between
+them, so the test program must not capture across the two domains in one
+cycle.

@@ -1646,33 +1646,20 @@ gets no duty-cycle margin.
 
 ``func`` holds ``scan_en`` at 0. In ``shift`` it is timed like the other
 test pins, with an input delay of at most 16 ns (40 % of the 40 ns period)
-and at least 0 ns from the mean ``clk`` arrival. It drives the scan enables
-of 6,302 flops and clock gates in the ``clk`` domain (64 of them gates) and
-455 in the ``apb_pclk`` domain (20 gates). Only the ``clk`` ones are timed
-from the port. Toward the ``apb_pclk`` registers the path is a crossing,
-and the crossing bound of 12.2 ns can never hold a 16 ns input delay; a
-second delay from ``apb_pclk`` makes the same crossing toward the ``clk``
-registers. The ``apb_pclk`` scan enables are therefore held at 1 in
-``shift`` at their pins.
+and at least 0 ns, from the mean arrival of each clock. It drives the scan
+enables of 6,302 flops and clock gates in the ``clk`` domain (64 of them
+gates) and 455 in the ``apb_pclk`` domain (20 gates).
 
-.. list-table:: ``scan_en`` in ``shift`` on release 1.3's layout, worst slack (ns)
-   :header-rows: 1
+- A delay from one clock alone makes the other domain's enables a crossing,
+  and the crossing bound of 12.2 ns can never hold a 16 ns input delay. In
+  ``shift`` the tester drives both clocks at the same 40 ns period and in
+  phase, so the constraints time the paths between the two clocks as
+  paths of one clock there, without the crossing bound. Hold between the
+  two clocks stays untimed in ``shift`` as in ``func``.
+- ``scan_en`` takes its budget from both clocks, so the setup and hold of
+  every enable is timed, the hold of each domain's enables from its own
+  clock.
+- Functional paths are timed in ``shift`` too, now that ``scan_en`` is free,
+  at the 40 ns period.
 
-   * - Corner
-     - Setup
-     - Hold
-   * - ss_100C_1v60
-     - 17.43
-     - 0.735
-   * - tt_025C_1v80
-     - 20.17
-     - 0.394
-   * - ff_n40C_1v95
-     - 21.32
-     - 0.250
-
-The worst setup end is a clock gate's test enable, ``u_enc.u_rate_s1``'s
-capture gate, which the port reaches through 3.8 ns of buffers at ss. Timed
-once from ``apb_pclk`` as well, with the crossing left unbounded, the
-``apb_pclk`` scan enables had 20.5 ns of setup slack at ss and 0.177 ns of
-hold slack at ff.
+The slack of the enables is given by the release's run record.
