@@ -70,23 +70,24 @@ $(FLOW_DIR)/2_floorplan.odb: $(NETLIST) $(CONSTRAINTS) flow/config.mk $(FLOORPLA
 	grep -E "^(floorplan|macro|row|band|pins|blockages|scan|stage)" $(FLOW_DIR)/2_floorplan.log
 
 # PLACEMENT
-PLACE_SCRIPTS := flow/load.tcl flow/place.tcl flow/scan_stitch.tcl flow/eco_rows.tcl flow/stage_checks.tcl
+PLACE_SCRIPTS := flow/load.tcl flow/place.tcl flow/scan_stitch.tcl flow/eco_rows.tcl flow/stage_checks.tcl \
+  flow/spares.tcl flow/spare_check.tcl
 place: $(FLOW_DIR)/3_place.odb
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_floorplan.odb $(CONSTRAINTS) flow/config.mk $(PLACE_SCRIPTS)
 	$(call timed,place,$(FLOW_DIR)/3_place.log) $(call run_layout,flow/place.tcl) > $(FLOW_DIR)/3_place.log 2>&1 \
 	  || (grep -E "FAULT|Error|ERROR" $(FLOW_DIR)/3_place.log | head -20; exit 1)
-	grep -E "^(scan|eco|worst|tns|stage|Design area)" $(FLOW_DIR)/3_place.log
+	grep -E "^(scan|eco|spares|worst|tns|stage|Design area)" $(FLOW_DIR)/3_place.log
 
 # CLOCK TREE
-CTS_SCRIPTS := flow/load.tcl flow/cts.tcl flow/trunk.tcl flow/stage_checks.tcl
+CTS_SCRIPTS := flow/load.tcl flow/cts.tcl flow/trunk.tcl flow/stage_checks.tcl flow/spare_check.tcl
 cts: $(FLOW_DIR)/4_cts.odb
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb $(CONSTRAINTS) flow/config.mk $(CTS_SCRIPTS)
 	$(call timed,cts,$(FLOW_DIR)/4_cts.log) $(call run_layout,flow/cts.tcl) > $(FLOW_DIR)/4_cts.log 2>&1 \
 	  || (grep -E "FAULT|Error|ERROR" $(FLOW_DIR)/4_cts.log | head -20; exit 1)
-	grep -E "^(worst|tns|stage|Design area)" $(FLOW_DIR)/4_cts.log
+	grep -E "^(worst|tns|stage|spares|Design area)" $(FLOW_DIR)/4_cts.log
 
 # ROUTING
-ROUTE_SCRIPTS := flow/load.tcl flow/route.tcl flow/trunk.tcl flow/cut_resistance.tcl
+ROUTE_SCRIPTS := flow/load.tcl flow/route.tcl flow/trunk.tcl flow/cut_resistance.tcl flow/spare_check.tcl
 route: $(FLOW_DIR)/5_route.odb
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb $(CONSTRAINTS) flow/config.mk $(ROUTE_SCRIPTS)
 	$(call timed,route,$(FLOW_DIR)/5_route.log) $(call run_layout,flow/route.tcl) > $(FLOW_DIR)/5_route.log 2>&1 \
@@ -96,11 +97,12 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb $(CONSTRAINTS) flow/config.mk $(R
 # FINAL LAYOUT AND GDS
 # The stream is merged by KLayout from the final DEF and the cells' and SRAMs'
 # layouts; its technology file finds the LEFs relative to the DEF's folder.
-FINAL_SCRIPTS := flow/load.tcl flow/final.tcl
+FINAL_SCRIPTS := flow/load.tcl flow/final.tcl flow/spare_check.tcl
 final: $(FINAL_DIR)/fbc.def
 $(FINAL_DIR)/fbc.def: $(FLOW_DIR)/5_route.odb flow/config.mk $(FINAL_SCRIPTS)
 	$(call timed,final,$(FLOW_DIR)/6_final.log) $(call run_layout,flow/final.tcl) > $(FLOW_DIR)/6_final.log 2>&1 \
-	  || (grep -E "Error|ERROR" $(FLOW_DIR)/6_final.log | head -20; exit 1)
+	  || (grep -E "FAULT|Error|ERROR" $(FLOW_DIR)/6_final.log | head -20; exit 1)
+	grep -E "^spares" $(FLOW_DIR)/6_final.log
 
 gds: $(FINAL_DIR)/fbc.gds
 $(FINAL_DIR)/klayout.lyt: $(FINAL_DIR)/fbc.def

@@ -15,7 +15,8 @@ set channel [open $::env(FLOW_DIR)/check_setup.rpt w]
 puts $channel $setup_text
 close $channel
 # Before the chains are stitched, the scan inputs of the flops are open and
-# count as unconstrained endpoints; those alone are let pass.
+# count as unconstrained endpoints; those alone are let pass, as are the
+# clock pins of the spare flops, which sit on their group's tie.
 set heading ""
 set items {}
 foreach line [concat [split $setup_text "\n"] Warning:end] {
@@ -32,6 +33,10 @@ foreach line [concat [split $setup_text "\n"] Warning:end] {
     if {[string match "*/SCD" $item]} {
       set inst [$block findInst [string range $item 0 end-4]]
       set open_scan_input [expr {$inst ne "NULL" && [[$inst findITerm SCD] getNet] eq "NULL"}]
+    }
+    if {[regexp {^(spare_g[0-9]+)_sdfrtp_[0-9]+/CLK$} $item -> group]} {
+      set inst [$block findInst [string range $item 0 end-4]]
+      set open_scan_input [expr {$inst ne "NULL" && [[$inst findITerm CLK] getNet] eq [$block findNet ${group}_lo]}]
     }
     if {$open_scan_input} { incr exempt } else { lappend items $item }
   }
