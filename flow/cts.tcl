@@ -269,4 +269,6 @@ report_tns -min
 report_design_area
 
 source $::env(FLOW_SCRIPTS)/stage_checks.tcl
+source $::env(FLOW_SCRIPTS)/spare_check.tcl
+check_spares "after the clock tree"
 write_stage 4_cts

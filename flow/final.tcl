@@ -6,6 +6,8 @@ read_db $::env(FLOW_DIR)/5_route.odb
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+source $::env(FLOW_SCRIPTS)/spare_check.tcl
+check_spares "final"
 
 # HAND-OFF
 file mkdir $::env(FINAL_DIR)

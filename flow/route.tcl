@@ -141,4 +141,6 @@ foreach inst [$block getInsts] {
   if {[string match clkdelay_* [$inst getName]]} { $inst setDoNotTouch 1 }
 }
 check_antennas -report_file $::env(FLOW_DIR)/5_2_antennas.rpt
+source $::env(FLOW_SCRIPTS)/spare_check.tcl
+check_spares "after routing"
 write_stage 5_route
