@@ -272,9 +272,10 @@ proc scan_loads {net} {
   return $found
 }
 if {$stage eq "placed"} {
+  # Spare flops are tied off and stay out of the chains.
   set scan_flops 0
   foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL"} { incr scan_flops }
+    if {[$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} { incr scan_flops }
   }
   set chained 0
   set chain_lengths {}
