@@ -56,12 +56,12 @@ $(ECO_DIR)/start.odb: $(FINAL_DIR)/fbc.def
 	mkdir -p $(ECO_DIR)
 	cp $(FINAL_DIR)/fbc.odb $@
 	cp $(FINAL_DIR)/fbc.def $(ECO_DIR)/start.def
-$(ECO_FINAL_DIR)/fbc.def: $(ECO_DIR)/start.odb $(ECO_NETLIST) flow/eco.tcl flow/load.tcl flow/config.mk eco/eco.mk $(CONSTRAINTS)
+$(ECO_FINAL_DIR)/fbc.def: $(ECO_DIR)/start.odb $(ECO_NETLIST) flow/eco.tcl flow/load.tcl flow/spare_check.tcl flow/config.mk eco/eco.mk $(CONSTRAINTS)
 	mkdir -p $(ECO_FINAL_DIR)
 	ECO_START=$(ECO_DIR)/start.odb ECO_NETLIST=$(ECO_NETLIST) ECO_OUT=$(ECO_FINAL_DIR) ECO_REPORTS=$(ECO_DIR) \
 	  $(call timed,eco,$(ECO_DIR)/eco.log) $(call run_layout,flow/eco.tcl) > $(ECO_DIR)/eco.log 2>&1 \
 	  || (grep -E "Error|ERROR" $(ECO_DIR)/eco.log | head -20; exit 1)
-	grep -E "^(eco|worst|tns)|violations|elapsed" $(ECO_DIR)/eco.log
+	grep -E "^(eco|spares|worst|tns)|violations|elapsed" $(ECO_DIR)/eco.log
 
 eco-gds: $(ECO_FINAL_DIR)/fbc.gds
 $(ECO_FINAL_DIR)/klayout.lyt: $(ECO_FINAL_DIR)/fbc.def

@@ -1290,6 +1290,15 @@ dict for {name place} $start_places {
   set inst [$block findInst $name]
   if {$inst ne "NULL" && [$inst getLocation] ne $place} { incr moved }
 }
+# SPARE CELLS
+source $::env(FLOW_SCRIPTS)/spare_check.tcl
+check_spares "after the ECO"
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match spare_* $name] && [$inst getLocation] ne [dict get $start_places $name]} {
+    error "eco: spare cell $name moved"
+  }
+}
 puts "eco: [llength [new_cells]] cells added in all ([llength $new_flops] flops, [expr {[llength [new_cells]] - [llength $added]}] by the repairs), $moved moved, $removed removed, $cells cells against $start_cells at the start"
 
 # HAND-OFF
