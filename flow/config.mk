@@ -33,16 +33,15 @@ export SCAN_CORE_CHAINS = 7
 export ECO_ROWS = 2
 export ECO_MIN_WIDTH = 150
 export PLACE_REPAIR_TIMING = 1
-# Spare groups: a grid of groups at SPARE_PITCH um over the cell area, then
-# more groups beside registers that are still short. Within SPARE_REACH um of
-# every register lie at least SPARE_FLOPS spare flops and SPARE_GATES spare
-# gates. Groups are first placed SPARE_MARGIN um inside the reach, which
-# covers a group's width and the legalizer's moves.
+# Spare groups: points on a grid at SPARE_PITCH um over the cell area, then
+# beside registers that are still short, each group's cells on free sites
+# within SPARE_RADIUS um of its point. Within SPARE_REACH um of every
+# register lie at least SPARE_FLOPS spare flops and SPARE_GATES spare gates.
 export SPARE_PITCH = 250
+export SPARE_RADIUS = 20
 export SPARE_REACH = 300
 export SPARE_FLOPS = 4
-export SPARE_GATES = 66
-export SPARE_MARGIN = 30
+export SPARE_GATES = 100
 
 # CLOCK TREE
 # The slew aim at the slow corner keeps clock pins under 150 ps at typical.

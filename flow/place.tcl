@@ -112,7 +112,6 @@ foreach {new_flops side_flops} $handshake_sides {
 # SCAN CHAINS AND ECO ROWS
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
 source $::env(FLOW_SCRIPTS)/eco_rows.tcl
-source $::env(FLOW_SCRIPTS)/spares.tcl
 
 # REPAIR
 # Timing repair keeps the logic and its pin order, so that the netlist stays
@@ -131,7 +130,6 @@ if {$::env(PLACE_REPAIR_TIMING)} {
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement
-check_spares "after legalization"
 
 # Each new flop must stay within 30 um of its side's handshake flops.
 foreach {new_flops side_flops} $::handshake_sides {
@@ -158,6 +156,11 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_design_area
+
+# SPARE CELLS
+source $::env(FLOW_SCRIPTS)/spares.tcl
+check_placement
+check_spares "after placement"
 
 source $::env(FLOW_SCRIPTS)/stage_checks.tcl
 write_stage 3_place

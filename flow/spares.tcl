@@ -1,50 +1,65 @@
 # SPARE GROUPS
-# Groups of spare cells go on a grid over the cell area, then beside the
-# registers that are still short of spares. Each group sits in two rows with
-# every input on its own tie cell and every output open. The cells are
-# dont_touch, so that repair neither resizes nor removes them.
+# The groups go in after detailed placement, on sites that are still free,
+# so that no cell of the design moves. Group points lie on a grid over the
+# cell area, then beside the registers that are still short of spares, and
+# each cell of a group takes the free site nearest its point. The cells are
+# FIRM, so that later legalization works around them, and dont_touch, so
+# that repair neither resizes nor removes them.
 source $::env(FLOW_SCRIPTS)/spare_check.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set row_height [expr {round(2.72 * $dbu)}]
-set site_width [expr {round(0.46 * $dbu)}]
+set radius [expr {round($::env(SPARE_RADIUS) * $dbu)}]
 
-# GROUP LAYOUT
+# GROUP CELLS
+# The widest go first, so that they find room nearest the point.
 set group_cells {}
-set total_width 0
 dict for {stem masters} $::spare_mix {
   set index 0
   foreach name $masters {
     set master [$db findMaster sky130_fd_sc_hd__$name]
     if {$master eq "NULL"} { error "spares: no master $name" }
-    lappend group_cells [list $stem $index $master]
-    incr total_width [$master getWidth]
+    lappend group_cells [list $stem $index $master [$master getWidth]]
     incr index
   }
 }
-# The tie cell keeps a site free on either side, as the legalizer's padding does.
-set row_x {0 0}
-set offsets {}
-foreach cell $group_cells {
-  lassign $cell stem index master
-  set row [expr {[lindex $row_x 0] < $total_width / 2 ? 0 : 1}]
-  set x [lindex $row_x $row]
-  if {$stem eq "conb"} { incr x $site_width }
-  lappend offsets [list $stem $index $master $x [expr {$row * $row_height}]]
-  incr x [$master getWidth]
-  if {$stem eq "conb"} { incr x $site_width }
-  lset row_x $row $x
-}
-set group_width [tcl::mathfunc::max {*}$row_x]
-set group_height [expr {2 * $row_height}]
+set group_cells [lsort -integer -decreasing -index 3 $group_cells]
 
-# OBSTACLES
-# Macros with their halo, every blockage (the ECO rows and the channels
-# beside the macros) and the groups placed so far, kept apart by a gap.
+# ROWS AND USED SPANS
+set rows [dict create]
+set row_height 0
+foreach row [$block getRows] {
+  lassign [$row getOrigin] x y
+  set row_height [[$row getSite] getHeight]
+  dict lappend rows $y [list $x [expr {$x + [$row getSiteCount] * [$row getSpacing]}] [$row getSpacing] [$row getOrient]]
+}
+set row_ys [lsort -integer [dict keys $rows]]
+
+set used [dict create]
+set first_row [lindex $row_ys 0]
+proc mark_used {lx ly ux uy} {
+  set low [expr {max(0, ($ly - $::first_row) / $::row_height)}]
+  set high [expr {($uy - $::first_row + $::row_height - 1) / $::row_height}]
+  for {set index $low} {$index < $high} {incr index} {
+    set y [expr {$::first_row + $index * $::row_height}]
+    if {[dict exists $::rows $y] && $y + $::row_height > $ly && $y < $uy} { dict lappend ::used $y [list $lx $ux] }
+  }
+}
+
+# A conb_1 beside another cell breaks the n-well rule npc.2, so the design's
+# tie cells count a site wider on either side.
+set site_width [expr {round(0.46 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+  set box [$inst getBBox]
+  set pad [expr {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1" ? $site_width : 0}]
+  mark_used [expr {[$box xMin] - $pad}] [$box yMin] [expr {[$box xMax] + $pad}] [$box yMax]
+}
+
+# Macros with their halo and every blockage (the ECO rows and the channels
+# beside the macros)
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
-set group_gap [expr {round(10 * $dbu)}]
 set obstacles {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -56,60 +71,72 @@ foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+foreach box $obstacles { mark_used {*}$box }
 
-proc spot_is_free {lx ly obstacles} {
-  set ux [expr {$lx + $::group_width}]
-  set uy [expr {$ly + $::group_height}]
-  if {$lx < [$::core xMin] + $::group_gap || $ux > [$::core xMax] - $::group_gap ||
-      $ly < [$::core yMin] || $uy > [$::core yMax]} { return 0 }
-  foreach box $obstacles {
-    lassign $box box_lx box_ly box_ux box_uy
-    if {$lx < $box_ux && $box_lx < $ux && $ly < $box_uy && $box_ly < $uy} { return 0 }
-  }
-  return 1
-}
-
-# The free group place nearest to a centre point within a search radius, on
-# the row and site grid, as its lower left corner.
-proc free_spot {x y radius} {
-  set step [expr {round(5 * $::dbu)}]
-  set reach_x [expr {$radius + $::group_width}]
-  set reach_y [expr {$radius + $::group_height}]
-  set obstacles {}
-  foreach box $::obstacles {
-    lassign $box lx ly ux uy
-    if {$lx < $x + $reach_x && $ux > $x - $reach_x && $ly < $y + $reach_y && $uy > $y - $reach_y} { lappend obstacles $box }
-  }
-  for {set ring 0} {$ring * $step <= $radius} {incr ring} {
-    set tries {}
-    for {set dx -$ring} {$dx <= $ring} {incr dx} {
-      for {set dy -$ring} {$dy <= $ring} {incr dy} {
-        if {max(abs($dx), abs($dy)) != $ring} continue
-        lappend tries [list [expr {hypot($dx, $dy)}] $dx $dy]
+# FITTING A GROUP
+# Each cell takes the free site nearest the point whose centre lies within
+# the radius. The tie cell keeps a free site on either side. Returns the
+# places, or nothing when a cell finds no room.
+proc fit_group {x y} {
+  set used $::used
+  set places {}
+  foreach cell $::group_cells {
+    lassign $cell stem index master width
+    set pad [expr {$stem eq "conb" ? $::site_width : 0}]
+    set best ""
+    foreach row_y $::row_ys {
+      set centre_y [expr {$row_y + $::row_height / 2}]
+      if {abs($centre_y - $y) > $::radius} continue
+      set spans [lsort -integer -index 0 [lmap span [expr {[dict exists $used $row_y] ? [dict get $used $row_y] : {}}] {
+        if {[lindex $span 1] < $x - $::radius - $width || [lindex $span 0] > $x + $::radius + $width} continue
+        set span
+      }]]
+      foreach segment [dict get $::rows $row_y] {
+        lassign $segment row_lx row_ux spacing orient
+        set gaps {}
+        set start $row_lx
+        foreach span $spans {
+          lassign $span lx ux
+          if {$lx > $start} { lappend gaps [list $start [expr {min($lx, $row_ux)}]] }
+          set start [expr {max($start, $ux)}]
+        }
+        lappend gaps [list $start $row_ux]
+        foreach gap $gaps {
+          lassign $gap lx ux
+          # first and last site of the cell that leave its padding in the gap
+          set first [expr {$row_lx + int(ceil(double($lx + $pad - $row_lx) / $spacing)) * $spacing}]
+          set last [expr {$row_lx + int(floor(double($ux - $pad - $width - $row_lx) / $spacing)) * $spacing}]
+          if {$last < $first} continue
+          set want [expr {$row_lx + round(double($x - $width / 2 - $row_lx) / $spacing) * $spacing}]
+          set cell_x [expr {min(max($want, $first), $last)}]
+          set distance [expr {hypot($cell_x + $width / 2 - $x, $centre_y - $y)}]
+          if {$distance <= $::radius && ($best eq "" || $distance < [lindex $best 0])} {
+            set best [list $distance $cell_x $row_y $orient]
+          }
+        }
       }
     }
-    foreach try [lsort -real -index 0 $tries] {
-      lassign $try distance dx dy
-      set lx [expr {$x + $dx * $step - $::group_width / 2 - [$::core xMin]}]
-      set ly [expr {$y + $dy * $step - $::group_height / 2 - [$::core yMin]}]
-      set lx [expr {[$::core xMin] + round(double($lx) / $::site_width) * $::site_width}]
-      set ly [expr {[$::core yMin] + round(double($ly) / $::row_height) * $::row_height}]
-      if {[spot_is_free $lx $ly $obstacles]} { return [list $lx $ly] }
-    }
+    if {$best eq ""} { return "" }
+    lassign $best distance cell_x row_y orient
+    lappend places [list $stem $index $master $cell_x $row_y $orient]
+    dict lappend used $row_y [list [expr {$cell_x - $pad}] [expr {$cell_x + $width + $pad}]]
   }
-  return ""
+  set ::fitted_used $used
+  return $places
 }
 
-set group_centres {}
-proc add_group {lx ly} {
-  set prefix [format spare_g%03d [llength $::group_centres]]
+set group_points {}
+proc add_group {x y places} {
+  set number [llength $::group_points]
+  set prefix [format spare_g%03d $number]
   set low [odb::dbNet_create $::block ${prefix}_lo]
   set high [odb::dbNet_create $::block ${prefix}_hi]
-  foreach offset $::offsets {
-    lassign $offset stem index master dx dy
+  foreach place $places {
+    lassign $place stem index master cell_x row_y orient
     set inst [odb::dbInst_create $::block $master ${prefix}_${stem}_$index]
-    $inst setLocation [expr {$lx + $dx}] [expr {$ly + $dy}]
-    $inst setPlacementStatus PLACED
+    $inst setOrient $orient
+    $inst setLocation $cell_x $row_y
+    $inst setPlacementStatus FIRM
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
       if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
@@ -123,41 +150,75 @@ proc add_group {lx ly} {
   }
   $low setDoNotTouch 1
   $high setDoNotTouch 1
-  lappend ::obstacles [list [expr {$lx - $::group_gap}] [expr {$ly - $::group_gap}] \
-    [expr {$lx + $::group_width + $::group_gap}] [expr {$ly + $::group_height + $::group_gap}]]
-  lappend ::group_centres [list [expr {$lx + $::group_width / 2}] [expr {$ly + $::group_height / 2}]]
+  odb::dbIntProperty_create $::block ${prefix}_x $x
+  odb::dbIntProperty_create $::block ${prefix}_y $y
+  set ::used $::fitted_used
+  lappend ::group_points [list $x $y]
+}
+
+# The point nearest a centre, within a search radius and on a 5 um step,
+# that lies off the obstacles, at least two radii from every other group's
+# point, and around which a whole group fits. Returns the point, or nothing.
+proc place_group_near {x y search} {
+  set step [expr {round(5 * $::dbu)}]
+  for {set ring 0} {$ring * $step <= $search} {incr ring} {
+    set tries {}
+    for {set dx -$ring} {$dx <= $ring} {incr dx} {
+      for {set dy -$ring} {$dy <= $ring} {incr dy} {
+        if {max(abs($dx), abs($dy)) == $ring && hypot($dx, $dy) * $step <= $search} { lappend tries [list [expr {hypot($dx, $dy)}] $dx $dy] }
+      }
+    }
+    foreach try [lsort -real -index 0 $tries] {
+      lassign $try distance dx dy
+      set point_x [expr {$x + $dx * $step}]
+      set point_y [expr {$y + $dy * $step}]
+      if {$point_x < [$::core xMin] || $point_x > [$::core xMax] ||
+          $point_y < [$::core yMin] || $point_y > [$::core yMax]} continue
+      set clear 1
+      foreach box $::obstacles {
+        lassign $box lx ly ux uy
+        if {$point_x > $lx && $point_x < $ux && $point_y > $ly && $point_y < $uy} { set clear 0; break }
+      }
+      foreach point $::group_points {
+        lassign $point other_x other_y
+        if {hypot($other_x - $point_x, $other_y - $point_y) < 2 * $::radius} { set clear 0; break }
+      }
+      if {!$clear} continue
+      set places [fit_group $point_x $point_y]
+      if {[llength $places]} {
+        add_group $point_x $point_y $places
+        return [list $point_x $point_y]
+      }
+    }
+  }
+  return ""
 }
 
 # GRID
 set pitch [expr {round($::env(SPARE_PITCH) * $dbu)}]
 for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
   for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
-    set spot [free_spot $x $y [expr {$pitch / 3}]]
-    if {$spot ne ""} { add_group {*}$spot }
+    place_group_near $x $y [expr {$pitch / 3}]
   }
 }
-set grid_groups [llength $group_centres]
+set grid_groups [llength $group_points]
 
 # SHORT REGISTERS
-# Groups are counted by their centres within the reach less the margin. A
-# new group goes where it serves the most missing groups among the short
-# registers near the worst served one.
-set near [expr {round(($::env(SPARE_REACH) - $::env(SPARE_MARGIN)) * $dbu)}]
+# A group point within the reach less the radius brings every cell of the
+# group within the reach. A new group goes where it serves the most missing
+# groups among the short registers near the worst served one.
+set near [expr {round($::env(SPARE_REACH) * $dbu) - $radius}]
 set need [expr {max($::env(SPARE_FLOPS), int(ceil($::env(SPARE_GATES) / double($::spare_gates_per_group))))}]
-# Global placement leaves some registers over a macro. They are counted at
-# the macro's nearest edge, where legalization will put them.
 set registers {}
 foreach inst [$block getInsts] {
-  if {[is_flop $inst] && ![string match spare_* [$inst getName]]} {
-    lappend registers [outside_macros {*}[centre_point $inst] $macro_boxes]
-  }
+  if {[is_flop $inst] && ![string match spare_* [$inst getName]]} { lappend registers [centre_point $inst] }
 }
 set served {}
 foreach register $registers {
   lassign $register x y
   set count 0
-  foreach centre $group_centres {
-    lassign $centre group_x group_y
+  foreach point $group_points {
+    lassign $point group_x group_y
     if {($group_x - $x) ** 2 + ($group_y - $y) ** 2 <= $near ** 2} { incr count }
   }
   lappend served $count
@@ -186,35 +247,22 @@ for {set round 0} {1} {incr round} {
     }
     if {$best eq "" || $missing > [lindex $best 0]} { set best [list $missing $x $y] }
   }
-  set spot [free_spot [lindex $best 1] [lindex $best 2] [expr {round(60 * $dbu)}]]
-  if {$spot ne ""} {
-    lassign $spot lx ly
-    set centre_x [expr {$lx + $group_width / 2}]
-    set centre_y [expr {$ly + $group_height / 2}]
+  set point [place_group_near [lindex $best 1] [lindex $best 2] [expr {round(60 * $dbu)}]]
+  if {$point eq ""} {
+    set point [place_group_near $worst_x $worst_y $near]
   }
-  if {$spot eq "" || ($centre_x - $worst_x) ** 2 + ($centre_y - $worst_y) ** 2 > $near ** 2} {
-    set spot [free_spot $worst_x $worst_y $near]
-    if {$spot ne ""} {
-      lassign $spot lx ly
-      set centre_x [expr {$lx + $group_width / 2}]
-      set centre_y [expr {$ly + $group_height / 2}]
-      if {($centre_x - $worst_x) ** 2 + ($centre_y - $worst_y) ** 2 > $near ** 2} { set spot "" }
-    }
-  }
-  if {$spot eq ""} {
+  if {$point eq ""} {
     error [format "spares: no room for a group near the register at %.1f %.1f um" [expr {$worst_x / double($dbu)}] [expr {$worst_y / double($dbu)}]]
   }
-  add_group {*}$spot
-  lassign [lindex $group_centres end] centre_x centre_y
+  lassign $point point_x point_y
   set index 0
   foreach register $registers {
     lassign $register x y
-    if {($centre_x - $x) ** 2 + ($centre_y - $y) ** 2 <= $near ** 2} { lset served $index [expr {[lindex $served $index] + 1}] }
+    if {($point_x - $x) ** 2 + ($point_y - $y) ** 2 <= $near ** 2} { lset served $index [expr {[lindex $served $index] + 1}] }
     incr index
   }
 }
 
-odb::dbIntProperty_create $block spare_groups [llength $group_centres]
+odb::dbIntProperty_create $block spare_groups [llength $group_points]
 global_connect
-puts "spares: $grid_groups groups on the $::env(SPARE_PITCH) um grid, [expr {[llength $group_centres] - $grid_groups}] beside short registers"
-check_spares "before legalization"
+puts "spares: $grid_groups groups on the $::env(SPARE_PITCH) um grid, [expr {[llength $group_points] - $grid_groups}] beside short registers"
