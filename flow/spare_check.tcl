@@ -4,12 +4,16 @@ set ::spare_mix {
   sdfrtp {sdfrtp_1}
   nand2 {nand2_1 nand2_1}
   nor2 {nor2_1 nor2_1}
+  nand3 {nand3_1}
+  nor3 {nor3_1}
   and2 {and2_1}
   or2 {or2_1}
   xor2 {xor2_1}
   inv {inv_2 inv_2}
   mux2 {mux2_1}
   a21o {a21o_1}
+  a21oi {a21oi_1}
+  o21ai {o21ai_0}
   buf {buf_2 buf_8}
   conb {conb_1}
 }
@@ -27,8 +31,9 @@ proc centre_point {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Every group holds exactly the mix with its inputs on its own tie and its
-# outputs open, and every register has the spares it needs within reach.
+# Every group holds exactly the mix within its radius, fixed, with its inputs
+# on its own tie and its outputs open, and every register has the spares it
+# needs within reach.
 proc check_spares {stage} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -61,8 +66,10 @@ proc check_spares {stage} {
 
   set flops {}
   set gates {}
+  set ties {}
   set spread 0
   set cells 0
+  set radius [expr {$::env(SPARE_RADIUS) * $dbu}]
   dict for {group members} $groups {
     set prefix spare_g$group
     set low [$block findNet ${prefix}_lo]
@@ -76,7 +83,14 @@ proc check_spares {stage} {
       if {[llength [$net getBTerms]]} { lappend faults "[$net getName] reaches a port" }
     }
     set inputs 0
-    set points {}
+    set point_x [odb::dbIntProperty_find $block ${prefix}_x]
+    set point_y [odb::dbIntProperty_find $block ${prefix}_y]
+    if {$point_x eq "NULL" || $point_y eq "NULL"} {
+      lappend faults "$prefix has no recorded point"
+      continue
+    }
+    set point_x [$point_x getValue]
+    set point_y [$point_y getValue]
     foreach stem [dict keys $members] {
       if {![dict exists $::spare_mix $stem]} { lappend faults "$prefix holds a cell $stem" }
     }
@@ -97,7 +111,7 @@ proc check_spares {stage} {
           lappend faults "$name is [[$inst getMaster] getName]"
         }
         if {![$inst isDoNotTouch]} { lappend faults "$name is not dont_touch" }
-        if {[$inst getPlacementStatus] eq "NONE"} { lappend faults "$name is not placed" }
+        if {[$inst getPlacementStatus] ne "FIRM"} { lappend faults "$name is [$inst getPlacementStatus], not FIRM" }
         foreach iterm [$inst getITerms] {
           if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
           set pin [[$iterm getMTerm] getName]
@@ -113,7 +127,10 @@ proc check_spares {stage} {
           if {$net ne $want} { lappend faults "$name/$pin is on [expr {$net eq "NULL" ? "no net" : [$net getName]}]" }
         }
         set point [centre_point $inst]
-        lappend points $point
+        set distance [expr {hypot([lindex $point 0] - $point_x, [lindex $point 1] - $point_y)}]
+        set spread [expr {max($spread, $distance)}]
+        if {$distance > $radius} { lappend faults "$name lies [format %.1f [expr {$distance / $dbu}]] um from its group's point" }
+        if {$stem eq "conb"} { lappend ties $inst }
         if {$stem eq "sdfrtp"} {
           lappend flops $point
         } elseif {$stem ne "conb"} {
@@ -124,11 +141,23 @@ proc check_spares {stage} {
     if {[llength [$low getITerms]] != $inputs + 1 || [llength [$high getITerms]] != 2} {
       lappend faults "$prefix tie nets carry other pins"
     }
-    set mean_x [expr {[tcl::mathop::+ 0 {*}[lmap point $points { lindex $point 0 }]] / max(1, [llength $points])}]
-    set mean_y [expr {[tcl::mathop::+ 0 {*}[lmap point $points { lindex $point 1 }]] / max(1, [llength $points])}]
-    foreach point $points {
-      lassign $point x y
-      set spread [expr {max($spread, hypot($x - $mean_x, $y - $mean_y))}]
+  }
+
+  # A cell abutting a tie breaks the n-well rule npc.2. Fill is let pass.
+  # Cells of a single row are checked, as the ties stay off the macros.
+  set site_width [expr {round(0.46 * $dbu)}]
+  set tie_rows [dict create]
+  foreach tie $ties {
+    set box [$tie getBBox]
+    dict lappend tie_rows [$box yMin] [list $tie [expr {[$box xMin] - $site_width}] [expr {[$box xMax] + $site_width}]]
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    set box [$inst getBBox]
+    if {![dict exists $tie_rows [$box yMin]]} continue
+    foreach item [dict get $tie_rows [$box yMin]] {
+      lassign $item tie lx ux
+      if {$inst ne $tie && [$box xMin] < $ux && [$box xMax] > $lx} { lappend faults "[$inst getName] abuts [$tie getName]" }
     }
   }
 
@@ -175,7 +204,7 @@ proc check_spares {stage} {
   if {!$registers} { lappend faults "no registers found" }
 
   set area [expr {$spare_area / double($dbu * $dbu)}]
-  puts [format "spares: %s, %d groups, %d cells, %.1f um2 (%.2f%% of %.0f um2 of cells), a cell at most %.1f um from its group's centre" \
+  puts [format "spares: %s, %d groups, %d cells, %.1f um2 (%.2f%% of %.0f um2 of cells), a cell at most %.1f um from its group's point" \
     $stage [dict size $groups] $cells $area [expr {100.0 * $spare_area / max(1, $cell_area)}] \
     [expr {$cell_area / double($dbu * $dbu)}] [expr {$spread / double($dbu)}]]
   if {$worst ne ""} {
