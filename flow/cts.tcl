@@ -135,6 +135,32 @@ set cts_options [list -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BU
 # of its own below it; a gate beside the one macro pin it clocks needs none.
 set block [ord::get_db_block]
 source $::env(FLOW_SCRIPTS)/trunk.tcl
+
+# SPARES LIFTED
+# The builder's trial repair and its room in the rows change with the spare
+# cells present, and the tree then came out different, so the spares are
+# taken out while the tree is built and put back, fixed, before it is
+# legalized. Their names, places and ties are kept.
+set spare_cells {}
+set spare_nets [dict create]
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    lappend pins [[$iterm getMTerm] getName] [[$iterm getNet] getName]
+    dict set spare_nets [[$iterm getNet] getName] 1
+  }
+  lappend spare_cells [list $inst [$inst getName] [[$inst getMaster] getName] [$inst getOrient] [$inst getLocation] $pins]
+}
+foreach name [dict keys $spare_nets] { [$block findNet $name] setDoNotTouch 0 }
+foreach item $spare_cells {
+  set inst [lindex $item 0]
+  $inst setDoNotTouch 0
+  odb::dbInst_destroy $inst
+}
+foreach name [dict keys $spare_nets] { odb::dbNet_destroy [$block findNet $name] }
+puts "spares: [llength $spare_cells] cells lifted while the tree is built"
 puts "gate copies: [copy_gates $block] added"
 global_connect
 set gate_masters [lmap cell [get_lib_cells -filter "is_clock_gate == 1" */*] { get_name $cell }]
@@ -202,6 +228,20 @@ foreach net [$block getNets] {
   }
 }
 puts "clock tree: $resized buffers below slow nets made $::env(CTS_ROOT_BUFFER)"
+
+# SPARES BACK
+foreach name [dict keys $spare_nets] { odb::dbNet_create $block $name }
+foreach item $spare_cells {
+  lassign $item old name master orient location pins
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setOrient $orient
+  $inst setLocation {*}$location
+  $inst setPlacementStatus FIRM
+  foreach {pin net} $pins { [$inst findITerm $pin] connect [$block findNet $net] }
+  $inst setDoNotTouch 1
+}
+foreach name [dict keys $spare_nets] { [$block findNet $name] setDoNotTouch 1 }
+global_connect
 
 # BALANCE
 # The trunk's drivers are balanced here on legal places, and topped up on
