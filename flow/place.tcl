@@ -157,5 +157,10 @@ report_tns -max
 report_worst_slack -min
 report_design_area
 
+# SPARE CELLS
+source $::env(FLOW_SCRIPTS)/spares.tcl
+check_placement
+check_spares "after placement"
+
 source $::env(FLOW_SCRIPTS)/stage_checks.tcl
 write_stage 3_place
