@@ -13,7 +13,9 @@ hunting failures at resets and crossings, and K1 to K12 from a reading of the
 clock trunk of release 1.3 with its scripts and a trial layout, hunting
 failures of the tree. Rows K13 to K16 were found while the gates were moved
 to their junctions in release 1.3 (``runs/10-clock-trunk.rst``), by the
-project's own analysis of that change, not by a separate reading.
+project's own analysis of that change, not by a separate reading. P1 to P11 come from a reading of the spare-cell, metal-fix
+and constraint plan of release 1.4, with trial runs on the release 1.3
+layout and a first spare-cell layout.
 
 .. list-table::
    :header-rows: 1
@@ -511,9 +513,10 @@ project's own analysis of that change, not by a separate reading.
      - No duty cycle is stated for the chip's clock, and the read paths
        from the macros are half-cycle paths.
      - medium
-     - The integration notes state that the block is timed at a 50 % duty
-       cycle.
-     - Open: no margin for duty-cycle error is in the constraints
+     - From release 1.4 the block takes 45 to 55 % at its pin: paths
+       between opposite edges of ``clk`` carry 0.61 ns more uncertainty in
+       ``func``, and the integration notes state the range.
+     - sign-off setup and hold in ``func`` at every corner
    * - K8
      - One enable net reaches copies of a gate across half the die; at the
        clock-tree stage the worst setup end was a copy's enable at
@@ -539,8 +542,9 @@ project's own analysis of that change, not by a separate reading.
      - ``scan_en`` is held by case analysis in both sign-off modes, so its
        own paths to the gates' test enables are timed only in the flow.
      - low
-     - Not changed.
-     - Open
+     - From release 1.4 it is timed in ``shift`` with its port budget from
+       both clocks (row P1); ``func`` holds it at 0.
+     - sign-off setup and hold in ``shift`` at every corner
    * - K12
      - Parity is checked for the trunk only; the builder places inverters
        below it.
@@ -586,3 +590,96 @@ project's own analysis of that change, not by a separate reading.
      - Left off: on the gated-rib base it changed one inverter and the
        ECO's setup by 1 ps.
      - ECO sign-off ``frozen`` and ``goals`` would count such a cell
+   * - P1
+     - Timed in ``shift`` from ``clk`` alone, ``scan_en`` reaches the 455
+       ``apb_pclk`` scan enables as a crossing, and its 16 ns budget can
+       never meet the 12.2 ns crossing bound (-9.1 ns on release 1.3's
+       layout); a false path instead leaves the crossing unbounded.
+     - high
+     - In ``shift`` the tester drives both clocks at one period and phase,
+       and the constraints time the paths between them as one clock's there;
+       ``scan_en`` takes its budget from both clocks, so each domain's
+       enables get hold from their own clock.
+     - sign-off ``slack``, ``constrained``, ``sdc`` and ``crossings`` in
+       ``shift`` on every revision
+   * - P2
+     - The nearest ``apb_pclk`` leaf to a spare flop is most often behind a
+       register-bank gate, so ``CORE_RESET`` would be clocked only when that
+       bank is written.
+     - high
+     - ``flow/metal_fix.tcl`` takes only leaves that reach ``apb_pclk``
+       through buffers and inverters, as ``status_q`` does.
+     - sign-off ``equiv`` of both fix revisions (gates compared as
+       enables); bench run ``reset_core`` on the final netlist
+       (``gatesim``)
+   * - P3
+     - The spare flops' ``RESET_B`` stays tied high unless the fix wires it,
+       and on ``apb_hs_rst_n`` the bit would be held clear exactly when a
+       core reset sets it.
+     - high
+     - Both flops take the ``apb_rst_n`` tree, traced from ``status_q``'s
+       reset pin, and the previous ``core_seen`` resets to 0 as in the
+       fix's RTL.
+     - sign-off ``equiv`` (resets); bench run ``reset_core``
+   * - P4
+     - A core reset that starts after an APB reset, before ``COMMIT`` is
+       accepted again, can set ``CORE_RESET``, which the first plan said
+       reads 0.
+     - medium
+     - The interface states 0 before the core side is up again, 1 once the
+       APB side has seen it up, and either value in between.
+     - bench test ``core_reset`` covers overlapping resets and a core reset
+       starting as the APB reset ends; the window in between is not swept
+   * - P5
+     - The step increment was about 100 cells of and-or-invert and
+       three-input gates in each of two units, more than 66 gates of the
+       first mix within 300 um give.
+     - medium
+     - Groups of 19 cells (``nand3``, ``nor3``, ``a21oi``, ``o21ai``
+       added) and at least 100 spare gates and 4 spare flops within 300 um
+       of every register.
+     - ``flow/spare_check.tcl`` at every stage; no trial of the step
+       increment built from spares
+   * - P6
+     - The nets where the fix would cut in can carry met4, and rerouting
+       such a net changes met4.
+     - medium
+     - The script reroutes only nets below met4, lets a met4 net gain pins
+       under its wiring, and moves a cut to a net below met4 where needed.
+     - sign-off ``frozen`` (layers) and ``flow/layer_changes.py`` on both
+       fix revisions
+   * - P7
+     - A used spare output has no contact to met1, so the fix adds li1 to
+       met1 contacts, which the plan did not name.
+     - low
+     - The specification names the contacts as changed; li1 itself does not
+       change.
+     - ``flow/layer_changes.py`` lists every changed layer
+   * - P8
+     - An inter-clock uncertainty of 0.61 ns replaces the 0.37 ns instead of
+       adding to it.
+     - low
+     - The constraints give 0.98 ns (0.37 + 0.61) between opposite edges.
+     - ``report_checks`` on the worst SRAM read path shows 0.98 ns
+   * - P9
+     - Release 1.4's rule of 0.1 mW above release 1.3 is looser than the
+       specification's power targets on five figures, and the misses of
+       release 1.3 stood nowhere.
+     - low
+     - The specification's targets stay, the 0.1 mW rule is judged beside
+       them, and each miss is an open row of ``signoff/pending``.
+     - ``make power-modes``, ``make eco-power-modes``
+   * - P10
+     - Software cannot tell the step-ECO revisions from their bases by
+       ``ID``.
+     - low
+     - Not changed: the same fix patch serves both, and ``fbc`` and
+       ``fbc_eco`` have read the same ``ID`` since release 1.0. Listed as
+       open.
+     - none
+   * - P11
+     - The planned spare cost (about 100 groups, 12,000 um2) was below the
+       trial's.
+     - low
+     - The specification gives the release build's figures.
+     - ``spares:`` lines of the final stage's log
