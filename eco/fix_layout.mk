@@ -7,7 +7,7 @@ FIX_LAYOUT_DIR := $(BUILD)/fix
 FIX_FINAL_DIR := $(FIX_LAYOUT_DIR)/final
 ECO_FIX_LAYOUT_DIR := $(BUILD)/eco_fix
 ECO_FIX_FINAL_DIR := $(ECO_FIX_LAYOUT_DIR)/final
-FIX_SCRIPTS := flow/metal_fix.tcl flow/layer_changes.py flow/load.tcl flow/config.mk eco/fix_layout.mk $(CONSTRAINTS)
+FIX_SCRIPTS := flow/metal_fix.tcl flow/spare_check.tcl flow/layer_changes.py flow/load.tcl flow/config.mk eco/fix_layout.mk $(CONSTRAINTS)
 FIX_FROZEN_LAYERS := met4,via3,met5,via4
 TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 

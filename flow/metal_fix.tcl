@@ -136,26 +136,38 @@ set id_read_data [pin_net $id_read D]
 # READ DATA CUTS
 # The OR into a read data flop goes on the first net back from its D pin,
 # through buffers that drive nothing else, whose wiring lies below met4.
-# That net loses a pin, and its wires are routed anew.
+# That net loses a pin, and its wires are routed anew. Where the walk meets a
+# NAND whose output carries met4, an input of that NAND below met4 takes an
+# AND with the term's complement instead, which ORs the term into its output.
 proc data_cut {flop} {
   set iterm [$flop findITerm D]
   for {set step 0} {$step < 8} {incr step} {
     set net [$iterm getNet]
     if {$net eq "NULL"} break
-    if {![on_met4 $net]} { return $iterm }
+    if {![on_met4 $net]} { return [list $iterm or] }
     set driver [net_driver $net]
-    if {$driver eq "" || [llength [$net getITerms]] != 2 || [single_input $driver] ne [list A 0]} break
+    if {$driver eq "" || [llength [$net getITerms]] != 2} break
+    if {[string match sky130_fd_sc_hd__nand* [[[$driver getInst] getMaster] getName]]} {
+      foreach input [[$driver getInst] getITerms] {
+        if {![$input isInputSignal]} continue
+        set input_net [$input getNet]
+        if {$input_net eq "NULL" || [on_met4 $input_net] || [llength [$input_net getITerms]] != 2} continue
+        return [list $input nand]
+      }
+      break
+    }
+    if {[single_input $driver] ne [list A 0]} break
     set iterm [[$driver getInst] findITerm A]
   }
   error "fix: no net below met4 ahead of [$flop getName]/D"
 }
 
-set read_14_cut [data_cut $read_14]
-set read_4_cut [data_cut $read_4]
+lassign [data_cut $read_14] read_14_cut read_14_kind
+lassign [data_cut $read_4] read_4_cut read_4_kind
 set read_14_data [$read_14_cut getNet]
 set read_4_data [$read_4_cut getNet]
-puts "fix: read data bit 14 taken at [[$read_14_cut getInst] getName]/[[$read_14_cut getMTerm] getName] from [$read_14_data getName]"
-puts "fix: read data bit 4 taken at [[$read_4_cut getInst] getName]/[[$read_4_cut getMTerm] getName] from [$read_4_data getName]"
+puts "fix: read data bit 14 taken at [[$read_14_cut getInst] getName]/[[$read_14_cut getMTerm] getName] from [$read_14_data getName], by [expr {$read_14_kind eq "or" ? "an OR" : "an AND into a NAND"}]"
+puts "fix: read data bit 4 taken at [[$read_4_cut getInst] getName]/[[$read_4_cut getMTerm] getName] from [$read_4_data getName], by [expr {$read_4_kind eq "or" ? "an OR" : "an AND into a NAND"}]"
 
 # DECODE NETS
 # The write and read strobes of STATUS are taken from the logic that clears
@@ -319,10 +331,10 @@ puts "fix: apb_rst_n tree from [$reset_root getName], [llength $reset_nets] nets
 # SPARE CELLS
 # Every group holds the plan's mix. A spare is free while its inputs are on
 # its group's ties and its outputs are open.
-set group_mix {
-  sky130_fd_sc_hd__sdfrtp_1 1 sky130_fd_sc_hd__nand2_1 2 sky130_fd_sc_hd__nor2_1 2 sky130_fd_sc_hd__and2_1 1
-  sky130_fd_sc_hd__or2_1 1 sky130_fd_sc_hd__xor2_1 1 sky130_fd_sc_hd__inv_2 2 sky130_fd_sc_hd__mux2_1 1
-  sky130_fd_sc_hd__a21o_1 1 sky130_fd_sc_hd__buf_2 1 sky130_fd_sc_hd__buf_8 1 sky130_fd_sc_hd__conb_1 1
+source $::env(FLOW_SCRIPTS)/spare_check.tcl
+set group_mix {}
+dict for {stem masters} $::spare_mix {
+  foreach name $masters { dict incr group_mix sky130_fd_sc_hd__$name }
 }
 set groups [dict create]
 foreach inst [$block getInsts] {
@@ -332,12 +344,13 @@ foreach inst [$block getInsts] {
 dict for {group insts} $groups {
   set mix [dict create]
   foreach inst $insts { dict incr mix [[$inst getMaster] getName] }
-  foreach {master count} $group_mix {
+  dict for {master count} $group_mix {
     if {![dict exists $mix $master] || [dict get $mix $master] != $count} {
       error "fix: spare group $group has [expr {[dict exists $mix $master] ? [dict get $mix $master] : 0}] $master, not $count"
     }
   }
-  if {[llength $insts] != 15} { error "fix: spare group $group has [llength $insts] cells, not 15" }
+  set group_size [tcl::mathop::+ {*}[dict values $group_mix]]
+  if {[llength $insts] != $group_size} { error "fix: spare group $group has [llength $insts] cells, not $group_size" }
 }
 puts "fix: [dict size $groups] spare groups"
 
@@ -353,13 +366,12 @@ proc is_free {inst} {
   return 1
 }
 
-# Within 300 um of the status register lie at least 4 spare flops and 66
-# spare gates.
+# The spare groups' reach holds at the status register too.
 set spare_flops 0
 set spare_gates 0
 dict for {group insts} $groups {
   foreach inst $insts {
-    if {[distance [center $inst] [center $read_14]] > 300} continue
+    if {[distance [center $inst] [center $read_14]] > $::env(SPARE_REACH)} continue
     switch [[$inst getMaster] getName] {
       sky130_fd_sc_hd__sdfrtp_1 { incr spare_flops }
       sky130_fd_sc_hd__conb_1 {}
@@ -367,8 +379,8 @@ dict for {group insts} $groups {
     }
   }
 }
-puts "fix: $spare_flops spare flops and $spare_gates spare gates within 300 um of [$read_14 getName]"
-if {$spare_flops < 4 || $spare_gates < 66} { error "fix: fewer spares near the status register than the plan gives" }
+puts "fix: $spare_flops spare flops and $spare_gates spare gates within $::env(SPARE_REACH) um of [$read_14 getName]"
+if {$spare_flops < $::env(SPARE_FLOPS) || $spare_gates < $::env(SPARE_GATES)} { error "fix: fewer spares near the status register than the plan gives" }
 
 set taken [dict create]
 proc take_spare {master near role} {
@@ -405,8 +417,20 @@ set open_gate [take_spare sky130_fd_sc_hd__nand2_1 [midpoint [list $was_seen_flo
 set set_gate [take_spare sky130_fd_sc_hd__nor2_1 [midpoint [list $open_gate $core_sync]] core_reset_seen]
 set keep_gate [take_spare sky130_fd_sc_hd__nand2_1 [midpoint [list $wdata_reg $status_flop]] "the clear of bit 14, inverted"]
 set next_gate [take_spare sky130_fd_sc_hd__a21o_1 [center $status_flop] "the next state of bit 14"]
-set read_gate [take_spare sky130_fd_sc_hd__a21o_1 [center $read_14] "read data bit 14"]
-set id_gate [take_spare sky130_fd_sc_hd__or2_1 [center $read_4] "read data bit 4"]
+set read_14_place [center [$read_14_cut getInst]]
+set read_4_place [center [$read_4_cut getInst]]
+if {$read_14_kind eq "or"} {
+  set read_gate [take_spare sky130_fd_sc_hd__a21o_1 $read_14_place "read data bit 14"]
+} else {
+  set read_term_gate [take_spare sky130_fd_sc_hd__nand2_1 $read_14_place "the read of bit 14, inverted"]
+  set read_gate [take_spare sky130_fd_sc_hd__and2_1 $read_14_place "read data bit 14, into its NAND"]
+}
+if {$read_4_kind eq "or"} {
+  set id_gate [take_spare sky130_fd_sc_hd__or2_1 $read_4_place "read data bit 4"]
+} else {
+  set id_term_gate [take_spare sky130_fd_sc_hd__inv_2 $read_4_place "the ID read, inverted"]
+  set id_gate [take_spare sky130_fd_sc_hd__and2_1 $read_4_place "read data bit 4, into its NAND"]
+}
 
 # CLOCK, RESET AND SCAN OF THE SPARE FLOPS
 # The leaf whose nearest clock pin lies closest to the flop gets the
@@ -514,13 +538,30 @@ connect $next_gate X $status_next
 connect $status_flop D $status_next
 connect $status_flop Q $status_bit
 
-connect $read_gate A1 $read_status_net
-connect $read_gate A2 $status_bit
-connect $read_gate B1 $read_14_data
+if {$read_14_kind eq "or"} {
+  connect $read_gate A1 $read_status_net
+  connect $read_gate A2 $status_bit
+  connect $read_gate B1 $read_14_data
+} else {
+  set read_term_n [new_net fix_read_14_n]
+  connect $read_term_gate A $read_status_net
+  connect $read_term_gate B $status_bit
+  connect $read_term_gate Y $read_term_n
+  connect $read_gate A $read_14_data
+  connect $read_gate B $read_term_n
+}
 connect $read_gate X $read_14_new
 connect [$read_14_cut getInst] [[$read_14_cut getMTerm] getName] $read_14_new
-connect $id_gate A $read_4_data
-connect $id_gate B $id_read_data
+if {$read_4_kind eq "or"} {
+  connect $id_gate A $read_4_data
+  connect $id_gate B $id_read_data
+} else {
+  set id_term_n [new_net fix_id_read_n]
+  connect $id_term_gate A $id_read_data
+  connect $id_term_gate Y $id_term_n
+  connect $id_gate A $read_4_data
+  connect $id_gate B $id_term_n
+}
 connect $id_gate X $read_4_new
 connect [$read_4_cut getInst] [[$read_4_cut getMTerm] getName] $read_4_new
 
@@ -556,7 +597,8 @@ foreach inst [dict keys $taken] {
 foreach inst [dict keys $taken] {
   $inst setDoNotTouch 1
 }
-if {[dict size $taken] != 8} { error "fix: [dict size $taken] spare cells used, not 8" }
+set planned [expr {8 + ($read_14_kind eq "nand") + ($read_4_kind eq "nand")}]
+if {[dict size $taken] != $planned} { error "fix: [dict size $taken] spare cells used, not $planned" }
 puts "fix: [llength $rewired] pins connected, [dict size $touched] nets touched"
 foreach entry $rewired {
   puts "fix: pin [lindex $entry 0] from [lindex $entry 1] to [lindex $entry 2]"
