@@ -74,6 +74,8 @@ export TRUNK_DELAY_STEP = 0.22
 export TRUNK_GATE_DELAYS = 1
 export TRUNK_GATED_RIBS = 1
 export TRUNK_GATE_INVERTER = sky130_fd_sc_hd__clkinv_8
+# A clkinv_8 rib head drives a first segment of at most this many um
+export TRUNK_GATE_INVERTER_REACH = 300
 export TRUNK_GATE_OFFSET = 60
 export TRUNK_HUB_GATES = 12
 export TRUNK_JUNCTION_GATES = 6

@@ -440,6 +440,12 @@ proc gated_ribs {block prefix band_gates junctions columns_of} {
       set first_cell $::trunk_cells
       set first $::trunk_buffer
       if {$segments % 2 == 0} { set first $::env(TRUNK_GATE_INVERTER) }
+      # The lighter head has half the drive, so a long first segment takes a
+      # full inverter instead: at 366 um a clkinv_8 reached 0.233 ns.
+      set segment_um [expr {[trunk_length [trunk_path $block $place $centre]] / double($segments) / $dbu}]
+      if {$first eq $::env(TRUNK_GATE_INVERTER) && $segment_um > $::env(TRUNK_GATE_INVERTER_REACH)} {
+        set first $::trunk_inverter
+      }
       lassign [trunk_wire $block ${prefix}_${name}_rib $gate_net 0 $place $centre $first] rib_net rib_parity
       if {$rib_parity % 2} { error "trunk: rib ${prefix}_${name}_rib_$first_cell below [$inst getName] inverts the clock" }
       foreach load [$branch getITerms] {
