@@ -25,8 +25,10 @@ set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 # clk may arrive with a duty cycle of 45 to 55 %, so either phase can be 5 %
 # of the period short. Paths between opposite edges of clk (the SRAM read
 # data, launched on the falling edge) carry that on top of the common
-# uncertainty, for setup and hold. Same-edge paths keep the common figure.
-if {$sdc_mode ne "shift"} {
+# uncertainty, for setup and hold, in func. Same-edge paths keep the common
+# figure. The flow leaves it out: synthesis took the edge pairs for every path
+# of clk and grew by 629 cells, while the read paths keep over 3 ns of slack.
+if {$sdc_mode eq "func"} {
   set duty_margin [expr {0.05 * $core_period}]
   foreach {from to} {-rise_from -fall_to -fall_from -rise_to} {
     set_clock_uncertainty -setup [expr {$setup_uncertainty + $duty_margin}] $from [get_clocks clk] $to [get_clocks clk]
