@@ -74,11 +74,11 @@ export TRUNK_DELAY_STEP = 0.22
 export TRUNK_GATE_DELAYS = 1
 export TRUNK_GATED_RIBS = 1
 export TRUNK_GATE_INVERTER = sky130_fd_sc_hd__clkinv_8
-# A clkinv_8 rib head drives a first segment of at most this many um
-export TRUNK_GATE_INVERTER_REACH = 300
+# A rib starts on the clkinv_8 only where its first segment is at most this long (um)
+export TRUNK_GATE_INVERTER_REACH = 350
 export TRUNK_GATE_OFFSET = 60
 export TRUNK_HUB_GATES = 12
-export TRUNK_JUNCTION_GATES = 6
+export TRUNK_JUNCTION_GATES = 5
 export TRUNK_MACROS = 8
 export TRUNK_PORT_REACH = 100
 export TRUNK_BAND_MARGIN = 40

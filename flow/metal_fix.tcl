@@ -433,11 +433,34 @@ if {$read_4_kind eq "or"} {
 }
 
 # CLOCK, RESET AND SCAN OF THE SPARE FLOPS
-# The leaf whose nearest clock pin lies closest to the flop gets the
-# shortest branch.
+# A leaf takes a spare flop only with room below the clock-path limit of
+# 0.23 ns, judged on the start database extracted at the slow corner, since
+# the flop's pin and branch slow it. Of those, the leaf whose nearest clock
+# pin lies closest to the flop gets the shortest branch.
+set clock_slew_limit 0.23
+set leaf_room 0.02
+define_process_corner -ext_model_index 0 slow
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+write_spef $::env(FIX_REPORTS)/start_slow.spef
+read_spef -corner slow $::env(FIX_REPORTS)/start_slow.spef
+proc leaf_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+set roomy_leaves [dict create]
+dict for {net flag} $apb_leaves {
+  if {[leaf_slew $net] <= $clock_slew_limit - $leaf_room} { dict set roomy_leaves $net 1 }
+}
+puts "fix: [dict size $roomy_leaves] of [dict size $apb_leaves] apb_pclk leaves with $leaf_room ns of room"
+
 proc nearest_leaf {flop} {
   set best ""
-  dict for {net flag} $::apb_leaves {
+  dict for {net flag} $::roomy_leaves {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       set gap [distance [center [$iterm getInst]] [center $flop]]
@@ -677,17 +700,11 @@ foreach endpoint $endpoints {
 report_worst_slack -max
 report_worst_slack -min
 
-# A leaf that takes a spare flop must stay within the release's limit of
-# 0.23 ns on clock pins at the slow corner.
-set clock_slew_limit 0.23
+# A leaf that takes a spare flop must stay within the release's limit on
+# clock pins at the slow corner.
 foreach flop [list $was_seen_flop $status_flop] {
   set leaf [[$flop findITerm CLK] getNet]
-  set leaf_slew 0.0
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    set leaf_slew [expr {max($leaf_slew, [get_property $pin slew_max])}]
-  }
+  set leaf_slew [leaf_slew $leaf]
   puts [format "fix: %s clock pin slew %.3f ns, worst on %s %.3f ns" [$flop getName] \
     [get_property [get_pins [$flop getName]/CLK] slew_max] [$leaf getName] $leaf_slew]
   if {$leaf_slew > $clock_slew_limit} { error "fix: [$leaf getName] has a slew of $leaf_slew ns on a clock pin" }

@@ -56,11 +56,11 @@ proc trunk_cell {block prefix master_name point input_net} {
 # A wire from one point to another: a driver at the start, then an inverter
 # at every pitch along the path. Returns the net at the end and the number of
 # inversions from the clock pin.
-proc trunk_wire {block prefix input_net parity from to first_master} {
+proc trunk_wire {block prefix input_net parity from to first_master {segments 0}} {
   set dbu [$block getDbUnitsPerMicron]
   set path [trunk_path $block $from $to]
   set length [trunk_length $path]
-  set segments [trunk_segments $block $from $to]
+  if {!$segments} { set segments [trunk_segments $block $from $to] }
   set net $input_net
   for {set index 0} {$index < $segments} {incr index} {
     set point [trunk_along $path [expr {$length * $index / double($segments)}]]
@@ -437,16 +437,16 @@ proc gated_ribs {block prefix band_gates junctions columns_of} {
       $gate_net setSigType CLOCK
       $output connect $gate_net
       set segments [trunk_segments $block $place $centre]
+      # The clkinv_8 head has half an inverter's drive: at 328 to 337 um it
+      # gave 0.180 to 0.198 ns and at 366 um 0.233 ns. A rib whose first
+      # segment would run longer takes one segment more, so a clkbuf_16
+      # head, which also loads the gate less.
+      set rib_um [expr {[trunk_length [trunk_path $block $place $centre]] / double($dbu)}]
+      if {$segments % 2 == 0 && $rib_um / $segments > $::env(TRUNK_GATE_INVERTER_REACH)} { incr segments }
       set first_cell $::trunk_cells
       set first $::trunk_buffer
       if {$segments % 2 == 0} { set first $::env(TRUNK_GATE_INVERTER) }
-      # The lighter head has half the drive, so a long first segment takes a
-      # full inverter instead: at 366 um a clkinv_8 reached 0.233 ns.
-      set segment_um [expr {[trunk_length [trunk_path $block $place $centre]] / double($segments) / $dbu}]
-      if {$first eq $::env(TRUNK_GATE_INVERTER) && $segment_um > $::env(TRUNK_GATE_INVERTER_REACH)} {
-        set first $::trunk_inverter
-      }
-      lassign [trunk_wire $block ${prefix}_${name}_rib $gate_net 0 $place $centre $first] rib_net rib_parity
+      lassign [trunk_wire $block ${prefix}_${name}_rib $gate_net 0 $place $centre $first $segments] rib_net rib_parity
       if {$rib_parity % 2} { error "trunk: rib ${prefix}_${name}_rib_$first_cell below [$inst getName] inverts the clock" }
       foreach load [$branch getITerms] {
         $load disconnect
