@@ -568,9 +568,10 @@ layout and a first spare-cell layout.
        stage calculation it reaches the 0.23 ns limit, and with eight gates
        on it trial layouts gave 0.229 to 0.250 ns.
      - medium
-     - At most six gates take a junction net, the deepest ones; the rest
-       take hubs. The worst tree pin of the release layout is on a junction
-       net, 0.222 ns.
+     - At most six gates take a junction net in release 1.3 (0.222 ns at
+       its worst tree pin) and five from release 1.4, where trial layouts
+       with six gave 0.232 to 0.234 ns once the balance moved; the rest take
+       hubs.
      - ``make clock-report`` at every pin; no margin of its own
    * - K15
      - The delay cells now stand between a gate and its rib, up to five on

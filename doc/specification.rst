@@ -900,52 +900,59 @@ Spare cells
 -----------
 
 From release 1.4 the base carries spare cells, so that a later fix can be
-made by changing met1 to met3 and their vias only, without new masks for
-the base layers. The cells are added by the layout flow
-(``flow/spares.tcl``, in the placement stage), not by the RTL, so the
-synthesized netlist and its cell count stay as they were and every spare is
-added on top of the count given above.
+made by changing met1 to met3 and their contacts and vias only, without new
+masks for the base layers. The cells are added by the layout flow
+(``flow/spares.tcl``, at the end of the placement stage), not by the RTL, so
+the synthesized netlist and its cell count stay as they were and every
+spare comes on top of the count given above.
 
 We size the spares from the two changes this block has met. The step
-increment of the ECO took about 60 gates (compares, adders of a few bits,
-and-or terms and muxes on the step registers) and two flops, and the
+increment of the ECO took about 100 cells in each of the two rate controls,
+mostly and-or-invert and three-input gates, and two flops, and the
 ``CORE_RESET`` fix of release 1.4 (``interface.rst``) takes two flops and
-up to eight two-input gates in the register file. Both are local to one
-unit, so what matters is the stock within reach of a unit's registers, not
-the total.
+up to eight gates in the register file. Each change is local to its unit,
+so what matters is the stock within reach of a unit's registers, not the
+total.
 
-- A group holds 15 cells: one ``sdfrtp_1`` (the scan flop with
+- A group holds 19 cells: one ``sdfrtp_1`` (the scan flop with
   asynchronous reset that every register of the design uses), two
-  ``nand2_1``, two ``nor2_1``, one each of ``and2_1``, ``or2_1``,
-  ``xor2_1``, ``mux2_1`` and ``a21o_1``, two ``inv_2``, one ``buf_2`` and
-  one ``buf_8`` for a longer net, and one ``conb_1`` as the group's tie.
-  That is 13 logic gates and one flop a group, 117.6 um2 of cell area.
+  ``nand2_1``, two ``nor2_1``, one each of ``nand3_1``, ``nor3_1``,
+  ``and2_1``, ``or2_1``, ``xor2_1``, ``mux2_1``, ``a21o_1``, ``a21oi_1`` and
+  ``o21ai_0``, two ``inv_2``, one ``buf_2`` and one ``buf_8`` for a longer
+  net, and one ``conb_1`` as the group's tie. That is 17 logic gates and
+  one flop a group.
 - Every input is tied to the group's ``conb_1`` low output, except the
   flop's ``RESET_B``, which is tied high. Outputs are left open. The flop's
   ``CLK``, ``D``, ``SCD`` and ``SCE`` are low, so a spare flop is in no scan
   chain and no clock tree, and the spares draw no clock or switching power.
 - Reach: within 300 um of every register of the base (cell centre to cell
-  centre) there are at least 4 spare flops and at least 66 spare logic
+  centre) there are at least 4 spare flops and at least 100 spare logic
   gates, enough for this fix and a change the size of the step increment
-  together. That takes at least six groups within 300 um of any register.
-  The script first places groups on a grid over the standard-cell area
-  outside the macros, their halos and the ECO rows, then adds groups beside
-  the registers that are still short, and stops with an error if a count,
-  the mix or a distance is not met.
-- The cells of a group are placed side by side, are marked so that repair
-  and buffer removal leave them, and are named ``spare_gNNN_CELL_K`` (for
-  example ``spare_g012_nand2_1``), with tie nets ``spare_gNNN_lo`` and
-  ``spare_gNNN_hi``. The sign-off's structure check lists them under
-  ``spare_*`` with that reason, and the step ECO leaves every spare free and
-  in place.
+  in one unit. That takes at least six groups within 300 um of any
+  register.
+- The groups go in after the design's detailed placement, on free sites
+  only, so that no cell of the design moves: first on a 250 um grid over
+  the standard-cell area outside the macros, their halos and the blocked
+  rows, then beside the registers that are still short. Each cell takes the
+  free site nearest its group's point, within 20 um, and a tie cell keeps a
+  free site on each side. The clock tree is built with the spares taken
+  out and put back before its cells are legalized, since with them in the
+  netlist the tree builder made a different tree (0.4 mW more clock power
+  in a trial). ``flow/spare_check.tcl`` checks count, mix, ties, open
+  outputs and reach after every stage and stops on a fault.
+- The cells are fixed and marked so that repair and buffer removal leave
+  them, and are named ``spare_gNNN_CELL_K`` (for example
+  ``spare_g012_nand3_0``), with tie nets ``spare_gNNN_lo`` and
+  ``spare_gNNN_hi``. The sign-off's structure check reports nothing on
+  them, and the step ECO leaves every spare free and in place.
 - A fix that uses a spare flop connects its ``CLK`` to the nearest leaf net
-  of the flop's clock domain and its ``RESET_B`` to a reset net of that
-  domain, and stitches it into the nearest scan chain of the same domain
-  (``SCE`` to a ``scan_en`` net, ``SCD`` from the predecessor, ``Q`` to the
+  that reaches the clock pin through buffers and inverters only, so that no
+  unit gate lies on it, its ``RESET_B`` to the reset tree of its domain,
+  and stitches it into the nearest scan chain of the same domain (``SCE``
+  to a ``scan_en`` net, ``SCD`` from the predecessor, ``Q`` to the
   successor), so that scan stays complete. Its hold is then judged by the
   fix revision's own sign-off.
-- Cost, planned: about 100 groups, 1,500 cells and 12,000 um2 (under 3% of
-  the cell area), a leakage of a few nW at typical, and no clock power.
+- Cost: SPARE_COST_LINE
 
 Metal-only fixes
 ~~~~~~~~~~~~~~~~
@@ -953,9 +960,12 @@ Metal-only fixes
 A fix revision is built from a routed revision by ``flow/metal_fix.tcl``,
 which reconnects spare cells and existing nets only. No cell is added,
 moved, resized or removed, fill stays as it is, and the touched nets are
-routed again incrementally on met1 to met3. Nets that carry met4 wires are
-not touched, so met4, via3, met5 and via4 stay as they were, and only the
-masks of met1 to met3 and their vias change. The script finds every object
+routed again incrementally on met1 to met3. A net that carries met4 wires
+keeps them: it can gain pins, which the router reaches below met4, but it
+never loses one, so the script cuts in on a net below met4, moving back
+through buffers or, behind a NAND, into one of its inputs. So met4, via3,
+met5 and via4 stay as they were, and only the masks of met1 to met3 and of
+the contacts and vias from li1 up to met3 change. The script finds every object
 by query and stops if a count is not the planned one. The sign-off of a fix
 revision (``signoff/fbc_fix.toml``, ``signoff/fbc_eco_fix.toml``) proves its
 netlist equal to the resynthesis of its patched RTL, and its ``[frozen]``
@@ -1253,9 +1263,12 @@ Columns, hubs and ribs
     their centre), where the rib's last stage drives the gate's branch. The rib has a
     clkinv_16 every pitch of 400 um; it starts on a clkbuf_16 where its
     inverters alone would invert the clock, and else on a clkinv_8, so that
-    it arrives upright and the gate drives a light input. A rib so stops
+    it arrives upright and the gate drives a light input. A clkinv_8 has
+    half the drive, so a rib whose first segment would run over 350 um takes
+    one segment more and a clkbuf_16 head (release 1.4: a 366 um segment
+    behind a clkinv_8 reached 0.233 ns). A rib so stops
     with its gate, and in idle only the trunk to the gates' clock pins
-    toggles. The gate takes the clock upright at its junction: the six
+    toggles. The gate takes the clock upright at its junction: the five
     gates of a column with the deepest branch and rib (the builder's branch
     delay and 0.22 ns a rib stage) take an upright junction net itself, and
     the others a hub beside the junction, a clkbuf_16 after an upright
@@ -1400,8 +1413,10 @@ through a hub. The gate takes 0.42 ns, its rib of two stages about 0.43 ns
 and its copy's branch two builder levels of about 0.3 ns, so that its
 registers see about 2.6 ns plus the balance. The junction is the stage to watch: by this calculation an arm
 stage that carries six gates, a hub and five delay chains reaches the
-0.23 ns limit, which is why only six gates take a junction net and the rest
-a hub. The routed layout's worst tree pin is on such a junction net.
+0.23 ns limit. Release 1.3 let six gates take a junction net (0.222 ns in
+its layout), and release 1.4 five, since a shift of the balance put 0.232
+to 0.234 ns on a junction net with six in trial layouts of the base with
+spare cells. The rest take a hub.
 
 The trunk script (``flow/trunk.tcl``, called from ``flow/cts.tcl``) finds
 the clock pins, macros, gates and loads by query and stops when what it
