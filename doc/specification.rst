@@ -952,7 +952,11 @@ total.
   to a ``scan_en`` net, ``SCD`` from the predecessor, ``Q`` to the
   successor), so that scan stays complete. Its hold is then judged by the
   fix revision's own sign-off.
-- Cost: SPARE_COST_LINE
+- Cost, in the base of release 1.4: 120 groups (46 on the grid, the rest
+  beside short registers), 2,280 cells and 16,516 um2, 3.65% of the cell
+  area. Their leakage is under 10 nW at typical, and they draw no clock
+  power. The worst-served register has 6 spare flops and 102 spare gates
+  within 300 um.
 
 Metal-only fixes
 ~~~~~~~~~~~~~~~~
