@@ -411,32 +411,13 @@ proc midpoint {insts} {
   list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
 }
 
-set was_seen_flop [take_spare sky130_fd_sc_hd__sdfrtp_1 [midpoint [list $core_sync $hs_open_reg]] core_was_seen]
-set status_flop [take_spare sky130_fd_sc_hd__sdfrtp_1 [center $read_14] u_regs.core_reset_status]
-set open_gate [take_spare sky130_fd_sc_hd__nand2_1 [midpoint [list $was_seen_flop $hs_open_reg]] "core_was_seen & hs_open, inverted"]
-set set_gate [take_spare sky130_fd_sc_hd__nor2_1 [midpoint [list $open_gate $core_sync]] core_reset_seen]
-set keep_gate [take_spare sky130_fd_sc_hd__nand2_1 [midpoint [list $wdata_reg $status_flop]] "the clear of bit 14, inverted"]
-set next_gate [take_spare sky130_fd_sc_hd__a21o_1 [center $status_flop] "the next state of bit 14"]
-set read_14_place [center [$read_14_cut getInst]]
-set read_4_place [center [$read_4_cut getInst]]
-if {$read_14_kind eq "or"} {
-  set read_gate [take_spare sky130_fd_sc_hd__a21o_1 $read_14_place "read data bit 14"]
-} else {
-  set read_term_gate [take_spare sky130_fd_sc_hd__nand2_1 $read_14_place "the read of bit 14, inverted"]
-  set read_gate [take_spare sky130_fd_sc_hd__and2_1 $read_14_place "read data bit 14, into its NAND"]
-}
-if {$read_4_kind eq "or"} {
-  set id_gate [take_spare sky130_fd_sc_hd__or2_1 $read_4_place "read data bit 4"]
-} else {
-  set id_term_gate [take_spare sky130_fd_sc_hd__inv_2 $read_4_place "the ID read, inverted"]
-  set id_gate [take_spare sky130_fd_sc_hd__and2_1 $read_4_place "read data bit 4, into its NAND"]
-}
-
-# CLOCK, RESET AND SCAN OF THE SPARE FLOPS
+# CLOCK LEAVES OF THE SPARE FLOPS
 # A leaf takes a spare flop only with room below the clock-path limit of
 # 0.23 ns, judged on the start database extracted at the slow corner, since
 # the flop's pin and branch slow it. Of those, the leaf whose nearest clock
-# pin lies closest to the flop gets the shortest branch.
+# pin lies closest to the flop gets the shortest branch, and each flop is
+# the free spare flop that has such a pin nearest, with half the weight on
+# its distance from the logic it serves, within the spares' reach.
 set clock_slew_limit 0.23
 set leaf_room 0.02
 define_process_corner -ext_model_index 0 slow
@@ -470,6 +451,47 @@ proc nearest_leaf {flop} {
   return $best
 }
 
+proc take_spare_flop {near role} {
+  set best ""
+  dict for {group insts} $::groups {
+    foreach inst $insts {
+      if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__sdfrtp_1" || [dict exists $::taken $inst] || ![is_free $inst]} continue
+      set gap [distance [center $inst] $near]
+      if {$gap > $::env(SPARE_REACH)} continue
+      set cost [expr {[lindex [nearest_leaf $inst] 0] + 0.5 * $gap}]
+      if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $inst $gap] }
+    }
+  }
+  if {$best eq ""} { error "fix: no free spare flop within reach for $role" }
+  lassign $best cost inst gap
+  dict set ::taken $inst $role
+  $inst setDoNotTouch 0
+  puts [format "fix: spare %s at %s, %.1f um from its aim, as %s" [$inst getName] [location $inst] $gap $role]
+  return $inst
+}
+
+set was_seen_flop [take_spare_flop [midpoint [list $core_sync $hs_open_reg]] core_was_seen]
+set status_flop [take_spare_flop [center $read_14] u_regs.core_reset_status]
+set open_gate [take_spare sky130_fd_sc_hd__nand2_1 [midpoint [list $was_seen_flop $hs_open_reg]] "core_was_seen & hs_open, inverted"]
+set set_gate [take_spare sky130_fd_sc_hd__nor2_1 [midpoint [list $open_gate $core_sync]] core_reset_seen]
+set keep_gate [take_spare sky130_fd_sc_hd__nand2_1 [midpoint [list $wdata_reg $status_flop]] "the clear of bit 14, inverted"]
+set next_gate [take_spare sky130_fd_sc_hd__a21o_1 [center $status_flop] "the next state of bit 14"]
+set read_14_place [center [$read_14_cut getInst]]
+set read_4_place [center [$read_4_cut getInst]]
+if {$read_14_kind eq "or"} {
+  set read_gate [take_spare sky130_fd_sc_hd__a21o_1 $read_14_place "read data bit 14"]
+} else {
+  set read_term_gate [take_spare sky130_fd_sc_hd__nand2_1 $read_14_place "the read of bit 14, inverted"]
+  set read_gate [take_spare sky130_fd_sc_hd__and2_1 $read_14_place "read data bit 14, into its NAND"]
+}
+if {$read_4_kind eq "or"} {
+  set id_gate [take_spare sky130_fd_sc_hd__or2_1 $read_4_place "read data bit 4"]
+} else {
+  set id_term_gate [take_spare sky130_fd_sc_hd__inv_2 $read_4_place "the ID read, inverted"]
+  set id_gate [take_spare sky130_fd_sc_hd__and2_1 $read_4_place "read data bit 4, into its NAND"]
+}
+
+# RESET AND SCAN OF THE SPARE FLOPS
 proc nearest_reset {flop} {
   set best ""
   foreach net $::reset_nets {
