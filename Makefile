@@ -211,7 +211,7 @@ fourstate:
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := base-signoff eco-signoff fix-signoff eco-fix-signoff fix-clock-report eco-fix-clock-report signoff-targets
 .PHONY: base-signoff signoff-targets
-signoff: views picture congestion-map eco-views
+signoff: views picture congestion-map eco-views fix-views eco-fix-views
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \

@@ -111,10 +111,22 @@ eco-fix-scan-sim: $(ECO_FIX_FINAL_DIR)/fbc.def
 # SIGN-OFF
 # The resynthesis of the patched RTL (make fix-synth, eco-fix-synth) is the
 # reference of the equivalence check.
-fix-signoff: fix-layout fix-gds fix-synth
-	signoff run signoff/fbc_fix.toml -j $(SIGNOFF_CORES) --out $(FIX_LAYOUT_DIR)/signoff $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory fix-scan-sim
+fix-signoff: fix-layout fix-gds fix-synth fix-views
+	status=0; signoff run signoff/fbc_fix.toml -j $(SIGNOFF_CORES) --out $(FIX_LAYOUT_DIR)/signoff $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) --no-print-directory -k fix-scan-sim fix-fourstate fix-handoff-check || status=1; \
+	  exit $$status
 
-eco-fix-signoff: eco-fix-layout eco-fix-gds eco-fix-synth
-	signoff run signoff/fbc_eco_fix.toml -j $(SIGNOFF_CORES) --out $(ECO_FIX_LAYOUT_DIR)/signoff $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory eco-fix-scan-sim
+eco-fix-signoff: eco-fix-layout eco-fix-gds eco-fix-synth eco-fix-views
+	status=0; signoff run signoff/fbc_eco_fix.toml -j $(SIGNOFF_CORES) --out $(ECO_FIX_LAYOUT_DIR)/signoff $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) --no-print-directory -k eco-fix-scan-sim eco-fix-fourstate eco-fix-handoff-check || status=1; \
+	  exit $$status
+
+# HAND-OFF CONSTRAINTS
+# Each fix revision's handed-off SDC, timed alone on its views' netlist and
+# parasitics, against its own sign-off.
+.PHONY: fix-handoff-check eco-fix-handoff-check
+fix-handoff-check:
+	tclsh checks/handoff_check.tcl $(FIX_FINAL_DIR) $(FIX_LAYOUT_DIR)/signoff/report.json
+
+eco-fix-handoff-check:
+	tclsh checks/handoff_check.tcl $(ECO_FIX_FINAL_DIR) $(ECO_FIX_LAYOUT_DIR)/signoff/report.json
