@@ -2,10 +2,11 @@ Integration notes
 =================
 
 Two instances of ``fbc`` sit on the chip, one for each 960-pixel half of the
-panel. Each is a hard block, handed off in two revisions (see Revisions
+panel. Each is a hard block, handed off in four revisions (see Revisions
 below). ``make views`` builds the base revision's views in ``build/final``,
-and ``make eco-views`` the ECO revision's in ``build/eco/final``, both from a
-clean checkout.
+``make eco-views`` the ECO revision's in ``build/eco/final``, and ``make
+fix-views eco-fix-views`` the two fix revisions' in ``build/fix/final`` and
+``build/eco_fix/final``, all from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -541,7 +542,7 @@ SRAM ports sit just outside each macro's halo, beside its clock pins.
 Revisions
 ---------
 
-Two revisions of the block are handed off. The base revision (``fbc``,
+Four revisions of the block are handed off. The base revision (``fbc``,
 ``signoff/fbc.toml``) is the design as frozen. The ECO revision
 (``fbc_eco``, ``signoff/fbc_eco.toml``) adds the step increment: when a
 slice's fullness passes seven eighths, its next group's step rises one above
@@ -549,6 +550,22 @@ the range table's. It is made by ``eco/fbc_rc.patch`` and the script
 ``flow/eco.tcl`` on the base's routed database, and its views are in
 ``build/eco/final`` (``make eco-views``). Both have the same ports, pins,
 outline, macros, clock tree, clock gates and power grid.
+
+From release 1.4 two fix revisions add the ``CORE_RESET`` bit of
+``STATUS`` (``interface.rst``): ``fbc_fix`` on the base and ``fbc_eco_fix``
+on the ECO revision (``signoff/fbc_fix.toml``, ``signoff/fbc_eco_fix.toml``).
+Each is made by ``eco/core_reset.patch`` and the script
+``flow/metal_fix.tcl`` on its start revision's routed database, from spare
+cells only: no cell is added, moved or resized, and only the masks of met1
+to met3 and the contacts and vias up to via2 differ from the start
+revision's. Software tells a fix revision by ``ID``, which reads 0x46424311
+against 0x46424301. Ports, pins, outline, macros, clock trunk, grid and the
+base layers are those of the start revision; two spare flops join the
+``apb_pclk`` leaves and chain 7, which grows from 435 to 437 flops.
+
+The base holds 120 groups of 19 spare cells (2,280 cells), tied off and
+unclocked, within 300 um of every register, for further metal-only changes
+(specification, Spare cells). The fix revisions use eight of them.
 
 The ECO
 -------
