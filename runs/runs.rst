@@ -360,3 +360,48 @@ tracks) in parentheses.
      - 0
      - 0
      - 147 cells added, 0 moved, 3 removed; 79.40, 56.70, 34.31 mW
+   * - spares before detailed placement (``11``)
+     - d22d428
+     - routed base, power in the active window
+     - +0.36 (flow)
+     - 0
+     - +0.10 (flow)
+     -
+     -
+     - 128 groups of 15; active 80.20 mW, clock class 15.01 mW
+   * - spares in whitespace, tree built without them (``11``)
+     - 61c4f02
+     - routed base, power in the active window, clock report
+     - +0.36 (flow)
+     - 0
+     - +0.10 (flow)
+     -
+     -
+     - 120 groups of 19; active 79.21 mW (14.42); a rib head at 0.233 ns
+   * - kept base of release 1.4 (``11``)
+     - 4c1a233
+     - routed base, sign-off timing, power of each mode, clock report
+     - +0.376
+     - 0
+     - +0.074
+     -
+     -
+     - ``clk`` 2.740 ns mean, spread 0.268 ns, worst tree pin 0.211 ns; active 78.87, self-refresh 56.35, idle 34.28 mW
+   * - recorded sign-off of release 1.4, ``fbc_fix`` (``11``)
+     - 0c804bf
+     - whole sign-off with ``--record``, SIGNOFF PASS ``fbc_fix``
+     - +0.376
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 0 cells changed, 31 nets rerouted; lock not applicable outside the project's place
+   * - recorded sign-off of release 1.4, ``fbc``, ``fbc_eco``, ``fbc_eco_fix`` (``11``)
+     - 0c804bf
+     - the checks that carry recorded figures, with ``--record``, all passing
+     - +0.376, +0.338, +0.338
+     - 0
+     - +0.074, +0.074, +0.073
+     - 0
+     -
+     - ECO 155 cells added, 0 moved, 3 removed; ``fbc_eco_fix`` 0 cells changed, 31 nets rerouted

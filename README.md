@@ -17,12 +17,19 @@ the newest frame (`BUFFERS`). Release 1.3 replaces the builder's clock root
 by a designed inverter trunk with every unit gate at one of its junctions:
 the registers see `clk` 2.72 ns after the pin at the slow corner, against
 4.75 ns in release 1.2.
+Release 1.4 adds spare cells to the base and makes a new `STATUS` bit, set
+by a core reset, a fix that changes only met1 to met3 and their contacts
+and vias of both routed revisions.
 
-Two revisions are handed off. The base revision (`fbc`) is the design as
-frozen. The ECO revision (`fbc_eco`) adds one function: when a slice's
-rate-buffer fullness passes seven eighths, the next group's quantization step
-rises one above the range table's. It is a patch (`eco/`) and a script on the
-base's routed database (`flow/eco.tcl`), with 147 cells added and none moved.
+Four revisions are handed off. The base revision (`fbc`) is the design as
+frozen, with 120 groups of spare cells from release 1.4. The ECO revision
+(`fbc_eco`) adds one function: when a slice's rate-buffer fullness passes
+seven eighths, the next group's quantization step rises one above the range
+table's. It is a patch (`eco/`) and a script on the base's routed database
+(`flow/eco.tcl`), with 162 cells added and none moved. The fix revisions
+(`fbc_fix` on the base, `fbc_eco_fix` on the ECO revision) add the
+`STATUS.CORE_RESET` bit (review row H11) from spare cells alone
+(`eco/core_reset.patch`, `flow/metal_fix.tcl`), and read `ID` 0x46424311.
 
 ![Routed layout](runs/layout.png)
 
@@ -42,62 +49,87 @@ its branches below the gates.
 
 ## Targets and results
 
-Each figure names its source. "Sign-off" means the whole sign-off of that
-revision at release 1.3, commit ca2a457, on one clean checkout
-(`runs/signoff-release-ca2a457.txt`), with the figures recorded in
-`runs/signoff.csv`. Power figures come from `make power-modes` and `make
-eco-power-modes` on the same run's layouts. Paths that touch the SRAMs, and
-all power figures, use their typical-only view, so those figures are
-estimates.
+Each figure names its source. "Sign-off" means the sign-off command's runs
+of each revision on the layouts of commit 0c804bf (release 1.4's flow), the
+whole sign-off for `fbc_fix` and the checks that carry recorded figures for
+the other three, with the figures recorded in `runs/signoff.csv`. The clock
+figures come from `make clock-report` on the base and the sign-off's
+`clocks` check on the others, and the power of each mode from the sign-off
+command's power check on the `active`, `selfrefresh` and `idle` windows
+(`make power-modes`, `make eco-power-modes`). Paths that touch the SRAMs,
+and all power figures, use their typical-only view, so those figures are
+estimates. The release run below repeats every one of them.
 
-| Target | Specification | Base (`fbc`) | ECO (`fbc_eco`) | Source |
-|---|---|---|---|---|
-| Core clock, setup at ss_100C_1v60 with 5% OCV and 0.37 ns uncertainty | 12.2 ns (82 MHz); release 1.3: +0.30 ns at least | +0.420 ns | +0.419 ns | sign-off, `make timing-targets`, `make eco-timing-targets` |
-| Hold at ss and ff, both modes, 50 ps uncertainty | met; release 1.3: +0.05 ns at least | +0.076 ns (ff, shift) | +0.076 ns | same |
-| APB clock, asynchronous | 25 ns | timed in func, crossings bounded at 12.2 ns | same | sign-off |
-| Scan shift mode | 40 ns | 8 chains shift through | 8 chains shift through | sign-off, `make scan-sim`, `make eco-scan-sim` |
-| Port budgets (west 4.9, east 5.5, north 6.1, APB 10 ns) | locked; release 1.3: port skew on `clk` at ss 0.30 ns at most | met; port skew 0.114 ns | met; 0.114 ns | sign-off, `make timing-targets` |
-| `clk` insertion at the registers, ss, mean | release 1.3: 3.0 ns at most | 2.722 ns (release 1.2: 4.751) | 2.723 ns (2.576 to 2.851) | `make clock-report`, `make eco-clock-report` |
-| `clk` insertion, max minus min | release 1.3: 0.50 ns at most | 0.274 ns (2.576 to 2.850) | 0.275 ns | same |
-| Clock-path slew | 0.23 ns at every tree pin, derived in the specification | 0.222 ns (`clk`), 0.200 ns (`apb_pclk`) worst at ss, both modes | 0.223 ns, 0.200 ns | same |
-| Outline | about 2:1 at 46% starting utilization; die 5.02 to 5.07 mm2 | core 3144.56 x 1572.16 um (2.00:1), frozen; die 5.044 mm2 | unchanged (frozen) | `make check_floorplan`, sign-off |
-| Layers | signals met1 to met4, power met4 and met5 | no signal wire above met4 | same | sign-off |
-| Static IR drop | 3% per rail | 0.028% (0.50 mV) | 0.028% (0.50 mV) | sign-off |
-| Throughput, each direction | 1 pixel a cycle | 1.0 encode, 1.0 decode | 1.0, 1.0 | testbench workload |
-| Sustained rate | 41.5 Mpixel/s | 74.0 Mpixel/s | 74.0 Mpixel/s | testbench workload |
-| Scanout latency | at most 10 cycles | 4 cycles | 4 cycles | testbench workload |
-| Size | about 36,000 cells (locked ceiling 72,000) | 33,445 cells | 33,461 cells in its own synthesis; 147 cells added to the layout | sign-off |
-| ECO change | at most 300 cells added or moved | | 147 added, 0 moved, 3 removed (delay cells left without a load) | sign-off |
-| Frozen in the ECO | macros, clock tree, grid, pins, outline | | 0 changes but the two new flops on existing leaves | sign-off, `make eco-frozen` |
-| Routing | no overflow, no pin-access fault | 0 router violations, no edge over its real capacity (136 over the adjusted capacity, all with free tracks) | 0 router violations | sign-off, flow |
-| DRC and LVS | clean | clean (SRAMs as black boxes) | clean | sign-off |
-| Equivalence | proved | `equiv` and `rtl` pass; the flow's job proves the placed netlist | `equiv` and `rtl` pass; the flow's two jobs prove the patched synthesis and, register by register, the final netlist | sign-off, `make equivalence`, `make eco-equivalence` |
-| Function against release 1.1 | every difference listed with its cause | 12 runs compared at every port and 703 registers on every clock edge; every difference listed (`checks/gating_expected.txt`) | | `make gating-trace` |
-| Clock-gate enable rule | enables move only on their clock's edge, or in their registers' reset | 51 gates checked in every run | | `make gate-rule` |
-| Coverage | 90% lines and branches | 99.2% lines, 98.3% branches | 99.1%, 98.3% | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off |
-| Clock class power, active / self-refresh / idle | release 1.3: 14.0 / 8.0 / 3.0 mW at most | 14.43 / 9.68 / 5.08 mW (missed after three attempts) | 14.44 / 9.68 / 5.08 mW (missed) | `make power-modes`, `make eco-power-modes` |
-| Power, link active (`active` window) | release 1.3: 80.0 mW at most | 79.32 mW | 79.40 mW | same |
-| Power, self-refresh (`selfrefresh` window, 8 lines) | release 1.3: 56.0 mW at most | 56.68 mW (missed after three attempts) | 56.70 (missed) mW | same |
-| Power, idle (`idle` window) | release 1.3: 33.0 mW at most | 34.31 mW (missed after three attempts) | 34.31 (missed) mW | same |
+| Target | Specification | `fbc` | `fbc_eco` | `fbc_fix` | `fbc_eco_fix` | Source |
+|---|---|---|---|---|---|---|
+| Core clock, setup at ss_100C_1v60 with 5% OCV and 0.37 ns uncertainty, 0.98 ns between opposite edges | 12.2 ns (82 MHz), 45 to 55 % duty; +0.30 ns at least | +0.376 ns | +0.338 ns | +0.376 ns | +0.338 ns | sign-off, `make timing-targets` and the three others |
+| Hold at ss and ff, both modes, 50 ps uncertainty | +0.05 ns at least | +0.074 ns | +0.074 ns | +0.073 ns | +0.073 ns | same |
+| APB clock, asynchronous | 25 ns | timed in func, crossings bounded at 12.2 ns | same | same | same | sign-off |
+| Scan shift mode, `scan_en` timed from both clocks | 40 ns | 8 chains shift through | 8 chains | 8 chains, chain 7 two flops longer | 8 chains, chain 7 two longer | sign-off, `make scan-sim` and the three others |
+| Port budgets (west 4.9, east 5.5, north 6.1, APB 10 ns, test pins 40 %) | locked; port skew on `clk` at ss 0.30 ns at most | met; port skew 0.150 ns | 0.152 ns | 0.151 ns | 0.152 ns | sign-off |
+| `clk` insertion at the registers, ss, mean | 3.0 ns at most | 2.740 ns (2.590 to 2.857) | 2.742 ns | 2.740 ns | 2.742 ns | `make clock-report`; sign-off `clocks` |
+| `clk` insertion, max minus min | 0.50 ns at most | 0.268 ns | 0.269 ns | 0.268 ns | 0.269 ns | same |
+| Clock-path slew | 0.23 ns at every tree pin, derived in the specification | 0.211 ns (`clk`), 0.200 ns (`apb_pclk`) worst at ss, both modes | within the limit | within the limit | within the limit | `make clock-report` and the three others |
+| Outline | about 2:1 at 46% starting utilization; die 5.02 to 5.07 mm2 | core 3144.56 x 1572.16 um (2.00:1), frozen; die 5.044 mm2 | unchanged (frozen) | unchanged | unchanged | `make check_floorplan`, sign-off |
+| Layers | signals met1 to met4, power met4 and met5 | no signal wire above met4 | same | same; only mcon to met3 changed | same | sign-off, `flow/layer_changes.py` |
+| Static IR drop | 3% per rail | | | 0.028% (0.50 mV) | | sign-off |
+| Throughput, rate, latency | 1 pixel a cycle, 41.5 Mpixel/s, 10 cycles | 1.0 and 1.0, 74.0 Mpixel/s, 4 cycles | same | same | same | testbench workload |
+| Size | about 36,000 cells (locked ceiling 72,000) | 33,445 cells, and 2,280 spare cells added by the flow | 33,461 in its own synthesis | 33,465 | 33,685 | sign-off |
+| Spare cells | within 300 um of every register, 4 flops and 100 gates | 120 groups; worst register 6 and 102 | all free | 8 used | 8 used | flow (`spares:` lines) |
+| ECO change | at most 300 cells added or moved | | 155 added, 0 moved, 3 removed | | | sign-off |
+| Metal-only fix | no cell added, moved, resized or removed; met4, via3, met5, via4, base layers, pins, outline unchanged | | | 0 cells changed, 31 nets rerouted | 0 cells changed, 31 nets rerouted | sign-off `frozen` |
+| Routing | no overflow, no pin-access fault | 0 router violations | 0 | 0 | 0 | sign-off, flow |
+| DRC and LVS | clean | | | clean (SRAMs as black boxes) | | sign-off |
+| Equivalence | proved | `equiv` and `rtl` pass; the flow's job proves the placed netlist | `equiv`; the flow's two jobs prove the patched synthesis and the final netlist | `equiv` and `rtl` against the patched RTL | `equiv` | sign-off, `make equivalence`, `make eco-equivalence` |
+| Coverage | 90% lines and branches | | | 99.2% lines, 98.3% branches | | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | | | 29 of 30, 19 of 20 | | sign-off |
+| Clock class power, active / self-refresh / idle | 14.0 / 8.0 / 3.0 mW at most; release 1.4: at most 0.1 mW above release 1.3 (14.43 / 9.68 / 5.08) | 14.32 / 9.61 / 5.05 mW (the first bounds missed after three attempts, the second met) | 14.33 / 9.61 / 5.05 mW (missed, met) | | | `make power-modes`, `make eco-power-modes` |
+| Power, link active | 80.0 mW at most; release 1.4: 79.42 | 78.87 mW | 78.95 mW | | | same |
+| Power, self-refresh (8 lines) | 56.0 mW at most; release 1.4: 56.78 | 56.35 mW (missed, met) | 56.37 mW (missed, met) | | | same |
+| Power, idle | 33.0 mW at most; release 1.4: 34.41 | 34.28 mW (missed, met) | 34.28 mW (missed, met) | | | same |
 
 ## Status
 
 The RTL is frozen at commit a46b646 (release 1.2: handshake resets,
 `BUFFERS`, `COMMIT` with the core in reset), and the outline as it was
-frozen at 0b7e37f. Release 1.3 (below) builds the clock trunk by script,
-with every unit gate at one of its junctions. Both revisions passed their
-whole sign-off with the release bars on one clean checkout; the `clk` insertion, spread, slew and
-port-skew targets, both revisions' slack targets and the total power with
-the link active are met, and the clock class in every mode and the totals
-in self-refresh and idle are missed after three attempts (open, below).
+frozen at 0b7e37f. Release 1.3 built the clock trunk by script. Release 1.4
+(below) adds 120 groups of spare cells to the base, the `CORE_RESET` fix of
+review row H11 as a metal-only change of both routed revisions, the clock's
+duty-cycle range and `scan_en` timing in shift. All four revisions meet
+their timing targets; the power rule of release 1.4 (at most 0.1 mW above
+release 1.3 in each mode) is met, and the specification's clock-class
+bounds and the self-refresh and idle totals stay missed after three
+attempts, each an open row of `signoff/pending`. The fix revision `fbc_fix`
+passed its whole sign-off; the release run below signs off all four.
 
 Closed:
 
+- spare cells (release 1.4): 120 groups of 19 tied, unclocked cells placed
+  by the flow after detailed placement, so that no design cell moves, with
+  at least 4 spare flops and 100 spare gates within 300 um of every
+  register; `flow/spare_check.tcl` checks count, mix, ties and reach after
+  every stage (seen to fail on a swapped master, a connected output, a
+  missing cell and a raised requirement), and the ECO leaves them free;
+- review row H11 in the fix revisions: `STATUS.CORE_RESET`, made by
+  `flow/metal_fix.tcl` from eight spare cells on each routed revision with
+  no cell added, moved or resized and met4 and above unchanged
+  (`flow/layer_changes.py`, seen to fail on a rerouted met4 net, and the
+  sign-off's `frozen` check); its bench test runs in `reset_core` and on
+  the final netlist, and fails on the base RTL and on three wrong variants;
+- review rows K7 and K11: the half-cycle read paths are timed at both ends
+  of a 45 to 55 % duty cycle, and `scan_en` is timed in shift from both
+  clocks with its budget;
+- the ECO's own equivalence is proved again in two jobs (the patched
+  synthesis against the patched RTL, the final netlist against that
+  synthesis with gate copies), and runs in `make signoff`;
+- the project's target checks read `signoff/pending`: a listed miss is
+  open, an unlisted one fails, and a row whose target is met fails as
+  stale (each seen once on a bad input);
 - specification, interface, review table (R1 to R18, S1 to S5, G1 to G13
   from the review of the clock-gating plan, H1 to H16 from the review of
-  the reset plan, with H1 in part and H6 and H11 open, and K1 to K12 from
-  the review of the clock trunk, with K7 and K11 open), reference model with
+  the reset plan, with H1 in part and H6 open and H11 closed in the fix
+  revisions, K1 to K12 from the review of the clock trunk, and P1 to P11
+  from the review of release 1.4's plan, with P10 open), reference model with
   its tests, and the vectors of every case, with rule-coded vectors for the
   ECO revision;
 - full RTL at size, with its twelve-run testbench passing for both
@@ -178,29 +210,38 @@ Closed:
 
 Open, with the reason:
 
-- Power targets of release 1.3, missed on both revisions after three
-  attempts (the first tree, delay cells below the gates, gates at their
-  junctions): the clock class takes 14.43, 9.68 and 5.08 mW (targets 14.0,
-  8.0 and 3.0) with the link active, in self-refresh and idle, and the
-  totals in self-refresh and idle are 56.68 and 34.31 mW (targets 56.0 and
-  33.0); the total with the link active, 79.32 mW, meets its 80.0 mW. In
-  idle what runs is the builder's trees of the 656 free registers (2.06 mW),
-  the strip taps (1.46 mW), the trunk and hubs (0.97 mW) and the delay cells
-  ahead of columns and taps (0.43 mW): 5.8 pF of wire and 6.6 pF of pins
-  that reach 84 gates and free registers across the die, where the target
-  would need about half. Idle is 0.7 mW above release 1.2
-  (`runs/10-clock-trunk.rst`).
-- Review row K7: the block is timed at a 50 % duty cycle, and the read paths
-  from the SRAMs are half-cycle paths, with no margin in the constraints for
-  a duty-cycle error of the chip's clock. Review row K11: `scan_en` is held
-  by case analysis in both sign-off modes, so its own paths are timed only
-  in the flow.
+- The specification's power bounds, missed on the base and ECO revisions
+  after three attempts (the first tree, delay cells below the gates, gates
+  at their junctions): the clock class takes 14.32, 9.61 and 5.05 mW
+  (bounds 14.0, 8.0 and 3.0) with the link active, in self-refresh and
+  idle, and the totals in self-refresh and idle are 56.35 and 34.28 mW
+  (bounds 56.0 and 33.0); the active total, 78.87 mW, meets its 80.0 mW,
+  and every mode meets release 1.4's rule of at most 0.1 mW above release
+  1.3. In idle what runs is the builder's trees of the 656 free registers,
+  the strip taps, the trunk and hubs and the delay cells ahead of columns
+  and taps: 5.8 pF of wire and 6.6 pF of pins, where the bound would need
+  about half (`runs/10-clock-trunk.rst`). Each miss is a row of
+  `signoff/pending`, which `make signoff` prints as open.
+- In `shift` the two clocks are timed as one, as the tester drives them,
+  and hold between them stays untimed; a test program must not capture
+  across the domains in one cycle (integration notes, Test).
+- No step-sized change has been built from the spare cells; their mix and
+  reach are sized from the step increment's cells, not from a trial.
+- `CORE_RESET` for a core reset that starts while the handshakes come up
+  after an APB reset is stated as either value in a window of about two
+  `apb_pclk` periods; the bench covers overlapping resets and a core reset
+  starting as the APB reset ends, not a sweep of that window (review row
+  P4).
+- Software cannot tell the ECO revisions from their bases by `ID`, as
+  before release 1.4 (review row P10).
 - The balance adds delay cells and never takes one out, so a driver that a
   later reading finds late stays padded; the spread at the registers is
   0.274 ns against the 0.50 ns target (review row K2).
 - The junction nets are the tree's nearest stage to the clock-path limit:
-  0.222 ns against 0.23 ns at ss, with six gates a junction (review row
-  K14). `make clock-report` checks every pin; nothing else holds a margin.
+  a shift of the balance put 0.232 to 0.234 ns on one with six gates, so
+  release 1.4 lets five gates take a junction net (0.211 ns worst pin, review
+  row K14). `make clock-report` checks every pin; nothing else holds a
+  margin.
 - Review row H1, in part: an APB reset clears the configuration registers
   at once, and the core hears of it two or three `clk` edges later. A copy
   taken in that time is taken again with the reset values, so the pending
@@ -209,16 +250,18 @@ Open, with the reason:
 - Review row H6: a core reset alone clears the port output flops
   asynchronously, so a partner that stays out of reset can see a valid or
   ready change inside its setup window. The ports have reset so since 1.0.
-- Review row H11: no register tells software that a core reset happened.
+- Review row H11 in `fbc` and `fbc_eco`: only the fix revisions tell
+  software that a core reset happened.
 - The four new reset steps follow four of the twelve runs, because the
   sign-off command takes at most twelve runs. `make gating-trace` compares
   the twelve runs with release 1.1 without those steps (`+no_steps`); on
   release 1.1 the steps themselves fail, as `doc/verification.rst` lists.
 - The `rtl` check proves a compare point only where its solver pass ends
   within the check's time. At release 1.3, 199 of 20,684 points of the
-  base and 202 of 20,690 of the ECO (`u_enc.u_group.store_recon` and
-  others) rest on 20,000 random cycles, which found no difference; which
-  points they are depends on the machine (`runs/05-register-comparison.rst`).
+  base and 202 of 20,690 of the ECO, and on the layouts of 0c804bf 193 of
+  20,690 of `fbc_fix` (`u_enc.u_group.store_recon` and others), rest on
+  20,000 random cycles, which found no difference; which points they are
+  depends on the machine (`runs/05-register-comparison.rst`).
 - Two mutants survive in both revisions. Survivor 111 drops `l_valid` from
   the encoder's gate enable; `l_valid` is 1 only in the cycle after
   `a_valid`, when `pipe_trail` already holds the gate open, so the mutant is
@@ -240,6 +283,44 @@ Open, with the reason:
 - Paths through the SRAMs and the power use the macros' typical-only views
   and are estimates. The static IR drop assumes the chip feeds every met5
   strap of the block.
+
+## Release 1.4
+
+Release 1.4 prepares the base for fixes that change no base layer, and
+makes the first one (`runs/11-spare-cells-and-metal-fix.rst`). The RTL is
+the freeze a46b646; floorplan, outline, macros, pins and grid are
+unchanged. What changed:
+
+- plan: the specification's Spare cells and Metal-only fixes sections,
+  the `CORE_RESET` bit and the revision field of `ID` in the interface, and
+  the duty-cycle and `scan_en` budgets in Timing budgets; one fresh review
+  of the plan with trial runs (rows P1 to P11, each with its fix and what
+  covers it);
+- spare cells: `flow/spares.tcl` places 120 groups of 19 cells on free
+  sites after detailed placement, and the clock-tree stage builds the tree
+  with them lifted out, so the tree and the design's placement are what
+  they would be without them; `flow/spare_check.tcl` checks them after
+  every stage;
+- clock tree: a rib whose clkinv_8 head would drive over 350 um takes one
+  segment more (a clkbuf_16 head), and five gates take a junction net
+  instead of six;
+- constraints: 0.61 ns more uncertainty between opposite edges of `clk` in
+  `func` (45 to 55 % duty cycle), and `scan_en` timed in `shift` from both
+  clocks, which are timed as one there; synthesis reads the flow's own
+  constraints;
+- the fix: `eco/core_reset.patch` and its bench steps `eco/tb_fix.patch`
+  on copies of the RTL and bench, `flow/metal_fix.tcl` on each routed
+  revision (`make fix-layout`, `make eco-fix-layout`), and the sign-off
+  configurations `signoff/fbc_fix.toml` and `signoff/fbc_eco_fix.toml`
+  with a `[frozen]` table that keeps the base layers, pins, outline, met4,
+  via3, met5 and via4;
+- checks: the target scripts read `signoff/pending`, the power targets keep
+  the specification's bounds and add release 1.4's rule, `make signoff`
+  signs off all four revisions, and `make eco-equivalence` proves the ECO
+  again in two jobs.
+
+Release 1.3 rebuilds from its own commit: `git checkout ca2a457`, then
+`make signoff` (or `make views` and `make eco-views`).
 
 ## Release 1.3
 
@@ -464,7 +545,9 @@ Each revision rebuilds on its own: `make views` builds the base revision's
 views in `build/final` (`fbc.gds`, `fbc.lef`, `fbc_{slow,typical,fast}.lib`
 and `.spef`, `fbc.v`, `fbc_power.v`, the SDC of each mode), and `make
 eco-views` builds the ECO revision's in `build/eco/final` from the base's
-final database.
+final database, and `make fix-views` and `make eco-fix-views` the fix
+revisions' in `build/fix/final` and `build/eco_fix/final` from the base's
+and the ECO's.
 
 Required tools: the `signoff` command (the project's sign-off), the
 synthesis, layout, simulation and equivalence tools listed with their
@@ -481,9 +564,9 @@ sky130_fd_sc_hd and the sky130 SRAM macros under `$PDK_ROOT`.
 | `constraints/` | SDC by mode (`fbc_func.sdc`, `fbc_shift.sdc`, shared `fbc.sdc`) |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, extraction and view scripts |
 | `checks/` | scan shift simulation, clock-tree report, frozen-layout comparison, hand-off constraint check, port arcs, power by mode against its target, comparison with release 1.1 and its expected differences, the clock-gate enable rule |
-| `signoff/` | sign-off configurations of both revisions, locked limits, pending items |
+| `signoff/` | sign-off configurations of the four revisions, locked limits, pending items and the project's open target rows |
 | `tools/` | everything that names the implementation tools |
 | `doc/` | specification, interface, design review, verification and integration notes |
-| `eco/` | the ECO revision's RTL and bench patches, its make rules and the flag proof |
-| `designs/` | the ECO revision's design description for the sign-off (the base's is `design.json`) |
+| `eco/` | the ECO's and the fix's RTL and bench patches, their make rules and the flag proof |
+| `designs/` | the other revisions' design descriptions for the sign-off (the base's is `design.json`) |
 | `runs/` | run table, run records, layout picture, recorded sign-off figures |
