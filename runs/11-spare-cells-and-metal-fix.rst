@@ -117,6 +117,53 @@ On both revisions the fix leaves every cell, fill included, where it was,
 and changes mcon, met1, via, met2, via2 and met3 only; met4, via3, met5 and
 via4 are unchanged (``flow/layer_changes.py``).
 
+Spare cells used and layers changed
+-----------------------------------
+
+On the layouts of 0c804bf the fix took the same eight spares on the base
+and on the ECO revision (``build/fix/metal_fix.log``,
+``build/eco_fix/metal_fix.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare cell
+     - Place (um)
+     - Takes the part of
+   * - ``spare_g018_sdfrtp_0``
+     - 1390.3, 888.1
+     - ``core_was_seen``, on leaf ``clknet_leaf_11_clktrunk_apb_pclk_w1_135_clk``, in chain 7 ahead of ``u_regs.status_q[11]``
+   * - ``spare_g119_sdfrtp_0``
+     - 1458.4, 923.4
+     - ``u_regs.core_reset_status``, on leaf ``clknet_leaf_1_clktrunk_apb_pclk_e0_137_clk``, in chain 7 ahead of ``u_regs.status_q[6]``
+   * - ``spare_g018_nand2_0``
+     - 1389.4, 879.9
+     - ``core_was_seen & hs_open``, inverted
+   * - ``spare_g018_nor2_0``
+     - 1393.1, 885.4
+     - the set, ``core_reset_seen``
+   * - ``spare_g017_nand2_1``
+     - 1390.8, 632.4
+     - the clear of bit 14 (``_01996_``, the STATUS write strobe, with ``wdata_q[14]``), inverted
+   * - ``spare_g119_a21o_0``
+     - 1462.3, 920.7
+     - the bit's next state
+   * - ``spare_g023_a21o_0``
+     - 1635.3, 640.6
+     - read data bit 14 (``_01772_``, the STATUS read strobe)
+   * - ``spare_g018_or2_0``
+     - 1387.6, 879.9
+     - read data bit 4, the ID's revision bit
+
+Thirty nets gained or lost a pin, and 31 were routed again: the new nets,
+the taps on ``core_seen``, ``hs_open``, the two strobes, ``wdata_q[14]``, two
+``apb_pclk`` leaves, two ``apb_rst_n`` nets, two ``scan_en`` nets, the two
+read-data nets and the two chain links, the spare tie nets, and one
+neighbour that the router moved on met1 and mcon. The changed layers are
+mcon, met1, via, met2, via2 and met3; li1, met4, via3, met5, via4 and every
+cell, fill included, are as in the start layout. ``net2803`` (the ID read
+strobe) carries met4 and only gained a pin, reached below met4.
+
 Constraints
 -----------
 
