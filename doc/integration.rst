@@ -251,7 +251,7 @@ own to its registers, and the tree builder's short branches below them
 arrival of the rising edge at the sinks, after the block's clock pin, the
 midpoint of early and late arrival, from ``make clock-report`` on the
 handed-off SPEF. Its mean at the registers equals sign-off's
-``clock_latency`` figure (2.722 ns at ss_100C_1v60). The sinks of ``clk``
+``clock_latency`` figure (2.740 ns at ss_100C_1v60, release 1.4). The sinks of ``clk``
 include the registers behind every clock gate, and the SRAM clock pins hang
 on their port gates, so these are the arrivals of an edge that the gates
 pass.
@@ -266,39 +266,40 @@ pass.
      - ff_n40C_1v95
    * - ``clk``
      - 6,238 registers
-     - 2.576 / 2.722 / 2.850
-     - 1.435 / 1.525 / 1.616
-     - 0.975 / 1.036 / 1.108
+     - 2.590 / 2.740 / 2.857
+     - 1.446 / 1.534 / 1.620
+     - 0.979 / 1.042 / 1.113
    * - ``clk``
      - 16 SRAM clock pins
-     - 2.688 / 2.758 / 2.884
-     - 1.499 / 1.535 / 1.612
-     - 1.002 / 1.038 / 1.090
+     - 2.657 / 2.749 / 2.874
+     - 1.498 / 1.529 / 1.606
+     - 1.004 / 1.033 / 1.087
    * - ``apb_pclk``
      - 435 registers
-     - 1.823 / 1.976 / 2.061
-     - 1.034 / 1.105 / 1.146
-     - 0.708 / 0.750 / 0.776
+     - 1.807 / 1.949 / 2.032
+     - 1.025 / 1.087 / 1.126
+     - 0.702 / 0.738 / 0.762
 
 The ECO revision has two more ``clk`` registers (6,240), on existing leaves
-of the gate copies' branches of the two rate controls. Its figures differ
-from these by at most 2 ps (``clk`` at the registers: 2.576 / 2.723 / 2.851
-at ss_100C_1v60), and its tree is within the clock-path limit too
-(0.223 ns).
+of the gate copies' branches of the two rate controls, and its mean at the
+registers is 2.742 ns at ss_100C_1v60 (sign-off's ``clock_latency``). The
+fix revisions add two ``apb_pclk`` registers on existing leaves; their
+``clk`` figures are their start revisions'.
 
 Release 1.0.1 had 3.008 ns at the registers at ss_100C_1v60, release 1.1
 4.251 ns and release 1.2 4.751 ns, each tree built by the builder from the
 pins down (``runs/08-clock-gating.rst``, ``runs/09-handshake-resets.rst``).
 Release 1.3 has 2.722 ns, with the registers 0.274 ns apart, against
 0.628 ns in release 1.2 (``runs/10-clock-trunk.rst``); its first tree,
-commit c13a342, had 2.872 ns and 0.362 ns.
+commit c13a342, had 2.872 ns and 0.362 ns. Release 1.4 has 2.740 ns and
+0.268 ns.
 
 The port budgets of the specification count from the mean arrival at the
 registers, not from the clock pin. The chip's clock tree must therefore treat
 each clock pin as a sink whose own insertion is the mean above, and reach it
 that much earlier than the registers of the chip that exchange data with the
 block: 2.7 ns at ss_100C_1v60, 1.5 ns at tt_025C_1v80 and 1.0 ns at
-ff_n40C_1v95 for ``clk``, and 2.0, 1.1 and 0.75 ns for ``apb_pclk``. The two
+ff_n40C_1v95 for ``clk``, and 1.95, 1.1 and 0.74 ns for ``apb_pclk``. The two
 instances need the same treatment. A tree built to release 1.2's figures
 (4.8, 2.6 and 1.8 ns for ``clk``) would clock the block about 2.0 ns ahead
 of its own registers at the slow corner and take that from every input's
