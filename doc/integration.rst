@@ -429,7 +429,7 @@ load of 4 mW for each 512x32 and 2.5 mW for each 256x32 SRAM that the
 specification's limits give the IR analysis (26.0 mW), which the check adds
 in every mode. Leakage is contained in the classes.
 
-.. list-table:: Power at tt_025C_1v80 in mW (estimates), release 1.3 build
+.. list-table:: Power at tt_025C_1v80 in mW (estimates), release 1.4 build (commit 4c1a233's flow)
    :header-rows: 1
 
    * - Mode
@@ -442,48 +442,48 @@ in every mode. Leakage is contained in the classes.
      - Leakage
    * - Link active
      - base
-     - 79.32
-     - 14.43
-     - 18.51
-     - 10.32
-     - 36.05
+     - 78.87
+     - 14.32
+     - 18.50
+     - 9.99
+     - 36.06
      - 0.11
    * - Link active
      - ECO
-     - 79.40
-     - 14.44
-     - 18.53
-     - 10.38
-     - 36.05
+     - 78.95
+     - 14.33
+     - 18.51
+     - 10.05
+     - 36.06
      - 0.11
    * - Self-refresh
      - base
-     - 56.68
-     - 9.68
-     - 10.66
-     - 5.95
+     - 56.35
+     - 9.61
+     - 10.65
+     - 5.70
      - 30.39
      - 0.11
    * - Self-refresh
      - ECO
-     - 56.70
-     - 9.68
-     - 10.67
-     - 5.96
+     - 56.37
+     - 9.61
+     - 10.66
+     - 5.71
      - 30.39
      - 0.11
    * - Idle
      - base
-     - 34.31
-     - 5.08
+     - 34.28
+     - 5.05
      - 2.68
      - 0.44
      - 26.11
      - 0.11
    * - Idle
      - ECO
-     - 34.31
-     - 5.08
+     - 34.28
+     - 5.05
      - 2.68
      - 0.44
      - 26.11
@@ -491,12 +491,17 @@ in every mode. Leakage is contained in the classes.
 
 Release 1.2 had 84.2, 58.8 and 33.6 mW, with 19.2, 11.7 and 4.4 mW in the
 clock class, and the first tree of release 1.3 (c13a342) 80.04, 57.99 and
-36.68 mW, with 15.82, 11.51 and 7.45 mW. Release 1.3's targets (80.0, 56.0
-and 33.0 mW, clock class 14.0, 8.0 and 3.0 mW) are met only for the total
-with the link active; the others are missed after three attempts
-(``runs/10-clock-trunk.rst``).
+36.68 mW, with 15.82, 11.51 and 7.45 mW, and release 1.3 79.32, 56.68 and
+34.31 mW, with 14.43, 9.68 and 5.08 mW. The specification's bounds (80.0,
+56.0 and 33.0 mW, clock class 14.0, 8.0 and 3.0 mW) are met only for the
+total with the link active; the others are missed after three attempts
+(``runs/10-clock-trunk.rst``) and stand as open rows of
+``signoff/pending``. Release 1.4's rule of at most 0.1 mW above release 1.3
+in each mode is met; the fix revisions draw what their start revisions do,
+plus two flops.
 
-``make power-modes`` and ``make eco-power-modes`` fail over a target.
+``make power-modes`` and ``make eco-power-modes`` fail over a target that
+``signoff/pending`` does not list.
 Release 1.0.1 measured 101.2, 95.8 and 89.2 mW on the same windows, release
 1.1 82.6, 57.7 and 33.0 mW, and release 1.2 84.2, 58.8 and 33.6 mW. The
 whole workload run, which the sign-off measures, gives 66.8 mW for the base
