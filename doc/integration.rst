@@ -497,8 +497,9 @@ clock class, and the first tree of release 1.3 (c13a342) 80.04, 57.99 and
 total with the link active; the others are missed after three attempts
 (``runs/10-clock-trunk.rst``) and stand as open rows of
 ``signoff/pending``. Release 1.4's rule of at most 0.1 mW above release 1.3
-in each mode is met; the fix revisions draw what their start revisions do,
-plus two flops.
+in each mode is met. The fix revisions' power by mode was not measured;
+over the whole workload run the sign-off gives 66.42 mW for ``fbc_fix``
+against 66.41 mW for the base.
 
 ``make power-modes`` and ``make eco-power-modes`` fail over a target that
 ``signoff/pending`` does not list.
