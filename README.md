@@ -172,16 +172,18 @@ Closed:
   buffers; `make clock-report` fails above a mean of 3.0 ns or a spread of
   0.50 ns (seen to fail on release 1.2's layout), and port skew, setup and
   hold are held by `make timing-targets` (seen to fail on release 1.2's
-  port skew of 0.387 ns);
-- the ECO's setup target of release 1.3: +0.419 ns against +0.30 ns, on the
-  base with the gates at their junctions (the first tree gave +0.286 ns);
+  port skew of 0.387 ns); release 1.4 has 2.740 ns and 0.268 ns with the
+  spare cells in place;
+- the ECO's setup target: +0.419 ns against +0.30 ns at release 1.3, on the
+  base with the gates at their junctions (the first tree gave +0.286 ns),
+  and +0.338 ns at release 1.4;
 - a clock-path slew limit of 0.23 ns in the constraints, derived in the
   specification, which the tree meets at every pin and corner in both modes
   and `make clock-report` enforces (seen to fail at 57 and 178 pins on
   earlier trees);
-- power targets of every mode on both revisions, each held by `make
-  power-modes` and `make eco-power-modes` (seen to fail on release 1.0.1's
-  idle figure);
+- power checks of every mode on both revisions, `make power-modes` and
+  `make eco-power-modes` (seen to fail on release 1.0.1's idle figure), with
+  release 1.4's rule of at most 0.1 mW above release 1.3 met;
 - the frame-buffer rule of R13: with nothing displayed the encoder
   alternates buffers, and a start whose buffer is busy is skipped with
   `FRAME_SKIP`, so frames back to back from reset are shown;
