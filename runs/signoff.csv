@@ -41,7 +41,7 @@ fbc_eco,bench_sustained_mpixel_per_s,74.01
 fbc_eco,cell_area_um2,453925
 fbc_eco,core_area_um2,4.94375e+06
 fbc_eco,die_area_um2,5.04444e+06
-fbc_eco,eco_cells_changed,147
+fbc_eco,eco_cells_changed,155
 fbc_eco,excepted_endpoints,7871
 fbc_eco,exceptions,11
 fbc_eco,hold_slack_ns,0.073707
