@@ -145,8 +145,9 @@ eco-clock-report: $(ECO_FINAL_DIR)/fbc.def
 
 # SIGN-OFF
 eco-signoff: eco-layout eco-gds
-	signoff run signoff/fbc_eco.toml -j $(SIGNOFF_CORES) --out $(ECO_DIR)/signoff $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory -k eco-equivalence eco-frozen eco-scan-sim eco-fourstate eco-clock-report eco-handoff-check
+	status=0; signoff run signoff/fbc_eco.toml -j $(SIGNOFF_CORES) --out $(ECO_DIR)/signoff $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) --no-print-directory -k eco-equivalence eco-frozen eco-scan-sim eco-fourstate eco-clock-report eco-handoff-check || status=1; \
+	  exit $$status
 
 eco-clean:
 	rm -rf $(ECO_DIR)
