@@ -405,3 +405,39 @@ tracks) in parentheses.
      - 0
      -
      - ECO 155 cells added, 0 moved, 3 removed; ``fbc_eco_fix`` 0 cells changed, 31 nets rerouted
+   * - release 1.4 candidate, base (``signoff-release-b894002.txt``)
+     - b894002
+     - ``make signoff SIGNOFF_FLAGS=--release``, SIGNOFF PASS ``fbc``
+     - +0.376
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 33,445 cells and 2,280 spares; ``clk`` 2.740 ns mean, spread 0.268 ns; active 78.87, self-refresh 56.35, idle 34.28 mW (bounds open)
+   * - release 1.4 candidate, ECO (``signoff-release-b894002.txt``)
+     - b894002
+     - same run, SIGNOFF FAIL ``fbc_eco`` on ``record`` alone (``eco_cells_changed`` 155 recorded as 147)
+     - +0.338
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 155 cells added, 0 moved, 3 removed; 78.95, 56.37, 34.28 mW
+   * - release 1.4 candidate, fix revisions (``signoff-release-b894002.txt``)
+     - b894002
+     - same run, SIGNOFF PASS ``fbc_fix`` and ``fbc_eco_fix``
+     - +0.376, +0.338
+     - 0
+     - +0.073, +0.073
+     - 0
+     - 0
+     - 0 cells changed, 31 nets rerouted, met4 and above unchanged
+   * - ECO with its recorded figure renewed (``signoff-eco-4a85dba.txt``)
+     - 4a85dba
+     - ``make eco-signoff SIGNOFF_FLAGS=--release`` on a clean checkout, SIGNOFF PASS ``fbc_eco``; hand-off check passed
+     - +0.338
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 155 cells added, 0 moved, 3 removed

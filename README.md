@@ -49,16 +49,17 @@ its branches below the gates.
 
 ## Targets and results
 
-Each figure names its source. "Sign-off" means the sign-off command's runs
-of each revision on the layouts of commit 0c804bf (release 1.4's flow), the
-whole sign-off for `fbc_fix` and the checks that carry recorded figures for
-the other three, with the figures recorded in `runs/signoff.csv`. The clock
-figures come from `make clock-report` on the base and the sign-off's
-`clocks` check on the others, and the power of each mode from the sign-off
-command's power check on the `active`, `selfrefresh` and `idle` windows
-(`make power-modes`, `make eco-power-modes`). Paths that touch the SRAMs,
-and all power figures, use their typical-only view, so those figures are
-estimates. The release run below repeats every one of them.
+Each figure names its source. "Sign-off" means the whole sign-off of that
+revision in the release run of commit b894002 on one clean checkout beside
+the locked files (`runs/signoff-release-b894002.txt`), with the figures
+recorded in `runs/signoff.csv`; for `fbc_eco` the whole sign-off on a clean
+checkout of 4a85dba, which renews one recorded figure
+(`runs/signoff-eco-4a85dba.txt`). The clock figures come from `make
+clock-report` and the sign-off's `clocks` check, and the power of each mode
+from the sign-off command's power check on the `active`, `selfrefresh` and
+`idle` windows (`make power-modes`, `make eco-power-modes`), in the same
+release run. Paths that touch the SRAMs, and all power figures, use their
+typical-only view, so those figures are estimates.
 
 | Target | Specification | `fbc` | `fbc_eco` | `fbc_fix` | `fbc_eco_fix` | Source |
 |---|---|---|---|---|---|---|
@@ -66,23 +67,23 @@ estimates. The release run below repeats every one of them.
 | Hold at ss and ff, both modes, 50 ps uncertainty | +0.05 ns at least | +0.074 ns | +0.074 ns | +0.073 ns | +0.073 ns | same |
 | APB clock, asynchronous | 25 ns | timed in func, crossings bounded at 12.2 ns | same | same | same | sign-off |
 | Scan shift mode, `scan_en` timed from both clocks | 40 ns | 8 chains shift through | 8 chains | 8 chains, chain 7 two flops longer | 8 chains, chain 7 two longer | sign-off, `make scan-sim` and the three others |
-| Port budgets (west 4.9, east 5.5, north 6.1, APB 10 ns, test pins 40 %) | locked; port skew on `clk` at ss 0.30 ns at most | met; port skew 0.150 ns | 0.152 ns | 0.151 ns | 0.152 ns | sign-off |
+| Port budgets (west 4.9, east 5.5, north 6.1, APB 10 ns, test pins 40 %) | locked; port skew on `clk` at ss 0.30 ns at most | met; port skew 0.105 ns | 0.104 ns | 0.105 ns | 0.104 ns | sign-off, `make timing-targets` and the three others |
 | `clk` insertion at the registers, ss, mean | 3.0 ns at most | 2.740 ns (2.590 to 2.857) | 2.742 ns | 2.740 ns | 2.742 ns | `make clock-report`; sign-off `clocks` |
 | `clk` insertion, max minus min | 0.50 ns at most | 0.268 ns | 0.269 ns | 0.268 ns | 0.269 ns | same |
 | Clock-path slew | 0.23 ns at every tree pin, derived in the specification | 0.211 ns (`clk`), 0.200 ns (`apb_pclk`) worst at ss, both modes | within the limit | within the limit | within the limit | `make clock-report` and the three others |
 | Outline | about 2:1 at 46% starting utilization; die 5.02 to 5.07 mm2 | core 3144.56 x 1572.16 um (2.00:1), frozen; die 5.044 mm2 | unchanged (frozen) | unchanged | unchanged | `make check_floorplan`, sign-off |
 | Layers | signals met1 to met4, power met4 and met5 | no signal wire above met4 | same | same; only mcon to met3 changed | same | sign-off, `flow/layer_changes.py` |
-| Static IR drop | 3% per rail | | | 0.028% (0.50 mV) | | sign-off |
+| Static IR drop | 3% per rail | within the limit | within the limit | 0.028% (0.50 mV) | within the limit | sign-off |
 | Throughput, rate, latency | 1 pixel a cycle, 41.5 Mpixel/s, 10 cycles | 1.0 and 1.0, 74.0 Mpixel/s, 4 cycles | same | same | same | testbench workload |
 | Size | about 36,000 cells (locked ceiling 72,000) | 33,445 cells, and 2,280 spare cells added by the flow | 33,461 in its own synthesis | 33,465 | 33,685 | sign-off |
 | Spare cells | within 300 um of every register, 4 flops and 100 gates | 120 groups; worst register 6 and 102 | all free | 8 used | 8 used | flow (`spares:` lines) |
 | ECO change | at most 300 cells added or moved | | 155 added, 0 moved, 3 removed | | | sign-off |
 | Metal-only fix | no cell added, moved, resized or removed; met4, via3, met5, via4, base layers, pins, outline unchanged | | | 0 cells changed, 31 nets rerouted | 0 cells changed, 31 nets rerouted | sign-off `frozen` |
 | Routing | no overflow, no pin-access fault | 0 router violations | 0 | 0 | 0 | sign-off, flow |
-| DRC and LVS | clean | | | clean (SRAMs as black boxes) | | sign-off |
+| DRC and LVS | clean | clean (SRAMs as black boxes) | clean | clean | clean | sign-off |
 | Equivalence | proved | `equiv` and `rtl` pass; the flow's job proves the placed netlist | `equiv`; the flow's two jobs prove the patched synthesis and the final netlist | `equiv` and `rtl` against the patched RTL | `equiv` | sign-off, `make equivalence`, `make eco-equivalence` |
-| Coverage | 90% lines and branches | | | 99.2% lines, 98.3% branches | | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | | | 29 of 30, 19 of 20 | | sign-off |
+| Coverage | 90% lines and branches | met | met | 99.2% lines, 98.3% branches | met | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | met | met | 29 of 30, 19 of 20 | met | sign-off |
 | Clock class power, active / self-refresh / idle | 14.0 / 8.0 / 3.0 mW at most; release 1.4: at most 0.1 mW above release 1.3 (14.43 / 9.68 / 5.08) | 14.32 / 9.61 / 5.05 mW (the first bounds missed after three attempts, the second met) | 14.33 / 9.61 / 5.05 mW (missed, met) | | | `make power-modes`, `make eco-power-modes` |
 | Power, link active | 80.0 mW at most; release 1.4: 79.42 | 78.87 mW | 78.95 mW | | | same |
 | Power, self-refresh (8 lines) | 56.0 mW at most; release 1.4: 56.78 | 56.35 mW (missed, met) | 56.37 mW (missed, met) | | | same |
@@ -99,8 +100,12 @@ duty-cycle range and `scan_en` timing in shift. All four revisions meet
 their timing targets; the power rule of release 1.4 (at most 0.1 mW above
 release 1.3 in each mode) is met, and the specification's clock-class
 bounds and the self-refresh and idle totals stay missed after three
-attempts, each an open row of `signoff/pending`. The fix revision `fbc_fix`
-passed its whole sign-off; the release run below signs off all four.
+attempts, each an open row of `signoff/pending`. In the release run of
+b894002, `fbc`, `fbc_fix` and `fbc_eco_fix` ended SIGNOFF PASS and `fbc_eco`
+failed only its record check on one figure that had not been recorded
+again; with that figure recorded (4a85dba), `fbc_eco` passed its whole
+sign-off on a clean checkout. No single release run of all four revisions
+on one commit has passed yet (open, below).
 
 Closed:
 
@@ -212,6 +217,15 @@ Closed:
 
 Open, with the reason:
 
+- Release 1.4 has no one run of `make signoff SIGNOFF_FLAGS=--release` in
+  which all four revisions pass on one commit. The run of b894002 passed
+  three; the ECO failed its `record` check, because the goal figure
+  `eco_cells_changed` (155) was still recorded as release 1.3's 147, and in
+  that run its own checks after the sign-off were skipped. 4a85dba records
+  the figure, and on a clean checkout of it the ECO's whole sign-off ended
+  SIGNOFF PASS with its checks passing (`runs/signoff-eco-4a85dba.txt`). A
+  full release run of a later commit, which also runs the ECO's checks after
+  a failing sign-off (eco/eco.mk), takes about two hours and was not run.
 - The specification's power bounds, missed on the base and ECO revisions
   after three attempts (the first tree, delay cells below the gates, gates
   at their junctions): the clock class takes 14.32, 9.61 and 5.05 mW
@@ -320,6 +334,34 @@ unchanged. What changed:
   the specification's bounds and add release 1.4's rule, `make signoff`
   signs off all four revisions, and `make eco-equivalence` proves the ECO
   again in two jobs.
+
+On one clean checkout of b894002 beside the locked files, `make signoff
+SIGNOFF_FLAGS=--release` rebuilt the four revisions to GDS and their views
+and signed them off in 120 minutes (`runs/signoff-release-b894002.txt`,
+made by `runs/excerpt.sh`):
+
+- `fbc` SIGNOFF PASS (30 passed, `lock` included), with the four-state
+  run, the enable rule at all 51 gates, the comparison with release 1.1,
+  scan shift, the clock report (2.740 ns, spread 0.268 ns, worst pin
+  0.211 ns), the floorplan check and the hand-off check passing;
+- `fbc_eco` SIGNOFF FAIL on `record` alone (30 passed): `eco_cells_changed`
+  155 against the 147 of release 1.3; its flag proof passed, and its other
+  checks did not run after the failure;
+- `fbc_fix` SIGNOFF PASS (31 passed) and `fbc_eco_fix` SIGNOFF PASS (31
+  passed), each with scan shift, four-state run, hand-off check and clock
+  report passing;
+- the timing targets of all four revisions passed (setup +0.376, +0.338,
+  +0.376, +0.338 ns, hold +0.074, +0.074, +0.073, +0.073 ns, port skew
+  0.105, 0.104, 0.105, 0.104 ns), and the power checks of base and ECO met
+  release 1.4's rule with the specification's bounds open as listed;
+- the run ended with exit status 2 for the ECO's step.
+
+Commit 4a85dba records the ECO's figure. On a clean checkout of it, `make
+eco-signoff SIGNOFF_FLAGS=--release` ended SIGNOFF PASS `fbc_eco` (31
+passed), with both equivalence jobs, the frozen layout, scan shift,
+four-state run and clock report passing, and `make eco-views
+eco-handoff-check` passed the hand-off check
+(`runs/signoff-eco-4a85dba.txt`).
 
 Release 1.3 rebuilds from its own commit: `git checkout ca2a457`, then
 `make signoff` (or `make views` and `make eco-views`).
