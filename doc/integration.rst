@@ -128,6 +128,10 @@ in the register file (``flow/place.tcl`` checks them within 30 um).
   to ``COMMIT`` does nothing and can be used to wait. If ``clk`` can be
   stopped across an APB reset, software must wait so before it writes the
   configuration registers.
+- In the fix revisions ``STATUS.CORE_RESET`` (bit 14) tells software that
+  a core reset happened: it is set within four ``apb_pclk`` periods of the
+  fall of ``rst_n`` and kept until software writes 1 to it, and an APB
+  reset, alone or with a core reset, leaves it 0 (``interface.rst``).
 - After scan, both resets must be applied before functional use.
 
 Constraints
