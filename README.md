@@ -411,8 +411,8 @@ SIGNOFF_FLAGS=--release` rebuilt both revisions to GDS and their views in 78
 minutes on this machine (CI ran beside it for the first ten) and ran the
 whole sign-off of each with the release bars: SIGNOFF PASS `fbc` (29 passed)
 and SIGNOFF PASS `fbc_eco` (31 passed), with `signoff/pending` empty and
-every figure equal to the recorded one. The checkout had no `../shared/lock`
-when the base's sign-off ran, so its `lock` check was not applicable; `lock`
+every figure equal to the recorded one. The checkout had no locked files
+beside it when the base's sign-off ran, so its `lock` check was not applicable; `lock`
 run on the same checkout afterwards passed (3 of 3), and the ECO's sign-off,
 which started after, ran it and passed. The project's own checks passed
 (four-state run, enable rule at all 51 gates in every bench run, comparison
