@@ -179,6 +179,18 @@ Constraints
   its budget from both. On release 1.3's layout the timing and crossing
   checks passed with 39,653 timed endpoints against 32,896.
 
+Release run
+-----------
+
+On one clean checkout of 672e6f5 beside the locked files, ``make signoff
+SIGNOFF_FLAGS=--release`` rebuilt all four revisions from the committed
+files and ended SIGNOFF PASS for ``fbc`` (30 passed, ``lock`` compared),
+``fbc_eco``, ``fbc_fix`` and ``fbc_eco_fix`` (31 each), with the project's
+checks passing and the power bounds open as listed, in 110 minutes with
+exit status 0 (``signoff-release-672e6f5.txt``). Its figures equal those of
+the earlier candidate run of b894002
+(``signoff-release-b894002.txt``).
+
 Not run here: a trial of the step increment built from spare cells, and
 any check on a fix revision's silicon behaviour beyond simulation of the
 final netlist.

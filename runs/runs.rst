@@ -441,3 +441,30 @@ tracks) in parentheses.
      - 0
      - 0
      - 155 cells added, 0 moved, 3 removed
+   * - release 1.4, base (``signoff-release-672e6f5.txt``)
+     - 672e6f5
+     - ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout beside the locked files, 110 minutes, exit 0; SIGNOFF PASS ``fbc`` (30, ``lock`` compared)
+     - +0.376
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 33,445 cells and 2,280 spares; ``clk`` 2.740 ns mean, spread 0.268 ns; active 78.87, self-refresh 56.35, idle 34.28 mW (bounds open)
+   * - release 1.4, ECO (``signoff-release-672e6f5.txt``)
+     - 672e6f5
+     - same run, SIGNOFF PASS ``fbc_eco`` (31), flag proof, both equivalence jobs, frozen layout and hand-off check passed
+     - +0.338
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 155 cells added, 0 moved, 3 removed; 78.95, 56.37, 34.28 mW
+   * - release 1.4, fix revisions (``signoff-release-672e6f5.txt``)
+     - 672e6f5
+     - same run, SIGNOFF PASS ``fbc_fix`` (31) and ``fbc_eco_fix`` (31), layer comparison and hand-off checks passed
+     - +0.376, +0.338
+     - 0
+     - +0.073, +0.073
+     - 0
+     - 0
+     - 0 cells changed, 31 nets rerouted, met4 and above unchanged

@@ -26,7 +26,7 @@ frozen, with 120 groups of spare cells from release 1.4. The ECO revision
 (`fbc_eco`) adds one function: when a slice's rate-buffer fullness passes
 seven eighths, the next group's quantization step rises one above the range
 table's. It is a patch (`eco/`) and a script on the base's routed database
-(`flow/eco.tcl`), with 162 cells added and none moved. The fix revisions
+(`flow/eco.tcl`), with 155 cells added and none moved. The fix revisions
 (`fbc_fix` on the base, `fbc_eco_fix` on the ECO revision) add the
 `STATUS.CORE_RESET` bit (review row H11) from spare cells alone
 (`eco/core_reset.patch`, `flow/metal_fix.tcl`), and read `ID` 0x46424311.
@@ -50,11 +50,9 @@ its branches below the gates.
 ## Targets and results
 
 Each figure names its source. "Sign-off" means the whole sign-off of that
-revision in the release run of commit b894002 on one clean checkout beside
-the locked files (`runs/signoff-release-b894002.txt`), with the figures
-recorded in `runs/signoff.csv`; for `fbc_eco` the whole sign-off on a clean
-checkout of 4a85dba, which renews one recorded figure
-(`runs/signoff-eco-4a85dba.txt`). The clock figures come from `make
+revision in the release run of commit 672e6f5 (release 1.4) on one clean
+checkout beside the locked files (`runs/signoff-release-672e6f5.txt`), with
+the figures recorded in `runs/signoff.csv`. The clock figures come from `make
 clock-report` and the sign-off's `clocks` check, and the power of each mode
 from the sign-off command's power check on the `active`, `selfrefresh` and
 `idle` windows (`make power-modes`, `make eco-power-modes`), in the same
@@ -101,11 +99,9 @@ their timing targets; the power rule of release 1.4 (at most 0.1 mW above
 release 1.3 in each mode) is met, and the specification's clock-class
 bounds and the self-refresh and idle totals stay missed after three
 attempts, each an open row of `signoff/pending`. In the release run of
-b894002, `fbc`, `fbc_fix` and `fbc_eco_fix` ended SIGNOFF PASS and `fbc_eco`
-failed only its record check on one figure that had not been recorded
-again; with that figure recorded (4a85dba), `fbc_eco` passed its whole
-sign-off on a clean checkout. No single release run of all four revisions
-on one commit has passed yet (open, below).
+672e6f5 (release 1.4) all four revisions, `fbc`, `fbc_eco`, `fbc_fix` and
+`fbc_eco_fix`, ended SIGNOFF PASS, with the project's checks passing or
+their misses listed, and the run exited 0 after 110 minutes.
 
 Closed:
 
@@ -217,15 +213,6 @@ Closed:
 
 Open, with the reason:
 
-- Release 1.4 has no one run of `make signoff SIGNOFF_FLAGS=--release` in
-  which all four revisions pass on one commit. The run of b894002 passed
-  three; the ECO failed its `record` check, because the goal figure
-  `eco_cells_changed` (155) was still recorded as release 1.3's 147, and in
-  that run its own checks after the sign-off were skipped. 4a85dba records
-  the figure, and on a clean checkout of it the ECO's whole sign-off ended
-  SIGNOFF PASS with its checks passing (`runs/signoff-eco-4a85dba.txt`). A
-  full release run of a later commit, which also runs the ECO's checks after
-  a failing sign-off (eco/eco.mk), takes about two hours and was not run.
 - The specification's power bounds, missed on the base and ECO revisions
   after three attempts (the first tree, delay cells below the gates, gates
   at their junctions): the clock class takes 14.32, 9.61 and 5.05 mW
@@ -302,10 +289,10 @@ Open, with the reason:
 
 ## Release 1.4
 
-Release 1.4 prepares the base for fixes that change no base layer, and
-makes the first one (`runs/11-spare-cells-and-metal-fix.rst`). The RTL is
-the freeze a46b646; floorplan, outline, macros, pins and grid are
-unchanged. What changed:
+Release 1.4 is commit 672e6f5. It prepares the base for fixes that change
+no base layer, and makes the first one
+(`runs/11-spare-cells-and-metal-fix.rst`). The RTL is the freeze a46b646;
+floorplan, outline, macros, pins and grid are unchanged. What changed:
 
 - plan: the specification's Spare cells and Metal-only fixes sections,
   the `CORE_RESET` bit and the revision field of `ID` in the interface, and
@@ -335,10 +322,38 @@ unchanged. What changed:
   signs off all four revisions, and `make eco-equivalence` proves the ECO
   again in two jobs.
 
-On one clean checkout of b894002 beside the locked files, `make signoff
+On one clean checkout of 672e6f5 beside the locked files, `make signoff
 SIGNOFF_FLAGS=--release` rebuilt the four revisions to GDS and their views
-and signed them off in 120 minutes (`runs/signoff-release-b894002.txt`,
-made by `runs/excerpt.sh`):
+and signed them off in 110 minutes, exit status 0
+(`runs/signoff-release-672e6f5.txt`, made by `runs/excerpt.sh`; the ECO's
+equivalence verdicts in `tools/log-excerpts.rst`):
+
+- `fbc` SIGNOFF PASS (30 passed, `lock` included), with the four-state
+  run, the enable rule at all 51 gates, the comparison with release 1.1,
+  scan shift, the clock report (2.740 ns, spread 0.268 ns, worst pin
+  0.211 ns), the floorplan check and the hand-off check passing;
+- `fbc_eco` SIGNOFF PASS (31 passed), with the flag proof, both
+  equivalence jobs, the frozen layout, scan shift, four-state run, clock
+  report (2.742 ns, spread 0.269 ns, worst pin 0.213 ns) and hand-off check
+  passing;
+- `fbc_fix` SIGNOFF PASS (31 passed) and `fbc_eco_fix` SIGNOFF PASS (31
+  passed), each with the layer comparison (met4, via3, met5 and via4
+  unchanged, no cell changed), scan shift, four-state run, hand-off check
+  and clock report passing;
+- the timing targets of all four revisions passed (setup +0.376, +0.338,
+  +0.376, +0.338 ns, hold +0.074, +0.074, +0.073, +0.073 ns, port skew
+  0.105, 0.104, 0.105, 0.104 ns), and the power checks of base and ECO
+  (active, self-refresh, idle: 78.87, 56.35, 34.28 mW and 78.95, 56.37,
+  34.28 mW) met release 1.4's rule, with the specification's bounds open as
+  listed in `signoff/pending`.
+
+Every figure equals the earlier candidate runs below. The commits after
+672e6f5 change only the README, `runs/` and `tools/log-excerpts.rst`.
+
+The earlier candidate: on one clean checkout of b894002 beside the locked
+files, `make signoff SIGNOFF_FLAGS=--release` rebuilt the four revisions to
+GDS and their views and signed them off in 120 minutes
+(`runs/signoff-release-b894002.txt`, made by `runs/excerpt.sh`):
 
 - `fbc` SIGNOFF PASS (30 passed, `lock` included), with the four-state
   run, the enable rule at all 51 gates, the comparison with release 1.1,
