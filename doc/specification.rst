@@ -510,6 +510,7 @@ the newest complete buffer.
   encoder clears a buffer's complete bit only when it starts a frame there,
   and that change is sent first. The outcome of a ``MARK`` shows in
   ``BUFFERS`` at most 350 ns after ``BUSY`` reads 0.
+
 These rules give three properties, which the bench checks:
 
 - The encoder never writes the buffer being displayed, and a buffer is never
@@ -907,8 +908,9 @@ the synthesized netlist and its cell count stay as they were and every
 spare comes on top of the count given above.
 
 We size the spares from the two changes this block has met. The step
-increment of the ECO took about 100 cells in each of the two rate controls,
-mostly and-or-invert and three-input gates, and two flops, and the
+increment of the ECO took 46 and 50 logic cells in the two rate controls,
+mostly and-or-invert and three-input gates, and two flops, and its repairs
+57 buffers and 7 antenna diodes on the base of release 1.4; and the
 ``CORE_RESET`` fix of release 1.4 (``interface.rst``) takes two flops and
 up to eight gates in the register file. Each change is local to its unit,
 so what matters is the stock within reach of a unit's registers, not the
@@ -929,7 +931,11 @@ total.
   centre) there are at least 4 spare flops and at least 100 spare logic
   gates, enough for this fix and a change the size of the step increment
   in one unit. That takes at least six groups within 300 um of any
-  register.
+  register. ``make eco-spare-trial`` rewrites the step increment's cells
+  as spare cells (142 gates and 2 flops for both units) and finds each a
+  free spare of its kind within 300 um, the worst at 292.8 um; its
+  repairs' buffers do not all fit, and diodes have no spare
+  (``runs/12-spare-trial.rst``).
 - The groups go in after the design's detailed placement, on free sites
   only, so that no cell of the design moves: first on a 250 um grid over
   the standard-cell area outside the macros, their halos and the blocked

@@ -126,6 +126,19 @@ eco-equivalence-layout: $(ECO_FINAL_DIR)/fbc.def
 eco-frozen: $(ECO_FINAL_DIR)/fbc.def
 	python3 checks/frozen_layout.py $(ECO_DIR)/start.def $(ECO_FINAL_DIR)/fbc.def $(SRAM_LEFS)
 
+# SPARE-CELL TRIAL
+# The cells that the step ECO added, rewritten as cells of the spare mix and
+# each given the nearest free spare of its kind in the base layout within
+# the specification's 300 um reach (checks/spare_trial.py). A trial of the
+# mix and reach, not a build: nothing is placed, routed or timed. It fails
+# when the logic or the flops of the change do not fit.
+.PHONY: eco-spare-trial
+eco-spare-trial: $(ECO_FINAL_DIR)/fbc.def
+	python3 checks/spare_trial.py $(ECO_DIR)/start.def $(ECO_FINAL_DIR)/fbc.def \
+	  $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+	  > $(ECO_DIR)/spare_trial.txt; status=$$?; grep -v "^  " $(ECO_DIR)/spare_trial.txt; exit $$status
+
 # SCAN SHIFT SIMULATION
 # The project's shift simulation, on the ECO netlist with its longer chains
 eco-scan-sim: $(ECO_FINAL_DIR)/fbc.def

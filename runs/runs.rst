@@ -468,3 +468,12 @@ tracks) in parentheses.
      - 0
      - 0
      - 0 cells changed, 31 nets rerouted, met4 and above unchanged
+   * - spare-cell trial of the step ECO (``12``)
+     - after 5774045
+     - ``make eco-spare-trial`` on the ECO layout of the release run of 672e6f5, PASS for the change proper; mix and reach only, nothing routed or timed
+     -
+     -
+     -
+     -
+     -
+     - 96 logic cells and 2 flops as 142 spare gates and 2 spare flops within 300 um (worst 292.8 um, 23 groups); 14 of 57 repair buffers short, 7 diodes without a spare

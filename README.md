@@ -228,8 +228,14 @@ Open, with the reason:
 - In `shift` the two clocks are timed as one, as the tester drives them,
   and hold between them stays untimed; a test program must not capture
   across the domains in one cycle (integration notes, Test).
-- No step-sized change has been built from the spare cells; their mix and
-  reach are sized from the step increment's cells, not from a trial.
+- No step-sized change has been built from the spare cells. `make
+  eco-spare-trial` (after the release, on the ECO layout of the release
+  run of 672e6f5) rewrites the step ECO's 96 logic cells and 2 flops as
+  142 spare gates and 2 spare flops and finds each a free spare of its
+  kind within the 300 um reach, the worst at 292.8 um, from 23 groups; but
+  14 of the ECO's 57 repair buffers find no spare buffer within reach, its
+  7 antenna diodes have no spare, and nothing was connected, routed or
+  timed (`runs/12-spare-trial.rst`).
 - `CORE_RESET` for a core reset that starts while the handshakes come up
   after an APB reset is stated as either value in a window of about two
   `apb_pclk` periods; the bench covers overlapping resets and a core reset
@@ -348,7 +354,11 @@ equivalence verdicts in `tools/log-excerpts.rst`):
   listed in `signoff/pending`.
 
 Every figure equals the earlier candidate runs below. The commits after
-672e6f5 change only the README, `runs/` and `tools/log-excerpts.rst`.
+672e6f5 change the records (README, `runs/`, `tools/log-excerpts.rst`),
+two passages of the specification, and add `make eco-spare-trial`
+(`checks/spare_trial.py`, a target in `eco/eco.mk` that `make signoff`
+does not run); RTL, constraints, flow and sign-off configurations are as
+in 672e6f5.
 
 The earlier candidate: on one clean checkout of b894002 beside the locked
 files, `make signoff SIGNOFF_FLAGS=--release` rebuilt the four revisions to
@@ -592,7 +602,8 @@ port skew. The ECO's equivalence jobs (`make eco-equivalence`) run with its
 other checks. After the base and the ECO it signs off the two fix revisions
 (`make fix-signoff`, `make eco-fix-signoff`) with their clock reports, and
 the timing targets cover all four revisions. Every step runs even where an
-earlier one failed. A missed target that a row of `signoff/pending` lists
+earlier one failed. `make eco-spare-trial`, outside `make signoff`, tries
+the step ECO's cells against the base's spare cells. A missed target that a row of `signoff/pending` lists
 under its key (such as `eco-power-idle-clock`, with the figure and cause) is
 printed as open, and a listed target that is met fails as a stale row. The
 run's time depends on the machine.
