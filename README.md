@@ -355,7 +355,7 @@ equivalence verdicts in `tools/log-excerpts.rst`):
 
 Every figure equals the earlier candidate runs below. The commits after
 672e6f5 change the records (README, `runs/`, `tools/log-excerpts.rst`),
-two passages of the specification, and add `make eco-spare-trial`
+three passages of the specification, and add `make eco-spare-trial`
 (`checks/spare_trial.py`, a target in `eco/eco.mk` that `make signoff`
 does not run); RTL, constraints, flow and sign-off configurations are as
 in 672e6f5.
