@@ -639,8 +639,12 @@ layout and a first spare-cell layout.
      - Groups of 19 cells (``nand3``, ``nor3``, ``a21oi``, ``o21ai``
        added) and at least 100 spare gates and 4 spare flops within 300 um
        of every register.
-     - ``flow/spare_check.tcl`` at every stage; no trial of the step
-       increment built from spares
+     - ``flow/spare_check.tcl`` at every stage; ``make eco-spare-trial``
+       found the step increment to be 46 and 50 logic cells and 2 flops,
+       142 spare gates once rewritten, each with a free spare of its kind
+       within 300 um (292.8 um worst), but 14 of its 57 repair buffers
+       short and its diodes without a spare (``runs/12-spare-trial.rst``);
+       no change built from spares
    * - P6
      - The nets where the fix would cut in can carry met4, and rerouting
        such a net changes met4.
