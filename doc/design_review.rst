@@ -630,7 +630,9 @@ layout and a first spare-cell layout.
      - The interface states 0 before the core side is up again, 1 once the
        APB side has seen it up, and either value in between.
      - bench test ``core_reset`` covers overlapping resets and a core reset
-       starting as the APB reset ends; the window in between is not swept
+       starting as the APB reset ends; ``make fix-reset-window`` and
+       ``make eco-fix-reset-window`` sweep the window on the RTL of both fix
+       revisions (``eco/tb_window.patch``, ``runs/13-core-reset-window.rst``)
    * - P5
      - The step increment was about 100 cells of and-or-invert and
        three-input gates in each of two units, more than 66 gates of the

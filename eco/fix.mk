@@ -71,3 +71,20 @@ fix-designs:
 
 fix-clean:
 	rm -rf $(FIX_DIR) $(ECO_FIX_DIR)
+
+# CORE RESET WINDOW (review row P4)
+# A core reset swept across the time after an APB reset in which the
+# handshakes come up again, on a copy of the fix revision's sources with
+# eco/tb_window.patch; each outcome is judged by the handshakes' state as the
+# core reset starts. Not one of the twelve runs of the sign-off's bench.
+.PHONY: fix-reset-window eco-fix-reset-window
+define reset_window
+	rm -rf $(2) && mkdir -p $(2)/src
+	cp -r $(1)/rtl $(1)/tb $(2)/src/
+	patch -p1 -s --fuzz=0 -d $(2)/src < eco/tb_window.patch
+	tools/reset_window.sh $(2)/src $(3) $(1) $(2)/run
+endef
+fix-reset-window: $(FIX_SRC)/patched eco/tb_window.patch
+	$(call reset_window,$(FIX_SRC),$(FIX_DIR)/window,designs/fbc_fix.json)
+eco-fix-reset-window: $(ECO_FIX_SRC)/patched eco/tb_window.patch
+	$(call reset_window,$(ECO_FIX_SRC),$(ECO_FIX_DIR)/window,designs/fbc_eco_fix.json)

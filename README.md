@@ -238,9 +238,13 @@ Open, with the reason:
   timed (`runs/12-spare-trial.rst`).
 - `CORE_RESET` for a core reset that starts while the handshakes come up
   after an APB reset is stated as either value in a window of about two
-  `apb_pclk` periods; the bench covers overlapping resets and a core reset
-  starting as the APB reset ends, not a sweep of that window (review row
-  P4).
+  `apb_pclk` periods. `make fix-reset-window` and `make
+  eco-fix-reset-window` (after the release) sweep a core reset from 50 to
+  250 ns after an APB reset in 161 steps on each fix revision's RTL, and
+  every outcome follows the interface (0 with the core side down, 1 once
+  seen up, 0 or 1 between; `runs/13-core-reset-window.rst`). The sweep is
+  not one of the sign-off's twelve bench runs and was not run on the
+  netlists (review row P4).
 - Software cannot tell the ECO revisions from their bases by `ID`, as
   before release 1.4 (review row P10).
 - The balance adds delay cells and never takes one out, so a driver that a
