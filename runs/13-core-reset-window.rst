@@ -17,8 +17,8 @@ eco-fix-reset-window`` build it on the RTL of ``fbc_fix`` and
 and reads ``STATUS``. The outcome is judged by ``core_live``, ``core_seen``
 and ``hs_open`` as ``rst_n`` falls.
 
-Result, both revisions alike (seed 13, run on the commit that adds this
-record):
+Result, both revisions alike (seed 13, run on 646ae06, the commit that
+adds this record):
 
 .. code-block:: text
 

@@ -478,7 +478,7 @@ tracks) in parentheses.
      -
      - 96 logic cells and 2 flops as 142 spare gates and 2 spare flops within 300 um (worst 292.8 um, 23 groups); 14 of 57 repair buffers short, 7 diodes without a spare
    * - core reset window sweep, both fix revisions (``13``)
-     - the commit of this row
+     - 646ae06
      - ``make fix-reset-window``, ``make eco-fix-reset-window`` on the RTL, PASS
      -
      -

@@ -360,9 +360,11 @@ equivalence verdicts in `tools/log-excerpts.rst`):
 Every figure equals the earlier candidate runs below. The commits after
 672e6f5 change the records (README, `runs/`, `tools/log-excerpts.rst`),
 three passages of the specification, and add `make eco-spare-trial`
-(`checks/spare_trial.py`, a target in `eco/eco.mk` that `make signoff`
-does not run); RTL, constraints, flow and sign-off configurations are as
-in 672e6f5.
+(`checks/spare_trial.py`) and `make fix-reset-window` and `make
+eco-fix-reset-window` (`eco/tb_window.patch` on copies of the fix
+revisions' sources), which `make signoff` does not run; RTL, constraints,
+flow, the revisions' benches and the sign-off configurations are as in
+672e6f5.
 
 The earlier candidate: on one clean checkout of b894002 beside the locked
 files, `make signoff SIGNOFF_FLAGS=--release` rebuilt the four revisions to
@@ -606,8 +608,10 @@ port skew. The ECO's equivalence jobs (`make eco-equivalence`) run with its
 other checks. After the base and the ECO it signs off the two fix revisions
 (`make fix-signoff`, `make eco-fix-signoff`) with their clock reports, and
 the timing targets cover all four revisions. Every step runs even where an
-earlier one failed. `make eco-spare-trial`, outside `make signoff`, tries
-the step ECO's cells against the base's spare cells. A missed target that a row of `signoff/pending` lists
+earlier one failed. Outside `make signoff`, `make eco-spare-trial` tries
+the step ECO's cells against the base's spare cells, and `make
+fix-reset-window` and `make eco-fix-reset-window` sweep a core reset across
+the handshakes' coming up after an APB reset on the fix revisions' RTL. A missed target that a row of `signoff/pending` lists
 under its key (such as `eco-power-idle-clock`, with the figure and cause) is
 printed as open, and a listed target that is met fails as a stale row. The
 run's time depends on the machine.
