@@ -101,7 +101,10 @@ bounds and the self-refresh and idle totals stay missed after three
 attempts, each an open row of `signoff/pending`. In the release run of
 672e6f5 (release 1.4) all four revisions, `fbc`, `fbc_eco`, `fbc_fix` and
 `fbc_eco_fix`, ended SIGNOFF PASS, with the project's checks passing or
-their misses listed, and the run exited 0 after 110 minutes.
+their misses listed, and the run exited 0 after 110 minutes. The commits
+after it add a spare-cell trial of a step-sized change and a sweep of the
+core reset window (review row P4), both outside the sign-off and with the
+design unchanged.
 
 Closed:
 
