@@ -5,15 +5,25 @@ if {![info exists sdc_mode]} {
   set sdc_mode flow
 }
 
+# sdc_grade is set by the 100 MHz grade's files; the 82 MHz grade is the default.
+if {![info exists sdc_grade]} {
+  set sdc_grade 82
+}
+
 # CLOCKS
+if {$sdc_grade == 100} {
+  set func_period 10.0
+} else {
+  set func_period 12.2
+}
 if {$sdc_mode eq "shift"} {
   set core_period 40.0
   set apb_period 40.0
 } else {
-  set core_period 12.2
+  set core_period $func_period
   set apb_period 25.0
 }
-set max_crossing_delay 12.2
+set max_crossing_delay $func_period
 
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name apb_pclk -period $apb_period [get_ports apb_pclk]
@@ -26,9 +36,9 @@ set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 # of the period short. Paths between opposite edges of clk (the SRAM read
 # data, launched on the falling edge) carry that on top of the common
 # uncertainty, for setup and hold, in func. Same-edge paths keep the common
-# figure. The flow leaves it out: synthesis took the edge pairs for every path
-# of clk and grew by 629 cells, while the read paths keep over 3 ns of slack.
-if {$sdc_mode eq "func"} {
+# figure. The flow takes it as well, so that the half-cycle paths are
+# repaired against the narrow phase.
+if {$sdc_mode ne "shift"} {
   set duty_margin [expr {0.05 * $core_period}]
   foreach {from to} {-rise_from -fall_to -fall_from -rise_to} {
     set_clock_uncertainty -setup [expr {$setup_uncertainty + $duty_margin}] $from [get_clocks clk] $to [get_clocks clk]
@@ -103,6 +113,11 @@ if {$sdc_mode eq "shift"} {
   set east_budget $scan_budget
   set north_budget $scan_budget
   set apb_budget $apb_scan_budget
+} elseif {$sdc_grade == 100} {
+  set west_budget 4.0
+  set east_budget 4.5
+  set north_budget 5.0
+  set apb_budget 10.0
 } else {
   set west_budget 4.9
   set east_budget 5.5
