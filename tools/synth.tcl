@@ -41,7 +41,7 @@ foreach line [split [string trim [read [open $file_list]]] "\n"] {
 read_rtl -top fbc {*}$sources
 link_design fbc
 
-read_sdc -read_dir /opt/signoff -read_dir constraints constraints/fbc.sdc
+read_sdc -read_dir /opt/signoff -read_dir constraints $::env(SDC_FILE)
 
 # BUILD
 file mkdir $out_dir/stages
