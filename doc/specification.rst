@@ -6,8 +6,9 @@ display. While the host link is active the encoder codes every incoming frame
 into the frame memory at 8 bits per pixel. While the link sleeps the decoder
 reads the newest complete frame back and refreshes the panel half from it.
 Encoder and decoder run at the same time, each at one pixel per ``clk``
-cycle. The block is one flat level named ``fbc`` in sky130hd, with eight
-OpenRAM macros, and closes at 82 MHz at the slow corner.
+cycle. The block is one flat level named ``fbc`` (``fbc_100`` in the
+100 MHz grade) in sky130hd, with eight OpenRAM macros, and closes at the
+slow corner in two speed grades, 82 MHz and 100 MHz.
 
 This note is the plan of the block. Port and register behaviour is in
 ``interface.rst``, and the review of the plan in ``design_review.rst``.
@@ -22,7 +23,7 @@ Clocks, modes and resets
      - Period
      - Used by
    * - ``clk``
-     - 12.2 ns (82 MHz)
+     - 12.2 ns (82 MHz), 10.0 ns (100 MHz) in the 100 MHz grade
      - encoder, decoder, frame-memory ports, scanout, both ports of all
        eight macros
    * - ``apb_pclk``
@@ -157,6 +158,161 @@ Minimum reset lengths, counting the added stages:
   at their reset values beyond the core's second take (at most four ``clk``
   periods after ``apb_presetn`` falls, against at least 75 ns of
   ``apb_rst_n``).
+
+Speed grades
+------------
+
+The block is built in two speed grades from the same RTL. The 82 MHz grade
+(level ``fbc``) serves the 60 Hz cluster display. The 100 MHz grade (level
+``fbc_100``) serves the panel maker's 120 Hz variant of the same display.
+
+At 120 Hz a frame lasts 8.33 ms, so a line of the 720 lasts at most
+11.57 us, and less once vertical blanking is taken out of the frame. A half
+line of 960 pixels leaves the block at one pixel a cycle, after a scanout
+latency of at most 10 cycles. At 82 MHz that takes 11.83 us, which is longer
+than the line. At 100 MHz it takes 9.70 us. The active half panel also
+takes 960 x 720 x 120 = 82.9 Mpixel/s while the link is active, against
+41.5 Mpixel/s at 60 Hz, so the 100 MHz grade's limits ask for a sustained
+rate of at least 83.0 Mpixel/s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - ``fbc`` (82 MHz)
+     - ``fbc_100`` (100 MHz)
+   * - ``clk`` period in ``func``
+     - 12.2 ns
+     - 10.0 ns
+   * - ``apb_pclk`` period, ``shift`` period
+     - 25 ns, 40 ns
+     - 25 ns, 40 ns
+   * - Crossing and asynchronous-input bound
+     - 12.2 ns
+     - 10.0 ns
+   * - West, east, north port delay
+     - 4.9, 5.5, 6.1 ns
+     - 4.0, 4.5, 5.0 ns
+   * - APB port delay
+     - 10 ns
+     - 10 ns
+   * - IR load of a 512x32 / 256x32 macro
+     - 4.0 / 2.5 mW
+     - 4.88 / 3.05 mW
+   * - Sustained rate
+     - 41.5 Mpixel/s
+     - 83.0 Mpixel/s
+   * - Setup / hold slack at sign-off
+     - +0.30 / +0.05 ns
+     - +0.10 / +0.05 ns
+   * - Power with the link active (tt)
+     - release 1.4 plus 1.0 mW
+     - 100.0 mW
+
+The neighbours of the block run on ``clk`` too, so each edge keeps the
+share of the period that it has at 82 MHz (west 40 %, east 45 %, north
+50 %). The IR loads of the macros scale with the clock, by 100/82.
+
+The grades share the RTL, the floorplan and outline, the macro placement,
+the pins, the power grid, the spare-cell plan and the design of the clock
+trunk. They differ in the constraints (``sdc_grade``), in synthesis and
+timing repair, which size the cells for the period, and in the built clock
+tree. Each grade has its own build folder and sign-off configuration.
+
+The 100 MHz grade exists as the base revision only, with its spare cells.
+The step-increment ECO and the two core-reset fix revisions are built at
+82 MHz alone. The 100 MHz grade reads the base revision's ``ID``.
+
+Timing at 10.0 ns
+~~~~~~~~~~~~~~~~~
+
+The budgets are derived as at 12.2 ns (Timing budgets, below). Setup
+uncertainty takes 0.37 ns, the 5 % derate about 0.4 ns of a full path and
+the scan mux about 0.18 ns, which leaves about 8.1 ns of logic and wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - At 12.2 ns
+     - At 10.0 ns
+   * - West inputs and outputs, left on chip
+     - 6.9 ns
+     - 5.6 ns
+   * - East, left on chip
+     - 6.3 ns
+     - 5.1 ns
+   * - North, left on chip
+     - 5.7 ns
+     - 4.6 ns
+   * - APB, left on chip (of 25 ns)
+     - 14.6 ns
+     - 14.6 ns
+   * - Duty-cycle margin between opposite edges
+     - 0.61 ns
+     - 0.50 ns
+   * - Shortest phase of ``clk``
+     - 5.49 ns
+     - 4.50 ns
+   * - SRAM read path, falling edge to the capture flop
+     - 6.1 ns less 0.98 ns
+     - 5.0 ns less 0.87 ns
+   * - Left-sample loop, step loop, decoder loop
+     - one cycle, three cycles a group, one cycle
+     - the same cycles
+
+- The macros return read data after the falling edge, and the capture flop
+  at the macro's pins takes it at the next rising edge. At 45 % duty cycle
+  the phase is 4.50 ns, and the read path has 0.87 ns of uncertainty
+  (0.37 + 0.50). The trial below left the worst read path 1.97 ns of slack.
+  The 2 kbyte SRAM's pulse-width requirement (1.08 ns with its derate)
+  fits in 4.50 ns.
+- The reconstructed left sample feeds the next pixel's prediction in the
+  following cycle, and each group's step and midpoint are set from the
+  previous group within that group's three cycles. Neither loop gains a
+  cycle at 100 MHz, so both are closed by logic structure.
+- The scanout latency stays 4 cycles as at 82 MHz (the bench's figure at
+  both periods), within the limit of 10 cycles. The decode path gains no
+  stage.
+
+Trial at 10.0 ns
+~~~~~~~~~~~~~~~~
+
+The release 1.4 RTL was synthesized and placed at 10.0 ns with the
+grade's constraints, scan flops, clock gates, OCV, uncertainty and the
+duty-cycle margin (run record 15). At placement without timing repair the
+worst slack at ss was -0.075 ns, and with the flow's repair +0.18 ns, for
+10,299 upsized cells. After the clock tree and before its repair the worst
+was -0.64 ns, and the routed layout ended at +0.03 ns after repair. Sign-off
+asks for +0.10 ns, and the upsizing costs power at a limit of 100 mW, so
+the RTL restructures the worst path classes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class (endpoints)
+     - Placed slack at ss, no repair
+     - Change in the RTL
+   * - ``u_dec.u_unpacker.window`` (384)
+     - -0.075 ns
+     - window shift by a log-depth shifter on an amount taken one cycle
+       earlier, in place of the chain of selects behind ``queue_head``
+   * - ``u_dec.u_parser.param`` (450)
+     - -0.064 ns
+     - parameter capture from a count decoded ahead
+   * - ``u_fm_rd.room`` (48)
+     - -0.057 ns
+     - ``fm_rd_req_ready`` meets a register before the room count
+   * - ``u_enc.u_group.store_residual``, ``store_recon`` (531)
+     - +0.002, +0.083 ns
+     - the step's decode taken out of the store path
+   * - ``u_fm_wr.fm_wr_data``, ``beat_addr`` (264)
+     - +0.211, +0.228 ns (worst after the tree)
+     - address add split, data select registered earlier
+
+The new freeze is declared once placement at 10.0 ns is within about 5 %
+of the period without the repair's upsizing and the 82 MHz grade is no
+worse.
 
 Colour transform
 ----------------
