@@ -486,3 +486,12 @@ tracks) in parentheses.
      -
      -
      - 161 offsets each: 65 down read 0, 26 between (6 read 0, 20 read 1), 70 seen up read 1
+   * - trial of the 100 MHz grade, release 1.4 RTL at 10.0 ns (``15``)
+     - d967cd8
+     - routed (flow only); bench at 10.0 ns 10 of 12 runs pass
+     - -0.075 placed without repair; +0.03 routed after repair
+     - -0.91 placed without repair; 0.00 routed
+     - +0.10 routed
+     - 0 (107 edges over the adjusted capacity)
+     - 0
+     - 461,449 um2 of cells at placement, 10,299 cells upsized; 50.1 % routed
