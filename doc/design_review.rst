@@ -15,7 +15,10 @@ failures of the tree. Rows K13 to K16 were found while the gates were moved
 to their junctions in release 1.3 (``runs/10-clock-trunk.rst``), by the
 project's own analysis of that change, not by a separate reading. P1 to P11 come from a reading of the spare-cell, metal-fix
 and constraint plan of release 1.4, with trial runs on the release 1.3
-layout and a first spare-cell layout.
+layout and a first spare-cell layout. V1 to V10 come from a reading of the
+plan of the 100 MHz grade and its trial, hunting failures of the
+restructured paths, the patches on the new RTL, hold, the half-cycle reads,
+IR and the spare cells' reach.
 
 .. list-table::
    :header-rows: 1
@@ -690,3 +693,94 @@ layout and a first spare-cell layout.
      - low
      - The specification gives the release build's figures.
      - ``spares:`` lines of the final stage's log
+   * - V1
+     - The freeze rule (placement at 10.0 ns within 5 % of the period) is
+       met by the release 1.4 RTL unchanged (-0.075 ns); the trial lost
+       0.82 ns from placement to the tree, so a placed -0.4 ns could end
+       near -0.3 ns routed, and hold and power were not in the rule.
+     - medium
+     - The freeze is declared on a routed layout of each grade: +0.10 ns
+       setup at 10.0 ns and +0.30 ns at 12.2 ns in the flow, hold at least
+       +0.05 ns at ss and ff, the upsized-cell count and the power at tt
+       stated.
+     - the freeze's run record; each grade's sign-off
+   * - V2
+     - A register on ``fm_rd_req_ready`` ahead of the room count makes
+       ``room`` drop a cycle after the acceptance; with requests
+       alternating between slices the next request of a slice can be
+       issued against room already given away, and a return in the cycle
+       after its request could be taken as stray.
+     - medium
+     - ``fm_rd_req_ready`` is not registered ahead of the count; the room
+       and outstanding counts stay updated in the accepting cycle, and the
+       path is shortened inside the requester.
+     - locked bench at both periods (frame-memory traffic, ``STRAY_RETURN``)
+   * - V3
+     - A restructured register behind ``u_fm_rd.u_gate`` or
+       ``u_fm_wr.u_gate`` that loads one edge after the event (a pending
+       acceptance, a split address carry) loses that edge when the gate's
+       enable has already fallen.
+     - medium
+     - Every register added by the restructuring either sits on a free
+       clock or is covered by its gate's enable in the cycle it loads;
+       the Clock gating table lists the new registers.
+     - ``make gating-trace``, ``make gate-rule``, locked bench
+   * - V4
+     - ``make gating-trace`` compares registers edge by edge with release
+       1.0.1, so every register that the restructuring retimes or adds
+       shows as a difference.
+     - medium
+     - The comparison's list of expected differences names each
+       restructured register with its reason; ports are compared as
+       before.
+     - ``make gating-trace``
+   * - V5
+     - The 100 MHz port delays (4.0, 4.5, 5.0 ns) are shares of the
+       period; the requirements' 4.9, 5.5 and 6.1 ns are absolute, and the
+       north figure holds a wire beyond the frame RAM that does not shrink
+       with the clock.
+     - medium
+     - Not changed: the grade's budgets are the specification's for the
+       120 Hz chip. The integration notes give each port group's worst
+       slack at 10.0 ns, which shows the delays that it would also meet.
+     - the grade's sign-off, integration notes
+   * - V6
+     - The macros' IR loads scale by 100/82 with the clock, while the
+       macros are gated per access and the 120 Hz pixel rate doubles.
+     - medium
+     - Not changed: the loads are the specification's. The drop is
+       linear in the load, and release 1.4's worst drop was 0.028 % of the
+       supply, so doubling every load would leave it far inside 3 %.
+     - the grade's sign-off ``ir``
+   * - V7
+     - The 120 Hz part ships without the step increment and the
+       ``CORE_RESET`` fix, and the increment's fit in two cycles at
+       10.0 ns is not shown.
+     - medium
+     - Not changed: the specification builds the 100 MHz grade as the base
+       alone. The integration notes state the exclusion; a 100 MHz ECO
+       would be a job of its own.
+     - integration notes
+   * - V8
+     - The 120 Hz frame-memory demands (line spacing, read and write beat
+       rate) are not stated; a controller that serves 60 Hz can stall every
+       120 Hz line.
+     - low
+     - The integration notes give the grade's line spacing and beat rates.
+     - integration notes
+   * - V9
+     - "About 8.1 ns of logic" at 10.0 ns is 8.0 ns by the 82 MHz
+       derivation; the read path's setup is set by the low phase at 55 %
+       duty; the hold uncertainty between opposite edges (0.55 ns) is not
+       stated.
+     - low
+     - Corrected in the Speed grades section.
+     - none (text)
+   * - V10
+     - The interface and the timing sections give 82 MHz figures only
+       (``clk`` at 82 MHz, the 6.1 ns north budget, the 12.2 ns crossing
+       bound), and the targets table has no 100 MHz column.
+     - low
+     - Each grade's figures are given where the grades differ, and the
+       README's targets table has a column for ``fbc_100``.
+     - README, ``make GRADE=100`` checks

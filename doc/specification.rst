@@ -227,8 +227,9 @@ Timing at 10.0 ns
 ~~~~~~~~~~~~~~~~~
 
 The budgets are derived as at 12.2 ns (Timing budgets, below). Setup
-uncertainty takes 0.37 ns, the 5 % derate about 0.4 ns of a full path and
-the scan mux about 0.18 ns, which leaves about 8.1 ns of logic and wire.
+uncertainty takes 0.37 ns, the 5 % derate about 0.4 ns of a full path,
+clock-to-output and setup about 1.05 ns and the scan mux about 0.18 ns,
+which leaves about 8.0 ns of logic and wire.
 
 .. list-table::
    :header-rows: 1
@@ -262,9 +263,10 @@ the scan mux about 0.18 ns, which leaves about 8.1 ns of logic and wire.
      - the same cycles
 
 - The macros return read data after the falling edge, and the capture flop
-  at the macro's pins takes it at the next rising edge. At 45 % duty cycle
-  the phase is 4.50 ns, and the read path has 0.87 ns of uncertainty
-  (0.37 + 0.50). The trial below left the worst read path 1.97 ns of slack.
+  at the macro's pins takes it at the next rising edge. At 55 % duty cycle
+  the low phase is 4.50 ns, and the read path's setup has 0.87 ns of
+  uncertainty (0.37 + 0.50); its hold has 0.55 ns (0.05 + 0.50). The trial
+  below left the worst read path 1.97 ns of setup slack.
   The 2 kbyte SRAM's pulse-width requirement (1.08 ns with its derate)
   fits in 4.50 ns.
 - The reconstructed left sample feeds the next pixel's prediction in the
@@ -310,9 +312,11 @@ the RTL restructures the worst path classes:
      - +0.211, +0.228 ns (worst after the tree)
      - address add split, data select registered earlier
 
-The new freeze is declared once placement at 10.0 ns is within about 5 %
-of the period without the repair's upsizing and the 82 MHz grade is no
-worse.
+The new freeze is declared on routed layouts of both grades (review row
+V1): at least +0.10 ns of setup at 10.0 ns and +0.30 ns at 12.2 ns after the
+flow's repair, hold at least +0.05 ns at ss and ff, and the count of
+upsized cells and the power at tt stated. Placement at 10.0 ns must also be
+within about 5 % of the period.
 
 Colour transform
 ----------------
