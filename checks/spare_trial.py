@@ -10,9 +10,9 @@ of that size; it builds nothing, routes nothing and times nothing.
 
 usage: spare_trial.py START.def ECO.def CELLS.lef CELLS.lib [--radius UM]
 
-Exit 0 when every logic cell and flop of the change finds its spares within
-the radius, 1 when some do not, 2 when an input cannot be read or a cell
-has no entry in the table.
+Exit 0 when every cell of the change, its repair buffers and antenna diodes
+included, finds its spares within the radius, 1 when some do not, 2 when an
+input cannot be read or a cell has no entry in the table.
 """
 import argparse
 import collections
@@ -23,8 +23,8 @@ import sys
 # its kind (the master without its drive), the spare kinds it takes, and
 # the same function written with those cells, which --liberty checks
 # against the library's function of every master met, input by input.
-# Buffers of any strength take a spare buffer, and a scan flop with reset
-# the spare flop. Antenna diodes have no spare counterpart.
+# Buffers of any strength take a spare buffer, a scan flop with reset the
+# spare flop and an antenna diode a spare diode.
 MAP = {
     'nand2': (['nand2'], 'nand2(A, B)'),
     'nor2': (['nor2'], 'nor2(A, B)'),
@@ -34,6 +34,7 @@ MAP = {
     'or2': (['or2'], 'or2(A, B)'),
     'xor2': (['xor2'], 'xor2(A, B)'),
     'inv': (['inv'], 'inv(A)'),
+    'clkinv': (['inv'], 'inv(A)'),
     'mux2': (['mux2'], 'mux2(A0, A1, S)'),
     'mux2i': (['mux2', 'inv'], 'inv(mux2(A0, A1, S))'),
     'a21o': (['a21o'], 'a21o(A1, A2, B1)'),
@@ -63,9 +64,14 @@ MAP = {
     'and4': (['and2', 'and2', 'and2'], 'and2(and2(A, B), and2(C, D))'),
     'or3': (['or2', 'or2'], 'or2(or2(A, B), C)'),
     'nand4': (['and2', 'and2', 'nand2'], 'nand2(and2(A, B), and2(C, D))'),
+    'a32oi': (['nand3', 'nand2', 'and2'], 'and2(nand3(A1, A2, A3), nand2(B1, B2))'),
+    'o32ai': (['nor3', 'nor2', 'or2'], 'or2(nor3(A1, A2, A3), nor2(B1, B2))'),
+    'maj3': (['nand2', 'o21ai', 'nand2'], 'nand2(nand2(A, B), o21ai(A, B, C))'),
+    'nand2b': (['inv', 'nand2'], 'nand2(inv(A_N), B)'),
     'buf': (['buf'], 'buf(A)'),
     'clkbuf': (['buf'], 'buf(A)'),
     'sdfrtp': (['sdfrtp'], None),
+    'diode': (['diode'], None),
 }
 SPARE_FUNCTIONS = {
     'nand2': lambda a, b: not (a and b),
@@ -82,9 +88,9 @@ SPARE_FUNCTIONS = {
     'a21oi': lambda a1, a2, b1: not ((a1 and a2) or b1),
     'o21ai': lambda a1, a2, b1: not ((a1 or a2) and b1),
 }
-NO_SPARE = {'diode'}
 LAYOUT_ONLY = re.compile(r'^(fill|decap|tapvpwrvgnd|fakediode)')
 PREFIX = 'sky130_fd_sc_hd__'
+CLASSES = {'sdfrtp': 'flop', 'buf': 'buffer', 'clkbuf': 'buffer', 'diode': 'diode'}
 SPARE_NAME = re.compile(r'^spare_g(\d+)_([a-z0-9]+)_(\d+)$')
 
 
@@ -221,7 +227,6 @@ def main():
     removed = sorted(n for n in start if n not in eco)
     demand = []      # (cell, kind, centre, class)
     checked_masters = set()
-    unmapped = collections.Counter()
     by_master = collections.Counter()
     for name in added:
         master = eco[name][0]
@@ -232,13 +237,10 @@ def main():
         if LAYOUT_ONLY.match(kind):
             continue
         by_master[kind] += 1
-        if kind in NO_SPARE:
-            unmapped[kind] += 1
-            continue
         if kind not in MAP:
             print(f'spare trial: no entry for {master} ({name}) in the table')
             return 2
-        cls = 'flop' if kind == 'sdfrtp' else 'buffer' if kind in ('buf', 'clkbuf') else 'logic'
+        cls = CLASSES.get(kind, 'logic')
         checked_masters.add((master, kind))
         for spare_kind in MAP[kind][0]:
             demand.append((name, spare_kind, centre(eco[name]), cls))
@@ -267,8 +269,8 @@ def main():
     removed_logic = [n for n in removed if not LAYOUT_ONLY.match(stem(start[n][0]) or '')]
 
     # ASSIGNMENT: the change proper (logic and flops) first, then the
-    # buffers of its repairs; within each, the demand with the fewest free
-    # spares in reach goes first, and takes the nearest.
+    # buffers and diodes of its repairs; within each, the demand with the
+    # fewest free spares in reach goes first, and takes the nearest.
     free = set(name for name, _, _ in supply)
     by_kind = collections.defaultdict(list)
     for name, kind, xy in supply:
@@ -284,7 +286,7 @@ def main():
 
     reach = [in_reach(kind, xy) for _, kind, xy, _ in demand]
     results = {}
-    for stage in (('logic', 'flop'), ('buffer',)):
+    for stage in (('logic', 'flop'), ('buffer',), ('diode',)):
         pending = [i for i, item in enumerate(demand) if item[3] in stage]
         while pending:
             options = {i: [c for c in reach[i] if c[1] in free] for i in pending}
@@ -315,8 +317,11 @@ def main():
         short = sum(1 for i in items if results[i][0] is None)
         print(f'spare trial: logic near {unit}: {len({demand[i][0] for i in items})} cells as {len(items)} spare cells'
               + (f', worst {max(dists):.1f} um' if dists else '') + (f', {short} short' if short else ''))
-    for cls in ('logic', 'flop', 'buffer'):
+    for cls in ('logic', 'flop', 'buffer', 'diode'):
         items = [i for i, item in enumerate(demand) if item[3] == cls]
+        if not items:
+            print(f'spare trial: {cls}: no cells added')
+            continue
         cells = sorted({demand[i][0] for i in items})
         need = collections.Counter(demand[i][1] for i in items)
         short = collections.Counter(demand[i][1] for i in items if results[i][0] is None)
@@ -329,21 +334,17 @@ def main():
         if short:
             print(f'spare trial: {cls}: SHORT within {args.radius:.0f} um: '
                   + ', '.join(f'{k} {c}' for k, c in sorted(short.items())))
-            if cls != 'buffer':
-                status = 1
+            status = 1
         groups = sorted({results[i][0].split('_')[1] for i in items if results[i][0]})
         print(f'spare trial: {cls}: spares from {len(groups)} groups')
-    if unmapped:
-        print('spare trial: without a spare counterpart: '
-              + ', '.join(f'{k} {c}' for k, c in sorted(unmapped.items())))
     for i, (cell, kind, xy, cls) in enumerate(demand):
         name, d = results[i]
         where = f'{name} at {d:.1f} um' if name else 'none in reach'
         print(f'  {cls:6s} {cell:40s} {kind:7s} ({xy[0]:8.1f}, {xy[1]:8.1f}) -> {where}')
     verdict = 'PASS' if status == 0 else 'FAIL'
-    print(f'SPARE TRIAL {verdict}: the change proper (logic and flops) '
+    print(f'SPARE TRIAL {verdict}: the change with its repair buffers and diodes '
           + ('fits' if status == 0 else 'does not fit')
-          + f' the spares within {args.radius:.0f} um; its repair buffers and diodes are reported above')
+          + f' the spares within {args.radius:.0f} um')
     return status
 
 

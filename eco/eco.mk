@@ -131,7 +131,8 @@ eco-frozen: $(ECO_FINAL_DIR)/fbc.def
 # each given the nearest free spare of its kind in the base layout within
 # the specification's 300 um reach (checks/spare_trial.py). A trial of the
 # mix and reach, not a build: nothing is placed, routed or timed. It fails
-# when the logic or the flops of the change do not fit.
+# when any cell of the change, repair buffers and diodes included, does not
+# fit.
 .PHONY: eco-spare-trial
 eco-spare-trial: $(ECO_FINAL_DIR)/fbc.def
 	python3 checks/spare_trial.py $(ECO_DIR)/start.def $(ECO_FINAL_DIR)/fbc.def \
