@@ -33,10 +33,13 @@ export SCAN_CORE_CHAINS = 7
 export ECO_ROWS = 2
 export ECO_MIN_WIDTH = 150
 export PLACE_REPAIR_TIMING = 1
-# Spare groups: points on a grid at SPARE_PITCH um over the cell area, then
+# Spare groups: SPARE_SITE_GROUPS beside the registers of each unit in
+# SPARE_SITES, points on a grid at SPARE_PITCH um over the cell area, then
 # beside registers that are still short, each group's cells on free sites
 # within SPARE_RADIUS um of its point. Within SPARE_REACH um of every
 # register lie at least SPARE_FLOPS spare flops and SPARE_GATES spare gates.
+export SPARE_SITES = u_enc.u_rc u_dec.u_rc
+export SPARE_SITE_GROUPS = 6
 export SPARE_PITCH = 250
 export SPARE_RADIUS = 20
 export SPARE_REACH = 300

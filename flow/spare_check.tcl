@@ -7,19 +7,20 @@ set ::spare_mix {
   nand3 {nand3_1}
   nor3 {nor3_1}
   and2 {and2_1}
-  or2 {or2_1}
+  or2 {or2_1 or2_1}
   xor2 {xor2_1}
   inv {inv_2 inv_2}
   mux2 {mux2_1}
   a21o {a21o_1}
-  a21oi {a21oi_1}
-  o21ai {o21ai_0}
-  buf {buf_2 buf_8}
+  a21oi {a21oi_1 a21oi_1}
+  o21ai {o21ai_0 o21ai_0}
+  buf {buf_2 buf_2 buf_2 buf_2 buf_8}
+  diode {diode_2}
   conb {conb_1}
 }
 set ::spare_gates_per_group 0
 dict for {stem masters} $::spare_mix {
-  if {$stem ni {sdfrtp conb}} { incr ::spare_gates_per_group [llength $masters] }
+  if {$stem ni {sdfrtp diode conb}} { incr ::spare_gates_per_group [llength $masters] }
 }
 
 proc is_flop {inst} {
@@ -66,6 +67,7 @@ proc check_spares {stage} {
 
   set flops {}
   set gates {}
+  set diodes {}
   set ties {}
   set spread 0
   set cells 0
@@ -133,6 +135,8 @@ proc check_spares {stage} {
         if {$stem eq "conb"} { lappend ties $inst }
         if {$stem eq "sdfrtp"} {
           lappend flops $point
+        } elseif {$stem eq "diode"} {
+          lappend diodes $point
         } elseif {$stem ne "conb"} {
           lappend gates $point
         }
@@ -164,7 +168,7 @@ proc check_spares {stage} {
   # Reach, counted in bins of the reach's size
   set reach [expr {round($::env(SPARE_REACH) * $dbu)}]
   set bins [dict create]
-  foreach kind {flop gate} points [list $flops $gates] {
+  foreach kind {flop gate diode} points [list $flops $gates $diodes] {
     foreach point $points {
       lassign $point x y
       dict lappend bins "[expr {$x / $reach}],[expr {$y / $reach}]" [list $kind $x $y]
@@ -174,11 +178,12 @@ proc check_spares {stage} {
   set worst ""
   set fewest_flops ""
   set fewest_gates ""
+  set fewest_diodes ""
   foreach inst [$block getInsts] {
     if {![is_flop $inst] || [string match spare_* [$inst getName]]} continue
     incr registers
     lassign [centre_point $inst] x y
-    set counts [dict create flop 0 gate 0]
+    set counts [dict create flop 0 gate 0 diode 0]
     set bin_x [expr {$x / $reach}]
     set bin_y [expr {$y / $reach}]
     foreach dx {-1 0 1} {
@@ -193,10 +198,12 @@ proc check_spares {stage} {
     }
     set flop_count [dict get $counts flop]
     set gate_count [dict get $counts gate]
+    set diode_count [dict get $counts diode]
     set score [expr {min($flop_count / double($::env(SPARE_FLOPS)), $gate_count / double($::env(SPARE_GATES)))}]
     if {$worst eq "" || $score < [lindex $worst 0]} { set worst [list $score [$inst getName] $flop_count $gate_count] }
     if {$fewest_flops eq "" || $flop_count < $fewest_flops} { set fewest_flops $flop_count }
     if {$fewest_gates eq "" || $gate_count < $fewest_gates} { set fewest_gates $gate_count }
+    if {$fewest_diodes eq "" || $diode_count < $fewest_diodes} { set fewest_diodes $diode_count }
     if {$flop_count < $::env(SPARE_FLOPS) || $gate_count < $::env(SPARE_GATES)} {
       lappend faults "register [$inst getName] has $flop_count spare flops and $gate_count spare gates within $::env(SPARE_REACH) um"
     }
@@ -209,8 +216,8 @@ proc check_spares {stage} {
     [expr {$cell_area / double($dbu * $dbu)}] [expr {$spread / double($dbu)}]]
   if {$worst ne ""} {
     lassign $worst score name flop_count gate_count
-    puts [format "spares: %s, %d registers, fewest within %s um %s flops and %s gates, worst served %s with %d flops and %d gates" \
-      $stage $registers $::env(SPARE_REACH) $fewest_flops $fewest_gates $name $flop_count $gate_count]
+    puts [format "spares: %s, %d registers, fewest within %s um %s flops, %s gates and %s diodes, worst served %s with %d flops and %d gates" \
+      $stage $registers $::env(SPARE_REACH) $fewest_flops $fewest_gates $fewest_diodes $name $flop_count $gate_count]
   }
   if {[llength $faults]} {
     foreach fault [lrange $faults 0 19] { puts "FAULT spares: $fault" }

@@ -1,8 +1,9 @@
 # SPARE GROUPS
 # The groups go in after detailed placement, on sites that are still free,
-# so that no cell of the design moves. Group points lie on a grid over the
-# cell area, then beside the registers that are still short of spares, and
-# each cell of a group takes the free site nearest its point. The cells are
+# so that no cell of the design moves. Group points lie beside the units
+# where changes are expected, on a grid over the cell area, then beside the
+# registers that are still short of spares, and each cell of a group takes
+# the free site nearest its point. The cells are
 # FIRM, so that later legalization works around them, and dont_touch, so
 # that repair neither resizes nor removes them.
 source $::env(FLOW_SCRIPTS)/spare_check.tcl
@@ -13,17 +14,35 @@ set core [$block getCoreArea]
 set radius [expr {round($::env(SPARE_RADIUS) * $dbu)}]
 
 # GROUP CELLS
-# The widest go first, so that they find room nearest the point.
-set group_cells {}
+set cells {}
 dict for {stem masters} $::spare_mix {
   set index 0
   foreach name $masters {
     set master [$db findMaster sky130_fd_sc_hd__$name]
     if {$master eq "NULL"} { error "spares: no master $name" }
-    lappend group_cells [list $stem $index $master [$master getWidth]]
+    lappend cells [list $stem $index $master [$master getWidth]]
     incr index
   }
 }
+
+# A conb_1 beside another cell breaks the n-well rule npc.2. The tie is
+# therefore placed as one block with the group's two narrowest cells, each a
+# free site away from it, so that no later cell, which is at least two sites
+# wide, can be legalized against it. The ECO legalizes without the tie's
+# placement padding, and this keeps it clear of the spare ties.
+set site_width [expr {round(0.46 * $dbu)}]
+set tie [lsearch -inline -index 0 $cells conb]
+set others [lsort -integer -index 3 [lsearch -all -inline -not -index 0 $cells conb]]
+lassign [lrange $others 0 1] left right
+set tie_members [list \
+  [list {*}[lrange $left 0 2] 0] \
+  [list {*}[lrange $tie 0 2] [expr {[lindex $left 3] + $site_width}]] \
+  [list {*}[lrange $right 0 2] [expr {[lindex $left 3] + 2 * $site_width + [lindex $tie 3]}]]]
+set tie_width [expr {[lindex $left 3] + [lindex $tie 3] + [lindex $right 3] + 2 * $site_width}]
+
+# The widest go first, so that they find room nearest the point.
+set group_cells [list [list block 0 $tie_members $tie_width]]
+foreach cell [lrange $others 2 end] { lappend group_cells $cell }
 set group_cells [lsort -integer -decreasing -index 3 $group_cells]
 
 # ROWS AND USED SPANS
@@ -47,9 +66,7 @@ proc mark_used {lx ly ux uy} {
   }
 }
 
-# A conb_1 beside another cell breaks the n-well rule npc.2, so the design's
-# tie cells count a site wider on either side.
-set site_width [expr {round(0.46 * $dbu)}]
+# The design's own tie cells count a site wider on either side.
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
   set box [$inst getBBox]
@@ -74,15 +91,14 @@ foreach blockage [$block getBlockages] {
 foreach box $obstacles { mark_used {*}$box }
 
 # FITTING A GROUP
-# Each cell takes the free site nearest the point whose centre lies within
-# the radius. The tie cell keeps a free site on either side. Returns the
-# places, or nothing when a cell finds no room.
+# Each cell, and the tie's block, takes the free site nearest the point
+# whose centre lies within the radius. Returns the places, or nothing when a
+# cell finds no room.
 proc fit_group {x y} {
   set used $::used
   set places {}
   foreach cell $::group_cells {
     lassign $cell stem index master width
-    set pad [expr {$stem eq "conb" ? $::site_width : 0}]
     set best ""
     foreach row_y $::row_ys {
       set centre_y [expr {$row_y + $::row_height / 2}]
@@ -103,9 +119,8 @@ proc fit_group {x y} {
         lappend gaps [list $start $row_ux]
         foreach gap $gaps {
           lassign $gap lx ux
-          # first and last site of the cell that leave its padding in the gap
-          set first [expr {$row_lx + int(ceil(double($lx + $pad - $row_lx) / $spacing)) * $spacing}]
-          set last [expr {$row_lx + int(floor(double($ux - $pad - $width - $row_lx) / $spacing)) * $spacing}]
+          set first [expr {$row_lx + int(ceil(double($lx - $row_lx) / $spacing)) * $spacing}]
+          set last [expr {$row_lx + int(floor(double($ux - $width - $row_lx) / $spacing)) * $spacing}]
           if {$last < $first} continue
           set want [expr {$row_lx + round(double($x - $width / 2 - $row_lx) / $spacing) * $spacing}]
           set cell_x [expr {min(max($want, $first), $last)}]
@@ -118,8 +133,15 @@ proc fit_group {x y} {
     }
     if {$best eq ""} { return "" }
     lassign $best distance cell_x row_y orient
-    lappend places [list $stem $index $master $cell_x $row_y $orient]
-    dict lappend used $row_y [list [expr {$cell_x - $pad}] [expr {$cell_x + $width + $pad}]]
+    if {$stem eq "block"} {
+      foreach member $master {
+        lassign $member member_stem member_index member_master offset
+        lappend places [list $member_stem $member_index $member_master [expr {$cell_x + $offset}] $row_y $orient]
+      }
+    } else {
+      lappend places [list $stem $index $master $cell_x $row_y $orient]
+    }
+    dict lappend used $row_y [list $cell_x [expr {$cell_x + $width}]]
   }
   set ::fitted_used $used
   return $places
@@ -194,6 +216,36 @@ proc place_group_near {x y search} {
   return ""
 }
 
+# ECO SITES
+# Each site's groups go as near the centre of its registers as they fit,
+# within half the reach, so that a change anywhere in the unit has them all
+# in reach.
+foreach site $::env(SPARE_SITES) {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![is_flop $inst] || ![string match $site.* [$inst getName]]} continue
+    lassign [centre_point $inst] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  if {!$count} { error "spares: no registers in $site" }
+  set centre_x [expr {$sum_x / $count}]
+  set centre_y [expr {$sum_y / $count}]
+  set farthest 0
+  for {set index 0} {$index < $::env(SPARE_SITE_GROUPS)} {incr index} {
+    set point [place_group_near $centre_x $centre_y [expr {round($::env(SPARE_REACH) / 2.0 * $dbu)}]]
+    if {$point eq ""} { error "spares: no room for group $index beside $site" }
+    lassign $point point_x point_y
+    set farthest [expr {max($farthest, hypot($point_x - $centre_x, $point_y - $centre_y))}]
+  }
+  puts [format "spares: %d groups beside %s (%d registers), at most %.1f um from their centre" \
+    $::env(SPARE_SITE_GROUPS) $site $count [expr {$farthest / $dbu}]]
+}
+set site_groups [llength $group_points]
+
 # GRID
 set pitch [expr {round($::env(SPARE_PITCH) * $dbu)}]
 for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
@@ -201,7 +253,7 @@ for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitc
     place_group_near $x $y [expr {$pitch / 3}]
   }
 }
-set grid_groups [llength $group_points]
+set grid_groups [expr {[llength $group_points] - $site_groups}]
 
 # SHORT REGISTERS
 # A group point within the reach less the radius brings every cell of the
@@ -265,4 +317,4 @@ for {set round 0} {1} {incr round} {
 
 odb::dbIntProperty_create $block spare_groups [llength $group_points]
 global_connect
-puts "spares: $grid_groups groups on the $::env(SPARE_PITCH) um grid, [expr {[llength $group_points] - $grid_groups}] beside short registers"
+puts "spares: $site_groups groups at the sites, $grid_groups on the $::env(SPARE_PITCH) um grid, [expr {[llength $group_points] - $site_groups - $grid_groups}] beside short registers"
