@@ -15,7 +15,8 @@ failures of the tree. Rows K13 to K16 were found while the gates were moved
 to their junctions in release 1.3 (``runs/10-clock-trunk.rst``), by the
 project's own analysis of that change, not by a separate reading. P1 to P11 come from a reading of the spare-cell, metal-fix
 and constraint plan of release 1.4, with trial runs on the release 1.3
-layout and a first spare-cell layout.
+layout and a first spare-cell layout. P12 was found in the runs that
+resized the spare mix (``runs/14-spare-mix.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -636,16 +637,18 @@ layout and a first spare-cell layout.
    * - P5
      - The step increment was about 100 cells of and-or-invert and
        three-input gates in each of two units, more than 66 gates of the
-       first mix within 300 um give.
+       first mix within 300 um give; with its repairs it also needs up to
+       44 buffers and 7 antenna diodes in one unit, which the 19-cell mix
+       could not supply (14 buffers short, no diode).
      - medium
-     - Groups of 19 cells (``nand3``, ``nor3``, ``a21oi``, ``o21ai``
-       added) and at least 100 spare gates and 4 spare flops within 300 um
-       of every register.
-     - ``flow/spare_check.tcl`` at every stage; ``make eco-spare-trial``
-       found the step increment to be 46 and 50 logic cells and 2 flops,
-       142 spare gates once rewritten, each with a free spare of its kind
-       within 300 um (292.8 um worst), but 14 of its 57 repair buffers
-       short and its diodes without a spare (``runs/12-spare-trial.rst``);
+     - Groups of 26 cells sized from the trial (two each of ``nand2``,
+       ``nor2``, ``or2``, ``a21oi``, ``o21ai`` and ``inv``, four ``buf_2``
+       and a ``buf_8``, a ``diode_2``), six groups beside each rate control,
+       and at least 100 spare gates and 4 spare flops within 300 um of every
+       register.
+     - ``flow/spare_check.tcl`` at every stage; ``make eco-spare-trial``,
+       which fails on any cell short: the change, its 58 buffers included,
+       fits within 187.1 um on the current base (``runs/14-spare-mix.rst``);
        no change built from spares
    * - P6
      - The nets where the fix would cut in can carry met4, and rerouting
@@ -688,5 +691,19 @@ layout and a first spare-cell layout.
      - The planned spare cost (about 100 groups, 12,000 um2) was below the
        trial's.
      - low
-     - The specification gives the release build's figures.
+     - The specification gives the built figures: 115 groups, 2,990 cells
+       and 19,713 um2 (4.22% of the cell area) with the 26-cell mix, against
+       126 groups and 17,342 um2 with the 19-cell mix on the same base.
      - ``spares:`` lines of the final stage's log
+   * - P12
+     - The ECO legalizes its new cells without the tie cells' placement
+       padding, so a new cell can abut a spare ``conb_1`` and break npc.2.
+       Seen once site groups stood inside a rate control's ECO area
+       (``eco_cell_74`` against ``spare_g010_conb_0``).
+     - medium
+     - Each spare tie is placed between two cells of its own group, a free
+       site away on each side, so no later cell fits against it. The
+       design's own ties still rely on the padding, which the ECO should
+       also set before it legalizes.
+     - ``flow/spare_check.tcl`` after the ECO (abutment check);
+       ``runs/14-spare-mix.rst``

@@ -908,44 +908,122 @@ the synthesized netlist and its cell count stay as they were and every
 spare comes on top of the count given above.
 
 We size the spares from the two changes this block has met. The step
-increment of the ECO took 46 and 50 logic cells in the two rate controls,
-mostly and-or-invert and three-input gates, and two flops, and its repairs
-57 buffers and 7 antenna diodes on the base of release 1.4; and the
-``CORE_RESET`` fix of release 1.4 (``interface.rst``) takes two flops and
-up to eight gates in the register file. Each change is local to its unit,
-so what matters is the stock within reach of a unit's registers, not the
-total.
+increment lands in the two rate controls, and ``make eco-spare-trial``
+rewrites its cells as spare kinds (an ``a22oi`` as an ``and2`` and an
+``a21oi``, and so on). On the base of release 1.4 and on two later bases it
+took, in one rate control, up to 58 logic cells and one flop, and from its
+repairs up to 44 buffers and 7 antenna diodes. The ``CORE_RESET`` fix of
+release 1.4 (``interface.rst``) takes two flops and up to eight gates in the
+register file. Each change is local to its unit, so what matters is the
+stock within reach of the unit, not the total.
 
-- A group holds 19 cells: one ``sdfrtp_1`` (the scan flop with
-  asynchronous reset that every register of the design uses), two
-  ``nand2_1``, two ``nor2_1``, one each of ``nand3_1``, ``nor3_1``,
-  ``and2_1``, ``or2_1``, ``xor2_1``, ``mux2_1``, ``a21o_1``, ``a21oi_1`` and
-  ``o21ai_0``, two ``inv_2``, one ``buf_2`` and one ``buf_8`` for a longer
-  net, and one ``conb_1`` as the group's tie. That is 17 logic gates and
-  one flop a group.
-- Every input is tied to the group's ``conb_1`` low output, except the
-  flop's ``RESET_B``, which is tied high. Outputs are left open. The flop's
-  ``CLK``, ``D``, ``SCD`` and ``SCE`` are low, so a spare flop is in no scan
-  chain and no clock tree, and the spares draw no clock or switching power.
-- Reach: within 300 um of every register of the base (cell centre to cell
-  centre) there are at least 4 spare flops and at least 100 spare logic
-  gates, enough for this fix and a change the size of the step increment
-  in one unit. That takes at least six groups within 300 um of any
-  register. ``make eco-spare-trial`` rewrites the step increment's cells
-  as spare cells (142 gates and 2 flops for both units) and finds each a
-  free spare of its kind within 300 um, the worst at 292.8 um; its
-  repairs' buffers do not all fit, and diodes have no spare
-  (``runs/12-spare-trial.rst``).
+Sizing
+~~~~~~
+
+The reach is 300 um, cell centre to cell centre. Near a rate control at
+least 11 groups lie within it: its own six site groups, which stand within
+60 um of the centre of its registers, and the five that the reach rule
+below puts within 280 um of every register. The mix is set so that 11 groups
+hold the most that one rate control asked for of each kind, with some margin
+on the kinds that it asks for most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Most asked in one unit
+     - In a group
+     - In 11 groups
+   * - ``nand2_1``
+     - 14
+     - 2
+     - 22
+   * - ``nor2_1``
+     - 13
+     - 2
+     - 22
+   * - ``or2_1``
+     - 12
+     - 2
+     - 22
+   * - ``a21oi_1``
+     - 11
+     - 2
+     - 22
+   * - ``o21ai_0``
+     - 15
+     - 2
+     - 22
+   * - ``inv_2``
+     - 13
+     - 2
+     - 22
+   * - ``and2_1``, ``nand3_1``
+     - 7
+     - 1
+     - 11
+   * - ``nor3_1``
+     - 3
+     - 1
+     - 11
+   * - ``a21o_1``, ``xor2_1``, ``mux2_1``
+     - 1
+     - 1
+     - 11
+   * - ``buf_2``, ``buf_8``
+     - 44
+     - 4 and 1
+     - 55
+   * - ``diode_2``
+     - 7
+     - 1
+     - 11
+   * - ``sdfrtp_1``
+     - 1
+     - 1
+     - 11
+
+Buffers set the count of site groups. They are 40% of the change once its
+repairs are in, and they spread over the loads of the rate control (up to
+300 um from its registers), so the site groups must hold most of them. Six
+groups of five buffers with five more groups of the reach rule give 55
+against 44. The ``xor2_1`` and ``mux2_1`` stay for changes other than the
+step increment. The inverters of the repairs count as logic, which is why
+two ``inv_2`` stay in a group.
+
+- A group holds 26 cells: one ``sdfrtp_1`` (the scan flop with
+  asynchronous reset that every register of the design uses), the 23 logic
+  gates of the table, one ``diode_2`` and one ``conb_1`` as the group's
+  tie.
+- Every input, the diode's included, is tied to the group's ``conb_1`` low
+  output, except the flop's ``RESET_B``, which is tied high. Outputs are
+  left open. The flop's ``CLK``, ``D``, ``SCD`` and ``SCE`` are low, so a
+  spare flop is in no scan chain and no clock tree, and the spares draw no
+  clock or switching power.
+- Reach: within 300 um of every register of the base there are at least 4
+  spare flops and at least 100 spare logic gates (diodes not counted). With
+  23 gates a group that takes at least five groups within 300 um of any
+  register.
+- Sites: six groups stand beside each rate control (``u_enc.u_rc`` and
+  ``u_dec.u_rc``), as near the centre of its registers as they fit. The
+  register file, the other unit that a fix has touched, needs no site
+  groups, because its fix (two flops and eight gates) is well inside the
+  reach rule.
 - The groups go in after the design's detailed placement, on free sites
-  only, so that no cell of the design moves: first on a 250 um grid over
-  the standard-cell area outside the macros, their halos and the blocked
-  rows, then beside the registers that are still short. Each cell takes the
-  free site nearest its group's point, within 20 um, and a tie cell keeps a
-  free site on each side. The clock tree is built with the spares taken
-  out and put back before its cells are legalized, since with them in the
-  netlist the tree builder made a different tree (0.4 mW more clock power
-  in a trial). ``flow/spare_check.tcl`` checks count, mix, ties, open
-  outputs and reach after every stage and stops on a fault.
+  only, so that no cell of the design moves: first the site groups, then a
+  250 um grid over the standard-cell area outside the macros, their halos
+  and the blocked rows, then groups beside the registers that are still
+  short. Each cell takes the free site nearest its group's point, within
+  20 um. The clock tree is built with the spares taken out and put back
+  before its cells are legalized, since with them in the netlist the tree
+  builder made a different tree (0.4 mW more clock power in a trial).
+  ``flow/spare_check.tcl`` checks count, mix, ties, open outputs and reach
+  after every stage and stops on a fault.
+- A ``conb_1`` beside another cell breaks the n-well rule npc.2. The tie is
+  therefore placed as a block with the group's two narrowest cells (the
+  ``diode_2`` and a ``nand2_1``), each one free site away from it. Apart from fill, no later
+  cell is narrower than two sites, so none can be legalized against the tie
+  by a step that does not know its padding, such as the ECO's.
 - The cells are fixed and marked so that repair and buffer removal leave
   them, and are named ``spare_gNNN_CELL_K`` (for example
   ``spare_g012_nand3_0``), with tie nets ``spare_gNNN_lo`` and
@@ -958,11 +1036,64 @@ total.
   to a ``scan_en`` net, ``SCD`` from the predecessor, ``Q`` to the
   successor), so that scan stays complete. Its hold is then judged by the
   fix revision's own sign-off.
-- Cost, in the base of release 1.4: 120 groups (46 on the grid, the rest
-  beside short registers), 2,280 cells and 16,516 um2, 3.65% of the cell
-  area. Their leakage is under 10 nW at typical, and they draw no clock
-  power. The worst-served register has 6 spare flops and 102 spare gates
-  within 300 um.
+
+``make eco-spare-trial`` gives every spare cell that the step increment
+needs, its repair buffers and diodes included, the nearest free spare of its
+kind, and fails if one has none within 300 um. On the current base it fits
+with the worst logic cell at 187.1 um and the worst buffer at 106.1 um
+(``runs/14-spare-mix.rst``).
+
+Cost, against the previous mix on the same base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 19-cell groups
+     - 26-cell groups
+   * - Groups (sites, grid, beside short registers)
+     - 126 (0, 46, 80)
+     - 115 (12, 46, 57)
+   * - Spare cells
+     - 2,394
+     - 2,990
+   * - Spare area
+     - 17,342 um2
+     - 19,713 um2
+   * - Share of the cell area
+     - 3.71%
+     - 4.22%
+   * - Share of the core
+     - 0.35%
+     - 0.40%
+   * - Leakage at typical
+     - 8.7 nW
+     - 9.9 nW
+
+The leakage is the library's cell leakage at typical summed over the
+spares, the only power that they draw. Placement reports 49% utilization
+after the clock tree with either mix.
+
+Antennas in a metal-only fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix routes its nets on met1 to met3 only, and they must meet the kit's
+antenna rules like every other net. The sky130 rules are per layer, so a net
+fails when the wire of one layer that reaches a gate before the next layer
+is made is too long for the gate area. A fix meets them as follows:
+
+- A long met1 or met2 run is taken up to the next layer near the input pin
+  that it feeds (a jumper), so that the long piece is not connected to the
+  gate while it is etched. This needs no cell.
+- A long met3 run cannot be jumped, since met4 is frozen. Such a net takes
+  the ``diode_2`` of the nearest group with a free one, connected near the
+  input pin, and the diode comes off its group's tie. The wire to the diode
+  counts in the net's own ratio, so the nearest free diode is taken.
+- The fix revision's sign-off runs the antenna check as on the base.
+
+On the base of release 1.4 the step ECO's own repair added 7 diodes, all
+within about 120 um of each other in the encoder's rate control. Each group now
+holds one, so at least 11 lie within reach of either rate control.
 
 Metal-only fixes
 ~~~~~~~~~~~~~~~~

@@ -486,3 +486,12 @@ tracks) in parentheses.
      -
      -
      - 161 offsets each: 65 down read 0, 26 between (6 read 0, 20 read 1), 70 seen up read 1
+   * - spare mix sized from the trial (``14``)
+     - 5364cab
+     - routed base and step ECO, ``make eco-spare-trial`` PASS with buffers and diodes counted, ``make check_floorplan`` PASS
+     - +0.48 (flow), ECO +0.29 (flow)
+     - 0
+     - +0.11, ECO +0.07 (flow)
+     - 0 (85)
+     - 0
+     - 115 groups of 26, 2,990 spare cells, 19,713 um2 (126, 2,394 and 17,342 before); worst spare 187.1 um (297.9 before); ECO 164 cells added, 0 moved, 3 removed
