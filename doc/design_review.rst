@@ -15,10 +15,11 @@ failures of the tree. Rows K13 to K16 were found while the gates were moved
 to their junctions in release 1.3 (``runs/10-clock-trunk.rst``), by the
 project's own analysis of that change, not by a separate reading. P1 to P11 come from a reading of the spare-cell, metal-fix
 and constraint plan of release 1.4, with trial runs on the release 1.3
-layout and a first spare-cell layout. V1 to V10 come from a reading of the
-plan of the 100 MHz grade and its trial, hunting failures of the
-restructured paths, the patches on the new RTL, hold, the half-cycle reads,
-IR and the spare cells' reach.
+layout and a first spare-cell layout. P12 was found in the runs that
+resized the spare mix (``runs/14-spare-mix.rst``). V1 to V10 come from a
+reading of the plan of the 100 MHz grade and its trial, hunting failures of
+the restructured paths, the patches on the new RTL, hold, the half-cycle
+reads, IR and the spare cells' reach.
 
 .. list-table::
    :header-rows: 1
@@ -639,16 +640,18 @@ IR and the spare cells' reach.
    * - P5
      - The step increment was about 100 cells of and-or-invert and
        three-input gates in each of two units, more than 66 gates of the
-       first mix within 300 um give.
+       first mix within 300 um give; with its repairs it also needs up to
+       44 buffers and 7 antenna diodes in one unit, which the 19-cell mix
+       could not supply (14 buffers short, no diode).
      - medium
-     - Groups of 19 cells (``nand3``, ``nor3``, ``a21oi``, ``o21ai``
-       added) and at least 100 spare gates and 4 spare flops within 300 um
-       of every register.
-     - ``flow/spare_check.tcl`` at every stage; ``make eco-spare-trial``
-       found the step increment to be 46 and 50 logic cells and 2 flops,
-       142 spare gates once rewritten, each with a free spare of its kind
-       within 300 um (292.8 um worst), but 14 of its 57 repair buffers
-       short and its diodes without a spare (``runs/12-spare-trial.rst``);
+     - Groups of 26 cells sized from the trial (two each of ``nand2``,
+       ``nor2``, ``or2``, ``a21oi``, ``o21ai`` and ``inv``, four ``buf_2``
+       and a ``buf_8``, a ``diode_2``), six groups beside each rate control,
+       and at least 100 spare gates and 4 spare flops within 300 um of every
+       register.
+     - ``flow/spare_check.tcl`` at every stage; ``make eco-spare-trial``,
+       which fails on any cell short: the change, its 58 buffers included,
+       fits within 187.1 um on the current base (``runs/14-spare-mix.rst``);
        no change built from spares
    * - P6
      - The nets where the fix would cut in can carry met4, and rerouting
@@ -691,8 +694,22 @@ IR and the spare cells' reach.
      - The planned spare cost (about 100 groups, 12,000 um2) was below the
        trial's.
      - low
-     - The specification gives the release build's figures.
+     - The specification gives the built figures: 115 groups, 2,990 cells
+       and 19,713 um2 (4.22% of the cell area) with the 26-cell mix, against
+       126 groups and 17,342 um2 with the 19-cell mix on the same base.
      - ``spares:`` lines of the final stage's log
+   * - P12
+     - The ECO legalizes its new cells without the tie cells' placement
+       padding, so a new cell can abut a spare ``conb_1`` and break npc.2.
+       Seen once site groups stood inside a rate control's ECO area
+       (``eco_cell_74`` against ``spare_g010_conb_0``).
+     - medium
+     - Each spare tie is placed between two cells of its own group, a free
+       site away on each side, so no later cell fits against it. The
+       design's own ties still rely on the padding, which the ECO should
+       also set before it legalizes.
+     - ``flow/spare_check.tcl`` after the ECO (abutment check);
+       ``runs/14-spare-mix.rst``
    * - V1
      - The freeze rule (placement at 10.0 ns within 5 % of the period) is
        met by the release 1.4 RTL unchanged (-0.075 ns); the trial lost
