@@ -19,7 +19,8 @@ layout and a first spare-cell layout. P12 was found in the runs that
 resized the spare mix (``runs/14-spare-mix.rst``). V1 to V10 come from a
 reading of the plan of the 100 MHz grade and its trial, hunting failures of
 the restructured paths, the patches on the new RTL, hold, the half-cycle
-reads, IR and the spare cells' reach.
+reads, IR and the spare cells' reach. T1 was found by the project's own
+analysis of the first bench runs at 10.0 ns.
 
 .. list-table::
    :header-rows: 1
@@ -710,6 +711,19 @@ reads, IR and the spare cells' reach.
        also set before it legalizes.
      - ``flow/spare_check.tcl`` after the ECO (abutment check);
        ``runs/14-spare-mix.rst``
+   * - T1
+     - At 10.0 ns a reset can fall exactly on a clock edge (the clocks meet
+       every 50 ns): the bench's reset sweeps put APB reset 19 on the edge
+       where ``apb_pready`` answers ``COMMIT``, and core reset 30 on an edge
+       with ``pix_in_ready`` and ``fm_rd_data_ready`` at 1. The port
+       registers clear after the edge, through the synchronizer and a reset
+       tree of up to 8.9 ns at ss, so the ports still show 1 at an edge
+       where the pin is already low.
+     - medium
+     - The five core handshake outputs are gated with ``rst_n``, and the
+       APB response with ``apb_presetn``, in the top level.
+     - bench runs ``reset_sweep`` and ``reset_apb`` at 10.0 ns (failed
+       before on every seed) and at 12.2 ns
    * - V1
      - The freeze rule (placement at 10.0 ns within 5 % of the period) is
        met by the release 1.4 RTL unchanged (-0.075 ns); the trial lost

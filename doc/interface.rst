@@ -2,10 +2,15 @@ Lucknow-FBC interface
 =====================
 
 Every port is registered at the boundary, with no logic between the pin and
-its flop, except ``fm_wr_ready`` and ``fm_rd_req_ready``. Those two steer the
-update of their port's output registers in the same cycle, because a
+its flop, with two exceptions. The first is ``fm_wr_ready`` and
+``fm_rd_req_ready``, which steer the update of their port's output
+registers in the same cycle, because a
 valid/ready source whose ``ready`` is sampled a cycle late either issues a
-request twice or drops it. Their paths are timed within the 6.1 ns budget.
+request twice or drops it. Their paths are timed within the north budget
+(6.1 ns at 82 MHz, 5.0 ns at 100 MHz). The handshake outputs and the APB
+response are the other exception: each is its register ANDed with its
+domain's reset pin, so that it falls with the pin (Resets, below, and the
+specification's Clocks, modes and resets).
 
 Ports
 -----

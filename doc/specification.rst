@@ -54,6 +54,14 @@ Clocks, modes and resets
   ``pix_in_ready``, ``fm_rd_data_ready``, ``fm_wr_valid``,
   ``fm_rd_req_valid`` and ``pix_out_valid`` are 0 during core reset, and
   ``apb_pready`` is 0 during APB reset.
+- These outputs are gated with their domain's reset pin (``rst_n`` for the
+  five core ports, ``apb_presetn`` for ``apb_pready``, ``apb_pslverr`` and
+  ``apb_prdata``), so they fall with the pin itself. The port registers
+  behind them are cleared through the reset synchronizer and the reset
+  tree, which at ss takes up to 8.9 ns, most of a 10.0 ns period. Without
+  the gate a neighbour could see a transfer offered or taken at a clock edge
+  after the pin fell. The path from each reset pin to these outputs is
+  bounded like the other asynchronous inputs.
 
 Handshake resets
 ~~~~~~~~~~~~~~~~

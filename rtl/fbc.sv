@@ -49,6 +49,29 @@ module fbc (
   output logic [7:0]  scan_out
 );
 
+  // PORTS IN RESET
+  // Each reset pin clears its domain's handshake outputs at once. The port
+  // registers are cleared through the reset synchronizer and the reset tree,
+  // which takes most of a clk period at ss, and until then a neighbour could
+  // see a transfer offered or taken after the pin fell.
+  logic        pix_in_ready_reg;
+  logic        pix_out_valid_reg;
+  logic        fm_wr_valid_reg;
+  logic        fm_rd_req_valid_reg;
+  logic        fm_rd_data_ready_reg;
+  logic [31:0] apb_prdata_reg;
+  logic        apb_pready_reg;
+  logic        apb_pslverr_reg;
+
+  assign pix_in_ready     = pix_in_ready_reg & rst_n;
+  assign pix_out_valid    = pix_out_valid_reg & rst_n;
+  assign fm_wr_valid      = fm_wr_valid_reg & rst_n;
+  assign fm_rd_req_valid  = fm_rd_req_valid_reg & rst_n;
+  assign fm_rd_data_ready = fm_rd_data_ready_reg & rst_n;
+  assign apb_prdata       = apb_prdata_reg & {32{apb_presetn}};
+  assign apb_pready       = apb_pready_reg & apb_presetn;
+  assign apb_pslverr      = apb_pslverr_reg & apb_presetn;
+
   // RESET SYNCHRONIZERS
   logic core_rst_n;
   logic apb_rst_n;
@@ -161,9 +184,9 @@ module fbc (
     .apb_penable    (apb_penable),
     .apb_pwrite     (apb_pwrite),
     .apb_pwdata     (apb_pwdata),
-    .apb_prdata     (apb_prdata),
-    .apb_pready     (apb_pready),
-    .apb_pslverr    (apb_pslverr),
+    .apb_prdata     (apb_prdata_reg),
+    .apb_pready     (apb_pready_reg),
+    .apb_pslverr    (apb_pslverr_reg),
     .clk            (clk),
     .rst_n          (core_rst_n),
     .core_hs_rst_n  (core_hs_rst_n),
@@ -219,7 +242,7 @@ module fbc (
     .pix_in_valid    (pix_in_valid),
     .pix_in_sof      (pix_in_sof),
     .pix_in_eol      (pix_in_eol),
-    .pix_in_ready    (pix_in_ready),
+    .pix_in_ready    (pix_in_ready_reg),
     .cfg_thr         (cfg_thr),
     .cfg_step        (cfg_step),
     .cfg_rc_init     (cfg_rc_init),
@@ -257,7 +280,7 @@ module fbc (
     .scan_en       (scan_en),
     .fm_wr_addr    (fm_wr_addr),
     .fm_wr_data    (fm_wr_data),
-    .fm_wr_valid   (fm_wr_valid),
+    .fm_wr_valid   (fm_wr_valid_reg),
     .fm_wr_ready   (fm_wr_ready),
     .rb_rd_en      (enc_rb_rd_en),
     .rb_rd_addr0   (enc_rb_rd_addr0),
@@ -311,11 +334,11 @@ module fbc (
     .rd_buf           (rd_buf),
     .dec_flush        (dec_flush),
     .fm_rd_req_addr   (fm_rd_req_addr),
-    .fm_rd_req_valid  (fm_rd_req_valid),
+    .fm_rd_req_valid  (fm_rd_req_valid_reg),
     .fm_rd_req_ready  (fm_rd_req_ready),
     .fm_rd_data       (fm_rd_data),
     .fm_rd_data_valid (fm_rd_data_valid),
-    .fm_rd_data_ready (fm_rd_data_ready),
+    .fm_rd_data_ready (fm_rd_data_ready_reg),
     .hdr_valid        (hdr_valid),
     .hdr_beat         (hdr_beat),
     .hdr_data         (hdr_data),
@@ -357,7 +380,7 @@ module fbc (
     .rb_wr_data1   (dec_rb_wr_data1),
     .rb_release    (rb_release),
     .pix_out_data  (pix_out_data),
-    .pix_out_valid (pix_out_valid),
+    .pix_out_valid (pix_out_valid_reg),
     .status_set    (dec_status_set)
   );
 
