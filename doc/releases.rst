@@ -125,7 +125,10 @@ commits, RTL, constraints, flow, the revisions' benches and the sign-off
 configurations are as in 672e6f5. The 100 MHz grade's commits that follow
 change the shared ``constraints/fbc.sdc``, so that synthesis and the layout
 flow also take the duty-cycle margin on the opposite-edge paths of ``clk``,
-and synthesis reads the constraints file that the flow names.
+and synthesis reads the constraints file that the flow names. The spare-cell
+commits after them place groups of 26 cells in place of 19, six of them
+beside each rate control, 115 groups in all (``runs/14-spare-mix.rst``). No
+sign-off run of the 82 MHz revisions is recorded since 672e6f5.
 
 The earlier candidate: on one clean checkout of b894002 beside the locked
 files, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt the four revisions
@@ -473,8 +476,8 @@ check that covers it.
 Open items
 ----------
 
-These items of the 82 MHz revisions stay open after release 1.4, each with
-its reason.
+These items of the 82 MHz revisions are open, each with its reason. The
+100 MHz grade is not yet built (specification, Speed grades).
 
 - The specification's power bounds, missed on the base and ECO revisions
   after three attempts (the first tree, delay cells below the gates, gates
@@ -498,7 +501,15 @@ its reason.
   within the 300 um reach, the worst at 292.8 um, from 23 groups. But 14 of
   the ECO's 57 repair buffers find no spare buffer within reach, its 7
   antenna diodes have no spare, and nothing was connected, routed or timed
-  (``runs/12-spare-trial.rst``).
+  (``runs/12-spare-trial.rst``). The trial now fails on such a shortfall.
+  With the 26-cell groups the change, its 58 repair buffers included, fits
+  within 187.1 um (``runs/14-spare-mix.rst``), and a full sign-off of that
+  base, the fix revisions on it and a fix built from spare buffers or diodes
+  were not run.
+- Review row P12, in part: the ECO legalizes its new cells without the tie
+  cells' placement padding. Each spare tie now stands a free site from its
+  neighbours, but the design's own ties still rely on the padding, which the
+  ECO should also set before it legalizes.
 - ``CORE_RESET`` for a core reset that starts while the handshakes come up
   after an APB reset is stated as either value in a window of about two
   ``apb_pclk`` periods. ``make fix-reset-window`` and ``make

@@ -11,35 +11,34 @@ from the same RTL: `fbc` at 82 MHz for the 60 Hz display, and `fbc_100` at
 100 MHz for the panel maker's 120 Hz variant (specification, Speed grades).
 
 Four revisions are handed off at 82 MHz. The base revision (`fbc`) is the
-design as frozen, with 120 groups of spare cells. The ECO revision (`fbc_eco`)
-adds one function: when a slice's rate-buffer fullness passes seven eighths,
-the next group's quantization step rises one above the range table's. It is a
-patch (`eco/`) and a script on the base's routed database (`flow/eco.tcl`),
-with 155 cells added and none moved. The fix revisions (`fbc_fix` on the base,
+design as frozen, with spare cells. The ECO revision (`fbc_eco`) adds one
+function: when a slice's rate-buffer fullness passes seven eighths, the next
+group's quantization step rises one above the range table's. It is a patch
+(`eco/`) and a script on the base's routed database (`flow/eco.tcl`), with 155
+cells added and none moved. The fix revisions (`fbc_fix` on the base,
 `fbc_eco_fix` on the ECO revision) add the `STATUS.CORE_RESET` bit (review row
 H11) from spare cells alone (`eco/core_reset.patch`, `flow/metal_fix.tcl`), and
-read `ID` 0x46424311. The 100 MHz grade exists as the base revision only and is
-not yet built.
+read `ID` 0x46424311. The 100 MHz grade exists as the base revision only.
 
 ![Routed layout](runs/layout.png)
 
-The routed base block at 82 MHz (3164.7 x 1593.9 um die, `make picture`): rate
-buffers in the north row, line buffers in the south row, encoder west and
+The routed base block at 82 MHz (3164.7 x 1593.9 um die, `make picture`), with
+the rate buffers north, the line buffers south, the encoder west and the
 decoder east.
 
 ## Targets and results
 
-Each figure names its source. "Sign-off" means the whole sign-off of that
-revision in the release run of commit 672e6f5 (release 1.4) on one clean
-checkout beside the locked files (`runs/signoff-release-672e6f5.txt`), with the
-figures recorded in `runs/signoff.csv`. The clock figures come from `make
-clock-report` and the sign-off's `clocks` check, and the power of each mode
-from the sign-off command's power check on the `active`, `selfrefresh` and
-`idle` windows (`make power-modes`, `make eco-power-modes`), in the same
-release run. Paths that touch the SRAMs, and all power figures, use their
-typical-only view, so those figures are estimates. The `fbc_100` column gives
-the grade's limits from `signoff/fbc_100.limits.toml`, with its slack and power
-targets from the specification (Speed grades).
+"Sign-off" means the whole sign-off of that revision in the release run of
+commit 672e6f5 (release 1.4) on one clean checkout beside the locked files
+(`runs/signoff-release-672e6f5.txt`), with the figures recorded in
+`runs/signoff.csv`. The clock figures come from `make clock-report` and the
+sign-off's `clocks` check, and the power of each mode from the sign-off
+command's power check on the `active`, `selfrefresh` and `idle` windows (`make
+power-modes`, `make eco-power-modes`), in the same release run. Paths that
+touch the SRAMs, and all power figures, use their typical-only view, so those
+figures are estimates. The `fbc_100` column gives the grade's limits from
+`signoff/fbc_100.limits.toml`, with its slack and power targets from the
+specification (Speed grades).
 
 | Target | Specification (82 MHz) | `fbc` | `fbc_eco` | `fbc_fix` | `fbc_eco_fix` | `fbc_100` | Source |
 |---|---|---|---|---|---|---|---|
@@ -78,23 +77,24 @@ revisions ended SIGNOFF PASS, with the project's checks passing or their misses
 listed, and the run exited 0 after 110 minutes. All four meet their timing
 targets and release 1.4's power rule, while the specification's clock-class
 bounds and the self-refresh and idle totals stay missed after three attempts,
-each an open row of `signoff/pending`. The release history and the closed items
-are in [doc/releases.rst](doc/releases.rst).
+each an open row of `signoff/pending`.
 
 The commits after 672e6f5 add a spare-cell trial of a step-sized change and a
-sweep of the core reset window (review row P4), both outside the sign-off. They
-also add the 100 MHz grade, whose change to the shared `constraints/fbc.sdc`
-gives synthesis and the layout flow of both grades the duty-cycle margin on the
-opposite-edge paths of `clk`. No sign-off run of the 82 MHz revisions is
-recorded after 672e6f5.
+sweep of the core reset window (review row P4), both outside the sign-off. The
+100 MHz grade's change to the shared `constraints/fbc.sdc` gives synthesis and
+the layout flow of both grades the duty-cycle margin on the opposite-edge paths
+of `clk`. The spare cells are now 115 groups of 26 cells, six of them beside
+each rate control, sized from the trial (`runs/14-spare-mix.rst`). The base and
+the ECO revision were rebuilt with them, but no sign-off run of the 82 MHz
+revisions is recorded after 672e6f5.
 
-Closed are the full RTL at size with its twelve-run testbench, the flow to GDS
-and the hand-off views of every revision, the ECO, the spare cells, the
-metal-only `CORE_RESET` fix (review row H11 in the fix revisions), clock
-gating, the handshake resets and `BUFFERS`, the designed clock trunk, and the
-project's own checks.
+Closed are the RTL at size with its testbench, the flow to GDS and the views of
+every revision, the ECO, the spare cells, the `CORE_RESET` fix (review row
+H11), clock gating, the handshake resets, the clock trunk and the project's own
+checks. [doc/releases.rst](doc/releases.rst) lists them with their evidence,
+beside the release history and the open items in full.
 
-Open, with the reason (details in doc/releases.rst, Open items):
+Open, with the reason:
 
 - The specification's power bounds on `fbc` and `fbc_eco`, missed after
   three attempts (`runs/10-clock-trunk.rst`), as listed in the table.
@@ -104,10 +104,13 @@ Open, with the reason (details in doc/releases.rst, Open items):
 - In `shift` the two clocks are timed as one and hold between them stays
   untimed, so a test program must not capture across the domains in one
   cycle (integration notes, Test).
-- No step-sized change has been built from the spare cells. The trial
-  (`make eco-spare-trial`, `runs/12-spare-trial.rst`) found no spare for 14
-  of the 57 repair buffers or the 7 antenna diodes, and nothing was
-  connected, routed or timed.
+- No step-sized change has been built from the spare cells. The trial (`make
+  eco-spare-trial`) finds no spare for 14 repair buffers and 7 antenna diodes
+  on the layout of release 1.4 (`runs/12-spare-trial.rst`), and fits the
+  change within 187.1 um with the 26-cell groups (`runs/14-spare-mix.rst`).
+  Nothing was connected, routed or timed.
+- Review row P12, in part: the ECO legalizes its new cells without the tie
+  cells' placement padding, which the design's own ties still rely on.
 - `CORE_RESET` is stated as either value for a core reset in a window of
   about two `apb_pclk` periods while the handshakes come up. The sweep
   (`runs/13-core-reset-window.rst`) ran on the RTL alone (review row P4).
@@ -121,8 +124,7 @@ Open, with the reason (details in doc/releases.rst, Open items):
   asynchronously, so a partner that stays out of reset can see a valid or
   ready change inside its setup window.
 - Review row H11 in `fbc` and `fbc_eco`: only the fix revisions report a core reset.
-- The four new reset steps follow four of the twelve bench runs, because
-  the sign-off command takes at most twelve runs.
+- The four new reset steps follow four of the twelve bench runs, the command's limit.
 - The `rtl` check leaves 193 to 202 compare points of `fbc`, `fbc_eco` and
   `fbc_fix` to 20,000 random cycles (`runs/05-register-comparison.rst`).
 - Two mutants survive in both revisions (111 and 12).
@@ -131,7 +133,6 @@ Open, with the reason (details in doc/releases.rst, Open items):
 - The first frame after reset or after `DEC_EN` rises can pause in line 0
   with a slow frame memory (specification, Frame-memory latency and rate).
 - The gating comparison is a two-state simulation, not a formal proof.
-- The ECO script proves its reused nets with Z3, which must be on the path.
 - Paths through the SRAMs and the power use the macros' typical-only views
   and are estimates. The static IR drop assumes the chip feeds every met5
   strap of the block.
@@ -170,11 +171,10 @@ an APB reset on the fix revisions' RTL.
 Each revision rebuilds on its own: `make views` builds the base revision's
 views in `build/final` (`fbc.gds`, `fbc.lef`, `fbc_{slow,typical,fast}.lib` and
 `.spef`, `fbc.v`, `fbc_power.v`, the SDC of each mode), `make eco-views` the
-ECO revision's in `build/eco/final` from the base's final database, and `make
-fix-views` and `make eco-fix-views` the fix revisions' in `build/fix/final` and
-`build/eco_fix/final`. The table's figures were made by `make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout of commit 672e6f5 beside the
-locked files. Earlier releases rebuild from their own commits
+ECO revision's in `build/eco/final`, and `make fix-views` and `make
+eco-fix-views` the fix revisions' in `build/fix/final` and
+`build/eco_fix/final`. The table's figures come from commit 672e6f5 (release
+1.4), and earlier releases rebuild from their own commits
 ([doc/releases.rst](doc/releases.rst)).
 
 Required tools: the `signoff` command (the project's sign-off), the synthesis,
