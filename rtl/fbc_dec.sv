@@ -155,9 +155,9 @@ module fbc_dec
   // UNPACKER
   logic [WINDOW_BITS-1:0] window;
   logic [7:0]             window_bits;
-  logic [31:0]            second_field;
+  logic                   shift_none;
   logic [5:0]             shift_first;
-  logic [5:0]             shift_second;
+  logic [31:0]            shift_second;
   logic                   slot_begin;
   logic                   slot_slice;
   logic                   slot_end;
@@ -175,11 +175,11 @@ module fbc_dec
     .slot_begin   (slot_begin),
     .slot_slice   (slot_slice),
     .slot_end     (slot_end),
+    .shift_none   (shift_none),
     .shift_first  (shift_first),
     .shift_second (shift_second),
     .window       (window),
     .window_bits  (window_bits),
-    .second_field (second_field),
     .busy         (unpacker_busy)
   );
 
@@ -201,7 +201,7 @@ module fbc_dec
     .frame_parsed  (frame_parsed),
     .window        (window),
     .window_bits   (window_bits),
-    .second_field  (second_field),
+    .shift_none    (shift_none),
     .shift_first   (shift_first),
     .shift_second  (shift_second),
     .slot_begin    (slot_begin),

@@ -14,9 +14,9 @@ module fbc_dec_parser
   // unpacker
   input  logic [WINDOW_BITS-1:0] window,
   input  logic [7:0]             window_bits,
-  input  logic [31:0]            second_field,
+  output logic                   shift_none,
   output logic [5:0]             shift_first,
-  output logic [5:0]             shift_second,
+  output logic [31:0]            shift_second,   // one-hot of the amount
   output logic                   slot_begin,
   output logic                   slot_slice,
   output logic                   slot_end,
@@ -89,17 +89,13 @@ module fbc_dec_parser
     return result;
   endfunction
 
-  function automatic logic [3:0] signed_size(input logic [8:0] value);
-    logic [3:0] result;
-    result = 4'd0;
-    for (int n = 1; n <= 9; n++) begin
-      if ($signed(value) < -(2 ** (n - 1)) || $signed(value) > (2 ** (n - 1)) - 1) begin
-        result = 4'(n + 1);
-      end
+  // sizes of 8 and over select the same parameters, so one bit stands for them
+  function automatic logic [8:0] size_hot(input logic [3:0] size);
+    logic [8:0] result;
+    for (int v = 0; v < 8; v++) begin
+      result[v] = size == 4'(v);
     end
-    if (value != 9'd0 && result == 4'd0) begin
-      result = 4'd1;
-    end
+    result[8] = size >= 4'd8;
     return result;
   endfunction
 
@@ -111,6 +107,8 @@ module fbc_dec_parser
   logic        slot_on;
   logic [7:0]  group;
   logic [1:0]  next_comp;
+  logic [2:0]  comp_hot;         // next_comp as one-hot, for the first parameter select
+  logic [2:0]  comp_fit;         // the same, for the fit and second parameter selects
   logic [1:0]  open_groups;
   logic [6:0]  group_bits_sum;
 
@@ -144,12 +142,10 @@ module fbc_dec_parser
   logic [5:0]  count_first;
   logic [5:0]  count_second;
   logic [5:0]  length_first;
-  logic [5:0]  length_second;
   logic [5:0]  fit_first;
   logic [5:0]  fit_second;
   logic [5:0]  head_pick;
   logic [5:0][4:0] head_second;
-  logic [4:0]  head_chosen;
   logic        take_first;
   logic        take_second;
   logic        group_room;
@@ -158,18 +154,34 @@ module fbc_dec_parser
   logic        slot_start_now;
   logic        param_valid_first;
   logic [7:0]  next_group_first;
+  logic        param_valid_second;
   logic [2:0]  largest_first;
   logic [2:0]  largest_second;
+  logic [5:0][5:0] joint_first;
+  logic [5:0]  joint_length;
+  logic        second_fits;      // the second component is taken if the first is
+  logic [31:0] extra_hot;
+  logic [W-1:0] after_first;
+  logic [31:0] second_field;
 
   assign comp_first   = next_comp;
   assign comp_second  = next_comp == 2'd0 ? 2'd1 : 2'd2;
-  // next_comp never holds 3; reading it as Cg keeps the selects defined
-  assign param_first       = comp_first == 2'd0 ? param[0] : comp_first == 2'd1 ? param[1] : param[2];
-  assign param_valid_first = comp_first == 2'd0 ? param_valid[0] : comp_first == 2'd1 ? param_valid[1]
-                                                                   : param_valid[2];
-  assign next_group_first  = comp_first == 2'd0 ? next_group[0] : comp_first == 2'd1 ? next_group[1]
-                                                                  : next_group[2];
-  assign param_second      = param[comp_second];
+
+  always_comb begin
+    param_first       = '0;
+    param_valid_first = 1'b0;
+    next_group_first  = '0;
+    for (int c = 0; c < 3; c++) begin
+      if (comp_hot[c]) begin
+        param_first       = param_first | param[c];
+        param_valid_first = param_valid_first | param_valid[c];
+        next_group_first  = next_group_first | next_group[c];
+      end
+    end
+  end
+
+  assign param_second       = comp_fit[0] ? param[1] : param[2];
+  assign param_valid_second = comp_fit[0] ? param_valid[1] : param_valid[2];
 
   // param_calc caps largest at 5, and the clamp keeps the prefix reads inside their vectors
   assign largest_first  = param_first.largest > 3'd5 ? 3'd5 : param_first.largest;
@@ -182,8 +194,6 @@ module fbc_dec_parser
   always_comb begin
     length_first = '0;
     for (int k = 0; k < 6; k++) begin
-      fit_first[k]     = {2'b00, param_first.length[k]} <= window_bits;
-      fit_second[k]    = {2'b00, param_first.length[k]} + 8'd32 <= window_bits;
       head_second[k]   = window[W - 1 - int'(param_first.length[k]) -: 5];
       if (count_first[k]) begin
         length_first = length_first | param_first.length[k];
@@ -191,43 +201,153 @@ module fbc_dec_parser
     end
   end
 
-  // The second component's prefix is read at each of the first component's
-  // possible lengths, so only a one-hot select waits for the first decode.
+  // The second component's prefix is decoded at each of the first
+  // component's possible lengths, so only a one-hot select waits for the
+  // first decode.
   always_comb begin
-    head_chosen = '0;
+    count_second = '0;
     for (int k = 0; k < 6; k++) begin
       if (count_first[k]) begin
-        head_chosen = head_chosen | head_second[k];
+        count_second = count_second | prefix_count(head_second[k], largest_second);
+      end
+    end
+  end
+
+  // The fit of each length is compared for all three components, and the
+  // component select follows, so the compares start at the flops.
+  always_comb begin
+    fit_first  = '0;
+    fit_second = '0;
+    for (int c = 0; c < 3; c++) begin
+      for (int k = 0; k < 6; k++) begin
+        if (comp_fit[c]) begin
+          fit_first[k]  = fit_first[k] | ({2'b00, param[c].length[k]} <= window_bits);
+          fit_second[k] = fit_second[k] | ({2'b00, param[c].length[k]} + 8'd32 <= window_bits);
+        end
       end
     end
   end
 
   assign head_pick    = count_first & fit_second;
-  assign count_second = prefix_count(head_chosen, largest_second);
-
-  always_comb begin
-    length_second = '0;
-    for (int k = 0; k < 6; k++) begin
-      if (count_second[k]) begin
-        length_second = length_second | param_second.length[k];
-      end
-    end
-  end
 
   assign take_first  = parse_on && param_valid_first && group_room
                        && |(count_first & fit_first);
-  assign take_second = take_first && next_comp != 2'd2 && param_valid[comp_second]
-                       && |head_pick;
+  assign second_fits = !comp_fit[2] && param_valid_second && |head_pick;
+  assign take_second = take_first && second_fits;
   assign group_end   = take_first && (next_comp == 2'd2 || (next_comp == 2'd1 && take_second));
 
   assign slot_start_now = frame_on && !slot_on && !slot_begin;
 
-  assign shift_first  = take_first ? length_first : 6'd0;
-  assign shift_second = take_second ? length_second : 6'd0;
+  // SHIFT SPLIT
+  // A second component's length is its base length, known from its
+  // parameters, plus four per prefix one or its escape extra. The base joins
+  // the first shift, so only the extra waits for the second prefix.
+  always_comb begin
+    joint_length = '0;
+    for (int k = 0; k < 6; k++) begin
+      joint_first[k] = param_first.length[k] + param_second.length[0];
+      if (count_first[k]) begin
+        joint_length = joint_length | joint_first[k];
+      end
+    end
+  end
+
+  // The extra goes out as a one-hot of its amount. The escape extra follows
+  // from the midpoint size less the predicted one.
+  always_comb begin
+    logic [3:0] span;
+    span      = param_second.midsize - param_second.predicted;
+    extra_hot = '0;
+    if (!take_second) begin
+      extra_hot[0] = 1'b1;
+    end else begin
+      for (int k = 0; k < 5; k++) begin
+        if (count_second[k] && 3'(k) < largest_second) begin
+          extra_hot[4 * k] = 1'b1;
+        end
+      end
+      for (int q = 1; q <= 9; q++) begin
+        if (count_second[largest_second] && span == 4'(q)) begin
+          extra_hot[(q < 5 ? q : 5) + 3 * q - 1] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // A cycle without a take holds the window, which the unpacker selects last,
+  // so the first shift does not wait for the first component's own take.
+  assign shift_none   = !take_first;
+  assign shift_first  = second_fits ? joint_length : length_first;
+  assign shift_second = take_first ? extra_hot : 32'd0;
+
+  // group bits, each second length added ahead of the second decode
+  logic [6:0] group_bits_next;
+
+  always_comb begin
+    logic [6:0] lead_bits;
+    lead_bits       = group_bits_sum + {1'b0, length_first};
+    group_bits_next = take_second ? 7'd0 : lead_bits;
+    for (int k = 0; k < 6; k++) begin
+      if (take_second && count_second[k]) begin
+        group_bits_next = group_bits_next | (lead_bits + {1'b0, param_second.length[k]});
+      end
+    end
+  end
+
+  // the second field lies inside the window whenever the second component is taken
+  assign after_first  = window << length_first;
+  assign second_field = after_first[W-1 -: 32];
 
   // X STAGE RESIDUALS
   logic [8:0] x_residual [2][3];
   logic [3:0] x_required [2];
+  logic [8:0] required_hot [2];
+  logic [8:0] widest_hot [2];
+  logic [3:0] x_widest [2];
+
+  // WIDEST SMALL RESIDUAL
+  // A code without prefix ones carries the size of its widest residual. The
+  // width is found at every predicted size in parallel, from the highest field
+  // bit that differs from its residual's sign, and the predicted size selects.
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      widest_hot[slot] = '0;
+      for (int p = 0; p <= 8; p++) begin
+        logic [8:0] part;
+        logic [7:0] spread;
+        logic       negative;
+        logic [8:0] hot;
+        spread   = '0;
+        negative = 1'b0;
+        for (int i = 0; i < 3; i++) begin
+          part = x_field[slot][30 - i * p -: 9];
+          for (int j = 9 - p; j < 8; j++) begin
+            spread[j] = spread[j] | (part[j] ^ part[8]);
+          end
+          if (p != 0) begin
+            negative = negative | part[8];
+          end
+        end
+        hot    = '0;
+        hot[0] = spread == 8'd0 && !negative;
+        hot[1] = spread == 8'd0 && negative;
+        for (int j = 9 - p; j < 8; j++) begin
+          if (spread[j] && (spread >> (j + 1)) == 8'd0) begin
+            hot[j + p - 7] = 1'b1;
+          end
+        end
+        if (x_param[slot].predicted == 4'(p)) begin
+          widest_hot[slot] = widest_hot[slot] | hot;
+        end
+      end
+      x_widest[slot] = '0;
+      for (int v = 0; v <= 8; v++) begin
+        if (widest_hot[slot][v]) begin
+          x_widest[slot] = x_widest[slot] | 4'(v);
+        end
+      end
+    end
+  end
 
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
@@ -254,16 +374,14 @@ module fbc_dec_parser
         end
       end
       if (x_mid[slot]) begin
-        x_required[slot] = x_param[slot].midsize;
+        x_required[slot]   = x_param[slot].midsize;
+        required_hot[slot] = size_hot(x_param[slot].midsize);
       end else if (count != 4'd0) begin
-        x_required[slot] = size;
+        x_required[slot]   = size;
+        required_hot[slot] = size_hot(size);
       end else begin
-        x_required[slot] = 4'd0;
-        for (int i = 0; i < 3; i++) begin
-          if (signed_size(x_residual[slot][i]) > x_required[slot]) begin
-            x_required[slot] = signed_size(x_residual[slot][i]);
-          end
-        end
+        x_required[slot]   = x_widest[slot];
+        required_hot[slot] = widest_hot[slot];
       end
     end
   end
@@ -272,16 +390,20 @@ module fbc_dec_parser
   logic [2:0] fresh_step [3];
   logic       step_known [3];
   logic [3:0] fresh_carried [3];
+  logic [8:0] fresh_hot [3];
   logic       fresh_valid [3];
+  param_t     fresh_param [3];
 
   always_comb begin
     for (int c = 0; c < 3; c++) begin
       fresh_valid[c]   = carried_valid[c];
       fresh_carried[c] = carried[c];
+      fresh_hot[c]     = size_hot(carried[c]);
       for (int slot = 0; slot < 2; slot++) begin
         if (x_valid[slot] && x_comp[slot] == 2'(c)) begin
           fresh_valid[c]   = 1'b1;
           fresh_carried[c] = x_required[slot];
+          fresh_hot[c]     = required_hot[slot];
         end
       end
       if (steps_seen > next_group[c]) begin
@@ -290,6 +412,19 @@ module fbc_dec_parser
       end else begin
         step_known[c] = rc_step_valid && steps_seen == next_group[c];
         fresh_step[c] = rc_step;
+      end
+    end
+  end
+
+  // The parameters of each carried size are formed from the step alone, and
+  // the size selects among them, to keep the arithmetic off the size path.
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      fresh_param[c] = '0;
+      for (int v = 0; v <= 8; v++) begin
+        if (fresh_hot[c][v]) begin
+          fresh_param[c] = fresh_param[c] | param_calc(c, fresh_step[c], 4'(v));
+        end
       end
     end
   end
@@ -331,6 +466,8 @@ module fbc_dec_parser
       slot_on        <= 1'b0;
       group          <= '0;
       next_comp      <= '0;
+      comp_hot       <= 3'b001;
+      comp_fit       <= 3'b001;
       open_groups    <= '0;
       group_bits_sum <= '0;
       steps_seen     <= '0;
@@ -395,6 +532,8 @@ module fbc_dec_parser
         rc_line_start  <= 1'b1;
         group          <= '0;
         next_comp      <= '0;
+        comp_hot       <= 3'b001;
+        comp_fit       <= 3'b001;
         group_bits_sum <= '0;
         steps_seen     <= '0;
         param_valid    <= '0;
@@ -418,7 +557,7 @@ module fbc_dec_parser
           carried_valid[c] <= 1'b1;
         end
         if (!param_valid[c] && fresh_valid[c] && step_known[c] && !slot_start_now) begin
-          param[c]       <= param_calc(c, fresh_step[c], fresh_carried[c]);
+          param[c]       <= fresh_param[c];
           param_valid[c] <= 1'b1;
         end
       end
@@ -439,7 +578,7 @@ module fbc_dec_parser
       x_last     <= group_end;
 
       rc_group_done <= group_end;
-      rc_group_bits <= group_bits_sum + {1'b0, length_first} + (take_second ? {1'b0, length_second} : 7'd0);
+      rc_group_bits <= group_bits_next;
 
       if (take_first) begin
         param_valid[comp_first]   <= 1'b0;
@@ -452,6 +591,8 @@ module fbc_dec_parser
         end
         if (group_end) begin
           next_comp      <= 2'd0;
+          comp_hot       <= 3'b001;
+          comp_fit       <= 3'b001;
           group          <= group + 8'd1;
           group_bits_sum <= '0;
           // slot end
@@ -469,8 +610,9 @@ module fbc_dec_parser
           end
         end else begin
           next_comp      <= next_comp + (take_second ? 2'd2 : 2'd1);
-          group_bits_sum <= group_bits_sum + {1'b0, length_first}
-                            + (take_second ? {1'b0, length_second} : 7'd0);
+          comp_hot       <= take_second ? {comp_hot[0], 2'b00} : {comp_hot[1:0], 1'b0};
+          comp_fit       <= take_second ? {comp_fit[0], 2'b00} : {comp_fit[1:0], 1'b0};
+          group_bits_sum <= group_bits_next;
         end
       end
 

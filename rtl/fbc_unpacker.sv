@@ -22,11 +22,11 @@ module fbc_unpacker
   input  logic                   slot_end,
 
   // consumption and window
+  input  logic                   shift_none,
   input  logic [5:0]             shift_first,
-  input  logic [5:0]             shift_second,
+  input  logic [31:0]            shift_second,   // one-hot of the amount
   output logic [WINDOW_BITS-1:0] window,
   output logic [7:0]             window_bits,
-  output logic [31:0]            second_field,
 
   output logic                   busy
 );
@@ -59,8 +59,9 @@ module fbc_unpacker
   logic        push;
   logic        pop;
   logic [31:0] push_data;
-  logic [31:0] staging;
+  logic [31:0] staging;          // copy of the queue head, zero while the queue is empty
   logic        staging_valid;
+  logic [1:0]  head_next;
 
   assign in_flight = {2'b00, rd_en_q} + {2'b00, macro_valid} + {2'b00, capture_valid};
   assign issue     = active && (read_word < 7'(SLOT_WORDS))
@@ -69,42 +70,87 @@ module fbc_unpacker
   assign push      = capture_valid;
   assign push_data = capture_slice ? rb_rd_data1 : rb_rd_data0;
 
-  assign staging       = queue[queue_head];
   assign staging_valid = queue_count != 3'd0;
 
   assign rb_rd_en   = {rd_en_q && rd_slice_q, rd_en_q && !rd_slice_q};
   assign rb_rd_addr = rd_addr_q;
 
   // MERGE AND SHIFT
+  // Window bits past the first window_bits are either zero or the staging
+  // word's own bits at the same place, so the merge needs no mask. The word
+  // stays in staging until it is taken whole into the window.
+  logic [7:0]      merge_at;       // copy of window_bits that steers the merge only
+  logic [62:0]     staging_fine;
+  logic [EXT-1:0]  staging_placed;
   logic [EXT-1:0]  merged;
   logic [EXT-1:0]  shifted_first;
   logic [EXT-1:0]  shifted_second;
-  logic [W-1:0]    keep_mask;
-  logic [7:0]      consumed;
-  logic [7:0]      remaining;
+  logic [7:0]      lead_left;
+  logic [7:0]      bits_next;
 
-  assign keep_mask      = ~({W{1'b1}} >> window_bits);
-  assign merged         = {window & keep_mask, 32'd0}
-                          | (staging_valid ? ({staging, {W{1'b0}}} >> window_bits) : '0);
-  assign shifted_first  = merged << shift_first;
-  assign shifted_second = shifted_first << shift_second;
-  assign second_field   = shifted_first[EXT-1 -: 32];
+  assign staging_fine = {staging, 31'd0} >> merge_at[4:0];
 
-  assign consumed  = {2'b00, shift_first} + {2'b00, shift_second};
-  assign remaining = window_bits - consumed;
-  assign pop       = staging_valid && (remaining <= 8'(W - 32));
+  always_comb begin
+    staging_placed = '0;
+    for (int word = 0; word * 32 <= W; word++) begin
+      if (merge_at[7:5] == 3'(word)) begin
+        staging_placed = staging_placed | ({staging_fine, {(EXT - 63){1'b0}}} >> (32 * word));
+      end
+    end
+  end
+
+  assign merged        = {window, 32'd0} | staging_placed;
+  assign shifted_first = merged << shift_first;
+  assign lead_left     = window_bits - {2'b00, shift_first};
+
+  // The second shift comes as a one-hot of its amount, late from the parser,
+  // and selects among results formed for every amount ahead of it, beside the
+  // unshifted window of a cycle without a take. Only the amounts that the
+  // code format can give are ever set, and synthesis removes the selects of
+  // the others. A flush or slot end clears the window through these selects
+  // rather than through a gate after them.
+  always_comb begin
+    logic hold_room;
+    logic clear;
+    clear          = flush || slot_end;
+    hold_room      = staging_valid && window_bits <= 8'(W - 32);
+    shifted_second = shift_none && !clear ? merged : '0;
+    pop            = shift_none && hold_room;
+    bits_next      = !shift_none ? 8'd0 : hold_room ? window_bits + 8'd32 : window_bits;
+    for (int amount = 0; amount < 32; amount++) begin
+      logic [7:0] left;
+      logic       room;
+      left = lead_left - 8'(amount);
+      room = staging_valid && left <= 8'(W - 32);
+      if (shift_second[amount] && !clear) begin
+        shifted_second = shifted_second | (shifted_first << amount);
+      end
+      if (shift_second[amount]) begin
+        pop            = pop | room;
+        bits_next      = bits_next | (room ? left + 8'd32 : left);
+      end
+    end
+  end
 
   // WINDOW
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window      <= '0;
-      window_bits <= '0;
-    end else if (flush || slot_end) begin
-      window      <= '0;
-      window_bits <= '0;
+      window <= '0;
     end else begin
-      window      <= shifted_second[EXT-1 -: W];
-      window_bits <= remaining + (pop ? 8'd32 : 8'd0);
+      window <= shifted_second[EXT-1 -: W];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_bits <= '0;
+      merge_at    <= '0;
+    end else if (flush || slot_end) begin
+      window_bits <= '0;
+      merge_at    <= '0;
+    end else begin
+      window_bits <= bits_next;
+      merge_at    <= bits_next;
     end
   end
 
@@ -132,6 +178,22 @@ module fbc_unpacker
   always_ff @(posedge clk) begin
     if (push) begin
       queue[queue_tail] <= push_data;
+    end
+  end
+
+  // Staging follows the head, so the merge waits on no queue select, and it
+  // is cleared with the queue, so the merge needs no valid gate.
+  assign head_next = queue_head + {1'b0, pop};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staging <= '0;
+    end else if (flush || slot_end) begin
+      staging <= '0;
+    end else if (push && queue_tail == head_next) begin
+      staging <= push_data;
+    end else if (pop) begin
+      staging <= queue_count > 3'd1 ? queue[queue_head + 2'd1] : 32'd0;
     end
   end
 
