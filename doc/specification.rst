@@ -653,6 +653,21 @@ before its strobe arrives. The decode path has no stage to spare against the
 scanout latency, so its timing is closed by logic structure, never by adding
 a stage.
 
+The unpacker's window loop is built so that the late decisions act last. The
+head of the word queue is kept in its own register, which is zero while the
+queue is empty, and merges below the valid bits without a mask. The window
+then moves in two steps. The first shifts by the first component's length,
+plus the second component's base length (three times its predicted size plus
+one) when the second also fits. The second step adds the rest of the second
+component, four bits per prefix one or the escape extra, as a one-hot select
+among copies of the first result, and a cycle without a take selects the
+unshifted window instead. The fill count follows the same selects. In the
+parser, the fit of each length is compared for all three components before
+the component is selected, and the next parameters are formed for each
+carried size from the step alone, so that the carried size only selects. The
+window, the parsed groups and the scanout timing are the same as with a plain
+shifter.
+
 Scanout
 -------
 
