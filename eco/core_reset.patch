@@ -49,24 +49,16 @@
    input  logic              scan_en,
    output logic [14:0][12:0] cfg_thr,
    output logic [14:0][2:0]  cfg_step,
-@@ -37,6 +38,7 @@
+@@ -37,6 +38,8 @@
  );
  
    localparam int STATUS_BITS = ST_FRAME_SKIP + 1;
 +  localparam int CORE_RESET_BIT = 14;   // set on the APB side, not by the core
++  localparam int METAL_FIX_BIT  = 4;    // ID bit that marks the metal fix
    localparam int RANGES      = 15;
    localparam int CONFIG_BITS = 2 + 24 + 24 + 10 + 13 + 16 + RANGES * 16;
  
-@@ -53,7 +55,7 @@
-   localparam logic [9:0] WORD_BUFFERS      = 10'h009;
-   localparam logic [9:0] WORD_ID           = 10'h03F;
- 
--  localparam logic [31:0] ID_VALUE = 32'h4642_4301;
-+  localparam logic [31:0] ID_VALUE = 32'h4642_4311;
- 
-   // reset values
-   localparam logic [23:0] RESET_FB_BASE1  = 24'h02_0000;
-@@ -484,6 +486,18 @@
+@@ -484,6 +487,18 @@
      end
    end
  
@@ -85,7 +77,7 @@
    // READ DATA
    logic [23:0] read_data;
    logic [15:0] range_read;
-@@ -507,6 +521,7 @@
+@@ -507,6 +522,7 @@
      end
      if (sel_status) begin
        read_data[STATUS_BITS-1:0] = status_q;
@@ -93,3 +85,11 @@
      end
      if (sel_fb_base0) begin
        read_data = fb_base0_q;
+@@ -535,6 +551,7 @@
+     end
+     if (sel_id) begin
+       read_data = ID_VALUE[23:0];
++      read_data[METAL_FIX_BIT] = 1'b1;
+     end
+   end
+ 

@@ -114,3 +114,14 @@
          end else begin
            step_valid <= repeat_step;
          end
+--- a/rtl/fbc_regs.sv
++++ b/rtl/fbc_regs.sv
+@@ -53,7 +53,7 @@
+   localparam logic [9:0] WORD_BUFFERS      = 10'h009;
+   localparam logic [9:0] WORD_ID           = 10'h03F;
+ 
+-  localparam logic [31:0] ID_VALUE = 32'h4642_4301;
++  localparam logic [31:0] ID_VALUE = 32'h4642_4302;
+ 
+   // reset values
+   localparam logic [23:0] RESET_FB_BASE1  = 24'h02_0000;

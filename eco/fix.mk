@@ -1,8 +1,11 @@
 # CORE RESET FIX
 # Both fix revisions are made from patched copies of the sources: fbc_fix
 # from the base, fbc_eco_fix from the step ECO's sources. The fix's bench
-# patch goes on after the RTL patch, and after the step's bench patch.
-FIX_PATCHES := eco/core_reset.patch $(wildcard eco/tb_fix.patch)
+# patch goes on after the RTL patch, and after the step's bench patch. The
+# RTL sets the ID's metal fix bit on either revision, but the bench states
+# each revision's whole ID, so a small patch of its own follows.
+FIX_COMMON_PATCHES := eco/core_reset.patch eco/tb_fix.patch
+FIX_PATCHES := $(FIX_COMMON_PATCHES) eco/tb_fix_id.patch
 
 FIX_DIR := $(BUILD)/fix
 FIX_SRC := $(FIX_DIR)/src
@@ -15,7 +18,7 @@ ECO_FIX_SRC := $(ECO_FIX_DIR)/src
 ECO_FIX_SYNTH_DIR := $(ECO_FIX_DIR)/synth
 ECO_FIX_FILE_LIST := $(ECO_FIX_SRC)/rtl/files.f
 ECO_FIX_NETLIST := $(ECO_FIX_SYNTH_DIR)/fbc.v
-ECO_FIX_PATCHES := $(ECO_PATCHES) $(FIX_PATCHES)
+ECO_FIX_PATCHES := $(ECO_PATCHES) $(FIX_COMMON_PATCHES) eco/tb_eco_fix_id.patch
 
 .PHONY: fix-rtl fix-synth fix-fourstate eco-fix-rtl eco-fix-synth eco-fix-fourstate fix-designs fix-clean
 

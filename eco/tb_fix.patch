@@ -161,7 +161,7 @@
 +    arm_agents();
 +    preload_memory();
 +    configure("core reset flag");
-+    expect_reg(ADDR_ID, 32'h4642_4311, "ID of the fix revision");
++    expect_reg(ADDR_ID, ID_VALUE, "ID of the fix revision");
 +    flag_traffic();
 +    expect_traffic("before the first core reset");
 +    expect_flag(1'b0, "before any core reset", status);
@@ -299,7 +299,7 @@
 +    expect_flag(1'b1, "with clk running again", status);
 +    clear_flag("after the clock stop");
 +    expect_traffic("at the end");
-+    expect_reg(ADDR_ID, 32'h4642_4311, "ID of the fix revision at the end");
++    expect_reg(ADDR_ID, ID_VALUE, "ID of the fix revision at the end");
 +    random_running = 0;
 +  endtask
 +
@@ -326,15 +326,6 @@
  
 --- a/tb/fbc_tb_pkg.sv
 +++ b/tb/fbc_tb_pkg.sv
-@@ -19,7 +19,7 @@
-   localparam logic [11:0] ADDR_BUFFERS      = 12'h024;
-   localparam logic [11:0] ADDR_RANGE        = 12'h040;
-   localparam logic [11:0] ADDR_ID           = 12'h0FC;
--  localparam logic [31:0] ID_VALUE          = 32'h4642_4301;
-+  localparam logic [31:0] ID_VALUE          = 32'h4642_4311;
- 
-   // COMMIT BITS
-   localparam logic [31:0] COMMIT_CONFIG = 32'h01;
 @@ -46,7 +46,8 @@
    localparam int FRAME_DONE     = 11;
    localparam int HEADER_BAD     = 12;

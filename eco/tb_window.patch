@@ -24,7 +24,7 @@
 +    arm_agents();
 +    preload_memory();
 +    configure("core reset window");
-+    expect_reg(ADDR_ID, 32'h4642_4311, "ID of the fix revision");
++    expect_reg(ADDR_ID, ID_VALUE, "ID of the fix revision");
 +    for (int step = 0; step <= 160; step++) begin
 +      real  offset;
 +      real  start;
