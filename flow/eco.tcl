@@ -10,7 +10,13 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set row_height [expr {round(2.72 * $dbu)}]
-set units {u_enc.u_rc u_dec.u_rc}
+
+# The rate-control instances have ECO rows and may take new flops. The
+# register file changes only in the read data of ID, and its new cells go
+# into the gaps around the registers that they feed.
+set row_units {u_enc.u_rc u_dec.u_rc}
+set gap_units {u_regs}
+set units [concat $row_units $gap_units]
 
 proc is_fill {inst} {
   expr {[[$inst getMaster] getName] in $::env(FILL_CELLS)}
@@ -641,8 +647,57 @@ proc make_cell {inst center} {
 
 # Only the registers keep the instance's name, so they give its box.
 set areas [dict create]
-foreach unit $units {
+foreach unit $row_units {
   dict set centers $unit [unit_center $unit]
+}
+
+# An instance without ECO rows takes the box of its changed registers and
+# of the logic that fed them, widened by 25 um on each side and kept inside
+# the core. The new logic reads nets of that old cone, whose drivers can be
+# far from the register, and repair buffers must be able to sit beside them.
+# One without changed registers leaves the list.
+proc old_cone {net} {
+  set cells [dict create]
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set driver [net_driver $net]
+    if {$driver eq ""} continue
+    set inst [$driver getInst]
+    if {[dict exists $cells $inst] || ![dict exists $::expressions [[$inst getMaster] getName] [[$driver getMTerm] getName]]} continue
+    dict set cells $inst 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend queue [$iterm getNet] }
+    }
+  }
+  dict keys $cells
+}
+
+set gap_margin [expr {round(25.0 * $dbu)}]
+set core [$block getCoreArea]
+foreach unit $gap_units {
+  set xs {}
+  set ys {}
+  foreach entry $changed {
+    lassign $entry entry_unit name pin
+    if {$entry_unit ne $unit} continue
+    set register [$block findInst $name]
+    foreach inst [concat [list $register] [old_cone [[$register findITerm $pin] getNet]]] {
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} {
+    set units [lsearch -all -inline -not -exact $units $unit]
+    continue
+  }
+  set lx [expr {max([tcl::mathfunc::min {*}$xs] - $gap_margin, [$core xMin])}]
+  set ly [expr {max([tcl::mathfunc::min {*}$ys] - $gap_margin, [$core yMin])}]
+  set ux [expr {min([tcl::mathfunc::max {*}$xs] + $gap_margin, [$core xMax])}]
+  set uy [expr {min([tcl::mathfunc::max {*}$ys] + $gap_margin, [$core yMax])}]
+  dict set areas $unit [list $lx $ly $ux $uy]
+  dict set centers $unit [list [expr {($lx + $ux) / 2}] [expr {($ly + $uy) / 2}]]
 }
 
 # NEW REGISTERS
@@ -650,9 +705,11 @@ foreach unit $units {
 # chain are chosen once it is placed.
 set new_flops {}
 foreach name $new_registers {
-  foreach prefix $units {
+  set unit ""
+  foreach prefix $row_units {
     if {[string match "$prefix.*" $name]} { set unit $prefix }
   }
+  if {$unit eq ""} { error "eco: new register $name lies outside the rate-control instances" }
   set twin [$db findMaster [regsub {__} [dict get $new_master $name] {__s}]]
   if {$twin eq "NULL"} { error "eco: no scan twin for $name" }
   set flop [odb::dbInst_create $block $twin $name]
@@ -782,7 +839,7 @@ set strip_unit [dict create]
 foreach strip $strips {
   lassign $strip lx ly ux uy
   set best ""
-  foreach unit $units {
+  foreach unit $row_units {
     lassign [dict get $centers $unit] cx cy
     set distance [expr {abs(($lx + $ux) / 2 - $cx) + abs(($ly + $uy) / 2 - $cy)}]
     if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $unit] }
@@ -793,7 +850,7 @@ foreach strip $strips {
   dict set strip_unit $strip $unit
 }
 foreach unit $units {
-  if {$unit ni [dict values $strip_unit]} { error "eco: $unit has no ECO rows" }
+  if {$unit in $row_units && $unit ni [dict values $strip_unit]} { error "eco: $unit has no ECO rows" }
   lassign [lmap value [dict get $areas $unit] { expr {$value / double($dbu)} }] lx ly ux uy
   puts [format "eco: %s area x %.1f to %.1f, y %.2f to %.2f um" $unit $lx $ux $ly $uy]
 }
@@ -822,13 +879,24 @@ puts "eco: $fill_removed fill cells taken out of the ECO areas"
 # so that the logic gathers at the registers that it feeds, where the old
 # wires of the reused nets end. They are kept inside their instance's area
 # and legalized with every other cell locked.
+# In an instance without ECO rows a cell is drawn to the drivers of its
+# inputs as well, so that a chain spreads between the old cone and the
+# register instead of gathering at the register.
 proc load_center {cell} {
   set xs {}
   set ys {}
+  set with_inputs [expr {[dict get $::cell_unit $cell] in $::gap_units}]
   foreach iterm [$cell getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isOutputSignal]} continue
-    foreach other [$net getITerms] {
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$iterm isOutputSignal]} {
+      set others [$net getITerms]
+    } elseif {$with_inputs && [set driver [net_driver $net]] ne ""} {
+      set others [list $driver]
+    } else {
+      continue
+    }
+    foreach other $others {
       set inst [$other getInst]
       if {$inst eq $cell || [$inst getPlacementStatus] eq "NONE"} continue
       lassign [$inst getLocation] x y
@@ -970,7 +1038,7 @@ proc branch_leaves {root} {
 
 set unit_leaves [dict create]
 set clock_leaves [dict create]
-foreach unit $units {
+foreach unit $row_units {
   set roots [dict create]
   foreach inst [$block getInsts] {
     if {![string match "$unit.*" [$inst getName]] || ![is_register $inst]} continue
@@ -1200,9 +1268,17 @@ proc repair_changes {} {
   settle $cells
 }
 
-# Cells that the repairs added belong to the instance nearest to them.
+# Cells that the repairs added belong to the instance whose area holds
+# them, or else to the nearest one.
 proc assign_units {cells} {
   foreach cell $cells {
+    if {[dict exists $::cell_unit $cell]} continue
+    foreach unit $::units {
+      if {[in_area $cell $unit]} {
+        dict set ::cell_unit $cell $unit
+        break
+      }
+    }
     if {[dict exists $::cell_unit $cell]} continue
     set best ""
     foreach unit $::units {
