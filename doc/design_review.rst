@@ -680,10 +680,16 @@ layout and a first spare-cell layout.
      - Software cannot tell the step-ECO revisions from their bases by
        ``ID``.
      - low
-     - Not changed: the same fix patch serves both, and ``fbc`` and
-       ``fbc_eco`` have read the same ``ID`` since release 1.0. Listed as
-       open.
-     - none
+     - The step ECO sets the revision byte to 2 in its RTL patch, and the
+       ECO script copies the two read-data bits that change
+       (``u_regs.prdata_q[0]`` and ``[1]``) from the patched synthesis. The
+       metal fix sets bit 4 on either start revision, so ``fbc`` and
+       ``fbc_100`` read 0x46424301, ``fbc_eco`` 0x46424302, ``fbc_fix``
+       0x46424311 and ``fbc_eco_fix`` 0x46424312.
+     - bench runs of ``fbc_eco``, ``fbc_fix`` and ``fbc_eco_fix`` on RTL,
+       each expecting its own ``ID`` (the ``fbc_eco`` bench fails with the
+       base's value); ECO sign-off ``equiv``, ``rtl`` and ``goals``; fix
+       sign-off ``equiv`` and ``frozen``
    * - P11
      - The planned spare cost (about 100 groups, 12,000 um2) was below the
        trial's.

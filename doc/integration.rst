@@ -560,7 +560,9 @@ slice's fullness passes seven eighths, its next group's step rises one above
 the range table's. It is made by ``eco/fbc_rc.patch`` and the script
 ``flow/eco.tcl`` on the base's routed database, and its views are in
 ``build/eco/final`` (``make eco-views``). Both have the same ports, pins,
-outline, macros, clock tree, clock gates and power grid.
+outline, macros, clock tree, clock gates and power grid. The same patch
+moves the revision byte of ``ID`` from 1 to 2, so that software can tell
+which rate control it runs against.
 
 From release 1.4 two fix revisions add the ``CORE_RESET`` bit of
 ``STATUS`` (``interface.rst``): ``fbc_fix`` on the base and ``fbc_eco_fix``
@@ -569,10 +571,33 @@ Each is made by ``eco/core_reset.patch`` and the script
 ``flow/metal_fix.tcl`` on its start revision's routed database, from spare
 cells only: no cell is added, moved or resized, and only the masks of met1
 to met3 and the contacts and vias up to via2 differ from the start
-revision's. Software tells a fix revision by ``ID``, which reads 0x46424311
-against 0x46424301. Ports, pins, outline, macros, clock trunk, grid and the
-base layers are those of the start revision; two spare flops join the
+revision's. The fix sets bit 4 of the revision byte on the start
+revision's value, so each fix revision reads an ``ID`` of its own. Ports,
+pins, outline, macros, clock trunk, grid and the base layers are those of
+the start revision; two spare flops join the
 ``apb_pclk`` leaves and chain 7, which grows from 435 to 437 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Sign-off configuration
+     - ``ID``
+   * - ``fbc``
+     - ``signoff/fbc.toml``
+     - 0x46424301
+   * - ``fbc_100`` (100 MHz grade, the base's RTL)
+     - ``signoff/fbc_100.toml``
+     - 0x46424301
+   * - ``fbc_eco``
+     - ``signoff/fbc_eco.toml``
+     - 0x46424302
+   * - ``fbc_fix``
+     - ``signoff/fbc_fix.toml``
+     - 0x46424311
+   * - ``fbc_eco_fix``
+     - ``signoff/fbc_eco_fix.toml``
+     - 0x46424312
 
 The base holds 120 groups of 19 spare cells (2,280 cells), tied off and
 unclocked, within 300 um of every register, for further metal-only changes
@@ -581,9 +606,14 @@ unclocked, within 300 um of every register, for further metal-only changes
 The ECO
 -------
 
-The ECO changes only the rate control, in both of its instances. Its cells
-sit in gaps inside each instance's area, drawn to the centre of their loads
-(release 1.2 build):
+The ECO changes the rate control, in both of its instances, and the two
+read-data bits of ``ID`` that differ in the register file. The rate-control
+cells sit in gaps inside each instance's area and in the free rows beside
+it, drawn to the centre of their loads. The register file has no free rows,
+so its cells take the gaps in the box of ``u_regs.prdata_q[0]`` and ``[1]``
+and of the logic that fed them, drawn to their loads and to the drivers of
+their inputs, because those two flops lie 650 um apart. Figures of the
+build that added the ``ID`` change (``runs/14-eco-id.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -592,21 +622,24 @@ sit in gaps inside each instance's area, drawn to the centre of their loads
      - Cells added
      - Area searched (um)
    * - ``u_enc.u_rc``
-     - 97 (one flop), two in the free rows kept beside it
-     - x 771 to 1172, y 699 to 993
+     - 73 (one flop), five in the free rows kept beside it
+     - x 854 to 1161, y 737 to 1020
    * - ``u_dec.u_rc``
-     - 66 (one flop)
-     - x 2339 to 2489, y 1210 to 1450
+     - 60 (one flop)
+     - x 2346 to 2496, y 1137 to 1480
+   * - ``u_regs``
+     - 31
+     - x 1001 to 1625, y 11 to 874
 
-The script counts 163 new cells; the sign-off counts 152 added. No cell is
-moved. Three delay cells that the base's hold repair had put on
-the old step paths are left without a load and removed. The script routes
-again only the nets whose pins changed (200 nets, then 254 after its repair
-round). Each new flop
-(``high_q``, a scan flop) takes a nearby leaf of its own unit's gated branch,
-below ``u_enc.u_pipe_gate`` or ``u_dec.u_pipe_gate``, and joins a scan chain
-just ahead of an existing scan flop on such a leaf, so the two chains that
-take them are one flop longer than in the base. ``runs/eco.rst`` has the method.
+The script and the sign-off both count 164 cells added and none moved.
+Eighteen cells of the old cones (eleven gates and seven buffers) lose
+every load and are removed. The script routes again only the
+nets whose pins changed (261 nets, then 305 after its repair rounds). Each
+new flop (``high_q``, a scan flop) takes a nearby leaf of its own unit's
+gated branch, below ``u_enc.u_pipe_gate`` or ``u_dec.u_pipe_gate``, and
+joins a scan chain just ahead of an existing scan flop on such a leaf, so
+the two chains that take them are one flop longer than in the base.
+``runs/eco.rst`` has the method.
 
 Channel congestion of the ECO revision
 --------------------------------------

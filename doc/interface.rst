@@ -264,9 +264,26 @@ nothing.
   and the outcome of a ``MARK`` shows at most 350 ns after ``BUSY`` reads 0.
 - Writes to ``ID``, ``STRAY_COUNT`` and ``BUFFERS`` are ignored without an
   error.
-- ``ID`` reads 0x46424301 in the base revision ``fbc`` and the step ECO
-  ``fbc_eco``, and 0x46424311 in the fix revisions ``fbc_fix`` and
-  ``fbc_eco_fix``. Bit 4 of the revision marks the metal fix.
+- ``ID`` gives each functional revision a revision byte of its own. Bits
+  3:0 count the functional changes (1 for the base, 2 with the step
+  increment) and bit 4 marks the metal fix. The 100 MHz grade has the
+  base's RTL and reads the base's value.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Revision
+       - ``ID``
+     * - ``fbc``
+       - 0x46424301
+     * - ``fbc_100``
+       - 0x46424301
+     * - ``fbc_eco``
+       - 0x46424302
+     * - ``fbc_fix``
+       - 0x46424311
+     * - ``fbc_eco_fix``
+       - 0x46424312
 
 Resets
 ------

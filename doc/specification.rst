@@ -980,7 +980,8 @@ by query and stops if a count is not the planned one. The sign-off of a fix
 revision (``signoff/fbc_fix.toml``, ``signoff/fbc_eco_fix.toml``) proves its
 netlist equal to the resynthesis of its patched RTL, and its ``[frozen]``
 table keeps the base layers, pins and outline and those four layers against
-the start database.
+the start database. The fix ORs bit 4 into the read data of ``ID``, so each
+fix revision reads its start revision's value with that bit set.
 
 .. list-table::
    :header-rows: 1
@@ -992,15 +993,16 @@ the start database.
      - the RTL
      - 0x46424301
    * - ``fbc_eco``
-     - ``fbc`` with the step increment (``eco/fbc_rc.patch``)
-     - 0x46424301
+     - ``fbc`` with the step increment and revision 2 in ``ID``
+       (``eco/fbc_rc.patch``)
+     - 0x46424302
    * - ``fbc_fix``
      - ``fbc`` with the ``CORE_RESET`` fix (``eco/core_reset.patch``),
        metal only
      - 0x46424311
    * - ``fbc_eco_fix``
      - ``fbc_eco`` with the same fix, metal only
-     - 0x46424311
+     - 0x46424312
 
 Clocking and power
 ------------------

@@ -29,7 +29,9 @@ table's. It is a patch (`eco/`) and a script on the base's routed database
 (`flow/eco.tcl`), with 155 cells added and none moved. The fix revisions
 (`fbc_fix` on the base, `fbc_eco_fix` on the ECO revision) add the
 `STATUS.CORE_RESET` bit (review row H11) from spare cells alone
-(`eco/core_reset.patch`, `flow/metal_fix.tcl`), and read `ID` 0x46424311.
+(`eco/core_reset.patch`, `flow/metal_fix.tcl`). `ID` reads 0x46424301 in
+`fbc`, 0x46424302 in `fbc_eco`, and 0x46424311 and 0x46424312 in the fix
+revisions.
 
 ![Routed layout](runs/layout.png)
 
