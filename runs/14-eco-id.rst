@@ -99,6 +99,9 @@ in the first access after APB reset``. Both fix revisions pass ``design``,
 shows no cell changed and met4, via3, met5 and via4 unchanged. ``make
 fix-reset-window`` and ``make eco-fix-reset-window``, whose bench now reads
 ``ID_VALUE``, pass with the counts of ``runs/13-core-reset-window.rst``.
+The shift simulation passes on all eight chains of the ECO and both fix
+netlists, and the four-state simulation on the RTL of all three revisions.
 
 Not run: the whole sign-off of any revision, the netlist simulations
-(``gatesim``), coverage, mutants, the views, GDS, DRC and LVS.
+(``gatesim``), coverage, mutants, the views, GDS, DRC and LVS, and the fix
+revisions' timing.
