@@ -102,6 +102,20 @@ fix-reset-window`` and ``make eco-fix-reset-window``, whose bench now reads
 The shift simulation passes on all eight chains of the ECO and both fix
 netlists, and the four-state simulation on the RTL of all three revisions.
 
+The fix revisions pass ``slack`` (setup +0.498 ns and +0.388 ns, hold
++0.058 ns and +0.057 ns) but fail ``electrical``, each with four pins over
+the slew limit at the slow corner:
+
+.. code-block:: text
+
+   fbc_fix      fail slew/func/ss_100C_1v60: 4 pins over; worst spare_g119_nand2_1/B 1.117 ns (at most 1), rebuffer508/A 1.115 ns (at most 1)
+   fbc_eco_fix  fail slew/func/ss_100C_1v60: 4 pins over; worst spare_g119_nand2_1/B 1.131 ns (at most 1), rebuffer508/A 1.128 ns (at most 1)
+
+The net is ``u_regs.wdata_q[14]``, which the fix routes from its flop at
+the south edge (x 1540, y 35 um) to the spare NAND of the clear at
+(1438, 496) um. ``fbc_fix`` is built from the unchanged base by the
+unchanged fix script, so this comes from the base of d967cd8, not from the
+``ID`` change. It is not mended here.
+
 Not run: the whole sign-off of any revision, the netlist simulations
-(``gatesim``), coverage, mutants, the views, GDS, DRC and LVS, and the fix
-revisions' timing.
+(``gatesim``), coverage, mutants, the views, GDS, DRC and LVS.
