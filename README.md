@@ -17,8 +17,10 @@ group's quantization step rises one above the range table's. It is a patch
 (`eco/`) and a script on the base's routed database (`flow/eco.tcl`), with 155
 cells added and none moved. The fix revisions (`fbc_fix` on the base,
 `fbc_eco_fix` on the ECO revision) add the `STATUS.CORE_RESET` bit (review row
-H11) from spare cells alone (`eco/core_reset.patch`, `flow/metal_fix.tcl`), and
-read `ID` 0x46424311. The 100 MHz grade exists as the base revision only.
+H11) from spare cells alone (`eco/core_reset.patch`, `flow/metal_fix.tcl`).
+`ID` reads 0x46424301 in `fbc` and `fbc_100`, 0x46424302 in `fbc_eco`, and
+0x46424311 and 0x46424312 in the fix revisions. The 100 MHz grade exists as
+the base revision only.
 
 ![Routed layout](runs/layout.png)
 
