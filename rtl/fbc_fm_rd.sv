@@ -50,32 +50,48 @@ module fbc_fm_rd
   // slice 1 alternating beat by beat.
   logic        frame_on;
   logic        header_phase;
-  logic [23:0] base;
   logic [2:0]  req_header;
   logic [9:0]  req_line;
   logic [5:0]  req_beat;
   logic        req_slice;
-  logic [23:0] req_line_addr;
+  logic [23:0] req_addr;          // address of the next request
+  logic        step_slot;         // the next step is +60, slice 0 to slice 1
+  logic        step_back;         // the next step is -59, slice 1 back to slice 0
+  logic [23:0] req_step;
   logic [7:0]  room [2];
   logic [8:0]  outstanding;
   logic [8:0]  drop_count;
 
   logic        want;
-  logic [23:0] want_addr;
-  logic        want_slice;
-  logic        request_taken;
   logic        issue;
+  logic        queued_valid;      // a request waits behind the port register
+  logic [23:0] queued_addr;
+  logic        port_free;
+  logic        request_taken;
+  logic        request_taken_q;
 
+  assign want  = frame_on && (header_phase || (hdr_ok && req_line < frame_height
+                                               && room[req_slice] != 8'd0));
+  assign issue = want && !queued_valid;
+
+  // Each address follows from the last: +1 through the header and at the end
+  // of a line, +60 from slice 0 to slice 1, -59 back to slice 0. The step is
+  // chosen a request ahead, so that the adder starts from registers.
+  always_comb begin
+    if (step_slot) begin
+      req_step = 24'(SLOT_BEATS);
+    end else if (step_back) begin
+      req_step = 24'(1 - SLOT_BEATS);
+    end else begin
+      req_step = 24'd1;
+    end
+  end
+
+  // Ready steers only the port register and the queue. A request issued
+  // while the port holds one waits in the queue, so the sequence, the room
+  // counts and the issue decision never depend on the pin.
   assign request_taken = fm_rd_req_valid && fm_rd_req_ready;
-  assign want_slice    = req_slice;
-  assign want_addr     = header_phase ? base + {21'd0, req_header}
-                                      : req_line_addr + {18'd0, req_beat} + (req_slice ? 24'd60 : 24'd0);
-  assign want          = frame_on && (header_phase || (hdr_ok && req_line < frame_height
-                                                       && room[want_slice] != 8'd0));
-
-  // A new request loads when the port is free or the held one is taken in
-  // this cycle, so ready steers the request registers directly.
-  assign issue = want && (!fm_rd_req_valid || request_taken);
+  assign port_free     = !fm_rd_req_valid || fm_rd_req_ready;
 
   // GATED CLOCK
   // The input flops and the header beats load from the return pins in every
@@ -87,7 +103,7 @@ module fbc_fm_rd
   logic [1:0] skid_words [2];
 
   assign gate_enable = !rst_n || gate_reset || rd_start || dec_flush || fm_rd_req_valid || want
-                       || (frame_on && hdr_bad) || rb_release != 2'b00 || accepted
+                       || request_taken_q || (frame_on && hdr_bad) || rb_release != 2'b00 || accepted
                        || skid_words[0] != 2'd0 || skid_words[1] != 2'd0;
 
   // The gate is held open in reset, because in simulation a reset that starts
@@ -111,56 +127,80 @@ module fbc_fm_rd
     if (!rst_n) begin
       fm_rd_req_valid <= 1'b0;
       fm_rd_req_addr  <= '0;
+      queued_valid    <= 1'b0;
+      queued_addr     <= '0;
       frame_on        <= 1'b0;
       header_phase    <= 1'b0;
-      base            <= '0;
       req_header      <= '0;
       req_line        <= '0;
       req_beat        <= '0;
       req_slice       <= 1'b0;
-      req_line_addr   <= '0;
+      req_addr        <= '0;
+      step_slot       <= 1'b0;
+      step_back       <= 1'b0;
       room[0]         <= 8'(BUFFER_BEATS);
       room[1]         <= 8'(BUFFER_BEATS);
     end else if (dec_flush || rd_start) begin
-      // a request already presented is held until taken and dropped on return
+      // a request already presented is held until taken and dropped on
+      // return, and a queued one was never presented, so it is discarded
       fm_rd_req_valid <= fm_rd_req_valid && !request_taken;
+      queued_valid    <= 1'b0;
       frame_on        <= rd_start && !dec_flush;
       header_phase    <= 1'b1;
-      base            <= rd_buf ? cfg_fb_base1 : cfg_fb_base0;
       req_header      <= '0;
       req_line        <= '0;
       req_beat        <= '0;
       req_slice       <= 1'b0;
-      req_line_addr   <= (rd_buf ? cfg_fb_base1 : cfg_fb_base0) + 24'(HEADER_BEATS);
+      req_addr        <= rd_buf ? cfg_fb_base1 : cfg_fb_base0;
+      step_slot       <= 1'b0;
+      step_back       <= 1'b0;
       if (dec_flush) begin
         room[0] <= 8'(BUFFER_BEATS);
         room[1] <= 8'(BUFFER_BEATS);
       end
     end else begin
+      // port register and queue
+      if (port_free) begin
+        if (queued_valid) begin
+          fm_rd_req_valid <= 1'b1;
+          fm_rd_req_addr  <= queued_addr;
+        end else if (issue) begin
+          fm_rd_req_valid <= 1'b1;
+          fm_rd_req_addr  <= req_addr;
+        end else begin
+          fm_rd_req_valid <= 1'b0;
+        end
+      end
+      if (queued_valid) begin
+        queued_valid <= !port_free;
+      end else begin
+        queued_valid <= issue && !port_free;
+      end
       if (issue) begin
-        fm_rd_req_valid <= 1'b1;
-        fm_rd_req_addr  <= want_addr;
-      end else if (request_taken) begin
-        fm_rd_req_valid <= 1'b0;
+        queued_addr <= req_addr;
       end
 
       if (hdr_bad) begin
         frame_on <= 1'b0;
       end
 
+      // sequence
       if (issue) begin
+        req_addr <= req_addr + req_step;
         if (header_phase) begin
           req_header <= req_header + 3'd1;
           if (req_header == 3'd7) begin
             header_phase <= 1'b0;
+            step_slot    <= 1'b1;
           end
         end else begin
           req_slice <= !req_slice;
+          step_slot <= req_slice;
+          step_back <= !req_slice && req_beat != 6'(SLOT_BEATS - 1);
           if (req_slice) begin
             if (req_beat == 6'(SLOT_BEATS - 1)) begin
-              req_beat      <= '0;
-              req_line      <= req_line + 10'd1;
-              req_line_addr <= req_line_addr + 24'(2 * SLOT_BEATS);
+              req_beat <= '0;
+              req_line <= req_line + 10'd1;
             end else begin
               req_beat <= req_beat + 6'd1;
             end
@@ -169,7 +209,7 @@ module fbc_fm_rd
       end
 
       for (int s = 0; s < 2; s++) begin
-        room[s] <= room[s] - {7'd0, issue && !header_phase && want_slice == 1'(s)}
+        room[s] <= room[s] - {7'd0, issue && !header_phase && req_slice == 1'(s)}
                    + (rb_release[s] ? 8'(SLOT_BEATS) : 8'd0);
       end
     end
@@ -188,15 +228,20 @@ module fbc_fm_rd
 
   // Input flops sit straight behind the pins; acceptance is known a cycle
   // later from the flopped valid and the ready that was presented with it.
+  // A taken request is counted a cycle late too, which still precedes its
+  // return, because the controller returns a beat in the cycle after its
+  // request at the earliest.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_valid <= 1'b0;
-      in_data  <= '0;
-      ready_q  <= 1'b0;
+      in_valid        <= 1'b0;
+      in_data         <= '0;
+      ready_q         <= 1'b0;
+      request_taken_q <= 1'b0;
     end else begin
-      in_valid <= fm_rd_data_valid;
-      in_data  <= fm_rd_data;
-      ready_q  <= fm_rd_data_ready;
+      in_valid        <= fm_rd_data_valid;
+      in_data         <= fm_rd_data;
+      ready_q         <= fm_rd_data_ready;
+      request_taken_q <= request_taken;
     end
   end
 
@@ -214,13 +259,14 @@ module fbc_fm_rd
       ret_slice        <= 1'b0;
     end else begin
       if (dec_flush || rd_start) begin
-        outstanding      <= outstanding + {8'd0, request_taken} - {8'd0, accepted && !stray};
-        drop_count       <= outstanding + {8'd0, fm_rd_req_valid} - {8'd0, accepted && !stray};
+        outstanding      <= outstanding + {8'd0, request_taken_q} - {8'd0, accepted && !stray};
+        drop_count       <= outstanding + {8'd0, request_taken_q} + {8'd0, fm_rd_req_valid}
+                            - {8'd0, accepted && !stray};
         ret_header_phase <= 1'b1;
         ret_header       <= '0;
         ret_slice        <= 1'b0;
       end else begin
-        outstanding <= outstanding + {8'd0, request_taken} - {8'd0, accepted && !stray};
+        outstanding <= outstanding + {8'd0, request_taken_q} - {8'd0, accepted && !stray};
         if (dropped) begin
           drop_count <= drop_count - 9'd1;
         end
