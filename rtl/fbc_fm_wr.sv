@@ -55,6 +55,10 @@ module fbc_fm_wr
   logic        slot_complete;
   logic [6:0]  words_to_read;
 
+  logic [10:0] slot_index;
+  logic [14:0] slot_offset;       // slot index times 15
+  logic [1:0]  addr_step;         // the slot address is formed in the two cycles after the pop
+
   logic        out_last_header;   // output register holds the last header beat
   logic        out_frame_end;     // output register holds the last beat of a complete frame
   logic        frame_buf;         // buffer of the frame being read out
@@ -99,7 +103,6 @@ module fbc_fm_wr
   logic [2:0]                  read_flight;
   logic [1:0][7:0]             read_pointer;
   logic [31:0]                 return_word;
-  logic                        can_load;
   logic                        load_slot_beat;
   logic                        load_header_beat;
 
@@ -108,9 +111,12 @@ module fbc_fm_wr
   assign read_issue  = phase != IDLE && words_to_read != 7'd0 &&
                        fifo_count + read_flight < 3'(FIFO_DEPTH);
 
-  assign can_load         = !fm_wr_valid || fm_wr_ready;
-  assign load_header_beat = can_load && phase == HEADER;
-  assign load_slot_beat   = can_load && phase == SLOT && fifo_count >= 3'd2;
+  // A beat is formed whenever the held register is free, so that ready
+  // steers only the output and held registers.
+  logic held_valid;
+
+  assign load_header_beat = !held_valid && phase == HEADER;
+  assign load_slot_beat   = !held_valid && phase == SLOT && fifo_count >= 3'd2;
   assign desc_pop         = phase == IDLE && desc_valid;
 
   // CLOCK GATE
@@ -170,32 +176,60 @@ module fbc_fm_wr
     end
   end
 
-  // DESCRIPTORS AND BEATS
-  logic [10:0] slot_index;
+  // NEXT BEAT
+  logic [23:0] next_addr;
+  logic [63:0] next_data;
+  logic        next_last_header;
+  logic        next_frame_end;
 
-  assign slot_index = {desc[9:0], desc[10]};
+  always_comb begin
+    if (phase == HEADER) begin
+      next_addr        = frame_base + {21'd0, header_beat};
+      next_data        = header_data;
+      next_last_header = header_beat == 3'(HEADER_BEATS - 1);
+      next_frame_end   = 1'b0;
+    end else begin
+      next_addr        = beat_addr;
+      next_data        = {fifo[0], fifo[1]};
+      next_last_header = 1'b0;
+      next_frame_end   = slot_complete && slot_beat == 6'(SLOT_BEATS - 1);
+    end
+  end
+
+  // DESCRIPTORS AND BEATS
+  // The slot address takes two cycles after the pop, frame base plus the
+  // header and then the slot offset. Its first beat needs two words from the
+  // rate buffer, which return four cycles after the pop at the earliest.
+  logic [23:0] beat_sum;
+
+  always_comb begin
+    if (addr_step[0]) begin
+      beat_sum = frame_base + 24'(HEADER_BEATS);
+    end else if (addr_step[1]) begin
+      beat_sum = beat_addr + {7'd0, slot_offset, 2'd0};
+    end else begin
+      beat_sum = beat_addr + 24'd1;
+    end
+  end
 
   always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase           <= IDLE;
-      header_beat     <= '0;
-      slot_beat       <= '0;
-      frame_base      <= '0;
-      beat_addr       <= '0;
-      slot_slice      <= 1'b0;
-      slot_complete   <= 1'b0;
-      words_to_read   <= '0;
-      read_slice      <= 1'b0;
-      hdr_busy        <= 1'b0;
-      wr_frame_buf    <= 1'b0;
-      frame_buf       <= 1'b0;
-      out_frame_buf   <= 1'b0;
-      wr_frame_done   <= 1'b0;
-      fm_wr_valid     <= 1'b0;
-      fm_wr_addr      <= '0;
-      fm_wr_data      <= '0;
-      out_last_header <= 1'b0;
-      out_frame_end   <= 1'b0;
+      phase         <= IDLE;
+      header_beat   <= '0;
+      slot_beat     <= '0;
+      frame_base    <= '0;
+      beat_addr     <= '0;
+      slot_index    <= '0;
+      slot_offset   <= '0;
+      addr_step     <= '0;
+      slot_slice    <= 1'b0;
+      slot_complete <= 1'b0;
+      words_to_read <= '0;
+      read_slice    <= 1'b0;
+      hdr_busy      <= 1'b0;
+      wr_frame_buf  <= 1'b0;
+      frame_buf     <= 1'b0;
+      wr_frame_done <= 1'b0;
     end else begin
       wr_frame_done <= fm_wr_valid && fm_wr_ready && out_frame_end;
       if (fm_wr_valid && fm_wr_ready && out_frame_end) begin
@@ -213,11 +247,10 @@ module fbc_fm_wr
       end
 
       // next slot
+      addr_step <= {addr_step[0], desc_pop};
       if (desc_pop) begin
-        logic [23:0] base;
-        base          = desc[12] ? act_fb_base : frame_base;
-        frame_base    <= base;
-        beat_addr     <= base + 24'(HEADER_BEATS) + {7'd0, slot_index, 6'd0} - {11'd0, slot_index, 2'd0};
+        frame_base    <= desc[12] ? act_fb_base : frame_base;
+        slot_index    <= {desc[9:0], desc[10]};
         slot_slice    <= desc[10];
         slot_complete <= desc[11];
         words_to_read <= 7'(SLOT_WORDS);
@@ -229,31 +262,84 @@ module fbc_fm_wr
           frame_buf <= act_buf;
         end
       end
+      if (addr_step[0]) begin
+        slot_offset <= {slot_index, 4'd0} - {4'd0, slot_index};
+      end
+      if (addr_step != 2'b00 || load_slot_beat) begin
+        beat_addr <= beat_sum;
+      end
 
-      // output register, steered by ready in the same cycle
       if (load_header_beat) begin
-        fm_wr_valid     <= 1'b1;
-        fm_wr_addr      <= frame_base + {21'd0, header_beat};
-        fm_wr_data      <= header_data;
-        out_last_header <= header_beat == 3'(HEADER_BEATS - 1);
-        out_frame_end   <= 1'b0;
-        header_beat     <= header_beat + 3'd1;
+        header_beat <= header_beat + 3'd1;
         if (header_beat == 3'(HEADER_BEATS - 1)) begin
           phase <= SLOT;
         end
       end else if (load_slot_beat) begin
-        fm_wr_valid     <= 1'b1;
-        fm_wr_addr      <= beat_addr;
-        fm_wr_data      <= {fifo[0], fifo[1]};
-        out_last_header <= 1'b0;
-        out_frame_end   <= slot_complete && slot_beat == 6'(SLOT_BEATS - 1);
-        out_frame_buf   <= frame_buf;
-        beat_addr       <= beat_addr + 24'd1;
-        slot_beat       <= slot_beat + 6'd1;
+        slot_beat <= slot_beat + 6'd1;
         if (slot_beat == 6'(SLOT_BEATS - 1)) begin
           phase <= IDLE;
         end
-      end else if (fm_wr_ready) begin
+      end
+    end
+  end
+
+  // OUTPUT AND HELD REGISTERS
+  // A beat formed while the output register is held by the port waits in the
+  // held register and goes out first once ready returns.
+  logic        can_load;
+  logic        new_beat;
+  logic [23:0] held_addr;
+  logic [63:0] held_data;
+  logic        held_last_header;
+  logic        held_frame_end;
+  logic        held_frame_buf;
+
+  assign can_load = !fm_wr_valid || fm_wr_ready;
+  assign new_beat = load_header_beat || load_slot_beat;
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid       <= 1'b0;
+      held_addr        <= '0;
+      held_data        <= '0;
+      held_last_header <= 1'b0;
+      held_frame_end   <= 1'b0;
+      held_frame_buf   <= 1'b0;
+      fm_wr_valid      <= 1'b0;
+      fm_wr_addr       <= '0;
+      fm_wr_data       <= '0;
+      out_last_header  <= 1'b0;
+      out_frame_end    <= 1'b0;
+      out_frame_buf    <= 1'b0;
+    end else begin
+      if (new_beat) begin
+        held_addr        <= next_addr;
+        held_data        <= next_data;
+        held_last_header <= next_last_header;
+        held_frame_end   <= next_frame_end;
+        held_frame_buf   <= frame_buf;
+      end
+      if (held_valid) begin
+        held_valid <= !can_load;
+      end else begin
+        held_valid <= new_beat && !can_load;
+      end
+
+      if (can_load && held_valid) begin
+        fm_wr_valid     <= 1'b1;
+        fm_wr_addr      <= held_addr;
+        fm_wr_data      <= held_data;
+        out_last_header <= held_last_header;
+        out_frame_end   <= held_frame_end;
+        out_frame_buf   <= held_frame_buf;
+      end else if (can_load && new_beat) begin
+        fm_wr_valid     <= 1'b1;
+        fm_wr_addr      <= next_addr;
+        fm_wr_data      <= next_data;
+        out_last_header <= next_last_header;
+        out_frame_end   <= next_frame_end;
+        out_frame_buf   <= frame_buf;
+      end else if (can_load) begin
         fm_wr_valid     <= 1'b0;
         out_last_header <= 1'b0;
         out_frame_end   <= 1'b0;
