@@ -54,10 +54,14 @@ module fbc_fm_rd
   logic [9:0]  req_line;
   logic [5:0]  req_beat;
   logic        req_slice;
-  logic [23:0] req_addr;          // address of the next request
+  logic [16:0] addr_high;         // bits 23:7 of the next request's address
+  logic [16:0] addr_high_up;      // addr_high + 1
+  logic [16:0] addr_high_down;    // addr_high - 1
+  logic [6:0]  addr_low;          // bits 6:0
   logic        step_slot;         // the next step is +60, slice 0 to slice 1
   logic        step_back;         // the next step is -59, slice 1 back to slice 0
-  logic [23:0] req_step;
+  logic [8:0]  low_step;
+  logic [8:0]  low_sum;
   logic [7:0]  room [2];
   logic [8:0]  outstanding;
   logic [8:0]  drop_count;
@@ -76,20 +80,27 @@ module fbc_fm_rd
 
   // Each address follows from the last: +1 through the header and at the end
   // of a line, +60 from slice 0 to slice 1, -59 back to slice 0. The step is
-  // chosen a request ahead, so that the adder starts from registers.
+  // chosen a request ahead. Only the low seven bits are added; the high bits
+  // take their copy plus or minus one on a carry or borrow, and those copies
+  // follow them, so that no carry runs through all 24 bits in one cycle.
   always_comb begin
     if (step_slot) begin
-      req_step = 24'(SLOT_BEATS);
+      low_step = 9'(SLOT_BEATS);
     end else if (step_back) begin
-      req_step = 24'(1 - SLOT_BEATS);
+      low_step = 9'(1 - SLOT_BEATS);
     end else begin
-      req_step = 24'd1;
+      low_step = 9'd1;
     end
   end
+
+  assign low_sum = {2'b00, addr_low} + low_step;
 
   // Ready steers only the port register and the queue. A request issued
   // while the port holds one waits in the queue, so the sequence, the room
   // counts and the issue decision never depend on the pin.
+  logic [23:0] start_base;
+
+  assign start_base    = rd_buf ? cfg_fb_base1 : cfg_fb_base0;
   assign request_taken = fm_rd_req_valid && fm_rd_req_ready;
   assign port_free     = !fm_rd_req_valid || fm_rd_req_ready;
 
@@ -135,7 +146,10 @@ module fbc_fm_rd
       req_line        <= '0;
       req_beat        <= '0;
       req_slice       <= 1'b0;
-      req_addr        <= '0;
+      addr_high       <= '0;
+      addr_high_up    <= 17'd1;
+      addr_high_down  <= '1;
+      addr_low        <= '0;
       step_slot       <= 1'b0;
       step_back       <= 1'b0;
       room[0]         <= 8'(BUFFER_BEATS);
@@ -151,7 +165,10 @@ module fbc_fm_rd
       req_line        <= '0;
       req_beat        <= '0;
       req_slice       <= 1'b0;
-      req_addr        <= rd_buf ? cfg_fb_base1 : cfg_fb_base0;
+      addr_high       <= start_base[23:7];
+      addr_high_up    <= start_base[23:7] + 17'd1;
+      addr_high_down  <= start_base[23:7] - 17'd1;
+      addr_low        <= start_base[6:0];
       step_slot       <= 1'b0;
       step_back       <= 1'b0;
       if (dec_flush) begin
@@ -166,7 +183,7 @@ module fbc_fm_rd
           fm_rd_req_addr  <= queued_addr;
         end else if (issue) begin
           fm_rd_req_valid <= 1'b1;
-          fm_rd_req_addr  <= req_addr;
+          fm_rd_req_addr  <= {addr_high, addr_low};
         end else begin
           fm_rd_req_valid <= 1'b0;
         end
@@ -177,7 +194,7 @@ module fbc_fm_rd
         queued_valid <= issue && !port_free;
       end
       if (issue) begin
-        queued_addr <= req_addr;
+        queued_addr <= {addr_high, addr_low};
       end
 
       if (hdr_bad) begin
@@ -186,7 +203,16 @@ module fbc_fm_rd
 
       // sequence
       if (issue) begin
-        req_addr <= req_addr + req_step;
+        addr_low <= low_sum[6:0];
+        if (low_sum[8:7] == 2'b01) begin
+          addr_high      <= addr_high_up;
+          addr_high_up   <= addr_high_up + 17'd1;
+          addr_high_down <= addr_high;
+        end else if (low_sum[8:7] == 2'b11) begin
+          addr_high      <= addr_high_down;
+          addr_high_up   <= addr_high;
+          addr_high_down <= addr_high_down - 17'd1;
+        end
         if (header_phase) begin
           req_header <= req_header + 3'd1;
           if (req_header == 3'd7) begin
