@@ -56,8 +56,10 @@ module fbc_fm_wr
   logic [6:0]  words_to_read;
 
   logic [10:0] slot_index;
-  logic [14:0] slot_offset;       // slot index times 15
-  logic [1:0]  addr_step;         // the slot address is formed in the two cycles after the pop
+  logic [3:0]  addr_count;        // slot address step, 0 once the address is ready
+  logic        addr_carry;
+  logic [5:0]  span_part;         // six bits of the slot span for this step
+  logic [15:0] beat_high_up;      // beat_addr[23:8] + 1
 
   logic        out_last_header;   // output register holds the last header beat
   logic        out_frame_end;     // output register holds the last beat of a complete frame
@@ -116,7 +118,7 @@ module fbc_fm_wr
   logic held_valid;
 
   assign load_header_beat = !held_valid && phase == HEADER;
-  assign load_slot_beat   = !held_valid && phase == SLOT && fifo_count >= 3'd2;
+  assign load_slot_beat   = !held_valid && phase == SLOT && fifo_count >= 3'd2 && addr_count == 4'd0;
   assign desc_pop         = phase == IDLE && desc_valid;
 
   // CLOCK GATE
@@ -196,22 +198,38 @@ module fbc_fm_wr
     end
   end
 
-  // DESCRIPTORS AND BEATS
-  // The slot address takes two cycles after the pop, frame base plus the
-  // header and then the slot offset. Its first beat needs two words from the
-  // rate buffer, which return four cycles after the pop at the earliest.
-  logic [23:0] beat_sum;
+  // SLOT ADDRESS
+  // The slot address is the frame base plus 8 plus 60 times the slot index.
+  // It is added six bits a cycle in the eight cycles after the pop, first
+  // 64 * index + 8 and then minus 4 * index, so that no carry runs through
+  // more than six bits. The ninth cycle forms the upper bits plus one, which
+  // the beats take when their low byte wraps. The part and the carry for
+  // each cycle are registered in the cycle before.
+  logic [23:0] span_up;
+  logic [23:0] span_down;
+  logic [5:0]  span_next;
+  logic [6:0]  part_sum;
+  logic [8:0]  low_next;
+
+  assign span_up   = {7'd0, slot_index, 6'd8};
+  assign span_down = ~{11'd0, slot_index, 2'd0};
 
   always_comb begin
-    if (addr_step[0]) begin
-      beat_sum = frame_base + 24'(HEADER_BEATS);
-    end else if (addr_step[1]) begin
-      beat_sum = beat_addr + {7'd0, slot_offset, 2'd0};
-    end else begin
-      beat_sum = beat_addr + 24'd1;
-    end
+    case (addr_count)
+      4'd1:    span_next = span_up[11:6];
+      4'd2:    span_next = span_up[17:12];
+      4'd3:    span_next = span_up[23:18];
+      4'd4:    span_next = span_down[5:0];
+      4'd5:    span_next = span_down[11:6];
+      4'd6:    span_next = span_down[17:12];
+      default: span_next = span_down[23:18];
+    endcase
   end
 
+  assign part_sum = {1'b0, beat_addr[5:0]} + {1'b0, span_part} + {6'd0, addr_carry};
+  assign low_next = {1'b0, beat_addr[7:0]} + 9'd1;
+
+  // DESCRIPTORS AND BEATS
   always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase         <= IDLE;
@@ -219,9 +237,11 @@ module fbc_fm_wr
       slot_beat     <= '0;
       frame_base    <= '0;
       beat_addr     <= '0;
+      beat_high_up  <= '0;
       slot_index    <= '0;
-      slot_offset   <= '0;
-      addr_step     <= '0;
+      addr_count    <= '0;
+      addr_carry    <= 1'b0;
+      span_part     <= '0;
       slot_slice    <= 1'b0;
       slot_complete <= 1'b0;
       words_to_read <= '0;
@@ -247,9 +267,12 @@ module fbc_fm_wr
       end
 
       // next slot
-      addr_step <= {addr_step[0], desc_pop};
       if (desc_pop) begin
         frame_base    <= desc[12] ? act_fb_base : frame_base;
+        beat_addr     <= desc[12] ? act_fb_base : frame_base;
+        addr_count    <= 4'd1;
+        addr_carry    <= 1'b0;
+        span_part     <= 6'd8;
         slot_index    <= {desc[9:0], desc[10]};
         slot_slice    <= desc[10];
         slot_complete <= desc[11];
@@ -262,11 +285,21 @@ module fbc_fm_wr
           frame_buf <= act_buf;
         end
       end
-      if (addr_step[0]) begin
-        slot_offset <= {slot_index, 4'd0} - {4'd0, slot_index};
+      if (addr_count == 4'd9) begin
+        beat_high_up <= beat_addr[23:8] + 16'd1;
+        addr_count   <= 4'd0;
+      end else if (addr_count != 4'd0) begin
+        beat_addr  <= {part_sum[5:0], beat_addr[23:6]};
+        addr_carry <= addr_count == 4'd4 ? 1'b1 : part_sum[6];
+        span_part  <= span_next;
+        addr_count <= addr_count + 4'd1;
       end
-      if (addr_step != 2'b00 || load_slot_beat) begin
-        beat_addr <= beat_sum;
+      if (load_slot_beat) begin
+        beat_addr[7:0] <= low_next[7:0];
+        if (low_next[8]) begin
+          beat_addr[23:8] <= beat_high_up;
+          beat_high_up    <= beat_high_up + 16'd1;
+        end
       end
 
       if (load_header_beat) begin
@@ -297,6 +330,36 @@ module fbc_fm_wr
   assign can_load = !fm_wr_valid || fm_wr_ready;
   assign new_beat = load_header_beat || load_slot_beat;
 
+  // What the output register takes when ready lets it load, prepared without
+  // ready so that the pin meets only the final select.
+  logic [23:0] load_addr;
+  logic [63:0] load_data;
+  logic        load_last_header;
+  logic        load_frame_end;
+  logic        load_frame_buf;
+
+  always_comb begin
+    if (held_valid) begin
+      load_addr        = held_addr;
+      load_data        = held_data;
+      load_last_header = held_last_header;
+      load_frame_end   = held_frame_end;
+      load_frame_buf   = held_frame_buf;
+    end else if (new_beat) begin
+      load_addr        = next_addr;
+      load_data        = next_data;
+      load_last_header = next_last_header;
+      load_frame_end   = next_frame_end;
+      load_frame_buf   = frame_buf;
+    end else begin
+      load_addr        = fm_wr_addr;
+      load_data        = fm_wr_data;
+      load_last_header = 1'b0;
+      load_frame_end   = 1'b0;
+      load_frame_buf   = out_frame_buf;
+    end
+  end
+
   always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       held_valid       <= 1'b0;
@@ -325,24 +388,13 @@ module fbc_fm_wr
         held_valid <= new_beat && !can_load;
       end
 
-      if (can_load && held_valid) begin
-        fm_wr_valid     <= 1'b1;
-        fm_wr_addr      <= held_addr;
-        fm_wr_data      <= held_data;
-        out_last_header <= held_last_header;
-        out_frame_end   <= held_frame_end;
-        out_frame_buf   <= held_frame_buf;
-      end else if (can_load && new_beat) begin
-        fm_wr_valid     <= 1'b1;
-        fm_wr_addr      <= next_addr;
-        fm_wr_data      <= next_data;
-        out_last_header <= next_last_header;
-        out_frame_end   <= next_frame_end;
-        out_frame_buf   <= frame_buf;
-      end else if (can_load) begin
-        fm_wr_valid     <= 1'b0;
-        out_last_header <= 1'b0;
-        out_frame_end   <= 1'b0;
+      if (can_load) begin
+        fm_wr_valid     <= held_valid || new_beat;
+        fm_wr_addr      <= load_addr;
+        fm_wr_data      <= load_data;
+        out_last_header <= load_last_header;
+        out_frame_end   <= load_frame_end;
+        out_frame_buf   <= load_frame_buf;
       end
     end
   end
