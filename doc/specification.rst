@@ -704,6 +704,36 @@ the next return belongs to is full. Returns that arrive with nothing
 outstanding are dropped and counted (status ``STRAY_RETURN``). At a flush the
 beats still outstanding are dropped as they arrive.
 
+``fm_rd_req_ready`` steers only the request port register and a one-request
+queue behind it. A request issued while the port holds an earlier one waits
+in the queue and is presented as soon as the port register is free. With
+``fm_rd_req_ready`` at 1 every request is presented in the cycle after it is
+issued. A queued request has not been presented, so a flush discards it. The
+address of the next request is kept as its seven low bits, which add the step
+(+1, +60 or -59), and the bits above, which take a registered copy plus or
+minus one on a carry or a borrow. A taken request is counted as outstanding
+one cycle later, which is still before its beat can be accepted.
+
+Frame-memory writes
+-------------------
+
+``u_fm_wr`` pops a slot descriptor, writes the frame header first when the
+descriptor asks for it, and then the 60 beats of the slot in address order.
+A beat is formed as soon as its data is ready and the held register behind
+the output register is empty, and ``fm_wr_ready`` steers only those two
+registers. A beat formed
+while the port holds the previous one waits in the held register and leaves
+next.
+
+The slot address (frame base plus 8 plus 60 times the slot index) is added
+six bits a cycle in the eight cycles after the pop, first ``64 * index + 8``
+and then minus ``4 * index``, and the ninth cycle forms the upper 16 bits
+plus one. Slot beats wait for the address, so the first beat of a slot is
+formed ten cycles after its pop at the earliest. Each further beat adds one
+to the low byte and takes the upper copy when the byte wraps. The wait is
+small beside the 120 cycles in which the words of a slot are read from its
+rate buffer, one a cycle.
+
 Frame-memory latency and rate
 -----------------------------
 
@@ -1067,7 +1097,8 @@ so an enable that is 1 in a cycle passes the rising edge that ends the cycle.
    * - ``u_fm_rd.u_gate``
      - requester address and beat counters, header capture and skids
      - a start or a flush arrives from ``u_scanout``, a slot is released by
-       the decoder, a request is wanted or presented, a bad header ends the
+       the decoder, a request is wanted or presented or was taken in the
+       previous cycle, a bad header ends the
        frame, a return is accepted, a skid holds a beat, the first cycle
        after reset, or the core reset
    * - ``u_write_gate`` of each SRAM wrapper
