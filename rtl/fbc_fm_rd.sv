@@ -95,12 +95,13 @@ module fbc_fm_rd
 
   assign low_sum = {2'b00, addr_low} + low_step;
 
+  logic [23:0] start_base;
+
+  assign start_base = rd_buf ? cfg_fb_base1 : cfg_fb_base0;
+
   // Ready steers only the port register and the queue. A request issued
   // while the port holds one waits in the queue, so the sequence, the room
   // counts and the issue decision never depend on the pin.
-  logic [23:0] start_base;
-
-  assign start_base    = rd_buf ? cfg_fb_base1 : cfg_fb_base0;
   assign request_taken = fm_rd_req_valid && fm_rd_req_ready;
   assign port_free     = !fm_rd_req_valid || fm_rd_req_ready;
 
@@ -114,8 +115,8 @@ module fbc_fm_rd
   logic [1:0] skid_words [2];
 
   assign gate_enable = !rst_n || gate_reset || rd_start || dec_flush || fm_rd_req_valid || want
-                       || request_taken_q || (frame_on && hdr_bad) || rb_release != 2'b00 || accepted
-                       || skid_words[0] != 2'd0 || skid_words[1] != 2'd0;
+                       || request_taken_q || (frame_on && hdr_bad) || rb_release != 2'b00
+                       || accepted || skid_words[0] != 2'd0 || skid_words[1] != 2'd0;
 
   // The gate is held open in reset, because in simulation a reset that starts
   // low clears a flop only at a clock edge.
