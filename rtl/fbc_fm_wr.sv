@@ -55,6 +55,12 @@ module fbc_fm_wr
   logic        slot_complete;
   logic [6:0]  words_to_read;
 
+  logic [10:0] slot_index;
+  logic [3:0]  addr_count;        // slot address step, 0 once the address is ready
+  logic        addr_carry;
+  logic [5:0]  span_part;         // six bits of the slot span for this step
+  logic [15:0] beat_high_up;      // beat_addr[23:8] + 1
+
   logic        out_last_header;   // output register holds the last header beat
   logic        out_frame_end;     // output register holds the last beat of a complete frame
   logic        frame_buf;         // buffer of the frame being read out
@@ -99,7 +105,6 @@ module fbc_fm_wr
   logic [2:0]                  read_flight;
   logic [1:0][7:0]             read_pointer;
   logic [31:0]                 return_word;
-  logic                        can_load;
   logic                        load_slot_beat;
   logic                        load_header_beat;
 
@@ -108,9 +113,12 @@ module fbc_fm_wr
   assign read_issue  = phase != IDLE && words_to_read != 7'd0 &&
                        fifo_count + read_flight < 3'(FIFO_DEPTH);
 
-  assign can_load         = !fm_wr_valid || fm_wr_ready;
-  assign load_header_beat = can_load && phase == HEADER;
-  assign load_slot_beat   = can_load && phase == SLOT && fifo_count >= 3'd2;
+  // A beat is formed whenever the held register is free, so that ready
+  // steers only the output and held registers.
+  logic held_valid;
+
+  assign load_header_beat = !held_valid && phase == HEADER;
+  assign load_slot_beat   = !held_valid && phase == SLOT && fifo_count >= 3'd2 && addr_count == 4'd0;
   assign desc_pop         = phase == IDLE && desc_valid;
 
   // CLOCK GATE
@@ -170,32 +178,78 @@ module fbc_fm_wr
     end
   end
 
+  // NEXT BEAT
+  logic [23:0] next_addr;
+  logic [63:0] next_data;
+  logic        next_last_header;
+  logic        next_frame_end;
+
+  always_comb begin
+    if (phase == HEADER) begin
+      next_addr        = frame_base + {21'd0, header_beat};
+      next_data        = header_data;
+      next_last_header = header_beat == 3'(HEADER_BEATS - 1);
+      next_frame_end   = 1'b0;
+    end else begin
+      next_addr        = beat_addr;
+      next_data        = {fifo[0], fifo[1]};
+      next_last_header = 1'b0;
+      next_frame_end   = slot_complete && slot_beat == 6'(SLOT_BEATS - 1);
+    end
+  end
+
+  // SLOT ADDRESS
+  // The slot address is the frame base plus 8 plus 60 times the slot index.
+  // It is added six bits a cycle in the eight cycles after the pop, first
+  // 64 * index + 8 and then minus 4 * index, so that no carry runs through
+  // more than six bits. The ninth cycle forms the upper bits plus one, which
+  // the beats take when their low byte wraps. The part and the carry for
+  // each cycle are registered in the cycle before.
+  logic [23:0] span_up;
+  logic [23:0] span_down;
+  logic [5:0]  span_next;
+  logic [6:0]  part_sum;
+  logic [8:0]  low_next;
+
+  assign span_up   = {7'd0, slot_index, 6'd8};
+  assign span_down = ~{11'd0, slot_index, 2'd0};
+
+  always_comb begin
+    case (addr_count)
+      4'd1:    span_next = span_up[11:6];
+      4'd2:    span_next = span_up[17:12];
+      4'd3:    span_next = span_up[23:18];
+      4'd4:    span_next = span_down[5:0];
+      4'd5:    span_next = span_down[11:6];
+      4'd6:    span_next = span_down[17:12];
+      default: span_next = span_down[23:18];
+    endcase
+  end
+
+  assign part_sum = {1'b0, beat_addr[5:0]} + {1'b0, span_part} + {6'd0, addr_carry};
+  assign low_next = {1'b0, beat_addr[7:0]} + 9'd1;
+
   // DESCRIPTORS AND BEATS
-  logic [10:0] slot_index;
-
-  assign slot_index = {desc[9:0], desc[10]};
-
   always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase           <= IDLE;
-      header_beat     <= '0;
-      slot_beat       <= '0;
-      frame_base      <= '0;
-      beat_addr       <= '0;
-      slot_slice      <= 1'b0;
-      slot_complete   <= 1'b0;
-      words_to_read   <= '0;
-      read_slice      <= 1'b0;
-      hdr_busy        <= 1'b0;
-      wr_frame_buf    <= 1'b0;
-      frame_buf       <= 1'b0;
-      out_frame_buf   <= 1'b0;
-      wr_frame_done   <= 1'b0;
-      fm_wr_valid     <= 1'b0;
-      fm_wr_addr      <= '0;
-      fm_wr_data      <= '0;
-      out_last_header <= 1'b0;
-      out_frame_end   <= 1'b0;
+      phase         <= IDLE;
+      header_beat   <= '0;
+      slot_beat     <= '0;
+      frame_base    <= '0;
+      beat_addr     <= '0;
+      beat_high_up  <= '0;
+      slot_index    <= '0;
+      addr_count    <= '0;
+      addr_carry    <= 1'b0;
+      span_part     <= '0;
+      slot_slice    <= 1'b0;
+      slot_complete <= 1'b0;
+      words_to_read <= '0;
+      read_slice    <= 1'b0;
+      hdr_busy      <= 1'b0;
+      wr_frame_buf  <= 1'b0;
+      frame_buf     <= 1'b0;
+      wr_frame_done <= 1'b0;
     end else begin
       wr_frame_done <= fm_wr_valid && fm_wr_ready && out_frame_end;
       if (fm_wr_valid && fm_wr_ready && out_frame_end) begin
@@ -214,10 +268,12 @@ module fbc_fm_wr
 
       // next slot
       if (desc_pop) begin
-        logic [23:0] base;
-        base          = desc[12] ? act_fb_base : frame_base;
-        frame_base    <= base;
-        beat_addr     <= base + 24'(HEADER_BEATS) + {7'd0, slot_index, 6'd0} - {11'd0, slot_index, 2'd0};
+        frame_base    <= desc[12] ? act_fb_base : frame_base;
+        beat_addr     <= desc[12] ? act_fb_base : frame_base;
+        addr_count    <= 4'd1;
+        addr_carry    <= 1'b0;
+        span_part     <= 6'd8;
+        slot_index    <= {desc[9:0], desc[10]};
         slot_slice    <= desc[10];
         slot_complete <= desc[11];
         words_to_read <= 7'(SLOT_WORDS);
@@ -229,34 +285,116 @@ module fbc_fm_wr
           frame_buf <= act_buf;
         end
       end
+      if (addr_count == 4'd9) begin
+        beat_high_up <= beat_addr[23:8] + 16'd1;
+        addr_count   <= 4'd0;
+      end else if (addr_count != 4'd0) begin
+        beat_addr  <= {part_sum[5:0], beat_addr[23:6]};
+        addr_carry <= addr_count == 4'd4 ? 1'b1 : part_sum[6];
+        span_part  <= span_next;
+        addr_count <= addr_count + 4'd1;
+      end
+      if (load_slot_beat) begin
+        beat_addr[7:0] <= low_next[7:0];
+        if (low_next[8]) begin
+          beat_addr[23:8] <= beat_high_up;
+          beat_high_up    <= beat_high_up + 16'd1;
+        end
+      end
 
-      // output register, steered by ready in the same cycle
       if (load_header_beat) begin
-        fm_wr_valid     <= 1'b1;
-        fm_wr_addr      <= frame_base + {21'd0, header_beat};
-        fm_wr_data      <= header_data;
-        out_last_header <= header_beat == 3'(HEADER_BEATS - 1);
-        out_frame_end   <= 1'b0;
-        header_beat     <= header_beat + 3'd1;
+        header_beat <= header_beat + 3'd1;
         if (header_beat == 3'(HEADER_BEATS - 1)) begin
           phase <= SLOT;
         end
       end else if (load_slot_beat) begin
-        fm_wr_valid     <= 1'b1;
-        fm_wr_addr      <= beat_addr;
-        fm_wr_data      <= {fifo[0], fifo[1]};
-        out_last_header <= 1'b0;
-        out_frame_end   <= slot_complete && slot_beat == 6'(SLOT_BEATS - 1);
-        out_frame_buf   <= frame_buf;
-        beat_addr       <= beat_addr + 24'd1;
-        slot_beat       <= slot_beat + 6'd1;
+        slot_beat <= slot_beat + 6'd1;
         if (slot_beat == 6'(SLOT_BEATS - 1)) begin
           phase <= IDLE;
         end
-      end else if (fm_wr_ready) begin
-        fm_wr_valid     <= 1'b0;
-        out_last_header <= 1'b0;
-        out_frame_end   <= 1'b0;
+      end
+    end
+  end
+
+  // OUTPUT AND HELD REGISTERS
+  // A beat formed while the output register is held by the port waits in the
+  // held register and goes out first once ready returns.
+  logic        can_load;
+  logic        new_beat;
+  logic [23:0] held_addr;
+  logic [63:0] held_data;
+  logic        held_last_header;
+  logic        held_frame_end;
+  logic        held_frame_buf;
+
+  assign can_load = !fm_wr_valid || fm_wr_ready;
+  assign new_beat = load_header_beat || load_slot_beat;
+
+  // What the output register takes when ready lets it load, prepared without
+  // ready so that the pin meets only the final select.
+  logic [23:0] load_addr;
+  logic [63:0] load_data;
+  logic        load_last_header;
+  logic        load_frame_end;
+  logic        load_frame_buf;
+
+  always_comb begin
+    if (held_valid) begin
+      load_addr        = held_addr;
+      load_data        = held_data;
+      load_last_header = held_last_header;
+      load_frame_end   = held_frame_end;
+      load_frame_buf   = held_frame_buf;
+    end else if (new_beat) begin
+      load_addr        = next_addr;
+      load_data        = next_data;
+      load_last_header = next_last_header;
+      load_frame_end   = next_frame_end;
+      load_frame_buf   = frame_buf;
+    end else begin
+      load_addr        = fm_wr_addr;
+      load_data        = fm_wr_data;
+      load_last_header = 1'b0;
+      load_frame_end   = 1'b0;
+      load_frame_buf   = out_frame_buf;
+    end
+  end
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid       <= 1'b0;
+      held_addr        <= '0;
+      held_data        <= '0;
+      held_last_header <= 1'b0;
+      held_frame_end   <= 1'b0;
+      held_frame_buf   <= 1'b0;
+      fm_wr_valid      <= 1'b0;
+      fm_wr_addr       <= '0;
+      fm_wr_data       <= '0;
+      out_last_header  <= 1'b0;
+      out_frame_end    <= 1'b0;
+      out_frame_buf    <= 1'b0;
+    end else begin
+      if (new_beat) begin
+        held_addr        <= next_addr;
+        held_data        <= next_data;
+        held_last_header <= next_last_header;
+        held_frame_end   <= next_frame_end;
+        held_frame_buf   <= frame_buf;
+      end
+      if (held_valid) begin
+        held_valid <= !can_load;
+      end else begin
+        held_valid <= new_beat && !can_load;
+      end
+
+      if (can_load) begin
+        fm_wr_valid     <= held_valid || new_beat;
+        fm_wr_addr      <= load_addr;
+        fm_wr_data      <= load_data;
+        out_last_header <= load_last_header;
+        out_frame_end   <= load_frame_end;
+        out_frame_buf   <= load_frame_buf;
       end
     end
   end
