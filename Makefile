@@ -4,7 +4,19 @@ export PDK_ROOT ?= /opt/pdk
 include flow/config.mk
 include tools/tools.mk
 
+# GRADE
+# Each grade has its own build folder, constraints and sign-off configuration
+# (flow/config.mk selects the grade). The 100 MHz grade's targets can also be
+# named from the default grade as g100-TARGET.
+ifeq ($(GRADE),100)
+BUILD := build/g100
+LEVEL := fbc_100
+RUNS_SUFFIX := _100
+else
 BUILD := build
+LEVEL := fbc
+RUNS_SUFFIX :=
+endif
 SYNTH_DIR := $(BUILD)/synth
 export FLOW_DIR := $(BUILD)/flow
 export FINAL_DIR := $(BUILD)/final
@@ -17,7 +29,8 @@ RTL_FILES := $(shell cat $(FILE_LIST))
 SRAM_MASTERS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LIBS := $(foreach master,$(SRAM_MASTERS),$(SRAM_LIB_DIR)/$(master)_TT_1p8V_25C.lib)
 SRAM_LEFS := $(foreach master,$(SRAM_MASTERS),$(SRAM_LEF_DIR)/$(master).lef)
-CONSTRAINTS := constraints/fbc.sdc constraints/fbc_func.sdc constraints/fbc_shift.sdc
+MODE_CONSTRAINTS = constraints/$(LEVEL)_$(1).sdc
+CONSTRAINTS := $(sort constraints/fbc.sdc $(SDC_FILE)) $(call MODE_CONSTRAINTS,func) $(call MODE_CONSTRAINTS,shift)
 
 # Each stage logs its run time in the log's last line.
 timed = /usr/bin/time -f "$(1): %e s elapsed, %M kB" -a -o $(2)
@@ -123,7 +136,7 @@ $(FINAL_DIR)/fbc.gds: $(FINAL_DIR)/fbc.def $(FINAL_DIR)/klayout.lyt
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 views: $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/fbc_$(corner).lib) \
-  $(foreach mode,$(VIEW_MODES),$(FINAL_DIR)/fbc_$(mode).sdc) $(FINAL_DIR)/fbc.gds
+  $(foreach mode,$(VIEW_MODES),$(FINAL_DIR)/$(LEVEL)_$(mode).sdc) $(FINAL_DIR)/fbc.gds
 $(FINAL_DIR)/fbc_%.lib: $(FINAL_DIR)/fbc_%.spef flow/views.tcl $(CONSTRAINTS)
 	CORNERS=$* $(call run_layout,flow/views.tcl) > $(FLOW_DIR)/7_views_$*.log 2>&1 \
 	  || (grep -E "Error|ERROR" $(FLOW_DIR)/7_views_$*.log | head; exit 1)
@@ -138,8 +151,8 @@ $(FINAL_DIR)/fbc_%.spef: $(FINAL_DIR)/fbc.def flow/extract.tcl flow/load.tcl flo
 
 # Each mode's constraints are written out with the built tree, in a session
 # that holds every corner's parasitics, so that they load without the project.
-$(FINAL_DIR)/fbc_%.sdc: $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/fbc_$(corner).lib) flow/handoff_sdc.tcl $(CONSTRAINTS)
-	CORNERS="$(VIEW_CORNERS)" SDC_FILE=constraints/fbc_$*.sdc $(call run_layout,flow/handoff_sdc.tcl) \
+$(FINAL_DIR)/$(LEVEL)_%.sdc: $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/fbc_$(corner).lib) flow/handoff_sdc.tcl $(CONSTRAINTS)
+	CORNERS="$(VIEW_CORNERS)" SDC_FILE=$(call MODE_CONSTRAINTS,$*) $(call run_layout,flow/handoff_sdc.tcl) \
 	  > $(FLOW_DIR)/7_sdc_$*.log 2>&1 || (grep -E "Error|ERROR" $(FLOW_DIR)/7_sdc_$*.log | head; exit 1)
 
 # CHECKS
@@ -151,7 +164,7 @@ check_floorplan: $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/3_place.odb
 	done; exit $$status
 
 early: $(FLOW_DIR)/3_place.odb
-	signoff run signoff/fbc.toml --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/early
+	signoff run signoff/$(LEVEL).toml --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/early
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(FINAL_DIR)
@@ -174,11 +187,11 @@ model-test:
 
 SIGNOFF_CORES ?= 8
 function:
-	signoff run signoff/fbc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
 
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed; the last line counts them.
-CI_STEPS := model-test function place check_floorplan equivalence early
+CI_STEPS := model-test function place check_floorplan equivalence early g100-place g100-check_floorplan g100-early
 ci:
 	@pass=0; fail=0; for step in $(CI_STEPS); do \
 	  echo "ci: $$step"; \
@@ -192,26 +205,40 @@ ci:
 picture: $(FINAL_DIR)/fbc.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/fbc.def PICTURE_PNG=$(BUILD)/layout.png \
 	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || (tail $(BUILD)/picture.log; exit 1)
-	convert $(BUILD)/layout.png -colors 48 runs/layout.png
+	convert $(BUILD)/layout.png -colors 48 runs/layout$(RUNS_SUFFIX).png
 
 # PROJECT CHECKS
 fourstate:
 	tools/fourstate.sh
 
 # SIGN-OFF
-# Rebuilds the base and ECO revisions from the committed files and the two
-# fix revisions from their final layouts, runs the sign-off command on each
-# of the four with the project's own checks that it does not make, and last
-# the release's targets: the power of each operating mode of the base and
-# ECO revisions, and the slack and port skew of all four sign-offs. Every
-# step runs even where an earlier one failed, and make fails at the end if
-# one did. A missed target that signoff/pending lists is printed as open and
-# fails nothing. SIGNOFF_FLAGS=--release applies the release bars to each
-# revision's sign-off.
+# Rebuilds the base and ECO revisions from the committed files, the two fix
+# revisions from their final layouts and the 100 MHz grade's base from the
+# committed files, runs the sign-off command on each of the five, one after
+# another, with the project's own checks that it does not make, and last the
+# release's targets: the power of each operating mode of the base and ECO
+# revisions and of the grade, and the slack and port skew of all five
+# sign-offs. Every step runs even where an earlier one failed, and make
+# fails at the end if one did. A missed target that signoff/pending lists is
+# printed as open and fails nothing. SIGNOFF_FLAGS=--release applies the
+# release bars to each sign-off. With GRADE=100 only the grade is signed off.
+# The simulations of the RTL alone (fourstate, gate-rule, gating-trace) run
+# with the default grade's sign-off and serve both grades.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := base-signoff eco-signoff fix-signoff eco-fix-signoff fix-clock-report eco-fix-clock-report signoff-targets
+ifeq ($(GRADE),100)
+SIGNOFF_VIEWS := views
+SIGNOFF_STEPS := base-signoff signoff-targets
+LEVEL_CHECKS := scan-sim clock-report check_floorplan handoff-check
+TARGET_STEPS := power-modes timing-targets
+else
+SIGNOFF_VIEWS := views picture congestion-map eco-views fix-views eco-fix-views g100-views
+SIGNOFF_STEPS := base-signoff eco-signoff fix-signoff eco-fix-signoff g100-base-signoff fix-clock-report eco-fix-clock-report signoff-targets
+LEVEL_CHECKS := fourstate gate-rule gating-trace scan-sim clock-report check_floorplan handoff-check
+TARGET_STEPS := power-modes eco-power-modes g100-power-modes \
+  timing-targets eco-timing-targets fix-timing-targets eco-fix-timing-targets g100-timing-targets
+endif
 .PHONY: base-signoff signoff-targets
-signoff: views picture congestion-map eco-views fix-views eco-fix-views
+signoff: $(SIGNOFF_VIEWS)
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
@@ -220,13 +247,18 @@ signoff: views picture congestion-map eco-views fix-views eco-fix-views
 	echo "signoff: every step passed or is open"
 
 base-signoff:
-	status=0; signoff run signoff/fbc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) --no-print-directory -k fourstate gate-rule gating-trace scan-sim clock-report check_floorplan handoff-check || status=1; \
+	status=0; signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) --no-print-directory -k $(LEVEL_CHECKS) || status=1; \
 	  exit $$status
 
 signoff-targets:
-	$(MAKE) --no-print-directory -k -j 3 power-modes eco-power-modes \
-	  timing-targets eco-timing-targets fix-timing-targets eco-fix-timing-targets SIGNOFF_CORES=4
+	$(MAKE) --no-print-directory -k -j 3 $(TARGET_STEPS) SIGNOFF_CORES=4
+
+# THE 100 MHZ GRADE FROM THE DEFAULT ONE
+# make g100-route is make GRADE=100 route. SIGNOFF_FLAGS and the other
+# variables of the command line pass through.
+g100-%:
+	$(MAKE) --no-print-directory GRADE=100 $*
 
 # CLOCK MAP
 # runs/clock_tree.png draws the clk tree's cells and nets over the macro
@@ -234,10 +266,10 @@ signoff-targets:
 # the gates with their ribs, the delay cells and the builder's branches.
 .PHONY: clock-map
 clock-map: $(FINAL_DIR)/fbc.def
-	python3 flow/clock_map.py $(FINAL_DIR)/fbc.def runs/clock_tree.png
+	python3 flow/clock_map.py $(FINAL_DIR)/fbc.def runs/clock_tree$(RUNS_SUFFIX).png
 
 # CONGESTION MAP
 # runs/congestion.png marks the global-route edges over the adjusted capacity
 # on the macro outlines, from the final global route's report.
 congestion-map: $(FINAL_DIR)/fbc.def
-	python3 flow/congestion_map.py $(FINAL_DIR)/fbc.def $(FLOW_DIR)/5_1_congestion_final.rpt runs/congestion.png
+	python3 flow/congestion_map.py $(FINAL_DIR)/fbc.def $(FLOW_DIR)/5_1_congestion_final.rpt runs/congestion$(RUNS_SUFFIX).png

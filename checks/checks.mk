@@ -1,7 +1,16 @@
 # PROJECT CHECKS ON THE FINAL LAYOUT
 # Both read the final netlist or layout as it stands and never rebuild it.
-FINAL_DIR ?= build/final
+FINAL_DIR ?= $(BUILD)/final
 CHECK_THREADS := 4
+
+# The sign-off command's own folder for this grade's configuration, and the
+# start of this grade's keys in signoff/pending
+SIGNOFF_REPORT_DIR := build/signoff/$(LEVEL)
+ifeq ($(GRADE),100)
+KEY_PREFIX := g100-
+else
+KEY_PREFIX :=
+endif
 
 .PHONY: scan-sim clock-report
 
@@ -9,7 +18,7 @@ CHECK_THREADS := 4
 # The chain lengths are traced from the netlist itself and given to the
 # testbench, which then expects each pattern back after exactly that many
 # cycles.
-SCAN_DIR := build/scan
+SCAN_DIR := $(BUILD)/scan
 scan-sim:
 	@test -f $(FINAL_DIR)/fbc.v || { echo "scan-sim: $(FINAL_DIR)/fbc.v is missing, build the final layout first"; exit 1; }
 	mkdir -p $(SCAN_DIR)
@@ -23,9 +32,9 @@ scan-sim:
 # over the slew limit at any corner of a mode, and the insertion of clk at the
 # registers in func mode at the slow corner. checks/clock_target.py then fails
 # a miss that signoff/pending does not list.
-CLOCK_DIR := build/clock
+CLOCK_DIR := $(BUILD)/clock
 CLOCK_MODES := func shift
-CLOCK_KEY := clock
+CLOCK_KEY := $(KEY_PREFIX)clock
 
 # Insertion targets in ns, mean and max minus min
 CLOCK_INSERTION_MEAN_MAX := 3.0
@@ -37,6 +46,7 @@ clock-report:
 	status=0; for mode in $(CLOCK_MODES); do \
 	  log=$(CLOCK_DIR)/clock_report_$$mode.log; \
 	  FINAL_DIR=$(FINAL_DIR) CLOCK_REPORT_DIR=$(CLOCK_DIR) CLOCK_REPORT_MODE=$$mode CHECK_THREADS=$(CHECK_THREADS) \
+	  CLOCK_REPORT_SDC=constraints/$(LEVEL)_$$mode.sdc \
 	  CLOCK_INSERTION_MEAN_MAX=$(CLOCK_INSERTION_MEAN_MAX) CLOCK_INSERTION_SPREAD_MAX=$(CLOCK_INSERTION_SPREAD_MAX) \
 	    openroad -no_init -exit checks/clock_report.tcl > $$log 2>&1 || status=1; \
 	  sed -n '/^clock-path slew limit/,$$p' $$log; \
@@ -57,12 +67,12 @@ eco-fix-clock-report:
 # Each handed-off SDC is read in a fresh timing session outside the project,
 # with only the handed-off netlist and parasitics and the kit's Liberty, and
 # its worst slack at each corner is set beside the sign-off's.
-HANDOFF_REPORT ?= build/signoff/fbc/report.json
+HANDOFF_REPORT ?= $(SIGNOFF_REPORT_DIR)/report.json
 ECO_HANDOFF_REPORT ?= $(ECO_DIR)/signoff/report.json
 .PHONY: handoff-check eco-handoff-check
 handoff-check:
 	@test -f $(FINAL_DIR)/fbc.v || { echo "handoff-check: $(FINAL_DIR)/fbc.v is missing, build the final layout first"; exit 1; }
-	tclsh checks/handoff_check.tcl $(FINAL_DIR) $(HANDOFF_REPORT)
+	tclsh checks/handoff_check.tcl $(FINAL_DIR) $(HANDOFF_REPORT) $(LEVEL)
 
 eco-handoff-check:
 	@test -f $(ECO_FINAL_DIR)/fbc.v || { echo "eco-handoff-check: $(ECO_FINAL_DIR)/fbc.v is missing, build the ECO layout first"; exit 1; }
@@ -70,19 +80,25 @@ eco-handoff-check:
 
 # TIMING TARGETS
 # The release's slack and port skew targets, judged on the figures that the
-# sign-off command wrote for each revision, so it must have run first.
-TIMING_REPORT_DIR ?= $(BUILD)/signoff/fbc
+# sign-off command wrote for each revision, so it must have run first. The
+# setup target is 0.30 ns for the 82 MHz revisions and 0.10 ns for the
+# 100 MHz grade.
+TIMING_REPORT_DIR ?= $(SIGNOFF_REPORT_DIR)
 ECO_TIMING_REPORT_DIR ?= $(ECO_DIR)/signoff
 FIX_TIMING_REPORT_DIR ?= $(BUILD)/fix/signoff
 ECO_FIX_TIMING_REPORT_DIR ?= $(BUILD)/eco_fix/signoff
+ifeq ($(GRADE),100)
+TIMING_SETUP_MIN := 0.10
+else
 TIMING_SETUP_MIN := 0.30
+endif
 TIMING_HOLD_MIN := 0.05
 TIMING_PORT_SKEW_MAX := 0.30
 timing_target = python3 checks/timing_target.py $(1) $(TIMING_SETUP_MIN) $(TIMING_HOLD_MIN) $(TIMING_PORT_SKEW_MAX) $(2)
 
 .PHONY: timing-targets eco-timing-targets fix-timing-targets eco-fix-timing-targets
 timing-targets:
-	$(call timing_target,$(TIMING_REPORT_DIR),timing)
+	$(call timing_target,$(TIMING_REPORT_DIR),$(KEY_PREFIX)timing)
 
 eco-timing-targets:
 	$(call timing_target,$(ECO_TIMING_REPORT_DIR),eco-timing)

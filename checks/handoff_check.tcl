@@ -1,6 +1,9 @@
 package require json
 
-lassign $argv final_dir report_file
+lassign $argv final_dir report_file level
+if {$level eq ""} {
+  set level fbc
+}
 set project_root [file normalize [pwd]]
 set final_dir [file normalize $final_dir]
 set report_file [file normalize $report_file]
@@ -52,7 +55,7 @@ set expected_lines {
 set faults {}
 set rows {}
 foreach mode {func shift} {
-  set sdc $final_dir/fbc_$mode.sdc
+  set sdc $final_dir/${level}_$mode.sdc
   if {![file exists $sdc]} {
     lappend faults "$mode: $sdc is missing"
     continue

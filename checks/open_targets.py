@@ -2,8 +2,8 @@ import re
 
 PENDING = "signoff/pending"
 
-# Keys of the release targets, with the revision in front
-REVISION = r"(?:eco-)?(?:fix-)?"
+# Keys of the release targets, with the grade and revision in front
+REVISION = r"(?:g100-)?(?:eco-)?(?:fix-)?"
 TARGET_KEY = re.compile(REVISION + r"(?:power|timing|clock)-")
 KNOWN_KEY = re.compile(REVISION + r"(?:power-(?:active|selfrefresh|idle)-(?:total|clock)(?:-rise)?"
                        r"|timing-(?:setup|hold|port-skew)"

@@ -34,15 +34,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report_dir")
     parser.add_argument("mode")
-    parser.add_argument("limit", type=float, help="total in mW")
-    parser.add_argument("clock_limit", type=float, help="clock class in mW")
     parser.add_argument("key", help="key of the targets in the open-items list, e.g. eco-power-idle")
-    parser.add_argument("reference", type=float, help="release 1.3's total in mW")
-    parser.add_argument("clock_reference", type=float, help="release 1.3's clock class in mW")
-    parser.add_argument("rise", type=float, help="room above release 1.3 in mW")
+    parser.add_argument("--limit", type=float, help="total in mW")
+    parser.add_argument("--clock-limit", type=float, help="clock class in mW")
+    parser.add_argument("--reference", type=float, help="release 1.3's total in mW")
+    parser.add_argument("--clock-reference", type=float, help="release 1.3's clock class in mW")
+    parser.add_argument("--rise", type=float, help="room above release 1.3 in mW")
     parser.add_argument("--pending", default=PENDING)
     args = parser.parse_args()
-    report_dir, mode, limit, clock_limit = args.report_dir, args.mode, args.limit, args.clock_limit
+    report_dir, mode = args.report_dir, args.mode
 
     path = os.path.join(report_dir, "report.json")
     try:
@@ -79,14 +79,22 @@ def main():
     for unit, value in sorted(units.items(), key=lambda item: -item[1])[:8]:
         print(f"    {unit:16s} {value:7.2f} mW")
 
+    # The specification's bounds, and no more than the given room above
+    # release 1.3. A mode without bounds is measured and stated only.
+    bounds = []
+    if args.limit is not None:
+        bounds.append(("total", values["power_mw"], args.limit))
+    if args.clock_limit is not None:
+        bounds.append(("clock", values["clock_power_mw"], args.clock_limit))
+    if args.rise is not None:
+        if args.reference is None or args.clock_reference is None:
+            fail("--rise needs --reference and --clock-reference")
+        bounds.append(("total-rise", values["power_mw"], args.reference + args.rise))
+        bounds.append(("clock-rise", values["clock_power_mw"], args.clock_reference + args.rise))
+    if not bounds:
+        print(f"POWER TARGET: {args.key} {values['power_mw']:.3f} mW, clock {values['clock_power_mw']:.3f} mW, measured with no bound")
+
     results = []
-    # The specification's bounds, and no more than the given room above release 1.3
-    bounds = [
-        ("total", values["power_mw"], limit),
-        ("clock", values["clock_power_mw"], clock_limit),
-        ("total-rise", values["power_mw"], args.reference + args.rise),
-        ("clock-rise", values["clock_power_mw"], args.clock_reference + args.rise),
-    ]
     for part, value, bound in bounds:
         met = value <= bound
         print(f"POWER TARGET: {args.key}-{part} {value:.3f} mW, at most {bound:.2f} mW, {'PASS' if met else 'MISSED'}")

@@ -1,7 +1,21 @@
 # DESIGN
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
-export SDC_FILE = constraints/fbc.sdc
 export THREADS = 8
+
+# GRADE
+# The block is built at 82 MHz by default and at 100 MHz with GRADE=100, from
+# the same scripts, floorplan and trunk design. Only the settings below
+# differ. The flow's other settings do not depend on the period: the slew
+# aim, skew bound, delay step and balance window of the tree, and the hold
+# margin, are the same figures at both grades.
+GRADE ?= 82
+ifeq ($(GRADE),82)
+export SDC_FILE = constraints/fbc.sdc
+else ifeq ($(GRADE),100)
+export SDC_FILE = constraints/fbc_100.sdc
+else
+$(error GRADE is 82 or 100, not $(GRADE))
+endif
 
 # FLOORPLAN
 # The core followed from the scan netlist at 46% starting utilization, 2:1
@@ -98,8 +112,14 @@ export TRUNK_BALANCE_WINDOW = 0.2
 export TRUNK_SPREAD = 0.4
 export HOLD_MARGIN = 0.1
 # Setup uncertainty at the rate controls' step registers during repair, in
-# place of the clock's 0.37 ns: room for the step-increment ECO's gates.
+# place of the clock's 0.37 ns: room for the step-increment ECO's gates. The
+# ECO is made on the 82 MHz grade only, so the 100 MHz grade repairs those
+# registers with the clock's own uncertainty and spends no area on them.
+ifeq ($(GRADE),100)
+export ECO_MARGIN = 0.37
+else
 export ECO_MARGIN = 1.5
+endif
 
 # ROUTING
 export ROUTE_ADJUSTMENTS = met1 0.45 met2 0.35 met3 0.1 met4 0.1
