@@ -37,7 +37,11 @@ set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 # data, launched on the falling edge) carry that on top of the common
 # uncertainty, for setup and hold, in func. Same-edge paths keep the common
 # figure. The flow takes it as well, so that the half-cycle paths are
-# repaired against the narrow phase.
+# repaired against the narrow phase. Synthesis reads it too and then applies
+# it to every clk path, which costs about 600 cells at 82 MHz and 100 at
+# 100 MHz. The layout's repair ends at the same area without it, and the
+# routed slack moved by under 0.06 ns, up at one grade and down at the other,
+# so synthesis keeps the same constraints as the layout.
 if {$sdc_mode ne "shift"} {
   set duty_margin [expr {0.05 * $core_period}]
   foreach {from to} {-rise_from -fall_to -fall_from -rise_to} {
