@@ -618,6 +618,65 @@ its real capacity. Detailed routing ends with no violation. Elsewhere the
 wires are the base revision's, so its congestion above holds for the ECO
 revision too.
 
+The 100 MHz grade
+-----------------
+
+The block is also built at 100 MHz (10.0 ns) for the 120 Hz variant of the
+panel, as the level ``fbc_100`` (``signoff/fbc_100.toml``). It has the same
+RTL, ports, pins, outline, macros, power grid, spare cells and clock trunk
+design as the base revision. Its constraints, its synthesis and repair, and
+the tree that the flow builds on that trunk are its own. Only the base
+revision exists at this grade: the step ECO and the fix revisions are made
+at 82 MHz alone.
+
+``make GRADE=100 views`` builds the grade from the same scripts into
+``build/g100``, and its views into ``build/g100/final``, with the file names
+of the table above except the constraints, which are ``fbc_100_func.sdc``
+and ``fbc_100_shift.sdc``. From the default grade, ``make g100-TARGET`` does
+the same as ``make GRADE=100 TARGET``.
+
+The neighbours run on the same core clock, so each port budget keeps the
+share of the period that it has at 82 MHz. APB keeps its own clock and
+budget, and scan shift is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - 82 MHz budget (ns)
+     - 100 MHz budget (ns)
+   * - West pixel input and ``pix_in_ready``
+     - 4.9
+     - 4.0
+   * - East pixel output and line-start strobe
+     - 5.5
+     - 4.5
+   * - North frame-memory ports
+     - 6.1
+     - 5.0
+   * - APB
+     - 10.0
+     - 10.0
+
+The grade is held to the targets of the base revision, with two
+differences: the setup slack target is +0.10 ns against +0.30 ns, and power
+is bounded only with the link active, at 100.0 mW. Self-refresh and idle
+power are measured and stated by ``make GRADE=100 power-modes``. For the IR
+analysis each SRAM's load is scaled by the clock, to 4.88 mW for a 512x32
+macro and 3.05 mW for a 256x32 macro.
+
+The flow settings that differ by grade stand in ``flow/config.mk``. The
+setup uncertainty that the base's repair adds at the rate controls' step
+registers, room for the step ECO, is dropped at 100 MHz, where no ECO is
+made. The settings of the tree and the hold margin do not depend on the
+period and are shared.
+
+``make signoff`` signs off the grade after the four 82 MHz revisions, with
+its scan shift simulation, clock report, floorplan check, hand-off check
+(on ``build/signoff/fbc_100/report.json``) and its timing and power
+targets. The simulations of the RTL alone are shared with the base revision.
+CI places the grade and runs its floorplan check and its early sign-off.
+
 Test
 ----
 
