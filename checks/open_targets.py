@@ -64,5 +64,8 @@ def judge(title, results, scope, path=PENDING):
     if opened:
         print(f"{title} OPEN: {len(opened)} of {len(results)} targets missed, each listed in {path}")
         return 0
+    if not results:
+        print(f"{title} PASS: measured, no target")
+        return 0
     print(f"{title} PASS: {len(results)} targets met")
     return 0
