@@ -191,7 +191,7 @@ function:
 
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed; the last line counts them.
-CI_STEPS := model-test function place check_floorplan equivalence early g100-place g100-check_floorplan g100-early
+CI_STEPS := model-test function place check_floorplan equivalence early g100-place g100-check_floorplan g100-equivalence g100-early
 ci:
 	@pass=0; fail=0; for step in $(CI_STEPS); do \
 	  echo "ci: $$step"; \

@@ -675,7 +675,8 @@ period and are shared.
 its scan shift simulation, clock report, floorplan check, hand-off check
 (on ``build/signoff/fbc_100/report.json``) and its timing and power
 targets. The simulations of the RTL alone are shared with the base revision.
-CI places the grade and runs its floorplan check and its early sign-off.
+CI places the grade and runs its floorplan check, the equivalence check of
+its placed netlist against the RTL and its early sign-off.
 
 Test
 ----
