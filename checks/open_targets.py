@@ -2,8 +2,8 @@ import re
 
 PENDING = "signoff/pending"
 
-# Keys of the release targets, with the revision in front
-REVISION = r"(?:eco-)?(?:fix-)?"
+# Keys of the release targets, with the grade and revision in front
+REVISION = r"(?:g100-)?(?:eco-)?(?:fix-)?"
 TARGET_KEY = re.compile(REVISION + r"(?:power|timing|clock)-")
 KNOWN_KEY = re.compile(REVISION + r"(?:power-(?:active|selfrefresh|idle)-(?:total|clock)(?:-rise)?"
                        r"|timing-(?:setup|hold|port-skew)"
@@ -63,6 +63,9 @@ def judge(title, results, scope, path=PENDING):
         return 1
     if opened:
         print(f"{title} OPEN: {len(opened)} of {len(results)} targets missed, each listed in {path}")
+        return 0
+    if not results:
+        print(f"{title} PASS: measured, no target")
         return 0
     print(f"{title} PASS: {len(results)} targets met")
     return 0
