@@ -232,7 +232,7 @@ LEVEL_CHECKS := scan-sim clock-report check_floorplan handoff-check
 TARGET_STEPS := power-modes timing-targets
 else
 SIGNOFF_VIEWS := views picture congestion-map eco-views fix-views eco-fix-views g100-views
-SIGNOFF_STEPS := base-signoff eco-signoff fix-signoff eco-fix-signoff g100-base-signoff fix-clock-report eco-fix-clock-report signoff-targets
+SIGNOFF_STEPS := base-signoff eco-signoff eco-spare-trial fix-signoff eco-fix-signoff g100-base-signoff fix-clock-report eco-fix-clock-report signoff-targets
 LEVEL_CHECKS := fourstate gate-rule gating-trace scan-sim clock-report check_floorplan handoff-check
 TARGET_STEPS := power-modes eco-power-modes g100-power-modes \
   timing-targets eco-timing-targets fix-timing-targets eco-fix-timing-targets g100-timing-targets
