@@ -442,47 +442,66 @@ module fbc_enc
   );
 
   // The step of a group can arrive in the cycle its first pixel enters the
-  // loop, so the queue is bypassed when it is empty.
+  // loop, so the queue is bypassed when it is empty. Which source the next
+  // loop pixel takes is registered a cycle ahead, so that only a 2:1 select
+  // stands between the rate control's step register and the loop.
   logic [1:0][2:0] step_queue;
   logic [1:0]      step_count;
   logic            step_take;
   logic [2:0]      step_first;
   logic [2:0]      group_step;
+  logic [1:0][2:0] queue_next;
+  logic [1:0]      count_next;
+  logic [2:0]      group_step_next;
+  logic [1:0]      index_next;
+  logic            step_bypass;      // loop pixel takes rc_step
+  logic [2:0]      step_held;        // loop pixel's step otherwise
   logic [2:0]      pixel_step;
 
   assign step_take  = l_valid && l_index == 2'd0;
   assign step_first = (step_count == 2'd0) ? rc_step : step_queue[0];
-  assign pixel_step = (l_index == 2'd0) ? step_first : group_step;
+  assign index_next = a_valid ? a_index : l_index;
+  assign pixel_step = step_bypass ? rc_step : step_held;
+
+  always_comb begin
+    queue_next      = step_queue;
+    count_next      = step_count;
+    group_step_next = step_take ? step_first : group_step;
+    case ({rc_step_valid, step_take})
+      2'b10: begin
+        queue_next[step_count[0]] = rc_step;
+        count_next                = step_count + 2'd1;
+      end
+      2'b01: begin
+        queue_next[0] = step_queue[1];
+        count_next    = step_count - 2'd1;
+      end
+      2'b11: begin
+        if (step_count == 2'd1) begin
+          queue_next[0] = rc_step;
+        end else if (step_count == 2'd2) begin
+          queue_next[0] = step_queue[1];
+          queue_next[1] = rc_step;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
-      step_queue <= '0;
-      step_count <= '0;
-      group_step <= '0;
+      step_queue  <= '0;
+      step_count  <= '0;
+      group_step  <= '0;
+      step_bypass <= 1'b1;
+      step_held   <= '0;
     end else begin
-      if (step_take) begin
-        group_step <= step_first;
-      end
-      case ({rc_step_valid, step_take})
-        2'b10: begin
-          step_queue[step_count[0]] <= rc_step;
-          step_count <= step_count + 2'd1;
-        end
-        2'b01: begin
-          step_queue[0] <= step_queue[1];
-          step_count    <= step_count - 2'd1;
-        end
-        2'b11: begin
-          if (step_count == 2'd1) begin
-            step_queue[0] <= rc_step;
-          end else if (step_count == 2'd2) begin
-            step_queue[0] <= step_queue[1];
-            step_queue[1] <= rc_step;
-          end
-        end
-        default: begin
-        end
-      endcase
+      step_queue  <= queue_next;
+      step_count  <= count_next;
+      group_step  <= group_step_next;
+      step_bypass <= index_next == 2'd0 && count_next == 2'd0;
+      step_held   <= (index_next == 2'd0) ? queue_next[0] : group_step_next;
     end
   end
 
@@ -584,7 +603,7 @@ module fbc_enc
     .pixel_group       (l_group),
     .pixel_slice       (l_slice),
     .pixel_tag         (l_tag),
-    .group_step        (pixel_step),
+    .group_step        (group_step),
     .recon_normal      (recon_normal),
     .recon_midpoint    (recon_midpoint),
     .residual          (residual),

@@ -11,7 +11,7 @@ module fbc_enc_group
   input  logic [7:0]            pixel_group,
   input  logic                  pixel_slice,
   input  logic [11:0]           pixel_tag,       // {header first, frame complete, line}
-  input  logic [2:0]            group_step,      // step of the group in the loop
+  input  logic [2:0]            group_step,      // step of the group, from its second pixel on
   input  logic [2:0][8:0]       recon_normal,
   input  logic [2:0][8:0]       recon_midpoint,
   input  logic [2:0][10:0]      residual,
@@ -102,20 +102,29 @@ module fbc_enc_group
       decide_valid <= pixel_valid && pixel_index == 2'd2;
       fold_valid   <= pixel_valid && pixel_index != 2'd2;
       fold_index   <= pixel_index[0];
+
+      // The loop's outputs are taken into slot 2 in every cycle, with no
+      // enable, to keep a select off the loop's paths. A valid pixel stays
+      // there for its fold or decision, and the first two move to their own
+      // slots as they are folded.
+      for (int c = 0; c < 3; c++) begin
+        store_residual[c][2]  <= residual[c];
+        store_midpoint[c][2]  <= residual_midpoint[c];
+        store_recon[c][2]     <= recon_normal[c];
+        store_recon_mid[c][2] <= recon_midpoint[c];
+      end
       if (fold_valid) begin
         for (int c = 0; c < 3; c++) begin
           logic [8:0] size;
-          size = residual_bits(store_residual[c][fold_index]);
+          size = residual_bits(store_residual[c][2]);
           size_first[c] <= fold_index ? size_first[c] | size : size;
+          store_residual[c][fold_index]  <= store_residual[c][2];
+          store_midpoint[c][fold_index]  <= store_midpoint[c][2];
+          store_recon[c][fold_index]     <= store_recon[c][2];
+          store_recon_mid[c][fold_index] <= store_recon_mid[c][2];
         end
       end
       if (pixel_valid) begin
-        for (int c = 0; c < 3; c++) begin
-          store_residual[c][pixel_index]  <= residual[c];
-          store_midpoint[c][pixel_index]  <= residual_midpoint[c];
-          store_recon[c][pixel_index]     <= recon_normal[c];
-          store_recon_mid[c][pixel_index] <= recon_midpoint[c];
-        end
         decide_group <= pixel_group;
         decide_slice <= pixel_slice;
         decide_tag   <= pixel_tag;
@@ -126,33 +135,46 @@ module fbc_enc_group
 
   // PREDICTED SIZE
   // The carried size of the previous group settles at least two cycles before
-  // this group's decision, so the predicted size and every figure that follows
-  // from it alone are registered ahead of it.
-  logic [2:0][3:0] largest_prefix;     // D
-  logic [2:0][8:0] mode_tap;           // thermometer bit p + D - 1
-  logic [2:0][5:0] normal_base;        // 3p + 1
-  logic [2:0][5:0] midpoint_bits;      // D + 3m
+  // this group's decision, and the group's step too, so the predicted size is
+  // registered first and every figure that follows from it alone a cycle
+  // later. Both stages load in every cycle.
+  logic [2:0][3:0]      predicted_midpoint; // m
+  logic [2:0][3:0]      largest_prefix;     // D
+  logic [2:0][10:0]     size_mask;          // thermometer bits from p up
+  logic [2:0][3:0]      window_valid;       // p + j within the thermometer
+  logic [2:0][10:0]     mode_mask;          // thermometer bits from p + D - 1 up
+  logic [2:0][4:0][5:0] normal_bits;        // 3p + 1 + 4d for each d
+  logic [2:0][5:0]      midpoint_bits;      // D + 3m
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      predicted      <= '0;
-      largest_prefix <= '0;
-      mode_tap       <= '0;
-      normal_base    <= '0;
-      midpoint_bits  <= '0;
+      predicted          <= '0;
+      predicted_midpoint <= '0;
+      largest_prefix     <= '0;
+      size_mask          <= '0;
+      window_valid       <= '0;
+      mode_mask          <= '0;
+      normal_bits        <= '0;
+      midpoint_bits      <= '0;
     end else begin
       for (int c = 0; c < 3; c++) begin
         logic [3:0] midpoint_size;
         logic [3:0] size;
-        logic [3:0] largest;
-        midpoint_size     = 4'(WIDTH[c]) - {1'b0, group_step};
-        size              = (carried[c] < midpoint_size) ? carried[c] : midpoint_size - 4'd1;
-        largest           = ((midpoint_size - size) < 4'd5) ? midpoint_size - size : 4'd5;
-        predicted[c]      <= size;
-        largest_prefix[c] <= largest;
-        mode_tap[c]       <= 9'(10'd1 << (size + largest - 4'd1));
-        normal_base[c]    <= 6'(3 * size) + 6'd1;
-        midpoint_bits[c]  <= 6'(largest) + 6'(3 * midpoint_size);
+        midpoint_size         = 4'(WIDTH[c]) - {1'b0, group_step};
+        size                  = (carried[c] < midpoint_size) ? carried[c] : midpoint_size - 4'd1;
+        predicted[c]          <= size;
+        predicted_midpoint[c] <= midpoint_size;
+        largest_prefix[c]     <= ((midpoint_size - size) < 4'd5) ? midpoint_size - size : 4'd5;
+
+        size_mask[c] <= 11'h7ff << predicted[c];
+        mode_mask[c] <= 11'h7ff << (predicted[c] + largest_prefix[c] - 4'd1);
+        for (int j = 0; j < 4; j++) begin
+          window_valid[c][j] <= predicted[c] + 4'(j) <= 4'd8;
+        end
+        for (int d = 0; d < 5; d++) begin
+          normal_bits[c][d] <= 6'(3 * predicted[c]) + 6'(4 * d + 1);
+        end
+        midpoint_bits[c] <= 6'(largest_prefix[c]) + 6'(3 * predicted_midpoint[c]);
       end
     end
   end
@@ -168,20 +190,38 @@ module fbc_enc_group
   logic [6:0]      total_bits;
 
   always_comb begin
-    total_bits = '0;
     for (int c = 0; c < 3; c++) begin
-      logic [8:0] thermometer;
-      logic [3:0] window;
-      logic [3:0] delta;
+      logic [8:0]  thermometer;
+      logic [10:0] third;
+      logic [3:0]  window;
+      logic [3:0]  delta;
       thermometer      = size_first[c] | size_third[c];
       midpoint_size[c] = 4'(WIDTH[c]) - {1'b0, decide_step};
 
+      // Bit n of the third residual's thermometer is set when any bit of
+      // third from n up is set. The mode and the window test the thermometer
+      // bits that they need through masks, not through the thermometer,
+      // because the decision returns to the loop in this cycle.
+      third = {store_residual[c][2][9:0] ^ {10{store_residual[c][2][10]}}, store_residual[c][2][10]};
+
       // midpoint when the size reaches p + D, which is min(p + 5, m)
-      mode[c] = (thermometer & mode_tap[c]) != '0;
+      mode[c] = (third & mode_mask[c]) != '0 || (size_first[c] & 9'(mode_mask[c])) != '0;
 
       // a normal component grows by d < D, so four bits above p give d
-      window = 4'(thermometer >> predicted[c]);
-      delta  = window[3] ? 4'd4 : window[2] ? 4'd3 : window[1] ? 4'd2 : window[0] ? 4'd1 : 4'd0;
+      for (int j = 0; j < 4; j++) begin
+        window[j] = window_valid[c][j]
+                    && ((third & 11'(size_mask[c] << j)) != '0 || (size_first[c] & 9'(size_mask[c] << j)) != '0);
+      end
+      delta = window[3] ? 4'd4 : window[2] ? 4'd3 : window[1] ? 4'd2 : window[0] ? 4'd1 : 4'd0;
+
+      // The thermometer makes the window a run of ones from bit 0, so the
+      // size of the component is a select of one-hot terms.
+      component_bits[c] = ({6{mode[c]}} & midpoint_bits[c])
+                        | ({6{!mode[c] && !window[0]}} & normal_bits[c][0])
+                        | ({6{!mode[c] && window[0] && !window[1]}} & normal_bits[c][1])
+                        | ({6{!mode[c] && window[1] && !window[2]}} & normal_bits[c][2])
+                        | ({6{!mode[c] && window[2] && !window[3]}} & normal_bits[c][3])
+                        | ({6{!mode[c] && window[3]}} & normal_bits[c][4]);
 
       required[c] = '0;
       for (int n = 0; n < 9; n++) begin
@@ -191,16 +231,14 @@ module fbc_enc_group
       if (mode[c]) begin
         prefix_length[c]  = 3'(largest_prefix[c]);
         prefix_value[c]   = 5'((6'd1 << largest_prefix[c]) - 6'd1);
-        component_bits[c] = midpoint_bits[c];
         coded_size[c]     = midpoint_size[c];
       end else begin
         prefix_length[c]  = 3'(delta + 4'd1);
         prefix_value[c]   = 5'(((6'd1 << delta) - 6'd1) << 1);
-        component_bits[c] = normal_base[c] + {delta, 2'b00};
         coded_size[c]     = predicted[c] + delta;
       end
-      total_bits = total_bits + {1'b0, component_bits[c]};
     end
+    total_bits = 7'(component_bits[0]) + 7'(component_bits[1]) + 7'(component_bits[2]);
   end
 
   assign left_midpoint = decide_valid ? mode : mode_held;
