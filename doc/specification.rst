@@ -638,6 +638,18 @@ read at least two columns ahead and its output is captured by a flop at the
 macro's pins, because the macros return read data after the falling edge
 and only half a cycle is left for the wire from pin to flop.
 
+The step reaches the three prediction loops through a single 2:1 select. A
+register set a cycle ahead chooses between the rate control's step register,
+which the first pixel of a group takes when its step arrives in that same
+cycle, and a held step from the queue or the group. The group unit takes
+the loop's outputs into its third slot in every cycle, without an enable,
+and moves the first two pixels of a group to their own slots as it folds
+their sizes. Its predicted sizes are registered in two stages, because the
+carried size and the group's step are both settled two cycles before the
+decision. In the decision cycle the midpoint decision and the size window
+of each component test the third residual against registered masks, so the
+decision that returns to the loop does not wait for a size to be formed.
+
 Rate control, per group ``g`` (cycles ``t0``, ``t1``, ``t2`` of the group in
 the encoder): in ``t0`` the coded size of group ``g-1`` is formed from
 running per-component maxima, and in ``t1`` and ``t2`` the fullness is
