@@ -444,11 +444,11 @@ module fbc_enc
   // The step of a group can arrive in the cycle its first pixel enters the
   // loop, so the queue is bypassed when it is empty. Which source the next
   // loop pixel takes is registered a cycle ahead, so that only a 2:1 select
-  // stands between the rate control's step register and the loop.
+  // stands between the rate control's step register and the loop. The
+  // group's step is taken from that select at its first pixel.
   logic [1:0][2:0] step_queue;
   logic [1:0]      step_count;
   logic            step_take;
-  logic [2:0]      step_first;
   logic [2:0]      group_step;
   logic [1:0][2:0] queue_next;
   logic [1:0]      count_next;
@@ -459,14 +459,13 @@ module fbc_enc
   logic [2:0]      pixel_step;
 
   assign step_take  = l_valid && l_index == 2'd0;
-  assign step_first = (step_count == 2'd0) ? rc_step : step_queue[0];
   assign index_next = a_valid ? a_index : l_index;
   assign pixel_step = step_bypass ? rc_step : step_held;
 
   always_comb begin
     queue_next      = step_queue;
     count_next      = step_count;
-    group_step_next = step_take ? step_first : group_step;
+    group_step_next = step_take ? pixel_step : group_step;
     case ({rc_step_valid, step_take})
       2'b10: begin
         queue_next[step_count[0]] = rc_step;
