@@ -99,7 +99,10 @@ export TRUNK_JUNCTION_GATES = 5
 export TRUNK_MACROS = 8
 export TRUNK_PORT_REACH = 100
 export TRUNK_BAND_MARGIN = 40
-export TRUNK_TAP_REACH = 900
+# The rate buffers' port-1 capture gates sit at the north strip, about 900 um
+# from the band by the floorplan, so the reach leaves placement room beyond
+# that; ribs past TRUNK_RIB_REACH get repeaters.
+export TRUNK_TAP_REACH = 1000
 export TRUNK_GROUP_SPAN = 300
 export TRUNK_RIB_LOADS = 2
 export TRUNK_RIB_MATCH = 0.2
