@@ -52,8 +52,13 @@ if {$stage eq "floorplan"} {
     if {[regexp {__e?df[a-z]+_[0-9]+$} [$master getName]]} { incr plain_flops }
   }
   set utilization [expr {100.0 * $used / ($core_width * $core_height)}]
-  verdict utilization [near $utilization $::env(CORE_UTILIZATION) 0.5] \
-    [format "%.2f%% of the core in scan cells and macros, target %s%%" $utilization $::env(CORE_UTILIZATION)]
+  if {$::env(UTILIZATION_HELD)} {
+    verdict utilization [near $utilization $::env(CORE_UTILIZATION) 0.5] \
+      [format "%.2f%% of the core in scan cells and macros, target %s%%" $utilization $::env(CORE_UTILIZATION)]
+  } else {
+    puts [format "check utilization: %.2f%% of the core in scan cells and macros, in the outline frozen at %s%%" \
+      $utilization $::env(CORE_UTILIZATION)]
+  }
   verdict scan_swap [expr {$plain_flops == 0}] "$plain_flops flops left without their scan twin"
 }
 

@@ -9,10 +9,15 @@ export THREADS = 8
 # aim, skew bound, delay step and balance window of the tree, and the hold
 # margin, are the same figures at both grades.
 GRADE ?= 82
+# The 100 MHz grade takes the 82 MHz grade's frozen outline, so the floorplan
+# check reports its starting utilization and holds only the 82 MHz grade's to
+# CORE_UTILIZATION.
 ifeq ($(GRADE),82)
 export SDC_FILE = constraints/fbc.sdc
+export UTILIZATION_HELD = 1
 else ifeq ($(GRADE),100)
 export SDC_FILE = constraints/fbc_100.sdc
+export UTILIZATION_HELD = 0
 else
 $(error GRADE is 82 or 100, not $(GRADE))
 endif

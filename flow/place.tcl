@@ -6,6 +6,15 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # GLOBAL PLACEMENT
 buffer_ports
+
+# The reset pins also gate the handshake outputs, and timing repair took the
+# apb_presetn port buffer out to shorten those paths, which leaves the pin
+# driving logic directly. The reset pins' buffers are kept as placed here.
+foreach port {rst_n apb_presetn} {
+  foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+    [$iterm getInst] setDoNotTouch 1
+  }
+}
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # CLOCK GATES
