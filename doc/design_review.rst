@@ -712,9 +712,10 @@ analysis of the first bench runs at 10.0 ns.
        (``eco_cell_74`` against ``spare_g010_conb_0``).
      - medium
      - Each spare tie is placed between two cells of its own group, a free
-       site away on each side, so no later cell fits against it. The
-       design's own ties still rely on the padding, which the ECO should
-       also set before it legalizes.
+       site away on each side, so no later cell fits against it. The ECO
+       sets the ties' padding of one site on each side before every
+       legalization, as placement does, so the design's own ties and any
+       new tie are also kept clear. The metal fix moves no cell.
      - ``flow/spare_check.tcl`` after the ECO (abutment check);
        ``runs/14-spare-mix.rst``
    * - T1

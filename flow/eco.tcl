@@ -922,8 +922,11 @@ foreach cell $added {
   dict unset start_set $cell
 }
 
+# conb_1 beside some cells breaks the n-well rule npc.2. The padding lives in
+# the legalizer's session only, so the ECO sets it again before each run.
 set resized [dict create]
 proc legalize {} {
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   set statuses {}
   foreach inst [$::block getInsts] {
     if {![dict exists $::start_set $inst] || [dict exists $::resized $inst]} continue
