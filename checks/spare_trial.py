@@ -56,6 +56,8 @@ MAP = {
     'and3': (['and2', 'and2'], 'and2(and2(A, B), C)'),
     'a32o': (['nand3', 'nand2', 'nand2'], 'nand2(nand3(A1, A2, A3), nand2(B1, B2))'),
     'a2bb2oi': (['nor2', 'a21oi'], 'a21oi(B1, B2, nor2(A1_N, A2_N))'),
+    'o2bb2ai': (['nand2', 'o21ai'], 'o21ai(B1, B2, nand2(A1_N, A2_N))'),
+    'o2111ai': (['and2', 'and2', 'o21ai'], 'o21ai(A1, A2, and2(and2(B1, C1), D1))'),
     'a22o': (['nand2', 'nand2', 'nand2'], 'nand2(nand2(A1, A2), nand2(B1, B2))'),
     'a221oi': (['a21o', 'a21oi'], 'a21oi(A1, A2, a21o(B1, B2, C1))'),
     'a21boi': (['inv', 'a21oi'], 'a21oi(A1, A2, inv(B1_N))'),
