@@ -23,7 +23,7 @@ define metal_fix
 	  || (grep -E "Error|ERROR" $(1)/metal_fix.log | head -20; exit 1)
 	python3 flow/layer_changes.py $(1)/start.def $(1)/final/fbc.def $(TECH_LEF) --frozen $(FIX_FROZEN_LAYERS) \
 	  >> $(1)/metal_fix.log 2>&1 || (grep -E "^layers" $(1)/metal_fix.log; rm -f $(1)/final/fbc.def; exit 1)
-	grep -E "^fix: (spare |read|write|.* (clocked|reset|in the scan chain) |.*routed anew|slack|.*clock pin slew)|^layers: [^n]" $(1)/metal_fix.log
+	grep -E "^fix: (spare |read|write|.* (clocked|reset|in the scan chain) |.*routed anew|slack|slew|.*clock pin slew)|^layers: [^n]" $(1)/metal_fix.log
 endef
 
 define fix_gds

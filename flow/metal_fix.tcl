@@ -433,6 +433,7 @@ proc leaf_slew {net} {
   }
   return $worst
 }
+set start_slew_violations [sta::max_slew_violation_count]
 set roomy_leaves [dict create]
 dict for {net flag} $apb_leaves {
   if {[leaf_slew $net] <= $clock_slew_limit - $leaf_room} { dict set roomy_leaves $net 1 }
@@ -474,7 +475,11 @@ set was_seen_flop [take_spare_flop [midpoint [list $core_sync $hs_open_reg]] cor
 set status_flop [take_spare_flop [center $read_14] u_regs.core_reset_status]
 set open_gate [take_spare sky130_fd_sc_hd__nand2_1 [midpoint [list $was_seen_flop $hs_open_reg]] "core_was_seen & hs_open, inverted"]
 set set_gate [take_spare sky130_fd_sc_hd__nor2_1 [midpoint [list $open_gate $core_sync]] core_reset_seen]
-set keep_gate [take_spare sky130_fd_sc_hd__nand2_1 [midpoint [list $wdata_reg $status_flop]] "the clear of bit 14, inverted"]
+# The clear's NAND reads two nets of the base and is placed by their drivers,
+# so that those nets gain short branches only. Aimed between the write data
+# register and the status flop, it took a spare 460 um from the register on
+# one base, and the register's net broke the slew limit.
+set keep_gate [take_spare sky130_fd_sc_hd__nand2_1 [midpoint [list $wdata_reg [[net_driver $write_status_net] getInst]]] "the clear of bit 14, inverted"]
 set next_gate [take_spare sky130_fd_sc_hd__a21o_1 [center $status_flop] "the next state of bit 14"]
 set read_14_place [center [$read_14_cut getInst]]
 set read_4_place [center [$read_4_cut getInst]]
@@ -524,15 +529,23 @@ proc nearest_link {flop} {
 
 set touched [dict create]
 set losing [dict create]
+set joined [dict create]
+set unjoined [dict create]
 set rewired {}
 # Nets held by dont_touch, such as the spares' ties, are freed while the
 # pin moves and held again after.
 proc connect {inst pin net} {
+  set inst_held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     dict set ::touched $old 1
-    dict set ::losing $old 1
+    if {[dict exists $::joined $old] && $iterm in [dict get $::joined $old]} {
+      dict set ::unjoined $old 1
+    } else {
+      dict set ::losing $old 1
+    }
     set held [$old isDoNotTouch]
     $old setDoNotTouch 0
     $iterm disconnect
@@ -542,7 +555,9 @@ proc connect {inst pin net} {
   $net setDoNotTouch 0
   $iterm connect $net
   $net setDoNotTouch $held
+  $inst setDoNotTouch $inst_held
   dict set ::touched $net 1
+  dict lappend ::joined $net $iterm
   lappend ::rewired [list [$inst getName]/$pin [expr {$old eq "NULL" ? "open" : [$old getName]}] [$net getName]]
 }
 
@@ -653,33 +668,99 @@ foreach entry $rewired {
 # Wiring is removed only on touched nets that lie below met4. A net with
 # wires on met4 only gains pins: it keeps its wiring, and the router extends
 # the lower part to the new pins, so that met4 and met5 stay as they were.
-set kept {}
-dict for {net flag} $touched {
-  if {[on_met4 $net]} {
-    if {[dict exists $losing $net]} { error "fix: [$net getName] loses a pin and has wires on met4" }
-    lappend kept [$net getName]
-  } elseif {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+proc route_touched {nets} {
+  set kept {}
+  foreach net $nets {
+    if {[on_met4 $net]} {
+      if {[dict exists $::losing $net] || [dict exists $::unjoined $net]} { error "fix: [$net getName] loses a pin and has wires on met4" }
+      lappend kept [$net getName]
+    } elseif {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "fix: [expr {[llength $nets] - [llength $kept]}] nets routed anew, [llength $kept] extended below met4: $kept"
+
+  global_route -end_incremental -congestion_report_file $::env(FIX_REPORTS)/congestion.rpt
+  detailed_route -bridge_antennas -output_drc $::env(FIX_REPORTS)/route_drc.rpt
+
+  # Antennas are mended with bridges, so that no diode is added.
+  set antenna_violations [check_antennas -report_file $::env(FIX_REPORTS)/antennas.rpt]
+  if {$antenna_violations} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -jumper_only
+    detailed_route -bridge_antennas -output_drc $::env(FIX_REPORTS)/route_drc.rpt
+    set antenna_violations [check_antennas -report_file $::env(FIX_REPORTS)/antennas.rpt]
+  }
+  puts "fix: $antenna_violations antenna violations"
+  if {$antenna_violations} { error "fix: $antenna_violations antenna violations" }
+  if {[file size $::env(FIX_REPORTS)/route_drc.rpt]} { error "fix: the router left violations, see route_drc.rpt" }
+  set wiring_faults [check_wiring]
+  puts "fix: $wiring_faults wiring faults"
+  if {$wiring_faults} { error "fix: $wiring_faults wiring faults" }
+  return $kept
+}
+
+proc extract_corners {} {
+  foreach {corner rules} {slow max fast min} {
+    define_process_corner -ext_model_index 0 $corner
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+    write_spef $::env(FIX_REPORTS)/$corner.spef
+    read_spef -corner $corner $::env(FIX_REPORTS)/$corner.spef
   }
 }
-puts "fix: [expr {[dict size $touched] - [llength $kept]}] nets routed anew, [llength $kept] extended below met4: $kept"
 
-global_route -end_incremental -congestion_report_file $::env(FIX_REPORTS)/congestion.rpt
-detailed_route -bridge_antennas -output_drc $::env(FIX_REPORTS)/route_drc.rpt
-
-# Antennas are mended with bridges, so that no diode is added.
-set antenna_violations [check_antennas -report_file $::env(FIX_REPORTS)/antennas.rpt]
-if {$antenna_violations} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -jumper_only
-  detailed_route -bridge_antennas -output_drc $::env(FIX_REPORTS)/route_drc.rpt
-  set antenna_violations [check_antennas -report_file $::env(FIX_REPORTS)/antennas.rpt]
+proc worst_slew {net} {
+  set worst 0.0
+  set worst_pin ""
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[llength $pin] && [get_property $pin slew_max] > $worst} {
+      set worst [get_property $pin slew_max]
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  list $worst $worst_pin
 }
-puts "fix: $antenna_violations antenna violations"
-if {$antenna_violations} { error "fix: $antenna_violations antenna violations" }
-if {[file size $::env(FIX_REPORTS)/route_drc.rpt]} { error "fix: the router left violations, see route_drc.rpt" }
-set wiring_faults [check_wiring]
-puts "fix: $wiring_faults wiring faults"
-if {$wiring_faults} { error "fix: $wiring_faults wiring faults" }
+
+set kept [route_touched [dict keys $touched]]
+extract_corners
+
+# REPEATERS
+# Where a pin of a net that gained pins sees more than 0.6 ns at the slow
+# corner, the pins that the fix joined to the net move behind a free spare
+# buffer taken nearest its driver, and the touched nets are routed again.
+# The room below the 1.0 ns limit of the constraints is for the sign-off's
+# own extraction, which put one such net 0.1 ns higher.
+set repeat_slew 0.6
+set repeaters 0
+global_route -start_incremental
+dict for {net pins} $joined {
+  if {[$net getSigType] ne "SIGNAL" || [string match spare_g* [$net getName]]} continue
+  lassign [worst_slew $net] slew worst_pin
+  if {$slew <= $repeat_slew} continue
+  set driver [net_driver $net]
+  if {$driver eq ""} { error "fix: [$net getName] has a slew of $slew ns and no driving cell to repeat" }
+  set loads {}
+  foreach iterm $pins {
+    if {[$iterm getNet] eq $net && [$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {![llength $loads]} { error "fix: [$net getName] has a slew of $slew ns at $worst_pin without pins of the fix" }
+  set buffer [take_spare sky130_fd_sc_hd__buf_2 [center [$driver getInst]] "repeater of [$net getName]"]
+  set repeated [new_net fix_repeat_[incr repeaters]]
+  connect $buffer A $net
+  connect $buffer X $repeated
+  foreach iterm $loads {
+    connect [$iterm getInst] [[$iterm getMTerm] getName] $repeated
+  }
+  $buffer setDoNotTouch 1
+  puts [format "fix: slew %.3f ns at %s, %d pins moved behind %s" $slew $worst_pin [llength $loads] [$buffer getName]]
+}
+if {$repeaters} {
+  set kept [route_touched [dict keys $touched]]
+  extract_corners
+} else {
+  global_route -end_incremental
+}
+if {[dict size $taken] != $planned + $repeaters} { error "fix: [dict size $taken] spare cells used, not [expr {$planned + $repeaters}]" }
 
 foreach name $kept {
   set layers [wire_layers [$block findNet $name]]
@@ -703,12 +784,6 @@ if {$changed || $cells != [dict size $start_cells]} { error "fix: cells were add
 
 # TIMING
 # The fix's endpoints are timed on wires extracted at both corners.
-foreach {corner rules} {slow max fast min} {
-  define_process_corner -ext_model_index 0 $corner
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
-  write_spef $::env(FIX_REPORTS)/$corner.spef
-  read_spef -corner $corner $::env(FIX_REPORTS)/$corner.spef
-}
 set worst 1e9
 set endpoints [list [$was_seen_flop getName]/D [$status_flop getName]/D [$read_14 getName]/D [$read_4 getName]/D \
   [$was_seen_flop getName]/SCD [$status_flop getName]/SCD {*}$scan_ends]
@@ -721,6 +796,25 @@ foreach endpoint $endpoints {
 }
 report_worst_slack -max
 report_worst_slack -min
+
+# Every net that the fix touched stays within the slew limit at both corners.
+set worst_net ""
+set worst_net_slew 0.0
+dict for {net flag} $touched {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set slew [lindex [worst_slew $net] 0]
+  if {$slew > $worst_net_slew} {
+    set worst_net_slew $slew
+    set worst_net [$net getName]
+  }
+}
+set slew_violations [sta::max_slew_violation_count]
+puts [format "fix: slew at most %.3f ns on the touched nets (%s), %d slew violations against %d at the start" \
+  $worst_net_slew $worst_net $slew_violations $start_slew_violations]
+if {$slew_violations > $start_slew_violations} {
+  report_check_types -max_slew -violators
+  error "fix: the fix adds [expr {$slew_violations - $start_slew_violations}] slew violations"
+}
 
 # A leaf that takes a spare flop must stay within the release's limit on
 # clock pins at the slow corner.
