@@ -1249,6 +1249,10 @@ proc repair_changes {} {
       lappend held $net
     }
   }
+  # The repairs buffer with buffers only. A group of the spare mix holds two
+  # inverters against five buffers, and the repair's inverter pairs of the
+  # new freeze left the spare trial four inverters short.
+  set_dont_use {sky130_fd_sc_hd__inv_* sky130_fd_sc_hd__clkinv_*}
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_last_gasp -skip_pin_swap -skip_gate_cloning
   repair_timing -hold -hold_margin 0.05 -skip_cell_moves -skip_last_gasp
