@@ -1139,7 +1139,8 @@ rewrites its cells as spare kinds (an ``a22oi`` as an ``and2`` and an
 took, in one rate control, up to 58 logic cells and one flop, and from its
 repairs up to 44 buffers and 7 antenna diodes. The ``CORE_RESET`` fix of
 release 1.4 (``interface.rst``) takes two flops and up to eight gates in the
-register file. Each change is local to its unit, so what matters is the
+register file, and a spare buffer for each of its nets that needs a
+repeater. Each change is local to its unit, so what matters is the
 stock within reach of the unit, not the total.
 
 Sizing
@@ -1265,8 +1266,10 @@ two ``inv_2`` stay in a group.
 ``make eco-spare-trial`` gives every spare cell that the step increment
 needs, its repair buffers and diodes included, the nearest free spare of its
 kind, and fails if one has none within 300 um. On the current base it fits
-with the worst logic cell at 187.1 um and the worst buffer at 106.1 um
-(``runs/14-spare-mix.rst``).
+with the worst logic cell at 280.5 um and the worst buffer at 297.0 um
+(``runs/17-eco-on-new-freeze.rst``). The ECO's repairs buffer with buffers
+only, because a group holds two inverters and the repair's inverter pairs
+left the trial short of them.
 
 Cost, against the previous mix on the same base:
 
@@ -1338,6 +1341,17 @@ netlist equal to the resynthesis of its patched RTL, and its ``[frozen]``
 table keeps the base layers, pins and outline and those four layers against
 the start database. The fix ORs bit 4 into the read data of ``ID``, so each
 fix revision reads its start revision's value with that bit set.
+
+Each gate of the fix is the free spare of its kind nearest a point. A gate
+that feeds the status flop or a read data flop is aimed at that flop, and
+every other gate at the drivers of its inputs, so that a net of the base
+gains a short branch only. After routing, the touched nets are extracted at
+the slow corner. Where a pin of a net that gained pins sees more than
+0.6 ns, the pins that the fix joined to it move behind the free spare
+buffer nearest its driver, and the touched nets are routed again. The
+margin below the 1.0 ns slew limit covers the difference between the
+layout tool's extraction and the sign-off's. The script stops if the fix
+adds a slew violation at either corner.
 
 .. list-table::
    :header-rows: 1

@@ -504,3 +504,12 @@ tracks) in parentheses.
      - 0 (107 edges over the adjusted capacity)
      - 0
      - 461,449 um2 of cells at placement, 10,299 cells upsized; 50.1 % routed
+   * - step ECO and metal fixes on the new freeze (``17``)
+     - 292a5e0
+     - base routed (flow); ECO and both fixes through ``slack`` and ``electrical`` of their sign-off, ``make eco-spare-trial`` PASS
+     - base +0.63 (flow); ECO +0.54 (flow), +0.694 (sign-off); fixes +0.696 and +0.694 (sign-off)
+     - 0
+     - base +0.11 (flow); ECO and fixes +0.057 (sign-off)
+     -
+     - 0
+     - ECO 234 cells added, 0 moved, 21 removed (259, 8, 21 with inverters in the repair); fix revisions take one repeater, worst fix net 0.518 ns at ss
