@@ -922,8 +922,11 @@ foreach cell $added {
   dict unset start_set $cell
 }
 
+# conb_1 beside some cells breaks the n-well rule npc.2. The padding lives in
+# the legalizer's session only, so the ECO sets it again before each run.
 set resized [dict create]
 proc legalize {} {
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   set statuses {}
   foreach inst [$::block getInsts] {
     if {![dict exists $::start_set $inst] || [dict exists $::resized $inst]} continue
@@ -1246,6 +1249,10 @@ proc repair_changes {} {
       lappend held $net
     }
   }
+  # The repairs buffer with buffers only. A group of the spare mix holds two
+  # inverters against five buffers, and the repair's inverter pairs of the
+  # new freeze left the spare trial four inverters short.
+  set_dont_use {sky130_fd_sc_hd__inv_* sky130_fd_sc_hd__clkinv_*}
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_last_gasp -skip_pin_swap -skip_gate_cloning
   repair_timing -hold -hold_margin 0.05 -skip_cell_moves -skip_last_gasp
