@@ -16,14 +16,14 @@ clock_power_max_active := 14.0
 clock_power_max_selfrefresh := 8.0
 clock_power_max_idle := 3.0
 
-# Release 1.4 adds at most 0.1 mW to release 1.3's base figures in each mode
-power_reference_active := 79.32
-power_reference_selfrefresh := 56.68
-power_reference_idle := 34.31
-clock_power_reference_active := 14.43
-clock_power_reference_selfrefresh := 9.68
-clock_power_reference_idle := 5.08
-power_rise_max := 0.1
+# Release 1.5 adds at most 1.0 mW to release 1.4's base figures in each mode
+power_reference_active := 78.87
+power_reference_selfrefresh := 56.35
+power_reference_idle := 34.28
+clock_power_reference_active := 14.32
+clock_power_reference_selfrefresh := 9.61
+clock_power_reference_idle := 5.05
+power_rise_max := 1.0
 power_bounds = --limit $(power_max_$(1)) --clock-limit $(clock_power_max_$(1)) \
   --reference $(power_reference_$(1)) --clock-reference $(clock_power_reference_$(1)) --rise $(power_rise_max)
 

@@ -122,6 +122,8 @@ export GATE_COPY_ROUNDS = 6
 export TRUNK_BALANCE_WINDOW = 0.2
 export TRUNK_SPREAD = 0.4
 export HOLD_MARGIN = 0.1
+export SETUP_MARGIN ?= 0
+export POWER_RECOVERY ?= 0
 # Setup uncertainty at the rate controls' step registers during repair, in
 # place of the clock's 0.37 ns: room for the step-increment ECO's gates. The
 # ECO is made on the 82 MHz grade only, so the 100 MHz grade repairs those

@@ -85,7 +85,11 @@ repair_design
 set eco_margin_pins [get_pins {u_enc.u_rc.step\[*/CLK u_dec.u_rc.step\[*/CLK}]
 if {[llength $eco_margin_pins] != 6} { error "ECO margin: [llength $eco_margin_pins] step register clock pins, expected 6" }
 set_clock_uncertainty -setup $::env(ECO_MARGIN) $eco_margin_pins
-repair_timing -skip_pin_swap -setup -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -skip_pin_swap -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
+if {$::env(POWER_RECOVERY) > 0} {
+  repair_timing -recover_power $::env(POWER_RECOVERY) -setup_margin $::env(SETUP_MARGIN)
+  repair_timing -skip_pin_swap -hold -hold_margin $::env(HOLD_MARGIN)
+}
 unset_clock_uncertainty -setup $eco_margin_pins
 detailed_placement
 check_placement
