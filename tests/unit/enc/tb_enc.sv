@@ -159,6 +159,23 @@ module tb_enc;
   int          gap_percent = 0;
   int          seed = 1;
 
+  // HEADER BEFORE PIXELS
+  // The framer admits nothing from the pop of a header descriptor until the
+  // frame memory has taken that header's last beat. The beat is found by its
+  // address, because the writer's own last-beat flag is what is checked.
+  logic        header_open = 1'b0;
+  logic [23:0] header_last;
+  int          header_admits = 0;
+
+  always @(posedge clk) begin
+    if (header_open && u_enc.u_framer.admit) header_admits++;
+    if (fm_wr_valid && fm_wr_ready && fm_wr_addr == header_last) header_open = 1'b0;
+    if (desc_pop && desc[12]) begin
+      header_open = 1'b1;
+      header_last = act_fb_base + 24'(HEADER_BEATS - 1);
+    end
+  end
+
   always @(posedge clk) begin
     if (fm_wr_valid && fm_wr_ready) begin
       memory[fm_wr_addr] = fm_wr_data;
@@ -382,6 +399,10 @@ module tb_enc;
     end
     if (padding_accepts != 0) begin
       $display("FAIL %s: ready high in %0d padding cycles", name, padding_accepts);
+      errors++;
+    end
+    if (header_admits != 0) begin
+      $display("FAIL %s: framer admits in %0d cycles of a header", name, header_admits);
       errors++;
     end
     if ((status_seen & 16'h283f) != (meta[7][15:0] & 16'h283f)) begin
