@@ -20,6 +20,7 @@ module tb_scanout;
   logic        disp_valid;
   logic        disp_buf;
   logic [1:0]  buf_busy;
+  logic [2:0]  buf_state;
   logic        rd_start;
   logic        rd_buf;
   logic        dec_flush;
