@@ -761,7 +761,9 @@ analysis of the first bench runs at 10.0 ns.
      - Every register added by the restructuring either sits on a free
        clock or is covered by its gate's enable in the cycle it loads;
        the Clock gating table lists the new registers.
-     - ``make gating-trace``, ``make gate-rule``, locked bench
+     - ``make gate-rule``, locked bench, and the comparison of the freeze
+       with itself with both gates held open, equal in every register and
+       port of all twelve runs (``runs/18-freeze-verification.rst``)
    * - V4
      - ``make gating-trace`` compares registers edge by edge with release
        1.0.1, so every register that the restructuring retimes or adds
@@ -770,7 +772,9 @@ analysis of the first bench runs at 10.0 ns.
      - The comparison's list of expected differences names each
        restructured register with its reason; ports are compared as
        before.
-     - ``make gating-trace``
+     - ``make gating-trace``: ``scanout`` matches the list, and the other
+       eleven runs still differ at ``fm_wr_*`` by the writer's new beat
+       timing, which is open (``runs/18-freeze-verification.rst``)
    * - V5
      - The 100 MHz port delays (4.0, 4.5, 5.0 ns) are shares of the
        period; the requirements' 4.9, 5.5 and 6.1 ns are absolute, and the

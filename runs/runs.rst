@@ -504,3 +504,12 @@ tracks) in parentheses.
      - 0 (107 edges over the adjusted capacity)
      - 0
      - 461,449 um2 of cells at placement, 10,299 cells upsized; 50.1 % routed
+   * - verification of the release 1.5 freeze, both grades (``18``)
+     - 5217d87
+     - function checks pass at both grades (29 of 30 and 19 of 20 mutants), placed netlists equivalent; ``make gating-trace`` fails 11 of 12 runs at ``fm_wr_*``
+     - +0.74, 100 MHz +0.30 (placed)
+     - 0
+     - +0.05, 100 MHz +0.05 (placed)
+     -
+     -
+     - 2,386,423 um2 and 2,393,010 um2 with macros at placement, 48 %
