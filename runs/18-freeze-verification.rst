@@ -48,7 +48,18 @@ last beat, found by address. On the freeze it passes every case it passed
 before. With the mutant applied by hand, 10 of its 12 cases fail on that
 check. Survivor 14 writes the decoder's slice-0 rate buffer in reset and in
 the cycle after each burst. The decoder path bench passes with it at window
-96 on all five cases, so it stays unanswered.
+96 on all five cases. A monitor added to a scratch copy of that bench
+counted 59 extra writes in ``workload``, 29 of them into a full buffer, and
+printed the first three:
+
+.. code-block:: text
+
+   spurious at full: cycle 286 addr 0 data 100c4851 base0 0 slice 0 read_word 14 fill0 256
+   spurious at full: cycle 3726 addr 120 data 319ccc11 base0 120 slice 0 read_word 10 fill0 256
+   spurious at full: cycle 4826 addr 240 data 001e0070 base0 240 slice 0 read_word 10 fill0 256
+
+Each lands on the first word of the slot that the unpacker is reading, after
+it was read, so it stays unanswered.
 
 The placed netlists of both grades are equivalent to the RTL, and the
 enable rule, the four-state run and the model tests pass. The register file
