@@ -513,3 +513,12 @@ tracks) in parentheses.
      -
      - 0
      - ECO 234 cells added, 0 moved, 21 removed (259, 8, 21 with inverters in the repair); fix revisions take one repeater, worst fix net 0.518 ns at ss
+   * - verification of the release 1.5 freeze, both grades (``18``)
+     - 5217d87
+     - function checks pass at both grades (29 of 30 and 19 of 20 mutants), placed netlists equivalent; ``make gating-trace`` fails 11 of 12 runs at ``fm_wr_*``
+     - +0.74, 100 MHz +0.30 (placed)
+     - 0
+     - +0.05, 100 MHz +0.05 (placed)
+     -
+     -
+     - 2,386,423 um2 and 2,393,010 um2 with macros at placement, 48 %
