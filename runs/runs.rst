@@ -504,6 +504,15 @@ tracks) in parentheses.
      - 0 (107 edges over the adjusted capacity)
      - 0
      - 461,449 um2 of cells at placement, 10,299 cells upsized; 50.1 % routed
+   * - ``ID`` per revision in the step ECO and fix revisions (``16``)
+     - 97de503
+     - ECO and both fix revisions at 82 MHz on the base of d967cd8; partial sign-offs (``design``, ``bench``, ``equiv``, ``rtl``, ``frozen``, ``slack``, ``electrical``)
+     - ECO +0.388 (sign-off ``slack``)
+     -
+     - +0.057
+     -
+     -
+     - ECO 164 cells added, 0 moved, 18 removed; both fix revisions failed ``electrical`` (4 pins over the slew limit, mended in run 17)
    * - step ECO and metal fixes on the new freeze (``17``)
      - 292a5e0
      - base routed (flow); ECO and both fixes through ``slack`` and ``electrical`` of their sign-off, ``make eco-spare-trial`` PASS
