@@ -1,8 +1,9 @@
 #!/bin/bash
 set -e
 root=$(cd "$(dirname "$0")/.." && pwd)
-commit=${1:-e85d49a}
-out=${2:-$root/build/gating/trace}
+out=${1:-$root/build/gating/trace}
+shift $(( $# > 0 ? 1 : 0 ))
+kept="$*"
 jobs=${GATING_TRACE_JOBS:-4}
 [ "$jobs" -le 4 ] || jobs=4
 seconds=${GATING_TRACE_SECONDS:-300}
@@ -23,26 +24,6 @@ design_key() {
   python3 -c "import json, sys; value = json.load(open(sys.argv[1]))$2; print('\n'.join(value) if isinstance(value, list) else value)" "$1"
 }
 
-# REFERENCE SOURCES
-# The reference is the RTL and the SRAM models of the release, taken from git
-# into the build folder. Both revisions run the working tree's bench and cases.
-git rev-parse --verify -q "$commit^{commit}" > /dev/null || fail "commit $commit is not in the history"
-rm -rf "$out"
-mkdir -p "$out/reference/source" "$out/design"
-git show "$commit:design.json" > "$out/reference/source/design.json" || fail "no design.json at $commit"
-for file in $(design_key "$out/reference/source/design.json" "['files']"); do
-  mkdir -p "$out/reference/source/$(dirname "$file")"
-  git show "$commit:$file" > "$out/reference/source/$file" || fail "no $file at $commit"
-done
-reference_models=$(git ls-tree --name-only "$commit" tests/models/ | grep '\.v$' || true)
-[ -n "$reference_models" ] || fail "no SRAM models at $commit"
-for file in $reference_models; do
-  mkdir -p "$out/reference/source/$(dirname "$file")"
-  git show "$commit:$file" > "$out/reference/source/$file" || fail "no $file at $commit"
-done
-reference_rtl=$(design_key "$out/reference/source/design.json" "['files']" | sed "s|^|$out/reference/source/|")
-reference_models=$(echo "$reference_models" | sed "s|^|$out/reference/source/|")
-
 # DESIGN SOURCES
 design_rtl=$(design_key design.json "['files']")
 design_models=$(ls tests/models/*.v)
@@ -50,12 +31,50 @@ bench_files=$(design_key design.json "['bench']['files']")
 bench_top=$(design_key design.json "['bench']['top']")
 top=$(design_key design.json "['top']")
 period=$(design_key design.json "['clocks'][0]['period_ns']")
-for file in $design_rtl $design_models $bench_files $expected; do
+open_gate=checks/fbc_clock_gate_open.sv
+for file in $design_rtl $design_models $bench_files $expected $open_gate; do
   [ -r "$file" ] || fail "$file is missing"
 done
+rm -rf "$out"
+mkdir -p "$out/reference/source" "$out/design"
+
+# REFERENCE SOURCES
+# The reference is the working RTL with the wrapper fbc_clock_gate replaced by
+# one that passes the clock whatever its enable. The gates listed as kept are
+# the only load enable of their registers, so they stay as they are, on a copy
+# of the wrapper under another name.
+gate_file=$(echo "$design_rtl" | grep "/fbc_clock_gate\.sv$" || true)
+[ -n "$gate_file" ] || fail "no file fbc_clock_gate.sv in the file list"
+ports() {
+  sed -n '/^module /,/);/p' "$1"
+}
+[ "$(ports "$gate_file")" = "$(ports "$open_gate")" ] || fail "$open_gate does not have the ports of $gate_file"
+reference_rtl=""
+for file in $design_rtl; do
+  mkdir -p "$out/reference/source/$(dirname "$file")"
+  if [ "$file" = "$gate_file" ]; then
+    cp "$open_gate" "$out/reference/source/$file"
+  else
+    cp "$file" "$out/reference/source/$file"
+  fi
+  reference_rtl="$reference_rtl $out/reference/source/$file"
+done
+sed 's/^module fbc_clock_gate /module fbc_clock_gate_kept /' "$gate_file" > "$out/reference/source/fbc_clock_gate_kept.sv"
+reference_rtl="$reference_rtl $out/reference/source/fbc_clock_gate_kept.sv"
+for gate in $kept; do
+  module=${gate%%.*}
+  instance=${gate#*.}
+  file=$(echo "$design_rtl" | grep "/$module\.sv$" || true)
+  [ -n "$file" ] || fail "no file $module.sv for the kept gate $gate"
+  copy="$out/reference/source/$file"
+  pattern="^\( *\)fbc_clock_gate $instance ("
+  [ "$(grep -c "$pattern" "$copy")" = 1 ] || fail "no single instance $instance of fbc_clock_gate in $file"
+  sed -i "s/$pattern/\1fbc_clock_gate_kept $instance (/" "$copy"
+done
+echo "gating-trace: reference gates kept as in the design: ${kept:-none}"
 
 # PORT TRACE MODULES
-reference_top=$(echo "$reference_rtl" | grep "/$top\.sv$" || true)
+reference_top=$(echo "$reference_rtl" | tr ' ' '\n' | grep "/$top\.sv$" || true)
 design_top=$(echo "$design_rtl" | grep "/$top\.sv$" || true)
 [ -n "$reference_top" ] && [ -n "$design_top" ] || fail "no file $top.sv in the file lists"
 python3 checks/gating_trace.py emit "$reference_top" "$bench_top.dut" > "$out/reference/fbc_port_trace.sv" \
@@ -64,13 +83,12 @@ python3 checks/gating_trace.py emit "$design_top" "$bench_top.dut" > "$out/desig
   || fail "no port list for the design"
 
 # REGISTER TRACE MODULE
-# Both revisions are elaborated for their register lists, and one trace module
-# reads the registers that they have in common by hierarchical name.
-python3 checks/gating_registers.py list "$top" "$kit/sky130_fd_sc_hd.v" "$out/reference/registers.json" \
-  $reference_models -- $reference_rtl || fail "no register list for the reference, see $out/reference/elaborated.log"
+# The reference has the registers of the design, so the design is elaborated
+# once for the register list of both, and one trace module reads them by
+# hierarchical name.
 python3 checks/gating_registers.py list "$top" "$kit/sky130_fd_sc_hd.v" "$out/design/registers.json" \
   $design_models -- $design_rtl || fail "no register list for the design, see $out/design/elaborated.log"
-python3 checks/gating_registers.py emit "$out/reference/registers.json" "$out/design/registers.json" \
+python3 checks/gating_registers.py emit "$out/design/registers.json" "$out/design/registers.json" \
   "$bench_top.dut" "$out/fbc_register_trace.sv" || fail "no register trace module"
 
 # BUILDS
@@ -86,7 +104,7 @@ build() {
     $bench_files "$out/$revision/fbc_port_trace.sv" "$out/fbc_register_trace.sv" > "$out/$revision/build.log" 2>&1
 }
 
-build reference $reference_rtl $reference_models &
+build reference $reference_rtl $design_models &
 reference_build=$!
 build design $design_rtl $design_models &
 design_build=$!
@@ -133,8 +151,8 @@ wait
 echo "gating-trace: all runs done in $(( $(date +%s) - start )) s"
 
 # OUTCOMES
-# The design must pass its bench in every run. The reference may fail the
-# checks of a run written for a later release, and is compared all the same.
+# The design must pass its bench in every run. A reference that fails its
+# bench is compared all the same, and the differences show where.
 outcome() {
   log=$1
   status=$(cat "$log.status" 2>/dev/null || echo missing)
