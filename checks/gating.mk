@@ -1,14 +1,18 @@
 # CLOCK GATING
-# Every bench run is simulated on the working RTL and on release 1.1. The
-# ports and every register that both revisions have are compared at each
-# rising edge of clk and apb_pclk, and each difference must be listed with
-# its cause in checks/gating_expected.txt.
-GATING_REFERENCE ?= e85d49a
+# Every bench run is simulated on the working RTL and on a reference copy of
+# it in which each clock gate passes the clock whatever its enable. The ports
+# and every register are compared at each rising edge of clk and apb_pclk,
+# and each difference must be listed with its cause in
+# checks/gating_expected.txt. A gate that is the only load enable of its
+# registers stays in the reference (the register banks, the encoder's
+# configuration gate and the SRAM read capture), because opening it changes
+# the function.
+GATING_KEPT := fbc_regs_bank.u_gate fbc_enc.u_config_gate fbc_sram_256x32.u_capture_gate fbc_sram_512x32.u_capture_gate
 GATING_DIR := $(BUILD)/gating
 
 .PHONY: gating-trace
 gating-trace:
-	tools/gating_trace.sh $(GATING_REFERENCE) $(abspath $(GATING_DIR))/trace
+	tools/gating_trace.sh $(abspath $(GATING_DIR))/trace $(GATING_KEPT)
 
 # ENABLE RULE
 # The bench is built again with a checker bound to every clock gate, which
