@@ -1465,6 +1465,55 @@ so an enable that is 1 in a cycle passes the rising edge that ends the cycle.
      - an APB write of that register, or the taking of a configuration, or
        the bank's reset
 
+The restructuring of release 1.5 added or retimed registers behind the
+requester's and the writer's gates, and several of them load one or more
+edges after the event that starts them. Each is covered by a term of its gate's enable in every cycle where it
+loads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Loads when
+     - Enable term
+   * - ``u_fm_rd.queued_valid``
+     - a request is issued while the port holds one, or the queued one moves
+       to the port
+     - ``want`` (an issue), ``fm_rd_req_valid`` (a request waits only behind
+       a presented one)
+   * - ``u_fm_rd.queued_addr``
+     - a request is issued
+     - ``want``
+   * - ``u_fm_rd.addr_low``, ``addr_high``, ``addr_high_up``,
+       ``addr_high_down``, ``step_slot``, ``step_back``
+     - a request is issued, or a start or flush arrives
+     - ``want``, ``rd_start``, ``dec_flush``
+   * - ``u_fm_rd.outstanding``, ``drop_count``
+     - a cycle after a request is taken, a return is accepted, or a start
+       or flush arrives
+     - ``request_taken_q``, ``accepted``, ``rd_start``, ``dec_flush``
+   * - ``u_fm_wr.slot_index``, ``addr_count``, ``addr_carry``,
+       ``span_part``
+     - a descriptor is popped, and in the nine cycles after it while the
+       slot address is built
+     - ``desc_valid``, then ``phase`` not ``IDLE`` (a slot beat waits for
+       ``addr_count`` 0, so the phase cannot end first)
+   * - ``u_fm_wr.beat_high_up``
+     - the slot address is complete, or a slot beat carries into bit 8
+     - ``phase`` not ``IDLE``
+   * - ``u_fm_wr.held_addr``, ``held_data``, ``held_last_header``,
+       ``held_frame_end``, ``held_frame_buf``
+     - a beat is formed
+     - ``phase`` not ``IDLE``
+   * - ``u_fm_wr.held_valid``
+     - a beat is formed while the port holds one, or the held beat moves to
+       the output register
+     - ``phase`` not ``IDLE``, ``fm_wr_valid`` (a beat is held only behind a
+       presented one)
+
+``u_fm_rd.request_taken_q`` is on the free clock, because it must see the
+edge after every taking whatever the gate does.
+
 The rules that every enable keeps are these:
 
 - Whenever an enable is 0, every register behind the gate would load its own
@@ -1472,8 +1521,10 @@ The rules that every enable keeps are these:
   function. It covers every event input from a neighbouring unit as well as
   from the ports, and the cycle after a change that returns a register to its
   rest value, such as the end of a one-cycle pulse. ``make gating-trace``
-  compares the ports and the registers of every bench run with release
-  1.0.1, edge by edge.
+  compares the ports and the registers of every bench run, edge by edge,
+  with the same RTL with its gates open, except the gates that are the only
+  load enable of their flops (the register banks, ``u_enc.u_config_gate``
+  and the SRAM read captures).
 - Status, commit, stray-count and ``BUFFERS`` registers of the register
   file, the handshake flops and the handshake reset flops stay on the
   ungated clocks. Only the configuration
