@@ -761,21 +761,25 @@ analysis of the first bench runs at 10.0 ns.
      - medium
      - Every register added by the restructuring either sits on a free
        clock or is covered by its gate's enable in the cycle it loads;
-       the Clock gating table lists the new registers.
-     - ``make gate-rule``, locked bench, and the comparison of the freeze
-       with itself with both gates held open, equal in every register and
-       port of all twelve runs (``runs/18-freeze-verification.rst``)
+       the specification's Clock gating section lists each with the enable
+       term that covers it.
+     - ``make gate-rule``, locked bench, and ``make gating-trace``, which
+       compares every register and port with the gates open
+       (``runs/19-gating-open-reference.rst``)
    * - V4
      - ``make gating-trace`` compares registers edge by edge with release
        1.0.1, so every register that the restructuring retimes or adds
        shows as a difference.
      - medium
-     - The comparison's list of expected differences names each
-       restructured register with its reason; ports are compared as
-       before.
-     - ``make gating-trace``: ``scanout`` matches the list, and the other
-       eleven runs still differ at ``fm_wr_*`` by the writer's new beat
-       timing, which is open (``runs/18-freeze-verification.rst``)
+     - The reference is the working RTL with every gate open except the
+       register banks, the encoder's configuration gate and the SRAM read
+       captures, whose gated clocks are the only load enables of their
+       flops. Ports and all registers are compared, so the comparison
+       checks the gating alone, and the function at the ports is left to
+       the bench.
+     - ``make gating-trace``: 12 of 12 runs pass, 761 registers and every
+       port, with only ``u_enc.u_group.midpoint_bits`` and ``mode_mask``
+       listed (``runs/19-gating-open-reference.rst``)
    * - V5
      - The 100 MHz port delays (4.0, 4.5, 5.0 ns) are shares of the
        period; the requirements' 4.9, 5.5 and 6.1 ns are absolute, and the
