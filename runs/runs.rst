@@ -522,3 +522,12 @@ tracks) in parentheses.
      -
      -
      - 2,386,423 um2 and 2,393,010 um2 with macros at placement, 48 %
+   * - gating comparison against the RTL with its gates open (``19``)
+     - 3d690ad
+     - RTL simulation at 12.2 ns; ``make gating-trace`` passes 12 of 12 runs, 761 registers and every port, 6 registers listed
+     -
+     -
+     -
+     -
+     -
+     -
