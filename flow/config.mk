@@ -122,8 +122,18 @@ export GATE_COPY_ROUNDS = 6
 export TRUNK_BALANCE_WINDOW = 0.2
 export TRUNK_SPREAD = 0.4
 export HOLD_MARGIN = 0.1
+# Timing repair after the tree and at global route aims SETUP_MARGIN (ns)
+# past zero; with POWER_RECOVERY (percent) above 0 it then gives the slack
+# beyond that margin back to power, and repairs hold again. The 100 MHz grade
+# keeps 0.1 ns for extraction against sign-off's +0.10 ns target, and its
+# recovery took 0.27 mW off the active power at 10.0 ns (run record 20).
+ifeq ($(GRADE),100)
+export SETUP_MARGIN ?= 0.1
+export POWER_RECOVERY ?= 100
+else
 export SETUP_MARGIN ?= 0
 export POWER_RECOVERY ?= 0
+endif
 # Setup uncertainty at the rate controls' step registers during repair, in
 # place of the clock's 0.37 ns: room for the step-increment ECO's gates. The
 # ECO is made on the 82 MHz grade only, so the 100 MHz grade repairs those
