@@ -128,11 +128,11 @@ export HOLD_MARGIN = 0.1
 # keeps 0.1 ns for extraction against sign-off's +0.10 ns target, and its
 # recovery took 0.27 mW off the active power at 10.0 ns (run record 20).
 ifeq ($(GRADE),100)
-export SETUP_MARGIN ?= 0.1
-export POWER_RECOVERY ?= 100
+export SETUP_MARGIN = 0.1
+export POWER_RECOVERY = 100
 else
-export SETUP_MARGIN ?= 0
-export POWER_RECOVERY ?= 0
+export SETUP_MARGIN = 0
+export POWER_RECOVERY = 0
 endif
 # Setup uncertainty at the rate controls' step registers during repair, in
 # place of the clock's 0.37 ns: room for the step-increment ECO's gates. The
