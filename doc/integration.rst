@@ -704,6 +704,22 @@ registers, room for the step ECO, is dropped at 100 MHz, where no ECO is
 made. The settings of the tree and the hold margin do not depend on the
 period and are shared.
 
+The 120 Hz chip takes the base function only. It has neither the
+seven-eighths step increment nor ``STATUS.CORE_RESET``, and ``ID`` reads
+0x46424301 as in ``fbc``. A 100 MHz build of either change would be a job of
+its own, and the increment's fit in its two cycles at 10.0 ns has not been
+shown (review row V7).
+
+At 120 Hz the frame memory must keep up with twice the 60 Hz line rate. A
+frame of 8.33 ms leaves at most 11.57 us a line, and the scanout takes 965
+cycles a line (960 pixels and the latency), 9.65 us at 100 MHz, so the panel
+may have at most 863 lines a frame, blanking included. Each line is 120
+beats of 64 bits, two slices of 60. The controller must return one read beat
+every 8 to 9.6 cycles on average (80 to 96 ns) while the panel is refreshed,
+and take write beats at the same rate while the link is active (review row
+V8). A controller that serves 60 Hz at one beat in 12 cycles stalls every
+120 Hz line and sets ``FM_STALL``.
+
 ``make signoff`` signs off the grade after the four 82 MHz revisions, with
 its scan shift simulation, clock report, floorplan check, hand-off check
 (on ``build/signoff/fbc_100/report.json``) and its timing and power
