@@ -711,9 +711,10 @@ its own, and the increment's fit in its two cycles at 10.0 ns has not been
 shown (review row V7).
 
 At 120 Hz the frame memory must keep up with twice the 60 Hz line rate. A
-frame of 8.33 ms leaves at most 11.57 us a line, and the scanout takes 965
-cycles a line (960 pixels and the latency), 9.65 us at 100 MHz, so the panel
-may have at most 863 lines a frame, blanking included. Each line is 120
+frame of 8.33 ms leaves at most 11.57 us a line, and the scanout takes up
+to 970 cycles a line (960 pixels after a latency of at most 10 cycles),
+9.70 us at 100 MHz, so the panel may have at most 859 lines a frame,
+blanking included. Each line is 120
 beats of 64 bits, two slices of 60. The controller must return one read beat
 every 8 to 9.6 cycles on average (80 to 96 ns) while the panel is refreshed,
 and take write beats at the same rate while the link is active (review row
