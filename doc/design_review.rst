@@ -768,7 +768,7 @@ analysis of the first bench runs at 10.0 ns.
        (``runs/19-gating-open-reference.rst``)
    * - V4
      - ``make gating-trace`` compares registers edge by edge with release
-       1.0.1, so every register that the restructuring retimes or adds
+       1.1, so every register that the restructuring retimes or adds
        shows as a difference.
      - medium
      - The reference is the working RTL with every gate open except the
