@@ -749,9 +749,13 @@ analysis of the first bench runs at 10.0 ns.
        issued against room already given away, and a return in the cycle
        after its request could be taken as stray.
      - medium
-     - ``fm_rd_req_ready`` is not registered ahead of the count; the room
-       and outstanding counts stay updated in the accepting cycle, and the
-       path is shortened inside the requester.
+     - ``fm_rd_req_ready`` is not registered ahead of the count. It steers
+       only the port register and a one-request queue behind it, and the
+       room count drops when a request is issued, before it is presented.
+       A taken request is counted outstanding a cycle late, from a flop,
+       as is every return, which is known from the input flops a cycle
+       after the pins, so a return in the cycle after its request still
+       finds it outstanding.
      - locked bench at both periods (frame-memory traffic, ``STRAY_RETURN``)
    * - V3
      - A restructured register behind ``u_fm_rd.u_gate`` or
