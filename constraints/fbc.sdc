@@ -215,11 +215,9 @@ set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
 
 # ASYNCHRONOUS RESETS
 # Both resets assert asynchronously and are released through their
-# synchronizers, so their paths into registers are bounded by one core period
-# and have no hold. Each pin also gates its domain's handshake outputs. Those
-# paths keep the pin's input delay of 0 on its own clock against the port's
-# output budget, since the crossing bound, less the APB output budget, leaves
-# nothing at 10.0 ns.
-set_max_delay -ignore_clock_latency $max_crossing_delay -from $reset_ports -to [all_registers]
+# synchronizers, so the pins are bounded by one core period and have no hold.
+# rst_n also gates the core's handshake outputs, which those paths meet
+# within the period less the port's budget.
+set_max_delay -ignore_clock_latency $max_crossing_delay -from $reset_ports
 # Asynchronous reset pins have no hold relation
 set_false_path -hold -from $reset_ports

@@ -50,27 +50,23 @@ module fbc (
 );
 
   // PORTS IN RESET
-  // Each reset pin clears its domain's handshake outputs at once. The port
+  // The reset pin clears the core's handshake outputs at once. The port
   // registers are cleared through the reset synchronizer and the reset tree,
   // which takes most of a clk period at ss, and until then a neighbour could
-  // see a transfer offered or taken after the pin fell.
+  // see a transfer offered or taken after the pin fell. The APB response
+  // keeps its registers alone: a path from apb_presetn to it could not meet
+  // the crossing bound less the APB output budget.
   logic        pix_in_ready_reg;
   logic        pix_out_valid_reg;
   logic        fm_wr_valid_reg;
   logic        fm_rd_req_valid_reg;
   logic        fm_rd_data_ready_reg;
-  logic [31:0] apb_prdata_reg;
-  logic        apb_pready_reg;
-  logic        apb_pslverr_reg;
 
   assign pix_in_ready     = pix_in_ready_reg & rst_n;
   assign pix_out_valid    = pix_out_valid_reg & rst_n;
   assign fm_wr_valid      = fm_wr_valid_reg & rst_n;
   assign fm_rd_req_valid  = fm_rd_req_valid_reg & rst_n;
   assign fm_rd_data_ready = fm_rd_data_ready_reg & rst_n;
-  assign apb_prdata       = apb_prdata_reg & {32{apb_presetn}};
-  assign apb_pready       = apb_pready_reg & apb_presetn;
-  assign apb_pslverr      = apb_pslverr_reg & apb_presetn;
 
   // RESET SYNCHRONIZERS
   logic core_rst_n;
@@ -184,9 +180,9 @@ module fbc (
     .apb_penable    (apb_penable),
     .apb_pwrite     (apb_pwrite),
     .apb_pwdata     (apb_pwdata),
-    .apb_prdata     (apb_prdata_reg),
-    .apb_pready     (apb_pready_reg),
-    .apb_pslverr    (apb_pslverr_reg),
+    .apb_prdata     (apb_prdata),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr),
     .clk            (clk),
     .rst_n          (core_rst_n),
     .core_hs_rst_n  (core_hs_rst_n),
