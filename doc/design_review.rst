@@ -727,10 +727,15 @@ analysis of the first bench runs at 10.0 ns.
        tree of up to 8.9 ns at ss, so the ports still show 1 at an edge
        where the pin is already low.
      - medium
-     - The five core handshake outputs are gated with ``rst_n``, and the
-       APB response with ``apb_presetn``, in the top level.
-     - bench runs ``reset_sweep`` and ``reset_apb`` at 10.0 ns (failed
-       before on every seed) and at 12.2 ns
+     - The five core handshake outputs are gated with ``rst_n`` in the top
+       level, within the pin's crossing bound. The APB response is not: a
+       path from ``apb_presetn`` to it is held to the 10.0 ns crossing bound
+       less the 10 ns APB output budget, both locked, and sign-off failed
+       it when it was timed against the clock instead. ``reset_apb`` seed 9
+       at 10.0 ns stays a listed miss of ``fbc_100``.
+     - bench run ``reset_sweep`` at 10.0 ns (failed before on every seed)
+       and at 12.2 ns; ``reset_apb`` at 10.0 ns listed in
+       ``signoff/pending``
    * - V1
      - The freeze rule (placement at 10.0 ns within 5 % of the period) is
        met by the release 1.4 RTL unchanged (-0.075 ns); the trial lost

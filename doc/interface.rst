@@ -7,10 +7,11 @@ its flop, with two exceptions. The first is ``fm_wr_ready`` and
 registers in the same cycle, because a
 valid/ready source whose ``ready`` is sampled a cycle late either issues a
 request twice or drops it. Their paths are timed within the north budget
-(6.1 ns at 82 MHz, 5.0 ns at 100 MHz). The handshake outputs and the APB
-response are the other exception: each is its register ANDed with its
-domain's reset pin, so that it falls with the pin (Resets, below, and the
-specification's Clocks, modes and resets).
+(6.1 ns at 82 MHz, 5.0 ns at 100 MHz). The five core handshake outputs
+(``pix_in_ready``, ``pix_out_valid``, ``fm_wr_valid``, ``fm_rd_req_valid``,
+``fm_rd_data_ready``) are the other exception: each is its register ANDed
+with ``rst_n``, so that it falls with the pin (specification, Clocks, modes
+and resets).
 
 Ports
 -----

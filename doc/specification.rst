@@ -54,14 +54,19 @@ Clocks, modes and resets
   ``pix_in_ready``, ``fm_rd_data_ready``, ``fm_wr_valid``,
   ``fm_rd_req_valid`` and ``pix_out_valid`` are 0 during core reset, and
   ``apb_pready`` is 0 during APB reset.
-- These outputs are gated with their domain's reset pin (``rst_n`` for the
-  five core ports, ``apb_presetn`` for ``apb_pready``, ``apb_pslverr`` and
-  ``apb_prdata``), so they fall with the pin itself. The port registers
-  behind them are cleared through the reset synchronizer and the reset
-  tree, which at ss takes up to 8.9 ns, most of a 10.0 ns period. Without
-  the gate a neighbour could see a transfer offered or taken at a clock edge
-  after the pin fell. The path from each reset pin to these outputs is
-  bounded like the other asynchronous inputs.
+- The five core outputs are gated with ``rst_n``, so they fall with the pin
+  itself. The port registers behind them are cleared through the reset
+  synchronizer and the reset tree, which at ss takes up to 8.9 ns, most of
+  a 10.0 ns period, and without the gate a neighbour could see a transfer
+  offered or taken at a clock edge after the pin fell. The paths from
+  ``rst_n`` to these outputs are bounded like the pin's other paths, by one
+  core period less the port's budget. The APB response is not gated: a path
+  from ``apb_presetn`` to it would have to meet the crossing bound less
+  APB's 10 ns output budget, which leaves 2.2 ns at 82 MHz and nothing at
+  100 MHz. It falls one reset-to-output delay after the APB domain's
+  synchronizer clears, so at an ``apb_pclk`` edge that coincides with the
+  fall of ``apb_presetn`` it still shows the value registered at the edge
+  before.
 
 Handshake resets
 ~~~~~~~~~~~~~~~~
