@@ -331,6 +331,10 @@ flow's repair, hold at least +0.05 ns at ss and ff, and the count of
 upsized cells and the power at tt stated. Placement at 10.0 ns must also be
 within about 5 % of the period.
 
+The RTL of release 1.5 is frozen at commit ada3639. Routed in the flow it
+has +0.16 ns of setup at 10.0 ns and +0.59 ns at 12.2 ns, hold +0.11 and
++0.10 ns, and the power and sign-off figures of run record 20.
+
 Colour transform
 ----------------
 

@@ -83,4 +83,70 @@ grade, where it also gave the routed layout +0.13 ns in the flow against
 +0.07 ns. The other three were dropped.
 
 The misses stand as rows of ``signoff/pending`` with the figures of the
-release 1.5 candidate run (below).
+candidate run below.
+
+The freeze
+----------
+
+The RTL of release 1.5 is frozen at commit ada3639. Before it, the reset
+gate on the APB response was taken out again (review row T1): timed
+against its clock, the path from ``apb_presetn`` failed sign-off's
+``port_hold`` and ``input_delay`` checks, and bounded as a crossing it
+cannot meet 10.0 ns less APB's 10 ns output budget. The run
+``reset_apb`` seed 9 fails at 10.0 ns again and is listed.
+
+The routed layouts of the freeze, in the flow (slow corner, after repair):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Setup (ns)
+     - Hold (ns)
+     - Placed without repair (ns)
+     - Cells in synthesis
+   * - 100 MHz, 0.1 ns margin and power recovery
+     - +0.16
+     - +0.11
+     - -0.21 after the tree, before repair
+     - 38,855
+   * - 82 MHz
+     - +0.59
+     - +0.10
+     -
+     - 34,910
+
+Candidate sign-off of the 100 MHz grade
+---------------------------------------
+
+``make g100-signoff`` on the working build of e2c57be (the freeze and its
+documents), without the release bars
+(``runs/signoff-candidate-100-e2c57be.txt``):
+
+.. code-block:: text
+
+   OPEN  bench        15 of 16 items passed, 124 s
+   OPEN  gatesim      22 of 24 items passed, 847 s
+   SIGNOFF FAIL fbc_100 (not signed off): 25 passed; failed: coverage, mutants, record; open: bench, gatesim
+   TIMING TARGET: g100-timing-setup setup slack 0.208 ns, at least 0.100 ns, PASS
+   TIMING TARGET: g100-timing-hold hold slack 0.058 ns, at least 0.050 ns, PASS
+   TIMING TARGET: g100-timing-port-skew clk port skew (port_skew/func/ss_100C_1v60/clk) 0.115 ns, at most 0.300 ns, PASS
+   CLOCK TARGET: g100-clock-insertion-mean clk mean insertion 2.894 ns at slow, at most 3.000 ns, PASS
+   CLOCK TARGET: g100-clock-insertion-spread clk insertion spread 0.233 ns at slow, at most 0.500 ns, PASS
+   POWER TARGET: g100-power-active-total 100.854 mW, at most 100.00 mW, MISSED
+
+Every layout check passed: DRC, LVS, routing, antennas, the grid and static
+IR drop with the scaled macro loads, parasitics, slack at every corner and
+mode, clocks, the constraints, the scan shift through all eight chains,
+the floorplan check (46.74 % starting utilization, reported in the frozen
+outline) and the hand-off check. Coverage and mutants could not run,
+because both need every bench run to pass, and ``record`` found no row for
+the new level. Self-refresh and idle took 71.21 and 42.37 mW. The sustained
+rate was 90.29 Mpixel/s and the scanout latency 4 cycles.
+
+Not run
+-------
+
+No run of the 100 MHz grade with ``--record`` or the release bars. The
+82 MHz revisions' whole sign-offs on the freeze were started after this
+record was written.
