@@ -103,17 +103,17 @@ The routed layouts of the freeze, in the flow (slow corner, after repair):
    * - Grade
      - Setup (ns)
      - Hold (ns)
-     - Placed without repair (ns)
+     - Global route, before its repair (ns)
      - Cells in synthesis
    * - 100 MHz, 0.1 ns margin and power recovery
      - +0.16
      - +0.11
-     - -0.21 after the tree, before repair
+     - -0.06
      - 38,855
    * - 82 MHz
      - +0.59
      - +0.10
-     -
+     - +0.16
      - 34,910
 
 Candidate sign-off of the 100 MHz grade
