@@ -540,3 +540,12 @@ tracks) in parentheses.
      -
      -
      -
+   * - power attempts and the release 1.5 freeze; candidate sign-off of ``fbc_100`` (``20``)
+     - ada3639 (freeze), e2c57be (sign-off)
+     - sign-off of ``fbc_100``: FAIL on coverage, mutants and record, bench and gatesim open, every layout check passed
+     - +0.208 (``fbc_100`` sign-off); flow +0.16 at 10.0 ns, +0.59 at 12.2 ns
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 38,855 cells at 10.0 ns, 34,910 at 12.2 ns; active power 100.85 mW at 10.0 ns, 81.08 mW at 12.2 ns (release 1.4: 78.87)
