@@ -108,3 +108,13 @@ fix-timing-targets:
 
 eco-fix-timing-targets:
 	$(call timing_target,$(ECO_FIX_TIMING_REPORT_DIR),eco-fix-timing)
+
+# PORT GROUPS
+# The worst setup slack of each port group on the final layout at ss, for the
+# integration notes.
+.PHONY: port-groups
+port-groups:
+	@test -f $(FINAL_DIR)/fbc_slow.spef || { echo "port-groups: $(FINAL_DIR)/fbc_slow.spef is missing, build the views first"; exit 1; }
+	CORNERS=slow PORT_GROUP_GRADE=$(GRADE) $(call run_layout,checks/port_groups.tcl) > $(BUILD)/port_groups.log 2>&1 \
+	  || (grep -E "Error|ERROR" $(BUILD)/port_groups.log | head; exit 1)
+	grep "^port group" $(BUILD)/port_groups.log

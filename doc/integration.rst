@@ -691,6 +691,35 @@ budget, and scan shift is unchanged.
      - 10.0
      - 10.0
 
+``make GRADE=100 port-groups`` times each port group on the final layout at
+ss with its extracted parasitics. On the candidate build of e2c57be (run
+record 20) the worst setup slacks at the 100 MHz budgets were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Worst setup slack (ns)
+     - Slack with the 82 MHz budget in ns
+   * - West inputs, ``pix_in_ready``
+     - 2.715, 2.808
+     - 1.815, 1.908
+   * - East strobe, outputs
+     - 3.042, 2.220
+     - 2.042, 1.220
+   * - North inputs, outputs
+     - 0.386, 1.594
+     - -0.714, 0.494
+   * - APB inputs, outputs
+     - 12.381, 12.567
+     - the same
+
+The last column takes the 82 MHz grade's absolute delays (4.9, 5.5 and
+6.1 ns) at 10.0 ns (review row V5): a 120 Hz chip whose frame-memory
+controller keeps the 6.1 ns of the 60 Hz chip would need 0.71 ns more on
+the north inputs, where ``fm_wr_ready`` and ``fm_rd_req_ready`` steer the
+port registers.
+
 The grade is held to the targets of the base revision, with two
 differences: the setup slack target is +0.10 ns against +0.30 ns, and power
 is bounded only with the link active, at 100.0 mW. Self-refresh and idle
