@@ -797,8 +797,9 @@ analysis of the first bench runs at 10.0 ns.
      - medium
      - Not changed: the grade's budgets are the specification's for the
        120 Hz chip. The integration notes give each port group's worst
-       slack at 10.0 ns, which shows the delays that it would also meet.
-     - the grade's sign-off, integration notes
+       slack at 10.0 ns, which shows the delays that it would also meet:
+       all but the north inputs, which would need 0.71 ns more.
+     - ``make GRADE=100 port-groups``, integration notes
    * - V6
      - The macros' IR loads scale by 100/82 with the clock, while the
        macros are gated per access and the 120 Hz pixel rate doubles.
