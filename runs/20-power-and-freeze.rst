@@ -144,9 +144,36 @@ because both need every bench run to pass, and ``record`` found no row for
 the new level. Self-refresh and idle took 71.21 and 42.37 mW. The sustained
 rate was 90.29 Mpixel/s and the scanout latency 4 cycles.
 
+Candidate sign-off of the 82 MHz base
+-------------------------------------
+
+After it, on the same build, the base ``fbc`` with ``--record``, its
+project checks and targets (``runs/signoff-candidate-e2c57be.txt``):
+
+.. code-block:: text
+
+   SIGNOFF PASS fbc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   FOURSTATE PASS
+   GATING TRACE PASS
+   scan shift: 8 passed, 0 failed
+   CLOCK TARGET: clock-insertion-mean clk mean insertion 2.803 ns at slow, at most 3.000 ns, PASS
+   CLOCK TARGET: clock-insertion-spread clk insertion spread 0.212 ns at slow, at most 0.500 ns, PASS
+   HANDOFF CHECK PASS
+   TIMING TARGET: timing-setup setup slack 0.632 ns, at least 0.300 ns, PASS
+   TIMING TARGET: timing-hold hold slack 0.087 ns, at least 0.050 ns, PASS
+   TIMING TARGET: timing-port-skew clk port skew (port_skew/func/ss_100C_1v60/clk) 0.102 ns, at most 0.300 ns, PASS
+   power in mode active: 81.610 mW
+   power in mode selfrefresh: 57.895 mW
+   power in mode idle: 34.653 mW
+
+The active power came out 0.53 mW above the first build of the same RTL
+(81.08 mW): the reset gate's rebuild moved the tree, and the clock class
+alone went from 15.38 to 15.64 mW. The rows of ``signoff/pending`` carry
+this run's figures. The run's ``--record`` wrote the base's row of
+``runs/signoff.csv``.
+
 Not run
 -------
 
-No run of the 100 MHz grade with ``--record`` or the release bars. The
-82 MHz revisions' whole sign-offs on the freeze were started after this
-record was written.
+No run of the 100 MHz grade with ``--record`` or the release bars, and no
+release run of any revision.
