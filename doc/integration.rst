@@ -691,6 +691,30 @@ budget, and scan shift is unchanged.
      - 10.0
      - 10.0
 
+On the candidate build of e2c57be (run record 20) the grade's ``clk``
+reaches its registers 2.894 ns after the pin on average at ss (2.784 to
+3.016 ns) and 1.095 ns at ff, and ``apb_pclk`` 2.306 ns at ss. The tree
+allows a duty cycle of 45 to 55 %, with 0.50 ns of margin between opposite
+edges for the SRAM read paths. The port arcs of the handed-off Liberty
+(``build/g100/final/fbc_{slow,typical,fast}.lib``) count from the pins with
+that insertion. Power at tt, estimates on the SRAMs' typical views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Total (mW)
+     - Clock class (mW)
+   * - Link active
+     - 100.85
+     - 19.45
+   * - Self-refresh
+     - 71.21
+     - 12.85
+   * - Idle
+     - 42.37
+     - 6.81
+
 ``make GRADE=100 port-groups`` times each port group on the final layout at
 ss with its extracted parasitics. On the candidate build of e2c57be (run
 record 20) the worst setup slacks at the 100 MHz budgets were:

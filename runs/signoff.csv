@@ -4,27 +4,27 @@ fbc,bench_active_to_ns,244152
 fbc,bench_cycles,87828
 fbc,bench_decode_pixels_per_cycle,1
 fbc,bench_encode_pixels_per_cycle,1
-fbc,bench_idle_from_ns,2.02471e+06
-fbc,bench_idle_to_ns,2.07351e+06
+fbc,bench_idle_from_ns,2.02398e+06
+fbc,bench_idle_to_ns,2.07278e+06
 fbc,bench_run_from_ns,0
 fbc,bench_run_to_ns,1.0715e+06
 fbc,bench_scanout_latency_cycles,4
 fbc,bench_selfrefresh_from_ns,244152
 fbc,bench_selfrefresh_to_ns,455810
 fbc,bench_sustained_mpixel_per_s,74.01
-fbc,cell_area_um2,453060
+fbc,cell_area_um2,482722
 fbc,core_area_um2,4.94375e+06
 fbc,die_area_um2,5.04444e+06
-fbc,excepted_endpoints,7869
+fbc,excepted_endpoints,8229
 fbc,exceptions,11
-fbc,hold_slack_ns,0.073707
+fbc,hold_slack_ns,0.087232
 fbc,max_delays_ns,12.2
 fbc,period_ns,12.2
-fbc,power_mw,66.4091
-fbc,setup_slack_ns,0.376189
-fbc,synth_cells,33445
-fbc,timed_endpoints,39653
-fbc,wire_length_um,2.23069e+06
+fbc,power_mw,68.4884
+fbc,setup_slack_ns,0.631774
+fbc,synth_cells,35081
+fbc,timed_endpoints,41758
+fbc,wire_length_um,2.39992e+06
 fbc_eco,bench_active_from_ns,32495
 fbc_eco,bench_active_to_ns,244152
 fbc_eco,bench_cycles,87828
