@@ -30,28 +30,28 @@ fbc_eco,bench_active_to_ns,244152
 fbc_eco,bench_cycles,87828
 fbc_eco,bench_decode_pixels_per_cycle,1
 fbc_eco,bench_encode_pixels_per_cycle,1
-fbc_eco,bench_idle_from_ns,2.02471e+06
-fbc_eco,bench_idle_to_ns,2.07351e+06
+fbc_eco,bench_idle_from_ns,2.02398e+06
+fbc_eco,bench_idle_to_ns,2.07278e+06
 fbc_eco,bench_run_from_ns,0
 fbc_eco,bench_run_to_ns,1.0715e+06
 fbc_eco,bench_scanout_latency_cycles,4
 fbc_eco,bench_selfrefresh_from_ns,244152
 fbc_eco,bench_selfrefresh_to_ns,455810
 fbc_eco,bench_sustained_mpixel_per_s,74.01
-fbc_eco,cell_area_um2,453925
+fbc_eco,cell_area_um2,483578
 fbc_eco,core_area_um2,4.94375e+06
 fbc_eco,die_area_um2,5.04444e+06
-fbc_eco,eco_cells_changed,155
-fbc_eco,excepted_endpoints,7871
+fbc_eco,eco_cells_changed,177
+fbc_eco,excepted_endpoints,8231
 fbc_eco,exceptions,11
-fbc_eco,hold_slack_ns,0.073707
+fbc_eco,hold_slack_ns,0.087687
 fbc_eco,max_delays_ns,12.2
 fbc_eco,period_ns,12.2
-fbc_eco,power_mw,66.4546
-fbc_eco,setup_slack_ns,0.337566
-fbc_eco,synth_cells,33461
-fbc_eco,timed_endpoints,39665
-fbc_eco,wire_length_um,2.25186e+06
+fbc_eco,power_mw,68.5332
+fbc_eco,setup_slack_ns,0.397847
+fbc_eco,synth_cells,35334
+fbc_eco,timed_endpoints,41770
+fbc_eco,wire_length_um,2.41837e+06
 fbc_eco_fix,bench_active_from_ns,32495
 fbc_eco_fix,bench_active_to_ns,244152
 fbc_eco_fix,bench_cycles,87828
