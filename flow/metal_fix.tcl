@@ -725,12 +725,14 @@ set kept [route_touched [dict keys $touched]]
 extract_corners
 
 # REPEATERS
-# Where a pin of a net that gained pins sees more than 0.6 ns at the slow
+# Where a pin of a net that gained pins sees more than 0.8 ns at the slow
 # corner, the pins that the fix joined to the net move behind a free spare
 # buffer taken nearest its driver, and the touched nets are routed again.
 # The room below the 1.0 ns limit of the constraints is for the sign-off's
-# own extraction, which put one such net 0.1 ns higher.
-set repeat_slew 0.6
+# own extraction, which put one such net 0.1 ns higher. At 0.6 ns the
+# freeze's base asked a repeater on a net with met4 wires, which the fix
+# may not reroute.
+set repeat_slew 0.8
 set repeaters 0
 global_route -start_incremental
 dict for {net pins} $joined {

@@ -172,8 +172,33 @@ alone went from 15.38 to 15.64 mW. The rows of ``signoff/pending`` carry
 this run's figures. The run's ``--record`` wrote the base's row of
 ``runs/signoff.csv``.
 
+The ECO revision followed on the same build: ``SIGNOFF PASS fbc_eco: 30
+passed``, both equivalence jobs EQUIVALENT, the flag proof and the frozen
+layout check passed, 177 cells added, 0 moved and 40 removed, setup
++0.398 ns, hold +0.088 ns, port skew 0.104 ns, and 81.67 / 57.93 /
+34.66 mW. Its ``--record`` wrote the ECO's rows of ``runs/signoff.csv``,
+as the base's run wrote the base's. The spare trial could not run at first:
+the ECO's synthesis on the freeze used ``nor2b``, ``o21bai``, ``nand3b`` and
+``a221o``, which its table lacked. With those rows, each checked against the
+library function, it passed: 139 logic cells as 216 spare cells within
+178.7 um, 2 flops within 56.2 um and 36 repair buffers within 127.7 um.
+
+The fix revisions
+-----------------
+
+The metal fix stopped on the freeze's base. It asked a repeater on
+``_02710_``, a base net with met4 wires, which it may not route again
+(``fix: _02710_ loses a pin and has wires on met4``). With the repeater
+threshold raised from 0.6 to 0.8 ns, 0.2 ns under the limit (that net's
+worst pin was 0.745 ns), it routed a pin of the fix onto base net
+``net2895``, whose met4 and via3 then changed, and the layer comparison
+failed as it must (``layers: FAIL met4 is frozen and changed on 1 nets``).
+The fix revisions therefore have no layout on the freeze, and their
+sign-offs did not run. Their last build is that of run record 17, on the
+base of 5217d87.
+
 Not run
 -------
 
-No run of the 100 MHz grade with ``--record`` or the release bars, and no
-release run of any revision.
+No run of the 100 MHz grade with ``--record``, no fix revision on the
+freeze, and no release run of any revision.

@@ -6,7 +6,7 @@ one 960x720 half of the cluster display into the frame memory at 8 bits per
 pixel while the host link is active, and refreshes the panel half from that
 compressed copy while the link sleeps. Encoder and decoder run at once, one
 pixel per cycle each. The block is one flat level in sky130hd, with about
-33,400 standard cells and eight SRAM macros. It is built in two speed grades
+35,000 standard cells and eight SRAM macros. It is built in two speed grades
 from the same RTL: `fbc` at 82 MHz for the 60 Hz display, and `fbc_100` at
 100 MHz for the panel maker's 120 Hz variant (specification, Speed grades).
 
@@ -14,13 +14,12 @@ Four revisions are handed off at 82 MHz. The base revision (`fbc`) is the
 design as frozen, with spare cells. The ECO revision (`fbc_eco`) adds one
 function: when a slice's rate-buffer fullness passes seven eighths, the next
 group's quantization step rises one above the range table's. It is a patch
-(`eco/`) and a script on the base's routed database (`flow/eco.tcl`), with 155
-cells added and none moved. The fix revisions (`fbc_fix` on the base,
-`fbc_eco_fix` on the ECO revision) add the `STATUS.CORE_RESET` bit (review row
-H11) from spare cells alone (`eco/core_reset.patch`, `flow/metal_fix.tcl`).
-`ID` reads 0x46424301 in `fbc` and `fbc_100`, 0x46424302 in `fbc_eco`, and
-0x46424311 and 0x46424312 in the fix revisions. The 100 MHz grade exists as
-the base revision only.
+(`eco/`) and a script on the base's routed database (`flow/eco.tcl`). The fix
+revisions (`fbc_fix` on the base, `fbc_eco_fix` on the ECO revision) add the
+`STATUS.CORE_RESET` bit (review row H11) from spare cells alone
+(`eco/core_reset.patch`, `flow/metal_fix.tcl`). `ID` reads 0x46424301 in
+`fbc` and `fbc_100`, 0x46424302 in `fbc_eco`, and 0x46424311 and 0x46424312
+in the fix revisions. The 100 MHz grade exists as the base revision only.
 
 ![Routed layout](runs/layout.png)
 
@@ -30,111 +29,108 @@ decoder east.
 
 ## Targets and results
 
-"Sign-off" means the whole sign-off of that revision in the release run of
-commit 672e6f5 (release 1.4) on one clean checkout beside the locked files
-(`runs/signoff-release-672e6f5.txt`), with the figures recorded in
-`runs/signoff.csv`. The clock figures come from `make clock-report` and the
-sign-off's `clocks` check, and the power of each mode from the sign-off
-command's power check on the `active`, `selfrefresh` and `idle` windows (`make
-power-modes`, `make eco-power-modes`), in the same release run. Paths that
-touch the SRAMs, and all power figures, use their typical-only view, so those
-figures are estimates. The `fbc_100` column gives the grade's limits from
-`signoff/fbc_100.limits.toml`, with its slack and power targets from the
-specification (Speed grades).
+The figures are those of release 1.5's freeze (RTL of commit ada3639), from
+the candidate runs of commit e2c57be listed in the first row: the whole
+sign-off of `fbc` and `fbc_100` with the project's checks and targets
+(`runs/signoff-candidate-e2c57be.txt`,
+`runs/signoff-candidate-100-e2c57be.txt`), and the ECO revision's whole
+sign-off in the same run. The fix revisions are not yet built on the freeze. The clock
+figures come from `make clock-report`, the power of each mode from the
+sign-off command's power check on the bench's `active`, `selfrefresh` and
+`idle` windows (`make power-modes`). Paths that touch the SRAMs, and all
+power figures, use their typical-only view, so those figures are estimates.
+Release 1.4's figures are in [doc/releases.rst](doc/releases.rst).
 
-| Target | Specification (82 MHz) | `fbc` | `fbc_eco` | `fbc_fix` | `fbc_eco_fix` | `fbc_100` | Source |
+| Target | Specification | `fbc` | `fbc_eco` | `fbc_fix` | `fbc_eco_fix` | `fbc_100` | Source |
 |---|---|---|---|---|---|---|---|
-| Source run | | release run of 672e6f5 | release run of 672e6f5 | release run of 672e6f5 | release run of 672e6f5 | none, not yet built | `runs/signoff-release-672e6f5.txt` |
-| Core clock, setup at ss_100C_1v60 with 5% OCV and 0.37 ns uncertainty, 0.98 ns between opposite edges | 12.2 ns (82 MHz), 45 to 55 % duty; +0.30 ns at least | +0.376 ns | +0.338 ns | +0.376 ns | +0.338 ns | 10.0 ns (100 MHz); +0.10 ns at least; not yet built | sign-off, `make timing-targets` and the three others |
-| Hold at ss and ff, both modes, 50 ps uncertainty | +0.05 ns at least | +0.074 ns | +0.074 ns | +0.073 ns | +0.073 ns | +0.05 ns at least; not yet built | same |
-| APB clock, asynchronous | 25 ns | timed in func, crossings bounded at 12.2 ns | same | same | same | 25 ns, crossings bounded at 10.0 ns; not yet built | sign-off |
-| Scan shift mode, `scan_en` timed from both clocks | 40 ns | 8 chains shift through | 8 chains | 8 chains, chain 7 two flops longer | 8 chains, chain 7 two longer | 40 ns; not yet built | sign-off, `make scan-sim` and the three others |
-| Port budgets (west 4.9, east 5.5, north 6.1, APB 10 ns, test pins 40 %) | locked; port skew on `clk` at ss 0.30 ns at most | met; port skew 0.105 ns | 0.104 ns | 0.105 ns | 0.104 ns | west 4.0, east 4.5, north 5.0, APB 10 ns, test pins 40 %; not yet built | sign-off, `make timing-targets` and the three others |
-| `clk` insertion at the registers, ss, mean | 3.0 ns at most | 2.740 ns (2.590 to 2.857) | 2.742 ns | 2.740 ns | 2.742 ns | not yet built | `make clock-report`; sign-off `clocks` |
-| `clk` insertion, max minus min | 0.50 ns at most | 0.268 ns | 0.269 ns | 0.268 ns | 0.269 ns | not yet built | same |
-| Clock-path slew | 0.23 ns at every tree pin, derived in the specification | 0.211 ns (`clk`), 0.200 ns (`apb_pclk`) worst at ss, both modes | within the limit | within the limit | within the limit | not yet built | `make clock-report` and the three others |
-| Outline | about 2:1 at 46% starting utilization; die 5.02 to 5.07 mm2 | core 3144.56 x 1572.16 um (2.00:1), frozen; die 5.044 mm2 | unchanged (frozen) | unchanged | unchanged | die 5.02 to 5.07 mm2, the 82 MHz outline; not yet built | `make check_floorplan`, sign-off |
-| Layers | signals met1 to met4, power met4 and met5 | no signal wire above met4 | same | same; only mcon to met3 changed | same | signals to met4, power to met5; not yet built | sign-off, `flow/layer_changes.py` |
-| Static IR drop | 3% per rail | within the limit | within the limit | 0.028% (0.50 mV) | within the limit | 3% per rail, with 4.88 and 3.05 mW per macro; not yet built | sign-off |
-| Throughput, rate, latency | 1 pixel a cycle, 41.5 Mpixel/s, 10 cycles | 1.0 and 1.0, 74.0 Mpixel/s, 4 cycles | same | same | same | 1 pixel a cycle, 83.0 Mpixel/s, 10 cycles; not yet built | testbench workload |
-| Size | about 36,000 cells (locked ceiling 72,000) | 33,445 cells, and 2,280 spare cells added by the flow | 33,461 in its own synthesis | 33,465 | 33,685 | ceiling 72,000; not yet built | sign-off |
-| Spare cells | within 300 um of every register, 4 flops and 100 gates | 120 groups; worst register 6 and 102 | all free | 8 used | 8 used | not yet built | flow (`spares:` lines) |
-| ECO change | at most 300 cells added or moved | | 155 added, 0 moved, 3 removed | | | | sign-off |
-| Metal-only fix | no cell added, moved, resized or removed; met4, via3, met5, via4, base layers, pins, outline unchanged | | | 0 cells changed, 31 nets rerouted | 0 cells changed, 31 nets rerouted | | sign-off `frozen` |
-| Routing | no overflow, no pin-access fault | 0 router violations | 0 | 0 | 0 | not yet built | sign-off, flow |
-| DRC and LVS | clean | clean (SRAMs as black boxes) | clean | clean | clean | not yet built | sign-off |
-| Equivalence | proved | `equiv` and `rtl` pass; the flow's job proves the placed netlist | `equiv`; the flow's two jobs prove the patched synthesis and the final netlist | `equiv` and `rtl` against the patched RTL | `equiv` | not yet built | sign-off, `make equivalence`, `make eco-equivalence` |
-| Coverage | 90% lines and branches | met | met | 99.2% lines, 98.3% branches | met | not yet built | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | met | met | 29 of 30, 19 of 20 | met | not yet built | sign-off |
-| Clock class power, active / self-refresh / idle | 14.0 / 8.0 / 3.0 mW at most; release 1.4: at most 0.1 mW above release 1.3 (14.43 / 9.68 / 5.08) | 14.32 / 9.61 / 5.05 mW (the first bounds missed after three attempts, the second met) | 14.33 / 9.61 / 5.05 mW (missed, met) | | | not yet built | `make power-modes`, `make eco-power-modes` |
-| Power, link active | 80.0 mW at most; release 1.4: 79.42 | 78.87 mW | 78.95 mW | | | 100.0 mW at most (tt); not yet built | same |
-| Power, self-refresh (8 lines) | 56.0 mW at most; release 1.4: 56.78 | 56.35 mW (missed, met) | 56.37 mW (missed, met) | | | not yet built | same |
-| Power, idle | 33.0 mW at most; release 1.4: 34.41 | 34.28 mW (missed, met) | 34.28 mW (missed, met) | | | not yet built | same |
+| Source run | | candidate of e2c57be, SIGNOFF PASS | candidate of e2c57be, SIGNOFF PASS | not built on the freeze (open) | not built on the freeze (open) | candidate of e2c57be, SIGNOFF FAIL on coverage, mutants and record, bench and gatesim open | first row |
+| Core clock, setup at ss_100C_1v60 with 5% OCV and 0.37 ns uncertainty, duty 45 to 55 % | 12.2 ns, +0.30 ns at least; `fbc_100` 10.0 ns, +0.10 ns | +0.632 ns | +0.398 ns | | | +0.208 ns | sign-off, `make timing-targets` |
+| Hold at ss and ff, both modes, 50 ps uncertainty | +0.05 ns at least | +0.087 ns | +0.088 ns | | | +0.058 ns | same |
+| Port budgets (82 MHz: west 4.9, east 5.5, north 6.1 ns; 100 MHz: 4.0, 4.5, 5.0 ns; APB 10 ns; test pins 40 %) | locked; port skew on `clk` 0.30 ns at most | met; 0.102 ns | 0.104 ns | | | met; 0.115 ns | sign-off, `make timing-targets`, `make port-groups` |
+| APB clock, asynchronous; shift | 25 ns; 40 ns | crossings bounded at 12.2 ns; 8 chains shift | | | | crossings bounded at 10.0 ns; 8 chains shift | sign-off, `make scan-sim` |
+| `clk` insertion at the registers, ss: mean, max minus min | 3.0 ns, 0.50 ns at most | 2.803 ns, 0.212 ns | | | | 2.894 ns, 0.233 ns | `make clock-report` |
+| Clock-path slew at every tree pin | 0.23 ns | 0.224 ns | | | | 0.228 ns | same |
+| Outline | about 2:1 at 46% starting utilization; die 5.02 to 5.07 mm2 | core 3144.56 x 1572.16 um, frozen; 46.49 %; die 5.044 mm2 | unchanged | unchanged | unchanged | the same outline; 46.74 % | `make check_floorplan`, sign-off |
+| Static IR drop | 3% per rail (100 MHz: 4.88 and 3.05 mW a macro) | within the limit | | | | within the limit | sign-off `ir` |
+| Routing, DRC and LVS | no overflow, no pin-access fault; clean | clean (SRAMs as black boxes) | | | | clean | sign-off |
+| Throughput, rate, latency | 1 pixel a cycle; 41.5 (100 MHz: 83.0) Mpixel/s; 10 cycles | 1.0 and 1.0, 74.01 Mpixel/s, 4 cycles | same | same | same | 1.0 and 1.0, 90.29 Mpixel/s, 4 cycles | testbench workload |
+| Size | about 36,000 cells (locked ceiling 72,000) | 35,081 cells, and 2,938 spare cells | | | | 38,855 cells, and 2,938 spare cells | sign-off, flow |
+| Spare cells | within 300 um of every register: 4 flops, 100 gates | 113 groups of 26; worst register 5 flops, 115 gates, 5 diodes | trial: 139 logic cells, 2 flops and 36 buffers fit within 178.7 um | | | 113 groups; worst register 6 flops, 115 gates | flow, `make eco-spare-trial` |
+| ECO change | at most 300 cells added or moved | | 177 added, 0 moved, 40 removed | | | | sign-off `goals` |
+| Metal-only fix | no cell changed; met4 and above, pins, outline unchanged | | | not built | not built | | `flow/layer_changes.py`, sign-off `frozen` |
+| Equivalence, coverage, mutants | proved; 90% lines and branches; 26 of 30, 14 of 20 | `equiv`, `rtl`; 99.18 / 98.44 %; 29 of 30, 19 of 20 | `equiv`, `rtl`; two equivalence jobs, flag proof, frozen layout | | | `equiv`, `rtl`; coverage and mutants not run (listed) | sign-off, `runs/18-freeze-verification.rst` |
+| Power with the link active (tt) | 80.0 mW; release 1.4 plus 1.0 mW (79.87); `fbc_100` 100.0 mW | 81.61 mW (missed, listed) | 81.67 mW (missed, listed) | | | 100.85 mW (missed, listed) | `make power-modes` |
+| Power, self-refresh and idle | 56.0 and 33.0 mW; release 1.4 plus 1.0 mW (57.35, 35.28) | 57.90 mW (missed), 34.65 mW (bound missed, rule met) | 57.93 mW, 34.66 mW (the same) | | | 71.21 mW, 42.37 mW (stated) | same |
+| Clock class power, active / self-refresh / idle | 14.0 / 8.0 / 3.0 mW | 15.64 / 10.32 / 5.45 mW (missed, listed) | 15.65 / 10.32 / 5.46 mW | | | 19.45 / 12.85 / 6.81 mW (stated) | same |
 
 ## Status
 
-The RTL is frozen at commit a46b646 (release 1.2), and the outline as it was
-frozen at 0b7e37f. In the release run of 672e6f5 (release 1.4) all four 82 MHz
-revisions ended SIGNOFF PASS, with the project's checks passing or their misses
-listed, and the run exited 0 after 110 minutes. All four meet their timing
-targets and release 1.4's power rule, while the specification's clock-class
-bounds and the self-refresh and idle totals stay missed after three attempts,
-each an open row of `signoff/pending`.
+The RTL is frozen for release 1.5 at commit ada3639 (specification, Speed
+grades), and the outline as it was frozen at 0b7e37f. Release 1.4 is commit
+672e6f5; it rebuilds from its own checkout with `make signoff`. Release 1.5 is
+not yet made: its release run, `make signoff SIGNOFF_FLAGS=--release` on one
+clean checkout beside the locked files, has not been run. In the candidate runs of e2c57be (run record 20) `fbc` and
+`fbc_eco` ended SIGNOFF PASS with their project checks passing and every
+timing and clock target met, with their power misses listed. `fbc_100` met
+its timing, clock and layout targets and failed only where one listed bench
+run at 10.0 ns keeps coverage and mutants from running. The metal fix stopped
+on the freeze's base, so the fix revisions have no layout on it yet.
 
-The commits after 672e6f5 add a spare-cell trial of a step-sized change and a
-sweep of the core reset window (review row P4), both outside the sign-off. The
-100 MHz grade's change to the shared `constraints/fbc.sdc` gives synthesis and
-the layout flow of both grades the duty-cycle margin on the opposite-edge paths
-of `clk`. The spare cells are now 115 groups of 26 cells, six of them beside
-each rate control, sized from the trial (`runs/14-spare-mix.rst`). The base and
-the ECO revision were rebuilt with them, but no sign-off run of the 82 MHz
-revisions is recorded after 672e6f5.
-
-Closed are the RTL at size with its testbench, the flow to GDS and the views of
-every revision, the ECO, the spare cells, the `CORE_RESET` fix (review row
-H11), clock gating, the handshake resets, the clock trunk and the project's own
-checks. [doc/releases.rst](doc/releases.rst) lists them with their evidence,
-beside the release history and the open items in full.
+Closed in this release's work, each with its record: the plan of the 100 MHz
+grade and its review (rows V1 to V10, T1), the RTL restructured for 10.0 ns
+(`runs/15-grade-trial.rst`), the grade as a parameter of the flow and the
+sign-off (`make GRADE=100 ...`, `make g100-...`), the spare mix sized so that
+a step-sized change with its repair buffers and diodes fits within 300 um
+(`runs/14-spare-mix.rst`, `make eco-spare-trial`, now in `make signoff`),
+`ID` per revision (row P10, `runs/16-eco-id.rst`), the ECO and the fix
+revisions on the new freeze (`runs/17-eco-on-new-freeze.rst`), the RTL
+checks of the freeze (`runs/18-freeze-verification.rst`), the gating
+comparison against the same RTL with its gates open
+(`runs/19-gating-open-reference.rst`), and the power study and freeze
+(`runs/20-power-and-freeze.rst`). Earlier closed items and the release
+history are in [doc/releases.rst](doc/releases.rst).
 
 Open, with the reason:
 
-- The specification's power bounds on `fbc` and `fbc_eco`, missed after
-  three attempts (`runs/10-clock-trunk.rst`), as listed in the table.
-- The 100 MHz grade is not yet built. Its trial at 10.0 ns routed at
-  +0.03 ns against the +0.10 ns it needs (`runs/15-grade-trial.rst`), and
-  the specification plans RTL changes for the worst path classes.
+- The fix revisions on the freeze. On the freeze's base the metal fix asked a
+  repeater on a net with met4 wires, and with the repeater threshold raised
+  from 0.6 to 0.8 ns it routed a pin of the fix onto base net `net2895`,
+  whose met4 then changed; the layer comparison stops both, as it must.
+  The last fix revisions built were on the base of 5217d87, before the
+  freeze, where all seven partial sign-off checks passed
+  (`runs/17-eco-on-new-freeze.rst`).
+- Power. `fbc_100` takes 100.85 mW with the link active against 100.0 mW,
+  and the 82 MHz grade rose 2.74 mW (81.61 mW) over release 1.4 against the 1.0 mW
+  that release 1.5 allows. Three attempts at each grade missed
+  (`runs/20-power-and-freeze.rst`); the rise follows the restructuring's
+  316 added flops and a larger clock tree. The specification's clock-class
+  bounds and the self-refresh and idle totals stay missed from release 1.4
+  (`runs/10-clock-trunk.rst`). Each miss is a row of `signoff/pending`.
+- `fbc_100`: bench run `reset_apb` seed 9 fails at 10.0 ns, where an APB
+  reset falls exactly on the `apb_pclk` edge at which `apb_pready` answers,
+  and the locked crossing bound less the locked APB output budget leaves no
+  time for a gate from `apb_presetn` (review row T1). Coverage and mutants of
+  `fbc_100` cannot run while one run fails; the same RTL passes both at
+  12.2 ns. The grade's `record` row is not yet written.
+- North inputs of `fbc_100` would miss the 82 MHz chip's absolute 6.1 ns by
+  0.71 ns; the grade's own 5.0 ns budget is met (row V5, integration notes).
 - In `shift` the two clocks are timed as one and hold between them stays
-  untimed, so a test program must not capture across the domains in one
-  cycle (integration notes, Test).
-- No step-sized change has been built from the spare cells. The trial (`make
-  eco-spare-trial`) finds no spare for 14 repair buffers and 7 antenna diodes
-  on the layout of release 1.4 (`runs/12-spare-trial.rst`), and fits the
-  change within 187.1 um with the 26-cell groups (`runs/14-spare-mix.rst`).
-  Nothing was connected, routed or timed.
-- Review row P12, in part: the ECO legalizes its new cells without the tie
-  cells' placement padding, which the design's own ties still rely on.
-- `CORE_RESET` is stated as either value for a core reset in a window of
-  about two `apb_pclk` periods while the handshakes come up. The sweep
-  (`runs/13-core-reset-window.rst`) ran on the RTL alone (review row P4).
-- Software cannot tell the ECO revisions from their bases by `ID` (row P10).
-- The clock balance adds delay cells and never takes one out (row K2), and
-  only `make clock-report` holds the junction nets' slew margin (row K14).
-- Review row H1, in part: the core hears of an APB reset two or three `clk`
-  edges later, and for at most three cycles a copy taken inside the reset's
-  setup window can be used as taken.
-- Review row H6: a core reset alone clears the port output flops
-  asynchronously, so a partner that stays out of reset can see a valid or
-  ready change inside its setup window.
-- Review row H11 in `fbc` and `fbc_eco`: only the fix revisions report a core reset.
-- The four new reset steps follow four of the twelve bench runs, the command's limit.
-- The `rtl` check leaves 193 to 202 compare points of `fbc`, `fbc_eco` and
-  `fbc_fix` to 20,000 random cycles (`runs/05-register-comparison.rst`).
-- Two mutants survive in both revisions (111 and 12).
-- The encoder unit bench (`tests/unit/enc`) fails on `eco_noise` and
-  `table_switch`, kept as listed misses.
+  untimed (integration notes, Test).
+- No step-sized change has been built from the spare cells; the trial fits
+  it but nothing is connected, routed or timed.
+- Review rows H1 (in part), H6, K2 and K14, H11 in `fbc` and `fbc_eco`, and
+  the `CORE_RESET` window of row P4, as in release 1.4.
+- The `rtl` check leaves some compare points to random cycles
+  (`runs/05-register-comparison.rst`).
+- Mutant survivors: one of 30 and one of 20 in each grade (survivor 14, a
+  rate buffer's write select held on, has no test; `runs/18-freeze-verification.rst`).
+- Unit benches: the encoder bench fails `eco_noise` and `table_switch`, and
+  the register-file bench (`tests/unit/top`) fails on every seed, as on
+  release 1.4; both are kept as listed misses.
 - The first frame after reset or after `DEC_EN` rises can pause in line 0
   with a slow frame memory (specification, Frame-memory latency and rate).
-- The gating comparison is a two-state simulation, not a formal proof.
+- The gating comparison is a two-state simulation, not a formal proof, and
+  30 of the 51 gates stay closed in its reference.
 - Paths through the SRAMs and the power use the macros' typical-only views
   and are estimates. The static IR drop assumes the chip feeds every met5
   strap of the block.
@@ -142,42 +138,35 @@ Open, with the reason:
 ## Building and testing
 
 The test command is `make ci`. It runs the model's tests, the sign-off
-command's function checks (lock, design, bench, coverage, mutants), synthesis
-and placement with the floorplan and scan check, the equivalence of the placed
-netlist with the RTL, and the early sign-off on the placed DEF. `.ci/run`
-installs what it needs and calls it.
+command's function checks (lock, design, bench, coverage, mutants),
+synthesis and placement of both grades with the floorplan and scan check, the
+equivalence of each placed netlist with the RTL, and the early sign-off of
+each placed DEF. `.ci/run` installs what it needs and calls it.
 
-`make signoff` rebuilds the four 82 MHz revisions from a clean checkout to GDS
-and the hand-off views, and runs the whole sign-off of each with the project's
-own checks: the four-state simulation after reset, the enable rule at every
-clock gate (`make gate-rule`), the comparison of every bench run with release
-1.1 (`make gating-trace`), scan shift through every chain, the clock-tree
-report with the insertion targets, the floorplan check, the ECO's frozen-layout
-check, flag proof and equivalence (`make eco-flag-proof`, `make
-eco-equivalence`), and the check of each revision's handed-off constraints
-(`make handoff-check`, `make eco-handoff-check`). The fix revisions are signed
-off by `make fix-signoff` and `make eco-fix-signoff`. Last come the release's
-targets: `make power-modes` and `make eco-power-modes` on the power of each
-mode, and `make timing-targets` and `make eco-timing-targets` on the slack and
-port skew of all four revisions. Every step runs even where an earlier one
-failed. A missed target that a row of `signoff/pending` lists under its key is
-printed as open, and a listed target that is met fails as a stale row. `make
-signoff SIGNOFF_FLAGS=--release` applies the release bars. The block is one
-flat level, so there is no flat timing across levels to run.
-
-Outside `make signoff`, `make eco-spare-trial` tries the step ECO's cells
-against the base's spare cells, and `make fix-reset-window` and `make
-eco-fix-reset-window` sweep a core reset across the handshakes' coming up after
-an APB reset on the fix revisions' RTL.
+`make signoff` rebuilds the four 82 MHz revisions and the 100 MHz grade from
+a clean checkout to GDS and the hand-off views, and runs the whole sign-off of
+each, one at a time, with the project's own checks: the four-state simulation
+after reset, the enable rule at every clock gate (`make gate-rule`), the
+comparison of every bench run with the same RTL with its gates open (`make
+gating-trace`), scan shift through every chain, the clock-tree report with the
+insertion targets, the floorplan check, the ECO's frozen-layout check, flag
+proof, equivalence and spare trial, the check of each revision's handed-off
+constraints, and last the power of each mode and the slack and port skew of
+every revision against its targets. Every step runs even where an earlier one
+failed. A missed target that a row of `signoff/pending` lists is printed as
+open, and a listed target that is met fails as a stale row. `make signoff
+SIGNOFF_FLAGS=--release` applies the release bars. `make GRADE=100 TARGET`
+(or `make g100-TARGET`) builds and checks the 100 MHz grade in `build/g100`.
 
 Each revision rebuilds on its own: `make views` builds the base revision's
-views in `build/final` (`fbc.gds`, `fbc.lef`, `fbc_{slow,typical,fast}.lib` and
-`.spef`, `fbc.v`, `fbc_power.v`, the SDC of each mode), `make eco-views` the
-ECO revision's in `build/eco/final`, and `make fix-views` and `make
-eco-fix-views` the fix revisions' in `build/fix/final` and
-`build/eco_fix/final`. The table's figures come from commit 672e6f5 (release
-1.4), and earlier releases rebuild from their own commits
-([doc/releases.rst](doc/releases.rst)).
+views in `build/final` (`fbc.gds`, `fbc.lef`, `fbc_{slow,typical,fast}.lib`
+and `.spef`, `fbc.v`, `fbc_power.v`, the SDC of each mode), `make eco-views`,
+`make fix-views` and `make eco-fix-views` the other 82 MHz revisions' in
+`build/eco/final`, `build/fix/final` and `build/eco_fix/final`, and `make
+g100-views` the 100 MHz grade's in `build/g100/final`. Outside `make
+signoff`, `make fix-reset-window` and `make eco-fix-reset-window` sweep a core
+reset across the handshakes' coming up on the fix revisions' RTL, and `make
+port-groups` times each port group on the final layout.
 
 Required tools: the `signoff` command (the project's sign-off), the synthesis,
 layout, simulation and equivalence tools listed with their versions in
@@ -193,10 +182,8 @@ sky130 SRAM macros under `$PDK_ROOT`.
 | `tests/` | vectors (`cases/`, rule-coded `cases_eco/`), SRAM simulation models, unit benches, four-state bench |
 | `constraints/` | SDC by mode and grade (`fbc_func.sdc`, `fbc_shift.sdc`, `fbc_100_func.sdc`, `fbc_100_shift.sdc`, shared `fbc.sdc`) |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, extraction and view scripts |
-| `checks/` | scan shift simulation, clock-tree report, frozen-layout comparison, hand-off constraint check, port arcs, power by mode against its target, comparison with release 1.1 and its expected differences, the clock-gate enable rule |
-| `signoff/` | sign-off configurations of the four revisions and the 100 MHz grade, locked limits, pending items and the project's open target rows |
+| `checks/` | scan shift simulation, clock-tree report, frozen-layout comparison, hand-off constraint check, port groups, power by mode, the gating comparison, the clock-gate enable rule, the spare trial |
+| `signoff/` | sign-off configurations of the four revisions and the 100 MHz grade, locked limits, and the open rows |
 | `tools/` | everything that names the implementation tools |
 | `doc/` | specification, interface, design review, verification, integration notes and release history |
 | `eco/` | the ECO's and the fix's RTL and bench patches, their make rules and the flag proof |
-| `designs/` | the other revisions' and the grade's design descriptions for the sign-off (the base's is `design.json`) |
-| `runs/` | run table, run records, layout picture, recorded sign-off figures |
