@@ -549,3 +549,12 @@ tracks) in parentheses.
      - 0
      - 0
      - 38,855 cells at 10.0 ns, 34,910 at 12.2 ns; active power 100.85 mW at 10.0 ns, 81.08 mW at 12.2 ns (release 1.4: 78.87)
+   * - candidate sign-offs of ``fbc`` and ``fbc_eco`` on the freeze (``20``)
+     - e2c57be
+     - both SIGNOFF PASS with their project checks; fix revisions stopped in the metal fix
+     - +0.632, ECO +0.398
+     - 0
+     - +0.087, ECO +0.088
+     - 0
+     - 0
+     - 35,081 cells; ECO 177 added, 0 moved, 40 removed; active power 81.61 and 81.67 mW
