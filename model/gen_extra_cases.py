@@ -199,6 +199,9 @@ def generate(root, quiet=False, eco=False):
     # back-to-back frames into one buffer, preload of another height
     summaries.append(make_back_to_back(root, "back_to_back", 6, 4, eco))
 
+    # the same with a one-line preload, so that the decoder takes the next frame in a frame's only line
+    summaries.append(make_back_to_back(root, "one_line_then_taller", 1, 4, eco))
+
     # table B committed between two frames
     summaries.append(make_table_switch(root, "table_switch", 4, eco))
 

@@ -1712,6 +1712,9 @@ module fbc_tb;
       fail($sformatf("apb: ID at 0FF reads %08h", data));
     write_reg(ADDR_FRAME_HEIGHT, 32'd0, 1'b1);
     write_reg(ADDR_FRAME_HEIGHT, 32'd721, 1'b1);
+    write_reg(ADDR_FRAME_HEIGHT, 32'h0000_0401, 1'b1);
+    write_reg(ADDR_FRAME_HEIGHT, 32'h0001_0005, 1'b1);
+    write_reg(ADDR_FRAME_HEIGHT, 32'h8000_0001, 1'b1);
     expect_reg(ADDR_FRAME_HEIGHT, 32'd720, "FRAME_HEIGHT after refused writes");
     write_reg(ADDR_FRAME_HEIGHT, 32'd1);
     expect_reg(ADDR_FRAME_HEIGHT, 32'd1, "FRAME_HEIGHT of 1");
@@ -1911,8 +1914,9 @@ module fbc_tb;
   // open. Once the decoder has taken buffer 1, the next pair does the same in buffer 0. The skipped
   // last image is then sent again and must be shown (R14). Whenever the decoder chooses a buffer,
   // the buffer holds its whole newest complete frame. The preloaded frame in buffer 0 has another
-  // height than the coded ones.
-  task automatic test_back_to_back();
+  // height than the coded ones; in case one_line_then_taller it is one line, so the decoder takes the
+  // first taller frame during a frame's only line.
+  task automatic test_back_to_back(input string name = "back_to_back");
     int preload_height;
     int tallest;
     int pair_pixels;
@@ -1921,14 +1925,14 @@ module fbc_tb;
     restart_core();
     test_nothing_displayed(10);
     restart_core();
-    load_case("back_to_back");
+    load_case(name);
     arm_agents();
     preload_height = config_height;
     for (int i = 0; i < preload_count; i++)
       if (preload_entries[i][87:64] == config_base[0])
         preload_height = int'(preload_entries[i][41:32]);
     if (preload_height == config_height)
-      fail("back_to_back case: the preloaded frame has the height of the coded frames");
+      fail($sformatf("%s case: the preloaded frame has the height of the coded frames", name));
     tallest = (preload_height > config_height) ? preload_height : config_height;
     pair_pixels = 2 * LINE_PIXELS * config_height;
     u_north.frame_beats     = HEADER_BEATS + 2 * tallest * SLOT_BEATS;
@@ -1944,7 +1948,7 @@ module fbc_tb;
     u_west.stop_index      = pair_pixels;
     u_west.mark_index      = pair_pixels / 2 + 3;
     preload_memory();
-    configure("back_to_back");
+    configure(name);
 
     fork
       begin
@@ -3877,6 +3881,7 @@ module fbc_tb;
       "framing":       test_framing();
       "self_refresh":  test_self_refresh();
       "scanout":       test_scanout();
+      "one_line_then_taller": test_back_to_back("one_line_then_taller");
       "reset_core":    test_reset_core();
       "reset_apb":     test_reset_apb();
       "reset_both":    test_reset_both();
