@@ -132,8 +132,8 @@ Handshakes
 ----------
 
 - West: the encoder samples ``pix_in_*`` every cycle. A pixel counts only in
-  a cycle where ``pix_in_ready`` was 1. ``pix_in_ready`` is a register, so
-  the receiver sees it one cycle before the pixel that it accepts.
+  a cycle where ``pix_in_ready`` is 1. ``pix_in_ready`` comes from a register
+  and does not depend on ``pix_in_valid``.
 - North write: address and data stay constant while ``fm_wr_valid`` is 1 and
   ``fm_wr_ready`` is 0. Beats of one slot leave in address order. The order
   between the header and slots, and between the two slices, is the order of
@@ -152,8 +152,8 @@ Handshakes
   out of reset, because the master holds the access phase until
   ``apb_pready``.
 - The header's beats leave in order 0 to 7, ahead of the frame's first slot.
-- A line is being output from the strobe that starts it until its 960th
-  pixel has left.
+- A line is being output from the strobe that starts it to its 958th pixel.
+  A strobe in the cycle of the 959th pixel or later starts the next line.
 
 Registers
 ---------
@@ -239,12 +239,14 @@ nothing.
 - ``COMMIT.CONFIG`` opens the configuration request and sets ``BUSY``, which
   clears when the core has copied the registers and its acknowledge has
   returned to 0, so a ``COMMIT`` accepted after ``BUSY`` reads 0 always
-  starts a new four-phase transfer. A write with ``CONFIG`` set
-  while ``BUSY`` is 1 answers ``PSLVERR``.
+  starts a new four-phase transfer. A write with ``CONFIG``, ``MARK0`` or
+  ``MARK1`` set while ``BUSY`` is 1 answers ``PSLVERR``.
 - ``MARK0`` and ``MARK1`` travel with the same request and declare buffer 0
   or 1 complete, buffer 1 winning as newest when both are set. They are
   applied when the core copies the registers, and only to a buffer in which
-  the encoder has started no frame since the core reset.
+  the encoder has started no frame since the core reset. A write that sets
+  ``MARK0`` or ``MARK1`` without ``CONFIG`` opens the same request, and the
+  registers are copied as for ``CONFIG``.
 - While the core side of the handshakes is not up, a write to ``COMMIT``
   that sets ``CONFIG``, ``MARK0`` or ``MARK1`` answers ``PSLVERR`` and has no
   effect, and ``BUSY`` reads 0. The core side is not up while the core is in
@@ -252,9 +254,12 @@ nothing.
   ``clk`` is stopped), and after an APB reset until ``clk`` has run and the
   core side has been cleared and come up again (Resets, below).
 - ``STATUS`` bits are set by core events carried across by the status
-  handshake, a few ``apb_pclk`` cycles after the event. Writing 1 clears a
-  bit. If a set arrives in the cycle of the clearing write, the bit stays 1.
-  Bit 14 (``CORE_RESET``, fix revisions only) is set by the APB side
+  handshake, at most 9 ``apb_pclk`` and 6 ``clk`` periods after the ``clk``
+  cycle in which the core flags the event (298 ns at 82 MHz, 285 ns at
+  100 MHz). The bound holds also for an event that waits for an open
+  transfer to finish its four phases before its own is sent. Writing 1
+  clears a bit. If a set arrives in the cycle of the clearing write, the bit
+  stays 1. Bit 14 (``CORE_RESET``, fix revisions only) is set by the APB side
   itself (Status bits, below).
 - ``STRAY_COUNT`` is carried with the status handshake. After an APB reset
   alone it reads 0 until the next status transfer.
@@ -370,7 +375,7 @@ Status bits
      - ``pix_in_sof`` arrived inside a line
    * - 3
      - ``SHORT_FRAME``
-     - a frame started before the last one had all its lines
+     - a frame started between lines before the last one had all its lines
    * - 4
      - ``LONG_FRAME``
      - a pixel without ``pix_in_sof`` followed a frame's last line
@@ -385,7 +390,7 @@ Status bits
      - a strobe arrived while a line was being output
    * - 8
      - ``REALIGN``
-     - a line-0 strobe flushed the decoder
+     - a line-0 strobe flushed the decoder, except after a bad header
    * - 9
      - ``EXTRA_LINE``
      - a strobe came after the frame's last line

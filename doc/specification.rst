@@ -772,7 +772,7 @@ advances only on accepted pixels.
 - A pixel with ``pix_in_sof`` that arrives inside a line (not at column 0)
   is held. The line is completed with copies of the last pixel, the frame is
   left incomplete, and the held pixel starts a new frame. Status
-  ``SOF_IN_LINE``.
+  ``SOF_IN_LINE`` alone, also when the frame lacked lines.
 - A pixel with ``pix_in_sof`` at column 0 of a line other than line 0 starts
   a new frame at once, leaving the old one incomplete. Status
   ``SHORT_FRAME``.
@@ -788,7 +788,9 @@ that the model and the RTL agree:
   line 0 at column 0, which is then a short line.
 - While a long line is being dropped, a pixel with ``pix_in_sof`` ends the
   drop and starts a new frame (``SHORT_FRAME`` if the old frame lacked
-  lines). ``LONG_LINE`` is set only when at least one pixel was dropped.
+  lines). This also holds for the drop of a frame's last line, and that
+  frame is complete. ``LONG_LINE`` is set only when at least one pixel was
+  dropped.
 - When the last line of a frame is long, its drop comes first, and the pixel
   after its ``pix_in_eol`` must carry ``pix_in_sof``.
 - ``pix_in_sof`` inside the last line of a frame leaves that frame
@@ -797,8 +799,9 @@ that the model and the RTL agree:
   comes from the pixels discarded after it.
 - An incomplete frame still writes its header and every line that it coded.
   It is only never marked complete.
-- ``CTRL.ENC_EN`` at 0 takes effect at the next line start. A line in
-  progress is completed, and the encoder then stays out of sync.
+- ``CTRL.ENC_EN`` is checked at the first pixel of each line. At 0 that
+  pixel is discarded and the encoder goes out of sync. A line in progress is
+  completed.
 - ``pix_in_ready`` is a register, so one more pixel can arrive after the
   encoder decides to lower it. A two-pixel hold queue takes it, and a start
   of frame that cannot be admitted yet waits there.
@@ -867,7 +870,8 @@ Scanout
   consecutive cycles, starting at most 10 ``clk`` cycles after the strobe,
   unless the frame memory has stalled. Missing data pauses the output and sets
   ``FM_STALL``.
-- A strobe while a line is being output is ignored. Status ``STROBE_IN_LINE``.
+- A strobe while a line is being output is ignored, whatever the
+  strobe-free interval before it. Status ``STROBE_IN_LINE``.
 - A line-0 strobe that finds the decoder anywhere but ready for line 0
   flushes the decoder. That frame stays blank, and the decoder prepares line
   0 for the next line-0 strobe. Status ``REALIGN``.
@@ -887,7 +891,10 @@ The remaining scanout cases are settled as follows:
   strictly greater than ``VBLANK_MIN`` to mark line 0.
 - A line-0 strobe with no buffer chosen does nothing. A header without the
   magic, or with a height outside 1 to 720, is bad: the frame stays blank,
-  ``HEADER_BAD`` is set, and the header is read again for the next frame.
+  ``HEADER_BAD`` is set, its line-0 strobe sets no ``REALIGN``, and the
+  header is read again for the next frame.
+- Slot contents are not checked. A slot that the encoder did not write gives
+  undefined pixels in its frame, but line timing and later frames are kept.
 - Lines after line 0 start at their strobe even if data is missing, with
   ``FM_STALL`` set. Line 0 starts only once column 0 is ready.
 - Strobes in a blanked frame give no pixels and no status. ``EXTRA_LINE`` is
@@ -951,7 +958,8 @@ bits at its start and groups of about 20 bits after them. We assume that
 the reads. Lines start at least ``P = 965`` cycles apart, because after the
 last pixel of a line the reconstruction needs five cycles to bring column 0
 of the next line to its output. A strobe that comes after the last pixel
-but sooner than that is taken, and its line starts late by the difference.
+but sooner than that is taken, its line starts late by the difference, and
+``FM_STALL`` is set.
 With a strobe every 964 cycles the lag grows by one cycle a line until a
 strobe falls inside a line and is ignored.
 
