@@ -440,7 +440,7 @@ module fbc_dec_recon
         feed_column <= '0;
         feed_slice  <= !feed_slice;
         if (feed_slice) begin
-          if (feed_line + 10'd1 == (feed_line0 ? frame_height : feed_height)) begin
+          if (feed_line + 10'd1 == feed_height) begin
             feed_line <= '0;
           end else begin
             feed_line <= feed_line + 10'd1;
@@ -483,7 +483,7 @@ module fbc_dec_recon
       above_count   <= '0;
     end else begin
       if (line_end_load) begin
-        read_on       <= !(feed_line + 10'd1 == (feed_line0 ? frame_height : feed_height));
+        read_on       <= !(feed_line + 10'd1 == feed_height);
         read_position <= '0;
       end else if (read_issue) begin
         read_position <= read_position + 10'd1;

@@ -76,21 +76,24 @@ module fbc_regs
   logic        penable_q;
   logic        pwrite_q;
   logic [9:0]  word_q;
-  logic [23:0] wdata_q;   // no field above bit 23 is writable
+  logic [23:0] wdata_q;       // no field above bit 23 is writable
+  logic        wdata_top_q;   // any of bits 31:24 set
 
   always_ff @(posedge apb_pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
-      psel_q    <= 1'b0;
-      penable_q <= 1'b0;
-      pwrite_q  <= 1'b0;
-      word_q    <= '0;
-      wdata_q   <= '0;
+      psel_q      <= 1'b0;
+      penable_q   <= 1'b0;
+      pwrite_q    <= 1'b0;
+      word_q      <= '0;
+      wdata_q     <= '0;
+      wdata_top_q <= 1'b0;
     end else begin
-      psel_q    <= apb_psel;
-      penable_q <= apb_penable;
-      pwrite_q  <= apb_pwrite;
-      word_q    <= apb_paddr[11:2];
-      wdata_q   <= apb_pwdata[23:0];
+      psel_q      <= apb_psel;
+      penable_q   <= apb_penable;
+      pwrite_q    <= apb_pwrite;
+      word_q      <= apb_paddr[11:2];
+      wdata_q     <= apb_pwdata[23:0];
+      wdata_top_q <= |apb_pwdata[31:24];
     end
   end
 
@@ -156,7 +159,8 @@ module fbc_regs
   logic config_write;
   logic commit_accept;
 
-  assign height_valid   = (wdata_q[9:0] != 10'd0) & (wdata_q[9:0] <= 10'(MAX_LINES));
+  assign height_valid   = (wdata_q[9:0] != 10'd0) & (wdata_q[9:0] <= 10'(MAX_LINES))
+                          & (wdata_q[23:10] == 14'd0) & ~wdata_top_q;
   assign commit_opens   = wdata_q[0] | wdata_q[4] | wdata_q[5];
   assign config_refused = busy | (sel_height & ~height_valid);
   assign commit_refused = ~core_up | (busy & commit_opens);

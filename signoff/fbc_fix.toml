@@ -97,8 +97,8 @@ reason = "no register has a field in these read-data bits, and the ID register r
 
 [[allow]]
 what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "registers are word aligned, and no writable field reaches bits 31:24"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word aligned, so the two low address bits select nothing"
 
 # METAL FIX
 # The fix reconnects spare cells of the base's final layout. Cells, fill,
