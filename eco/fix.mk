@@ -65,7 +65,7 @@ eco-fix-fourstate: $(ECO_FIX_SRC)/patched
 # DESIGN FILES
 # The committed design files of the fix revisions are the base's and the
 # ECO's with their sources moved to the patched copies. The fix's bench test
-# runs inside reset_core, so the runs stay twelve; FIX_BENCH_RUN can add it
+# runs inside reset_core, so the runs are the base's; FIX_BENCH_RUN can add it
 # as a run of its own. This writes them again after a change to either.
 FIX_BENCH_RUN :=
 fix-designs:
