@@ -691,13 +691,15 @@ budget, and scan shift is unchanged.
      - 10.0
      - 10.0
 
-On the candidate build of e2c57be (run record 20) the grade's ``clk``
-reaches its registers 2.894 ns after the pin on average at ss (2.784 to
-3.016 ns) and 1.095 ns at ff, and ``apb_pclk`` 2.306 ns at ss. The tree
+On the build of the freeze ac50a5a (run record 21) the grade's ``clk``
+reaches its registers 2.793 ns after the pin on average at ss (2.685 to
+2.936 ns) and 1.063 ns at ff, and ``apb_pclk`` 1.856 ns at ss. The tree
 allows a duty cycle of 45 to 55 %, with 0.50 ns of margin between opposite
 edges for the SRAM read paths. The port arcs of the handed-off Liberty
 (``build/g100/final/fbc_{slow,typical,fast}.lib``) count from the pins with
-that insertion. Power at tt, estimates on the SRAMs' typical views:
+that insertion. Power at tt, estimates on the SRAMs' typical views (link
+active from the build of ac50a5a, self-refresh and idle from that of
+e2c57be, run record 20):
 
 .. list-table::
    :header-rows: 1
@@ -706,8 +708,8 @@ that insertion. Power at tt, estimates on the SRAMs' typical views:
      - Total (mW)
      - Clock class (mW)
    * - Link active
-     - 100.85
-     - 19.45
+     - 100.98
+     - 19.39
    * - Self-refresh
      - 71.21
      - 12.85

@@ -331,9 +331,9 @@ flow's repair, hold at least +0.05 ns at ss and ff, and the count of
 upsized cells and the power at tt stated. Placement at 10.0 ns must also be
 within about 5 % of the period.
 
-The RTL of release 1.5 is frozen at commit ada3639. Routed in the flow it
-has +0.16 ns of setup at 10.0 ns and +0.59 ns at 12.2 ns, hold +0.11 and
-+0.10 ns, and the power and sign-off figures of run record 20.
+The RTL of release 1.5 is frozen at commit ac50a5a. Routed in the flow it
+has +0.14 ns of setup at 10.0 ns and +0.60 ns at 12.2 ns, hold +0.10 ns at
+both, and the sign-off figures of run record 21.
 
 Colour transform
 ----------------

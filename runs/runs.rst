@@ -558,3 +558,12 @@ tracks) in parentheses.
      - 0
      - 0
      - 35,081 cells; ECO 177 added, 0 moved, 40 removed; active power 81.61 and 81.67 mW
+   * - ``FRAME_HEIGHT`` upper bits and the frame after a one-line frame, new freeze, all five revisions (``21``)
+     - ac50a5a
+     - whole sign-off of all five with ``--record``: SIGNOFF OPEN on the design check's thirteen bench runs (tool row) for the four 82 MHz revisions; ``fbc_100`` SIGNOFF FAIL on 6 ``nwell.2a`` faults (listed) with ``reset_apb`` seed 9 open
+     - +0.611, ECO +0.606, fix +0.611, ECO fix +0.606, 100 MHz +0.213
+     - 0
+     - +0.066, ECO +0.066, fix +0.065, ECO fix +0.066, 100 MHz +0.053
+     - 0
+     - 0 at 82 MHz; 6 at 100 MHz
+     - 34,922 cells at 12.2 ns, 37,237 at 10.0 ns; ECO 220 added, 0 moved, 28 removed; fix revisions 0 cells changed, met1 to met3 on 32 nets; active power 82.31 mW (ECO 82.38) at 12.2 ns and 100.98 mW at 10.0 ns

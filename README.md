@@ -29,52 +29,54 @@ decoder east.
 
 ## Targets and results
 
-The figures are those of release 1.5's freeze (RTL of commit ada3639), from
-the candidate runs of commit e2c57be listed in the first row: the whole
-sign-off of `fbc` and `fbc_100` with the project's checks and targets
-(`runs/signoff-candidate-e2c57be.txt`,
-`runs/signoff-candidate-100-e2c57be.txt`), and the ECO revision's whole
-sign-off in the same run. The fix revisions are not yet built on the freeze. The clock
-figures come from `make clock-report`, the power of each mode from the
-sign-off command's power check on the bench's `active`, `selfrefresh` and
-`idle` windows (`make power-modes`). Paths that touch the SRAMs, and all
-power figures, use their typical-only view, so those figures are estimates.
-Release 1.4's figures are in [doc/releases.rst](doc/releases.rst).
+The figures come from one run of `make signoff SIGNOFF_FLAGS=--record` on
+commit ac50a5a, the RTL freeze of release 1.5 (run record 21,
+`runs/signoff-ac50a5a.txt`). The run rebuilt all five revisions from the
+committed files and made the whole sign-off of each with the project's
+checks and targets. The clock figures come from `make clock-report` and the
+power of each mode from the sign-off command's power check on the bench's
+`active`, `selfrefresh` and `idle` windows (`make power-modes`). Paths that
+touch the SRAMs, and all power figures, use their typical-only view, so
+those figures are estimates. Release 1.4's figures are in
+[doc/releases.rst](doc/releases.rst).
 
 | Target | Specification | `fbc` | `fbc_eco` | `fbc_fix` | `fbc_eco_fix` | `fbc_100` | Source |
 |---|---|---|---|---|---|---|---|
-| Source run | | candidate of e2c57be, SIGNOFF PASS | candidate of e2c57be, SIGNOFF PASS | not built on the freeze (open) | not built on the freeze (open) | candidate of e2c57be, SIGNOFF FAIL on coverage, mutants and record, bench and gatesim open | first row |
-| Core clock, setup at ss_100C_1v60 with 5% OCV and 0.37 ns uncertainty, duty 45 to 55 % | 12.2 ns, +0.30 ns at least; `fbc_100` 10.0 ns, +0.10 ns | +0.632 ns | +0.398 ns | | | +0.208 ns | sign-off, `make timing-targets` |
-| Hold at ss and ff, both modes, 50 ps uncertainty | +0.05 ns at least | +0.087 ns | +0.088 ns | | | +0.058 ns | same |
-| Port budgets (82 MHz: west 4.9, east 5.5, north 6.1 ns; 100 MHz: 4.0, 4.5, 5.0 ns; APB 10 ns; test pins 40 %) | locked; port skew on `clk` 0.30 ns at most | met; 0.102 ns | 0.104 ns | | | met; 0.115 ns | sign-off, `make timing-targets`, `make port-groups` |
-| APB clock, asynchronous; shift | 25 ns; 40 ns | crossings bounded at 12.2 ns; 8 chains shift | | | | crossings bounded at 10.0 ns; 8 chains shift | sign-off, `make scan-sim` |
-| `clk` insertion at the registers, ss: mean, max minus min | 3.0 ns, 0.50 ns at most | 2.803 ns, 0.212 ns | | | | 2.894 ns, 0.233 ns | `make clock-report` |
-| Clock-path slew at every tree pin | 0.23 ns | 0.224 ns | | | | 0.228 ns | same |
-| Outline | about 2:1 at 46% starting utilization; die 5.02 to 5.07 mm2 | core 3144.56 x 1572.16 um, frozen; 46.49 %; die 5.044 mm2 | unchanged | unchanged | unchanged | the same outline; 46.74 % | `make check_floorplan`, sign-off |
-| Static IR drop | 3% per rail (100 MHz: 4.88 and 3.05 mW a macro) | within the limit | | | | within the limit | sign-off `ir` |
-| Routing, DRC and LVS | no overflow, no pin-access fault; clean | clean (SRAMs as black boxes) | | | | clean | sign-off |
-| Throughput, rate, latency | 1 pixel a cycle; 41.5 (100 MHz: 83.0) Mpixel/s; 10 cycles | 1.0 and 1.0, 74.01 Mpixel/s, 4 cycles | same | same | same | 1.0 and 1.0, 90.29 Mpixel/s, 4 cycles | testbench workload |
-| Size | about 36,000 cells (locked ceiling 72,000) | 35,081 cells, and 2,938 spare cells | | | | 38,855 cells, and 2,938 spare cells | sign-off, flow |
-| Spare cells | within 300 um of every register: 4 flops, 100 gates | 113 groups of 26; worst register 5 flops, 115 gates, 5 diodes | trial: 139 logic cells, 2 flops and 36 buffers fit within 178.7 um | | | 113 groups; worst register 6 flops, 115 gates | flow, `make eco-spare-trial` |
-| ECO change | at most 300 cells added or moved | | 177 added, 0 moved, 40 removed | | | | sign-off `goals` |
-| Metal-only fix | no cell changed; met4 and above, pins, outline unchanged | | | not built | not built | | `flow/layer_changes.py`, sign-off `frozen` |
-| Equivalence, coverage, mutants | proved; 90% lines and branches; 26 of 30, 14 of 20 | `equiv`, `rtl`; 99.18 / 98.44 %; 29 of 30, 19 of 20 | `equiv`, `rtl`; two equivalence jobs, flag proof, frozen layout | | | `equiv`, `rtl`; coverage and mutants not run (listed) | sign-off, `runs/18-freeze-verification.rst` |
-| Power with the link active (tt) | 80.0 mW; release 1.4 plus 1.0 mW (79.87); `fbc_100` 100.0 mW | 81.61 mW (missed, listed) | 81.67 mW (missed, listed) | | | 100.85 mW (missed, listed) | `make power-modes` |
-| Power, self-refresh and idle | 56.0 and 33.0 mW; release 1.4 plus 1.0 mW (57.35, 35.28) | 57.90 mW (missed), 34.65 mW (bound missed, rule met) | 57.93 mW, 34.66 mW (the same) | | | 71.21 mW, 42.37 mW (stated) | same |
-| Clock class power, active / self-refresh / idle | 14.0 / 8.0 / 3.0 mW | 15.64 / 10.32 / 5.45 mW (missed, listed) | 15.65 / 10.32 / 5.46 mW | | | 19.45 / 12.85 / 6.81 mW (stated) | same |
+| Sign-off verdict | SIGNOFF PASS | OPEN, 28 passed | OPEN, 29 passed | OPEN, 29 passed | OPEN, 29 passed | FAIL, 23 passed; DRC failed (listed), bench, gatesim, coverage and mutants open | first row; OPEN is the tool row on the bench's thirteen runs (Status) |
+| Core clock, setup at ss_100C_1v60 with 5% OCV and 0.37 ns uncertainty, duty 45 to 55 % | 12.2 ns, +0.30 ns at least; `fbc_100` 10.0 ns, +0.10 ns | +0.611 ns | +0.606 ns | +0.611 ns | +0.606 ns | +0.213 ns | sign-off, `make timing-targets` |
+| Hold at ss and ff, both modes, 50 ps uncertainty | +0.05 ns at least | +0.066 ns | +0.066 ns | +0.065 ns | +0.066 ns | +0.053 ns | same |
+| Port budgets (82 MHz: west 4.9, east 5.5, north 6.1 ns; 100 MHz: 4.0, 4.5, 5.0 ns; APB 10 ns; test pins 40 %) | locked; port skew on `clk` 0.30 ns at most | met; 0.106 ns | met; 0.107 ns | met; 0.108 ns | met; 0.108 ns | met; 0.085 ns | sign-off, `make timing-targets`, `make port-groups` |
+| APB clock, asynchronous; shift | 25 ns; 40 ns | crossings bounded at 12.2 ns; 8 chains shift | the same | the same | the same | crossings bounded at 10.0 ns; 8 chains shift | sign-off, `make scan-sim` |
+| `clk` insertion at the registers, ss: mean, max minus min | 3.0 ns, 0.50 ns at most | 2.795 ns, 0.212 ns | 2.798 ns, 0.214 ns | 2.797 ns, 0.212 ns | 2.799 ns, 0.214 ns | 2.793 ns, 0.251 ns | `make clock-report` |
+| Clock-path slew at every tree pin | 0.23 ns | 0.212 ns | 0.212 ns | 0.212 ns | 0.212 ns | 0.218 ns | same |
+| Outline | about 2:1 at 46% starting utilization; die 5.02 to 5.07 mm2 | core 3144.56 x 1572.16 um, frozen; 46.49 %; die 5.044 mm2 | unchanged | unchanged | unchanged | the same outline; 46.71 % | `make check_floorplan`, sign-off |
+| Static IR drop | 3% per rail (100 MHz: 4.88 and 3.05 mW a macro) | within the limit | within the limit | within the limit | within the limit | within the limit | sign-off `ir` |
+| Routing, DRC and LVS | no overflow, no pin-access fault; clean | clean (SRAMs as black boxes) | clean | clean | clean | routing and LVS clean; DRC 6 `nwell.2a` faults (missed, listed) | sign-off |
+| Throughput, rate, latency | 1 pixel a cycle; 41.5 (100 MHz: 83.0) Mpixel/s; 10 cycles | 1.0 and 1.0, 74.01 Mpixel/s, 4 cycles | the same | the same | the same | 1.0 and 1.0, 90.29 Mpixel/s, 4 cycles | testbench workload |
+| Size | about 36,000 cells (locked ceiling 72,000) | 34,922 cells, and 3,016 spare cells | 35,132 cells | 35,092 cells | 35,255 cells | 37,237 cells, and 2,886 spare cells | sign-off, flow |
+| Spare cells | within 300 um of every register: 4 flops, 100 gates | 116 groups of 26; worst register 5 flops, 115 gates, 5 diodes | trial: 127 logic cells, 2 flops, 91 buffers and 1 diode fit within 224.3 um | 8 spare cells and a spare buffer as repeater | 8 spare cells and a spare buffer as repeater | 111 groups; worst register 5 flops, 115 gates | flow, `make eco-spare-trial` |
+| ECO change | at most 300 cells added or moved | | 220 added, 0 moved, 28 removed | | | | sign-off `goals` |
+| Metal-only fix | no cell changed; met4 and above, pins, outline unchanged | | | 0 cells changed; met1 to met3 on 32 nets | 0 cells changed; met1 to met3 on 32 nets | | `flow/layer_changes.py`, sign-off `frozen` |
+| Equivalence, coverage, mutants | proved; 90% lines and branches; 26 of 30, 14 of 20 | `equiv`, `rtl`; 99.18 / 98.44 %; 29 of 30, 19 of 20 | `equiv`, `rtl`; two equivalence jobs, flag proof, frozen layout | `equiv`, `rtl`, frozen layout | `equiv`, `rtl`, frozen layout | `equiv`, `rtl`; coverage and mutants not run (listed) | sign-off |
+| Power with the link active (tt) | 80.0 mW; release 1.4 plus 1.0 mW (79.87); `fbc_100` 100.0 mW | 82.31 mW (missed, listed) | 82.38 mW (missed, listed) | | | 100.98 mW (missed, listed) | `make power-modes` |
+| Power, self-refresh and idle | 56.0 and 33.0 mW; release 1.4 plus 1.0 mW (57.35, 35.28) | 58.55 mW (missed), 35.06 mW (bound missed, rule met) | 58.57 mW, 35.06 mW (the same) | | | not yet recorded for this build | same |
+| Clock class power, active / self-refresh / idle | 14.0 / 8.0 / 3.0 mW | 16.13 / 10.80 / 5.91 mW (missed, listed) | 16.14 / 10.81 / 5.91 mW (missed, listed) | | | 19.39 mW with the link active | same |
 
 ## Status
 
-The RTL is frozen for release 1.5 at commit ada3639 (specification, Speed
+The RTL is frozen for release 1.5 at commit ac50a5a (specification, Speed
 grades), and the outline as it was frozen at 0b7e37f. Release 1.4 is commit
-672e6f5; it rebuilds from its own checkout with `make signoff`. Release 1.5 is
-not yet made: its release run, `make signoff SIGNOFF_FLAGS=--release` on one
-clean checkout beside the locked files, has not been run. In the candidate runs of e2c57be (run record 20) `fbc` and
-`fbc_eco` ended SIGNOFF PASS with their project checks passing and every
-timing and clock target met, with their power misses listed. `fbc_100` met
-its timing, clock and layout targets and failed only where one listed bench
-run at 10.0 ns keeps coverage and mutants from running. The metal fix stopped
-on the freeze's base, so the fix revisions have no layout on it yet.
+672e6f5; it rebuilds from its own checkout with `make signoff`. Release 1.5
+is not yet made: its release run, `make signoff SIGNOFF_FLAGS=--release` on
+one clean checkout beside the locked files, has not been run, and with the
+tool row below open it cannot end SIGNOFF PASS.
+
+In the run of ac50a5a every revision passed every check of the sign-off
+command but one: its design check counts thirteen bench runs against the
+command's limit of twelve. That item is a tool row of `signoff/pending`,
+so each revision ends SIGNOFF OPEN and none is signed off. The command
+still runs all thirteen runs in its bench, gatesim, coverage and mutant
+checks, and they stand in for the item. `fbc_100` also failed DRC on six `nwell.2a` faults, where a free ECO-row piece of 0.57 um beside a tap cell keeps the filler out of two sites (run record 21, listed), and its run `reset_apb` seed 9 stays open (review row T1), so its coverage and mutants did not run.
 
 Closed in this release's work, each with its record: the plan of the 100 MHz
 grade and its review (rows V1 to V10, T1), the RTL restructured for 10.0 ns
@@ -82,38 +84,45 @@ grade and its review (rows V1 to V10, T1), the RTL restructured for 10.0 ns
 sign-off (`make GRADE=100 ...`, `make g100-...`), the spare mix sized so that
 a step-sized change with its repair buffers and diodes fits within 300 um
 (`runs/14-spare-mix.rst`, `make eco-spare-trial`, now in `make signoff`),
-`ID` per revision (row P10, `runs/16-eco-id.rst`), the ECO and the fix
-revisions on the new freeze (`runs/17-eco-on-new-freeze.rst`), the RTL
-checks of the freeze (`runs/18-freeze-verification.rst`), the gating
-comparison against the same RTL with its gates open
-(`runs/19-gating-open-reference.rst`), and the power study and freeze
-(`runs/20-power-and-freeze.rst`). Earlier closed items and the release
-history are in [doc/releases.rst](doc/releases.rst).
+`ID` per revision (row P10, `runs/16-eco-id.rst`), the ECO revision on the
+new freeze (`runs/17-eco-on-new-freeze.rst`), the RTL checks of the freeze
+(`runs/18-freeze-verification.rst`), the gating comparison against the same
+RTL with its gates open (`runs/19-gating-open-reference.rst`), the power
+study (`runs/20-power-and-freeze.rst`), and `FRAME_HEIGHT`'s check of all
+32 written bits and the frame after a one-line frame
+(`runs/21-frame-height-and-one-line-frame.rst`), with the fix revisions
+built again on the new freeze. Earlier closed items and the release history
+are in [doc/releases.rst](doc/releases.rst).
 
 Open, with the reason:
 
-- The fix revisions on the freeze. On the freeze's base the metal fix asked a
-  repeater on a net with met4 wires, and with the repeater threshold raised
-  from 0.6 to 0.8 ns it routed a pin of the fix onto base net `net2895`,
-  whose met4 then changed; the layer comparison stops both, as it must.
-  The last fix revisions built were on the base of 5217d87, before the
-  freeze, where all seven partial sign-off checks passed
-  (`runs/17-eco-on-new-freeze.rst`).
-- Power. `fbc_100` takes 100.85 mW with the link active against 100.0 mW,
-  and the 82 MHz grade rose 2.74 mW (81.61 mW) over release 1.4 against the 1.0 mW
-  that release 1.5 allows. Three attempts at each grade missed
-  (`runs/20-power-and-freeze.rst`); the rise follows the restructuring's
-  316 added flops and a larger clock tree. The specification's clock-class
-  bounds and the self-refresh and idle totals stay missed from release 1.4
+- The bench has thirteen runs and the sign-off command takes twelve at most
+  (tool row of `signoff/pending`); every revision ends SIGNOFF OPEN.
+- `fbc_100` fails DRC on six `nwell.2a` faults beside a free ECO-row piece
+  of 0.57 um: `flow/eco_rows.tcl` neither snaps its pieces to the site grid
+  nor drops pieces narrower than four sites. Mending it means a new placement
+  of both grades (run record 21).
+- Power. The 82 MHz grade takes 82.31 mW with the link active, 3.44 mW
+  over release 1.4 against the 1.0 mW that release 1.5 allows, and
+  `fbc_100` takes 100.98 mW against 100.0 mW. Three attempts at each grade
+  missed (`runs/20-power-and-freeze.rst`); the rise follows the
+  restructuring's 316 added flops and a larger clock tree. This freeze's
+  tree came out 0.49 mW above that of run record 20, so the self-refresh
+  clock class now also misses its rise bound (10.80 against 10.61 mW), with
+  no attempt made yet. The specification's clock-class bounds and the
+  self-refresh and idle totals stay missed from release 1.4
   (`runs/10-clock-trunk.rst`). Each miss is a row of `signoff/pending`.
 - `fbc_100`: bench run `reset_apb` seed 9 fails at 10.0 ns, where an APB
   reset falls exactly on the `apb_pclk` edge at which `apb_pready` answers,
   and the locked crossing bound less the locked APB output budget leaves no
   time for a gate from `apb_presetn` (review row T1). Coverage and mutants of
   `fbc_100` cannot run while one run fails; the same RTL passes both at
-  12.2 ns. The grade's `record` row is not yet written.
+  12.2 ns.
 - North inputs of `fbc_100` would miss the 82 MHz chip's absolute 6.1 ns by
   0.71 ns; the grade's own 5.0 ns budget is met (row V5, integration notes).
+- The metal fix passes on this base, but its router may still move a base
+  net's met4 when it extends the net to a new pin; only the layer comparison
+  stops such a layout (run record 20).
 - In `shift` the two clocks are timed as one and hold between them stays
   untimed (integration notes, Test).
 - No step-sized change has been built from the spare cells; the trial fits
@@ -122,8 +131,9 @@ Open, with the reason:
   the `CORE_RESET` window of row P4, as in release 1.4.
 - The `rtl` check leaves some compare points to random cycles
   (`runs/05-register-comparison.rst`).
-- Mutant survivors: one of 30 and one of 20 in each grade (survivor 14, a
-  rate buffer's write select held on, has no test; `runs/18-freeze-verification.rst`).
+- Mutant survivors: one of 30 and one of 20 in each revision (a rate
+  buffer's write enable held on, and the write unit's last-header flag
+  inverted), with no test yet.
 - Unit benches: the encoder bench fails `eco_noise` and `table_switch`, and
   the register-file bench (`tests/unit/top`) fails on every seed, as on
   release 1.4; both are kept as listed misses.
