@@ -697,9 +697,7 @@ reaches its registers 2.793 ns after the pin on average at ss (2.685 to
 allows a duty cycle of 45 to 55 %, with 0.50 ns of margin between opposite
 edges for the SRAM read paths. The port arcs of the handed-off Liberty
 (``build/g100/final/fbc_{slow,typical,fast}.lib``) count from the pins with
-that insertion. Power at tt, estimates on the SRAMs' typical views (link
-active from the build of ac50a5a, self-refresh and idle from that of
-e2c57be, run record 20):
+that insertion. Power at tt, estimates on the SRAMs' typical views:
 
 .. list-table::
    :header-rows: 1
@@ -711,11 +709,11 @@ e2c57be, run record 20):
      - 100.98
      - 19.39
    * - Self-refresh
-     - 71.21
-     - 12.85
+     - 71.48
+     - 12.80
    * - Idle
-     - 42.37
-     - 6.81
+     - 42.40
+     - 6.86
 
 ``make GRADE=100 port-groups`` times each port group on the final layout at
 ss with its extracted parasitics. On the candidate build of e2c57be (run

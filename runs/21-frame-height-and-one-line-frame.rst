@@ -171,8 +171,8 @@ Power at tt, estimates on the SRAMs' typical views (``make power-modes``):
      - 35.06, 5.91
    * - ``fbc_100``
      - 100.98, 19.39
-     - not yet recorded
-     - not yet recorded
+     - 71.48, 12.80
+     - 42.40, 6.86
 
 Against run record 20 the clock class rose by 0.49 mW with the link active
 and 0.48 mW in self-refresh, with the same trunk and gates; the builder's

@@ -59,8 +59,8 @@ those figures are estimates. Release 1.4's figures are in
 | Metal-only fix | no cell changed; met4 and above, pins, outline unchanged | | | 0 cells changed; met1 to met3 on 32 nets | 0 cells changed; met1 to met3 on 32 nets | | `flow/layer_changes.py`, sign-off `frozen` |
 | Equivalence, coverage, mutants | proved; 90% lines and branches; 26 of 30, 14 of 20 | `equiv`, `rtl`; 99.18 / 98.44 %; 29 of 30, 19 of 20 | `equiv`, `rtl`; two equivalence jobs, flag proof, frozen layout | `equiv`, `rtl`, frozen layout | `equiv`, `rtl`, frozen layout | `equiv`, `rtl`; coverage and mutants not run (listed) | sign-off |
 | Power with the link active (tt) | 80.0 mW; release 1.4 plus 1.0 mW (79.87); `fbc_100` 100.0 mW | 82.31 mW (missed, listed) | 82.38 mW (missed, listed) | | | 100.98 mW (missed, listed) | `make power-modes` |
-| Power, self-refresh and idle | 56.0 and 33.0 mW; release 1.4 plus 1.0 mW (57.35, 35.28) | 58.55 mW (missed), 35.06 mW (bound missed, rule met) | 58.57 mW, 35.06 mW (the same) | | | not yet recorded for this build | same |
-| Clock class power, active / self-refresh / idle | 14.0 / 8.0 / 3.0 mW | 16.13 / 10.80 / 5.91 mW (missed, listed) | 16.14 / 10.81 / 5.91 mW (missed, listed) | | | 19.39 mW with the link active | same |
+| Power, self-refresh and idle | 56.0 and 33.0 mW; release 1.4 plus 1.0 mW (57.35, 35.28) | 58.55 mW (missed), 35.06 mW (bound missed, rule met) | 58.57 mW, 35.06 mW (the same) | | | 71.48 mW, 42.40 mW (stated) | same |
+| Clock class power, active / self-refresh / idle | 14.0 / 8.0 / 3.0 mW | 16.13 / 10.80 / 5.91 mW (missed, listed) | 16.14 / 10.81 / 5.91 mW (missed, listed) | | | 19.39 / 12.80 / 6.86 mW (stated) | same |
 
 ## Status
 
