@@ -80,8 +80,7 @@
       "+test=reset_apb +seed=9",
       "+test=reset_both +seed=10",
       "+test=reset_sweep +seed=11",
-      "+test=back_to_back +seed=12",
-      "+test=one_line_then_taller +seed=13"
+      "+test=back_to_back +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -319,6 +319,7 @@ module fbc (
   logic [31:0] dec_rb_wr_data0;
   logic [31:0] dec_rb_wr_data1;
   logic [1:0]  rb_release;
+  logic        rd_fetched;
 
   fbc_fm_rd u_fm_rd (
     .clk              (clk),
@@ -347,6 +348,7 @@ module fbc (
     .rb_wr_data0      (dec_rb_wr_data0),
     .rb_wr_data1      (dec_rb_wr_data1),
     .rb_release       (rb_release),
+    .fetched          (rd_fetched),
     .stray_count      (stray_count),
     .status_set       (fm_rd_status_set)
   );
@@ -375,6 +377,7 @@ module fbc (
     .rb_wr_data0   (dec_rb_wr_data0),
     .rb_wr_data1   (dec_rb_wr_data1),
     .rb_release    (rb_release),
+    .rd_fetched    (rd_fetched),
     .pix_out_data  (pix_out_data),
     .pix_out_valid (pix_out_valid_reg),
     .status_set    (dec_status_set)

@@ -29,6 +29,7 @@ module fbc_dec
   input  logic [31:0] rb_wr_data0,
   input  logic [31:0] rb_wr_data1,
   output logic [1:0]  rb_release,
+  input  logic        rd_fetched,
 
   // east output
   output logic [23:0] pix_out_data,
@@ -45,6 +46,8 @@ module fbc_dec
   logic              bad_event;
   logic              frame_start;
   logic              frame_parsed;
+  logic              parsed_q;        // frame parsed, its last beats still to come
+  logic              rb_released;
 
   fbc_dec_header u_header (
     .clk       (clk),
@@ -84,7 +87,7 @@ module fbc_dec
 
   assign pipe_work   = rd_start || dec_flush || line_go || hdr_valid || rb_wr_en != 2'b00
                        || hdr_ok != hdr_ok_q || rc_step_valid || pix_out_valid
-                       || unpacker_busy || parser_busy || recon_busy;
+                       || unpacker_busy || parser_busy || recon_busy || parsed_q;
   assign pipe_enable = pipe_work || pipe_settle != 2'd0 || !rst_n;
 
   fbc_clock_gate u_pipe_gate (
@@ -105,19 +108,29 @@ module fbc_dec
   end
 
   // FRAME STATE
+  // The decoder leaves a frame once the parser has taken its last group and
+  // every beat of the frame has been written to the rate buffers and every
+  // slot released. The last slot ends with the frame's parse, so the release
+  // is looked at from the next cycle on.
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       hdr_ok_q <= 1'b0;
       dec_idle <= 1'b1;
+      parsed_q <= 1'b0;
     end else if (dec_flush) begin
       hdr_ok_q <= 1'b0;
       dec_idle <= 1'b1;
+      parsed_q <= 1'b0;
     end else begin
       hdr_ok_q <= hdr_ok;
       if (rd_start) begin
         dec_idle <= 1'b0;
-      end else if (frame_parsed) begin
+        parsed_q <= 1'b0;
+      end else if (parsed_q && rd_fetched && rb_released) begin
         dec_idle <= 1'b1;
+        parsed_q <= 1'b0;
+      end else if (frame_parsed) begin
+        parsed_q <= 1'b1;
       end
     end
   end
@@ -168,6 +181,7 @@ module fbc_dec
     .flush        (dec_flush),
     .rb_wr_en     (rb_wr_en),
     .rb_release   (rb_release),
+    .released     (rb_released),
     .rb_rd_en     (rb_rd_en),
     .rb_rd_addr   (rb_rd_addr),
     .rb_rd_data0  (rb_rd_data0),

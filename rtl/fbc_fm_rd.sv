@@ -38,6 +38,7 @@ module fbc_fm_rd
   output logic [31:0] rb_wr_data0,
   output logic [31:0] rb_wr_data1,
   input  logic [1:0]  rb_release,
+  output logic        fetched,
 
   output logic [7:0]  stray_count,
   output logic [15:0] status_set
@@ -74,8 +75,12 @@ module fbc_fm_rd
   logic        request_taken;
   logic        request_taken_q;
 
-  assign want  = frame_on && (header_phase || (hdr_ok && req_line < frame_height
-                                               && room[req_slice] != 8'd0));
+  // After a flush no request is issued until every beat still outstanding
+  // has come back and been dropped, so a slice never has more reads
+  // outstanding than its rate buffer holds.
+  assign want  = frame_on && drop_count == 9'd0
+                 && (header_phase || (hdr_ok && req_line < frame_height
+                                      && room[req_slice] != 8'd0));
   assign issue = want && !queued_valid;
 
   // Each address follows from the last: +1 through the header and at the end
@@ -360,6 +365,16 @@ module fbc_fm_rd
   end
 
   assign rb_wr_en    = {skid_words[1] != 2'd0, skid_words[0] != 2'd0};
+
+  // FRAME FETCHED
+  // Every beat of the frame, the padding of its last slots included, has
+  // been requested, has come back and has been written to its rate buffer.
+  // The decoder leaves the frame only then, so no read of its buffer is
+  // still presented or outstanding, and the rate-buffer accounting starts
+  // the next frame whole.
+  assign fetched = frame_on && !header_phase && hdr_ok && !(req_line < frame_height)
+                   && !fm_rd_req_valid && !queued_valid && !request_taken_q
+                   && outstanding == 9'd0 && skid_words[0] == 2'd0 && skid_words[1] == 2'd0;
   assign rb_wr_addr0 = write_addr[0];
   assign rb_wr_addr1 = write_addr[1];
   assign rb_wr_data0 = skid_words[0] == 2'd2 ? skid_data[0][63:32] : skid_data[0][31:0];

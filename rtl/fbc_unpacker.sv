@@ -9,6 +9,7 @@ module fbc_unpacker
   // rate-buffer fill from the requester
   input  logic [1:0]             rb_wr_en,
   output logic [1:0]             rb_release,
+  output logic                   released,       // no slot waits for its release
 
   // rate-buffer port 1
   output logic [1:0]             rb_rd_en,
@@ -37,7 +38,8 @@ module fbc_unpacker
 
   // READ STATE
   logic [7:0]  base [2];
-  logic [8:0]  fill [2];
+  logic [9:0]  fill [2];         // words written from the current slot's base on, signed
+  logic [1:0]  release_due;      // slot parsed, released once all its words are written
   logic        active;
   logic        slice;
   logic [6:0]  read_word;
@@ -65,7 +67,7 @@ module fbc_unpacker
 
   assign in_flight = {2'b00, rd_en_q} + {2'b00, macro_valid} + {2'b00, capture_valid};
   assign issue     = active && (read_word < 7'(SLOT_WORDS))
-                     && ({2'b00, read_word} < fill[slice])
+                     && !fill[slice][9] && ({2'b00, read_word} < fill[slice][8:0])
                      && (queue_count + in_flight < 3'(QUEUE));
   assign push      = capture_valid;
   assign push_data = capture_slice ? rb_rd_data1 : rb_rd_data0;
@@ -233,38 +235,48 @@ module fbc_unpacker
   end
 
   // SLOT BASES AND FILL
-  // A slot is released whole when its slice line has been parsed, so the
-  // padding at its end is skipped without reading it.
+  // When its slice line has been parsed, a slot's base moves on and its
+  // words leave the fill count, so the padding at its end is never read.
+  // The fill count goes below zero while padding words of the parsed slot
+  // are still to come, and no word of the next slot is read before them.
+  // The slot's room goes back to the requester only once all its words have
+  // been written, so that no more beats of a slice are outstanding than its
+  // rate buffer holds.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      base[0]    <= '0;
-      base[1]    <= '0;
-      fill[0]    <= '0;
-      fill[1]    <= '0;
-      rb_release <= '0;
+      base[0]     <= '0;
+      base[1]     <= '0;
+      fill[0]     <= '0;
+      fill[1]     <= '0;
+      release_due <= '0;
+      rb_release  <= '0;
     end else if (flush) begin
-      base[0]    <= '0;
-      base[1]    <= '0;
-      fill[0]    <= '0;
-      fill[1]    <= '0;
-      rb_release <= '0;
+      base[0]     <= '0;
+      base[1]     <= '0;
+      fill[0]     <= '0;
+      fill[1]     <= '0;
+      release_due <= '0;
+      rb_release  <= '0;
     end else begin
-      rb_release <= '0;
       for (int s = 0; s < 2; s++) begin
+        rb_release[s]  <= release_due[s] && !fill[s][9];
+        release_due[s] <= (release_due[s] && fill[s][9]) || (slot_end && slice == 1'(s));
         if (slot_end && slice == 1'(s)) begin
-          base[s]       <= base[s] + 8'(SLOT_WORDS);
-          fill[s]       <= fill[s] + {8'd0, rb_wr_en[s]} - 9'(SLOT_WORDS);
-          rb_release[s] <= 1'b1;
+          base[s] <= base[s] + 8'(SLOT_WORDS);
+          fill[s] <= fill[s] + {9'd0, rb_wr_en[s]} - 10'(SLOT_WORDS);
         end else begin
-          fill[s] <= fill[s] + {8'd0, rb_wr_en[s]};
+          fill[s] <= fill[s] + {9'd0, rb_wr_en[s]};
         end
       end
     end
   end
 
+  assign released = release_due == 2'b00 && rb_release == 2'b00;
+
   // WORK
   // A pop without a take needs room in the window, which the second term covers.
   assign busy = issue || rd_en_q || macro_valid || capture_valid || rb_release != 2'b00
+                || (release_due[0] && !fill[0][9]) || (release_due[1] && !fill[1][9])
                 || (staging_valid && window_bits <= 8'(W - 32));
 
 endmodule

@@ -1092,6 +1092,68 @@ module fbc_tb;
     configure("flat_text");
     encode_and_show(1, frame_gap, encoder_buffer);
     final_checks(32'd0, 32'd0, 1'b1);
+    test_padding_unread();
+  endtask
+
+  // The preloaded frame's slice lines 3 and 7 end well before their slots (line 3 in beats 38 and
+  // 21 of 60, line 7 in beats 34 and 6). The request port takes no more requests once the beats of
+  // one of these lines that the parser can need have been requested, counted from the frame's header,
+  // so the parser finishes the line before the rest of its slots is read. Inside the frame (line 3)
+  // the next line waits for its own beats, within a longer line period; the port opens once line 3
+  // has left. At the frame's end (line 7) the decoder takes buffer 0 again while the port is held,
+  // for 3000 cycles, and the next frame must be whole.
+  task automatic test_padding_unread();
+    int lines_before;
+    int usual_period;
+    cycle_limit = cycle + 200000;
+    usual_period = line_period;
+    line_period  = 1200;
+
+    // inside the frame
+    padding_unread_start(HEADER_BEATS + 3 * 2 * SLOT_BEATS + 2 * 42);
+    lines_before = u_east.lines_done;
+    wait_until(last_strobe_sent + frame_gap + 1);
+    for (int n = 0; n < config_height; n++) begin
+      if (n > 0)
+        wait_until(last_strobe_sent + line_period);
+      send_strobe();
+      if (n == 3) begin
+        while (u_east.lines_done < lines_before + 4 && cycle < last_strobe_sent + line_period)
+          tick();
+        if (u_east.lines_done < lines_before + 4)
+          fail("padding unread: line 3 did not leave with the request port held");
+        u_north.request_budget = -1;
+      end
+    end
+    wait_until(last_strobe_sent + line_period);
+    if (u_east.frames_from[0] != 1)
+      fail($sformatf("padding unread: %0d frames shown inside the frame, expected 1", u_east.frames_from[0]));
+    final_checks(32'd0, 32'd0, 1'b0);
+
+    // at the frame's end
+    padding_unread_start(HEADER_BEATS + 7 * 2 * SLOT_BEATS + 2 * 38);
+    show_frame(config_height, frame_gap);
+    wait_cycles(3000);
+    if (u_north.request_budget != 0)
+      fail("padding unread: the request port opened before the frame's end");
+    u_north.request_budget = -1;
+    wait_cycles(2000);
+    show_frame(config_height, frame_gap);
+    if (u_east.frames_from[0] != 2)
+      fail($sformatf("padding unread: %0d frames shown at the frame's end, expected 2", u_east.frames_from[0]));
+    final_checks(32'd0, 32'd0, 1'b0);
+    line_period = usual_period;
+  endtask
+
+  // the flat_text frame in buffer 0, taken by the decoder, with a request budget from its header
+  task automatic padding_unread_start(input int budget);
+    restart_core();
+    load_case("flat_text");
+    arm_agents();
+    clean_agents(1'b0);
+    preload_memory();
+    u_north.request_budget = budget;
+    configure("padding unread");
   endtask
 
   task automatic test_framing();
@@ -1916,15 +1978,22 @@ module fbc_tb;
   // the buffer holds its whole newest complete frame. The preloaded frame in buffer 0 has another
   // height than the coded ones; in case one_line_then_taller it is one line, so the decoder takes the
   // first taller frame during a frame's only line.
-  task automatic test_back_to_back(input string name = "back_to_back");
+  task automatic back_to_back_case(input string name, input bit first);
     int preload_height;
     int tallest;
     int pair_pixels;
-    cycle_limit = 400000;
-    test_nothing_displayed(80);
+    cycle_limit = cycle + 400000;
+    if (first) begin
+      test_nothing_displayed(80);
+      restart_core();
+      test_nothing_displayed(10);
+    end
     restart_core();
-    test_nothing_displayed(10);
-    restart_core();
+    if (!first) begin
+      u_west.init();
+      u_north.init();
+      u_east.init();
+    end
     load_case(name);
     arm_agents();
     preload_height = config_height;
@@ -1972,6 +2041,12 @@ module fbc_tb;
     if (u_north.contents_checked < 5)
       fail($sformatf("north: only %0d decoder choices checked", u_north.contents_checked));
     final_checks(32'd0, 32'd1 << FRAME_SKIP, 1'b1);
+  endtask
+
+  // The run back_to_back takes both cases, so that the runs stay twelve.
+  task automatic test_back_to_back();
+    back_to_back_case("back_to_back", 1'b1);
+    back_to_back_case("one_line_then_taller", 1'b0);
   endtask
 
   // core reset alone, so that no buffer is complete and the next frame goes to buffer 0
@@ -3881,7 +3956,7 @@ module fbc_tb;
       "framing":       test_framing();
       "self_refresh":  test_self_refresh();
       "scanout":       test_scanout();
-      "one_line_then_taller": test_back_to_back("one_line_then_taller");
+      "one_line_then_taller": back_to_back_case("one_line_then_taller", 1'b1);
       "reset_core":    test_reset_core();
       "reset_apb":     test_reset_apb();
       "reset_both":    test_reset_both();
