@@ -1,12 +1,20 @@
 # ECO ROWS
 # Rows above and below each rate-control instance are kept free by hard
 # blockages for the step change that follows the netlist freeze. The ECO
-# script removes them before it places its cells.
+# script removes them before it places its cells. Every piece starts and ends
+# on the site grid, and a piece narrower than four sites is left to the
+# placer: an empty gap that narrow between two cells would bring their
+# nwells closer than the spacing rule allows.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_height [expr {round(2.72 * $dbu)}]
 set core_box [$block getCoreArea]
 set eco_strips 0
+set first_row [lindex [$block getRows] 0]
+set site_width [[$first_row getSite] getWidth]
+set site_x0 [lindex [$first_row getOrigin] 0]
+set min_piece [expr {4 * $site_width}]
+set narrow_pieces 0
 
 foreach unit {u_enc u_dec} {
   set xs {}
@@ -36,6 +44,8 @@ foreach unit {u_enc u_dec} {
   }
   set lx [expr {max($lx, [$core_box xMin])}]
   set ux [expr {min($ux, [$core_box xMax])}]
+  set lx [expr {$site_x0 + int(ceil(($lx - $site_x0) / double($site_width))) * $site_width}]
+  set ux [expr {$site_x0 + int(floor(($ux - $site_x0) / double($site_width))) * $site_width}]
   set core_y [$core_box yMin]
   set ly [expr {$core_y + (([lindex $ys $low] - $core_y) / $row_height) * $row_height}]
   set uy [expr {$core_y + (([lindex $ys $high] - $core_y) / $row_height + 1) * $row_height}]
@@ -61,16 +71,28 @@ foreach unit {u_enc u_dec} {
         if {[$box xMax] <= $lx || [$box xMin] >= $ux} continue
         lappend taps [list [$box xMin] [$box xMax]]
       }
+      set pieces {}
       set from $lx
       foreach tap [lsort -integer -index 0 $taps] {
         lassign $tap tap_lx tap_ux
-        if {$tap_lx > $from} { odb::dbBlockage_create $block $from $row $tap_lx [expr {$row + $row_height}] }
+        if {$tap_lx > $from} { lappend pieces $from $tap_lx }
         set from [expr {max($from, $tap_ux)}]
       }
-      if {$from < $ux} { odb::dbBlockage_create $block $from $row $ux [expr {$row + $row_height}] }
+      if {$from < $ux} { lappend pieces $from $ux }
+      foreach {piece_lx piece_ux} $pieces {
+        if {($piece_lx - $site_x0) % $site_width || ($piece_ux - $site_x0) % $site_width} {
+          error "eco rows: a piece at x $piece_lx to $piece_ux is off the site grid"
+        }
+        if {$piece_ux - $piece_lx < $min_piece} {
+          incr narrow_pieces
+          continue
+        }
+        odb::dbBlockage_create $block $piece_lx $row $piece_ux [expr {$row + $row_height}]
+      }
     }
     incr eco_strips
     puts [format "eco rows: %s.u_rc strip x %.1f to %.1f, y %.2f to %.2f um" $unit \
       [expr {$lx / double($dbu)}] [expr {$ux / double($dbu)}] [expr {$bottom / double($dbu)}] [expr {$top / double($dbu)}]]
   }
 }
+puts "eco rows: $narrow_pieces pieces narrower than four sites left to the placer"
