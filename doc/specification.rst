@@ -541,6 +541,12 @@ which is 120 words of a rate buffer and 60 beats of the frame memory. Bit 31
 of the first word is the first bit of the slice line. A 64-bit beat holds two
 words, the earlier one in bits 63:32.
 
+The decoder reads a slot only up to the end of its slice line and skips the
+padding, but the padding is still fetched: the requester reads every beat of
+each slot in order, and the unpacker reads no word of a slot before the
+words ahead of it in its rate buffer, the previous slot's padding included,
+have been written.
+
 Rate control
 ------------
 
@@ -882,8 +888,13 @@ Scanout
 The remaining scanout cases are settled as follows:
 
 - The decoder becomes idle, and may choose its next buffer, once the parser
-  has taken the last group of the frame's last line. Every beat of that frame
-  is on chip by then, so ``disp_buf`` can move before the last pixel leaves.
+  has taken the last group of the frame's last line and every beat of the
+  frame, the padding of its last slots included, has been requested, has
+  returned and has been written to its rate buffer. ``disp_buf`` can then
+  move before the last pixel leaves, and no read of the frame's buffer is
+  presented or outstanding after it moves. A slow frame memory may hold the
+  decoder in the frame past its last group; a line-0 strobe that comes
+  meanwhile finds the decoder not ready for line 0.
 - On the complete flags, an encoder clear wins over a set of the same buffer
   in the same cycle, and a mark wins newest over a frame done in that cycle.
 - With ``DEC_EN`` at 0 no new buffer is chosen. A frame being shown finishes.
@@ -900,7 +911,8 @@ The remaining scanout cases are settled as follows:
 - Strobes in a blanked frame give no pixels and no status. ``EXTRA_LINE`` is
   set only while a frame is shown.
 - At a flush a request already presented is held until it is taken, and every
-  return still outstanding is dropped without counting as stray.
+  return still outstanding is dropped without counting as stray. No new
+  request is issued until the last of them has returned.
 
 Frame-memory reads
 ------------------
@@ -959,7 +971,7 @@ the reads. Lines start at least ``P = 965`` cycles apart, because after the
 last pixel of a line the reconstruction needs five cycles to bring column 0
 of the next line to its output. A strobe that comes after the last pixel
 but sooner than that is taken, its line starts late by the difference, and
-``FM_STALL`` is set.
+``FM_STALL`` is set when that is two cycles or more.
 With a strobe every 964 cycles the lag grows by one cycle a line until a
 strobe falls inside a line and is ignored.
 
@@ -967,7 +979,8 @@ strobe falls inside a line and is ignored.
   which at ``P = 965`` means one beat every 8 cycles (0.125 beat a cycle,
   the 8 bits a pixel of the output).
 - Each rate buffer holds two slots and eight beats, and a slot is freed
-  only when its slice line has been parsed. Because requests alternate
+  only when its slice line has been parsed and all its beats, padding
+  included, have been written. Because requests alternate
   between the slices, the reads of line ``n + 2`` beyond the first eight
   beats of each slot wait until slice 1 of line ``n`` is freed, 945 cycles
   after line ``n`` starts. Beat 59 of slice 0 is the 102nd return after
@@ -1451,8 +1464,10 @@ so an enable that is 1 in a cycle passes the rising edge that ends the cycle.
        rate-buffer word or a header beat, the header check changes, a step
        is delivered, ``pix_out_valid`` is 1, the unpacker, parser or
        reconstruction has a move it can make (a read, a capture, a take, a
-       free stage after a full one, a line in progress), the three cycles
-       after any of these (``pipe_settle``), or the core reset
+       free stage after a full one, a line in progress, a slot release that
+       its last word allows), the frame is parsed and waits for its last
+       beats, the three cycles after any of these (``pipe_settle``), or the
+       core reset
    * - ``u_fm_rd.u_gate``
      - requester address and beat counters, header capture and skids
      - a start or a flush arrives from ``u_scanout``, a slot is released by
