@@ -568,7 +568,6 @@ proc new_net {name} {
 
 # REWIRING
 set_routing_layers -signal met1-met3
-global_route -start_incremental
 
 set was_seen [new_net core_was_seen]
 set status_bit [new_net u_regs.core_reset_status]
@@ -645,6 +644,32 @@ foreach flop [list $was_seen_flop $status_flop] {
     [$next getName] [distance [center $next] [center $flop]]]
 }
 
+# BRANCHES OF NETS WITH MET4 WIRES
+# A net with wires on met4 keeps them all. The router joins a new pin to the
+# nearest part of the net, which may be on met4, so such a net gains no pin
+# of the fix but a spare buffer taken nearest its driver, where its wiring
+# starts low, and the fix's pins hang on the buffer's output.
+set branches 0
+dict for {net pins} $joined {
+  if {![on_met4 $net]} continue
+  set loads {}
+  foreach iterm $pins {
+    if {[$iterm getNet] eq $net && [$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {![llength $loads]} continue
+  set driver [net_driver $net]
+  if {$driver eq ""} { error "fix: [$net getName] has wires on met4 and no driving cell to branch from" }
+  set buffer [take_spare sky130_fd_sc_hd__buf_2 [center [$driver getInst]] "branch of [$net getName]"]
+  set branch [new_net fix_branch_[incr branches]]
+  connect $buffer A $net
+  connect $buffer X $branch
+  foreach iterm $loads {
+    connect [$iterm getInst] [[$iterm getMTerm] getName] $branch
+  }
+  # The net was not routed to those pins, so it loses none of its wiring.
+  dict unset unjoined $net
+}
+
 # The tie nets lose pins, and the spares' inputs are all taken.
 foreach inst [dict keys $taken] {
   foreach iterm [$inst getITerms] {
@@ -657,7 +682,7 @@ foreach inst [dict keys $taken] {
 foreach inst [dict keys $taken] {
   $inst setDoNotTouch 1
 }
-set planned [expr {8 + ($read_14_kind eq "nand") + ($read_4_kind eq "nand")}]
+set planned [expr {8 + ($read_14_kind eq "nand") + ($read_4_kind eq "nand") + $branches}]
 if {[dict size $taken] != $planned} { error "fix: [dict size $taken] spare cells used, not $planned" }
 puts "fix: [llength $rewired] pins connected, [dict size $touched] nets touched"
 foreach entry $rewired {
@@ -670,6 +695,10 @@ foreach entry $rewired {
 # the lower part to the new pins, so that met4 and met5 stay as they were.
 proc route_touched {nets} {
   set kept {}
+  # The session starts after the rewiring, so that a net with met4 wires,
+  # which only gains a buffer's input, keeps its wiring through the global
+  # route, and the detailed route adds the branch to it.
+  global_route -start_incremental
   foreach net $nets {
     if {[on_met4 $net]} {
       if {[dict exists $::losing $net] || [dict exists $::unjoined $net]} { error "fix: [$net getName] loses a pin and has wires on met4" }
@@ -734,7 +763,6 @@ extract_corners
 # may not reroute.
 set repeat_slew 0.8
 set repeaters 0
-global_route -start_incremental
 dict for {net pins} $joined {
   if {[$net getSigType] ne "SIGNAL" || [string match spare_g* [$net getName]]} continue
   lassign [worst_slew $net] slew worst_pin
@@ -759,8 +787,6 @@ dict for {net pins} $joined {
 if {$repeaters} {
   set kept [route_touched [dict keys $touched]]
   extract_corners
-} else {
-  global_route -end_incremental
 }
 if {[dict size $taken] != $planned + $repeaters} { error "fix: [dict size $taken] spare cells used, not [expr {$planned + $repeaters}]" }
 
