@@ -3,10 +3,11 @@
 
 Takes the cells that the step ECO added to the routed base (the ECO's final
 DEF against its start DEF), rewrites each one as spare cells by the table
-below, and gives each spare cell it needs the nearest free spare of that
-kind in the start layout, within the reach of the specification's Spare
-cells section. It answers whether the spare mix and its reach hold a change
-of that size; it builds nothing, routes nothing and times nothing.
+below, and gives each spare cell it needs a free spare of that kind in the
+start layout, within the reach of the specification's Spare cells section,
+by a maximum matching that tries the nearest spares first. It answers
+whether the spare mix and its reach hold a change of that size; it builds
+nothing, routes nothing and times nothing.
 
 usage: spare_trial.py START.def ECO.def CELLS.lef CELLS.lib [--radius UM]
 
@@ -77,6 +78,7 @@ MAP = {
     'or3b': (['inv', 'or2', 'or2'], 'or2(or2(A, B), inv(C_N))'),
     'o31a': (['or2', 'or2', 'and2'], 'and2(or2(or2(A1, A2), A3), B1)'),
     'a2bb2o': (['nor2', 'a21o'], 'a21o(B1, B2, nor2(A1_N, A2_N))'),
+    'a2111oi': (['or2', 'or2', 'a21oi'], 'a21oi(A1, A2, or2(or2(B1, C1), D1))'),
     'buf': (['buf'], 'buf(A)'),
     'clkbuf': (['buf'], 'buf(A)'),
     'sdfrtp': (['sdfrtp'], None),
@@ -277,10 +279,13 @@ def main():
     print(f'spare trial: {checked} masters checked against the library function on every input value')
     removed_logic = [n for n in removed if not LAYOUT_ONLY.match(stem(start[n][0]) or '')]
 
-    # ASSIGNMENT: the change proper (logic and flops) first, then the
-    # buffers and diodes of its repairs; within each, the demand with the
-    # fewest free spares in reach goes first, and takes the nearest.
-    free = set(name for name, _, _ in supply)
+    # ASSIGNMENT: a maximum matching of the demand to the free spares in
+    # reach, kind by kind (the classes use disjoint kinds). Demands are
+    # taken with the fewest spares in reach first, each trying its spares
+    # nearest first, and a demand that finds them all taken moves an
+    # earlier one to another spare in its reach where it can (augmenting
+    # paths), so a cell goes short only when no assignment within the reach
+    # serves every cell of its kind.
     by_kind = collections.defaultdict(list)
     for name, kind, xy in supply:
         by_kind[kind].append((name, xy))
@@ -294,19 +299,25 @@ def main():
         return sorted(found)
 
     reach = [in_reach(kind, xy) for _, kind, xy, _ in demand]
-    results = {}
-    for stage in (('logic', 'flop'), ('buffer',), ('diode',)):
-        pending = [i for i, item in enumerate(demand) if item[3] in stage]
-        while pending:
-            options = {i: [c for c in reach[i] if c[1] in free] for i in pending}
-            pick = min(pending, key=lambda i: (len(options[i]), i))
-            if options[pick]:
-                d, name = options[pick][0]
-                free.discard(name)
-                results[pick] = (name, d)
-            else:
-                results[pick] = (None, None)
-            pending.remove(pick)
+    holder = {}      # spare name -> demand index
+    sys.setrecursionlimit(max(10000, 4 * len(demand) + 100))
+
+    def place(i, seen):
+        for d, name in reach[i]:
+            if name in seen:
+                continue
+            seen.add(name)
+            if name not in holder or place(holder[name], seen):
+                holder[name] = i
+                return True
+        return False
+
+    for i in sorted(range(len(demand)), key=lambda i: (len(reach[i]), i)):
+        place(i, set())
+    results = {i: (None, None) for i in range(len(demand))}
+    for name, i in holder.items():
+        d = next(dist for dist, spare in reach[i] if spare == name)
+        results[i] = (name, d)
 
     # REPORT
     added_cells = [n for n in added if not LAYOUT_ONLY.match(stem(eco[n][0]))]
@@ -338,7 +349,7 @@ def main():
         line = (f'spare trial: {cls}: {len(cells)} cells as {len(items)} spare cells ('
                 + ', '.join(f'{k} {c}' for k, c in sorted(need.items())) + ')')
         if dists:
-            line += f', nearest-free distance mean {sum(dists) / len(dists):.1f} um, worst {max(dists):.1f} um'
+            line += f', distance mean {sum(dists) / len(dists):.1f} um, worst {max(dists):.1f} um'
         print(line)
         if short:
             print(f'spare trial: {cls}: SHORT within {args.radius:.0f} um: '
