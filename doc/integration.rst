@@ -575,7 +575,7 @@ revision's. The fix sets bit 4 of the revision byte on the start
 revision's value, so each fix revision reads an ``ID`` of its own. Ports,
 pins, outline, macros, clock trunk, grid and the base layers are those of
 the start revision; two spare flops join the
-``apb_pclk`` leaves and chain 7, which grows from 435 to 437 flops.
+``apb_pclk`` leaves and chain 7, which grows from 436 to 438 flops.
 
 .. list-table::
    :header-rows: 1
@@ -599,9 +599,11 @@ the start revision; two spare flops join the
      - ``signoff/fbc_eco_fix.toml``
      - 0x46424312
 
-The base holds 120 groups of 19 spare cells (2,280 cells), tied off and
-unclocked, within 300 um of every register, for further metal-only changes
-(specification, Spare cells). The fix revisions use eight of them.
+The base of e9b008e holds 111 groups of 26 spare cells (2,886 cells), tied
+off and unclocked, within 300 um of every register, for further metal-only
+changes (specification, Spare cells). The fix revisions use twelve of them:
+nine for the function, two buffers that branch base nets with met4 wires,
+and one repeater.
 
 The ECO
 -------

@@ -1343,10 +1343,13 @@ is made is too long for the gate area. A fix meets them as follows:
 - A long met1 or met2 run is taken up to the next layer near the input pin
   that it feeds (a jumper), so that the long piece is not connected to the
   gate while it is etched. This needs no cell.
-- A long met3 run cannot be jumped, since met4 is frozen. Such a net takes
-  the ``diode_2`` of the nearest group with a free one, connected near the
-  input pin, and the diode comes off its group's tie. The wire to the diode
-  counts in the net's own ratio, so the nearest free diode is taken.
+- A long met3 run cannot be jumped, since met4 is frozen. Such a net would
+  take the ``diode_2`` of the nearest group with a free one, connected near
+  the input pin, off its group's tie. ``flow/metal_fix.tcl`` does not do this
+  yet: it mends antennas with jumpers alone and stops if a violation is
+  left, and the layer comparison stops a jumper that lands on met4. On the
+  base of e9b008e the fix's two antenna violations were on met2 and took
+  jumpers on met3.
 - The fix revision's sign-off runs the antenna check as on the base.
 
 On the base of release 1.4 the step ECO's own repair added 7 diodes, all
@@ -1360,9 +1363,12 @@ A fix revision is built from a routed revision by ``flow/metal_fix.tcl``,
 which reconnects spare cells and existing nets only. No cell is added,
 moved, resized or removed, fill stays as it is, and the touched nets are
 routed again incrementally on met1 to met3. A net that carries met4 wires
-keeps them: it can gain pins, which the router reaches below met4, but it
-never loses one, so the script cuts in on a net below met4, moving back
-through buffers or, behind a NAND, into one of its inputs. So met4, via3,
+keeps them. It never loses a pin, so the script cuts in on a net below met4,
+moving back through buffers or, behind a NAND, into one of its inputs. It
+gains no pin of the fix either, because the router joins a new pin to the
+nearest part of the net, which may be on met4: it gains only the input of
+the free spare buffer nearest its driver, where its wiring starts low, and
+the fix's pins hang on that buffer's output. So met4, via3,
 met5 and via4 stay as they were, and only the masks of met1 to met3 and of
 the contacts and vias from li1 up to met3 change. The script finds every object
 by query and stops if a count is not the planned one. The sign-off of a fix
@@ -1377,7 +1383,7 @@ that feeds the status flop or a read data flop is aimed at that flop, and
 every other gate at the drivers of its inputs, so that a net of the base
 gains a short branch only. After routing, the touched nets are extracted at
 the slow corner. Where a pin of a net that gained pins sees more than
-0.6 ns, the pins that the fix joined to it move behind the free spare
+0.8 ns, the pins that the fix joined to it move behind the free spare
 buffer nearest its driver, and the touched nets are routed again. The
 margin below the 1.0 ns slew limit covers the difference between the
 layout tool's extraction and the sign-off's. The script stops if the fix

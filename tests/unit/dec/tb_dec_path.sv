@@ -47,6 +47,7 @@ module tb_dec_path;
   logic [31:0] rb_wr_data0;
   logic [31:0] rb_wr_data1;
   logic [1:0]  rb_release;
+  logic        rd_fetched;
   logic [7:0]  stray_count;
   logic [15:0] status_scanout;
   logic [15:0] status_fm_rd;
@@ -76,7 +77,7 @@ module tb_dec_path;
     .hdr_valid (hdr_valid), .hdr_beat (hdr_beat), .hdr_data (hdr_data), .hdr_ok (hdr_ok),
     .hdr_bad (hdr_bad), .frame_height (frame_height), .rb_wr_en (rb_wr_en),
     .rb_wr_addr0 (rb_wr_addr0), .rb_wr_addr1 (rb_wr_addr1), .rb_wr_data0 (rb_wr_data0),
-    .rb_wr_data1 (rb_wr_data1), .rb_release (rb_release), .stray_count (stray_count),
+    .rb_wr_data1 (rb_wr_data1), .rb_release (rb_release), .fetched (rd_fetched), .stray_count (stray_count),
     .status_set (status_fm_rd));
 
   fbc_dec u_dec (
@@ -86,7 +87,7 @@ module tb_dec_path;
     .hdr_valid (hdr_valid), .hdr_beat (hdr_beat), .hdr_data (hdr_data), .hdr_ok (hdr_ok),
     .hdr_bad (hdr_bad), .rb_wr_en (rb_wr_en), .rb_wr_addr0 (rb_wr_addr0),
     .rb_wr_addr1 (rb_wr_addr1), .rb_wr_data0 (rb_wr_data0), .rb_wr_data1 (rb_wr_data1),
-    .rb_release (rb_release), .pix_out_data (pix_out_data), .pix_out_valid (pix_out_valid),
+    .rb_release (rb_release), .rd_fetched (rd_fetched), .pix_out_data (pix_out_data), .pix_out_valid (pix_out_valid),
     .status_set (status_dec));
 
   // FRAME MEMORY
