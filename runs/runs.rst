@@ -567,3 +567,12 @@ tracks) in parentheses.
      - 0
      - 0 at 82 MHz; 6 at 100 MHz
      - 34,922 cells at 12.2 ns, 37,237 at 10.0 ns; ECO 220 added, 0 moved, 28 removed; fix revisions 0 cells changed, met1 to met3 on 32 nets; active power 82.31 mW (ECO 82.38) at 12.2 ns and 100.98 mW at 10.0 ns
+   * - Rate-buffer accounting across a slot's unread padding, twelve bench runs, ECO rows on the site grid, metal fix branch buffers (``22``)
+     - e9b008e (flow f47d5d4)
+     - whole sign-off of all five with ``--record``: SIGNOFF PASS for ``fbc``, ``fbc_eco``, ``fbc_fix`` and ``fbc_eco_fix``; ``fbc_100`` SIGNOFF OPEN on the listed ``reset_apb`` seed 9 (T1), DRC clean
+     - +0.462, ECO +0.462, fix +0.462, ECO fix +0.462, 100 MHz +0.350
+     - 0
+     - +0.072, ECO +0.071, fix +0.072, ECO fix +0.071, 100 MHz +0.070
+     - 0
+     - 0
+     - 34,976 cells at 12.2 ns, 37,117 at 10.0 ns; ECO 274 added, 0 moved, 37 removed (271 in the sign-off's count); fix revisions 0 cells changed, met1 to met3 on 33 nets; active power 81.55 mW (ECO 81.62) at 12.2 ns

@@ -30,86 +30,83 @@ decoder east.
 ## Targets and results
 
 The figures come from one run of `make signoff SIGNOFF_FLAGS=--record` on
-commit ac50a5a, the RTL freeze of release 1.5 (run record 21,
-`runs/signoff-ac50a5a.txt`). The run rebuilt all five revisions from the
+the RTL freeze e9b008e with the flow of f47d5d4 (run record 22,
+`runs/signoff-e9b008e.txt`). The run rebuilt all five revisions from the
 committed files and made the whole sign-off of each with the project's
-checks and targets. The clock figures come from `make clock-report` and the
-power of each mode from the sign-off command's power check on the bench's
-`active`, `selfrefresh` and `idle` windows (`make power-modes`). Paths that
-touch the SRAMs, and all power figures, use their typical-only view, so
-those figures are estimates. Release 1.4's figures are in
-[doc/releases.rst](doc/releases.rst).
+checks and targets; the spare trial's a2111oi row and matching (9bf200b)
+came after its trial step, which was run again on the same layouts. The clock
+figures come from `make clock-report` and the power of each mode from the
+sign-off command's power check on the bench's `active`, `selfrefresh` and
+`idle` windows (`make power-modes`). Paths that touch the SRAMs, and all
+power figures, use their typical-only view, so those figures are estimates.
+Release 1.4's figures are in [doc/releases.rst](doc/releases.rst).
 
 | Target | Specification | `fbc` | `fbc_eco` | `fbc_fix` | `fbc_eco_fix` | `fbc_100` | Source |
 |---|---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | OPEN, 28 passed | OPEN, 29 passed | OPEN, 29 passed | OPEN, 29 passed | FAIL, 23 passed; DRC failed (listed), bench, gatesim, coverage and mutants open | first row; OPEN is the tool row on the bench's thirteen runs (Status) |
-| Core clock, setup at ss_100C_1v60 with 5% OCV and 0.37 ns uncertainty, duty 45 to 55 % | 12.2 ns, +0.30 ns at least; `fbc_100` 10.0 ns, +0.10 ns | +0.611 ns | +0.606 ns | +0.611 ns | +0.606 ns | +0.213 ns | sign-off, `make timing-targets` |
-| Hold at ss and ff, both modes, 50 ps uncertainty | +0.05 ns at least | +0.066 ns | +0.066 ns | +0.065 ns | +0.066 ns | +0.053 ns | same |
-| Port budgets (82 MHz: west 4.9, east 5.5, north 6.1 ns; 100 MHz: 4.0, 4.5, 5.0 ns; APB 10 ns; test pins 40 %) | locked; port skew on `clk` 0.30 ns at most | met; 0.106 ns | met; 0.107 ns | met; 0.108 ns | met; 0.108 ns | met; 0.085 ns | sign-off, `make timing-targets`, `make port-groups` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | OPEN, 25 passed; bench, gatesim, coverage and mutants open on run `reset_apb` seed 9 (listed, T1) | first row |
+| Core clock, setup at ss_100C_1v60 with 5% OCV and 0.37 ns uncertainty, duty 45 to 55 % | 12.2 ns, +0.30 ns at least; `fbc_100` 10.0 ns, +0.10 ns | +0.462 ns | +0.462 ns | +0.462 ns | +0.462 nsFIX | +0.350 ns | sign-off, `make timing-targets` |
+| Hold at ss and ff, both modes, 50 ps uncertainty | +0.05 ns at least | +0.072 ns | +0.071 ns | +0.072 ns | +0.071 nsFIX | +0.070 ns | same |
+| Port budgets (82 MHz: west 4.9, east 5.5, north 6.1 ns; 100 MHz: 4.0, 4.5, 5.0 ns; APB 10 ns; test pins 40 %) | locked; port skew on `clk` 0.30 ns at most | met; 0.112 ns | met; 0.109 ns | met; 0.112 ns | met; 0.109 nsFIX | met; 0.117 ns | sign-off, `make timing-targets` |
 | APB clock, asynchronous; shift | 25 ns; 40 ns | crossings bounded at 12.2 ns; 8 chains shift | the same | the same | the same | crossings bounded at 10.0 ns; 8 chains shift | sign-off, `make scan-sim` |
-| `clk` insertion at the registers, ss: mean, max minus min | 3.0 ns, 0.50 ns at most | 2.795 ns, 0.212 ns | 2.798 ns, 0.214 ns | 2.797 ns, 0.212 ns | 2.799 ns, 0.214 ns | 2.793 ns, 0.251 ns | `make clock-report` |
-| Clock-path slew at every tree pin | 0.23 ns | 0.212 ns | 0.212 ns | 0.212 ns | 0.212 ns | 0.218 ns | same |
-| Outline | about 2:1 at 46% starting utilization; die 5.02 to 5.07 mm2 | core 3144.56 x 1572.16 um, frozen; 46.49 %; die 5.044 mm2 | unchanged | unchanged | unchanged | the same outline; 46.71 % | `make check_floorplan`, sign-off |
+| `clk` insertion at the registers, ss: mean, max minus min | 3.0 ns, 0.50 ns at most | 2.816 ns, 0.251 ns | 2.820 ns, 0.246 ns | 2.816 ns, 0.251 ns | 2.820 ns, 0.246 ns | 2.816 ns, 0.274 ns | `make clock-report` |
+| Clock-path slew at every tree pin | 0.23 ns | 0.226 ns | 0.226 ns | 0.226 ns | 0.226 ns | 0.218 ns | same |
+| Outline | about 2:1 at 46% starting utilization; die 5.02 to 5.07 mm2 | core 3144.56 x 1572.16 um, frozen; 49.10 % placed; die 5.044 mm2 | unchanged | unchanged | unchanged | the same outline; 49.79 % placed | `make check_floorplan`, sign-off |
 | Static IR drop | 3% per rail (100 MHz: 4.88 and 3.05 mW a macro) | within the limit | within the limit | within the limit | within the limit | within the limit | sign-off `ir` |
-| Routing, DRC and LVS | no overflow, no pin-access fault; clean | clean (SRAMs as black boxes) | clean | clean | clean | routing and LVS clean; DRC 6 `nwell.2a` faults (missed, listed) | sign-off |
+| Routing, DRC and LVS | no overflow, no pin-access fault; clean | clean (SRAMs as black boxes) | clean | clean | clean | clean | sign-off |
 | Throughput, rate, latency | 1 pixel a cycle; 41.5 (100 MHz: 83.0) Mpixel/s; 10 cycles | 1.0 and 1.0, 74.01 Mpixel/s, 4 cycles | the same | the same | the same | 1.0 and 1.0, 90.29 Mpixel/s, 4 cycles | testbench workload |
-| Size | about 36,000 cells (locked ceiling 72,000) | 34,922 cells, and 3,016 spare cells | 35,132 cells | 35,092 cells | 35,255 cells | 37,237 cells, and 2,886 spare cells | sign-off, flow |
-| Spare cells | within 300 um of every register: 4 flops, 100 gates | 116 groups of 26; worst register 5 flops, 115 gates, 5 diodes | trial: 127 logic cells, 2 flops, 91 buffers and 1 diode fit within 224.3 um | 8 spare cells and a spare buffer as repeater | 8 spare cells and a spare buffer as repeater | 111 groups; worst register 5 flops, 115 gates | flow, `make eco-spare-trial` |
-| ECO change | at most 300 cells added or moved | | 220 added, 0 moved, 28 removed | | | | sign-off `goals` |
-| Metal-only fix | no cell changed; met4 and above, pins, outline unchanged | | | 0 cells changed; met1 to met3 on 32 nets | 0 cells changed; met1 to met3 on 32 nets | | `flow/layer_changes.py`, sign-off `frozen` |
-| Equivalence, coverage, mutants | proved; 90% lines and branches; 26 of 30, 14 of 20 | `equiv`, `rtl`; 99.18 / 98.44 %; 29 of 30, 19 of 20 | `equiv`, `rtl`; two equivalence jobs, flag proof, frozen layout | `equiv`, `rtl`, frozen layout | `equiv`, `rtl`, frozen layout | `equiv`, `rtl`; coverage and mutants not run (listed) | sign-off |
-| Power with the link active (tt) | 80.0 mW; release 1.4 plus 1.0 mW (79.87); `fbc_100` 100.0 mW | 82.31 mW (missed, listed) | 82.38 mW (missed, listed) | | | 100.98 mW (missed, listed) | `make power-modes` |
-| Power, self-refresh and idle | 56.0 and 33.0 mW; release 1.4 plus 1.0 mW (57.35, 35.28) | 58.55 mW (missed), 35.06 mW (bound missed, rule met) | 58.57 mW, 35.06 mW (the same) | | | 71.48 mW, 42.40 mW (stated) | same |
-| Clock class power, active / self-refresh / idle | 14.0 / 8.0 / 3.0 mW | 16.13 / 10.80 / 5.91 mW (missed, listed) | 16.14 / 10.81 / 5.91 mW (missed, listed) | | | 19.39 / 12.80 / 6.86 mW (stated) | same |
+| Size | about 36,000 cells (locked ceiling 72,000) | 34,976 cells, and 2,886 spare cells | 35,390 cells | 35,232 cells | 35,251 cells | 37,117 cells, and 2,964 spare cells | sign-off, flow |
+| Spare cells | within 300 um of every register: 4 flops, 100 gates | 111 groups of 26; worst register 5 flops, 115 gates, 5 diodes | trial: the change's 274 cells as 347 spares within 300 um (worst buffer 296.4 um) | 9 spare cells, 2 spare buffers that branch base nets with met4 wires, 1 as repeater | the same | 114 groups; worst register 5 flops, 115 gates | flow, `make eco-spare-trial` |
+| ECO change | at most 300 cells added or moved | | 271 changed (274 added, 0 moved, 37 removed in the flow's count) | | | | sign-off `goals` |
+| Metal-only fix | no cell changed; met4 and above, pins, outline unchanged | | | 0 cells changed; met1 to met3 on 33 nets | 0 cells changed; met1 to met3 on 33 nets | | `flow/layer_changes.py`, sign-off `frozen` |
+| Equivalence, coverage, mutants | proved; 90% lines and branches; 26 of 30, 14 of 20 | `equiv`, `rtl`; 99.09 / 98.32 %; 29 of 30, 19 of 20 | `equiv`, `rtl`; two equivalence jobs, flag proof, frozen layout | `equiv`, `rtl`, frozen layout | `equiv`, `rtl`, frozen layout | `equiv`, `rtl`; coverage and mutants not run (listed) | sign-off |
+| Power with the link active (tt) | 80.0 mW; release 1.4 plus 1.0 mW (79.87); `fbc_100` 100.0 mW | 81.55 mW (missed, listed) | 81.62 mW (missed, listed) | | | 101.73 mW (missed, listed) | `make power-modes` |
+| Power, self-refresh and idle | 56.0 and 33.0 mW; release 1.4 plus 1.0 mW (57.35, 35.28) | 57.91 mW (missed, listed), 34.82 mW (bound missed, rule met) | 57.93 mW, 34.83 mW (the same) | | | self-refresh and idle not read when this was written | same |
+| Clock class power, active / self-refresh / idle | 14.0 / 8.0 / 3.0 mW; release 1.4 plus 1.0 mW (15.32 / 10.61 / 6.05) | 15.80 / 10.55 / 5.60 mW (bounds missed, listed; self-refresh and idle rise met) | 15.81 / 10.56 / 5.61 mW (the same) | | | 19.33 mW active (stated) | same |
 
 ## Status
 
-The RTL is frozen for release 1.5 at commit ac50a5a (specification, Speed
+The RTL is frozen for release 1.5 at commit e9b008e (specification, Speed
 grades), and the outline as it was frozen at 0b7e37f. Release 1.4 is commit
 672e6f5; it rebuilds from its own checkout with `make signoff`. Release 1.5
 is not yet made: its release run, `make signoff SIGNOFF_FLAGS=--release` on
-one clean checkout beside the locked files, has not been run, and with the
-tool row below open it cannot end SIGNOFF PASS.
+one clean checkout beside the locked files, has not been run.
 
-In the run of ac50a5a every revision passed every check of the sign-off
-command but one: its design check counts thirteen bench runs against the
-command's limit of twelve. That item is a tool row of `signoff/pending`,
-so each revision ends SIGNOFF OPEN and none is signed off. The command
-still runs all thirteen runs in its bench, gatesim, coverage and mutant
-checks, and they stand in for the item. `fbc_100` also failed DRC on six `nwell.2a` faults, where a free ECO-row piece of 0.57 um beside a tap cell keeps the filler out of two sites (run record 21, listed), and its run `reset_apb` seed 9 stays open (review row T1), so its coverage and mutants did not run.
+In the run of run record 22 the four 82 MHz revisions ended SIGNOFF PASS.
+`fbc_100` ended SIGNOFF OPEN: every layout check passed, DRC included, and
+only the listed run `reset_apb` seed 9 (review row T1) and the checks that
+need every run to pass stay open. The power targets below are met or listed.
 
 Closed in this release's work, each with its record: the plan of the 100 MHz
 grade and its review (rows V1 to V10, T1), the RTL restructured for 10.0 ns
 (`runs/15-grade-trial.rst`), the grade as a parameter of the flow and the
 sign-off (`make GRADE=100 ...`, `make g100-...`), the spare mix sized so that
 a step-sized change with its repair buffers and diodes fits within 300 um
-(`runs/14-spare-mix.rst`, `make eco-spare-trial`, now in `make signoff`),
-`ID` per revision (row P10, `runs/16-eco-id.rst`), the ECO revision on the
-new freeze (`runs/17-eco-on-new-freeze.rst`), the RTL checks of the freeze
+(`runs/14-spare-mix.rst`, `make eco-spare-trial`), `ID` per revision (row
+P10, `runs/16-eco-id.rst`), the ECO revision on the new freeze
+(`runs/17-eco-on-new-freeze.rst`), the RTL checks of the freeze
 (`runs/18-freeze-verification.rst`), the gating comparison against the same
 RTL with its gates open (`runs/19-gating-open-reference.rst`), the power
-study (`runs/20-power-and-freeze.rst`), and `FRAME_HEIGHT`'s check of all
-32 written bits and the frame after a one-line frame
-(`runs/21-frame-height-and-one-line-frame.rst`), with the fix revisions
-built again on the new freeze. Earlier closed items and the release history
-are in [doc/releases.rst](doc/releases.rst).
+study (`runs/20-power-and-freeze.rst`), `FRAME_HEIGHT`'s check of all 32
+written bits and the frame after a one-line frame
+(`runs/21-frame-height-and-one-line-frame.rst`), and
+(`runs/22-rate-buffer-accounting.rst`) the rate buffers' accounting when a
+slice line ends before its slot's padding is read, the bench back at twelve
+runs, ECO-row pieces on the site grid (the `nwell.2a` faults of `fbc_100`
+are gone), the metal fix's branch buffers for base nets with met4 wires,
+the spare trial's maximum matching, and the self-refresh clock class back
+under its rise bound. Earlier closed items and the release history are in
+[doc/releases.rst](doc/releases.rst).
 
 Open, with the reason:
 
-- The bench has thirteen runs and the sign-off command takes twelve at most
-  (tool row of `signoff/pending`); every revision ends SIGNOFF OPEN.
-- `fbc_100` fails DRC on six `nwell.2a` faults beside a free ECO-row piece
-  of 0.57 um: `flow/eco_rows.tcl` neither snaps its pieces to the site grid
-  nor drops pieces narrower than four sites. Mending it means a new placement
-  of both grades (run record 21).
-- Power. The 82 MHz grade takes 82.31 mW with the link active, 3.44 mW
+- Power. The 82 MHz grade takes 81.55 mW with the link active, 2.68 mW
   over release 1.4 against the 1.0 mW that release 1.5 allows, and
-  `fbc_100` takes 100.98 mW against 100.0 mW. Three attempts at each grade
-  missed (`runs/20-power-and-freeze.rst`); the rise follows the
-  restructuring's 316 added flops and a larger clock tree. This freeze's
-  tree came out 0.49 mW above that of run record 20, so the self-refresh
-  clock class now also misses its rise bound (10.80 against 10.61 mW), with
-  no attempt made yet. The specification's clock-class bounds and the
+  `fbc_100` takes 101.73 mW against 100.0 mW. Three attempts at each
+  grade missed (`runs/20-power-and-freeze.rst`); the rise follows the
+  restructuring's 316 added flops and a larger clock tree. The self-refresh
+  clock class is back under its rise bound at 10.55 mW against 10.61 mW
+  (10.80 mW on the freeze ac50a5a), with the same clock flow, so within the
+  spread between builds. The specification's clock-class bounds and the
   self-refresh and idle totals stay missed from release 1.4
   (`runs/10-clock-trunk.rst`). Each miss is a row of `signoff/pending`.
 - `fbc_100`: bench run `reset_apb` seed 9 fails at 10.0 ns, where an APB
@@ -118,11 +115,15 @@ Open, with the reason:
   time for a gate from `apb_presetn` (review row T1). Coverage and mutants of
   `fbc_100` cannot run while one run fails; the same RTL passes both at
   12.2 ns.
+- The ECO changes 271 cells against the limit of 300, 51 more than on the
+  freeze ac50a5a, most of them the repair's buffers; the spare trial places
+  its 120 buffers only by a matching, the worst 296.4 um from its cell.
 - North inputs of `fbc_100` would miss the 82 MHz chip's absolute 6.1 ns by
   0.71 ns; the grade's own 5.0 ns budget is met (row V5, integration notes).
-- The metal fix passes on this base, but its router may still move a base
-  net's met4 when it extends the net to a new pin; only the layer comparison
-  stops such a layout (run record 20).
+- The metal fix's router may still change a base net's met4 when it joins a
+  branch buffer's input to it; only the layer comparison stops such a
+  layout. It mends antennas with jumpers alone, so an antenna on a long met3
+  run would stop it (specification, Antennas in a metal-only fix).
 - In `shift` the two clocks are timed as one and hold between them stays
   untimed (integration notes, Test).
 - No step-sized change has been built from the spare cells; the trial fits
@@ -139,6 +140,9 @@ Open, with the reason:
   release 1.4; both are kept as listed misses.
 - The first frame after reset or after `DEC_EN` rises can pause in line 0
   with a slow frame memory (specification, Frame-memory latency and rate).
+  A frame memory so slow that a frame's last padding beats return after the
+  next line-0 strobe blanks the next frame with `REALIGN` (specification,
+  Scanout).
 - The gating comparison is a two-state simulation, not a formal proof, and
   30 of the 51 gates stay closed in its reference.
 - Paths through the SRAMs and the power use the macros' typical-only views
