@@ -255,10 +255,11 @@ own to its registers, and the tree builder's short branches below them
 arrival of the rising edge at the sinks, after the block's clock pin, the
 midpoint of early and late arrival, from ``make clock-report`` on the
 handed-off SPEF. Its mean at the registers equals sign-off's
-``clock_latency`` figure (2.740 ns at ss_100C_1v60, release 1.4). The sinks of ``clk``
-include the registers behind every clock gate, and the SRAM clock pins hang
-on their port gates, so these are the arrivals of an edge that the gates
-pass.
+``clock_latency`` figure. The sinks of ``clk`` include the registers behind
+every clock gate, and the SRAM clock pins hang on their port gates, so these
+are the arrivals of an edge that the gates pass. The table gives the clock
+report's figures of the layout that is handed off (the freeze e9b008e, run
+record 22); the report gives the SRAM clock pins' range, not their mean.
 
 .. list-table:: Insertion delay in ns, base revision (minimum / mean / maximum)
    :header-rows: 1
@@ -269,47 +270,49 @@ pass.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk``
-     - 6,238 registers
-     - 2.590 / 2.740 / 2.857
-     - 1.446 / 1.534 / 1.620
-     - 0.979 / 1.042 / 1.113
+     - registers
+     - 2.699 / 2.816 / 2.950
+     - 1.506 / 1.578 / 1.676
+     - 1.006 / 1.072 / 1.145
    * - ``clk``
      - 16 SRAM clock pins
-     - 2.657 / 2.749 / 2.874
-     - 1.498 / 1.529 / 1.606
-     - 1.004 / 1.033 / 1.087
+     - 2.698 to 2.989
+     - 1.508 to 1.662
+     - 1.001 to 1.128
    * - ``apb_pclk``
-     - 435 registers
-     - 1.807 / 1.949 / 2.032
-     - 1.025 / 1.087 / 1.126
-     - 0.702 / 0.738 / 0.762
+     - registers
+     - 1.887 / 1.977 / 2.069
+     - 1.044 / 1.103 / 1.175
+     - 0.703 / 0.749 / 0.807
 
-The ECO revision has two more ``clk`` registers (6,240), on existing leaves
-of the gate copies' branches of the two rate controls, and its mean at the
-registers is 2.742 ns at ss_100C_1v60 (sign-off's ``clock_latency``). The
-fix revisions add two ``apb_pclk`` registers on existing leaves; their
-``clk`` figures are their start revisions'.
+The ECO revision has two more ``clk`` registers, on existing leaves of the
+gate copies' branches of the two rate controls, and its mean at the
+registers is 2.820 ns at ss_100C_1v60 with 0.246 ns between the earliest
+and the latest. The fix revisions add two ``apb_pclk`` registers on
+existing leaves; their ``clk`` figures are their start revisions'.
 
 Release 1.0.1 had 3.008 ns at the registers at ss_100C_1v60, release 1.1
 4.251 ns and release 1.2 4.751 ns, each tree built by the builder from the
 pins down (``runs/08-clock-gating.rst``, ``runs/09-handshake-resets.rst``).
 Release 1.3 has 2.722 ns, with the registers 0.274 ns apart, against
 0.628 ns in release 1.2 (``runs/10-clock-trunk.rst``); its first tree,
-commit c13a342, had 2.872 ns and 0.362 ns. Release 1.4 has 2.740 ns and
-0.268 ns.
+commit c13a342, had 2.872 ns and 0.362 ns. Release 1.4 had 2.740 ns and
+0.268 ns (6,238 registers), and the layout of release 1.5 has 2.816 ns and
+0.251 ns.
 
 The port budgets of the specification count from the mean arrival at the
 registers, not from the clock pin. The chip's clock tree must therefore treat
 each clock pin as a sink whose own insertion is the mean above, and reach it
 that much earlier than the registers of the chip that exchange data with the
-block: 2.7 ns at ss_100C_1v60, 1.5 ns at tt_025C_1v80 and 1.0 ns at
-ff_n40C_1v95 for ``clk``, and 1.95, 1.1 and 0.74 ns for ``apb_pclk``. The two
+block: 2.8 ns at ss_100C_1v60, 1.6 ns at tt_025C_1v80 and 1.1 ns at
+ff_n40C_1v95 for ``clk``, and 1.98, 1.10 and 0.75 ns for ``apb_pclk``. The two
 instances need the same treatment. A tree built to release 1.2's figures
 (4.8, 2.6 and 1.8 ns for ``clk``) would clock the block about 2.0 ns ahead
 of its own registers at the slow corner and take that from every input's
 setup. A tree that balances the pin like a register's clock pin instead
-clocks the block's registers 2.7 ns late at the slow corner; the inputs must
-then be held for about 1.7 ns after the chip's edge.
+clocks the block's registers 2.8 ns late at the slow corner; the inputs must
+then be held for about 2.1 ns after the chip's edge (the hold arc of
+``pix_in_valid``, below).
 
 The chip must deliver ``clk`` to the pin with a duty cycle of 45 to 55 %,
 so that each phase is at least 5.49 ns. The SRAM read data settle after the
@@ -325,7 +328,7 @@ delay is inside every arc. ``checks/port_arcs.py`` prints them for one input
 and one output of each interface, at a transition of 0.1 ns on the clock and
 on the data, with the output loads of the constraints:
 
-.. list-table:: Base revision, arcs in ns from the clock pin
+.. list-table:: Base revision, arcs in ns from the clock pin (the views of run record 22)
    :header-rows: 1
 
    * - Interface
@@ -337,64 +340,88 @@ on the data, with the output loads of the constraints:
    * - West
      - ``pix_in_valid``
      - setup / hold
-     - -0.969 / 1.741
-     - -0.674 / 1.013
-     - -0.507 / 0.734
+     - -1.395 / 2.069
+     - -0.886 / 1.220
+     - -0.661 / 0.887
    * - West
      - ``pix_in_ready``
      - clock to output, 10 fF
-     - 4.342
-     - 2.389
-     - 1.584
+     - 4.787
+     - 2.633
+     - 1.756
+   * - West
+     - ``pix_in_ready``
+     - from ``rst_n``, 10 fF
+     - 3.438
+     - 1.869
+     - 1.205
    * - East
      - ``pix_out_line_start``
      - setup / hold
-     - -0.327 / 1.127
-     - -0.271 / 0.647
-     - -0.244 / 0.493
+     - -0.197 / 0.943
+     - -0.181 / 0.555
+     - -0.177 / 0.431
    * - East
      - ``pix_out_valid``
      - clock to output, 10 fF
-     - 4.652
-     - 2.533
-     - 1.671
+     - 4.433
+     - 2.407
+     - 1.590
+   * - East
+     - ``pix_out_valid``
+     - from ``rst_n``, 10 fF
+     - 3.275
+     - 1.760
+     - 1.144
    * - North
      - ``fm_rd_data_valid``
      - setup / hold
-     - -1.092 / 1.825
-     - -0.719 / 1.081
-     - -0.528 / 0.763
+     - -0.373 / 1.296
+     - -0.414 / 0.842
+     - -0.345 / 0.612
    * - North
      - ``fm_wr_valid``
      - clock to output, 20 fF
-     - 4.176
-     - 2.273
-     - 1.473
+     - 5.023
+     - 2.740
+     - 1.810
+   * - North
+     - ``fm_wr_valid``
+     - from ``rst_n``, 20 fF
+     - 3.171
+     - 1.749
+     - 1.153
    * - APB
      - ``apb_psel``
      - setup / hold (``apb_pclk``)
-     - -0.349 / 1.114
-     - -0.312 / 0.681
-     - -0.251 / 0.486
+     - 0.175 / 0.667
+     - -0.061 / 0.458
+     - -0.089 / 0.327
    * - APB
      - ``apb_pready``
      - clock to output, 10 fF
-     - 2.793
-     - 1.516
-     - 1.011
+     - 2.821
+     - 1.545
+     - 1.038
+
+The outputs that the top level gates with the reset pins also have a
+combinational arc from ``rst_n``, which the views carry (``from rst_n``
+above).
 
 Moved to the registers' mean arrival, as the chip's tree above places them,
 each arc becomes a share of the period inside the block. At the slow corner
-``pix_in_valid`` needs -0.969 + 2.722 = 1.75 ns before the registers' edge
-and holds for 1.741 - 2.722 = -0.98 ns, so data may change before the edge.
+``pix_in_valid`` needs -1.395 + 2.816 = 1.42 ns before the registers' edge
+and holds for 2.069 - 2.816 = -0.75 ns, so data may change before the edge.
 With the west budget of 4.9 ns outside and 0.37 ns of uncertainty, 6.93 ns
-remain for the inside, and the 0.2 ns hold budget is met with 1.1 ns to
+remain for the inside, and the 0.2 ns hold budget is met with 0.9 ns to
 spare after the 0.05 ns uncertainty.
-``pix_in_ready`` leaves the block 4.342 - 2.722 = 1.62 ns after the
+``pix_in_ready`` leaves the block 4.787 - 2.816 = 1.97 ns after the
 registers' edge, within the 12.2 - 4.9 - 0.37 = 6.93 ns that the budget
 leaves. The north and APB ports follow in the same way from their budgets of
-6.1 and 10 ns (``apb_pclk``'s mean 1.976 ns in place of 2.722). The figures
-come from the views of the release 1.3 build.
+6.1 and 10 ns (``apb_pclk``'s mean 1.977 ns in place of 2.816). The figures
+come from the views of the freeze e9b008e's layout (run record 22), which
+``python3 checks/port_arcs.py build/final`` prints; those of the 100 MHz
+grade come from ``build/g100/final`` in the same way.
 
 Power in each mode
 ------------------
@@ -433,7 +460,7 @@ load of 4 mW for each 512x32 and 2.5 mW for each 256x32 SRAM that the
 specification's limits give the IR analysis (26.0 mW), which the check adds
 in every mode. Leakage is contained in the classes.
 
-.. list-table:: Power at tt_025C_1v80 in mW (estimates), release 1.4 build (commit 4c1a233's flow)
+.. list-table:: Power at tt_025C_1v80 in mW (estimates), the freeze e9b008e's layout (run record 22)
    :header-rows: 1
 
    * - Mode
@@ -446,64 +473,69 @@ in every mode. Leakage is contained in the classes.
      - Leakage
    * - Link active
      - base
-     - 78.87
-     - 14.32
-     - 18.50
-     - 9.99
-     - 36.06
+     - 81.55
+     - 15.80
+     - 19.45
+     - 10.26
+     - 36.05
      - 0.11
    * - Link active
      - ECO
-     - 78.95
-     - 14.33
-     - 18.51
-     - 10.05
-     - 36.06
+     - 81.62
+     - 15.81
+     - 19.46
+     - 10.31
+     - 36.05
      - 0.11
    * - Self-refresh
      - base
-     - 56.35
-     - 9.61
-     - 10.65
-     - 5.70
+     - 57.91
+     - 10.55
+     - 10.88
+     - 6.09
      - 30.39
      - 0.11
    * - Self-refresh
      - ECO
-     - 56.37
-     - 9.61
-     - 10.66
-     - 5.71
+     - 57.93
+     - 10.56
+     - 10.89
+     - 6.10
      - 30.39
      - 0.11
    * - Idle
      - base
-     - 34.28
-     - 5.05
-     - 2.68
-     - 0.44
+     - 34.82
+     - 5.60
+     - 2.71
+     - 0.39
      - 26.11
      - 0.11
    * - Idle
      - ECO
-     - 34.28
-     - 5.05
-     - 2.68
-     - 0.44
+     - 34.83
+     - 5.61
+     - 2.71
+     - 0.39
      - 26.11
      - 0.11
 
 Release 1.2 had 84.2, 58.8 and 33.6 mW, with 19.2, 11.7 and 4.4 mW in the
 clock class, and the first tree of release 1.3 (c13a342) 80.04, 57.99 and
-36.68 mW, with 15.82, 11.51 and 7.45 mW, and release 1.3 79.32, 56.68 and
-34.31 mW, with 14.43, 9.68 and 5.08 mW. The specification's bounds (80.0,
-56.0 and 33.0 mW, clock class 14.0, 8.0 and 3.0 mW) are met only for the
-total with the link active; the others are missed after three attempts
-(``runs/10-clock-trunk.rst``) and stand as open rows of
-``signoff/pending``. Release 1.4's rule of at most 0.1 mW above release 1.3
-in each mode is met. The fix revisions' power by mode was not measured;
-over the whole workload run the sign-off gives 66.42 mW for ``fbc_fix``
-against 66.41 mW for the base.
+36.68 mW, with 15.82, 11.51 and 7.45 mW, release 1.3 79.32, 56.68 and
+34.31 mW, with 14.43, 9.68 and 5.08 mW, and release 1.4 78.87, 56.35 and
+34.28 mW, with 14.32, 9.61 and 5.05 mW. The specification's bounds (80.0,
+56.0 and 33.0 mW, clock class 14.0, 8.0 and 3.0 mW) are all missed by the
+layout of release 1.5, whose restructuring for 10.0 ns added 316 flops
+(``runs/20-power-and-freeze.rst``); the clock-class bounds and the
+self-refresh and idle totals were missed from release 1.3 on
+(``runs/10-clock-trunk.rst``). Release 1.5's rule of at most 1.0 mW above
+release 1.4 in each mode is met in idle (total and clock class) and by the
+self-refresh clock class, and missed by the totals with the link active and
+in self-refresh and by the clock class with the link active. Each miss is
+an open row of ``signoff/pending``. The fix revisions' power by mode was
+not measured; over the whole workload run the sign-off gives 68.46 mW for
+``fbc_fix`` against 68.46 mW for the base (68.462 and 68.457 mW).
 
 ``make power-modes`` and ``make eco-power-modes`` fail over a target that
 ``signoff/pending`` does not list.
@@ -517,17 +549,19 @@ charge their power at clock edges whether a macro is selected or not, and the
 port gates pass an edge only in an access cycle and the cycle after, so in
 idle the eight macros add 0.1 mW to the fixed load, and in self-refresh the
 four decoder macros add 4.4 mW. The clock class is the tree above the gates
-and the branches that run. In idle it splits into the builder's cells under
+and the branches that run. On release 1.4's layout, in idle it split into the builder's cells under
 the column drivers and taps, which clock the free registers (2.06 mW, 143
 cells), the strip taps' wires (1.46 mW, 56 cells), the trunk and hubs
 (0.97 mW, 35 cells), the delay cells ahead of columns and taps (0.43 mW, 119
 cells) and the gates' clock pins (0.15 mW); the gates' ribs and delay
-cells and the builder's cells below the gates are still. With the link
-active the cells below the gates take 9.17 mW. In self-refresh the
+cells and the builder's cells below the gates were still. With the link
+active the cells below the gates took 9.17 mW there; this split was not
+made again on release 1.5's layout. In self-refresh the
 decoder's gate is open in most of the window's cycles and closes in
 vertical blanking, and the encoder's and the writer's stay shut. What stays
-in idle is the trunk up to the gates and the tree of the 656 registers that
-watch the ports, which also take 2.68 mW of sequential power.
+in idle is the trunk up to the gates and the tree of the registers that
+watch the ports (656 on release 1.4's layout), which also take 2.71 mW of sequential power (run record
+22).
 
 Channel congestion
 ------------------
@@ -693,13 +727,16 @@ budget, and scan shift is unchanged.
      - 10.0
      - 10.0
 
-On the build of the freeze ac50a5a (run record 21) the grade's ``clk``
-reaches its registers 2.793 ns after the pin on average at ss (2.685 to
-2.936 ns) and 1.063 ns at ff, and ``apb_pclk`` 1.856 ns at ss. The tree
+On the layout that is handed off (the freeze e9b008e, run record 22) the
+grade's ``clk`` reaches its registers 2.816 ns after the pin on average at
+ss (2.660 to 2.934 ns) and 1.070 ns at ff, and ``apb_pclk`` 2.207 ns at ss
+(2.044 to 2.314 ns) and 0.842 ns at ff. The tree
 allows a duty cycle of 45 to 55 %, with 0.50 ns of margin between opposite
 edges for the SRAM read paths. The port arcs of the handed-off Liberty
 (``build/g100/final/fbc_{slow,typical,fast}.lib``) count from the pins with
-that insertion. Power at tt, estimates on the SRAMs' typical views:
+that insertion. Power at tt of the same layout, estimates on the SRAMs'
+typical views (run record 22; the idle window was measured after the run,
+on the same layout):
 
 .. list-table::
    :header-rows: 1
@@ -708,18 +745,19 @@ that insertion. Power at tt, estimates on the SRAMs' typical views:
      - Total (mW)
      - Clock class (mW)
    * - Link active
-     - 100.98
-     - 19.39
+     - 101.73
+     - 19.33
    * - Self-refresh
-     - 71.48
-     - 12.80
+     - 72.04
+     - 12.71
    * - Idle
-     - 42.40
-     - 6.86
+     - 42.36
+     - 6.79
 
 ``make GRADE=100 port-groups`` times each port group on the final layout at
-ss with its extracted parasitics. On the candidate build of e2c57be (run
-record 20) the worst setup slacks at the 100 MHz budgets were:
+ss with its extracted parasitics. On the layout that is handed off (the
+freeze e9b008e, run record 22) the worst setup slacks at the 100 MHz budgets
+are:
 
 .. list-table::
    :header-rows: 1
@@ -728,23 +766,24 @@ record 20) the worst setup slacks at the 100 MHz budgets were:
      - Worst setup slack (ns)
      - Slack with the 82 MHz budget in ns
    * - West inputs, ``pix_in_ready``
-     - 2.715, 2.808
-     - 1.815, 1.908
+     - 3.949, 2.708
+     - 3.049, 1.808
    * - East strobe, outputs
-     - 3.042, 2.220
-     - 2.042, 1.220
+     - 2.530, 1.937
+     - 1.530, 0.937
    * - North inputs, outputs
-     - 0.386, 1.594
-     - -0.714, 0.494
+     - 0.830, 1.317
+     - -0.270, 0.217
    * - APB inputs, outputs
-     - 12.381, 12.567
+     - 12.307, 12.200
      - the same
 
 The last column takes the 82 MHz grade's absolute delays (4.9, 5.5 and
 6.1 ns) at 10.0 ns (review row V5): a 120 Hz chip whose frame-memory
-controller keeps the 6.1 ns of the 60 Hz chip would need 0.71 ns more on
+controller keeps the 6.1 ns of the 60 Hz chip would need 0.27 ns more on
 the north inputs, where ``fm_wr_ready`` and ``fm_rd_req_ready`` steer the
-port registers.
+port registers. On the candidate build of e2c57be (run record 20) the north
+inputs had 0.386 ns and would have needed 0.71 ns more.
 
 The grade is held to the targets of the base revision, with two
 differences: the setup slack target is +0.10 ns against +0.30 ns, and power

@@ -331,9 +331,10 @@ flow's repair, hold at least +0.05 ns at ss and ff, and the count of
 upsized cells and the power at tt stated. Placement at 10.0 ns must also be
 within about 5 % of the period.
 
-The RTL of release 1.5 is frozen at commit ac50a5a. Routed in the flow it
-has +0.14 ns of setup at 10.0 ns and +0.60 ns at 12.2 ns, hold +0.10 ns at
-both, and the sign-off figures of run record 21.
+The RTL of release 1.5 is frozen at commit e9b008e. Routed in the flow, at
+the slow corner after the global route's repair, it has +0.19 ns of setup at
+10.0 ns and +0.34 ns at 12.2 ns, and hold +0.10 ns at 10.0 ns and +0.11 ns
+at 12.2 ns; its sign-off figures are those of run record 22.
 
 Colour transform
 ----------------

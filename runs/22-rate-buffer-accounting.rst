@@ -229,8 +229,20 @@ typical-only SRAM views), in mW:
      - 33.0, 3.0 (35.28, 6.05)
 
 ``fbc_100`` takes 101.73 mW with the link active at 10.0 ns (clock class
-19.33 mW) against 100.0 mW, missed and listed; its self-refresh and idle
-runs had not ended when this record was written.
+19.33 mW) against 100.0 mW, missed and listed. Its self-refresh window,
+which the run finished, takes 72.04 mW (clock class 12.71 mW). The run was
+stopped before its idle window ended; ``make g100-power-idle`` on the same
+layout afterwards, at commit 2396559, whose changes after f47d5d4 touch no
+input of the power check, gives 42.36 mW (clock class 6.79 mW). Both are
+stated; the grade bounds only the power with the link active. On the
+freeze ac50a5a (run record 21) the grade took 100.98, 71.48 and 42.40 mW,
+with 19.39, 12.80 and 6.86 mW in the clock class.
+
+``make g100-port-groups`` on the same layout, after the run, gives the north
+inputs 0.830 ns of setup at the grade's 5.0 ns budget; with the 82 MHz
+chip's absolute 6.1 ns they would need 0.27 ns more (review row V5), against
+0.71 ns on the candidate of run record 20. The lines of both runs are in
+``runs/g100-e9b008e-after.txt``.
 
 The self-refresh clock-class rise bound is met by both 82 MHz revisions, and their rows are
 gone from ``signoff/pending``; the other misses stay listed with these

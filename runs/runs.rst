@@ -575,4 +575,4 @@ tracks) in parentheses.
      - +0.072, ECO +0.071, fix +0.072, ECO fix +0.071, 100 MHz +0.070
      - 0
      - 0
-     - 34,976 cells at 12.2 ns, 37,117 at 10.0 ns; ECO 274 added, 0 moved, 37 removed (271 in the sign-off's count); fix revisions 0 cells changed, met1 to met3 on 33 nets; active power 81.55 mW (ECO 81.62) at 12.2 ns
+     - 34,976 cells at 12.2 ns, 37,117 at 10.0 ns; ECO 274 added, 0 moved, 37 removed (271 in the sign-off's count); fix revisions 0 cells changed, met1 to met3 on 33 nets; active power 81.55 mW (ECO 81.62) at 12.2 ns and 101.73 mW at 10.0 ns

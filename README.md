@@ -37,16 +37,20 @@ checks and targets; the spare trial's a2111oi row and matching (9bf200b)
 came after its trial step, which was run again on the same layouts. The clock
 figures come from `make clock-report` and the power of each mode from the
 sign-off command's power check on the bench's `active`, `selfrefresh` and
-`idle` windows (`make power-modes`). Paths that touch the SRAMs, and all
+`idle` windows (`make power-modes`). The run was stopped before the idle
+window of `fbc_100` ended; that window was measured after it on the same
+layout (`make g100-power-idle` at 2396559, whose changes after f47d5d4
+touch no input of the power check), and so was the grade's port-group
+timing (`make g100-port-groups`). Paths that touch the SRAMs, and all
 power figures, use their typical-only view, so those figures are estimates.
 Release 1.4's figures are in [doc/releases.rst](doc/releases.rst).
 
 | Target | Specification | `fbc` | `fbc_eco` | `fbc_fix` | `fbc_eco_fix` | `fbc_100` | Source |
 |---|---|---|---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | OPEN, 25 passed; bench, gatesim, coverage and mutants open on run `reset_apb` seed 9 (listed, T1) | first row |
-| Core clock, setup at ss_100C_1v60 with 5% OCV and 0.37 ns uncertainty, duty 45 to 55 % | 12.2 ns, +0.30 ns at least; `fbc_100` 10.0 ns, +0.10 ns | +0.462 ns | +0.462 ns | +0.462 ns | +0.462 nsFIX | +0.350 ns | sign-off, `make timing-targets` |
-| Hold at ss and ff, both modes, 50 ps uncertainty | +0.05 ns at least | +0.072 ns | +0.071 ns | +0.072 ns | +0.071 nsFIX | +0.070 ns | same |
-| Port budgets (82 MHz: west 4.9, east 5.5, north 6.1 ns; 100 MHz: 4.0, 4.5, 5.0 ns; APB 10 ns; test pins 40 %) | locked; port skew on `clk` 0.30 ns at most | met; 0.112 ns | met; 0.109 ns | met; 0.112 ns | met; 0.109 nsFIX | met; 0.117 ns | sign-off, `make timing-targets` |
+| Core clock, setup at ss_100C_1v60 with 5% OCV and 0.37 ns uncertainty, duty 45 to 55 % | 12.2 ns, +0.30 ns at least; `fbc_100` 10.0 ns, +0.10 ns | +0.462 ns | +0.462 ns | +0.462 ns | +0.462 ns | +0.350 ns | sign-off, `make timing-targets` |
+| Hold at ss and ff, both modes, 50 ps uncertainty | +0.05 ns at least | +0.072 ns | +0.071 ns | +0.072 ns | +0.071 ns | +0.070 ns | same |
+| Port budgets (82 MHz: west 4.9, east 5.5, north 6.1 ns; 100 MHz: 4.0, 4.5, 5.0 ns; APB 10 ns; test pins 40 %) | locked; port skew on `clk` 0.30 ns at most | met; 0.112 ns | met; 0.109 ns | met; 0.112 ns | met; 0.109 ns | met; 0.117 ns | sign-off, `make timing-targets` |
 | APB clock, asynchronous; shift | 25 ns; 40 ns | crossings bounded at 12.2 ns; 8 chains shift | the same | the same | the same | crossings bounded at 10.0 ns; 8 chains shift | sign-off, `make scan-sim` |
 | `clk` insertion at the registers, ss: mean, max minus min | 3.0 ns, 0.50 ns at most | 2.816 ns, 0.251 ns | 2.820 ns, 0.246 ns | 2.816 ns, 0.251 ns | 2.820 ns, 0.246 ns | 2.816 ns, 0.274 ns | `make clock-report` |
 | Clock-path slew at every tree pin | 0.23 ns | 0.226 ns | 0.226 ns | 0.226 ns | 0.226 ns | 0.218 ns | same |
@@ -60,21 +64,26 @@ Release 1.4's figures are in [doc/releases.rst](doc/releases.rst).
 | Metal-only fix | no cell changed; met4 and above, pins, outline unchanged | | | 0 cells changed; met1 to met3 on 33 nets | 0 cells changed; met1 to met3 on 33 nets | | `flow/layer_changes.py`, sign-off `frozen` |
 | Equivalence, coverage, mutants | proved; 90% lines and branches; 26 of 30, 14 of 20 | `equiv`, `rtl`; 99.09 / 98.32 %; 29 of 30, 19 of 20 | `equiv`, `rtl`; two equivalence jobs, flag proof, frozen layout | `equiv`, `rtl`, frozen layout | `equiv`, `rtl`, frozen layout | `equiv`, `rtl`; coverage and mutants not run (listed) | sign-off |
 | Power with the link active (tt) | 80.0 mW; release 1.4 plus 1.0 mW (79.87); `fbc_100` 100.0 mW | 81.55 mW (missed, listed) | 81.62 mW (missed, listed) | | | 101.73 mW (missed, listed) | `make power-modes` |
-| Power, self-refresh and idle | 56.0 and 33.0 mW; release 1.4 plus 1.0 mW (57.35, 35.28) | 57.91 mW (missed, listed), 34.82 mW (bound missed, rule met) | 57.93 mW, 34.83 mW (the same) | | | self-refresh and idle not read when this was written | same |
-| Clock class power, active / self-refresh / idle | 14.0 / 8.0 / 3.0 mW; release 1.4 plus 1.0 mW (15.32 / 10.61 / 6.05) | 15.80 / 10.55 / 5.60 mW (bounds missed, listed; self-refresh and idle rise met) | 15.81 / 10.56 / 5.61 mW (the same) | | | 19.33 mW active (stated) | same |
+| Power, self-refresh and idle | 56.0 and 33.0 mW; release 1.4 plus 1.0 mW (57.35, 35.28) | 57.91 mW (missed, listed), 34.82 mW (bound missed, rule met) | 57.93 mW, 34.83 mW (the same) | | | 72.04 mW, 42.36 mW (stated) | same |
+| Clock class power, active / self-refresh / idle | 14.0 / 8.0 / 3.0 mW; release 1.4 plus 1.0 mW (15.32 / 10.61 / 6.05) | 15.80 / 10.55 / 5.60 mW (bounds missed, listed; self-refresh and idle rise met) | 15.81 / 10.56 / 5.61 mW (the same) | | | 19.33 / 12.71 / 6.79 mW (stated) | same |
 
 ## Status
+
+The design is not signed off. No one `make signoff` run has yet given
+SIGNOFF PASS at every level with all of the project's scripts passing: in
+the run of run record 22 the four 82 MHz revisions ended SIGNOFF PASS, but
+`fbc_100` ended SIGNOFF OPEN, the power scripts ended OPEN on their listed
+misses, and the make ended failed on a stale row of the power step and on
+the spare trial, both mended after the run (2396559 and 9bf200b). In
+`fbc_100` every layout check passed, DRC included; only the listed run
+`reset_apb` seed 9 (review row T1) and the checks that need every run to
+pass stay open.
 
 The RTL is frozen for release 1.5 at commit e9b008e (specification, Speed
 grades), and the outline as it was frozen at 0b7e37f. Release 1.4 is commit
 672e6f5; it rebuilds from its own checkout with `make signoff`. Release 1.5
 is not yet made: its release run, `make signoff SIGNOFF_FLAGS=--release` on
 one clean checkout beside the locked files, has not been run.
-
-In the run of run record 22 the four 82 MHz revisions ended SIGNOFF PASS.
-`fbc_100` ended SIGNOFF OPEN: every layout check passed, DRC included, and
-only the listed run `reset_apb` seed 9 (review row T1) and the checks that
-need every run to pass stay open. The power targets below are met or listed.
 
 Closed in this release's work, each with its record: the plan of the 100 MHz
 grade and its review (rows V1 to V10, T1), the RTL restructured for 10.0 ns
@@ -104,22 +113,23 @@ Open, with the reason:
   `fbc_100` takes 101.73 mW against 100.0 mW. Three attempts at each
   grade missed (`runs/20-power-and-freeze.rst`); the rise follows the
   restructuring's 316 added flops and a larger clock tree. The self-refresh
-  clock class is back under its rise bound at 10.55 mW against 10.61 mW
-  (10.80 mW on the freeze ac50a5a), with the same clock flow, so within the
-  spread between builds. The specification's clock-class bounds and the
-  self-refresh and idle totals stay missed from release 1.4
-  (`runs/10-clock-trunk.rst`). Each miss is a row of `signoff/pending`.
+  clock class is under its rise bound at 10.55 mW against 10.61 mW, by a
+  margin within the spread between builds of the same clock flow. The
+  specification's clock-class bounds and the self-refresh and idle totals
+  stay missed from release 1.4 (`runs/10-clock-trunk.rst`). Each miss is a row of `signoff/pending`.
 - `fbc_100`: bench run `reset_apb` seed 9 fails at 10.0 ns, where an APB
   reset falls exactly on the `apb_pclk` edge at which `apb_pready` answers,
   and the locked crossing bound less the locked APB output budget leaves no
   time for a gate from `apb_presetn` (review row T1). Coverage and mutants of
   `fbc_100` cannot run while one run fails; the same RTL passes both at
   12.2 ns.
-- The ECO changes 271 cells against the limit of 300, 51 more than on the
-  freeze ac50a5a, most of them the repair's buffers; the spare trial places
+- The ECO changes 271 cells against the limit of 300, 123 of its 274 added
+  cells from its repairs; the spare trial places
   its 120 buffers only by a matching, the worst 296.4 um from its cell.
 - North inputs of `fbc_100` would miss the 82 MHz chip's absolute 6.1 ns by
-  0.71 ns; the grade's own 5.0 ns budget is met (row V5, integration notes).
+  0.27 ns; the grade's own 5.0 ns budget is met with 0.830 ns (row V5,
+  integration notes, `make g100-port-groups` on the layout of run record
+  22).
 - The metal fix's router may still change a base net's met4 when it joins a
   branch buffer's input to it; only the layer comparison stops such a
   layout. It mends antennas with jumpers alone, so an antenna on a long met3
