@@ -9,11 +9,13 @@ failed=0
 
 # BUILD
 # The register file needs the clock gate cell, so the kit's functional cell
-# models are read as a library.
+# models are read as a library. A port left unconnected fails the build,
+# because the other lint warnings are off.
 build() {
   name=$1
   shift
   verilator --binary --timing --timescale 1ns/1ps -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+    -Wwarn-PINMISSING -Werror-PINMISSING \
     --x-assign unique --x-initial unique -DFUNCTIONAL -DUNIT_DELAY= \
     --top-module "$name" -Mdir "$out/obj_$name" "$@" >"$out/$name.build.log" 2>&1 || { echo "BUILD FAIL $name"; exit 1; }
 }

@@ -5,9 +5,22 @@ module tb_regs;
 
   import fbc_pkg::*;
 
-  localparam real CLK_HALF = 6.1;
-  localparam real APB_HALF = 12.5;
-  localparam real RESET_NS = 50.0;
+  localparam real CLK_HALF   = 6.1;
+  localparam real APB_HALF   = 12.5;
+  localparam real CLK_PERIOD = 2.0 * CLK_HALF;
+  localparam real APB_PERIOD = 2.0 * APB_HALF;
+  localparam real RESET_NS   = 50.0;
+
+  // BOUNDS
+  localparam real STATUS_NS    = 9.0 * APB_PERIOD + 6.0 * CLK_PERIOD;   // event to STATUS
+  localparam real MARK_NS      = 350.0;                                 // BUSY read 0 to BUFFERS
+  localparam real HEARD_NS     = 4.0 * APB_PERIOD;                      // fall of rst_n to the APB side
+  localparam real APB_UP_NS    = 3.0 * CLK_PERIOD + 12.0 * APB_PERIOD;  // rise of apb_presetn to COMMIT
+  localparam real CORE_RISE_NS = 7.0 * CLK_PERIOD + 5.0 * APB_PERIOD;   // rise of rst_n to COMMIT
+  localparam real CORE_FALL_NS = 4.0 * CLK_PERIOD + 9.0 * APB_PERIOD;   // fall of rst_n to COMMIT
+
+  // The flags have no bound of their own, so the bench allows them 30 cycles.
+  localparam int FLAGS_CYCLES = 30;
 
   // CLOCKS
   logic clk;
@@ -39,36 +52,73 @@ module tb_regs;
   logic both_rst_n;
   logic core_hs_rst_n;
   logic apb_hs_rst_n;
-
-  assign both_rst_n = rst_n & apb_presetn;
+  logic hs_open;
+  logic core_live;
+  logic core_seen;
+  logic apb_hs_up;
+  logic apb_seen;
+  logic core_hs_hold_n;
 
   fbc_reset_sync u_core_reset_sync (
     .clk         (clk),
     .async_rst_n (rst_n),
+    .hold_n      (1'b1),
     .scan_mode   (scan_mode),
-    .rst_n_out   (core_rst_n)
+    .scan_rst_n  (rst_n),
+    .rst_n_out   (core_rst_n),
+    .released    ()
   );
 
   fbc_reset_sync u_apb_reset_sync (
     .clk         (apb_pclk),
     .async_rst_n (apb_presetn),
+    .hold_n      (1'b1),
     .scan_mode   (scan_mode),
-    .rst_n_out   (apb_rst_n)
+    .scan_rst_n  (apb_presetn),
+    .rst_n_out   (apb_rst_n),
+    .released    ()
   );
+
+  // handshake resets
+  assign both_rst_n = rst_n & apb_presetn;
+
+  fbc_sync #(.WIDTH(1), .RESET(1'b1)) u_apb_seen_sync (
+    .clk      (clk),
+    .rst_n    (core_rst_n),
+    .async_in (apb_hs_up),
+    .sync_out (apb_seen)
+  );
+
+  assign core_hs_hold_n = hs_open & (core_live | ~apb_seen);
 
   fbc_reset_sync u_core_hs_reset_sync (
     .clk         (clk),
-    .async_rst_n (both_rst_n),
+    .async_rst_n (rst_n),
+    .hold_n      (core_hs_hold_n),
     .scan_mode   (scan_mode),
-    .rst_n_out   (core_hs_rst_n)
+    .scan_rst_n  (both_rst_n),
+    .rst_n_out   (core_hs_rst_n),
+    .released    (core_live)
   );
 
-  fbc_reset_sync u_apb_hs_reset_sync (
-    .clk         (apb_pclk),
-    .async_rst_n (both_rst_n),
-    .scan_mode   (scan_mode),
-    .rst_n_out   (apb_hs_rst_n)
+  fbc_sync #(.WIDTH(1), .RESET(1'b1)) u_core_live_sync (
+    .clk      (apb_pclk),
+    .rst_n    (apb_rst_n),
+    .async_in (core_live),
+    .sync_out (core_seen)
   );
+
+  always_ff @(posedge apb_pclk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      hs_open   <= 1'b0;
+      apb_hs_up <= 1'b0;
+    end else begin
+      hs_open   <= hs_open | ~core_seen;
+      apb_hs_up <= hs_open & core_seen;
+    end
+  end
+
+  assign apb_hs_rst_n = scan_mode ? both_rst_n : apb_hs_up;
 
   // DEVICE UNDER TEST
   logic [11:0]       apb_paddr;
@@ -91,6 +141,7 @@ module tb_regs;
   logic [1:0]        mark_pulse;
   logic [15:0]       status_set;
   logic [7:0]        stray_count;
+  logic [2:0]        buf_state;     // {newest, complete}
 
   fbc_regs u_regs (
     .apb_pclk       (apb_pclk),
@@ -107,6 +158,7 @@ module tb_regs;
     .clk            (clk),
     .rst_n          (core_rst_n),
     .core_hs_rst_n  (core_hs_rst_n),
+    .core_live      (core_live),
     .scan_en        (scan_en),
     .cfg_thr        (cfg_thr),
     .cfg_step       (cfg_step),
@@ -119,7 +171,8 @@ module tb_regs;
     .cfg_dec_en     (cfg_dec_en),
     .mark_pulse     (mark_pulse),
     .status_set     (status_set),
-    .stray_count    (stray_count)
+    .stray_count    (stray_count),
+    .buf_state      (buf_state)
   );
 
   // CHECKS
@@ -131,23 +184,26 @@ module tb_regs;
       passed++;
     end else begin
       failed++;
-      $display("FAIL at %0t ns: %s", $time / 1000, what);
+      $display("FAIL at %.3f ns: %s", $realtime, what);
     end
   endtask
 
   // REGISTER MAP
   localparam int NUM_CFG = 21;
-  localparam logic [11:0] A_CTRL   = 12'h000;
-  localparam logic [11:0] A_COMMIT = 12'h004;
-  localparam logic [11:0] A_STATUS = 12'h008;
-  localparam logic [11:0] A_BASE0  = 12'h00C;
-  localparam logic [11:0] A_BASE1  = 12'h010;
-  localparam logic [11:0] A_HEIGHT = 12'h014;
-  localparam logic [11:0] A_RCINIT = 12'h018;
-  localparam logic [11:0] A_VBLANK = 12'h01C;
-  localparam logic [11:0] A_STRAY  = 12'h020;
-  localparam logic [11:0] A_RANGE  = 12'h040;
-  localparam logic [11:0] A_ID     = 12'h0FC;
+  localparam logic [11:0] A_CTRL    = 12'h000;
+  localparam logic [11:0] A_COMMIT  = 12'h004;
+  localparam logic [11:0] A_STATUS  = 12'h008;
+  localparam logic [11:0] A_BASE0   = 12'h00C;
+  localparam logic [11:0] A_BASE1   = 12'h010;
+  localparam logic [11:0] A_HEIGHT  = 12'h014;
+  localparam logic [11:0] A_RCINIT  = 12'h018;
+  localparam logic [11:0] A_VBLANK  = 12'h01C;
+  localparam logic [11:0] A_STRAY   = 12'h020;
+  localparam logic [11:0] A_BUFFERS = 12'h024;
+  localparam logic [11:0] A_RANGE   = 12'h040;
+  localparam logic [11:0] A_ID      = 12'h0FC;
+
+  localparam logic [31:0] VALID = 32'h8;   // BUFFERS.VALID
 
   logic [11:0] cfg_addr  [NUM_CFG];
   logic [31:0] cfg_mask  [NUM_CFG];
@@ -172,13 +228,12 @@ module tb_regs;
     end
   end
 
+  // FRAME_HEIGHT takes only whole words from 1 to 720
   function automatic logic [31:0] random_value(input int index);
-    logic [31:0] value;
-    value = $urandom();
     if (index == 3) begin
-      value[9:0] = 10'(1 + $urandom_range(719));
+      return 32'(1 + $urandom_range(719));
     end
-    return value;
+    return $urandom();
   endfunction
 
   // pending copy as the core sees it, in register order
@@ -194,19 +249,34 @@ module tb_regs;
     endcase
   endfunction
 
+  function automatic bit copy_is(input logic [31:0] values [NUM_CFG]);
+    copy_is = 1'b1;
+    for (int i = 0; i < NUM_CFG; i++) begin
+      if (core_value(i) !== values[i]) begin
+        copy_is = 1'b0;
+      end
+    end
+  endfunction
+
   // APB MASTER
   logic [31:0] read_data;
   logic        read_error;
   int          last_waits;
   int          wait_limit = 1;
+  real         apb_edge_time = 0.0;
+  real         clk_edge_time = 0.0;
+  real         last_decision;       // edge at which the last answer was registered
+  real         busy_clear_time;     // decision edge of the read that found BUSY at 0
 
   task automatic apb_step();
     @(posedge apb_pclk);
+    apb_edge_time = $realtime;
     #1;
   endtask
 
   task automatic clk_step();
     @(posedge clk);
+    clk_edge_time = $realtime;
     #1;
   endtask
 
@@ -229,6 +299,7 @@ module tb_regs;
     rdata = apb_prdata;
     error = apb_pslverr;
     last_waits = waits;
+    last_decision = apb_edge_time;
     apb_step();
     apb_psel    = 1'b0;
     apb_penable = 1'b0;
@@ -255,6 +326,24 @@ module tb_regs;
     check(read_data === want, $sformatf("%s: read %h = %h (want %h)", what, address, read_data, want));
   endtask
 
+  // Reads so that the answer is registered at the first possible edge after the deadline.
+  task automatic read_after(input logic [11:0] address, input real deadline);
+    if ($realtime - apb_edge_time < 0.5 || $realtime - apb_edge_time > 1.5) begin
+      apb_step();
+    end
+    while (apb_edge_time + 2.0 * APB_PERIOD <= deadline) begin
+      apb_step();
+    end
+    apb_read(address, 1'b0);
+  endtask
+
+  task automatic expect_read_after(input logic [11:0] address, input logic [31:0] want, input real deadline,
+                                   input string what);
+    read_after(address, deadline);
+    check(read_data === want, $sformatf("%s: read %h = %h at %.3f ns, bound %.3f ns (want %h)",
+                                        what, address, read_data, last_decision, deadline, want));
+  endtask
+
   task automatic wait_not_busy(input string what);
     int polls;
     polls = 0;
@@ -262,7 +351,42 @@ module tb_regs;
       apb_read(A_COMMIT, 1'b0);
       polls++;
     end while (read_data[0] === 1'b1 && polls < 100);
+    busy_clear_time = last_decision;
     check(read_data === 32'h0, $sformatf("%s: BUSY clears (polls %0d)", what, polls));
+  endtask
+
+  // WAIT FOR THE HANDSHAKES
+  // Writes 0 to COMMIT back to back until it is accepted. An answer up to
+  // refuse_until must refuse, and one from accept_from on must accept. The
+  // bench idles where needed so that one answer falls on the first apb_pclk
+  // edge at or after accept_from.
+  task automatic wait_handshake_up(input real refuse_until, input real accept_from, input string what);
+    logic [31:0] unused;
+    logic        error;
+    int          writes;
+    real         decision;
+    real         first_due;
+    writes = 0;
+    do begin
+      decision  = apb_edge_time + 2.0 * APB_PERIOD;
+      first_due = apb_edge_time + $ceil((accept_from - apb_edge_time) / APB_PERIOD) * APB_PERIOD;
+      if (decision < first_due - 1.0 && decision + 3.0 * APB_PERIOD > first_due + 1.0) begin
+        while (apb_edge_time + 2.0 * APB_PERIOD < first_due - 1.0) begin
+          apb_step();
+        end
+      end
+      apb_access(1'b1, A_COMMIT, 32'h0, unused, error);
+      writes++;
+      if (last_decision <= refuse_until) begin
+        check(error === 1'b1, $sformatf("%s: COMMIT of 0 at %.3f ns refused before %.3f ns (saw PSLVERR %b)",
+                                        what, last_decision, refuse_until, error));
+      end
+      if (last_decision >= accept_from) begin
+        check(error === 1'b0, $sformatf("%s: COMMIT of 0 at %.3f ns accepted from %.3f ns (saw PSLVERR %b)",
+                                        what, last_decision, accept_from, error));
+      end
+    end while (error !== 1'b0 && writes < 40);
+    check(error === 1'b0, $sformatf("%s: COMMIT accepted after %0d writes", what, writes));
   endtask
 
   task automatic write_all_config(input string what);
@@ -300,7 +424,7 @@ module tb_regs;
   task automatic monitor(input bit condition, input string what);
     if (!condition) begin
       failed++;
-      $display("FAIL at %0t ns: %s", $time / 1000, what);
+      $display("FAIL at %.3f ns: %s", $realtime, what);
     end
   endtask
 
@@ -339,7 +463,6 @@ module tb_regs;
   int  apb_edge;
   int  arrival_edge [14];
   int  clear_edge   [14];
-  logic [13:0] status_watch;
 
   always @(posedge apb_pclk) begin
     apb_edge++;
@@ -355,6 +478,7 @@ module tb_regs;
 
   // CORE-SIDE EVENT SOURCES
   logic [7:0] stray_value;
+  real        event_time;     // clk edge that samples the last pulse
 
   always @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -368,28 +492,108 @@ module tb_regs;
     clk_step();
     status_set = bits;
     clk_step();
+    event_time = clk_edge_time;
     status_set = 16'h0;
   endtask
 
+  // BUFFER FLAGS
+  // The flags are held as in the scanout. The core reset clears them, the
+  // bench loads them, and a mark sets them in the cycle after its pulse. The
+  // unit bench has no encoder, so no buffer is ever started and every mark
+  // applies.
+  logic [2:0] flags_value;
+  logic       flags_load;
+
+  function automatic logic [2:0] marked_flags(input logic [2:0] flags, input logic [1:0] marks);
+    marked_flags = flags;
+    marked_flags[1:0] = flags[1:0] | marks;
+    if (marks[1]) begin
+      marked_flags[2] = 1'b1;
+    end else if (marks[0]) begin
+      marked_flags[2] = 1'b0;
+    end
+  endfunction
+
+  always @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      buf_state <= 3'b000;
+    end else if (flags_load) begin
+      buf_state <= flags_value;
+    end else begin
+      buf_state <= marked_flags(buf_state, mark_pulse);
+    end
+  end
+
+  task automatic set_flags(input logic [2:0] value);
+    clk_step();
+    flags_value = value;
+    flags_load  = 1'b1;
+    clk_step();
+    flags_load  = 1'b0;
+  endtask
+
+  task automatic expect_buffers(input logic [31:0] want, input string what);
+    repeat (FLAGS_CYCLES) apb_step();
+    expect_read(A_BUFFERS, want, what);
+  endtask
+
   // RESET HELPERS
-  task automatic core_reset(input real length);
+  real core_fall_time;
+  real core_rise_time;
+  real apb_rise_time;
+
+  task automatic core_reset_begin();
     rst_n = 1'b0;
+    core_fall_time = $realtime;
     stray_value = 8'd0;
-    #(length);
+  endtask
+
+  task automatic core_reset_end();
     rst_n = 1'b1;
+    core_rise_time = $realtime;
     for (int i = 0; i < NUM_CFG; i++) begin
       core_model[i] = cfg_reset[i];
     end
   endtask
 
-  task automatic apb_reset(input real length);
+  task automatic apb_reset_begin();
     apb_presetn = 1'b0;
-    #(length);
+  endtask
+
+  task automatic apb_reset_end();
     apb_presetn = 1'b1;
+    apb_rise_time = $realtime;
     for (int i = 0; i < NUM_CFG; i++) begin
       cfg_model[i] = cfg_reset[i];
     end
   endtask
+
+  task automatic core_reset(input real length);
+    core_reset_begin();
+    #(length);
+    core_reset_end();
+  endtask
+
+  task automatic apb_reset(input real length);
+    apb_reset_begin();
+    #(length);
+    apb_reset_end();
+  endtask
+
+  function automatic real core_up_bound();
+    real from_rise;
+    real from_fall;
+    from_rise = core_rise_time + CORE_RISE_NS;
+    from_fall = core_fall_time + CORE_FALL_NS;
+    return (from_rise > from_fall) ? from_rise : from_fall;
+  endfunction
+
+  // The sweeps place the reset from 1.5 ns after the decision edge of a
+  // COMMIT, once the master has taken the answer, to 200 ns later, which
+  // covers the whole transfer.
+  function automatic real reset_offset(input int delay);
+    return 1.5 + APB_HALF * real'(delay) + 0.001 * real'($urandom_range(12500));
+  endfunction
 
   // released 1 ns after an apb_pclk edge, so the third cycle starts two edges later
   task automatic apb_release_wait();
@@ -411,8 +615,11 @@ module tb_regs;
 
   // TESTS
   initial begin
-    int          marks_before [2];
-    int          collisions;
+    int  marks_before [2];
+    int  collisions;
+    int  outcome_old;
+    int  outcome_new;
+    int  outcome_reset;
 
     rst_n       = 1'b0;
     apb_presetn = 1'b0;
@@ -425,6 +632,8 @@ module tb_regs;
     apb_pwdata  = 32'h0;
     status_set  = 16'h0;
     stray_value = 8'd0;
+    flags_value = 3'b000;
+    flags_load  = 1'b0;
     config_changes = 0;
     mark_count[0] = 0;
     mark_count[1] = 0;
@@ -435,22 +644,25 @@ module tb_regs;
     end
 
     // power-up, both resets together from a random state
+    core_fall_time = 0.0;
     #(RESET_NS);
     $display("clock offsets %.3f ns (clk) and %.3f ns (apb_pclk)", clk_start, apb_start);
     started = 1;
     apb_step();
-    rst_n       = 1'b1;
-    apb_presetn = 1'b1;
+    core_reset_end();
+    apb_reset_end();
     apb_release_wait();
 
     // first access in the third cycle after release
     expect_read(A_ID, 32'h4642_4301, "ID right after reset");
+    wait_handshake_up(-1.0, apb_rise_time + APB_UP_NS, "power-up");
 
     // RESET VALUES
     check_apb_registers("reset value");
     expect_read(A_COMMIT, 32'h0, "COMMIT reset value");
     expect_read(A_STATUS, 32'h0, "STATUS reset value");
     expect_read(A_STRAY, 32'h0, "STRAY_COUNT reset value");
+    expect_read(A_BUFFERS, 32'h0, "BUFFERS reset value");
     check_core_copy("pending copy reset value");
     check(mark_count[0] == 0 && mark_count[1] == 0, "no mark pulse after reset");
 
@@ -474,23 +686,27 @@ module tb_regs;
     expect_read(A_ID, 32'h4642_4301, "ID ignores writes");
     apb_write(A_STRAY, 32'hFF, 1'b0);
     expect_read(A_STRAY, 32'h0, "STRAY_COUNT ignores writes");
+    apb_write(A_BUFFERS, 32'hF, 1'b0);
+    expect_read(A_BUFFERS, 32'h0, "BUFFERS ignores writes");
 
     // FRAME_HEIGHT RANGE
     apb_write(A_HEIGHT, 32'd1, 1'b0);
     expect_read(A_HEIGHT, 32'd1, "height 1");
     apb_write(A_HEIGHT, 32'd720, 1'b0);
     expect_read(A_HEIGHT, 32'd720, "height 720");
-    apb_write(A_HEIGHT, 32'd0, 1'b1);
-    apb_write(A_HEIGHT, 32'd721, 1'b1);
-    apb_write(A_HEIGHT, 32'd1023, 1'b1);
-    expect_read(A_HEIGHT, 32'd720, "height after refused writes");
-    apb_write(A_HEIGHT, 32'hFFFF_F801, 1'b0);
-    expect_read(A_HEIGHT, 32'd1, "height ignores bits above 9");
-    cfg_model[3] = 32'd1;
+    begin
+      logic [31:0] refused [8] = '{32'd0, 32'd721, 32'd1023, 32'h0000_0400, 32'h0000_0401, 32'h0001_0005,
+                                   32'h8000_0001, 32'hFFFF_F801};
+      for (int i = 0; i < 8; i++) begin
+        apb_write(A_HEIGHT, refused[i], 1'b1);
+        expect_read(A_HEIGHT, 32'd720, $sformatf("height kept after refused %h", refused[i]));
+      end
+    end
+    cfg_model[3] = 32'd720;
 
     // UNMAPPED ADDRESSES
     begin
-      logic [11:0] holes [10] = '{12'h024, 12'h028, 12'h03C, 12'h07C, 12'h080, 12'h0F8, 12'h100, 12'h400, 12'h800, 12'hFFC};
+      logic [11:0] holes [10] = '{12'h028, 12'h02C, 12'h03C, 12'h07C, 12'h080, 12'h0F8, 12'h100, 12'h400, 12'h800, 12'hFFC};
       for (int i = 0; i < 10; i++) begin
         apb_read(holes[i], 1'b1);
         check(read_data === 32'h0, $sformatf("unmapped read %h is 0", holes[i]));
@@ -511,16 +727,22 @@ module tb_regs;
     marks_before = mark_count;
     commit_and_wait(32'h1, "first commit");
     check(mark_count[0] == marks_before[0] && mark_count[1] == marks_before[1], "CONFIG alone sends no mark");
+    expect_read_after(A_BUFFERS, 32'h0, busy_clear_time + MARK_NS, "VALID stays 0 until the flags change");
     for (int m = 1; m < 4; m++) begin
       marks_before = mark_count;
       write_all_config("mark commit values");
       commit_and_wait(32'h1 | (32'(m) << 4), $sformatf("commit with marks %0d", m));
       check(mark_count[0] == marks_before[0] + (m & 1) && mark_count[1] == marks_before[1] + (m >> 1),
             $sformatf("mark pulses for %0d", m));
+      expect_read_after(A_BUFFERS, VALID | 32'(marked_flags(3'b000, 2'(m))), busy_clear_time + MARK_NS,
+                        $sformatf("outcome of marks %0d in BUFFERS", m));
+      set_flags(3'b000);
+      expect_buffers(VALID, "flags cleared again");
     end
     marks_before = mark_count;
     commit_and_wait(32'h20, "mark without CONFIG");
     check(mark_count[1] == marks_before[1] + 1, "MARK1 alone opens the request");
+    expect_read_after(A_BUFFERS, VALID | 32'h6, busy_clear_time + MARK_NS, "outcome of MARK1 alone in BUFFERS");
     apb_write(A_COMMIT, 32'h0, 1'b0);
     expect_read(A_COMMIT, 32'h0, "empty COMMIT write opens nothing");
 
@@ -545,11 +767,9 @@ module tb_regs;
 
     // STATUS HANDSHAKE
     pulse_status(16'h0001);
-    repeat (20) apb_step();
-    expect_read(A_STATUS, 32'h1, "SHORT_LINE set");
+    expect_read_after(A_STATUS, 32'h1, event_time + STATUS_NS, "SHORT_LINE set");
     pulse_status(16'h3FFE);
-    repeat (20) apb_step();
-    expect_read(A_STATUS, 32'h3FFF, "every status bit set");
+    expect_read_after(A_STATUS, 32'h3FFF, event_time + STATUS_NS, "every status bit set");
     pulse_status(16'hC000);
     repeat (20) apb_step();
     expect_read(A_STATUS, 32'h3FFF, "bits 15:14 are not status");
@@ -564,9 +784,9 @@ module tb_regs;
       status_set = 16'(1 << i);
     end
     clk_step();
+    event_time = clk_edge_time;
     status_set = 16'h0;
-    repeat (30) apb_step();
-    expect_read(A_STATUS, 32'h3FFF, "burst of events is kept");
+    expect_read_after(A_STATUS, 32'h3FFF, event_time + STATUS_NS, "burst of events is kept");
     apb_write(A_STATUS, 32'h3FFF, 1'b0);
 
     // stray count
@@ -581,14 +801,14 @@ module tb_regs;
     collisions = 0;
     for (int trial = 0; trial < 60; trial++) begin
       int bit_index;
-      int lead;
+      int pulse_delay;
       bit_index = trial % 14;
-      lead = trial % 12;
+      pulse_delay = trial % 12;
       arrival_edge[bit_index] = -1;
       clear_edge[bit_index] = -1;
       fork
         begin
-          repeat (lead) clk_step();
+          repeat (pulse_delay) clk_step();
           #(0.001 * real'($urandom_range(3000)));
           pulse_status(16'(1 << bit_index));
         end
@@ -612,98 +832,150 @@ module tb_regs;
     check(collisions > 0, $sformatf("set and clear met in one cycle (%0d times)", collisions));
     $display("status set and clear met in one cycle %0d times in 60 trials", collisions);
 
+    // BUFFER FLAGS
+    set_flags(3'b101);
+    expect_buffers(VALID | 32'h5, "BUFFERS follows the flags");
+    expect_read(A_STATUS, 32'h0, "a transfer of the flags sets no status bit");
+    apb_write(A_BUFFERS, 32'h0, 1'b0);
+    expect_read(A_BUFFERS, VALID | 32'h5, "BUFFERS ignores writes");
+    pulse_status(16'h0004);
+    stray_value = 8'd6;
+    repeat (FLAGS_CYCLES) apb_step();
+    expect_read(A_STATUS, 32'h4, "event beside the flags");
+    expect_read(A_STRAY, 32'd6, "stray count beside the flags");
+    expect_read(A_BUFFERS, VALID | 32'h5, "a transfer without the flags leaves BUFFERS");
+    apb_write(A_STATUS, 32'h3FFF, 1'b0);
+    set_flags(3'b010);
+    expect_buffers(VALID | 32'h2, "BUFFERS follows a second change");
+
     // CORE RESET ALONE WHILE A HANDSHAKE IS OPEN
     for (int delay = 0; delay < 16; delay++) begin
       write_all_config("core reset values");
-      apb_write(A_COMMIT, 32'h31, 1'b0);
-      repeat (delay) apb_step();
-      #(0.001 * real'($urandom_range(24000)));
-      core_reset(RESET_NS);
+      fork
+        apb_write(A_COMMIT, 32'h31, 1'b0);
+        begin
+          wait (apb_pready === 1'b1);
+          #(reset_offset(delay));
+          core_reset(RESET_NS);
+        end
+      join
       apb_step();
       expect_read(A_COMMIT, 32'h0, $sformatf("BUSY reads 0 after core reset at %0d", delay));
       clk_step();
       check_core_copy($sformatf("pending copy reset after core reset at %0d", delay));
-      repeat (2) apb_step();
+      apb_step();
+      wait_handshake_up(core_rise_time + CLK_PERIOD, core_up_bound(), $sformatf("core reset at %0d", delay));
       write_all_config("after core reset");
       commit_and_wait(32'h1, $sformatf("commit after core reset at %0d", delay));
     end
 
-    // a COMMIT during a long core reset is refused
-    rst_n = 1'b0;
-    stray_value = 8'd0;
+    // a long core reset, and a COMMIT just after its end
+    set_flags(3'b011);
+    stray_value = 8'd9;
+    pulse_status(16'h0002);
+    repeat (FLAGS_CYCLES) apb_step();
+    expect_read(A_BUFFERS, VALID | 32'h3, "BUFFERS before a long core reset");
+    expect_read(A_STRAY, 32'd9, "STRAY_COUNT before a long core reset");
+    expect_read(A_STATUS, 32'h2, "STATUS before a long core reset");
+    core_reset_begin();
     repeat (4) apb_step();
     apb_write(A_COMMIT, 32'h1, 1'b1);
     expect_read(A_COMMIT, 32'h0, "BUSY reads 0 in core reset");
     apb_write(A_COMMIT, 32'h0, 1'b1);
+    expect_read(A_STRAY, 32'h0, "STRAY_COUNT reads 0 in core reset");
+    expect_read(A_STATUS, 32'h2, "STATUS kept in core reset");
+    expect_read(A_BUFFERS, VALID | 32'h3, "BUFFERS kept in core reset");
     apb_write(A_CTRL, 32'h3, 1'b0);
     cfg_model[0] = 32'h3;
-    rst_n = 1'b1;
-    for (int i = 0; i < NUM_CFG; i++) begin
-      core_model[i] = cfg_reset[i];
-    end
-    apb_release_wait();
-    // first COMMIT in the third cycle after the release
+    fork
+      apb_write(A_COMMIT, 32'h0, 1'b1);
+      begin
+        apb_step();
+        #(APB_PERIOD - 6.0);
+        core_reset_end();
+      end
+    join
+    wait_handshake_up(core_rise_time + CLK_PERIOD, core_up_bound(), "long core reset");
+    check_core_copy("pending copy after a long core reset");
+    expect_read(A_BUFFERS, VALID | 32'h3, "BUFFERS kept over a core reset");
     commit_and_wait(32'h1, "first commit after core reset");
+    expect_buffers(VALID | 32'h3, "BUFFERS still kept after the core is up");
+    set_flags(3'b100);
+    expect_buffers(VALID | 32'h4, "BUFFERS follows a change after a core reset");
+    apb_write(A_STATUS, 32'h3FFF, 1'b0);
 
     // APB RESET ALONE WHILE A HANDSHAKE IS OPEN
+    outcome_old = 0;
+    outcome_new = 0;
+    outcome_reset = 0;
     for (int delay = 0; delay < 16; delay++) begin
       logic [31:0] old_copy [NUM_CFG];
       logic [31:0] new_copy [NUM_CFG];
       bit          is_old;
       bit          is_new;
+      bit          is_reset;
       old_copy = core_model;
       write_all_config("apb reset values");
       new_copy = cfg_model;
-      apb_write(A_COMMIT, 32'h1, 1'b0);
-      repeat (delay) apb_step();
-      #(0.001 * real'($urandom_range(24000)));
-      apb_reset(RESET_NS);
+      fork
+        apb_write(A_COMMIT, 32'h1, 1'b0);
+        begin
+          wait (apb_pready === 1'b1);
+          #(reset_offset(delay));
+          apb_reset(RESET_NS);
+        end
+      join
       apb_release_wait();
       expect_read(A_COMMIT, 32'h0, $sformatf("BUSY reads 0 after APB reset at %0d", delay));
-      is_old = 1;
-      is_new = 1;
-      for (int i = 0; i < NUM_CFG; i++) begin
-        if (core_value(i) !== old_copy[i]) begin
-          is_old = 0;
-        end
-        if (core_value(i) !== new_copy[i]) begin
-          is_new = 0;
-        end
+      wait_handshake_up(-1.0, apb_rise_time + APB_UP_NS, $sformatf("APB reset at %0d", delay));
+      is_old = copy_is(old_copy);
+      is_new = copy_is(new_copy);
+      is_reset = copy_is(cfg_reset);
+      check(is_old || is_new || is_reset, $sformatf("pending copy is whole after APB reset at %0d", delay));
+      if (is_new) begin
+        core_model = new_copy;
+        outcome_new++;
+      end else if (is_old) begin
+        outcome_old++;
+      end else if (is_reset) begin
+        core_model = cfg_reset;
+        outcome_reset++;
       end
-      check(is_old || is_new, $sformatf("pending copy is whole after APB reset at %0d", delay));
       check_apb_registers($sformatf("APB registers reset at %0d", delay));
       commit_and_wait(32'h1, $sformatf("commit after APB reset at %0d", delay));
     end
+    $display("pending copy after an APB reset: old %0d, committed %0d, reset values %0d times",
+             outcome_old, outcome_new, outcome_reset);
 
     // ACCESS STARTED BEFORE THE APB RESET HAS RELEASED
     // Case 0 starts the setup phase in reset, cases 1 to 3 in the first to
     // third cycle after the release.
     wait_limit = 4;
     for (int early = 0; early < 4; early++) begin
-      apb_presetn = 1'b0;
+      apb_reset_begin();
       repeat (3) apb_step();
       if (early == 0) begin
         fork
           begin
             apb_step();
-            apb_presetn = 1'b1;
+            apb_reset_end();
           end
           expect_read(A_ID, 32'h4642_4301, "read set up in APB reset");
         join
       end else begin
-        apb_presetn = 1'b1;
+        apb_reset_end();
         repeat (early - 1) apb_step();
         expect_read(A_ID, 32'h4642_4301, $sformatf("read set up in cycle %0d after APB reset", early));
       end
       check(early < 3 || last_waits == 1, "access in the third cycle after APB reset has one wait state");
     end
     wait_limit = 1;
-    for (int i = 0; i < NUM_CFG; i++) begin
-      cfg_model[i] = cfg_reset[i];
-    end
+    wait_handshake_up(-1.0, apb_rise_time + APB_UP_NS, "early accesses");
     commit_and_wait(32'h1, "commit after early accesses");
 
     // STATUS HANDSHAKE ACROSS RESETS
+    // An event sent in the cycles before the core side hears of an APB reset
+    // may be delivered or lost, so bit 11 is free after an APB reset.
     for (int delay = 0; delay < 12; delay++) begin
       pulse_status(16'h0800);
       repeat (delay) clk_step();
@@ -711,18 +983,41 @@ module tb_regs;
         apb_reset(RESET_NS);
         apb_release_wait();
         expect_read(A_STATUS, 32'h0, $sformatf("STATUS cleared by APB reset at %0d", delay));
+        wait_handshake_up(-1.0, apb_rise_time + APB_UP_NS, $sformatf("status, APB reset at %0d", delay));
       end else begin
         core_reset(RESET_NS);
         apb_step();
         apb_write(A_STATUS, 32'h3FFF, 1'b0);
+        wait_handshake_up(core_rise_time + CLK_PERIOD, core_up_bound(), $sformatf("status, core reset at %0d", delay));
       end
       stray_value = 8'(delay + 1);
       pulse_status(16'h0400);
-      repeat (30) apb_step();
-      expect_read(A_STATUS, 32'h400, $sformatf("status delivered after reset at %0d", delay));
+      read_after(A_STATUS, event_time + STATUS_NS);
+      if (delay % 2 == 0) begin
+        check((read_data & ~32'h800) === 32'h400,
+              $sformatf("status delivered after APB reset at %0d: read %h at %.3f ns, bound %.3f ns (want 400, bit 11 free)",
+                        delay, read_data, last_decision, event_time + STATUS_NS));
+      end else begin
+        check(read_data === 32'h400,
+              $sformatf("status delivered after core reset at %0d: read %h at %.3f ns, bound %.3f ns (want 400)",
+                        delay, read_data, last_decision, event_time + STATUS_NS));
+      end
       expect_read(A_STRAY, 32'(delay + 1), $sformatf("stray count delivered after reset at %0d", delay));
       apb_write(A_STATUS, 32'h3FFF, 1'b0);
     end
+
+    // event held through an APB reset, flagged once the core side is down
+    apb_reset_begin();
+    repeat (3) clk_step();
+    pulse_status(16'h0020);
+    #(RESET_NS);
+    apb_reset_end();
+    apb_release_wait();
+    expect_read(A_STATUS, 32'h0, "first STATUS read after the APB reset");
+    wait_handshake_up(-1.0, apb_rise_time + APB_UP_NS, "event in APB reset");
+    repeat (FLAGS_CYCLES) apb_step();
+    expect_read(A_STATUS, 32'h20, "event that met the APB reset arrives after it");
+    apb_write(A_STATUS, 32'h3FFF, 1'b0);
 
     // stray count is sent again after an APB reset alone
     stray_value = 8'd77;
@@ -732,7 +1027,21 @@ module tb_regs;
     repeat (20) apb_step();
     expect_read(A_STRAY, 32'd77, "STRAY_COUNT restored after APB reset");
 
+    // BUFFER FLAGS ACROSS AN APB RESET
+    for (int value = 0; value < 8; value += 5) begin
+      set_flags(3'(value));
+      expect_buffers(VALID | 32'(value), $sformatf("BUFFERS before an APB reset, flags %0d", value));
+      apb_reset(RESET_NS);
+      apb_release_wait();
+      expect_read(A_BUFFERS, 32'h0, $sformatf("BUFFERS cleared by an APB reset, flags %0d", value));
+      wait_handshake_up(-1.0, apb_rise_time + APB_UP_NS, $sformatf("flags %0d", value));
+      expect_buffers(VALID | 32'(value), $sformatf("flags sent again after an APB reset, flags %0d", value));
+      commit_and_wait(32'h1, $sformatf("commit after flags %0d", value));
+    end
+
     // BOTH RESETS TOGETHER
+    set_flags(3'b110);
+    expect_buffers(VALID | 32'h6, "BUFFERS before both resets");
     write_all_config("both reset values");
     apb_write(A_COMMIT, 32'h1, 1'b0);
     repeat (2) apb_step();
@@ -742,10 +1051,21 @@ module tb_regs;
     join
     apb_release_wait();
     expect_read(A_COMMIT, 32'h0, "BUSY reads 0 after both resets");
+    begin
+      real bound;
+      bound = apb_rise_time + APB_UP_NS;
+      if (core_up_bound() > bound) begin
+        bound = core_up_bound();
+      end
+      wait_handshake_up(-1.0, bound, "both resets");
+    end
     check_apb_registers("registers after both resets");
     check_core_copy("pending copy after both resets");
     expect_read(A_STRAY, 32'h0, "STRAY_COUNT after both resets");
+    expect_buffers(32'h0, "BUFFERS after both resets");
     commit_and_wait(32'h1, "commit after both resets");
+    set_flags(3'b001);
+    expect_buffers(VALID | 32'h1, "first change of the flags after both resets");
 
     // SCAN MODE BYPASSES THE RESET SYNCHRONIZERS
     scan_mode = 1'b1;

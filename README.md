@@ -103,7 +103,9 @@ slice line ends before its slot's padding is read, the bench back at twelve
 runs, ECO-row pieces on the site grid (the `nwell.2a` faults of `fbc_100`
 are gone), the metal fix's branch buffers for base nets with met4 wires,
 the spare trial's maximum matching, and the self-refresh clock class back
-under its rise bound. Earlier closed items and the release history are in
+under its rise bound. The register-file unit bench (`tests/unit/top`) is
+brought to the current interface and passes on its eight seeds
+(verification notes, Unit benches). Earlier closed items and the release history are in
 [doc/releases.rst](doc/releases.rst).
 
 Open, with the reason:
@@ -145,9 +147,8 @@ Open, with the reason:
 - Mutant survivors: one of 30 and one of 20 in each revision (a rate
   buffer's write enable held on, and the write unit's last-header flag
   inverted), with no test yet.
-- Unit benches: the encoder bench fails `eco_noise` and `table_switch`, and
-  the register-file bench (`tests/unit/top`) fails on every seed, as on
-  release 1.4; both are kept as listed misses.
+- Unit benches: the encoder bench fails `eco_noise` and `table_switch`,
+  kept as listed misses.
 - The first frame after reset or after `DEC_EN` rises can pause in line 0
   with a slow frame memory (specification, Frame-memory latency and rate).
   A frame memory so slow that a frame's last padding beats return after the
