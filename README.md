@@ -136,6 +136,11 @@ Open, with the reason:
   branch buffer's input to it; only the layer comparison stops such a
   layout. It mends antennas with jumpers alone, so an antenna on a long met3
   run would stop it (specification, Antennas in a metal-only fix).
+- An event pulsed in the two or three `clk` edges before `apb_presetn`
+  falls is sent to the APB side as that side goes into reset, and is lost,
+  where the specification (Configuration transfer) says that events that
+  meet an APB reset are sent once the handshake is up again. The register
+  file bench accepts either outcome (verification notes, Unit benches).
 - In `shift` the two clocks are timed as one and hold between them stays
   untimed (integration notes, Test).
 - No step-sized change has been built from the spare cells; the trial fits
