@@ -100,6 +100,8 @@ module tb_dec_path;
   int          cycle;
   int          seed;
   int          ready_percent;
+  logic        requests_closed;
+  int          unwritten;
 
   always_ff @(posedge clk) begin
     cycle <= cycle + 1;
@@ -113,8 +115,9 @@ module tb_dec_path;
   end
 
   always_ff @(posedge clk) begin
-    fm_rd_req_ready <= ($urandom % 100) < ready_percent;
+    fm_rd_req_ready <= !requests_closed && ($urandom % 100) < ready_percent;
     if (fm_rd_data_valid && fm_rd_data_ready) begin
+      keep_slot_words(pending_addr[0], fm_rd_data);
       void'(pending_addr.pop_front());
       void'(pending_time.pop_front());
     end
@@ -127,6 +130,95 @@ module tb_dec_path;
       fm_rd_data_valid = 1'b1;
       fm_rd_data       = memory.exists(pending_addr[0]) ? memory[pending_addr[0]] : 64'd0;
     end
+  end
+
+  // RATE-BUFFER WRITES
+  // Each returned slot beat is two words for its slice's rate buffer, bits
+  // 63:32 first, and every macro write must store the oldest word not yet
+  // written at the address after the slice's previous write. Only the order
+  // is fixed, so the first write after reset sets the address.
+  logic [31:0] slot_words [2][$];
+  logic [7:0]  next_address [2];
+  logic [1:0]  address_known;
+  int          reset_writes;
+  int          write_errors;
+  int          words_written [2];
+  int          flush_cycle;
+  logic        in_reset;
+
+  // The bench releases reset at a rising edge, so reset is sampled at the
+  // falling edge to judge the writes at the rising edge that follows.
+  always @(negedge clk) begin
+    in_reset <= !rst_n;
+  end
+
+  function automatic void keep_slot_words(logic [23:0] address, logic [63:0] beat);
+    logic [23:0] offset;
+    int          slice;
+
+    // offset from the nearer base below
+    offset = address - fb_base0;
+    if (address - fb_base1 < offset) offset = address - fb_base1;
+    if (offset < 24'd8) return;
+    slice = int'((offset - 24'd8) / 24'd60) % 2;
+    slot_words[slice].push_back(beat[63:32]);
+    slot_words[slice].push_back(beat[31:0]);
+  endfunction
+
+  function automatic void check_write(int slice, logic [7:0] address, logic [31:0] word);
+    string problem;
+
+    // A port is clocked in reset only to latch its deselect (specification,
+    // Resets and scan), so every write there is an error.
+    if (in_reset) begin
+      if (reset_writes == 0) begin
+        $display("rate buffer %0d: write of %08x at %02x in reset at cycle %0d", slice, word, address, cycle);
+      end
+      reset_writes++;
+      return;
+    end
+
+    // From a flush on the writes are not checked, because which of the
+    // words returned before it are still written is left open.
+    if (flush_cycle >= 0) return;
+
+    // word and address
+    problem = "";
+    if (slot_words[slice].size() == 0) begin
+      problem = "no returned word is left to write";
+    end else begin
+      if (word !== slot_words[slice][0]) begin
+        problem = $sformatf("next returned word is %08x", slot_words[slice][0]);
+      end else if (address_known[slice] && address != next_address[slice]) begin
+        problem = $sformatf("expected address %02x", next_address[slice]);
+      end
+      void'(slot_words[slice].pop_front());
+      next_address[slice]  = address + 8'd1;
+      address_known[slice] = 1'b1;
+      words_written[slice]++;
+    end
+    if (problem != "") begin
+      if (write_errors == 0) begin
+        $display("rate buffer %0d: write of %08x at %02x at cycle %0d, %s", slice, word, address, cycle, problem);
+      end
+      write_errors++;
+    end
+  endfunction
+
+  always @(posedge u_dec.u_rate_s0.u_macro.clk0) begin
+    if (!u_dec.u_rate_s0.u_macro.csb0 && !u_dec.u_rate_s0.u_macro.web0) begin
+      check_write(0, u_dec.u_rate_s0.u_macro.addr0, u_dec.u_rate_s0.u_macro.din0);
+    end
+  end
+
+  always @(posedge u_dec.u_rate_s1.u_macro.clk0) begin
+    if (!u_dec.u_rate_s1.u_macro.csb0 && !u_dec.u_rate_s1.u_macro.web0) begin
+      check_write(1, u_dec.u_rate_s1.u_macro.addr0, u_dec.u_rate_s1.u_macro.din0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && dec_flush && flush_cycle < 0) flush_cycle <= cycle;
   end
 
   // OUTPUT CHECK
@@ -224,6 +316,13 @@ module tb_dec_path;
     status_seen   = 0;
     gaps          = 0;
     lead_min      = 99;
+    requests_closed = 1'b0;
+    in_reset      = 1'b1;
+    address_known = 2'b00;
+    reset_writes  = 0;
+    write_errors  = 0;
+    words_written = '{0, 0};
+    flush_cycle   = -1;
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
     repeat (3) @(posedge clk);
@@ -240,10 +339,26 @@ module tb_dec_path;
       end
     end
     repeat (200) @(posedge clk);
-    total = FRAMES * height * 960;
-    $display("pixels %0d of %0d, mismatches %0d, gaps %0d, latency %0d..%0d cycles, status %04x, stray %0d, least queued groups %0d, window %0d",
-             out_index, total, errors, gaps, latency_min, latency_max, status_seen, stray_count, lead_min, WINDOW_BITS);
-    if (errors == 0 && gaps == 0 && out_index == total) begin
+
+    // The decoder prefetches the next frame, so the port stops taking
+    // requests and the returns drain before the last rate-buffer check.
+    requests_closed <= 1'b1;
+    for (int k = 0; k < 2000 && pending_addr.size() != 0; k++) @(posedge clk);
+    repeat (16) @(posedge clk);
+    total     = FRAMES * height * 960;
+    unwritten = pending_addr.size() + slot_words[0].size() + slot_words[1].size();
+    if (flush_cycle >= 0) begin
+      $display("rate-buffer writes not checked from the flush at cycle %0d", flush_cycle);
+      unwritten = 0;
+    end else if (unwritten != 0) begin
+      $display("rate buffers: %0d returns outstanding, %0d and %0d returned words never written",
+               pending_addr.size(), slot_words[0].size(), slot_words[1].size());
+    end
+    $display("pixels %0d of %0d, mismatches %0d, gaps %0d, latency %0d..%0d cycles, status %04x, stray %0d, least queued groups %0d, window %0d, rate-buffer words %0d and %0d, write errors %0d",
+             out_index, total, errors, gaps, latency_min, latency_max, status_seen, stray_count, lead_min, WINDOW_BITS,
+             words_written[0], words_written[1], reset_writes + write_errors);
+    if (errors == 0 && gaps == 0 && out_index == total && reset_writes == 0 && write_errors == 0
+        && unwritten == 0) begin
       $display("PASS %s", case_dir);
     end else begin
       $display("FAIL %s", case_dir);

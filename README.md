@@ -151,7 +151,10 @@ Open, with the reason:
   (`runs/05-register-comparison.rst`).
 - Mutant survivors: one of 30 and one of 20 in each revision (a rate
   buffer's write enable held on, and the write unit's last-header flag
-  inverted), with no test yet.
+  inverted) survive the locked bench, which the sign-off's mutant check
+  runs. Each now fails a unit bench: the encoder bench on the header flag
+  and the decoder path bench, through a monitor of the rate buffers' write
+  ports, on the write enable (verification notes, survivors).
 - Unit benches: the encoder bench fails `eco_noise` and `table_switch`,
   kept as listed misses.
 - The first frame after reset or after `DEC_EN` rises can pause in line 0
