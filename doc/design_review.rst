@@ -465,8 +465,9 @@ analysis of the first bench runs at 10.0 ns.
        2 ns ahead of its own registers and take that from every input's
        setup.
      - high
-     - The notes give release 1.3's insertion from ``make clock-report`` at
-       each corner for both clocks.
+     - The notes give the handed-off layout's insertion from ``make
+       clock-report`` at each corner for both clocks (release 1.3's when
+       the row was closed).
      - ``make clock-report`` of the release run; the notes quote it
    * - K2
      - The balance read placement estimates only. A rib with a long wire set
@@ -651,15 +652,18 @@ analysis of the first bench runs at 10.0 ns.
        and at least 100 spare gates and 4 spare flops within 300 um of every
        register.
      - ``flow/spare_check.tcl`` at every stage; ``make eco-spare-trial``,
-       which fails on any cell short: the change, its 58 buffers included,
-       fits within 187.1 um on the current base (``runs/14-spare-mix.rst``);
-       no change built from spares
+       which fails on any cell short: on the base of e9b008e the change,
+       its 120 repair buffers included, fits within 296.4 um by a maximum
+       matching (run record 22; 58 buffers within 187.1 um in
+       ``runs/14-spare-mix.rst``); no change built from spares
    * - P6
      - The nets where the fix would cut in can carry met4, and rerouting
        such a net changes met4.
      - medium
-     - The script reroutes only nets below met4, lets a met4 net gain pins
-       under its wiring, and moves a cut to a net below met4 where needed.
+     - The script reroutes only nets below met4. A net with met4 wires
+       gains only the input of a spare buffer near its driver, and the
+       fix's pins hang on that buffer's output. A cut moves to a net below
+       met4 where needed.
      - sign-off ``frozen`` (layers) and ``flow/layer_changes.py`` on both
        fix revisions
    * - P7
@@ -703,7 +707,9 @@ analysis of the first bench runs at 10.0 ns.
      - low
      - The specification gives the built figures: 115 groups, 2,990 cells
        and 19,713 um2 (4.22% of the cell area) with the 26-cell mix, against
-       126 groups and 17,342 um2 with the 19-cell mix on the same base.
+       126 groups and 17,342 um2 with the 19-cell mix on the same base. The
+       base of e9b008e holds 111 groups, 2,886 cells and 19,027 um2 (4.21%
+       at placement).
      - ``spares:`` lines of the final stage's log
    * - P12
      - The ECO legalizes its new cells without the tie cells' placement
@@ -798,7 +804,9 @@ analysis of the first bench runs at 10.0 ns.
      - Not changed: the grade's budgets are the specification's for the
        120 Hz chip. The integration notes give each port group's worst
        slack at 10.0 ns, which shows the delays that it would also meet:
-       all but the north inputs, which would need 0.71 ns more.
+       all but the north inputs, which would need 0.71 ns more on the
+       candidate of e2c57be and 0.27 ns more on the handed-off layout of
+       e9b008e.
      - ``make GRADE=100 port-groups``, integration notes
    * - V6
      - The macros' IR loads scale by 100/82 with the clock, while the

@@ -153,7 +153,8 @@ the cells and SRAMs and the handed-off SPEF of the corner. It fails on any
 error or any name that matches nothing, and prints the worst slack beside the
 sign-off's. It failed on the SDC of release 1.0, which sourced
 ``constraints/fbc.sdc`` (``couldn't read file "constraints/fbc.sdc"``).
-``make signoff`` runs it for both revisions. On the release 1.1 run:
+``make signoff`` runs it for every revision, the 100 MHz grade included.
+On the release 1.1 run:
 
 .. list-table:: Worst slack in ns, handed-off SDC and SPEF against sign-off
    :header-rows: 1
@@ -212,8 +213,8 @@ Clocks that stop in each mode
 
 From release 1.1 the block gates its own clocks (specification, Clock
 gating). The chip keeps ``clk`` and ``apb_pclk`` running in every mode and
-sees no change at the ports: every port and every register behaves in the
-same cycle as in release 1.0.1, which ``make gating-trace`` checks on all
+sees no change at the ports. ``make gating-trace`` compares every port and
+every register, edge by edge, with the same RTL with its gates open on all
 twelve bench runs. What stops inside the block:
 
 .. list-table::
@@ -455,7 +456,8 @@ figure is an estimate.
      - 4,000 cycles at the end of the run
      - none, with ``CTRL`` at 0 and both clocks running
 
-The macro class holds the SRAMs' Liberty power (about 30.8 mW) and the fixed
+The macro class holds the SRAMs' Liberty power (about 10.1 mW with the link
+active, 4.4 mW in self-refresh and 0.1 mW in idle) and the fixed
 load of 4 mW for each 512x32 and 2.5 mW for each 256x32 SRAM that the
 specification's limits give the IR analysis (26.0 mW), which the check adds
 in every mode. Leakage is contained in the classes.
@@ -566,18 +568,25 @@ watch the ports (656 on release 1.4's layout), which also take 2.71 mW of sequen
 Channel congestion
 ------------------
 
-Base revision, release 1.1 (commit e85d49a). Global routing leaves every
+On the handed-off base revision (run record 22) global routing leaves every
 gcell edge below its real capacity. Against the adjusted capacity (met1
 0.45, met2 0.35, met3 and met4 0.1 held back for pin access), the router's
-final report counts 77 edges over by 86 tracks in all, each with free tracks
-left (``runs/congestion.png``). Usage on them is at most 1.36 times the
-adjusted capacity. The report lists them at 75 places, mostly in two areas:
+final report counts 292 edges over by 322 tracks in all, each with free
+tracks left (``runs/congestion.png``). The tightest area, at x 2374 to
+2401 um and y 869 to 897 um, is at 109 % of what detailed routing can fill,
+and 0.1 % of the die is above 100 %. The first round's report lists its
+edges at 262 places, with usage at most 1.45 times the adjusted capacity,
+mostly in two areas:
 
-- 55 in the band above the decoder line buffers, where the unpacker's
-  window and the parser meet (x 2200 to 2600 um, y 800 to 1000 um);
-- 15 around the mouth of the channel between the encoder rate buffers
+- 236 in the band above the decoder line buffers, where the unpacker's
+  window and the parser meet (x 2200 to 2600 um, y 600 to 1000 um);
+- 16 around the mouth of the channel between the encoder rate buffers
   (x 800 to 1200 um, y 800 to 1200 um), where the header and configuration
-  bus reaches ``u_fm_wr``; the other five are single places elsewhere.
+  bus reaches ``u_fm_wr``; the other ten lie elsewhere, eight of them just
+  above the decoder band.
+
+Release 1.1 (commit e85d49a) had 77 edges over by 86 tracks, in the same
+two areas.
 
 The macro channels themselves are not congested, because their soft
 blockages keep the placer out of the mouths, and detailed routing ends with no
@@ -649,7 +658,7 @@ it, drawn to the centre of their loads. The register file has no free rows,
 so its cells take the gaps in the box of ``u_regs.prdata_q[0]`` and ``[1]``
 and of the logic that fed them, drawn to their loads and to the drivers of
 their inputs, because those two flops lie 650 um apart. Figures of the
-build that added the ``ID`` change (``runs/16-eco-id.rst``):
+handed-off ECO revision (run record 22, the script's log):
 
 .. list-table::
    :header-rows: 1
@@ -658,19 +667,20 @@ build that added the ``ID`` change (``runs/16-eco-id.rst``):
      - Cells added
      - Area searched (um)
    * - ``u_enc.u_rc``
-     - 73 (one flop), five in the free rows kept beside it
-     - x 854 to 1161, y 737 to 1020
+     - 144 (one flop), one in the free rows kept beside it
+     - x 897.0 to 1211.6, y 701.8 to 971.0
    * - ``u_dec.u_rc``
-     - 60 (one flop)
-     - x 2346 to 2496, y 1137 to 1480
+     - 72 (one flop)
+     - x 2350.6 to 2500.1, y 1218.6 to 1468.8
    * - ``u_regs``
-     - 31
-     - x 1001 to 1625, y 11 to 874
+     - 58
+     - x 1255.6 to 1619.4, y 10.9 to 955.2
 
-The script and the sign-off both count 164 cells added and none moved.
-Eighteen cells of the old cones (eleven gates and seven buffers) lose
-every load and are removed. The script routes again only the
-nets whose pins changed (261 nets, then 305 after its repair rounds). Each
+The script adds 274 cells, 2 flops and 123 repair cells among them, and
+moves none. The sign-off counts 271 changed cells against the limit of
+300. Thirty-seven cells of the old cones lose every load and are removed.
+The script routes again only the nets whose pins changed (346 nets, then
+466 after its repair rounds). Each
 new flop (``high_q``, a scan flop) takes a nearby leaf of its own unit's
 gated branch, below ``u_enc.u_pipe_gate`` or ``u_dec.u_pipe_gate``, and
 joins a scan chain just ahead of an existing scan flop on such a leaf, so
@@ -681,8 +691,8 @@ Channel congestion of the ECO revision
 --------------------------------------
 
 The ECO's global route is incremental: only the nets whose pins changed are
-routed again. In its last round the router counts 4 gcell edges over the
-adjusted capacity by 4 tracks, each with free tracks left, and no edge over
+routed again. In its last round the router counts 2 gcell edges over the
+adjusted capacity by 2 tracks, each with free tracks left, and no edge over
 its real capacity. Detailed routing ends with no violation. Elsewhere the
 wires are the base revision's, so its congestion above holds for the ECO
 revision too.

@@ -1104,10 +1104,11 @@ Floorplan
 
 The outline follows from the scan netlist at 46% starting utilization
 (standard cells and macros over the core) and a 2:1 aspect ratio. At a
-128-bit window the scan netlist's cells cover 375,727 um2 and the macros
-1,901,004 um2, which gives a core of 3146.4 x 1572.2 um inside a 10 um
-margin. The outline is frozen at RTL freeze through ``CORE_WIDTH`` and
-``CORE_HEIGHT`` in ``flow/config.mk``.
+128-bit window the scan netlist's cells covered 375,727 um2 when the plan
+was made and the macros 1,901,004 um2, which gave a core of 3146.4 x
+1572.2 um inside a 10 um margin. The outline was frozen at RTL freeze
+(0b7e37f) as a core of 3144.56 x 1572.16 um through ``CORE_WIDTH`` and
+``CORE_HEIGHT`` in ``flow/config.mk``, with 373,625 um2 of cells then.
 
 .. list-table::
    :header-rows: 1
@@ -1294,15 +1295,17 @@ two ``inv_2`` stay in a group.
   successor), so that scan stays complete. Its hold is then judged by the
   fix revision's own sign-off.
 
-``make eco-spare-trial`` gives every spare cell that the step increment
-needs, its repair buffers and diodes included, the nearest free spare of its
-kind, and fails if one has none within 300 um. On the current base it fits
-with the worst logic cell at 280.5 um and the worst buffer at 297.0 um
-(``runs/17-eco-on-new-freeze.rst``). The ECO's repairs buffer with buffers
+``make eco-spare-trial`` matches every cell that the step increment needs,
+its repair buffers and diodes included, to a free spare of its kind within
+300 um by a maximum matching, and fails if one is left without a spare. On
+the base of e9b008e (run record 22) the worst logic cell is 260.0 um from
+its spare and the worst of the 120 repair buffers 296.4 um. The nearest-spare
+assignment used before left one buffer short on that base. The ECO's repairs buffer with buffers
 only, because a group holds two inverters and the repair's inverter pairs
 left the trial short of them.
 
-Cost, against the previous mix on the same base:
+Cost, against the previous mix, on the base on which the mix was sized
+(``runs/14-spare-mix.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -1331,7 +1334,10 @@ Cost, against the previous mix on the same base:
 
 The leakage is the library's cell leakage at typical summed over the
 spares, the only power that they draw. Placement reports 49% utilization
-after the clock tree with either mix.
+after the clock tree with either mix. The base of e9b008e holds 111 groups
+(12 at the sites, 46 on the grid and 53 beside short registers), 2,886
+spare cells and 19,027 um2, 4.21 % of the cell area at placement and
+4.00 % after routing.
 
 Antennas in a metal-only fix
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1767,7 +1773,7 @@ Gate copies
     comparisons take copied gates as the same function. The encoder and
     decoder pipeline gates, the register file's pending copy, the
     frame-memory units, the configuration gate and the header copy are
-    copied (33 copies in all). Without copies the two pipeline gates each
+    copied (36 copies on the layout of e9b008e, 33 in releases 1.3 and 1.4). Without copies the two pipeline gates each
     drove one branch across half the die, five to seven builder levels and
     1.5 ns deep.
 Below the gates
@@ -2051,7 +2057,11 @@ and the registers 11 to 16, counting the delay cells. The worst setup path
 at sign-off enters at the north port ``fm_rd_req_ready`` and ends at
 ``u_fm_rd.room[1][6]``, +0.420 ns; the first tree's was a register path of
 the encoder (``u_enc.step_count[1]`` to
-``u_enc.u_group.store_residual[57]``) at +0.338 ns.
+``u_enc.u_group.store_residual[57]``) at +0.338 ns. On the layout of
+e9b008e (run record 22) the ``clk`` tree has 67 gates (31 and 36 copies),
+and the worst setup path at sign-off runs from
+``u_dec.u_unpacker.window_bits[1]`` to ``u_dec.u_unpacker.window[68]``
+with +0.462 ns.
 
 Timing budgets
 --------------
@@ -2135,8 +2145,9 @@ gets no duty-cycle margin.
 ``func`` holds ``scan_en`` at 0. In ``shift`` it is timed like the other
 test pins, with an input delay of at most 16 ns (40 % of the 40 ns period)
 and at least 0 ns, from the mean arrival of each clock. It drives the scan
-enables of 6,302 flops and clock gates in the ``clk`` domain (64 of them
-gates) and 455 in the ``apb_pclk`` domain (20 gates).
+enables of 6,657 flops and clock gates in the ``clk`` domain (67 of them
+gates) and 456 in the ``apb_pclk`` domain (20 gates) on the layout of
+e9b008e.
 
 - A delay from one clock alone makes the other domain's enables a crossing,
   and the crossing bound of 12.2 ns can never hold a 16 ns input delay. In

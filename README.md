@@ -23,7 +23,7 @@ in the fix revisions. The 100 MHz grade exists as the base revision only.
 
 ![Routed layout](runs/layout.png)
 
-The routed base block at 82 MHz (3164.7 x 1593.9 um die, `make picture`), with
+The routed base block at 82 MHz (3164.8 x 1593.9 um die, `make picture`), with
 the rate buffers north, the line buffers south, the encoder west and the
 decoder east.
 
