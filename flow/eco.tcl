@@ -875,23 +875,22 @@ foreach inst [$block getInsts] {
 puts "eco: $fill_removed fill cells taken out of the ECO areas"
 
 # PLACEMENT
-# New cells are drawn to the centre of what they drive, new cells included,
-# so that the logic gathers at the registers that it feeds, where the old
-# wires of the reused nets end. They are kept inside their instance's area
-# and legalized with every other cell locked.
-# In an instance without ECO rows a cell is drawn to the drivers of its
-# inputs as well, so that a chain spreads between the old cone and the
-# register instead of gathering at the register.
+# New cells are drawn to the centre of what they drive and of the drivers
+# of their inputs, new cells included, and kept inside their instance's
+# area. A chain thus spreads between the old cone and the register that it
+# feeds. Drawn to their loads alone, the comparators of the rate controls
+# gathered at the new flops, up to 260 um from the weak base gates whose
+# nets they read, and the repair buffered 80 such nets. The cells are
+# legalized with every other cell locked.
 proc load_center {cell} {
   set xs {}
   set ys {}
-  set with_inputs [expr {[dict get $::cell_unit $cell] in $::gap_units}]
   foreach iterm [$cell getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     if {[$iterm isOutputSignal]} {
       set others [$net getITerms]
-    } elseif {$with_inputs && [set driver [net_driver $net]] ne ""} {
+    } elseif {[set driver [net_driver $net]] ne ""} {
       set others [list $driver]
     } else {
       continue
