@@ -653,8 +653,8 @@ analysis of the first bench runs at 10.0 ns.
        register.
      - ``flow/spare_check.tcl`` at every stage; ``make eco-spare-trial``,
        which fails on any cell short: on the base of e9b008e the change,
-       its 120 repair buffers included, fits within 296.4 um by a maximum
-       matching (run record 22; 58 buffers within 187.1 um in
+       its 45 repair buffers included, fits within 271.1 um by a maximum
+       matching (run record 23; 58 buffers within 187.1 um in
        ``runs/14-spare-mix.rst``); no change built from spares
    * - P6
      - The nets where the fix would cut in can carry met4, and rerouting

@@ -288,7 +288,7 @@ record 22); the report gives the SRAM clock pins' range, not their mean.
 
 The ECO revision has two more ``clk`` registers, on existing leaves of the
 gate copies' branches of the two rate controls, and its mean at the
-registers is 2.820 ns at ss_100C_1v60 with 0.246 ns between the earliest
+registers is 2.817 ns at ss_100C_1v60 with 0.250 ns between the earliest
 and the latest. The fix revisions add two ``apb_pclk`` registers on
 existing leaves; their ``clk`` figures are their start revisions'.
 
@@ -654,11 +654,12 @@ The ECO
 The ECO changes the rate control, in both of its instances, and the two
 read-data bits of ``ID`` that differ in the register file. The rate-control
 cells sit in gaps inside each instance's area and in the free rows beside
-it, drawn to the centre of their loads. The register file has no free rows,
-so its cells take the gaps in the box of ``u_regs.prdata_q[0]`` and ``[1]``
-and of the logic that fed them, drawn to their loads and to the drivers of
-their inputs, because those two flops lie 650 um apart. Figures of the
-handed-off ECO revision (run record 22, the script's log):
+it. The register file has no free rows, so its cells take the gaps in the
+box of ``u_regs.prdata_q[0]`` and ``[1]`` and of the logic that fed them.
+Every new cell is drawn to the centre of its loads and of the drivers of
+its inputs, so that the comparators of the rate controls sit between the
+base gates whose nets they read and the new flops (run record 23). Figures
+of the handed-off ECO revision (run record 23, the script's log):
 
 .. list-table::
    :header-rows: 1
@@ -667,20 +668,20 @@ handed-off ECO revision (run record 22, the script's log):
      - Cells added
      - Area searched (um)
    * - ``u_enc.u_rc``
-     - 144 (one flop), one in the free rows kept beside it
+     - 89 (one flop), three in the free rows kept beside it
      - x 897.0 to 1211.6, y 701.8 to 971.0
    * - ``u_dec.u_rc``
-     - 72 (one flop)
+     - 51 (one flop)
      - x 2350.6 to 2500.1, y 1218.6 to 1468.8
    * - ``u_regs``
-     - 58
+     - 59
      - x 1255.6 to 1619.4, y 10.9 to 955.2
 
-The script adds 274 cells, 2 flops and 123 repair cells among them, and
-moves none. The sign-off counts 271 changed cells against the limit of
-300. Thirty-seven cells of the old cones lose every load and are removed.
-The script routes again only the nets whose pins changed (346 nets, then
-466 after its repair rounds). Each
+The script adds 199 cells, 2 flops and 48 repair cells among them, and
+moves none. The sign-off counts 196 changed cells against the limit
+of 300. Thirty-seven cells of the old cones lose every load and are
+removed. The script routes again only the nets whose pins changed (345
+nets, then 370 and 390 after its two repair rounds). Each
 new flop (``high_q``, a scan flop) takes a nearby leaf of its own unit's
 gated branch, below ``u_enc.u_pipe_gate`` or ``u_dec.u_pipe_gate``, and
 joins a scan chain just ahead of an existing scan flop on such a leaf, so
@@ -691,8 +692,8 @@ Channel congestion of the ECO revision
 --------------------------------------
 
 The ECO's global route is incremental: only the nets whose pins changed are
-routed again. In its last round the router counts 2 gcell edges over the
-adjusted capacity by 2 tracks, each with free tracks left, and no edge over
+routed again. In its last round the router counts 1 gcell edge over the
+adjusted capacity by 1 track, with free tracks left, and no edge over
 its real capacity. Detailed routing ends with no violation. Elsewhere the
 wires are the base revision's, so its congestion above holds for the ECO
 revision too.

@@ -1298,9 +1298,11 @@ two ``inv_2`` stay in a group.
 ``make eco-spare-trial`` matches every cell that the step increment needs,
 its repair buffers and diodes included, to a free spare of its kind within
 300 um by a maximum matching, and fails if one is left without a spare. On
-the base of e9b008e (run record 22) the worst logic cell is 260.0 um from
-its spare and the worst of the 120 repair buffers 296.4 um. The nearest-spare
-assignment used before left one buffer short on that base. The ECO's repairs buffer with buffers
+the base of e9b008e, with the ECO's cells drawn to their input drivers
+(run record 23), the worst logic cell is 271.1 um from its spare and the
+worst of the 45 repair buffers 177.4 um. With the cells drawn to their loads
+alone the repair needed 120 buffers, the worst 296.4 um away, and the
+nearest-spare assignment used before left one of them short. The ECO's repairs buffer with buffers
 only, because a group holds two inverters and the repair's inverter pairs
 left the trial short of them.
 

@@ -576,3 +576,12 @@ tracks) in parentheses.
      - 0
      - 0
      - 34,976 cells at 12.2 ns, 37,117 at 10.0 ns; ECO 274 added, 0 moved, 37 removed (271 in the sign-off's count); fix revisions 0 cells changed, met1 to met3 on 33 nets; active power 81.55 mW (ECO 81.62) at 12.2 ns and 101.73 mW at 10.0 ns
+   * - ECO cells drawn to their input drivers, ``fbc_eco`` and ``fbc_eco_fix`` again (``23``)
+     - 7e83edf on the base of ``22``
+     - whole sign-off of both with ``--record``: SIGNOFF PASS for both, project checks and spare trial passing
+     - +0.462, ECO fix +0.462
+     - 0
+     - +0.072, ECO fix +0.072
+     - 0
+     - 0
+     - ECO 199 added (48 by the repairs), 0 moved, 37 removed (196 in the sign-off's count; was 271); spare trial worst buffer 177.4 um (was 296.4); active power 81.60 mW

@@ -64,20 +64,20 @@ fbc_eco,bench_scanout_latency_cycles,4
 fbc_eco,bench_selfrefresh_from_ns,244152
 fbc_eco,bench_selfrefresh_to_ns,455810
 fbc_eco,bench_sustained_mpixel_per_s,74.01
-fbc_eco,cell_area_um2,478002
+fbc_eco,cell_area_um2,477588
 fbc_eco,core_area_um2,4.94375e+06
 fbc_eco,die_area_um2,5.04444e+06
-fbc_eco,eco_cells_changed,271
+fbc_eco,eco_cells_changed,196
 fbc_eco,excepted_endpoints,8237
 fbc_eco,exceptions,11
-fbc_eco,hold_slack_ns,0.070887
+fbc_eco,hold_slack_ns,0.072128
 fbc_eco,max_delays_ns,12.2
 fbc_eco,period_ns,12.2
-fbc_eco,power_mw,68.5059
+fbc_eco,power_mw,68.4891
 fbc_eco,setup_slack_ns,0.462211
 fbc_eco,synth_cells,35390
 fbc_eco,timed_endpoints,41806
-fbc_eco,wire_length_um,2.43499e+06
+fbc_eco,wire_length_um,2.41757e+06
 fbc_eco_fix,bench_active_from_ns,32495
 fbc_eco_fix,bench_active_to_ns,244152
 fbc_eco_fix,bench_cycles,87828
@@ -91,19 +91,19 @@ fbc_eco_fix,bench_scanout_latency_cycles,4
 fbc_eco_fix,bench_selfrefresh_from_ns,244152
 fbc_eco_fix,bench_selfrefresh_to_ns,455810
 fbc_eco_fix,bench_sustained_mpixel_per_s,74.01
-fbc_eco_fix,cell_area_um2,478002
+fbc_eco_fix,cell_area_um2,477588
 fbc_eco_fix,core_area_um2,4.94375e+06
 fbc_eco_fix,die_area_um2,5.04444e+06
 fbc_eco_fix,excepted_endpoints,8239
 fbc_eco_fix,exceptions,11
-fbc_eco_fix,hold_slack_ns,0.070861
+fbc_eco_fix,hold_slack_ns,0.072124
 fbc_eco_fix,max_delays_ns,12.2
 fbc_eco_fix,period_ns,12.2
-fbc_eco_fix,power_mw,68.5111
+fbc_eco_fix,power_mw,68.4946
 fbc_eco_fix,setup_slack_ns,0.462211
 fbc_eco_fix,synth_cells,35251
 fbc_eco_fix,timed_endpoints,41818
-fbc_eco_fix,wire_length_um,2.43698e+06
+fbc_eco_fix,wire_length_um,2.41956e+06
 fbc_fix,bench_active_from_ns,32495
 fbc_fix,bench_active_to_ns,244152
 fbc_fix,bench_cycles,87828

@@ -29,12 +29,21 @@ decoder east.
 
 ## Targets and results
 
-The figures come from one run of `make signoff SIGNOFF_FLAGS=--record` on
-the RTL freeze e9b008e with the flow of f47d5d4 (run record 22,
-`runs/signoff-e9b008e.txt`). The run rebuilt all five revisions from the
-committed files and made the whole sign-off of each with the project's
-checks and targets; the spare trial's a2111oi row and matching (9bf200b)
-came after its trial step, which was run again on the same layouts. The clock
+The figures of `fbc`, `fbc_fix` and `fbc_100` come from one run of `make
+signoff SIGNOFF_FLAGS=--record` on the RTL freeze e9b008e with the flow of
+f47d5d4 (run record 22, `runs/signoff-e9b008e.txt`). The run rebuilt all
+five revisions from the committed files and made the whole sign-off of each
+with the project's checks and targets; the spare trial's a2111oi row and
+matching (9bf200b) came after its trial step, which was run again on the
+same layouts. The figures of `fbc_eco` and `fbc_eco_fix` come from the ECO
+placement of commit 7e83edf on the same base (run record 23,
+`runs/signoff-eco-7e83edf.txt`): both were laid out again and given their
+whole sign-off with `--record`, the project's level checks, the spare
+trial, the power of each mode and the timing targets. No input of the other
+three revisions changed. A clean clone of 234ecc1 gave `fbc` SIGNOFF PASS
+under `--release` with every recorded figure matched
+(`runs/release-234ecc1-fbc.txt`); that run was stopped after `fbc`'s
+sign-off to make run record 23. The clock
 figures come from `make clock-report` and the power of each mode from the
 sign-off command's power check on the bench's `active`, `selfrefresh` and
 `idle` windows (`make power-modes`). The run was stopped before the idle
@@ -49,21 +58,21 @@ Release 1.4's figures are in [doc/releases.rst](doc/releases.rst).
 |---|---|---|---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | OPEN, 25 passed; bench, gatesim, coverage and mutants open on run `reset_apb` seed 9 (listed, T1) | first row |
 | Core clock, setup at ss_100C_1v60 with 5% OCV and 0.37 ns uncertainty, duty 45 to 55 % | 12.2 ns, +0.30 ns at least; `fbc_100` 10.0 ns, +0.10 ns | +0.462 ns | +0.462 ns | +0.462 ns | +0.462 ns | +0.350 ns | sign-off, `make timing-targets` |
-| Hold at ss and ff, both modes, 50 ps uncertainty | +0.05 ns at least | +0.072 ns | +0.071 ns | +0.072 ns | +0.071 ns | +0.070 ns | same |
-| Port budgets (82 MHz: west 4.9, east 5.5, north 6.1 ns; 100 MHz: 4.0, 4.5, 5.0 ns; APB 10 ns; test pins 40 %) | locked; port skew on `clk` 0.30 ns at most | met; 0.112 ns | met; 0.109 ns | met; 0.112 ns | met; 0.109 ns | met; 0.117 ns | sign-off, `make timing-targets` |
+| Hold at ss and ff, both modes, 50 ps uncertainty | +0.05 ns at least | +0.072 ns | +0.072 ns | +0.072 ns | +0.072 ns | +0.070 ns | same |
+| Port budgets (82 MHz: west 4.9, east 5.5, north 6.1 ns; 100 MHz: 4.0, 4.5, 5.0 ns; APB 10 ns; test pins 40 %) | locked; port skew on `clk` 0.30 ns at most | met; 0.112 ns | met; 0.111 ns | met; 0.112 ns | met; 0.111 ns | met; 0.117 ns | sign-off, `make timing-targets` |
 | APB clock, asynchronous; shift | 25 ns; 40 ns | crossings bounded at 12.2 ns; 8 chains shift | the same | the same | the same | crossings bounded at 10.0 ns; 8 chains shift | sign-off, `make scan-sim` |
-| `clk` insertion at the registers, ss: mean, max minus min | 3.0 ns, 0.50 ns at most | 2.816 ns, 0.251 ns | 2.820 ns, 0.246 ns | 2.816 ns, 0.251 ns | 2.820 ns, 0.246 ns | 2.816 ns, 0.274 ns | `make clock-report` |
+| `clk` insertion at the registers, ss: mean, max minus min | 3.0 ns, 0.50 ns at most | 2.816 ns, 0.251 ns | 2.817 ns, 0.250 ns | 2.816 ns, 0.251 ns | 2.817 ns, 0.249 ns | 2.816 ns, 0.274 ns | `make clock-report` |
 | Clock-path slew at every tree pin | 0.23 ns | 0.226 ns | 0.226 ns | 0.226 ns | 0.226 ns | 0.218 ns | same |
 | Outline | about 2:1 at 46% starting utilization; die 5.02 to 5.07 mm2 | core 3144.56 x 1572.16 um, frozen; 49.10 % placed; die 5.044 mm2 | unchanged | unchanged | unchanged | the same outline; 49.79 % placed | `make check_floorplan`, sign-off |
 | Static IR drop | 3% per rail (100 MHz: 4.88 and 3.05 mW a macro) | within the limit | within the limit | within the limit | within the limit | within the limit | sign-off `ir` |
 | Routing, DRC and LVS | no overflow, no pin-access fault; clean | clean (SRAMs as black boxes) | clean | clean | clean | clean | sign-off |
 | Throughput, rate, latency | 1 pixel a cycle; 41.5 (100 MHz: 83.0) Mpixel/s; 10 cycles | 1.0 and 1.0, 74.01 Mpixel/s, 4 cycles | the same | the same | the same | 1.0 and 1.0, 90.29 Mpixel/s, 4 cycles | testbench workload |
 | Size | about 36,000 cells (locked ceiling 72,000) | 34,976 cells, and 2,886 spare cells | 35,390 cells | 35,232 cells | 35,251 cells | 37,117 cells, and 2,964 spare cells | sign-off, flow |
-| Spare cells | within 300 um of every register: 4 flops, 100 gates | 111 groups of 26; worst register 5 flops, 115 gates, 5 diodes | trial: the change's 274 cells as 347 spares within 300 um (worst buffer 296.4 um) | 9 spare cells, 2 spare buffers that branch base nets with met4 wires, 1 as repeater | the same | 114 groups; worst register 5 flops, 115 gates | flow, `make eco-spare-trial` |
-| ECO change | at most 300 cells added or moved | | 271 changed (274 added, 0 moved, 37 removed in the flow's count) | | | | sign-off `goals` |
+| Spare cells | within 300 um of every register: 4 flops, 100 gates | 111 groups of 26; worst register 5 flops, 115 gates, 5 diodes | trial: the change's 199 cells as 272 spares within 300 um (worst buffer 177.4 um, worst logic cell 271.1 um) | 9 spare cells, 2 spare buffers that branch base nets with met4 wires, 1 as repeater | the same | 114 groups; worst register 5 flops, 115 gates | flow, `make eco-spare-trial` |
+| ECO change | at most 300 cells added or moved | | 196 changed (199 added, 0 moved, 37 removed in the flow's count) | | | | sign-off `goals` |
 | Metal-only fix | no cell changed; met4 and above, pins, outline unchanged | | | 0 cells changed; met1 to met3 on 33 nets | 0 cells changed; met1 to met3 on 33 nets | | `flow/layer_changes.py`, sign-off `frozen` |
 | Equivalence, coverage, mutants | proved; 90% lines and branches; 26 of 30, 14 of 20 | `equiv`, `rtl`; 99.09 / 98.32 %; 29 of 30, 19 of 20 | `equiv`, `rtl`; two equivalence jobs, flag proof, frozen layout | `equiv`, `rtl`, frozen layout | `equiv`, `rtl`, frozen layout | `equiv`, `rtl`; coverage and mutants not run (listed) | sign-off |
-| Power with the link active (tt) | 80.0 mW; release 1.4 plus 1.0 mW (79.87); `fbc_100` 100.0 mW | 81.55 mW (missed, listed) | 81.62 mW (missed, listed) | | | 101.73 mW (missed, listed) | `make power-modes` |
+| Power with the link active (tt) | 80.0 mW; release 1.4 plus 1.0 mW (79.87); `fbc_100` 100.0 mW | 81.55 mW (missed, listed) | 81.60 mW (missed, listed) | | | 101.73 mW (missed, listed) | `make power-modes` |
 | Power, self-refresh and idle | 56.0 and 33.0 mW; release 1.4 plus 1.0 mW (57.35, 35.28) | 57.91 mW (missed, listed), 34.82 mW (bound missed, rule met) | 57.93 mW, 34.83 mW (the same) | | | 72.04 mW, 42.36 mW (stated) | same |
 | Clock class power, active / self-refresh / idle | 14.0 / 8.0 / 3.0 mW; release 1.4 plus 1.0 mW (15.32 / 10.61 / 6.05) | 15.80 / 10.55 / 5.60 mW (bounds missed, listed; self-refresh and idle rise met) | 15.81 / 10.56 / 5.61 mW (the same) | | | 19.33 / 12.71 / 6.79 mW (stated) | same |
 
@@ -77,7 +86,10 @@ misses, and the make ended failed on a stale row of the power step and on
 the spare trial, both mended after the run (2396559 and 9bf200b). In
 `fbc_100` every layout check passed, DRC included; only the listed run
 `reset_apb` seed 9 (review row T1) and the checks that need every run to
-pass stay open.
+pass stay open. The ECO revisions of the new ECO placement (7e83edf) were
+signed off on their own (run record 23), not in one run with the others,
+and both ended SIGNOFF PASS with their project checks passing and their
+power misses listed.
 
 The RTL is frozen for release 1.5 at commit e9b008e (specification, Speed
 grades), and the outline as it was frozen at 0b7e37f. Release 1.4 is commit
@@ -103,8 +115,11 @@ slice line ends before its slot's padding is read, the bench back at twelve
 runs, ECO-row pieces on the site grid (the `nwell.2a` faults of `fbc_100`
 are gone), the metal fix's branch buffers for base nets with met4 wires,
 the spare trial's maximum matching, and the self-refresh clock class back
-under its rise bound. The register-file unit bench (`tests/unit/top`) is
-brought to the current interface and passes on its eight seeds
+under its rise bound. The ECO's new cells are drawn to the drivers of
+their inputs as well as to their loads, which cuts its change from 271 to
+196 cells and its worst spare buffer in the trial from 296.4 to 177.4 um
+(`runs/23-eco-placement.rst`). The register-file unit bench
+(`tests/unit/top`) is brought to the current interface and passes on its eight seeds
 (verification notes, Unit benches). Earlier closed items and the release history are in
 [doc/releases.rst](doc/releases.rst).
 
@@ -125,9 +140,6 @@ Open, with the reason:
   time for a gate from `apb_presetn` (review row T1). Coverage and mutants of
   `fbc_100` cannot run while one run fails; the same RTL passes both at
   12.2 ns.
-- The ECO changes 271 cells against the limit of 300, 123 of its 274 added
-  cells from its repairs; the spare trial places
-  its 120 buffers only by a matching, the worst 296.4 um from its cell.
 - North inputs of `fbc_100` would miss the 82 MHz chip's absolute 6.1 ns by
   0.27 ns; the grade's own 5.0 ns budget is met with 0.830 ns (row V5,
   integration notes, `make g100-port-groups` on the layout of run record
