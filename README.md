@@ -94,8 +94,12 @@ power misses listed.
 The RTL is frozen for release 1.5 at commit e9b008e (specification, Speed
 grades), and the outline as it was frozen at 0b7e37f. Release 1.4 is commit
 672e6f5; it rebuilds from its own checkout with `make signoff`. Release 1.5
-is not yet made: its release run, `make signoff SIGNOFF_FLAGS=--release` on
-one clean checkout beside the locked files, has not been run.
+is not yet made. Its release run, `make signoff SIGNOFF_FLAGS=--release` on
+one clean checkout beside the locked files, was started on 234ecc1 and
+stopped after the sign-off of `fbc`, which passed the release bars with
+every recorded figure matched (`runs/release-234ecc1-fbc.txt`). The other
+four revisions have not been signed off under `--release`, and `fbc_100`
+and the power steps cannot pass it while their misses stand.
 
 Closed in this release's work, each with its record: the plan of the 100 MHz
 grade and its review (rows V1 to V10, T1), the RTL restructured for 10.0 ns
@@ -119,9 +123,9 @@ under its rise bound. The ECO's new cells are drawn to the drivers of
 their inputs as well as to their loads, which cuts its change from 271 to
 196 cells and its worst spare buffer in the trial from 296.4 to 177.4 um
 (`runs/23-eco-placement.rst`). The register-file unit bench
-(`tests/unit/top`) is brought to the current interface and passes on its eight seeds
-(verification notes, Unit benches). Earlier closed items and the release history are in
-[doc/releases.rst](doc/releases.rst).
+(`tests/unit/top`) is brought to the current interface and passes on its
+eight seeds (verification notes, Unit benches). Earlier closed items and
+the release history are in [doc/releases.rst](doc/releases.rst).
 
 Open, with the reason:
 
@@ -133,7 +137,8 @@ Open, with the reason:
   clock class is under its rise bound at 10.55 mW against 10.61 mW, by a
   margin within the spread between builds of the same clock flow. The
   specification's clock-class bounds and the self-refresh and idle totals
-  stay missed from release 1.4 (`runs/10-clock-trunk.rst`). Each miss is a row of `signoff/pending`.
+  stay missed from release 1.4 (`runs/10-clock-trunk.rst`). Each miss is a
+  row of `signoff/pending`.
 - `fbc_100`: bench run `reset_apb` seed 9 fails at 10.0 ns, where an APB
   reset falls exactly on the `apb_pclk` edge at which `apb_pready` answers,
   and the locked crossing bound less the locked APB output budget leaves no
