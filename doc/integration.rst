@@ -462,7 +462,7 @@ load of 4 mW for each 512x32 and 2.5 mW for each 256x32 SRAM that the
 specification's limits give the IR analysis (26.0 mW), which the check adds
 in every mode. Leakage is contained in the classes.
 
-.. list-table:: Power at tt_025C_1v80 in mW (estimates), the freeze e9b008e's layout (run record 22)
+.. list-table:: Power at tt_025C_1v80 in mW (estimates), the freeze e9b008e's layout (base run record 22, ECO run record 23)
    :header-rows: 1
 
    * - Mode
@@ -483,10 +483,10 @@ in every mode. Leakage is contained in the classes.
      - 0.11
    * - Link active
      - ECO
-     - 81.62
+     - 81.60
      - 15.81
-     - 19.46
-     - 10.31
+     - 19.45
+     - 10.29
      - 36.05
      - 0.11
    * - Self-refresh
@@ -499,7 +499,7 @@ in every mode. Leakage is contained in the classes.
      - 0.11
    * - Self-refresh
      - ECO
-     - 57.93
+     - 57.92
      - 10.56
      - 10.89
      - 6.10
@@ -515,7 +515,7 @@ in every mode. Leakage is contained in the classes.
      - 0.11
    * - Idle
      - ECO
-     - 34.83
+     - 34.82
      - 5.61
      - 2.71
      - 0.39

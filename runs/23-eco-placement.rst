@@ -88,7 +88,7 @@ gave the figures of run record 22 exactly.
      - 2,417,570 um
    * - Power with the link active, self-refresh, idle (tt)
      - 81.62, 57.93, 34.83 mW
-     - 81.60, 57.93, 34.83 mW
+     - 81.60, 57.92, 34.82 mW
 
 Sign-off
 --------
@@ -107,7 +107,7 @@ given their whole sign-off with ``--record`` (``runs/signoff-eco-7e83edf.txt``):
   +0.462 / +0.072 ns, port skew 0.111 ns.
 - The spare trial passes with 272 spares for the 199 cells. Power by mode
   moves by at most 0.02 mW, and the ECO's power rows in ``signoff/pending``
-  take the new figure with the link active (81.60 mW).
+  take the new figures (81.60, 57.92 and 34.82 mW).
 
 ``fbc``, ``fbc_fix`` and ``fbc_100`` were not signed off again, because no
 input of theirs changed. The ECO's worst setup endpoint of its own cone,

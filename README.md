@@ -73,7 +73,7 @@ Release 1.4's figures are in [doc/releases.rst](doc/releases.rst).
 | Metal-only fix | no cell changed; met4 and above, pins, outline unchanged | | | 0 cells changed; met1 to met3 on 33 nets | 0 cells changed; met1 to met3 on 33 nets | | `flow/layer_changes.py`, sign-off `frozen` |
 | Equivalence, coverage, mutants | proved; 90% lines and branches; 26 of 30, 14 of 20 | `equiv`, `rtl`; 99.09 / 98.32 %; 29 of 30, 19 of 20 | `equiv`, `rtl`; two equivalence jobs, flag proof, frozen layout | `equiv`, `rtl`, frozen layout | `equiv`, `rtl`, frozen layout | `equiv`, `rtl`; coverage and mutants not run (listed) | sign-off |
 | Power with the link active (tt) | 80.0 mW; release 1.4 plus 1.0 mW (79.87); `fbc_100` 100.0 mW | 81.55 mW (missed, listed) | 81.60 mW (missed, listed) | | | 101.73 mW (missed, listed) | `make power-modes` |
-| Power, self-refresh and idle | 56.0 and 33.0 mW; release 1.4 plus 1.0 mW (57.35, 35.28) | 57.91 mW (missed, listed), 34.82 mW (bound missed, rule met) | 57.93 mW, 34.83 mW (the same) | | | 72.04 mW, 42.36 mW (stated) | same |
+| Power, self-refresh and idle | 56.0 and 33.0 mW; release 1.4 plus 1.0 mW (57.35, 35.28) | 57.91 mW (missed, listed), 34.82 mW (bound missed, rule met) | 57.92 mW, 34.82 mW (the same) | | | 72.04 mW, 42.36 mW (stated) | same |
 | Clock class power, active / self-refresh / idle | 14.0 / 8.0 / 3.0 mW; release 1.4 plus 1.0 mW (15.32 / 10.61 / 6.05) | 15.80 / 10.55 / 5.60 mW (bounds missed, listed; self-refresh and idle rise met) | 15.81 / 10.56 / 5.61 mW (the same) | | | 19.33 / 12.71 / 6.79 mW (stated) | same |
 
 ## Status
